@@ -1,0 +1,378 @@
+// ============================================================================
+// lane_receiver.sv : block lock and word assembly for one lane
+// ============================================================================
+
+module lane_receiver
+  import manresa_pkg::*;
+(
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic [7:0] lane_bits,
+  output logic       word_valid,
+  output lane_word_t word,
+  output logic       locked
+);
+
+  // ---------------------------------------------------------------------------
+  // Lock parameters
+  // ---------------------------------------------------------------------------
+  localparam int FRAME_BITS    = 130;
+  localparam int CANDIDATES    = 8;
+  localparam int HUNT_VALID    = 8;
+  localparam int VERIFY_VALID  = 32;
+  localparam int LOSS_WINDOW   = 64;
+  localparam int LOSS_INVALID  = 8;
+
+  // The hunt samples its group three bytes up the window, so that the parser can
+  // still reach the winning header when VERIFY starts three cycles later.
+  localparam int HUNT_TAP      = 24;
+
+  // ---------------------------------------------------------------------------
+  // Input window
+  // ---------------------------------------------------------------------------
+  logic [39:0] window;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) window <= '0;
+    else        window <= {lane_bits, window[39:8]};
+
+  // ---------------------------------------------------------------------------
+  // Frame position
+  // ---------------------------------------------------------------------------
+  // Distance, modulo 130, from window bit 32 to the next bit at the hunt base (in
+  // HUNT) or at the chosen offset (in VERIFY and LOCKED). Reset value 8 puts the
+  // first group at stream bit 0.
+  logic       hunting;
+  logic       win_pending, move_pending, return_pending;
+  logic [2:0] win_index;
+  logic [7:0] frame_distance;
+  logic [8:0] step, distance_low;
+  logic [7:0] distance_wrap, distance_next;
+  logic       check;
+
+  // Each cycle moves the window by 8 bits, so the step is -8 plus any event
+  always_comb begin
+    step = -9'sd8;
+    if (win_pending)    step = {6'h3F, win_index};
+    if (move_pending)   step = 9'd0;
+    if (return_pending) step = -9'sd7;
+  end
+
+  assign distance_low = {1'b0, frame_distance} + step;
+
+  // A negative sum lies in -8..-1, so the wrapped value 130 + sum is a table on its
+  // low three bits. This keeps a single carry chain in the loop.
+  always_comb begin
+    distance_wrap = '0;
+    for (int k = 0; k < 8; k++)
+      if (distance_low[2:0] == 3'(k)) distance_wrap = 8'(FRAME_BITS - 8 + k);
+  end
+
+  assign distance_next = distance_low[8] ? distance_wrap : distance_low[7:0];
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) frame_distance <= 8'd8;
+    else        frame_distance <= distance_next;
+
+  assign check = hunting && (frame_distance < 8'd8);
+
+  // ---------------------------------------------------------------------------
+  // Hunt group capture
+  // ---------------------------------------------------------------------------
+  // The select is held between checks, so the capture after a check holds the
+  // group eight bits on, which is the first group of the next window.
+  logic [2:0] hunt_select;
+  logic       hunt_capture, hunt_check;
+  logic [8:0] hunt_bits;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      hunt_select  <= '0;
+      hunt_capture <= 1'b0;
+      hunt_check   <= 1'b0;
+      hunt_bits    <= '0;
+    end else begin
+      if (check) hunt_select <= frame_distance[2:0];
+      hunt_capture <= check;
+      hunt_check   <= hunt_capture;
+      hunt_bits    <= window[HUNT_TAP + 32'(hunt_select) +: 9];
+    end
+
+  // ---------------------------------------------------------------------------
+  // Hunt candidates
+  // ---------------------------------------------------------------------------
+  logic                       evaluate;
+  logic [CANDIDATES-1:0]      header_ok, candidate_win, candidate_out;
+  logic [CANDIDATES-1:0]      strike, rejected;
+  logic [CANDIDATES-1:0][2:0] valid_count;
+  logic                       any_win, all_out;
+  logic [2:0]                 win_select;
+
+  assign evaluate = hunt_check || move_pending;
+
+  always_comb begin
+    for (int j = 0; j < CANDIDATES; j++) begin
+      header_ok[j]     = hunt_bits[j] ^ hunt_bits[j+1];
+      candidate_win[j] = !move_pending && !rejected[j] && header_ok[j]
+                         && valid_count[j] == 3'(HUNT_VALID - 1);
+      candidate_out[j] = !move_pending && (rejected[j] || (!header_ok[j] && strike[j]));
+    end
+    any_win = |candidate_win;
+    all_out = &candidate_out;
+
+    win_select = '0;
+    for (int j = CANDIDATES - 1; j >= 0; j--)
+      if (candidate_win[j]) win_select = 3'(j);
+  end
+
+  // A window move clears the counts one cycle late, in the cycle that evaluates the
+  // next window's first group, to keep the all-rejected term off the counter path.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      strike      <= '0;
+      rejected    <= '0;
+      valid_count <= '0;
+    end else if (return_pending) begin
+      strike      <= '0;
+      rejected    <= '0;
+      valid_count <= '0;
+    end else if (move_pending) begin
+      rejected <= '0;
+      for (int j = 0; j < CANDIDATES; j++) begin
+        strike[j]      <= !header_ok[j];
+        valid_count[j] <= {2'd0, header_ok[j]};
+      end
+    end else if (evaluate) begin
+      for (int j = 0; j < CANDIDATES; j++)
+        if (!rejected[j]) begin
+          if (header_ok[j])   valid_count[j] <= valid_count[j] + 3'd1;
+          else if (strike[j]) rejected[j]    <= 1'b1;
+          else                strike[j]      <= 1'b1;
+        end
+    end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      win_pending  <= 1'b0;
+      move_pending <= 1'b0;
+      win_index    <= '0;
+    end else begin
+      win_pending  <= evaluate && any_win;
+      move_pending <= evaluate && all_out;
+      win_index    <= win_select;
+    end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)              hunting <= 1'b1;
+    else if (win_pending)    hunting <= 1'b0;
+    else if (return_pending) hunting <= 1'b1;
+
+  // ---------------------------------------------------------------------------
+  // Symbol extraction
+  // ---------------------------------------------------------------------------
+  // A header is taken together with symbol 0. The offset then grows by two, and a
+  // cycle with the offset at 8 or more is a bubble that takes no bits.
+  logic       block_skp, skp_end_seen;
+  logic [3:0] parse_offset;
+  logic       header_due;
+  logic [4:0] symbol_index;
+  logic       block_last;
+  logic       extract_valid, extract_header;
+  logic [9:0] extract_bits;
+  logic [4:0] extract_index;
+
+  assign block_last = block_skp ? ((symbol_index[1:0] == 2'd3 && skp_end_seen)
+                                   || symbol_index == 5'd23)
+                                : symbol_index == 5'd15;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      parse_offset   <= '0;
+      header_due     <= 1'b0;
+      symbol_index   <= '0;
+      extract_valid  <= 1'b0;
+      extract_header <= 1'b0;
+      extract_bits   <= '0;
+      extract_index  <= '0;
+    end else begin
+      extract_valid <= 1'b0;
+      if (win_pending) begin
+        parse_offset <= {1'b0, hunt_select} + {1'b0, win_index};
+        header_due   <= 1'b1;
+        symbol_index <= '0;
+      end else if (!hunting) begin
+        if (parse_offset[3]) begin
+          parse_offset[3] <= 1'b0;
+        end else begin
+          extract_valid  <= 1'b1;
+          extract_header <= header_due;
+          extract_bits   <= window[32'(parse_offset[2:0]) +: 10];
+          extract_index  <= symbol_index;
+          if (header_due) begin
+            parse_offset <= parse_offset + 4'd2;
+            header_due   <= 1'b0;
+            symbol_index <= 5'd1;
+          end else begin
+            header_due   <= block_last;
+            symbol_index <= block_last ? 5'd0 : symbol_index + 5'd1;
+          end
+        end
+      end
+    end
+
+  // ---------------------------------------------------------------------------
+  // Symbol classification
+  // ---------------------------------------------------------------------------
+  logic [7:0] symbol;
+  logic       decode_valid, decode_header;
+  logic [1:0] decode_sync;
+  logic [4:0] decode_index;
+  logic [7:0] decode_symbol;
+  logic       decode_exact, decode_one_off;
+
+  assign symbol = extract_header ? extract_bits[9:2] : extract_bits[7:0];
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      decode_valid   <= 1'b0;
+      decode_header  <= 1'b0;
+      decode_sync    <= '0;
+      decode_index   <= '0;
+      decode_symbol  <= '0;
+      decode_exact   <= 1'b0;
+      decode_one_off <= 1'b0;
+    end else begin
+      decode_valid   <= extract_valid;
+      decode_header  <= extract_header;
+      decode_sync    <= extract_bits[1:0];
+      decode_index   <= extract_index;
+      decode_symbol  <= symbol;
+      decode_exact   <= symbol == SYM_SKP;
+      decode_one_off <= $countones(symbol ^ SYM_SKP) == 1;
+    end
+
+  // ---------------------------------------------------------------------------
+  // Block decode
+  // ---------------------------------------------------------------------------
+  logic       header_valid;
+  logic [1:0] block_sync;
+  logic       block_header_error, block_os_header;
+  logic       word_exact, word_one_off, first_exact, first_one_off;
+  logic       skp_decision, word_skp, word_done;
+
+  assign header_valid       = decode_sync[0] ^ decode_sync[1];
+  assign block_header_error = block_sync[0] == block_sync[1];
+  assign block_os_header    = block_sync == HDR_OS;
+
+  // First word within one bit of AAAAAAAA
+  assign first_exact   = (decode_index == 5'd0) ? decode_exact
+                                               : word_exact && decode_exact;
+  assign first_one_off = (decode_index == 5'd0) ? decode_one_off
+                                               : (word_one_off && decode_exact)
+                                                 || (word_exact && decode_one_off);
+
+  assign skp_decision = block_os_header ? (first_exact || first_one_off)
+                                        : (block_header_error && first_exact);
+
+  assign word_done = decode_valid && decode_index[1:0] == 2'd3;
+  assign word_skp  = (decode_index == 5'd3) ? skp_decision : block_skp;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      block_sync   <= '0;
+      block_skp    <= 1'b0;
+      skp_end_seen <= 1'b0;
+      word_exact   <= 1'b0;
+      word_one_off <= 1'b0;
+    end else if (decode_valid) begin
+      word_exact   <= first_exact;
+      word_one_off <= first_one_off;
+      if (decode_header) begin
+        block_sync   <= decode_sync;
+        skp_end_seen <= 1'b0;
+      end
+      if (decode_index == 5'd3)
+        block_skp <= skp_decision;
+      if (decode_index[1:0] == 2'd0 && decode_index != 5'd0 && decode_index <= 5'd16
+          && !decode_exact && !decode_one_off)
+        skp_end_seen <= 1'b1;
+    end
+
+  // ---------------------------------------------------------------------------
+  // VERIFY and LOCKED header accounting
+  // ---------------------------------------------------------------------------
+  logic [4:0] verify_count;
+  logic       last_invalid;
+  logic [5:0] loss_count;
+  logic [2:0] loss_errors;
+  logic       block_emit;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      locked         <= 1'b0;
+      block_emit     <= 1'b0;
+      return_pending <= 1'b0;
+      verify_count   <= '0;
+      last_invalid   <= 1'b0;
+      loss_count     <= '0;
+      loss_errors    <= '0;
+    end else begin
+      return_pending <= 1'b0;
+      if (win_pending) begin
+        verify_count <= '0;
+        last_invalid <= 1'b0;
+      end else if (decode_valid && decode_header) begin
+        if (!locked) begin
+          block_emit <= 1'b0;
+          if (header_valid) begin
+            last_invalid <= 1'b0;
+            if (verify_count == 5'(VERIFY_VALID - 1)) begin
+              locked      <= 1'b1;
+              block_emit  <= 1'b1;
+              loss_count  <= '0;
+              loss_errors <= '0;
+            end else begin
+              verify_count <= verify_count + 5'd1;
+            end
+          end else if (last_invalid) begin
+            return_pending <= 1'b1;
+          end else begin
+            last_invalid <= 1'b1;
+          end
+        end else if (!header_valid && loss_errors == 3'(LOSS_INVALID - 1)) begin
+          locked         <= 1'b0;
+          block_emit     <= 1'b0;
+          return_pending <= 1'b1;
+        end else begin
+          block_emit  <= 1'b1;
+          loss_count  <= loss_count + 6'd1;
+          loss_errors <= (loss_count == 6'(LOSS_WINDOW - 1)) ? 3'd0
+                                                              : loss_errors + 3'(!header_valid);
+        end
+      end
+    end
+
+  // ---------------------------------------------------------------------------
+  // Word assembly
+  // ---------------------------------------------------------------------------
+  logic [23:0] word_buffer;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      word_buffer <= '0;
+      word_valid  <= 1'b0;
+      word        <= '0;
+    end else begin
+      word_valid <= word_done && block_emit;
+      if (decode_valid)
+        word_buffer <= {decode_symbol, word_buffer[23:8]};
+      if (word_done && block_emit) begin
+        word[31:0]            <= {decode_symbol, word_buffer};
+        word[TAG_BLOCK_START] <= decode_index == 5'd3;
+        word[TAG_OS]          <= word_skp || block_os_header;
+        word[TAG_SKP]         <= word_skp;
+        word[TAG_HDR_ERR]     <= block_header_error;
+      end
+    end
+
+endmodule
