@@ -1,0 +1,744 @@
+# ============================================================================
+# check.py : checks harness logs against the reference model
+# ============================================================================
+
+import argparse
+import json
+import os
+import sys
+from bisect import bisect_left, bisect_right
+
+from .constants import (
+    ALIGN_WINDOW, FS_PER_NS, LREG_ALIGN_MISSES, LREG_BIT_ERRORS, LREG_BLOCK_ERRORS,
+    LREG_COMPARED_HI, LREG_COMPARED_LO, LREG_EB_MAX_FILL, LREG_HEADER_ERRORS,
+    LREG_SKP_DELETED, LREG_SYNC_LOSSES, LREG_WORD_ERRORS, NUM_LANES, STATE_IN_SYNC,
+    WORDS_PER_BLOCK, group_of,
+)
+from .lanepath import compare, lane_content, periodic_miss
+from .logs import LogError, parse_aligned_log, parse_events_log, parse_host_log
+from .patterns import Pattern
+from .traffic import GroupClock, LaneLayout
+
+WORD_NS = 130 / 4 / 1.2
+CROSS_LANE_SPREAD_WORDS = 2 * ALIGN_WINDOW + 8
+POP_MAX_NS = 2500.0
+LOCK_EVENT_SLACK_NS = 500.0
+COMMAND_SLACK_NS = 2000.0
+LOCKED_STATES = (3, 4, 5, 6)
+UNKNOWN_LOCK_STATES = (0, 3, 4, 5, 6)
+
+
+class Results:
+    def __init__(self, stream=sys.stdout):
+        self.passed = 0
+        self.failed = 0
+        self.stream = stream
+        self.failures = []
+
+    def record(self, ok, name, detail=""):
+        if ok:
+            self.passed += 1
+        else:
+            self.failed += 1
+            self.failures.append(name)
+        text = "%s %s" % ("PASS" if ok else "FAIL", name)
+        if detail:
+            text += ": " + detail
+        print(text, file=self.stream)
+        return ok
+
+    def summary(self):
+        print("%d passed, %d failed" % (self.passed, self.failed), file=self.stream)
+
+
+class StateTrack:
+    """Lane state over time from events.log, DISABLED before the first event."""
+
+    def __init__(self, changes):
+        self.times = [time for time, _ in changes]
+        self.states = [state for _, state in changes]
+
+    def at(self, time):
+        index = bisect_right(self.times, time) - 1
+        return self.states[index] if index >= 0 else 0
+
+    def changes_between(self, start, end):
+        first = bisect_right(self.times, start)
+        last = bisect_right(self.times, end)
+        return list(zip(self.times[first:last], self.states[first:last]))
+
+    def leaves(self):
+        previous = 0
+        result = []
+        for time, state in zip(self.times, self.states):
+            if previous == STATE_IN_SYNC and state != STATE_IN_SYNC:
+                result.append(time)
+            previous = state
+        return result
+
+    def entries(self):
+        previous = 0
+        result = []
+        for time, state in zip(self.times, self.states):
+            if previous != STATE_IN_SYNC and state == STATE_IN_SYNC:
+                result.append(time)
+            previous = state
+        return result
+
+
+class Checker:
+    def __init__(self, directory, stream=sys.stdout):
+        self.directory = directory
+        self.results = Results(stream)
+
+    def path(self, name):
+        return os.path.join(self.directory, name)
+
+    # ------------------------------------------------------------------------
+    # Inputs
+    # ------------------------------------------------------------------------
+    def load_inputs(self):
+        with open(self.path("case.json")) as handle:
+            self.case = json.load(handle)
+        with open(self.path("expect.json")) as handle:
+            self.expect = json.load(handle)
+        with open(self.path("host.txt")) as handle:
+            self.host_lines = [line.strip() for line in handle if line.strip()]
+        self.length = self.case["pattern_length"]
+        self.lanes = self.expect["lanes"]
+        self.params = self.expect["scenario"]["expect"]
+        self.clocks = [GroupClock.from_json(group) for group in self.case["groups"]]
+        self.layouts = [LaneLayout.from_json(layout) for layout in self.expect["layouts"]]
+        self.patterns = [Pattern.from_json(pattern) for pattern in self.expect["patterns"]]
+        self.predictions = {int(lane): value for lane, value in self.expect["predictions"].items()}
+        self.bits = []
+        for lane in range(NUM_LANES):
+            with open(self.path("lane_%02d.bits" % lane), "rb") as handle:
+                self.bits.append(handle.read())
+
+    def load_logs(self):
+        self.host = self.aligned = self.events = None
+        try:
+            self.host = parse_host_log(self.path("host.log"))
+            self.base = self.command_base()
+            self.results.record(True, "host.log readable", "%d entries" % len(self.host))
+        except LogError as error:
+            self.host = None
+            self.results.record(False, "host.log readable", str(error))
+        try:
+            self.aligned = parse_aligned_log(self.path("aligned.log"), self.length)
+            self.results.record(True, "aligned.log readable",
+                                "%d output words" % len(self.aligned))
+        except LogError as error:
+            self.results.record(False, "aligned.log readable", str(error))
+        try:
+            self.events = parse_events_log(self.path("events.log"))
+            self.results.record(True, "events.log readable")
+        except LogError as error:
+            self.results.record(False, "events.log readable", str(error))
+
+    def command_base(self):
+        kinds = [line.split() for line in self.host_lines]
+        bases = []
+        for base in (0, 1):
+            consistent = True
+            for entry in self.host:
+                index = entry.index - base
+                if not 0 <= index < len(kinds):
+                    consistent = False
+                    break
+                command = kinds[index]
+                if entry.kind in ("rd", "lost", "timeout"):
+                    good = command[0] in ("rd", "hammer_rd")
+                elif entry.kind == "wr":
+                    good = command[0] in ("wr", "wrfix")
+                elif entry.kind == "fault":
+                    good = True
+                else:
+                    good = command[0] == entry.kind
+                if good and entry.address is not None and len(command) > 1:
+                    good = int(command[1], 16) == entry.address
+                if not good:
+                    consistent = False
+                    break
+            if consistent:
+                bases.append(base)
+        if len(bases) != 1:
+            raise LogError("host.log command indices do not follow host.txt")
+        return bases[0]
+
+    # ------------------------------------------------------------------------
+    # Host command helpers
+    # ------------------------------------------------------------------------
+    def entries_of(self, command):
+        return [entry for entry in self.host if entry.index - self.base == command]
+
+    def command_time(self, command):
+        times = [entry.time for entry in self.entries_of(command)]
+        return max(times) if times else None
+
+    def log_end(self):
+        ends = [0.0]
+        if self.aligned:
+            ends.append(self.aligned[-1].time)
+        if self.events:
+            ends.append(self.events.last_time)
+        if self.host:
+            ends.append(max(entry.time for entry in self.host))
+        return max(ends)
+
+    # ------------------------------------------------------------------------
+    # Model content
+    # ------------------------------------------------------------------------
+    def build_contents(self):
+        self.contents = {}
+        self.word_times = {}
+        mismatched = []
+        for lane in range(NUM_LANES):
+            clock = self.clocks[group_of(lane)]
+            content = lane_content(self.bits[lane], self.layouts[lane], clock,
+                                   self.case["lane_bits"][lane])
+            if content.digest() != self.expect["content_digests"][lane]:
+                mismatched.append(lane)
+            self.contents[lane] = content
+            self.word_times[lane] = [clock.bit_end_fs(bit) / FS_PER_NS
+                                     for bit in content.end_bits]
+        self.results.record(not mismatched, "lane bits match the model's expectations",
+                            "lanes %s differ" % mismatched if mismatched else "")
+
+    def check_host_complete(self):
+        faults = [entry.label for entry in self.host if entry.kind == "fault"]
+        self.results.record(not faults, "no bridge faults in host.log",
+                            "%d, first %s" % (len(faults), faults[0]) if faults else "")
+        timeouts = [entry.index - self.base for entry in self.host if entry.kind == "timeout"]
+        self.results.record(not timeouts, "no host request timed out",
+                            "%d, first command %d" % (len(timeouts), timeouts[0])
+                            if timeouts else "")
+        allowed = {expectation["cmd"]: expectation.get("lost_allowed", 0)
+                   for expectation in self.expect["expectations"]
+                   if expectation["kind"] == "hammer"}
+        lost = {}
+        for entry in self.host:
+            if entry.kind == "lost":
+                lost[entry.index - self.base] = lost.get(entry.index - self.base, 0) + 1
+        excess = [command for command, count in lost.items() if count > allowed.get(command, 0)]
+        self.results.record(not excess, "requests lost only in a host-domain reset",
+                            "commands %s" % excess if excess else "%d lost" % sum(lost.values()))
+        logged = {entry.index - self.base for entry in self.host if entry.kind in ("rd", "wr")}
+        missing = [index for index, line in enumerate(self.host_lines)
+                   if line.split()[0] in ("rd", "wr", "wrfix", "hammer_rd")
+                   and index not in logged]
+        self.results.record(not missing, "every host command completed",
+                            "%d missing, first %s" % (len(missing), missing[:1]) if missing else
+                            "%d commands" % len(self.host_lines))
+
+    # ------------------------------------------------------------------------
+    # Aligned words against the model
+    # ------------------------------------------------------------------------
+    def check_aligned_words(self):
+        lines = self.aligned
+        low, high = (value * 1000.0 for value in self.params["latency_us"])
+        self.matched = {lane: [-1] * len(lines) for lane in range(NUM_LANES)}
+        self.shifted = {lane: [False] * len(lines) for lane in range(NUM_LANES)}
+
+        for lane in range(NUM_LANES):
+            bit = 1 << lane
+            in_sync = [index for index, line in enumerate(lines) if line.mask & bit]
+            name = "lane %d aligned words" % lane
+            if lane not in self.lanes:
+                self.results.record(not in_sync, name,
+                                    "disabled lane in sync on %d words" % len(in_sync)
+                                    if in_sync else "disabled, never in sync")
+                continue
+            stretches = []
+            for index in in_sync:
+                if stretches and stretches[-1][1] == index - 1:
+                    stretches[-1][1] = index
+                else:
+                    stretches.append([index, index])
+            problems = []
+            verified = 0
+            for first, last in stretches:
+                problem = self.match_stretch(lane, first, last, low, high)
+                if problem:
+                    problems.append(problem)
+                else:
+                    verified += last - first + 1
+            if self.predictions.get(lane, {}).get("aligned") and not stretches:
+                problems.append("never in sync")
+            detail = ("%d words in %d stretches" % (verified, len(stretches)) if not problems
+                      else "; ".join(problems[:3]))
+            self.results.record(not problems, name, detail)
+
+    def match_stretch(self, lane, first, last, low, high):
+        lines = self.aligned
+        length = self.length
+        content = self.contents[lane]
+        times = self.word_times[lane]
+        count = last - first + 1
+        start = lines[first]
+        if start.gen != 0:
+            return "in sync from generator address %d at %.0f ns" % (start.gen, start.time)
+
+        candidates = []
+        for index in range(bisect_left(times, start.time - high),
+                           bisect_right(times, start.time - low)):
+            if content.content[index] < 0 or content.content[index] % length != start.gen:
+                continue
+            if index + count > len(times):
+                continue
+            if all(low <= lines[first + step].time - times[index + step] <= high
+                   for step in range(count)):
+                candidates.append((start.time - times[index], index))
+        if not candidates:
+            return ("no model word at pattern address %d within %.0f..%.0f ns before "
+                    "%.0f ns" % (start.gen, low, high, start.time))
+        if len(candidates) > 1:
+            return ("stretch at %.0f ns matches %d pattern periods (latencies %s ns)"
+                    % (start.time, len(candidates),
+                       ", ".join("%.0f" % latency for latency, _ in candidates)))
+        origin = candidates[0][1]
+
+        shift_line = None
+        discontinuity = None
+        for step in range(count):
+            index = origin + step
+            line = lines[first + step]
+            model = content.words[index]
+            if line.words[lane] != model:
+                return ("word at %.0f ns is %09x, model %09x (content %d)"
+                        % (line.time, line.words[lane], model, content.content[index]))
+            self.matched[lane][first + step] = index
+            if step and discontinuity is None and (
+                    content.content[index] < 0
+                    or content.content[index] != content.content[index - 1] + 1):
+                discontinuity = step
+            position = content.content[index]
+            if position >= 0 and position % length != line.gen and shift_line is None:
+                if discontinuity is None:
+                    return ("pattern address %d at %.0f ns under generator address %d"
+                            % (position % length, line.time, line.gen))
+                shift_line = step
+            if shift_line is not None:
+                self.shifted[lane][first + step] = True
+        if shift_line is not None and count - shift_line > 2 * length + 8:
+            return ("still in sync %d words after its content shifted at %.0f ns"
+                    % (count - shift_line, lines[first + shift_line].time))
+        return None
+
+    def check_generator_steps(self):
+        bad = 0
+        for before, after in zip(self.aligned, self.aligned[1:]):
+            if before.mask and after.mask and after.gen != (before.gen + 1) % self.length:
+                bad += 1
+        self.results.record(not bad, "generator address steps by one while lanes are in sync",
+                            "%d breaks" % bad if bad else "")
+
+    def check_cross_lane(self):
+        limit = CROSS_LANE_SPREAD_WORDS * WORD_NS
+        worst = 0.0
+        where = None
+        for index, line in enumerate(self.aligned):
+            times = [self.word_times[lane][self.matched[lane][index]]
+                     for lane in self.lanes
+                     if self.matched[lane][index] >= 0 and not self.shifted[lane][index]]
+            if len(times) > 1 and max(times) - min(times) > worst:
+                worst = max(times) - min(times)
+                where = line.time
+        self.results.record(worst <= limit, "in-sync lanes of each output word were sent together",
+                            "largest spread %.0f ns%s, limit %.0f ns"
+                            % (worst, " at %.0f ns" % where if where else "", limit))
+
+    # ------------------------------------------------------------------------
+    # Counters
+    # ------------------------------------------------------------------------
+    def lane_increments(self, lane):
+        """Per output word: compared, bit errors, word error, block error, align miss."""
+        lines = self.aligned
+        pattern = self.patterns[lane]
+        alignment = pattern.alignment_block
+        bit = 1 << lane
+        content = self.contents[lane]
+        rows = []
+        mismatches = []
+        for index, line in enumerate(lines):
+            if not line.mask & bit:
+                rows.append((0, 0, 0, 0, 0))
+                mismatches.append(None)
+                continue
+            matched = self.matched[lane][index]
+            word = content.words[matched] if matched >= 0 else line.words[lane]
+            bits, mismatch = compare(word, pattern.word36(line.gen))
+            mismatches.append(mismatch)
+            block_error = 0
+            align_miss = 0
+            if line.gen % WORDS_PER_BLOCK == WORDS_PER_BLOCK - 1 and index >= 3:
+                window = range(index - 3, index + 1)
+                if all(mismatches[step] is not None
+                       and lines[step].gen == line.gen - (index - step) for step in window):
+                    block_error = int(any(mismatches[step] for step in window))
+                    if line.gen == WORDS_PER_BLOCK - 1:
+                        words = [content.words[self.matched[lane][step]]
+                                 if self.matched[lane][step] >= 0 else lines[step].words[lane]
+                                 for step in window]
+                        align_miss = int(periodic_miss(words, alignment))
+            rows.append((1, bits, int(mismatch), block_error, align_miss))
+        return rows
+
+    def check_counters(self):
+        snapshots = self.expect["snapshot_commands"]
+        clears = self.expect["clear_commands"]
+        self.results.record(len(self.events.snapshots) == len(snapshots),
+                            "one SNAPSHOT event per snapshot write",
+                            "%d events, %d writes" % (len(self.events.snapshots), len(snapshots)))
+        self.results.record(len(self.events.clears) == len(clears),
+                            "one CLEAR event per counter-clear write",
+                            "%d events, %d writes" % (len(self.events.clears), len(clears)))
+        for number, command in enumerate(snapshots):
+            written = self.command_time(command)
+            previous = self.command_time(command - 1) if command else 0.0
+            if number >= len(self.events.snapshots) or written is None:
+                self.results.record(False, "snapshot %d time" % number, "no event or no write")
+                continue
+            snapshot_time = self.events.snapshots[number]
+            self.results.record(previous is not None and previous <= snapshot_time <= written,
+                                "snapshot %d event lies within its write" % number,
+                                "event %.0f ns, write done %.0f ns" % (snapshot_time, written))
+
+        # Join instants are not set by the traffic, so the words counted are the
+        # in-sync words of aligned.log after the last CLEAR and before the SNAPSHOT.
+        times = [line.time for line in self.aligned]
+        rows = {lane: self.lane_increments(lane) for lane in self.lanes}
+        for expectation in self.expect["expectations"]:
+            if expectation.get("kind") != "counters":
+                continue
+            lane = expectation["lane"]
+            number = expectation["snapshot"]
+            name = "lane %d counters at snapshot %d" % (lane, number)
+            data = self.counter_words(expectation["cmd"], expectation["count"])
+            if None in data or number >= len(self.events.snapshots):
+                self.results.record(False, name, "counter read or snapshot missing")
+                continue
+            snapshot_time = self.events.snapshots[number]
+            clear_times = [time for time in self.events.clears if time < snapshot_time]
+            clear_time = clear_times[-1] if clear_times else -1.0
+            first = bisect_right(times, clear_time)
+            last = bisect_left(times, snapshot_time)
+            sums = [0] * 5
+            for row in rows[lane][first:last]:
+                for field in range(5):
+                    sums[field] += row[field]
+            track = StateTrack(self.events.lane[lane])
+            losses = sum(1 for time in track.leaves() if clear_time < time < snapshot_time)
+            model = {"BIT_ERRORS": sums[1], "WORD_ERRORS": sums[2], "BLOCK_ERRORS": sums[3],
+                     "WORDS_COMPARED": sums[0], "ALIGN_MISSES": sums[4], "SYNC_LOSSES": losses}
+            device = {"BIT_ERRORS": data[LREG_BIT_ERRORS],
+                      "WORD_ERRORS": data[LREG_WORD_ERRORS],
+                      "BLOCK_ERRORS": data[LREG_BLOCK_ERRORS],
+                      "WORDS_COMPARED": data[LREG_COMPARED_LO]
+                      | (data[LREG_COMPARED_HI] & 0xFFFF) << 32,
+                      "ALIGN_MISSES": data[LREG_ALIGN_MISSES],
+                      "SYNC_LOSSES": data[LREG_SYNC_LOSSES]}
+            differ = ["%s %d, model %d" % (key, device[key], model[key])
+                      for key in model if device[key] != model[key]]
+            self.results.record(not differ, name,
+                                "; ".join(differ) if differ else
+                                "%d words, %d bit, %d word, %d block errors"
+                                % (sums[0], sums[1], sums[2], sums[3]))
+
+            header_range, skp_range = self.block_counter_ranges(lane, track, clear_time,
+                                                                snapshot_time)
+            for label, value, (low, high) in (
+                    ("HEADER_ERRORS", data[LREG_HEADER_ERRORS], header_range),
+                    ("SKP_DELETED", data[LREG_SKP_DELETED], skp_range)):
+                self.results.record(low <= value <= high,
+                                    "lane %d %s at snapshot %d" % (lane, label, number),
+                                    "%d, model %d..%d" % (value, low, high))
+            limit = self.params["eb_max_fill"]
+            fill = data[LREG_EB_MAX_FILL]
+            self.results.record(fill <= limit,
+                                "lane %d EB_MAX_FILL at snapshot %d" % (lane, number),
+                                "%d words, limit %d" % (fill, limit))
+
+    def counter_words(self, command, count):
+        """Lane registers from one burst read, or from single reads in a row."""
+        entries = [entry for entry in self.entries_of(command) if entry.kind == "rd"]
+        if entries and len(entries[0].data) >= count:
+            return entries[0].data[:count]
+        data = []
+        for offset in range(count):
+            entries = [entry for entry in self.entries_of(command + offset) if entry.kind == "rd"]
+            data.append(entries[0].data[0] if entries and len(entries[0].data) == 1 else None)
+        return data
+
+    def block_counter_ranges(self, lane, track, clear_time, snapshot_time):
+        """Header-error and SKP counts that certainly or possibly fall in the window."""
+        clock = self.clocks[group_of(lane)]
+        ranges = {"header": [0, 0], "skp": [0, 0]}
+        for bit, kind, header_ok in self.contents[lane].blocks:
+            kinds = []
+            if not header_ok:
+                kinds.append("header")
+            if kind == 2:
+                kinds.append("skp")
+            if not kinds:
+                continue
+            sent = clock.bit_end_fs(bit + 33) / FS_PER_NS
+            possible = (sent + POP_MAX_NS > clear_time and sent < snapshot_time
+                        and any(track.at(sent + delta) in UNKNOWN_LOCK_STATES
+                                for delta in (-1000.0, 0.0, 1000.0)))
+            certain = (sent > clear_time and sent + POP_MAX_NS < snapshot_time
+                       and track.at(sent - LOCK_EVENT_SLACK_NS) in LOCKED_STATES
+                       and all(state in LOCKED_STATES for _, state in
+                               track.changes_between(sent - LOCK_EVENT_SLACK_NS,
+                                                     sent + POP_MAX_NS)))
+            for name in kinds:
+                ranges[name][0] += int(certain)
+                ranges[name][1] += int(possible or certain)
+        return tuple(ranges["header"]), tuple(ranges["skp"])
+
+    # ------------------------------------------------------------------------
+    # Disturbances and lane states
+    # ------------------------------------------------------------------------
+    def resolve_time(self, reference, after=None):
+        if reference is None:
+            return self.log_end()
+        if "ns" in reference:
+            return float(reference["ns"])
+        if "cmd" in reference:
+            return self.command_time(reference["cmd"])
+        if "release" in reference:
+            start = self.command_time(reference["after_cmd"])
+            if start is None:
+                return None
+            for time, value in self.events.group_reset[reference["release"]]:
+                if time > start and value == 0:
+                    return time
+            return None
+        raise ValueError("bad time reference %r" % reference)
+
+    def resolve_disturbances(self):
+        self.disturbances = []
+        relock_ns = self.params["relock_us"] * 1000.0
+        for item in self.expect["disturbances"]:
+            start = self.resolve_time(item["start"])
+            end = self.resolve_time(item["end"])
+            ok = start is not None and end is not None
+            self.results.record(ok, "%s located in the logs" % item["reason"],
+                                "%.0f to %.0f ns" % (start, end) if ok else "time not found")
+            if ok:
+                # A reset can act before the harness logs the write's acknowledge.
+                if "cmd" in item["start"]:
+                    start -= COMMAND_SLACK_NS
+                deadline = item.get("deadline_us")
+                until = end + (deadline * 1000.0 if deadline else relock_ns)
+                self.disturbances.append(dict(item, start_ns=start, end_ns=end, until_ns=until))
+
+    def permitted(self, lane, time):
+        return any(lane in item["lanes"] and item["start_ns"] <= time <= item["until_ns"]
+                   for item in self.disturbances)
+
+    def refused_after(self, lane):
+        """Time from which a lane is expected never to be in sync again."""
+        if not self.predictions[lane]["aligned"]:
+            return 0.0
+        times = [item["start_ns"] for item in self.disturbances
+                 if lane in item["lanes"] and not item["relock"]]
+        return min(times) if times else None
+
+    def check_lane_states(self):
+        runs = self.expect["run_commands"]
+        run_time = self.command_time(runs[0]) if runs else None
+        initial_ns = self.params["initial_us"] * 1000.0
+        end = self.log_end()
+        for lane in self.lanes:
+            track = StateTrack(self.events.lane[lane])
+            entries = track.entries()
+            refused = self.refused_after(lane)
+            if refused is not None:
+                late = [time for time in entries if time >= refused]
+                self.results.record(not late, "lane %d stays out of sync as predicted" % lane,
+                                    "in sync at %.0f ns" % late[0] if late else
+                                    "offset %.1f words" % self.predictions[lane]["offset"])
+                if refused == 0.0:
+                    continue
+            if run_time is None:
+                self.results.record(False, "lane %d initial alignment" % lane, "RUN never set")
+                continue
+            first = [time for time in entries if time >= run_time]
+            deadline = run_time + initial_ns
+            self.results.record(bool(first) and first[0] <= deadline,
+                                "lane %d initial alignment" % lane,
+                                "in sync %.1f us after RUN" % ((first[0] - run_time) / 1000)
+                                if first else "never in sync")
+            if not first:
+                continue
+            unexpected = [time for time in track.leaves()
+                          if time > first[0] and not self.permitted(lane, time)]
+            self.results.record(not unexpected, "lane %d stays in sync outside disturbances" % lane,
+                                "left at %.0f ns" % unexpected[0] if unexpected else
+                                "%d permitted exits" % (len(track.leaves())))
+
+        for item in self.disturbances:
+            if not item["relock"]:
+                continue
+            deadline = item["until_ns"]
+            for lane in item["lanes"]:
+                if not self.predictions[lane]["aligned"]:
+                    continue
+                track = StateTrack(self.events.lane[lane])
+                name = "lane %d relock after %s" % (lane, item["reason"])
+                check_time = min(deadline, end)
+                # A later disturbance of the lane cuts the window short.
+                later = [other["start_ns"] for other in self.disturbances
+                         if lane in other["lanes"] and other is not item
+                         and item["end_ns"] < other["start_ns"] <= check_time]
+                if later:
+                    check_time = min(later) - 1.0
+                leaves = [time for time in track.leaves()
+                          if item["start_ns"] <= time <= check_time]
+                back = [time for time in track.entries()
+                        if leaves and leaves[-1] <= time <= check_time]
+                ok = track.at(check_time) == STATE_IN_SYNC
+                if back:
+                    detail = "in sync %.1f us after the end" % ((back[-1] - item["end_ns"]) / 1000)
+                elif not leaves:
+                    detail = "never left"
+                else:
+                    detail = "not back by %.0f ns" % check_time
+                self.results.record(ok, name, detail)
+
+    # ------------------------------------------------------------------------
+    # Register expectations
+    # ------------------------------------------------------------------------
+    def expected_in_sync(self, time):
+        mask = 0
+        care = 0xFFFF
+        runs = [self.command_time(command) for command in self.expect["run_commands"]]
+        settled = runs and runs[0] is not None and time >= runs[0] + self.params["initial_us"] * 1000
+        for lane in range(NUM_LANES):
+            if lane not in self.lanes:
+                continue
+            refused = self.refused_after(lane)
+            if refused is not None and time >= refused:
+                continue
+            if not settled or self.permitted(lane, time):
+                care &= ~(1 << lane)
+                continue
+            mask |= 1 << lane
+        return mask, care
+
+    def check_reads(self):
+        for expectation in self.expect["expectations"]:
+            kind = expectation["kind"]
+            if kind == "counters":
+                continue
+            entries = self.entries_of(expectation["cmd"]) if "cmd" in expectation else []
+            reads = [entry for entry in entries if entry.kind == "rd"]
+            name = expectation.get("what", kind)
+            if kind == "value":
+                if not reads or len(reads[0].data) <= expectation["index"]:
+                    self.results.record(False, name, "no read response")
+                    continue
+                value = reads[0].data[expectation["index"]] & expectation["mask"]
+                self.results.record(value == expectation["value"], name,
+                                    "%x, expected %x" % (value, expectation["value"]))
+            elif kind == "in_sync":
+                if not reads:
+                    self.results.record(False, name, "no read response")
+                    continue
+                mask, care = self.expected_in_sync(reads[0].time)
+                value = reads[0].data[0] & 0xFFFF
+                self.results.record(value & care == mask & care, name,
+                                    "%04x, expected %04x under %04x" % (value, mask, care))
+            elif kind == "hammer":
+                self.check_hammer(expectation, reads, entries)
+            elif kind == "reset_pulses":
+                start = self.command_time(expectation["after_cmd"])
+                until = (self.command_time(expectation["until_cmd"])
+                         if expectation.get("until_cmd") is not None else self.log_end())
+                if start is None or until is None:
+                    self.results.record(False, name, "reset write not in host.log")
+                    continue
+                pulses = sum(1 for time, value in self.events.group_reset[expectation["group"]]
+                             if value == 1 and start - 1000.0 < time <= until)
+                self.results.record(pulses == expectation["count"], name,
+                                    "%d pulses, expected %d" % (pulses, expectation["count"]))
+            else:
+                self.results.record(False, name, "unknown expectation kind %r" % kind)
+
+    def check_hammer(self, expectation, reads, entries):
+        name = expectation["what"]
+        values = [entry.data[0] for entry in reads]
+        lost = sum(1 for entry in entries if entry.kind == "lost")
+        mode = expectation["mode"]
+        if len(values) < 2:
+            self.results.record(False, name, "%d reads answered" % len(values))
+            return
+        if mode == "constant":
+            wrong = [value for value in values if value != expectation["value"]]
+            ok = not wrong and lost <= expectation.get("lost_allowed", 0)
+            detail = "%d reads, %d lost, %d wrong" % (len(values), lost, len(wrong))
+        elif mode == "old_then_default":
+            mask = expectation["mask"]
+            masked = [value & mask for value in values]
+            allowed = all(value in (expectation["old"], expectation["default"]) for value in masked)
+            if expectation["default"] in masked:
+                first_default = masked.index(expectation["default"])
+                monotonic = all(value == expectation["default"] for value in masked[first_default:])
+            else:
+                monotonic = False
+            ok = allowed and monotonic and not lost
+            detail = "%d reads, old %d, default %d" % (
+                len(values), masked.count(expectation["old"]), masked.count(expectation["default"]))
+        elif mode == "pulse":
+            levels = [(value >> expectation["bit"]) & 1 for value in values]
+            rises = sum(1 for before, after in zip([0] + levels, levels) if after and not before)
+            ok = rises == 1 and levels[-1] == 0 and not lost
+            detail = "%d reads, %d in reset, %d pulses" % (len(levels), sum(levels), rises)
+        else:
+            ok = False
+            detail = "unknown mode %r" % mode
+        self.results.record(ok, name, detail)
+
+    # ------------------------------------------------------------------------
+    # Run
+    # ------------------------------------------------------------------------
+    def run(self):
+        try:
+            self.load_inputs()
+        except (OSError, ValueError, KeyError) as error:
+            self.results.record(False, "case inputs", str(error))
+            self.results.summary()
+            return 1
+        self.results.record(True, "case inputs", "%s, seed %d" % (self.case["name"], self.case["seed"]))
+        self.load_logs()
+        try:
+            self.build_contents()
+            if self.host is not None:
+                self.check_host_complete()
+            if self.aligned is not None:
+                self.check_aligned_words()
+                self.check_generator_steps()
+                self.check_cross_lane()
+            if self.host is not None and self.events is not None:
+                self.resolve_disturbances()
+                self.check_lane_states()
+                self.check_reads()
+                if self.aligned is not None:
+                    self.check_counters()
+        except Exception as error:  # a crash is reported as a failed check
+            self.results.record(False, "checker completed", "%s: %s" % (type(error).__name__, error))
+        self.results.summary()
+        return 0 if self.results.failed == 0 else 1
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(prog="manresa_model.check")
+    parser.add_argument("--case-dir", required=True)
+    arguments = parser.parse_args(argv)
+    return Checker(arguments.case_dir).run()
+
+
+if __name__ == "__main__":
+    sys.exit(main())

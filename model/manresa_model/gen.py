@@ -1,0 +1,118 @@
+# ============================================================================
+# gen.py : pin-level test case generator
+# ============================================================================
+"""Scenario file (JSON), keys with defaults in brackets:
+
+  name, seed, pattern_length, sim_end_us     required, plus an optional description
+  lanes                 enabled lanes [all 16]
+  pattern_mode          "shared" body with per-lane alignment blocks, or "lane" [shared]
+  os_blocks             ordered-set blocks per pattern [0]
+  skp_interval          pattern blocks between SKP sets [32]
+  skp_lane_debt         bound in symbols of a lane's SKP lengths against its
+                        group's, 0 gives every lane its group's lengths [8]
+  skp_lane_change       chance that a lane departs from its group's length at a set [1]
+  skew_symbols          16 content offsets, or {"spread": S, "extremes": [a, b]}
+  start_block           pattern block at the virtual stream start [random]
+  groups                4 x {"ppm", "phase_ps", "gaps": [{"start_us", "length_us" or
+                        "blocks", "kind": "drop"|"pause", "align": "mid_block"|"lock_safe"}]}
+  bit_error_rate        random errors per bit [0]
+  errors                [{"kind": header|skp_header|skp_symbol|skp_end|align_block|data,
+                        "lane", "at_us", "bit", "symbol", "bits", "count"}]
+  skp_force             [{"lane", "at_us", "count", "symbols"}]
+  host                  steps {"op", "at_us"}: configure, run, stop, snapshot, clear,
+                        status, pattern_length, write, read, wait, soft_reset
+  expect                {"latency_us", "eb_max_fill", "relock_us", "initial_us",
+                        "realign_us", "error_flags"}
+"""
+
+import argparse
+import json
+import os
+import sys
+
+from .constants import (
+    FS_PER_NS, NUM_LANES, REF_CLK_PERIOD_FS, USB_CLK_PERIOD_FS,
+)
+from .scenario import build_case, load_scenario
+
+MODEL_VERSION = 1
+
+
+def case_json(case):
+    return {
+        "name": case.scenario["name"],
+        "seed": case.seed,
+        "pattern_length": case.length,
+        "sim_end_ns": case.sim_end_fs // FS_PER_NS,
+        "groups": [clock.to_json() for clock in case.clocks],
+        "ref_clk_period_fs": REF_CLK_PERIOD_FS,
+        "usb_clk_period_fs": USB_CLK_PERIOD_FS,
+        "lanes_enabled": case.lanes,
+        "lane_bits": case.nbits,
+        "model_version": MODEL_VERSION,
+    }
+
+
+def expect_json(case):
+    random_errors = sum(1 for error in case.errors if error["kind"] == "random")
+    return {
+        "model_version": MODEL_VERSION,
+        "scenario": case.scenario,
+        "lanes": case.lanes,
+        "patterns": [pattern.to_json() for pattern in case.patterns],
+        "layouts": [layout.to_json() for layout in case.layouts],
+        "skews": case.skews,
+        "predictions": {str(lane): value for lane, value in case.predictions.items()},
+        "disturbances": case.disturbances,
+        "expectations": case.program.expectations,
+        "run_commands": case.run_commands,
+        "snapshot_commands": case.snapshot_commands,
+        "clear_commands": case.clear_commands,
+        "reset_commands": case.reset_commands,
+        "host_commands": len(case.program.lines),
+        "content_digests": [content.digest() for content in case.contents],
+        "random_errors": random_errors,
+        "targeted_errors": [error for error in case.errors if error["kind"] != "random"],
+    }
+
+
+def write_case(case, directory):
+    os.makedirs(directory, exist_ok=True)
+    with open(os.path.join(directory, "case.json"), "w") as handle:
+        json.dump(case_json(case), handle, indent=1)
+        handle.write("\n")
+    for lane in range(NUM_LANES):
+        with open(os.path.join(directory, "lane_%02d.bits" % lane), "wb") as handle:
+            handle.write(bytes(case.bits[lane][:case.nbits[lane] // 8]))
+    with open(os.path.join(directory, "host.txt"), "w") as handle:
+        handle.write(case.program.text())
+    with open(os.path.join(directory, "expect.json"), "w") as handle:
+        json.dump(expect_json(case), handle, indent=1)
+        handle.write("\n")
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(prog="manresa_model.gen")
+    parser.add_argument("--scenario", required=True)
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args(argv)
+
+    try:
+        case = build_case(load_scenario(arguments.scenario))
+    except (ValueError, KeyError) as error:
+        print("gen: %s: %s" % (arguments.scenario, error), file=sys.stderr)
+        return 1
+    if case.problems:
+        for problem in case.problems:
+            print("gen: %s" % problem, file=sys.stderr)
+        return 1
+    write_case(case, arguments.out)
+    print("gen: %s: %d lanes, %d host commands, %d random and %d targeted errors"
+          % (case.scenario["name"], len(case.lanes), len(case.program.lines),
+             sum(1 for error in case.errors if error["kind"] == "random"),
+             sum(1 for error in case.errors if error["kind"] != "random")))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,588 @@
+# ============================================================================
+# scenario.py : scenario loading and case construction
+# ============================================================================
+
+import json
+import random
+from bisect import bisect_left
+
+from .constants import (
+    BLOCK_BITS, EB_FILL_LIMIT, FS_PER_NS, FS_PER_US, HANDSHAKE_OUT_OF_SYNC, HANDSHAKE_READY,
+    ID_VALUE, LANES_PER_GROUP, NUM_GROUPS, NUM_LANES, PATTERN_LENGTH_RESET,
+    REG_ALIGN_STATUS, REG_CONTROL, REG_ERROR_FLAGS, REG_GROUP_STATUS,
+    REG_HANDSHAKE, REG_ID, REG_LANE_ENABLE, REG_LANE_IN_SYNC, REG_PATTERN_LENGTH,
+    REG_PATTERN_SELECT, REG_PATTERN_TAGS, REG_SOFT_RESET, REG_VERSION,
+    REG_WARNING_LEVEL, SOFT_RESET_CORE, SOFT_RESET_GROUP0, SOFT_RESET_HOST,
+    SOFT_RESET_SDRAM, VERSION_VALUE, WARNING_LEVEL_RESET, WORDS_PER_BLOCK,
+    group_of,
+)
+from .hostcmd import HostProgram
+from .lanepath import content_position, lane_content, predict_alignment, signed_offset
+from .patterns import build_patterns, check_length
+from .traffic import (
+    Gap, GroupClock, apply_errors, generate_lane, group_skp_lengths,
+    random_error_positions, skp_bits, ui_for_ppm,
+)
+
+DEFAULTS = {
+    "pattern_mode": "shared",
+    "os_blocks": 0,
+    "skp_interval": 32,
+    "skp_lane_debt": 8,
+    "skp_lane_change": 1.0,
+    "skew_symbols": {"spread": 16},
+    "bit_error_rate": 0.0,
+    "errors": [],
+    "skp_force": [],
+    "host": [],
+    "expect": {},
+}
+EXPECT_DEFAULTS = {
+    "latency_us": [0.0, 3.3],
+    "eb_max_fill": EB_FILL_LIMIT,
+    "relock_us": 100.0,
+    "initial_us": 100.0,
+    "realign_us": 60.0,
+    "error_flags": 0,
+}
+KNOWN_KEYS = set(DEFAULTS) | {"name", "seed", "pattern_length", "lanes", "sim_end_us",
+                              "groups", "start_block", "description"}
+REJOIN_SETTLE_US = 20.0
+ERROR_KINDS = ("header", "skp_header", "skp_symbol", "skp_end", "align_block", "data")
+DOMAINS = ("core", "sdram", "host", "group")
+
+
+def load_scenario(path):
+    with open(path) as handle:
+        scenario = json.load(handle)
+    unknown = set(scenario) - KNOWN_KEYS
+    if unknown:
+        raise ValueError("unknown scenario keys: %s" % ", ".join(sorted(unknown)))
+    for key in ("name", "seed", "pattern_length", "sim_end_us", "host"):
+        if key not in scenario:
+            raise ValueError("scenario needs %r" % key)
+    merged = dict(DEFAULTS)
+    merged.update(scenario)
+    expect = dict(EXPECT_DEFAULTS)
+    expect.update(scenario.get("expect", {}))
+    merged["expect"] = expect
+    merged.setdefault("lanes", list(range(NUM_LANES)))
+    merged.setdefault("groups", [{} for _ in range(NUM_GROUPS)])
+    if len(merged["groups"]) != NUM_GROUPS:
+        raise ValueError("scenario needs four groups")
+    check_length(merged["pattern_length"])
+    return merged
+
+
+def sub_rng(seed, name):
+    return random.Random("%d/%s" % (seed, name))
+
+
+class Case:
+    """Everything the generator writes and the checker reads back."""
+
+    def __init__(self, scenario):
+        self.scenario = scenario
+        self.seed = scenario["seed"]
+        self.length = scenario["pattern_length"]
+        self.lanes = sorted(scenario["lanes"])
+        self.sim_end_fs = int(scenario["sim_end_us"] * FS_PER_US)
+        self.errors = []
+        self.disturbances = []
+        self.predictions = {}
+        self.problems = []
+
+
+# ----------------------------------------------------------------------------
+# Case construction
+# ----------------------------------------------------------------------------
+def build_case(scenario):
+    case = Case(scenario)
+    seed = case.seed
+    length = case.length
+
+    case.patterns = build_patterns(sub_rng(seed, "patterns"), length, NUM_LANES,
+                                   scenario["pattern_mode"], scenario["os_blocks"])
+
+    # Clocks with pauses only, which fix slot times
+    phase_rng = sub_rng(seed, "phases")
+    pause_clocks = []
+    for group, spec in enumerate(scenario["groups"]):
+        ppm = float(spec.get("ppm", 0.0))
+        ui_fs = ui_for_ppm(ppm)
+        phase_fs = (int(spec["phase_ps"] * 1000) if "phase_ps" in spec
+                    else phase_rng.randrange(ui_fs))
+        pauses = [Gap(gap["start_us"] * FS_PER_US, gap["length_us"] * FS_PER_US, "pause")
+                  for gap in spec.get("gaps", []) if gap.get("kind") == "pause"]
+        pause_clocks.append(GroupClock(ui_fs, ppm, phase_fs, pauses))
+
+    # Bits per lane cover the run plus a margin
+    case.nbits = []
+    for lane in range(NUM_LANES):
+        clock = pause_clocks[group_of(lane)]
+        slots = clock.first_slot_at_or_after(case.sim_end_fs + FS_PER_US) + 64
+        slots += (-slots) % 4
+        case.nbits.append(2 * slots)
+
+    _build_lanes(case, pause_clocks)
+    case.clocks = [_place_drops(case, group, pause_clocks[group])
+                   for group in range(NUM_GROUPS)]
+    _inject_errors(case)
+
+    case.contents = []
+    for lane in range(NUM_LANES):
+        content = lane_content(case.bits[lane], case.layouts[lane],
+                               case.clocks[group_of(lane)], case.nbits[lane])
+        case.problems.extend(content.problems)
+        case.contents.append(content)
+
+    case.program = HostProgram()
+    _compile_host(case)
+    _predict(case)
+    return case
+
+
+def _skews(case):
+    spec = case.scenario["skew_symbols"]
+    if isinstance(spec, list):
+        if len(spec) != NUM_LANES:
+            raise ValueError("skew_symbols needs 16 values")
+        return [int(value) for value in spec]
+    rng = sub_rng(case.seed, "skew")
+    spread = int(spec.get("spread", 0))
+    skews = [rng.randint(0, spread) for _ in range(NUM_LANES)]
+    if spread:
+        low, high = spec.get("extremes") or rng.sample(case.lanes, 2)
+        skews[low] = 0
+        skews[high] = spread
+    return skews
+
+
+def _build_lanes(case, clocks):
+    scenario = case.scenario
+    seed = case.seed
+    interval = scenario["skp_interval"]
+    blocks = case.length // WORDS_PER_BLOCK
+    rng = sub_rng(seed, "start")
+    first_block = scenario.get("start_block", rng.randrange(blocks))
+    case.skews = _skews(case)
+    base_lead = 8 * max(case.skews) + rng.randrange(BLOCK_BITS)
+
+    forced = {}
+    for entry in scenario["skp_force"]:
+        forced.setdefault(entry["lane"], []).append(
+            (int(entry["at_us"] * FS_PER_US), entry["count"], entry["symbols"]))
+
+    case.bits = []
+    case.layouts = []
+    group_lengths = {}
+    for lane in range(NUM_LANES):
+        group = group_of(lane)
+        clock = clocks[group]
+        lead = base_lead - 8 * case.skews[lane]
+        count = (lead + case.nbits[lane]) // (interval * BLOCK_BITS) + 4
+        if group not in group_lengths:
+            group_lengths[group] = group_skp_lengths(clock.ui_fs, interval, count)
+        lengths = group_lengths[group]
+        if len(lengths) < count:
+            lengths = group_skp_lengths(clock.ui_fs, interval, count)
+            group_lengths[group] = lengths
+        bits, layout = generate_lane(lane, case.patterns[lane], clock, first_block, lead,
+                                     interval, case.nbits[lane], lengths,
+                                     sub_rng(seed, "skp%d" % lane),
+                                     scenario["skp_lane_debt"], scenario["skp_lane_change"],
+                                     forced.get(lane, []))
+        case.bits.append(bits)
+        case.layouts.append(layout)
+
+
+def _tx_bit_at(clock, time_fs):
+    return 2 * clock.first_slot_at_or_after(time_fs)
+
+
+def _skp_in_range(layout, first_tx, end_tx):
+    """An SKP set overlaps transmitted bits [first_tx, end_tx)."""
+    first = first_tx + layout.lead
+    end = end_tx + layout.lead
+    for index in range(max(0, bisect_left(layout.skp_starts, first) - 1),
+                       len(layout.skp_starts)):
+        start = layout.skp_starts[index]
+        if start >= end:
+            return False
+        if start + skp_bits(layout.skp_symbols[index]) > first:
+            return True
+    return False
+
+
+def _place_drops(case, group, pause_clock):
+    gaps = list(pause_clock.gaps)
+    lanes = range(group * LANES_PER_GROUP, (group + 1) * LANES_PER_GROUP)
+    for spec in case.scenario["groups"][group].get("gaps", []):
+        kind = spec.get("kind", "drop")
+        if kind == "pause":
+            continue
+        start_fs = int(spec["start_us"] * FS_PER_US)
+        if "blocks" in spec:
+            length_fs = spec["blocks"] * (BLOCK_BITS // 2) * pause_clock.ui_fs
+        else:
+            length_fs = int(spec["length_us"] * FS_PER_US)
+        align = spec.get("align")
+        if align == "mid_block":
+            lane = lanes[0]
+            layout = case.layouts[lane]
+            virtual = _tx_bit_at(pause_clock, start_fs) + layout.lead
+            offset = layout.locate(virtual)[2]
+            middle = virtual - offset + BLOCK_BITS // 2 - layout.lead
+            start_fs = pause_clock.slot_time(middle // 2)
+        elif align == "lock_safe":
+            if "blocks" not in spec:
+                raise ValueError("a lock-safe drop is given in blocks")
+            slot = pause_clock.first_slot_at_or_after(start_fs)
+            span = spec["blocks"] * BLOCK_BITS
+            while any(_skp_in_range(case.layouts[lane], 2 * slot - 2 * BLOCK_BITS,
+                                    2 * slot + span + 2 * BLOCK_BITS) for lane in lanes):
+                slot += 8
+            start_fs = pause_clock.slot_time(slot)
+        elif align is not None:
+            raise ValueError("unknown gap alignment %r" % align)
+        gaps.append(Gap(start_fs, length_fs, "drop"))
+    return GroupClock(pause_clock.ui_fs, pause_clock.ppm, pause_clock.phase_fs, gaps)
+
+
+# ----------------------------------------------------------------------------
+# Bit errors
+# ----------------------------------------------------------------------------
+def _inject_errors(case):
+    rate = case.scenario["bit_error_rate"]
+    for lane in range(NUM_LANES):
+        positions = random_error_positions(sub_rng(case.seed, "errors%d" % lane), rate,
+                                           case.nbits[lane])
+        apply_errors(case.bits[lane], positions)
+        for position in positions:
+            case.errors.append({"lane": lane, "bit": position, "kind": "random"})
+
+    targeted_rng = sub_rng(case.seed, "targeted")
+    for spec in case.scenario["errors"]:
+        kind = spec["kind"]
+        if kind not in ERROR_KINDS:
+            raise ValueError("unknown error kind %r" % kind)
+        lane = spec["lane"]
+        layout = case.layouts[lane]
+        clock = case.clocks[group_of(lane)]
+        virtual = _tx_bit_at(clock, int(spec["at_us"] * FS_PER_US)) + layout.lead
+        positions = []
+        if kind in ("skp_header", "skp_symbol", "skp_end"):
+            index = bisect_left(layout.skp_starts, virtual)
+            start = layout.skp_starts[index]
+            symbols = layout.skp_symbols[index]
+            if kind == "skp_header":
+                positions.append(start + spec.get("bit", 1))
+            elif kind == "skp_symbol":
+                symbol = spec.get("symbol", 1)
+                if symbol >= symbols - 4:
+                    raise ValueError("SKP symbol %d is not an AA symbol" % symbol)
+                positions.append(start + 2 + 8 * symbol + spec.get("bit", 0))
+            else:
+                positions.append(start + 2 + 8 * (symbols - 4) + spec.get("bit", 0))
+        else:
+            block = _first_block_at(layout, virtual)
+            count = spec.get("count", 1)
+            done = 0
+            while done < count:
+                address_block = (layout.first_block + block) % layout.pattern_blocks
+                is_os = case.patterns[lane].os_flags[address_block]
+                wanted = (address_block == 0 if kind == "align_block" else not is_os)
+                if wanted:
+                    start = layout.block_start(block)
+                    if kind == "header":
+                        positions.append(start + spec.get("bit", 0))
+                    else:
+                        for bit in targeted_rng.sample(range(128), spec.get("bits", 1)):
+                            positions.append(start + 2 + bit)
+                    done += 1
+                block += 1
+        for virtual_bit in positions:
+            bit = virtual_bit - layout.lead
+            if not 0 <= bit < case.nbits[lane]:
+                raise ValueError("targeted error outside the lane's bits")
+            apply_errors(case.bits[lane], [bit])
+            case.errors.append({"lane": lane, "bit": bit, "kind": kind,
+                                "time_ns": clock.bit_end_fs(bit) / FS_PER_NS})
+
+
+def _first_block_at(layout, virtual):
+    kind, index, offset = layout.locate(virtual)
+    if kind == "skp":
+        return (index + 1) * layout.interval
+    return index + (1 if offset else 0)
+
+
+# ----------------------------------------------------------------------------
+# Host program
+# ----------------------------------------------------------------------------
+def _compile_host(case):
+    program = case.program
+    scenario = case.scenario
+    lanes = case.lanes
+    mask = sum(1 << lane for lane in lanes)
+    registers = {"length": PATTERN_LENGTH_RESET, "warning": WARNING_LEVEL_RESET,
+                 "enable": 0}
+    case.run_commands = []
+    case.snapshot_commands = []
+    case.clear_commands = []
+    case.reset_commands = []
+    open_all = []
+
+    program.mark("begin")
+    command = program.rd(REG_ID)
+    program.expect(command, "ID", ID_VALUE)
+    command = program.rd(REG_VERSION)
+    program.expect(command, "VERSION", VERSION_VALUE)
+
+    for step in scenario["host"]:
+        if "at_us" in step:
+            program.at(step["at_us"] * 1000)
+        op = step["op"]
+        if op == "configure":
+            program.configure(case.patterns, lanes, scenario["pattern_mode"],
+                              step.get("alignment_only", False))
+            registers["length"] = case.length
+            registers["enable"] = mask
+        elif op == "run":
+            command = program.write_control(run=True)
+            case.run_commands.append(command)
+            for disturbance in open_all:
+                disturbance["end"] = {"cmd": command}
+            open_all = []
+        elif op == "stop":
+            command = program.write_control(run=False)
+            disturbance = {"lanes": lanes, "start": {"cmd": command}, "end": None,
+                           "relock": True, "reason": "RUN cleared",
+                           "deadline_us": scenario["expect"]["realign_us"]}
+            case.disturbances.append(disturbance)
+            open_all.append(disturbance)
+        elif op == "snapshot":
+            program.mark("snapshot%d" % len(case.snapshot_commands))
+            command = program.write_control(snapshot=True)
+            case.snapshot_commands.append(command)
+            program.read_counters(step.get("lanes", lanes), len(case.snapshot_commands) - 1)
+            _status_reads(case, step)
+        elif op == "clear":
+            command = program.write_control(clear=True)
+            case.clear_commands.append(command)
+        elif op == "status":
+            _status_reads(case, step)
+        elif op == "pattern_length":
+            refused = step["refused"]
+            registers["length"] = program.pattern_length_write(step["value"],
+                                                               registers["length"], refused)
+        elif op == "write":
+            address = int(str(step["addr"]), 16)
+            program.wr(address, int(str(step["data"]), 16))
+            if address == REG_WARNING_LEVEL:
+                registers["warning"] = int(str(step["data"]), 16)
+        elif op == "read":
+            address = int(str(step["addr"]), 16)
+            command = program.rd(address)
+            if "expect" in step:
+                program.expect(command, step.get("what", "read %04x" % address),
+                               int(str(step["expect"]), 16),
+                               mask=int(str(step.get("mask", "ffffffff")), 16))
+        elif op == "wait":
+            program.wait(step["us"] * 1000)
+        elif op == "soft_reset":
+            open_all.extend(_soft_reset(case, step, registers))
+        else:
+            raise ValueError("unknown host step %r" % op)
+
+    program.mark("final")
+    command = program.rd(REG_CONTROL)
+    program.expect(command, "CONTROL at the end", program.control, mask=0x1)
+    command = program.rd(REG_LANE_ENABLE)
+    program.expect(command, "LANE_ENABLE at the end", registers["enable"], mask=0xFFFF)
+    command = program.rd(REG_ERROR_FLAGS)
+    program.expect(command, "ERROR_FLAGS at the end", scenario["expect"]["error_flags"],
+                   mask=0xF)
+    program.end()
+
+    for disturbance in open_all:
+        disturbance["end"] = {"ns": case.sim_end_fs / FS_PER_NS}
+        disturbance["relock"] = False
+
+    # Reset pulse counts run up to the next soft reset
+    for expectation in program.expectations:
+        if expectation.get("kind") == "reset_pulses":
+            later = [command for command in case.reset_commands
+                     if command > expectation["after_cmd"]]
+            expectation["until_cmd"] = later[0] if later else None
+
+    if program.time_ns > case.sim_end_fs / FS_PER_NS:
+        raise ValueError("host steps need about %.0f us, past the end of the run"
+                         % (program.time_ns / 1000))
+
+
+def _status_reads(case, step):
+    program = case.program
+    command = program.rd(REG_LANE_IN_SYNC)
+    if step.get("in_sync", True):
+        program.expect_other(kind="in_sync", cmd=command, what="LANE_IN_SYNC")
+    command = program.rd(REG_ERROR_FLAGS)
+    program.expect(command, "ERROR_FLAGS", step.get("error_flags", 0), mask=0xF)
+    command = program.rd(REG_HANDSHAKE)
+    handshake = step.get("handshake")
+    if handshake:
+        code, state = {"READY": HANDSHAKE_READY,
+                       "OUT_OF_SYNC": HANDSHAKE_OUT_OF_SYNC}[handshake]
+        program.expect(command, "HANDSHAKE %s" % handshake, code | state << 4, mask=0x7F)
+    program.rd(REG_GROUP_STATUS)
+
+
+def _soft_reset(case, step, registers):
+    program = case.program
+    domain = step["domain"]
+    if domain not in DOMAINS:
+        raise ValueError("unknown reset domain %r" % domain)
+    hammer_ns = step.get("hammer_us", 8.0) * 1000
+    lanes = case.lanes
+    opened = []
+
+    program.mark("reset_%s%s" % (domain, step.get("group", "")))
+    if domain == "core":
+        command = program.wr(REG_SOFT_RESET, SOFT_RESET_CORE)
+        hammer = program.hammer_rd(REG_LANE_ENABLE, program.time_ns + hammer_ns)
+        program.expect_other(kind="hammer", cmd=hammer, mode="old_then_default",
+                             old=registers["enable"], default=0, mask=0xFFFF,
+                             what="LANE_ENABLE across the core reset")
+        for address, value, name in (
+                (REG_CONTROL, 0, "CONTROL"), (REG_LANE_ENABLE, 0, "LANE_ENABLE"),
+                (REG_PATTERN_LENGTH, PATTERN_LENGTH_RESET, "PATTERN_LENGTH"),
+                (REG_WARNING_LEVEL, WARNING_LEVEL_RESET, "WARNING_LEVEL"),
+                (REG_ERROR_FLAGS, 0, "ERROR_FLAGS"), (REG_LANE_IN_SYNC, 0, "LANE_IN_SYNC"),
+                (REG_PATTERN_SELECT, 0, "PATTERN_SELECT"), (REG_PATTERN_TAGS, 0, "PATTERN_TAGS"),
+                (REG_ALIGN_STATUS, 0, "ALIGN_STATUS")):
+            read = program.rd(address)
+            program.expect(read, "%s default after the core reset" % name, value)
+        for group in range(NUM_GROUPS):
+            program.expect_other(kind="reset_pulses", group=group, after_cmd=command,
+                                 count=1, what="group %d reset once by the core reset" % group)
+        program.control = 0
+        registers.update(length=PATTERN_LENGTH_RESET, warning=WARNING_LEVEL_RESET, enable=0)
+        disturbance = {"lanes": lanes, "start": {"cmd": command}, "end": None,
+                       "relock": True, "reason": "core reset"}
+        case.disturbances.append(disturbance)
+        opened.append(disturbance)
+    else:
+        if domain == "group":
+            group = step["group"]
+            bits = SOFT_RESET_GROUP0 << group
+        else:
+            bits = SOFT_RESET_SDRAM if domain == "sdram" else SOFT_RESET_HOST
+        command = program.wr(REG_SOFT_RESET, bits)
+        if domain == "group":
+            hammer = program.hammer_rd(REG_GROUP_STATUS, program.time_ns + hammer_ns)
+            program.expect_other(kind="hammer", cmd=hammer, mode="pulse", bit=4 + group,
+                                 what="GROUP_STATUS in-reset bit of group %d" % group)
+            group_lanes = [lane for lane in lanes if group_of(lane) == group]
+            case.disturbances.append({"lanes": group_lanes, "start": {"cmd": command},
+                                      "end": {"release": group, "after_cmd": command},
+                                      "relock": True, "reason": "group %d reset" % group})
+            for other in range(NUM_GROUPS):
+                program.expect_other(kind="reset_pulses", group=other, after_cmd=command,
+                                     count=1 if other == group else 0,
+                                     what="group %d resets after the group %d reset"
+                                     % (other, group))
+        else:
+            hammer = program.hammer_rd(REG_ID, program.time_ns + hammer_ns)
+            program.expect_other(kind="hammer", cmd=hammer, mode="constant", value=ID_VALUE,
+                                 lost_allowed=2 if domain == "host" else 0,
+                                 what="ID across the %s reset" % domain)
+            for other in range(NUM_GROUPS):
+                program.expect_other(kind="reset_pulses", group=other, after_cmd=command,
+                                     count=0, what="group %d untouched by the %s reset"
+                                     % (other, domain))
+        read = program.rd(REG_CONTROL)
+        program.expect(read, "CONTROL kept across the %s reset" % domain, program.control)
+        read = program.rd(REG_LANE_ENABLE)
+        program.expect(read, "LANE_ENABLE kept across the %s reset" % domain,
+                       registers["enable"], mask=0xFFFF)
+        read = program.rd(REG_WARNING_LEVEL)
+        program.expect(read, "WARNING_LEVEL kept across the %s reset" % domain,
+                       registers["warning"], mask=0x3FF)
+    case.reset_commands.append(command)
+    return opened
+
+
+# ----------------------------------------------------------------------------
+# Predictions
+# ----------------------------------------------------------------------------
+def _predict(case):
+    """Alignment outcome per lane and the disturbance of every gap."""
+    length = case.length
+    runs = case.run_commands
+    if not runs:
+        raise ValueError("the host steps never set RUN")
+    # Content offsets barely move, so any instant before the first pause serves.
+    first_pause = min([gap.start_fs for clock in case.clocks for gap in clock.gaps
+                       if gap.kind == "pause"] + [case.sim_end_fs])
+    reference_fs = min(first_pause, 20 * FS_PER_US)
+    positions = {lane: content_position(case.layouts[lane], case.clocks[group_of(lane)],
+                                        reference_fs, length)
+                 for lane in case.lanes}
+    outcome = predict_alignment(positions, length)[1]
+    for lane, (offset, verdict) in outcome.items():
+        if verdict == "uncertain":
+            case.problems.append("lane %d: alignment offset %.1f words is too close to "
+                                 "the window edge" % (lane, offset))
+        case.predictions[lane] = {"offset": round(offset, 2), "aligned": verdict == "aligned"}
+
+    for group, clock in enumerate(case.clocks):
+        group_lanes = [lane for lane in case.lanes if group_of(lane) == group]
+        for gap in clock.gaps:
+            end_ns = gap.end_fs / FS_PER_NS
+            relock = True
+            if gap.kind == "pause":
+                relock = _predict_rejoin(case, group_lanes, gap, positions, outcome)
+            case.disturbances.append({
+                "lanes": group_lanes, "start": {"ns": gap.start_fs / FS_PER_NS},
+                "end": {"ns": end_ns}, "relock": relock,
+                "reason": "%s gap of group %d" % (gap.kind, group)})
+
+    for spec in case.scenario["errors"]:
+        if spec["kind"] == "align_block" and spec.get("count", 1) >= 2 and spec.get("bits", 1) > 16:
+            lane = spec["lane"]
+            times = [error["time_ns"] for error in case.errors
+                     if error["lane"] == lane and error["kind"] == "align_block"]
+            case.disturbances.append({
+                "lanes": [lane], "start": {"ns": min(times)}, "end": {"ns": max(times)},
+                "relock": True, "reason": "alignment block corrupted twice"})
+
+
+def _predict_rejoin(case, group_lanes, gap, positions, outcome):
+    length = case.length
+    settle_fs = gap.end_fs + int(REJOIN_SETTLE_US * FS_PER_US)
+    running = [lane for lane in case.lanes
+               if outcome[lane][1] == "aligned" and lane not in group_lanes]
+    verdicts = set()
+    for lane in group_lanes:
+        now = content_position(case.layouts[lane], case.clocks[group_of(lane)],
+                               settle_fs, length)
+        offsets = []
+        for other in running:
+            other_now = content_position(case.layouts[other], case.clocks[group_of(other)],
+                                         settle_fs, length)
+            offsets.append(signed_offset(now - other_now + outcome[other][0], length))
+        if not offsets:
+            continue
+        low = min(abs(offset) for offset in offsets)
+        high = max(abs(offset) for offset in offsets)
+        if high <= 32 - 6:
+            verdicts.add(True)
+        elif low >= 32 + 6:
+            verdicts.add(False)
+        else:
+            case.problems.append("lane %d: rejoin offset after the pause is %.1f to %.1f "
+                                 "words, too close to the window edge" % (lane, low, high))
+            verdicts.add(True)
+    if len(verdicts) > 1:
+        case.problems.append("lanes of one group disagree on rejoining after a pause")
+    return verdicts != {False}

@@ -1,0 +1,306 @@
+# ============================================================================
+# test_gen_check.py : generator determinism and checker verdicts
+# ============================================================================
+
+import glob
+import hashlib
+import io
+import json
+import os
+import shutil
+
+import pytest
+
+from fake_harness import FakeHarness
+from manresa_model import gen, relock_histogram
+from manresa_model.check import Checker
+from manresa_model.constants import TAG_BLOCK_START
+from manresa_model.logs import Events, HostEntry
+from manresa_model.scenario import build_case, load_scenario
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
+CASES = os.path.join(ROOT, "tests", "cases")
+SMOKE = os.path.join(CASES, "tb_smoke.json")
+
+GAP_SCENARIO = {
+    "name": "unit_gap", "seed": 21, "pattern_length": 128, "sim_end_us": 190,
+    "lanes": [0, 4, 8, 12], "skp_lane_change": 0.1, "skew_symbols": {"spread": 64},
+    "groups": [{"ppm": 10}, {"ppm": -10, "gaps": [{"start_us": 70, "length_us": 8,
+                                                   "kind": "drop"}]},
+               {"ppm": 0}, {"ppm": 20}],
+    "bit_error_rate": 2e-5,
+    "host": [{"op": "configure"}, {"op": "run"}, {"op": "clear"},
+             {"op": "snapshot", "at_us": 170, "handshake": "READY"}],
+}
+
+
+def digest_dir(directory):
+    result = {}
+    for path in sorted(glob.glob(os.path.join(directory, "*"))):
+        with open(path, "rb") as handle:
+            result[os.path.basename(path)] = hashlib.sha256(handle.read()).hexdigest()
+    return result
+
+
+def run_check(directory):
+    stream = io.StringIO()
+    code = Checker(str(directory), stream).run()
+    return code, stream.getvalue()
+
+
+@pytest.fixture(scope="module")
+def smoke_case(tmp_path_factory):
+    directory = tmp_path_factory.mktemp("smoke")
+    assert gen.main(["--scenario", SMOKE, "--out", str(directory)]) == 0
+    FakeHarness(str(directory)).write_logs()
+    return directory
+
+
+@pytest.fixture
+def smoke_copy(smoke_case, tmp_path):
+    target = tmp_path / "case"
+    shutil.copytree(smoke_case, target)
+    return target
+
+
+def test_generator_is_deterministic(tmp_path):
+    first = tmp_path / "first"
+    second = tmp_path / "second"
+    assert gen.main(["--scenario", SMOKE, "--out", str(first)]) == 0
+    assert gen.main(["--scenario", SMOKE, "--out", str(second)]) == 0
+    assert digest_dir(first) == digest_dir(second)
+    case = json.loads((first / "case.json").read_text())
+    for key in ("seed", "pattern_length", "sim_end_ns", "groups", "ref_clk_period_fs",
+                "usb_clk_period_fs"):
+        assert key in case
+    for lane in range(16):
+        size = (first / ("lane_%02d.bits" % lane)).stat().st_size
+        assert size * 8 == case["lane_bits"][lane]
+
+
+def test_scenarios_are_valid():
+    paths = sorted(glob.glob(os.path.join(CASES, "tb_*.json")))
+    assert len(paths) >= 13
+    for path in paths:
+        scenario = load_scenario(path)
+        assert scenario["name"] == os.path.basename(path)[3:-5]
+
+
+@pytest.mark.parametrize("path", sorted(glob.glob(os.path.join(CASES, "tb_*.json"))),
+                         ids=lambda path: os.path.basename(path)[3:-5])
+def test_scenario_builds(path):
+    case = build_case(load_scenario(path))
+    assert not case.problems
+    assert case.run_commands
+    assert all(prediction["aligned"] or lane == 15
+               for lane, prediction in case.predictions.items())
+
+
+def test_content_follows_the_pattern():
+    case = build_case(load_scenario(SMOKE))
+    assert not case.problems
+    for lane in case.lanes:
+        content = case.contents[lane]
+        pattern = case.patterns[lane]
+        assert len(content.words) > 4000
+        for index in range(1, len(content.words)):
+            assert content.content[index] == content.content[index - 1] + 1
+        for word, position in zip(content.words, content.content):
+            assert word == pattern.word36(position % case.length)
+        starts = [index for index, word in enumerate(content.words) if word & TAG_BLOCK_START]
+        assert all(content.content[index] % 4 == 0 for index in starts)
+
+
+def test_checker_passes_good_logs(smoke_copy):
+    code, text = run_check(smoke_copy)
+    assert code == 0, text
+    last = text.strip().splitlines()[-1]
+    assert last.endswith(" passed, 0 failed")
+    assert int(last.split()[0]) > 40
+
+
+def corrupt_file(path, edit):
+    lines = path.read_text().splitlines()
+    edit(lines)
+    path.write_text("\n".join(lines) + "\n")
+
+
+def test_checker_fails_on_a_corrupted_word(smoke_copy):
+    def flip(lines):
+        index = len(lines) // 2
+        fields = lines[index].split()
+        fields[3] = "%09x" % (int(fields[3], 16) ^ 0x100)
+        lines[index] = " ".join(fields)
+    corrupt_file(smoke_copy / "aligned.log", flip)
+    code, text = run_check(smoke_copy)
+    assert code != 0
+    assert "FAIL lane 0 aligned words" in text
+    assert text.strip().splitlines()[-1].endswith("failed")
+    assert not text.strip().splitlines()[-1].endswith(" 0 failed")
+
+
+def test_checker_fails_on_a_missing_log(smoke_copy):
+    os.remove(smoke_copy / "events.log")
+    code, text = run_check(smoke_copy)
+    assert code != 0
+    assert "FAIL events.log readable" in text
+
+
+def test_checker_fails_on_a_malformed_line(smoke_copy):
+    corrupt_file(smoke_copy / "host.log", lambda lines: lines.insert(3, "12 x rd zz"))
+    code, text = run_check(smoke_copy)
+    assert code != 0
+    assert "FAIL host.log readable" in text
+
+
+def test_checker_fails_on_a_wrong_counter(smoke_copy):
+    def bump(lines):
+        for index, line in enumerate(lines):
+            fields = line.split()
+            if fields[2] == "rd" and fields[3] == "0150":
+                fields[6] = "%08x" % (int(fields[6], 16) + 1)
+                lines[index] = " ".join(fields)
+                return
+        raise AssertionError("no counter read")
+    corrupt_file(smoke_copy / "host.log", bump)
+    code, text = run_check(smoke_copy)
+    assert code != 0
+    assert "FAIL lane 5 counters at snapshot 0" in text
+
+
+def test_checker_fails_on_changed_bits(smoke_copy):
+    path = smoke_copy / "lane_10.bits"
+    data = bytearray(path.read_bytes())
+    data[5000] ^= 0x40
+    path.write_bytes(bytes(data))
+    code, text = run_check(smoke_copy)
+    assert code != 0
+    assert "FAIL lane bits match" in text
+
+
+def test_checker_reports_ambiguous_periods(smoke_copy):
+    expect = json.loads((smoke_copy / "expect.json").read_text())
+    expect["scenario"]["expect"]["latency_us"] = [0.0, 8.0]
+    (smoke_copy / "expect.json").write_text(json.dumps(expect))
+    code, text = run_check(smoke_copy)
+    assert code != 0
+    assert "pattern periods" in text
+
+
+def test_checker_follows_a_clock_gap(tmp_path):
+    scenario = tmp_path / "tb_unit_gap.json"
+    scenario.write_text(json.dumps(GAP_SCENARIO))
+    directory = tmp_path / "case"
+    assert gen.main(["--scenario", str(scenario), "--out", str(directory)]) == 0
+    FakeHarness(str(directory)).write_logs()
+    code, text = run_check(directory)
+    assert code == 0, text
+    assert "PASS lane 4 relock after drop gap of group 1" in text
+
+    # The lane never comes back
+    def hold(lines):
+        gone = [index for index, line in enumerate(lines)
+                if line.split()[1:3] == ["LANE", "4"] and float(line.split()[0]) > 70000]
+        for index in gone[1:]:
+            lines[index] = lines[index].rsplit(" ", 1)[0] + " 1"
+    corrupt_file(directory / "events.log", hold)
+    code, text = run_check(directory)
+    assert code != 0
+    assert "FAIL lane 4 relock after drop gap of group 1" in text
+
+
+def test_relock_histogram_runs():
+    stream = io.StringIO()
+    code = relock_histogram.main(["--trials", "30", "--skip-worst"], stream)
+    text = stream.getvalue()
+    assert "retimer" in text and "independent lane SKP lengths" in text
+    assert code in (0, 1)
+    assert "relock budget with retimer SKP lengths: %s" % ("met" if code == 0 else "exceeded") in text
+
+
+def test_skew_and_lock_safe_drop(tmp_path):
+    scenario = dict(GAP_SCENARIO, skp_lane_debt=0, lanes=list(range(16)), sim_end_us=120,
+                    skew_symbols={"spread": 64, "extremes": [3, 12]},
+                    host=[{"op": "configure"}, {"op": "run"}])
+    scenario["groups"] = [{"ppm": 0}, {"ppm": 0}, {"ppm": 0},
+                          {"ppm": 0, "gaps": [{"start_us": 60, "blocks": 4, "kind": "drop",
+                                               "align": "lock_safe"}]}]
+    path = tmp_path / "tb_unit_gap.json"
+    path.write_text(json.dumps(scenario))
+    case = build_case(load_scenario(str(path)))
+    assert not case.problems
+
+    # Extreme lanes are exactly 64 symbols apart before the first SKP set
+    low = case.layouts[3]
+    high = case.layouts[12]
+    assert low.lead - high.lead == 64 * 8
+
+    # The drop removes four whole blocks, so content jumps by 16 words with lock kept
+    (first, end, gap), = case.clocks[3].drop_ranges()
+    assert 2 * (end - first) == 4 * 130
+    assert not gap.detected
+    for lane in range(12, 16):
+        content = case.contents[lane]
+        offsets = sorted({value - index for index, value in enumerate(content.content)
+                          if value >= 0})
+        assert len(offsets) == 2 and offsets[1] - offsets[0] == 16
+        assert sum(1 for value in content.content if value < 0) <= 4
+
+
+def bare_checker(host_entries, group_resets):
+    checker = Checker("unused", io.StringIO())
+    checker.host = host_entries
+    checker.base = 0
+    checker.aligned = []
+    checker.events = Events()
+    checker.events.group_reset[1] = group_resets
+    checker.expect = {"expectations": []}
+    return checker
+
+
+def test_hammer_and_reset_pulse_checks():
+    def reads(values, index=5):
+        return [HostEntry(100.0 + step, index, "rd", 8, [value]) for step, value in enumerate(values)]
+
+    cases = [
+        ({"mode": "pulse", "bit": 5}, [0, 0x20, 0x20, 0], True),
+        ({"mode": "pulse", "bit": 5}, [0, 0x20, 0, 0x20, 0], False),
+        ({"mode": "pulse", "bit": 5}, [0, 0, 0], False),
+        ({"mode": "pulse", "bit": 5}, [0x20, 0x20, 0x20], False),
+        ({"mode": "old_then_default", "old": 0xFFFF, "default": 0, "mask": 0xFFFF},
+         [0xFFFF, 0, 0], True),
+        ({"mode": "old_then_default", "old": 0xFFFF, "default": 0, "mask": 0xFFFF},
+         [0xFFFF, 0, 0xFFFF], False),
+        ({"mode": "old_then_default", "old": 0xFFFF, "default": 0, "mask": 0xFFFF},
+         [0xFFFF, 0x00FF, 0], False),
+        ({"mode": "constant", "value": 7}, [7, 7, 7], True),
+        ({"mode": "constant", "value": 7}, [7, 6, 7], False),
+    ]
+    for fields, values, verdict in cases:
+        checker = bare_checker([], [])
+        entries = reads(values)
+        checker.check_hammer(dict(fields, what="hammer"), entries, entries)
+        assert (checker.results.failed == 0) == verdict, (fields, values)
+
+    host = [HostEntry(1000.0, 3, "wr", 5), HostEntry(9000.0, 9, "wr", 5)]
+    for pulses, count, verdict in (([(2000.0, 1), (4000.0, 0)], 1, True),
+                                   ([(2000.0, 1), (4000.0, 0), (5000.0, 1), (6000.0, 0)], 1, False),
+                                   ([], 1, False), ([(2000.0, 1), (4000.0, 0)], 0, False)):
+        checker = bare_checker(host, pulses)
+        checker.expect["expectations"] = [{"kind": "reset_pulses", "group": 1, "after_cmd": 3,
+                                           "until_cmd": 9, "count": count, "what": "pulses"}]
+        checker.check_reads()
+        assert (checker.results.failed == 0) == verdict, (pulses, count)
+
+
+def test_checker_fails_on_a_wrong_in_sync_mask(smoke_copy):
+    def clear_mask(lines):
+        for index, line in enumerate(lines):
+            fields = line.split()
+            if fields[2] == "rd" and fields[3] == "0006":
+                fields[4] = "%08x" % (int(fields[4], 16) & ~1)
+                lines[index] = " ".join(fields)
+    corrupt_file(smoke_copy / "host.log", clear_mask)
+    code, text = run_check(smoke_copy)
+    assert code != 0
+    assert "FAIL LANE_IN_SYNC" in text
