@@ -1,0 +1,289 @@
+// ============================================================================
+// register_file.sv : core-domain control and status registers
+// ============================================================================
+
+module register_file
+  import manresa_pkg::*;
+(
+  input  logic             core_clk,
+  input  logic             core_rst_n,
+
+  // Register-bus crossing
+  output logic             access_ready,
+  input  logic             access_valid,
+  input  logic             access_we,
+  input  logic [15:0]      access_addr,
+  input  logic [31:0]      access_wdata,
+  output logic             access_done,
+  output logic [31:0]      access_rdata,
+  input  logic             access_complete,
+
+  // Lane path registers
+  output logic             lp_wr,
+  output logic             lp_rd,
+  output logic [15:0]      lp_addr,
+  output logic [31:0]      lp_wdata,
+  input  logic [31:0]      lp_rdata,
+
+  // Control
+  output logic             run,
+  output logic [15:0]      lane_enable,
+  output logic [9:0]       pattern_length,
+  output logic             counter_clear,
+  output logic             snapshot,
+  output logic [9:0]       warning_level,
+  output logic [31:0][6:0] pair_delay,
+
+  // Status
+  input  logic [15:0]      lane_in_sync,
+  input  logic [15:0]      lane_locked,
+  input  logic [3:0]       group_present,
+  input  logic [3:0]       group_in_reset,
+  input  logic [8:0]       align_reference,
+  input  logic             align_reference_valid,
+  input  logic [3:0]       handshake_code,
+  input  logic [2:0]       handshake_state,
+  input  logic             eb_overflow,
+  input  logic             framing_error,
+  output logic             elastic_error,
+
+  // Soft-reset request to the reset controller
+  output logic             soft_req,
+  output logic [6:0]       soft_mask,
+  input  logic             soft_ack
+);
+
+  localparam int ERROR_REFUSED  = 0;
+  localparam int ERROR_OVERFLOW = 1;
+  localparam int ERROR_UNMAPPED = 2;
+  localparam int ERROR_FRAMING  = 3;
+
+  logic [3:0] error_flags;
+
+  // ==========================================================================
+  // Decode
+  // ==========================================================================
+
+  logic        lane_path_hit;
+  logic        pair_delay_hit;
+  logic        mapped;
+  logic        writable;
+  logic [31:0] read_value;
+
+  assign lane_path_hit  = (access_addr[15:4] == 12'h001) || (access_addr[15:8] == 8'h01);
+  assign pair_delay_hit = (access_addr[15:5] == 11'h002);
+
+  logic [63:0] cycles;
+  logic [63:0] cycles_snapshot;
+
+  always_comb begin
+    read_value = '0;
+    mapped     = 1'b1;
+    writable   = 1'b0;
+
+    if (pair_delay_hit) begin
+      read_value = {25'b0, pair_delay[access_addr[4:0]]};
+      writable   = 1'b1;
+    end else begin
+      case (access_addr)
+        REG_ID:             read_value = ID_VALUE;
+        REG_VERSION:        read_value = VERSION_VALUE;
+        REG_CONTROL:        begin read_value = {31'b0, run};            writable = 1'b1; end
+        REG_LANE_ENABLE:    begin read_value = {16'b0, lane_enable};    writable = 1'b1; end
+        REG_PATTERN_LENGTH: begin read_value = {22'b0, pattern_length}; writable = 1'b1; end
+        REG_SOFT_RESET:     writable = 1'b1;
+        REG_LANE_IN_SYNC:   read_value = {16'b0, lane_in_sync};
+        REG_LANE_LOCKED:    read_value = {16'b0, lane_locked};
+        REG_GROUP_STATUS:   read_value = {24'b0, group_in_reset, group_present};
+        REG_ERROR_FLAGS:    begin read_value = {28'b0, error_flags};    writable = 1'b1; end
+        REG_HANDSHAKE:      read_value = {25'b0, handshake_state, handshake_code};
+        REG_WARNING_LEVEL:  begin read_value = {22'b0, warning_level};  writable = 1'b1; end
+        REG_CYCLES_LO:      read_value = cycles_snapshot[31:0];
+        REG_CYCLES_HI:      read_value = cycles_snapshot[63:32];
+        REG_ALIGN_STATUS:   read_value = {15'b0, align_reference_valid, 7'b0, align_reference};
+        default:            mapped = 1'b0;
+      endcase
+    end
+  end
+
+  // Access classes
+  logic own_access;
+  logic own_write;
+  logic length_ok;
+  logic refused;
+  logic unmapped;
+
+  assign own_access = access_valid && !lane_path_hit;
+  assign own_write  = own_access && access_we && mapped && writable;
+
+  // The whole word is checked, so a value with upper bits set is refused.
+  assign length_ok  = access_wdata >= 32'(PATTERN_MIN) && access_wdata <= 32'(PATTERN_MAX) &&
+                      access_wdata[1:0] == 2'b00 && !run;
+
+  assign refused    = own_access && access_we && mapped &&
+                      (!writable || (access_addr == REG_PATTERN_LENGTH && !length_ok));
+  assign unmapped   = own_access && !mapped;
+
+  // ==========================================================================
+  // Access sequencing
+  // ==========================================================================
+
+  logic lp_read_wait;
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) access_ready <= 1'b0;
+    else             access_ready <= 1'b1;
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) begin
+      access_done  <= 1'b0;
+      access_rdata <= '0;
+      lp_wr        <= 1'b0;
+      lp_rd        <= 1'b0;
+      lp_addr      <= '0;
+      lp_wdata     <= '0;
+      lp_read_wait <= 1'b0;
+    end else begin
+      access_done  <= 1'b0;
+      lp_wr        <= 1'b0;
+      lp_rd        <= 1'b0;
+      lp_read_wait <= lp_rd;
+
+      if (access_valid) begin
+        if (lane_path_hit) begin
+          lp_wr       <= access_we;
+          lp_rd       <= !access_we;
+          lp_addr     <= access_addr;
+          lp_wdata    <= access_wdata;
+          if (access_we) begin
+            access_rdata <= '0;
+            access_done  <= 1'b1;
+          end
+        end else begin
+          access_rdata <= access_we ? 32'b0 : read_value;
+          access_done  <= 1'b1;
+        end
+      end
+
+      if (lp_read_wait) begin
+        access_rdata <= lp_rdata;
+        access_done  <= 1'b1;
+      end
+    end
+
+  // ==========================================================================
+  // Control registers
+  // ==========================================================================
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) begin
+      run            <= 1'b0;
+      lane_enable    <= '0;
+      pattern_length <= 10'(PATTERN_MIN);
+      warning_level  <= 10'd384;
+      pair_delay     <= '0;
+      counter_clear  <= 1'b0;
+      snapshot       <= 1'b0;
+    end else begin
+      counter_clear <= 1'b0;
+      snapshot      <= 1'b0;
+
+      if (own_write && !refused) begin
+        if (pair_delay_hit)
+          pair_delay[access_addr[4:0]] <= access_wdata[6:0];
+
+        case (access_addr)
+          REG_CONTROL: begin
+            run           <= access_wdata[0];
+            counter_clear <= access_wdata[1];
+            snapshot      <= access_wdata[2];
+          end
+          REG_LANE_ENABLE:    lane_enable    <= access_wdata[15:0];
+          REG_PATTERN_LENGTH: pattern_length <= access_wdata[9:0];
+          REG_WARNING_LEVEL:  warning_level  <= access_wdata[9:0];
+          default: ;
+        endcase
+      end
+    end
+
+  // Cycle counter
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) begin
+      cycles          <= '0;
+      cycles_snapshot <= '0;
+    end else begin
+      cycles <= cycles + 1'b1;
+      if (own_write && access_addr == REG_CONTROL && access_wdata[2])
+        cycles_snapshot <= cycles;
+    end
+
+  // Error flags, a new event wins over a clear in the same cycle
+  logic [3:0] error_events;
+  logic [3:0] error_clear;
+
+  always_comb begin
+    error_events                 = '0;
+    error_events[ERROR_REFUSED]  = refused;
+    error_events[ERROR_OVERFLOW] = eb_overflow;
+    error_events[ERROR_UNMAPPED] = unmapped;
+    error_events[ERROR_FRAMING]  = framing_error;
+  end
+  assign error_clear  = (own_write && access_addr == REG_ERROR_FLAGS) ? access_wdata[3:0] : 4'b0;
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) error_flags <= '0;
+    else             error_flags <= (error_flags & ~error_clear) | error_events;
+
+  assign elastic_error = error_flags[ERROR_OVERFLOW];
+
+  // ==========================================================================
+  // Soft reset
+  // ==========================================================================
+
+  // The request waits until the write's handshake has returned to idle on
+  // the core side. The host has then seen the acknowledge and dropped its
+  // request, so a reset of this domain cannot make the write run again.
+  logic       soft_ack_sync;
+  logic       soft_armed;
+  logic [6:0] soft_armed_mask;
+  logic [6:0] soft_pending;
+  logic       soft_launch;
+
+  cell_sync #(.WIDTH(1)) u_soft_ack_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (soft_ack),
+    .q     (soft_ack_sync)
+  );
+
+  assign soft_launch = !soft_req && !soft_ack_sync && soft_pending != '0;
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) begin
+      soft_armed      <= 1'b0;
+      soft_armed_mask <= '0;
+      soft_pending    <= '0;
+      soft_req        <= 1'b0;
+      soft_mask       <= '0;
+    end else begin
+      if (access_valid) begin
+        soft_armed      <= own_write && access_addr == REG_SOFT_RESET;
+        soft_armed_mask <= {access_wdata[7:4], access_wdata[2:0]};
+      end else if (access_complete && soft_armed) begin
+        soft_armed      <= 1'b0;
+      end
+
+      if (soft_launch)
+        soft_pending <= (access_complete && soft_armed) ? soft_armed_mask : '0;
+      else if (access_complete && soft_armed)
+        soft_pending <= soft_pending | soft_armed_mask;
+
+      if (soft_launch) begin
+        soft_req  <= 1'b1;
+        soft_mask <= soft_pending;
+      end else if (soft_req && soft_ack_sync) begin
+        soft_req  <= 1'b0;
+      end
+    end
+
+endmodule

@@ -1,0 +1,209 @@
+// ============================================================================
+// reset_controller.sv : domain reset sequencing on the reference clock
+// ============================================================================
+
+module reset_controller #(
+  parameter int LOCK_CYCLES     = 64,
+  parameter int SOFT_CYCLES     = 64,
+  parameter int HALT_CYCLES     = 8,
+  parameter int STOP_CYCLES     = 8,
+  parameter int FRONTEND_CYCLES = 16,
+  parameter int GROUP_CYCLES    = 32
+) (
+  input  logic       ref_clk,
+  input  logic       ref_rst_n,
+
+  input  logic       pll_locked,
+  input  logic [3:0] group_present,
+  output logic [3:0] monitor_hold,
+
+  input  logic       soft_req,
+  input  logic [6:0] soft_mask,
+  output logic       soft_ack,
+
+  output logic       rst_core,
+  output logic       rst_sdram,
+  output logic       rst_host,
+  output logic       rst_host_bus,
+  output logic [3:0] rst_group,
+  output logic [3:0] frontend_stop,
+  output logic [3:0] frontend_reset
+);
+
+  localparam int SOFT_CORE  = 0;
+  localparam int SOFT_SDRAM = 1;
+  localparam int SOFT_HOST  = 2;
+  localparam int SOFT_GROUP = 3;
+
+  // ==========================================================================
+  // PLL lock qualification
+  // ==========================================================================
+
+  logic                           locked_sync;
+  logic [$clog2(LOCK_CYCLES)-1:0] lock_count;
+  logic                           pll_ok;
+
+  cell_sync #(.WIDTH(1)) u_lock_sync (
+    .clk   (ref_clk),
+    .rst_n (ref_rst_n),
+    .d     (pll_locked),
+    .q     (locked_sync)
+  );
+
+  always_ff @(posedge ref_clk or negedge ref_rst_n)
+    if (!ref_rst_n) begin
+      lock_count <= '0;
+      pll_ok     <= 1'b0;
+    end else if (!locked_sync) begin
+      lock_count <= '0;
+      pll_ok     <= 1'b0;
+    end else if (lock_count == $bits(lock_count)'(LOCK_CYCLES - 1)) begin
+      pll_ok     <= 1'b1;
+    end else begin
+      lock_count <= lock_count + 1'b1;
+    end
+
+  // ==========================================================================
+  // Soft-reset requests
+  // ==========================================================================
+
+  // The core side raises soft_req with soft_mask held and drops it when the
+  // synchronized level comes back on soft_ack. Only the rising edge starts a
+  // pulse, so a core reset that clears soft_req cannot start another one.
+  logic                           soft_req_sync;
+  logic                           soft_req_last;
+  logic [6:0]                     soft_active;
+  logic [$clog2(SOFT_CYCLES)-1:0] soft_timer;
+
+  cell_sync #(.WIDTH(1)) u_soft_sync (
+    .clk   (ref_clk),
+    .rst_n (ref_rst_n),
+    .d     (soft_req),
+    .q     (soft_req_sync)
+  );
+
+  assign soft_ack = soft_req_sync;
+
+  always_ff @(posedge ref_clk or negedge ref_rst_n)
+    if (!ref_rst_n) begin
+      soft_req_last <= 1'b0;
+      soft_active   <= '0;
+      soft_timer    <= '0;
+    end else begin
+      soft_req_last <= soft_req_sync;
+
+      if (soft_req_sync && !soft_req_last) begin
+        soft_active <= soft_active | soft_mask;
+        soft_timer  <= $bits(soft_timer)'(SOFT_CYCLES - 1);
+      end else if (soft_timer != '0) begin
+        soft_timer  <= soft_timer - 1'b1;
+      end else begin
+        soft_active <= '0;
+      end
+    end
+
+  // ==========================================================================
+  // Group front-end restart
+  // ==========================================================================
+
+  // A lost group is halted for a few cycles and then its front end is let go,
+  // because a stopped front end can stop the group clock as well and the
+  // monitor would never see the clock return. Once the clock is present the
+  // front end is restarted in order (stop, front-end reset, group reset)
+  // with the verdict held.
+  typedef enum logic [1:0] {
+    GROUP_HALT,
+    GROUP_WAIT_CLOCK,
+    GROUP_RESTART,
+    GROUP_RUN
+  } group_phase_t;
+
+  logic [3:0] group_halted;
+
+  for (genvar g = 0; g < 4; g++) begin : g_group
+    group_phase_t                    phase;
+    logic [$clog2(GROUP_CYCLES)-1:0] timer;
+    logic                            soft_group;
+
+    assign soft_group = soft_active[SOFT_GROUP + g];
+
+    // Phase sequencing
+    always_ff @(posedge ref_clk or negedge ref_rst_n)
+      if (!ref_rst_n) begin
+        phase <= GROUP_HALT;
+        timer <= '0;
+      end else begin
+        case (phase)
+          GROUP_HALT:
+            if (soft_group)
+              timer <= '0;
+            else if (timer == $bits(timer)'(HALT_CYCLES - 1)) begin
+              phase <= GROUP_WAIT_CLOCK;
+              timer <= '0;
+            end else
+              timer <= timer + 1'b1;
+
+          GROUP_WAIT_CLOCK:
+            if (soft_group)
+              phase <= GROUP_HALT;
+            else if (group_present[g])
+              phase <= GROUP_RESTART;
+
+          GROUP_RESTART:
+            if (soft_group) begin
+              phase <= GROUP_HALT;
+              timer <= '0;
+            end else if (timer == $bits(timer)'(GROUP_CYCLES - 1)) begin
+              phase <= GROUP_RUN;
+              timer <= '0;
+            end else
+              timer <= timer + 1'b1;
+
+          default:
+            if (soft_group || !group_present[g]) begin
+              phase <= GROUP_HALT;
+              timer <= '0;
+            end
+        endcase
+      end
+
+    // Registered controls
+    always_ff @(posedge ref_clk or negedge ref_rst_n)
+      if (!ref_rst_n) begin
+        frontend_stop[g]  <= 1'b1;
+        frontend_reset[g] <= 1'b1;
+        monitor_hold[g]   <= 1'b1;
+        group_halted[g]   <= 1'b1;
+      end else begin
+        frontend_stop[g]  <= (phase == GROUP_HALT) ||
+                             (phase == GROUP_RESTART && timer < $bits(timer)'(STOP_CYCLES));
+        frontend_reset[g] <= (phase == GROUP_HALT) ||
+                             (phase == GROUP_RESTART && timer < $bits(timer)'(FRONTEND_CYCLES));
+        monitor_hold[g]   <= (phase == GROUP_HALT) || (phase == GROUP_RESTART);
+        group_halted[g]   <= (phase != GROUP_RUN);
+      end
+  end
+
+  // ==========================================================================
+  // Domain reset requests
+  // ==========================================================================
+
+  // Every request leaves a flop, because each one drives asynchronous resets
+  // in another domain and a glitch there would be a reset. A core reset also
+  // takes every group domain and the register-bus crossing.
+  always_ff @(posedge ref_clk or negedge ref_rst_n)
+    if (!ref_rst_n) begin
+      rst_core     <= 1'b1;
+      rst_sdram    <= 1'b1;
+      rst_host     <= 1'b1;
+      rst_host_bus <= 1'b1;
+      rst_group    <= '1;
+    end else begin
+      rst_core     <= !pll_ok || soft_active[SOFT_CORE];
+      rst_sdram    <= !pll_ok || soft_active[SOFT_SDRAM];
+      rst_host     <= !pll_ok || soft_active[SOFT_HOST];
+      rst_host_bus <= !pll_ok || soft_active[SOFT_CORE] || soft_active[SOFT_HOST];
+      rst_group    <= group_halted | {4{!pll_ok || soft_active[SOFT_CORE]}};
+    end
+
+endmodule
