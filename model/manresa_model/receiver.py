@@ -18,6 +18,21 @@ KIND_DATA = 0
 KIND_OS = 1
 KIND_SKP = 2
 
+# Cycle arithmetic of the receiver pipeline. A cycle is 8 stream bits, counted
+# from the bit at which the receiver starts. A candidate win at group P is
+# decided in cycle P // 8 + 4 and an SKP hit at header q in cycle
+# (q + 1) // 8 + 6. After a return to HUNT at header h the first group lies at
+# least 64 bits past the start of h's byte and the first SKP header 23 bits past.
+HUNT_GROUP_BITS = HUNT_CANDIDATES + 1
+WIN_DECISION_CYCLES = 4
+SKP_DECISION_CYCLES = 6
+RESTART_GROUP_BITS = 64
+RESTART_SCAN_BITS = 23
+
+SIGNATURE_BITS = 34
+SKP_SIGNATURE = (WORD_SKP << 2) | HDR_OS
+SCAN_CHUNK = 4096
+
 
 def header_valid(header):
     return header == 0b01 or header == 0b10
@@ -66,6 +81,25 @@ def block_words(raw, kind, length):
     return words
 
 
+def find_signature(bits, first, limit):
+    """First position q >= first whose bits q .. q+33, all below limit, hold an
+    OS header and an exact AAAAAAAA word."""
+    position = first
+    while position + SIGNATURE_BITS <= limit:
+        count = min(SCAN_CHUNK, limit - SIGNATURE_BITS + 1 - position)
+        value = read_bits(bits, position, count + SIGNATURE_BITS - 1)
+        inverse = ~value
+        match = (1 << count) - 1
+        for index in range(SIGNATURE_BITS):
+            match &= (value if SKP_SIGNATURE >> index & 1 else inverse) >> index
+            if not match:
+                break
+        if match:
+            return position + (match & -match).bit_length() - 1
+        position += count
+    return None
+
+
 class ParsedBlock:
     __slots__ = ("position", "kind", "length", "header_ok", "words")
 
@@ -88,39 +122,59 @@ def parse_at(bits, position):
 class Receiver:
     """Cycle-free model of the lane receiver on a received bit buffer.
 
-    Positions are bit indices into the buffer. A header is taken as seen
-    when its second bit has arrived, which is the time unit of lock events.
+    Positions are bit indices into the buffer, and start is the first bit after
+    reset. The frame runs freely from start. Lock events carry the header's
+    second bit. Use lock_cycle() for the cycle in which locked changes.
+    verify_starts holds (header, found by the SKP scan, decision cycle) for
+    every VERIFY. Set trace to a list to collect every hunt group evaluated.
     """
 
     def __init__(self, bits, start, limit):
         self.bits = bits
+        self.start = start
         self.limit = limit
         self.state = HUNT
-        self.frame = start
-        self.base = 0
+        self.group = start
+        self.scan_from = start
+        self.chosen = 0
         self.events = []
+        self.verify_starts = []
         self.blocks = []
         self.lock_position = None
+        self.trace = None
+
+    def cycle(self, position):
+        return (position - self.start) >> 3
+
+    def lock_cycle(self, header):
+        """Cycle, counted from the start bit, in which locked follows header."""
+        return self.cycle(header) + 8
 
     # ------------------------------------------------------------------------
     # HUNT
     # ------------------------------------------------------------------------
     def _hunt(self):
+        """Header at which VERIFY starts, whether the SKP scan found it, and the
+        cycle of the decision."""
+        bits = self.bits
+        hit = find_signature(bits, self.scan_from, self.limit)
+        hit_cycle = None if hit is None else self.cycle(hit + 1) + SKP_DECISION_CYCLES
         valid = [0] * HUNT_CANDIDATES
         invalid = [0] * HUNT_CANDIDATES
         rejected = [False] * HUNT_CANDIDATES
-        bits = self.bits
-        while True:
-            frame = self.frame
-            if frame + BLOCK_BITS + 1 > self.limit:
-                return None
+        group = self.group
+        while group + HUNT_GROUP_BITS <= self.limit:
+            # The SKP hit takes a tie, because its header is always the earlier one.
+            if hit is not None and hit_cycle <= self.cycle(group) + WIN_DECISION_CYCLES:
+                break
+            pairs = read_bits(bits, group, HUNT_GROUP_BITS)
+            if self.trace is not None:
+                self.trace.append(group)
             winner = None
             for index in range(HUNT_CANDIDATES):
                 if rejected[index]:
                     continue
-                offset = (self.base + index) % BLOCK_BITS
-                header = read_bits(bits, frame + offset, 2)
-                if header_valid(header):
+                if header_valid((pairs >> index) & 3):
                     valid[index] += 1
                     if valid[index] >= HUNT_VALID_NEEDED and winner is None:
                         winner = index
@@ -128,25 +182,43 @@ class Receiver:
                     invalid[index] += 1
                     if invalid[index] >= HUNT_INVALID_REJECT:
                         rejected[index] = True
-            self.frame = frame + BLOCK_BITS
             if winner is not None:
-                offset = (self.base + winner) % BLOCK_BITS
-                return frame + offset
+                header = group + winner
+                self.chosen = (header - self.start) % BLOCK_BITS
+                return header, False, self.cycle(group) + WIN_DECISION_CYCLES
             if all(rejected):
-                self.base = (self.base + HUNT_CANDIDATES) % BLOCK_BITS
+                group += HUNT_CANDIDATES
                 valid = [0] * HUNT_CANDIDATES
                 invalid = [0] * HUNT_CANDIDATES
                 rejected = [False] * HUNT_CANDIDATES
+            else:
+                group += BLOCK_BITS
+        if hit is None:
+            return None, False, None
+        self.chosen = (hit - self.start) % BLOCK_BITS
+        return hit, True, hit_cycle
+
+    def _restart(self, header):
+        """Return to HUNT after the failing header, on the offset after the chosen one."""
+        byte = self.start + 8 * self.cycle(header)
+        threshold = byte + RESTART_GROUP_BITS
+        base = (self.chosen + 1) % BLOCK_BITS
+        self.group = threshold + (self.start + base - threshold) % BLOCK_BITS
+        self.scan_from = byte + RESTART_SCAN_BITS
+        self.state = HUNT
+        self.events.append((header + 1, HUNT))
 
     # ------------------------------------------------------------------------
     # VERIFY
     # ------------------------------------------------------------------------
-    def _verify(self, position):
-        # The block whose header ended the hunt is parsed but not counted again.
-        block = parse_at(self.bits, position)
-        position += block.length
+    def _verify(self, position, from_skp):
+        """Header of the lock, -1 after a failure, or None at the end of the buffer."""
         valid_count = 0
-        previous_invalid = False
+        if from_skp:
+            # The SKP header is counted, and the set is parsed with its length.
+            position += parse_at(self.bits, position).length
+            valid_count = 1
+        strike = False
         while True:
             if position + 2 > self.limit:
                 return None
@@ -154,22 +226,25 @@ class Receiver:
             block = parse_at(self.bits, position)
             if block.header_ok:
                 valid_count += 1
-                previous_invalid = False
                 if valid_count >= VERIFY_VALID_NEEDED:
                     return position
+            elif strike:
+                self._restart(position)
+                return -1
             else:
-                if previous_invalid:
-                    # Restart the hunt on the offset after the verified one.
-                    self.frame = position
-                    self.base = 1
-                    return -1
-                previous_invalid = True
+                strike = True
             position += block.length
 
     # ------------------------------------------------------------------------
     # LOCKED
     # ------------------------------------------------------------------------
     def _locked(self, position, record):
+        """Runs from the lock block; returns False at the end of the buffer."""
+        block = parse_at(self.bits, position)
+        if record:
+            self.blocks.append(block)
+        position += block.length
+        # The first loss window starts with the header after the lock header.
         window_count = 0
         invalid_count = 0
         while position + 2 <= self.limit:
@@ -177,10 +252,8 @@ class Receiver:
             if not block.header_ok:
                 invalid_count += 1
                 if invalid_count >= LOCKED_INVALID_DROP:
-                    self.frame = position
-                    self.base = 0
-                    self.events.append((position + 1, HUNT))
-                    return position
+                    self._restart(position)
+                    return True
             if record:
                 self.blocks.append(block)
             window_count += 1
@@ -188,36 +261,29 @@ class Receiver:
                 window_count = 0
                 invalid_count = 0
             position += block.length
-        return None
+        return False
 
     def run(self, record=True, stop_at_lock=False):
         """Run to the end of the buffer; returns the list of (bit, state) events."""
         while True:
-            if self.state == HUNT:
-                position = self._hunt()
-                if position is None:
-                    return self.events
-                self.state = VERIFY
-                self.events.append((position + 1, VERIFY))
-            if self.state == VERIFY:
-                result = self._verify(position)
-                if result is None:
-                    return self.events
-                if result < 0:
-                    self.state = HUNT
-                    self.events.append((self.frame + 1, HUNT))
-                    continue
-                self.state = LOCKED
-                self.lock_position = result
-                self.events.append((result + 1, LOCKED))
-                if stop_at_lock:
-                    return self.events
-                position = result
-            if self.state == LOCKED:
-                position = self._locked(position, record)
-                if position is None:
-                    return self.events
-                self.state = HUNT
+            position, from_skp, decided = self._hunt()
+            if position is None:
+                return self.events
+            self.state = VERIFY
+            self.verify_starts.append((position, from_skp, decided))
+            self.events.append((position + 1, VERIFY))
+            result = self._verify(position, from_skp)
+            if result is None:
+                return self.events
+            if result < 0:
+                continue
+            self.state = LOCKED
+            self.lock_position = result
+            self.events.append((result + 1, LOCKED))
+            if stop_at_lock:
+                return self.events
+            if not self._locked(result, record):
+                return self.events
 
 
 def track(bits, start, limit):

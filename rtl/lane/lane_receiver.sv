@@ -31,10 +31,49 @@ module lane_receiver
   // Input window
   // ---------------------------------------------------------------------------
   logic [39:0] window;
+  logic        window_trail;
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) window <= '0;
-    else        window <= {lane_bits, window[39:8]};
+    if (!rst_n) begin
+      window       <= '0;
+      window_trail <= 1'b0;
+    end else begin
+      window       <= {lane_bits, window[39:8]};
+      window_trail <= window[7];
+    end
+
+  // ---------------------------------------------------------------------------
+  // SKP signature scan
+  // ---------------------------------------------------------------------------
+  // Position k tests an ordered-set header at window bit k-1 followed by an exact
+  // AAAAAAAA word. The signature cannot overlap itself within 31 bits, so at most
+  // one position matches and the index is a plain OR.
+  localparam logic [33:0] SKP_SIGNATURE = {{4{SYM_SKP}}, HDR_OS};
+
+  logic [40:0] scan_bits;
+  logic [7:0]  scan_hit;
+  logic [3:0]  scan_index;
+  logic        skp_pending;
+  logic [3:0]  skp_index;
+
+  assign scan_bits = {window, window_trail};
+
+  always_comb begin
+    scan_index = '0;
+    for (int k = 0; k < 8; k++) begin
+      scan_hit[k] = scan_bits[k +: 34] == SKP_SIGNATURE;
+      if (scan_hit[k]) scan_index = scan_index | 4'(k + 1);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      skp_pending <= 1'b0;
+      skp_index   <= '0;
+    end else begin
+      skp_pending <= |scan_hit;
+      skp_index   <= scan_index;
+    end
 
   // ---------------------------------------------------------------------------
   // Frame position
@@ -44,13 +83,21 @@ module lane_receiver
   // first group at stream bit 0.
   logic       hunting;
   logic       win_pending, move_pending, return_pending;
+  logic       skp_jump, win_start;
   logic [2:0] win_index;
   logic [7:0] frame_distance;
   logic [8:0] step, distance_low;
   logic [7:0] distance_wrap, distance_next;
   logic       check;
 
-  // Each cycle moves the window by 8 bits, so the step is -8 plus any event
+  // An SKP hit and a candidate win decided in the same cycle go to the SKP hit,
+  // whose header is always the earlier one in the stream.
+  assign skp_jump  = skp_pending && hunting;
+  assign win_start = win_pending && !skp_jump;
+
+  // Each cycle moves the window by 8 bits, so the step is -8 plus any event. The
+  // step ignores SKP jumps, which load the distance instead, to keep them off the
+  // adder input.
   always_comb begin
     step = -9'sd8;
     if (win_pending)    step = {6'h3F, win_index};
@@ -70,9 +117,12 @@ module lane_receiver
 
   assign distance_next = distance_low[8] ? distance_wrap : distance_low[7:0];
 
+  // After an SKP jump the next bit at the chosen offset is the SKP header plus 130,
+  // which lies 80 + skp_index bits above window bit 32.
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) frame_distance <= 8'd8;
-    else        frame_distance <= distance_next;
+    if (!rst_n)        frame_distance <= 8'd8;
+    else if (skp_jump) frame_distance <= {4'b0101, skp_index};
+    else               frame_distance <= distance_next;
 
   assign check = hunting && (frame_distance < 8'd8);
 
@@ -93,8 +143,8 @@ module lane_receiver
       hunt_bits    <= '0;
     end else begin
       if (check) hunt_select <= frame_distance[2:0];
-      hunt_capture <= check;
-      hunt_check   <= hunt_capture;
+      hunt_capture <= check && !skp_jump;
+      hunt_check   <= hunt_capture && !skp_jump;
       hunt_bits    <= window[HUNT_TAP + 32'(hunt_select) +: 9];
     end
 
@@ -132,7 +182,7 @@ module lane_receiver
       strike      <= '0;
       rejected    <= '0;
       valid_count <= '0;
-    end else if (return_pending) begin
+    end else if (return_pending || skp_jump) begin
       strike      <= '0;
       rejected    <= '0;
       valid_count <= '0;
@@ -157,23 +207,25 @@ module lane_receiver
       move_pending <= 1'b0;
       win_index    <= '0;
     end else begin
-      win_pending  <= evaluate && any_win;
-      move_pending <= evaluate && all_out;
+      win_pending  <= evaluate && any_win && !skp_jump;
+      move_pending <= evaluate && all_out && !skp_jump;
       win_index    <= win_select;
     end
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)              hunting <= 1'b1;
-    else if (win_pending)    hunting <= 1'b0;
-    else if (return_pending) hunting <= 1'b1;
+    if (!rst_n)                        hunting <= 1'b1;
+    else if (skp_jump || win_start)    hunting <= 1'b0;
+    else if (return_pending)           hunting <= 1'b1;
 
   // ---------------------------------------------------------------------------
   // Symbol extraction
   // ---------------------------------------------------------------------------
   // A header is taken together with symbol 0. The offset then grows by two, and a
-  // cycle with the offset at 8 or more is a bubble that takes no bits.
+  // cycle with the offset at 8 or more is a bubble that takes no bits. An SKP jump
+  // resumes at symbol 4, which is still 17 to 24 bits up the window, so it waits
+  // out two or three bubbles.
   logic       block_skp, skp_end_seen;
-  logic [3:0] parse_offset;
+  logic [4:0] parse_offset;
   logic       header_due;
   logic [4:0] symbol_index;
   logic       block_last;
@@ -196,20 +248,24 @@ module lane_receiver
       extract_index  <= '0;
     end else begin
       extract_valid <= 1'b0;
-      if (win_pending) begin
-        parse_offset <= {1'b0, hunt_select} + {1'b0, win_index};
+      if (skp_jump) begin
+        parse_offset <= {1'b1, skp_index};
+        header_due   <= 1'b0;
+        symbol_index <= 5'd4;
+      end else if (win_start) begin
+        parse_offset <= {2'b00, hunt_select} + {2'b00, win_index};
         header_due   <= 1'b1;
         symbol_index <= '0;
       end else if (!hunting) begin
-        if (parse_offset[3]) begin
-          parse_offset[3] <= 1'b0;
+        if (parse_offset[4:3] != 2'd0) begin
+          parse_offset[4:3] <= parse_offset[4:3] - 2'd1;
         end else begin
           extract_valid  <= 1'b1;
           extract_header <= header_due;
           extract_bits   <= window[32'(parse_offset[2:0]) +: 10];
           extract_index  <= symbol_index;
           if (header_due) begin
-            parse_offset <= parse_offset + 4'd2;
+            parse_offset <= parse_offset + 5'd2;
             header_due   <= 1'b0;
             symbol_index <= 5'd1;
           end else begin
@@ -242,7 +298,7 @@ module lane_receiver
       decode_exact   <= 1'b0;
       decode_one_off <= 1'b0;
     end else begin
-      decode_valid   <= extract_valid;
+      decode_valid   <= extract_valid && !skp_jump;
       decode_header  <= extract_header;
       decode_sync    <= extract_bits[1:0];
       decode_index   <= extract_index;
@@ -284,6 +340,10 @@ module lane_receiver
       skp_end_seen <= 1'b0;
       word_exact   <= 1'b0;
       word_one_off <= 1'b0;
+    end else if (skp_jump) begin
+      block_sync   <= HDR_OS;
+      block_skp    <= 1'b1;
+      skp_end_seen <= 1'b0;
     end else if (decode_valid) begin
       word_exact   <= first_exact;
       word_one_off <= first_one_off;
@@ -301,8 +361,10 @@ module lane_receiver
   // ---------------------------------------------------------------------------
   // VERIFY and LOCKED header accounting
   // ---------------------------------------------------------------------------
+  // VERIFY tolerates one invalid header in all, not one per run of valid headers.
+  // The SKP header of a jump is not parsed again, so it is counted at the jump.
   logic [4:0] verify_count;
-  logic       last_invalid;
+  logic       verify_strike;
   logic [5:0] loss_count;
   logic [2:0] loss_errors;
   logic       block_emit;
@@ -313,19 +375,21 @@ module lane_receiver
       block_emit     <= 1'b0;
       return_pending <= 1'b0;
       verify_count   <= '0;
-      last_invalid   <= 1'b0;
+      verify_strike  <= 1'b0;
       loss_count     <= '0;
       loss_errors    <= '0;
     end else begin
       return_pending <= 1'b0;
-      if (win_pending) begin
-        verify_count <= '0;
-        last_invalid <= 1'b0;
+      if (skp_jump) begin
+        verify_count  <= 5'd1;
+        verify_strike <= 1'b0;
+      end else if (win_start) begin
+        verify_count  <= '0;
+        verify_strike <= 1'b0;
       end else if (decode_valid && decode_header) begin
         if (!locked) begin
           block_emit <= 1'b0;
           if (header_valid) begin
-            last_invalid <= 1'b0;
             if (verify_count == 5'(VERIFY_VALID - 1)) begin
               locked      <= 1'b1;
               block_emit  <= 1'b1;
@@ -334,10 +398,10 @@ module lane_receiver
             end else begin
               verify_count <= verify_count + 5'd1;
             end
-          end else if (last_invalid) begin
+          end else if (verify_strike) begin
             return_pending <= 1'b1;
           end else begin
-            last_invalid <= 1'b1;
+            verify_strike <= 1'b1;
           end
         end else if (!header_valid && loss_errors == 3'(LOSS_INVALID - 1)) begin
           locked         <= 1'b0;

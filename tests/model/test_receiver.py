@@ -10,7 +10,8 @@ from manresa_model.bitstream import BitWriter, flip_bit, read_bits
 from manresa_model.constants import TAG_BLOCK_START, TAG_HDR_ERR, TAG_OS, TAG_SKP
 from manresa_model.patterns import build_patterns
 from manresa_model.receiver import (
-    KIND_DATA, KIND_OS, KIND_SKP, LOCKED, Receiver, parse_at, track,
+    HUNT, KIND_DATA, KIND_OS, KIND_SKP, LOCKED, RESTART_GROUP_BITS, RESTART_SCAN_BITS,
+    SKP_DECISION_CYCLES, SKP_SIGNATURE, VERIFY, Receiver, find_signature, parse_at, track,
 )
 from manresa_model.relock_histogram import build_stream
 from manresa_model.traffic import (
@@ -143,3 +144,137 @@ def test_locked_drops_after_eight_invalid_headers(pattern):
     for block in range(100, 107):
         flip_bit(bits, 130 * block)
     assert track(bits, 0, length)[1] is None
+
+
+# ----------------------------------------------------------------------------
+# VERIFY
+# ----------------------------------------------------------------------------
+def first_lock(bits, length):
+    receiver = Receiver(bits, 0, length)
+    receiver.run(record=False, stop_at_lock=True)
+    return receiver
+
+
+def test_verify_counts_the_hunt_header(pattern):
+    bits, length = build_stream(pattern, 200, 0, [16])
+    receiver = first_lock(bits, length)
+    header, from_skp, _ = receiver.verify_starts[0]
+    assert (header, from_skp) == (130 * 7, False)
+    assert receiver.lock_position == 130 * (7 + 31)
+
+
+def test_verify_tolerates_one_invalid_header(pattern):
+    bits, length = build_stream(pattern, 200, 0, [16])
+    flip_bit(bits, 130 * 12)
+    receiver = first_lock(bits, length)
+    assert [state for _, state in receiver.events] == [VERIFY, LOCKED]
+    assert receiver.lock_position == 130 * (7 + 32)
+
+
+def test_verify_fails_at_second_invalid_header_apart(pattern):
+    bits, length = build_stream(pattern, 200, 0, [16])
+    flip_bit(bits, 130 * 12)
+    flip_bit(bits, 130 * 20)
+    receiver = first_lock(bits, length)
+    assert receiver.events[:2] == [(130 * 7 + 1, VERIFY), (130 * 20 + 1, HUNT)]
+    assert receiver.lock_position > 130 * 20
+
+
+# ----------------------------------------------------------------------------
+# Returns to HUNT and the loss window
+# ----------------------------------------------------------------------------
+def test_hunt_restarts_after_the_chosen_offset(pattern):
+    bits, length = build_stream(pattern, 200, 0, [16])
+    flip_bit(bits, 130 * 12)
+    flip_bit(bits, 130 * 20 + 1)
+    receiver = Receiver(bits, 0, length)
+    receiver.trace = []
+    receiver.run(record=False, stop_at_lock=True)
+    failing = 130 * 20
+    threshold = 8 * (failing // 8) + RESTART_GROUP_BITS
+    later = [group for group in receiver.trace if group > failing]
+    assert later[0] >= threshold and later[0] % 130 == 1
+    assert later[0] - threshold < 130
+
+
+def test_loss_window_starts_after_the_lock_header(pattern):
+    bits, length = build_stream(pattern, 300, 0, [16])
+    lock = first_lock(bits, length).lock_position // 130
+    # Eight invalid headers 57 to 64 after the lock share the first window.
+    for block in range(lock + 57, lock + 65):
+        flip_bit(bits, 130 * block)
+    receiver = Receiver(bits, 0, length)
+    receiver.run(record=True)
+    assert (130 * (lock + 64) + 1, HUNT) in receiver.events
+    emitted = [block.position // 130 for block in receiver.blocks]
+    assert emitted[:64] == list(range(lock, lock + 64))
+
+
+# ----------------------------------------------------------------------------
+# SKP signature scan in HUNT
+# ----------------------------------------------------------------------------
+def plant(bits, position):
+    for index in range(34):
+        if read_bits(bits, position + index, 1) != (SKP_SIGNATURE >> index) & 1:
+            flip_bit(bits, position + index)
+
+
+def test_find_signature_is_exact():
+    bits = bytearray(64)
+    plant(bits, 77)
+    assert find_signature(bits, 0, 512) == 77
+    assert find_signature(bits, 78, 512) is None
+    assert find_signature(bits, 0, 77 + 33) is None
+    for position in range(77, 77 + 34):
+        damaged = bytearray(bits)
+        flip_bit(damaged, position)
+        assert find_signature(damaged, 0, 512) is None, position
+
+
+def test_hunt_jumps_to_skp_when_lengths_vary(pattern):
+    # SKP sets of 8, 12, 20 and 24 symbols after every third block move the
+    # boundary too often for eight headers in a row at one offset.
+    bits, length = build_stream(pattern, 400, 3, [8, 20, 12, 24])
+    first_skp = 3 * 130
+    receiver = Receiver(bits, 57, length)
+    receiver.run(record=True)
+    header, from_skp, _ = receiver.verify_starts[0]
+    assert (header, from_skp) == (first_skp, True)
+    assert receiver.state == LOCKED and len(receiver.events) == 2
+    reference, _ = track(bits, 0, length)
+    boundaries = {block.position for block in reference}
+    assert receiver.lock_position in boundaries
+    assert receiver.lock_position < header + 40 * 130
+    assert all(block.header_ok for block in receiver.blocks)
+
+
+def win_cycle(pattern):
+    bits, length = build_stream(pattern, 200, 0, [16])
+    receiver = first_lock(bits, length)
+    header, from_skp, cycle = receiver.verify_starts[0]
+    assert not from_skp
+    return bits, length, header, cycle
+
+
+@pytest.mark.parametrize("delta", [-1, 0, 1])
+def test_skp_hit_and_win_in_one_cycle(pattern, delta):
+    bits, length, header, cycle = win_cycle(pattern)
+    hit = 8 * (cycle + delta - SKP_DECISION_CYCLES) + 3
+    plant(bits, hit)
+    receiver = first_lock(bits, length)
+    if delta <= 0:
+        assert receiver.verify_starts[0] == (hit, True, cycle + delta)
+    else:
+        assert receiver.verify_starts[0] == (header, False, cycle)
+
+
+def test_skp_scan_resumes_after_a_return(pattern):
+    bits, length = build_stream(pattern, 200, 0, [16])
+    flip_bit(bits, 130 * 12)
+    flip_bit(bits, 130 * 20)
+    edge = 8 * (130 * 20 // 8) + RESTART_SCAN_BITS
+    early = bytearray(bits)
+    plant(early, edge - 1)
+    plant(bits, edge)
+    assert first_lock(bits, length).verify_starts[1][:2] == (edge, True)
+    assert all(start[0] != edge - 1 for start in first_lock(early, length).verify_starts)
