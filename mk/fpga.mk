@@ -1,0 +1,99 @@
+# ============================================================================
+# fpga.mk : synthesis, pin plan and place and route of manresa_top
+# ============================================================================
+
+PYTHON        ?= /usr/bin/python3
+FPGA_BUILD    := build/fpga
+FPGA_TOP      := manresa_top
+FPGA_NETLIST  := $(FPGA_BUILD)/$(FPGA_TOP).json
+FPGA_LPF      := constraints/manresa.lpf
+SEED          ?= 1
+PNR_SEEDS     := $(SEED) $(filter-out $(SEED),1 2 3 4)
+LANE_MEMORIES := 48
+
+# ----------------------------------------------------------------------------
+# Sources, in dependency order
+# ----------------------------------------------------------------------------
+PKG_FILES        := rtl/pkg/manresa_pkg.sv
+CELL_ECP5_FILES  := rtl/cells/ecp5/cell_sync.sv \
+                    rtl/cells/ecp5/cell_reset_sync.sv \
+                    rtl/cells/ecp5/cell_ram_sdp.sv \
+                    rtl/cells/ecp5/cell_pll.sv \
+                    rtl/cells/ecp5/cell_lvds_group_rx.sv
+CELL_BEHAV_FILES := rtl/cells/behav/cell_sync.sv \
+                    rtl/cells/behav/cell_reset_sync.sv \
+                    rtl/cells/behav/cell_ram_sdp.sv \
+                    rtl/cells/behav/cell_pll.sv \
+                    rtl/cells/behav/cell_lvds_group_rx.sv
+LANE_FILES       := rtl/lane/lane_receiver.sv \
+                    rtl/lane/elastic_buffer.sv \
+                    rtl/lane/deletion_controller.sv \
+                    rtl/lane/align_controller.sv \
+                    rtl/lane/deskew_lane.sv \
+                    rtl/lane/lane_path.sv
+CORE_FILES       := rtl/core/reset_controller.sv \
+                    rtl/core/clock_monitor.sv \
+                    rtl/core/host_bus_cdc.sv \
+                    rtl/core/register_file.sv \
+                    rtl/core/handshake.sv \
+                    rtl/core/capture_core.sv
+FPGA_FILES       := rtl/fpga/bridge_adapter.sv \
+                    rtl/fpga/manresa_top.sv
+RTL_FILES        := $(PKG_FILES) $(CELL_ECP5_FILES) $(LANE_FILES) $(CORE_FILES) $(FPGA_FILES)
+
+# Units timed out of context on a group clock; the others run at the core target
+OOC_MHZ_lane_receiver  := 200
+OOC_MHZ_elastic_buffer := 200
+OOC_MHZ_DEFAULT        := 67
+
+.PHONY: synth pack pnr pnr-seeds bitstream pinplan pins-check memories-check
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+synth: $(FPGA_NETLIST)
+
+$(FPGA_NETLIST): $(RTL_FILES) scripts/synth.sh
+	scripts/synth.sh $(FPGA_TOP) $(FPGA_BUILD) $(RTL_FILES)
+
+memories-check: $(FPGA_NETLIST)
+	@$(PYTHON) scripts/report_memories.py $(FPGA_NETLIST) --lane-memories $(LANE_MEMORIES) \
+	    > $(FPGA_BUILD)/memories.txt; status=$$?; cat $(FPGA_BUILD)/memories.txt; exit $$status
+	@out=$$($(PYTHON) scripts/report_memories.py tests/cases/memories_bad_netlist.json --lane-memories 2) \
+	    && { echo "memories-check: the bad netlist passed"; exit 1; }; \
+	    echo "$$out" | grep -q "is DP16KD, not PDPW16KD" || { echo "$$out"; exit 1; }; \
+	    echo "memories-check: tests/cases/memories_bad_netlist.json fails as expected"
+
+ooc-%: $(RTL_FILES)
+	scripts/ooc.sh $* $(or $(OOC_MHZ_$*),$(OOC_MHZ_DEFAULT)) $(FPGA_BUILD)/ooc/$* $(RTL_FILES)
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+pinplan:
+	$(PYTHON) scripts/pinplan.py --output $(FPGA_LPF)
+
+pins-check:
+	@mkdir -p $(FPGA_BUILD)
+	$(PYTHON) scripts/pinplan.py --output $(FPGA_BUILD)/manresa.lpf
+	diff -u $(FPGA_LPF) $(FPGA_BUILD)/manresa.lpf
+	$(PYTHON) scripts/check_pins.py $(FPGA_LPF)
+	$(PYTHON) scripts/check_pins.py --bad $(wildcard tests/cases/pins_bad_*.lpf)
+
+# ----------------------------------------------------------------------------
+# Place and route
+# ----------------------------------------------------------------------------
+pack: $(FPGA_NETLIST) $(FPGA_LPF)
+	scripts/pnr.sh --pack-only $(FPGA_NETLIST) $(FPGA_LPF) $(FPGA_BUILD)/pack
+
+pnr bitstream: $(FPGA_BUILD)/seed$(SEED)/$(FPGA_TOP).bit
+
+$(FPGA_BUILD)/seed%/$(FPGA_TOP).bit: $(FPGA_NETLIST) $(FPGA_LPF)
+	scripts/pnr.sh --seed $* $(FPGA_NETLIST) $(FPGA_LPF) $(FPGA_BUILD)/seed$*
+
+# Each seed runs on one core; a failed seed is reported, not fatal
+pnr-seeds: $(FPGA_NETLIST) $(FPGA_LPF)
+	$(MAKE) --no-print-directory -k -j$(words $(PNR_SEEDS)) \
+	    $(foreach seed,$(PNR_SEEDS),$(FPGA_BUILD)/seed$(seed)/$(FPGA_TOP).bit) || true
+	@$(PYTHON) scripts/pnr_summary.py $(foreach seed,$(PNR_SEEDS),$(FPGA_BUILD)/seed$(seed)) \
+	    > $(FPGA_BUILD)/pnr_seeds.txt; status=$$?; cat $(FPGA_BUILD)/pnr_seeds.txt; exit $$status

@@ -1,0 +1,220 @@
+// ============================================================================
+// manresa_top.sv : LFE5U-85F device top of the capture prototype
+// ============================================================================
+
+module manresa_top
+  import manresa_pkg::*;
+(
+  input  logic        ref_clk_25,
+
+  input  logic [3:0]  grp_clk_p,
+  input  logic [31:0] grp_data_p,
+
+  input  logic        usb_clk,
+  inout  wire  [15:0] usb_data,
+  inout  wire  [1:0]  usb_be,
+  input  logic        usb_rxf_n,
+  input  logic        usb_txe_n,
+  output logic        usb_rd_n,
+  output logic        usb_wr_n,
+  output logic        usb_oe_n,
+  output logic        usb_wakeup_n,
+
+  output logic        sdram_clk,
+  output logic        sdram_cke,
+  output logic        sdram_cs_n,
+  output logic        sdram_ras_n,
+  output logic        sdram_cas_n,
+  output logic        sdram_we_n,
+  output logic [3:0]  sdram_dqm,
+  output logic [1:0]  sdram_ba,
+  output logic [12:0] sdram_a,
+  inout  wire  [31:0] sdram_dq,
+
+  output logic [3:0]  tts,
+  input  logic        trig_in,
+  input  logic        resync_in
+);
+
+  // ==========================================================================
+  // Power-on reset
+  // ==========================================================================
+
+  // The device has no reset pin. The counter starts from its configuration
+  // value and holds por_n low for eight reference cycles.
+  /* verilator lint_off PROCASSINIT */
+  logic [3:0] por_count = '0;
+  /* verilator lint_on PROCASSINIT */
+  logic       por_n;
+
+  always_ff @(posedge ref_clk_25)
+    if (!por_count[3]) por_count <= por_count + 4'd1;
+
+  assign por_n = por_count[3];
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  logic core_clk;
+  logic sdram_clk_int;
+  logic core_pll_locked;
+  logic host_clk;
+  logic host_pll_locked;
+
+  cell_pll #(
+    .IN_MHZ   (25),
+    .OUT0_MHZ (50),
+    .OUT1_MHZ (100)
+  ) u_core_pll (
+    .clk_in   (ref_clk_25),
+    .clk_out0 (core_clk),
+    .clk_out1 (sdram_clk_int),
+    .locked   (core_pll_locked)
+  );
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  cell_pll #(
+    .IN_MHZ   (100),
+    .OUT0_MHZ (100),
+    .OUT1_MHZ (0)
+  ) u_host_pll (
+    .clk_in   (usb_clk),
+    .clk_out0 (host_clk),
+    .clk_out1 (),
+    .locked   (host_pll_locked)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // Until the SDRAM controller is in, the pin carries the clock straight
+  // from the fabric, without a DDR output register.
+  assign sdram_clk = sdram_clk_int;
+
+  // ==========================================================================
+  // LVDS front ends
+  // ==========================================================================
+
+  logic                                  frontend_rst_n;
+  logic [NUM_GROUPS-1:0]                 frontend_stop;
+  logic [NUM_GROUPS-1:0]                 frontend_reset;
+  logic [NUM_PAIRS-1:0][DELAY_BITS-1:0]  pair_delay;
+  logic [NUM_GROUPS-1:0]                 group_clk;
+  logic [NUM_LANES-1:0][RX_BITS-1:0]     lane_bits;
+
+  cell_reset_sync u_frontend_reset (
+    .clk     (ref_clk_25),
+    .rst_req (!por_n),
+    .rst_n   (frontend_rst_n)
+  );
+
+  for (genvar g = 0; g < NUM_GROUPS; g++) begin : g_frontend
+    cell_lvds_group_rx u_rx (
+      .ref_clk        (ref_clk_25),
+      .ref_rst_n      (frontend_rst_n),
+      .pad_clk        (grp_clk_p[g]),
+      .pad_data       (grp_data_p[8*g +: 8]),
+      .frontend_stop  (frontend_stop[g]),
+      .frontend_reset (frontend_reset[g]),
+      .pair_delay     (pair_delay[8*g +: 8]),
+      .group_clk      (group_clk[g]),
+      .lane_bits      (lane_bits[4*g +: 4])
+    );
+  end
+
+  // ==========================================================================
+  // Capture subsystem
+  // ==========================================================================
+
+  logic        host_rst_n;
+  logic        host_req;
+  logic        host_we;
+  logic [15:0] host_addr;
+  logic [31:0] host_wdata;
+  logic        host_ack;
+  logic [31:0] host_rdata;
+  logic        host_framing_error;
+
+  logic [31:0] sdram_dq_out;
+  logic        sdram_dq_oe;
+  logic [31:0] sdram_dq_in;
+
+  // A lost bridge clock also holds the core in reset, because the register
+  // bus crossing needs both sides running to leave reset as a unit.
+  capture_core u_core (
+    .ref_clk            (ref_clk_25),
+    .por_n              (por_n),
+    .pll_locked         (core_pll_locked && host_pll_locked),
+    .core_clk           (core_clk),
+    .sdram_clk          (sdram_clk_int),
+    .host_clk           (host_clk),
+    .group_clk          (group_clk),
+    .lane_bits          (lane_bits),
+    .frontend_stop      (frontend_stop),
+    .frontend_reset     (frontend_reset),
+    .pair_delay         (pair_delay),
+    .host_rst_n         (host_rst_n),
+    .host_req           (host_req),
+    .host_we            (host_we),
+    .host_addr          (host_addr),
+    .host_wdata         (host_wdata),
+    .host_ack           (host_ack),
+    .host_rdata         (host_rdata),
+    .host_framing_error (host_framing_error),
+    .tts                (tts),
+    .trig_in            (trig_in),
+    .resync_in          (resync_in),
+    .sdram_cke          (sdram_cke),
+    .sdram_cs_n         (sdram_cs_n),
+    .sdram_ras_n        (sdram_ras_n),
+    .sdram_cas_n        (sdram_cas_n),
+    .sdram_we_n         (sdram_we_n),
+    .sdram_dqm          (sdram_dqm),
+    .sdram_ba           (sdram_ba),
+    .sdram_a            (sdram_a),
+    .sdram_dq_out       (sdram_dq_out),
+    .sdram_dq_oe        (sdram_dq_oe),
+    .sdram_dq_in        (sdram_dq_in)
+  );
+
+  assign sdram_dq    = sdram_dq_oe ? sdram_dq_out : 'z;
+  assign sdram_dq_in = sdram_dq;
+
+  // ==========================================================================
+  // Host bridge
+  // ==========================================================================
+
+  logic [15:0] usb_data_out;
+  logic [15:0] usb_data_in;
+  logic [1:0]  usb_be_out;
+  logic [1:0]  usb_be_in;
+  logic        usb_data_oe;
+
+  bridge_adapter u_bridge (
+    .host_clk      (host_clk),
+    .host_rst_n    (host_rst_n),
+    .usb_data_in   (usb_data_in),
+    .usb_data_out  (usb_data_out),
+    .usb_be_in     (usb_be_in),
+    .usb_be_out    (usb_be_out),
+    .usb_data_oe   (usb_data_oe),
+    .usb_rxf_n     (usb_rxf_n),
+    .usb_txe_n     (usb_txe_n),
+    .usb_rd_n      (usb_rd_n),
+    .usb_wr_n      (usb_wr_n),
+    .usb_oe_n      (usb_oe_n),
+    .usb_wakeup_n  (usb_wakeup_n),
+    .host_req      (host_req),
+    .host_we       (host_we),
+    .host_addr     (host_addr),
+    .host_wdata    (host_wdata),
+    .host_ack      (host_ack),
+    .host_rdata    (host_rdata),
+    .framing_error (host_framing_error)
+  );
+
+  assign usb_data    = usb_data_oe ? usb_data_out : 'z;
+  assign usb_be      = usb_data_oe ? usb_be_out : 'z;
+  assign usb_data_in = usb_data;
+  assign usb_be_in   = usb_be;
+
+endmodule
