@@ -25,7 +25,7 @@ FIXED_STEPS_US = (
     ("wait for generator address 0", 13.9),
     ("deskew delay line filled", 1.7),
 )
-BLOCK_LOCK_BUDGET_US = 45.0
+BLOCK_LOCK_BUDGET_US = 30.0
 MAX_PPM = 100.0
 SKP_MODES = (
     ("retimer", "SKP lengths from the group retimer at 100 ppm"),
@@ -58,17 +58,17 @@ def lock_time_us(bits, start, limit):
     return (receiver.lock_position + 2 - start) * BIT_NS / 1000
 
 
-def skp_lengths_for(mode, rng):
+def skp_lengths_for(mode, rng, interval):
     """Retimer lengths at the largest drift, or independent lane lengths."""
-    retimer = group_skp_lengths(ui_for_ppm(MAX_PPM), 32, 4096)
+    retimer = group_skp_lengths(ui_for_ppm(MAX_PPM), interval, 4096)
     if mode == "retimer":
         return retimer
     return lane_skp_lengths(retimer, rng, 8)
 
 
-def monte_carlo(rng, pattern, rate, trials, skp_lengths):
+def monte_carlo(rng, pattern, rate, trials, skp_lengths, interval):
     stream_blocks = 24000
-    bits, length = build_stream(pattern, stream_blocks, 32, skp_lengths)
+    bits, length = build_stream(pattern, stream_blocks, interval, skp_lengths)
     apply_errors(bits, random_error_positions(rng, rate, length))
     span = int(SEARCH_LIMIT_US * 1000 / BIT_NS)
     times = []
@@ -149,6 +149,7 @@ def main(argv=None, stream=sys.stdout):
     parser.add_argument("--rate", type=float, default=1e-4)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--skip-worst", action="store_true")
+    parser.add_argument("--skp-interval", type=int, default=32)
     arguments = parser.parse_args(argv)
 
     rng = random.Random("%d/relock" % arguments.seed)
@@ -156,10 +157,11 @@ def main(argv=None, stream=sys.stdout):
     fixed = sum(value for _, value in FIXED_STEPS_US)
     verdicts = {}
     for mode, title in SKP_MODES:
-        print("block lock from a random bit, error rate %g, %s, %d trials"
-              % (arguments.rate, title, arguments.trials), file=stream)
+        print("block lock from a random bit, error rate %g, %s, SKP every %d blocks, %d trials"
+              % (arguments.rate, title, arguments.skp_interval, arguments.trials), file=stream)
         times = monte_carlo(rng, pattern, arguments.rate, arguments.trials,
-                            skp_lengths_for(mode, rng))
+                            skp_lengths_for(mode, rng, arguments.skp_interval),
+                            arguments.skp_interval)
         _, verdicts[mode] = report(times, fixed, stream)
 
     failed = verdicts["retimer"]
