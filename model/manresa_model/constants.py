@@ -19,7 +19,7 @@ ALIGN_THRESHOLD = 16
 ALIGN_UNIQUE_BITS = 48
 STARVE_CYCLES = 32
 JOIN_MAX_FILL = 4
-EB_FILL_LIMIT = 52
+EB_FILL_LIMIT = 124
 
 # ----------------------------------------------------------------------------
 # Clocks (femtoseconds)

@@ -7,7 +7,7 @@
   lanes                 enabled lanes [all 16]
   pattern_mode          "shared" body with per-lane alignment blocks, or "lane" [shared]
   os_blocks             ordered-set blocks per pattern [0]
-  skp_interval          pattern blocks between SKP sets [32]
+  skp_interval          pattern blocks between SKP sets [128]
   skp_lane_debt         bound in symbols of a lane's SKP lengths against its
                         group's, 0 gives every lane its group's lengths [8]
   skp_lane_change       chance that a lane departs from its group's length at a set [1]

@@ -27,7 +27,7 @@ from .traffic import (
 DEFAULTS = {
     "pattern_mode": "shared",
     "os_blocks": 0,
-    "skp_interval": 32,
+    "skp_interval": 128,
     "skp_lane_debt": 8,
     "skp_lane_change": 1.0,
     "skew_symbols": {"spread": 16},

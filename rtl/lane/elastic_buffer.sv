@@ -16,6 +16,7 @@ module elastic_buffer
   output lane_word_t           head_word,
   input  logic                 pop,
   output logic [FILL_BITS-1:0] rd_fill,
+  output logic                 rd_arrival,
   output logic                 rd_overflow
 );
 
@@ -26,6 +27,7 @@ module elastic_buffer
   logic [PW-1:0] wr_gray_next;
   logic [PW-1:0] full_mark;
   logic [PW-1:0] wr_gray_at_rd;
+  logic [PW-1:0] wr_gray_seen;
   logic [PW-1:0] wr_ptr_at_rd;
   logic          wr_full;
   logic          wr_accept;
@@ -201,6 +203,15 @@ module elastic_buffer
       rd_count <= rd_count + 1'b1;
 
   assign rd_fill = FILL_BITS'(wr_ptr_at_rd - rd_count);
+
+  // Arrival
+  always_ff @(posedge rd_clk or negedge rd_rst_n)
+    if (!rd_rst_n)
+      wr_gray_seen <= '0;
+    else
+      wr_gray_seen <= wr_gray_at_rd;
+
+  assign rd_arrival = wr_gray_at_rd != wr_gray_seen;
 
   // Dropped word pulse
   cell_sync #(.WIDTH(1)) u_overflow_sync (

@@ -1,0 +1,165 @@
+// ============================================================================
+// deletion_controller.sv : SKP deletion and lockstep forwarding decision
+// ============================================================================
+
+module deletion_controller
+  import manresa_pkg::*;
+#(
+  parameter int LANES = NUM_LANES
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  input  logic [LANES-1:0]     head_valid,
+  input  lane_word_t           head_word [LANES],
+  input  logic [FILL_BITS-1:0] rd_fill [LANES],
+  input  logic [LANES-1:0]     rd_arrival,
+  input  logic [LANES-1:0]     lane_ready,
+  input  logic [LANES-1:0]     drop_req,
+
+  output logic [LANES-1:0]     pop,
+  output logic                 fwd_valid,
+  output lane_word_t           fwd_word [LANES],
+  output logic [LANES-1:0]     fwd_active,
+  output logic [LANES-1:0]     active,
+  output logic [LANES-1:0]     lane_joined,
+  output logic [LANES-1:0]     lane_left
+);
+
+  localparam int IDLE_BITS     = $clog2(STARVE_CYCLES + 1);
+  localparam int RECENT_CYCLES = 8;
+
+  logic [LANES-1:0] effective;
+  logic [LANES-1:0] head_data;
+  logic [LANES-1:0] head_skp;
+  logic             any_effective;
+  logic             forward;
+
+  logic [IDLE_BITS-1:0] dry       [LANES];
+  logic                 holding;
+  logic [LANES-1:0]     dry_full;
+  logic [IDLE_BITS-1:0] idle      [LANES];
+  logic [IDLE_BITS-1:0] idle_next [LANES];
+  logic [LANES-1:0]     idle_full;
+  logic [LANES-1:0]     arriving;
+  logic [LANES-1:0]     recent;
+  logic [LANES-1:0]     starved;
+  logic [LANES-1:0]     low_fill;
+  logic                 join_open;
+  logic [LANES-1:0]     joining;
+  logic [LANES-1:0]     active_next;
+
+  // ==========================================================================
+  // Decision
+  // ==========================================================================
+
+  // A lane that is leaving this cycle no longer holds the others back.
+  assign effective     = active & lane_ready & ~drop_req;
+  assign any_effective = |effective;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_head
+    assign head_skp[l]  = head_valid[l] &  head_word[l][TAG_SKP];
+    assign head_data[l] = head_valid[l] & ~head_word[l][TAG_SKP];
+  end
+
+  assign forward = any_effective & &(~effective | head_data);
+
+  // SKP heads are deleted in and out of the mask; lanes outside the mask drain.
+  for (genvar l = 0; l < LANES; l++) begin : g_pop
+    assign pop[l] = effective[l] ? (head_skp[l] | forward) : head_valid[l];
+  end
+
+  // ==========================================================================
+  // Starvation
+  // ==========================================================================
+
+  // A lane starves when no word has reached its buffer's read side for
+  // STARVE_CYCLES cycles while another lane in the mask still receives words.
+  // Idle time is kept outside the mask too, because a lane may only join, and
+  // only open the join for others, while its words are arriving.
+  for (genvar l = 0; l < LANES; l++) begin : g_idle
+    always_comb begin
+      if (rd_arrival[l])
+        idle_next[l] = '0;
+      else if (idle[l] < IDLE_BITS'(STARVE_CYCLES))
+        idle_next[l] = idle[l] + 1'b1;
+      else
+        idle_next[l] = idle[l];
+    end
+
+    assign idle_full[l] = idle_next[l] == IDLE_BITS'(STARVE_CYCLES);
+    assign arriving[l]  = effective[l] & ~idle_full[l];
+    assign recent[l]    = idle[l] < IDLE_BITS'(RECENT_CYCLES);
+  end
+
+  // Backstop for a lane that receives only SKP words: no data at its head for
+  // STARVE_CYCLES cycles while another lane in the mask holds data.
+  assign holding = |(effective & head_data);
+
+  for (genvar l = 0; l < LANES; l++) begin : g_dry
+    assign dry_full[l] = dry[l] == IDLE_BITS'(STARVE_CYCLES - 1);
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_starve
+    logic [LANES-1:0] others;
+    always_comb begin
+      others    = arriving;
+      others[l] = 1'b0;
+    end
+    assign starved[l] = effective[l] & idle_full[l] & |others
+                      | effective[l] & ~head_data[l] & holding & dry_full[l];
+  end
+
+  // ==========================================================================
+  // Join
+  // ==========================================================================
+
+  // The join test is on the emptiest receiving lane in the mask, so a backlog
+  // that one running lane keeps for good never bars a returning lane, and a
+  // stopped lane about to starve never lets one in.
+  for (genvar l = 0; l < LANES; l++) begin : g_fill
+    assign low_fill[l] = effective[l] & recent[l] & (rd_fill[l] <= FILL_BITS'(JOIN_MAX_FILL));
+  end
+
+  // With no receiving lane in the mask the join is open, so a lane that
+  // stopped inside the mask cannot bar the others until its loss is seen.
+  assign join_open   = ~|(effective & recent) | |low_fill;
+  assign joining     = ~active & lane_ready & head_valid & recent & {LANES{join_open}};
+  assign active_next = (effective & ~starved) | joining;
+
+  // ==========================================================================
+  // State and outputs
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      active      <= '0;
+      lane_joined <= '0;
+      lane_left   <= '0;
+      fwd_valid   <= 1'b0;
+      fwd_active  <= '0;
+      for (int l = 0; l < LANES; l++) begin
+        idle[l] <= IDLE_BITS'(STARVE_CYCLES);
+        dry[l]  <= '0;
+      end
+    end else begin
+      active      <= active_next;
+      lane_joined <= joining;
+      lane_left   <= active & ~active_next;
+      fwd_valid   <= forward;
+      fwd_active  <= forward ? effective : '0;
+      for (int l = 0; l < LANES; l++) begin
+        idle[l] <= idle_next[l];
+        if (effective[l] && !starved[l] && !head_data[l] && holding)
+          dry[l] <= dry[l] + 1'b1;
+        else
+          dry[l] <= '0;
+      end
+    end
+
+  always_ff @(posedge clk)
+    if (forward)
+      for (int l = 0; l < LANES; l++)
+        fwd_word[l] <= head_word[l];
+
+endmodule

@@ -1,0 +1,391 @@
+// ============================================================================
+// lane_path.sv : sixteen lanes from bits to aligned, compared words
+// ============================================================================
+
+module lane_path
+  import manresa_pkg::*;
+(
+  input  logic                 core_clk, core_rst_n,
+  input  logic [3:0]           group_clk,
+  input  logic [3:0]           group_rst_n,
+  input  logic [3:0]           eb_rd_rst_n,
+  input  logic [15:0][7:0]     lane_bits,
+  input  logic [3:0]           group_present,
+  input  logic                 run,
+  input  logic [15:0]          lane_enable,
+  input  logic [9:0]           pattern_length,
+  input  logic                 counter_clear, snapshot,
+  input  logic                 lp_wr, lp_rd,
+  input  logic [15:0]          lp_addr,
+  input  logic [31:0]          lp_wdata,
+  output logic [31:0]          lp_rdata,
+  output logic [15:0]          lane_in_sync, lane_locked,
+  output logic                 eb_overflow,
+  output logic [8:0]           align_reference,
+  output logic                 align_reference_valid,
+
+  output logic                 aligned_valid,
+  output logic [8:0]           aligned_gen_addr,
+  output logic [15:0]          aligned_in_sync,
+  output manresa_pkg::lane_word_t aligned_word [16],
+  output logic [15:0]          aligned_mismatch,
+  output logic [15:0]          raw_pop,
+  output manresa_pkg::lane_state_t lane_state [16]
+);
+
+  // ==========================================================================
+  // Receivers and elastic buffers
+  // ==========================================================================
+
+  logic [NUM_LANES-1:0] rx_valid;
+  lane_word_t           rx_word [NUM_LANES];
+  logic [NUM_LANES-1:0] rx_locked;
+
+  logic [NUM_LANES-1:0] head_valid;
+  lane_word_t           head_word [NUM_LANES];
+  logic [FILL_BITS-1:0] rd_fill [NUM_LANES];
+  logic [NUM_LANES-1:0] rd_arrival;
+  logic [NUM_LANES-1:0] rd_overflow;
+  logic [NUM_LANES-1:0] pop;
+
+  for (genvar l = 0; l < NUM_LANES; l++) begin : g_lane
+    localparam int G = l / LANES_PER_GROUP;
+
+    lane_receiver u_receiver (
+      .clk        (group_clk[G]),
+      .rst_n      (group_rst_n[G]),
+      .lane_bits  (lane_bits[l]),
+      .word_valid (rx_valid[l]),
+      .word       (rx_word[l]),
+      .locked     (rx_locked[l])
+    );
+
+    elastic_buffer u_buffer (
+      .wr_clk      (group_clk[G]),
+      .wr_rst_n    (group_rst_n[G]),
+      .wr_valid    (rx_valid[l]),
+      .wr_word     (rx_word[l]),
+      .rd_clk      (core_clk),
+      .rd_rst_n    (eb_rd_rst_n[G]),
+      .head_valid  (head_valid[l]),
+      .head_word   (head_word[l]),
+      .pop         (pop[l]),
+      .rd_fill     (rd_fill[l]),
+      .rd_arrival  (rd_arrival[l]),
+      .rd_overflow (rd_overflow[l])
+    );
+  end
+
+  // Block lock into the core domain
+  for (genvar g = 0; g < NUM_GROUPS; g++) begin : g_group
+    cell_sync #(.WIDTH(LANES_PER_GROUP)) u_lock_sync (
+      .clk   (core_clk),
+      .rst_n (core_rst_n),
+      .d     (rx_locked[LANES_PER_GROUP*g +: LANES_PER_GROUP]),
+      .q     (lane_locked[LANES_PER_GROUP*g +: LANES_PER_GROUP])
+    );
+  end
+
+  // ==========================================================================
+  // Deletion and forwarding
+  // ==========================================================================
+
+  logic [NUM_LANES-1:0] lane_ready;
+  logic [NUM_LANES-1:0] drop_req;
+  logic                 fwd_valid;
+  lane_word_t           fwd_word [NUM_LANES];
+  logic [NUM_LANES-1:0] fwd_active;
+  logic [NUM_LANES-1:0] active;
+
+  // Join and leave pulses are not used here, since the alignment state
+  // follows the active mask itself.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [NUM_LANES-1:0] lane_joined;
+  logic [NUM_LANES-1:0] lane_left;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) begin
+      lane_ready <= '0;
+    end else begin
+      for (int l = 0; l < NUM_LANES; l++)
+        lane_ready[l] <= lane_enable[l] && run && group_present[l / LANES_PER_GROUP] &&
+                         lane_locked[l] && eb_rd_rst_n[l / LANES_PER_GROUP];
+    end
+
+  deletion_controller u_deletion (
+    .clk         (core_clk),
+    .rst_n       (core_rst_n),
+    .head_valid  (head_valid),
+    .head_word   (head_word),
+    .rd_fill     (rd_fill),
+    .rd_arrival  (rd_arrival),
+    .lane_ready  (lane_ready),
+    .drop_req    (drop_req),
+    .pop         (pop),
+    .fwd_valid   (fwd_valid),
+    .fwd_word    (fwd_word),
+    .fwd_active  (fwd_active),
+    .active      (active),
+    .lane_joined (lane_joined),
+    .lane_left   (lane_left)
+  );
+
+  // ==========================================================================
+  // Forward stage and buffer events
+  // ==========================================================================
+
+  logic                 stage_valid;
+  lane_word_t           stage_word [NUM_LANES];
+  logic [NUM_LANES-1:0] stage_active;
+  logic [NUM_LANES-1:0] active_q;
+  logic [NUM_LANES-1:0] header_event;
+  logic [NUM_LANES-1:0] skp_event;
+  logic [NUM_LANES-1:0] overflow_q;
+  logic [FILL_BITS-1:0] fill_q [NUM_LANES];
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) begin
+      stage_valid  <= 1'b0;
+      stage_active <= '0;
+      active_q     <= '0;
+      raw_pop      <= '0;
+      header_event <= '0;
+      skp_event    <= '0;
+      overflow_q   <= '0;
+      eb_overflow  <= 1'b0;
+      for (int l = 0; l < NUM_LANES; l++) begin
+        stage_word[l] <= '0;
+        fill_q[l]     <= '0;
+      end
+    end else begin
+      stage_valid  <= fwd_valid;
+      stage_active <= fwd_valid ? fwd_active : '0;
+      active_q     <= active;
+      raw_pop      <= pop & head_valid;
+      overflow_q   <= rd_overflow;
+      eb_overflow  <= |rd_overflow;
+      for (int l = 0; l < NUM_LANES; l++) begin
+        if (fwd_valid) stage_word[l] <= fwd_word[l];
+        fill_q[l]       <= rd_fill[l];
+        header_event[l] <= pop[l] && head_valid[l] &&
+                           head_word[l][TAG_BLOCK_START] && head_word[l][TAG_HDR_ERR];
+        skp_event[l]    <= pop[l] && head_valid[l] &&
+                           head_word[l][TAG_BLOCK_START] && head_word[l][TAG_SKP];
+      end
+    end
+
+  // ==========================================================================
+  // Alignment
+  // ==========================================================================
+
+  logic [FIFO_AW-1:0]    write_addr;
+  logic [FIFO_AW-1:0]    read_base;
+  logic [FIFO_AW-1:0]    gen_addr;
+  logic                  sync_armed;
+  logic [NUM_LANES-1:0]  searching;
+  logic [NUM_LANES-1:0]  aligned;
+  logic [NUM_LANES-1:0]  initial_member;
+  logic [DELAY_BITS-1:0] delay [NUM_LANES];
+  logic [NUM_LANES-1:0]  match;
+  logic [NUM_LANES-1:0]  check_fail;
+  logic [NUM_LANES-1:0]  in_sync;
+  logic [NUM_LANES-1:0]  sync_failed;
+
+  align_controller u_align (
+    .clk                (core_clk),
+    .rst_n              (core_rst_n),
+    .run                (run),
+    .pattern_length     (pattern_length),
+    .fwd_valid          (stage_valid),
+    .fwd_active         (stage_active),
+    .active             (active_q),
+    .match              (match),
+    .check_fail         (check_fail),
+    .overflow           (overflow_q),
+    .write_addr         (write_addr),
+    .read_base          (read_base),
+    .gen_addr           (gen_addr),
+    .sync_armed         (sync_armed),
+    .searching          (searching),
+    .aligned            (aligned),
+    .initial_member     (initial_member),
+    .delay              (delay),
+    .drop_req           (drop_req),
+    .reference_position (align_reference),
+    .reference_valid    (align_reference_valid)
+  );
+
+  // ==========================================================================
+  // Expected-stream load registers
+  // ==========================================================================
+
+  logic [3:0]           select_lane;
+  logic                 select_broadcast;
+  logic [FIFO_AW-1:0]   select_addr;
+  logic                 tag_os;
+
+  logic [NUM_LANES-1:0] pattern_we;
+  logic [FIFO_AW-1:0]   pattern_addr;
+  lane_word_t           pattern_word;
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) begin
+      select_lane      <= '0;
+      select_broadcast <= 1'b0;
+      select_addr      <= '0;
+      tag_os           <= 1'b0;
+      pattern_we       <= '0;
+      pattern_addr     <= '0;
+      pattern_word     <= '0;
+    end else begin
+      pattern_we <= '0;
+      if (lp_wr) begin
+        case (lp_addr)
+          REG_PATTERN_SELECT: begin
+            select_lane      <= lp_wdata[3:0];
+            select_broadcast <= lp_wdata[4];
+            select_addr      <= lp_wdata[16 +: FIFO_AW];
+          end
+          REG_PATTERN_DATA: begin
+            pattern_we   <= select_broadcast ? '1 : NUM_LANES'(1) << select_lane;
+            pattern_addr <= select_addr;
+            pattern_word <= {1'b0, 1'b0, tag_os, select_addr[1:0] == 2'd0, lp_wdata};
+            select_addr  <= select_addr + 1'b1;
+          end
+          REG_PATTERN_TAGS:
+            tag_os <= lp_wdata[0];
+          default: ;
+        endcase
+      end
+    end
+
+  // ==========================================================================
+  // Lanes
+  // ==========================================================================
+
+  logic [31:0] lane_rdata [NUM_LANES];
+  logic [7:0]  read_page;
+  logic [3:0]  read_lane;
+  logic [3:0]  read_index;
+
+  assign read_page  = lp_addr[15:8];
+  assign read_lane  = lp_addr[7:4];
+  assign read_index = lp_addr[3:0];
+
+  for (genvar l = 0; l < NUM_LANES; l++) begin : g_deskew
+    deskew_lane u_deskew (
+      .clk            (core_clk),
+      .rst_n          (core_rst_n),
+      .fwd_valid      (stage_valid),
+      .fwd_active     (stage_active[l]),
+      .fwd_word       (stage_word[l]),
+      .lane_active    (active_q[l]),
+      .write_addr     (write_addr),
+      .read_base      (read_base),
+      .gen_addr       (gen_addr),
+      .sync_armed     (sync_armed),
+      .aligned        (aligned[l]),
+      .initial_member (initial_member[l]),
+      .delay          (delay[l]),
+      .match          (match[l]),
+      .check_fail     (check_fail[l]),
+      .in_sync        (in_sync[l]),
+      .sync_failed    (sync_failed[l]),
+      .pattern_we     (pattern_we[l]),
+      .pattern_addr   (pattern_addr),
+      .pattern_word   (pattern_word),
+      .header_error   (header_event[l]),
+      .skp_deleted    (skp_event[l]),
+      .fill           (fill_q[l]),
+      .counter_clear  (counter_clear),
+      .snapshot       (snapshot),
+      .out_word       (aligned_word[l]),
+      .out_in_sync    (aligned_in_sync[l]),
+      .out_mismatch   (aligned_mismatch[l]),
+      .reg_index      (read_index),
+      .reg_rdata      (lane_rdata[l])
+    );
+  end
+
+  // Common part of the aligned output, as deep as the lanes' compare pipeline
+  localparam int COMPARE_STAGES = 3;
+
+  logic               output_valid_pipe [COMPARE_STAGES];
+  logic [FIFO_AW-1:0] output_gen_pipe   [COMPARE_STAGES];
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) begin
+      for (int i = 0; i < COMPARE_STAGES; i++) begin
+        output_valid_pipe[i] <= 1'b0;
+        output_gen_pipe[i]   <= '0;
+      end
+    end else begin
+      output_valid_pipe[0] <= stage_valid;
+      if (stage_valid) output_gen_pipe[0] <= gen_addr;
+      for (int i = 1; i < COMPARE_STAGES; i++) begin
+        output_valid_pipe[i] <= output_valid_pipe[i-1];
+        if (output_valid_pipe[i-1]) output_gen_pipe[i] <= output_gen_pipe[i-1];
+      end
+    end
+
+  assign aligned_valid    = output_valid_pipe[COMPARE_STAGES-1];
+  assign aligned_gen_addr = output_gen_pipe[COMPARE_STAGES-1];
+
+  // ==========================================================================
+  // Lane state
+  // ==========================================================================
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) begin
+      lane_in_sync <= '0;
+      for (int l = 0; l < NUM_LANES; l++) lane_state[l] <= LANE_DISABLED;
+    end else begin
+      for (int l = 0; l < NUM_LANES; l++) begin
+        lane_state_t next;
+        if (!lane_enable[l])
+          next = LANE_DISABLED;
+        else if (!group_present[l / LANES_PER_GROUP] || !eb_rd_rst_n[l / LANES_PER_GROUP])
+          next = LANE_NO_CLOCK;
+        else if (!lane_locked[l])
+          next = LANE_HUNT;
+        else if (searching[l])
+          next = LANE_SEARCH;
+        else if (aligned[l] && in_sync[l])
+          next = LANE_IN_SYNC;
+        else if (aligned[l] && !sync_failed[l])
+          next = LANE_FILL;
+        else
+          next = LANE_WAIT_JOIN;
+        lane_state[l]   <= next;
+        lane_in_sync[l] <= next == LANE_IN_SYNC;
+      end
+    end
+
+  // ==========================================================================
+  // Register read
+  // ==========================================================================
+
+  logic [31:0] read_value;
+
+  always_comb begin
+    read_value = '0;
+    if (read_page == REG_LANE_BASE[15:8]) begin
+      if (read_index == 4'(LREG_STATE))
+        read_value = {6'd0, fill_q[read_lane], 1'b0, delay[read_lane], 5'd0, lane_state[read_lane]};
+      else
+        read_value = lane_rdata[read_lane];
+    end else begin
+      case (lp_addr)
+        REG_PATTERN_SELECT: read_value = {7'd0, select_addr, 11'd0, select_broadcast, select_lane};
+        REG_PATTERN_TAGS:   read_value = {31'd0, tag_os};
+        default:            read_value = '0;
+      endcase
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n)  lp_rdata <= '0;
+    else if (lp_rd)   lp_rdata <= read_value;
+
+endmodule
