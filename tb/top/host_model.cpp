@@ -1,0 +1,382 @@
+// ============================================================================
+// host_model.cpp : USB FIFO bridge chip and host command player
+// ============================================================================
+
+#include "host_model.h"
+
+#include <algorithm>
+#include <fstream>
+#include <sstream>
+#include <stdexcept>
+
+namespace {
+
+constexpr uint64_t FS_PER_NS = 1'000'000;
+
+// Words presented while usb_oe_n is low but the bridge has nothing to send.
+constexpr uint16_t FLOATING_WORD = 0xDEAD;
+
+uint64_t parseHex(const std::string& token, int line) {
+    std::string digits = token;
+    if (digits.size() > 2 && digits[0] == '0' && (digits[1] == 'x' || digits[1] == 'X'))
+        digits = digits.substr(2);
+    size_t used = 0;
+    uint64_t value = 0;
+    try {
+        value = std::stoull(digits, &used, 16);
+    } catch (const std::exception&) {
+        used = 0;
+    }
+    if (digits.empty() || used != digits.size())
+        throw std::runtime_error("host.txt line " + std::to_string(line) + ": bad number '" + token + "'");
+    return value;
+}
+
+std::string hex(uint64_t value, int digits) {
+    char text[24];
+    std::snprintf(text, sizeof text, "%0*llx", digits, static_cast<unsigned long long>(value));
+    return text;
+}
+
+}  // namespace
+
+// ----------------------------------------------------------------------------
+// Command file
+// ----------------------------------------------------------------------------
+std::vector<HostCommand> loadHostCommands(const std::string& path) {
+    std::ifstream in(path);
+    if (!in) throw std::runtime_error("cannot open " + path);
+
+    std::vector<HostCommand> commands;
+    std::string text;
+    int line = 0;
+    while (std::getline(in, text)) {
+        ++line;
+        size_t comment = text.find('#');
+        if (comment != std::string::npos) text.erase(comment);
+        std::istringstream fields(text);
+        HostCommand command;
+        command.line = line;
+        if (!(fields >> command.op)) continue;
+
+        if (command.op == "mark") {
+            std::getline(fields >> std::ws, command.label);
+            if (command.label.empty())
+                throw std::runtime_error("host.txt line " + std::to_string(line) + ": mark needs a label");
+            commands.push_back(command);
+            continue;
+        }
+
+        std::string token;
+        while (fields >> token) command.args.push_back(parseHex(token, line));
+
+        size_t count = command.args.size();
+        bool ok = false;
+        if (command.op == "wait" || command.op == "at")
+            ok = count == 1;
+        else if (command.op == "wr")
+            ok = count == 2;
+        else if (command.op == "wrfix")
+            ok = count >= 3 && command.args[1] >= 1 && command.args[1] <= 4096 &&
+                 count == 2 + command.args[1];
+        else if (command.op == "rd")
+            ok = (count == 1 || count == 2) && (count == 1 || (command.args[1] >= 1 && command.args[1] <= 4096));
+        else if (command.op == "hammer_rd")
+            ok = count == 2;
+        else if (command.op == "end")
+            ok = count == 0;
+        else
+            throw std::runtime_error("host.txt line " + std::to_string(line) + ": unknown command '" +
+                                     command.op + "'");
+        if (!ok)
+            throw std::runtime_error("host.txt line " + std::to_string(line) + ": bad arguments for '" +
+                                     command.op + "'");
+        if ((command.op == "wr" || command.op == "wrfix" || command.op == "rd" || command.op == "hammer_rd") &&
+            command.args[0] > 0xFFFF)
+            throw std::runtime_error("host.txt line " + std::to_string(line) + ": address past 16 bits");
+        commands.push_back(command);
+    }
+    return commands;
+}
+
+// ----------------------------------------------------------------------------
+// Bridge chip
+// ----------------------------------------------------------------------------
+HostModel::HostModel(std::vector<HostCommand> commands, FILE* log, FILE* trace, uint64_t seed,
+                     HostSettings settings)
+    : m_commands(std::move(commands)), m_log(log), m_trace(trace), m_random(seed ^ 0x5553424272696467ull),
+      m_settings(settings) {}
+
+bool HostModel::chance() {
+    return m_settings.stall_per_mille != 0 && (m_random() % 1000) < m_settings.stall_per_mille;
+}
+
+void HostModel::logLine(uint64_t nowFs, int command, const std::string& text) {
+    std::fprintf(m_log, "%llu %d %s\n", static_cast<unsigned long long>(nowFs / FS_PER_NS), command,
+                 text.c_str());
+}
+
+void HostModel::traceLine(uint64_t nowFs, const std::string& text) {
+    std::fprintf(m_trace, "%llu %s\n", static_cast<unsigned long long>(nowFs / FS_PER_NS), text.c_str());
+}
+
+void HostModel::busError(uint64_t nowFs, const char* what) {
+    ++m_busErrors;
+    logLine(nowFs, m_current, std::string("bus_error ") + what);
+    if (m_busErrors <= 10)
+        std::fprintf(stderr, "harness: %llu ns: bus error: %s\n",
+                     static_cast<unsigned long long>(nowFs / FS_PER_NS), what);
+}
+
+void HostModel::risingEdge(uint64_t nowFs, const DevicePins& device) {
+    // bus rules
+    if (!device.oe_n && (device.data_en || device.be_en))
+        busError(nowFs, "device drives usb_data while usb_oe_n is low");
+    if (!device.rd_n && (device.oe_n || m_oePrevious))
+        busError(nowFs, "usb_rd_n low without usb_oe_n low on the cycle before");
+    if (!device.wr_n && !device.oe_n)
+        busError(nowFs, "usb_wr_n low while usb_oe_n is low");
+
+    // host to device
+    if (!device.oe_n && !device.rd_n && !m_rxfDriven) {
+        m_toDevice.pop_front();
+        ++m_wordsToDevice;
+        for (Request& request : m_requests) {
+            if (request.wordsTaken == request.words) continue;
+            if (++request.wordsTaken == request.words) {
+                request.takenFs = nowFs;
+                traceLine(nowFs, "TAKEN " + std::to_string(request.command) + " " + request.kind + " " +
+                                     hex(request.address, 4));
+            }
+            break;
+        }
+    }
+
+    // device to host
+    if (!device.wr_n && !m_txeDriven) {
+        if (device.data_en != 0xFFFF || device.be_en != 3)
+            busError(nowFs, "device write while usb_data is not driven");
+        else if (device.be_out != 3)
+            busError(nowFs, "device write with a partial usb_be");
+        ++m_wordsFromDevice;
+        receiveWord(nowFs, device.data_out);
+    }
+
+    m_oePrevious = device.oe_n;
+}
+
+void HostModel::fallingEdge(uint64_t nowFs, const DevicePins& device, BridgePins& pins) {
+    // command player
+    while (true) {
+        if (m_phase == Phase::Start) {
+            if (m_next >= m_commands.size()) {
+                m_phase = Phase::Done;
+                break;
+            }
+            startCommand(nowFs);
+            continue;
+        }
+        if (m_phase == Phase::Waiting && nowFs >= m_waitUntilFs) {
+            m_phase = Phase::Start;
+            continue;
+        }
+        if (m_phase == Phase::Single) {
+            checkTimeout(nowFs);
+            if (m_requests.empty()) {
+                m_phase = Phase::Start;
+                continue;
+            }
+        }
+        if (m_phase == Phase::Hammer) {
+            checkTimeout(nowFs);
+            // One request always waits at the bridge, so that one is taken as soon as the device can.
+            if (nowFs < m_hammerUntilFs && m_toDevice.empty() && m_requests.size() < m_settings.hammer_window)
+                issue("hammer_rd", 4, m_hammerAddress, {}, 1);
+            if (nowFs >= m_hammerUntilFs && m_requests.empty()) {
+                m_phase = Phase::Start;
+                continue;
+            }
+        }
+        break;
+    }
+
+    // stalls
+    if (m_rxfStall)
+        --m_rxfStall;
+    else if (chance())
+        m_rxfStall = 1 + static_cast<uint32_t>(m_random() % m_settings.stall_max_cycles);
+    if (m_txeStall)
+        --m_txeStall;
+    else if (chance())
+        m_txeStall = 1 + static_cast<uint32_t>(m_random() % m_settings.stall_max_cycles);
+
+    m_rxfDriven = m_toDevice.empty() || m_rxfStall != 0;
+    m_txeDriven = m_txeStall != 0;
+    pins.rxf_n = m_rxfDriven;
+    pins.txe_n = m_txeDriven;
+
+    // The bridge drives the bus whenever usb_oe_n is low, pull-ups hold it otherwise.
+    if (!device.oe_n) {
+        pins.data = m_rxfDriven ? FLOATING_WORD : m_toDevice.front();
+        pins.be = 3;
+    } else {
+        pins.data = static_cast<uint16_t>((device.data_out & device.data_en) | ~device.data_en);
+        pins.be = static_cast<uint8_t>(((device.be_out & device.be_en) | ~device.be_en) & 3);
+    }
+}
+
+// A host that resets the bridge side knows that every packet already in the device is gone.
+// The rest of a half-sent request is withdrawn, so that the device never parses its tail as a header.
+void HostModel::hostReset(uint64_t nowFs) {
+    while (!m_requests.empty() && m_requests.front().wordsTaken != 0) {
+        const Request& request = m_requests.front();
+        for (unsigned left = request.words - request.wordsTaken; left != 0; --left) m_toDevice.pop_front();
+        retire(nowFs, "lost", nullptr);
+    }
+    if (!m_packet.empty()) {
+        std::string text = "PARTIAL";
+        for (uint16_t word : m_packet) text += " " + hex(word, 4);
+        traceLine(nowFs, text);
+        m_packet.clear();
+    }
+}
+
+// ----------------------------------------------------------------------------
+// Command player
+// ----------------------------------------------------------------------------
+void HostModel::startCommand(uint64_t nowFs) {
+    const HostCommand& command = m_commands[m_next];
+    m_current = static_cast<int>(m_next);
+    ++m_next;
+
+    if (command.op == "wait") {
+        m_waitUntilFs = nowFs + command.args[0] * FS_PER_NS;
+        m_phase = Phase::Waiting;
+    } else if (command.op == "at") {
+        m_waitUntilFs = command.args[0] * FS_PER_NS;
+        m_phase = Phase::Waiting;
+    } else if (command.op == "wr") {
+        issue("wr", 1, static_cast<uint16_t>(command.args[0]), {static_cast<uint32_t>(command.args[1])}, 0);
+        m_phase = Phase::Single;
+    } else if (command.op == "wrfix") {
+        std::vector<uint32_t> data;
+        for (size_t i = 2; i < command.args.size(); ++i) data.push_back(static_cast<uint32_t>(command.args[i]));
+        issue("wrfix", 1, static_cast<uint16_t>(command.args[0]), data, 0);
+        m_phase = Phase::Single;
+    } else if (command.op == "rd") {
+        unsigned count = command.args.size() > 1 ? static_cast<unsigned>(command.args[1]) : 1;
+        issue("rd", 3, static_cast<uint16_t>(command.args[0]), {}, count);
+        m_phase = Phase::Single;
+    } else if (command.op == "hammer_rd") {
+        m_hammerAddress = static_cast<uint16_t>(command.args[0]);
+        m_hammerUntilFs = command.args[1] * FS_PER_NS;
+        m_phase = Phase::Hammer;
+    } else if (command.op == "mark") {
+        logLine(nowFs, m_current, "mark " + command.label);
+        m_phase = Phase::Start;
+    } else {
+        logLine(nowFs, m_current, "end");
+        m_phase = Phase::Done;
+    }
+}
+
+void HostModel::issue(const std::string& kind, unsigned op, uint16_t address, const std::vector<uint32_t>& data,
+                      unsigned readCount) {
+    unsigned count = data.empty() ? readCount : static_cast<unsigned>(data.size());
+
+    Request request;
+    request.command = m_current;
+    request.kind = kind;
+    request.header = static_cast<uint16_t>((op << 12) | (count - 1));
+    request.address = address;
+    request.written = data;
+    request.words = 2 + 2 * static_cast<unsigned>(data.size());
+
+    m_toDevice.push_back(request.header);
+    m_toDevice.push_back(address);
+    for (uint32_t word : data) {
+        m_toDevice.push_back(static_cast<uint16_t>(word & 0xFFFF));
+        m_toDevice.push_back(static_cast<uint16_t>(word >> 16));
+    }
+    m_requests.push_back(request);
+}
+
+// The oldest request's clock starts when it was taken or when it became the oldest, whichever is later.
+void HostModel::checkTimeout(uint64_t nowFs) {
+    if (m_requests.empty()) return;
+    const Request& request = m_requests.front();
+    if (request.wordsTaken != request.words) return;
+
+    uint64_t since = std::max(request.takenFs, m_frontSinceFs);
+    uint64_t limit = request.kind == "hammer_rd" ? m_settings.hammer_timeout_fs : m_settings.response_timeout_fs;
+    if (nowFs - since > limit) {
+        m_packet.clear();
+        retire(nowFs, "timeout", nullptr);
+    }
+}
+
+void HostModel::receiveWord(uint64_t nowFs, uint16_t word) {
+    if (m_packet.empty()) {
+        unsigned op = word >> 12;
+        unsigned count = (word & 0xFFFu) + 1;
+        if (word == 0) return;
+        if (op == 1 || op == 2)
+            m_packetLength = 2;
+        else if (op == 3 || op == 4)
+            m_packetLength = 2 + 2 * count;
+        else {
+            ++m_packetErrors;
+            logLine(nowFs, m_current, "unexpected_word " + hex(word, 4));
+            return;
+        }
+    }
+    m_packet.push_back(word);
+    if (m_packet.size() == m_packetLength) packetDone(nowFs);
+}
+
+void HostModel::packetDone(uint64_t nowFs) {
+    std::vector<uint16_t> packet;
+    packet.swap(m_packet);
+
+    bool expected = !m_requests.empty() && m_requests.front().wordsTaken == m_requests.front().words &&
+                    packet[0] == m_requests.front().header && packet[1] == m_requests.front().address;
+    if (!expected) {
+        std::string text = "unexpected";
+        for (uint16_t word : packet) text += " " + hex(word, 4);
+        ++m_packetErrors;
+        logLine(nowFs, m_current, text);
+        return;
+    }
+
+    std::vector<uint32_t> data;
+    for (size_t i = 2; i + 1 < packet.size(); i += 2)
+        data.push_back(uint32_t(packet[i]) | (uint32_t(packet[i + 1]) << 16));
+    retire(nowFs, m_requests.front().kind, &data);
+}
+
+void HostModel::retire(uint64_t nowFs, const std::string& outcome, const std::vector<uint32_t>* readData) {
+    const Request& request = m_requests.front();
+    std::string text = outcome + " " + hex(request.address, 4);
+    if (readData) {
+        const std::vector<uint32_t>& shown = readData->empty() ? request.written : *readData;
+        for (uint32_t word : shown) text += " " + hex(word, 8);
+    }
+    logLine(nowFs, request.command, text);
+    m_requests.pop_front();
+    m_frontSinceFs = nowFs;
+}
+
+void HostModel::finish(uint64_t nowFs) {
+    while (!m_requests.empty()) {
+        traceLine(nowFs, "OPEN " + std::to_string(m_requests.front().command) + " " + m_requests.front().kind +
+                             (m_requests.front().wordsTaken == m_requests.front().words ? " taken" : " queued"));
+        retire(nowFs, "timeout", nullptr);
+    }
+    if (!m_packet.empty()) {
+        std::string text = "PARTIAL";
+        for (uint16_t word : m_packet) text += " " + hex(word, 4);
+        traceLine(nowFs, text);
+    }
+    size_t remaining = m_commands.size() - m_next;
+    if (remaining != 0) traceLine(nowFs, "NOT_STARTED " + std::to_string(remaining));
+}

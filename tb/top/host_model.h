@@ -1,0 +1,120 @@
+// ============================================================================
+// host_model.h : USB FIFO bridge chip and host command player
+// ============================================================================
+
+#pragma once
+
+#include <cstdint>
+#include <cstdio>
+#include <deque>
+#include <random>
+#include <string>
+#include <vector>
+
+struct HostCommand {
+    int line = 0;
+    std::string op;
+    std::vector<uint64_t> args;
+    std::string label;
+};
+
+std::vector<HostCommand> loadHostCommands(const std::string& path);
+
+struct DevicePins {
+    bool rd_n, wr_n, oe_n;
+    uint16_t data_out, data_en;
+    uint8_t be_out, be_en;
+};
+
+struct BridgePins {
+    bool rxf_n = true;
+    bool txe_n = true;
+    uint16_t data = 0xFFFF;
+    uint8_t be = 3;
+};
+
+struct HostSettings {
+    uint32_t stall_per_mille = 30;  // chance per cycle that a stall begins
+    uint32_t stall_max_cycles = 8;
+    uint64_t response_timeout_fs = 20'000'000'000;
+    uint64_t hammer_timeout_fs = 8'000'000'000;
+    size_t hammer_window = 2;  // requests open at once
+};
+
+class HostModel {
+  public:
+    HostModel(std::vector<HostCommand> commands, FILE* log, FILE* trace, uint64_t seed, HostSettings settings);
+
+    // Samples the device outputs as they were just before the rising usb_clk edge.
+    void risingEdge(uint64_t nowFs, const DevicePins& device);
+
+    // Runs the command player and returns the bridge outputs for the next cycle.
+    void fallingEdge(uint64_t nowFs, const DevicePins& device, BridgePins& pins);
+
+    // The device's host domain entered reset.
+    void hostReset(uint64_t nowFs);
+
+    // Logs whatever is still outstanding when the run ends.
+    void finish(uint64_t nowFs);
+
+    uint64_t busErrors() const { return m_busErrors; }
+    uint64_t packetErrors() const { return m_packetErrors; }
+    uint64_t wordsToDevice() const { return m_wordsToDevice; }
+    uint64_t wordsFromDevice() const { return m_wordsFromDevice; }
+
+  private:
+    enum class Phase { Start, Waiting, Single, Hammer, Done };
+
+    struct Request {
+        int command = -1;
+        std::string kind;
+        uint16_t header = 0;
+        uint16_t address = 0;
+        std::vector<uint32_t> written;
+        unsigned words = 0;
+        unsigned wordsTaken = 0;
+        uint64_t takenFs = 0;
+    };
+
+    void startCommand(uint64_t nowFs);
+    void issue(const std::string& kind, unsigned op, uint16_t address, const std::vector<uint32_t>& data,
+               unsigned readCount);
+    void checkTimeout(uint64_t nowFs);
+    void receiveWord(uint64_t nowFs, uint16_t word);
+    void packetDone(uint64_t nowFs);
+    void retire(uint64_t nowFs, const std::string& outcome, const std::vector<uint32_t>* readData);
+    void busError(uint64_t nowFs, const char* what);
+    void logLine(uint64_t nowFs, int command, const std::string& text);
+    void traceLine(uint64_t nowFs, const std::string& text);
+    bool chance();
+
+    std::vector<HostCommand> m_commands;
+    FILE* m_log;
+    FILE* m_trace;
+    std::mt19937_64 m_random;
+    HostSettings m_settings;
+
+    size_t m_next = 0;
+    int m_current = -1;
+    Phase m_phase = Phase::Start;
+    uint64_t m_waitUntilFs = 0;
+    uint64_t m_hammerUntilFs = 0;
+    uint16_t m_hammerAddress = 0;
+
+    std::deque<Request> m_requests;  // issue order, oldest first
+    uint64_t m_frontSinceFs = 0;
+    std::deque<uint16_t> m_toDevice;
+    std::vector<uint16_t> m_packet;
+    size_t m_packetLength = 0;
+
+    uint32_t m_rxfStall = 0;
+    uint32_t m_txeStall = 0;
+    bool m_rxfDriven = true;
+    bool m_txeDriven = true;
+    bool m_oePrevious = true;
+
+    uint64_t m_busErrors = 0;
+    uint64_t m_packetErrors = 0;
+    uint64_t m_wordsToDevice = 0;
+    uint64_t m_wordsFromDevice = 0;
+};

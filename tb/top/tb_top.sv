@@ -1,0 +1,82 @@
+// ============================================================================
+// tb_top.sv : device pins and lane path probes for the harness
+// ============================================================================
+
+`timescale 1ns/1fs
+
+module tb_top (
+  input  logic              ref_clk_25,
+  input  logic [3:0]        grp_clk_p,
+  input  logic [31:0]       grp_data_p,
+
+  input  logic              usb_clk,
+  inout  wire  [15:0]       usb_data,
+  inout  wire  [1:0]        usb_be,
+  input  logic              usb_rxf_n,
+  input  logic              usb_txe_n,
+  output logic              usb_rd_n,
+  output logic              usb_wr_n,
+  output logic              usb_oe_n,
+  output logic              usb_wakeup_n,
+
+  output logic [3:0]        tts,
+  input  logic              trig_in,
+  input  logic              resync_in,
+
+  output logic              probe_core_clk,
+  output logic              probe_aligned_valid,
+  output logic [8:0]        probe_aligned_gen_addr,
+  output logic [15:0]       probe_aligned_in_sync,
+  output logic [15:0][35:0] probe_aligned_word,
+  output logic [15:0][2:0]  probe_lane_state,
+  output logic [3:0]        probe_group_rst_n,
+  output logic              probe_core_rst_n,
+  output logic              probe_host_rst_n,
+  output logic              probe_snapshot,
+  output logic              probe_counter_clear
+);
+
+  // --------------------------------------------------------------------------
+  // Device
+  // --------------------------------------------------------------------------
+  // The SDRAM pins are left open because no controller drives them yet.
+  wire [31:0] sdram_dq;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  manresa_top dut (
+    .ref_clk_25, .grp_clk_p, .grp_data_p,
+    .usb_clk, .usb_data, .usb_be, .usb_rxf_n, .usb_txe_n,
+    .usb_rd_n, .usb_wr_n, .usb_oe_n, .usb_wakeup_n,
+    .sdram_clk   (),
+    .sdram_cke   (),
+    .sdram_cs_n  (),
+    .sdram_ras_n (),
+    .sdram_cas_n (),
+    .sdram_we_n  (),
+    .sdram_dqm   (),
+    .sdram_ba    (),
+    .sdram_a     (),
+    .sdram_dq    (sdram_dq),
+    .tts, .trig_in, .resync_in
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // --------------------------------------------------------------------------
+  // Lane path probes
+  // --------------------------------------------------------------------------
+  assign probe_core_clk         = dut.u_core.u_lane_path.core_clk;
+  assign probe_aligned_valid    = dut.u_core.u_lane_path.aligned_valid;
+  assign probe_aligned_gen_addr = dut.u_core.u_lane_path.aligned_gen_addr;
+  assign probe_aligned_in_sync  = dut.u_core.u_lane_path.aligned_in_sync;
+  assign probe_group_rst_n      = dut.u_core.u_lane_path.group_rst_n;
+  assign probe_core_rst_n       = dut.u_core.u_lane_path.core_rst_n;
+  assign probe_host_rst_n       = dut.u_core.host_rst_n;
+  assign probe_snapshot         = dut.u_core.u_lane_path.snapshot;
+  assign probe_counter_clear    = dut.u_core.u_lane_path.counter_clear;
+
+  for (genvar lane = 0; lane < 16; lane++) begin : g_lane
+    assign probe_aligned_word[lane] = dut.u_core.u_lane_path.aligned_word[lane];
+    assign probe_lane_state[lane]   = dut.u_core.u_lane_path.lane_state[lane];
+  end
+
+endmodule
