@@ -131,10 +131,6 @@ module register_file
   logic lp_read_wait;
 
   always_ff @(posedge core_clk or negedge core_rst_n)
-    if (!core_rst_n) access_ready <= 1'b0;
-    else             access_ready <= 1'b1;
-
-  always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
       access_done  <= 1'b0;
       access_rdata <= '0;
@@ -285,5 +281,25 @@ module register_file
         soft_req  <= 1'b0;
       end
     end
+
+  // ==========================================================================
+  // Access gate
+  // ==========================================================================
+
+  // After a soft reset of the core domain is written, no further access is
+  // taken until that reset arrives. An access taken in between would
+  // run before the reset and again after it, because the reset cuts its
+  // acknowledge while the host side still holds the request.
+  logic reset_coming;
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n)
+      reset_coming <= 1'b0;
+    else if (access_complete && soft_armed && soft_armed_mask[0])
+      reset_coming <= 1'b1;
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) access_ready <= 1'b0;
+    else             access_ready <= !reset_coming;
 
 endmodule
