@@ -3,30 +3,33 @@
 # ============================================================================
 
 PYTHON ?= /usr/bin/python3
-BUILD  ?= build
 
 export PYTHONPATH := $(CURDIR)/model
 
-.PHONY: all test ci lint model-test model tb-all synth pack pnr help
+.PHONY: all test lint model-test model mutants
 
 all: test
 
 # ----------------------------------------------------------------------------
 # Per-area fragments
 # ----------------------------------------------------------------------------
--include mk/fpga.mk
--include mk/tb.mk
+include mk/fpga.mk
+include mk/tb.mk
 
 # ----------------------------------------------------------------------------
 # Checks run by CI
 # ----------------------------------------------------------------------------
-test: lint model-test tb-all pins-check synth memories-check pack
+test: lint model-test tb-all pins-check synth memories-check pack mutants
 
 lint:
 	scripts/lint.sh
 
 model-test:
 	$(PYTHON) -m pytest -q tests/model
+
+# Planted faults; each must be caught by its check
+mutants:
+	TB_JOBS=6 $(PYTHON) scripts/mutants.py run --jobs 2
 
 # ----------------------------------------------------------------------------
 # Outside CI

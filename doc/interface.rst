@@ -1,0 +1,189 @@
+..
+   ============================================================================
+   interface.rst : ports, registers and host protocol
+   ============================================================================
+
+#################################
+Capture Subsystem Interface
+#################################
+
+.. sectnum::
+
+Device ports
+============
+
+The following table lists the ports of the device top (``manresa_top``). Pins, banks
+and I/O standards are in section 6.
+
+=============== ====== ===== ===================================================================
+Port            Dir    Width Function
+=============== ====== ===== ===================================================================
+ref_clk_25      in     1     25 MHz reference for PLL 0 and the reset controller
+grp_clk_p       in     4     forwarded 300 MHz group clocks, LVDS
+grp_data_p      in     32    lane data pairs, LVDS; pair ``p`` is lane ``p / 2``, pair ``p mod 2``
+usb_clk         in     1     bridge clock, 100 MHz
+usb_data        inout  16    bridge data
+usb_be          inout  2     bridge byte enables
+usb_rxf_n       in     1     bridge holds host data for the device
+usb_txe_n       in     1     bridge can take data from the device
+usb_rd_n        out    1     read strobe
+usb_wr_n        out    1     write strobe
+usb_oe_n        out    1     bridge output enable
+usb_wakeup_n    out    1     held high
+sdram_*         out/io 57    SDRAM clock, control, address, bank, mask and data
+tts             out    4     buffer-status handshake
+trig_in         in     1     external trigger
+resync_in       in     1     resynchronization request from the test floor
+=============== ====== ===== ===================================================================
+
+Lane ``l`` belongs to group ``l / 4``. Group 0 is on bank 7, group 1 on bank 6, group 2
+on bank 2 and group 3 on bank 3. The SDRAM controller, the trace and the trigger logic
+are not built yet. Until they are, the SDRAM outputs are idle (CKE low, commands
+deselected, data released) and ``trig_in`` and ``resync_in`` are not used.
+
+Bridge bus
+==========
+
+The bridge is a 16-bit synchronous FIFO. The device reads a word at every rising edge
+of ``usb_clk`` at which ``usb_oe_n``, ``usb_rd_n`` and ``usb_rxf_n`` are all low.
+``usb_oe_n`` goes low at least one cycle before ``usb_rd_n``, so the device has released
+the bus before the bridge drives it. The device writes a word at every rising edge at
+which ``usb_wr_n`` and ``usb_txe_n`` are low, and drives the bus only while ``usb_oe_n``
+is high. While the host domain is in reset, ``usb_rd_n``, ``usb_wr_n`` and ``usb_oe_n``
+are high and no word is taken.
+
+Packets
+-------
+
+Host and device exchange packets of 16-bit words. A packet starts with a header word
+whose bits 15:12 hold the operation and bits 11:0 the count less one. The operations
+are listed in the following table.
+
+==== =========== ================================= =====================================
+Op   Name        Host sends after the header        Device answers
+==== =========== ================================= =====================================
+0    NOP         nothing (the word 0000 is ignored) nothing
+1    WRITE       address, count x (low, high)       header, address, after the last write
+2    WRITE_INC   address, count x (low, high)       header, address, after the last write
+3    READ_INC    address                            header, address, count x (low, high)
+4    READ        address                            header, address, count x (low, high)
+==== =========== ================================= =====================================
+
+WRITE writes every data word to the same address, which suits PATTERN_DATA. The
+``_INC`` operations step the address by one per word. Only the word 0000 is a NOP. A
+header with any other operation is dropped word by word, and so is a word with a
+partial byte enable; both set ERROR_FLAGS bit 3. Packets are processed in
+order, and the answer to a packet leaves before any later packet is started, so the host
+sees its answers in the order of its requests.
+
+Register bus
+============
+
+Registers are 32 bits wide at 16-bit word addresses. Every access crosses into the core
+clock domain through a four-phase request and acknowledge handshake. A request that
+arrives while the core domain is in reset is held and completes after the release,
+so no access is lost or accepted by logic in reset.
+
+Register map
+------------
+
+The following table lists the registers. A write to an RO register is refused and sets
+ERROR_FLAGS bit 0. RW1C bits clear when written with one. A write to an address not in
+the table is ignored, a read returns zero, and both set ERROR_FLAGS bit 2. A new error
+event in the cycle of a clear leaves its bit set.
+
+=============== ============== ===== ============ ==================================================
+Address         Name           Acc   Reset        Fields
+=============== ============== ===== ============ ==================================================
+0000            ID             RO    4D414E52     "MANR"
+0001            VERSION        RO    00010000
+0002            CONTROL        RW    0            [0] RUN, [1] COUNTER_CLEAR (write one, self-clearing),
+                                                  [2] SNAPSHOT (write one, self-clearing)
+0003            LANE_ENABLE    RW    0            [15:0] one bit per lane
+0004            PATTERN_LENGTH RW    128          [9:0] L in words
+0005            SOFT_RESET     WO    -            [0] core, [1] sdram, [2] host, [7:4] groups 3 to 0
+0006            LANE_IN_SYNC   RO    0            [15:0]
+0007            LANE_LOCKED    RO    0            [15:0] receiver block lock
+0008            GROUP_STATUS   RO    -            [3:0] clock present, [7:4] group domain in reset
+0009            ERROR_FLAGS    RW1C  0            [0] write refused, [1] elastic overflow,
+                                                  [2] unmapped address, [3] bridge framing error
+000A            HANDSHAKE      RO    -            [3:0] code on the pins, [6:4] state
+000B            WARNING_LEVEL  RW    384          [9:0] record slots in use for WARNING-OVERFLOW
+000C            CYCLES_LO      RO    -            64-bit core cycle counter at the last SNAPSHOT,
+                                                  bits 31:0
+000D            CYCLES_HI      RO    -            bits 63:32
+000E            ALIGN_STATUS   RO    0            [8:0] reference r, [16] reference valid
+0010            PATTERN_SELECT RW    0            [3:0] lane, [4] broadcast, [24:16] word address
+0011            PATTERN_DATA   WO    -            data word written at the address, address + 1
+0012            PATTERN_TAGS   RW    0            [0] OS flag of the following words
+0040 + p        PAIR_DELAY     RW    0            [6:0] input delay taps of pair ``p`` (0 to 31)
+0100 + 16l + k  lane ``l``     RO                 see the lane table
+=============== ============== ===== ============ ==================================================
+
+The lane registers at ``0100 + 16 l + k`` are listed in the following table. Counters
+read the copy taken by the last SNAPSHOT, so a set of counters read after one
+SNAPSHOT belongs to one core cycle.
+
+=== ================= ==============================================================
+k   Name              Content
+=== ================= ==============================================================
+0   LANE_STATE        [2:0] state, [14:8] deskew delay, [25:16] elastic fill (live)
+1   BIT_ERRORS        data bits that differed
+2   WORD_ERRORS       words that differed
+3   BLOCK_ERRORS      blocks that differed
+4   WORDS_COMPARED_LO words compared, bits 31:0
+5   WORDS_COMPARED_HI words compared, bits 47:32
+6   HEADER_ERRORS     blocks with an invalid sync header
+7   SKP_DELETED       SKP ordered sets deleted
+8   ALIGN_MISSES      periodic alignment checks missed
+9   SYNC_LOSSES       transitions out of IN_SYNC
+10  EB_MAX_FILL       largest elastic-buffer fill since the last clear
+=== ================= ==============================================================
+
+Register rules
+--------------
+
+A PATTERN_LENGTH write is refused, and ERROR_FLAGS bit 0 set, when the value is below
+128, above 512, not a multiple of four, or written while RUN is set. A refused write
+keeps the old value and is still acknowledged.
+
+A PATTERN_DATA write stores the data with its tags at the selected lane's word address
+(every lane when broadcast is set) and steps the address, wrapping at 512. BLOCK_START
+is set when the address is a multiple of four, OS comes from PATTERN_TAGS, and SKP and
+HDR_ERR are zero. A write to words 0 to 3 also updates the lane's alignment-block
+register. The generator RAM has one write port and one read port, so it cannot be read
+back over the bus.
+
+A SOFT_RESET write is acknowledged first and then issues a 64-cycle reset pulse on the
+reference clock for each selected domain. Writes that arrive while a pulse is pending
+add their domains to it. Once a write selecting the core has been acknowledged, no
+further access is taken until the core reset arrives, so an access cannot run both
+before and after the reset. A core reset clears every register except the pattern RAM
+contents. WARNING_LEVEL set to 0 keeps WARNING-OVERFLOW asserted, since zero slots in
+use reach it.
+
+Outcomes where requests meet
+============================
+
+The following table gives the outcome wherever two requests can meet on one address or
+resource.
+
+============================================================= ====================================================
+Requests                                                      Outcome
+============================================================= ====================================================
+COUNTER_CLEAR and SNAPSHOT in one CONTROL write               SNAPSHOT takes the counters before the clear
+A counter increment in the cycle of COUNTER_CLEAR             the clear wins and the increment is lost
+PATTERN_DATA write to the word the generator reads that cycle the compare may use the old or the new word
+                                                              (order free); load patterns with RUN clear
+SOFT_RESET of the core while a host request waits             the request is held and completes once, after the reset
+Host request during a host-domain reset                       the bridge takes no word until the release
+PATTERN_LENGTH write with RUN set                             refused, ERROR_FLAGS bit 0
+Two lanes reaching the join rule in one cycle                 both join in the same cycle
+A lane starving in the cycle another leaves for a drop request both leave in that cycle
+Group clock lost while its lane is joining                    leaving wins, the lane does not join
+============================================================= ====================================================
+
+Pins and banks
+==============
+
+.. include:: pins.rst
