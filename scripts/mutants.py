@@ -110,6 +110,9 @@ def read_table():
     return rows
 
 
+DECLARATION = re.compile(r"^(logic|wire|reg|localparam|parameter|input|output|typedef)\b")
+
+
 def code_lines(path):
     comment = "#" if path.endswith(".lpf") else "//"
     with open(os.path.join(ROOT, path)) as source:
@@ -117,6 +120,11 @@ def code_lines(path):
             stripped = text.strip()
             if stripped and not stripped.startswith(comment):
                 yield stripped
+
+
+def drawable(path, text):
+    # A declaration's width changes only what the lint sees, so it is not drawn.
+    return path.endswith(".lpf") or not DECLARATION.match(text)
 
 
 def draw(count, seed, pool_name):
@@ -131,7 +139,7 @@ def draw(count, seed, pool_name):
         unique = {text for text in lines if lines.count(text) == 1}
         for text in sorted(unique):
             applicable = [name for name in operators if OPERATORS[name](text) not in (None, text)]
-            if applicable and (path, text) not in used:
+            if applicable and (path, text) not in used and drawable(path, text):
                 candidates.append((path, text, applicable))
     if len(candidates) < count:
         sys.exit("mutants: not enough candidate lines")
