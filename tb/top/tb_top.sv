@@ -79,4 +79,17 @@ module tb_top (
     assign probe_lane_state[lane]   = dut.u_core.u_lane_path.lane_state[lane];
   end
 
+  // --------------------------------------------------------------------------
+  // Join rule check
+  // --------------------------------------------------------------------------
+  join_monitor u_join_monitor (
+    .clk        (dut.u_core.u_lane_path.core_clk),
+    .rst_n      (dut.u_core.u_lane_path.core_rst_n),
+    .active     (dut.u_core.u_lane_path.u_deletion.active),
+    .lane_ready (dut.u_core.u_lane_path.u_deletion.lane_ready),
+    .drop_req   (dut.u_core.u_lane_path.u_deletion.drop_req),
+    .rd_arrival (dut.u_core.u_lane_path.u_deletion.rd_arrival),
+    .rd_fill    (dut.u_core.u_lane_path.u_deletion.rd_fill)
+  );
+
 endmodule
