@@ -6,7 +6,7 @@ PYTHON ?= /usr/bin/python3
 
 export PYTHONPATH := $(CURDIR)/model
 
-.PHONY: all test lint model-test model mutants
+.PHONY: all test lint model-test model mutants relock-histogram release
 
 all: test
 
@@ -36,3 +36,9 @@ mutants:
 # ----------------------------------------------------------------------------
 model:
 	formal/run_models.sh
+
+relock-histogram:
+	$(PYTHON) -m manresa_model.relock_histogram
+
+# Every result from a clean checkout: the CI checks, four seeds, both models
+release: test pnr-seeds model relock-histogram

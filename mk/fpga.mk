@@ -96,4 +96,10 @@ pnr-seeds: $(FPGA_NETLIST) $(FPGA_LPF)
 	$(MAKE) --no-print-directory -k -j$(words $(PNR_SEEDS)) \
 	    $(foreach seed,$(PNR_SEEDS),$(FPGA_BUILD)/seed$(seed)/$(FPGA_TOP).bit) || true
 	@$(PYTHON) scripts/pnr_summary.py $(foreach seed,$(PNR_SEEDS),$(FPGA_BUILD)/seed$(seed)) \
-	    > $(FPGA_BUILD)/pnr_seeds.txt; status=$$?; cat $(FPGA_BUILD)/pnr_seeds.txt; exit $$status
+	    > $(FPGA_BUILD)/pnr_seeds.txt; status=$$?; cat $(FPGA_BUILD)/pnr_seeds.txt; \
+	$(PYTHON) scripts/check_crossings.py $(FPGA_BUILD)/seed$(SEED)/report.json \
+	    > $(FPGA_BUILD)/crossings.txt || status=1; cat $(FPGA_BUILD)/crossings.txt; \
+	$(PYTHON) scripts/check_crossings.py --bad tests/cases/crossings_bad_report.json > /dev/null || status=1; \
+	$(PYTHON) scripts/placement_png.py $(FPGA_BUILD)/seed$(SEED)/routed.json $(FPGA_BUILD)/placement.png || status=1; \
+	$(PYTHON) scripts/unit_usage.py $(FPGA_BUILD)/seed$(SEED)/routed.json > $(FPGA_BUILD)/unit_usage.txt || status=1; \
+	cat $(FPGA_BUILD)/unit_usage.txt; exit $$status
