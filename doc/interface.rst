@@ -172,7 +172,7 @@ resource.
 Requests                                                      Outcome
 ============================================================= ====================================================
 COUNTER_CLEAR and SNAPSHOT in one CONTROL write               SNAPSHOT takes the counters before the clear
-A counter increment in the cycle of COUNTER_CLEAR             the clear wins and the increment is lost
+A counter event in the cycle of COUNTER_CLEAR                 the event counts after the clear
 PATTERN_DATA write to the word the generator reads that cycle the compare may use the old or the new word
                                                               (order free); load patterns with RUN clear
 SOFT_RESET of the core while a host request waits             the request is held and completes once, after the reset
