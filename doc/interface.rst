@@ -59,15 +59,15 @@ Host and device exchange packets of 16-bit words. A packet starts with a header 
 whose bits 15:12 hold the operation and bits 11:0 the count less one. The operations
 are listed in the following table.
 
-==== =========== ================================= =====================================
-Op   Name        Host sends after the header        Device answers
-==== =========== ================================= =====================================
-0    NOP         nothing (the word 0000 is ignored) nothing
-1    WRITE       address, count x (low, high)       header, address, after the last write
-2    WRITE_INC   address, count x (low, high)       header, address, after the last write
-3    READ_INC    address                            header, address, count x (low, high)
-4    READ        address                            header, address, count x (low, high)
-==== =========== ================================= =====================================
+==== =========== ==================================== =====================================
+Op   Name        Host sends after the header           Device answers
+==== =========== ==================================== =====================================
+0    NOP         nothing (the word 0000 is ignored)    nothing
+1    WRITE       address, count x (low, high)          header, address, after the last write
+2    WRITE_INC   address, count x (low, high)          header, address, after the last write
+3    READ_INC    address                               header, address, count x (low, high)
+4    READ        address                               header, address, count x (low, high)
+==== =========== ==================================== =====================================
 
 WRITE writes every data word to the same address, which suits PATTERN_DATA. The
 ``_INC`` operations step the address by one per word. Only the word 0000 is a NOP. A
@@ -168,20 +168,19 @@ Outcomes where requests meet
 The following table gives the outcome wherever two requests can meet on one address or
 resource.
 
-============================================================= ====================================================
-Requests                                                      Outcome
-============================================================= ====================================================
-COUNTER_CLEAR and SNAPSHOT in one CONTROL write               SNAPSHOT takes the counters before the clear
-A counter event in the cycle of COUNTER_CLEAR                 the event counts after the clear
-PATTERN_DATA write to the word the generator reads that cycle the compare may use the old or the new word
-                                                              (order free); load patterns with RUN clear
-SOFT_RESET of the core while a host request waits             the request is held and completes once, after the reset
-Host request during a host-domain reset                       the bridge takes no word until the release
-PATTERN_LENGTH write with RUN set                             refused, ERROR_FLAGS bit 0
-Two lanes reaching the join rule in one cycle                 both join in the same cycle
-A lane starving in the cycle another leaves for a drop request both leave in that cycle
-Group clock lost while its lane is joining                    leaving wins, the lane does not join
-============================================================= ====================================================
+================================================================ ======================================================================================
+Requests                                                         Outcome
+================================================================ ======================================================================================
+COUNTER_CLEAR and SNAPSHOT in one CONTROL write                  SNAPSHOT takes the counters before the clear
+A counter event in the cycle of COUNTER_CLEAR                    the event counts after the clear
+PATTERN_DATA write to the word the generator reads that cycle    the compare may use the old or the new word (order free); load patterns with RUN clear
+SOFT_RESET of the core while a host request waits                the request is held and completes once, after the reset
+Host request during a host-domain reset                          the bridge takes no word until the release
+PATTERN_LENGTH write with RUN set                                refused, ERROR_FLAGS bit 0
+Two lanes reaching the join rule in one cycle                    both join in the same cycle
+A lane starving in the cycle another leaves for a drop request   both leave in that cycle
+Group clock lost while its lane is joining                       leaving wins, the lane does not join
+================================================================ ======================================================================================
 
 Pins and banks
 ==============

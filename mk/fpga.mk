@@ -43,10 +43,14 @@ RTL_FILES        := $(PKG_FILES) $(CELL_ECP5_FILES) $(LANE_FILES) $(CORE_FILES) 
 
 # Units timed out of context on a group clock; the others run at the core target
 OOC_MHZ_lane_receiver  := 200
-OOC_MHZ_elastic_buffer := 200
+OOC_MHZ_bridge_adapter := 133
 OOC_MHZ_DEFAULT        := 67
+OOC_CLOCKS_elastic_buffer := wr_clk:200 rd_clk:67
+OOC_CLOCKS_lane_path      := core_clk:67 group_clk[0]:200 group_clk[1]:200 group_clk[2]:200 group_clk[3]:200
+OOC_UNITS := lane_receiver elastic_buffer deletion_controller align_controller deskew_lane \
+             lane_path register_file bridge_adapter
 
-.PHONY: synth pack pnr pnr-seeds bitstream pinplan pins-check memories-check
+.PHONY: synth pack pnr pnr-seeds bitstream pinplan pins-check memories-check ooc-all
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -65,7 +69,12 @@ memories-check: $(FPGA_NETLIST)
 	    echo "memories-check: tests/cases/memories_bad_netlist.json fails as expected"
 
 ooc-%: $(RTL_FILES)
-	scripts/ooc.sh $* $(or $(OOC_MHZ_$*),$(OOC_MHZ_DEFAULT)) $(FPGA_BUILD)/ooc/$* $(RTL_FILES)
+	OOC_CLOCKS='$(OOC_CLOCKS_$*)' scripts/ooc.sh $* $(or $(OOC_MHZ_$*),$(OOC_MHZ_DEFAULT)) \
+	    $(FPGA_BUILD)/ooc/$* $(RTL_FILES)
+
+# Every unit out of context, side by side
+ooc-all:
+	$(MAKE) --no-print-directory -k -j4 $(addprefix ooc-,$(OOC_UNITS))
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -78,6 +87,8 @@ pins-check:
 	$(PYTHON) scripts/pinplan.py --output $(FPGA_BUILD)/manresa.lpf
 	diff -u $(FPGA_LPF) $(FPGA_BUILD)/manresa.lpf
 	$(PYTHON) scripts/check_pins.py $(FPGA_LPF)
+	$(PYTHON) scripts/pin_table.py $(FPGA_LPF) $(FPGA_BUILD)/pins.rst
+	diff -u doc/pins.rst $(FPGA_BUILD)/pins.rst
 	$(PYTHON) scripts/check_pins.py --bad $(wildcard tests/cases/pins_bad_*.lpf)
 
 # ----------------------------------------------------------------------------

@@ -14,10 +14,15 @@ shift 3
 
 scripts/synth.sh "$unit" "$outdir" "$@"
 
-# Every clock of the unit is timed at the one target frequency
+# Clocks named in OOC_CLOCKS (NET:MHZ ...) get their own target, the rest MHZ
+: > "$outdir/clocks.py"
+for pair in ${OOC_CLOCKS:-}; do
+    echo "ctx.addClock(\"${pair%%:*}\", ${pair##*:})" >> "$outdir/clocks.py"
+done
+
 status=0
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$outdir/$unit.json" \
-    --out-of-context --placer static --freq "$mhz" \
+    --out-of-context --placer static --freq "$mhz" --pre-pack "$outdir/clocks.py" \
     --report "$outdir/report.json" --log "$outdir/nextpnr.log" --quiet || status=$?
 grep -E "Max frequency for clock" "$outdir/nextpnr.log" | sed 's/^Info: /ooc: /' || true
 if [ "$status" -ne 0 ]; then

@@ -1,0 +1,102 @@
+..
+   ============================================================================
+   budgets.rst : LVDS, SDRAM and bridge timing budgets
+   ============================================================================
+
+Figures marked (A) are assumed: board figures from the replay board and the PCB, and
+device or part figures that must be confirmed against the data sheets before the
+board is released. None of these budgets is checked by nextpnr, because its ECP5 flow
+does not time the pins against board figures.
+
+LVDS capture
+------------
+
+Each group is source-synchronous with the clock centred in the data eye. The edge
+clock runs at 300 MHz and IDDRX2F samples on both edges, so the unit interval is
+1,667 ps. The following table takes every loss out of one unit interval.
+
+============================================================ ========
+Item                                                         ps
+============================================================ ========
+Unit interval at 600 Mb/s                                    1,667
+IDDRX2F centred setup plus hold, 320 + 320 (A)               640
+Replay board data-to-clock skew within a group, ±150 (A)     300
+PCB skew within a group, ±50 (A)                             100
+Forwarded clock jitter, peak to peak (A)                     60
+Edge clock duty-cycle distortion (A)                         50
+Edge clock skew across the bank (A)                          80
+Margin                                                       437
+============================================================ ========
+
+The margin of 437 ps is ±218 ps about the centre. Per-pair input delays (DELAYF, set
+through PAIR_DELAY) trim a pair's own skew. The device figures come from the ECP5
+high-speed I/O technical note's example for the centred receive interface at 400 MHz
+and are used here at 300 MHz without derating.
+
+SDRAM
+-----
+
+The SDRAM is a 64 MB, 32-bit SDR part at 100 MHz (10 ns) with CAS latency 3. The
+controller is not built yet. Its clock leaves the device through an output DDR register
+in the same bank as the data, so clock and data see nearly the same output delay. The
+following table gives the two directions.
+
+============================================================ ========
+Write (device to SDRAM)                                      ns
+============================================================ ========
+Period                                                       10.0
+Clock-to-data output skew, same bank (A)                     0.8
+PCB skew, clock against data (A)                             0.3
+SDRAM input setup tIS (A)                                    1.5
+SDRAM input hold tIH (A)                                     0.8
+Margin                                                       6.6
+============================================================ ========
+
+============================================================ ========
+Read (SDRAM to device, capture on a shifted PLL 0 output)    ns
+============================================================ ========
+Period                                                       10.0
+Clock output delay, pad (A)                                  4.5
+PCB flight, clock out and data back, 0.5 + 0.5 (A)           1.0
+SDRAM access time tAC at CL 3 (A)                            5.4
+Device input setup with the input register (A)               1.0
+Required capture delay after the launch edge                 11.9
+Capture edge with PLL 0 phase of +180 degrees, next cycle    15.0
+Setup margin                                                 3.1
+Hold margin, data held to 15.0 + tOH 2.5 (A) + 0.5            3.0
+============================================================ ========
+
+Bandwidth: alternating 256-byte bursts with a row change each time take about 141
+cycles per 128 data cycles (91 %), and refresh takes about 1.3 %. The usable rate is
+about 355 MB/s, so 140 MB/s of record writes plus 140 MB/s of host reads (70 % of the
+400 MB/s peak) fit with 75 MB/s to spare.
+
+Host bridge
+-----------
+
+The bridge's 16-bit synchronous FIFO interface runs at 100 MHz from the bridge's own
+clock, which PLL 1 deskews so that the internal clock edge lines up with the pin. The
+following table gives both directions.
+
+============================================================ ========
+Bridge to device                                             ns
+============================================================ ========
+Period                                                       10.0
+Bridge clock-to-output, maximum (A)                          7.0
+PCB flight (A)                                               0.5
+Device input setup with the input register (A)               1.0
+Setup margin                                                 1.5
+============================================================ ========
+
+============================================================ ========
+Device to bridge                                             ns
+============================================================ ========
+Period                                                       10.0
+Device clock-to-output with the output register (A)          5.0
+PCB flight (A)                                               0.5
+Bridge input setup (A)                                       1.0
+Setup margin                                                 3.5
+============================================================ ========
+
+The record stream needs 140 MB/s of the bridge's 200 MB/s peak (70 %). The bridge's
+sustained host rate is an assumed figure (A) of 180 MB/s.

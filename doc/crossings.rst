@@ -1,0 +1,24 @@
+..
+   ============================================================================
+   crossings.rst : clock-domain crossing list
+   ============================================================================
+
+=== ============================= ============== ========================== =========================================== ==========================
+No. Signal                        From, to       Method                     What bounds it                              Routed-delay bound
+=== ============================= ============== ========================== =========================================== ==========================
+1   power-on reset                counter, ref   reset synchronizer         asynchronous assert, two-flop release       none needed
+2   PLL lock                      PLL, ref       two-flop synchronizer      64 reference cycles of steady lock          none needed
+3   domain reset requests         ref, each      reset synchronizer         request held 64 reference cycles            none needed
+4   clock-monitor toggle          group, ref     two-flop synchronizer      each level lasts 53 ns, above 40 ns         none needed
+5   group present, group in reset ref, core      two-flop synchronizer      independent bits, levels                    none needed
+6   soft-reset request, mask      core, ref      request and acknowledge    mask held until acknowledged                mask 40 ns
+7   register request, payload     host, core     four-phase handshake       payload held until acknowledged             payload 20 ns
+8   register acknowledge, data    core, host     four-phase handshake       read data held until the next request       read data 10 ns
+9   bridge framing error          host, core     four-phase handshake       single event bit                            none needed
+10  elastic write pointer         group, core    Gray code, two-flop sync   one bit changes per write                   bit skew 20 ns
+11  elastic read pointer          core, group    Gray code, two-flop sync   one bit changes per read                    bit skew 6.67 ns
+12  elastic overflow              group, core    toggle, two-flop sync      one toggle per dropped write                none needed
+13  receiver lock                 group, core    two-flop synchronizer      level                                       none needed
+14  front-end stop and reset      ref, front end asynchronous control       ECLKSYNCB and CLKDIVF sequence              none needed
+15  pair input delays             core, ref      static setting             changed only with the group idle            none needed
+=== ============================= ============== ========================== =========================================== ==========================

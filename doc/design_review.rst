@@ -1,0 +1,263 @@
+..
+   ============================================================================
+   design_review.rst : review findings, fixes and covering tests
+   ============================================================================
+
+###########################
+Design Review Findings
+###########################
+
+.. sectnum::
+
+Findings
+========
+
+The architecture was reviewed against the requirements by working concrete cases
+through it. A second review of the plan added the findings S1 to S6, and the
+project's own models and tests added the findings marked P. The following table gives each finding with its
+failing case, its severity, the fix, and the test or run that covers it. The result
+column names the run that produced it. "Not built" means that the unit is not in the
+design yet, so its rule is in the specification and its test is in the test plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 25 18 14
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - R1
+     - A 612-bit entry packed as 18 words lost the cycle data, and packing all 612 bits
+       at the largest window overflowed the 128 KiB slot.
+     - major
+     - Aligned packing fixed at 18 words with three tag bits per lane and 16 bits of
+       cycle data. Payload capped at 1,800 output words with a truncation flag.
+     - Model record tests (slot bound at the cap). Trace testbench case: record during
+       a backlog drain, next slot's CRC intact.
+     - Model test passes. Trace not built.
+   * - R2
+     - The first trigger after re-arm recorded stale pre-trigger entries of the previous
+       window.
+     - major
+     - Trace busy until the drain and P fresh output words. Source changes only at
+       re-arm.
+     - Trace testbench case: second trigger just after re-arm, no repeated payload word.
+       Poisson triggers at 100 kHz with raw every fourth trigger.
+     - Not built.
+   * - R3
+     - Raw records could not show which lanes popped a word, so SKP lengths of 6 and 2
+       could not be recovered.
+     - major
+     - One pop bit per lane in the raw cycle data.
+     - Raw capture with SKP lengths 6 and 2, streams rebuilt from the record.
+     - Not built.
+   * - R4
+     - A window defined in core cycles made the record depend on clock phase, so no
+       model could predict its CRC.
+     - major
+     - Window defined in output words. The model takes only the trigger word index of
+       an asynchronous trigger and the timestamp from the device.
+     - One seed run twice with group clocks offset by 1 to 10 ns, same CRCs.
+     - Not built.
+   * - R5
+     - A one-sided alignment window lined up a lane one period late at short L, and a
+       start inside the skew spread dropped the leading lane.
+     - major
+     - Alignment by the best circular arc over one period. L at least 128 and a
+       multiple of four. Alignment block unique in the pattern. Short L refused.
+     - Pin-level cases tb_r5_align_L128, tb_r5_align_L512, tb_r5_short_L_refused.
+     - See section 2.
+   * - R6
+     - A header error turning an SKP into data, or a 40-block clock gap, slipped a lane
+       for good with lock intact.
+     - critical
+     - SKP recognized within one bit error. Periodic alignment check at generator
+       address zero, out of sync after two misses.
+     - Pin-level cases tb_r6_skp_header_error, tb_r6_clock_gap_40_blocks.
+     - See section 2.
+   * - R7
+     - A returning lane joined ahead of the running lanes by their backlog and never
+       realigned.
+     - critical
+     - Join only when the running lanes' backlog is drained (refined by S1).
+     - Pin-level cases tb_r7_stop_5us, tb_r7_stop_4p9us, time to rejoin against 100 µs.
+     - See section 2.
+   * - R8
+     - Stalls from successive clock losses added up and overflowed the surviving lanes'
+       buffers.
+     - critical
+     - Starvation rule (32 cycles, refined by S2) and the 1,800-word payload cap.
+     - Pin-level case tb_r8_three_stops, elastic fill read back.
+     - See section 2.
+   * - R9
+     - A reset of one domain broke the crossing to another and replayed a soft-reset
+       write.
+     - major
+     - Reset controller on the reference clock, crossings reset as units, soft reset
+       as a pulse after the acknowledge.
+     - Pin-level case tb_resets: each domain reset alone in mid-traffic with back-to-back
+       reads across the release.
+     - See section 2.
+   * - R10
+     - Slipping on every invalid header pushed relock past 100 µs at high error rates.
+     - major
+     - Retest before slip, budget stated at 1e-4, deskew fill counted.
+     - Model relock histogram at the highest injected error rate, pin-level relock
+       times.
+     - See section 2.
+   * - R11
+     - The pin budget ignored the 3.3 V bank capacities.
+     - major
+     - Per-bank plan with the SDRAM address and bank lines on the bottom banks.
+     - Pin-plan check against the package database, seen to fail on bad constraints.
+     - See section 2.
+   * - R12
+     - The lane memories were named as DP16KD in a mode it does not have.
+     - minor
+     - PDPW16KD for every 512 x 36 lane memory.
+     - Memory report from synthesis, fails on any other primitive.
+     - See section 2.
+   * - S1
+     - A persistent SKP backlog on one running lane barred a returning lane from joining
+       for ever.
+     - major
+     - Join when the emptiest lane in the mask holds at most four words.
+     - Three-lane deletion model. Pin-level case tb_case1_persistent_backlog.
+     - See section 2.
+   * - S2
+     - A whole group pausing left no lane to starve against, so all lanes stalled and
+       the healthy lanes' buffers grew with every pause.
+     - major
+     - A lane empty for 32 cycles leaves while any active lane holds data.
+     - Deletion model with two lanes stopping together. Pin-level case
+       tb_case2_group_pause_3us.
+     - See section 2.
+   * - S3
+     - Ordinary bit errors in the alignment block took healthy lanes out of sync about
+       every 1.3 ms.
+     - major
+     - A check misses only above 16 differing bits. Pattern rule of 48 bits.
+     - Pin-level case tb_full16 with random errors, no sync loss on aligned lanes.
+     - See section 2.
+   * - S4
+     - The largest aligned record spanned more core cycles than the trace buffer holds.
+     - major
+     - Aligned mode writes an entry only for a valid output word. Raw window in
+       entries.
+     - Trace testbench case: 900 words before and 899 after the trigger.
+     - Not built.
+   * - S5
+     - Block lock took about twice its budget, and relock could pass 100 µs after an SKP
+       shift.
+     - major
+     - Eight offsets tested in parallel, rejected at the second invalid header. Budget
+       recomputed with one SKP shift.
+     - Model hunt-time histogram. Pin-level relock times.
+     - See section 2.
+   * - S6
+     - The handshake had pins but no states, codes or priority, and the warning level
+       had no defined meaning.
+     - major
+     - State table with codes and priority. Warning level in record slots in use.
+     - Pin-level check of the codes for READY and OUT-OF-SYNC. Slot-based states need
+       the trace and SDRAM units.
+     - See section 2.
+
+Results
+=======
+
+The results below come from ``make test`` at commit 76f2596 unless a line names
+another run. Each pin-level scenario ends with its checker's count of checks.
+
+R5
+   ``tb_r5_align_L128`` (four start phases, one lane 288 symbols out, which stays out of
+   sync as predicted), ``tb_r5_align_L512`` (two start phases) and
+   ``tb_r5_short_L_refused`` (124 and other bad lengths refused, ERROR_FLAGS bit 0 set,
+   old value kept) pass.
+R6
+   ``tb_r6_skp_header_error`` (single errors in SKP headers, SKP symbols, SKP_END, a data
+   header and alignment blocks) and ``tb_r6_clock_gap_40_blocks`` pass. No lane slips.
+R7
+   ``tb_r7_stop_5us`` and ``tb_r7_stop_4p9us`` pass. The stopped group's lanes are in
+   sync again 11.7 to 20.8 µs after the clock returns.
+R8
+   ``tb_r8_three_stops`` passes. The largest elastic fill read back is 31 words, against
+   the derived bound of 124. The largest in any scenario is 56 words
+   (``tb_r6_clock_gap_40_blocks``).
+R9
+   ``tb_resets`` passes: each domain reset alone in mid-traffic, reads hammered across
+   every release, the first answered read 40 ns after the host reset ends and 183 ns
+   after the core reset ends, no write replayed, registers at their defaults. A replay
+   of an access cut by a core soft reset was found while the register file was built
+   and fixed before this run.
+R10
+   The model's relock histogram at 1e-4 gives a 99.9 % block lock of 10.4 to 20.7 µs
+   for SKP intervals of 32 to 370 blocks (2,000 trials each). ``tb_r10_relock_errors``
+   loses one group four times at 1e-4, and its lanes rejoin 10.2 to 20.5 µs after each
+   return.
+R11
+   ``make pins-check`` passes, and each of the ten bad constraint files fails on its own
+   rule (over-full bank, wrong voltage, LVDS bank, LVDS pin, clock pin, reserved
+   configuration pin, missing standard, missing pin, duplicate pin, wrong standard).
+R12
+   ``make memories-check`` lists all 48 lane memories as PDPW16KD and fails on a
+   netlist with a DP16KD lane memory.
+S1
+   The deletion pipeline model passes with three lanes, and
+   ``tb_case1_persistent_backlog`` passes: the returning group rejoins while lane 9
+   keeps its backlog.
+S2
+   The deletion pipeline model passes with two lanes stopping together, and
+   ``tb_case2_group_pause_3us`` passes: the paused group leaves after 32 cycles and
+   rejoins.
+S3
+   ``tb_full16`` (random errors at 1e-5) and ``tb_r10_relock_errors`` (1e-4) keep every
+   aligned lane in sync, with ALIGN_MISSES and SYNC_LOSSES equal to the model's.
+S5
+   Covered by the R10 results. The worst block lock with one SKP set during the hunt is
+   13.5 µs against the 30 µs budget line.
+S6
+   The handshake reads OUT-OF-SYNC while a group is lost and READY once every enabled
+   lane is in sync (``tb_clock_loss``, ``tb_full16``).
+
+Findings of the project's own checks
+====================================
+
+The following table lists what the protocol models, the pin-level scenarios and the
+planted faults found in the design, with the fix and the test that now covers each
+case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Id
+     - Failing case
+     - Fix
+     - Test
+   * - P1
+     - Starvation counted on the head serialized the stalls of lanes that stop
+       together, so two stopped lanes cost two full stall periods.
+     - Starvation counted on arrivals at the read side, with the head-based count kept
+       as a backstop.
+     - Deletion pipeline model. ``tb_case2_group_pause_3us``.
+   * - P2
+     - A lane that starved out while its input was still stopped rejoined at once on its
+       stale words, because the stopped lanes of its group still passed the
+       emptiest-lane test, and stalled the mask again.
+     - A lane joins, and opens the join for others, only while its words arrive.
+     - Pin-level scenarios ``tb_r7_*``, ``tb_r8_three_stops``,
+       ``tb_r6_clock_gap_40_blocks``, and the testbench's join monitor.
+   * - P3
+     - With P2's fix, a lane stopped inside the mask, with no other lane in it
+       receiving, barred every returning lane until its loss was seen.
+     - The join is open when no lane in the mask receives.
+     - Deletion pipeline model (its counterexample).
+   * - P4
+     - A planted fault that opened the join whatever the backlog passed every scenario,
+       because the alignment stage absorbs the offset of a lane that joins early.
+     - A testbench monitor recomputes the join rule from the controller's inputs.
+     - Planted fault M6.

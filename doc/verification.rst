@@ -1,0 +1,84 @@
+..
+   ============================================================================
+   verification.rst : verification plan and its checks
+   ============================================================================
+
+Reference model
+---------------
+
+A bit-exact, seeded reference model (``model/manresa_model``) generates each lane's
+traffic from per-lane patterns: 128b/130b blocks, SKP sets whose lengths follow the
+group's drift as a retimer's would (optionally changed independently per lane), content
+skew up to and beyond the 64-symbol limit, drifting, dropped and paused group clocks,
+and random or targeted bit errors (sync headers, SKP symbols, SKP_END, alignment
+blocks). It writes the LVDS bit streams and the host command script for the pin-level
+testbench. Its receiver reproduces the lane receiver's block-lock algorithm bit for bit.
+
+The model predicts each lane's content stream after SKP deletion with every injected
+error, the alignment outcome of every lane, and the compare counters. The traffic
+cannot decide the instants at which a lane joins the mask or reaches IN_SYNC, because
+they depend on clock phases, so the checker takes the span of words that each lane
+compared from the device's aligned output and counts the model's errors over exactly
+that span. The record format and its CRC are implemented for the trace testbench.
+
+Pin-level scenarios
+-------------------
+
+The self-checking testbench drives the real pins of ``manresa_top`` in Verilator: every
+LVDS pair and forwarded clock, the reference and bridge clocks, and a host model on the
+bridge pins that throttles both FIFO directions at random. The behavioral wrapper cells
+stand in for the ECP5 primitives. The checker compares every aligned word of every
+in-sync lane with the model, checks that all in-sync lanes of one output word come from
+the same pattern address, compares every counter read over the bridge with the model,
+checks relock times against 100 µs, checks that lanes of undisturbed groups never leave
+IN_SYNC, and checks the scenario's own expectations. A missing or malformed log fails.
+
+The following table lists the scenarios. Every scenario sends an SKP set every 128
+blocks.
+
+=========================== ==================================================================
+Scenario                    Content
+=========================== ==================================================================
+smoke                       four lanes, one per group, clean traffic
+full16                      all lanes, SKP lengths changed independently on every lane,
+                            64 symbols of skew, ±100 ppm drift, random errors at 1e-5
+clock_loss                  group 2 clock lost mid-block for 20 µs, relock measured
+r5_align_L128               initial alignment at L = 128 from four start phases, one lane
+                            288 symbols out, which must stay out of sync
+r5_align_L512               initial alignment at L = 512 from two start phases
+r5_short_L_refused          PATTERN_LENGTH values outside the rules refused, old value kept
+r6_skp_header_error         single errors in SKP sets, a data header and alignment blocks
+r6_clock_gap_40_blocks      a 40-block drop on one group, a 4-block drop that keeps lock
+r7_stop_5us, r7_stop_4p9us  a group clock stopped for 5.0 µs and 4.9 µs, relock measured
+r8_three_stops              three groups stopped 4.9 µs apart while the fourth aligns
+case1_persistent_backlog    SKP sets of 24 and 8 symbols on two running lanes, then a group
+                            returns and must rejoin
+case2_group_pause_3us       a whole group pauses for 3 µs and resumes where it stopped
+resets                      soft reset of each domain alone in mid-traffic, with
+                            back-to-back reads across each release
+=========================== ==================================================================
+
+Protocol models
+---------------
+
+The deletion pipeline and the lane join protocol are checked with Rumur before and
+alongside the RTL (``make model``). Their contents, sizes, omissions and findings are
+described in the protocol model document.
+
+Planted faults
+--------------
+
+CI plants faults in copies of the design and fails unless a check catches each one.
+``scripts/mutants.py`` draws lines from the lane-path RTL and the constraints and picks
+each fault from a fixed list of operators (``==`` and ``!=`` swapped, ``&`` and ``|``
+swapped, a constant incremented, an ``if`` condition negated, an I/O standard changed).
+The table of faults (``tests/mutations.tsv``) only grows. A fault shown to be
+equivalent stays listed, with the reason, and another is drawn.
+
+Not yet run
+-----------
+
+The following checks belong to a release and are not run yet: full-length Verilator
+runs at the stated rates, line coverage of the testbench, the smoke test on the
+synthesized netlist, and a four-state run in Icarus of the whole design. The trace,
+trigger, record and SDRAM tests wait for those units.

@@ -1,0 +1,91 @@
+# manresa-proto
+
+The capture subsystem of a PCIe tester pin ASIC: sixteen 128b/130b lanes over 36 LVDS
+pairs in four clock groups are block-locked, stripped of SKP ordered sets, deskewed and
+compared against per-lane expected streams. The RTL is written for tape-out and is
+closed as a prototype on an LFE5U-85F-8BG554. Every SRAM, synchronizer, divider and PLL
+sits behind a wrapper cell with a behavioral and an ECP5 implementation.
+
+## Documents
+
+| Document | Content |
+|---|---|
+| doc/specification.rst | functional specification, sizes, budgets, crossings, verification plan |
+| doc/interface.rst | ports, host packets, register map, outcomes where requests meet, pin table |
+| doc/design_review.rst | review findings with their fixes, tests and results |
+| doc/protocol_models.rst | the Rumur models of the deletion pipeline and the lane join protocol |
+| runs/ | records of the full-size implementation runs |
+
+## Build and test
+
+The test command, which CI runs through `.ci/run`, is
+
+    make test
+
+It lints the RTL, runs the reference model's unit tests, runs every pin-level scenario
+in `tests/cases/tb_*.json` under Verilator against the reference model, checks the pin
+plan against the Trellis package database, synthesizes the whole design with
+`synth_ecp5`, checks the memory primitives and packs the design for the device.
+
+Other targets:
+
+| Target | Action |
+|---|---|
+| `make model` | runs both Rumur protocol models (outside CI) |
+| `make tb-case CASE=tb_smoke` | one pin-level scenario |
+| `make synth` | synthesis of the whole design |
+| `make pnr SEED=1` | full place and route on the device |
+| `make pnr-seeds` | place and route with seeds 1 to 4 side by side |
+| `make bitstream` | packs the routed design into a bitstream |
+| `make ooc-UNIT` | out-of-context timing of one unit |
+
+Tools: Yosys with `read_slang`, nextpnr-ecp5 and ecppack with the Trellis database,
+Verilator 5, Python 3 with pytest. `.ci/run` installs the Debian packages it needs and
+fails if a tool of the machine image is missing.
+
+## Status
+
+The figures below come from commit 76f2596 (CI checks and scenarios), from the place
+and route of commit 198b8de recorded in `runs/2026-12-21-first-pnr`, and from the
+out-of-context runs recorded in `runs/2026-12-21-out-of-context`.
+
+### Met
+
+- All 16 lanes align and match the model word for word at the pins, with SKP lengths
+  changed independently on every lane, 64 symbols of skew, ±100 ppm drift and random
+  bit errors (`tb_full16`). Counters read over the bridge equal the model's.
+- A group clock lost mid-block leaves the other twelve lanes aligned, and its lanes
+  relock and rejoin within 100 µs: 10.2 to 20.8 µs after the clock returns in every
+  pin-level scenario, at error rates up to 1e-4 (`tb_clock_loss`, `tb_r7_*`,
+  `tb_r8_three_stops`, `tb_r10_relock_errors`).
+- 15 of 15 pin-level scenarios pass; 78 model unit tests pass; the pin plan, memory
+  primitive, lint and crossing checks pass and each is seen to fail on a bad input.
+- Planted faults: 6 rows, every one caught (`tests/mutations.tsv`).
+- Place and route on the LFE5U-85F-8BG554: every clock met on all four seeds (core
+  73.0 to 74.6 MHz against 50, groups 161 to 190 against 150, host 152 to 179 against
+  100). Every routed crossing meets its bound. 32,670 logic cells (39 %), 48 block RAMs.
+- Out of context every unit is at least a third faster than its clock.
+- The deletion pipeline model passes (13,383,540 states in 78 s).
+
+### Open (known issues)
+
+- Trace, trigger and record builder, SDRAM controller and record streaming are not
+  built. Their formats, rules and tests are specified; the review findings R1 to R4 and
+  S4 wait for them, and BUSY and WARNING-OVERFLOW cannot assert yet.
+- Hold timing is unchecked, because nextpnr-ecp5 0.11 reports no hold analysis.
+- The LVDS, SDRAM and bridge I/O budgets rest on assumed figures and are not timed by
+  the tools.
+- Every SKP word deleted by a lane holding a backlog costs one forwarding cycle on all
+  lanes, so the design sustains SKP sets no more often than every 128 blocks per lane.
+  A data-only look-ahead in the buffer read side would remove this limit.
+- The lane join protocol model is not yet part of `make model`.
+- Unmapped addresses inside the lane-path register ranges (0x0013 to 0x001F, lane
+  registers 11 to 15) read zero without setting ERROR_FLAGS bit 2.
+- A host-domain soft reset can lose its own write acknowledge when the bridge cannot
+  send it within about 150 ns.
+- Release checks not yet run: full-length Verilator runs at the stated rates, line
+  coverage, the smoke test on the synthesized netlist, and a four-state Icarus run of
+  the whole design.
+- Stages are rebuilt by file date, not by content.
+- Planted fault M2 widened a declaration and was caught only by the simulator build's
+  width check; it is probably equivalent in function.
