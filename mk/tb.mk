@@ -17,7 +17,7 @@ TB_RTL_FILES ?= rtl/pkg/manresa_pkg.sv \
 endif
 export TB_RTL_FILES
 
-.PHONY: tb-files tb-build tb-case tb-all
+.PHONY: tb-files tb-build tb-case tb-all tb-seeds
 
 tb-files:
 	@echo $(TB_RTL_FILES)
@@ -36,4 +36,16 @@ tb-all: tb-build
 	total=$(words $(TB_CASES)); \
 	passed=$$(grep -c '^PASS ' build/tb/summary.txt); \
 	echo "tb-all: $$passed of $$total scenarios passed"; \
+	test "$$passed" -eq "$$total"
+
+# Every scenario again with other seeds, which moves traffic, errors and phases
+TB_SEED_OFFSETS ?= $(shell seq 1000 1000 20000)
+tb-seeds: tb-build
+	@for offset in $(TB_SEED_OFFSETS); do \
+	    for scenario in $(TB_CASES); do echo "$$offset $$scenario"; done; \
+	done | xargs -P $(TB_JOBS) -n 2 sh -c 'TB_SEED_OFFSET=$$0 scripts/run_case.sh -q $$1' \
+	    | tee build/tb/seeds_summary.txt; \
+	total=$$(( $(words $(TB_CASES)) * $(words $(TB_SEED_OFFSETS)) )); \
+	passed=$$(grep -c '^PASS ' build/tb/seeds_summary.txt); \
+	echo "tb-seeds: $$passed of $$total seeded runs passed"; \
 	test "$$passed" -eq "$$total"

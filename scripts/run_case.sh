@@ -21,8 +21,11 @@ cd "$root"
 name=$(basename "$1" .json)
 name=${name#tb_}
 scenario=tests/cases/tb_$name.json
-case_dir=build/tb/$name
-log=build/tb/$name.log
+offset=${TB_SEED_OFFSET:-0}
+run=$name
+[ "$offset" = 0 ] || run=$name-s$offset
+case_dir=build/tb/$run
+log=build/tb/$run.log
 python=/usr/bin/python3
 timeout_s=${TB_TIMEOUT:-1200}
 
@@ -35,8 +38,8 @@ else
 fi
 
 result() {
-    echo "$1 tb_$name: $2"
-    [ $quiet -eq 1 ] && echo "$1 tb_$name: $2" >&3
+    echo "$1 tb_$run: $2"
+    [ $quiet -eq 1 ] && echo "$1 tb_$run: $2" >&3
     exit "$3"
 }
 
@@ -47,7 +50,8 @@ fi
 # Model stimulus
 rm -rf "$case_dir"
 echo "== gen $scenario"
-if ! PYTHONPATH=model $python -m manresa_model.gen --scenario "$scenario" --out "$case_dir"; then
+if ! PYTHONPATH=model $python -m manresa_model.gen --scenario "$scenario" --out "$case_dir" \
+        --seed-offset "$offset"; then
     result FAIL "model generator failed (log $log)" 1
 fi
 

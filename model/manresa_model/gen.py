@@ -95,10 +95,14 @@ def main(argv=None):
     parser = argparse.ArgumentParser(prog="manresa_model.gen")
     parser.add_argument("--scenario", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--seed-offset", type=int, default=0,
+                        help="added to the scenario's seed, for seed sweeps")
     arguments = parser.parse_args(argv)
 
     try:
-        case = build_case(load_scenario(arguments.scenario))
+        scenario = load_scenario(arguments.scenario)
+        scenario["seed"] += arguments.seed_offset
+        case = build_case(scenario)
     except (ValueError, KeyError) as error:
         print("gen: %s: %s" % (arguments.scenario, error), file=sys.stderr)
         return 1
