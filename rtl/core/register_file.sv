@@ -120,9 +120,21 @@ module register_file
   assign length_ok  = access_wdata >= 32'(PATTERN_MIN) && access_wdata <= 32'(PATTERN_MAX) &&
                       access_wdata[1:0] == 2'b00 && !run;
 
+  // Lane-path ranges: 0x0010 to 0x0012 and lane registers 0 to 10 exist, and the
+  // lane registers are read-only.
+  logic lane_path_mapped;
+  logic lane_path_read_only;
+
+  assign lane_path_mapped    = access_addr[15:8] == 8'h01 ? access_addr[3:0] <= 4'(LREG_EB_MAX_FILL)
+                                                          : access_addr[3:0] <= 4'h2;
+  assign lane_path_read_only = access_addr[15:8] == 8'h01;
+
   assign refused    = own_access && access_we && mapped &&
-                      (!writable || (access_addr == REG_PATTERN_LENGTH && !length_ok));
-  assign unmapped   = own_access && !mapped;
+                      (!writable || (access_addr == REG_PATTERN_LENGTH && !length_ok))
+                    || access_valid && lane_path_hit && lane_path_mapped && lane_path_read_only
+                       && access_we;
+  assign unmapped   = own_access && !mapped
+                    || access_valid && lane_path_hit && !lane_path_mapped;
 
   // ==========================================================================
   // Access sequencing
