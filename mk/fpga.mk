@@ -57,7 +57,18 @@ OOC_UNITS := lane_receiver elastic_buffer deletion_controller align_controller d
 # ----------------------------------------------------------------------------
 synth: $(FPGA_NETLIST)
 
-$(FPGA_NETLIST): $(RTL_FILES) scripts/synth.sh
+# Stages follow the content of their inputs, not their dates, because a new
+# checkout gives every file a new date while build/ may be kept.
+content_stamp = $(FPGA_BUILD)/$(1)-$(shell cat $(2) 2>/dev/null | sha256sum | cut -c1-16).stamp
+SYNTH_STAMP := $(call content_stamp,synth,$(RTL_FILES) scripts/synth.sh)
+PNR_STAMP    = $(call content_stamp,pnr,$(FPGA_NETLIST) $(FPGA_LPF) scripts/pnr.sh)
+
+$(FPGA_BUILD)/%.stamp:
+	@mkdir -p $(FPGA_BUILD)
+	@rm -f $(FPGA_BUILD)/$(firstword $(subst -, ,$*))-*.stamp
+	@touch $@
+
+$(FPGA_NETLIST): $(SYNTH_STAMP)
 	scripts/synth.sh $(FPGA_TOP) $(FPGA_BUILD) $(RTL_FILES)
 
 memories-check: $(FPGA_NETLIST)
@@ -99,7 +110,8 @@ pack: $(FPGA_NETLIST) $(FPGA_LPF)
 
 pnr bitstream: $(FPGA_BUILD)/seed$(SEED)/$(FPGA_TOP).bit
 
-$(FPGA_BUILD)/seed%/$(FPGA_TOP).bit: $(FPGA_NETLIST) $(FPGA_LPF)
+.SECONDEXPANSION:
+$(FPGA_BUILD)/seed%/$(FPGA_TOP).bit: $(FPGA_NETLIST) $$(PNR_STAMP)
 	scripts/pnr.sh --seed $* $(FPGA_NETLIST) $(FPGA_LPF) $(FPGA_BUILD)/seed$*
 
 # Each seed runs on one core; a failed seed is reported, not fatal

@@ -79,13 +79,13 @@ out-of-context runs recorded in `runs/2026-12-21-out-of-context`.
   lanes, so the design sustains SKP sets no more often than every 128 blocks per lane.
   A data-only look-ahead in the buffer read side would remove this limit.
 - The lane join protocol model is not yet part of `make model`.
-- Unmapped addresses inside the lane-path register ranges (0x0013 to 0x001F, lane
-  registers 11 to 15) read zero without setting ERROR_FLAGS bit 2.
 - A host-domain soft reset can lose its own write acknowledge when the bridge cannot
   send it within about 150 ns.
 - Release checks not yet run: full-length Verilator runs at the stated rates, line
   coverage, the smoke test on the synthesized netlist, and a four-state Icarus run of
   the whole design.
-- Stages are rebuilt by file date, not by content.
+- The assembled lane path out of context reaches 160.8 to 190.7 MHz on the group
+  clocks against the 200 MHz target, limited by the receiver's SKP-signature scan
+  (`runs/2026-12-21-out-of-context`); the full device meets 150 MHz on all seeds.
 - Planted fault M2 widened a declaration and was caught only by the simulator build's
   width check; it is probably equivalent in function.
