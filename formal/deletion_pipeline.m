@@ -29,7 +29,7 @@ const
   SKP_GATE      : 2;    -- active lane fill at most this when SKP is sent
   SEQ_MOD       : 16;
   FAULTS        : 1;
-  JOIN_WAIT     : 32;   -- cycles a ready running lane may wait to join
+  JOIN_WAIT     : 28;   -- cycles a ready running lane may wait to join
   FORWARD_WAIT  : 20;   -- cycles with no forward while every input runs
 
 type
