@@ -103,8 +103,10 @@ HUNT
    position of the stream is also scanned for the SKP signature, which is the header
    ``01`` followed by the 32 bits of ``AAAAAAAA``. A signature hit moves the receiver
    to VERIFY at once, with the hit's header counted as the first valid header and its
-   block parsed as an SKP set. When a window win and a signature hit are decided in the
-   same cycle, the signature hit is taken.
+   block parsed as an SKP set. The eight compares of a cycle are registered, so a
+   signature whose header starts at bit q is decided in cycle ``(q + 1) / 8 + 7`` after
+   reset release, and a window win at group P in cycle ``P / 8 + 4``. A signature hit
+   is taken when its decision cycle is the same as or earlier than the win's.
 
 VERIFY
    The receiver parses blocks at the chosen offset with SKP lengths honoured. Lock is
@@ -121,7 +123,7 @@ LOCKED
    the locked one.
 
 After a return to HUNT, the window test and the signature scan act only on headers
-at least 64 and 23 bits respectively past the failing header's byte, which is the
+at least 64 and 15 bits respectively past the failing header's byte, which is the
 depth of the receiver's pipeline.
 
 A block is taken as an SKP ordered set when the Hamming distance of its header from

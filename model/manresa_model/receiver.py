@@ -21,13 +21,14 @@ KIND_SKP = 2
 # Cycle arithmetic of the receiver pipeline. A cycle is 8 stream bits, counted
 # from the bit at which the receiver starts. A candidate win at group P is
 # decided in cycle P // 8 + 4 and an SKP hit at header q in cycle
-# (q + 1) // 8 + 6. After a return to HUNT at header h the first group lies at
-# least 64 bits past the start of h's byte and the first SKP header 23 bits past.
+# (q + 1) // 8 + 7, one cycle after its compare because the hit vector is
+# registered. After a return to HUNT at header h the first group lies at least
+# 64 bits past the start of h's byte and the first SKP header 15 bits past.
 HUNT_GROUP_BITS = HUNT_CANDIDATES + 1
 WIN_DECISION_CYCLES = 4
-SKP_DECISION_CYCLES = 6
+SKP_DECISION_CYCLES = 7
 RESTART_GROUP_BITS = 64
-RESTART_SCAN_BITS = 23
+RESTART_SCAN_BITS = 15
 
 SIGNATURE_BITS = 34
 SKP_SIGNATURE = (WORD_SKP << 2) | HDR_OS
@@ -164,7 +165,8 @@ class Receiver:
         rejected = [False] * HUNT_CANDIDATES
         group = self.group
         while group + HUNT_GROUP_BITS <= self.limit:
-            # The SKP hit takes a tie, because its header is always the earlier one.
+            # A hit decided in the cycle of a win, or before it, is taken. Its header
+            # is always the earlier one.
             if hit is not None and hit_cycle <= self.cycle(group) + WIN_DECISION_CYCLES:
                 break
             pairs = read_bits(bits, group, HUNT_GROUP_BITS)

@@ -46,33 +46,49 @@ module lane_receiver
   // SKP signature scan
   // ---------------------------------------------------------------------------
   // Position k tests an ordered-set header at window bit k-1 followed by an exact
-  // AAAAAAAA word. The signature cannot overlap itself within 31 bits, so at most
-  // one position matches and the index is a plain OR.
+  // AAAAAAAA word. The eight results are registered before they are encoded, to
+  // keep the compare and the encoding in separate cycles at 150 MHz. The jump
+  // therefore comes two cycles after the window that holds the signature.
   localparam logic [33:0] SKP_SIGNATURE = {{4{SYM_SKP}}, HDR_OS};
 
   logic [40:0] scan_bits;
-  logic [7:0]  scan_hit;
-  logic [3:0]  scan_index;
+  logic [7:0]  scan_match, scan_hit;
+  logic [7:0]  hit_distance;
+  logic [4:0]  hit_offset;
   logic        skp_pending;
-  logic [3:0]  skp_index;
+  logic [7:0]  skp_distance;
+  logic [4:0]  skp_offset;
 
   assign scan_bits = {window, window_trail};
 
+  always_comb
+    for (int k = 0; k < 8; k++)
+      scan_match[k] = scan_bits[k +: 34] == SKP_SIGNATURE;
+
+  // Jump targets of the hit position
+  // The signature cannot overlap itself within 31 bits, so at most one position
+  // hits and the targets are a plain OR of constants.
   always_comb begin
-    scan_index = '0;
-    for (int k = 0; k < 8; k++) begin
-      scan_hit[k] = scan_bits[k +: 34] == SKP_SIGNATURE;
-      if (scan_hit[k]) scan_index = scan_index | 4'(k + 1);
-    end
+    hit_distance = '0;
+    hit_offset   = '0;
+    for (int k = 0; k < 8; k++)
+      if (scan_hit[k]) begin
+        hit_distance = hit_distance | 8'(73 + k);
+        hit_offset   = hit_offset | 5'(9 + k);
+      end
   end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      skp_pending <= 1'b0;
-      skp_index   <= '0;
+      scan_hit     <= '0;
+      skp_pending  <= 1'b0;
+      skp_distance <= '0;
+      skp_offset   <= '0;
     end else begin
-      skp_pending <= |scan_hit;
-      skp_index   <= scan_index;
+      scan_hit     <= scan_match;
+      skp_pending  <= |scan_hit;
+      skp_distance <= hit_distance;
+      skp_offset   <= hit_offset;
     end
 
   // ---------------------------------------------------------------------------
@@ -118,10 +134,10 @@ module lane_receiver
   assign distance_next = distance_low[8] ? distance_wrap : distance_low[7:0];
 
   // After an SKP jump the next bit at the chosen offset is the SKP header plus 130,
-  // which lies 80 + skp_index bits above window bit 32.
+  // which lies 73 + k bits above window bit 32 for a hit at position k.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)        frame_distance <= 8'd8;
-    else if (skp_jump) frame_distance <= {4'b0101, skp_index};
+    else if (skp_jump) frame_distance <= skp_distance;
     else               frame_distance <= distance_next;
 
   assign check = hunting && (frame_distance < 8'd8);
@@ -222,8 +238,8 @@ module lane_receiver
   // ---------------------------------------------------------------------------
   // A header is taken together with symbol 0. The offset then grows by two, and a
   // cycle with the offset at 8 or more is a bubble that takes no bits. An SKP jump
-  // resumes at symbol 4, which is still 17 to 24 bits up the window, so it waits
-  // out two or three bubbles.
+  // resumes at symbol 4, which is still 9 to 16 bits up the window, so it waits
+  // out one or two bubbles.
   logic       block_skp, skp_end_seen;
   logic [4:0] parse_offset;
   logic       header_due;
@@ -249,7 +265,7 @@ module lane_receiver
     end else begin
       extract_valid <= 1'b0;
       if (skp_jump) begin
-        parse_offset <= {1'b1, skp_index};
+        parse_offset <= skp_offset;
         header_due   <= 1'b0;
         symbol_index <= 5'd4;
       end else if (win_start) begin

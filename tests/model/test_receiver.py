@@ -10,8 +10,8 @@ from manresa_model.bitstream import BitWriter, flip_bit, read_bits
 from manresa_model.constants import TAG_BLOCK_START, TAG_HDR_ERR, TAG_OS, TAG_SKP
 from manresa_model.patterns import build_patterns
 from manresa_model.receiver import (
-    HUNT, KIND_DATA, KIND_OS, KIND_SKP, LOCKED, RESTART_GROUP_BITS, RESTART_SCAN_BITS,
-    SKP_DECISION_CYCLES, SKP_SIGNATURE, VERIFY, Receiver, find_signature, parse_at, track,
+    HUNT, KIND_DATA, KIND_OS, KIND_SKP, LOCKED, RESTART_GROUP_BITS, SKP_SIGNATURE, VERIFY,
+    Receiver, find_signature, parse_at, track,
 )
 from manresa_model.relock_histogram import build_stream
 from manresa_model.traffic import (
@@ -238,8 +238,11 @@ def test_hunt_jumps_to_skp_when_lengths_vary(pattern):
     first_skp = 3 * 130
     receiver = Receiver(bits, 57, length)
     receiver.run(record=True)
-    header, from_skp, _ = receiver.verify_starts[0]
+    header, from_skp, cycle = receiver.verify_starts[0]
     assert (header, from_skp) == (first_skp, True)
+    # The hit vector is registered, so the jump comes 7 cycles after the header's
+    # second bit.
+    assert cycle == (header + 1 - 57) // 8 + 7
     assert receiver.state == LOCKED and len(receiver.events) == 2
     reference, _ = track(bits, 0, length)
     boundaries = {block.position for block in reference}
@@ -258,8 +261,10 @@ def win_cycle(pattern):
 
 @pytest.mark.parametrize("delta", [-1, 0, 1])
 def test_skp_hit_and_win_in_one_cycle(pattern, delta):
+    # A hit at header q is decided in cycle (q + 1) // 8 + 7 and is taken when that
+    # is not later than the win's cycle.
     bits, length, header, cycle = win_cycle(pattern)
-    hit = 8 * (cycle + delta - SKP_DECISION_CYCLES) + 3
+    hit = 8 * (cycle + delta - 7) + 3
     plant(bits, hit)
     receiver = first_lock(bits, length)
     if delta <= 0:
@@ -272,7 +277,7 @@ def test_skp_scan_resumes_after_a_return(pattern):
     bits, length = build_stream(pattern, 200, 0, [16])
     flip_bit(bits, 130 * 12)
     flip_bit(bits, 130 * 20)
-    edge = 8 * (130 * 20 // 8) + RESTART_SCAN_BITS
+    edge = 8 * (130 * 20 // 8) + 15
     early = bytearray(bits)
     plant(early, edge - 1)
     plant(bits, edge)
