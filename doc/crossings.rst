@@ -17,8 +17,8 @@ No. Signal                        From, to       Method                     What
 9   bridge framing error          host, core     four-phase handshake       single event bit                            none needed
 10  elastic write pointer         group, core    Gray code, two-flop sync   one bit changes per write                   bit skew 20 ns
 11  elastic read pointer          core, group    Gray code, two-flop sync   one bit changes per read                    bit skew 6.67 ns
-12  elastic overflow              group, core    toggle, two-flop sync      one toggle per dropped write                none needed
+12  elastic overflow              group, core    toggle with acknowledge    one toggle per round, drops merged          none needed
 13  receiver lock                 group, core    two-flop synchronizer      level                                       none needed
 14  front-end stop and reset      ref, front end asynchronous control       ECLKSYNCB and CLKDIVF sequence              none needed
-15  pair input delays             core, ref      static setting             changed only with the group idle            none needed
+15  pair input delays             core, ref      two equal samples          a value is taken after two equal samples    none needed
 === ============================= ============== ========================== =========================================== ==========================

@@ -470,8 +470,18 @@ synchronizer in its own clock. A reset controller on the reference clock, reset 
 power-on, sequences them from PLL lock, the clock monitors and soft-reset requests.
 
 A soft reset is requested by a write to SOFT_RESET. The request is issued only after the
-write has been acknowledged to the host, so the write is never replayed, and the reset
-is a self-timed pulse of 64 reference cycles. Every crossing is reset as a unit: both
+write's four-phase handshake has closed, so the write is never replayed, and the reset
+is a self-timed pulse of 64 reference cycles. The request is a level held until the
+reset controller acknowledges it. After a core soft-reset write the register file takes
+no access until the reset, so an access cannot run both before and after it. An access
+whose acknowledge is cut by a core reset from another source (PLL lock lost) runs again
+after the release, on the reset state, because the bridge holds its request through the
+reset.
+
+A group's elastic buffers are emptied by its reset only while the lane is out of the
+mask. The lane's readiness includes "buffer not in reset" and the reset lasts many core
+cycles, so the controller has taken the lane out before the buffer empties. The
+synchronized write pointer and lock on the read side are reset with the read side. Every crossing is reset as a unit: both
 halves are held until both domains have seen the reset. No port accepts a transfer while
 the logic behind it is in reset.
 

@@ -530,8 +530,19 @@ module align_controller
     else if (arm_now)              armed <= 1'b1;
 
 `ifndef SYNTHESIS
+  // Checked only after a reset has been seen, because registers start at
+  // random values in two-state simulation.
+  bit checking;
+
+  initial begin
+    checking = 1'b0;
+    wait (rst_n === 1'b0);
+    wait (rst_n === 1'b1);
+    checking = 1'b1;
+  end
+
   always @(posedge clk)
-    if (arm_now && !armed && phase != PHASE_HOLD)
+    if (checking && arm_now && !armed && phase != PHASE_HOLD)
       $error("align_controller: initial alignment not applied before its first output word");
 `endif
 

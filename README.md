@@ -65,7 +65,8 @@ out-of-context runs recorded in `runs/2026-12-21-out-of-context`.
   73.0 to 74.6 MHz against 50, groups 161 to 190 against 150, host 152 to 179 against
   100). Every routed crossing meets its bound. 32,670 logic cells (39 %), 48 block RAMs.
 - Out of context every unit is at least a third faster than its clock.
-- The deletion pipeline model passes (13,383,540 states in 78 s).
+- Both protocol models pass under `make model`: the deletion pipeline (13,383,540
+  states, 41 s) and the lane join protocol (3,843,260 states, 61 s), on 15 threads.
 
 ### Open (known issues)
 
@@ -78,7 +79,13 @@ out-of-context runs recorded in `runs/2026-12-21-out-of-context`.
 - Every SKP word deleted by a lane holding a backlog costs one forwarding cycle on all
   lanes, so the design sustains SKP sets no more often than every 128 blocks per lane.
   A data-only look-ahead in the buffer read side would remove this limit.
-- The lane join protocol model is not yet part of `make model`.
+- A pause of a group shorter than the 32-cycle starvation limit leaves the other lanes
+  a backlog that never drains while the paused lanes stay in the mask, and repeated
+  pauses add up (protocol model counterexample DP4, scenario MC4). No fix yet.
+- The protocol models allow one fault per run; two-fault runs did not finish within
+  five minutes, so cases such as a core reset during a group's restart are unchecked.
+- Counterexamples MC3, MC4, MC5 and MC7 of the models are not yet pin-level scenarios,
+  and MC6 is one only for reads.
 - A host-domain soft reset can lose its own write acknowledge when the bridge cannot
   send it within about 150 ns.
 - Release checks not yet run: full-length Verilator runs at the stated rates, line
