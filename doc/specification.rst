@@ -532,11 +532,11 @@ Step                                                Worst case
 Clock seen present (32 toggle edges and sync)       1.8 µs
 Edge clock and divider restart (32 ref cycles)      1.3 µs
 Block lock                                          30 µs
-Backlog drained before the join (about 24 words)    2 µs
+Backlog drained before the join, 24 words at 6.7/µs 3.6 µs
 Alignment block found, L + W = 544 words            14.7 µs
 Wait for generator address 0, one period            13.9 µs
 Deskew delay line filled, 64 words                  1.7 µs
-Total                                               65.4 µs
+Total                                               67.0 µs
 =================================================== ==========
 
 Pins and banks

@@ -20,7 +20,7 @@ BIT_NS = 1 / 1.2
 FIXED_STEPS_US = (
     ("clock seen present", 1.8),
     ("edge clock and divider restart", 1.3),
-    ("backlog drained before the join", 2.0),
+    ("backlog drained before the join", 3.6),
     ("alignment block found, L + W words", 14.7),
     ("wait for generator address 0", 13.9),
     ("deskew delay line filled", 1.7),
