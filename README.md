@@ -45,9 +45,11 @@ fails if a tool of the machine image is missing.
 
 ## Status
 
-The figures below come from commit 76f2596 (CI checks and scenarios), from the place
-and route of commit 198b8de recorded in `runs/2026-12-21-first-pnr`, and from the
-out-of-context runs recorded in `runs/2026-12-21-out-of-context`.
+The figures below come from `make test` at commit 5361c96 (scenarios, seeded runs,
+model tests, checks and planted faults), from the place and route of commit 436069f
+recorded in `runs/2026-12-21-second-pnr` (the first run, at 198b8de, is in
+`runs/2026-12-21-first-pnr`), and from the out-of-context runs in
+`runs/2026-12-21-out-of-context`.
 
 ### Met
 
@@ -57,13 +59,15 @@ out-of-context runs recorded in `runs/2026-12-21-out-of-context`.
 - A group clock lost mid-block leaves the other twelve lanes aligned, and its lanes
   relock and rejoin within 100 µs: 10.2 to 20.8 µs after the clock returns in every
   pin-level scenario, at error rates up to 1e-4 (`tb_clock_loss`, `tb_r7_*`,
-  `tb_r8_three_stops`, `tb_r10_relock_errors`).
-- 15 of 15 pin-level scenarios pass; 78 model unit tests pass; the pin plan, memory
-  primitive, lint and crossing checks pass and each is seen to fail on a bad input.
+  `tb_r8_three_stops`, `tb_r10_relock_errors`). The relock budget totals 67.0 µs.
+- 18 of 18 pin-level scenarios pass, and so do all 360 runs of them at 20 other seeds.
+  82 model unit tests pass. The lint, pin-plan, pin-table, memory-primitive and
+  crossing checks pass, and each is seen to fail on a bad input.
 - Planted faults: 6 rows, every one caught (`tests/mutations.tsv`).
 - Place and route on the LFE5U-85F-8BG554: every clock met on all four seeds (core
-  73.0 to 74.6 MHz against 50, groups 161 to 190 against 150, host 152 to 179 against
-  100). Every routed crossing meets its bound. 32,670 logic cells (39 %), 48 block RAMs.
+  69.8 to 72.5 MHz against 50, groups 160.9 to 183.9 against 150, host 160.9 to 171.1
+  against 100). Every routed crossing meets its bound. 32,645 logic cells (39 %),
+  25,495 flip-flops (30 %), 48 block RAMs (23 %).
 - Out of context every unit is at least a third faster than its clock.
 - Both protocol models pass under `make model`: the deletion pipeline (13,383,540
   states, 41 s) and the lane join protocol (3,843,260 states, 61 s), on 15 threads.
