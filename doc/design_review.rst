@@ -13,7 +13,7 @@ Findings
 ========
 
 The architecture was reviewed against the requirements by working concrete cases
-through it. A second review of the plan added the findings S1 to S6, and the
+through it. A second review of the architecture added the findings S1 to S6, and the
 project's own models and tests added the findings marked P. The following table gives each finding with its
 failing case, its severity, the fix, and the test or run that covers it. The result
 column names the run that produced it. "Not built" means that the unit is not in the
@@ -169,7 +169,7 @@ design yet, so its rule is in the specification and its test is in the test plan
 Results
 =======
 
-The results below come from ``make test`` at commit 76f2596 unless a line names
+The results below come from ``make test`` at commit 6f3313c unless a line names
 another run. Each pin-level scenario ends with its checker's count of checks.
 
 R5
