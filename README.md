@@ -46,9 +46,9 @@ fails if a tool of the machine image is missing.
 ## Status
 
 The figures below come from `make test` at commit 6f3313c (scenarios, seeded runs,
-model tests, checks and planted faults; 9.5 minutes in a clean clone), from the place and route of commit 436069f
-recorded in `runs/2026-12-21-second-pnr` (the first run, at 198b8de, is in
-`runs/2026-12-21-first-pnr`), and from the out-of-context runs in
+model tests, checks and planted faults; 9.5 minutes in a clean clone), from the place
+and route of commit 436069f recorded in `runs/2026-12-21-second-pnr` (the first run,
+at 198b8de, is in `runs/2026-12-21-first-pnr`), and from the out-of-context runs in
 `runs/2026-12-21-out-of-context`.
 
 ### Met
