@@ -23,9 +23,11 @@ The test command, which CI runs through `.ci/run`, is
     make test
 
 It lints the RTL, runs the reference model's unit tests, runs every pin-level scenario
-in `tests/cases/tb_*.json` under Verilator against the reference model, checks the pin
-plan against the Trellis package database, synthesizes the whole design with
-`synth_ecp5`, checks the memory primitives and packs the design for the device.
+in `tests/cases/tb_*.json` under Verilator against the reference model (once, then at
+20 other seeds), checks the pin plan and pin table against the Trellis package
+database, synthesizes the whole design with `synth_ecp5`, checks the memory
+primitives, packs the design for the device, and plants the faults of
+`tests/mutations.tsv`, each of which a check must catch.
 
 Other targets:
 
@@ -37,7 +39,11 @@ Other targets:
 | `make pnr SEED=1` | full place and route on the device |
 | `make pnr-seeds` | place and route with seeds 1 to 4 side by side |
 | `make bitstream` | packs the routed design into a bitstream |
-| `make ooc-UNIT` | out-of-context timing of one unit |
+| `make ooc-UNIT`, `make ooc-all` | out-of-context timing of one unit, or of every unit |
+| `make tb-all`, `make tb-seeds` | every scenario, and every scenario at 20 other seeds |
+| `make mutants` | plants each fault of `tests/mutations.tsv` and runs its check |
+| `make relock-histogram` | block-lock and relock time distribution from the model |
+| `make release` | every result from a clean checkout: `test`, four seeds, both models, the histogram |
 
 Tools: Yosys with `read_slang`, nextpnr-ecp5 and ecppack with the Trellis database,
 Verilator 5, Python 3 with pytest. `.ci/run` installs the Debian packages it needs and
