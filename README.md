@@ -101,8 +101,10 @@ at 198b8de, is in `runs/2026-12-21-first-pnr`), and from the out-of-context runs
 - Release checks not yet run: full-length Verilator runs at the stated rates, line
   coverage, the smoke test on the synthesized netlist, and a four-state Icarus run of
   the whole design.
-- The assembled lane path out of context reaches 160.8 to 190.7 MHz on the group
-  clocks against the 200 MHz target, limited by the receiver's SKP-signature scan
-  (`runs/2026-12-21-out-of-context`); the full device meets 150 MHz on all seeds.
+- The assembled lane path out of context reaches 170.3 to 190.3 MHz on the group
+  clocks against the 200 MHz target, limited by the receiver's window check and an
+  elastic buffer's write enable once the SKP scan was registered
+  (`runs/2026-12-21-out-of-context`). Each unit alone meets its target, and the full
+  device meets 150 MHz on all seeds.
 - Planted fault M2 widened a declaration and was caught only by the simulator build's
   width check; it is probably equivalent in function.

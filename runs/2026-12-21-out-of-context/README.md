@@ -44,3 +44,30 @@ device (first place and route) the same path takes 5.8 to 6.1 ns and every group
 closes at 161 to 190 MHz. The fix is a register after the eight compare results, which
 moves the scan decision one cycle later. The model's receiver must move with it, so the
 change is left open.
+
+## Second lane_path run, commit 436069f
+
+After the receiver's SKP compares were registered, `make ooc-lane_path` was run again
+from a clean export of commit 436069f. Routing took 35 minutes because the unplaced
+assembly is packed tightly without its pins. The scan is off every worst path, but the
+group clocks still miss 200 MHz.
+
+| Clock | Target (MHz) | Commit 7f9857d | Commit 436069f |
+|---|---|---|---|
+| core | 67 | 75.0 | 70.2 |
+| group 0 | 200 | 183.0 | 178.2 |
+| group 1 | 200 | 160.8 | 170.3 |
+| group 2 | 200 | 190.7 | 190.3 |
+| group 3 | 200 | 171.3 | 178.1 |
+
+```
+ERROR: Max frequency for clock 'group_clk[1]': 170.30 MHz (FAIL at 200.00 MHz)
+Info: Max frequency for clock     'core_clk': 70.16 MHz (PASS at 67.00 MHz)
+```
+
+The worst group paths are now the receiver's window check (`win_select` to `check`,
+5.3 to 5.6 ns on groups 0, 2 and 3) and an elastic buffer's write enable on group 1
+(5.87 ns). The receiver alone reaches 235.6 MHz, so the loss comes from sharing the
+die. The group clocks remain 14 to 27 % above their 150 MHz clock, short of the third
+that the full device may take back, and the second full place and route closes them
+at 160.9 to 183.9 MHz. Pipelining the window check is the next step.
