@@ -195,8 +195,6 @@ def check_commands(check):
     for part in check.split("+"):
         if part == "tb-all":
             commands.append(["make", "--no-print-directory", "tb-all"])
-        elif part.startswith("tb:"):
-            commands.append(["scripts/run_case.sh", "-q", part[3:]])
         elif part == "pins":
             commands.append(["/usr/bin/python3", "scripts/check_pins.py", "constraints/manresa.lpf"])
         else:
