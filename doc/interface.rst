@@ -37,9 +37,10 @@ resync_in       in     1     resynchronization request from the test floor
 =============== ====== ===== ===================================================================
 
 Lane ``l`` belongs to group ``l / 4``. Group 0 is on bank 7, group 1 on bank 6, group 2
-on bank 2 and group 3 on bank 3. The SDRAM controller, the trace and the trigger logic
-are not built yet. Until they are, the SDRAM outputs are idle (CKE low, commands
-deselected, data released) and ``trig_in`` and ``resync_in`` are not used.
+on bank 2 and group 3 on bank 3. ``trig_in`` and ``resync_in`` are synchronized to the
+core clock and must stay high and low for at least 60 ns each. The SDRAM clock leaves
+through an output DDR cell, and every other SDRAM output and the SDRAM data inputs use
+I/O registers.
 
 Bridge bus
 ==========
@@ -67,6 +68,7 @@ Op   Name        Host sends after the header           Device answers
 2    WRITE_INC   address, count x (low, high)          header, address, after the last write
 3    READ_INC    address                               header, address, count x (low, high)
 4    READ        address                               header, address, count x (low, high)
+5    RECORD      never sent by the host                a record chunk, see below
 ==== =========== ==================================== =====================================
 
 WRITE writes every data word to the same address, which suits PATTERN_DATA. The
@@ -75,6 +77,28 @@ header with any other operation is dropped word by word, and so is a word with a
 partial byte enable; both set ERROR_FLAGS bit 3. Packets are processed in
 order, and the answer to a packet leaves before any later packet is started, so the host
 sees its answers in the order of its requests.
+
+Record stream
+-------------
+
+While TRACE_CONTROL bit 1 (STREAM) is set, the device sends the stored records to the
+host, oldest first, as RECORD chunks between its answers. A chunk is a header word and
+up to 256 data words. The header holds operation 5 in bits 15:12, the first-chunk flag
+of a record in bit 11, the last-chunk flag in bit 10, and in bits 9:0 the number of data
+words less one. Each 32-bit record word is sent as two data words, low half first, so
+a chunk always carries an even number of data words and never spans two records.
+
+A chunk is never split by an answer. An answer that is ready waits at most for the chunk
+in progress, and the next chunk starts only after every answer ready at its start has
+been sent. The device honours ``usb_txe_n`` word by word, so the host can stall the
+stream at any point. Clearing STREAM stops the stream at the next chunk boundary, and
+setting it again continues the same record.
+
+A record's slot is freed when the last data word of its last chunk has been taken at
+the pins. After a host-domain or SDRAM-domain reset the host must discard a record whose
+last chunk it has not received. After a host-domain reset the device sends that record
+again from its first chunk. After an SDRAM-domain reset the record is lost and counted
+in RECORDS_DROP.
 
 Register bus
 ============
@@ -106,7 +130,8 @@ Address         Name           Acc   Reset        Fields
 0007            LANE_LOCKED    RO    0            [15:0] receiver block lock
 0008            GROUP_STATUS   RO    -            [3:0] clock present, [7:4] group domain in reset
 0009            ERROR_FLAGS    RW1C  0            [0] write refused, [1] elastic overflow,
-                                                  [2] unmapped address, [3] bridge framing error
+                                                  [2] unmapped address, [3] bridge framing error,
+                                                  [4] records dropped by an SDRAM reset
 000A            HANDSHAKE      RO    -            [3:0] code on the pins, [6:4] state
 000B            WARNING_LEVEL  RW    384          [9:0] record slots in use for WARNING-OVERFLOW
 000C            CYCLES_LO      RO    -            64-bit core cycle counter at the last SNAPSHOT,
@@ -116,6 +141,25 @@ Address         Name           Acc   Reset        Fields
 0010            PATTERN_SELECT RW    0            [3:0] lane, [4] broadcast, [24:16] word address
 0011            PATTERN_DATA   WO    -            data word written at the address, address + 1
 0012            PATTERN_TAGS   RW    0            [0] OS flag of the following words
+0020            TRACE_CONTROL  RW    0            [0] ARM, [1] STREAM, [2] TRIGGER (write one,
+                                                  self-clearing, register trigger)
+0021            TRIGGER_ENABLE RW    0            [0] external, [1] register, [2] mismatch,
+                                                  [3] out of sync, [4] ordered-set match
+0022            TRIGGER_LANES  RW    FFFF         [15:0] lanes watched by the internal sources
+0023            PRE_TRIGGER    RW    64           [10:0] P, output words or entries
+0024            POST_TRIGGER   RW    64           [10:0] Q, output words or entries
+0025            RAW_EVERY      RW    0            [7:0] N, every N-th accepted trigger is raw,
+                                                  0 never
+0026            OS_MATCH_VALUE RW    0            [31:0] data of the ordered-set match
+0027            OS_MATCH_MASK  RW    0            [31:0] data bits compared
+0028            TRIGGER_NUMBER RO    0            triggers seen, accepted or rejected
+0029            TRIGGERS_REJ   RO    0            triggers rejected
+002A            RECORDS_BUILT  RO    0            records drained into the record crossing
+002B            RECORDS_READ   RO    0            records read by the host in full
+002C            SLOTS_IN_USE   RO    0            [9:0] record slots reserved and not freed
+002D            RECORDS_DROP   RO    0            records dropped by resets
+002E            TRACE_STATUS   RO    0            [2:0] trace state, [3] raw window, [4] busy,
+                                                  [5] SDRAM ready
 0040 + p        PAIR_DELAY     RW    0            [6:0] input delay taps of pair ``p`` (0 to 31)
 0100 + 16l + k  lane ``l``     RO                 see the lane table
 =============== ============== ===== ============ ==================================================
@@ -146,6 +190,12 @@ Register rules
 A PATTERN_LENGTH write is refused, and ERROR_FLAGS bit 0 set, when the value is below
 128, above 512, not a multiple of four, or written while RUN is set. A refused write
 keeps the old value and is still acknowledged.
+
+The trace configuration registers (0021 to 0027) can be written at any time. The trace
+takes their values when ARM is set and at every re-arm, so a write while a window is
+open applies from the next window. TRIGGER_NUMBER, TRIGGERS_REJ, RECORDS_BUILT,
+RECORDS_READ and RECORDS_DROP are 32 bits wide and wrap, and a core reset clears them.
+SLOTS_IN_USE follows the SDRAM ring through a core reset.
 
 A PATTERN_DATA write stores the data with its tags at the selected lane's word address
 (every lane when broadcast is set) and steps the address, wrapping at 512. BLOCK_START
@@ -180,6 +230,19 @@ PATTERN_LENGTH write with RUN set                                refused, ERROR_
 Two lanes reaching the join rule in one cycle                    both join in the same cycle
 A lane starving in the cycle another leaves for a drop request   both leave in that cycle
 Group clock lost while its lane is joining                       leaving wins, the lane does not join
+Host read of the slot being written                              cannot occur, a record is sent only once its last word is stored
+Trigger while the trace is in REFILL, POST or DRAIN              rejected, TRIGGER_NUMBER and TRIGGERS_REJ count it
+Trigger in ARMED with too few free slots                         rejected and counted, BUSY shown
+Two trigger sources in one cycle                                 one trigger, the lowest source code, counted once
+Trace configuration write while a window is open                 applies from the next re-arm
+ARM cleared while a record drains                                the record completes, the trace goes to IDLE
+``resync_in`` while a record drains                              numbering restarts, the record keeps its own numbers
+Refresh falling due during a burst                               the burst completes, the refresh goes before the next burst
+Record write and host read waiting together                      bursts alternate
+SDRAM-domain reset during a burst                                the burst is cut, the records are dropped and counted
+Host-domain reset during a record chunk                          the chunk is lost, the record is sent again from its start
+Core-domain reset while a record drains                          the record is dropped and counted, stored records kept
+Answer ready during a record chunk                               the chunk completes first, then the answer
 ================================================================ ======================================================================================
 
 Pins and banks

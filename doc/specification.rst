@@ -357,26 +357,101 @@ the running reference, with no reset outside its own group.
 Trace, triggers and records
 ===========================
 
-This section specifies the trace unit, which is not built yet.
+The trace unit runs on the core clock. It writes the lane path's output into a trace
+buffer, accepts one trigger at a time, and then drains the window around the trigger as
+a record into the record crossing towards the SDRAM.
+
+Trace buffer
+------------
 
 The trace buffer holds 2,048 entries of 612 bits (68 DP16KD in 2,048 x 9 mode): the
-sixteen 36-bit lane slices and 36 bits of cycle data. In aligned mode an entry is
-written only for a valid output word, so the 2,048 entries always hold at least 2,048
-output words and the largest aligned record (1,800 words) fits whatever the lane rates
-and stalls. In raw spy mode an entry is written on every core cycle (40.96 µs), the
-cycle data carries one pop bit per lane, and the window is defined in entries.
+sixteen 36-bit lane slices and 36 bits of cycle data. Each window is written in one of
+two sources, chosen at re-arm.
 
-Triggers come from the external input, a register write, or internal events (lane
-mismatch, lane out of sync, ordered-set match). The trigger number counts every trigger.
-A trigger that arrives while the trace is busy is rejected and counted. The trace is
-busy from an accepted trigger until its record has drained and then P fresh output
-words have been written, where P is the programmed pre-trigger length. The trace source
-(aligned or raw) changes only at re-arm. Raw records are taken on every Nth accepted
-trigger (programmable), so raw mode runs at a reduced trigger rate.
+========= ======================================= ========================================
+Source    Entry written                           Lane slice, cycle data
+========= ======================================= ========================================
+aligned   once per valid output word              aligned lane word (zero for a lane not in
+                                                  sync), [15:0] mismatch, [16] trigger,
+                                                  [17] output valid
+raw       on every core cycle (40.96 us in all)   word each lane's elastic buffer popped
+                                                  in that cycle, [15:0] pop, [16] trigger,
+                                                  [17] output valid
+========= ======================================= ========================================
 
-An aligned record holds the P output words before the trigger word and a programmed
-number after it. Its payload is capped at 1,800 output words, and a record that reaches
-the cap carries the truncation flag.
+Because an aligned entry is written only for a valid output word, the 2,048 entries
+always hold at least 2,048 output words and the largest aligned record fits whatever
+the lane rates and stalls. A raw slice holds the popped word with its tags, SKP and
+discarded words included, so each lane's stream before deletion can be rebuilt from the
+pop bits.
+
+Window and states
+-----------------
+
+The pre-trigger length P and the post-trigger length Q count output words (aligned) or
+entries (raw). A window holds P entries, the trigger entry and up to Q entries after it.
+The trace unit has the states in the following table.
+
+==== ======== =============================================================================
+Code State    Behaviour
+==== ======== =============================================================================
+0    IDLE     ARM clear, nothing written
+1    REFILL   entries written, triggers rejected, ARMED after P fresh entries
+2    ARMED    entries written, a trigger is accepted when a record slot is free
+3    POST     entries written until Q entries follow the trigger entry or the cap is reached
+4    DRAIN    writes stopped, the window is read out as a record, triggers rejected
+==== ======== =============================================================================
+
+Setting ARM latches the trace configuration (TRIGGER_ENABLE, TRIGGER_LANES, PRE_TRIGGER,
+POST_TRIGGER, RAW_EVERY, OS_MATCH_VALUE, OS_MATCH_MASK), chooses the source and enters
+REFILL. The end of every drain is a re-arm: the configuration is latched again, the
+source chosen again and REFILL entered, so a window never holds an entry older than the
+previous record. Clearing ARM stops acceptance at once. A window already triggered
+completes its record, and the unit then goes to IDLE.
+
+The window is raw when RAW_EVERY (N) is not zero and the next accepted trigger is the
+N-th, 2N-th and so on since the trace configuration was last reset, so raw records are
+taken on every N-th accepted trigger and raw mode runs at a reduced trigger rate.
+
+An aligned window is capped at 1,800 entries and a raw window at 2,048. At re-arm P is
+limited to 1,799 (aligned) or 2,047 (raw), and the post-trigger length becomes
+Q' = min(Q, cap - 1 - P). A window with Q' below Q carries the truncation flag.
+
+Triggers
+--------
+
+Triggers come from the sources in the following table. A source counts only while its
+TRIGGER_ENABLE bit is set and ARM is set. The internal sources look at the lanes selected
+by TRIGGER_LANES.
+
+==== =============== ==================================================== =================
+Code Source          Condition                                            Trigger entry
+==== =============== ==================================================== =================
+1    external        rising edge of ``trig_in``, synchronized             next entry
+2    register        TRACE_CONTROL bit 2 written with one                 next entry
+3    mismatch        output word with a mismatch bit of a selected lane   that word
+4    out of sync     a selected lane leaves IN_SYNC                       next entry
+5    ordered-set     output word of a selected lane with BLOCK_START and  that word
+     match           OS set whose data equals OS_MATCH_VALUE in the bits
+                     set in OS_MATCH_MASK
+==== =============== ==================================================== =================
+
+In one cycle at most one trigger is taken, the lowest source code first. The trigger
+number counts every trigger, accepted or rejected, from one after a core reset or a
+resynchronization. A trigger is accepted in ARMED when the free record slots cover the
+record (one slot for an aligned record, one or two for a raw record), and is rejected
+and counted otherwise. The trace is therefore busy from an accepted trigger until its
+record has drained and then P fresh entries have been written. ``trig_in`` must stay
+high and low for at least 60 ns each.
+
+A rising edge of ``resync_in`` (synchronized, at least 60 ns high and low) restarts the
+trigger number, the rejected-trigger count and the output-word index at zero. A window in
+REFILL or ARMED restarts its refill. A window already triggered completes with the
+numbers it was accepted with.
+
+The output-word index counts valid output words from the setting of RUN (the first
+output word is 0), and the entry index counts core cycles from the same point. A record
+gives the output-word index (aligned) or the entry index (raw) of its trigger entry.
 
 Record format
 -------------
@@ -389,32 +464,113 @@ Word  Content
 ===== ================================================================================
 0     [15:0] magic ``4D52``, [23:16] format version (1), [31:24] type (1 aligned, 2 raw)
 1     trigger number
-2     [7:0] trigger source (1 external, 2 register, 3 mismatch, 4 out of sync,
-      5 ordered-set match), [8] truncated
-3     trigger word index (aligned: output word; raw: entry)
-4     core-cycle timestamp, low word
+2     [7:0] trigger source (codes above), [8] truncated
+3     trigger entry index (aligned: output-word index, raw: entry index)
+4     core-cycle timestamp of the trigger entry, low word (CYCLES counter)
 5     core-cycle timestamp, high word
-6     [15:0] lanes in sync at the trigger, [31:16] lanes enabled
+6     [15:0] lanes in sync at the trigger entry, [31:16] lanes enabled
 7     payload length in words
-8     pre-trigger length P
-9     post-trigger length
+8     pre-trigger length P of the window (after the limit)
+9     post-trigger length Q' of the window
 10-11 extension area, zero in version 1
 ===== ================================================================================
 
-An aligned payload has 18 words per output word: the sixteen lane data words, then a
-word holding BLOCK_START (bits 15:0) and OS (bits 31:16) per lane, then a word holding
-the mismatch bit per lane (bits 15:0) and the cycle data (bit 16 trigger word, bit 17
+An aligned payload has 18 words per entry: the sixteen lane data words, then a word
+holding BLOCK_START (bits 15:0) and OS (bits 31:16) per lane, then a word holding the
+mismatch bit per lane (bits 15:0) and the cycle data (bit 16 trigger entry, bit 17
 output valid). A raw payload has 20 words per entry: the sixteen data words,
-``{OS, BLOCK_START}``, ``{HDR_ERR, SKP}``, ``{cycle flags, pop}`` and a zero word.
+``{OS, BLOCK_START}``, ``{HDR_ERR, SKP}``, ``{cycle flags, pop}`` (bit 16 trigger entry,
+bit 17 output valid) and a zero word. In aligned records the lanes in sync at an entry
+are those with a nonzero slice or mismatch bit. HDR_ERR and SKP are not kept in aligned
+records, because SKP words are never forwarded and the compare counts header errors.
 
 The trailer is one word holding the CRC-32 of the header and payload bytes in memory
 order (polynomial 04C11DB7 reflected, initial value FFFFFFFF, final inversion, the same
-as IEEE 802.3).
+as IEEE 802.3). The CRC is computed in the drain, one word per cycle, so it depends only
+on the record's words and not on the clock phases.
 
-Records are stored in a ring of 512 slots of 128 KiB in the 64 MB SDRAM. An aligned
-record needs at most 12 + 1,800 x 18 + 1 = 32,413 words, within the 32,768-word slot.
-A raw record of 2,048 entries needs 40,973 words and takes two slots. A slot is freed
-only after the host has read it in full.
+An aligned record needs at most 12 + 1,800 x 18 + 1 = 32,413 words, within the
+32,768-word slot. A raw record of e entries needs 13 + 20 e words, one slot up to
+e = 1,637 and two slots above (40,973 words at 2,048 entries).
+
+Drain rate
+----------
+
+The drain emits one word per core cycle while the record crossing takes it, so a record
+leaves at up to 200 MB/s. A full aligned record drains in 32,413 cycles (648 us). Words
+enter the crossing in order, the header first.
+
+SDRAM ring
+==========
+
+The SDRAM controller runs on the SDRAM clock (100 MHz). It writes records from the
+record crossing into a ring of 512 slots of 128 KiB in the 64 MB SDRAM and reads them
+back in order into the stream crossing towards the bridge.
+
+Part and geometry
+-----------------
+
+The assumed part is a 64 MB, 32-bit single data rate SDRAM with four banks of 8,192 rows
+of 512 columns. The controller uses the datasheet figures in the following table, all
+assumed (A) until the board's part is fixed. The testbench's SDRAM model checks every
+one of them.
+
+====================================== ================ ========
+Parameter                              Value            Cycles
+====================================== ================ ========
+CAS latency                            3                3
+Active to read or write, tRCD          15 ns            2
+Precharge to active, tRP               15 ns            2
+Active to precharge, tRAS              42 ns to 100 us  5
+Active to active, same bank, tRC       60 ns            6
+Active to active, other bank, tRRD     12 ns            2
+Write recovery, tWR                    15 ns            2
+Refresh cycle, tRFC                    70 ns            7
+Mode register set to command, tMRD     2 cycles         2
+Refresh interval, tREFI                7.8 us           781
+Power-up wait before the first command 200 us           20,000
+====================================== ================ ========
+
+Cycles are of the 10 ns SDRAM clock, rounded up. The refresh interval covers 8,192 rows
+in 64 ms.
+
+The mode register is programmed with CAS latency 3, sequential bursts of 8 and burst
+writes. After every SDRAM-domain reset the controller waits 200 us, precharges all
+banks, issues eight auto-refresh commands and sets the mode register. Until then it takes
+no record word and sends none.
+
+Ring and slots
+--------------
+
+Slot s occupies word addresses ``s x 32,768`` to ``s x 32,768 + 32,767``. A record
+starts at a slot boundary and takes one or two consecutive slots. A record becomes
+readable once its last word is in the SDRAM, so the host never reads a slot that is
+being written. A slot is freed only after the host has read its record in full, that is
+after the last word of the record has been taken at the bridge pins.
+
+The trace reserves the slots of a record when it accepts the trigger, and a trigger is
+accepted only when the free slots cover the record. SLOTS_IN_USE counts reserved slots
+that are not yet freed. With 512 slots in use every trigger is rejected and the
+handshake shows BUSY until the host frees a slot.
+
+Bandwidth
+---------
+
+Writes and reads go in bursts of 64 words (256 bytes, eight bursts of 8 within one
+row), alternating when both are waiting. A refresh that falls due waits for the burst
+in progress and is issued before the next one. The budget is in the I/O timing budgets.
+
+Reset of the record path
+------------------------
+
+An SDRAM-domain reset resets both halves of the record crossing and of the stream
+crossing. The stored records are dropped and counted in RECORDS_DROP together with a
+record in progress, and ERROR_FLAGS bit 4 is set, so the handshake shows ERROR until the
+host clears it. The trace abandons a record in progress and re-arms, and the next record
+starts at slot 0. A host-domain reset resets both halves of the stream crossing only. The
+record being sent is sent again from its first word after the release, and no record is
+dropped. A core-domain reset resets the trace and both halves of the record crossing.
+A record in progress is dropped and counted, and the stored records are kept.
 
 Buffer-status handshake
 =======================
@@ -438,8 +594,7 @@ READY              1000    none of the above
 The lines are driven from a register on the core clock and read ``0000`` while the core
 is in reset, which the test floor takes as disconnected. WARNING_LEVEL counts record
 slots in use, because the trace buffer holds one record at a time and says nothing
-about a slow host. Until the trace and SDRAM units are built, BUSY and WARNING-OVERFLOW
-cannot assert.
+about a slow host.
 
 Clocks, resets and crossings
 ============================
@@ -494,15 +649,19 @@ core     Registers return to their defaults (RUN and LANE_ENABLE clear). Every l
          the mask, the alignment reference is dropped, live counters clear. Every group domain
          and both halves of every elastic buffer and of the register-bus crossing are reset
          with it. A host request that arrives meanwhile is held and completes after the
-         reset. Pattern RAM contents are kept.
+         reset. Pattern RAM contents are kept. The trace and both halves of the record
+         crossing are reset, a record in progress is dropped and counted, and the records
+         already stored in the SDRAM are kept and read out.
 group g  The four lanes of group g go to NO_CLOCK, both halves of their elastic buffers are
          reset, their receivers hunt again after release, and they rejoin. The other twelve
          lanes are not disturbed.
-host     The bridge adapter and both halves of the register-bus crossing are reset. A packet
-         in progress is lost. The bridge pins accept nothing until the release.
-sdram    Defined for the SDRAM controller: both halves of the record crossing are reset, a
-         record in progress is abandoned at a slot boundary, and the stored records are
-         dropped and counted. The controller is not built yet.
+host     The bridge adapter and both halves of the register-bus crossing and of the stream
+         crossing are reset. A packet in progress is lost, and the record being sent is
+         sent again from its first word after the release. The bridge pins accept nothing
+         until the release.
+sdram    Both halves of the record crossing and the stream crossing are reset, the stored
+         records and a record in progress are dropped and counted, and ERROR_FLAGS bit 4
+         is set. The controller runs its power-up sequence again.
 ======== ======================================================================================
 
 A clock monitor per group watches a divide-by-16 toggle of the group clock from the
