@@ -30,12 +30,19 @@ module capture_core
   output logic [31:0]          host_rdata,
   input  logic                 host_framing_error,
 
+  // Record stream to the bridge
+  output logic                 stream_enable,
+  output logic                 stream_valid,
+  output logic [31:0]          stream_data,
+  output logic                 stream_first,
+  output logic                 stream_last,
+  input  logic                 stream_ready,
+  input  logic                 stream_record_done,
+
   // Handshake and trigger inputs
   output logic [3:0]           tts,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                 trig_in,
   input  logic                 resync_in,
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // SDRAM
   output logic                 sdram_cke,
@@ -48,9 +55,7 @@ module capture_core
   output logic [12:0]          sdram_a,
   output logic [31:0]          sdram_dq_out,
   output logic                 sdram_dq_oe,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]          sdram_dq_in
-  /* verilator lint_on UNUSEDSIGNAL */
 );
 
   // ==========================================================================
@@ -68,6 +73,8 @@ module capture_core
   logic       rst_sdram;
   logic       rst_host;
   logic       rst_host_bus;
+  logic       rst_record;
+  logic       rst_stream;
   logic [3:0] rst_group;
 
   logic [3:0] group_present_ref;
@@ -96,6 +103,8 @@ module capture_core
     .rst_sdram      (rst_sdram),
     .rst_host       (rst_host),
     .rst_host_bus   (rst_host_bus),
+    .rst_record     (rst_record),
+    .rst_stream     (rst_stream),
     .rst_group      (rst_group),
     .frontend_stop  (frontend_stop),
     .frontend_reset (frontend_reset)
@@ -126,15 +135,42 @@ module capture_core
     .rst_n   (host_bus_core_rst_n)
   );
 
-  // SDRAM domain reset, unused until the controller is in
-  /* verilator lint_off UNUSEDSIGNAL */
   logic sdram_rst_n;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   cell_reset_sync u_sdram_reset (
     .clk     (sdram_clk),
     .rst_req (rst_sdram),
     .rst_n   (sdram_rst_n)
+  );
+
+  // Record crossing, core to SDRAM, and stream crossing, SDRAM to host
+  logic rec_core_rst_n;
+  logic rec_sdram_rst_n;
+  logic stream_sdram_rst_n;
+  logic stream_host_rst_n;
+
+  cell_reset_sync u_record_core_reset (
+    .clk     (core_clk),
+    .rst_req (rst_record),
+    .rst_n   (rec_core_rst_n)
+  );
+
+  cell_reset_sync u_record_sdram_reset (
+    .clk     (sdram_clk),
+    .rst_req (rst_record),
+    .rst_n   (rec_sdram_rst_n)
+  );
+
+  cell_reset_sync u_stream_sdram_reset (
+    .clk     (sdram_clk),
+    .rst_req (rst_stream),
+    .rst_n   (stream_sdram_rst_n)
+  );
+
+  cell_reset_sync u_stream_host_reset (
+    .clk     (host_clk),
+    .rst_req (rst_stream),
+    .rst_n   (stream_host_rst_n)
   );
 
   // Group domains and the read sides of their elastic buffers
@@ -231,8 +267,34 @@ module capture_core
   logic        snapshot;
   logic [9:0]  warning_level;
   logic        elastic_error;
+  logic        records_error;
   logic [3:0]  handshake_code;
   logic [2:0]  handshake_state;
+
+  logic [63:0] cycles;
+  logic        trace_arm;
+  logic        soft_trigger;
+  logic [4:0]  trigger_enable;
+  logic [15:0] trigger_lanes;
+  logic [10:0] pre_trigger;
+  logic [10:0] post_trigger;
+  logic [7:0]  raw_every;
+  logic [31:0] os_match_value;
+  logic [31:0] os_match_mask;
+  logic        stream_enable_core;
+
+  logic [2:0]  trace_state;
+  logic        trace_raw;
+  logic        trace_busy;
+  logic [31:0] trigger_number;
+  logic [31:0] triggers_rejected;
+  logic [31:0] records_built;
+  logic [31:0] records_read;
+  logic [9:0]  slots_in_use;
+  logic [9:0]  slots_free;
+  logic [31:0] records_dropped;
+  logic        records_dropped_event;
+  logic        sdram_ready;
 
   logic [15:0] lane_in_sync;
   logic [15:0] lane_locked;
@@ -274,6 +336,29 @@ module capture_core
     .eb_overflow           (eb_overflow),
     .framing_error         (framing_error),
     .elastic_error         (elastic_error),
+    .records_error         (records_error),
+    .cycles                (cycles),
+    .trace_arm             (trace_arm),
+    .stream_enable         (stream_enable_core),
+    .soft_trigger          (soft_trigger),
+    .trigger_enable        (trigger_enable),
+    .trigger_lanes         (trigger_lanes),
+    .pre_trigger           (pre_trigger),
+    .post_trigger          (post_trigger),
+    .raw_every             (raw_every),
+    .os_match_value        (os_match_value),
+    .os_match_mask         (os_match_mask),
+    .trace_state           (trace_state),
+    .trace_raw             (trace_raw),
+    .trace_busy            (trace_busy),
+    .trigger_number        (trigger_number),
+    .triggers_rejected     (triggers_rejected),
+    .records_built         (records_built),
+    .records_read          (records_read),
+    .slots_in_use          (slots_in_use),
+    .records_dropped       (records_dropped),
+    .records_dropped_event (records_dropped_event),
+    .sdram_ready           (sdram_ready),
     .soft_req              (soft_req),
     .soft_mask             (soft_mask),
     .soft_ack              (soft_ack)
@@ -283,16 +368,17 @@ module capture_core
   // Lane path
   // ==========================================================================
 
-  // Trace interface, read by the trace unit once it is in
-  /* verilator lint_off UNUSEDSIGNAL */
+  // Generator address and lane states are probed by the testbench only
   logic        aligned_valid;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [8:0]  aligned_gen_addr;
+  lane_state_t lane_state [NUM_LANES];
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [15:0] aligned_in_sync;
   lane_word_t  aligned_word [NUM_LANES];
   logic [15:0] aligned_mismatch;
   logic [15:0] raw_pop;
-  lane_state_t lane_state [NUM_LANES];
-  /* verilator lint_on UNUSEDSIGNAL */
+  lane_word_t  raw_word [NUM_LANES];
 
   lane_path u_lane_path (
     .core_clk              (core_clk),
@@ -323,23 +409,136 @@ module capture_core
     .aligned_word          (aligned_word),
     .aligned_mismatch      (aligned_mismatch),
     .raw_pop               (raw_pop),
+    .raw_word              (raw_word),
     .lane_state            (lane_state)
+  );
+
+  // ==========================================================================
+  // Trace, triggers and record builder
+  // ==========================================================================
+
+  logic trig_sync;
+  logic resync_sync;
+
+  cell_sync #(.WIDTH(2)) u_trigger_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     ({resync_in, trig_in}),
+    .q     ({resync_sync, trig_sync})
+  );
+
+  logic        slot_reserve;
+  logic [1:0]  slot_reserve_count;
+  logic        rec_valid;
+  logic [31:0] rec_data;
+  logic        rec_first;
+  logic        rec_last;
+  logic        rec_ready;
+  logic        rec_abort;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        trigger_event;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  trace_unit u_trace (
+    .core_clk           (core_clk),
+    .core_rst_n         (core_rst_n),
+    .aligned_valid      (aligned_valid),
+    .aligned_in_sync    (aligned_in_sync),
+    .aligned_word       (aligned_word),
+    .aligned_mismatch   (aligned_mismatch),
+    .raw_pop            (raw_pop),
+    .raw_word           (raw_word),
+    .lane_in_sync       (lane_in_sync),
+    .lane_enable        (lane_enable),
+    .run                (run),
+    .cycles             (cycles),
+    .trig_sync          (trig_sync),
+    .resync_sync        (resync_sync),
+    .trace_arm          (trace_arm),
+    .soft_trigger       (soft_trigger),
+    .trigger_enable     (trigger_enable),
+    .trigger_lanes      (trigger_lanes),
+    .pre_trigger        (pre_trigger),
+    .post_trigger       (post_trigger),
+    .raw_every          (raw_every),
+    .os_match_value     (os_match_value),
+    .os_match_mask      (os_match_mask),
+    .slots_free         (slots_free),
+    .slot_reserve       (slot_reserve),
+    .slot_reserve_count (slot_reserve_count),
+    .rec_valid          (rec_valid),
+    .rec_data           (rec_data),
+    .rec_first          (rec_first),
+    .rec_last           (rec_last),
+    .rec_ready          (rec_ready),
+    .rec_abort          (rec_abort),
+    .trace_state        (trace_state),
+    .trace_raw          (trace_raw),
+    .trace_busy         (trace_busy),
+    .trigger_number     (trigger_number),
+    .triggers_rejected  (triggers_rejected),
+    .records_built      (records_built),
+    .trigger_event      (trigger_event)
+  );
+
+  // ==========================================================================
+  // SDRAM ring and record crossings
+  // ==========================================================================
+
+  record_store u_record_store (
+    .core_clk              (core_clk),
+    .core_rst_n            (core_rst_n),
+    .rec_core_rst_n        (rec_core_rst_n),
+    .rec_valid             (rec_valid),
+    .rec_data              (rec_data),
+    .rec_first             (rec_first),
+    .rec_last              (rec_last),
+    .rec_ready             (rec_ready),
+    .rec_abort             (rec_abort),
+    .slot_reserve          (slot_reserve),
+    .slot_reserve_count    (slot_reserve_count),
+    .slots_free            (slots_free),
+    .slots_in_use          (slots_in_use),
+    .records_read          (records_read),
+    .records_dropped       (records_dropped),
+    .records_dropped_event (records_dropped_event),
+    .sdram_ready           (sdram_ready),
+    .sdram_clk             (sdram_clk),
+    .sdram_rst_n           (sdram_rst_n),
+    .rec_sdram_rst_n       (rec_sdram_rst_n),
+    .stream_sdram_rst_n    (stream_sdram_rst_n),
+    .sdram_cke             (sdram_cke),
+    .sdram_cs_n            (sdram_cs_n),
+    .sdram_ras_n           (sdram_ras_n),
+    .sdram_cas_n           (sdram_cas_n),
+    .sdram_we_n            (sdram_we_n),
+    .sdram_dqm             (sdram_dqm),
+    .sdram_ba              (sdram_ba),
+    .sdram_a               (sdram_a),
+    .sdram_dq_out          (sdram_dq_out),
+    .sdram_dq_oe           (sdram_dq_oe),
+    .sdram_dq_in           (sdram_dq_in),
+    .host_clk              (host_clk),
+    .stream_host_rst_n     (stream_host_rst_n),
+    .stream_valid          (stream_valid),
+    .stream_data           (stream_data),
+    .stream_first          (stream_first),
+    .stream_last           (stream_last),
+    .stream_ready          (stream_ready),
+    .stream_record_done    (stream_record_done)
+  );
+
+  // STREAM is a level that the bridge adapter samples between chunks
+  cell_sync u_stream_enable_sync (
+    .clk   (host_clk),
+    .rst_n (stream_host_rst_n),
+    .d     (stream_enable_core),
+    .q     (stream_enable)
   );
 
   // ==========================================================================
   // Handshake
   // ==========================================================================
-
-  // Trace and record-slot status, driven by the trace unit once it is in
-  logic       trace_busy;
-  logic       slots_full;
-  logic [9:0] slots_in_use;
-  logic       records_dropped;
-
-  assign trace_busy      = 1'b0;
-  assign slots_full      = 1'b0;
-  assign slots_in_use    = '0;
-  assign records_dropped = 1'b0;
 
   handshake u_handshake (
     .core_clk        (core_clk),
@@ -348,9 +547,8 @@ module capture_core
     .lane_enable     (lane_enable),
     .lane_in_sync    (lane_in_sync),
     .elastic_error   (elastic_error),
-    .records_dropped (records_dropped),
+    .records_dropped (records_error),
     .trace_busy      (trace_busy),
-    .slots_full      (slots_full),
     .slots_in_use    (slots_in_use),
     .warning_level   (warning_level),
     .tts             (tts),
@@ -358,21 +556,5 @@ module capture_core
   );
 
   assign handshake_code = tts;
-
-  // ==========================================================================
-  // SDRAM pins, idle
-  // ==========================================================================
-
-  // Clock enable low, deselected, NOP command, data bus released
-  assign sdram_cke    = 1'b0;
-  assign sdram_cs_n   = 1'b1;
-  assign sdram_ras_n  = 1'b1;
-  assign sdram_cas_n  = 1'b1;
-  assign sdram_we_n   = 1'b1;
-  assign sdram_dqm    = 4'hF;
-  assign sdram_ba     = '0;
-  assign sdram_a      = '0;
-  assign sdram_dq_out = '0;
-  assign sdram_dq_oe  = 1'b0;
 
 endmodule

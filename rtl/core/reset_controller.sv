@@ -25,6 +25,8 @@ module reset_controller #(
   output logic       rst_sdram,
   output logic       rst_host,
   output logic       rst_host_bus,
+  output logic       rst_record,
+  output logic       rst_stream,
   output logic [3:0] rst_group,
   output logic [3:0] frontend_stop,
   output logic [3:0] frontend_reset
@@ -190,19 +192,24 @@ module reset_controller #(
 
   // Every request leaves a flop, because each one drives asynchronous resets
   // in another domain and a glitch there would be a reset. A core reset also
-  // takes every group domain and the register-bus crossing.
+  // takes every group domain and the register-bus crossing. The record and
+  // stream crossings are reset with either of their two domains.
   always_ff @(posedge ref_clk or negedge ref_rst_n)
     if (!ref_rst_n) begin
       rst_core     <= 1'b1;
       rst_sdram    <= 1'b1;
       rst_host     <= 1'b1;
       rst_host_bus <= 1'b1;
+      rst_record   <= 1'b1;
+      rst_stream   <= 1'b1;
       rst_group    <= '1;
     end else begin
       rst_core     <= !pll_ok || soft_active[SOFT_CORE];
       rst_sdram    <= !pll_ok || soft_active[SOFT_SDRAM];
       rst_host     <= !pll_ok || soft_active[SOFT_HOST];
       rst_host_bus <= !pll_ok || soft_active[SOFT_CORE] || soft_active[SOFT_HOST];
+      rst_record   <= !pll_ok || soft_active[SOFT_CORE] || soft_active[SOFT_SDRAM];
+      rst_stream   <= !pll_ok || soft_active[SOFT_SDRAM] || soft_active[SOFT_HOST];
       rst_group    <= group_halted | {4{!pll_ok || soft_active[SOFT_CORE]}};
     end
 

@@ -134,6 +134,14 @@ module manresa_top
   logic [31:0] host_rdata;
   logic        host_framing_error;
 
+  logic        stream_enable;
+  logic        stream_valid;
+  logic [31:0] stream_data;
+  logic        stream_first;
+  logic        stream_last;
+  logic        stream_ready;
+  logic        stream_record_done;
+
   logic [31:0] sdram_dq_out;
   logic        sdram_dq_oe;
   logic [31:0] sdram_dq_in;
@@ -160,6 +168,13 @@ module manresa_top
     .host_ack           (host_ack),
     .host_rdata         (host_rdata),
     .host_framing_error (host_framing_error),
+    .stream_enable      (stream_enable),
+    .stream_valid       (stream_valid),
+    .stream_data        (stream_data),
+    .stream_first       (stream_first),
+    .stream_last        (stream_last),
+    .stream_ready       (stream_ready),
+    .stream_record_done (stream_record_done),
     .tts                (tts),
     .trig_in            (trig_in),
     .resync_in          (resync_in),
@@ -209,7 +224,14 @@ module manresa_top
     .host_wdata    (host_wdata),
     .host_ack      (host_ack),
     .host_rdata    (host_rdata),
-    .framing_error (host_framing_error)
+    .framing_error      (host_framing_error),
+    .stream_enable      (stream_enable),
+    .stream_valid       (stream_valid),
+    .stream_data        (stream_data),
+    .stream_first       (stream_first),
+    .stream_last        (stream_last),
+    .stream_ready       (stream_ready),
+    .stream_record_done (stream_record_done)
   );
 
   assign usb_data    = usb_data_oe ? usb_data_out : 'z;
