@@ -255,6 +255,70 @@ The models forced the following decisions. The specification states decisions 1,
 #. An access whose acknowledge is cut by a core reset from outside runs again after
    the release, on the reset state. The bridge holds its request through the reset.
 
+Record ring model
+=================
+
+``formal/record_ring.m`` follows records from the trace through the record crossing,
+the SDRAM ring and the stream crossing to the bridge pins, with a reset of the core,
+SDRAM or host domain at any step. Every rule is one step of one domain, one
+synchronizer sample or one event of the environment, so every order of arrival across
+the three clocks is explored. The host can stall at any point.
+
+Structure and scaling
+---------------------
+
+Both crossings are one-word FIFOs with toggle pointers, so a word is seen by the other
+side only after a sample rule. The committed-slot and freed-slot counts leave the SDRAM
+domain as Gray codes and are modelled as copies overwritten by a sample rule. The
+following table lists the scaling.
+
+=========================== ========================= ==========================
+Quantity                    Design                    Model
+=========================== ========================= ==========================
+Record slots                512                       2
+Record length               13 to 40,973 words        2 words, one slot
+Records per run             any                       5
+Crossing depth              512 words                 1 word
+Resets per run              any                       2, any domains
+=========================== ========================= ==========================
+
+Raw records of two slots and the SDRAM's own timing are not in the model.
+
+Properties
+----------
+
+The model checks that no record is written into a slot that is not free, that record
+and stream words stay in order, that no record reaches the host twice or out of order,
+that a slot is freed only after its record was sent, that the reservation is never
+below the stored slots outside a reset, and that at rest every accepted record was
+delivered or counted as dropped. From every state a state is reachable in which every
+accepted record has left the ring. The count may include, once per SDRAM reset, a record
+whose last word left the pins in the few cycles before the reset, so the model bounds
+delivered plus dropped records between the accepted records and that number plus the
+SDRAM resets. A core reset clears the count, so after one only the upper bound is
+checked. The SDRAM reset rule fires only while at most one completed record is on its
+way to the SDRAM domain, which stands for the reset pulse of 64 reference cycles being
+far longer than one record at the pins.
+
+Decisions
+---------
+
+The model found the following rules, and the design follows them.
+
+#. The trace abandons its record in the first core cycle of the record crossing's
+   reset, and the crossing's core half leaves reset only after that (RR1).
+#. While the record crossing is in reset, the trace's reservation follows the stored
+   slot count, and the core half leaves reset only once the synchronized committed and
+   freed counts have settled. The reset lasts 64 reference cycles, which covers the
+   synchronizers (RR2).
+#. The count of records taken at the pins is reset with the SDRAM domain only, not with
+   the host domain, and after a host reset the fetch restarts from the oldest unfreed
+   record only once every record taken before the reset has been freed. Otherwise a
+   record completed just before a host reset is sent a second time (RR3).
+#. The drop counter adds the reserved and not freed records once per record-crossing
+   reset from a copy held through the reset, because the freed count returns to zero
+   with the SDRAM (RR4).
+
 Counterexamples
 ===============
 
@@ -291,6 +355,19 @@ LJ2    A write taken between a core soft-reset write    Accesses held after a co
        acknowledge while the bridge held the request.
 LJ3    The same happens to any access when the core     Specified: the access runs again on   MC7
        reset comes from outside.                        the reset state (decision 9).
+RR1    The record crossing's core half left reset while The core half stays in reset until    tb_trace_reset_sdram
+       the trace was still draining, so the rest of the the trace has abandoned its record
+       record entered the fresh crossing with no        (decision 1 of the ring model).
+       reservation.
+RR2    After a core reset the reservation came from a   The core half leaves reset once the   tb_trace_reset_core
+       synchronized committed count that had not yet    synchronized counts have settled
+       caught up, so stored slots were undercounted.    (decision 2).
+RR3    A record completed at the pins just before a     The taken-record count survives a     tb_trace_reset_host
+       host reset was sent again after it and reached   host reset (decision 3).
+       the host twice.
+RR4    The drop count read the freed count after the    Drop count from a copy held through   tb_trace_reset_sdram
+       SDRAM reset had returned it to zero, so records  the reset (decision 4).
+       already read were counted as dropped.
 ====== ================================================ ===================================== ==========
 
 DP4 is open. A pause preserves the paused lanes' content, so the forwarded stream stays
@@ -326,6 +403,10 @@ Receiver locks while its group is in reset       crossing half in reset holds a 
 No register-file hold after a core soft reset    register write replayed                     2,955,301
 Soft-reset request as a toggle                   core soft reset without a request           8,755
 Reset controller never sees the crossing resets  liveness: every lane rejoins                421,676
+Ring: core half released before counts settle   slots in use within the ring                22,047
+Ring: fetch restarts at once after a host reset  slot freed that holds no sent record        14,724
+Ring: fetch from a slot not yet committed        read of undefined value                     5
+Ring: core half released while the trace drains  reservation never below the slots in use    1,109
 ================================================ =========================================== ============
 
 The assertion "lane forwards while its group is in reset" was never seen to fail on its
@@ -346,4 +427,5 @@ Model               States       Rules fired   Seconds   Memory
 =================== ============ ============= ========= ==========
 deletion_pipeline   13,383,540   30,989,464    51        1.5 GB
 lane_join           3,843,260    40,256,403    67        0.2 GB
+record_ring         641,707      2,502,334     3         0.1 GB
 =================== ============ ============= ========= ==========

@@ -570,7 +570,25 @@ host clears it. The trace abandons a record in progress and re-arms, and the nex
 starts at slot 0. A host-domain reset resets both halves of the stream crossing only. The
 record being sent is sent again from its first word after the release, and no record is
 dropped. A core-domain reset resets the trace and both halves of the record crossing.
-A record in progress is dropped and counted, and the stored records are kept.
+A record in progress is lost, and the stored records are kept. The core reset clears
+RECORDS_DROP, so the lost record is not counted.
+
+The record ring model (see the protocol models) fixed the following rules.
+
+#. The trace abandons its record in the first core cycle of a record-crossing reset.
+   The crossing's core half leaves reset only after that, and only once the
+   synchronized committed-slot and freed-slot counts have settled, which the reset
+   pulse of 64 reference cycles covers. While the crossing is in reset the trace
+   accepts no trigger and its reservation follows the stored slot count.
+#. The count of records taken at the bridge pins is reset with the SDRAM domain only.
+   After a host-domain reset the fetch restarts from the oldest unfreed record once
+   every record taken before the reset has been freed, so a record completed just
+   before the reset is not sent again.
+#. RECORDS_DROP adds the reserved and unfreed records once per SDRAM reset, from a
+   copy held through the reset. A record whose last word left the pins within a few
+   cycles of the reset can be counted although the host received it. Records stored
+   when an SDRAM reset overlaps a core reset are not counted, because the core reset
+   clears the count.
 
 Buffer-status handshake
 =======================
@@ -650,8 +668,8 @@ core     Registers return to their defaults (RUN and LANE_ENABLE clear). Every l
          and both halves of every elastic buffer and of the register-bus crossing are reset
          with it. A host request that arrives meanwhile is held and completes after the
          reset. Pattern RAM contents are kept. The trace and both halves of the record
-         crossing are reset, a record in progress is dropped and counted, and the records
-         already stored in the SDRAM are kept and read out.
+         crossing are reset, a record in progress is lost, and the records already stored
+         in the SDRAM are kept and read out.
 group g  The four lanes of group g go to NO_CLOCK, both halves of their elastic buffers are
          reset, their receivers hunt again after release, and they rejoin. The other twelve
          lanes are not disturbed.

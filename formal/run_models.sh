@@ -64,4 +64,7 @@ check deletion_pipeline
 # its liveness properties rather than by deadlock detection.
 check lane_join --deadlock-detection off
 
+# Runs of the ring model end at rest too.
+check record_ring --deadlock-detection off
+
 exit $status
