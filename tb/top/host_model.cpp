@@ -40,6 +40,12 @@ std::string hex(uint64_t value, int digits) {
 
 }  // namespace
 
+bool inWindow(const std::vector<TimeWindow>& windows, uint64_t nowFs) {
+    for (const TimeWindow& window : windows)
+        if (nowFs >= window.start_fs && nowFs < window.end_fs) return true;
+    return false;
+}
+
 // ----------------------------------------------------------------------------
 // Command file
 // ----------------------------------------------------------------------------
@@ -210,8 +216,8 @@ void HostModel::fallingEdge(uint64_t nowFs, const DevicePins& device, BridgePins
     else if (chance())
         m_txeStall = 1 + static_cast<uint32_t>(m_random() % m_settings.stall_max_cycles);
 
-    m_rxfDriven = m_toDevice.empty() || m_rxfStall != 0;
-    m_txeDriven = m_txeStall != 0;
+    m_rxfDriven = m_toDevice.empty() || m_rxfStall != 0 || inWindow(m_settings.rxf_stalls, nowFs);
+    m_txeDriven = m_txeStall != 0 || inWindow(m_settings.txe_stalls, nowFs);
     pins.rxf_n = m_rxfDriven;
     pins.txe_n = m_txeDriven;
 

@@ -33,12 +33,22 @@ struct BridgePins {
     uint8_t be = 3;
 };
 
+// [start_fs, end_fs) of a forced condition
+struct TimeWindow {
+    uint64_t start_fs;
+    uint64_t end_fs;
+};
+
+bool inWindow(const std::vector<TimeWindow>& windows, uint64_t nowFs);
+
 struct HostSettings {
     uint32_t stall_per_mille = 30;  // chance per cycle that a stall begins
     uint32_t stall_max_cycles = 8;
     uint64_t response_timeout_fs = 20'000'000'000;
     uint64_t hammer_timeout_fs = 8'000'000'000;
     size_t hammer_window = 2;  // requests open at once
+    std::vector<TimeWindow> rxf_stalls;
+    std::vector<TimeWindow> txe_stalls;
 };
 
 class HostModel {

@@ -191,6 +191,21 @@ struct PinClock {
     }
 };
 
+// Optional case.json list of [start_ns, end_ns] pairs
+std::vector<TimeWindow> readWindows(const JsonValue& scenario, const std::string& key) {
+    std::vector<TimeWindow> windows;
+    if (!scenario.has(key)) return windows;
+    for (const JsonValue& pair : scenario[key].items) {
+        if (pair.size() != 2) throw std::runtime_error("case.json: " + key + " needs [start_ns, end_ns] pairs");
+        int64_t start = pair[0].asInt();
+        int64_t end = pair[1].asInt();
+        if (start < 0 || end <= start)
+            throw std::runtime_error("case.json: " + key + " needs [start_ns, end_ns] pairs");
+        windows.push_back(TimeWindow{static_cast<uint64_t>(start) * FS_PER_NS, static_cast<uint64_t>(end) * FS_PER_NS});
+    }
+    return windows;
+}
+
 DevicePins devicePins(const Vtb_top& top) {
     return DevicePins{top.usb_rd_n != 0, top.usb_wr_n != 0, top.usb_oe_n != 0,
                       top.usb_data__out,  top.usb_data__en, top.usb_be__out,
@@ -257,6 +272,17 @@ int run(const Options& options) {
     settings.hammer_window = static_cast<size_t>(scenario.intOr("hammer_window", static_cast<int64_t>(settings.hammer_window)));
     if (settings.hammer_window == 0) throw std::runtime_error("case.json: hammer_window must be at least 1");
     if (settings.stall_max_cycles == 0) throw std::runtime_error("case.json: host_stall_max_cycles must be at least 1");
+    settings.rxf_stalls = readWindows(scenario, "rxf_stall");
+    settings.txe_stalls = readWindows(scenario, "txe_stall");
+
+    // PLL lock forced low, as level changes in time order
+    std::vector<std::pair<uint64_t, bool>> lockChanges;
+    for (const TimeWindow& window : readWindows(scenario, "pll_lock_low")) {
+        lockChanges.emplace_back(window.start_fs, true);
+        lockChanges.emplace_back(window.end_fs, false);
+    }
+    std::sort(lockChanges.begin(), lockChanges.end());
+    size_t nextLockChange = 0;
 
     std::vector<HostCommand> commands = loadHostCommands(dir + "/host.txt");
     FILE* hostLog = openLog(dir + "/host.log");
@@ -289,6 +315,7 @@ int run(const Options& options) {
     top->usb_be = 3;
     top->trig_in = 0;
     top->resync_in = 0;
+    top->pll_lock_low = 0;
 
 #ifdef TB_TRACE
     std::unique_ptr<VerilatedFstC> wave;
@@ -316,6 +343,7 @@ int run(const Options& options) {
         uint64_t next = std::min(refClock.nextTime, usbClock.nextTime);
         for (const GroupDriver& driver : drivers) next = std::min(next, driver.nextTime());
         if (top->eventsPending()) next = std::min(next, top->nextTimeSlot());
+        if (nextLockChange < lockChanges.size()) next = std::min(next, lockChanges[nextLockChange].first);
         if (next > endFs) break;
         now = next;
         context->time(now);
@@ -324,6 +352,9 @@ int run(const Options& options) {
             while (driver.nextTime() == now) driver.fire(dataPins, clockPins);
         top->grp_data_p = dataPins;
         top->grp_clk_p = clockPins;
+
+        while (nextLockChange < lockChanges.size() && lockChanges[nextLockChange].first == now)
+            top->pll_lock_low = lockChanges[nextLockChange++].second;
 
         if (refClock.nextTime == now) {
             refClock.advance();

@@ -23,6 +23,8 @@ module tb_top (
   input  logic              trig_in,
   input  logic              resync_in,
 
+  input  logic              pll_lock_low,
+
   output logic              probe_core_clk,
   output logic              probe_aligned_valid,
   output logic [8:0]        probe_aligned_gen_addr,
@@ -60,6 +62,18 @@ module tb_top (
     .tts, .trig_in, .resync_in
   );
   /* verilator lint_on PINCONNECTEMPTY */
+
+  // --------------------------------------------------------------------------
+  // PLL lock loss
+  // --------------------------------------------------------------------------
+  // The lock seen by the core is forced, not the wrapper's own output,
+  // because the behavioral PLL gates its clocks with that variable and the
+  // clocks must keep running through the loss.
+  initial
+    forever begin
+      @(posedge pll_lock_low) force dut.u_core.pll_locked = 1'b0;
+      @(negedge pll_lock_low) release dut.u_core.pll_locked;
+    end
 
   // --------------------------------------------------------------------------
   // Lane path probes
