@@ -12,10 +12,10 @@ from .constants import (
     ALIGN_WINDOW, FS_PER_NS, LREG_ALIGN_MISSES, LREG_BIT_ERRORS, LREG_BLOCK_ERRORS,
     LREG_COMPARED_HI, LREG_COMPARED_LO, LREG_EB_MAX_FILL, LREG_HEADER_ERRORS,
     LREG_SKP_DELETED, LREG_SYNC_LOSSES, LREG_WORD_ERRORS, NUM_LANES, STATE_IN_SYNC,
-    WORDS_PER_BLOCK, group_of,
+    STATE_NO_CLOCK, STATE_SEARCH, WORDS_PER_BLOCK, group_of,
 )
 from .lanepath import compare, lane_content, periodic_miss
-from .logs import LogError, parse_aligned_log, parse_events_log, parse_host_log
+from .logs import LogError, parse_aligned_log, parse_events_log, parse_host_log, parse_trace_log
 from .patterns import Pattern
 from .traffic import GroupClock, LaneLayout
 
@@ -25,6 +25,10 @@ POP_MAX_NS = 2500.0
 LOCK_EVENT_SLACK_NS = 500.0
 COMMAND_SLACK_NS = 2000.0
 LOCKED_STATES = (3, 4, 5, 6)
+CORE_CYCLE_NS = 20.0
+RESET_SLACK_NS = 1000.0
+FIRST_TAKE_NS = 150.0
+TRACE_KINDS = ("readback", "after_reset", "first_after_reset", "domain_resets")
 UNKNOWN_LOCK_STATES = (0, 3, 4, 5, 6)
 
 
@@ -136,6 +140,13 @@ class Checker:
             self.results.record(True, "events.log readable")
         except LogError as error:
             self.results.record(False, "events.log readable", str(error))
+        self.trace = None
+        if any(item["kind"] in TRACE_KINDS for item in self.expect["expectations"]):
+            try:
+                self.trace = parse_trace_log(self.path("trace.log"))
+                self.results.record(True, "trace.log readable")
+            except LogError as error:
+                self.results.record(False, "trace.log readable", str(error))
 
     def command_base(self):
         kinds = [line.split() for line in self.host_lines]
@@ -664,6 +675,22 @@ class Checker:
                              if value == 1 and start - 1000.0 < time <= until)
                 self.results.record(pulses == expectation["count"], name,
                                     "%d pulses, expected %d" % (pulses, expectation["count"]))
+            elif kind in TRACE_KINDS and self.trace is None:
+                self.results.record(False, name, "no reset record from trace.log")
+            elif kind == "acknowledged":
+                self.check_acknowledged(name, entries)
+            elif kind == "domain_resets":
+                self.check_domain_resets(expectation, name)
+            elif kind == "readback":
+                self.check_readback(expectation, name, reads)
+            elif kind == "after_reset":
+                self.check_after_reset(expectation, name, entries)
+            elif kind == "first_after_reset":
+                self.check_first_after_reset(expectation, name)
+            elif kind == "cycles":
+                self.check_cycles(expectation, name, reads)
+            elif kind == "join_during":
+                self.check_join_during(expectation, name)
             else:
                 self.results.record(False, name, "unknown expectation kind %r" % kind)
 
@@ -700,6 +727,127 @@ class Checker:
             ok = False
             detail = "unknown mode %r" % mode
         self.results.record(ok, name, detail)
+
+    # ------------------------------------------------------------------------
+    # Resets and accesses around them
+    # ------------------------------------------------------------------------
+    def reset_intervals(self, domain):
+        return [(start, end if end is not None else float("inf"))
+                for start, end in self.trace.resets[domain]]
+
+    def first_reset_after(self, domain, time):
+        for start, end in self.reset_intervals(domain):
+            if start > time - RESET_SLACK_NS:
+                return start, end
+        return None
+
+    def check_acknowledged(self, name, entries):
+        outcomes = [entry for entry in entries if entry.kind in ("wr", "rd", "lost", "timeout")]
+        ok = len(outcomes) == 1 and outcomes[0].kind == "wr"
+        if ok:
+            detail = "acknowledged at %.0f ns" % outcomes[0].time
+        elif outcomes:
+            detail = ", ".join("%s at %.0f ns" % ("no acknowledge, lost in the host reset"
+                                                  if entry.kind == "lost" else entry.kind,
+                                                  entry.time) for entry in outcomes)
+        else:
+            detail = "no outcome in host.log"
+        self.results.record(ok, name, detail)
+
+    def check_domain_resets(self, expectation, name):
+        start = self.command_time(expectation["after_cmd"])
+        until = (self.command_time(expectation["until_cmd"])
+                 if expectation.get("until_cmd") is not None else self.log_end())
+        if start is None or until is None:
+            self.results.record(False, name, "reset write not in host.log")
+            return
+        counts = {}
+        for domain in ("core", "host"):
+            counts[domain] = sum(1 for begin, _ in self.reset_intervals(domain.upper())
+                                 if start - RESET_SLACK_NS < begin <= until)
+        ok = all(counts[domain] == expectation[domain] for domain in counts)
+        self.results.record(ok, name, "%d core and %d host, expected %d and %d"
+                            % (counts["core"], counts["host"], expectation["core"],
+                               expectation["host"]))
+
+    def check_readback(self, expectation, name, reads):
+        writes = [entry for entry in self.entries_of(expectation["write_cmd"]) if entry.kind == "wr"]
+        if not writes or not reads:
+            self.results.record(False, name, "write not acknowledged" if not writes
+                                else "no read response")
+            return
+        written = writes[0].time
+        answered = reads[0].time
+        # The write ran before a reset that fell between its acknowledge and the read, or
+        # that was already under way when the acknowledge arrived.
+        intervals = self.reset_intervals("CORE")
+        cleared = any(written < start < answered or start < written < end
+                      for start, end in intervals)
+        expected = expectation["default"] if cleared else expectation["value"]
+        value = reads[0].data[0] & expectation["mask"]
+        self.results.record(value == expected, name, "%x, expected %x (%s)"
+                            % (value, expected, "reset since the write" if cleared
+                               else "no reset since the write"))
+
+    def check_after_reset(self, expectation, name, entries):
+        outcomes = [entry for entry in entries if entry.kind in ("wr", "rd")]
+        reset_time = self.command_time(expectation["reset_cmd"])
+        reset = self.first_reset_after("CORE", reset_time) if reset_time is not None else None
+        if not outcomes or reset is None:
+            self.results.record(False, name, "no response" if not outcomes else "no core reset")
+            return
+        ok = outcomes[0].time > reset[1]
+        self.results.record(ok, name, "answered at %.0f ns, core reset %.0f to %.0f ns"
+                            % (outcomes[0].time, reset[0], reset[1]))
+
+    def check_first_after_reset(self, expectation, name):
+        reset_time = self.command_time(expectation["after_cmd"])
+        reset = self.first_reset_after("HOST", reset_time) if reset_time is not None else None
+        if reset is None:
+            self.results.record(False, name, "no host reset after the write")
+            return
+        release = reset[1]
+        taken = [time for time, command in self.trace.taken
+                 if command - self.base == expectation["cmd"] and time >= release]
+        ok = bool(taken) and taken[0] - release <= FIRST_TAKE_NS
+        self.results.record(ok, name, "taken %.0f ns after the release at %.0f ns, limit %.0f ns"
+                            % (taken[0] - release, release, FIRST_TAKE_NS) if taken
+                            else "nothing taken after the release at %.0f ns" % release)
+
+    def check_cycles(self, expectation, name, reads):
+        second = [entry for entry in self.entries_of(expectation["second_cmd"]) if entry.kind == "rd"]
+        numbers = expectation["snapshots"]
+        if not reads or not second or numbers[1] >= len(self.events.snapshots):
+            self.results.record(False, name, "read or snapshot missing")
+            return
+        counted = (second[0].data[0] - reads[0].data[0]) & 0xFFFFFFFF
+        elapsed = (self.events.snapshots[numbers[1]] - self.events.snapshots[numbers[0]]) / CORE_CYCLE_NS
+        self.results.record(abs(counted - elapsed) <= 1.0, name, "%d cycles counted, %.0f elapsed"
+                            % (counted, elapsed))
+
+    def check_join_during(self, expectation, name):
+        after = expectation["after_ns"]
+        limit = after + expectation["within_ns"]
+        losses = []
+        for lane in expectation["loss_lanes"]:
+            track = StateTrack(self.events.lane[lane])
+            losses += [time for time, state in track.changes_between(after, self.log_end())
+                       if state == STATE_NO_CLOCK]
+        loss = min(losses) if losses else None
+        late = []
+        first_joins = []
+        for lane in expectation["lanes"]:
+            track = StateTrack(self.events.lane[lane])
+            joins = [time for time, state in track.changes_between(after, self.log_end())
+                     if state == STATE_SEARCH]
+            if not joins or joins[0] > limit or (loss is not None and joins[0] >= loss):
+                late.append("lane %d %s" % (lane, "at %.0f ns" % joins[0] if joins else "never"))
+            else:
+                first_joins.append(joins[0])
+        detail = ("; ".join(late) if late else
+                  "last join %.0f ns after %.0f ns" % (max(first_joins) - after, after))
+        detail += ", loss seen %s" % ("at %.0f ns" % loss if loss is not None else "never")
+        self.results.record(not late, name, detail)
 
     # ------------------------------------------------------------------------
     # Run

@@ -20,7 +20,8 @@
                         "lane", "at_us", "bit", "symbol", "bits", "count"}]
   skp_force             [{"lane", "at_us", "count", "symbols"}]
   host                  steps {"op", "at_us"}: configure, run, stop, snapshot, clear,
-                        status, pattern_length, write, read, wait, soft_reset
+                        status, pattern_length, write, read, wait, soft_reset,
+                        reset_access, pll_lock_low, warning_burst, cycles
   expect                {"latency_us", "eb_max_fill", "relock_us", "initial_us",
                         "realign_us", "error_flags"}
 """
@@ -39,7 +40,7 @@ MODEL_VERSION = 1
 
 
 def case_json(case):
-    return {
+    result = {
         "name": case.scenario["name"],
         "seed": case.seed,
         "pattern_length": case.length,
@@ -51,6 +52,11 @@ def case_json(case):
         "lane_bits": case.nbits,
         "model_version": MODEL_VERSION,
     }
+    if case.pll_lock_low:
+        result["pll_lock_low"] = case.pll_lock_low
+    if case.txe_stall:
+        result["txe_stall"] = case.txe_stall
+    return result
 
 
 def expect_json(case):
@@ -59,7 +65,7 @@ def expect_json(case):
         "model_version": MODEL_VERSION,
         "scenario": case.scenario,
         "lanes": case.lanes,
-        "patterns": [pattern.to_json() for pattern in case.patterns],
+        "patterns": [pattern.to_json() for pattern in case.expected_patterns],
         "layouts": [layout.to_json() for layout in case.layouts],
         "skews": case.skews,
         "predictions": {str(lane): value for lane, value in case.predictions.items()},

@@ -127,9 +127,9 @@ class HostProgram:
                 self.load_pattern_words(patterns[lane].words[:count],
                                         patterns[lane].os_flags, 0)
 
-    def configure(self, patterns, lanes, mode, alignment_only=False):
+    def configure(self, patterns, lanes, mode, alignment_only=False, enable=None):
         length = patterns[0].length
-        mask = sum(1 << lane for lane in lanes)
+        mask = sum(1 << lane for lane in lanes) if enable is None else enable
         self.mark("configure")
         self.wr(REG_PATTERN_LENGTH, length)
         self.load_patterns(patterns, lanes, mode, alignment_only)

@@ -177,3 +177,32 @@ def _add_lane(events, lane_token, state_token, time, where):
     if not lane_token.isdigit() or int(lane_token) >= NUM_LANES:
         raise LogError("%s: lane %r" % (where, lane_token))
     events.lane[int(lane_token)].append((time, _state(state_token, where)))
+
+
+class Trace:
+    """Domain reset intervals and request take times from trace.log."""
+
+    def __init__(self):
+        self.resets = {"CORE": [], "HOST": []}
+        self.taken = []
+
+
+def parse_trace_log(path):
+    trace = Trace()
+    for number, tokens in _lines(path):
+        where = "%s:%d" % (path, number)
+        time = _time(tokens[0], where)
+        key = tokens[1].upper() if len(tokens) > 1 else ""
+        if key in trace.resets and len(tokens) == 4 and tokens[2] == "reset":
+            if tokens[3] not in ("0", "1"):
+                raise LogError("%s: bad reset line" % where)
+            intervals = trace.resets[key]
+            if tokens[3] == "1":
+                intervals.append([time, None])
+            elif intervals and intervals[-1][1] is None:
+                intervals[-1][1] = time
+        elif key == "TAKEN" and len(tokens) >= 4 and tokens[2].isdigit():
+            trace.taken.append((time, int(tokens[2])))
+        elif key not in ("TAKEN", "PARTIAL", "OPEN", "NOT_STARTED"):
+            raise LogError("%s: unrecognised trace line %r" % (where, " ".join(tokens)))
+    return trace

@@ -8,17 +8,17 @@ from bisect import bisect_left
 
 from .constants import (
     BLOCK_BITS, EB_FILL_LIMIT, FS_PER_NS, FS_PER_US, HANDSHAKE_OUT_OF_SYNC, HANDSHAKE_READY,
-    ID_VALUE, LANES_PER_GROUP, NUM_GROUPS, NUM_LANES, PATTERN_LENGTH_RESET,
-    REG_ALIGN_STATUS, REG_CONTROL, REG_ERROR_FLAGS, REG_GROUP_STATUS,
-    REG_HANDSHAKE, REG_ID, REG_LANE_ENABLE, REG_LANE_IN_SYNC, REG_PATTERN_LENGTH,
-    REG_PATTERN_SELECT, REG_PATTERN_TAGS, REG_SOFT_RESET, REG_VERSION,
+    ID_VALUE, LANES_PER_GROUP, NUM_GROUPS, NUM_LANES, PATTERN_LENGTH_RESET, STARVE_CYCLES,
+    REG_ALIGN_STATUS, REG_CONTROL, REG_CYCLES_LO, REG_ERROR_FLAGS, REG_GROUP_STATUS,
+    REG_HANDSHAKE, REG_ID, REG_LANE_ENABLE, REG_LANE_IN_SYNC, REG_PATTERN_DATA,
+    REG_PATTERN_LENGTH, REG_PATTERN_SELECT, REG_PATTERN_TAGS, REG_SOFT_RESET, REG_VERSION,
     REG_WARNING_LEVEL, SOFT_RESET_CORE, SOFT_RESET_GROUP0, SOFT_RESET_HOST,
     SOFT_RESET_SDRAM, VERSION_VALUE, WARNING_LEVEL_RESET, WORDS_PER_BLOCK,
     group_of,
 )
 from .hostcmd import HostProgram
 from .lanepath import content_position, lane_content, predict_alignment, signed_offset
-from .patterns import build_patterns, check_length
+from .patterns import Pattern, build_patterns, check_length, uniqueness_violations
 from .traffic import (
     Gap, GroupClock, apply_errors, generate_lane, group_skp_lengths,
     random_error_positions, skp_bits, ui_for_ppm,
@@ -48,6 +48,10 @@ EXPECT_DEFAULTS = {
 KNOWN_KEYS = set(DEFAULTS) | {"name", "seed", "pattern_length", "lanes", "sim_end_us",
                               "groups", "start_block", "description"}
 REJOIN_SETTLE_US = 20.0
+CORE_CYCLE_NS = 20
+# A lane's arrival gap is longer than its pause by about a word and the
+# crossing, so only pauses this far below the starvation limit keep it in the mask.
+SHORT_PAUSE_FS = (STARVE_CYCLES - 4) * CORE_CYCLE_NS * FS_PER_NS
 ERROR_KINDS = ("header", "skp_header", "skp_symbol", "skp_end", "align_block", "data")
 DOMAINS = ("core", "sdram", "host", "group")
 
@@ -91,6 +95,9 @@ class Case:
         self.disturbances = []
         self.predictions = {}
         self.problems = []
+        self.pll_lock_low = []
+        self.txe_stall = []
+        self.pattern_writes = []
 
 
 # ----------------------------------------------------------------------------
@@ -138,8 +145,23 @@ def build_case(scenario):
 
     case.program = HostProgram()
     _compile_host(case)
+    case.expected_patterns = _expected_patterns(case)
     _predict(case)
     return case
+
+
+def _expected_patterns(case):
+    """Patterns as the generator RAMs hold them once the host's own pattern writes are done."""
+    patterns = [Pattern(pattern.words, pattern.os_flags) for pattern in case.patterns]
+    for write in case.pattern_writes:
+        pattern = patterns[write["lane"]]
+        word = write["word"]
+        if pattern.os_flags[word // WORDS_PER_BLOCK]:
+            raise ValueError("a pattern write after a reset needs a data block")
+        pattern.words[word] = write["data"]
+        if uniqueness_violations(pattern):
+            raise ValueError("pattern write at word %x breaks the alignment block rule" % word)
+    return patterns
 
 
 def _skews(case):
@@ -344,10 +366,11 @@ def _compile_host(case):
             program.at(step["at_us"] * 1000)
         op = step["op"]
         if op == "configure":
+            enable = int(str(step["enable"]), 16) if "enable" in step else mask
             program.configure(case.patterns, lanes, scenario["pattern_mode"],
-                              step.get("alignment_only", False))
+                              step.get("alignment_only", False), enable)
             registers["length"] = case.length
-            registers["enable"] = mask
+            registers["enable"] = enable
         elif op == "run":
             command = program.write_control(run=True)
             case.run_commands.append(command)
@@ -381,6 +404,8 @@ def _compile_host(case):
             program.wr(address, int(str(step["data"]), 16))
             if address == REG_WARNING_LEVEL:
                 registers["warning"] = int(str(step["data"]), 16)
+            elif address == REG_LANE_ENABLE:
+                registers["enable"] = int(str(step["data"]), 16) & 0xFFFF
         elif op == "read":
             address = int(str(step["addr"]), 16)
             command = program.rd(address)
@@ -392,6 +417,21 @@ def _compile_host(case):
             program.wait(step["us"] * 1000)
         elif op == "soft_reset":
             open_all.extend(_soft_reset(case, step, registers))
+        elif op == "reset_access":
+            open_all.extend(_reset_access(case, step, registers))
+        elif op == "pll_lock_low":
+            open_all.extend(_pll_lock_low(case, step, registers))
+        elif op == "warning_burst":
+            _warning_burst(case, step, registers)
+        elif op == "cycles":
+            _cycles(case, step)
+        elif op == "expect_join":
+            program.expect_other(kind="join_during", lanes=step["lanes"],
+                                 after_ns=step["after_us"] * 1000,
+                                 within_ns=step["within_us"] * 1000,
+                                 loss_lanes=step["loss_lanes"],
+                                 what="lanes %s join while the stopped lanes are in the mask"
+                                 % step["lanes"])
         else:
             raise ValueError("unknown host step %r" % op)
 
@@ -409,9 +449,13 @@ def _compile_host(case):
         disturbance["end"] = {"ns": case.sim_end_fs / FS_PER_NS}
         disturbance["relock"] = False
 
-    # Reset pulse counts run up to the next soft reset
+    if case.pattern_writes and case.snapshot_commands and \
+            min(case.snapshot_commands) < max(write["cmd"] for write in case.pattern_writes):
+        raise ValueError("counters read before a pattern write would be judged on the new words")
+
+    # Reset counts run up to the next soft reset
     for expectation in program.expectations:
-        if expectation.get("kind") == "reset_pulses":
+        if expectation.get("kind") in ("reset_pulses", "domain_resets"):
             later = [command for command in case.reset_commands
                      if command > expectation["after_cmd"]]
             expectation["until_cmd"] = later[0] if later else None
@@ -447,8 +491,14 @@ def _soft_reset(case, step, registers):
     opened = []
 
     program.mark("reset_%s%s" % (domain, step.get("group", "")))
+    if "txe_stall_us" in step:
+        if "at_us" not in step:
+            raise ValueError("a bridge stall across a soft reset needs the step's at_us")
+        start_ns = int(round(step["at_us"] * 1000))
+        case.txe_stall.append([start_ns, start_ns + int(round(step["txe_stall_us"] * 1000))])
     if domain == "core":
         command = program.wr(REG_SOFT_RESET, SOFT_RESET_CORE)
+        _reset_write_checks(case, command, "core")
         hammer = program.hammer_rd(REG_LANE_ENABLE, program.time_ns + hammer_ns)
         program.expect_other(kind="hammer", cmd=hammer, mode="old_then_default",
                              old=registers["enable"], default=0, mask=0xFFFF,
@@ -462,15 +512,7 @@ def _soft_reset(case, step, registers):
                 (REG_ALIGN_STATUS, 0, "ALIGN_STATUS")):
             read = program.rd(address)
             program.expect(read, "%s default after the core reset" % name, value)
-        for group in range(NUM_GROUPS):
-            program.expect_other(kind="reset_pulses", group=group, after_cmd=command,
-                                 count=1, what="group %d reset once by the core reset" % group)
-        program.control = 0
-        registers.update(length=PATTERN_LENGTH_RESET, warning=WARNING_LEVEL_RESET, enable=0)
-        disturbance = {"lanes": lanes, "start": {"cmd": command}, "end": None,
-                       "relock": True, "reason": "core reset"}
-        case.disturbances.append(disturbance)
-        opened.append(disturbance)
+        opened.append(_core_reset_effects(case, command, registers))
     else:
         if domain == "group":
             group = step["group"]
@@ -478,6 +520,7 @@ def _soft_reset(case, step, registers):
         else:
             bits = SOFT_RESET_SDRAM if domain == "sdram" else SOFT_RESET_HOST
         command = program.wr(REG_SOFT_RESET, bits)
+        _reset_write_checks(case, command, domain)
         if domain == "group":
             hammer = program.hammer_rd(REG_GROUP_STATUS, program.time_ns + hammer_ns)
             program.expect_other(kind="hammer", cmd=hammer, mode="pulse", bit=4 + group,
@@ -496,6 +539,9 @@ def _soft_reset(case, step, registers):
             program.expect_other(kind="hammer", cmd=hammer, mode="constant", value=ID_VALUE,
                                  lost_allowed=2 if domain == "host" else 0,
                                  what="ID across the %s reset" % domain)
+            if domain == "host":
+                program.expect_other(kind="first_after_reset", cmd=hammer, after_cmd=command,
+                                     what="read waiting at the host reset release taken at once")
             for other in range(NUM_GROUPS):
                 program.expect_other(kind="reset_pulses", group=other, after_cmd=command,
                                      count=0, what="group %d untouched by the %s reset"
@@ -510,6 +556,123 @@ def _soft_reset(case, step, registers):
                        registers["warning"], mask=0x3FF)
     case.reset_commands.append(command)
     return opened
+
+
+def _reset_write_checks(case, command, domain):
+    program = case.program
+    program.expect_other(kind="acknowledged", cmd=command,
+                         what="SOFT_RESET %s write acknowledged once" % domain)
+    program.expect_other(kind="domain_resets", after_cmd=command,
+                         core=int(domain == "core"), host=int(domain == "host"),
+                         what="core and host resets after the %s reset write" % domain)
+
+
+def _core_reset_effects(case, command, registers):
+    """Group pulses, register defaults and lane disturbance of one core reset."""
+    program = case.program
+    for group in range(NUM_GROUPS):
+        program.expect_other(kind="reset_pulses", group=group, after_cmd=command,
+                             count=1, what="group %d reset once by the core reset" % group)
+    program.control = 0
+    registers.update(length=PATTERN_LENGTH_RESET, warning=WARNING_LEVEL_RESET, enable=0)
+    disturbance = {"lanes": case.lanes, "start": {"cmd": command}, "end": None,
+                   "relock": True, "reason": "core reset"}
+    case.disturbances.append(disturbance)
+    return disturbance
+
+
+def _reset_access(case, step, registers):
+    """An access issued right after a core soft-reset write, which must run after the reset."""
+    program = case.program
+    form = step["form"]
+    delay_ns = int(step.get("delay_ns", 0))
+    program.mark("reset_access_%s_%d" % (form, delay_ns))
+    if form == "read":
+        before = int(str(step.get("warning", "55")), 16)
+        if before == WARNING_LEVEL_RESET:
+            raise ValueError("the WARNING_LEVEL written before the reset must differ from its default")
+        program.wr(REG_WARNING_LEVEL, before)
+    elif form != "write":
+        raise ValueError("unknown reset access form %r" % form)
+
+    command = program.wr(REG_SOFT_RESET, SOFT_RESET_CORE)
+    _reset_write_checks(case, command, "core")
+    disturbance = _core_reset_effects(case, command, registers)
+    if delay_ns:
+        program.wait(delay_ns)
+
+    if form == "write":
+        lane = int(step.get("lane", 0))
+        word = int(str(step["word"]), 16)
+        data = int(str(step["data"]), 16)
+        select = program.wr(REG_PATTERN_SELECT, lane | word << 16)
+        written = program.wr(REG_PATTERN_DATA, data)
+        read = program.rd(REG_PATTERN_SELECT)
+        program.expect(read, "PATTERN_SELECT one word on after a write %d ns behind the core "
+                       "reset write" % delay_ns, lane | (word + 1) % 512 << 16)
+        for access, name in ((select, "PATTERN_SELECT"), (written, "PATTERN_DATA")):
+            program.expect_other(kind="after_reset", cmd=access, reset_cmd=command,
+                                 what="%s write %d ns behind the core reset write "
+                                 "acknowledged after the reset" % (name, delay_ns))
+        case.pattern_writes.append({"lane": lane, "word": word, "data": data, "cmd": written})
+    else:
+        read = program.rd(REG_WARNING_LEVEL)
+        program.expect(read, "WARNING_LEVEL read %d ns behind the core reset write is the "
+                       "default" % delay_ns, WARNING_LEVEL_RESET, mask=0x3FF)
+        program.expect_other(kind="after_reset", cmd=read, reset_cmd=command,
+                             what="WARNING_LEVEL read %d ns behind the core reset write "
+                             "answered after the reset" % delay_ns)
+    case.reset_commands.append(command)
+    return [disturbance]
+
+
+def _pll_lock_low(case, step, registers):
+    """PLL lock forced low from outside, which resets the core with no register write."""
+    start_ns = int(round(step["start_us"] * 1000))
+    end_ns = start_ns + int(round(step["length_us"] * 1000))
+    if case.pll_lock_low and start_ns <= case.pll_lock_low[-1][1]:
+        raise ValueError("PLL lock windows must come in order and apart")
+    case.pll_lock_low.append([start_ns, end_ns])
+    case.program.control = 0
+    registers.update(length=PATTERN_LENGTH_RESET, warning=WARNING_LEVEL_RESET, enable=0)
+    disturbance = {"lanes": case.lanes, "start": {"ns": start_ns}, "end": None,
+                   "relock": True, "reason": "PLL lock loss at %d ns" % start_ns}
+    case.disturbances.append(disturbance)
+    return [disturbance]
+
+
+def _warning_burst(case, step, registers):
+    """WARNING_LEVEL writes of distinct values, each read back at once."""
+    program = case.program
+    first = int(str(step.get("first", "100")), 16)
+    stride = int(step.get("stride", 1))
+    values = [(first + index * stride) & 0x3FF for index in range(step["count"])]
+    if len(set(values)) != len(values) or WARNING_LEVEL_RESET in values:
+        raise ValueError("burst values must be distinct and differ from the default")
+    program.mark("warning_burst")
+    for index, value in enumerate(values):
+        write = program.wr(REG_WARNING_LEVEL, value)
+        read = program.rd(REG_WARNING_LEVEL)
+        program.expect_other(kind="readback", write_cmd=write, cmd=read, value=value,
+                             default=WARNING_LEVEL_RESET, mask=0x3FF,
+                             what="WARNING_LEVEL read after burst write %d" % index)
+    registers["warning"] = values[-1]
+
+
+def _cycles(case, step):
+    """Two snapshots of the core cycle counter some microseconds apart."""
+    program = case.program
+    program.mark("cycles")
+    reads = []
+    for index in range(2):
+        if index:
+            program.wait(step.get("us", 10.0) * 1000)
+        case.snapshot_commands.append(program.write_control(snapshot=True))
+        reads.append(program.rd(REG_CYCLES_LO))
+    count = len(case.snapshot_commands)
+    program.expect_other(kind="cycles", cmd=reads[0], second_cmd=reads[1],
+                         snapshots=[count - 2, count - 1],
+                         what="CYCLES_LO counts every core cycle between two snapshots")
 
 
 # ----------------------------------------------------------------------------
@@ -540,7 +703,7 @@ def _predict(case):
         for gap in clock.gaps:
             end_ns = gap.end_fs / FS_PER_NS
             relock = True
-            if gap.kind == "pause":
+            if gap.kind == "pause" and gap.end_fs - gap.start_fs > SHORT_PAUSE_FS:
                 relock = _predict_rejoin(case, group_lanes, gap, positions, outcome)
             case.disturbances.append({
                 "lanes": group_lanes, "start": {"ns": gap.start_fs / FS_PER_NS},
