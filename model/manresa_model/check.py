@@ -159,8 +159,10 @@ class Checker:
                     consistent = False
                     break
                 command = kinds[index]
-                if entry.kind in ("rd", "lost", "timeout"):
+                if entry.kind == "rd":
                     good = command[0] in ("rd", "hammer_rd")
+                elif entry.kind in ("lost", "timeout"):
+                    good = command[0] in ("rd", "hammer_rd", "wr", "wrfix")
                 elif entry.kind == "wr":
                     good = command[0] in ("wr", "wrfix")
                 elif entry.kind == "fault":
@@ -407,7 +409,8 @@ class Checker:
                             "%d events, %d writes" % (len(self.events.clears), len(clears)))
         for number, command in enumerate(snapshots):
             written = self.command_time(command)
-            previous = self.command_time(command - 1) if command else 0.0
+            earlier = [entry.time for entry in self.host if entry.index - self.base < command]
+            previous = max(earlier) if earlier else 0.0
             if number >= len(self.events.snapshots) or written is None:
                 self.results.record(False, "snapshot %d time" % number, "no event or no write")
                 continue
