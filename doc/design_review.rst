@@ -99,7 +99,8 @@ design yet, so its rule is in the specification and its test is in the test plan
      - Reset controller on the reference clock, crossings reset as units, soft reset
        as a pulse after the acknowledge.
      - Pin-level case tb_resets: each domain reset alone in mid-traffic with back-to-back
-       reads across the release.
+       reads across the release. Cases tb_mc5_reset_twice, tb_mc6_reset_access,
+       tb_mc7_pll_lock_cut and tb_host_reset_stalled for the soft-reset handshake.
      - See section 2.
    * - R10
      - Slipping on every invalid header pushed relock past 100 µs at high error rates.
@@ -192,7 +193,11 @@ R9
    every release, the first answered read 40 ns after the host reset ends and 183 ns
    after the core reset ends, no write replayed, registers at their defaults. A replay
    of an access cut by a core soft reset was found while the register file was built
-   and fixed before this run.
+   and fixed before this run. At commit 095415e ``tb_mc5_reset_twice`` passes (one
+   reset per soft-reset write, the cycle counter unbroken between snapshots) and
+   ``tb_mc6_reset_access`` passes (writes and a read issued 0 to 400 ns behind a core
+   soft-reset write all run after the reset, once). ``tb_mc7_pll_lock_cut`` and
+   ``tb_host_reset_stalled`` fail, as rows P6 and P7 state.
 R10
    The model's relock histogram at 1e-4 gives a 99.9 % block lock of 10.4 to 20.7 µs
    for SKP intervals of 32 to 370 blocks (2,000 trials each). ``tb_r10_relock_errors``
@@ -255,9 +260,30 @@ case.
      - With P2's fix, a lane stopped inside the mask, with no other lane in it
        receiving, barred every returning lane until its loss was seen.
      - The join is open when no lane in the mask receives.
-     - Deletion pipeline model (its counterexample).
+     - Deletion pipeline model (its counterexample). ``tb_mc3_stopped_alone`` passes
+       at commit 095415e: the enabled lanes join 560 ns into the pause, before the
+       stopped lanes' loss at 2.7 µs.
    * - P4
      - A planted fault that opened the join whatever the backlog passed every scenario,
        because the alignment stage absorbs the offset of a lane that joins early.
      - A testbench monitor recomputes the join rule from the controller's inputs.
      - Planted fault M6.
+   * - P5
+     - Pauses shorter than the starvation limit leave the lanes that do not pause a
+       backlog that never drains, so repeated pauses add up (protocol model DP4).
+     - None yet.
+     - ``tb_mc4_short_pauses`` and ``tb_mc4_short_pauses_two_groups`` fail at commit
+       095415e: EB_MAX_FILL reaches 447 and 444 words after thirty pauses, against
+       the bound of 124.
+   * - P6
+     - A host soft-reset write whose acknowledge the bridge cannot take before the
+       reset pulse arrives (``usb_txe_n`` high for 2 µs) loses the acknowledge.
+     - None yet.
+     - ``tb_host_reset_stalled`` fails at commit 095415e on the acknowledge. The read
+       waiting at the release is taken 40 ns after it and answered correctly.
+   * - P7
+     - A PLL lock loss resets the host domain with the core, so the access in flight
+       is lost instead of held through the reset and run again on the reset state.
+     - None yet.
+     - ``tb_mc7_pll_lock_cut`` fails at commit 095415e: the access in flight is lost
+       at each of the five instants.

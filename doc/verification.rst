@@ -56,6 +56,40 @@ case1_persistent_backlog    SKP sets of 24 and 8 symbols on two running lanes, t
 case2_group_pause_3us       a whole group pauses for 3 µs and resumes where it stopped
 resets                      soft reset of each domain alone in mid-traffic, with
                             back-to-back reads across each release
+mc3_stopped_alone           group 0 alone in the mask pauses for 3 µs, group 1 made ready
+                            in the pause must join before group 0's loss is seen
+mc4_short_pauses            thirty pauses of 10 to 28 core cycles on group 1, elastic fill
+                            against the case's bound, other lanes in sync
+mc4_short_pauses_two_groups the same pauses on groups 1 and 2 at once
+mc5_reset_twice             core, host and core soft resets 20 µs apart, each answered by
+                            exactly its own reset, cycle counter read across each
+mc6_reset_access            pattern writes and a read issued 0 to 400 ns behind a core
+                            soft-reset write, all taken after the reset
+mc7_pll_lock_cut            PLL lock forced low at five instants across a write's handshake
+                            in WARNING_LEVEL bursts, every access answered once
+host_reset_stalled          host soft reset written while the bridge holds ``usb_txe_n``
+                            high for 2 µs, acknowledge delivered once, read taken at the
+                            release
+=========================== ==================================================================
+
+The following scenarios fail on the design at commit 095415e and stay listed as
+misses. The table gives the first failing check of each.
+
+=========================== ==================================================================
+Scenario                    Failing check
+=========================== ==================================================================
+mc4_short_pauses            EB_MAX_FILL of the lanes that do not pause is 150 words after 10
+                            pauses, 292 after 20 and 447 after 30 (bound 124), and their
+                            aligned words leave later than 3.3 µs. No overflow, no lane
+                            leaves IN_SYNC, counters equal the model's.
+mc4_short_pauses_two_groups EB_MAX_FILL 158, 299 and 444 words, latency as above
+mc7_pll_lock_cut            the PLL lock loss also resets the host domain, so the access in
+                            flight is lost in all five bursts: the read before the write
+                            once, the write while it was being taken once and the write
+                            awaiting its acknowledge three times
+host_reset_stalled          ``SOFT_RESET host write acknowledged once: no acknowledge, lost
+                            in the host reset``. The read waiting at the release is taken
+                            40 ns after it and answered correctly.
 =========================== ==================================================================
 
 Protocol models
