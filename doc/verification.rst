@@ -78,11 +78,11 @@ misses. The table gives the first failing check of each.
 =========================== ==================================================================
 Scenario                    Failing check
 =========================== ==================================================================
-mc4_short_pauses            EB_MAX_FILL of the lanes that do not pause is 150 words after 10
-                            pauses, 292 after 20 and 447 after 30 (bound 124), and their
-                            aligned words leave later than 3.3 µs. No overflow, no lane
-                            leaves IN_SYNC, counters equal the model's.
-mc4_short_pauses_two_groups EB_MAX_FILL 158, 299 and 444 words, latency as above
+mc4_short_pauses            the largest EB_MAX_FILL of the lanes that do not pause is 151
+                            words after 10 pauses, 292 after 20 and 447 after 30 (bound
+                            124), and their aligned words leave later than 3.3 µs. No
+                            overflow, no lane leaves IN_SYNC, counters equal the model's.
+mc4_short_pauses_two_groups EB_MAX_FILL 158, 299 and 444 words, otherwise as above
 mc7_pll_lock_cut            the PLL lock loss also resets the host domain, so the access in
                             flight is lost in all five bursts: the read before the write
                             once, the write while it was being taken once and the write
