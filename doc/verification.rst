@@ -106,7 +106,9 @@ CI plants faults in copies of the design and fails unless a check catches each o
 ``scripts/mutants.py`` draws lines from the lane-path RTL and the constraints and picks
 each fault from a fixed list of operators (``==`` and ``!=`` swapped, ``&`` and ``|``
 swapped, a constant incremented, an ``if`` condition negated, an I/O standard changed).
-The table of faults (``tests/mutations.tsv``) only grows. A fault shown to be
+The table of faults (``tests/mutations.tsv``) only grows. The runner first runs every
+scenario on the clean design, and a fault counts as caught by the testbench only when a
+scenario that passes there fails, because the listed misses fail without any fault. A fault shown to be
 equivalent stays listed, with the reason, and another is drawn.
 
 Not yet run

@@ -202,28 +202,71 @@ def check_commands(check):
     return commands
 
 
-def run_one(row):
+def scenario_failures(destination):
+    """Scenarios that tb-all listed as failing, or None when it wrote no summary."""
+    path = os.path.join(destination, "build", "tb", "summary.txt")
+    if not os.path.exists(path):
+        return None
+    with open(path) as summary:
+        return {line.split()[1].rstrip(":") for line in summary if line.startswith("FAIL ")}
+
+
+def run_checks(destination, check, baseline):
+    """The first check that fails, or None."""
+    env = dict(os.environ, TB_TIMEOUT=os.environ.get("TB_TIMEOUT", "900"))
+    for command in check_commands(check):
+        result = subprocess.run(command, cwd=destination, env=env, capture_output=True, text=True)
+        if result.returncode == 0:
+            continue
+        # A scenario that already fails on the clean design is a listed miss and catches nothing.
+        if command[-1] == "tb-all" and baseline is not None:
+            failures = scenario_failures(destination)
+            if failures and failures <= baseline:
+                continue
+            if failures:
+                return "tb-all: " + " ".join(sorted(failures - baseline))
+        return " ".join(command[-1:])
+    return None
+
+
+def run_one(row, baseline):
     destination = os.path.join(WORK, row["id"])
     shutil.rmtree(destination, ignore_errors=True)
     copy_tree(destination)
     problem = plant(row, destination)
     if problem:
         return row, "ERROR", problem
-    env = dict(os.environ, TB_TIMEOUT=os.environ.get("TB_TIMEOUT", "900"))
-    for command in check_commands(row["check"]):
-        result = subprocess.run(command, cwd=destination, env=env, capture_output=True, text=True)
-        if result.returncode != 0:
-            return row, "CAUGHT", " ".join(command[-1:])
+    failed = run_checks(destination, row["check"], baseline)
+    if failed:
+        return row, "CAUGHT", failed
     return row, "SURVIVED", "every check passed"
+
+
+def clean_misses():
+    """Scenarios that fail on the unplanted design."""
+    destination = os.path.join(WORK, "clean")
+    shutil.rmtree(destination, ignore_errors=True)
+    copy_tree(destination)
+    subprocess.run(["make", "--no-print-directory", "tb-all"], cwd=destination,
+                   env=dict(os.environ, TB_TIMEOUT=os.environ.get("TB_TIMEOUT", "900")),
+                   capture_output=True, text=True)
+    failures = scenario_failures(destination)
+    if failures is None:
+        sys.exit("mutants: tb-all on the clean design wrote no summary")
+    print("mutants: misses on the clean design: %s" % (" ".join(sorted(failures)) or "none"))
+    return failures
 
 
 def run(jobs, only):
     rows = [row for row in read_table() if not only or row["id"] in only]
     if not rows:
         sys.exit("mutants: no rows to run")
+    baseline = None
+    if any("tb-all" in row["check"].split("+") for row in rows):
+        baseline = clean_misses()
     caught = 0
     with ThreadPoolExecutor(max_workers=jobs) as pool:
-        for row, verdict, detail in pool.map(run_one, rows):
+        for row, verdict, detail in pool.map(lambda row: run_one(row, baseline), rows):
             print(f"{verdict:8s} {row['id']} {row['file']} {row['operator']}: {detail}")
             caught += verdict == "CAUGHT"
     print(f"mutants: {caught} passed, {len(rows) - caught} failed")
