@@ -21,7 +21,7 @@
   skp_force             [{"lane", "at_us", "count", "symbols"}]
   host                  steps {"op", "at_us"}: configure, run, stop, snapshot, clear,
                         status, pattern_length, write, read, wait, soft_reset,
-                        reset_access, pll_lock_low, warning_burst, cycles
+                        reset_access, pll_lock_low, warning_burst, cycles, expect_join
   expect                {"latency_us", "eb_max_fill", "relock_us", "initial_us",
                         "realign_us", "error_flags"}
 """
