@@ -641,13 +641,17 @@ Resets
 Each domain has its own reset, asserted asynchronously and released by a two-flop
 synchronizer in its own clock. A reset controller on the reference clock, reset only at
 power-on, sequences them from PLL lock, the clock monitors and soft-reset requests.
+A lock loss of PLL 0 resets the core, SDRAM and group domains. A lock loss of PLL 1
+(the bridge clock) resets the host domain and also the core, because the register-bus
+crossing needs both of its clocks to leave reset as a unit. A PLL 0 loss leaves the
+host domain running, so the bridge holds a request through it.
 
 A soft reset is requested by a write to SOFT_RESET. The request is issued only after the
 write's four-phase handshake has closed, so the write is never replayed, and the reset
 is a self-timed pulse of 64 reference cycles. The request is a level held until the
 reset controller acknowledges it. After a core soft-reset write the register file takes
 no access until the reset, so an access cannot run both before and after it. An access
-whose acknowledge is cut by a core reset from another source (PLL lock lost) runs again
+whose acknowledge is cut by a core reset from another source (PLL 0 lock lost) runs again
 after the release, on the reset state, because the bridge holds its request through the
 reset.
 

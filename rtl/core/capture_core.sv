@@ -8,7 +8,8 @@ module capture_core
   // Clocks and power-on reset
   input  logic                 ref_clk,
   input  logic                 por_n,
-  input  logic                 pll_locked,
+  input  logic                 core_pll_locked,
+  input  logic                 host_pll_locked,
   input  logic                 core_clk,
   input  logic                 sdram_clk,
   input  logic                 host_clk,
@@ -93,7 +94,8 @@ module capture_core
   reset_controller u_reset_controller (
     .ref_clk        (ref_clk),
     .ref_rst_n      (ref_rst_n),
-    .pll_locked     (pll_locked),
+    .core_pll_locked (core_pll_locked),
+    .host_pll_locked (host_pll_locked),
     .group_present  (group_present_ref),
     .monitor_hold   (monitor_hold),
     .soft_req       (soft_req),

@@ -13,7 +13,8 @@ module reset_controller #(
   input  logic       ref_clk,
   input  logic       ref_rst_n,
 
-  input  logic       pll_locked,
+  input  logic       core_pll_locked,
+  input  logic       host_pll_locked,
   input  logic [3:0] group_present,
   output logic [3:0] monitor_hold,
 
@@ -41,29 +42,44 @@ module reset_controller #(
   // PLL lock qualification
   // ==========================================================================
 
-  logic                           locked_sync;
-  logic [$clog2(LOCK_CYCLES)-1:0] lock_count;
-  logic                           pll_ok;
+  // PLL 0 clocks the core, SDRAM and group logic, PLL 1 the host domain. A
+  // lock is trusted after LOCK_CYCLES steady reference cycles.
+  logic [1:0]                     locked_sync;
+  logic [$clog2(LOCK_CYCLES)-1:0] lock_count [2];
+  logic [1:0]                     lock_ok;
+  logic                           core_pll_ok;
+  logic                           host_pll_ok;
 
-  cell_sync #(.WIDTH(1)) u_lock_sync (
+  cell_sync #(.WIDTH(2)) u_lock_sync (
     .clk   (ref_clk),
     .rst_n (ref_rst_n),
-    .d     (pll_locked),
+    .d     ({host_pll_locked, core_pll_locked}),
     .q     (locked_sync)
   );
 
-  always_ff @(posedge ref_clk or negedge ref_rst_n)
-    if (!ref_rst_n) begin
-      lock_count <= '0;
-      pll_ok     <= 1'b0;
-    end else if (!locked_sync) begin
-      lock_count <= '0;
-      pll_ok     <= 1'b0;
-    end else if (lock_count == $bits(lock_count)'(LOCK_CYCLES - 1)) begin
-      pll_ok     <= 1'b1;
-    end else begin
-      lock_count <= lock_count + 1'b1;
-    end
+  for (genvar p = 0; p < 2; p++) begin : g_lock
+    always_ff @(posedge ref_clk or negedge ref_rst_n)
+      if (!ref_rst_n) begin
+        lock_count[p] <= '0;
+        lock_ok[p]    <= 1'b0;
+      end else if (!locked_sync[p]) begin
+        lock_count[p] <= '0;
+        lock_ok[p]    <= 1'b0;
+      end else if (lock_count[p] == $bits(lock_count[p])'(LOCK_CYCLES - 1)) begin
+        lock_ok[p]    <= 1'b1;
+      end else begin
+        lock_count[p] <= lock_count[p] + 1'b1;
+      end
+  end
+
+  assign core_pll_ok = lock_ok[0];
+  assign host_pll_ok = lock_ok[1];
+
+  // A lost bridge clock also holds the core in reset, because the register
+  // bus crossing needs both sides running to leave reset as a unit.
+  logic pll_ok;
+
+  assign pll_ok = core_pll_ok && host_pll_ok;
 
   // ==========================================================================
   // Soft-reset requests
@@ -205,8 +221,8 @@ module reset_controller #(
       rst_group    <= '1;
     end else begin
       rst_core     <= !pll_ok || soft_active[SOFT_CORE];
-      rst_sdram    <= !pll_ok || soft_active[SOFT_SDRAM];
-      rst_host     <= !pll_ok || soft_active[SOFT_HOST];
+      rst_sdram    <= !core_pll_ok || soft_active[SOFT_SDRAM];
+      rst_host     <= !host_pll_ok || soft_active[SOFT_HOST];
       rst_host_bus <= !pll_ok || soft_active[SOFT_CORE] || soft_active[SOFT_HOST];
       rst_record   <= !pll_ok || soft_active[SOFT_CORE] || soft_active[SOFT_SDRAM];
       rst_stream   <= !pll_ok || soft_active[SOFT_SDRAM] || soft_active[SOFT_HOST];

@@ -146,12 +146,11 @@ module manresa_top
   logic        sdram_dq_oe;
   logic [31:0] sdram_dq_in;
 
-  // A lost bridge clock also holds the core in reset, because the register
-  // bus crossing needs both sides running to leave reset as a unit.
   capture_core u_core (
     .ref_clk            (ref_clk_25),
     .por_n              (por_n),
-    .pll_locked         (core_pll_locked && host_pll_locked),
+    .core_pll_locked    (core_pll_locked),
+    .host_pll_locked    (host_pll_locked),
     .core_clk           (core_clk),
     .sdram_clk          (sdram_clk_int),
     .host_clk           (host_clk),

@@ -71,8 +71,8 @@ module tb_top (
   // clocks must keep running through the loss.
   initial
     forever begin
-      @(posedge pll_lock_low) force dut.u_core.pll_locked = 1'b0;
-      @(negedge pll_lock_low) release dut.u_core.pll_locked;
+      @(posedge pll_lock_low) force dut.u_core.core_pll_locked = 1'b0;
+      @(negedge pll_lock_low) release dut.u_core.core_pll_locked;
     end
 
   // --------------------------------------------------------------------------
