@@ -781,13 +781,24 @@ class Checker:
             return
         written = writes[0].time
         answered = reads[0].time
-        # The write ran before a reset that fell between its acknowledge and the read, or
-        # that was already under way when the acknowledge arrived.
+        read_cmd = reads[0].index - self.base
+        taken = [time for time, command in self.trace.taken
+                 if command == read_cmd and time <= answered]
+        read_taken = taken[-1] if taken else answered
+        # The write ran before a reset that fell between its acknowledge and the read's
+        # take, or that was already under way when the acknowledge arrived. A reset that
+        # starts while the read crosses to the core may come before or after the read.
         intervals = self.reset_intervals("CORE")
-        cleared = any(written < start < answered or start < written < end
+        cleared = any(written < start < read_taken or start < written < end
                       for start, end in intervals)
-        expected = expectation["default"] if cleared else expectation["value"]
+        either = not cleared and any(read_taken <= start < answered for start, _ in intervals)
         value = reads[0].data[0] & expectation["mask"]
+        if either:
+            allowed = (expectation["value"], expectation["default"])
+            self.results.record(value in allowed, name, "%x, expected %x or %x (reset while "
+                                "the read crossed)" % (value, allowed[0], allowed[1]))
+            return
+        expected = expectation["default"] if cleared else expectation["value"]
         self.results.record(value == expected, name, "%x, expected %x (%s)"
                             % (value, expected, "reset since the write" if cleared
                                else "no reset since the write"))
