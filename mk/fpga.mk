@@ -19,18 +19,31 @@ CELL_ECP5_FILES  := rtl/cells/ecp5/cell_sync.sv \
                     rtl/cells/ecp5/cell_reset_sync.sv \
                     rtl/cells/ecp5/cell_ram_sdp.sv \
                     rtl/cells/ecp5/cell_pll.sv \
-                    rtl/cells/ecp5/cell_lvds_group_rx.sv
+                    rtl/cells/ecp5/cell_lvds_group_rx.sv \
+                    rtl/cells/ecp5/cell_out_reg.sv \
+                    rtl/cells/ecp5/cell_in_reg.sv \
+                    rtl/cells/ecp5/cell_clock_out.sv
 CELL_BEHAV_FILES := rtl/cells/behav/cell_sync.sv \
                     rtl/cells/behav/cell_reset_sync.sv \
                     rtl/cells/behav/cell_ram_sdp.sv \
                     rtl/cells/behav/cell_pll.sv \
-                    rtl/cells/behav/cell_lvds_group_rx.sv
+                    rtl/cells/behav/cell_lvds_group_rx.sv \
+                    rtl/cells/behav/cell_out_reg.sv \
+                    rtl/cells/behav/cell_in_reg.sv \
+                    rtl/cells/behav/cell_clock_out.sv
 LANE_FILES       := rtl/lane/lane_receiver.sv \
                     rtl/lane/elastic_buffer.sv \
                     rtl/lane/deletion_controller.sv \
                     rtl/lane/align_controller.sv \
                     rtl/lane/deskew_lane.sv \
                     rtl/lane/lane_path.sv
+SDRAM_FILES      := rtl/sdram/crossing_fifo.sv \
+                    rtl/sdram/event_crossing.sv \
+                    rtl/sdram/record_crossing.sv \
+                    rtl/sdram/ring_status.sv \
+                    rtl/sdram/stream_crossing.sv \
+                    rtl/sdram/sdram_controller.sv \
+                    rtl/sdram/record_store.sv
 CORE_FILES       := rtl/core/reset_controller.sv \
                     rtl/core/clock_monitor.sv \
                     rtl/core/host_bus_cdc.sv \
@@ -39,7 +52,7 @@ CORE_FILES       := rtl/core/reset_controller.sv \
                     rtl/core/capture_core.sv
 FPGA_FILES       := rtl/fpga/bridge_adapter.sv \
                     rtl/fpga/manresa_top.sv
-RTL_FILES        := $(PKG_FILES) $(CELL_ECP5_FILES) $(LANE_FILES) $(CORE_FILES) $(FPGA_FILES)
+RTL_FILES        := $(PKG_FILES) $(CELL_ECP5_FILES) $(LANE_FILES) $(SDRAM_FILES) $(CORE_FILES) $(FPGA_FILES)
 
 # Units timed out of context on a group clock; the others run at the core target
 OOC_MHZ_lane_receiver  := 200
@@ -47,8 +60,9 @@ OOC_MHZ_bridge_adapter := 133
 OOC_MHZ_DEFAULT        := 67
 OOC_CLOCKS_elastic_buffer := wr_clk:200 rd_clk:67
 OOC_CLOCKS_lane_path      := core_clk:67 group_clk[0]:200 group_clk[1]:200 group_clk[2]:200 group_clk[3]:200
+OOC_CLOCKS_record_store   := core_clk:67 sdram_clk:133 host_clk:133
 OOC_UNITS := lane_receiver elastic_buffer deletion_controller align_controller deskew_lane \
-             lane_path register_file bridge_adapter
+             lane_path register_file bridge_adapter record_store
 
 .PHONY: synth pack pnr pnr-seeds bitstream pinplan pins-check memories-check ooc-all
 

@@ -7,11 +7,12 @@ TB_CASES     := $(sort $(wildcard tests/cases/tb_*.json))
 
 # The behavioral cells replace the ECP5 ones of the synthesis list.
 ifneq ($(CELL_BEHAV_FILES),)
-TB_RTL_FILES ?= $(PKG_FILES) $(CELL_BEHAV_FILES) $(LANE_FILES) $(CORE_FILES) $(FPGA_FILES)
+TB_RTL_FILES ?= $(PKG_FILES) $(CELL_BEHAV_FILES) $(LANE_FILES) $(SDRAM_FILES) $(CORE_FILES) $(FPGA_FILES)
 else
 TB_RTL_FILES ?= rtl/pkg/manresa_pkg.sv \
                 $(sort $(wildcard rtl/cells/behav/*.sv)) \
                 $(sort $(wildcard rtl/lane/*.sv)) \
+                $(sort $(wildcard rtl/sdram/*.sv)) \
                 $(sort $(wildcard rtl/core/*.sv)) \
                 $(sort $(wildcard rtl/fpga/*.sv))
 endif

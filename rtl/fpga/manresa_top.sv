@@ -86,9 +86,6 @@ module manresa_top
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // Until the SDRAM controller is in, the pin carries the clock straight
-  // from the fabric, without a DDR output register.
-  assign sdram_clk = sdram_clk_int;
 
   // ==========================================================================
   // LVDS front ends
@@ -134,8 +131,16 @@ module manresa_top
   logic [31:0] host_rdata;
   logic        host_framing_error;
 
-  logic [31:0] sdram_dq_out;
-  logic        sdram_dq_oe;
+  logic        sdram_cke_next;
+  logic        sdram_cs_n_next;
+  logic        sdram_ras_n_next;
+  logic        sdram_cas_n_next;
+  logic        sdram_we_n_next;
+  logic [3:0]  sdram_dqm_next;
+  logic [1:0]  sdram_ba_next;
+  logic [12:0] sdram_a_next;
+  logic [31:0] sdram_dq_next;
+  logic        sdram_dq_oe_next;
   logic [31:0] sdram_dq_in;
 
   // A lost bridge clock also holds the core in reset, because the register
@@ -163,21 +168,65 @@ module manresa_top
     .tts                (tts),
     .trig_in            (trig_in),
     .resync_in          (resync_in),
-    .sdram_cke          (sdram_cke),
-    .sdram_cs_n         (sdram_cs_n),
-    .sdram_ras_n        (sdram_ras_n),
-    .sdram_cas_n        (sdram_cas_n),
-    .sdram_we_n         (sdram_we_n),
-    .sdram_dqm          (sdram_dqm),
-    .sdram_ba           (sdram_ba),
-    .sdram_a            (sdram_a),
-    .sdram_dq_out       (sdram_dq_out),
-    .sdram_dq_oe        (sdram_dq_oe),
+    .sdram_cke          (sdram_cke_next),
+    .sdram_cs_n         (sdram_cs_n_next),
+    .sdram_ras_n        (sdram_ras_n_next),
+    .sdram_cas_n        (sdram_cas_n_next),
+    .sdram_we_n         (sdram_we_n_next),
+    .sdram_dqm          (sdram_dqm_next),
+    .sdram_ba           (sdram_ba_next),
+    .sdram_a            (sdram_a_next),
+    .sdram_dq_out       (sdram_dq_next),
+    .sdram_dq_oe        (sdram_dq_oe_next),
     .sdram_dq_in        (sdram_dq_in)
   );
 
-  assign sdram_dq    = sdram_dq_oe ? sdram_dq_out : 'z;
-  assign sdram_dq_in = sdram_dq;
+  // ==========================================================================
+  // SDRAM pins
+  // ==========================================================================
+
+  logic [31:0] sdram_dq_out;
+  logic [31:0] sdram_dq_tristate;
+  logic [31:0] sdram_dq_pad_in;
+
+  // The SDRAM clock is inverted at the pin, so commands and write data are
+  // centred on its rising edge and read data are captured on sdram_clk_int
+  cell_clock_out u_sdram_clock (
+    .clk (sdram_clk_int),
+    .pad (sdram_clk)
+  );
+
+  cell_out_reg #(.WIDTH(24), .RESET_VALUE({1'b0, 4'hF, 4'hF, 2'b00, 13'd0})) u_sdram_control (
+    .clk (sdram_clk_int),
+    .d   ({sdram_cke_next, sdram_cs_n_next, sdram_ras_n_next, sdram_cas_n_next, sdram_we_n_next,
+           sdram_dqm_next, sdram_ba_next, sdram_a_next}),
+    .q   ({sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n,
+           sdram_dqm, sdram_ba, sdram_a})
+  );
+
+  cell_out_reg #(.WIDTH(32)) u_sdram_dq_out (
+    .clk (sdram_clk_int),
+    .d   (sdram_dq_next),
+    .q   (sdram_dq_out)
+  );
+
+  // One tristate flop per pad, so that each one can sit in its own I/O cell
+  cell_out_reg #(.WIDTH(32), .RESET_VALUE('1)) u_sdram_dq_tristate (
+    .clk (sdram_clk_int),
+    .d   ({32{!sdram_dq_oe_next}}),
+    .q   (sdram_dq_tristate)
+  );
+
+  cell_in_reg #(.WIDTH(32)) u_sdram_dq_in (
+    .clk (sdram_clk_int),
+    .d   (sdram_dq_pad_in),
+    .q   (sdram_dq_in)
+  );
+
+  for (genvar i = 0; i < 32; i++) begin : g_sdram_dq
+    assign sdram_dq[i] = sdram_dq_tristate[i] ? 1'bz : sdram_dq_out[i];
+  end
+  assign sdram_dq_pad_in = sdram_dq;
 
   // ==========================================================================
   // Host bridge
