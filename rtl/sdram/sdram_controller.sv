@@ -167,6 +167,8 @@ module sdram_controller #(
   logic [9:0]  readable;
   logic        read_ready;
   logic [16:0] read_remaining;
+  logic        read_last_burst;
+  logic        write_at_limit;
 
   // Freeing
   logic [8:0]  free_slot;
@@ -178,6 +180,9 @@ module sdram_controller #(
   logic        lookup_read;
   logic        lookup_free_done;
   logic        lookup_read_done;
+  logic        lookup_free_ram;
+  logic        lookup_read_ram;
+  logic [35:0] table_ram_word;
   logic [35:0] table_word;
   logic        table_write;
 
@@ -225,15 +230,19 @@ module sdram_controller #(
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       write_ready    <= 1'b0;
-      read_ready     <= 1'b0;
-      read_remaining <= '0;
+      read_ready      <= 1'b0;
+      read_remaining  <= '0;
+      read_last_burst <= 1'b0;
+      write_at_limit  <= 1'b0;
     end else begin
       write_ready <= rec_up && record_valid && (record_next_valid || head_last)
                      && (record_words_available >= 10'(BURST_WORDS) || end_in_fifo)
                      && (write_offset != 0 || head_first);
       read_ready  <= stream_up && read_length_valid && readable != 0
                      && stream_used <= 10'(512 - 2 * BURST_WORDS);
-      read_remaining <= read_length - read_offset;
+      read_remaining  <= read_length - read_offset;
+      read_last_burst <= read_length - read_offset <= 17'(BURST_WORDS);
+      write_at_limit  <= write_offset >= write_limit;
     end
 
   // ==========================================================================
@@ -247,7 +256,6 @@ module sdram_controller #(
   logic        start_discard;
   logic        start_write;
   logic        start_read;
-  logic        burst_record_end;
   logic [16:0] burst_length;
   logic        stop_now;
   logic        issue_write;
@@ -275,7 +283,7 @@ module sdram_controller #(
   // registered readiness reflects the words already taken
   assign start_refresh = state == S_IDLE && idle_settled && refresh_pending != 0;
   assign start_discard = state == S_IDLE && idle_settled && !start_refresh
-                         && rec_up && record_valid && write_offset >= write_limit;
+                         && rec_up && record_valid && write_at_limit;
   assign start_write   = state == S_IDLE && idle_settled && !start_refresh && !start_discard
                          && write_ready && (!read_ready || !last_burst_write);
   assign start_read    = state == S_IDLE && idle_settled && !start_refresh && !start_discard
@@ -324,7 +332,6 @@ module sdram_controller #(
       burst_bank       <= '0;
       burst_row        <= '0;
       burst_commands   <= '0;
-      burst_record_end <= 1'b0;
       burst_length     <= '0;
       beat             <= '0;
       burst_started    <= 1'b0;
@@ -380,7 +387,6 @@ module sdram_controller #(
             burst_address    <= read_address;
             burst_bank       <= read_address[10:9];
             burst_row        <= read_address[23:11];
-            burst_record_end <= read_remaining <= 17'(BURST_WORDS);
             burst_length     <= read_length;
             burst_commands   <= read_remaining >= 17'(BURST_WORDS) ? 4'd8
                                 : 4'(read_remaining[5:3]) + 4'(read_remaining[2:0] != 0);
@@ -599,20 +605,29 @@ module sdram_controller #(
     .rd_clk  (clk),
     .rd_en   (lookup_free || lookup_read),
     .rd_addr (lookup_free ? free_slot : read_slot),
-    .rd_data (table_word)
+    .rd_data (table_ram_word)
   );
 
-  assign lookup_free = free_pending != 0 && !lookup_free_done && !lookup_read_done;
-  assign lookup_read = !lookup_free && !read_length_valid && readable != 0 && !lookup_read_done
-                       && !lookup_free_done && stream_up;
+  // One lookup at a time, with the RAM output registered once more
+  logic lookup_busy;
+
+  assign lookup_busy = lookup_free_ram || lookup_read_ram || lookup_free_done || lookup_read_done;
+  assign lookup_free = free_pending != 0 && !lookup_busy;
+  assign lookup_read = !lookup_free && !read_length_valid && readable != 0 && !lookup_busy && stream_up;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
+      lookup_free_ram  <= 1'b0;
+      lookup_read_ram  <= 1'b0;
       lookup_free_done <= 1'b0;
       lookup_read_done <= 1'b0;
+      table_word       <= '0;
     end else begin
-      lookup_free_done <= lookup_free;
-      lookup_read_done <= lookup_read;
+      lookup_free_ram  <= lookup_free;
+      lookup_read_ram  <= lookup_read;
+      lookup_free_done <= lookup_free_ram;
+      lookup_read_done <= lookup_read_ram;
+      table_word       <= table_ram_word;
     end
 
   /* verilator lint_off UNUSEDSIGNAL */
@@ -631,9 +646,9 @@ module sdram_controller #(
   logic [9:0] stored_slots_next;
   logic [9:0] readable_next;
 
-  // The last read command of a record moves the read position to the next one
-  assign read_record_end = state == S_BURST && !burst_write && command_next == CMD_READ
-                           && burst_commands == 1 && burst_record_end;
+  // The last burst of a record moves the read position to the next record as
+  // it starts, since the burst carries its own address and length
+  assign read_record_end = start_read && read_last_burst;
   assign free_now   = lookup_free_done && stored_records != 0;
   assign free_slots = table_word[17] ? 2'd2 : 2'd1;
 
