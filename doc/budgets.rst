@@ -36,40 +36,70 @@ and are used here at 300 MHz without derating.
 SDRAM
 -----
 
-The SDRAM is a 64 MB, 32-bit SDR part at 100 MHz (10 ns) with CAS latency 3. The
-controller is not built yet. Its clock leaves the device through an output DDR register
-in the same bank as the data, so clock and data see nearly the same output delay. The
-following table gives the two directions.
+The SDRAM is a 64 MB, 32-bit SDR part at 100 MHz (10 ns) with CAS latency 3. Commands,
+addresses, masks and write data leave I/O registers on the rising edge of sdram_clk.
+The SDRAM clock leaves through an output DDR cell in the same bank, inverted, so its
+rising edge at the pin follows the internal falling edge and lies half a period after
+the data launch. The following table gives the write direction.
 
 ============================================================ ========
 Write (device to SDRAM)                                      ns
 ============================================================ ========
-Period                                                       10.0
+Half period between launch and SDRAM clock edge              5.0
 Clock-to-data output skew, same bank (A)                     0.8
 PCB skew, clock against data (A)                             0.3
+Clock duty-cycle distortion at the pin (A)                   0.3
 SDRAM input setup tIS (A)                                    1.5
+Setup margin                                                 2.1
 SDRAM input hold tIH (A)                                     0.8
-Margin                                                       6.6
+Hold margin                                                  2.8
 ============================================================ ========
 
+Read data are captured by the input registers on the rising edge of sdram_clk, one and
+a half periods after the internal falling edge that makes the SDRAM edge at which the
+word is output (CAS latency less one). The following table gives the read direction,
+with times from that falling edge.
+
 ============================================================ ========
-Read (SDRAM to device, capture on a shifted PLL 0 output)    ns
+Read (SDRAM to device)                                       ns
 ============================================================ ========
-Period                                                       10.0
 Clock output delay, pad (A)                                  4.5
 PCB flight, clock out and data back, 0.5 + 0.5 (A)           1.0
 SDRAM access time tAC at CL 3 (A)                            5.4
 Device input setup with the input register (A)               1.0
-Required capture delay after the launch edge                 11.9
-Capture edge with PLL 0 phase of +180 degrees, next cycle    15.0
+Latest capture edge needed                                   11.9
+Capture edge, sdram_clk rising                               15.0
 Setup margin                                                 3.1
-Hold margin, data held to 15.0 + tOH 2.5 (A) + 0.5            3.0
+Data held to next SDRAM edge 15.0 + tOH 2.5 (A) + 0.5        18.0
+Hold margin, device input hold 0.0 (A)                       3.0
 ============================================================ ========
 
-Bandwidth: alternating 256-byte bursts with a row change each time take about 141
-cycles per 128 data cycles (91 %), and refresh takes about 1.3 %. The usable rate is
-about 355 MB/s, so 140 MB/s of record writes plus 140 MB/s of host reads (70 % of the
-400 MB/s peak) fit with 75 MB/s to spare.
+Setup holds while the clock output delay is below 7.6 ns and hold while it is above
+1.5 ns, so the capture edge does not depend on the exact pad delay. A READ that leaves
+the controller's command register in cycle c gives its first word at the input
+register's output in cycle c + 5.
+
+Bandwidth
+~~~~~~~~~
+
+A write burst or a read burst moves 64 words in eight commands of eight words. The
+controller spends three cycles on arbitration and row check after each burst. The
+following table gives the cycles from the start of one burst to the start of the next,
+where a row change costs a precharge and an activate (tRP and tRCD, 2 cycles each).
+
+============================================ =========== ===========
+Transition                                   Row open    Row change
+============================================ =========== ===========
+Write burst to read burst                    67          71
+Read burst to write burst (DQ turnaround)    69          71
+Pair of bursts, 128 words                    136         142
+============================================ =========== ===========
+
+A refresh every 700 cycles costs about 14 cycles (precharge of all banks, tRP, tRFC and
+the activates it forces), 2.0 %. With a row change on every burst the controller thus
+moves 128 words in 142 cycles less 2.0 %, which is 88 % of the 400 MB/s peak, or
+353 MB/s, 176 MB/s in each direction when both wait. The 140 MB/s of record writes plus
+140 MB/s of host reads (70 % of the peak) fit with 73 MB/s to spare.
 
 Host bridge
 -----------

@@ -535,9 +535,11 @@ Cycles are of the 10 ns SDRAM clock, rounded up. The refresh interval covers 8,1
 in 64 ms.
 
 The mode register is programmed with CAS latency 3, sequential bursts of 8 and burst
-writes. After every SDRAM-domain reset the controller waits 200 us, precharges all
-banks, issues eight auto-refresh commands and sets the mode register. Until then it takes
-no record word and sends none.
+writes (value ``033``). After every SDRAM-domain reset the controller waits 200 us with CKE
+high and the device deselected, precharges all banks, issues eight auto-refresh commands
+and sets the mode register. Until then it sends no record word, and SDRAM_READY
+(TRACE_STATUS bit 5) stays clear, so the trace sees no free slot. While the SDRAM domain
+is in reset, CKE is low and the device is deselected.
 
 Ring and slots
 --------------
@@ -553,12 +555,83 @@ accepted only when the free slots cover the record. SLOTS_IN_USE counts reserved
 that are not yet freed. With 512 slots in use every trigger is rejected and the
 handshake shows BUSY until the host frees a slot.
 
-Bandwidth
----------
+Address map
+-----------
 
-Writes and reads go in bursts of 64 words (256 bytes, eight bursts of 8 within one
-row), alternating when both are waiting. A refresh that falls due waits for the burst
-in progress and is issued before the next one. The budget is in the I/O timing budgets.
+A word address ``w`` (24 bits, slot in bits 23:15) maps to the SDRAM as in the following
+table. Consecutive 512-word rows of a record go to consecutive banks, so the write
+stream and the read stream, which are at unrelated offsets, use different banks three
+times in four.
+
+======= =========== =================================
+Field   Bits of w   Use
+======= =========== =================================
+column  8:0         A[8:0] of READ and WRITE
+bank    10:9        BA
+row     23:11       A[12:0] of ACTIVE
+======= =========== =================================
+
+The slot table (one block RAM) holds, for each slot at which a record starts, the
+record's length in words and its slot count. It is written when the record commits and
+read when the record is read and when it is freed.
+
+Bursts
+------
+
+Writes and reads go in bursts of 64 words (256 bytes), eight READ or WRITE commands of
+eight words within one row, without auto-precharge. Rows stay open. A burst to a bank
+whose open row differs precharges that bank first and activates the row. A write burst
+starts when 64 words of the record crossing are waiting or the end of the record is in
+the crossing. It stops after the record's last word, and the rest of its last
+eight-word command is masked with DQM. A read burst starts when the stream crossing has
+room for 128 words, and words past the record's end are not passed on. When both are
+waiting, write and read bursts alternate.
+
+A refresh is requested every 700 cycles and is issued at the next burst boundary,
+after a precharge of all banks. The longest burst with its row change is under 81
+cycles, so two refreshes are never more than 781 cycles (tREFI) apart.
+
+Bus turnaround
+--------------
+
+A WRITE follows the last READ by at least 13 cycles, which leaves two idle cycles on
+DQ after the last read word. A READ follows the last WRITE by at least 8 cycles. A
+bank is precharged no earlier than 5 cycles after its ACTIVE (tRAS), 9 cycles after a
+WRITE (tWR after the last word) and 8 cycles after a READ.
+
+Record words and slot counts
+----------------------------
+
+The record crossing carries 36-bit words: bits 31:0 the record word, bit 32 the last
+word, bit 33 the first word, and bits 35:34 on the first word the number of slots that
+the trace reserved (1 or 2). The record is written into exactly that many slots. Words
+past the reserved slots are dropped up to the record's last word, so the trace must
+reserve ``ceil(words / 32,768)`` slots. A record commits, and becomes readable, after
+the burst that wrote its last word.
+
+Slot accounting
+---------------
+
+The SDRAM domain owns the count of committed slots and records that are not yet freed.
+It sends them to the core domain, with the slots and records committed since the record
+crossing left reset and the records freed and dropped since the last report, as a
+snapshot held through a request and acknowledge handshake. The core domain adds the
+slots that it has reserved since the crossing left reset and that are not yet
+committed. SLOTS_IN_USE is that sum, and the free slots are 512 less the sum. Both read
+0 until the first snapshot after a reset of either domain arrives and the SDRAM is
+initialized, so no trigger is accepted meanwhile.
+
+Read capture
+------------
+
+The SDRAM clock pin is driven through an output DDR cell that inverts it, so commands
+and write data leave their I/O registers half a period before the SDRAM's rising edge.
+Read data are captured by the input registers on the SDRAM clock itself. A READ that
+leaves the controller in cycle ``c`` gives its first word at the input register's output
+in cycle ``c + 5`` and the following words in the cycles after (CAPTURE_LATENCY). The
+timing is in the I/O timing budgets. A testbench model of the SDRAM without pin delays
+must therefore see the commands one cycle after they leave the I/O registers, as
+``c + 2``, and drive read data from the edge after its CAS latency minus one.
 
 Reset of the record path
 ------------------------
@@ -571,6 +644,21 @@ starts at slot 0. A host-domain reset resets both halves of the stream crossing 
 record being sent is sent again from its first word after the release, and no record is
 dropped. A core-domain reset resets the trace and both halves of the record crossing.
 A record in progress is dropped and counted, and the stored records are kept.
+
+A record counts as in progress from the acceptance of its trigger until it commits. On
+an SDRAM reset the core domain counts the dropped records from its last snapshot:
+records stored plus records reserved and not yet committed. On a core reset the SDRAM
+domain counts the records whose reservation it has seen and that have not committed,
+abandons the record it is writing, and reports the count once the crossing has left
+reset, so RECORDS_DROP reads that count after the core reset. After a host reset the
+controller rewinds its read position to the oldest record not yet freed and sends every
+unfreed record again in order.
+
+Three races are left open. A reservation made within about three core cycles of a core
+reset may not reach the SDRAM domain and is then not counted. A record whose last word
+was taken at the bridge within about 100 ns of an SDRAM reset may be counted as dropped
+and not as read. A record whose last word was taken within about 50 ns of a host reset
+may be sent again.
 
 Buffer-status handshake
 =======================
