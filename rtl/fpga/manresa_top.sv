@@ -186,7 +186,7 @@ module manresa_top
   // ==========================================================================
 
   logic [31:0] sdram_dq_out;
-  logic [31:0] sdram_dq_tristate;
+  logic        sdram_dq_tristate;
   logic [31:0] sdram_dq_pad_in;
 
   // The SDRAM clock is inverted at the pin, so commands and write data are
@@ -210,10 +210,12 @@ module manresa_top
     .q   (sdram_dq_out)
   );
 
-  // One tristate flop per pad, so that each one can sit in its own I/O cell
-  cell_out_reg #(.WIDTH(32), .RESET_VALUE('1)) u_sdram_dq_tristate (
+  // The DQ tristate control is one fabric flop, because synthesis merges
+  // identical flops and a merged flop cannot sit in 32 I/O cells. The bus
+  // turnaround leaves two idle cycles either way, so its delay is not critical.
+  cell_out_reg #(.WIDTH(1), .RESET_VALUE(1'b1), .IO_CELL(1'b0)) u_sdram_dq_tristate (
     .clk (sdram_clk_int),
-    .d   ({32{!sdram_dq_oe_next}}),
+    .d   (!sdram_dq_oe_next),
     .q   (sdram_dq_tristate)
   );
 
@@ -224,7 +226,7 @@ module manresa_top
   );
 
   for (genvar i = 0; i < 32; i++) begin : g_sdram_dq
-    assign sdram_dq[i] = sdram_dq_tristate[i] ? 1'bz : sdram_dq_out[i];
+    assign sdram_dq[i] = sdram_dq_tristate ? 1'bz : sdram_dq_out[i];
   end
   assign sdram_dq_pad_in = sdram_dq;
 

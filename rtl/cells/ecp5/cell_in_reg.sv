@@ -10,10 +10,11 @@ module cell_in_reg #(
   output logic [WIDTH-1:0] q
 );
 
-  for (genvar i = 0; i < WIDTH; i++) begin : g_bit
-    IFS1P3DX #(.GSR("ENABLED")) u_flop (
-      .D(d[i]), .SP(1'b1), .SCLK(clk), .CD(1'b0), .Q(q[i])
-    );
-  end
+  (* syn_useioff, ioff_dir = "input" *) logic [WIDTH-1:0] flop;
+
+  always_ff @(posedge clk)
+    flop <= d;
+
+  assign q = flop;
 
 endmodule

@@ -4,7 +4,8 @@
 
 module cell_out_reg #(
   parameter int               WIDTH       = 1,
-  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0,
+  parameter bit               IO_CELL     = 1'b1
 ) (
   input  logic             clk,
   input  logic [WIDTH-1:0] d,
@@ -12,17 +13,21 @@ module cell_out_reg #(
 );
 
   // Each bit must drive its pad directly so that nextpnr packs the flop into
-  // the pad's IOLOGIC. RESET_VALUE is the value set by GSR at configuration.
-  for (genvar i = 0; i < WIDTH; i++) begin : g_bit
-    if (RESET_VALUE[i]) begin : g_set
-      OFS1P3BX #(.GSR("ENABLED")) u_flop (
-        .D(d[i]), .SP(1'b1), .SCLK(clk), .PD(1'b0), .Q(q[i])
-      );
-    end else begin : g_clear
-      OFS1P3DX #(.GSR("ENABLED")) u_flop (
-        .D(d[i]), .SP(1'b1), .SCLK(clk), .CD(1'b0), .Q(q[i])
-      );
-    end
+  // the pad's IOLOGIC. RESET_VALUE is the value set at configuration.
+  if (IO_CELL) begin : g_io_cell
+    (* syn_useioff, ioff_dir = "output" *) logic [WIDTH-1:0] flop = RESET_VALUE;
+
+    always_ff @(posedge clk)
+      flop <= d;
+
+    assign q = flop;
+  end else begin : g_fabric
+    logic [WIDTH-1:0] flop = RESET_VALUE;
+
+    always_ff @(posedge clk)
+      flop <= d;
+
+    assign q = flop;
   end
 
 endmodule
