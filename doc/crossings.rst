@@ -29,4 +29,6 @@ No. Signal                        From, to       Method                     What
 21  stream FIFO read pointer      host, sdram    Gray-coded FIFO pointers   one bit changes per word                    bit skew 10 ns
 22  record done                   host, sdram    Gray-coded event count     events many host cycles apart               bit skew 10 ns
 23  crossing half out of reset    each, own      two-flop synchronizer      level, from a flop on the half's reset      none needed
+24  trigger and resync pins       pin, core      two-flop synchronizer      each level lasts 60 ns, three core cycles   none needed
+25  STREAM enable                 core, host     two-flop synchronizer      level, sampled only between chunks          none needed
 === ============================= ============== ========================== =========================================== ==========================

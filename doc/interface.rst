@@ -241,7 +241,7 @@ Refresh falling due during a burst                               the burst compl
 Record write and host read waiting together                      bursts alternate
 SDRAM-domain reset during a burst                                the burst is cut, the records are dropped and counted
 Host-domain reset during a record chunk                          the chunk is lost, the record is sent again from its start
-Core-domain reset while a record drains                          the record is lost, stored records kept
+Core-domain reset while a record drains                          the record is dropped and counted, stored records kept
 Answer ready during a record chunk                               the chunk completes first, then the answer
 ================================================================ ======================================================================================
 

@@ -303,7 +303,9 @@ far longer than one record at the pins.
 Decisions
 ---------
 
-The model found the following rules, and the design follows them.
+The model found the following rules. The RTL keeps the stored slot and record counts
+in the SDRAM domain and sends them to the core as a held snapshot, of which the model's
+separate committed and freed counts are an abstraction.
 
 #. The trace abandons its record in the first core cycle of the record crossing's
    reset, and the crossing's core half leaves reset only after that (RR1).

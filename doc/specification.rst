@@ -640,43 +640,31 @@ An SDRAM-domain reset resets both halves of the record crossing and of the strea
 crossing. The stored records are dropped and counted in RECORDS_DROP together with a
 record in progress, and ERROR_FLAGS bit 4 is set, so the handshake shows ERROR until the
 host clears it. The trace abandons a record in progress and re-arms, and the next record
-starts at slot 0. A host-domain reset resets both halves of the stream crossing only. The
+starts at slot 0. A host-domain reset resets both halves of the stream crossing. The
 record being sent is sent again from its first word after the release, and no record is
-dropped. A core-domain reset resets the trace and both halves of the record crossing.
-A record in progress is lost, and the stored records are kept. The core reset clears
-RECORDS_DROP, so the lost record is not counted.
-
-The record ring model (see the protocol models) fixed the following rules.
-
-#. The trace abandons its record in the first core cycle of a record-crossing reset.
-   The crossing's core half leaves reset only after that, and only once the
-   synchronized committed-slot and freed-slot counts have settled, which the reset
-   pulse of 64 reference cycles covers. While the crossing is in reset the trace
-   accepts no trigger and its reservation follows the stored slot count.
-#. The count of records taken at the bridge pins is reset with the SDRAM domain only.
-   After a host-domain reset the fetch restarts from the oldest unfreed record once
-   every record taken before the reset has been freed, so a record completed just
-   before the reset is not sent again.
-#. RECORDS_DROP adds the reserved and unfreed records once per SDRAM reset, from a
-   copy held through the reset. A record whose last word left the pins within a few
-   cycles of the reset can be counted although the host received it. Records stored
-   when an SDRAM reset overlaps a core reset are not counted, because the core reset
-   clears the count.
+dropped. A core-domain reset resets the trace and both halves of the record crossing. A
+record in progress is dropped and counted, and the stored records are kept.
 
 A record counts as in progress from the acceptance of its trigger until it commits. On
-an SDRAM reset the core domain counts the dropped records from its last snapshot:
-records stored plus records reserved and not yet committed. On a core reset the SDRAM
-domain counts the records whose reservation it has seen and that have not committed,
-abandons the record it is writing, and reports the count once the crossing has left
-reset, so RECORDS_DROP reads that count after the core reset. After a host reset the
-controller rewinds its read position to the oldest record not yet freed and sends every
-unfreed record again in order.
+an SDRAM reset the core domain counts the dropped records from its last snapshot of the
+ring: records stored plus records reserved and not yet committed. On a core reset the
+SDRAM domain counts the records whose reservation it has seen and that have not
+committed, abandons the record it is writing, and reports the count once the crossing
+has left reset, so RECORDS_DROP reads that count after the core reset. While the record
+crossing is in reset the trace accepts no trigger, and it abandons its record in the
+first cycle of the reset.
 
-Three races are left open. A reservation made within about three core cycles of a core
+The count of records taken at the bridge pins crosses to the SDRAM domain through its
+own event crossing, which only an SDRAM-domain reset resets. A record completed just
+before a host-domain reset is therefore freed and not sent again. While the stream
+crossing is in reset the controller keeps its read position at the oldest unfreed
+record, and after the release it sends every unfreed record again in order.
+
+Two races are left open. A reservation made within about three core cycles of a core
 reset may not reach the SDRAM domain and is then not counted. A record whose last word
 was taken at the bridge within about 100 ns of an SDRAM reset may be counted as dropped
-and not as read. A record whose last word was taken within about 50 ns of a host reset
-may be sent again.
+although the host received it. The record ring model (see the protocol models) checks
+these rules with every order of arrival across the three clocks.
 
 Buffer-status handshake
 =======================
@@ -760,8 +748,8 @@ core     Registers return to their defaults (RUN and LANE_ENABLE clear). Every l
          and both halves of every elastic buffer and of the register-bus crossing are reset
          with it. A host request that arrives meanwhile is held and completes after the
          reset. Pattern RAM contents are kept. The trace and both halves of the record
-         crossing are reset, a record in progress is lost, and the records already stored
-         in the SDRAM are kept and read out.
+         crossing are reset, a record in progress is dropped and counted, and the records
+         already stored in the SDRAM are kept and read out.
 group g  The four lanes of group g go to NO_CLOCK, both halves of their elastic buffers are
          reset, their receivers hunt again after release, and they rejoin. The other twelve
          lanes are not disturbed.

@@ -175,6 +175,15 @@ module capture_core
     .rst_n   (stream_host_rst_n)
   );
 
+  // The record-done count crosses to the SDRAM domain through host resets
+  logic done_host_rst_n;
+
+  cell_reset_sync u_done_host_reset (
+    .clk     (host_clk),
+    .rst_req (rst_sdram),
+    .rst_n   (done_host_rst_n)
+  );
+
   // Group domains and the read sides of their elastic buffers
   for (genvar g = 0; g < NUM_GROUPS; g++) begin : g_group
     cell_reset_sync u_group_reset (
@@ -522,6 +531,7 @@ module capture_core
     .sdram_dq_in           (sdram_dq_in),
     .host_clk              (host_clk),
     .stream_host_rst_n     (stream_host_rst_n),
+    .done_host_rst_n       (done_host_rst_n),
     .stream_valid          (stream_valid),
     .stream_data           (stream_data),
     .stream_first          (stream_first),

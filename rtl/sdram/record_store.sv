@@ -48,6 +48,7 @@ module record_store
   // Host side
   input  logic        host_clk,
   input  logic        stream_host_rst_n,
+  input  logic        done_host_rst_n,
   output logic        stream_valid,
   output logic [31:0] stream_data,
   output logic        stream_first,
@@ -189,6 +190,8 @@ module record_store
     .used               (stream_used),
     .record_done_event  (record_done_event),
     .sdram_up           (stream_sdram_up),
+    .done_sdram_rst_n   (sdram_rst_n),
+    .done_host_rst_n    (done_host_rst_n),
     .host_clk           (host_clk),
     .host_rst_n         (stream_host_rst_n),
     .stream_valid       (stream_valid),

@@ -12,6 +12,10 @@ module stream_crossing (
   output logic        record_done_event,
   output logic        sdram_up,
 
+  // Record-done count, reset with the SDRAM domain only
+  input  logic        done_sdram_rst_n,
+  input  logic        done_host_rst_n,
+
   // Host half
   input  logic        host_clk,
   input  logic        host_rst_n,
@@ -55,12 +59,14 @@ module stream_crossing (
   assign stream_last  = head_word[32];
   assign stream_first = head_word[33];
 
+  // A host reset must not cut a record-done event on its way, or the record
+  // it frees would be sent a second time after the reset.
   event_crossing u_record_done (
     .src_clk   (host_clk),
-    .src_rst_n (host_rst_n),
+    .src_rst_n (done_host_rst_n),
     .src_event (stream_record_done),
     .dst_clk   (sdram_clk),
-    .dst_rst_n (sdram_rst_n),
+    .dst_rst_n (done_sdram_rst_n),
     .dst_event (record_done_event)
   );
 
