@@ -12,9 +12,8 @@ module handshake
   input  logic [15:0] lane_enable,
   input  logic [15:0] lane_in_sync,
   input  logic        elastic_error,
-  input  logic        records_dropped,
+  input  logic        drop_error,
   input  logic        trace_busy,
-  input  logic        slots_full,
   input  logic [9:0]  slots_in_use,
   input  logic [9:0]  warning_level,
 
@@ -33,13 +32,13 @@ module handshake
 
   // Priority, highest first
   always_comb
-    if (elastic_error || records_dropped) begin
+    if (elastic_error || drop_error) begin
       next_tts   = TTS_ERROR;
       next_state = STATE_ERROR;
     end else if (run && (lane_enable & ~lane_in_sync) != '0) begin
       next_tts   = TTS_OUT_OF_SYNC;
       next_state = STATE_OUT_OF_SYNC;
-    end else if (trace_busy || slots_full) begin
+    end else if (trace_busy) begin
       next_tts   = TTS_BUSY;
       next_state = STATE_BUSY;
     end else if (slots_in_use >= warning_level) begin

@@ -33,6 +33,19 @@ module register_file
   output logic             snapshot,
   output logic [9:0]       warning_level,
   output logic [31:0][6:0] pair_delay,
+  output logic [63:0]      cycles,
+
+  // Trace configuration
+  output logic             trace_arm,
+  output logic             stream_enable,
+  output logic             soft_trigger,
+  output logic [4:0]       trigger_enable,
+  output logic [15:0]      trigger_lanes,
+  output logic [10:0]      pre_trigger,
+  output logic [10:0]      post_trigger,
+  output logic [7:0]       raw_every,
+  output logic [31:0]      os_match_value,
+  output logic [31:0]      os_match_mask,
 
   // Status
   input  logic [15:0]      lane_in_sync,
@@ -46,6 +59,20 @@ module register_file
   input  logic             eb_overflow,
   input  logic             framing_error,
   output logic             elastic_error,
+  output logic             drop_error,
+
+  // Trace and record status
+  input  logic [2:0]       trace_state,
+  input  logic             trace_raw,
+  input  logic             trace_busy,
+  input  logic [31:0]      trigger_number,
+  input  logic [31:0]      triggers_rejected,
+  input  logic [31:0]      records_built,
+  input  logic [31:0]      records_read,
+  input  logic [9:0]       slots_in_use,
+  input  logic [31:0]      records_dropped,
+  input  logic             records_dropped_event,
+  input  logic             sdram_ready,
 
   // Soft-reset request to the reset controller
   output logic             soft_req,
@@ -57,8 +84,9 @@ module register_file
   localparam int ERROR_OVERFLOW = 1;
   localparam int ERROR_UNMAPPED = 2;
   localparam int ERROR_FRAMING  = 3;
+  localparam int ERROR_DROPPED  = 4;
 
-  logic [3:0] error_flags;
+  logic [4:0] error_flags;
 
   // ==========================================================================
   // Decode
@@ -73,7 +101,6 @@ module register_file
   assign lane_path_hit  = (access_addr[15:4] == 12'h001) || (access_addr[15:8] == 8'h01);
   assign pair_delay_hit = (access_addr[15:5] == 11'h002);
 
-  logic [63:0] cycles;
   logic [63:0] cycles_snapshot;
 
   always_comb begin
@@ -95,12 +122,27 @@ module register_file
         REG_LANE_IN_SYNC:   read_value = {16'b0, lane_in_sync};
         REG_LANE_LOCKED:    read_value = {16'b0, lane_locked};
         REG_GROUP_STATUS:   read_value = {24'b0, group_in_reset, group_present};
-        REG_ERROR_FLAGS:    begin read_value = {28'b0, error_flags};    writable = 1'b1; end
+        REG_ERROR_FLAGS:    begin read_value = {27'b0, error_flags};    writable = 1'b1; end
         REG_HANDSHAKE:      read_value = {25'b0, handshake_state, handshake_code};
         REG_WARNING_LEVEL:  begin read_value = {22'b0, warning_level};  writable = 1'b1; end
         REG_CYCLES_LO:      read_value = cycles_snapshot[31:0];
         REG_CYCLES_HI:      read_value = cycles_snapshot[63:32];
         REG_ALIGN_STATUS:   read_value = {15'b0, align_reference_valid, 7'b0, align_reference};
+        REG_TRACE_CONTROL:  begin read_value = {30'b0, stream_enable, trace_arm}; writable = 1'b1; end
+        REG_TRIGGER_ENABLE: begin read_value = {27'b0, trigger_enable};  writable = 1'b1; end
+        REG_TRIGGER_LANES:  begin read_value = {16'b0, trigger_lanes};   writable = 1'b1; end
+        REG_PRE_TRIGGER:    begin read_value = {21'b0, pre_trigger};     writable = 1'b1; end
+        REG_POST_TRIGGER:   begin read_value = {21'b0, post_trigger};    writable = 1'b1; end
+        REG_RAW_EVERY:      begin read_value = {24'b0, raw_every};       writable = 1'b1; end
+        REG_OS_MATCH_VALUE: begin read_value = os_match_value;           writable = 1'b1; end
+        REG_OS_MATCH_MASK:  begin read_value = os_match_mask;            writable = 1'b1; end
+        REG_TRIGGER_NUMBER: read_value = trigger_number;
+        REG_TRIGGERS_REJ:   read_value = triggers_rejected;
+        REG_RECORDS_BUILT:  read_value = records_built;
+        REG_RECORDS_READ:   read_value = records_read;
+        REG_SLOTS_IN_USE:   read_value = {22'b0, slots_in_use};
+        REG_RECORDS_DROP:   read_value = records_dropped;
+        REG_TRACE_STATUS:   read_value = {26'b0, sdram_ready, trace_busy, trace_raw, trace_state};
         default:            mapped = 1'b0;
       endcase
     end
@@ -188,13 +230,24 @@ module register_file
       run            <= 1'b0;
       lane_enable    <= '0;
       pattern_length <= 10'(PATTERN_MIN);
-      warning_level  <= 10'd384;
+      warning_level  <= WARNING_LEVEL_RESET;
       pair_delay     <= '0;
       counter_clear  <= 1'b0;
       snapshot       <= 1'b0;
+      trace_arm      <= 1'b0;
+      stream_enable  <= 1'b0;
+      soft_trigger   <= 1'b0;
+      trigger_enable <= '0;
+      trigger_lanes  <= TRIGGER_LANES_RESET;
+      pre_trigger    <= PRE_TRIGGER_RESET;
+      post_trigger   <= POST_TRIGGER_RESET;
+      raw_every      <= '0;
+      os_match_value <= '0;
+      os_match_mask  <= '0;
     end else begin
       counter_clear <= 1'b0;
       snapshot      <= 1'b0;
+      soft_trigger  <= 1'b0;
 
       if (own_write && !refused) begin
         if (pair_delay_hit)
@@ -209,6 +262,18 @@ module register_file
           REG_LANE_ENABLE:    lane_enable    <= access_wdata[15:0];
           REG_PATTERN_LENGTH: pattern_length <= access_wdata[9:0];
           REG_WARNING_LEVEL:  warning_level  <= access_wdata[9:0];
+          REG_TRACE_CONTROL: begin
+            trace_arm     <= access_wdata[0];
+            stream_enable <= access_wdata[1];
+            soft_trigger  <= access_wdata[2];
+          end
+          REG_TRIGGER_ENABLE: trigger_enable <= access_wdata[4:0];
+          REG_TRIGGER_LANES:  trigger_lanes  <= access_wdata[15:0];
+          REG_PRE_TRIGGER:    pre_trigger    <= access_wdata[10:0];
+          REG_POST_TRIGGER:   post_trigger   <= access_wdata[10:0];
+          REG_RAW_EVERY:      raw_every      <= access_wdata[7:0];
+          REG_OS_MATCH_VALUE: os_match_value <= access_wdata;
+          REG_OS_MATCH_MASK:  os_match_mask  <= access_wdata;
           default: ;
         endcase
       end
@@ -226,8 +291,8 @@ module register_file
     end
 
   // Error flags, a new event wins over a clear in the same cycle
-  logic [3:0] error_events;
-  logic [3:0] error_clear;
+  logic [4:0] error_events;
+  logic [4:0] error_clear;
 
   always_comb begin
     error_events                 = '0;
@@ -235,14 +300,16 @@ module register_file
     error_events[ERROR_OVERFLOW] = eb_overflow;
     error_events[ERROR_UNMAPPED] = unmapped;
     error_events[ERROR_FRAMING]  = framing_error;
+    error_events[ERROR_DROPPED]  = records_dropped_event;
   end
-  assign error_clear  = (own_write && access_addr == REG_ERROR_FLAGS) ? access_wdata[3:0] : 4'b0;
+  assign error_clear  = (own_write && access_addr == REG_ERROR_FLAGS) ? access_wdata[4:0] : 5'b0;
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) error_flags <= '0;
     else             error_flags <= (error_flags & ~error_clear) | error_events;
 
   assign elastic_error = error_flags[ERROR_OVERFLOW];
+  assign drop_error    = error_flags[ERROR_DROPPED];
 
   // ==========================================================================
   // Soft reset

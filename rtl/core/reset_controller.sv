@@ -21,6 +21,10 @@ module reset_controller #(
   input  logic [6:0] soft_mask,
   output logic       soft_ack,
 
+  // Host-domain soft reset, held off until the bridge adapter is idle
+  output logic       host_reset_pending,
+  input  logic       host_reset_ready,
+
   output logic       rst_core,
   output logic       rst_sdram,
   output logic       rst_host,
@@ -72,6 +76,7 @@ module reset_controller #(
   // pulse, so a core reset that clears soft_req cannot start another one.
   logic                           soft_req_sync;
   logic                           soft_req_last;
+  logic                           soft_new;
   logic [6:0]                     soft_active;
   logic [$clog2(SOFT_CYCLES)-1:0] soft_timer;
 
@@ -83,6 +88,12 @@ module reset_controller #(
   );
 
   assign soft_ack = soft_req_sync;
+  assign soft_new = soft_req_sync && !soft_req_last;
+
+  // Core, SDRAM and group domains start at once
+  logic [6:0] soft_other_mask;
+
+  assign soft_other_mask = soft_mask & ~(7'd1 << SOFT_HOST);
 
   always_ff @(posedge ref_clk or negedge ref_rst_n)
     if (!ref_rst_n) begin
@@ -92,13 +103,55 @@ module reset_controller #(
     end else begin
       soft_req_last <= soft_req_sync;
 
-      if (soft_req_sync && !soft_req_last) begin
-        soft_active <= soft_active | soft_mask;
+      if (soft_new && soft_other_mask != '0) begin
+        soft_active <= soft_active | soft_other_mask;
         soft_timer  <= $bits(soft_timer)'(SOFT_CYCLES - 1);
       end else if (soft_timer != '0) begin
         soft_timer  <= soft_timer - 1'b1;
       end else begin
         soft_active <= '0;
+      end
+    end
+
+  // The host domain waits for the bridge adapter. The adapter answers every
+  // packet it has taken, takes no new one, and then raises host_reset_ready,
+  // so the answer to the SOFT_RESET write is never cut by its own reset. A
+  // request that arrives while the pulse runs is merged into it, because the
+  // adapter is already in reset and holds no answer.
+  logic                           host_ready_sync;
+  logic                           host_active;
+  logic [$clog2(SOFT_CYCLES)-1:0] host_timer;
+
+  cell_sync #(.WIDTH(1)) u_host_ready_sync (
+    .clk   (ref_clk),
+    .rst_n (ref_rst_n),
+    .d     (host_reset_ready),
+    .q     (host_ready_sync)
+  );
+
+  always_ff @(posedge ref_clk or negedge ref_rst_n)
+    if (!ref_rst_n) begin
+      host_reset_pending <= 1'b0;
+      host_active        <= 1'b0;
+      host_timer         <= '0;
+    end else begin
+      if (!pll_ok) begin
+        host_reset_pending <= 1'b0;
+      end else if (soft_new && soft_mask[SOFT_HOST] && !host_active) begin
+        host_reset_pending <= 1'b1;
+      end else if (host_reset_pending && host_ready_sync) begin
+        host_reset_pending <= 1'b0;
+      end
+
+      if (host_active && soft_new && soft_mask[SOFT_HOST]) begin
+        host_timer  <= $bits(host_timer)'(SOFT_CYCLES - 1);
+      end else if (host_reset_pending && host_ready_sync && pll_ok) begin
+        host_active <= 1'b1;
+        host_timer  <= $bits(host_timer)'(SOFT_CYCLES - 1);
+      end else if (host_timer != '0) begin
+        host_timer  <= host_timer - 1'b1;
+      end else begin
+        host_active <= 1'b0;
       end
     end
 
@@ -201,8 +254,8 @@ module reset_controller #(
     end else begin
       rst_core     <= !pll_ok || soft_active[SOFT_CORE];
       rst_sdram    <= !pll_ok || soft_active[SOFT_SDRAM];
-      rst_host     <= !pll_ok || soft_active[SOFT_HOST];
-      rst_host_bus <= !pll_ok || soft_active[SOFT_CORE] || soft_active[SOFT_HOST];
+      rst_host     <= !pll_ok || host_active;
+      rst_host_bus <= !pll_ok || soft_active[SOFT_CORE] || host_active;
       rst_group    <= group_halted | {4{!pll_ok || soft_active[SOFT_CORE]}};
     end
 

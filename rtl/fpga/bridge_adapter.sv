@@ -2,9 +2,14 @@
 // bridge_adapter.sv : USB FIFO bridge pins to the host register bus
 // ============================================================================
 
-module bridge_adapter #(
-  parameter int RX_DEPTH = 8,
-  parameter int TX_DEPTH = 16
+module bridge_adapter
+  import manresa_pkg::*;
+#(
+  parameter int RX_DEPTH     = 8,
+  parameter int TX_DEPTH     = 16,
+  parameter int RECORD_DEPTH = 512,
+  parameter int CHUNK_DEPTH  = 8,
+  parameter int READ_DWELL   = 16
 ) (
   input  logic        host_clk,
   input  logic        host_rst_n,
@@ -29,16 +34,28 @@ module bridge_adapter #(
   output logic [31:0] host_wdata,
   input  logic        host_ack,
   input  logic [31:0] host_rdata,
-  output logic        framing_error
+  output logic        framing_error,
+
+  // Record stream
+  input  logic        stream_enable,
+  input  logic        stream_valid,
+  input  logic [31:0] stream_data,
+  input  logic        stream_first,
+  input  logic        stream_last,
+  output logic        stream_ready,
+  output logic        stream_record_done,
+
+  // Host-domain soft reset, pending from the reset controller (reference
+  // clock level) and ready back to it
+  input  logic        soft_reset_pending,
+  output logic        soft_reset_ready
 );
 
-  localparam int RX_AW = $clog2(RX_DEPTH);
-  localparam int TX_AW = $clog2(TX_DEPTH);
-
-  localparam logic [3:0] OP_WRITE     = 4'd1;
-  localparam logic [3:0] OP_WRITE_INC = 4'd2;
-  localparam logic [3:0] OP_READ_INC  = 4'd3;
-  localparam logic [3:0] OP_READ      = 4'd4;
+  localparam int RX_AW     = $clog2(RX_DEPTH);
+  localparam int TX_AW     = $clog2(TX_DEPTH);
+  localparam int RECORD_AW = $clog2(RECORD_DEPTH);
+  localparam int CHUNK_AW  = $clog2(CHUNK_DEPTH);
+  localparam int DWELL_W   = $clog2(READ_DWELL + 1);
 
   assign usb_be_out   = 2'b11;
   assign usb_wakeup_n = 1'b1;
@@ -101,6 +118,45 @@ module bridge_adapter #(
                    <= (RX_AW+2)'(RX_DEPTH - 1);
 
   // ==========================================================================
+  // Packet boundaries at the pins
+  // ==========================================================================
+
+  // Words of the packet being received that are still to come, zero when the
+  // next word is a header. This mirrors the parser, so that a pending host
+  // reset can stop the pins exactly at the end of a packet.
+  logic [13:0] packet_left;
+  logic [13:0] packet_left_next;
+  logic [3:0]  in_op;
+
+  assign in_op = in_data[15:12];
+
+  always_comb begin
+    packet_left_next = packet_left;
+    if (rx_push) begin
+      if (packet_left != '0)
+        packet_left_next = packet_left - 1'b1;
+      else if (in_op == OP_WRITE || in_op == OP_WRITE_INC)
+        packet_left_next = {1'b0, in_data[11:0], 1'b0} + 14'd3;
+      else if (in_op == OP_READ || in_op == OP_READ_INC)
+        packet_left_next = 14'd1;
+    end
+  end
+
+  always_ff @(posedge host_clk or negedge host_rst_n)
+    if (!host_rst_n) packet_left <= '0;
+    else             packet_left <= packet_left_next;
+
+  // While a host reset is pending, a word may be read only when it still
+  // belongs to a packet already started. A word at this edge is counted as
+  // taken whenever rd_n is low, so the pins stop one word early at worst and
+  // read the rest one word every other cycle.
+  logic hold_off;
+  logic take_ok;
+
+  assign take_ok = !hold_off || (!usb_rd_n && !usb_oe_n ? packet_left_next >= 14'd2
+                                                         : packet_left_next >= 14'd1);
+
+  // ==========================================================================
   // Transmit FIFO
   // ==========================================================================
 
@@ -132,6 +188,194 @@ module bridge_adapter #(
     end
 
   // ==========================================================================
+  // Record buffer
+  // ==========================================================================
+
+  // Record words are cut into chunks as they enter the buffer. A chunk closes
+  // at 128 words, at the record's last word, or when a first word arrives
+  // while a chunk is open (a record cut by an SDRAM reset). Its descriptor is
+  // queued with its last word, so a chunk is sent only once all of its words
+  // are buffered and it never waits for the stream in mid-chunk.
+  logic [RECORD_AW-1:0] record_wr_ptr;
+  logic [RECORD_AW-1:0] record_rd_ptr;
+  logic [RECORD_AW:0]   record_count;
+  logic                 record_room;
+  logic                 record_read;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [35:0]          record_rd_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  logic [7:0]           open_count;
+  logic                 open_first;
+  logic                 chunk_room;
+  logic                 cut;
+  logic                 take;
+  logic                 close_open;
+  logic                 close_taken;
+  logic                 desc_push;
+  logic [8:0]           desc_push_word;
+
+  assign record_room  = record_count != (RECORD_AW+1)'(RECORD_DEPTH);
+  assign cut          = stream_valid && stream_first && open_count != '0;
+  assign stream_ready = stream_enable && record_room && chunk_room && !cut;
+  assign take         = stream_valid && stream_ready;
+  assign close_open   = cut && chunk_room;
+  assign close_taken  = take && (stream_last || open_count == 8'(CHUNK_RECORD_WORDS - 1));
+  assign desc_push    = close_open || close_taken;
+
+  // Descriptor: first, last, record words less one
+  always_comb
+    if (close_open)
+      desc_push_word = {open_first, 1'b0, 7'(open_count - 1'b1)};
+    else
+      desc_push_word = {open_count == '0 ? stream_first : open_first, stream_last, 7'(open_count)};
+
+  always_ff @(posedge host_clk or negedge host_rst_n)
+    if (!host_rst_n) begin
+      open_count <= '0;
+      open_first <= 1'b0;
+    end else if (close_open || close_taken) begin
+      open_count <= '0;
+    end else if (take) begin
+      if (open_count == '0) open_first <= stream_first;
+      open_count <= open_count + 1'b1;
+    end
+
+  cell_ram_sdp #(
+    .WIDTH (36),
+    .DEPTH (RECORD_DEPTH)
+  ) u_record_ram (
+    .wr_clk  (host_clk),
+    .wr_en   (take),
+    .wr_addr (record_wr_ptr),
+    .wr_data ({4'b0, stream_data}),
+    .rd_clk  (host_clk),
+    .rd_en   (record_read),
+    .rd_addr (record_rd_ptr),
+    .rd_data (record_rd_data)
+  );
+
+  // Two-word look-ahead after the RAM's registered read
+  logic [31:0] ahead_word [2];
+  logic        ahead_wr;
+  logic        ahead_rd;
+  logic [1:0]  ahead_count;
+  logic        ahead_pop;
+  logic        read_in_flight;
+  logic [31:0] ahead_head;
+
+  assign record_read = record_count != '0 && 2'(ahead_count) + 2'(read_in_flight) < 2'd2;
+  assign ahead_head  = ahead_word[ahead_rd];
+
+  always_ff @(posedge host_clk)
+    if (read_in_flight) ahead_word[ahead_wr] <= record_rd_data[31:0];
+
+  always_ff @(posedge host_clk or negedge host_rst_n)
+    if (!host_rst_n) begin
+      record_wr_ptr  <= '0;
+      record_rd_ptr  <= '0;
+      record_count   <= '0;
+      read_in_flight <= 1'b0;
+      ahead_wr       <= 1'b0;
+      ahead_rd       <= 1'b0;
+      ahead_count    <= '0;
+    end else begin
+      if (take)        record_wr_ptr <= record_wr_ptr + 1'b1;
+      if (record_read) record_rd_ptr <= record_rd_ptr + 1'b1;
+      record_count   <= record_count + (RECORD_AW+1)'(take) - (RECORD_AW+1)'(record_read);
+      read_in_flight <= record_read;
+      if (read_in_flight) ahead_wr <= !ahead_wr;
+      if (ahead_pop)      ahead_rd <= !ahead_rd;
+      ahead_count    <= ahead_count + 2'(read_in_flight) - 2'(ahead_pop);
+    end
+
+  // Chunk descriptors
+  logic [8:0]          desc_mem [CHUNK_DEPTH];
+  logic [CHUNK_AW-1:0] desc_wr_ptr;
+  logic [CHUNK_AW-1:0] desc_rd_ptr;
+  logic [CHUNK_AW:0]   desc_count;
+  logic                desc_pop;
+  logic [8:0]          desc_head;
+
+  assign chunk_room = desc_count != (CHUNK_AW+1)'(CHUNK_DEPTH);
+  assign desc_head  = desc_mem[desc_rd_ptr];
+
+  always_ff @(posedge host_clk)
+    if (desc_push) desc_mem[desc_wr_ptr] <= desc_push_word;
+
+  always_ff @(posedge host_clk or negedge host_rst_n)
+    if (!host_rst_n) begin
+      desc_wr_ptr <= '0;
+      desc_rd_ptr <= '0;
+      desc_count  <= '0;
+    end else begin
+      if (desc_push) desc_wr_ptr <= desc_wr_ptr + 1'b1;
+      if (desc_pop)  desc_rd_ptr <= desc_rd_ptr + 1'b1;
+      desc_count <= desc_count + (CHUNK_AW+1)'(desc_push) - (CHUNK_AW+1)'(desc_pop);
+    end
+
+  // ==========================================================================
+  // Word source
+  // ==========================================================================
+
+  // Answers go first. A chunk starts only when no answer is queued or being
+  // built, and once started it is loaded to its end before any answer word.
+  logic        answer_open;
+  logic        host_waiting;
+  logic        chunk_ready;
+  logic        chunk_go;
+  logic        chunk_active;
+  logic [7:0]  chunk_left;
+  logic        chunk_high;
+  logic        chunk_last;
+  logic        source_valid;
+  logic [15:0] source_word;
+  logic        load;
+  logic        load_header;
+  logic        load_data;
+  logic        out_record_end;
+
+  assign chunk_ready = desc_count != '0 && stream_enable && !hold_off && !answer_open;
+  assign chunk_go    = chunk_ready && !chunk_active && !tx_any && !host_waiting;
+
+  always_comb
+    if (chunk_active) begin
+      source_valid = ahead_count != '0;
+      source_word  = chunk_high ? ahead_head[31:16] : ahead_head[15:0];
+    end else if (tx_any) begin
+      source_valid = 1'b1;
+      source_word  = tx_mem[tx_rd_ptr];
+    end else begin
+      source_valid = chunk_go;
+      source_word  = {OP_RECORD, desc_head[8:7], 2'b00, desc_head[6:0], 1'b1};
+    end
+
+  assign load_header = load && !chunk_active && !tx_any;
+  assign load_data   = load && chunk_active;
+  assign tx_load     = load && !chunk_active && tx_any;
+  assign desc_pop    = load_header;
+  assign ahead_pop   = load_data && chunk_high;
+
+  always_ff @(posedge host_clk or negedge host_rst_n)
+    if (!host_rst_n) begin
+      chunk_active <= 1'b0;
+      chunk_left   <= '0;
+      chunk_high   <= 1'b0;
+      chunk_last   <= 1'b0;
+    end else if (load_header) begin
+      chunk_active <= 1'b1;
+      chunk_left   <= {1'b0, desc_head[6:0]} + 1'b1;
+      chunk_high   <= 1'b0;
+      chunk_last   <= desc_head[7];
+    end else if (load_data) begin
+      chunk_high <= !chunk_high;
+      if (chunk_high) begin
+        chunk_left <= chunk_left - 1'b1;
+        if (chunk_left == 8'd1) chunk_active <= 1'b0;
+      end
+    end
+
+  // ==========================================================================
   // Bus direction and pin control
   // ==========================================================================
 
@@ -145,13 +389,15 @@ module bridge_adapter #(
     BUS_WRITE
   } bus_phase_t;
 
-  bus_phase_t bus_phase;
-  logic       out_pending;
-  logic       tx_taken;
-  logic       tx_held;
-  logic       txe_seen;
-  logic       rxf_seen;
-  logic       leave_write;
+  bus_phase_t         bus_phase;
+  logic               out_pending;
+  logic               tx_taken;
+  logic               tx_held;
+  logic               txe_seen;
+  logic               rxf_seen;
+  logic               leave_write;
+  logic               send_wanted;
+  logic [DWELL_W-1:0] read_cycles;
 
   // A presented word is written at an edge where wr_n and txe_n are both
   // low. txe_n is used here without a register because the word must be
@@ -159,32 +405,49 @@ module bridge_adapter #(
   assign tx_taken = !usb_wr_n && !usb_txe_n;
   assign tx_held  = out_pending && !tx_taken;
 
-  assign tx_load  = tx_any && ((bus_phase == BUS_TO_WRITE && !out_pending) ||
-                               (bus_phase == BUS_WRITE && !tx_held));
+  // The bus turns to read between chunks when the bridge holds host words.
+  // Reading for the host takes at most READ_DWELL cycles per chunk while there
+  // is data to send, so a flood of host words cannot stall the stream.
+  assign host_waiting = !rxf_seen && rx_room && take_ok && read_cycles != DWELL_W'(READ_DWELL);
+  assign send_wanted  = out_pending || tx_any || chunk_active || chunk_ready;
 
-  assign leave_write = (!tx_held && !tx_any) || (tx_held && txe_seen && !rxf_seen && rx_room);
+  assign load = source_valid && !tx_held && (bus_phase == BUS_TO_WRITE || bus_phase == BUS_WRITE);
+
+  assign leave_write = (!tx_held && !tx_any && !chunk_active && (!chunk_ready || host_waiting)) ||
+                       (tx_held && txe_seen && !rxf_seen && rx_room);
 
   always_ff @(posedge host_clk or negedge host_rst_n)
     if (!host_rst_n) begin
-      bus_phase    <= BUS_TO_READ;
-      usb_oe_n     <= 1'b1;
-      usb_rd_n     <= 1'b1;
-      usb_wr_n     <= 1'b1;
-      usb_data_oe  <= 1'b0;
-      usb_data_out <= '0;
-      out_pending  <= 1'b0;
-      txe_seen     <= 1'b1;
-      rxf_seen     <= 1'b1;
+      bus_phase          <= BUS_TO_READ;
+      usb_oe_n           <= 1'b1;
+      usb_rd_n           <= 1'b1;
+      usb_wr_n           <= 1'b1;
+      usb_data_oe        <= 1'b0;
+      usb_data_out       <= '0;
+      out_pending        <= 1'b0;
+      out_record_end     <= 1'b0;
+      stream_record_done <= 1'b0;
+      txe_seen           <= 1'b1;
+      rxf_seen           <= 1'b1;
+      read_cycles        <= '0;
     end else begin
-      txe_seen <= usb_txe_n;
-      rxf_seen <= usb_rxf_n;
+      txe_seen           <= usb_txe_n;
+      rxf_seen           <= usb_rxf_n;
+      stream_record_done <= tx_taken && out_record_end;
 
-      if (tx_load) begin
-        usb_data_out <= tx_mem[tx_rd_ptr];
-        out_pending  <= 1'b1;
+      if (load) begin
+        usb_data_out   <= source_word;
+        out_pending    <= 1'b1;
+        out_record_end <= load_data && chunk_high && chunk_left == 8'd1 && chunk_last;
       end else if (tx_taken) begin
-        out_pending  <= 1'b0;
+        out_pending    <= 1'b0;
+        out_record_end <= 1'b0;
       end
+
+      if (load_header)
+        read_cycles <= '0;
+      else if (bus_phase == BUS_READ && read_cycles != DWELL_W'(READ_DWELL))
+        read_cycles <= read_cycles + 1'b1;
 
       case (bus_phase)
         BUS_TO_READ: begin
@@ -193,17 +456,17 @@ module bridge_adapter #(
         end
 
         BUS_READ:
-          if ((out_pending || tx_any) && !txe_seen) begin
+          if (send_wanted && !txe_seen && !host_waiting) begin
             usb_rd_n  <= 1'b1;
             usb_oe_n  <= 1'b1;
             bus_phase <= BUS_TO_WRITE;
           end else begin
-            usb_rd_n  <= !rx_room;
+            usb_rd_n  <= !(rx_room && take_ok);
           end
 
         BUS_TO_WRITE: begin
           usb_data_oe <= 1'b1;
-          usb_wr_n    <= !(out_pending || tx_any);
+          usb_wr_n    <= !(tx_held || load);
           bus_phase   <= BUS_WRITE;
         end
 
@@ -213,7 +476,7 @@ module bridge_adapter #(
             usb_data_oe <= 1'b0;
             bus_phase   <= BUS_TO_READ;
           end else begin
-            usb_wr_n    <= 1'b0;
+            usb_wr_n    <= !(tx_held || load);
           end
       endcase
     end
@@ -253,6 +516,16 @@ module bridge_adapter #(
                                parse_phase == PARSE_DATA_LOW || parse_phase == PARSE_DATA_HIGH);
 
   assign bad_header = rx_valid && parse_phase == PARSE_HEADER && rx_word != 16'h0000 && !rx_op_known;
+
+  // A read answer starts once its first register has been read, so a chunk
+  // is not held back by the register-bus crossing. An answer is open from its
+  // header word to its last word.
+  logic first_read;
+
+  assign first_read  = remaining == header[11:0];
+  assign answer_open = (parse_phase == PARSE_BUS && !write_op && !first_read) ||
+                       parse_phase == PARSE_REPLY_ADDRESS || parse_phase == PARSE_REPLY_LOW ||
+                       parse_phase == PARSE_REPLY_HIGH;
 
   // Replies
   always_comb begin
@@ -296,8 +569,13 @@ module bridge_adapter #(
           if (rx_valid) begin
             host_addr   <= rx_word;
             start_addr  <= rx_word;
-            if (write_op) parse_phase <= PARSE_DATA_LOW;
-            else          parse_phase <= PARSE_REPLY_HEADER;
+            if (write_op) begin
+              parse_phase <= PARSE_DATA_LOW;
+            end else begin
+              host_req    <= 1'b1;
+              host_we     <= 1'b0;
+              parse_phase <= PARSE_BUS;
+            end
           end
 
         PARSE_DATA_LOW:
@@ -319,7 +597,7 @@ module bridge_adapter #(
             host_req <= 1'b0;
             if (!write_op) begin
               read_data   <= host_rdata;
-              parse_phase <= PARSE_REPLY_LOW;
+              parse_phase <= first_read ? PARSE_REPLY_HEADER : PARSE_REPLY_LOW;
             end else if (remaining == '0) begin
               parse_phase <= PARSE_REPLY_HEADER;
             end else begin
@@ -333,15 +611,7 @@ module bridge_adapter #(
           if (tx_space) parse_phase <= PARSE_REPLY_ADDRESS;
 
         PARSE_REPLY_ADDRESS:
-          if (tx_space) begin
-            if (write_op) begin
-              parse_phase <= PARSE_HEADER;
-            end else begin
-              host_req    <= 1'b1;
-              host_we     <= 1'b0;
-              parse_phase <= PARSE_BUS;
-            end
-          end
+          if (tx_space) parse_phase <= write_op ? PARSE_HEADER : PARSE_REPLY_LOW;
 
         PARSE_REPLY_LOW:
           if (tx_space) parse_phase <= PARSE_REPLY_HIGH;
@@ -365,5 +635,31 @@ module bridge_adapter #(
   always_ff @(posedge host_clk or negedge host_rst_n)
     if (!host_rst_n) framing_error <= 1'b0;
     else             framing_error <= bad_header || partial_word;
+
+  // ==========================================================================
+  // Host-domain soft reset
+  // ==========================================================================
+
+  // Once a host reset is pending, no packet and no chunk is started. Ready is
+  // raised when every packet taken from the pins has been answered and the
+  // last word has left, and both stay set until the reset arrives.
+  logic pending_sync;
+
+  cell_sync #(.WIDTH(1)) u_pending_sync (
+    .clk   (host_clk),
+    .rst_n (host_rst_n),
+    .d     (soft_reset_pending),
+    .q     (pending_sync)
+  );
+
+  always_ff @(posedge host_clk or negedge host_rst_n)
+    if (!host_rst_n) begin
+      hold_off         <= 1'b0;
+      soft_reset_ready <= 1'b0;
+    end else begin
+      if (pending_sync) hold_off <= 1'b1;
+      soft_reset_ready <= hold_off && usb_rd_n && !in_valid && packet_left == '0 && !rx_valid &&
+                          parse_phase == PARSE_HEADER && !tx_any && !out_pending && !chunk_active;
+    end
 
 endmodule

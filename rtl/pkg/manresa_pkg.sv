@@ -90,6 +90,21 @@ package manresa_pkg;
   localparam logic [15:0] REG_PATTERN_SELECT = 16'h0010;
   localparam logic [15:0] REG_PATTERN_DATA   = 16'h0011;
   localparam logic [15:0] REG_PATTERN_TAGS   = 16'h0012;
+  localparam logic [15:0] REG_TRACE_CONTROL  = 16'h0020;
+  localparam logic [15:0] REG_TRIGGER_ENABLE = 16'h0021;
+  localparam logic [15:0] REG_TRIGGER_LANES  = 16'h0022;
+  localparam logic [15:0] REG_PRE_TRIGGER    = 16'h0023;
+  localparam logic [15:0] REG_POST_TRIGGER   = 16'h0024;
+  localparam logic [15:0] REG_RAW_EVERY      = 16'h0025;
+  localparam logic [15:0] REG_OS_MATCH_VALUE = 16'h0026;
+  localparam logic [15:0] REG_OS_MATCH_MASK  = 16'h0027;
+  localparam logic [15:0] REG_TRIGGER_NUMBER = 16'h0028;
+  localparam logic [15:0] REG_TRIGGERS_REJ   = 16'h0029;
+  localparam logic [15:0] REG_RECORDS_BUILT  = 16'h002A;
+  localparam logic [15:0] REG_RECORDS_READ   = 16'h002B;
+  localparam logic [15:0] REG_SLOTS_IN_USE   = 16'h002C;
+  localparam logic [15:0] REG_RECORDS_DROP   = 16'h002D;
+  localparam logic [15:0] REG_TRACE_STATUS   = 16'h002E;
   localparam logic [15:0] REG_PAIR_DELAY     = 16'h0040;
   localparam logic [15:0] REG_LANE_BASE      = 16'h0100;
 
@@ -107,5 +122,25 @@ package manresa_pkg;
 
   localparam logic [31:0] ID_VALUE      = 32'h4D41_4E52;
   localparam logic [31:0] VERSION_VALUE = 32'h0001_0000;
+
+  // ---------------------------------------------------------------------------
+  // Register reset values
+  // ---------------------------------------------------------------------------
+  localparam logic [9:0]  WARNING_LEVEL_RESET = 10'd384;
+  localparam logic [15:0] TRIGGER_LANES_RESET = 16'hFFFF;
+  localparam logic [10:0] PRE_TRIGGER_RESET   = 11'd64;
+  localparam logic [10:0] POST_TRIGGER_RESET  = 11'd64;
+
+  // ---------------------------------------------------------------------------
+  // Host packets
+  // ---------------------------------------------------------------------------
+  localparam logic [3:0] OP_NOP       = 4'd0;
+  localparam logic [3:0] OP_WRITE     = 4'd1;
+  localparam logic [3:0] OP_WRITE_INC = 4'd2;
+  localparam logic [3:0] OP_READ_INC  = 4'd3;
+  localparam logic [3:0] OP_READ      = 4'd4;
+  localparam logic [3:0] OP_RECORD    = 4'd5;
+
+  localparam int CHUNK_RECORD_WORDS = 128;
 
 endpackage
