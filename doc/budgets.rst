@@ -100,3 +100,29 @@ Setup margin                                                 3.5
 
 The record stream needs 140 MB/s of the bridge's 200 MB/s peak (70 %). The bridge's
 sustained host rate is an assumed figure (A) of 180 MB/s.
+
+The bus carries one word per cycle in either direction and turns around in one idle
+cycle each way. A chunk of 128 record words takes 257 cycles (a header and 256 data
+words), which alone gives 199.2 MB/s. Between chunks the adapter reads the host words
+waiting in the bridge for at most 16 cycles. The following table gives the bus time of
+one chunk in the worst case that the stream must carry while the host reads
+continuously and polls one register per chunk.
+
+============================================================ ========
+Bus time of one chunk                                        Cycles
+============================================================ ========
+Chunk header                                                 1
+Data words, 128 record words                                 256
+Turn to read, host words read (16 at most), turn back        19
+Answer to a single-register read                             4
+Bridge not ready at its sustained 180 MB/s (A), 10 %         31
+Total                                                        311
+============================================================ ========
+
+The 512 bytes of a chunk in 311 cycles of 10 ns give 164.6 MB/s, which leaves 24.6 MB/s
+above the 140 MB/s of the stream. Register traffic beyond one short packet per chunk
+comes out of this margin, because answers go before the next chunk. The adapter takes
+one record word per cycle from the stream crossing into a 512-word buffer (one block
+RAM, four chunks), so the SDRAM's alternating bursts never stall a chunk that has
+started. These figures are derived from the adapter's cycle behaviour and are not yet
+measured at the pins.

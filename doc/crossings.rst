@@ -21,4 +21,7 @@ No. Signal                        From, to       Method                     What
 13  receiver lock                 group, core    two-flop synchronizer      level                                       none needed
 14  front-end stop and reset      ref, front end asynchronous control       ECLKSYNCB and CLKDIVF sequence              none needed
 15  pair input delays             core, ref      two equal samples          a value is taken after two equal samples    none needed
+16  host reset pending            ref, host      two-flop synchronizer      level, latched by the adapter until reset   none needed
+17  host reset ready              host, ref      two-flop synchronizer      level held until the host reset             none needed
+18  record stream enable          core, host     two-flop synchronizer      level, acted on at chunk boundaries         none needed
 === ============================= ============== ========================== =========================================== ==========================

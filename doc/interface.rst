@@ -86,19 +86,27 @@ host, oldest first, as RECORD chunks between its answers. A chunk is a header wo
 up to 256 data words. The header holds operation 5 in bits 15:12, the first-chunk flag
 of a record in bit 11, the last-chunk flag in bit 10, and in bits 9:0 the number of data
 words less one. Each 32-bit record word is sent as two data words, low half first, so
-a chunk always carries an even number of data words and never spans two records.
+a chunk always carries an even number of data words and never spans two records. A
+record is cut into chunks of 256 data words (128 record words), and its last chunk
+carries the rest. The device sends a chunk only once it holds all of the chunk's words,
+so a chunk that has started is never held up by the SDRAM.
 
 A chunk is never split by an answer. An answer that is ready waits at most for the chunk
 in progress, and the next chunk starts only after every answer ready at its start has
-been sent. The device honours ``usb_txe_n`` word by word, so the host can stall the
-stream at any point. Clearing STREAM stops the stream at the next chunk boundary, and
-setting it again continues the same record.
+been sent. An answer is ready once its header word is queued, and a read answer is
+queued when its first register has been read. Between two chunks the device reads the
+words waiting in the bridge, for at most 16 cycles per chunk while it has data to send.
+The device honours ``usb_txe_n`` word by word, so the host can stall the stream at any
+point. Clearing STREAM stops the stream at the next chunk boundary, and setting it again
+continues the same record.
 
 A record's slot is freed when the last data word of its last chunk has been taken at
 the pins. After a host-domain or SDRAM-domain reset the host must discard a record whose
 last chunk it has not received. After a host-domain reset the device sends that record
 again from its first chunk. After an SDRAM-domain reset the record is lost and counted
-in RECORDS_DROP.
+in RECORDS_DROP, and its last chunk sent has the last-chunk flag clear. A chunk with the
+first-chunk flag set while a record is still open therefore means that the open record
+was cut.
 
 Register bus
 ============
@@ -206,7 +214,15 @@ back over the bus.
 
 A SOFT_RESET write is acknowledged first and then issues a 64-cycle reset pulse on the
 reference clock for each selected domain. Writes that arrive while a pulse is pending
-add their domains to it. Once a write selecting the core has been acknowledged, no
+add their domains to it.
+
+The host-domain pulse waits until the answer to the write has been taken at the pins,
+however long the bridge holds ``usb_txe_n`` high. From the request on, the device takes
+from the bridge only the remaining words of a packet that it has begun to receive. It
+answers every packet it has taken, completes a record chunk in progress and starts no
+new chunk. The pulse starts once the last of these words has been taken. Words that the
+host sends after the last packet taken stay in the bridge and are read after the
+release, so the host can queue its next packet as soon as it has the answer. Once a write selecting the core has been acknowledged, no
 further access is taken until the core reset arrives, so an access cannot run both
 before and after the reset. A core reset clears every register except the pattern RAM
 contents. WARNING_LEVEL set to 0 keeps WARNING-OVERFLOW asserted, since zero slots in
@@ -225,6 +241,8 @@ COUNTER_CLEAR and SNAPSHOT in one CONTROL write                  SNAPSHOT takes 
 A counter event in the cycle of COUNTER_CLEAR                    the event counts after the clear
 PATTERN_DATA write to the word the generator reads that cycle    the compare may use the old or the new word (order free); load patterns with RUN clear
 SOFT_RESET of the core while a host request waits                the request is held and completes once, after the reset
+SOFT_RESET of the host while the bridge cannot take the answer   the reset waits until the answer has been taken
+Host packets queued behind a SOFT_RESET write of the host        a packet begun at the pins is answered before the reset, later ones after it
 Host request during a host-domain reset                          the bridge takes no word until the release
 PATTERN_LENGTH write with RUN set                                refused, ERROR_FLAGS bit 0
 Two lanes reaching the join rule in one cycle                    both join in the same cycle
@@ -240,7 +258,8 @@ ARM cleared while a record drains                                the record comp
 Refresh falling due during a burst                               the burst completes, the refresh goes before the next burst
 Record write and host read waiting together                      bursts alternate
 SDRAM-domain reset during a burst                                the burst is cut, the records are dropped and counted
-Host-domain reset during a record chunk                          the chunk is lost, the record is sent again from its start
+Host soft reset requested during a record chunk                  the chunk completes, then the reset follows
+Host-domain reset from lost PLL lock during a record chunk       the chunk is lost, the record is sent again from its start
 Core-domain reset while a record drains                          the record is dropped and counted, stored records kept
 Answer ready during a record chunk                               the chunk completes first, then the answer
 ================================================================ ======================================================================================

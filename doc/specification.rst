@@ -633,6 +633,17 @@ whose acknowledge is cut by a core reset from another source (PLL lock lost) run
 after the release, on the reset state, because the bridge holds its request through the
 reset.
 
+A soft reset of the host domain must not cut the answer to its own write, which may wait
+in the bridge adapter for as long as the bridge holds ``usb_txe_n`` high. The reset
+controller therefore raises a pending level towards the adapter instead of starting the
+pulse. The adapter stops reading the bridge at the end of the packet being received,
+answers every packet it has taken, completes a record chunk in progress and then raises
+a ready level. The host-domain pulse starts when the reset controller sees ready, and
+clears pending. Both levels cross through two-flop synchronizers and are held until the
+host-domain reset, which also clears ready. The wait has no time limit. A request that
+arrives while the host pulse runs is merged into it. The core, SDRAM and group domains
+selected by the same write are reset at once, as before.
+
 A group's elastic buffers are emptied by its reset only while the lane is out of the
 mask. The lane's readiness includes "buffer not in reset" and the reset lasts many core
 cycles, so the controller has taken the lane out before the buffer empties. The
@@ -656,9 +667,9 @@ group g  The four lanes of group g go to NO_CLOCK, both halves of their elastic 
          reset, their receivers hunt again after release, and they rejoin. The other twelve
          lanes are not disturbed.
 host     The bridge adapter and both halves of the register-bus crossing and of the stream
-         crossing are reset. A packet in progress is lost, and the record being sent is
-         sent again from its first word after the release. The bridge pins accept nothing
-         until the release.
+         crossing are reset. A soft reset loses no packet and no chunk. A reset from lost
+         PLL lock loses a packet in progress. The record being sent is sent again from its
+         first word after the release. The bridge pins accept nothing until the release.
 sdram    Both halves of the record crossing and the stream crossing are reset, the stored
          records and a record in progress are dropped and counted, and ERROR_FLAGS bit 4
          is set. The controller runs its power-up sequence again.

@@ -24,7 +24,8 @@ BOUNDS = (
     (r"core_clk", r"ref_clk_25", 40.0, "soft-reset mask held by the handshake"),
     (r"group_clk\[\d\]", r"ref_clk_25", 40.0, "clock-monitor toggle, single bit"),
     (r"ref_clk_25", r"core_clk", None, "reset and status synchronizers"),
-    (r"ref_clk_25", r"host_clk", None, "reset synchronizers"),
+    (r"ref_clk_25", r"host_clk", None, "reset synchronizers, host reset pending"),
+    (r"host_clk", r"ref_clk_25", None, "host reset ready, single-bit level"),
     (r"ref_clk_25", r"sdram_clk", None, "reset synchronizer"),
     (r"ref_clk_25", r"group_clk\[\d\]", None, "reset synchronizers, front-end gearing reset"),
 )
