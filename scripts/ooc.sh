@@ -21,8 +21,9 @@ for pair in ${OOC_CLOCKS:-}; do
 done
 
 status=0
+seed=${OOC_SEED:-1}
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$outdir/$unit.json" \
-    --out-of-context --placer static --freq "$mhz" --pre-pack "$outdir/clocks.py" \
+    --out-of-context --placer static --freq "$mhz" --pre-pack "$outdir/clocks.py" --seed "$seed" \
     --report "$outdir/report.json" --log "$outdir/nextpnr.log" --quiet || status=$?
 grep -E "Max frequency for clock" "$outdir/nextpnr.log" | sed 's/^Info: /ooc: /' || true
 if [ "$status" -ne 0 ]; then

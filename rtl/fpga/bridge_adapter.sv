@@ -127,24 +127,56 @@ module bridge_adapter
   logic [13:0] packet_left;
   logic [13:0] packet_left_next;
   logic [3:0]  in_op;
+  logic        in_write;
+  logic        in_read;
 
-  assign in_op = in_data[15:12];
+  assign in_op    = in_data[15:12];
+  assign in_write = in_op == OP_WRITE || in_op == OP_WRITE_INC;
+  assign in_read  = in_op == OP_READ || in_op == OP_READ_INC;
 
   always_comb begin
     packet_left_next = packet_left;
     if (rx_push) begin
-      if (packet_left != '0)
-        packet_left_next = packet_left - 1'b1;
-      else if (in_op == OP_WRITE || in_op == OP_WRITE_INC)
-        packet_left_next = {1'b0, in_data[11:0], 1'b0} + 14'd3;
-      else if (in_op == OP_READ || in_op == OP_READ_INC)
-        packet_left_next = 14'd1;
+      if (packet_left != '0) packet_left_next = packet_left - 1'b1;
+      else if (in_write)     packet_left_next = {1'b0, in_data[11:0], 1'b0} + 14'd3;
+      else if (in_read)      packet_left_next = 14'd1;
     end
   end
 
+  // Registered compares of the count, so that the read strobe does not wait
+  // for the subtraction
+  logic left_1;
+  logic left_2;
+  logic left_3;
+
   always_ff @(posedge host_clk or negedge host_rst_n)
-    if (!host_rst_n) packet_left <= '0;
-    else             packet_left <= packet_left_next;
+    if (!host_rst_n) begin
+      packet_left <= '0;
+      left_1      <= 1'b0;
+      left_2      <= 1'b0;
+      left_3      <= 1'b0;
+    end else begin
+      packet_left <= packet_left_next;
+      left_1      <= packet_left_next >= 14'd1;
+      left_2      <= packet_left_next >= 14'd2;
+      left_3      <= packet_left_next >= 14'd3;
+    end
+
+  // Words left after the word in in_valid, at least one and at least two
+  logic next_left_1;
+  logic next_left_2;
+
+  always_comb
+    if (!rx_push) begin
+      next_left_1 = left_1;
+      next_left_2 = left_2;
+    end else if (left_1) begin
+      next_left_1 = left_2;
+      next_left_2 = left_3;
+    end else begin
+      next_left_1 = in_write || in_read;
+      next_left_2 = in_write;
+    end
 
   // While a host reset is pending, a word may be read only when it still
   // belongs to a packet already started. A word at this edge is counted as
@@ -153,8 +185,7 @@ module bridge_adapter
   logic hold_off;
   logic take_ok;
 
-  assign take_ok = !hold_off || (!usb_rd_n && !usb_oe_n ? packet_left_next >= 14'd2
-                                                         : packet_left_next >= 14'd1);
+  assign take_ok = !hold_off || (!usb_rd_n && !usb_oe_n ? next_left_2 : next_left_1);
 
   // ==========================================================================
   // Transmit FIFO
@@ -658,7 +689,7 @@ module bridge_adapter
       soft_reset_ready <= 1'b0;
     end else begin
       if (pending_sync) hold_off <= 1'b1;
-      soft_reset_ready <= hold_off && usb_rd_n && !in_valid && packet_left == '0 && !rx_valid &&
+      soft_reset_ready <= hold_off && usb_rd_n && !in_valid && !left_1 && !rx_valid &&
                           parse_phase == PARSE_HEADER && !tx_any && !out_pending && !chunk_active;
     end
 
