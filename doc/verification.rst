@@ -40,6 +40,8 @@ blocks.
 Scenario                    Content
 =========================== ==================================================================
 smoke                       four lanes, one per group, clean traffic
+register_map                identity and trace registers at reset, unmapped, read-only and
+                            narrow registers, and the error flags they set
 full16                      all lanes, SKP lengths changed independently on every lane,
                             64 symbols of skew, ±100 ppm drift, random errors at 1e-5
 clock_loss                  group 2 clock lost mid-block for 20 µs, relock measured
