@@ -214,7 +214,11 @@ back over the bus.
 
 A SOFT_RESET write is acknowledged first and then issues a 64-cycle reset pulse on the
 reference clock for each selected domain. Writes that arrive while a pulse is pending
-add their domains to it.
+add their domains to it. Once a write selecting the core has been acknowledged, no
+further access is taken until the core reset arrives, so an access cannot run both
+before and after the reset. A core reset clears every register except the pattern RAM
+contents. WARNING_LEVEL set to 0 keeps WARNING-OVERFLOW asserted, since zero slots in
+use reach it.
 
 The host-domain pulse waits until the answer to the write has been taken at the pins,
 however long the bridge holds ``usb_txe_n`` high. From the request on, the device takes
@@ -222,11 +226,7 @@ from the bridge only the remaining words of a packet that it has begun to receiv
 answers every packet it has taken, completes a record chunk in progress and starts no
 new chunk. The pulse starts once the last of these words has been taken. Words that the
 host sends after the last packet taken stay in the bridge and are read after the
-release, so the host can queue its next packet as soon as it has the answer. Once a write selecting the core has been acknowledged, no
-further access is taken until the core reset arrives, so an access cannot run both
-before and after the reset. A core reset clears every register except the pattern RAM
-contents. WARNING_LEVEL set to 0 keeps WARNING-OVERFLOW asserted, since zero slots in
-use reach it.
+release, so the host can queue its next packet as soon as it has the answer.
 
 Outcomes where requests meet
 ============================
