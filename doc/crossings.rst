@@ -30,5 +30,7 @@ No. Signal                        From, to       Method                     What
 22  record done                   host, sdram    Gray-coded event count     events many host cycles apart               bit skew 10 ns
 23  crossing half out of reset    each, own      two-flop synchronizer      level, from a flop on the half's reset      none needed
 24  trigger and resync pins       pin, core      two-flop synchronizer      each level lasts 60 ns, three core cycles   none needed
-25  STREAM enable                 core, host     two-flop synchronizer      level, sampled only between chunks          none needed
+25  STREAM enable                 core, host     two-flop synchronizer      level, acted on at chunk boundaries         none needed
+26  host reset pending            ref, host      two-flop synchronizer      level, latched by the adapter until reset   none needed
+27  host reset ready              host, ref      two-flop synchronizer      level held until the host reset             none needed
 === ============================= ============== ========================== =========================================== ==========================

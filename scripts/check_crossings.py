@@ -28,7 +28,8 @@ BOUNDS = (
     (r"sdram_clk", r"host_clk", 10.0, "stream FIFO write pointer, Gray bit skew"),
     (r"host_clk", r"sdram_clk", 10.0, "stream FIFO read pointer and record-done count, Gray bit skew"),
     (r"ref_clk_25", r"core_clk", None, "reset and status synchronizers"),
-    (r"ref_clk_25", r"host_clk", None, "reset synchronizers"),
+    (r"ref_clk_25", r"host_clk", None, "reset synchronizers, host reset pending"),
+    (r"host_clk", r"ref_clk_25", None, "host reset ready, single-bit level"),
     (r"ref_clk_25", r"sdram_clk", None, "reset synchronizer"),
     (r"ref_clk_25", r"group_clk\[\d\]", None, "reset synchronizers, front-end gearing reset"),
 )
