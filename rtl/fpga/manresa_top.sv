@@ -130,6 +130,8 @@ module manresa_top
   logic        host_ack;
   logic [31:0] host_rdata;
   logic        host_framing_error;
+  logic        host_reset_pending;
+  logic        host_reset_ready;
 
   logic        stream_enable;
   logic        stream_valid;
@@ -172,6 +174,8 @@ module manresa_top
     .host_ack           (host_ack),
     .host_rdata         (host_rdata),
     .host_framing_error (host_framing_error),
+    .host_reset_pending (host_reset_pending),
+    .host_reset_ready   (host_reset_ready),
     .stream_enable      (stream_enable),
     .stream_valid       (stream_valid),
     .stream_data        (stream_data),
@@ -281,7 +285,9 @@ module manresa_top
     .stream_first       (stream_first),
     .stream_last        (stream_last),
     .stream_ready       (stream_ready),
-    .stream_record_done (stream_record_done)
+    .stream_record_done (stream_record_done),
+    .soft_reset_pending (host_reset_pending),
+    .soft_reset_ready   (host_reset_ready)
   );
 
   assign usb_data    = usb_data_oe ? usb_data_out : 'z;
