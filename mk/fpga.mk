@@ -36,6 +36,7 @@ CORE_FILES       := rtl/core/reset_controller.sv \
                     rtl/core/host_bus_cdc.sv \
                     rtl/core/register_file.sv \
                     rtl/core/handshake.sv \
+                    rtl/trace/trace_crc.sv rtl/trace/trace_trigger.sv rtl/trace/trace_window.sv rtl/trace/trace_packer.sv rtl/trace/trace_unit.sv \
                     rtl/core/capture_core.sv
 FPGA_FILES       := rtl/fpga/bridge_adapter.sv \
                     rtl/fpga/manresa_top.sv
@@ -49,6 +50,7 @@ OOC_CLOCKS_elastic_buffer := wr_clk:200 rd_clk:67
 OOC_CLOCKS_lane_path      := core_clk:67 group_clk[0]:200 group_clk[1]:200 group_clk[2]:200 group_clk[3]:200
 OOC_UNITS := lane_receiver elastic_buffer deletion_controller align_controller deskew_lane \
              lane_path register_file bridge_adapter
+OOC_UNITS += trace_unit
 
 .PHONY: synth pack pnr pnr-seeds bitstream pinplan pins-check memories-check ooc-all
 

@@ -11,6 +11,7 @@ flags="--lint-only -Wall --timing --timescale 1ns/1fs scripts/lint.vlt"
 # Design
 verilator $flags --top-module manresa_top $files
 echo "lint: manresa_top clean"
+verilator $flags --top-module trace_unit $files; echo "lint: trace_unit clean"
 
 # Bad input must fail
 if verilator $flags --top-module lint_bad tests/cases/lint_bad.sv >/dev/null 2>&1; then

@@ -30,6 +30,7 @@ module lane_path
   output manresa_pkg::lane_word_t aligned_word [16],
   output logic [15:0]          aligned_mismatch,
   output logic [15:0]          raw_pop,
+  output manresa_pkg::lane_word_t raw_word [16],
   output manresa_pkg::lane_state_t lane_state [16]
 );
 
@@ -156,6 +157,7 @@ module lane_path
       eb_overflow  <= 1'b0;
       for (int l = 0; l < NUM_LANES; l++) begin
         stage_word[l] <= '0;
+        raw_word[l]   <= '0;
         fill_q[l]     <= '0;
       end
     end else begin
@@ -167,6 +169,7 @@ module lane_path
       eb_overflow  <= |rd_overflow;
       for (int l = 0; l < NUM_LANES; l++) begin
         if (fwd_valid) stage_word[l] <= fwd_word[l];
+        raw_word[l]     <= head_word[l];
         fill_q[l]       <= rd_fill[l];
         header_event[l] <= pop[l] && head_valid[l] &&
                            head_word[l][TAG_BLOCK_START] && head_word[l][TAG_HDR_ERR];
