@@ -45,11 +45,19 @@ module trace_packer
   logic [3:0]  header_count;
   logic [4:0]  word_count;
   logic [11:0] entries_left;
+  logic [11:0] reads_left;
   logic [10:0] next_address;
   logic [31:0] crc;
 
+  // The read port holds the next entry while the entry register is sent, so
+  // the RAM output never feeds the word selection directly.
+  logic [611:0] entry;
+  logic         entry_full;
+  logic         read_full;
+  logic         take;
+
   // ==========================================================================
-  // Payload words of the entry on the read port
+  // Payload words of the entry register
   // ==========================================================================
 
   logic [15:0] block_start, ordered_set, skp, header_error;
@@ -57,16 +65,16 @@ module trace_packer
   logic [31:0] payload_word [20];
 
   for (genvar l = 0; l < NUM_LANES; l++) begin : g_tags
-    assign block_start[l]  = rd_data[l*LANE_WORD_BITS + TAG_BLOCK_START];
-    assign ordered_set[l]  = rd_data[l*LANE_WORD_BITS + TAG_OS];
-    assign skp[l]          = rd_data[l*LANE_WORD_BITS + TAG_SKP];
-    assign header_error[l] = rd_data[l*LANE_WORD_BITS + TAG_HDR_ERR];
+    assign block_start[l]  = entry[l*LANE_WORD_BITS + TAG_BLOCK_START];
+    assign ordered_set[l]  = entry[l*LANE_WORD_BITS + TAG_OS];
+    assign skp[l]          = entry[l*LANE_WORD_BITS + TAG_SKP];
+    assign header_error[l] = entry[l*LANE_WORD_BITS + TAG_HDR_ERR];
   end
 
-  assign cycle_word = rd_data[CYCLE_BASE +: 32];
+  assign cycle_word = entry[CYCLE_BASE +: 32];
 
   for (genvar w = 0; w < NUM_LANES; w++) begin : g_data
-    assign payload_word[w] = rd_data[w*LANE_WORD_BITS +: 32];
+    assign payload_word[w] = entry[w*LANE_WORD_BITS +: 32];
   end
 
   assign payload_word[16] = {ordered_set, block_start};
@@ -92,7 +100,9 @@ module trace_packer
   );
 
   assign load      = !rec_valid || rec_ready;
-  assign advance   = load && phase != PHASE_IDLE && !rec_abort;
+  assign advance   = load && !rec_abort &&
+                     (phase == PHASE_HEADER || phase == PHASE_CRC ||
+                      (phase == PHASE_PAYLOAD && entry_full));
   assign accepted  = rec_valid && rec_ready && !rec_abort;
   assign entry_end = advance && phase == PHASE_PAYLOAD && word_count == (raw ? 5'd19 : 5'd17);
 
@@ -107,8 +117,9 @@ module trace_packer
     endcase
   end
 
-  // Next entry read as the current one leaves the read port
-  assign rd_en   = (start && !rec_abort) || (entry_end && entries_left != 12'd1);
+  // Entry register filled from the read port, next read as the port empties
+  assign take    = read_full && (!entry_full || entry_end);
+  assign rd_en   = !rec_abort && (start || (reads_left != '0 && (!read_full || take)));
   assign rd_addr = start ? start_address : next_address;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -117,7 +128,11 @@ module trace_packer
       header_count  <= '0;
       word_count    <= '0;
       entries_left  <= '0;
+      reads_left    <= '0;
       next_address  <= '0;
+      entry         <= '0;
+      entry_full    <= 1'b0;
+      read_full     <= 1'b0;
       crc           <= '1;
       rec_valid     <= 1'b0;
       rec_data      <= '0;
@@ -126,7 +141,10 @@ module trace_packer
       done          <= 1'b0;
       records_built <= '0;
     end else if (rec_abort) begin
-      phase     <= PHASE_IDLE;
+      phase      <= PHASE_IDLE;
+      reads_left <= '0;
+      entry_full <= 1'b0;
+      read_full  <= 1'b0;
       rec_valid <= 1'b0;
       rec_first <= 1'b0;
       rec_last  <= 1'b0;
@@ -136,6 +154,14 @@ module trace_packer
       if (accepted && rec_last) records_built <= records_built + 32'd1;
 
       if (rd_en) next_address <= rd_addr + 11'd1;
+
+      if (take) entry <= rd_data;
+      if (take)           entry_full <= 1'b1;
+      else if (entry_end) entry_full <= 1'b0;
+      if (rd_en)          read_full  <= 1'b1;
+      else if (take)      read_full  <= 1'b0;
+      if (start)      reads_left <= entries - 12'd1;
+      else if (rd_en) reads_left <= reads_left - 12'd1;
 
       if (accepted && !rec_last) crc <= crc_stepped;
 
