@@ -383,7 +383,8 @@ Because an aligned entry is written only for a valid output word, the 2,048 entr
 always hold at least 2,048 output words and the largest aligned record fits whatever
 the lane rates and stalls. A raw slice holds the popped word with its tags, SKP and
 discarded words included, so each lane's stream before deletion can be rebuilt from the
-pop bits.
+pop bits. The slice of a lane that did not pop in the cycle is zero. Cycle data bits
+35:18 are zero.
 
 Window and states
 -----------------
@@ -409,9 +410,14 @@ source chosen again and REFILL entered, so a window never holds an entry older t
 previous record. Clearing ARM stops acceptance at once. A window already triggered
 completes its record, and the unit then goes to IDLE.
 
-The window is raw when RAW_EVERY (N) is not zero and the next accepted trigger is the
-N-th, 2N-th and so on since the trace configuration was last reset, so raw records are
-taken on every N-th accepted trigger and raw mode runs at a reduced trigger rate.
+The unit counts the triggers accepted since the last raw window or the last core reset.
+The next window is raw when RAW_EVERY (N) is not zero and this count has reached N - 1,
+so with a fixed N every N-th accepted trigger takes a raw record and raw mode runs at a
+reduced trigger rate. A raw window that is abandoned still counts as accepted.
+
+The window bounds are derived from the registers in a pipeline of four core cycles, so
+a re-arm takes a register value written at least four cycles before it. Register
+accesses through the register-bus crossing are further apart than that.
 
 An aligned window is capped at 1,800 entries and a raw window at 2,048. At re-arm P is
 limited to 1,799 (aligned) or 2,047 (raw), and the post-trigger length becomes
@@ -436,18 +442,23 @@ Code Source          Condition                                            Trigge
                      set in OS_MATCH_MASK
 ==== =============== ==================================================== =================
 
-In one cycle at most one trigger is taken, the lowest source code first. The trigger
+A trigger whose entry is the next entry marks the first entry written after the cycle in
+which the trigger is seen (the next valid output word in aligned mode, the next core
+cycle in raw mode). In one cycle at most one trigger is taken, the lowest source code
+first. The trigger
 number counts every trigger, accepted or rejected, from one after a core reset or a
 resynchronization. A trigger is accepted in ARMED when the free record slots cover the
 record (one slot for an aligned record, one or two for a raw record), and is rejected
 and counted otherwise. The trace is therefore busy from an accepted trigger until its
-record has drained and then P fresh entries have been written. ``trig_in`` must stay
-high and low for at least 60 ns each.
+record has drained and then P fresh entries have been written. While ARM is clear no
+trigger is counted, so the trace is not busy in IDLE. ``trig_in`` must stay high and low
+for at least 60 ns each.
 
 A rising edge of ``resync_in`` (synchronized, at least 60 ns high and low) restarts the
-trigger number, the rejected-trigger count and the output-word index at zero. A window in
-REFILL or ARMED restarts its refill. A window already triggered completes with the
-numbers it was accepted with.
+trigger number, the rejected-trigger count, the output-word index and the entry index at
+zero. A window in REFILL or ARMED restarts its refill. A window already triggered
+completes with the numbers it was accepted with. A trigger seen in the cycle of the
+resynchronization is counted as the first of the new numbering and is rejected.
 
 The output-word index counts valid output words from the setting of RUN (the first
 output word is 0), and the entry index counts core cycles from the same point. A record
@@ -499,6 +510,11 @@ Drain rate
 The drain emits one word per core cycle while the record crossing takes it, so a record
 leaves at up to 200 MB/s. A full aligned record drains in 32,413 cycles (648 us). Words
 enter the crossing in order, the header first.
+
+While the record crossing is in reset, the trace offers no word and rejects every
+trigger. A window in POST or DRAIN is abandoned and the unit stays in DRAIN until the
+crossing leaves reset, then re-arms. The crossing counts the abandoned record as
+dropped.
 
 SDRAM ring
 ==========

@@ -63,8 +63,8 @@ module trace_unit import manresa_pkg::*; (
   // Entry stage
   // ==========================================================================
 
-  // Raw slices keep only the words popped in the cycle; aligned slices of
-  // lanes out of sync are zero.
+  // Raw slices keep only the words popped in the cycle, and aligned slices
+  // of lanes out of sync are zero.
   logic [ENTRY_BITS-1:0] entry;
   logic [ENTRY_BITS-1:0] entry_next;
   logic                  entry_present;

@@ -93,8 +93,11 @@ module trace_window
   // taken from the last stage at a re-arm, because the limit, the cap and the
   // payload size form too long a chain for one cycle. A register write
   // therefore reaches a re-arm at least four cycles after it, well inside
-  // the gap between two register accesses.
+  // the gap between two register accesses. After a reset, ARM waits until
+  // the pipeline holds register values.
   logic [7:0]  raw_count;
+  logic [3:0]  bounds_filled;
+  logic        bounds_valid;
 
   logic        a_raw;
   logic [10:0] a_pre, a_post;
@@ -116,7 +119,8 @@ module trace_window
   logic [11:0] c_cap;
   logic [11:0] c_sum;
 
-  assign b_limit = a_raw ? PRE_LIMIT_RAW : PRE_LIMIT_ALIGNED;
+  assign bounds_valid = bounds_filled[3];
+  assign b_limit      = a_raw ? PRE_LIMIT_RAW : PRE_LIMIT_ALIGNED;
   assign c_cap   = b_raw ? CAP_RAW : CAP_ALIGNED;
   assign c_sum   = 12'(b_pre) + 12'(b_post);
 
@@ -127,7 +131,10 @@ module trace_window
       c_raw <= 1'b0; c_truncated <= 1'b0; c_pre <= '0; c_post <= '0; c_entries <= '0;
       d_raw <= 1'b0; d_truncated <= 1'b0; d_pre <= '0; d_post <= '0; d_entries <= '0;
       d_payload <= '0; d_slots <= 2'd1;
+      bounds_filled <= '0;
     end else begin
+      bounds_filled <= {bounds_filled[2:0], 1'b1};
+
       a_raw  <= raw_every != '0 && raw_count >= raw_every - 8'd1;
       a_pre  <= pre_trigger;
       a_post <= post_trigger;
@@ -299,7 +306,7 @@ module trace_window
 
       unique case (state)
         S_IDLE:
-          if (arm) state <= S_REFILL;
+          if (arm && bounds_valid) state <= S_REFILL;
 
         S_REFILL:
           if (!arm)
@@ -342,7 +349,7 @@ module trace_window
       endcase
 
       // Re-arm: the configuration of the next window
-      if ((state == S_IDLE && arm) ||
+      if ((state == S_IDLE && arm && bounds_valid) ||
           (state == S_DRAIN && arm && (aborted ? !rec_abort : drain_done))) begin
         raw_mode           <= d_raw;
         window_pre         <= d_pre;
