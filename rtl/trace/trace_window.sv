@@ -185,7 +185,7 @@ module trace_window
       if (live_hit[s]) source = 3'(s + 1);
   end
 
-  // Mismatch and ordered-set triggers mark the word that raised them; the
+  // Mismatch and ordered-set triggers mark the word that raised them, and the
   // others mark the next entry written.
   assign this_entry = source == 3'd3 || source == 3'd5;
 
