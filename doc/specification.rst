@@ -445,11 +445,10 @@ Code Source          Condition                                            Trigge
 A trigger whose entry is the next entry marks the first entry written after the cycle in
 which the trigger is seen (the next valid output word in aligned mode, the next core
 cycle in raw mode). In one cycle at most one trigger is taken, the lowest source code
-first. The trigger
-number counts every trigger, accepted or rejected, from one after a core reset or a
-resynchronization. A trigger is accepted in ARMED when the free record slots cover the
-record (one slot for an aligned record, one or two for a raw record), and is rejected
-and counted otherwise. The trace is therefore busy from an accepted trigger until its
+first. The trigger number counts every trigger, accepted or rejected, from one after a
+core reset or a resynchronization. A trigger is accepted in ARMED when the free record
+slots cover the record (one slot for an aligned record, one or two for a raw record),
+and is rejected and counted otherwise. The trace is therefore busy from an accepted trigger until its
 record has drained and then P fresh entries have been written. While ARM is clear no
 trigger is counted, so the trace is not busy in IDLE. ``trig_in`` must stay high and low
 for at least 60 ns each.
