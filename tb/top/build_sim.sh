@@ -12,8 +12,9 @@ cd "$root"
 if [ -z "${TB_RTL_FILES:-}" ]; then
     TB_RTL_FILES=$(make -s --no-print-directory tb-files)
 fi
-harness="tb/top/join_monitor.sv tb/top/tb_top.sv tb/top/main.cpp tb/top/host_model.cpp tb/top/lvds_driver.cpp"
-headers="tb/top/host_model.h tb/top/lvds_driver.h tb/top/json_value.h"
+harness="tb/top/join_monitor.sv tb/top/tb_top.sv tb/top/main.cpp tb/top/host_model.cpp tb/top/lvds_driver.cpp
+ tb/top/record_probe.cpp"
+headers="tb/top/host_model.h tb/top/lvds_driver.h tb/top/json_value.h tb/top/record_probe.h"
 for file in $TB_RTL_FILES $harness $headers; do
     if [ ! -f "$file" ]; then
         echo "build_sim: missing source $file" >&2
@@ -26,6 +27,11 @@ flags="--cc --exe --build --build-jobs 8 --timing --assert --pins-inout-enables
  --timescale 1ns/1fs --top-module tb_top --x-assign unique --x-initial unique --x-initial-edge
  -CFLAGS -O2 -CFLAGS -std=c++17
  -MAKEFLAGS OPT_FAST=-O2 -MAKEFLAGS OPT_SLOW=-O2 -MAKEFLAGS OPT_GLOBAL=-O2 -o Vtb_top"
+
+# The trace unit's ports are probed once it is among the sources.
+case " $TB_RTL_FILES " in
+*/trace_unit.sv*) flags="$flags +define+TB_TRACE_UNIT" ;;
+esac
 
 # Waveforms cost speed, so they get a build of their own.
 if [ "${TB_TRACE:-0}" = 1 ]; then

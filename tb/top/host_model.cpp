@@ -16,6 +16,13 @@ constexpr uint64_t FS_PER_NS = 1'000'000;
 // Words presented while usb_oe_n is low but the bridge has nothing to send.
 constexpr uint16_t FLOATING_WORD = 0xDEAD;
 
+// Record stream
+constexpr unsigned OP_RECORD = 5;
+constexpr uint16_t CHUNK_FIRST = 1u << 11;
+constexpr uint16_t CHUNK_LAST = 1u << 10;
+constexpr size_t RECORD_MAX_WORDS = 2 * 32768;
+constexpr size_t DISCARD_WORDS_SHOWN = 12;
+
 uint64_t parseHex(const std::string& token, int line) {
     std::string digits = token;
     if (digits.size() > 2 && digits[0] == '0' && (digits[1] == 'x' || digits[1] == 'X'))
@@ -239,6 +246,8 @@ void HostModel::hostReset(uint64_t nowFs) {
         traceLine(nowFs, text);
         m_packet.clear();
     }
+    m_skipChunk = false;
+    discardRecord(nowFs, "host_reset");
 }
 
 // ----------------------------------------------------------------------------
@@ -324,6 +333,8 @@ void HostModel::receiveWord(uint64_t nowFs, uint16_t word) {
             m_packetLength = 2;
         else if (op == 3 || op == 4)
             m_packetLength = 2 + 2 * count;
+        else if (op == OP_RECORD)
+            m_packetLength = 1 + (count & 0x3FFu);
         else {
             ++m_packetErrors;
             logLine(nowFs, m_current, "unexpected_word " + hex(word, 4));
@@ -337,6 +348,10 @@ void HostModel::receiveWord(uint64_t nowFs, uint16_t word) {
 void HostModel::packetDone(uint64_t nowFs) {
     std::vector<uint16_t> packet;
     packet.swap(m_packet);
+    if ((packet[0] >> 12) == OP_RECORD) {
+        recordChunk(nowFs, packet);
+        return;
+    }
 
     bool expected = !m_requests.empty() && m_requests.front().wordsTaken == m_requests.front().words &&
                     packet[0] == m_requests.front().header && packet[1] == m_requests.front().address;
@@ -379,4 +394,83 @@ void HostModel::finish(uint64_t nowFs) {
     }
     size_t remaining = m_commands.size() - m_next;
     if (remaining != 0) traceLine(nowFs, "NOT_STARTED " + std::to_string(remaining));
+    discardRecord(nowFs, "end");
+}
+
+// ----------------------------------------------------------------------------
+// Record stream
+// ----------------------------------------------------------------------------
+void HostModel::recordFault(uint64_t nowFs, const std::string& what) {
+    ++m_recordErrors;
+    ++m_packetErrors;
+    logLine(nowFs, m_current, "record_error " + what);
+    if (m_records)
+        std::fprintf(m_records, "%llu FAULT %s\n", static_cast<unsigned long long>(nowFs / FS_PER_NS),
+                     what.c_str());
+    if (m_recordErrors <= 10)
+        std::fprintf(stderr, "harness: %llu ns: record stream: %s\n",
+                     static_cast<unsigned long long>(nowFs / FS_PER_NS), what.c_str());
+}
+
+void HostModel::discardRecord(uint64_t nowFs, const char* reason) {
+    if (!m_recordOpen) return;
+    m_recordOpen = false;
+    if (!m_records) return;
+    std::fprintf(m_records, "%llu DISCARDED %s %zu", static_cast<unsigned long long>(nowFs / FS_PER_NS), reason,
+                 m_recordWords.size());
+    for (size_t i = 0; i < m_recordWords.size() && i < DISCARD_WORDS_SHOWN; ++i)
+        std::fprintf(m_records, " %08x", m_recordWords[i]);
+    std::fputc('\n', m_records);
+    m_recordWords.clear();
+}
+
+// A chunk in progress when the SDRAM domain resets still arrives whole, so its words are dropped with
+// the record instead of being parsed as a header.
+void HostModel::recordReset(uint64_t nowFs, const char* reason) {
+    if (!m_packet.empty() && (m_packet[0] >> 12) == OP_RECORD) m_skipChunk = true;
+    discardRecord(nowFs, reason);
+}
+
+void HostModel::recordChunk(uint64_t nowFs, const std::vector<uint16_t>& packet) {
+    uint16_t header = packet[0];
+    size_t count = packet.size() - 1;
+    if (m_skipChunk) {
+        m_skipChunk = false;
+        return;
+    }
+
+    // framing
+    if (count % 2) {
+        recordFault(nowFs, "chunk " + hex(header, 4) + " with an odd word count");
+        discardRecord(nowFs, "fault");
+        return;
+    }
+    if (header & CHUNK_FIRST) {
+        discardRecord(nowFs, "first_chunk");
+        m_recordOpen = true;
+        m_recordWords.clear();
+    } else if (!m_recordOpen) {
+        recordFault(nowFs, "chunk " + hex(header, 4) + " without a first chunk");
+        return;
+    }
+    for (size_t i = 1; i + 1 < packet.size(); i += 2)
+        m_recordWords.push_back(uint32_t(packet[i]) | (uint32_t(packet[i + 1]) << 16));
+    if (m_recordWords.size() > RECORD_MAX_WORDS) {
+        recordFault(nowFs, "record longer than two slots");
+        discardRecord(nowFs, "fault");
+        return;
+    }
+    if (!(header & CHUNK_LAST)) return;
+
+    // complete record
+    ++m_recordsReceived;
+    m_recordOpen = false;
+    if (m_records) {
+        std::string line = std::to_string(nowFs / FS_PER_NS) + " RECORD " + std::to_string(m_recordWords.size());
+        line.reserve(line.size() + 9 * m_recordWords.size() + 1);
+        for (uint32_t word : m_recordWords) line += " " + hex(word, 8);
+        line += '\n';
+        std::fwrite(line.data(), 1, line.size(), m_records);
+    }
+    m_recordWords.clear();
 }

@@ -62,6 +62,17 @@ class HostModel {
     uint64_t wordsToDevice() const { return m_wordsToDevice; }
     uint64_t wordsFromDevice() const { return m_wordsFromDevice; }
 
+    // ------------------------------------------------------------------------
+    // Record stream
+    // ------------------------------------------------------------------------
+    void setRecordLog(FILE* records) { m_records = records; }
+
+    // The device's SDRAM domain entered reset, so the open record is lost.
+    void recordReset(uint64_t nowFs, const char* reason);
+
+    uint64_t recordsReceived() const { return m_recordsReceived; }
+    uint64_t recordErrors() const { return m_recordErrors; }
+
   private:
     enum class Phase { Start, Waiting, Single, Hammer, Done };
 
@@ -87,6 +98,9 @@ class HostModel {
     void logLine(uint64_t nowFs, int command, const std::string& text);
     void traceLine(uint64_t nowFs, const std::string& text);
     bool chance();
+    void recordChunk(uint64_t nowFs, const std::vector<uint16_t>& packet);
+    void discardRecord(uint64_t nowFs, const char* reason);
+    void recordFault(uint64_t nowFs, const std::string& what);
 
     std::vector<HostCommand> m_commands;
     FILE* m_log;
@@ -117,4 +131,12 @@ class HostModel {
     uint64_t m_packetErrors = 0;
     uint64_t m_wordsToDevice = 0;
     uint64_t m_wordsFromDevice = 0;
+
+    // Record stream
+    FILE* m_records = nullptr;
+    bool m_recordOpen = false;
+    bool m_skipChunk = false;
+    std::vector<uint32_t> m_recordWords;
+    uint64_t m_recordsReceived = 0;
+    uint64_t m_recordErrors = 0;
 };

@@ -19,6 +19,7 @@
 #include "host_model.h"
 #include "json_value.h"
 #include "lvds_driver.h"
+#include "record_probe.h"
 #include "verilated.h"
 #ifdef TB_TRACE
 #include "verilated_fst_c.h"
@@ -42,7 +43,8 @@ void usage() {
     std::fprintf(stderr,
                  "usage: Vtb_top CASE_DIR [--fst FILE [--fst-start NS]]\n"
                  "  CASE_DIR holds case.json, lane_00.bits .. lane_15.bits and host.txt;\n"
-                 "  host.log, aligned.log, events.log and trace.log are written there.\n"
+                 "  host.log, aligned.log, events.log and trace.log are written there,\n"
+                 "  with records.log, trace_probe.log and raw.log for the record path.\n"
                  "  --fst needs a build with TB_TRACE=1.\n");
 }
 
@@ -191,6 +193,42 @@ struct PinClock {
     }
 };
 
+// ----------------------------------------------------------------------------
+// Trigger and resync pins
+// ----------------------------------------------------------------------------
+class PulsePin {
+  public:
+    static constexpr uint64_t NEVER = ~uint64_t(0);
+
+    PulsePin(const JsonValue& scenario, const char* key) {
+        if (!scenario.has(key)) return;
+        uint64_t previousEnd = 0;
+        for (const JsonValue& pulse : scenario[key].items) {
+            if (pulse.size() != 2) throw std::runtime_error(std::string("case.json: ") + key + " needs [start_ns, width_ns] pairs");
+            int64_t start = pulse[0].asInt();
+            int64_t width = pulse[1].asInt();
+            if (start <= 0 || width <= 0 || static_cast<uint64_t>(start) * FS_PER_NS <= previousEnd)
+                throw std::runtime_error(std::string("case.json: ") + key + " must be positive, in order and apart");
+            uint64_t startFs = static_cast<uint64_t>(start) * FS_PER_NS;
+            previousEnd = startFs + static_cast<uint64_t>(width) * FS_PER_NS;
+            m_edges.push_back(startFs);
+            m_edges.push_back(previousEnd);
+        }
+    }
+
+    uint64_t nextTime() const { return m_next < m_edges.size() ? m_edges[m_next] : NEVER; }
+
+    // Returns the pin level after every edge due at nowFs.
+    bool fire(uint64_t nowFs) {
+        while (m_next < m_edges.size() && m_edges[m_next] == nowFs) ++m_next;
+        return m_next % 2 == 1;
+    }
+
+  private:
+    std::vector<uint64_t> m_edges;
+    size_t m_next = 0;
+};
+
 DevicePins devicePins(const Vtb_top& top) {
     return DevicePins{top.usb_rd_n != 0, top.usb_wr_n != 0, top.usb_oe_n != 0,
                       top.usb_data__out,  top.usb_data__en, top.usb_be__out,
@@ -266,6 +304,15 @@ int run(const Options& options) {
     HostModel host(std::move(commands), hostLog, traceLog, seed, settings);
     ProbeLog probes(alignedLog, eventsLog, traceLog);
 
+    // record path
+    FILE* recordsLog = openLog(dir + "/records.log");
+    FILE* traceProbeLog = openLog(dir + "/trace_probe.log");
+    FILE* rawLog = openLog(dir + "/raw.log");
+    host.setRecordLog(recordsLog);
+    RecordProbe recordProbe(traceProbeLog, rawLog);
+    PulsePin trigPin(scenario, "trig_pulses");
+    PulsePin resyncPin(scenario, "resync_pulses");
+
     // model
     auto context = std::make_unique<VerilatedContext>();
     context->randReset(2);
@@ -305,7 +352,9 @@ int run(const Options& options) {
     context->time(0);
     top->eval();
     probes.first(*top);
+    recordProbe.first(*top);
     bool hostResetN = top->probe_host_rst_n;
+    bool sdramResetN = top->probe_sdram_rst_n;
 
     // event loop
     auto wallStart = std::chrono::steady_clock::now();
@@ -316,6 +365,7 @@ int run(const Options& options) {
         uint64_t next = std::min(refClock.nextTime, usbClock.nextTime);
         for (const GroupDriver& driver : drivers) next = std::min(next, driver.nextTime());
         if (top->eventsPending()) next = std::min(next, top->nextTimeSlot());
+        next = std::min({next, trigPin.nextTime(), resyncPin.nextTime()});
         if (next > endFs) break;
         now = next;
         context->time(now);
@@ -324,6 +374,9 @@ int run(const Options& options) {
             while (driver.nextTime() == now) driver.fire(dataPins, clockPins);
         top->grp_data_p = dataPins;
         top->grp_clk_p = clockPins;
+
+        if (trigPin.nextTime() == now) top->trig_in = trigPin.fire(now);
+        if (resyncPin.nextTime() == now) top->resync_in = resyncPin.fire(now);
 
         if (refClock.nextTime == now) {
             refClock.advance();
@@ -352,6 +405,9 @@ int run(const Options& options) {
         probes.afterEval(now, *top);
         if (hostResetN && !top->probe_host_rst_n) host.hostReset(now);
         hostResetN = top->probe_host_rst_n;
+        recordProbe.afterEval(now, *top);
+        if (sdramResetN && !top->probe_sdram_rst_n) host.recordReset(now, "sdram_reset");
+        sdramResetN = top->probe_sdram_rst_n;
 
         if (context->gotFinish() || context->gotError()) {
             std::fprintf(stderr, "harness: design stopped the simulation at %llu ns\n", ns(now));
@@ -363,6 +419,7 @@ int run(const Options& options) {
     // wrap up
     if (status == EXIT_DONE) now = endFs;
     host.finish(now);
+    recordProbe.finish(now);
     top->final();
 #ifdef TB_TRACE
     if (wave) wave->close();
@@ -371,6 +428,9 @@ int run(const Options& options) {
     std::fclose(alignedLog);
     std::fclose(eventsLog);
     std::fclose(traceLog);
+    std::fclose(recordsLog);
+    std::fclose(traceProbeLog);
+    std::fclose(rawLog);
 
     double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - wallStart).count();
     double simulatedUs = static_cast<double>(now) / 1e9;
@@ -382,6 +442,10 @@ int run(const Options& options) {
                  static_cast<unsigned long long>(probes.alignedLines()),
                  static_cast<unsigned long long>(host.wordsToDevice()),
                  static_cast<unsigned long long>(host.wordsFromDevice()));
+    std::fprintf(stderr, "harness: %llu records received, %llu trigger probes, %llu raw entries\n",
+                 static_cast<unsigned long long>(host.recordsReceived()),
+                 static_cast<unsigned long long>(recordProbe.triggers()),
+                 static_cast<unsigned long long>(recordProbe.rawLines()));
 
     FILE* speed = openLog(dir + "/harness.txt");
     std::fprintf(speed, "simulated_us %.3f\nwall_s %.3f\nevals %llu\n", simulatedUs, wall,

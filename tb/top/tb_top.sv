@@ -33,7 +33,26 @@ module tb_top (
   output logic              probe_core_rst_n,
   output logic              probe_host_rst_n,
   output logic              probe_snapshot,
-  output logic              probe_counter_clear
+  output logic              probe_counter_clear,
+
+  // Record path probes
+  output logic              probe_trace_present,
+  output logic              probe_sdram_rst_n,
+  output logic              probe_run,
+  output logic [2:0]        probe_trace_state,
+  output logic              probe_trace_raw,
+  output logic              probe_trace_busy,
+  output logic              probe_trigger_event,
+  output logic [31:0]       probe_trigger_number,
+  output logic              probe_slot_reserve,
+  output logic [1:0]        probe_slot_reserve_count,
+  output logic [9:0]        probe_slots_free,
+  output logic [63:0]       probe_cycles,
+  output logic              probe_record_built,
+  output logic              probe_resync_sync,
+  output logic              probe_trace_valid,
+  output logic [15:0]       probe_raw_pop,
+  output logic [15:0][35:0] probe_raw_word
 );
 
   // --------------------------------------------------------------------------
@@ -78,6 +97,51 @@ module tb_top (
     assign probe_aligned_word[lane] = dut.u_core.u_lane_path.aligned_word[lane];
     assign probe_lane_state[lane]   = dut.u_core.u_lane_path.lane_state[lane];
   end
+
+  // --------------------------------------------------------------------------
+  // Record path probes
+  // --------------------------------------------------------------------------
+  // The trace unit's ports are probed only in a build that has it, which
+  // build_sim.sh marks with TB_TRACE_UNIT.
+  assign probe_sdram_rst_n = dut.u_core.sdram_rst_n;
+  assign probe_run         = dut.u_core.u_lane_path.run;
+
+`ifdef TB_TRACE_UNIT
+  assign probe_trace_present      = 1'b1;
+  assign probe_trace_state        = dut.u_core.u_trace.trace_state;
+  assign probe_trace_raw          = dut.u_core.u_trace.trace_raw;
+  assign probe_trace_busy         = dut.u_core.u_trace.trace_busy;
+  assign probe_trigger_event      = dut.u_core.u_trace.trigger_event;
+  assign probe_trigger_number     = dut.u_core.u_trace.trigger_number;
+  assign probe_slot_reserve       = dut.u_core.u_trace.slot_reserve;
+  assign probe_slot_reserve_count = dut.u_core.u_trace.slot_reserve_count;
+  assign probe_slots_free         = dut.u_core.u_trace.slots_free;
+  assign probe_cycles             = dut.u_core.u_trace.cycles;
+  assign probe_record_built       = dut.u_core.u_trace.rec_valid && dut.u_core.u_trace.rec_ready &&
+                                    dut.u_core.u_trace.rec_last;
+  assign probe_resync_sync        = dut.u_core.u_trace.resync_sync;
+  assign probe_trace_valid        = dut.u_core.u_trace.aligned_valid;
+  assign probe_raw_pop            = dut.u_core.u_trace.raw_pop;
+  for (genvar lane = 0; lane < 16; lane++) begin : g_raw
+    assign probe_raw_word[lane] = dut.u_core.u_trace.raw_word[lane];
+  end
+`else
+  assign probe_trace_present      = 1'b0;
+  assign probe_trace_state        = '0;
+  assign probe_trace_raw          = 1'b0;
+  assign probe_trace_busy         = 1'b0;
+  assign probe_trigger_event      = 1'b0;
+  assign probe_trigger_number     = '0;
+  assign probe_slot_reserve       = 1'b0;
+  assign probe_slot_reserve_count = '0;
+  assign probe_slots_free         = '0;
+  assign probe_cycles             = '0;
+  assign probe_record_built       = 1'b0;
+  assign probe_resync_sync        = 1'b0;
+  assign probe_trace_valid        = 1'b0;
+  assign probe_raw_pop            = '0;
+  assign probe_raw_word           = '0;
+`endif
 
   // --------------------------------------------------------------------------
   // Join rule check
