@@ -17,6 +17,7 @@ from .constants import (
 from .lanepath import compare, lane_content, periodic_miss
 from .logs import LogError, parse_aligned_log, parse_events_log, parse_host_log
 from .patterns import Pattern
+from .trace_check import check_records
 from .traffic import GroupClock, LaneLayout
 
 WORD_NS = 130 / 4 / 1.2
@@ -631,7 +632,7 @@ class Checker:
     def check_reads(self):
         for expectation in self.expect["expectations"]:
             kind = expectation["kind"]
-            if kind == "counters":
+            if kind in ("counters", "trace_counters"):
                 continue
             entries = self.entries_of(expectation["cmd"]) if "cmd" in expectation else []
             reads = [entry for entry in entries if entry.kind == "rd"]
@@ -727,6 +728,7 @@ class Checker:
                 self.check_reads()
                 if self.aligned is not None:
                     self.check_counters()
+                check_records(self)
         except Exception as error:  # a crash is reported as a failed check
             self.results.record(False, "checker completed", "%s: %s" % (type(error).__name__, error))
         self.results.summary()

@@ -20,9 +20,14 @@
                         "lane", "at_us", "bit", "symbol", "bits", "count"}]
   skp_force             [{"lane", "at_us", "count", "symbols"}]
   host                  steps {"op", "at_us"}: configure, run, stop, snapshot, clear,
-                        status, pattern_length, write, read, wait, soft_reset
+                        status, pattern_length, write, read, wait, soft_reset, trace,
+                        trace_control, trigger, trace_status
+  trig_pulses           [{"at_us", "width_ns"}] pulses on trig_in [none]
+  resync_pulses         [{"at_us", "width_ns"}] pulses on resync_in [none]
   expect                {"latency_us", "eb_max_fill", "relock_us", "initial_us",
-                        "realign_us", "error_flags"}
+                        "realign_us", "error_flags", "records", "raw_records",
+                        "truncated_records", "rejected_triggers", "record_sources",
+                        "records_dropped", "tts_follows_trace"}
 """
 
 import argparse
@@ -50,7 +55,14 @@ def case_json(case):
         "lanes_enabled": case.lanes,
         "lane_bits": case.nbits,
         "model_version": MODEL_VERSION,
+        "trig_pulses": pulses_ns(case.scenario["trig_pulses"]),
+        "resync_pulses": pulses_ns(case.scenario["resync_pulses"]),
     }
+
+
+def pulses_ns(pulses):
+    return [[int(round(pulse["at_us"] * 1000)), int(pulse.get("width_ns", 100))]
+            for pulse in pulses]
 
 
 def expect_json(case):
@@ -73,6 +85,7 @@ def expect_json(case):
         "content_digests": [content.digest() for content in case.contents],
         "random_errors": random_errors,
         "targeted_errors": [error for error in case.errors if error["kind"] != "random"],
+        "trace_writes": case.program.trace_writes,
     }
 
 

@@ -4,9 +4,11 @@
 
 from .constants import (
     CONTROL_CLEAR, CONTROL_RUN, CONTROL_SNAPSHOT, ERROR_REFUSED, LANE_REG_COUNT,
-    REG_CONTROL, REG_ERROR_FLAGS, REG_LANE_ENABLE, REG_PATTERN_DATA,
-    REG_PATTERN_LENGTH, REG_PATTERN_SELECT, REG_PATTERN_TAGS, WORDS_PER_BLOCK,
-    lane_register,
+    REG_CONTROL, REG_ERROR_FLAGS, REG_LANE_ENABLE, REG_OS_MATCH_MASK, REG_OS_MATCH_VALUE,
+    REG_PATTERN_DATA, REG_PATTERN_LENGTH, REG_PATTERN_SELECT, REG_PATTERN_TAGS,
+    REG_POST_TRIGGER, REG_PRE_TRIGGER, REG_RAW_EVERY, REG_TRACE_CONTROL, REG_TRIGGER_ENABLE,
+    REG_TRIGGER_LANES, REG_TRIGGER_NUMBER, TRACE_ARM, TRACE_STREAM, TRACE_TRIGGER,
+    TRIGGER_SOURCES, WORDS_PER_BLOCK, lane_register,
 )
 
 # Estimated bridge and crossing costs, used only to place timed steps.
@@ -27,6 +29,8 @@ class HostProgram:
         self.time_ns = 0.0
         self.expectations = []
         self.control = 0
+        self.trace_control = 0
+        self.trace_writes = []
 
     def _add(self, text, cost_ns=0.0):
         self.lines.append(text)
@@ -145,6 +149,44 @@ class HostProgram:
             command = self.rd(lane_register(lane, 0), LANE_REG_COUNT)
             self.expect_other(kind="counters", cmd=command, count=LANE_REG_COUNT, lane=lane,
                               snapshot=snapshot_index)
+
+    # ------------------------------------------------------------------------
+    # Trace
+    # ------------------------------------------------------------------------
+    def trace_write(self, address, value):
+        command = self.wr(address, value)
+        self.trace_writes.append({"cmd": command, "addr": address, "value": value & 0xFFFFFFFF})
+        return command
+
+    def trace_configure(self, sources, lanes, pre, post, raw_every, os_value, os_mask):
+        enable = 0
+        for source in sources:
+            if source not in TRIGGER_SOURCES:
+                raise ValueError("unknown trigger source %r" % source)
+            enable |= 1 << TRIGGER_SOURCES.index(source)
+        if not 0 <= pre < 2048 or not 0 <= post < 2048 or not 0 <= raw_every < 256:
+            raise ValueError("trace window lengths are 11 bits and RAW_EVERY 8 bits")
+        self.mark("trace")
+        for address, value in ((REG_TRIGGER_ENABLE, enable), (REG_TRIGGER_LANES, lanes),
+                               (REG_PRE_TRIGGER, pre), (REG_POST_TRIGGER, post),
+                               (REG_RAW_EVERY, raw_every), (REG_OS_MATCH_VALUE, os_value),
+                               (REG_OS_MATCH_MASK, os_mask)):
+            self.trace_write(address, value)
+
+    def write_trace_control(self, arm=None, stream=None, trigger=False):
+        if arm is not None:
+            self.trace_control = (self.trace_control & ~TRACE_ARM) | (TRACE_ARM if arm else 0)
+        if stream is not None:
+            self.trace_control = ((self.trace_control & ~TRACE_STREAM)
+                                  | (TRACE_STREAM if stream else 0))
+        value = self.trace_control | (TRACE_TRIGGER if trigger else 0)
+        return self.trace_write(REG_TRACE_CONTROL, value)
+
+    def read_trace_counters(self, fixed):
+        """TRIGGER_NUMBER to TRACE_STATUS in one incrementing read."""
+        command = self.rd(REG_TRIGGER_NUMBER, 7)
+        self.expect_other(kind="trace_counters", cmd=command, fixed=fixed)
+        return command
 
     def pattern_length_write(self, value, current, refused):
         command = self.wr(REG_PATTERN_LENGTH, value)

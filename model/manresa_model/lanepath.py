@@ -82,14 +82,16 @@ def received_segments(clock, nbits):
     return [segment for segment in segments if segment]
 
 
-def lane_content(bits, layout, clock, nbits):
+def lane_content(bits, layout, clock, nbits, keep_skp=False):
+    """Words after SKP deletion, or with keep_skp every word the elastic
+    buffer receives, SKP words included with content -1."""
     result = LaneContent()
     for pieces in received_segments(clock, nbits):
-        _parse_segment(bits, layout, pieces, result)
+        _parse_segment(bits, layout, pieces, result, keep_skp)
     return result
 
 
-def _parse_segment(bits, layout, pieces, result):
+def _parse_segment(bits, layout, pieces, result, keep_skp=False):
     piece_map = PieceMap(pieces)
     if len(pieces) == 1:
         buffer = bits
@@ -131,9 +133,14 @@ def _parse_segment(bits, layout, pieces, result):
                                        % (layout.lane, tx, block.kind, block.length))
             if kind == "block":
                 block_index = index
-        if block.kind == KIND_SKP:
+        if block.kind == KIND_SKP and not keep_skp:
             continue
         for word_index, word in enumerate(block.words):
+            if block.kind == KIND_SKP:
+                result.words.append(word)
+                result.end_bits.append(to_tx(position + 2 + 32 * word_index + 31))
+                result.content.append(-1)
+                continue
             first = position + 2 + 32 * word_index
             last = first + 31
             content = -1

@@ -11,7 +11,7 @@ READ_KINDS = ("rd", "hammer_rd")
 WRITE_KINDS = ("wr", "wrfix")
 OTHER_KINDS = ("mark", "at", "wait", "end")
 OUTCOME_KINDS = ("timeout", "lost")
-FAULT_KINDS = ("unexpected", "unexpected_word", "bus_error")
+FAULT_KINDS = ("unexpected", "unexpected_word", "bus_error", "record_error")
 
 
 class LogError(Exception):

@@ -137,9 +137,14 @@ def pack(words):
 
 
 def aligned_record(outputs, trigger_number, trigger_source, trigger_index,
-                   timestamp, in_sync, enabled, pre_trigger, post_trigger):
-    """Words of an aligned record, payload capped at 1,800 output words."""
-    truncated = len(outputs) > ALIGNED_PAYLOAD_CAP
+                   timestamp, in_sync, enabled, pre_trigger, post_trigger, truncated=None):
+    """Words of an aligned record, payload capped at 1,800 output words.
+
+    truncated defaults to the payload cap being reached; a window carries the
+    flag when its post-trigger length was cut.
+    """
+    if truncated is None:
+        truncated = len(outputs) > ALIGNED_PAYLOAD_CAP
     outputs = outputs[:ALIGNED_PAYLOAD_CAP]
     payload = aligned_payload(outputs)
     header = header_words(TYPE_ALIGNED, trigger_number, trigger_source, truncated,
@@ -150,11 +155,11 @@ def aligned_record(outputs, trigger_number, trigger_source, trigger_index,
 
 
 def raw_record(entries, trigger_number, trigger_source, trigger_index,
-               timestamp, in_sync, enabled, pre_trigger, post_trigger):
+               timestamp, in_sync, enabled, pre_trigger, post_trigger, truncated=False):
     if len(entries) > RAW_ENTRY_CAP:
         raise ValueError("a raw window holds at most 2,048 entries")
     payload = raw_payload(entries)
-    header = header_words(TYPE_RAW, trigger_number, trigger_source, False,
+    header = header_words(TYPE_RAW, trigger_number, trigger_source, truncated,
                           trigger_index, timestamp, in_sync, enabled, len(payload),
                           pre_trigger, post_trigger)
     body = header + payload

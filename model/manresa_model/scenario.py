@@ -7,7 +7,8 @@ import random
 from bisect import bisect_left
 
 from .constants import (
-    BLOCK_BITS, EB_FILL_LIMIT, FS_PER_NS, FS_PER_US, HANDSHAKE_OUT_OF_SYNC, HANDSHAKE_READY,
+    BLOCK_BITS, EB_FILL_LIMIT, FS_PER_NS, FS_PER_US, HANDSHAKE_BUSY, HANDSHAKE_ERROR,
+    HANDSHAKE_OUT_OF_SYNC, HANDSHAKE_READY, HANDSHAKE_WARNING,
     ID_VALUE, LANES_PER_GROUP, NUM_GROUPS, NUM_LANES, PATTERN_LENGTH_RESET,
     REG_ALIGN_STATUS, REG_CONTROL, REG_ERROR_FLAGS, REG_GROUP_STATUS,
     REG_HANDSHAKE, REG_ID, REG_LANE_ENABLE, REG_LANE_IN_SYNC, REG_PATTERN_LENGTH,
@@ -36,6 +37,8 @@ DEFAULTS = {
     "skp_force": [],
     "host": [],
     "expect": {},
+    "trig_pulses": [],
+    "resync_pulses": [],
 }
 EXPECT_DEFAULTS = {
     "latency_us": [0.0, 3.3],
@@ -44,7 +47,15 @@ EXPECT_DEFAULTS = {
     "initial_us": 100.0,
     "realign_us": 60.0,
     "error_flags": 0,
+    "records": None,
+    "raw_records": None,
+    "truncated_records": None,
+    "rejected_triggers": None,
+    "record_sources": None,
+    "records_dropped": 0,
+    "tts_follows_trace": True,
 }
+PULSE_MIN_NS = 60
 KNOWN_KEYS = set(DEFAULTS) | {"name", "seed", "pattern_length", "lanes", "sim_end_us",
                               "groups", "start_block", "description"}
 REJOIN_SETTLE_US = 20.0
@@ -71,6 +82,15 @@ def load_scenario(path):
     if len(merged["groups"]) != NUM_GROUPS:
         raise ValueError("scenario needs four groups")
     check_length(merged["pattern_length"])
+    for key in ("trig_pulses", "resync_pulses"):
+        previous_end = 0.0
+        for pulse in merged[key]:
+            start = pulse["at_us"] * 1000.0
+            width = pulse.get("width_ns", 100)
+            if width < PULSE_MIN_NS or start - previous_end < PULSE_MIN_NS:
+                raise ValueError("%s: pulses stay high and low for at least %d ns"
+                                 % (key, PULSE_MIN_NS))
+            previous_end = start + width
     return merged
 
 
@@ -392,10 +412,28 @@ def _compile_host(case):
             program.wait(step["us"] * 1000)
         elif op == "soft_reset":
             open_all.extend(_soft_reset(case, step, registers))
+        elif op == "trace":
+            trigger_lanes = _lane_mask(step.get("lanes"), 0xFFFF)
+            program.trace_configure(step.get("sources", []), trigger_lanes,
+                                    step.get("pre", 64), step.get("post", 64),
+                                    step.get("raw_every", 0),
+                                    _os_value(case, step.get("os_value", "0"), trigger_lanes),
+                                    int(str(step.get("os_mask", "0")), 16))
+            if "arm" in step or "stream" in step:
+                program.write_trace_control(arm=step.get("arm"), stream=step.get("stream"))
+        elif op == "trace_control":
+            program.write_trace_control(arm=step.get("arm"), stream=step.get("stream"))
+        elif op == "trigger":
+            program.write_trace_control(trigger=True)
+        elif op == "trace_status":
+            fixed = {name: int(str(value), 16) for name, value in step.get("expect", {}).items()}
+            program.read_trace_counters(fixed)
         else:
             raise ValueError("unknown host step %r" % op)
 
     program.mark("final")
+    if program.trace_writes:
+        program.read_trace_counters({"RECORDS_DROP": scenario["expect"]["records_dropped"]})
     command = program.rd(REG_CONTROL)
     program.expect(command, "CONTROL at the end", program.control, mask=0x1)
     command = program.rd(REG_LANE_ENABLE)
@@ -421,6 +459,27 @@ def _compile_host(case):
                          % (program.time_ns / 1000))
 
 
+def _os_value(case, value, trigger_lanes):
+    """An OS_MATCH_VALUE, or with "auto" the first word of the first ordered-set
+    block of the lowest trigger lane's pattern."""
+    if value != "auto":
+        return int(str(value), 16)
+    lane = (trigger_lanes & -trigger_lanes).bit_length() - 1
+    pattern = case.patterns[lane]
+    blocks = [block for block, is_os in enumerate(pattern.os_flags) if is_os]
+    if not blocks:
+        raise ValueError("os_value auto needs os_blocks in the pattern")
+    return pattern.words[blocks[0] * WORDS_PER_BLOCK]
+
+
+def _lane_mask(lanes, default):
+    if lanes is None:
+        return default
+    if isinstance(lanes, str):
+        return int(lanes, 16)
+    return sum(1 << lane for lane in lanes)
+
+
 def _status_reads(case, step):
     program = case.program
     command = program.rd(REG_LANE_IN_SYNC)
@@ -431,8 +490,9 @@ def _status_reads(case, step):
     command = program.rd(REG_HANDSHAKE)
     handshake = step.get("handshake")
     if handshake:
-        code, state = {"READY": HANDSHAKE_READY,
-                       "OUT_OF_SYNC": HANDSHAKE_OUT_OF_SYNC}[handshake]
+        code, state = {"READY": HANDSHAKE_READY, "WARNING": HANDSHAKE_WARNING,
+                       "BUSY": HANDSHAKE_BUSY, "OUT_OF_SYNC": HANDSHAKE_OUT_OF_SYNC,
+                       "ERROR": HANDSHAKE_ERROR}[handshake]
         program.expect(command, "HANDSHAKE %s" % handshake, code | state << 4, mask=0x7F)
     program.rd(REG_GROUP_STATUS)
 

@@ -388,6 +388,12 @@ class FakeHarness:
         with open(os.path.join(self.directory, "events.log"), "w") as handle:
             handle.write("\n".join("%.0f %s" % event for event in events) + "\n")
 
+        # No trace unit here, so the record path logs are those of a build without it.
+        with open(os.path.join(self.directory, "trace_probe.log"), "w") as handle:
+            handle.write("0 PROBE trace 0\n0 TRACE 0 0 0\n")
+        for name in ("records.log", "raw.log"):
+            open(os.path.join(self.directory, name), "w").close()
+
     def in_sync_mask(self, time):
         mask = 0
         for number, lane in self.state.items():

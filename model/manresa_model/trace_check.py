@@ -1,0 +1,869 @@
+# ============================================================================
+# trace_check.py : records at the bridge pins against the model
+# ============================================================================
+
+from bisect import bisect_left, bisect_right
+
+from .constants import (
+    DATA_MASK, NUM_LANES, REG_OS_MATCH_MASK, REG_OS_MATCH_VALUE, REG_POST_TRIGGER,
+    REG_PRE_TRIGGER, REG_RAW_EVERY, REG_TRIGGER_ENABLE, REG_TRIGGER_LANES, TAG_BLOCK_START,
+    TAG_HDR_ERR, TAG_OS, TAG_SKP, TRIGGER_LANES_RESET, TRIGGER_SOURCES, PRE_TRIGGER_RESET,
+    POST_TRIGGER_RESET, group_of,
+)
+from .lanepath import compare, lane_content
+from .logs import LogError
+from .record_logs import parse_probe_log, parse_raw_log, parse_records_log
+from . import records as rec
+
+CORE_NS = 20.0
+STATE_IDLE, STATE_REFILL, STATE_ARMED, STATE_POST, STATE_DRAIN = range(5)
+BUSY_STATES = (STATE_REFILL, STATE_POST, STATE_DRAIN)
+ALIGNED_PRE_LIMIT = rec.ALIGNED_PAYLOAD_CAP - 1
+RAW_PRE_LIMIT = rec.RAW_ENTRY_CAP - 1
+WORD_SOURCES = (rec.SOURCE_MISMATCH, rec.SOURCE_ORDERED_SET)
+SOURCE_NAMES = {index + 1: name for index, name in enumerate(TRIGGER_SOURCES)}
+
+# Bounds on what the RTL pipeline may add; none of them is set by the traffic.
+EVENT_SLACK_NS = 3 * CORE_NS
+ENTRY_LINES_AFTER_EVENT = 3
+WORD_TO_EVENT_NS = (-EVENT_SLACK_NS, 10 * CORE_NS)
+PIN_TO_EVENT_NS = (0.0, 10 * CORE_NS)
+LEAVE_TO_EVENT_NS = (-5 * CORE_NS, 10 * CORE_NS)
+COMMAND_TO_EVENT_NS = 2500.0
+TIMESTAMP_OFFSET_LIMIT = 4
+RAW_INDEX_LIMIT = 3
+RESYNC_INDEX_LIMIT = 3
+TTS_SLACK_NS = 10 * CORE_NS
+READ_WINDOW_NS = 2500.0
+RAW_POP_MAX_NS = 4000.0
+IN_SYNC_SETTLE_NS = 2000.0
+STATE_IN_SYNC = 6
+
+TTS_READY, TTS_WARNING, TTS_BUSY, TTS_OUT_OF_SYNC, TTS_ERROR = 0b1000, 0b0001, 0b0100, 0b0010, 0b1100
+TTS_AT_LEAST_BUSY = (TTS_BUSY, TTS_OUT_OF_SYNC, TTS_ERROR, 0)
+
+CONFIG_REGISTERS = {REG_TRIGGER_ENABLE: "enable", REG_TRIGGER_LANES: "lanes",
+                    REG_PRE_TRIGGER: "pre", REG_POST_TRIGGER: "post", REG_RAW_EVERY: "raw_every",
+                    REG_OS_MATCH_VALUE: "os_value", REG_OS_MATCH_MASK: "os_mask"}
+CONFIG_DEFAULTS = {"enable": 0, "lanes": TRIGGER_LANES_RESET, "pre": PRE_TRIGGER_RESET,
+                   "post": POST_TRIGGER_RESET, "raw_every": 0, "os_value": 0, "os_mask": 0}
+CONFIG_MASKS = {"enable": 0x1F, "lanes": 0xFFFF, "pre": 0x7FF, "post": 0x7FF, "raw_every": 0xFF,
+                "os_value": 0xFFFFFFFF, "os_mask": 0xFFFFFFFF}
+HEADER_FIELDS = ("type word", "trigger number", "source and truncation", "trigger entry index",
+                 "timestamp low", "timestamp high", "lanes", "payload length", "P", "Q'",
+                 "extension", "extension")
+COUNTER_NAMES = ("TRIGGER_NUMBER", "TRIGGERS_REJ", "RECORDS_BUILT", "RECORDS_READ",
+                 "SLOTS_IN_USE", "RECORDS_DROP", "TRACE_STATUS")
+
+
+def check_records(checker):
+    RecordCheck(checker).run()
+
+
+class Window:
+    """One accepted trigger and what the checker knows of its window."""
+
+    def __init__(self, event, ordinal, accepted_count):
+        self.event = event
+        self.number = ordinal
+        self.accepted_count = accepted_count
+        self.refill = None
+        self.armed = None
+        self.raw = False
+        self.config = None
+        self.record = None
+        self.dropped = False
+
+
+class RecordCheck:
+    def __init__(self, checker):
+        self.checker = checker
+        self.results = checker.results
+        self.expect = checker.expect
+        self.params = checker.params
+        self.writes = self.expect.get("trace_writes", [])
+        self.timestamp_offsets = {}
+
+    def record(self, ok, name, detail=""):
+        return self.results.record(ok, name, detail)
+
+    # ------------------------------------------------------------------------
+    # Inputs
+    # ------------------------------------------------------------------------
+    def load(self):
+        checker = self.checker
+        self.stream = self.probe = self.raw = None
+        for name, parser, attribute in (("records.log", parse_records_log, "stream"),
+                                        ("trace_probe.log", parse_probe_log, "probe"),
+                                        ("raw.log", parse_raw_log, "raw")):
+            try:
+                setattr(self, attribute, parser(checker.path(name)))
+            except LogError as error:
+                self.record(False, "%s readable" % name, str(error))
+        return self.stream is not None and self.probe is not None and self.raw is not None
+
+    def run(self):
+        if not self.load():
+            return
+        if not self.writes:
+            self.record(not self.stream.records and not self.stream.discarded
+                        and not self.probe.triggers,
+                        "no records or triggers without a trace configuration",
+                        "%d records, %d triggers" % (len(self.stream.records),
+                                                     len(self.probe.triggers)))
+            return
+        self.record(self.probe.present, "trace unit probed in this build",
+                    "" if self.probe.present else "the simulator was built without the trace unit")
+        self.prepare()
+        self.build_windows()
+        self.match_records()
+        for index, window in enumerate(self.windows):
+            if window.record is not None:
+                self.check_record(index, window)
+        self.check_counts()
+        self.check_stream()
+        if self.params.get("tts_follows_trace", True):
+            self.check_tts()
+        self.check_counter_reads()
+
+    # ------------------------------------------------------------------------
+    # Timelines
+    # ------------------------------------------------------------------------
+    def prepare(self):
+        probe = self.probe
+        self.core_resets = [time for time, value in probe.resets["core"] if value]
+        self.sdram_resets = [time for time, value in probe.resets["sdram"] if value]
+        self.resync_rises = [time for time, value in probe.resync if value]
+        self.run_rises = [time for time, value in probe.run if value]
+        self.trace_times = [time for time, _, _, _ in probe.trace]
+        self.slot_times = [time for time, _ in probe.slots]
+        self.line_times = ([line.time for line in self.checker.aligned]
+                           if self.checker.aligned is not None else [])
+        self.config_writes = []
+        for write in self.writes:
+            time = self.checker.command_time(write["cmd"]) if self.checker.host else None
+            if time is not None:
+                self.config_writes.append((time, write["addr"], write["value"]))
+        self.config_writes.sort()
+
+        anchors = [(trigger.time, trigger.cycles) for trigger in probe.triggers]
+        anchors += [(line.time, line.cycles) for line in self.raw[::64]]
+        anchors.sort()
+        self.anchor_times = [time for time, _ in anchors]
+        self.anchors = anchors
+
+    def trace_at(self, time):
+        """State, raw and busy in effect just before an edge at time."""
+        index = bisect_left(self.trace_times, time) - 1
+        if index < 0:
+            return STATE_IDLE, 0, 0
+        return self.probe.trace[index][1:]
+
+    def slots_at(self, time):
+        index = bisect_left(self.slot_times, time) - 1
+        return self.probe.slots[index][1] if index >= 0 else 0
+
+    def config_at(self, time):
+        resets = [reset for reset in self.core_resets if reset <= time]
+        since = resets[-1] if resets else -1.0
+        config = dict(CONFIG_DEFAULTS)
+        for write_time, address, value in self.config_writes:
+            if since < write_time <= time and address in CONFIG_REGISTERS:
+                name = CONFIG_REGISTERS[address]
+                config[name] = value & CONFIG_MASKS[name]
+        return config
+
+    def cycles_at(self, time):
+        if not self.anchors:
+            return None
+        index = bisect_left(self.anchor_times, time)
+        candidates = [self.anchors[i] for i in (index - 1, index) if 0 <= i < len(self.anchors)]
+        anchor_time, anchor_cycles = min(candidates, key=lambda anchor: abs(anchor[0] - time))
+        return anchor_cycles + int(round((time - anchor_time) / CORE_NS))
+
+    def restart_before(self, time):
+        """Last restart of numbering before time and whether it was a resync."""
+        points = [(reset, False) for reset in self.core_resets if reset < time]
+        points += [(rise, True) for rise in self.resync_rises if rise < time]
+        return max(points) if points else (-1.0, False)
+
+    def output_base(self, time):
+        """Aligned line index of output word 0 in effect at time."""
+        points = [rise for rise in self.run_rises if rise < time]
+        points += [point for point in self.core_resets + self.resync_rises if point < time]
+        start = max(points) if points else -1.0
+        resync = bool(self.resync_rises) and start in self.resync_rises
+        return bisect_right(self.line_times, start), resync
+
+    # ------------------------------------------------------------------------
+    # Triggers and windows
+    # ------------------------------------------------------------------------
+    def build_windows(self):
+        probe = self.probe
+        self.windows = []
+        self.rejected = []
+        ordinal = 0
+        accepted_count = 0
+        epoch_start = -1.0
+        resets_seen = 0
+        previous_number = None
+        orphans = []
+        gaps = []
+        for trigger in probe.triggers:
+            if not trigger.event:
+                orphans.append(trigger.time)
+                continue
+            start, _ = self.restart_before(trigger.time)
+            if start != epoch_start:
+                epoch_start = start
+                ordinal = 0
+                previous_number = None
+            # RAW_EVERY counts accepted triggers from the last core reset.
+            resets = bisect_left(self.core_resets, trigger.time)
+            if resets != resets_seen:
+                resets_seen = resets
+                accepted_count = 0
+            ordinal += 1
+            if previous_number is not None and trigger.number != (previous_number + 1) & 0xFFFFFFFF:
+                gaps.append(trigger.time)
+            previous_number = trigger.number
+            state, raw, _ = self.trace_at(trigger.time)
+            if trigger.accepted:
+                accepted_count += 1
+                window = Window(trigger, ordinal, accepted_count)
+                window.state = state
+                window.raw = bool(raw)
+                self._locate_window(window)
+                self.windows.append(window)
+            else:
+                self.rejected.append((trigger, state, raw))
+        self.record(not orphans, "every slot reservation comes with a trigger",
+                    "reservations without a trigger at %s ns" % orphans[:3] if orphans else
+                    "%d triggers, %d accepted" % (len(self.windows) + len(self.rejected),
+                                                  len(self.windows)))
+        self.record(not gaps, "TRIGGER_NUMBER steps by one per trigger",
+                    "jumps at %s ns" % gaps[:3] if gaps else "")
+
+        wrong_state = [window.event.time for window in self.windows if window.state != STATE_ARMED]
+        self.record(not wrong_state, "triggers accepted only in ARMED",
+                    "accepted outside ARMED at %s ns" % wrong_state[:3] if wrong_state else "")
+        refused = []
+        for trigger, state, raw in self.rejected:
+            if state == STATE_ARMED and self.slots_at(trigger.time) >= self.slots_needed(
+                    bool(raw), self.config_at(trigger.time)):
+                refused.append(trigger.time)
+        self.record(not refused, "triggers rejected only while busy or short of slots",
+                    "rejected in ARMED with free slots at %s ns" % refused[:3] if refused else
+                    "%d rejected" % len(self.rejected))
+
+        wrong_source = []
+        for window in self.windows:
+            every = window.config["raw_every"]
+            predicted = bool(every) and window.accepted_count % every == 0
+            if predicted != window.raw:
+                wrong_source.append("trigger %d %s, expected %s"
+                                    % (window.number, "raw" if window.raw else "aligned",
+                                       "raw" if predicted else "aligned"))
+        self.record(not wrong_source, "raw windows on every RAW_EVERY-th accepted trigger",
+                    "; ".join(wrong_source[:3]) if wrong_source else
+                    "%d raw of %d" % (sum(window.raw for window in self.windows),
+                                      len(self.windows)))
+
+    @staticmethod
+    def _reset_between(resets, start, end):
+        return any(start < reset < end for reset in resets)
+
+    def _locate_window(self, window):
+        time = window.event.time
+        refill = armed = None
+        for change_time, state, _, _ in self.probe.trace:
+            if change_time >= time:
+                break
+            if state == STATE_REFILL:
+                refill = change_time
+                armed = None
+            elif state == STATE_ARMED:
+                armed = change_time
+        window.refill = refill
+        window.armed = armed
+        window.config = self.config_at(refill if refill is not None else time)
+        window.rejected_armed = sum(1 for trigger, state, _ in self.rejected
+                                    if state == STATE_ARMED and armed is not None
+                                    and armed < trigger.time < time)
+
+    def window_lengths(self, raw, config):
+        cap = rec.RAW_ENTRY_CAP if raw else rec.ALIGNED_PAYLOAD_CAP
+        pre = min(config["pre"], cap - 1)
+        post = min(config["post"], cap - 1 - pre)
+        return pre, post, post < config["post"]
+
+    def slots_needed(self, raw, config):
+        if not raw:
+            return 1
+        pre, post, _ = self.window_lengths(True, config)
+        words = rec.HEADER_WORDS + rec.RAW_WORDS_PER_ENTRY * (pre + 1 + post) + rec.TRAILER_WORDS
+        return -(-words // rec.SLOT_WORDS)
+
+    # ------------------------------------------------------------------------
+    # Records against windows
+    # ------------------------------------------------------------------------
+    def match_records(self):
+        records = self.stream.records
+        position = 0
+        self.unmatched = []
+        end = max(self.probe.last_time, self.checker.log_end())
+        for window in self.windows:
+            while position < len(records) and records[position].time < window.event.time:
+                self.unmatched.append(records[position])
+                position += 1
+            candidate = records[position] if position < len(records) else None
+            until = candidate.time if candidate is not None else end
+            reset = (self._reset_between(self.core_resets, window.event.time, until)
+                     or self._reset_between(self.sdram_resets, window.event.time, until))
+            if candidate is not None and (not reset or (len(candidate.words) > 1
+                                                        and candidate.words[1] == window.number)):
+                window.record = candidate
+                position += 1
+            elif reset:
+                window.dropped = True
+        self.unmatched.extend(records[position:])
+
+    def check_record(self, index, window):
+        record = window.record
+        name = "record %d (trigger %d, %s)" % (index, window.number,
+                                                "raw" if window.raw else "aligned")
+        data = rec.pack(record.words)
+        try:
+            parsed = rec.parse_record(data)
+        except ValueError as error:
+            self.record(False, "%s framing and CRC" % name, str(error))
+            return
+        self.record(True, "%s framing and CRC" % name,
+                    "%d words, CRC %08x" % (len(record.words), record.words[-1]))
+
+        problems = []
+        if parsed["version"] != rec.FORMAT_VERSION:
+            problems.append("version %d" % parsed["version"])
+        expected_type = rec.TYPE_RAW if window.raw else rec.TYPE_ALIGNED
+        if parsed["type"] != expected_type:
+            problems.append("type %d, expected %d" % (parsed["type"], expected_type))
+        if parsed["trigger_number"] != window.number:
+            problems.append("trigger number %d, expected %d" % (parsed["trigger_number"],
+                                                                window.number))
+        source = parsed["trigger_source"]
+        enabled = window.config["enable"]
+        if not 1 <= source <= 5 or not enabled >> (source - 1) & 1:
+            problems.append("source %d not enabled (TRIGGER_ENABLE %02x)" % (source, enabled))
+        pre, post, truncated = self.window_lengths(window.raw, window.config)
+        if (parsed["pre_trigger"], parsed["post_trigger"]) != (pre, post):
+            problems.append("P %d Q' %d, expected %d and %d" % (parsed["pre_trigger"],
+                                                                parsed["post_trigger"], pre, post))
+        if parsed["truncated"] != truncated:
+            problems.append("truncation flag %d, expected %d" % (parsed["truncated"], truncated))
+        lanes = sum(1 << lane for lane in self.checker.lanes)
+        if parsed["enabled"] != lanes:
+            problems.append("lanes enabled %04x, expected %04x" % (parsed["enabled"], lanes))
+        self.record(not problems, "%s header" % name,
+                    "; ".join(problems) if problems else
+                    "source %s, P %d, Q' %d%s" % (SOURCE_NAMES.get(source, source), pre, post,
+                                                  ", truncated" if truncated else ""))
+
+        if window.raw:
+            predicted, notes = self.predict_raw(window, parsed, name)
+        else:
+            predicted, notes = self.predict_aligned(window, parsed, name)
+        if predicted is None:
+            self.record(False, "%s matches the model byte for byte" % name, notes)
+            return
+        self.compare(name, predicted, record.words, window.raw, notes)
+
+    def compare(self, name, predicted, words, raw, notes):
+        if predicted == words:
+            self.record(True, "%s matches the model byte for byte" % name,
+                        "%d words, CRC %08x%s" % (len(words), words[-1],
+                                                  ", " + notes if notes else ""))
+            return
+        self.record(False, "%s matches the model byte for byte" % name,
+                    self.describe_difference(predicted, words, raw))
+
+    @staticmethod
+    def describe_difference(predicted, words, raw):
+        if len(predicted) != len(words):
+            return "%d words, model %d" % (len(words), len(predicted))
+        differ = [index for index, (a, b) in enumerate(zip(predicted, words)) if a != b]
+        first = differ[0]
+        if first < rec.HEADER_WORDS:
+            where = "header word %d (%s)" % (first, HEADER_FIELDS[first])
+        elif first == len(words) - 1:
+            where = "CRC"
+        else:
+            size = rec.RAW_WORDS_PER_ENTRY if raw else rec.ALIGNED_WORDS_PER_OUTPUT
+            entry, offset = divmod(first - rec.HEADER_WORDS, size)
+            part = ("lane %d" % offset if offset < NUM_LANES else
+                    ("tags", "mismatch and cycle data" if not raw else "SKP and HDR_ERR",
+                     "pop and cycle data", "zero word")[offset - NUM_LANES])
+            where = "entry %d %s" % (entry, part)
+        return "%d words differ, first %s: %08x, model %08x" % (len(differ), where,
+                                                               words[first], predicted[first])
+
+    # ------------------------------------------------------------------------
+    # Aligned prediction
+    # ------------------------------------------------------------------------
+    def model_word(self, lane, index):
+        matched = self.checker.matched[lane][index]
+        if matched >= 0:
+            return self.checker.contents[lane].words[matched], True
+        return self.checker.aligned[index].words[lane], False
+
+    def line_lanes(self, index):
+        """Model words and mismatch bits of one output word, zero for lanes not in sync."""
+        line = self.checker.aligned[index]
+        words = [0] * NUM_LANES
+        mismatch = 0
+        unverified = 0
+        for lane in range(NUM_LANES):
+            if not line.mask >> lane & 1:
+                continue
+            word, verified = self.model_word(lane, index)
+            unverified += not verified
+            words[lane] = word
+            if compare(word, self.checker.patterns[lane].word36(line.gen))[1]:
+                mismatch |= 1 << lane
+        return words, mismatch, unverified
+
+    def qualifies(self, index, config):
+        """Word-trigger source that the output word fires, lowest code first."""
+        line = self.checker.aligned[index]
+        selected = line.mask & config["lanes"]
+        if not selected:
+            return None
+        words, mismatch, _ = self.line_lanes(index)
+        if config["enable"] >> 2 & 1 and mismatch & selected:
+            return rec.SOURCE_MISMATCH
+        if config["enable"] >> 4 & 1:
+            for lane in range(NUM_LANES):
+                word = words[lane]
+                if (selected >> lane & 1 and word & TAG_BLOCK_START and word & TAG_OS
+                        and not (word ^ config["os_value"]) & config["os_mask"] & DATA_MASK):
+                    return rec.SOURCE_ORDERED_SET
+        return None
+
+    def first_word_trigger(self, window):
+        """Output word of the first word trigger after the window was armed."""
+        config = window.config
+        if not config["enable"] & 0b10100 or window.armed is None:
+            return None
+        skip = window.rejected_armed
+        for index in range(bisect_right(self.line_times, window.armed), len(self.line_times)):
+            if self.qualifies(index, config) is not None:
+                if skip == 0:
+                    return index
+                skip -= 1
+        return None
+
+    def predict_aligned(self, window, parsed, name):
+        checker = self.checker
+        if checker.aligned is None or not hasattr(checker, "matched"):
+            return None, "aligned.log not available"
+        lines = checker.aligned
+        config = window.config
+        pre, post, truncated = self.window_lengths(False, config)
+        source = parsed["trigger_source"]
+        event = window.event
+        base, after_resync = self.output_base(event.time)
+        word_line = self.first_word_trigger(window)
+
+        if source in WORD_SOURCES:
+            trigger_line = word_line
+            if trigger_line is None:
+                return None, "no output word fires a %s trigger after ARMED" % SOURCE_NAMES[source]
+            predicted_source = self.qualifies(trigger_line, config)
+            delay = event.time - lines[trigger_line].time
+            self.record(predicted_source == source
+                        and WORD_TO_EVENT_NS[0] <= delay <= WORD_TO_EVENT_NS[1],
+                        "%s trigger word" % name,
+                        "output word at %.0f ns, source %s, trigger seen %.0f ns later"
+                        % (lines[trigger_line].time, SOURCE_NAMES.get(predicted_source), delay))
+            index = trigger_line - base
+            tolerance = RESYNC_INDEX_LIMIT if after_resync else 0
+            if abs(parsed["trigger_index"] - index) > tolerance:
+                return None, ("trigger entry index %d, model %d" % (parsed["trigger_index"], index))
+            index = parsed["trigger_index"]
+        else:
+            index = parsed["trigger_index"]
+            trigger_line = base + index
+            if not 0 <= trigger_line < len(lines):
+                return None, "trigger entry index %d outside the output words" % index
+            self.check_asynchronous(window, source, lines[trigger_line].time, name)
+            if word_line is not None and word_line < trigger_line - ENTRY_LINES_AFTER_EVENT:
+                return None, ("a %s trigger at %.0f ns comes before the %s trigger entry"
+                              % (SOURCE_NAMES[self.qualifies(word_line, config)],
+                                 lines[word_line].time, SOURCE_NAMES.get(source, source)))
+
+        first, last = trigger_line - pre, trigger_line + post
+        if first < 0 or last >= len(lines):
+            return None, "window of output words %d..%d outside aligned.log" % (first, last)
+        fresh = window.refill is None or lines[first].time > window.refill
+        self.record(fresh, "%s window holds only fresh entries" % name,
+                    "first entry %.0f ns, refill from %s ns" % (lines[first].time, window.refill))
+
+        outputs = []
+        unverified = 0
+        for line_index in range(first, last + 1):
+            words, mismatch, missing = self.line_lanes(line_index)
+            unverified += missing
+            outputs.append(rec.OutputWord(words, mismatch, trigger=line_index == trigger_line))
+        timestamp = parsed["timestamp"]
+        self.check_timestamp("aligned", timestamp, lines[trigger_line].time, name)
+        lanes = sum(1 << lane for lane in checker.lanes)
+        words = rec.aligned_record(outputs, window.number, source, index, timestamp,
+                                   lines[trigger_line].mask, lanes, pre, post, truncated)
+        notes = "%d lane words not matched to the model" % unverified if unverified else ""
+        return words, notes
+
+    def check_asynchronous(self, window, source, entry_time, name):
+        """Trigger entry of an external, register or out-of-sync trigger."""
+        event = window.event
+        after = [time for time in self.line_times[bisect_left(self.line_times,
+                                                               event.time - EVENT_SLACK_NS):]
+                 if time < entry_time]
+        ok = entry_time >= event.time - EVENT_SLACK_NS and len(after) <= ENTRY_LINES_AFTER_EVENT
+        detail = "entry at %.0f ns, trigger seen at %.0f ns" % (entry_time, event.time)
+        if source == rec.SOURCE_EXTERNAL:
+            rises = [time for time, value in self.probe.pins["trig"]
+                     if value and time <= event.time]
+            delay = event.time - rises[-1] if rises else None
+            ok = ok and delay is not None and PIN_TO_EVENT_NS[0] <= delay <= PIN_TO_EVENT_NS[1]
+            detail += ", %s ns after the trig_in edge" % ("%.0f" % delay if rises else "no edge")
+        elif source == rec.SOURCE_REGISTER:
+            times = [self.checker.command_time(write["cmd"]) for write in self.writes
+                     if write["addr"] == 0x20 and write["value"] & 4]
+            near = [time for time in times if time is not None
+                    and time - COMMAND_TO_EVENT_NS <= event.time <= time + EVENT_SLACK_NS]
+            ok = ok and bool(near)
+            detail += ", %s" % ("within the TRIGGER write" if near else "no TRIGGER write near")
+        elif source == rec.SOURCE_OUT_OF_SYNC:
+            leaves = []
+            for lane in self.checker.lanes:
+                if not window.config["lanes"] >> lane & 1:
+                    continue
+                previous = 0
+                for time, state in self.checker.events.lane[lane]:
+                    if previous == STATE_IN_SYNC and state != STATE_IN_SYNC:
+                        leaves.append(time)
+                    previous = state
+            delays = [event.time - time for time in leaves
+                      if LEAVE_TO_EVENT_NS[0] <= event.time - time <= LEAVE_TO_EVENT_NS[1]]
+            ok = ok and bool(delays)
+            detail += ", %s" % ("%.0f ns after a lane left IN_SYNC" % min(delays) if delays
+                                else "no selected lane left IN_SYNC just before")
+        self.record(ok, "%s trigger entry" % name, detail)
+
+    def check_timestamp(self, kind, timestamp, entry_time, name):
+        cycles = self.cycles_at(entry_time)
+        if cycles is None:
+            self.record(False, "%s timestamp" % name, "no cycle counter samples")
+            return
+        offset = timestamp - cycles
+        first = self.timestamp_offsets.setdefault(kind, offset)
+        self.record(abs(offset) <= TIMESTAMP_OFFSET_LIMIT and offset == first,
+                    "%s timestamp" % name,
+                    "%d cycles from the counter at the entry, first %s record %d"
+                    % (offset, kind, first))
+
+    # ------------------------------------------------------------------------
+    # Raw prediction
+    # ------------------------------------------------------------------------
+    @staticmethod
+    def raw_entry_words(line, trigger):
+        flags = (rec.CYCLE_TRIGGER if trigger else 0) | (rec.CYCLE_VALID if line.valid else 0)
+        return rec.raw_payload([rec.RawEntry(line.words, line.pop, flags)])
+
+    def predict_raw(self, window, parsed, name):
+        raw = self.raw
+        pre, post, truncated = self.window_lengths(True, window.config)
+        payload = parsed["payload"]
+        size = rec.RAW_WORDS_PER_ENTRY
+        if len(payload) != size * (pre + 1 + post):
+            return None, "%d payload words for a window of %d entries" % (len(payload),
+                                                                         pre + 1 + post)
+        flagged = [entry for entry in range(pre + 1 + post)
+                   if payload[entry * size + 18] >> 16 & rec.CYCLE_TRIGGER]
+        if flagged != [pre]:
+            return None, "trigger flag on entries %s, expected %d" % (flagged[:4], pre)
+        trigger_words = payload[pre * size:(pre + 1) * size]
+
+        times = [line.time for line in raw]
+        event = window.event.time
+        low = bisect_left(times, event - 2 * EVENT_SLACK_NS)
+        high = bisect_right(times, event + (ENTRY_LINES_AFTER_EVENT + 3) * CORE_NS)
+        candidates = [index for index in range(low, high)
+                      if self.raw_entry_words(raw[index], True) == trigger_words]
+        if not candidates:
+            return None, "no raw probe entry near %.0f ns equals the trigger entry" % event
+        trigger_index = min(candidates, key=lambda index: abs(times[index] - event))
+        first, last = trigger_index - pre, trigger_index + post
+        if first < 0 or last >= len(raw):
+            return None, "raw window %d..%d outside raw.log" % (first, last)
+        gaps = [index for index in range(first + 1, last + 1)
+                if raw[index].cycles != raw[index - 1].cycles + 1]
+        if gaps:
+            return None, "raw probe entries not consecutive at %.0f ns" % raw[gaps[0]].time
+        fresh = window.refill is None or raw[first].time > window.refill
+        self.record(fresh, "%s window holds only fresh entries" % name,
+                    "first entry %.0f ns, refill from %s ns" % (raw[first].time, window.refill))
+
+        source = parsed["trigger_source"]
+        entry_time = raw[trigger_index].time
+        if source not in WORD_SOURCES:
+            self.check_raw_entry(window, source, entry_time, name)
+        run = [rise for rise in self.run_rises if rise < entry_time]
+        run_cycles = self.cycles_at(run[-1]) if run else None
+        expected_index = (raw[trigger_index].cycles - run_cycles) if run_cycles is not None else None
+        self.record(expected_index is not None
+                    and abs(parsed["trigger_index"] - expected_index) <= RAW_INDEX_LIMIT,
+                    "%s entry index" % name,
+                    "%d, %s cycles after RUN" % (parsed["trigger_index"], expected_index))
+        self.check_timestamp("raw", parsed["timestamp"], entry_time, name)
+        self.check_raw_in_sync(parsed["in_sync"], entry_time, name)
+
+        entries = [rec.RawEntry(line.words, line.pop,
+                                (rec.CYCLE_TRIGGER if index == trigger_index else 0)
+                                | (rec.CYCLE_VALID if line.valid else 0))
+                   for index, line in enumerate(raw[first:last + 1], first)]
+        lanes = sum(1 << lane for lane in self.checker.lanes)
+        words = rec.raw_record(entries, window.number, source, parsed["trigger_index"],
+                               parsed["timestamp"], parsed["in_sync"], lanes, pre, post,
+                               truncated)
+        self.check_raw_streams(payload, pre + 1 + post, raw[first:last + 1], name)
+        return words, ""
+
+    def check_raw_entry(self, window, source, entry_time, name):
+        event = window.event.time
+        ok = event - EVENT_SLACK_NS <= entry_time <= event + (ENTRY_LINES_AFTER_EVENT + 1) * CORE_NS
+        self.record(ok, "%s trigger entry" % name,
+                    "entry at %.0f ns, trigger seen at %.0f ns" % (entry_time, event))
+
+    def check_raw_in_sync(self, in_sync, time, name):
+        expected = 0
+        care = 0
+        for lane in self.checker.lanes:
+            changes = self.checker.events.lane[lane]
+            state = 0
+            settled = True
+            for change_time, value in changes:
+                if change_time <= time:
+                    state = value
+                if abs(change_time - time) < IN_SYNC_SETTLE_NS:
+                    settled = False
+            if settled:
+                care |= 1 << lane
+                expected |= (state == STATE_IN_SYNC) << lane
+        care |= 0xFFFF & ~sum(1 << lane for lane in self.checker.lanes)
+        self.record(in_sync & care == expected & care, "%s lanes in sync" % name,
+                    "%04x, lane states give %04x under %04x" % (in_sync, expected, care))
+
+    def lane_stream(self, lane):
+        if not hasattr(self, "_streams"):
+            self._streams = {}
+        if lane not in self._streams:
+            checker = self.checker
+            clock = checker.clocks[group_of(lane)]
+            content = lane_content(checker.bits[lane], checker.layouts[lane], clock,
+                                   checker.case["lane_bits"][lane], keep_skp=True)
+            times = [clock.bit_end_fs(bit) / 1e6 for bit in content.end_bits]
+            self._streams[lane] = (content.words, times)
+        return self._streams[lane]
+
+    def check_raw_streams(self, payload, count, lines, name):
+        """Each lane's popped words form a run of its stream before deletion."""
+        size = rec.RAW_WORDS_PER_ENTRY
+        problems = []
+        summary = []
+        for lane in self.checker.lanes:
+            popped = []
+            for entry in range(count):
+                words = payload[entry * size:(entry + 1) * size]
+                if not words[18] >> lane & 1:
+                    continue
+                word = (words[lane] | (words[16] >> lane & 1) << 32
+                        | (words[16] >> (16 + lane) & 1) << 33
+                        | (words[17] >> lane & 1) << 34 | (words[17] >> (16 + lane) & 1) << 35)
+                popped.append((word, lines[entry].time))
+            if not popped:
+                summary.append("lane %d none" % lane)
+                continue
+            words, times = self.lane_stream(lane)
+            first_word, first_time = popped[0]
+            start = bisect_left(times, first_time - RAW_POP_MAX_NS)
+            stop = bisect_right(times, first_time)
+            # The most recent match wins, because an earlier pattern period can repeat
+            # the same words and SKP lengths.
+            found = None
+            for origin in range(stop - 1, start - 1, -1):
+                if origin + len(popped) > len(words):
+                    continue
+                if all(words[origin + step] == word for step, (word, _) in enumerate(popped)):
+                    found = origin
+                    break
+            if found is None:
+                problems.append("lane %d: %d popped words match no run of the model stream"
+                                % (lane, len(popped)))
+                continue
+            skp = sum(1 for word, _ in popped if word & TAG_SKP)
+            summary.append("lane %d %d words, %d SKP" % (lane, len(popped), skp))
+        self.record(not problems, "%s popped words follow the model stream" % name,
+                    "; ".join(problems[:3]) if problems else ", ".join(summary[:6])
+                    + (" ..." if len(summary) > 6 else ""))
+
+    # ------------------------------------------------------------------------
+    # Totals and stream
+    # ------------------------------------------------------------------------
+    def check_counts(self):
+        params = self.params
+        windows = self.windows
+        self.record(bool(windows), "at least one trigger accepted",
+                    "%d accepted, %d rejected" % (len(windows), len(self.rejected)))
+        missing = [window for window in windows if window.record is None and not window.dropped]
+        dropped = [window for window in windows if window.dropped]
+        self.record(not missing, "every accepted trigger has its record",
+                    "no record for trigger %s (accepted at %s ns)"
+                    % ([window.number for window in missing[:4]],
+                       ["%.0f" % window.event.time for window in missing[:4]])
+                    if missing else "%d records, %d dropped by resets" % (
+                        len(windows) - len(dropped), len(dropped)))
+        self.record(not self.unmatched, "no record without its accepted trigger",
+                    "%d records out of order, duplicated or unexpected, first at %.0f ns"
+                    % (len(self.unmatched), self.unmatched[0].time) if self.unmatched else "")
+        self.record(len(dropped) == params.get("records_dropped", 0),
+                    "records dropped by resets",
+                    "%d, expected %d" % (len(dropped), params.get("records_dropped", 0)))
+        received = [window for window in windows if window.record is not None]
+        for key, value, what in (
+                ("records", len(self.stream.records), "records received"),
+                ("raw_records", sum(window.raw for window in received), "raw records received"),
+                ("truncated_records", sum(self.window_lengths(window.raw, window.config)[2]
+                                          for window in received), "truncated records received"),
+                ("rejected_triggers", len(self.rejected), "triggers rejected")):
+            if params.get(key) is not None:
+                self.record(value == params[key], what, "%d, expected %d" % (value, params[key]))
+        if params.get("record_sources") is not None:
+            sources = []
+            for window in received:
+                words = window.record.words
+                sources.append(SOURCE_NAMES.get(words[2] & 0xFF, "?") if len(words) > 2 else "?")
+            self.record(sources == params["record_sources"], "record trigger sources",
+                        "%s, expected %s" % (sources, params["record_sources"]))
+
+    def check_stream(self):
+        stream = self.stream
+        self.record(not stream.faults, "record stream framing",
+                    "%d faults, first %s" % (len(stream.faults), stream.faults[0][1])
+                    if stream.faults else "%d records" % len(stream.records))
+        resets = sorted(self.sdram_resets + [time for time, value in self.probe.resets["host"]
+                                             if value])
+        bad = []
+        for time, reason, count, _ in stream.discarded:
+            if reason in ("host_reset", "sdram_reset"):
+                if not any(abs(reset - time) <= 100.0 for reset in resets):
+                    bad.append("%s at %.0f ns without a reset" % (reason, time))
+            else:
+                bad.append("%s after %d words at %.0f ns" % (reason, count, time))
+        self.record(not bad, "partial records discarded only at resets",
+                    "; ".join(bad[:3]) if bad else "%d discarded" % len(stream.discarded))
+
+    # ------------------------------------------------------------------------
+    # Handshake pins
+    # ------------------------------------------------------------------------
+    def busy_at(self, time):
+        state, raw, _ = self.trace_at(time + 1e-3)
+        if state in BUSY_STATES:
+            return True
+        if state == STATE_ARMED:
+            return self.slots_at(time + 1e-3) < self.slots_needed(bool(raw),
+                                                                  self.config_at(time))
+        return False
+
+    def check_tts(self):
+        probe = self.probe
+        points = sorted(set(self.trace_times + self.slot_times
+                            + [time for time, _ in probe.tts]))
+        end = probe.last_time
+        tts_times = [time for time, _ in probe.tts]
+        changes = sorted(set(self.trace_times + self.slot_times))
+        problems = []
+        busy_seen = 0.0
+        for index, start in enumerate(points):
+            stop = points[index + 1] if index + 1 < len(points) else end
+            if stop <= start:
+                continue
+            position = bisect_right(tts_times, start) - 1
+            code = probe.tts[position][1] if position >= 0 else 0
+            busy = self.busy_at(start)
+            since = start - max([time for time in changes if time <= start] or [-1e9])
+            if since < TTS_SLACK_NS and stop - start < TTS_SLACK_NS:
+                continue
+            if busy and code not in TTS_AT_LEAST_BUSY:
+                problems.append("%s at %.0f ns while the trace is busy" % (format(code, "04b"), start))
+            elif not busy and code == TTS_BUSY and since >= TTS_SLACK_NS:
+                problems.append("BUSY at %.0f ns while the trace can accept" % start)
+            if busy and code == TTS_BUSY:
+                busy_seen += stop - start
+        self.record(not problems, "handshake pins follow the trace state",
+                    "; ".join(problems[:3]) if problems else
+                    "BUSY shown for %.1f us" % (busy_seen / 1000))
+
+    # ------------------------------------------------------------------------
+    # Register reads
+    # ------------------------------------------------------------------------
+    def counts_at(self, time):
+        start, _ = self.restart_before(time)
+        events = [trigger for trigger in self.probe.triggers
+                  if trigger.event and start < trigger.time <= time]
+        resets = [reset for reset in self.core_resets if reset <= time]
+        since = resets[-1] if resets else -1.0
+        built = sum(1 for built in self.probe.built if since < built <= time)
+        read = sum(1 for record in self.stream.records if since < record.time <= time)
+        slots = 512 - min(512, self.slots_at(time + 1e-3))
+        state, raw, busy = self.trace_at(time + 1e-3)
+        return (len(events), sum(1 for trigger in events if not trigger.accepted), built, read,
+                slots, None, state | raw << 3 | busy << 4)
+
+    def check_counter_reads(self):
+        host = self.checker.host
+        for expectation in self.expect["expectations"]:
+            if expectation.get("kind") != "trace_counters":
+                continue
+            entries = [entry for entry in self.checker.entries_of(expectation["cmd"])
+                       if entry.kind == "rd" and len(entry.data) == len(COUNTER_NAMES)]
+            name = "trace counters read by command %d" % expectation["cmd"]
+            if host is None or not entries:
+                self.record(False, name, "no read response")
+                continue
+            entry = entries[0]
+            samples = [self.counts_at(entry.time - READ_WINDOW_NS * step / 4)
+                       for step in range(5)]
+            samples.append(self.counts_at(entry.time - 2 * READ_WINDOW_NS))
+            problems = []
+            fixed = expectation.get("fixed", {})
+            for position, register in enumerate(COUNTER_NAMES):
+                value = entry.data[position]
+                if register in fixed:
+                    if value != fixed[register]:
+                        problems.append("%s %x, expected %x" % (register, value, fixed[register]))
+                    continue
+                if register == "RECORDS_DROP":
+                    continue
+                if register == "TRACE_STATUS":
+                    allowed = {sample[position] for sample in samples}
+                    if value & 0x1F not in allowed:
+                        problems.append("TRACE_STATUS %x, probe gives %s"
+                                        % (value, sorted("%x" % item for item in allowed)))
+                    continue
+                low = min(sample[position] for sample in samples)
+                high = max(sample[position] for sample in samples)
+                if not low <= value <= high:
+                    problems.append("%s %d, probe gives %d..%d" % (register, value, low, high))
+            self.record(not problems, name, "; ".join(problems) if problems else
+                        " ".join("%s=%d" % (register, value)
+                                 for register, value in zip(COUNTER_NAMES, entry.data)))

@@ -1,0 +1,248 @@
+# ============================================================================
+# test_trace_check.py : record checker verdicts on a fake trace unit
+# ============================================================================
+
+import io
+import json
+import shutil
+
+import pytest
+
+from fake_harness import FakeHarness
+from fake_trace import FakeTrace
+from manresa_model import gen
+from manresa_model import records as rec
+from manresa_model.check import Checker
+from manresa_model.record_logs import parse_records_log
+
+PRE = 16
+POST = 24
+TRACE_SCENARIO = {
+    "name": "unit_trace", "seed": 31, "pattern_length": 128, "sim_end_us": 260,
+    "lanes": [0, 5, 10, 15], "skew_symbols": {"spread": 16},
+    "groups": [{"ppm": 20}, {"ppm": -20}, {"ppm": 10}, {"ppm": -10}],
+    "errors": [{"kind": "data", "lane": 5, "at_us": 118.6, "bits": 2}],
+    "trig_pulses": [{"at_us": 120, "width_ns": 100}, {"at_us": 180, "width_ns": 100}],
+    "host": [{"op": "configure"}, {"op": "run"},
+             {"op": "trace", "at_us": 60, "sources": ["external"], "pre": PRE, "post": POST,
+              "arm": True, "stream": True},
+             {"op": "status", "at_us": 240, "handshake": "READY"}],
+    "expect": {"records": 2, "record_sources": ["external", "external"],
+               "rejected_triggers": 0},
+}
+
+
+RAW_SCENARIO = dict(TRACE_SCENARIO, name="unit_raw", skp_interval=8, expect={
+    "records": 2, "raw_records": 2, "rejected_triggers": 0})
+RAW_SCENARIO["host"] = [dict(step, raw_every=1) if step["op"] == "trace" else step
+                        for step in TRACE_SCENARIO["host"]]
+
+
+def run_check(directory):
+    stream = io.StringIO()
+    code = Checker(str(directory), stream).run()
+    return code, stream.getvalue()
+
+
+def failures(text):
+    return [line for line in text.splitlines() if line.startswith("FAIL")]
+
+
+@pytest.fixture(scope="module")
+def trace_case(tmp_path_factory):
+    directory = tmp_path_factory.mktemp("trace")
+    path = directory / "scenario.json"
+    path.write_text(json.dumps(TRACE_SCENARIO))
+    assert gen.main(["--scenario", str(path), "--out", str(directory / "case")]) == 0
+    FakeHarness(str(directory / "case")).write_logs()
+    FakeTrace(str(directory / "case"), PRE, POST).run()
+    return directory / "case"
+
+
+@pytest.fixture(scope="module")
+def raw_case(tmp_path_factory):
+    directory = tmp_path_factory.mktemp("raw")
+    path = directory / "scenario.json"
+    path.write_text(json.dumps(RAW_SCENARIO))
+    assert gen.main(["--scenario", str(path), "--out", str(directory / "case")]) == 0
+    FakeHarness(str(directory / "case")).write_logs()
+    FakeTrace(str(directory / "case"), PRE, POST, raw=True).run()
+    return directory / "case"
+
+
+@pytest.fixture
+def raw_copy(raw_case, tmp_path):
+    target = tmp_path / "case"
+    shutil.copytree(raw_case, target)
+    return target
+
+
+@pytest.fixture
+def trace_copy(trace_case, tmp_path):
+    target = tmp_path / "case"
+    shutil.copytree(trace_case, target)
+    return target
+
+
+def edit_records(directory, edit):
+    path = directory / "records.log"
+    lines = path.read_text().splitlines()
+    records = []
+    for line in lines:
+        fields = line.split()
+        records.append((fields[0], [int(word, 16) for word in fields[3:]]))
+    records = edit(records)
+    path.write_text("".join("%s RECORD %d %s\n" % (time, len(words),
+                                                   " ".join("%08x" % word for word in words))
+                            for time, words in records))
+
+
+def reseal(words):
+    words = list(words)
+    words[-1] = rec.crc32(rec.pack(words[:-1]))
+    return words
+
+
+def test_checker_passes_fake_records(trace_copy):
+    code, text = run_check(trace_copy)
+    assert code == 0, "\n".join(failures(text))
+    assert "PASS record 0 (trigger 1, aligned) matches the model byte for byte" in text
+    assert "PASS record 1 (trigger 2, aligned) matches the model byte for byte" in text
+
+    # The injected errors fall inside the first window.
+    first = parse_records_log(str(trace_copy / "records.log")).records[0]
+    payload = rec.parse_record(rec.pack(first.words))["payload"]
+    size = rec.ALIGNED_WORDS_PER_OUTPUT
+    assert any(payload[entry * size + 17] & 1 << 5 for entry in range(PRE + 1 + POST))
+
+
+def test_one_payload_bit_fails_the_crc(trace_copy):
+    def flip(records):
+        time, words = records[0]
+        words[rec.HEADER_WORDS + 5 * rec.ALIGNED_WORDS_PER_OUTPUT + 5] ^= 1 << 9
+        return records
+    edit_records(trace_copy, flip)
+    code, text = run_check(trace_copy)
+    assert code == 1
+    assert any("record 0" in line and "CRC" in line for line in failures(text))
+
+
+def test_one_payload_bit_with_a_good_crc_fails_the_compare(trace_copy):
+    def flip(records):
+        time, words = records[1]
+        words[rec.HEADER_WORDS + 7 * rec.ALIGNED_WORDS_PER_OUTPUT + 5] ^= 1 << 3
+        records[1] = (time, reseal(words))
+        return records
+    edit_records(trace_copy, flip)
+    code, text = run_check(trace_copy)
+    assert code == 1
+    bad = failures(text)
+    assert any("record 1" in line and "byte for byte" in line and "entry 7 lane 5" in line
+               for line in bad), bad
+
+
+def test_a_wrong_mismatch_bit_fails(trace_copy):
+    def flip(records):
+        time, words = records[0]
+        words[rec.HEADER_WORDS + 3 * rec.ALIGNED_WORDS_PER_OUTPUT + 17] ^= 1 << 10
+        records[0] = (time, reseal(words))
+        return records
+    edit_records(trace_copy, flip)
+    code, text = run_check(trace_copy)
+    assert code == 1
+    assert any("entry 3 mismatch and cycle data" in line for line in failures(text))
+
+
+def test_a_wrong_crc_alone_fails(trace_copy):
+    def corrupt(records):
+        time, words = records[0]
+        words[-1] ^= 0x80000000
+        return records
+    edit_records(trace_copy, corrupt)
+    code, text = run_check(trace_copy)
+    assert code == 1
+    assert any("record 0 (trigger 1, aligned) framing and CRC" in line for line in failures(text))
+
+
+def test_a_missing_record_fails(trace_copy):
+    edit_records(trace_copy, lambda records: records[:1])
+    code, text = run_check(trace_copy)
+    assert code == 1
+    assert any("every accepted trigger has its record" in line for line in failures(text))
+
+
+def test_a_duplicated_record_fails(trace_copy):
+    edit_records(trace_copy, lambda records: [records[0], records[0], records[1]])
+    code, text = run_check(trace_copy)
+    assert code == 1
+    bad = failures(text)
+    assert any("no record without its accepted trigger" in line
+               or "trigger number" in line for line in bad), bad
+
+
+def test_a_wrong_trigger_number_fails(trace_copy):
+    def renumber(records):
+        time, words = records[1]
+        words[1] = 7
+        records[1] = (time, reseal(words))
+        return records
+    edit_records(trace_copy, renumber)
+    code, text = run_check(trace_copy)
+    assert code == 1
+    assert any("record 1" in line and "header" in line and "trigger number 7" in line
+               for line in failures(text))
+
+
+def test_a_missing_records_log_fails(trace_copy):
+    (trace_copy / "records.log").unlink()
+    code, text = run_check(trace_copy)
+    assert code == 1
+    assert any("records.log readable" in line for line in failures(text))
+
+
+def test_checker_passes_fake_raw_records(raw_copy):
+    code, text = run_check(raw_copy)
+    assert code == 0, "\n".join(failures(text))
+    assert "PASS record 1 (trigger 2, raw) matches the model byte for byte" in text
+    follows = [line for line in text.splitlines() if "popped words follow" in line]
+    assert len(follows) == 2 and " SKP" in follows[0], follows
+
+
+def drop_first_pop(directory, lane):
+    """Clears the pop bit of a data word in both the probe and the record."""
+    raw_path = directory / "raw.log"
+    lines = raw_path.read_text().splitlines()
+    record = parse_records_log(str(directory / "records.log")).records[0]
+    words = list(record.words)
+    size = rec.RAW_WORDS_PER_ENTRY
+    entries = (len(words) - rec.HEADER_WORDS - 1) // size
+    target = None
+    for entry in range(entries // 2, entries):
+        base = rec.HEADER_WORDS + entry * size
+        if words[base + 18] >> lane & 1 and not words[base + 17] >> lane & 1:
+            target = entry
+            break
+    words[rec.HEADER_WORDS + target * size + 18] &= ~(1 << lane)
+    pop = words[rec.HEADER_WORDS + target * size + 18] & 0xFFFF
+
+    # The record's entries are the last ones of the first window in raw.log.
+    cycles = [int(line.split()[1], 16) for line in lines]
+    breaks = [index for index in range(1, len(cycles)) if cycles[index] != cycles[index - 1] + 1]
+    end = breaks[0] if breaks else len(cycles)
+    line_index = end - entries + target
+    fields = lines[line_index].split()
+    fields[3] = "%04x" % pop
+    lines[line_index] = " ".join(fields)
+    raw_path.write_text("\n".join(lines) + "\n")
+    words = reseal(words)
+    text = (directory / "records.log").read_text().splitlines()
+    text[0] = "%d RECORD %d %s" % (record.time, len(words), " ".join("%08x" % word for word in words))
+    (directory / "records.log").write_text("\n".join(text) + "\n")
+
+
+def test_a_lost_pop_fails_the_stream_rebuild(raw_copy):
+    drop_first_pop(raw_copy, 5)
+    code, text = run_check(raw_copy)
+    assert code == 1
+    bad = failures(text)
+    assert bad and all("popped words follow" in line and "lane 5" in line for line in bad), bad
