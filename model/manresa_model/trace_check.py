@@ -35,6 +35,8 @@ RAW_INDEX_LIMIT = 3
 RESYNC_INDEX_LIMIT = 3
 TTS_SLACK_NS = 10 * CORE_NS
 READ_WINDOW_NS = 2500.0
+SDRAM_INIT_NS = 200000.0
+SDRAM_READY_NS = 250000.0
 RAW_POP_MAX_NS = 4000.0
 IN_SYNC_SETTLE_NS = 2000.0
 STATE_IN_SYNC = 6
@@ -198,8 +200,23 @@ class RecordCheck:
     # ------------------------------------------------------------------------
     # Triggers and windows
     # ------------------------------------------------------------------------
+    def pulse_lag(self):
+        """Core cycles between the acceptance edge and the probed pulses.
+
+        The ports leave open whether trigger_event and slot_reserve come in
+        the deciding cycle or one cycle later, so the lag that puts every
+        accepted trigger in ARMED is taken.
+        """
+        accepted = [trigger.time for trigger in self.probe.triggers
+                    if trigger.event and trigger.accepted]
+        for lag in (0, 1):
+            if all(self.trace_at(time - lag * CORE_NS)[0] == STATE_ARMED for time in accepted):
+                return lag
+        return 0
+
     def build_windows(self):
         probe = self.probe
+        self.lag_ns = self.pulse_lag() * CORE_NS
         self.windows = []
         self.rejected = []
         ordinal = 0
@@ -227,7 +244,7 @@ class RecordCheck:
             if previous_number is not None and trigger.number != (previous_number + 1) & 0xFFFFFFFF:
                 gaps.append(trigger.time)
             previous_number = trigger.number
-            state, raw, _ = self.trace_at(trigger.time)
+            state, raw, _ = self.trace_at(trigger.time - self.lag_ns)
             if trigger.accepted:
                 accepted_count += 1
                 window = Window(trigger, ordinal, accepted_count)
@@ -246,10 +263,11 @@ class RecordCheck:
 
         wrong_state = [window.event.time for window in self.windows if window.state != STATE_ARMED]
         self.record(not wrong_state, "triggers accepted only in ARMED",
-                    "accepted outside ARMED at %s ns" % wrong_state[:3] if wrong_state else "")
+                    "accepted outside ARMED at %s ns" % wrong_state[:3] if wrong_state else
+                    "trigger pulses %d cycles after the decision" % (self.lag_ns / CORE_NS))
         refused = []
         for trigger, state, raw in self.rejected:
-            if state == STATE_ARMED and self.slots_at(trigger.time) >= self.slots_needed(
+            if state == STATE_ARMED and self.slots_at(trigger.time - self.lag_ns) >= self.slots_needed(
                     bool(raw), self.config_at(trigger.time)):
                 refused.append(trigger.time)
         self.record(not refused, "triggers rejected only while busy or short of slots",
@@ -274,7 +292,7 @@ class RecordCheck:
         return any(start < reset < end for reset in resets)
 
     def _locate_window(self, window):
-        time = window.event.time
+        time = window.event.time - self.lag_ns
         refill = armed = None
         for change_time, state, _, _ in self.probe.trace:
             if change_time >= time:
@@ -289,7 +307,7 @@ class RecordCheck:
         window.config = self.config_at(refill if refill is not None else time)
         window.rejected_armed = sum(1 for trigger, state, _ in self.rejected
                                     if state == STATE_ARMED and armed is not None
-                                    and armed < trigger.time < time)
+                                    and armed < trigger.time - self.lag_ns < time)
 
     def window_lengths(self, raw, config):
         cap = rec.RAW_ENTRY_CAP if raw else rec.ALIGNED_PAYLOAD_CAP
@@ -776,13 +794,14 @@ class RecordCheck:
     # Handshake pins
     # ------------------------------------------------------------------------
     def busy_at(self, time):
+        """Whether a trigger now would be rejected, None in IDLE where it is ignored."""
         state, raw, _ = self.trace_at(time + 1e-3)
         if state in BUSY_STATES:
             return True
         if state == STATE_ARMED:
             return self.slots_at(time + 1e-3) < self.slots_needed(bool(raw),
                                                                   self.config_at(time))
-        return False
+        return None
 
     def check_tts(self):
         probe = self.probe
@@ -800,13 +819,15 @@ class RecordCheck:
             position = bisect_right(tts_times, start) - 1
             code = probe.tts[position][1] if position >= 0 else 0
             busy = self.busy_at(start)
-            since = start - max([time for time in changes if time <= start] or [-1e9])
-            if since < TTS_SLACK_NS and stop - start < TTS_SLACK_NS:
+            position = bisect_right(changes, start) - 1
+            settled = max(start, (changes[position] if position >= 0 else -1e9) + TTS_SLACK_NS)
+            if settled >= stop:
                 continue
             if busy and code not in TTS_AT_LEAST_BUSY:
-                problems.append("%s at %.0f ns while the trace is busy" % (format(code, "04b"), start))
-            elif not busy and code == TTS_BUSY and since >= TTS_SLACK_NS:
-                problems.append("BUSY at %.0f ns while the trace can accept" % start)
+                problems.append("%s at %.0f ns while the trace is busy"
+                                % (format(code, "04b"), settled))
+            elif busy is False and code == TTS_BUSY:
+                problems.append("BUSY at %.0f ns while the trace can accept" % settled)
             if busy and code == TTS_BUSY:
                 busy_seen += stop - start
         self.record(not problems, "handshake pins follow the trace state",
@@ -828,6 +849,19 @@ class RecordCheck:
         state, raw, busy = self.trace_at(time + 1e-3)
         return (len(events), sum(1 for trigger in events if not trigger.accepted), built, read,
                 slots, None, state | raw << 3 | busy << 4)
+
+    def sdram_ready_at(self, time):
+        """SDRAM ready bit after the 200 us power-up wait, None near its end."""
+        releases = [change for change, value in self.probe.resets["sdram"]
+                    if not value and change <= time]
+        if not releases or any(releases[-1] < reset <= time for reset in self.sdram_resets):
+            return False
+        since = time - releases[-1]
+        if since < SDRAM_INIT_NS:
+            return False
+        if since > SDRAM_READY_NS:
+            return True
+        return None
 
     def check_counter_reads(self):
         host = self.checker.host
@@ -859,6 +893,10 @@ class RecordCheck:
                     if value & 0x1F not in allowed:
                         problems.append("TRACE_STATUS %x, probe gives %s"
                                         % (value, sorted("%x" % item for item in allowed)))
+                    ready = self.sdram_ready_at(entry.time)
+                    if ready is not None and bool(value >> 5 & 1) != ready:
+                        problems.append("TRACE_STATUS SDRAM ready %d, expected %d"
+                                        % (value >> 5 & 1, ready))
                     continue
                 low = min(sample[position] for sample in samples)
                 high = max(sample[position] for sample in samples)

@@ -64,7 +64,8 @@ class FakeTrace:
         times = [int(line.time) for line in self.lines]
         lanes = sum(1 << lane for lane in self.expect["lanes"])
         run_time = times[0] - 5000
-        probe = ["0 PROBE trace 1", "0 TRACE 0 0 0", "0 SLOTS 512", "0 TTS 1000",
+        probe = ["0 PROBE trace 1", "0 CORE reset 1", "0 SDRAM reset 1", "3000 CORE reset 0",
+                 "3000 SDRAM reset 0", "0 TRACE 0 0 0", "0 SLOTS 512", "0 TTS 1000",
                  "%d RUN 1" % run_time]
         records = []
         triggers = []
@@ -215,7 +216,7 @@ class FakeTrace:
                 time = float(fields[0])
                 seen = sum(1 for event in triggers if event <= time)
                 done = sum(1 for arrived, _ in records if arrived <= time)
-                values = [seen, 0, done, done, seen - done, 0, 2 | self.raw << 3]
+                values = [seen, 0, done, done, seen - done, 0, 2 | self.raw << 3 | 1 << 5]
                 fields = fields[:4] + ["%08x" % value for value in values]
             result.append(" ".join(fields))
         with open(self.path("host.log"), "w") as handle:

@@ -246,3 +246,26 @@ def test_a_lost_pop_fails_the_stream_rebuild(raw_copy):
     assert code == 1
     bad = failures(text)
     assert bad and all("popped words follow" in line and "lane 5" in line for line in bad), bad
+
+
+def test_busy_pins_while_armed_fail(trace_copy):
+    path = trace_copy / "trace_probe.log"
+    lines = path.read_text().splitlines()
+    path.write_text("\n".join(line for line in lines if not line.endswith("TTS 1000")
+                              or line.startswith("0 ")) + "\n")
+    code, text = run_check(trace_copy)
+    assert code == 1
+    bad = failures(text)
+    assert len(bad) == 1 and "handshake pins follow the trace state" in bad[0], bad
+
+
+def test_a_rejected_trigger_with_free_slots_fails(trace_copy):
+    path = trace_copy / "trace_probe.log"
+    lines = path.read_text().splitlines()
+    trigger = [index for index, line in enumerate(lines) if " TRIG " in line][0]
+    time = int(lines[trigger].split()[0])
+    lines.insert(trigger, "%d TRIG 1 0 0 0 0" % (time - 200))
+    path.write_text("\n".join(lines) + "\n")
+    code, text = run_check(trace_copy)
+    assert code == 1
+    assert any("rejected only while busy" in line for line in failures(text))
