@@ -22,12 +22,13 @@
   host                  steps {"op", "at_us"}: configure, run, stop, snapshot, clear,
                         status, pattern_length, write, read, wait, soft_reset, trace,
                         trace_control, trigger, trace_status
-  trig_pulses           [{"at_us", "width_ns"}] pulses on trig_in [none]
-  resync_pulses         [{"at_us", "width_ns"}] pulses on resync_in [none]
+  trig_pulses           pulses on trig_in [none]: {"at_us", "width_ns", "count",
+                        "period_us"} or {"poisson_khz", "from_us", "to_us", "width_ns"}
+  resync_pulses         pulses on resync_in, the same forms [none]
   expect                {"latency_us", "eb_max_fill", "relock_us", "initial_us",
                         "realign_us", "error_flags", "records", "raw_records",
                         "truncated_records", "rejected_triggers", "record_sources",
-                        "records_dropped", "tts_follows_trace"}
+                        "records_dropped", "tts_follows_trace", "tts_at"}
 """
 
 import argparse
@@ -55,14 +56,9 @@ def case_json(case):
         "lanes_enabled": case.lanes,
         "lane_bits": case.nbits,
         "model_version": MODEL_VERSION,
-        "trig_pulses": pulses_ns(case.scenario["trig_pulses"]),
-        "resync_pulses": pulses_ns(case.scenario["resync_pulses"]),
+        "trig_pulses": case.pulses["trig_pulses"],
+        "resync_pulses": case.pulses["resync_pulses"],
     }
-
-
-def pulses_ns(pulses):
-    return [[int(round(pulse["at_us"] * 1000)), int(pulse.get("width_ns", 100))]
-            for pulse in pulses]
 
 
 def expect_json(case):

@@ -54,6 +54,7 @@ EXPECT_DEFAULTS = {
     "record_sources": None,
     "records_dropped": 0,
     "tts_follows_trace": True,
+    "tts_at": [],
 }
 PULSE_MIN_NS = 60
 KNOWN_KEYS = set(DEFAULTS) | {"name", "seed", "pattern_length", "lanes", "sim_end_us",
@@ -82,15 +83,6 @@ def load_scenario(path):
     if len(merged["groups"]) != NUM_GROUPS:
         raise ValueError("scenario needs four groups")
     check_length(merged["pattern_length"])
-    for key in ("trig_pulses", "resync_pulses"):
-        previous_end = 0.0
-        for pulse in merged[key]:
-            start = pulse["at_us"] * 1000.0
-            width = pulse.get("width_ns", 100)
-            if width < PULSE_MIN_NS or start - previous_end < PULSE_MIN_NS:
-                raise ValueError("%s: pulses stay high and low for at least %d ns"
-                                 % (key, PULSE_MIN_NS))
-            previous_end = start + width
     return merged
 
 
@@ -156,10 +148,44 @@ def build_case(scenario):
         case.problems.extend(content.problems)
         case.contents.append(content)
 
+    case.pulses = {key: _expand_pulses(case, key) for key in ("trig_pulses", "resync_pulses")}
     case.program = HostProgram()
     _compile_host(case)
     _predict(case)
     return case
+
+
+# ----------------------------------------------------------------------------
+# Trigger pins
+# ----------------------------------------------------------------------------
+def _expand_pulses(case, key):
+    """Pin pulses as [start_ns, width_ns], from single pulses, trains and
+    Poisson streams."""
+    rng = sub_rng(case.seed, key)
+    pulses = []
+    for spec in case.scenario[key]:
+        width = int(spec.get("width_ns", 100))
+        if "poisson_khz" in spec:
+            mean_ns = 1e6 / spec["poisson_khz"]
+            time = spec["from_us"] * 1000.0
+            end = spec["to_us"] * 1000.0
+            while True:
+                time += max(rng.expovariate(1.0 / mean_ns), width + 2 * PULSE_MIN_NS)
+                if time >= end:
+                    break
+                pulses.append([int(round(time)), width])
+        else:
+            for index in range(spec.get("count", 1)):
+                start = (spec["at_us"] + index * spec.get("period_us", 0.0)) * 1000.0
+                pulses.append([int(round(start)), width])
+    pulses.sort()
+    previous_end = 0
+    for start, width in pulses:
+        if width < PULSE_MIN_NS or start - previous_end < PULSE_MIN_NS:
+            raise ValueError("%s: pulses stay high and low for at least %d ns"
+                             % (key, PULSE_MIN_NS))
+        previous_end = start + width
+    return pulses
 
 
 def _skews(case):
@@ -526,6 +552,7 @@ def _soft_reset(case, step, registers):
             program.expect_other(kind="reset_pulses", group=group, after_cmd=command,
                                  count=1, what="group %d reset once by the core reset" % group)
         program.control = 0
+        program.trace_control = 0
         registers.update(length=PATTERN_LENGTH_RESET, warning=WARNING_LEVEL_RESET, enable=0)
         disturbance = {"lanes": lanes, "start": {"cmd": command}, "end": None,
                        "relock": True, "reason": "core reset"}

@@ -43,6 +43,8 @@ STATE_IN_SYNC = 6
 
 TTS_READY, TTS_WARNING, TTS_BUSY, TTS_OUT_OF_SYNC, TTS_ERROR = 0b1000, 0b0001, 0b0100, 0b0010, 0b1100
 TTS_AT_LEAST_BUSY = (TTS_BUSY, TTS_OUT_OF_SYNC, TTS_ERROR, 0)
+TTS_NAMES = {"READY": TTS_READY, "WARNING": TTS_WARNING, "BUSY": TTS_BUSY,
+             "OUT_OF_SYNC": TTS_OUT_OF_SYNC, "ERROR": TTS_ERROR, "DISCONNECTED": 0}
 
 CONFIG_REGISTERS = {REG_TRIGGER_ENABLE: "enable", REG_TRIGGER_LANES: "lanes",
                     REG_PRE_TRIGGER: "pre", REG_POST_TRIGGER: "post", REG_RAW_EVERY: "raw_every",
@@ -107,6 +109,7 @@ class RecordCheck:
     def run(self):
         if not self.load():
             return
+        self.check_tts_samples()
         if not self.writes:
             self.record(not self.stream.records and not self.stream.discarded
                         and not self.probe.triggers,
@@ -802,6 +805,18 @@ class RecordCheck:
             return self.slots_at(time + 1e-3) < self.slots_needed(bool(raw),
                                                                   self.config_at(time))
         return None
+
+    def check_tts_samples(self):
+        times = [time for time, _ in self.probe.tts]
+        for sample in self.params.get("tts_at", []):
+            time = sample["at_us"] * 1000.0
+            position = bisect_right(times, time) - 1
+            code = self.probe.tts[position][1] if position >= 0 else None
+            expected = TTS_NAMES[sample["code"]]
+            self.record(code == expected, "handshake pins at %.1f us" % sample["at_us"],
+                        "%s, expected %s (%s)" % (format(code, "04b") if code is not None
+                                                  else "no sample", format(expected, "04b"),
+                                                  sample["code"]))
 
     def check_tts(self):
         probe = self.probe

@@ -5,6 +5,7 @@
 import io
 import json
 import shutil
+import tempfile
 
 import pytest
 
@@ -14,6 +15,7 @@ from manresa_model import gen
 from manresa_model import records as rec
 from manresa_model.check import Checker
 from manresa_model.record_logs import parse_records_log
+from manresa_model.scenario import build_case, load_scenario
 
 PRE = 16
 POST = 24
@@ -269,3 +271,24 @@ def test_a_rejected_trigger_with_free_slots_fails(trace_copy):
     code, text = run_check(trace_copy)
     assert code == 1
     assert any("rejected only while busy" in line for line in failures(text))
+
+
+def test_pulse_trains_and_poisson_streams():
+    scenario = dict(TRACE_SCENARIO, trig_pulses=[
+        {"at_us": 100, "count": 5, "period_us": 2, "width_ns": 80},
+        {"poisson_khz": 100, "from_us": 150, "to_us": 250}])
+    case = build_case(load_scenario_dict(scenario))
+    pulses = case.pulses["trig_pulses"]
+    assert pulses[:5] == [[100000 + 2000 * index, 80] for index in range(5)]
+    assert 5 <= len(pulses) - 5 <= 20
+    assert all(after[0] - before[0] >= before[1] + 60 for before, after in zip(pulses, pulses[1:]))
+    with pytest.raises(ValueError):
+        build_case(load_scenario_dict(dict(TRACE_SCENARIO, trig_pulses=[
+            {"at_us": 100, "width_ns": 40}])))
+
+
+def load_scenario_dict(scenario):
+    with tempfile.NamedTemporaryFile("w", suffix=".json") as handle:
+        json.dump(scenario, handle)
+        handle.flush()
+        return load_scenario(handle.name)
