@@ -268,6 +268,9 @@ class RecordCheck:
         self.record(not wrong_state, "triggers accepted only in ARMED",
                     "accepted outside ARMED at %s ns" % wrong_state[:3] if wrong_state else
                     "trigger pulses %d cycles after the decision" % (self.lag_ns / CORE_NS))
+        idle = [trigger.time for trigger, state, _ in self.rejected if state == STATE_IDLE]
+        self.record(not idle, "no trigger counted while the trace is idle",
+                    "triggers in IDLE at %s ns" % idle[:3] if idle else "")
         refused = []
         for trigger, state, raw in self.rejected:
             if state == STATE_ARMED and self.slots_at(trigger.time - self.lag_ns) >= self.slots_needed(
@@ -356,11 +359,15 @@ class RecordCheck:
         data = rec.pack(record.words)
         try:
             parsed = rec.parse_record(data)
+            self.record(True, "%s framing and CRC" % name,
+                        "%d words, CRC %08x" % (len(record.words), record.words[-1]))
         except ValueError as error:
             self.record(False, "%s framing and CRC" % name, str(error))
-            return
-        self.record(True, "%s framing and CRC" % name,
-                    "%d words, CRC %08x" % (len(record.words), record.words[-1]))
+            # A bad CRC alone still lets the compare below point at the word.
+            if "CRC" not in str(error):
+                return
+            parsed = rec.parse_record(rec.pack(record.words[:-1]
+                                               + [rec.crc32(data[:-4])]))
 
         problems = []
         if parsed["version"] != rec.FORMAT_VERSION:

@@ -126,7 +126,9 @@ def test_one_payload_bit_fails_the_crc(trace_copy):
     edit_records(trace_copy, flip)
     code, text = run_check(trace_copy)
     assert code == 1
-    assert any("record 0" in line and "CRC" in line for line in failures(text))
+    bad = failures(text)
+    assert any("record 0" in line and "framing and CRC" in line for line in bad), bad
+    assert any("record 0" in line and "entry 5 lane 5" in line for line in bad), bad
 
 
 def test_one_payload_bit_with_a_good_crc_fails_the_compare(trace_copy):
