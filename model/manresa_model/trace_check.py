@@ -6,8 +6,8 @@ from bisect import bisect_left, bisect_right
 
 from .constants import (
     DATA_MASK, NUM_LANES, REG_OS_MATCH_MASK, REG_OS_MATCH_VALUE, REG_POST_TRIGGER,
-    REG_PRE_TRIGGER, REG_RAW_EVERY, REG_TRIGGER_ENABLE, REG_TRIGGER_LANES, TAG_BLOCK_START,
-    TAG_HDR_ERR, TAG_OS, TAG_SKP, TRIGGER_LANES_RESET, TRIGGER_SOURCES, PRE_TRIGGER_RESET,
+    REG_PRE_TRIGGER, REG_RAW_EVERY, REG_TRACE_CONTROL, REG_TRIGGER_ENABLE, REG_TRIGGER_LANES,
+    TAG_BLOCK_START, TAG_OS, TAG_SKP, TRACE_TRIGGER, TRIGGER_LANES_RESET, TRIGGER_SOURCES, PRE_TRIGGER_RESET,
     POST_TRIGGER_RESET, group_of,
 )
 from .lanepath import compare, lane_content
@@ -565,7 +565,7 @@ class RecordCheck:
             detail += ", %s ns after the trig_in edge" % ("%.0f" % delay if rises else "no edge")
         elif source == rec.SOURCE_REGISTER:
             times = [self.checker.command_time(write["cmd"]) for write in self.writes
-                     if write["addr"] == 0x20 and write["value"] & 4]
+                     if write["addr"] == REG_TRACE_CONTROL and write["value"] & TRACE_TRIGGER]
             near = [time for time in times if time is not None
                     and time - COMMAND_TO_EVENT_NS <= event.time <= time + EVENT_SLACK_NS]
             ok = ok and bool(near)

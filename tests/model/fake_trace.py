@@ -5,7 +5,7 @@
 import json
 import os
 import random
-from bisect import bisect_left, bisect_right
+from bisect import bisect_left
 
 from manresa_model import records as rec
 from manresa_model.constants import (
