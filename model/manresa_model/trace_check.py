@@ -67,10 +67,10 @@ def check_records(checker):
 class Window:
     """One accepted trigger and what the checker knows of its window."""
 
-    def __init__(self, event, ordinal, accepted_count):
+    def __init__(self, event, ordinal, since_raw):
         self.event = event
         self.number = ordinal
-        self.accepted_count = accepted_count
+        self.since_raw = since_raw
         self.refill = None
         self.armed = None
         self.raw = False
@@ -223,7 +223,7 @@ class RecordCheck:
         self.windows = []
         self.rejected = []
         ordinal = 0
-        accepted_count = 0
+        since_raw = 0
         epoch_start = -1.0
         resets_seen = 0
         previous_number = None
@@ -238,23 +238,25 @@ class RecordCheck:
                 epoch_start = start
                 ordinal = 0
                 previous_number = None
-            # RAW_EVERY counts accepted triggers from the last core reset.
+            # RAW_EVERY counts accepted triggers since the last raw window or core reset.
             resets = bisect_left(self.core_resets, trigger.time)
             if resets != resets_seen:
                 resets_seen = resets
-                accepted_count = 0
+                since_raw = 0
             ordinal += 1
             if previous_number is not None and trigger.number != (previous_number + 1) & 0xFFFFFFFF:
                 gaps.append(trigger.time)
             previous_number = trigger.number
             state, raw, _ = self.trace_at(trigger.time - self.lag_ns)
             if trigger.accepted:
-                accepted_count += 1
-                window = Window(trigger, ordinal, accepted_count)
+                window = Window(trigger, ordinal, since_raw)
                 window.state = state
                 window.raw = bool(raw)
                 self._locate_window(window)
                 self.windows.append(window)
+                every = window.config["raw_every"]
+                window.predicted_raw = bool(every) and since_raw >= every - 1
+                since_raw = 0 if window.predicted_raw else since_raw + 1
             else:
                 self.rejected.append((trigger, state, raw))
         self.record(not orphans, "every slot reservation comes with a trigger",
@@ -282,8 +284,7 @@ class RecordCheck:
 
         wrong_source = []
         for window in self.windows:
-            every = window.config["raw_every"]
-            predicted = bool(every) and window.accepted_count % every == 0
+            predicted = window.predicted_raw
             if predicted != window.raw:
                 wrong_source.append("trigger %d %s, expected %s"
                                     % (window.number, "raw" if window.raw else "aligned",
@@ -603,9 +604,11 @@ class RecordCheck:
     # Raw prediction
     # ------------------------------------------------------------------------
     @staticmethod
-    def raw_entry_words(line, trigger):
+    def raw_entry(line, trigger):
+        """A raw entry from the probe, with the slice of a lane that did not pop zero."""
+        words = [word if line.pop >> lane & 1 else 0 for lane, word in enumerate(line.words)]
         flags = (rec.CYCLE_TRIGGER if trigger else 0) | (rec.CYCLE_VALID if line.valid else 0)
-        return rec.raw_payload([rec.RawEntry(line.words, line.pop, flags)])
+        return rec.RawEntry(words, line.pop, flags)
 
     def predict_raw(self, window, parsed, name):
         raw = self.raw
@@ -626,7 +629,7 @@ class RecordCheck:
         low = bisect_left(times, event - 2 * EVENT_SLACK_NS)
         high = bisect_right(times, event + (ENTRY_LINES_AFTER_EVENT + 3) * CORE_NS)
         candidates = [index for index in range(low, high)
-                      if self.raw_entry_words(raw[index], True) == trigger_words]
+                      if rec.raw_payload([self.raw_entry(raw[index], True)]) == trigger_words]
         if not candidates:
             return None, "no raw probe entry near %.0f ns equals the trigger entry" % event
         trigger_index = min(candidates, key=lambda index: abs(times[index] - event))
@@ -645,19 +648,19 @@ class RecordCheck:
         entry_time = raw[trigger_index].time
         if source not in WORD_SOURCES:
             self.check_raw_entry(window, source, entry_time, name)
-        run = [rise for rise in self.run_rises if rise < entry_time]
-        run_cycles = self.cycles_at(run[-1]) if run else None
-        expected_index = (raw[trigger_index].cycles - run_cycles) if run_cycles is not None else None
+        starts = [point for point in self.run_rises + self.core_resets + self.resync_rises
+                  if point < entry_time]
+        start_cycles = self.cycles_at(max(starts)) if starts else None
+        expected_index = (raw[trigger_index].cycles - start_cycles
+                          if start_cycles is not None else None)
         self.record(expected_index is not None
                     and abs(parsed["trigger_index"] - expected_index) <= RAW_INDEX_LIMIT,
                     "%s entry index" % name,
-                    "%d, %s cycles after RUN" % (parsed["trigger_index"], expected_index))
+                    "%d, %s cycles after RUN or resync" % (parsed["trigger_index"], expected_index))
         self.check_timestamp("raw", parsed["timestamp"], entry_time, name)
         self.check_raw_in_sync(parsed["in_sync"], entry_time, name)
 
-        entries = [rec.RawEntry(line.words, line.pop,
-                                (rec.CYCLE_TRIGGER if index == trigger_index else 0)
-                                | (rec.CYCLE_VALID if line.valid else 0))
+        entries = [self.raw_entry(line, index == trigger_index)
                    for index, line in enumerate(raw[first:last + 1], first)]
         lanes = sum(1 << lane for lane in self.checker.lanes)
         words = rec.raw_record(entries, window.number, source, parsed["trigger_index"],

@@ -173,7 +173,8 @@ class FakeTrace:
         valid = index < len(self.line_times) and self.line_times[index] == time
         self.raw_lines.append("%d %x %d %04x %s\n" % (time, cycles, valid, pop,
                                                       " ".join("%09x" % word for word in words)))
-        return rec.RawEntry(words, pop, rec.CYCLE_VALID if valid else 0)
+        kept = [word if pop >> lane & 1 else 0 for lane, word in enumerate(words)]
+        return rec.RawEntry(kept, pop, rec.CYCLE_VALID if valid else 0)
 
     def in_sync_at(self, time):
         mask = 0

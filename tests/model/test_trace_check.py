@@ -226,7 +226,11 @@ def drop_first_pop(directory, lane):
         if words[base + 18] >> lane & 1 and not words[base + 17] >> lane & 1:
             target = entry
             break
-    words[rec.HEADER_WORDS + target * size + 18] &= ~(1 << lane)
+    base = rec.HEADER_WORDS + target * size
+    words[base + 18] &= ~(1 << lane)
+    words[base + lane] = 0
+    words[base + 16] &= ~(1 << lane | 1 << (16 + lane))
+    words[base + 17] &= ~(1 << lane | 1 << (16 + lane))
     pop = words[rec.HEADER_WORDS + target * size + 18] & 0xFFFF
 
     # The record's entries are the last ones of the first window in raw.log.
