@@ -28,7 +28,8 @@
   expect                {"latency_us", "eb_max_fill", "relock_us", "initial_us",
                         "realign_us", "error_flags", "records", "raw_records",
                         "truncated_records", "rejected_triggers", "record_sources",
-                        "records_dropped", "tts_follows_trace", "tts_at"}
+                        "records_dropped", "tts_follows_trace", "tts_at",
+                        "raw_skp_sets"}
 """
 
 import argparse

@@ -55,6 +55,7 @@ EXPECT_DEFAULTS = {
     "records_dropped": 0,
     "tts_follows_trace": True,
     "tts_at": [],
+    "raw_skp_sets": {},
 }
 PULSE_MIN_NS = 60
 KNOWN_KEYS = set(DEFAULTS) | {"name", "seed", "pattern_length", "lanes", "sim_end_us",

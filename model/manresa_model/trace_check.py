@@ -87,6 +87,7 @@ class RecordCheck:
         self.params = checker.params
         self.writes = self.expect.get("trace_writes", [])
         self.timestamp_offsets = {}
+        self.skp_seen = {}
 
     def record(self, ok, name, detail=""):
         return self.results.record(ok, name, detail)
@@ -126,6 +127,7 @@ class RecordCheck:
             if window.record is not None:
                 self.check_record(index, window)
         self.check_counts()
+        self.check_raw_skp_sets()
         self.check_stream()
         if self.params.get("tts_follows_trace", True):
             self.check_tts()
@@ -741,11 +743,36 @@ class RecordCheck:
                 problems.append("lane %d: %d popped words match no run of the model stream"
                                 % (lane, len(popped)))
                 continue
-            skp = sum(1 for word, _ in popped if word & TAG_SKP)
-            summary.append("lane %d %d words, %d SKP" % (lane, len(popped), skp))
+            sets = self.skp_sets([word for word, _ in popped])
+            self.skp_seen.setdefault(lane, []).extend(sets)
+            summary.append("lane %d %d words, SKP sets %s" % (lane, len(popped), sets))
         self.record(not problems, "%s popped words follow the model stream" % name,
-                    "; ".join(problems[:3]) if problems else ", ".join(summary[:6])
-                    + (" ..." if len(summary) > 6 else ""))
+                    "; ".join(problems[:3]) if problems else ", ".join(summary[:4])
+                    + (" ..." if len(summary) > 4 else ""))
+
+    @staticmethod
+    def skp_sets(words):
+        """Lengths in words of the SKP sets that lie whole inside a popped run."""
+        lengths = []
+        length = None
+        for word in words:
+            if word & TAG_SKP and word & TAG_BLOCK_START:
+                length = 1
+            elif word & TAG_SKP and length is not None:
+                length += 1
+            else:
+                if length is not None:
+                    lengths.append(length)
+                length = None
+        return lengths
+
+    def check_raw_skp_sets(self):
+        """SKP set lengths that the scenario needs in its raw windows."""
+        for lane, lengths in sorted(self.params.get("raw_skp_sets", {}).items()):
+            seen = self.skp_seen.get(int(lane), [])
+            missing = [length for length in lengths if length not in seen]
+            self.record(not missing, "lane %s SKP sets in raw records" % lane,
+                        "%s words seen, %s expected" % (seen, lengths))
 
     # ------------------------------------------------------------------------
     # Totals and stream
