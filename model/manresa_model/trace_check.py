@@ -31,6 +31,7 @@ PIN_TO_EVENT_NS = (0.0, 10 * CORE_NS)
 LEAVE_TO_EVENT_NS = (-5 * CORE_NS, 10 * CORE_NS)
 COMMAND_TO_EVENT_NS = 2500.0
 TIMESTAMP_OFFSET_LIMIT = 4
+MATCH_CYCLES = 64
 RAW_INDEX_LIMIT = 3
 RESYNC_INDEX_LIMIT = 3
 TTS_SLACK_NS = 10 * CORE_NS
@@ -347,13 +348,22 @@ class RecordCheck:
             until = candidate.time if candidate is not None else end
             reset = (self._reset_between(self.core_resets, window.event.time, until)
                      or self._reset_between(self.sdram_resets, window.event.time, until))
-            if candidate is not None and (not reset or (len(candidate.words) > 1
-                                                        and candidate.words[1] == window.number)):
+            if candidate is not None and (not reset or self.same_trigger(candidate, window)):
                 window.record = candidate
                 position += 1
             elif reset:
                 window.dropped = True
         self.unmatched.extend(records[position:])
+
+    @staticmethod
+    def same_trigger(record, window):
+        """A record after a reset belongs to the window only with its number and time."""
+        words = record.words
+        if len(words) < rec.HEADER_WORDS:
+            return False
+        timestamp = words[4] | words[5] << 32
+        return (words[1] == window.number
+                and abs(timestamp - window.event.cycles) <= MATCH_CYCLES)
 
     def check_record(self, index, window):
         record = window.record
