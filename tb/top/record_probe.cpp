@@ -163,7 +163,12 @@ void RecordProbe::flushRaw() {
     m_pending.clear();
 }
 
+// Entries of a window still waiting for its trigger belong to no record.
 void RecordProbe::finish(uint64_t nowFs) {
     (void)nowFs;
-    flushRaw();
+    m_dropped += m_pending.size();
+    m_pending.clear();
+    if (m_dropped)
+        std::fprintf(m_raw, "# %llu entries of an untriggered window not kept\n",
+                     static_cast<unsigned long long>(m_dropped));
 }
