@@ -21,9 +21,16 @@
   skp_force             [{"lane", "at_us", "count", "symbols"}]
   host                  steps {"op", "at_us"}: configure, run, stop, snapshot, clear,
                         status, pattern_length, write, read, wait, soft_reset,
-                        reset_access, pll_lock_low, warning_burst, cycles, expect_join
+                        reset_access, pll_lock_low, warning_burst, cycles, expect_join,
+                        trace, trace_control, trigger, trace_status
+  trig_pulses           pulses on trig_in [none]: {"at_us", "width_ns", "count",
+                        "period_us"} or {"poisson_khz", "from_us", "to_us", "width_ns"}
+  resync_pulses         pulses on resync_in, the same forms [none]
   expect                {"latency_us", "eb_max_fill", "relock_us", "initial_us",
-                        "realign_us", "error_flags"}
+                        "realign_us", "error_flags", "records", "raw_records",
+                        "truncated_records", "rejected_triggers", "record_sources",
+                        "records_dropped", "tts_follows_trace", "tts_at",
+                        "raw_skp_sets"}
 """
 
 import argparse
@@ -51,6 +58,8 @@ def case_json(case):
         "lanes_enabled": case.lanes,
         "lane_bits": case.nbits,
         "model_version": MODEL_VERSION,
+        "trig_pulses": case.pulses["trig_pulses"],
+        "resync_pulses": case.pulses["resync_pulses"],
     }
     if case.pll_lock_low:
         result["pll_lock_low"] = case.pll_lock_low
@@ -79,6 +88,7 @@ def expect_json(case):
         "content_digests": [content.digest() for content in case.contents],
         "random_errors": random_errors,
         "targeted_errors": [error for error in case.errors if error["kind"] != "random"],
+        "trace_writes": case.program.trace_writes,
     }
 
 

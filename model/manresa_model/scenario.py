@@ -7,11 +7,12 @@ import random
 from bisect import bisect_left
 
 from .constants import (
-    BLOCK_BITS, EB_FILL_LIMIT, FS_PER_NS, FS_PER_US, HANDSHAKE_OUT_OF_SYNC, HANDSHAKE_READY,
-    ID_VALUE, LANES_PER_GROUP, NUM_GROUPS, NUM_LANES, PATTERN_LENGTH_RESET, STARVE_CYCLES,
-    REG_ALIGN_STATUS, REG_CONTROL, REG_CYCLES_LO, REG_ERROR_FLAGS, REG_GROUP_STATUS,
-    REG_HANDSHAKE, REG_ID, REG_LANE_ENABLE, REG_LANE_IN_SYNC, REG_PATTERN_DATA,
-    REG_PATTERN_LENGTH, REG_PATTERN_SELECT, REG_PATTERN_TAGS, REG_SOFT_RESET, REG_VERSION,
+    BLOCK_BITS, EB_FILL_LIMIT, FS_PER_NS, FS_PER_US, HANDSHAKE_BUSY, HANDSHAKE_ERROR,
+    HANDSHAKE_OUT_OF_SYNC, HANDSHAKE_READY, HANDSHAKE_WARNING, ID_VALUE, LANES_PER_GROUP,
+    NUM_GROUPS, NUM_LANES, PATTERN_LENGTH_RESET, REG_ALIGN_STATUS, REG_CONTROL,
+    REG_CYCLES_LO, REG_ERROR_FLAGS, REG_GROUP_STATUS, REG_HANDSHAKE, REG_ID,
+    REG_LANE_ENABLE, REG_LANE_IN_SYNC, REG_PATTERN_DATA, REG_PATTERN_LENGTH,
+    REG_PATTERN_SELECT, REG_PATTERN_TAGS, REG_SOFT_RESET, REG_VERSION, STARVE_CYCLES,
     REG_WARNING_LEVEL, SOFT_RESET_CORE, SOFT_RESET_GROUP0, SOFT_RESET_HOST,
     SOFT_RESET_SDRAM, VERSION_VALUE, WARNING_LEVEL_RESET, WORDS_PER_BLOCK,
     group_of,
@@ -36,6 +37,8 @@ DEFAULTS = {
     "skp_force": [],
     "host": [],
     "expect": {},
+    "trig_pulses": [],
+    "resync_pulses": [],
 }
 EXPECT_DEFAULTS = {
     "latency_us": [0.0, 3.3],
@@ -44,7 +47,17 @@ EXPECT_DEFAULTS = {
     "initial_us": 100.0,
     "realign_us": 60.0,
     "error_flags": 0,
+    "records": None,
+    "raw_records": None,
+    "truncated_records": None,
+    "rejected_triggers": None,
+    "record_sources": None,
+    "records_dropped": 0,
+    "tts_follows_trace": True,
+    "tts_at": [],
+    "raw_skp_sets": {},
 }
+PULSE_MIN_NS = 60
 KNOWN_KEYS = set(DEFAULTS) | {"name", "seed", "pattern_length", "lanes", "sim_end_us",
                               "groups", "start_block", "description"}
 REJOIN_SETTLE_US = 20.0
@@ -143,6 +156,7 @@ def build_case(scenario):
         case.problems.extend(content.problems)
         case.contents.append(content)
 
+    case.pulses = {key: _expand_pulses(case, key) for key in ("trig_pulses", "resync_pulses")}
     case.program = HostProgram()
     _compile_host(case)
     case.expected_patterns = _expected_patterns(case)
@@ -162,6 +176,37 @@ def _expected_patterns(case):
         if uniqueness_violations(pattern):
             raise ValueError("pattern write at word %x breaks the alignment block rule" % word)
     return patterns
+# ----------------------------------------------------------------------------
+# Trigger pins
+# ----------------------------------------------------------------------------
+def _expand_pulses(case, key):
+    """Pin pulses as [start_ns, width_ns], from single pulses, trains and
+    Poisson streams."""
+    rng = sub_rng(case.seed, key)
+    pulses = []
+    for spec in case.scenario[key]:
+        width = int(spec.get("width_ns", 100))
+        if "poisson_khz" in spec:
+            mean_ns = 1e6 / spec["poisson_khz"]
+            time = spec["from_us"] * 1000.0
+            end = spec["to_us"] * 1000.0
+            while True:
+                time += max(rng.expovariate(1.0 / mean_ns), width + 2 * PULSE_MIN_NS)
+                if time >= end:
+                    break
+                pulses.append([int(round(time)), width])
+        else:
+            for index in range(spec.get("count", 1)):
+                start = (spec["at_us"] + index * spec.get("period_us", 0.0)) * 1000.0
+                pulses.append([int(round(start)), width])
+    pulses.sort()
+    previous_end = 0
+    for start, width in pulses:
+        if width < PULSE_MIN_NS or start - previous_end < PULSE_MIN_NS:
+            raise ValueError("%s: pulses stay high and low for at least %d ns"
+                             % (key, PULSE_MIN_NS))
+        previous_end = start + width
+    return pulses
 
 
 def _skews(case):
@@ -432,10 +477,28 @@ def _compile_host(case):
                                  loss_lanes=step["loss_lanes"],
                                  what="lanes %s join while the stopped lanes are in the mask"
                                  % step["lanes"])
+        elif op == "trace":
+            trigger_lanes = _lane_mask(step.get("lanes"), 0xFFFF)
+            program.trace_configure(step.get("sources", []), trigger_lanes,
+                                    step.get("pre", 64), step.get("post", 64),
+                                    step.get("raw_every", 0),
+                                    _os_value(case, step.get("os_value", "0"), trigger_lanes),
+                                    int(str(step.get("os_mask", "0")), 16))
+            if "arm" in step or "stream" in step:
+                program.write_trace_control(arm=step.get("arm"), stream=step.get("stream"))
+        elif op == "trace_control":
+            program.write_trace_control(arm=step.get("arm"), stream=step.get("stream"))
+        elif op == "trigger":
+            program.write_trace_control(trigger=True)
+        elif op == "trace_status":
+            fixed = {name: int(str(value), 16) for name, value in step.get("expect", {}).items()}
+            program.read_trace_counters(fixed)
         else:
             raise ValueError("unknown host step %r" % op)
 
     program.mark("final")
+    if program.trace_writes:
+        program.read_trace_counters({"RECORDS_DROP": scenario["expect"]["records_dropped"]})
     command = program.rd(REG_CONTROL)
     program.expect(command, "CONTROL at the end", program.control, mask=0x1)
     command = program.rd(REG_LANE_ENABLE)
@@ -465,6 +528,27 @@ def _compile_host(case):
                          % (program.time_ns / 1000))
 
 
+def _os_value(case, value, trigger_lanes):
+    """An OS_MATCH_VALUE, or with "auto" the first word of the first ordered-set
+    block of the lowest trigger lane's pattern."""
+    if value != "auto":
+        return int(str(value), 16)
+    lane = (trigger_lanes & -trigger_lanes).bit_length() - 1
+    pattern = case.patterns[lane]
+    blocks = [block for block, is_os in enumerate(pattern.os_flags) if is_os]
+    if not blocks:
+        raise ValueError("os_value auto needs os_blocks in the pattern")
+    return pattern.words[blocks[0] * WORDS_PER_BLOCK]
+
+
+def _lane_mask(lanes, default):
+    if lanes is None:
+        return default
+    if isinstance(lanes, str):
+        return int(lanes, 16)
+    return sum(1 << lane for lane in lanes)
+
+
 def _status_reads(case, step):
     program = case.program
     command = program.rd(REG_LANE_IN_SYNC)
@@ -475,8 +559,9 @@ def _status_reads(case, step):
     command = program.rd(REG_HANDSHAKE)
     handshake = step.get("handshake")
     if handshake:
-        code, state = {"READY": HANDSHAKE_READY,
-                       "OUT_OF_SYNC": HANDSHAKE_OUT_OF_SYNC}[handshake]
+        code, state = {"READY": HANDSHAKE_READY, "WARNING": HANDSHAKE_WARNING,
+                       "BUSY": HANDSHAKE_BUSY, "OUT_OF_SYNC": HANDSHAKE_OUT_OF_SYNC,
+                       "ERROR": HANDSHAKE_ERROR}[handshake]
         program.expect(command, "HANDSHAKE %s" % handshake, code | state << 4, mask=0x7F)
     program.rd(REG_GROUP_STATUS)
 
@@ -513,6 +598,16 @@ def _soft_reset(case, step, registers):
             read = program.rd(address)
             program.expect(read, "%s default after the core reset" % name, value)
         opened.append(_core_reset_effects(case, command, registers))
+        for group in range(NUM_GROUPS):
+            program.expect_other(kind="reset_pulses", group=group, after_cmd=command,
+                                 count=1, what="group %d reset once by the core reset" % group)
+        program.control = 0
+        program.trace_control = 0
+        registers.update(length=PATTERN_LENGTH_RESET, warning=WARNING_LEVEL_RESET, enable=0)
+        disturbance = {"lanes": lanes, "start": {"cmd": command}, "end": None,
+                       "relock": True, "reason": "core reset"}
+        case.disturbances.append(disturbance)
+        opened.append(disturbance)
     else:
         if domain == "group":
             group = step["group"]
