@@ -214,12 +214,22 @@ module manresa_top
     .pad (sdram_clk)
   );
 
-  cell_out_reg #(.WIDTH(24), .RESET_VALUE({1'b0, 4'hF, 4'hF, 2'b00, 13'd0})) u_sdram_control (
+  cell_out_reg #(.WIDTH(20), .RESET_VALUE({1'b0, 4'hF, 2'b00, 13'd0})) u_sdram_control (
     .clk (sdram_clk_int),
     .d   ({sdram_cke_next, sdram_cs_n_next, sdram_ras_n_next, sdram_cas_n_next, sdram_we_n_next,
-           sdram_dqm_next, sdram_ba_next, sdram_a_next}),
+           sdram_ba_next, sdram_a_next}),
     .q   ({sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n,
-           sdram_dqm, sdram_ba, sdram_a})
+           sdram_ba, sdram_a})
+  );
+
+  // The four DQM lines always carry one value, and synthesis merges their
+  // flops, so they leave one fabric flop. A late DQM can only let a write past
+  // the end of a record land in the unused rest of its slot, and reads are
+  // never masked.
+  cell_out_reg #(.WIDTH(4), .RESET_VALUE(4'hF), .IO_CELL(1'b0)) u_sdram_dqm (
+    .clk (sdram_clk_int),
+    .d   (sdram_dqm_next),
+    .q   (sdram_dqm)
   );
 
   cell_out_reg #(.WIDTH(32)) u_sdram_dq_out (
