@@ -39,8 +39,10 @@ resync_in       in     1     resynchronization request from the test floor
 Lane ``l`` belongs to group ``l / 4``. Group 0 is on bank 7, group 1 on bank 6, group 2
 on bank 2 and group 3 on bank 3. ``trig_in`` and ``resync_in`` are synchronized to the
 core clock and must stay high and low for at least 60 ns each. The SDRAM clock leaves
-through an output DDR cell, and every other SDRAM output and the SDRAM data inputs use
-I/O registers.
+through an output DDR cell. The SDRAM command, address and bank lines, the write data
+and the read data use I/O registers. The four DQM lines and the data output enable
+leave fabric flops, because each group carries one value and synthesis merges its
+flops.
 
 Bridge bus
 ==========
