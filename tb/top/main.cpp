@@ -19,6 +19,7 @@
 #include "host_model.h"
 #include "json_value.h"
 #include "lvds_driver.h"
+#include "sdram_model.h"
 #include "verilated.h"
 #ifdef TB_TRACE
 #include "verilated_fst_c.h"
@@ -42,7 +43,7 @@ void usage() {
     std::fprintf(stderr,
                  "usage: Vtb_top CASE_DIR [--fst FILE [--fst-start NS]]\n"
                  "  CASE_DIR holds case.json, lane_00.bits .. lane_15.bits and host.txt;\n"
-                 "  host.log, aligned.log, events.log and trace.log are written there.\n"
+                 "  host.log, aligned.log, events.log, trace.log and sdram.log are written there.\n"
                  "  --fst needs a build with TB_TRACE=1.\n");
 }
 
@@ -191,6 +192,35 @@ struct PinClock {
     }
 };
 
+SdramPins sdramPins(const Vtb_top& top) {
+    SdramPins pins;
+    pins.clk = top.sdram_clk;
+    pins.cke = top.sdram_cke;
+    pins.cs_n = top.sdram_cs_n;
+    pins.ras_n = top.sdram_ras_n;
+    pins.cas_n = top.sdram_cas_n;
+    pins.we_n = top.sdram_we_n;
+    pins.dqm = top.sdram_dqm;
+    pins.ba = top.sdram_ba;
+    pins.a = top.sdram_a;
+    pins.dq_out = top.sdram_dq__out;
+    pins.dq_en = top.sdram_dq__en;
+    pins.rst_n = top.probe_sdram_rst_n;
+    return pins;
+}
+
+SdramSettings sdramSettings(const JsonValue& scenario, uint64_t seed) {
+    SdramSettings settings;
+    settings.seed = seed;
+    SdramTiming& timing = settings.timing;
+    timing.outputDelay = static_cast<uint64_t>(scenario.intOr("sdram_output_delay_ps", 4'500)) * SDRAM_PS;
+    timing.clockFlight = static_cast<uint64_t>(scenario.intOr("sdram_clock_flight_ps", 500)) * SDRAM_PS;
+    timing.dataFlight = static_cast<uint64_t>(scenario.intOr("sdram_data_flight_ps", 500)) * SDRAM_PS;
+    settings.expectedMode = static_cast<int>(scenario.intOr("sdram_expect_mode", settings.expectedMode));
+    settings.window = static_cast<uint64_t>(scenario.intOr("sdram_window_us", 100)) * SDRAM_US;
+    return settings;
+}
+
 DevicePins devicePins(const Vtb_top& top) {
     return DevicePins{top.usb_rd_n != 0, top.usb_wr_n != 0, top.usb_oe_n != 0,
                       top.usb_data__out,  top.usb_data__en, top.usb_be__out,
@@ -265,6 +295,8 @@ int run(const Options& options) {
     FILE* traceLog = openLog(dir + "/trace.log");
     HostModel host(std::move(commands), hostLog, traceLog, seed, settings);
     ProbeLog probes(alignedLog, eventsLog, traceLog);
+    FILE* sdramLog = openLog(dir + "/sdram.log");
+    SdramModel sdram(sdramLog, sdramSettings(scenario, seed));
 
     // model
     auto context = std::make_unique<VerilatedContext>();
@@ -289,6 +321,7 @@ int run(const Options& options) {
     top->usb_be = 3;
     top->trig_in = 0;
     top->resync_in = 0;
+    top->sdram_dq = sdram.dq();
 
 #ifdef TB_TRACE
     std::unique_ptr<VerilatedFstC> wave;
@@ -305,6 +338,7 @@ int run(const Options& options) {
     context->time(0);
     top->eval();
     probes.first(*top);
+    sdram.afterEval(0, sdramPins(*top));
     bool hostResetN = top->probe_host_rst_n;
 
     // event loop
@@ -316,6 +350,7 @@ int run(const Options& options) {
         uint64_t next = std::min(refClock.nextTime, usbClock.nextTime);
         for (const GroupDriver& driver : drivers) next = std::min(next, driver.nextTime());
         if (top->eventsPending()) next = std::min(next, top->nextTimeSlot());
+        next = std::min(next, sdram.nextTime());
         if (next > endFs) break;
         now = next;
         context->time(now);
@@ -324,6 +359,11 @@ int run(const Options& options) {
             while (driver.nextTime() == now) driver.fire(dataPins, clockPins);
         top->grp_data_p = dataPins;
         top->grp_clk_p = clockPins;
+
+        if (sdram.nextTime() == now) {
+            sdram.fire(now);
+            top->sdram_dq = sdram.dq();
+        }
 
         if (refClock.nextTime == now) {
             refClock.advance();
@@ -350,6 +390,8 @@ int run(const Options& options) {
         if (wave && now >= options.waveStartFs) wave->dump(now);
 #endif
         probes.afterEval(now, *top);
+        sdram.afterEval(now, sdramPins(*top));
+        top->sdram_dq = sdram.dq();
         if (hostResetN && !top->probe_host_rst_n) host.hostReset(now);
         hostResetN = top->probe_host_rst_n;
 
@@ -363,6 +405,7 @@ int run(const Options& options) {
     // wrap up
     if (status == EXIT_DONE) now = endFs;
     host.finish(now);
+    sdram.finish(now);
     top->final();
 #ifdef TB_TRACE
     if (wave) wave->close();
@@ -371,6 +414,7 @@ int run(const Options& options) {
     std::fclose(alignedLog);
     std::fclose(eventsLog);
     std::fclose(traceLog);
+    std::fclose(sdramLog);
 
     double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - wallStart).count();
     double simulatedUs = static_cast<double>(now) / 1e9;
@@ -400,6 +444,11 @@ int run(const Options& options) {
         std::fprintf(stderr, "harness: %llu bus rule and %llu packet errors from the device\n",
                      static_cast<unsigned long long>(host.busErrors()),
                      static_cast<unsigned long long>(host.packetErrors()));
+        if (status == EXIT_DONE) status = EXIT_RUN_FAULT;
+    }
+    if (sdram.violations() != 0) {
+        std::fprintf(stderr, "harness: %llu SDRAM protocol or timing violations, first: %s\n",
+                     static_cast<unsigned long long>(sdram.violations()), sdram.firstViolation().c_str());
         if (status == EXIT_DONE) status = EXIT_RUN_FAULT;
     }
     return status;

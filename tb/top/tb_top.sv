@@ -19,6 +19,17 @@ module tb_top (
   output logic              usb_oe_n,
   output logic              usb_wakeup_n,
 
+  output logic              sdram_clk,
+  output logic              sdram_cke,
+  output logic              sdram_cs_n,
+  output logic              sdram_ras_n,
+  output logic              sdram_cas_n,
+  output logic              sdram_we_n,
+  output logic [3:0]        sdram_dqm,
+  output logic [1:0]        sdram_ba,
+  output logic [12:0]       sdram_a,
+  inout  wire  [31:0]       sdram_dq,
+
   output logic [3:0]        tts,
   input  logic              trig_in,
   input  logic              resync_in,
@@ -33,33 +44,21 @@ module tb_top (
   output logic              probe_core_rst_n,
   output logic              probe_host_rst_n,
   output logic              probe_snapshot,
-  output logic              probe_counter_clear
+  output logic              probe_counter_clear,
+  output logic              probe_sdram_rst_n
 );
 
   // --------------------------------------------------------------------------
   // Device
   // --------------------------------------------------------------------------
-  // The SDRAM pins are left open because no controller drives them yet.
-  wire [31:0] sdram_dq;
-
-  /* verilator lint_off PINCONNECTEMPTY */
   manresa_top dut (
     .ref_clk_25, .grp_clk_p, .grp_data_p,
     .usb_clk, .usb_data, .usb_be, .usb_rxf_n, .usb_txe_n,
     .usb_rd_n, .usb_wr_n, .usb_oe_n, .usb_wakeup_n,
-    .sdram_clk   (),
-    .sdram_cke   (),
-    .sdram_cs_n  (),
-    .sdram_ras_n (),
-    .sdram_cas_n (),
-    .sdram_we_n  (),
-    .sdram_dqm   (),
-    .sdram_ba    (),
-    .sdram_a     (),
-    .sdram_dq    (sdram_dq),
+    .sdram_clk, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
+    .sdram_dqm, .sdram_ba, .sdram_a, .sdram_dq,
     .tts, .trig_in, .resync_in
   );
-  /* verilator lint_on PINCONNECTEMPTY */
 
   // --------------------------------------------------------------------------
   // Lane path probes
@@ -73,6 +72,7 @@ module tb_top (
   assign probe_host_rst_n       = dut.u_core.host_rst_n;
   assign probe_snapshot         = dut.u_core.u_lane_path.snapshot;
   assign probe_counter_clear    = dut.u_core.u_lane_path.counter_clear;
+  assign probe_sdram_rst_n      = dut.u_core.sdram_rst_n;
 
   for (genvar lane = 0; lane < 16; lane++) begin : g_lane
     assign probe_aligned_word[lane] = dut.u_core.u_lane_path.aligned_word[lane];
