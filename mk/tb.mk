@@ -17,7 +17,7 @@ TB_RTL_FILES ?= rtl/pkg/manresa_pkg.sv \
 endif
 export TB_RTL_FILES
 
-.PHONY: tb-files tb-build tb-case tb-all tb-seeds
+.PHONY: tb-files tb-build tb-case tb-all tb-seeds sdram-model-test
 
 tb-files:
 	@echo $(TB_RTL_FILES)
@@ -49,3 +49,27 @@ tb-seeds: tb-build
 	passed=$$(grep -c '^PASS ' build/tb/seeds_summary.txt); \
 	echo "tb-seeds: $$passed of $$total seeded runs passed"; \
 	test "$$passed" -eq "$$total"
+
+# ----------------------------------------------------------------------------
+# SDRAM model against command sequences
+# ----------------------------------------------------------------------------
+SDRAM_TEST_CASES := $(sort $(wildcard tests/cases/sdram_good_*.txt tests/cases/sdram_bad_*.txt))
+SDRAM_META_CASES := $(sort $(wildcard tests/cases/sdram_meta_*.txt))
+SDRAM_TEST       := build/sdram/sdram_model_test
+
+$(SDRAM_TEST): tb/top/sdram_model.cpp tb/top/sdram_model.h tb/top/sdram_model_test.cpp
+	mkdir -p $(dir $@)
+	$(CXX) -std=c++17 -O2 -Wall -Wextra -Werror -o $@ tb/top/sdram_model.cpp tb/top/sdram_model_test.cpp
+
+# Every good sequence must pass and every bad one report its own violation.
+# The runner itself must reject each wrong expectation of the meta cases.
+sdram-model-test: $(SDRAM_TEST)
+	@test -n "$(SDRAM_TEST_CASES)" || { echo "sdram-model-test: no cases in tests/cases"; exit 1; }
+	$(SDRAM_TEST) --log-dir build/sdram $(SDRAM_TEST_CASES)
+	@test -n "$(SDRAM_META_CASES)" || { echo "sdram-model-test: no meta cases in tests/cases"; exit 1; }
+	@for meta in $(SDRAM_META_CASES); do \
+	    if $(SDRAM_TEST) $$meta > build/sdram/meta.txt; then \
+	        echo "sdram-model-test: runner accepted the wrong expectation of $$meta"; exit 1; \
+	    fi; \
+	    echo "rejected as required: $$(head -1 build/sdram/meta.txt)"; \
+	done

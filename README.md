@@ -22,7 +22,8 @@ The test command, which CI runs through `.ci/run`, is
 
     make test
 
-It lints the RTL, runs the reference model's unit tests, runs every pin-level scenario
+It lints the RTL, runs the reference model's unit tests, plays the SDRAM model's good
+and bad command sequences (`tests/cases/sdram_*.txt`), runs every pin-level scenario
 in `tests/cases/tb_*.json` under Verilator against the reference model (once, then at
 20 other seeds), checks the pin plan and pin table against the Trellis package
 database, synthesizes the whole design with `synth_ecp5`, checks the memory
@@ -41,6 +42,7 @@ Other targets:
 | `make bitstream` | packs the routed design into a bitstream |
 | `make ooc-UNIT`, `make ooc-all` | out-of-context timing of one unit, or of every unit |
 | `make tb-all`, `make tb-seeds` | every scenario, and every scenario at 20 other seeds |
+| `make sdram-model-test` | the SDRAM model against its good and bad command sequences |
 | `make mutants` | plants each fault of `tests/mutations.tsv` and runs its check |
 | `make relock-histogram` | block-lock and relock time distribution from the model |
 | `make release` | every result from a clean checkout: `test`, four seeds, both models, the histogram |
