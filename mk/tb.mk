@@ -3,7 +3,9 @@
 # ============================================================================
 
 TB_JOBS      ?= 12
-TB_CASES     := $(sort $(wildcard tests/cases/tb_*.json))
+TB_LONG      := tests/cases/tb_rates_long.json
+TB_CASES     := $(filter-out $(TB_LONG),$(sort $(wildcard tests/cases/tb_*.json)))
+TB_SEED_CASES := $(filter-out tests/cases/tb_rates_%.json,$(TB_CASES))
 
 # The behavioral cells replace the ECP5 ones of the synthesis list.
 ifneq ($(CELL_BEHAV_FILES),)
@@ -17,7 +19,7 @@ TB_RTL_FILES ?= rtl/pkg/manresa_pkg.sv \
 endif
 export TB_RTL_FILES
 
-.PHONY: tb-files tb-build tb-case tb-all tb-seeds sdram-model-test
+.PHONY: tb-files tb-build tb-case tb-all tb-seeds sdram-model-test rates
 
 tb-files:
 	@echo $(TB_RTL_FILES)
@@ -38,17 +40,24 @@ tb-all: tb-build
 	echo "tb-all: $$passed of $$total scenarios passed"; \
 	test "$$passed" -eq "$$total"
 
-# Every scenario again with other seeds, which moves traffic, errors and phases
+# Every scenario again with other seeds, which moves traffic, errors and phases.
+# The rate scenarios measure throughput, which the seed does not change.
 TB_SEED_OFFSETS ?= $(shell seq 1000 1000 20000)
 tb-seeds: tb-build
 	@for offset in $(TB_SEED_OFFSETS); do \
-	    for scenario in $(TB_CASES); do echo "$$offset $$scenario"; done; \
+	    for scenario in $(TB_SEED_CASES); do echo "$$offset $$scenario"; done; \
 	done | xargs -P $(TB_JOBS) -n 2 sh -c 'TB_SEED_OFFSET=$$0 scripts/run_case.sh -q $$1' \
 	    | tee build/tb/seeds_summary.txt; \
-	total=$$(( $(words $(TB_CASES)) * $(words $(TB_SEED_OFFSETS)) )); \
+	total=$$(( $(words $(TB_SEED_CASES)) * $(words $(TB_SEED_OFFSETS)) )); \
 	passed=$$(grep -c '^PASS ' build/tb/seeds_summary.txt); \
 	echo "tb-seeds: $$passed of $$total seeded runs passed"; \
 	test "$$passed" -eq "$$total"
+
+# Sustained record rates over about 20 ms, outside CI
+rates: tb-build
+	@TB_TIMEOUT=$${TB_TIMEOUT:-10800} scripts/run_case.sh rates_long; status=$$?; \
+	grep '^\(PASS\|FAIL\) \(rates:\|SDRAM\|sdram\)' build/tb/rates_long.log; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # SDRAM model against command sequences

@@ -17,6 +17,7 @@ from .constants import (
 from .lanepath import compare, lane_content, periodic_miss
 from .logs import LogError, parse_aligned_log, parse_events_log, parse_host_log
 from .patterns import Pattern
+from .rates import check_rates
 from .traffic import GroupClock, LaneLayout
 
 WORD_NS = 130 / 4 / 1.2
@@ -727,6 +728,7 @@ class Checker:
                 self.check_reads()
                 if self.aligned is not None:
                     self.check_counters()
+            check_rates(self)
         except Exception as error:  # a crash is reported as a failed check
             self.results.record(False, "checker completed", "%s: %s" % (type(error).__name__, error))
         self.results.summary()

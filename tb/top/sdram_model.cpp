@@ -230,7 +230,7 @@ void SdramModel::execute(uint64_t nowFs, Command command, const SdramPins& pins)
     if (m_init != Init::Done) {
         if (m_init == Init::Reset) {
             violation(nowFs, "power_up_wait", format("%s during the SDRAM domain reset", name));
-        } else if (!m_waitStartKnown || !elapsed(m_waitStartFs, nowFs, m_timing.powerUp)) {
+        } else if (!m_waitStartKnown || !spaced("power_up", m_waitStartFs, nowFs, m_timing.powerUp)) {
             violation(nowFs, "power_up_wait",
                       format("%s %.1f us after the start of the power-up wait, %.1f us needed", name,
                              nsReal(nowFs - m_waitStartFs) / 1000.0, nsReal(m_timing.powerUp) / 1000.0));
@@ -250,10 +250,11 @@ void SdramModel::execute(uint64_t nowFs, Command command, const SdramPins& pins)
         }
     }
 
-    if (m_refreshSeen && !elapsed(m_refreshFs, nowFs, m_timing.tRFC))
+    if (m_refreshSeen && !spaced("tRFC", m_refreshFs, nowFs, m_timing.tRFC))
         violation(nowFs, "tRFC",
                   format("%s %.1f ns after AUTO REFRESH, tRFC %.1f ns", name, nsReal(nowFs - m_refreshFs),
                          nsReal(m_timing.tRFC)));
+    if (m_modeSeen) spaced("tMRD", 0, (m_edges - m_modeEdge) * m_periodFs, 0);
     if (m_modeSeen && m_edges < m_modeEdge + m_timing.tMRD)
         violation(nowFs, "tMRD",
                   format("%s %llu cycles after LOAD MODE REGISTER, tMRD %u cycles", name,
@@ -291,16 +292,16 @@ void SdramModel::activate(uint64_t nowFs, const SdramPins& pins) {
         violation(nowFs, "bank_state",
                   format("ACTIVE to bank %u row %u while row %u is open%s", bank, row, state.row,
                          state.autoPrecharge ? " with its auto precharge pending" : ""));
-    } else if (state.prechargeSeen && !elapsed(state.prechargeFs, nowFs, m_timing.tRP)) {
+    } else if (state.prechargeSeen && !spaced("tRP", state.prechargeFs, nowFs, m_timing.tRP)) {
         violation(nowFs, "tRP",
                   format("ACTIVE to bank %u %.1f ns after its precharge, tRP %.1f ns", bank,
                          nsReal(nowFs - state.prechargeFs), nsReal(m_timing.tRP)));
     }
-    if (state.activeSeen && !elapsed(state.activeFs, nowFs, m_timing.tRC))
+    if (state.activeSeen && !spaced("tRC", state.activeFs, nowFs, m_timing.tRC))
         violation(nowFs, "tRC",
                   format("ACTIVE to bank %u %.1f ns after its last ACTIVE, tRC %.1f ns", bank,
                          nsReal(nowFs - state.activeFs), nsReal(m_timing.tRC)));
-    if (m_lastActiveSeen && m_lastActiveBank != bank && !elapsed(m_lastActiveFs, nowFs, m_timing.tRRD))
+    if (m_lastActiveSeen && m_lastActiveBank != bank && !spaced("tRRD", m_lastActiveFs, nowFs, m_timing.tRRD))
         violation(nowFs, "tRRD",
                   format("ACTIVE to bank %u %.1f ns after ACTIVE to bank %u, tRRD %.1f ns", bank,
                          nsReal(nowFs - m_lastActiveFs), m_lastActiveBank, nsReal(m_timing.tRRD)));
@@ -333,7 +334,7 @@ void SdramModel::column(uint64_t nowFs, const SdramPins& pins, bool write) {
                   format("%s to bank %u during its burst with auto precharge", name, bank));
         return;
     }
-    if (!elapsed(state.activeFs, nowFs, m_timing.tRCD))
+    if (!spaced("tRCD", state.activeFs, nowFs, m_timing.tRCD))
         violation(nowFs, "tRCD",
                   format("%s to bank %u %.1f ns after ACTIVE, tRCD %.1f ns", name, bank,
                          nsReal(nowFs - state.activeFs), nsReal(m_timing.tRCD)));
@@ -377,12 +378,12 @@ void SdramModel::precharge(uint64_t nowFs, const SdramPins& pins) {
             continue;
         }
         if (!state.open) continue;
-        if (!elapsed(state.activeFs, nowFs, m_timing.tRAS))
+        if (!spaced("tRAS", state.activeFs, nowFs, m_timing.tRAS))
             violation(nowFs, "tRAS",
                       format("PRECHARGE to bank %u %.1f ns after ACTIVE, tRAS %.1f ns", bank,
                              nsReal(nowFs - state.activeFs), nsReal(m_timing.tRAS)));
         if (state.writeSeen && state.lastWriteFs >= state.activeFs &&
-            !elapsed(state.lastWriteFs, nowFs, m_timing.tWR))
+            !spaced("tWR", state.lastWriteFs, nowFs, m_timing.tWR))
             violation(nowFs, "tWR",
                       format("PRECHARGE to bank %u %.1f ns after its last write beat, tWR %.1f ns", bank,
                              nsReal(nowFs - state.lastWriteFs), nsReal(m_timing.tWR)));
@@ -396,7 +397,7 @@ void SdramModel::refresh(uint64_t nowFs) {
         const Bank& state = m_banks[bank];
         if (state.open) {
             violation(nowFs, "bank_state", format("AUTO REFRESH with bank %u open", bank));
-        } else if (state.prechargeSeen && !elapsed(state.prechargeFs, nowFs, m_timing.tRP)) {
+        } else if (state.prechargeSeen && !spaced("tRP", state.prechargeFs, nowFs, m_timing.tRP)) {
             violation(nowFs, "tRP",
                       format("AUTO REFRESH %.1f ns after the precharge of bank %u, tRP %.1f ns",
                              nsReal(nowFs - state.prechargeFs), bank, nsReal(m_timing.tRP)));
@@ -418,7 +419,7 @@ void SdramModel::loadMode(uint64_t nowFs, const SdramPins& pins) {
         const Bank& state = m_banks[bank];
         if (state.open) {
             violation(nowFs, "bank_state", format("LOAD MODE REGISTER with bank %u open", bank));
-        } else if (state.prechargeSeen && !elapsed(state.prechargeFs, nowFs, m_timing.tRP)) {
+        } else if (state.prechargeSeen && !spaced("tRP", state.prechargeFs, nowFs, m_timing.tRP)) {
             violation(nowFs, "tRP",
                       format("LOAD MODE REGISTER %.1f ns after the precharge of bank %u, tRP %.1f ns",
                              nsReal(nowFs - state.prechargeFs), bank, nsReal(m_timing.tRP)));
@@ -588,6 +589,14 @@ void SdramModel::scheduleOutput(uint64_t nowFs) {
     }
 }
 
+// Same test as elapsed(), keeping the closest spacing seen for the totals
+bool SdramModel::spaced(const char* name, uint64_t sinceFs, uint64_t nowFs, uint64_t need) {
+    uint64_t gap = nowFs - sinceFs;
+    auto found = m_closest.find(name);
+    if (found == m_closest.end() || gap < found->second) m_closest[name] = gap;
+    return elapsed(sinceFs, nowFs, need);
+}
+
 uint32_t SdramModel::readWord(uint32_t address) {
     auto found = m_memory.find(address);
     if (found != m_memory.end()) return found->second;
@@ -688,6 +697,8 @@ void SdramModel::finish(uint64_t nowFs) {
     stat("contention_cycles", m_contentionCycles);
     stat("resets", m_resets);
     stat("violations", m_violationCount);
+    for (const auto& closest : m_closest)
+        std::fprintf(m_log, "%llu STAT closest %s %.3f\n", ns(nowFs), closest.first.c_str(), nsReal(closest.second));
     for (const auto& kind : m_kinds)
         std::fprintf(m_log, "%llu STAT violation %s %llu\n", ns(nowFs), kind.first.c_str(),
                      static_cast<unsigned long long>(kind.second));

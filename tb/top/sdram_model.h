@@ -158,6 +158,7 @@ class SdramModel {
         return nowFs + m_timing.tolerance >= sinceFs + need;
     }
     uint32_t burstAddress(const Burst& burst, unsigned beat) const;
+    bool spaced(const char* name, uint64_t sinceFs, uint64_t nowFs, uint64_t need);
     uint32_t readWord(uint32_t address);
     uint32_t fillWord(uint32_t address) const;
     void pushEvent(uint64_t timeFs, const PinEvent& event);
@@ -256,4 +257,5 @@ class SdramModel {
     uint64_t m_violationCount = 0;
     std::string m_firstViolation;
     std::map<std::string, uint64_t> m_kinds;
+    std::map<std::string, uint64_t> m_closest;   // shortest spacing seen per figure
 };

@@ -381,6 +381,16 @@ class FakeHarness:
                    for time, gen, mask, words in self.lines]
         if corrupt:
             corrupt(aligned, host, events)
+
+        # SDRAM pins idle, as in a build without the controller
+        end_ns = self.checker.case["sim_end_ns"]
+        with open(os.path.join(self.directory, "sdram.log"), "w") as handle:
+            handle.write("0 RESET 1\n3020 RESET 0\n")
+            for name in ("cycles", "cycles_after_init", "init_done_ns", "read_beats",
+                         "write_beats", "busy_cycles", "busy_fraction", "refreshes",
+                         "max_refresh_debt", "rows_opened", "unwritten_reads", "words_stored",
+                         "contention_cycles", "resets", "violations"):
+                handle.write("%d STAT %s 0\n" % (end_ns, name))
         with open(os.path.join(self.directory, "aligned.log"), "w") as handle:
             handle.write("\n".join(aligned) + "\n")
         with open(os.path.join(self.directory, "host.log"), "w") as handle:

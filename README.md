@@ -43,6 +43,7 @@ Other targets:
 | `make ooc-UNIT`, `make ooc-all` | out-of-context timing of one unit, or of every unit |
 | `make tb-all`, `make tb-seeds` | every scenario, and every scenario at 20 other seeds |
 | `make sdram-model-test` | the SDRAM model against its good and bad command sequences |
+| `make rates` | the 20 ms record rate scenario, 140 MB/s in and out of the SDRAM (outside CI) |
 | `make mutants` | plants each fault of `tests/mutations.tsv` and runs its check |
 | `make relock-histogram` | block-lock and relock time distribution from the model |
 | `make release` | every result from a clean checkout: `test`, four seeds, both models, the histogram |
