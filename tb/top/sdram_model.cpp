@@ -539,7 +539,7 @@ void SdramModel::columnAccess(uint64_t nowFs, const SdramPins& pins) {
     m_beatThisEdge = true;
     uint32_t bits = byteBits(~pins.dqm & 0xFu);
     if (bits == 0) return;
-    if ((pins.dq_en & bits) != bits)
+    if ((pins.dq_en & bits) != bits && m_init != Init::Reset)
         violation(nowFs, "write_data",
                   format("write beat to bank %u column %u with DQ bits %08x not driven", m_burst.bank,
                          address & COLUMN_MASK, bits & ~pins.dq_en));
