@@ -5,8 +5,6 @@
 #include "sdram_model.h"
 
 #include <algorithm>
-#include <cinttypes>
-#include <cmath>
 #include <cstdarg>
 #include <set>
 
@@ -15,7 +13,7 @@ namespace {
 constexpr unsigned NUM_BANKS = 4;
 constexpr unsigned ROW_MASK = 0x1FFF;
 constexpr unsigned COLUMN_MASK = 0x1FF;
-constexpr unsigned FULL_PAGE = 0;  // burst length code for a full page
+constexpr unsigned FULL_PAGE = 0;  // burst length of a full-page burst
 constexpr uint16_t A10 = 1u << 10;
 
 unsigned long long ns(uint64_t fs) { return static_cast<unsigned long long>(fs / SDRAM_NS); }
@@ -78,26 +76,39 @@ void SdramModel::afterEval(uint64_t nowFs, const SdramPins& pins) {
         pushEvent(nowFs + m_timing.outputDelay, PinEvent{true, pins.dq_en, 0});
     }
 
+    if (pins.clk && !m_previous.clk) {
+        risingEdge(nowFs, m_previous);
+        if (m_resetPending) enterReset();
+    }
+
     // The SDRAM keeps its rows and bursts through a device reset, but the
     // controller starts its power-up sequence again and the stored records
     // are dropped, so the content is forgotten and the wait starts anew.
+    // The reset takes effect after the next clock edge, because the command
+    // that edge samples left the output registers before the reset. An edge
+    // in the same evaluation as the reset is taken as before it.
     if (m_previous.rst_n && !pins.rst_n) {
         note(nowFs, "RESET 1");
         ++m_resets;
-        m_init = Init::Reset;
-        m_waitStartKnown = false;
-        m_memory.clear();
-        m_debtReported = false;
+        m_resetPending = true;
     } else if (!m_previous.rst_n && pins.rst_n) {
+        if (m_resetPending) enterReset();
         note(nowFs, "RESET 0");
         m_init = Init::Wait;
         m_waitStartFs = nowFs;
         m_waitStartKnown = true;
     }
 
-    if (pins.clk && !m_previous.clk) risingEdge(nowFs, m_previous);
     m_previous = pins;
     applyDue(nowFs);
+}
+
+void SdramModel::enterReset() {
+    m_resetPending = false;
+    m_init = Init::Reset;
+    m_waitStartKnown = false;
+    m_memory.clear();
+    m_debtReported = false;
 }
 
 uint64_t SdramModel::nextTime() const { return m_events.empty() ? NEVER : m_events.begin()->first; }
@@ -456,7 +467,6 @@ void SdramModel::loadMode(uint64_t nowFs, const SdramPins& pins) {
         m_interleaved = interleaved;
         m_casLatency = latency;
         m_singleWrite = single;
-        m_modeSet = true;
         if (m_settings.expectedMode >= 0 && value != static_cast<unsigned>(m_settings.expectedMode))
             violation(nowFs, "mode",
                       format("mode register %03x differs from the specification's %03x", value,

@@ -136,6 +136,7 @@ class SdramModel {
     };
 
     static const char* commandName(Command command);
+    void enterReset();
     void risingEdge(uint64_t nowFs, const SdramPins& pins);
     void execute(uint64_t nowFs, Command command, const SdramPins& pins);
     void activate(uint64_t nowFs, const SdramPins& pins);
@@ -199,9 +200,9 @@ class SdramModel {
     uint64_t m_initDoneFs = 0;
     bool m_ckeLowReported = false;
     bool m_initPending = false;
+    bool m_resetPending = false;
 
     // mode register
-    bool m_modeSet = false;
     unsigned m_casLatency = 3;
     unsigned m_burstLength = 8;
     bool m_interleaved = false;
