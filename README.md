@@ -86,6 +86,10 @@ at 198b8de, is in `runs/2026-12-21-first-pnr`), and from the out-of-context runs
 - Trace, trigger and record builder, SDRAM controller and record streaming are not
   built. Their formats, rules and tests are specified; the review findings R1 to R4 and
   S4 wait for them, and BUSY and WARNING-OVERFLOW cannot assert yet.
+- The record rate scenarios fail until the trace unit, the SDRAM controller and the
+  host model's record reception are in: `tb_rates_short` in `tb-all`, and `make rates`
+  (`tb_rates_long`, 20 ms, outside CI). The SDRAM model in the harness checks every
+  run, but sees only idle pins so far.
 - Hold timing is unchecked, because nextpnr-ecp5 0.11 reports no hold analysis.
 - The LVDS, SDRAM and bridge I/O budgets rest on assumed figures and are not timed by
   the tools.
