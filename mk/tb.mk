@@ -80,5 +80,7 @@ sdram-model-test: $(SDRAM_TEST)
 	    if $(SDRAM_TEST) $$meta > build/sdram/meta.txt; then \
 	        echo "sdram-model-test: runner accepted the wrong expectation of $$meta"; exit 1; \
 	    fi; \
+	    grep -q "^FAIL $$(basename $$meta): " build/sdram/meta.txt || \
+	        { echo "sdram-model-test: runner did not judge $$meta"; cat build/sdram/meta.txt; exit 1; }; \
 	    echo "rejected as required: $$(head -1 build/sdram/meta.txt)"; \
 	done
