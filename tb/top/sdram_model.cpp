@@ -77,6 +77,7 @@ void SdramModel::afterEval(uint64_t nowFs, const SdramPins& pins) {
     }
 
     if (pins.clk && !m_previous.clk) {
+        if (m_resetPending && nowFs > m_resetFs + m_periodFs + m_timing.tolerance) enterReset();
         risingEdge(nowFs, m_previous);
         if (m_resetPending) enterReset();
     }
@@ -84,13 +85,15 @@ void SdramModel::afterEval(uint64_t nowFs, const SdramPins& pins) {
     // The SDRAM keeps its rows and bursts through a device reset, but the
     // controller starts its power-up sequence again and the stored records
     // are dropped, so the content is forgotten and the wait starts anew.
-    // The reset takes effect after the next clock edge, because the command
-    // that edge samples left the output registers before the reset. An edge
-    // in the same evaluation as the reset is taken as before it.
+    // The reset takes effect after the next clock edge if that edge comes
+    // within a period, because the command it samples may have left the output
+    // registers before the reset. An edge in the same evaluation as the reset
+    // is taken as before it. Refresh and open rows go unchecked from the reset.
     if (m_previous.rst_n && !pins.rst_n) {
         note(nowFs, "RESET 1");
         ++m_resets;
         m_resetPending = true;
+        m_resetFs = nowFs;
     } else if (!m_previous.rst_n && pins.rst_n) {
         if (m_resetPending) enterReset();
         note(nowFs, "RESET 0");
@@ -179,7 +182,7 @@ void SdramModel::risingEdge(uint64_t nowFs, const SdramPins& pins) {
     // clock enable
     bool ckeBefore = m_previousCke;
     m_previousCke = pins.cke;
-    if (m_init == Init::Done && !pins.cke) {
+    if (m_init == Init::Done && !m_resetPending && !pins.cke) {
         if (!m_ckeLowReported) violation(nowFs, "cke", "CKE low after initialisation");
         m_ckeLowReported = true;
     } else if (pins.cke) {
@@ -622,7 +625,7 @@ uint32_t SdramModel::fillWord(uint32_t address) const {
 // Continuous checks
 // ----------------------------------------------------------------------------
 void SdramModel::checkOpenBanks(uint64_t nowFs) {
-    if (m_init != Init::Done) return;
+    if (m_init != Init::Done || m_resetPending) return;
     for (unsigned bank = 0; bank < NUM_BANKS; ++bank) {
         Bank& state = m_banks[bank];
         if (!state.open || state.rasMaxReported) continue;
@@ -636,7 +639,7 @@ void SdramModel::checkOpenBanks(uint64_t nowFs) {
 }
 
 void SdramModel::checkRefresh(uint64_t nowFs) {
-    if (m_init != Init::Done) return;
+    if (m_init != Init::Done || m_resetPending) return;
     m_debt += static_cast<double>(nowFs - m_debtFs) / static_cast<double>(m_timing.tREFI);
     m_debtFs = nowFs;
     m_debtMax = std::max(m_debtMax, m_debt);

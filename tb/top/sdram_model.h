@@ -201,6 +201,7 @@ class SdramModel {
     bool m_ckeLowReported = false;
     bool m_initPending = false;
     bool m_resetPending = false;
+    uint64_t m_resetFs = 0;
 
     // mode register
     unsigned m_casLatency = 3;

@@ -20,6 +20,7 @@ struct Script {
     uint64_t capture = 5 * SDRAM_NS;  // device capture after its clock edge
     SdramSettings settings;
     std::vector<SdramPins> cycles;     // pins the device presents before each edge
+    std::vector<uint64_t> edgeFs;      // rising edge times, edge k presents cycle k
     std::vector<uint32_t> expectedData;
     bool expectPass = true;
     std::string expectKind;
@@ -47,7 +48,7 @@ double real(const std::string& text, int line) {
 // ----------------------------------------------------------------------------
 class Compiler {
   public:
-    explicit Compiler(Script& script) : m_script(script) {}
+    explicit Compiler(Script& script) : m_script(script) { m_script.edgeFs = {0, m_script.period}; }
 
     void line(int number_, const std::vector<std::string>& words) {
         m_line = number_;
@@ -67,7 +68,12 @@ class Compiler {
             }
         } else if (op == "period_ps") {
             need(2);
+            if (!m_script.cycles.empty()) fail("period_ps must come before the first cycle");
             m_script.period = number(words[1], 10, m_line) * SDRAM_PS;
+            m_script.edgeFs = {0, m_script.period};
+        } else if (op == "clock_stop_us") {
+            need(2);
+            m_script.edgeFs.back() += static_cast<uint64_t>(real(words[1], m_line) * SDRAM_US);
         } else if (op == "mode_check") {
             need(2);
             m_script.settings.expectedMode = words[1] == "off" ? -1 : static_cast<int>(number(words[1], 16, m_line));
@@ -180,7 +186,7 @@ class Compiler {
     }
 
     // time of the edge that samples the next emitted cycle
-    uint64_t time() const { return (m_script.cycles.size() + 1) * m_script.period; }
+    uint64_t time() const { return m_script.edgeFs.back(); }
 
     SdramPins idle() const {
         SdramPins pins;
@@ -205,11 +211,14 @@ class Compiler {
         return pins;
     }
 
-    void emit(const SdramPins& pins) { m_script.cycles.push_back(pins); }
+    void emit(const SdramPins& pins) {
+        m_script.cycles.push_back(pins);
+        m_script.edgeFs.push_back(m_script.edgeFs.back() + m_script.period);
+    }
 
     // NOPs after the last emitted command until `wait` has passed
     void idleFor(uint64_t wait) {
-        uint64_t start = time() - m_script.period;
+        uint64_t start = m_script.edgeFs[m_script.cycles.size()];
         while (time() < start + wait) emit(idle());
     }
 
@@ -274,8 +283,9 @@ Outcome simulate(const Script& script, FILE* log) {
 
     uint64_t period = script.period;
     size_t count = script.cycles.size();
+    uint64_t rise = 0;
     for (size_t edge = 0; edge <= count + 8; ++edge) {
-        uint64_t rise = edge * period;
+        rise = edge < script.edgeFs.size() ? script.edgeFs[edge] : rise + period;
         advance(rise);
         pins = edge < count ? script.cycles[edge] : script.cycles.back();
         if (edge >= count) {
@@ -296,7 +306,7 @@ Outcome simulate(const Script& script, FILE* log) {
         model.afterEval(rise + period / 2, pins);
         if (capture >= rise + period / 2) sample();
     }
-    model.finish((count + 9) * period);
+    model.finish(rise + period);
     outcome.violations = model.violations();
     outcome.first = model.firstViolation();
     return outcome;
