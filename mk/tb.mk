@@ -3,7 +3,9 @@
 # ============================================================================
 
 TB_JOBS      ?= 12
-TB_CASES     := $(sort $(wildcard tests/cases/tb_*.json))
+TB_LONG      := tests/cases/tb_rates_long.json
+TB_CASES     := $(filter-out $(TB_LONG),$(sort $(wildcard tests/cases/tb_*.json)))
+TB_SEED_CASES := $(filter-out tests/cases/tb_rates_%.json,$(TB_CASES))
 
 # The behavioral cells replace the ECP5 ones of the synthesis list.
 ifneq ($(CELL_BEHAV_FILES),)
@@ -18,7 +20,7 @@ TB_RTL_FILES ?= rtl/pkg/manresa_pkg.sv \
 endif
 export TB_RTL_FILES
 
-.PHONY: tb-files tb-build tb-case tb-all tb-seeds
+.PHONY: tb-files tb-build tb-case tb-all tb-seeds sdram-model-test rates
 
 tb-files:
 	@echo $(TB_RTL_FILES)
@@ -39,14 +41,47 @@ tb-all: tb-build
 	echo "tb-all: $$passed of $$total scenarios passed"; \
 	test "$$passed" -eq "$$total"
 
-# Every scenario again with other seeds, which moves traffic, errors and phases
+# Every scenario again with other seeds, which moves traffic, errors and phases.
+# The rate scenarios measure throughput, which the seed does not change.
 TB_SEED_OFFSETS ?= $(shell seq 1000 1000 20000)
 tb-seeds: tb-build
 	@for offset in $(TB_SEED_OFFSETS); do \
-	    for scenario in $(TB_CASES); do echo "$$offset $$scenario"; done; \
+	    for scenario in $(TB_SEED_CASES); do echo "$$offset $$scenario"; done; \
 	done | xargs -P $(TB_JOBS) -n 2 sh -c 'TB_SEED_OFFSET=$$0 scripts/run_case.sh -q $$1' \
 	    | tee build/tb/seeds_summary.txt; \
-	total=$$(( $(words $(TB_CASES)) * $(words $(TB_SEED_OFFSETS)) )); \
+	total=$$(( $(words $(TB_SEED_CASES)) * $(words $(TB_SEED_OFFSETS)) )); \
 	passed=$$(grep -c '^PASS ' build/tb/seeds_summary.txt); \
 	echo "tb-seeds: $$passed of $$total seeded runs passed"; \
 	test "$$passed" -eq "$$total"
+
+# Sustained record rates over about 20 ms, outside CI
+rates: tb-build
+	@TB_TIMEOUT=$${TB_TIMEOUT:-10800} scripts/run_case.sh rates_long; status=$$?; \
+	grep '^\(PASS\|FAIL\) \(rates:\|SDRAM\|sdram\)' build/tb/rates_long.log; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# SDRAM model against command sequences
+# ----------------------------------------------------------------------------
+SDRAM_TEST_CASES := $(sort $(wildcard tests/cases/sdram_good_*.txt tests/cases/sdram_bad_*.txt))
+SDRAM_META_CASES := $(sort $(wildcard tests/cases/sdram_meta_*.txt))
+SDRAM_TEST       := build/sdram/sdram_model_test
+
+$(SDRAM_TEST): tb/top/sdram_model.cpp tb/top/sdram_model.h tb/top/sdram_model_test.cpp
+	mkdir -p $(dir $@)
+	$(CXX) -std=c++17 -O2 -Wall -Wextra -Werror -o $@ tb/top/sdram_model.cpp tb/top/sdram_model_test.cpp
+
+# Every good sequence must pass and every bad one report its own violation.
+# The runner itself must reject each wrong expectation of the meta cases.
+sdram-model-test: $(SDRAM_TEST)
+	@test -n "$(SDRAM_TEST_CASES)" || { echo "sdram-model-test: no cases in tests/cases"; exit 1; }
+	$(SDRAM_TEST) --log-dir build/sdram $(SDRAM_TEST_CASES)
+	@test -n "$(SDRAM_META_CASES)" || { echo "sdram-model-test: no meta cases in tests/cases"; exit 1; }
+	@for meta in $(SDRAM_META_CASES); do \
+	    if $(SDRAM_TEST) $$meta > build/sdram/meta.txt; then \
+	        echo "sdram-model-test: runner accepted the wrong expectation of $$meta"; exit 1; \
+	    fi; \
+	    grep -q "^FAIL $$(basename $$meta): " build/sdram/meta.txt || \
+	        { echo "sdram-model-test: runner did not judge $$meta"; cat build/sdram/meta.txt; exit 1; }; \
+	    echo "rejected as required: $$(head -1 build/sdram/meta.txt)"; \
+	done

@@ -20,6 +20,7 @@
 #include "json_value.h"
 #include "lvds_driver.h"
 #include "record_probe.h"
+#include "sdram_model.h"
 #include "verilated.h"
 #ifdef TB_TRACE
 #include "verilated_fst_c.h"
@@ -43,7 +44,7 @@ void usage() {
     std::fprintf(stderr,
                  "usage: Vtb_top CASE_DIR [--fst FILE [--fst-start NS]]\n"
                  "  CASE_DIR holds case.json, lane_00.bits .. lane_15.bits and host.txt;\n"
-                 "  host.log, aligned.log, events.log and trace.log are written there,\n"
+                 "  host.log, aligned.log, events.log, trace.log and sdram.log are written there,\n"
                  "  with records.log, trace_probe.log and raw.log for the record path.\n"
                  "  --fst needs a build with TB_TRACE=1.\n");
 }
@@ -242,6 +243,34 @@ class PulsePin {
     std::vector<uint64_t> m_edges;
     size_t m_next = 0;
 };
+SdramPins sdramPins(const Vtb_top& top) {
+    SdramPins pins;
+    pins.clk = top.sdram_clk;
+    pins.cke = top.sdram_cke;
+    pins.cs_n = top.sdram_cs_n;
+    pins.ras_n = top.sdram_ras_n;
+    pins.cas_n = top.sdram_cas_n;
+    pins.we_n = top.sdram_we_n;
+    pins.dqm = top.sdram_dqm;
+    pins.ba = top.sdram_ba;
+    pins.a = top.sdram_a;
+    pins.dq_out = top.sdram_dq__out;
+    pins.dq_en = top.sdram_dq__en;
+    pins.rst_n = top.probe_sdram_rst_n;
+    return pins;
+}
+
+SdramSettings sdramSettings(const JsonValue& scenario, uint64_t seed) {
+    SdramSettings settings;
+    settings.seed = seed;
+    SdramTiming& timing = settings.timing;
+    timing.outputDelay = static_cast<uint64_t>(scenario.intOr("sdram_output_delay_ps", 4'500)) * SDRAM_PS;
+    timing.clockFlight = static_cast<uint64_t>(scenario.intOr("sdram_clock_flight_ps", 500)) * SDRAM_PS;
+    timing.dataFlight = static_cast<uint64_t>(scenario.intOr("sdram_data_flight_ps", 500)) * SDRAM_PS;
+    settings.expectedMode = static_cast<int>(scenario.intOr("sdram_expect_mode", settings.expectedMode));
+    settings.window = static_cast<uint64_t>(scenario.intOr("sdram_window_us", 100)) * SDRAM_US;
+    return settings;
+}
 
 DevicePins devicePins(const Vtb_top& top) {
     return DevicePins{top.usb_rd_n != 0, top.usb_wr_n != 0, top.usb_oe_n != 0,
@@ -328,6 +357,8 @@ int run(const Options& options) {
     FILE* traceLog = openLog(dir + "/trace.log");
     HostModel host(std::move(commands), hostLog, traceLog, seed, settings);
     ProbeLog probes(alignedLog, eventsLog, traceLog);
+    FILE* sdramLog = openLog(dir + "/sdram.log");
+    SdramModel sdram(sdramLog, sdramSettings(scenario, seed));
 
     // record path
     FILE* recordsLog = openLog(dir + "/records.log");
@@ -362,6 +393,7 @@ int run(const Options& options) {
     top->trig_in = 0;
     top->resync_in = 0;
     top->pll_lock_low = 0;
+    top->sdram_dq = sdram.dq();
 
 #ifdef TB_TRACE
     std::unique_ptr<VerilatedFstC> wave;
@@ -379,6 +411,7 @@ int run(const Options& options) {
     top->eval();
     probes.first(*top);
     recordProbe.first(*top);
+    sdram.afterEval(0, sdramPins(*top));
     bool hostResetN = top->probe_host_rst_n;
     bool sdramResetN = top->probe_sdram_rst_n;
 
@@ -393,6 +426,7 @@ int run(const Options& options) {
         if (top->eventsPending()) next = std::min(next, top->nextTimeSlot());
         if (nextLockChange < lockChanges.size()) next = std::min(next, lockChanges[nextLockChange].first);
         next = std::min({next, trigPin.nextTime(), resyncPin.nextTime()});
+        next = std::min(next, sdram.nextTime());
         if (next > endFs) break;
         now = next;
         context->time(now);
@@ -406,6 +440,10 @@ int run(const Options& options) {
             top->pll_lock_low = lockChanges[nextLockChange++].second;
         if (trigPin.nextTime() == now) top->trig_in = trigPin.fire(now);
         if (resyncPin.nextTime() == now) top->resync_in = resyncPin.fire(now);
+        if (sdram.nextTime() == now) {
+            sdram.fire(now);
+            top->sdram_dq = sdram.dq();
+        }
 
         if (refClock.nextTime == now) {
             refClock.advance();
@@ -432,6 +470,8 @@ int run(const Options& options) {
         if (wave && now >= options.waveStartFs) wave->dump(now);
 #endif
         probes.afterEval(now, *top);
+        sdram.afterEval(now, sdramPins(*top));
+        top->sdram_dq = sdram.dq();
         if (hostResetN && !top->probe_host_rst_n) host.hostReset(now);
         hostResetN = top->probe_host_rst_n;
         recordProbe.afterEval(now, *top);
@@ -449,6 +489,7 @@ int run(const Options& options) {
     if (status == EXIT_DONE) now = endFs;
     host.finish(now);
     recordProbe.finish(now);
+    sdram.finish(now);
     top->final();
 #ifdef TB_TRACE
     if (wave) wave->close();
@@ -460,6 +501,7 @@ int run(const Options& options) {
     std::fclose(recordsLog);
     std::fclose(traceProbeLog);
     std::fclose(rawLog);
+    std::fclose(sdramLog);
 
     double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - wallStart).count();
     double simulatedUs = static_cast<double>(now) / 1e9;
@@ -493,6 +535,11 @@ int run(const Options& options) {
         std::fprintf(stderr, "harness: %llu bus rule and %llu packet errors from the device\n",
                      static_cast<unsigned long long>(host.busErrors()),
                      static_cast<unsigned long long>(host.packetErrors()));
+        if (status == EXIT_DONE) status = EXIT_RUN_FAULT;
+    }
+    if (sdram.violations() != 0) {
+        std::fprintf(stderr, "harness: %llu SDRAM protocol or timing violations, first: %s\n",
+                     static_cast<unsigned long long>(sdram.violations()), sdram.firstViolation().c_str());
         if (status == EXIT_DONE) status = EXIT_RUN_FAULT;
     }
     return status;

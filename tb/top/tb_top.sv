@@ -19,6 +19,17 @@ module tb_top (
   output logic              usb_oe_n,
   output logic              usb_wakeup_n,
 
+  output logic              sdram_clk,
+  output logic              sdram_cke,
+  output logic              sdram_cs_n,
+  output logic              sdram_ras_n,
+  output logic              sdram_cas_n,
+  output logic              sdram_we_n,
+  output logic [3:0]        sdram_dqm,
+  output logic [1:0]        sdram_ba,
+  output logic [12:0]       sdram_a,
+  inout  wire  [31:0]       sdram_dq,
+
   output logic [3:0]        tts,
   input  logic              trig_in,
   input  logic              resync_in,
@@ -60,27 +71,14 @@ module tb_top (
   // --------------------------------------------------------------------------
   // Device
   // --------------------------------------------------------------------------
-  // The SDRAM pins are left open because no controller drives them yet.
-  wire [31:0] sdram_dq;
-
-  /* verilator lint_off PINCONNECTEMPTY */
   manresa_top dut (
     .ref_clk_25, .grp_clk_p, .grp_data_p,
     .usb_clk, .usb_data, .usb_be, .usb_rxf_n, .usb_txe_n,
     .usb_rd_n, .usb_wr_n, .usb_oe_n, .usb_wakeup_n,
-    .sdram_clk   (),
-    .sdram_cke   (),
-    .sdram_cs_n  (),
-    .sdram_ras_n (),
-    .sdram_cas_n (),
-    .sdram_we_n  (),
-    .sdram_dqm   (),
-    .sdram_ba    (),
-    .sdram_a     (),
-    .sdram_dq    (sdram_dq),
+    .sdram_clk, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
+    .sdram_dqm, .sdram_ba, .sdram_a, .sdram_dq,
     .tts, .trig_in, .resync_in
   );
-  /* verilator lint_on PINCONNECTEMPTY */
 
   // --------------------------------------------------------------------------
   // PLL lock loss

@@ -22,7 +22,8 @@ The test command, which CI runs through `.ci/run`, is
 
     make test
 
-It lints the RTL, runs the reference model's unit tests, runs every pin-level scenario
+It lints the RTL, runs the reference model's unit tests, plays the SDRAM model's good
+and bad command sequences (`tests/cases/sdram_*.txt`), runs every pin-level scenario
 in `tests/cases/tb_*.json` under Verilator against the reference model (once, then at
 20 other seeds), checks the pin plan and pin table against the Trellis package
 database, synthesizes the whole design with `synth_ecp5`, checks the memory
@@ -41,6 +42,8 @@ Other targets:
 | `make bitstream` | packs the routed design into a bitstream |
 | `make ooc-UNIT`, `make ooc-all` | out-of-context timing of one unit, or of every unit |
 | `make tb-all`, `make tb-seeds` | every scenario, and every scenario at 20 other seeds |
+| `make sdram-model-test` | the SDRAM model against its good and bad command sequences |
+| `make rates` | the 20 ms record rate scenario, 140 MB/s in and out of the SDRAM (outside CI) |
 | `make mutants` | plants each fault of `tests/mutations.tsv` and runs its check |
 | `make relock-histogram` | block-lock and relock time distribution from the model |
 | `make release` | every result from a clean checkout: `test`, four seeds, both models, the histogram |
@@ -83,6 +86,10 @@ at 198b8de, is in `runs/2026-12-21-first-pnr`), and from the out-of-context runs
 - Trace, trigger and record builder, SDRAM controller and record streaming are not
   built. Their formats, rules and tests are specified; the review findings R1 to R4 and
   S4 wait for them, and BUSY and WARNING-OVERFLOW cannot assert yet.
+- The record rate scenarios fail until the trace unit, the SDRAM controller and the
+  host model's record reception are in: `tb_rates_short` in `tb-all`, and `make rates`
+  (`tb_rates_long`, 20 ms, outside CI). The SDRAM model in the harness checks every
+  run, but sees only idle pins so far.
 - Hold timing is unchecked, because nextpnr-ecp5 0.11 reports no hold analysis.
 - The LVDS, SDRAM and bridge I/O budgets rest on assumed figures and are not timed by
   the tools.
