@@ -4,7 +4,7 @@
 # ============================================================================
 """Planted faults.
 
-  mutants.py draw --count N [--seed S] [--pool rtl|lpf]   add rows to the table
+  mutants.py draw --count N [--seed S] [--pool rtl|record|trace|lpf]   add rows to the table
   mutants.py run [--jobs J] [--only ID]                    plant each fault, run its check
 
 Table columns (tab separated): id, file, anchor, operator, check. The anchor is the
@@ -32,6 +32,18 @@ RTL_POOL = [
     "rtl/lane/deletion_controller.sv",
     "rtl/lane/align_controller.sv",
     "rtl/lane/deskew_lane.sv",
+]
+TRACE_POOL = [
+    "rtl/trace/trace_trigger.sv",
+    "rtl/trace/trace_window.sv",
+    "rtl/trace/trace_packer.sv",
+    "rtl/trace/trace_crc.sv",
+]
+RECORD_POOL = TRACE_POOL + [
+    "rtl/sdram/sdram_controller.sv",
+    "rtl/sdram/ring_status.sv",
+    "rtl/sdram/crossing_fifo.sv",
+    "rtl/fpga/bridge_adapter.sv",
 ]
 LPF_POOL = ["constraints/manresa.lpf"]
 
@@ -131,8 +143,12 @@ def draw(count, seed, pool_name):
     rows = read_table()
     used = {(row["file"], row["anchor"]) for row in rows}
     rng = random.Random(f"{seed}:{len(rows)}")
-    pool, operators, check = ((RTL_POOL, RTL_OPERATORS, RTL_CHECK) if pool_name == "rtl"
-                              else (LPF_POOL, LPF_OPERATORS, LPF_CHECK))
+    pool, operators, check = {
+        "rtl": (RTL_POOL, RTL_OPERATORS, RTL_CHECK),
+        "record": (RECORD_POOL, RTL_OPERATORS, RTL_CHECK),
+        "trace": (TRACE_POOL, RTL_OPERATORS, RTL_CHECK),
+        "lpf": (LPF_POOL, LPF_OPERATORS, LPF_CHECK),
+    }[pool_name]
     candidates = []
     for path in pool:
         lines = list(code_lines(path))
@@ -279,7 +295,7 @@ def main():
     draw_parser = sub.add_parser("draw")
     draw_parser.add_argument("--count", type=int, required=True)
     draw_parser.add_argument("--seed", default="manresa")
-    draw_parser.add_argument("--pool", choices=("rtl", "lpf"), default="rtl")
+    draw_parser.add_argument("--pool", choices=("rtl", "record", "trace", "lpf"), default="rtl")
     run_parser = sub.add_parser("run")
     run_parser.add_argument("--jobs", type=int, default=4)
     run_parser.add_argument("--only", nargs="*")
