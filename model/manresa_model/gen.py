@@ -89,6 +89,7 @@ def expect_json(case):
         "random_errors": random_errors,
         "targeted_errors": [error for error in case.errors if error["kind"] != "random"],
         "trace_writes": case.program.trace_writes,
+        "register_writes": case.program.register_writes,
     }
 
 

@@ -7,7 +7,7 @@ from .constants import (
     REG_CONTROL, REG_ERROR_FLAGS, REG_LANE_ENABLE, REG_OS_MATCH_MASK, REG_OS_MATCH_VALUE,
     REG_PATTERN_DATA, REG_PATTERN_LENGTH, REG_PATTERN_SELECT, REG_PATTERN_TAGS,
     REG_POST_TRIGGER, REG_PRE_TRIGGER, REG_RAW_EVERY, REG_TRACE_CONTROL, REG_TRIGGER_ENABLE,
-    REG_TRIGGER_LANES, REG_TRIGGER_NUMBER, TRACE_ARM, TRACE_STREAM, TRACE_TRIGGER,
+    REG_TRIGGER_LANES, REG_TRIGGER_NUMBER, REG_WARNING_LEVEL, TRACE_ARM, TRACE_STREAM, TRACE_TRIGGER,
     TRIGGER_SOURCES, WORDS_PER_BLOCK, lane_register,
 )
 
@@ -20,6 +20,9 @@ COST_READ_WORD_NS = 250
 MAX_BURST = 4096
 PATTERN_SELECT_BROADCAST = 1 << 4
 
+# Writes that the handshake check needs to follow
+HANDSHAKE_REGISTERS = (REG_LANE_ENABLE, REG_ERROR_FLAGS, REG_WARNING_LEVEL)
+
 
 class HostProgram:
     """host.txt lines with an estimate of when each one completes."""
@@ -31,6 +34,7 @@ class HostProgram:
         self.control = 0
         self.trace_control = 0
         self.trace_writes = []
+        self.register_writes = []
 
     def _add(self, text, cost_ns=0.0):
         self.lines.append(text)
@@ -52,7 +56,11 @@ class HostProgram:
         return self._add("wait %x" % int(round(time_ns)), time_ns)
 
     def wr(self, address, data):
-        return self._add("wr %04x %08x" % (address, data & 0xFFFFFFFF), COST_WRITE_NS)
+        command = self._add("wr %04x %08x" % (address, data & 0xFFFFFFFF), COST_WRITE_NS)
+        if address in HANDSHAKE_REGISTERS:
+            self.register_writes.append({"cmd": command, "addr": address,
+                                         "value": data & 0xFFFFFFFF})
+        return command
 
     def wrfix(self, address, values):
         last = None

@@ -54,6 +54,7 @@ EXPECT_DEFAULTS = {
     "record_sources": None,
     "records_dropped": 0,
     "tts_follows_trace": True,
+    "tts_priority": True,
     "tts_at": [],
     "raw_skp_sets": {},
 }

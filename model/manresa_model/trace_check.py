@@ -7,6 +7,7 @@ from bisect import bisect_left, bisect_right
 from .constants import (
     DATA_MASK, NUM_LANES, REG_OS_MATCH_MASK, REG_OS_MATCH_VALUE, REG_POST_TRIGGER,
     REG_PRE_TRIGGER, REG_RAW_EVERY, REG_TRACE_CONTROL, REG_TRIGGER_ENABLE, REG_TRIGGER_LANES,
+    REG_ERROR_FLAGS, REG_LANE_ENABLE, REG_WARNING_LEVEL, ERROR_RECORDS_DROPPED, WARNING_LEVEL_RESET,
     TAG_BLOCK_START, TAG_OS, TAG_SKP, TRACE_TRIGGER, TRIGGER_LANES_RESET, TRIGGER_SOURCES, PRE_TRIGGER_RESET,
     POST_TRIGGER_RESET, group_of,
 )
@@ -36,6 +37,8 @@ RAW_INDEX_LIMIT = 3
 RESYNC_INDEX_LIMIT = 3
 TTS_SLACK_NS = 10 * CORE_NS
 READ_WINDOW_NS = 2500.0
+ERROR_SETTLE_NS = 1000.0
+SLOTS = 512
 SDRAM_INIT_NS = 200000.0
 SDRAM_READY_NS = 250000.0
 RAW_POP_MAX_NS = 4000.0
@@ -44,6 +47,8 @@ STATE_IN_SYNC = 6
 
 TTS_READY, TTS_WARNING, TTS_BUSY, TTS_OUT_OF_SYNC, TTS_ERROR = 0b1000, 0b0001, 0b0100, 0b0010, 0b1100
 TTS_AT_LEAST_BUSY = (TTS_BUSY, TTS_OUT_OF_SYNC, TTS_ERROR, 0)
+TTS_PRIORITY_NAMES = {TTS_READY: "READY", TTS_WARNING: "WARNING", TTS_BUSY: "BUSY",
+                      TTS_OUT_OF_SYNC: "OUT_OF_SYNC", TTS_ERROR: "ERROR", 0: "DISCONNECTED"}
 TTS_NAMES = {"READY": TTS_READY, "WARNING": TTS_WARNING, "BUSY": TTS_BUSY,
              "OUT_OF_SYNC": TTS_OUT_OF_SYNC, "ERROR": TTS_ERROR, "DISCONNECTED": 0}
 
@@ -132,6 +137,8 @@ class RecordCheck:
         self.check_stream()
         if self.params.get("tts_follows_trace", True):
             self.check_tts()
+        if self.params.get("tts_priority", True):
+            self.check_tts_priority()
         self.check_counter_reads()
 
     # ------------------------------------------------------------------------
@@ -895,6 +902,124 @@ class RecordCheck:
         self.record(not problems, "handshake pins follow the trace state",
                     "; ".join(problems[:3]) if problems else
                     "BUSY shown for %.1f us" % (busy_seen / 1000))
+
+    def register_timeline(self, address, reset_value, mask):
+        """(time, value) steps of a register from its host writes, reset by core resets."""
+        steps = [(time, reset_value) for time in self.core_resets]
+        for write in self.expect.get("register_writes", []):
+            if write["addr"] != address:
+                continue
+            time = self.checker.command_time(write["cmd"]) if self.checker.host else None
+            if time is not None:
+                steps.append((time, write["value"] & mask))
+        return sorted(steps)
+
+    @staticmethod
+    def value_at(steps, time, initial):
+        """Value of (time, value) steps in effect at time."""
+        position = bisect_right(steps, (time, float("inf"))) - 1
+        return steps[position][1] if position >= 0 else initial
+
+    def slots_in_use_at(self, time):
+        """Slots in use from the free count, None where an empty ring cannot be told
+        from a full one."""
+        free = self.slots_at(time)
+        if free:
+            return SLOTS - free
+        ready = self.sdram_ready_at(time)
+        if ready is None:
+            return None
+        return SLOTS if ready else 0
+
+    def check_tts_priority(self):
+        """The code on the pins is the highest-priority state of the state table."""
+        probe = self.probe
+        checker = self.checker
+        if checker.events is None:
+            self.record(False, "handshake pins follow the state table", "events.log not read")
+            return
+        enables = self.register_timeline(REG_LANE_ENABLE, 0, 0xFFFF)
+        levels = self.register_timeline(REG_WARNING_LEVEL, WARNING_LEVEL_RESET, 0x3FF)
+        clears = [time for time, value in self.register_timeline(REG_ERROR_FLAGS, 0, 0xFFFFFFFF)
+                  if value & ERROR_RECORDS_DROPPED and time not in self.core_resets]
+        write_times = [time for time, _ in enables + levels] + clears
+
+        # An interval right after any change of an input is not judged.
+        changes = list(self.trace_times + self.slot_times)
+        changes += [time for time, _ in probe.run]
+        changes += [time for time, _ in probe.resets["core"]]
+        for lane in range(NUM_LANES):
+            changes += [time for time, _ in checker.events.lane[lane]]
+        intervals = [(time, time + TTS_SLACK_NS) for time in changes]
+        intervals += [(time, time + ERROR_SETTLE_NS) for time in self.sdram_resets]
+        intervals += [(time - READ_WINDOW_NS, time + TTS_SLACK_NS) for time in write_times]
+        quiet = []
+        for low, high in sorted(intervals):
+            if quiet and low <= quiet[-1][1]:
+                quiet[-1][1] = max(quiet[-1][1], high)
+            else:
+                quiet.append([low, high])
+        quiet_starts = [low for low, _ in quiet]
+        points = sorted(set([0.0, probe.last_time] + [time for time, _ in probe.tts]
+                            + [edge for interval in quiet for edge in interval]))
+
+        tts_times = [time for time, _ in probe.tts]
+        core_changes = probe.resets["core"]
+        problems = []
+        shown = {}
+        unjudged = 0.0
+        for start, stop in zip(points, points[1:]):
+            if stop <= start or start < 0:
+                continue
+            middle = (start + stop) / 2
+            index = bisect_right(quiet_starts, middle) - 1
+            if index >= 0 and middle < quiet[index][1]:
+                continue
+            position = bisect_right(tts_times, middle) - 1
+            code = probe.tts[position][1] if position >= 0 else 0
+            expected = self.expected_tts(middle, core_changes, enables, levels, clears)
+            if expected is None:
+                unjudged += stop - start
+                continue
+            if code != expected:
+                problems.append("%s at %.0f ns, table gives %s"
+                                % (TTS_PRIORITY_NAMES.get(code, format(code, "04b")), middle,
+                                   TTS_PRIORITY_NAMES[expected]))
+            else:
+                shown[expected] = shown.get(expected, 0.0) + stop - start
+        summary = ", ".join("%s %.1f us" % (TTS_PRIORITY_NAMES[code], time / 1000)
+                            for code, time in sorted(shown.items(), key=lambda item: -item[1]))
+        self.record(not problems, "handshake pins follow the state table",
+                    "%d intervals wrong, first %s" % (len(problems), "; ".join(problems[:3]))
+                    if problems else summary + (", %.1f us not judged" % (unjudged / 1000)
+                                                if unjudged else ""))
+
+    def expected_tts(self, time, core_changes, enables, levels, clears):
+        if self.value_at(core_changes, time, 1):
+            return 0
+        # Only an SDRAM reset under a running core sets the flag.
+        resets = [reset for reset in self.sdram_resets if reset <= time
+                  and not self.value_at(core_changes, reset, 1)]
+        if resets:
+            since = max(resets + [reset for reset in self.core_resets if reset <= time])
+            if since in resets and not any(since < clear <= time for clear in clears):
+                return TTS_ERROR
+        if self.value_at(self.probe.run, time, 0):
+            enabled = self.value_at(enables, time, 0)
+            in_sync = 0
+            for lane in range(NUM_LANES):
+                state = self.value_at(self.checker.events.lane[lane], time, 0)
+                in_sync |= (state == STATE_IN_SYNC) << lane
+            if enabled & ~in_sync:
+                return TTS_OUT_OF_SYNC
+        if self.busy_at(time):
+            return TTS_BUSY
+        in_use = self.slots_in_use_at(time)
+        if in_use is None:
+            return None
+        if in_use >= self.value_at(levels, time, WARNING_LEVEL_RESET):
+            return TTS_WARNING
+        return TTS_READY
 
     # ------------------------------------------------------------------------
     # Register reads

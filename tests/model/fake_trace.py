@@ -65,8 +65,15 @@ class FakeTrace:
         lanes = sum(1 << lane for lane in self.expect["lanes"])
         run_time = times[0] - 5000
         probe = ["0 PROBE trace 1", "0 CORE reset 1", "0 SDRAM reset 1", "3000 CORE reset 0",
-                 "3000 SDRAM reset 0", "0 TRACE 0 0 0", "0 SLOTS 512", "0 TTS 1000",
-                 "%d RUN 1" % run_time]
+                 "3000 SDRAM reset 0", "0 TRACE 0 0 0", "0 SLOTS 512", "0 TTS 0000",
+                 "3020 TTS 1000", "%d RUN 1" % run_time]
+
+        # OUT-OF-SYNC from RUN until the last enabled lane is in sync
+        events = parse_events_log(self.path("events.log"))
+        in_sync = max(time for lane in self.expect["lanes"]
+                      for time, state in events.lane[lane] if state == STATE_IN_SYNC)
+        probe.append("%d TTS 0010" % (run_time + CORE_NS))
+        probe.append("%d TTS 1000" % (in_sync + CORE_NS))
         records = []
         triggers = []
         state_since = arm_time

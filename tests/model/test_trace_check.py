@@ -264,7 +264,54 @@ def test_busy_pins_while_armed_fail(trace_copy):
     code, text = run_check(trace_copy)
     assert code == 1
     bad = failures(text)
-    assert len(bad) == 1 and "handshake pins follow the trace state" in bad[0], bad
+    assert len(bad) == 2, bad
+    assert "handshake pins follow the trace state" in bad[0], bad
+    assert "handshake pins follow the state table" in bad[1], bad
+
+
+def write_warning_level(directory, level):
+    """A WARNING_LEVEL write at the ARM write, added to the generated expectations."""
+    path = directory / "expect.json"
+    expect = json.loads(path.read_text())
+    arm = [write for write in expect["trace_writes"]
+           if write["addr"] == 0x0020 and write["value"] & 1][0]
+    expect["register_writes"].append({"cmd": arm["cmd"], "addr": 0x000B, "value": level})
+    path.write_text(json.dumps(expect))
+    return arm["cmd"]
+
+
+def test_warning_level_reached_needs_warning_on_the_pins(trace_copy):
+    command = write_warning_level(trace_copy, 0)
+    checker = Checker(str(trace_copy), io.StringIO())
+    checker.run()
+    written = checker.command_time(command)
+    code, text = run_check(trace_copy)
+    bad = failures(text)
+    assert len(bad) == 1 and "handshake pins follow the state table" in bad[0], bad
+    assert "READY at" in bad[0] and "table gives WARNING" in bad[0], bad
+
+    # READY shown as WARNING from the write on passes.
+    path = trace_copy / "trace_probe.log"
+    lines = path.read_text().splitlines()
+    path.write_text("\n".join(line[:-4] + "0001" if line.endswith("TTS 1000")
+                              and int(line.split()[0]) >= written - 2500 else line
+                              for line in lines) + "\n")
+    code, text = run_check(trace_copy)
+    assert code == 0, "\n".join(failures(text))
+    assert "PASS handshake pins follow the state table: " in text
+    assert "WARNING" in text.split("PASS handshake pins follow the state table: ")[1].split("\n")[0]
+
+
+def test_error_after_an_sdram_reset_needs_error_on_the_pins(trace_copy):
+    path = trace_copy / "trace_probe.log"
+    lines = path.read_text().splitlines()
+    end = max(int(line.split()[0]) for line in lines)
+    lines += ["%d SDRAM reset 1" % (end + 1000), "%d SDRAM reset 0" % (end + 3560)]
+    path.write_text("\n".join(lines) + "\n")
+    code, text = run_check(trace_copy)
+    assert code == 1
+    assert any("handshake pins follow the state table" in line and "table gives ERROR" in line
+               for line in failures(text)), failures(text)
 
 
 def test_a_rejected_trigger_with_free_slots_fails(trace_copy):
