@@ -19,7 +19,7 @@ include mk/tb.mk
 # ----------------------------------------------------------------------------
 # Checks run by CI
 # ----------------------------------------------------------------------------
-test: lint model-test sdram-model-test tb-all tb-seeds pins-check synth memories-check pack mutants
+test: lint model-test sdram-model-test tb-all tb-phase-pair tb-seeds pins-check synth memories-check pack mutants
 
 lint:
 	scripts/lint.sh

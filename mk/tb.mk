@@ -20,7 +20,7 @@ TB_RTL_FILES ?= rtl/pkg/manresa_pkg.sv \
 endif
 export TB_RTL_FILES
 
-.PHONY: tb-files tb-build tb-case tb-all tb-seeds sdram-model-test rates
+.PHONY: tb-files tb-build tb-case tb-all tb-seeds tb-phase-pair sdram-model-test rates
 
 tb-files:
 	@echo $(TB_RTL_FILES)
@@ -40,6 +40,12 @@ tb-all: tb-build
 	passed=$$(grep -c '^PASS ' build/tb/summary.txt); \
 	echo "tb-all: $$passed of $$total scenarios passed"; \
 	test "$$passed" -eq "$$total"
+
+# One traffic at two sets of group clock phases, both run by tb-all, must give
+# the same record CRCs. The comparison is first seen to fail on a changed bit.
+tb-phase-pair:
+	$(PYTHON) scripts/compare_record_crcs.py --self-test build/tb/trace_phase_a
+	$(PYTHON) scripts/compare_record_crcs.py build/tb/trace_phase_a build/tb/trace_phase_b
 
 # Every scenario again with other seeds, which moves traffic, errors and phases.
 # The rate scenarios measure throughput, which the seed does not change.

@@ -38,6 +38,7 @@ RESYNC_INDEX_LIMIT = 3
 TTS_SLACK_NS = 10 * CORE_NS
 READ_WINDOW_NS = 2500.0
 ERROR_SETTLE_NS = 1000.0
+BACKLOG_CYCLES = 50
 SLOTS = 512
 SDRAM_INIT_NS = 200000.0
 SDRAM_READY_NS = 250000.0
@@ -83,6 +84,8 @@ class Window:
         self.config = None
         self.record = None
         self.dropped = False
+        self.span = None
+        self.trigger_line = None
 
 
 class RecordCheck:
@@ -132,6 +135,8 @@ class RecordCheck:
         for index, window in enumerate(self.windows):
             if window.record is not None:
                 self.check_record(index, window)
+        self.check_disjoint_windows()
+        self.check_backlog_records()
         self.check_counts()
         self.check_raw_skp_sets()
         self.check_stream()
@@ -551,6 +556,8 @@ class RecordCheck:
         first, last = trigger_line - pre, trigger_line + post
         if first < 0 or last >= len(lines):
             return None, "window of output words %d..%d outside aligned.log" % (first, last)
+        window.span = (first, last)
+        window.trigger_line = trigger_line
         fresh = window.refill is None or lines[first].time > window.refill
         self.record(fresh, "%s window holds only fresh entries" % name,
                     "first entry %.0f ns, refill from %s ns" % (lines[first].time, window.refill))
@@ -693,6 +700,34 @@ class RecordCheck:
         ok = event - EVENT_SLACK_NS <= entry_time <= event + (ENTRY_LINES_AFTER_EVENT + 1) * CORE_NS
         self.record(ok, "%s trigger entry" % name,
                     "entry at %.0f ns, trigger seen at %.0f ns" % (entry_time, event))
+
+    def check_disjoint_windows(self):
+        """No output word is recorded twice, which a stale pre-trigger window would do."""
+        spans = sorted(window.span for window in self.windows
+                       if window.record is not None and window.span is not None)
+        overlaps = ["%d..%d and %d..%d" % (a + b) for a, b in zip(spans, spans[1:])
+                    if b[0] <= a[1]]
+        self.record(not overlaps, "no output word in two aligned records",
+                    "windows %s overlap" % "; ".join(overlaps[:3]) if overlaps else
+                    "%d aligned windows" % len(spans))
+
+    def check_backlog_records(self):
+        """Records that the scenario takes while the elastic buffers drain a backlog, seen
+        as an output word on nearly every core cycle after the trigger entry."""
+        received = [window for window in self.windows if window.record is not None]
+        for index in self.params.get("backlog_records", []):
+            window = received[index] if index < len(received) else None
+            line = window.trigger_line if window is not None else None
+            if line is None:
+                self.record(False, "record %d taken while a backlog drains" % index,
+                                   "no aligned record %d" % index)
+                continue
+            start = self.line_times[line]
+            words = bisect_left(self.line_times, start + BACKLOG_CYCLES * CORE_NS) - line
+            self.record(words >= BACKLOG_CYCLES - 2,
+                        "record %d taken while a backlog drains" % index,
+                        "%d output words in the %d core cycles from the trigger entry"
+                        % (words, BACKLOG_CYCLES))
 
     def check_raw_in_sync(self, in_sync, time, name):
         expected = 0

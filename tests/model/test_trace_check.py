@@ -345,3 +345,30 @@ def load_scenario_dict(scenario):
         json.dump(scenario, handle)
         handle.flush()
         return load_scenario(handle.name)
+
+
+def test_overlapping_windows_fail():
+    from manresa_model.trace_check import RecordCheck, Window
+
+    class Results:
+        def __init__(self):
+            self.lines = []
+
+        def record(self, ok, name, detail=""):
+            self.lines.append((ok, name, detail))
+
+    check = RecordCheck.__new__(RecordCheck)
+    check.results = Results()
+    windows = []
+    for span in ((100, 164), (150, 214), (300, 364)):
+        window = Window(None, len(windows) + 1, 0)
+        window.record = object()
+        window.span = span
+        windows.append(window)
+    check.windows = windows
+    check.check_disjoint_windows()
+    ok, name, detail = check.results.lines[-1]
+    assert not ok and "100..164 and 150..214" in detail
+    windows[1].span = (165, 229)
+    check.check_disjoint_windows()
+    assert check.results.lines[-1][0]

@@ -1,0 +1,94 @@
+#!/usr/bin/env python3
+# ============================================================================
+# compare_record_crcs.py : record CRCs of two runs of one traffic
+# ============================================================================
+
+import argparse
+import os
+import sys
+
+from manresa_model import records as rec
+from manresa_model.logs import LogError
+from manresa_model.record_logs import parse_records_log
+from manresa_model.trace_check import HEADER_FIELDS
+
+
+def load(directory):
+    path = os.path.join(directory, "records.log")
+    if not os.path.exists(path):
+        raise LogError("%s: no records.log, run the scenario first" % directory)
+    records = parse_records_log(path).records
+    if not records:
+        raise LogError("%s: no complete record" % directory)
+    return [record.words for record in records]
+
+
+def where(index, length):
+    if index < rec.HEADER_WORDS:
+        return "header word %d (%s)" % (index, HEADER_FIELDS[index])
+    if index == length - 1:
+        return "CRC"
+    return "payload word %d" % (index - rec.HEADER_WORDS)
+
+
+def compare(first, second):
+    """Lines describing every record whose CRC differs, empty when all agree."""
+    problems = []
+    if len(first) != len(second):
+        problems.append("%d records against %d" % (len(first), len(second)))
+    for number, (a, b) in enumerate(zip(first, second)):
+        if a == b:
+            continue
+        if len(a) != len(b):
+            problems.append("record %d: %d words against %d" % (number, len(a), len(b)))
+            continue
+        differ = [index for index, (x, y) in enumerate(zip(a, b)) if x != y]
+        problems.append("record %d: CRC %08x against %08x, %s differ"
+                        % (number, a[-1], b[-1],
+                           ", ".join("%s %x/%x" % (where(index, len(a)), a[index], b[index])
+                                     for index in differ[:6])))
+    return problems
+
+
+def self_test(directory):
+    """The comparison passes a run against itself and fails on one changed payload bit."""
+    records = load(directory)
+    if compare(records, records):
+        return "a run compared with itself differs"
+    changed = [list(words) for words in records]
+    changed[-1][rec.HEADER_WORDS] ^= 1
+    changed[-1][-1] = rec.crc32(rec.pack(changed[-1][:-1]))
+    if not compare(records, changed):
+        return "one changed payload bit was not seen"
+    return None
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("first")
+    parser.add_argument("second", nargs="?")
+    parser.add_argument("--self-test", action="store_true")
+    args = parser.parse_args(argv)
+    try:
+        if args.self_test:
+            problem = self_test(args.first)
+            print("%s record CRC comparison self-test%s" % ("FAIL" if problem else "PASS",
+                                                          ": " + problem if problem else ""))
+            return 1 if problem else 0
+        if args.second is None:
+            parser.error("two case directories needed")
+        first, second = load(args.first), load(args.second)
+    except LogError as error:
+        print("FAIL record CRC comparison: %s" % error)
+        return 1
+    problems = compare(first, second)
+    for problem in problems:
+        print("FAIL %s" % problem)
+    print("%s record CRCs of %s and %s: %d records, %d differ"
+          % ("FAIL" if problems else "PASS", os.path.basename(args.first.rstrip("/")),
+             os.path.basename(args.second.rstrip("/")), len(first), len(problems)))
+    return 1 if problems else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
