@@ -35,33 +35,35 @@ design yet, so its rule is in the specification and its test is in the test plan
      - major
      - Aligned packing fixed at 18 words with three tag bits per lane and 16 bits of
        cycle data. Payload capped at 1,800 output words with a truncation flag.
-     - Model record tests (slot bound at the cap). Trace testbench case: record during
-       a backlog drain, next slot's CRC intact.
-     - Model test passes. Trace not built.
+     - Model record tests (slot bound at the cap). Pin-level case tb_trace_backlog:
+       the largest record taken while a backlog drains, then the next record.
+     - See section 2.
    * - R2
      - The first trigger after re-arm recorded stale pre-trigger entries of the previous
        window.
      - major
      - Trace busy until the drain and P fresh output words. Source changes only at
        re-arm.
-     - Trace testbench case: second trigger just after re-arm, no repeated payload word.
-       Poisson triggers at 100 kHz with raw every fourth trigger.
-     - Not built.
+     - Pin-level cases tb_trace_rearm (each trigger within 0.4 µs of the re-arm, no
+       output word in two records) and tb_trace_poisson (100 kHz, raw every fourth).
+     - See section 2.
    * - R3
      - Raw records could not show which lanes popped a word, so SKP lengths of 6 and 2
        could not be recovered.
      - major
      - One pop bit per lane in the raw cycle data.
-     - Raw capture with SKP lengths 6 and 2, streams rebuilt from the record.
-     - Not built.
+     - Pin-level case tb_trace_raw_every: raw capture with SKP lengths 6 and 2, streams
+       rebuilt from the record.
+     - See section 2.
    * - R4
      - A window defined in core cycles made the record depend on clock phase, so no
        model could predict its CRC.
      - major
      - Window defined in output words. The model takes only the trigger word index of
        an asynchronous trigger and the timestamp from the device.
-     - One seed run twice with group clocks offset by 1 to 10 ns, same CRCs.
-     - Not built.
+     - Pin-level pair tb_trace_phase_a and tb_trace_phase_b (group clocks 1 to 10 ns
+       apart), compared by ``make tb-phase-pair``.
+     - Fails, see section 2.
    * - R5
      - A one-sided alignment window lined up a lane one period late at short L, and a
        start inside the skew spread dropped the leading lane.
@@ -101,6 +103,8 @@ design yet, so its rule is in the specification and its test is in the test plan
      - Pin-level case tb_resets: each domain reset alone in mid-traffic with back-to-back
        reads across the release. Cases tb_mc5_reset_twice, tb_mc6_reset_access,
        tb_mc7_pll_lock_cut and tb_host_reset_stalled for the soft-reset handshake.
+       Record path: tb_trace_reset_core, tb_trace_reset_sdram, tb_trace_reset_host and
+       tb_trace_reset_group, each reset in mid-record.
      - See section 2.
    * - R10
      - Slipping on every invalid header pushed relock past 100 µs at high error rates.
@@ -148,8 +152,9 @@ design yet, so its rule is in the specification and its test is in the test plan
      - major
      - Aligned mode writes an entry only for a valid output word. Raw window in
        entries.
-     - Trace testbench case: 900 words before and 899 after the trigger.
-     - Not built.
+     - Pin-level case tb_trace_truncate: P 1,200 and Q 1,000 cut to 1,800 entries, a
+       group clock lost inside the window.
+     - See section 2.
    * - S5
      - Block lock took about twice its budget, and relock could pass 100 µs after an SKP
        shift.
@@ -163,8 +168,9 @@ design yet, so its rule is in the specification and its test is in the test plan
        had no defined meaning.
      - major
      - State table with codes and priority. Warning level in record slots in use.
-     - Pin-level check of the codes for READY and OUT-OF-SYNC. Slot-based states need
-       the trace and SDRAM units.
+     - The state-table check of every record scenario. Pin-level cases
+       tb_trace_ring_full (WARNING at its level, BUSY with the ring full) and
+       tb_trace_handshake (states meeting, ERROR and its clear).
      - See section 2.
 
 Results
@@ -173,6 +179,32 @@ Results
 The results below come from ``make test`` at commit 6f3313c unless a line names
 another run. Each pin-level scenario ends with its checker's count of checks.
 
+The record-path results come from ``scripts/run_case.sh`` on each scenario at commit
+9c23dca.
+
+R1
+   ``tb_trace_backlog`` passes. Group 1 is lost 0.9 µs before the trigger, the other
+   lanes stall for 32 cycles and drain their backlog, and the 50 core cycles after the
+   trigger entry carry 50 output words (37 in a run without a backlog). The record is
+   the largest aligned one (1,800 entries, 32,413 words, truncated) and matches the
+   model byte for byte, and the next record (2,335 words) in the next slot has its CRC
+   intact.
+R2
+   ``tb_trace_rearm`` passes: of 150 pulses 0.4 µs apart, 3 are accepted, each after
+   the first within one pulse of the re-arm, every window starts after its refill and
+   no output word is in two records. ``tb_trace_poisson`` passes: 28 Poisson triggers
+   at 100 kHz over 208 µs, 11 accepted, 2 of them raw, every record equal to the
+   model's.
+R3
+   ``tb_trace_raw_every`` passes: the raw record holds SKP sets of 6 words on lane 1
+   and 2 words on lane 2, rebuilt from the pop bits and equal to the model's stream.
+R4
+   ``make tb-phase-pair`` fails. Both runs pass their own checks, and their payloads
+   are equal word for word, but the CRCs differ in both records. Header word 3 (the
+   output-word index of the trigger entry, counted from RUN) differs by one, because
+   the output words that leave before any lane is in sync come at a rate set by the
+   lanes' arrival phase, and the timestamp differs by 0 and 2 cycles. The header as
+   specified therefore depends on the clock phases even where the window does not.
 R5
    ``tb_r5_align_L128`` (four start phases, one lane 288 symbols out, which stays out of
    sync as predicted), ``tb_r5_align_L512`` (two start phases) and
@@ -198,6 +230,18 @@ R9
    ``tb_mc6_reset_access`` passes (writes and a read issued 0 to 400 ns behind a core
    soft-reset write all run after the reset, once). ``tb_mc7_pll_lock_cut`` and
    ``tb_host_reset_stalled`` fail, as rows P6 and P7 state.
+   Record path at commit 9c23dca: ``tb_trace_reset_core`` passes (the draining record
+   dropped, RECORDS_DROP 1, the stored record read out after the reset, trigger pulses
+   in the reset not taken), ``tb_trace_reset_host`` passes (a record cut after 1,024
+   words is sent again whole, none duplicated) and ``tb_trace_reset_group`` passes.
+   ``tb_trace_reset_sdram`` fails on ``record stream framing: 4 faults, first chunk
+   50ff without a first chunk``: after the SDRAM reset the bridge adapter still sends
+   three full chunks of the dropped record, and the open rest (67 words) 275 µs later,
+   just before the next record. Its buffer and chunk queue are reset only with the host
+   domain. The drop count (2, the record already read not counted), ERROR_FLAGS bit 4,
+   ERROR on the pins until the write that clears it, triggers rejected until the SDRAM
+   is ready and the later records all pass. Hammered reads across the reset are
+   answered, two per chunk.
 R10
    The model's relock histogram at 1e-4 gives a 99.9 % block lock of 10.4 to 20.7 µs
    for SKP intervals of 32 to 370 blocks (2,000 trials each). ``tb_r10_relock_errors``
@@ -221,12 +265,24 @@ S2
 S3
    ``tb_full16`` (random errors at 1e-5) and ``tb_r10_relock_errors`` (1e-4) keep every
    aligned lane in sync, with ALIGN_MISSES and SYNC_LOSSES equal to the model's.
+S4
+   ``tb_trace_truncate`` passes at commit 9c23dca: P 1,200 and Q 1,000 give P 1,200 and
+   Q' 599 with the truncation flag, a record of 1,800 entries and 32,413 words in one
+   slot, equal to the model's. Group 3's clock stops inside the window and forwarding
+   stalls for 620 ns before its lanes leave the mask.
 S5
    Covered by the R10 results. The worst block lock with one SKP set during the hunt is
    13.5 µs against the 30 µs budget line.
 S6
    The handshake reads OUT-OF-SYNC while a group is lost and READY once every enabled
    lane is in sync (``tb_clock_loss``, ``tb_full16``).
+   At commit 9c23dca every record scenario checks the pins against the whole state
+   table outside 200 ns after each input change. ``tb_trace_ring_full`` shows READY at
+   7 slots in use, WARNING at 8 (WARNING_LEVEL 8), BUSY with all 512 slots in use and
+   8 triggers rejected, and READY once the host has read the 512 records.
+   ``tb_trace_handshake`` shows WARNING, BUSY over it during a drain, OUT-OF-SYNC over
+   BUSY while group 2 is lost, ERROR after an SDRAM reset with 3 records stored, and
+   BUSY after the RW1C write while the SDRAM initialises. Both pass.
 
 Findings of the project's own checks
 ====================================

@@ -72,7 +72,35 @@ mc7_pll_lock_cut            PLL lock forced low at five instants across a write'
 host_reset_stalled          host soft reset written while the bridge holds ``usb_txe_n``
                             high for 2 µs, acknowledge delivered once, read taken at the
                             release
+trace_external              two external triggers, aligned records
+trace_register              two register triggers, short pre-trigger window
+trace_mismatch              mismatch triggers on the watched lanes only
+trace_out_of_sync           out-of-sync trigger from a lost group clock
+trace_os_match              ordered-set match trigger on one pattern word
+trace_drain_reject          triggers during the drain rejected and counted
+trace_raw_every             every second record raw, SKP sets of 6 and 2 words rebuilt
+trace_truncate              the largest aligned record (1,800 entries) with a clock lost in
+                            the window
+trace_ring_full             512 single-entry records fill the ring with STREAM clear,
+                            WARNING at WARNING_LEVEL 8, BUSY and 8 rejected triggers when
+                            full, then the host reads all 512
+trace_handshake             WARNING, BUSY, OUT-OF-SYNC and ERROR meeting, the RW1C clear
+trace_reset_core            core soft reset while a record drains, stored record kept
+trace_reset_sdram           SDRAM soft reset while a record streams and one is stored
+trace_reset_host            host soft reset while a record streams, record sent again
+trace_reset_group           group soft reset inside a record window
+trace_rearm                 pulses every 0.4 µs, each record triggered just after re-arm
+trace_poisson               Poisson triggers at 100 kHz, every fourth accepted one raw
+trace_backlog               the largest record taken while the elastic buffers drain a
+                            stall's backlog, then a record in the next slot
+trace_phase_a/b             one traffic with group clocks 1 to 10 ns apart, record CRCs
+                            compared by ``make tb-phase-pair``
+rates_short                 140 MB/s of records in and out of the SDRAM
 =========================== ==================================================================
+
+Every record scenario compares each record with the model word for word, and checks the
+handshake pins against the state table (ERROR, OUT-OF-SYNC, BUSY, WARNING-OVERFLOW,
+READY) outside 200 ns after each change of its inputs.
 
 The following scenarios fail on the design at commit 095415e and stay listed as
 misses. The table gives the first failing check of each.
@@ -92,6 +120,12 @@ mc7_pll_lock_cut            the PLL lock loss also resets the host domain, so th
 host_reset_stalled          ``SOFT_RESET host write acknowledged once: no acknowledge, lost
                             in the host reset``. The read waiting at the release is taken
                             40 ns after it and answered correctly.
+trace_reset_sdram           ``record stream framing: 4 faults, first chunk 50ff without a
+                            first chunk`` (commit 9c23dca). The bridge adapter sends the
+                            chunks of the dropped record that it holds after the SDRAM reset.
+trace_phase_a/b             ``make tb-phase-pair``: both records differ in header word 3
+                            (trigger entry index) by one, and one in its timestamp, so the
+                            CRCs differ. The payloads are equal (commit 9c23dca).
 =========================== ==================================================================
 
 Protocol models
@@ -118,5 +152,4 @@ Not yet run
 
 The following checks belong to a release and are not run yet: full-length Verilator
 runs at the stated rates, line coverage of the testbench, the smoke test on the
-synthesized netlist, and a four-state run in Icarus of the whole design. The trace,
-trigger, record and SDRAM tests wait for those units.
+synthesized netlist, and a four-state run in Icarus of the whole design.
