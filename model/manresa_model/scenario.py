@@ -54,8 +54,10 @@ EXPECT_DEFAULTS = {
     "record_sources": None,
     "records_dropped": 0,
     "tts_follows_trace": True,
+    "tts_priority": True,
     "tts_at": [],
     "raw_skp_sets": {},
+    "backlog_records": [],
 }
 PULSE_MIN_NS = 60
 KNOWN_KEYS = set(DEFAULTS) | {"name", "seed", "pattern_length", "lanes", "sim_end_us",
