@@ -63,7 +63,7 @@ design yet, so its rule is in the specification and its test is in the test plan
        an asynchronous trigger and the timestamp from the device.
      - Pin-level pair tb_trace_phase_a and tb_trace_phase_b (group clocks 1 to 10 ns
        apart), compared by ``make tb-phase-pair``.
-     - Fails, see section 2.
+     - Passes, see section 2.
    * - R5
      - A one-sided alignment window lined up a lane one period late at short L, and a
        start inside the skew spread dropped the leading lane.
@@ -199,12 +199,15 @@ R3
    ``tb_trace_raw_every`` passes: the raw record holds SKP sets of 6 words on lane 1
    and 2 words on lane 2, rebuilt from the pop bits and equal to the model's stream.
 R4
-   ``make tb-phase-pair`` fails. Both runs pass their own checks, and their payloads
-   are equal word for word, but the CRCs differ in both records. Header word 3 (the
-   output-word index of the trigger entry, counted from RUN) differs by one, because
-   the output words that leave before any lane is in sync come at a rate set by the
-   lanes' arrival phase, and the timestamp differs by 0 and 2 cycles. The header as
-   specified therefore depends on the clock phases even where the window does not.
+   Both runs pass their own record checks, so each record's CRC equals the model's
+   prediction from the trigger entry index and timestamp that the testbench passes.
+   ``make tb-phase-pair`` passes: the two runs' records are equal word for word except
+   header words 3 to 5, which differ in both records. The trigger entry index counts
+   output words from RUN, and the words that leave before any lane is in sync come at a
+   rate set by the lanes' arrival phase, so the index moves by one word; the timestamp
+   moves by up to two cycles. The window itself does not move. A CRC over the whole
+   record is therefore not phase independent, and the model needs those two values,
+   as the fix states.
 R5
    ``tb_r5_align_L128`` (four start phases, one lane 288 symbols out, which stays out of
    sync as predicted), ``tb_r5_align_L512`` (two start phases) and

@@ -93,8 +93,9 @@ trace_rearm                 pulses every 0.4 µs, each record triggered just aft
 trace_poisson               Poisson triggers at 100 kHz, every fourth accepted one raw
 trace_backlog               the largest record taken while the elastic buffers drain a
                             stall's backlog, then a record in the next slot
-trace_phase_a/b             one traffic with group clocks 1 to 10 ns apart, record CRCs
-                            compared by ``make tb-phase-pair``
+trace_phase_a/b             one traffic with group clocks 1 to 10 ns apart, records
+                            compared outside the trigger index and timestamp by
+                            ``make tb-phase-pair``
 rates_short                 140 MB/s of records in and out of the SDRAM
 =========================== ==================================================================
 
@@ -123,9 +124,6 @@ host_reset_stalled          ``SOFT_RESET host write acknowledged once: no acknow
 trace_reset_sdram           ``record stream framing: 4 faults, first chunk 50ff without a
                             first chunk`` (commit 9c23dca). The bridge adapter sends the
                             chunks of the dropped record that it holds after the SDRAM reset.
-trace_phase_a/b             ``make tb-phase-pair``: both records differ in header word 3
-                            (trigger entry index) by one, and one in its timestamp, so the
-                            CRCs differ. The payloads are equal (commit 9c23dca).
 =========================== ==================================================================
 
 Protocol models

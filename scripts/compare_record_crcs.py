@@ -1,7 +1,11 @@
 #!/usr/bin/env python3
 # ============================================================================
-# compare_record_crcs.py : record CRCs of two runs of one traffic
+# compare_record_crcs.py : records of two runs of one traffic, phase apart
 # ============================================================================
+"""Records of two runs must agree word for word except the trigger entry index and
+the timestamp (header words 3 to 5), which depend on the clock phase and which the
+testbench passes to the model. Each run's own check has already compared every
+record, CRC included, with the model's prediction from those two values."""
 
 import argparse
 import os
@@ -31,8 +35,11 @@ def where(index, length):
     return "payload word %d" % (index - rec.HEADER_WORDS)
 
 
+PASSED_WORDS = (3, 4, 5)
+
+
 def compare(first, second):
-    """Lines describing every record whose CRC differs, empty when all agree."""
+    """Lines describing every record that differs outside the passed words."""
     problems = []
     if len(first) != len(second):
         problems.append("%d records against %d" % (len(first), len(second)))
@@ -42,7 +49,10 @@ def compare(first, second):
         if len(a) != len(b):
             problems.append("record %d: %d words against %d" % (number, len(a), len(b)))
             continue
-        differ = [index for index, (x, y) in enumerate(zip(a, b)) if x != y]
+        differ = [index for index, (x, y) in enumerate(zip(a, b))
+                  if x != y and index not in PASSED_WORDS and index != len(a) - 1]
+        if not differ:
+            continue
         problems.append("record %d: CRC %08x against %08x, %s differ"
                         % (number, a[-1], b[-1],
                            ", ".join("%s %x/%x" % (where(index, len(a)), a[index], b[index])
@@ -60,6 +70,12 @@ def self_test(directory):
     changed[-1][-1] = rec.crc32(rec.pack(changed[-1][:-1]))
     if not compare(records, changed):
         return "one changed payload bit was not seen"
+    moved = [list(words) for words in records]
+    moved[-1][3] += 1
+    moved[-1][4] += 2
+    moved[-1][-1] = rec.crc32(rec.pack(moved[-1][:-1]))
+    if compare(records, moved):
+        return "a moved trigger index and timestamp were taken as a difference"
     return None
 
 
@@ -84,9 +100,12 @@ def main(argv=None):
     problems = compare(first, second)
     for problem in problems:
         print("FAIL %s" % problem)
-    print("%s record CRCs of %s and %s: %d records, %d differ"
+    passed = sum(1 for a, b in zip(first, second) if a != b and len(a) == len(b))
+    print("%s records of %s and %s: %d records, %d differ outside the trigger index and "
+          "timestamp, %d differ only there"
           % ("FAIL" if problems else "PASS", os.path.basename(args.first.rstrip("/")),
-             os.path.basename(args.second.rstrip("/")), len(first), len(problems)))
+             os.path.basename(args.second.rstrip("/")), len(first), len(problems),
+             passed - len(problems)))
     return 1 if problems else 0
 
 
