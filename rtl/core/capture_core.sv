@@ -34,6 +34,7 @@ module capture_core
   input  logic                 host_reset_ready,
 
   // Record stream to the bridge
+  output logic                 stream_host_rst_n,
   output logic                 stream_enable,
   output logic                 stream_valid,
   output logic [31:0]          stream_data,
@@ -153,7 +154,6 @@ module capture_core
   logic rec_core_rst_n;
   logic rec_sdram_rst_n;
   logic stream_sdram_rst_n;
-  logic stream_host_rst_n;
 
   cell_reset_sync u_record_core_reset (
     .clk     (core_clk),

@@ -36,7 +36,8 @@ module bridge_adapter
   input  logic [31:0] host_rdata,
   output logic        framing_error,
 
-  // Record stream
+  // Record stream, with the host-half reset of the stream crossing
+  input  logic        stream_rst_n,
   input  logic        stream_enable,
   input  logic        stream_valid,
   input  logic [31:0] stream_data,
@@ -223,10 +224,9 @@ module bridge_adapter
   // ==========================================================================
 
   // Record words are cut into chunks as they enter the buffer. A chunk closes
-  // at 128 words, at the record's last word, or when a first word arrives
-  // while a chunk is open (a record cut by an SDRAM reset). Its descriptor is
-  // queued with its last word, so a chunk is sent only once all of its words
-  // are buffered and it never waits for the stream in mid-chunk.
+  // at 128 words or at the record's last word. Its descriptor is queued with
+  // its last word, so a chunk is sent only once all of its words are buffered
+  // and it never waits for the stream in mid-chunk.
   logic [RECORD_AW-1:0] record_wr_ptr;
   logic [RECORD_AW-1:0] record_rd_ptr;
   logic [RECORD_AW:0]   record_count;
@@ -239,33 +239,25 @@ module bridge_adapter
   logic [7:0]           open_count;
   logic                 open_first;
   logic                 chunk_room;
-  logic                 cut;
   logic                 take;
-  logic                 close_open;
-  logic                 close_taken;
   logic                 desc_push;
   logic [8:0]           desc_push_word;
+  logic                 flush_hold;
+  logic                 drop;
 
   assign record_room  = record_count != (RECORD_AW+1)'(RECORD_DEPTH);
-  assign cut          = stream_valid && stream_first && open_count != '0;
-  assign stream_ready = stream_enable && record_room && chunk_room && !cut;
+  assign stream_ready = stream_enable && record_room && chunk_room && !flush_hold;
   assign take         = stream_valid && stream_ready;
-  assign close_open   = cut && chunk_room;
-  assign close_taken  = take && (stream_last || open_count == 8'(CHUNK_RECORD_WORDS - 1));
-  assign desc_push    = close_open || close_taken;
+  assign desc_push    = take && (stream_last || open_count == 8'(CHUNK_RECORD_WORDS - 1));
 
   // Descriptor: first, last, record words less one
-  always_comb
-    if (close_open)
-      desc_push_word = {open_first, 1'b0, 7'(open_count - 1'b1)};
-    else
-      desc_push_word = {open_count == '0 ? stream_first : open_first, stream_last, 7'(open_count)};
+  assign desc_push_word = {open_count == '0 ? stream_first : open_first, stream_last, 7'(open_count)};
 
   always_ff @(posedge host_clk or negedge host_rst_n)
     if (!host_rst_n) begin
       open_count <= '0;
       open_first <= 1'b0;
-    end else if (close_open || close_taken) begin
+    end else if (drop || desc_push) begin
       open_count <= '0;
     end else if (take) begin
       if (open_count == '0) open_first <= stream_first;
@@ -310,6 +302,14 @@ module bridge_adapter
       ahead_wr       <= 1'b0;
       ahead_rd       <= 1'b0;
       ahead_count    <= '0;
+    end else if (drop) begin
+      record_wr_ptr  <= '0;
+      record_rd_ptr  <= '0;
+      record_count   <= '0;
+      read_in_flight <= 1'b0;
+      ahead_wr       <= 1'b0;
+      ahead_rd       <= 1'b0;
+      ahead_count    <= '0;
     end else begin
       if (take)        record_wr_ptr <= record_wr_ptr + 1'b1;
       if (record_read) record_rd_ptr <= record_rd_ptr + 1'b1;
@@ -339,11 +339,42 @@ module bridge_adapter
       desc_wr_ptr <= '0;
       desc_rd_ptr <= '0;
       desc_count  <= '0;
+    end else if (drop) begin
+      desc_wr_ptr <= '0;
+      desc_rd_ptr <= '0;
+      desc_count  <= '0;
     end else begin
       if (desc_push) desc_wr_ptr <= desc_wr_ptr + 1'b1;
       if (desc_pop)  desc_rd_ptr <= desc_rd_ptr + 1'b1;
       desc_count <= desc_count + (CHUNK_AW+1)'(desc_push) - (CHUNK_AW+1)'(desc_pop);
     end
+
+  // ==========================================================================
+  // Flush on a stream crossing reset
+  // ==========================================================================
+
+  // A reset of the stream crossing ends the record being received. The chunk
+  // on the pins is completed as its header announced, then every buffered word
+  // and chunk is dropped. No word is taken until two cycles after the
+  // crossing's release, and the cut record's last chunk raises no record done
+  // because the SDRAM domain has already counted it as dropped.
+  logic flush_req;
+  logic flush_wait;
+  logic chunk_active;
+
+  cell_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) u_flush_sync (
+    .clk   (host_clk),
+    .rst_n (host_rst_n),
+    .d     (!stream_rst_n),
+    .q     (flush_req)
+  );
+
+  assign flush_hold = flush_req || flush_wait;
+  assign drop       = flush_hold && !chunk_active;
+
+  always_ff @(posedge host_clk or negedge host_rst_n)
+    if (!host_rst_n) flush_wait <= 1'b0;
+    else             flush_wait <= flush_hold && chunk_active;
 
   // ==========================================================================
   // Word source
@@ -355,7 +386,6 @@ module bridge_adapter
   logic        host_waiting;
   logic        chunk_ready;
   logic        chunk_go;
-  logic        chunk_active;
   logic [7:0]  chunk_left;
   logic        chunk_high;
   logic        chunk_last;
@@ -366,7 +396,7 @@ module bridge_adapter
   logic        load_data;
   logic        out_record_end;
 
-  assign chunk_ready = desc_count != '0 && stream_enable && !hold_off && !answer_open;
+  assign chunk_ready = desc_count != '0 && stream_enable && !hold_off && !answer_open && !flush_hold;
   assign chunk_go    = chunk_ready && !chunk_active && !tx_any && !host_waiting;
 
   always_comb
@@ -393,17 +423,21 @@ module bridge_adapter
       chunk_left   <= '0;
       chunk_high   <= 1'b0;
       chunk_last   <= 1'b0;
-    end else if (load_header) begin
-      chunk_active <= 1'b1;
-      chunk_left   <= {1'b0, desc_head[6:0]} + 1'b1;
-      chunk_high   <= 1'b0;
-      chunk_last   <= desc_head[7];
-    end else if (load_data) begin
-      chunk_high <= !chunk_high;
-      if (chunk_high) begin
-        chunk_left <= chunk_left - 1'b1;
-        if (chunk_left == 8'd1) chunk_active <= 1'b0;
+    end else begin
+      if (load_header) begin
+        chunk_active <= 1'b1;
+        chunk_left   <= {1'b0, desc_head[6:0]} + 1'b1;
+        chunk_high   <= 1'b0;
+        chunk_last   <= desc_head[7];
+      end else if (load_data) begin
+        chunk_high <= !chunk_high;
+        if (chunk_high) begin
+          chunk_left <= chunk_left - 1'b1;
+          if (chunk_left == 8'd1) chunk_active <= 1'b0;
+        end
       end
+
+      if (flush_req) chunk_last <= 1'b0;
     end
 
   // ==========================================================================
@@ -474,6 +508,8 @@ module bridge_adapter
         out_pending    <= 1'b0;
         out_record_end <= 1'b0;
       end
+
+      if (flush_req) out_record_end <= 1'b0;
 
       if (load_header)
         read_cycles <= '0;
