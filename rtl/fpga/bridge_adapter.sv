@@ -395,6 +395,8 @@ module bridge_adapter
   logic        load_header;
   logic        load_data;
   logic        out_record_end;
+  logic        out_header;
+  logic        retract;
 
   assign chunk_ready = desc_count != '0 && stream_enable && !hold_off && !answer_open && !flush_hold;
   assign chunk_go    = chunk_ready && !chunk_active && !tx_any && !host_waiting;
@@ -438,6 +440,7 @@ module bridge_adapter
       end
 
       if (flush_req) chunk_last <= 1'b0;
+      if (retract)   chunk_active <= 1'b0;
     end
 
   // ==========================================================================
@@ -470,6 +473,10 @@ module bridge_adapter
   assign tx_taken = !usb_wr_n && !usb_txe_n;
   assign tx_held  = out_pending && !tx_taken;
 
+  // A flush withdraws a chunk header that the bridge has not yet taken, so a
+  // chunk counts as started only once the bridge holds its header.
+  assign retract  = flush_req && out_header && tx_held;
+
   // The bus turns to read between chunks when the bridge holds host words.
   // Reading for the host takes at most READ_DWELL cycles per chunk while there
   // is data to send, so a flood of host words cannot stall the stream.
@@ -491,6 +498,7 @@ module bridge_adapter
       usb_data_out       <= '0;
       out_pending        <= 1'b0;
       out_record_end     <= 1'b0;
+      out_header         <= 1'b0;
       stream_record_done <= 1'b0;
       txe_seen           <= 1'b1;
       rxf_seen           <= 1'b1;
@@ -504,9 +512,11 @@ module bridge_adapter
         usb_data_out   <= source_word;
         out_pending    <= 1'b1;
         out_record_end <= load_data && chunk_high && chunk_left == 8'd1 && chunk_last;
-      end else if (tx_taken) begin
+        out_header     <= load_header;
+      end else if (tx_taken || retract) begin
         out_pending    <= 1'b0;
         out_record_end <= 1'b0;
+        out_header     <= 1'b0;
       end
 
       if (flush_req) out_record_end <= 1'b0;
@@ -546,6 +556,8 @@ module bridge_adapter
             usb_wr_n    <= !(tx_held || load);
           end
       endcase
+
+      if (retract) usb_wr_n <= 1'b1;
     end
 
   // ==========================================================================
