@@ -33,4 +33,5 @@ No. Signal                        From, to       Method                     What
 25  STREAM enable                 core, host     two-flop synchronizer      level, acted on at chunk boundaries         none needed
 26  host reset pending            ref, host      two-flop synchronizer      level, latched by the adapter until reset   none needed
 27  host reset ready              host, ref      two-flop synchronizer      level held until the host reset             none needed
+28  stream crossing host reset    ref, host      two-flop synchronizer      level held while the crossing is in reset   none needed
 === ============================= ============== ========================== =========================================== ==========================

@@ -234,11 +234,13 @@ R9
    dropped, RECORDS_DROP 1, the stored record read out after the reset, trigger pulses
    in the reset not taken), ``tb_trace_reset_host`` passes (a record cut after 1,024
    words is sent again whole, none duplicated) and ``tb_trace_reset_group`` passes.
-   ``tb_trace_reset_sdram`` fails on ``record stream framing: 4 faults, first chunk
-   50ff without a first chunk``: after the SDRAM reset the bridge adapter still sends
-   three full chunks of the dropped record, and the open rest (67 words) 275 µs later,
-   just before the next record. Its buffer and chunk queue are reset only with the host
-   domain. The drop count (2, the record already read not counted), ERROR_FLAGS bit 4,
+   ``tb_trace_reset_sdram`` failed there on ``record stream framing: 4 faults, first
+   chunk 50ff without a first chunk``, because the bridge adapter kept the dropped
+   record's buffered chunks until a host-domain reset. From commit 27c78fb the adapter
+   is flushed with the stream crossing, and the case passes at seed offsets 0, 1000 and
+   2000. The chunk on the pins at the reset is completed, the buffered chunks and the
+   open chunk are not sent, the host discards the cut record after 768 words, and the
+   next chunk is the first chunk of the next record. The drop count (2, the record already read not counted), ERROR_FLAGS bit 4,
    ERROR on the pins until the write that clears it, triggers rejected until the SDRAM
    is ready and the later records all pass. Hammered reads across the reset are
    answered, two per chunk.

@@ -103,12 +103,23 @@ point. Clearing STREAM stops the stream at the next chunk boundary, and setting 
 continues the same record.
 
 A record's slot is freed when the last data word of its last chunk has been taken at
-the pins. After a host-domain or SDRAM-domain reset the host must discard a record whose
-last chunk it has not received. After a host-domain reset the device sends that record
-again from its first chunk. After an SDRAM-domain reset the record is lost and counted
-in RECORDS_DROP, and its last chunk sent has the last-chunk flag clear. A chunk with the
-first-chunk flag set while a record is still open therefore means that the open record
-was cut.
+the pins. The host must discard a record whose last chunk it has not received when the
+next chunk with the first-chunk flag arrives. A chunk without the first-chunk flag and
+without an open record before it is a device fault. After a host-domain reset the device
+sends the cut record again from its first chunk.
+
+An SDRAM-domain reset drops the stored records and counts them in RECORDS_DROP, and it
+resets both halves of the stream crossing. The bridge adapter sees the reset of the
+crossing's host half two host clock cycles after it is asserted. At that point a chunk
+whose header the bridge has taken is completed with exactly the number of data words
+that its header gives, so the host's framing is never broken. A chunk header that the
+bridge has not yet taken is withdrawn. Every other chunk that the adapter holds and the
+open chunk of the cut record are dropped, and no record word is taken from the crossing
+until two host clock cycles after its release. The next chunk sent is therefore the
+first chunk of the next record. The last chunk of a cut record normally has the
+last-chunk flag clear. If it is the record's last chunk, the host receives the record
+whole although it is counted in RECORDS_DROP. Answers are not affected, and an answer
+that is queued or being sent is sent in full.
 
 Register bus
 ============
@@ -260,6 +271,9 @@ ARM cleared while a record drains                                the record comp
 Refresh falling due during a burst                               the burst completes, the refresh goes before the next burst
 Record write and host read waiting together                      bursts alternate
 SDRAM-domain reset during a burst                                the burst is cut, the records are dropped and counted
+SDRAM-domain reset during a record chunk                         the chunk completes as announced, the record's other words are dropped
+SDRAM-domain reset while a chunk header waits for the bridge     the header is withdrawn and the record's buffered chunks are dropped
+Answer ready at an SDRAM-domain reset                            the answer is sent in full, the flush drops record words only
 Host soft reset requested during a record chunk                  the chunk completes, then the reset follows
 Host-domain reset from lost PLL lock during a record chunk       the chunk is lost, the record is sent again from its start
 Core-domain reset while a record drains                          the record is dropped and counted, stored records kept

@@ -655,7 +655,9 @@ An SDRAM-domain reset resets both halves of the record crossing and of the strea
 crossing. The stored records are dropped and counted in RECORDS_DROP together with a
 record in progress, and ERROR_FLAGS bit 4 is set, so the handshake shows ERROR until the
 host clears it. The trace abandons a record in progress and re-arms, and the next record
-starts at slot 0. A host-domain reset resets both halves of the stream crossing. The
+starts at slot 0. The bridge adapter completes the chunk whose header the bridge has
+taken and drops every other word of the cut record that it holds (see the record stream
+section). A host-domain reset resets both halves of the stream crossing. The
 record being sent is sent again from its first word after the release, and no record is
 dropped. A core-domain reset resets the trace and both halves of the record crossing. A
 record in progress is dropped and counted, and the stored records are kept.
@@ -677,8 +679,8 @@ record, and after the release it sends every unfreed record again in order.
 
 Two races are left open. A reservation made within about three core cycles of a core
 reset may not reach the SDRAM domain and is then not counted. A record whose last word
-was taken at the bridge within about 100 ns of an SDRAM reset may be counted as dropped
-although the host received it. The record ring model (see the protocol models) checks
+was taken at the bridge within about 100 ns of an SDRAM reset, or whose last chunk the
+adapter completes after the reset, is counted as dropped although the host received it. The record ring model (see the protocol models) checks
 these rules with every order of arrival across the three clocks.
 
 Buffer-status handshake

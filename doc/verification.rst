@@ -120,13 +120,13 @@ mc7_pll_lock_cut            the PLL lock loss also resets the host domain, so th
 host_reset_stalled          ``SOFT_RESET host write acknowledged once: no acknowledge, lost
                             in the host reset``. The read waiting at the release is taken
                             40 ns after it and answered correctly.
-trace_reset_sdram           ``record stream framing: 4 faults, first chunk 50ff without a
-                            first chunk`` (commit 9c23dca). The bridge adapter sends the
-                            chunks of the dropped record that it holds after the SDRAM reset.
 trace_phase_a/b             ``make tb-phase-pair``: both records differ in header word 3
                             (trigger entry index) by one, and one in its timestamp, so the
                             CRCs differ. The payloads are equal (commit 9c23dca).
 =========================== ==================================================================
+
+The scenario trace_reset_sdram, listed as a miss at commit 9c23dca, passes from commit
+27c78fb, where the bridge adapter drops a cut record's buffered chunks.
 
 Protocol models
 ---------------
