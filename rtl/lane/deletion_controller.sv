@@ -5,7 +5,9 @@
 module deletion_controller
   import manresa_pkg::*;
 #(
-  parameter int LANES = NUM_LANES
+  parameter int LANES      = NUM_LANES,
+  parameter int LATE_LIMIT = 32,
+  parameter int HOLD_LIMIT = 8
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -28,6 +30,8 @@ module deletion_controller
 
   localparam int IDLE_BITS     = $clog2(STARVE_CYCLES + 1);
   localparam int RECENT_CYCLES = 8;
+  localparam int TREE_LEVELS   = $clog2(LANES);
+  localparam int TREE_LEAVES   = 1 << TREE_LEVELS;
 
   logic [LANES-1:0] effective;
   logic [LANES-1:0] head_data;
@@ -45,6 +49,14 @@ module deletion_controller
   logic [LANES-1:0]     recent;
   logic [LANES-1:0]     starved;
   logic [LANES-1:0]     low_fill;
+  logic [FILL_BITS-1:0] fill_sample  [LANES];
+  logic [LANES-1:0]     receiving_sample;
+  logic [FILL_BITS-1:0] fill_delayed [LANES];
+  logic [FILL_BITS-1:0] fullest_node [2*TREE_LEAVES-1];
+  logic [FILL_BITS-1:0] fullest;
+  logic [LANES-1:0]     late;
+  logic [LANES-1:0]     below;
+  logic [LANES-1:0]     above;
   logic                 join_open;
   logic [LANES-1:0]     joining;
   logic [LANES-1:0]     active_next;
@@ -64,9 +76,12 @@ module deletion_controller
 
   assign forward = any_effective & &(~effective | head_data);
 
-  // SKP heads are deleted in and out of the mask; lanes outside the mask drain.
+  // SKP heads are deleted in and out of the mask. Lanes outside the mask
+  // drain, except that a ready lane keeps a backlog of up to HOLD_LIMIT words
+  // below the fullest receiving lane in the mask, which is where it joins.
   for (genvar l = 0; l < LANES; l++) begin : g_pop
-    assign pop[l] = effective[l] ? (head_skp[l] | forward) : head_valid[l];
+    assign pop[l] = effective[l] ? (head_skp[l] | forward)
+                                 : head_valid[l] & ~(lane_ready[l] & below[l]);
   end
 
   // ==========================================================================
@@ -111,6 +126,32 @@ module deletion_controller
   end
 
   // ==========================================================================
+  // Lateness
+  // ==========================================================================
+
+  // Fills are sampled, reduced to their largest in a registered tree and
+  // compared with the same sample, so both tests lag the fills by two cycles.
+  for (genvar i = 0; i < TREE_LEAVES; i++) begin : g_leaf
+    if (i < LANES) begin : g_lane
+      assign fullest_node[TREE_LEAVES-1+i] = receiving_sample[i] ? fill_sample[i] : '0;
+    end else begin : g_pad
+      assign fullest_node[TREE_LEAVES-1+i] = '0;
+    end
+  end
+
+  for (genvar i = 0; i < TREE_LEAVES - 1; i++) begin : g_node
+    assign fullest_node[i] = fullest_node[2*i+1] > fullest_node[2*i+2] ? fullest_node[2*i+1]
+                                                                       : fullest_node[2*i+2];
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_late
+    assign late[l]  = effective[l]
+                    & ({1'b0, fullest} > {1'b0, fill_delayed[l]} + (FILL_BITS+1)'(LATE_LIMIT));
+    assign below[l] = {1'b0, fullest} > {1'b0, fill_delayed[l]} + (FILL_BITS+1)'(HOLD_LIMIT);
+    assign above[l] = {1'b0, fill_delayed[l]} > {1'b0, fullest} + (FILL_BITS+1)'(HOLD_LIMIT);
+  end
+
+  // ==========================================================================
   // Join
   // ==========================================================================
 
@@ -124,8 +165,9 @@ module deletion_controller
   // With no receiving lane in the mask the join is open, so a lane that
   // stopped inside the mask cannot bar the others until its loss is seen.
   assign join_open   = ~|(effective & recent) | |low_fill;
-  assign joining     = ~active & lane_ready & head_valid & recent & {LANES{join_open}};
-  assign active_next = (effective & ~starved) | joining;
+  assign joining     = ~active & lane_ready & head_valid & recent & ~below & ~above
+                     & {LANES{join_open}};
+  assign active_next = (effective & ~starved & ~late) | joining;
 
   // ==========================================================================
   // State and outputs
@@ -138,9 +180,13 @@ module deletion_controller
       lane_left   <= '0;
       fwd_valid   <= 1'b0;
       fwd_active  <= '0;
+      receiving_sample <= '0;
+      fullest          <= '0;
       for (int l = 0; l < LANES; l++) begin
-        idle[l] <= IDLE_BITS'(STARVE_CYCLES);
-        dry[l]  <= '0;
+        idle[l]         <= IDLE_BITS'(STARVE_CYCLES);
+        dry[l]          <= '0;
+        fill_sample[l]  <= '0;
+        fill_delayed[l] <= '0;
       end
     end else begin
       active      <= active_next;
@@ -148,9 +194,17 @@ module deletion_controller
       lane_left   <= active & ~active_next;
       fwd_valid   <= forward;
       fwd_active  <= forward ? effective : '0;
+
+      receiving_sample <= effective & recent;
+      fullest          <= fullest_node[0];
+      for (int l = 0; l < LANES; l++) begin
+        fill_sample[l]  <= rd_fill[l];
+        fill_delayed[l] <= fill_sample[l];
+      end
+
       for (int l = 0; l < LANES; l++) begin
         idle[l] <= idle_next[l];
-        if (effective[l] && !starved[l] && !head_data[l] && holding)
+        if (effective[l] && !starved[l] && !late[l] && !head_data[l] && holding)
           dry[l] <= dry[l] + 1'b1;
         else
           dry[l] <= '0;
