@@ -9,7 +9,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 out=$root/build/formal
 mkdir -p "$out"
 
-for tool in rumur gcc timeout; do
+for tool in rumur gcc timeout sed; do
     if ! command -v $tool >/dev/null 2>&1; then
         echo "run_models: $tool not found" >&2
         exit 1
@@ -18,13 +18,17 @@ done
 
 status=0
 
-# check MODEL [RUMUR OPTION...]
+# Six verifier threads at most, since the machine is shared.
+threads=6
+
+# check NAME SOURCE [RUMUR OPTION...]
 check() {
     model=$1
-    shift
+    source=$2
+    shift 2
     log=$out/$model.log
 
-    if ! rumur --colour off "$@" --output "$out/$model.c" "$root/formal/$model.m" \
+    if ! rumur --colour off --threads $threads "$@" --output "$out/$model.c" "$source" \
             >"$out/$model.rumur.log" 2>&1; then
         echo "$model: FAIL (rumur, see $out/$model.rumur.log)"
         status=1
@@ -58,10 +62,20 @@ check() {
     fi
 }
 
-check deletion_pipeline
+# One copy of the deletion pipeline model per kind of run
+for kind in 0 1 2 3; do
+    copy=$out/deletion_pipeline_$kind.m
+    sed "s/^  RUN_KIND      : 0;/  RUN_KIND      : $kind;/" "$root/formal/deletion_pipeline.m" > "$copy"
+    if ! grep -q "^  RUN_KIND      : $kind;" "$copy"; then
+        echo "deletion_pipeline_$kind: FAIL (RUN_KIND not set)"
+        status=1
+        continue
+    fi
+    check deletion_pipeline_$kind "$copy"
+done
 
 # Every fault-free run of this model ends at rest, so progress is checked by
 # its liveness properties rather than by deadlock detection.
-check lane_join --deadlock-detection off
+check lane_join "$root/formal/lane_join.m" --deadlock-detection off
 
 exit $status
