@@ -7,7 +7,7 @@ module deletion_controller
 #(
   parameter int LANES      = NUM_LANES,
   parameter int LATE_LIMIT = 32,
-  parameter int HOLD_LIMIT = 8
+  parameter int HOLD_LIMIT = JOIN_MAX_FILL
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -54,6 +54,7 @@ module deletion_controller
   logic [FILL_BITS-1:0] fill_delayed [LANES];
   logic [FILL_BITS-1:0] fullest_node [2*TREE_LEAVES-1];
   logic [FILL_BITS-1:0] fullest;
+  logic signed [FILL_BITS:0] lag [LANES];
   logic [LANES-1:0]     late;
   logic [LANES-1:0]     below;
   logic [LANES-1:0]     above;
@@ -77,8 +78,9 @@ module deletion_controller
   assign forward = any_effective & &(~effective | head_data);
 
   // SKP heads are deleted in and out of the mask. Lanes outside the mask
-  // drain, except that a ready lane keeps a backlog of up to HOLD_LIMIT words
-  // below the fullest receiving lane in the mask, which is where it joins.
+  // drain, but a ready lane stops draining when it is more than HOLD_LIMIT
+  // words below the fullest receiving lane, so that it joins level with the
+  // running lanes and not with a lane that has fallen behind.
   for (genvar l = 0; l < LANES; l++) begin : g_pop
     assign pop[l] = effective[l] ? (head_skp[l] | forward)
                                  : head_valid[l] & ~(lane_ready[l] & below[l]);
@@ -145,10 +147,10 @@ module deletion_controller
   end
 
   for (genvar l = 0; l < LANES; l++) begin : g_late
-    assign late[l]  = effective[l]
-                    & ({1'b0, fullest} > {1'b0, fill_delayed[l]} + (FILL_BITS+1)'(LATE_LIMIT));
-    assign below[l] = {1'b0, fullest} > {1'b0, fill_delayed[l]} + (FILL_BITS+1)'(HOLD_LIMIT);
-    assign above[l] = {1'b0, fill_delayed[l]} > {1'b0, fullest} + (FILL_BITS+1)'(HOLD_LIMIT);
+    assign lag[l]   = $signed({1'b0, fullest}) - $signed({1'b0, fill_delayed[l]});
+    assign late[l]  = effective[l] & (lag[l] > $signed((FILL_BITS+1)'(LATE_LIMIT)));
+    assign below[l] = lag[l] > $signed((FILL_BITS+1)'(HOLD_LIMIT));
+    assign above[l] = lag[l] < -$signed((FILL_BITS+1)'(HOLD_LIMIT));
   end
 
   // ==========================================================================
