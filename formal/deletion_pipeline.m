@@ -435,7 +435,7 @@ begin
       end;
       if join[l] then
         s.active := true;
-        s.steady := true;
+        s.steady := s.running;
         s.dry := 0;
         undefine s.expect;
         undefine s.stall;
