@@ -36,7 +36,7 @@ const
   SEQ_MOD       : 16;
   FAULTS        : 1;
   JOIN_WAIT     : 60;   -- cycles a ready running lane may wait to join
-  FORWARD_WAIT  : 30;   -- cycles with no forward while every input runs
+  FORWARD_WAIT  : 20;   -- cycles with no forward while every input runs
 
   -- Each kind of run is checked on its own to stay within the time limit:
   -- 0 one input stops, 1 two inputs stop together, 2 lane_ready drops on a
