@@ -186,8 +186,9 @@ The following rules apply in this order.
 #. A lane whose head is an SKP word pops it. SKP words are never forwarded.
 #. When the active mask is not empty and every lane in it has a data word at its head,
    every lane in the mask pops its head and the words leave together as one forward.
-#. Lanes outside the mask pop any valid head and discard it, so they always join on
-   fresh data.
+#. Lanes outside the mask pop any valid head and discard it, so they join on fresh
+   data. A ready lane stops discarding while its fill is more than four words below
+   the fullest receiving lane in the mask.
 #. A lane leaves the mask at once when it stops being ready (disabled, group clock
    lost, group in reset, block lock lost, RUN cleared) or when the deskew stage
    requests it (alignment failed or periodic check failed).
@@ -198,15 +199,41 @@ The following rules apply in this order.
    rule does not depend on how much backlog a lane holds. As a backstop, a lane in the
    mask whose head has held no data for 32 consecutive cycles while another lane in
    the mask holds data also leaves, which catches a lane that receives only SKP words.
+#. A lane in the mask whose fill is more than 32 words below the fullest receiving
+   lane in the mask leaves the mask (the lateness rule).
 #. A lane receives when a word has arrived within the last 8 cycles. A ready lane
    outside the mask that receives and has a word at its head joins when the emptiest
    receiving lane in the mask holds at most four words, or when no lane in the mask
-   receives. Its head word is drained in the join cycle like any word outside the mask.
+   receives, and its own fill is within four words of the fullest receiving lane in
+   the mask, above or below. With no receiving lane in the mask the fullest fill counts
+   as zero. The joining lane's head word is drained in the join cycle like any word
+   outside the mask.
 
 The join rule looks only at receiving lanes, so that a lane which has stopped inside
 the mask, and is about to starve, neither bars a returning lane nor lets one in on its
 own empty buffer. The deletion pipeline model and the pin-level scenarios found both
 cases.
+
+A group that pauses for less than the starvation limit keeps its content, so it falls
+behind the other lanes for good. Forwarding then runs at its arrival rate, the other
+lanes keep the words of the pause as a backlog, and repeated pauses add up. The fill
+difference to the fullest receiving lane measures this lateness, and the lateness rule
+takes the lane out once it passes the limit derived below. The other lanes then drain
+their backlog. The late lane rejoins by the join rule and realigns against the running
+reference, or goes out of sync when its offset is outside the alignment window.
+
+A lane that joined level with the emptiest lane would take over that lane's lateness.
+It could then land up to 32 words ahead of the running reference, outside the rejoin
+window, and be judged late in its first cycles in the mask. A returning lane therefore
+keeps its words until it is within four words of the fullest receiving lane, and joins
+there. While the fullest receiving lane holds four words or less, a returning lane
+joins on fresh data as before.
+
+The lateness and hold tests use the fills of two cycles before. Every lane's fill is
+registered, the largest fill of the receiving lanes in the mask is taken from these in
+a registered tree, and each lane's registered fill is compared with it in the next
+cycle. A lane judged late leaves at the end of that cycle, three cycles after the fill
+that passed the limit.
 
 Because data words only leave in lockstep, the content offset between any two lanes in
 the mask is fixed when a lane joins and does not change across SKP sets of different
@@ -218,30 +245,68 @@ Rates and depths
 A lane delivers 1.2 Gb/s x 4 / 130 = 36.92 M words/s before SKP removal, and the core
 can forward 50 M words/s, so the read side is 35 % faster than any lane.
 
+PCIe sends an SKP ordered set every 370 to 375 blocks in 128b/130b. The replay board
+replays PCIe traffic, so its lanes carry the same interval. The design states a
+shorter limit: SKP sets no more often than every 128 blocks per lane.
+
 Every SKP word that a lane in the mask deletes while it holds a backlog takes one
 forwarding cycle from every lane. With SKP sets every N blocks of s words on every lane
 at different times, the forwarding cycles needed per microsecond are
-36.92 x (4N + 16s) / (4N + s). For N = 128 blocks and s = 6 words this is 43.3 of the
-50 available, and for PCIe's interval of 370 blocks it is 38.5. The design therefore
-requires SKP sets no more often than every 128 blocks per lane, and drains a backlog at
-no less than 6.7 words/µs. The pin-level scenarios send an SKP set every 128 blocks.
+36.92 x (4N + 16s) / (4N + s), and the rest of the 50 cycles drain a backlog. The
+following table gives both for the longest sets (s = 6 words).
 
-The following table derives the largest fill of a lane in the mask.
+========== ========================= ===================
+N blocks   Forwarding cycles per µs  Drain, words per µs
+========== ========================= ===================
+128        43.3                      6.7
+370        39.2                      10.8
+375        39.1                      10.9
+========== ========================= ===================
+
+A backlog therefore drains at no less than 6.7 words/µs at the design's limit. The
+pin-level scenarios send an SKP set every 128 blocks.
+
+The lateness limit must stay above every fill difference that ordinary traffic
+produces between two lanes in the mask. The following table derives that difference.
 
 =============================================================== ========
 Contribution                                                    Words
 =============================================================== ========
-Content skew, 64 symbols                                        16
-Starvation stall, 32 idle cycles and 5 of crossing and decision 28
-SKP deletion stalls, 6 words on each of 16 lanes in turn        71
-Join threshold                                                  4
-Pipeline, crossing and word burst                               5
-Total                                                           124
+Offset change between two lanes, 64 symbols of skew             16
+One SKP set deleted by one lane and not yet by the other        6
+Join level, four words and two cycles of sample age             6
+Crossing and word burst                                         2
+Total                                                           30
 =============================================================== ========
 
-The 512-word buffer leaves a margin of 388 words. The fill is reported per lane
-(``EB_MAX_FILL``). A write into a full buffer is dropped, the lane goes out of sync and
-ERROR_FLAGS bit 1 is set.
+The limit is 32 words. The 64 symbols bound how far the content offset of two lanes
+may move apart while both are in the mask, whether by trace skew or by SKP sets of
+different lengths, because a returning lane must still find its alignment block within
+the window. A pause takes a lane out when the lateness it adds, on top of the ordinary
+difference at the time, passes 32 words. A pause that adds two words or less never
+does.
+
+The following table derives the largest fill of a lane in the mask with the lateness
+rule in place.
+
+=============================================================== ========
+Contribution                                                    Words
+=============================================================== ========
+Lateness limit, fill above the emptiest lane in the mask        32
+Lateness test, three cycles from the sample to the leave        3
+Emptiest lane in the mask (join threshold)                      4
+SKP deletion stalls, 6 words on each of 16 lanes in turn        71
+Pipeline, crossing and word burst                               5
+Total                                                           115
+=============================================================== ========
+
+Only forwarding stalls raise a fill. A lane that stops or pauses in the mask stalls
+the others only once its own buffer is empty, and the others can then rise no more
+than 35 words above it before it is taken out, so the starvation stall and any
+sequence of pauses fall within the first three rows. The SKP deletion stalls raise
+every lane alike. The 512-word buffer leaves a margin of 397 words. The fill is
+reported per lane (``EB_MAX_FILL``). A write into a full buffer is dropped, the lane
+goes out of sync and ERROR_FLAGS bit 1 is set.
 
 Deskew, expected stream and compare
 ===================================
@@ -350,9 +415,10 @@ Code  State      Condition
 ===== ========== ==============================================================
 
 A lane leaves IN_SYNC when its group clock is lost, when it loses block lock, when it
-starves in the mask, or when it fails its periodic check. The other lanes keep
-forwarding. A returning lane relocks, joins the mask on fresh data and realigns against
-the running reference, with no reset outside its own group.
+starves in the mask, when it falls behind by the lateness limit, or when it fails its
+periodic check. The other lanes keep forwarding. A returning lane relocks, joins the
+mask level with the running lanes and realigns against the running reference, with no
+reset outside its own group.
 
 Trace, triggers and records
 ===========================

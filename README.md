@@ -89,13 +89,18 @@ at 198b8de, is in `runs/2026-12-21-first-pnr`), and from the out-of-context runs
 - Every SKP word deleted by a lane holding a backlog costs one forwarding cycle on all
   lanes, so the design sustains SKP sets no more often than every 128 blocks per lane.
   A data-only look-ahead in the buffer read side would remove this limit.
-- A pause of a group shorter than the 32-cycle starvation limit leaves the other lanes
-  a backlog that never drains while the paused lanes stay in the mask, and repeated
-  pauses add up (protocol model counterexample DP4, scenario MC4). No fix yet.
+- Pauses of a group shorter than the 32-cycle starvation limit are bounded by the
+  lateness rule (protocol model counterexample DP4), but no pin-level pause scenario
+  (MC4) runs yet.
+- A returning lane joins within four words of the fullest receiving lane. If its own
+  content trails that lane's by more than 20 words of fill, and it sits at the late
+  edge of the 64-symbol skew, it lands outside the 32-word alignment window and stays
+  out of sync. The ordinary fill difference budget allows 24 words of such trailing;
+  the pin-level scenarios reach 16 words between receiving lanes.
 - The protocol models allow one fault per run; two-fault runs did not finish within
   five minutes, so cases such as a core reset during a group's restart are unchecked.
-- Counterexamples MC3, MC4, MC5 and MC7 of the models are not yet pin-level scenarios,
-  and MC6 is one only for reads.
+- Counterexamples MC3, MC4, MC5, MC7, MC8 and MC9 of the models are not yet pin-level
+  scenarios, and MC6 is one only for reads.
 - A host-domain soft reset can lose its own write acknowledge when the bridge cannot
   send it within about 150 ns.
 - Release checks not yet run: full-length Verilator runs at the stated rates, line
