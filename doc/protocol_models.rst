@@ -393,7 +393,7 @@ Hold removed, join on the emptiest lane (pauses) steady lane judged late        
 Lateness limit 8 (one input stops)               steady lane judged late                     597,356
 Join wait bound 28 (pauses)                      ready lane kept out of the mask             9,208,346
 Join window above removed (one input stops)      none, passes                                1,657,649
-Steady-lane fill bound 13 (pauses)               steady lane fill past its bound             2,411,139
+Steady-lane fill bound 14 (pauses)               steady lane fill past its bound             5,292,975
 ================================================ =========================================== ============
 
 The join window above the fullest lane was added for DP6, which an earlier form of the
@@ -401,7 +401,7 @@ pause runs found. The copy without it passes the runs with one stopped input, an
 run of it, made before the steady observer was corrected, reached the five-minute limit
 without an error. That part of the join rule therefore has no failing copy in the
 committed model. A lateness limit of 11 words and a steady-lane fill bound of 15 words
-also pass the pause runs, so neither figure is tight.
+also pass the pause runs, so neither figure is tight, while a bound of 14 words fails.
 
 The assertion "lane forwards while its group is in reset" was never seen to fail on its
 own. Every copy that broke it was caught first by the half-reset invariant, because the
