@@ -101,8 +101,9 @@ at 198b8de, is in `runs/2026-12-21-first-pnr`), and from the out-of-context runs
   well) survives `tb-all` since the lateness rule, so `make mutants` fails on it. A
   stopped lane then leaves by the lateness rule instead, up to about 13 cycles later
   (32 words at 0.74 words per cycle is 44 cycles against the 32-cycle limit), and no
-  pin-level check bounds the stall that closely. The deletion pipeline model does
-  ("stopped lane leaves in time"). A scenario check on MC1's leave time would catch it.
+  pin-level check bounds the stall that closely. The deletion pipeline model checks
+  that bound ("stopped lane leaves in time"), but planted faults are judged by `tb-all`
+  alone. A scenario check on MC1's leave time would catch it.
 - The protocol models allow one fault per run; two-fault runs did not finish within
   five minutes, so cases such as a core reset during a group's restart are unchecked.
 - Counterexamples MC3, MC4, MC5, MC7, MC8 and MC9 of the models are not yet pin-level
