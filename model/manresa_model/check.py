@@ -559,7 +559,7 @@ class Checker:
         if not self.predictions[lane]["aligned"]:
             return 0.0
         times = [item["start_ns"] for item in self.disturbances
-                 if lane in item["lanes"] and not item["relock"]]
+                 if lane in item["lanes"] and item["relock"] is False]
         return min(times) if times else None
 
     def check_lane_states(self):
@@ -595,8 +595,9 @@ class Checker:
                                 "left at %.0f ns" % unexpected[0] if unexpected else
                                 "%d permitted exits" % (len(track.leaves())))
 
+        # A disturbance marked "free" permits leaving and rejoining without a verdict.
         for item in self.disturbances:
-            if not item["relock"]:
+            if item["relock"] is not True:
                 continue
             deadline = item["until_ns"]
             for lane in item["lanes"]:

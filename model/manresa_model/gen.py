@@ -14,7 +14,9 @@
   skew_symbols          16 content offsets, or {"spread": S, "extremes": [a, b]}
   start_block           pattern block at the virtual stream start [random]
   groups                4 x {"ppm", "phase_ps", "gaps": [{"start_us", "length_us" or
-                        "blocks", "kind": "drop"|"pause", "align": "mid_block"|"lock_safe"}]}
+                        "blocks", "kind": "drop"|"pause", "align": "mid_block"|"lock_safe"}],
+                        "pause_sync": "free" leaves the group's sync after its pauses
+                        unjudged}
   bit_error_rate        random errors per bit [0]
   errors                [{"kind": header|skp_header|skp_symbol|skp_end|align_block|data,
                         "lane", "at_us", "bit", "symbol", "bits", "count"}]

@@ -797,15 +797,23 @@ def _predict(case):
 
     for group, clock in enumerate(case.clocks):
         group_lanes = [lane for lane in case.lanes if group_of(lane) == group]
+        # Pauses that add up past the alignment window leave the group out of sync for
+        # good, so a scenario can leave the paused group's sync unjudged.
+        free = case.scenario["groups"][group].get("pause_sync") == "free"
         for gap in clock.gaps:
             end_ns = gap.end_fs / FS_PER_NS
             relock = True
-            if gap.kind == "pause" and gap.end_fs - gap.start_fs > SHORT_PAUSE_FS:
+            item = {}
+            if gap.kind == "pause" and free:
+                relock = "free"
+                item["deadline_us"] = (case.sim_end_fs - gap.end_fs) / FS_PER_US
+            elif gap.kind == "pause" and gap.end_fs - gap.start_fs > SHORT_PAUSE_FS:
                 relock = _predict_rejoin(case, group_lanes, gap, positions, outcome)
-            case.disturbances.append({
+            item.update({
                 "lanes": group_lanes, "start": {"ns": gap.start_fs / FS_PER_NS},
                 "end": {"ns": end_ns}, "relock": relock,
                 "reason": "%s gap of group %d" % (gap.kind, group)})
+            case.disturbances.append(item)
 
     for spec in case.scenario["errors"]:
         if spec["kind"] == "align_block" and spec.get("count", 1) >= 2 and spec.get("bits", 1) > 16:
