@@ -35,9 +35,9 @@ PASS rates: SDRAM figures over the steady part: busy 0.741, write 136.9 MB/s, re
 
 Every record read at the bridge pins equals the model's prediction word for word, CRC
 included. The rate is set by the trigger spacing, so 141.7 MB/s is the offered load,
-not a ceiling. The SDRAM figures are per 100 us window of the model; the write figure
-per window (136.9 MB/s) is lower than the record rate because the record words and
-the write beats do not fall into the same windows.
+not a ceiling. The SDRAM figures are averaged over the model's 100 us windows of the
+steady part, a different span from the record rate's, and the reason for the lower
+write figure (136.9 MB/s) was not looked into.
 
 ## Not covered
 
