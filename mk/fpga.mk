@@ -79,9 +79,11 @@ memories-check: $(FPGA_NETLIST)
 	    echo "$$out" | grep -q "is DP16KD, not PDPW16KD" || { echo "$$out"; exit 1; }; \
 	    echo "memories-check: tests/cases/memories_bad_netlist.json fails as expected"
 
+# OOC_SEED picks the placer seed; each seed keeps its own folder
+OOC_SEED ?= 1
 ooc-%: $(RTL_FILES)
-	OOC_CLOCKS='$(OOC_CLOCKS_$*)' scripts/ooc.sh $* $(or $(OOC_MHZ_$*),$(OOC_MHZ_DEFAULT)) \
-	    $(FPGA_BUILD)/ooc/$* $(RTL_FILES)
+	OOC_SEED=$(OOC_SEED) OOC_CLOCKS='$(OOC_CLOCKS_$*)' scripts/ooc.sh $* \
+	    $(or $(OOC_MHZ_$*),$(OOC_MHZ_DEFAULT)) $(FPGA_BUILD)/ooc/$*-seed$(OOC_SEED) $(RTL_FILES)
 
 # Every unit out of context, side by side
 ooc-all:

@@ -21,12 +21,14 @@ for pair in ${OOC_CLOCKS:-}; do
 done
 
 status=0
+seed=${OOC_SEED:-1}
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$outdir/$unit.json" \
-    --out-of-context --placer static --freq "$mhz" --pre-pack "$outdir/clocks.py" \
+    --out-of-context --placer static --seed "$seed" --threads 1 \
+    --freq "$mhz" --pre-pack "$outdir/clocks.py" \
     --report "$outdir/report.json" --log "$outdir/nextpnr.log" --quiet || status=$?
 grep -E "Max frequency for clock" "$outdir/nextpnr.log" | sed 's/^Info: /ooc: /' || true
 if [ "$status" -ne 0 ]; then
-    echo "ooc: $unit misses $mhz MHz or failed, see $outdir/nextpnr.log" >&2
+    echo "ooc: $unit misses $mhz MHz or failed on seed $seed, see $outdir/nextpnr.log" >&2
     exit "$status"
 fi
-echo "ooc: $unit meets $mhz MHz"
+echo "ooc: $unit meets $mhz MHz on seed $seed"
