@@ -25,6 +25,9 @@ module elastic_buffer
   logic [PW-1:0] wr_ptr;
   logic [PW-1:0] wr_gray;
   logic [PW-1:0] wr_gray_next;
+  logic [PW-1:0] wr_gray_after;
+  logic          wr_accepted;
+  logic [2:0]    full_match;
   logic [PW-1:0] full_mark;
   logic [PW-1:0] wr_gray_at_rd;
   logic [PW-1:0] wr_gray_seen;
@@ -79,26 +82,40 @@ module elastic_buffer
 
   always_ff @(posedge wr_clk or negedge wr_rst_n)
     if (!wr_rst_n) begin
-      wr_ptr       <= '0;
-      wr_gray      <= '0;
-      wr_gray_next <= to_gray(PW'(1));
+      wr_ptr        <= '0;
+      wr_gray       <= '0;
+      wr_gray_next  <= to_gray(PW'(1));
+      wr_gray_after <= to_gray(PW'(2));
     end else if (wr_accept) begin
-      wr_ptr       <= wr_ptr + 1'b1;
-      wr_gray      <= wr_gray_next;
-      wr_gray_next <= to_gray(wr_ptr + PW'(2));
+      wr_ptr        <= wr_ptr + 1'b1;
+      wr_gray       <= wr_gray_next;
+      wr_gray_next  <= wr_gray_after;
+      wr_gray_after <= to_gray(wr_ptr + PW'(3));
     end
 
   // Full flag
-  // Full is registered against the read pointer of the previous cycle, which
-  // can only hold it high one cycle too long, to keep the write enable one
-  // gate from a register.
+  // The three write pointers that the next two cycles can reach are compared
+  // with the read pointer in one cycle, and the full flag picks its result in
+  // the next, to keep the compare off the write enable. Full is therefore taken
+  // against the read pointer of two cycles before, which can only hold it high
+  // two cycles too long and never lets a write through early.
+  always_ff @(posedge wr_clk or negedge wr_rst_n)
+    if (!wr_rst_n) begin
+      full_match  <= '0;
+      wr_accepted <= 1'b0;
+    end else begin
+      full_match  <= {wr_gray_after == full_mark, wr_gray_next == full_mark,
+                      wr_gray == full_mark};
+      wr_accepted <= wr_accept;
+    end
+
   always_ff @(posedge wr_clk or negedge wr_rst_n)
     if (!wr_rst_n)
       wr_full <= 1'b0;
     else if (wr_accept)
-      wr_full <= wr_gray_next == full_mark;
+      wr_full <= wr_accepted ? full_match[2] : full_match[1];
     else
-      wr_full <= wr_gray == full_mark;
+      wr_full <= wr_accepted ? full_match[1] : full_match[0];
 
   // Dropped word report
   // Drops are merged into one toggle per handshake round, so a burst of drops

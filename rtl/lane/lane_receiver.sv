@@ -48,14 +48,17 @@ module lane_receiver
   // Position k tests an ordered-set header at window bit k-1 followed by an exact
   // AAAAAAAA word. The eight results are registered before they are encoded, to
   // keep the compare and the encoding in separate cycles at 150 MHz. The jump
-  // therefore comes two cycles after the window that holds the signature.
+  // therefore comes two cycles after the window that holds the signature. The
+  // jump itself is registered with the next hunting state, so that it reaches the
+  // frame position and its many enables straight from a flop.
   localparam logic [33:0] SKP_SIGNATURE = {{4{SYM_SKP}}, HDR_OS};
 
   logic [40:0] scan_bits;
   logic [7:0]  scan_match, scan_hit;
   logic [7:0]  hit_distance;
   logic [4:0]  hit_offset;
-  logic        skp_pending;
+  logic        skp_jump;
+  logic        hunting, hunting_next;
   logic [7:0]  skp_distance;
   logic [4:0]  skp_offset;
 
@@ -81,12 +84,12 @@ module lane_receiver
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       scan_hit     <= '0;
-      skp_pending  <= 1'b0;
+      skp_jump     <= 1'b0;
       skp_distance <= '0;
       skp_offset   <= '0;
     end else begin
       scan_hit     <= scan_match;
-      skp_pending  <= |scan_hit;
+      skp_jump     <= |scan_hit && hunting_next;
       skp_distance <= hit_distance;
       skp_offset   <= hit_offset;
     end
@@ -97,40 +100,47 @@ module lane_receiver
   // Distance, modulo 130, from window bit 32 to the next bit at the hunt base (in
   // HUNT) or at the chosen offset (in VERIFY and LOCKED). Reset value 8 puts the
   // first group at stream bit 0.
-  logic       hunting;
   logic       win_pending, move_pending, return_pending;
-  logic       skp_jump, win_start;
+  logic       win_start;
   logic [2:0] win_index;
   logic [7:0] frame_distance;
-  logic [8:0] step, distance_low;
-  logic [7:0] distance_wrap, distance_next;
+  logic [8:0] step, step_next, distance_low;
+  logic [7:0] step_wrap, step_wrap_next, distance_wrap, distance_next;
   logic       check;
 
   // An SKP hit and a candidate win decided in the same cycle go to the SKP hit,
   // whose header is always the earlier one in the stream.
-  assign skp_jump  = skp_pending && hunting;
   assign win_start = win_pending && !skp_jump;
 
-  // Each cycle moves the window by 8 bits, so the step is -8 plus any event. The
-  // step ignores SKP jumps, which load the distance instead, to keep them off the
-  // adder input.
-  always_comb begin
-    step = -9'sd8;
-    if (win_pending)    step = {6'h3F, win_index};
-    if (move_pending)   step = 9'd0;
-    if (return_pending) step = -9'sd7;
-  end
+  // Each cycle moves the window by 8 bits, so the step is -8 plus any event. A win
+  // or a move enters the step register one cycle after its flag, so the adders take
+  // their operands straight from flops. That cycle never holds a check, because a
+  // win leaves HUNT and a move comes a dozen cycles before the next check. A return
+  // adds one through the carry input at once, because HUNT may check in the next
+  // cycle, and it never meets a win or a move, which are decided in HUNT only. The
+  // step ignores SKP jumps, which load the distance instead.
+  assign step_next = {{6{!move_pending}}, win_start ? win_index : 3'd0};
 
-  assign distance_low = {1'b0, frame_distance} + step;
-
-  // A negative sum lies in -8..-1, so the wrapped value 130 + sum is a table on its
-  // low three bits. This keeps a single carry chain in the loop.
+  // Step plus 130, as a table to keep a carry chain off the step
   always_comb begin
-    distance_wrap = '0;
+    step_wrap_next = 8'(FRAME_BITS);
     for (int k = 0; k < 8; k++)
-      if (distance_low[2:0] == 3'(k)) distance_wrap = 8'(FRAME_BITS - 8 + k);
+      if (step_next[8] && step_next[2:0] == 3'(k)) step_wrap_next = 8'(FRAME_BITS - 8 + k);
   end
 
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      step      <= -9'sd8;
+      step_wrap <= 8'(FRAME_BITS - 8);
+    end else begin
+      step      <= step_next;
+      step_wrap <= step_wrap_next;
+    end
+
+  // The sum and the sum plus 130 come from two carry chains side by side, and a
+  // negative sum picks the second, so only a select follows the chains.
+  assign distance_low  = 9'(({1'b0, frame_distance, 1'b1} + {step, return_pending}) >> 1);
+  assign distance_wrap = 8'(({frame_distance, 1'b1} + {step_wrap, return_pending}) >> 1);
   assign distance_next = distance_low[8] ? distance_wrap : distance_low[7:0];
 
   // After an SKP jump the next bit at the chosen offset is the SKP header plus 130,
@@ -228,10 +238,15 @@ module lane_receiver
       win_index    <= win_select;
     end
 
+  always_comb begin
+    hunting_next = hunting;
+    if (skp_jump || win_start) hunting_next = 1'b0;
+    else if (return_pending)   hunting_next = 1'b1;
+  end
+
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)                        hunting <= 1'b1;
-    else if (skp_jump || win_start)    hunting <= 1'b0;
-    else if (return_pending)           hunting <= 1'b1;
+    if (!rst_n) hunting <= 1'b1;
+    else        hunting <= hunting_next;
 
   // ---------------------------------------------------------------------------
   // Symbol extraction
