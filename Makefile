@@ -19,7 +19,7 @@ include mk/tb.mk
 # ----------------------------------------------------------------------------
 # Checks run by CI
 # ----------------------------------------------------------------------------
-test: lint model-test tb-all tb-seeds pins-check synth memories-check pack mutants
+test: lint model-test tb-all tb-seeds pins-check pnr-summary-check synth memories-check pack mutants
 
 lint:
 	scripts/lint.sh

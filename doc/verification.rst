@@ -65,6 +65,54 @@ The deletion pipeline and the lane join protocol are checked with Rumur before a
 alongside the RTL (``make model``). Their contents, sizes, omissions and findings are
 described in the protocol model document.
 
+Place-and-route timing
+----------------------
+
+nextpnr-ecp5 0.11 checks setup on every clock against its constraint. After routing,
+its final timing analysis also takes the least delays of the speed grade and checks
+hold on every path from a register output to a register input of the same clock and
+the same edge. The hold times of flip-flop inputs (data, clock enable, set and reset)
+and of block RAM inputs come from the Trellis timing database, and the skew of the
+clock routing is included. nextpnr prints the hold section only when a path violates
+hold, and a violation makes the run fail, because no run of the project allows timing
+to fail. The behaviour was read from nextpnr's timing analyser and ECP5 timing model
+and confirmed with small designs on the device, in which a pair of clocks with one
+common source was flagged and single clocks on global and fabric routing were not.
+
+``scripts/pnr_summary.py`` prints one hold line per seed and fails a seed with any
+violation. Because a clean result prints nothing, it is taken only from a log that
+contains the end of routing, the final timing report after it and the normal end of
+nextpnr. A missing or truncated log and any hold line that does not parse fail the
+seed. ``make pnr-summary-check`` runs in ``make test`` and must see each of the logs
+``tests/cases/pnr_bad_hold_*.txt`` fail for its own reason.
+
+The following table lists the paths that nextpnr does not check for hold, and what
+covers them instead.
+
+================================ ================================================ ==============================
+Paths                            Reason                                           Covered by
+================================ ================================================ ==============================
+Pin to register, register to pin Pads are unclocked start and end points in the   I/O budgets (LVDS, SDRAM,
+                                 ECP5 timing model                                bridge), assumed figures
+Pad to IDDRX2F                   The pad input of the I/O logic is not timed      LVDS capture budget
+IDDRX2F to fabric                Timed, but with fixed figures of the timing      Routed setup and hold on the
+                                 model (0.5 ns clock to output) rather than the   divided group clock
+                                 database
+Between two clocks               Every register clock comes from a PLL output,    Crossing list and the routed
+                                 a CLKDIVF or a pin, so no two of them share a    crossing delays
+                                 combinational source and every pair is taken
+                                 as unrelated
+Opposite edges of one clock      Each edge is its own timing domain               Not needed, every register is
+                                                                                  clocked on the rising edge
+================================ ================================================ ==============================
+
+Where two clocks do share one combinational source, nextpnr adds their clock-to-clock
+delay to the hold slack with the sign it uses for setup. A late capture clock then
+improves the hold result instead of worsening it, so such a pair must never rely on
+nextpnr's hold check. The design has no such pair.
+
+Out of context every port is unclocked, so only paths inside the unit are checked.
+
 Planted faults
 --------------
 

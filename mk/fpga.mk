@@ -50,7 +50,7 @@ OOC_CLOCKS_lane_path      := core_clk:67 group_clk[0]:200 group_clk[1]:200 group
 OOC_UNITS := lane_receiver elastic_buffer deletion_controller align_controller deskew_lane \
              lane_path register_file bridge_adapter
 
-.PHONY: synth pack pnr pnr-seeds bitstream pinplan pins-check memories-check ooc-all
+.PHONY: synth pack pnr pnr-seeds pnr-summary-check bitstream pinplan pins-check memories-check ooc-all
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -115,6 +115,16 @@ pnr bitstream: $(FPGA_BUILD)/seed$(SEED)/$(FPGA_TOP).bit
 .SECONDEXPANSION:
 $(FPGA_BUILD)/seed%/$(FPGA_TOP).bit: $(FPGA_NETLIST) $$(PNR_STAMP)
 	scripts/pnr.sh --seed $* $(FPGA_NETLIST) $(FPGA_LPF) $(FPGA_BUILD)/seed$*
+
+# The hold parser must fail each bad log, each for its own reason
+PNR_BAD_LOGS := violation:'2 violations' unfinished:'no finished routing' unparsed:'hold paths without'
+pnr-summary-check:
+	@for entry in $(PNR_BAD_LOGS); do \
+	    log=tests/cases/pnr_bad_hold_$${entry%%:*}.txt; reason=$${entry#*:}; \
+	    out=$$($(PYTHON) scripts/pnr_summary.py --bad $$log) || { echo "$$out"; exit 1; }; \
+	    echo "$$out" | grep -q "$$reason" || { echo "$$out"; echo "pnr-summary-check: $$log failed for another reason"; exit 1; }; \
+	    echo "pnr-summary-check: $$log fails as expected ($$reason)"; \
+	done
 
 # Each seed runs on one core; a failed seed is reported, not fatal
 pnr-seeds: $(FPGA_NETLIST) $(FPGA_LPF)

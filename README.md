@@ -37,7 +37,8 @@ Other targets:
 | `make tb-case CASE=tb_smoke` | one pin-level scenario |
 | `make synth` | synthesis of the whole design |
 | `make pnr SEED=1` | full place and route on the device |
-| `make pnr-seeds` | place and route with seeds 1 to 4 side by side |
+| `make pnr-seeds` | place and route with seeds 1 to 4 side by side, clocks and hold per seed |
+| `make pnr-summary-check` | the seed summary must fail each bad log in `tests/cases` (in `make test`) |
 | `make bitstream` | packs the routed design into a bitstream |
 | `make ooc-UNIT`, `make ooc-all` | out-of-context timing of one unit, or of every unit |
 | `make tb-all`, `make tb-seeds` | every scenario, and every scenario at 20 other seeds |
@@ -83,7 +84,10 @@ at 198b8de, is in `runs/2026-12-21-first-pnr`), and from the out-of-context runs
 - Trace, trigger and record builder, SDRAM controller and record streaming are not
   built. Their formats, rules and tests are specified; the review findings R1 to R4 and
   S4 wait for them, and BUSY and WARNING-OVERFLOW cannot assert yet.
-- Hold timing is unchecked, because nextpnr-ecp5 0.11 reports no hold analysis.
+- Hold is checked on every seed by `scripts/pnr_summary.py` from nextpnr's own hold
+  analysis of same-clock paths, but no full place and route has run with the check
+  yet, so no hold result is recorded. Pin paths and crossings are outside that
+  analysis (doc/verification.rst, place-and-route timing).
 - The LVDS, SDRAM and bridge I/O budgets rest on assumed figures and are not timed by
   the tools.
 - Every SKP word deleted by a lane holding a backlog costs one forwarding cycle on all
