@@ -121,7 +121,10 @@ CI plants faults in copies of the design and fails unless a check catches each o
 each fault from a fixed list of operators (``==`` and ``!=`` swapped, ``&`` and ``|``
 swapped, a constant incremented, an ``if`` condition negated, an I/O standard changed).
 The table of faults (``tests/mutations.tsv``) only grows. A fault shown to be
-equivalent stays listed, with the reason, and another is drawn.
+equivalent stays listed, with the reason in a comment line and ``equivalent`` in its
+status column, and another is drawn. Such a row is not required to be caught, but
+every run proves it again with a Yosys induction proof of the faulty module against the
+original at its ports, and a proof that fails counts as a failed row.
 
 Not yet run
 -----------

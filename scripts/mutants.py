@@ -7,10 +7,14 @@
   mutants.py draw --count N [--seed S] [--pool rtl|lpf]   add rows to the table
   mutants.py run [--jobs J] [--only ID]                    plant each fault, run its check
 
-Table columns (tab separated): id, file, anchor, operator, check. The anchor is the
-stripped text of the line before the fault. When the line is renamed, moved or
-rewritten, the anchor is updated by hand so that the same fault follows it. Rows are
-never removed by this script.
+Table columns (tab separated): id, file, anchor, operator, check, and an optional
+status. The anchor is the stripped text of the line before the fault. When the line is
+renamed, moved or rewritten, the anchor is updated by hand so that the same fault
+follows it. Rows are never removed by this script.
+
+A row whose status is "equivalent" stays in the table but is not required to be caught.
+Its equivalence is proved again on every run with a Yosys induction proof of the
+faulty module against the original, and a proof that fails counts as a failed row.
 """
 
 import argparse
@@ -104,9 +108,13 @@ def read_table():
             if not text or text.startswith("#"):
                 continue
             fields = text.split("\t")
-            if len(fields) != 5:
-                sys.exit(f"mutants: {TABLE}:{number}: expected 5 fields, got {len(fields)}")
-            rows.append(dict(zip(("id", "file", "anchor", "operator", "check"), fields)))
+            if len(fields) not in (5, 6):
+                sys.exit(f"mutants: {TABLE}:{number}: expected 5 or 6 fields, got {len(fields)}")
+            row = dict(zip(("id", "file", "anchor", "operator", "check", "status"), fields))
+            row.setdefault("status", "")
+            if row["status"] not in ("", "equivalent"):
+                sys.exit(f"mutants: {TABLE}:{number}: unknown status {row['status']}")
+            rows.append(row)
     return rows
 
 
@@ -151,7 +159,7 @@ def draw(count, seed, pool_name):
     new_file = not os.path.exists(TABLE)
     with open(TABLE, "a") as table:
         if new_file:
-            table.write("# id\tfile\tanchor\toperator\tcheck\n")
+            table.write("# id\tfile\tanchor\toperator\tcheck\tstatus\n")
         for row in added:
             table.write("\t".join(row[key] for key in ("id", "file", "anchor", "operator", "check")) + "\n")
     for row in added:
@@ -202,6 +210,52 @@ def check_commands(check):
     return commands
 
 
+# ----------------------------------------------------------------------------
+# Equivalence proof
+# ----------------------------------------------------------------------------
+PROOF_SCRIPT = """
+read_rtlil {gold}
+read_rtlil {gate}
+equiv_make {module} {module}_faulty equiv
+hierarchy -top equiv
+equiv_simple -seq 2
+equiv_induct -seq 2
+equiv_status -assert
+"""
+
+
+def prove_equivalent(row, destination):
+    """Proves the faulty module equal to the original at its ports, None when proven."""
+    with open(os.path.join(ROOT, row["file"])) as source:
+        match = re.search(r"^module\s+(\w+)", source.read(), re.MULTILINE)
+    if not match:
+        return f"no module in {row['file']}"
+    module = match.group(1)
+    faulty = os.path.join(destination, row["file"])
+    with open(faulty) as source:
+        text = source.read()
+    renamed = os.path.join(destination, "faulty_" + os.path.basename(row["file"]))
+    with open(renamed, "w") as target:
+        target.write(re.sub(rf"^module\s+{module}\b", f"module {module}_faulty", text,
+                            count=1, flags=re.MULTILINE))
+    package = os.path.join(ROOT, "rtl", "pkg", "manresa_pkg.sv")
+    netlists = {}
+    for name, path, top in (("gold", os.path.join(ROOT, row["file"]), module),
+                            ("gate", renamed, module + "_faulty")):
+        netlists[name] = os.path.join(destination, name + ".il")
+        result = subprocess.run(
+            ["yosys", "-q", "-p", f"read_slang {package} {path} --top {top}; proc; flatten; "
+             f"async2sync; opt_clean; write_rtlil {netlists[name]}"],
+            capture_output=True, text=True)
+        if result.returncode != 0:
+            return f"yosys could not read the {name} module"
+    script = PROOF_SCRIPT.format(module=module, **netlists)
+    result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True)
+    if result.returncode != 0:
+        return "equivalence not proven"
+    return None
+
+
 def run_one(row):
     destination = os.path.join(WORK, row["id"])
     shutil.rmtree(destination, ignore_errors=True)
@@ -209,6 +263,11 @@ def run_one(row):
     problem = plant(row, destination)
     if problem:
         return row, "ERROR", problem
+    if row["status"] == "equivalent":
+        problem = prove_equivalent(row, destination)
+        if problem:
+            return row, "ERROR", problem
+        return row, "EQUIV", "proven equal at the module ports, not required to be caught"
     env = dict(os.environ, TB_TIMEOUT=os.environ.get("TB_TIMEOUT", "900"))
     for command in check_commands(row["check"]):
         result = subprocess.run(command, cwd=destination, env=env, capture_output=True, text=True)
@@ -222,12 +281,15 @@ def run(jobs, only):
     if not rows:
         sys.exit("mutants: no rows to run")
     caught = 0
+    equivalent = 0
     with ThreadPoolExecutor(max_workers=jobs) as pool:
         for row, verdict, detail in pool.map(run_one, rows):
             print(f"{verdict:8s} {row['id']} {row['file']} {row['operator']}: {detail}")
             caught += verdict == "CAUGHT"
-    print(f"mutants: {caught} passed, {len(rows) - caught} failed")
-    return 0 if caught == len(rows) else 1
+            equivalent += verdict == "EQUIV"
+    failed = len(rows) - caught - equivalent
+    print(f"mutants: {caught} passed, {failed} failed, {equivalent} skipped")
+    return 0 if failed == 0 else 1
 
 
 def main():
