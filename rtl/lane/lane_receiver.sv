@@ -179,18 +179,27 @@ module lane_receiver
   // ---------------------------------------------------------------------------
   logic                       evaluate;
   logic [CANDIDATES-1:0]      header_ok, candidate_win, candidate_out;
-  logic [CANDIDATES-1:0]      strike, rejected;
+  logic [CANDIDATES-1:0]      strike, rejected, ready;
   logic [CANDIDATES-1:0][2:0] valid_count;
   logic                       any_win, all_out;
   logic [2:0]                 win_select;
 
   assign evaluate = hunt_check || move_pending;
 
+  // A candidate one valid header short of a win is registered from the counts of
+  // the cycle before. The counts change only in an evaluation, a return or an SKP
+  // jump, and none of these comes in the cycle before a check's evaluation, so the
+  // flag is current whenever it is used.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) ready <= '0;
+    else
+      for (int j = 0; j < CANDIDATES; j++)
+        ready[j] <= !rejected[j] && valid_count[j] == 3'(HUNT_VALID - 1);
+
   always_comb begin
     for (int j = 0; j < CANDIDATES; j++) begin
       header_ok[j]     = hunt_bits[j] ^ hunt_bits[j+1];
-      candidate_win[j] = !move_pending && !rejected[j] && header_ok[j]
-                         && valid_count[j] == 3'(HUNT_VALID - 1);
+      candidate_win[j] = !move_pending && ready[j] && header_ok[j];
       candidate_out[j] = !move_pending && (rejected[j] || (!header_ok[j] && strike[j]));
     end
     any_win = |candidate_win;
@@ -247,6 +256,28 @@ module lane_receiver
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) hunting <= 1'b1;
     else        hunting <= hunting_next;
+
+`ifndef SYNTHESIS
+  // Checks of the ready flags and of the late window-move step
+  logic [CANDIDATES-1:0] ready_now;
+  logic                  checking;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) checking <= 1'b0;
+    else        checking <= 1'b1;
+
+  always_comb
+    for (int j = 0; j < CANDIDATES; j++)
+      ready_now[j] = !rejected[j] && valid_count[j] == 3'(HUNT_VALID - 1);
+
+  assert property (@(posedge clk) disable iff (!checking)
+                   evaluate && !move_pending |-> ready == ready_now)
+    else $error("lane_receiver: stale ready flags in an evaluation");
+
+  assert property (@(posedge clk) disable iff (!checking)
+                   move_pending |-> frame_distance >= 8'd16)
+    else $error("lane_receiver: window move within two cycles of a check");
+`endif
 
   // ---------------------------------------------------------------------------
   // Symbol extraction
