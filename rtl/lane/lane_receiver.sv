@@ -259,8 +259,12 @@ module lane_receiver
 
 `ifndef SYNTHESIS
   // Checks of the ready flags and of the late window-move step
+  // The enable starts cleared rather than random, so that no check fires on the
+  // random start values before the first reset.
   logic [CANDIDATES-1:0] ready_now;
   logic                  checking;
+
+  initial checking = 1'b0;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) checking <= 1'b0;
