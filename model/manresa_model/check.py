@@ -11,7 +11,7 @@ from bisect import bisect_left, bisect_right
 from .constants import (
     ALIGN_WINDOW, FS_PER_NS, LREG_ALIGN_MISSES, LREG_BIT_ERRORS, LREG_BLOCK_ERRORS,
     LREG_COMPARED_HI, LREG_COMPARED_LO, LREG_EB_MAX_FILL, LREG_HEADER_ERRORS,
-    LREG_SKP_DELETED, LREG_SYNC_LOSSES, LREG_WORD_ERRORS, NUM_LANES, STATE_IN_SYNC,
+    LREG_SKP_DELETED, LREG_SYNC_LOSSES, LREG_WORD_ERRORS, NUM_LANES, STATE_IN_SYNC, STATE_SEARCH,
     WORDS_PER_BLOCK, group_of,
 )
 from .lanepath import compare, lane_content, periodic_miss
@@ -607,6 +607,16 @@ class Checker:
                 else:
                     detail = "not back by %.0f ns" % check_time
                 self.results.record(ok, name, detail)
+
+                # A clean rejoin finds its match within L forwards, so it needs one search.
+                searches = self.params.get("rejoin_searches")
+                if searches is not None and " gap of group " in item["reason"]:
+                    until = back[-1] if back else check_time
+                    entered = [time for time, state in track.changes_between(item["start_ns"], until)
+                               if state == STATE_SEARCH]
+                    self.results.record(len(entered) == searches,
+                                        "lane %d searches after %s" % (lane, item["reason"]),
+                                        "%d searches, %d expected" % (len(entered), searches))
 
     # ------------------------------------------------------------------------
     # Register expectations

@@ -44,6 +44,7 @@ EXPECT_DEFAULTS = {
     "initial_us": 100.0,
     "realign_us": 60.0,
     "error_flags": 0,
+    "rejoin_searches": None,
 }
 KNOWN_KEYS = set(DEFAULTS) | {"name", "seed", "pattern_length", "lanes", "sim_end_us",
                               "groups", "start_block", "description"}
