@@ -182,7 +182,7 @@ module lane_receiver
   logic [CANDIDATES-1:0]      strike, rejected, ready;
   logic [CANDIDATES-1:0][2:0] valid_count;
   logic                       any_win, all_out;
-  logic [2:0]                 win_select;
+  logic [CANDIDATES-1:0]      win_candidates;
 
   assign evaluate = hunt_check || move_pending;
 
@@ -204,10 +204,14 @@ module lane_receiver
     end
     any_win = |candidate_win;
     all_out = &candidate_out;
+  end
 
-    win_select = '0;
+  // The winning candidates are registered and encoded in the cycle that uses them,
+  // to keep the priority encoder off the evaluation path.
+  always_comb begin
+    win_index = '0;
     for (int j = CANDIDATES - 1; j >= 0; j--)
-      if (candidate_win[j]) win_select = 3'(j);
+      if (win_candidates[j]) win_index = 3'(j);
   end
 
   // A window move clears the counts one cycle late, in the cycle that evaluates the
@@ -238,13 +242,13 @@ module lane_receiver
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      win_pending  <= 1'b0;
-      move_pending <= 1'b0;
-      win_index    <= '0;
+      win_pending    <= 1'b0;
+      move_pending   <= 1'b0;
+      win_candidates <= '0;
     end else begin
-      win_pending  <= evaluate && any_win && !skp_jump;
-      move_pending <= evaluate && all_out && !skp_jump;
-      win_index    <= win_select;
+      win_pending    <= evaluate && any_win && !skp_jump;
+      move_pending   <= evaluate && all_out && !skp_jump;
+      win_candidates <= candidate_win;
     end
 
   always_comb begin
@@ -348,29 +352,55 @@ module lane_receiver
   logic [7:0] symbol;
   logic       decode_valid, decode_header;
   logic [1:0] decode_sync;
-  logic [4:0] decode_index;
+  logic       decode_first, decode_third, decode_word_end, decode_end_slot;
   logic [7:0] decode_symbol;
   logic       decode_exact, decode_one_off;
 
   assign symbol = extract_header ? extract_bits[9:2] : extract_bits[7:0];
 
+  // Both symbol positions are classified and the header flag picks one last, to
+  // keep the select off the start of the compare.
+  function automatic logic skp_exact(input logic [7:0] value);
+    return value == SYM_SKP;
+  endfunction
+
+  function automatic logic skp_one_off(input logic [7:0] value);
+    logic [7:0] difference;
+    logic       low_zero, high_zero, low_single, high_single;
+    difference  = value ^ SYM_SKP;
+    low_zero    = difference[3:0] == 4'd0;
+    high_zero   = difference[7:4] == 4'd0;
+    low_single  = $countones(difference[3:0]) == 1;
+    high_single = $countones(difference[7:4]) == 1;
+    return (low_single && high_zero) || (low_zero && high_single);
+  endfunction
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      decode_valid   <= 1'b0;
-      decode_header  <= 1'b0;
-      decode_sync    <= '0;
-      decode_index   <= '0;
-      decode_symbol  <= '0;
-      decode_exact   <= 1'b0;
-      decode_one_off <= 1'b0;
+      decode_valid    <= 1'b0;
+      decode_header   <= 1'b0;
+      decode_sync     <= '0;
+      decode_first    <= 1'b1;
+      decode_third    <= 1'b0;
+      decode_word_end <= 1'b0;
+      decode_end_slot <= 1'b0;
+      decode_symbol   <= '0;
+      decode_exact    <= 1'b0;
+      decode_one_off  <= 1'b0;
     end else begin
-      decode_valid   <= extract_valid && !skp_jump;
-      decode_header  <= extract_header;
-      decode_sync    <= extract_bits[1:0];
-      decode_index   <= extract_index;
-      decode_symbol  <= symbol;
-      decode_exact   <= symbol == SYM_SKP;
-      decode_one_off <= $countones(symbol ^ SYM_SKP) == 1;
+      decode_valid    <= extract_valid && !skp_jump;
+      decode_header   <= extract_header;
+      decode_sync     <= extract_bits[1:0];
+      decode_first    <= extract_index == 5'd0;
+      decode_third    <= extract_index == 5'd3;
+      decode_word_end <= extract_index[1:0] == 2'd3;
+      decode_end_slot <= extract_index[1:0] == 2'd0 && extract_index != 5'd0
+                         && extract_index <= 5'd16;
+      decode_symbol   <= symbol;
+      decode_exact    <= extract_header ? skp_exact(extract_bits[9:2])
+                                        : skp_exact(extract_bits[7:0]);
+      decode_one_off  <= extract_header ? skp_one_off(extract_bits[9:2])
+                                        : skp_one_off(extract_bits[7:0]);
     end
 
   // ---------------------------------------------------------------------------
@@ -387,17 +417,21 @@ module lane_receiver
   assign block_os_header    = block_sync == HDR_OS;
 
   // First word within one bit of AAAAAAAA
-  assign first_exact   = (decode_index == 5'd0) ? decode_exact
-                                               : word_exact && decode_exact;
-  assign first_one_off = (decode_index == 5'd0) ? decode_one_off
-                                               : (word_one_off && decode_exact)
-                                                 || (word_exact && decode_one_off);
+  assign first_exact   = decode_first ? decode_exact
+                                      : word_exact && decode_exact;
+  assign first_one_off = decode_first ? decode_one_off
+                                      : (word_one_off && decode_exact)
+                                        || (word_exact && decode_one_off);
 
-  assign skp_decision = block_os_header ? (first_exact || first_one_off)
-                                        : (block_header_error && first_exact);
+  // The decision is used only at symbol 3, where the first-word terms above reduce
+  // to their running forms, so it is written in those to keep it short.
+  assign skp_decision = block_os_header
+                        ? (word_exact && decode_exact) || (word_one_off && decode_exact)
+                          || (word_exact && decode_one_off)
+                        : block_header_error && word_exact && decode_exact;
 
-  assign word_done = decode_valid && decode_index[1:0] == 2'd3;
-  assign word_skp  = (decode_index == 5'd3) ? skp_decision : block_skp;
+  assign word_done = decode_valid && decode_word_end;
+  assign word_skp  = decode_third ? skp_decision : block_skp;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -417,10 +451,9 @@ module lane_receiver
         block_sync   <= decode_sync;
         skp_end_seen <= 1'b0;
       end
-      if (decode_index == 5'd3)
+      if (decode_third)
         block_skp <= skp_decision;
-      if (decode_index[1:0] == 2'd0 && decode_index != 5'd0 && decode_index <= 5'd16
-          && !decode_exact && !decode_one_off)
+      if (decode_end_slot && !decode_exact && !decode_one_off)
         skp_end_seen <= 1'b1;
     end
 
@@ -498,7 +531,7 @@ module lane_receiver
         word_buffer <= {decode_symbol, word_buffer[23:8]};
       if (word_done && block_emit) begin
         word[31:0]            <= {decode_symbol, word_buffer};
-        word[TAG_BLOCK_START] <= decode_index == 5'd3;
+        word[TAG_BLOCK_START] <= decode_third;
         word[TAG_OS]          <= word_skp || block_os_header;
         word[TAG_SKP]         <= word_skp;
         word[TAG_HDR_ERR]     <= block_header_error;
