@@ -182,7 +182,7 @@ module lane_receiver
   logic [CANDIDATES-1:0]      strike, rejected, ready;
   logic [CANDIDATES-1:0][2:0] valid_count;
   logic                       any_win, all_out;
-  logic [CANDIDATES-1:0]      win_candidates;
+  logic [2:0]                 win_select;
 
   assign evaluate = hunt_check || move_pending;
 
@@ -204,14 +204,10 @@ module lane_receiver
     end
     any_win = |candidate_win;
     all_out = &candidate_out;
-  end
 
-  // The winning candidates are registered and encoded in the cycle that uses them,
-  // to keep the priority encoder off the evaluation path.
-  always_comb begin
-    win_index = '0;
+    win_select = '0;
     for (int j = CANDIDATES - 1; j >= 0; j--)
-      if (win_candidates[j]) win_index = 3'(j);
+      if (candidate_win[j]) win_select = 3'(j);
   end
 
   // A window move clears the counts one cycle late, in the cycle that evaluates the
@@ -242,13 +238,13 @@ module lane_receiver
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      win_pending    <= 1'b0;
-      move_pending   <= 1'b0;
-      win_candidates <= '0;
+      win_pending  <= 1'b0;
+      move_pending <= 1'b0;
+      win_index    <= '0;
     end else begin
-      win_pending    <= evaluate && any_win && !skp_jump;
-      move_pending   <= evaluate && all_out && !skp_jump;
-      win_candidates <= candidate_win;
+      win_pending  <= evaluate && any_win && !skp_jump;
+      move_pending <= evaluate && all_out && !skp_jump;
+      win_index    <= win_select;
     end
 
   always_comb begin
