@@ -31,7 +31,9 @@ stand in for the ECP5 primitives. The checker compares every aligned word of eve
 in-sync lane with the model, checks that all in-sync lanes of one output word come from
 the same pattern address, compares every counter read over the bridge with the model,
 checks relock times against 100 µs, checks that lanes of undisturbed groups never leave
-IN_SYNC, and checks the scenario's own expectations. A missing or malformed log fails.
+IN_SYNC, and checks the scenario's own expectations. Where a scenario asks for it
+(``rejoin_searches``), every lane of a group whose clock stopped must rejoin with that
+number of SEARCH entries, because a clean rejoin finds its match within L forwards. A missing or malformed log fails.
 
 The following table lists the scenarios. Every scenario sends an SKP set every 128
 blocks.

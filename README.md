@@ -70,7 +70,8 @@ at 198b8de, is in `runs/2026-12-21-first-pnr`), and from the out-of-context runs
 - 18 of 18 pin-level scenarios pass, and so do all 360 runs of them at 20 other seeds.
   82 model unit tests pass. The lint, pin-plan, pin-table, memory-primitive and
   crossing checks pass, and each is seen to fail on a bad input.
-- Planted faults: 6 rows, every one caught (`tests/mutations.tsv`).
+- Planted faults: 7 rows. Six are caught, and M2 is proven equivalent at the ports of
+  its module on every run, so it stays listed and M7 was drawn (`tests/mutations.tsv`).
 - Place and route on the LFE5U-85F-8BG554: every clock met on all four seeds (core
   69.8 to 72.5 MHz against 50, groups 160.9 to 183.9 against 150, host 160.9 to 171.1
   against 100). Every routed crossing meets its bound. 32,645 logic cells (39 %),
@@ -110,5 +111,3 @@ at 198b8de, is in `runs/2026-12-21-first-pnr`), and from the out-of-context runs
   elastic buffer's write enable once the SKP scan was registered
   (`runs/2026-12-21-out-of-context`). Each unit alone meets its target, and the full
   device meets 150 MHz on all seeds.
-- Planted fault M2 widened a declaration and was caught only by the simulator build's
-  width check; it is probably equivalent in function.
