@@ -106,8 +106,8 @@ at 198b8de, is in `runs/2026-12-21-first-pnr`), and from the out-of-context runs
 - Release checks not yet run: full-length Verilator runs at the stated rates, line
   coverage, the smoke test on the synthesized netlist, and a four-state Icarus run of
   the whole design.
-- The assembled lane path out of context reaches 170.3 to 190.3 MHz on the group
-  clocks against the 200 MHz target, limited by the receiver's window check and an
-  elastic buffer's write enable once the SKP scan was registered
-  (`runs/2026-12-21-out-of-context`). Each unit alone meets its target, and the full
-  device meets 150 MHz on all seeds.
+- The assembled lane path out of context meets its 200 MHz group-clock target on seed 1
+  after the receiver's frame position and decode stage and the buffer's full flag were
+  pipelined (201.5 to 219.5 MHz at commit 9fde025, `runs/2026-12-21-group-clock-pipelining`),
+  with 0.07 ns to spare on group 3. Seed 2 is given in that record. The full device has
+  not been placed and routed with these commits; before them it met 150 MHz on all seeds.
