@@ -109,5 +109,5 @@ at 198b8de, is in `runs/2026-12-21-first-pnr`), and from the out-of-context runs
 - The assembled lane path out of context meets its 200 MHz group-clock target on seed 1
   after the receiver's frame position and decode stage and the buffer's full flag were
   pipelined (201.5 to 219.5 MHz at commit 9fde025, `runs/2026-12-21-group-clock-pipelining`),
-  with 0.07 ns to spare on group 3. Seed 2 is given in that record. The full device has
+  with 0.07 ns to spare on group 3. Seed 2 did not finish routing. The full device has
   not been placed and routed with these commits; before them it met 150 MHz on all seeds.

@@ -60,19 +60,20 @@ again.
 The following table gives the routed results in MHz. The first lane-path column is the
 run of the earlier record (commit 436069f, nextpnr's default seed and threads), whose
 synthesized netlist is that of 6e0434b because the two differ only in simulation code.
-The reruns of 6e0434b were still routing after two hours on a loaded machine, with 566
-and 2,231 arcs left, and were stopped.
+On a loaded machine the reruns of 6e0434b were stopped after 140 and 94 minutes of
+routing with 603 and 2,515 arcs left, and seed 2 of 9fde025 after 35 minutes with 1,247
+arcs left, so those columns have no result.
 
 | Unit | Clock | Target | 436069f | 6e0434b s1 | 6e0434b s2 | a7a6f68 s2 | 9fde025 s1 | 9fde025 s2 |
 |---|---|---|---|---|---|---|---|---|
 | lane_receiver | group | 200 | | 219.2 | 239.4 | | 250.9 | 251.8 |
 | elastic_buffer | write | 200 | | 246.9 | 256.9 | | 281.8 | 305.5 |
 | elastic_buffer | read | 67 | | 180.7 | 183.2 | | 181.9 | 183.3 |
-| lane_path | group 0 | 200 | 178.2 | not routed | not routed | 213.5 | 218.4 | LP_A2_G0 |
-| lane_path | group 1 | 200 | 170.3 | not routed | not routed | 198.6 | 219.5 | LP_A2_G1 |
-| lane_path | group 2 | 200 | 190.3 | not routed | not routed | 188.6 | 209.5 | LP_A2_G2 |
-| lane_path | group 3 | 200 | 178.1 | not routed | not routed | 206.7 | 201.5 | LP_A2_G3 |
-| lane_path | core | 67 | 70.2 | not routed | not routed | 75.4 | 74.3 | LP_A2_C |
+| lane_path | group 0 | 200 | 178.2 | stopped | stopped | 213.5 | 218.4 | stopped |
+| lane_path | group 1 | 200 | 170.3 | stopped | stopped | 198.6 | 219.5 | stopped |
+| lane_path | group 2 | 200 | 190.3 | stopped | stopped | 188.6 | 209.5 | stopped |
+| lane_path | group 3 | 200 | 178.1 | stopped | stopped | 206.7 | 201.5 | stopped |
+| lane_path | core | 67 | 70.2 | stopped | stopped | 75.4 | 74.3 | stopped |
 
 The elastic-buffer figures after the fix come from commit 888e9d2, whose buffer RTL is
 that of 9fde025. Every finished log of the table shows no hold violation
@@ -102,6 +103,9 @@ stage is that of 9fde025.
 
 ## Not done or not checked
 
+- Only seed 1 of the assembled lane path has a routed result after the fix. Seed 2 of
+  a7a6f68, which has the frame-position, buffer and ready-flag changes but not the
+  decode stage, routed to 188.6 to 213.5 MHz with the decode stage as its worst path.
 - Group 3 on seed 1 passes by 0.07 ns, so the margin is thin. The header accounting
   that enables `block_emit` is the next path to shorten.
 - The full device was not placed and routed with these commits.
