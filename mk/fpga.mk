@@ -65,7 +65,7 @@ OOC_CLOCKS_record_store   := core_clk:67 sdram_clk:133 host_clk:133
 OOC_UNITS := lane_receiver elastic_buffer deletion_controller align_controller deskew_lane \
              lane_path register_file bridge_adapter record_store trace_unit
 
-.PHONY: synth pack pnr pnr-seeds bitstream pinplan pins-check memories-check ooc-all
+.PHONY: synth pack pnr pnr-seeds pnr-summary-check bitstream pinplan pins-check memories-check ooc-all
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -94,9 +94,11 @@ memories-check: $(FPGA_NETLIST)
 	    echo "$$out" | grep -q "is DP16KD, not PDPW16KD" || { echo "$$out"; exit 1; }; \
 	    echo "memories-check: tests/cases/memories_bad_netlist.json fails as expected"
 
+# OOC_SEED picks the placer seed; each seed keeps its own folder
+OOC_SEED ?= 1
 ooc-%: $(RTL_FILES)
-	OOC_CLOCKS='$(OOC_CLOCKS_$*)' scripts/ooc.sh $* $(or $(OOC_MHZ_$*),$(OOC_MHZ_DEFAULT)) \
-	    $(FPGA_BUILD)/ooc/$* $(RTL_FILES)
+	OOC_SEED=$(OOC_SEED) OOC_CLOCKS='$(OOC_CLOCKS_$*)' scripts/ooc.sh $* \
+	    $(or $(OOC_MHZ_$*),$(OOC_MHZ_DEFAULT)) $(FPGA_BUILD)/ooc/$*-seed$(OOC_SEED) $(RTL_FILES)
 
 # Every unit out of context, side by side
 ooc-all:
@@ -128,6 +130,16 @@ pnr bitstream: $(FPGA_BUILD)/seed$(SEED)/$(FPGA_TOP).bit
 .SECONDEXPANSION:
 $(FPGA_BUILD)/seed%/$(FPGA_TOP).bit: $(FPGA_NETLIST) $$(PNR_STAMP)
 	scripts/pnr.sh --seed $* $(FPGA_NETLIST) $(FPGA_LPF) $(FPGA_BUILD)/seed$*
+
+# The hold parser must fail each bad log, each for its own reason
+PNR_BAD_LOGS := violation:'2 violations' unfinished:'no finished routing' unparsed:'hold paths without'
+pnr-summary-check:
+	@for entry in $(PNR_BAD_LOGS); do \
+	    log=tests/cases/pnr_bad_hold_$${entry%%:*}.txt; reason=$${entry#*:}; \
+	    out=$$($(PYTHON) scripts/pnr_summary.py --bad $$log) || { echo "$$out"; exit 1; }; \
+	    echo "$$out" | grep -q "$$reason" || { echo "$$out"; echo "pnr-summary-check: $$log failed for another reason"; exit 1; }; \
+	    echo "pnr-summary-check: $$log fails as expected ($$reason)"; \
+	done
 
 # Each seed runs on one core; a failed seed is reported, not fatal
 pnr-seeds: $(FPGA_NETLIST) $(FPGA_LPF)

@@ -625,6 +625,16 @@ class Checker:
                     detail = "not back by %.0f ns" % check_time
                 self.results.record(ok, name, detail)
 
+                # A clean rejoin finds its match within L forwards, so it needs one search.
+                searches = self.params.get("rejoin_searches")
+                if searches is not None and " gap of group " in item["reason"]:
+                    until = back[-1] if back else check_time
+                    entered = [time for time, state in track.changes_between(item["start_ns"], until)
+                               if state == STATE_SEARCH]
+                    self.results.record(len(entered) == searches,
+                                        "lane %d searches after %s" % (lane, item["reason"]),
+                                        "%d searches, %d expected" % (len(entered), searches))
+
     # ------------------------------------------------------------------------
     # Register expectations
     # ------------------------------------------------------------------------

@@ -48,14 +48,17 @@ module lane_receiver
   // Position k tests an ordered-set header at window bit k-1 followed by an exact
   // AAAAAAAA word. The eight results are registered before they are encoded, to
   // keep the compare and the encoding in separate cycles at 150 MHz. The jump
-  // therefore comes two cycles after the window that holds the signature.
+  // therefore comes two cycles after the window that holds the signature. The
+  // jump itself is registered with the next hunting state, so that it reaches the
+  // frame position and its many enables straight from a flop.
   localparam logic [33:0] SKP_SIGNATURE = {{4{SYM_SKP}}, HDR_OS};
 
   logic [40:0] scan_bits;
   logic [7:0]  scan_match, scan_hit;
   logic [7:0]  hit_distance;
   logic [4:0]  hit_offset;
-  logic        skp_pending;
+  logic        skp_jump;
+  logic        hunting, hunting_next;
   logic [7:0]  skp_distance;
   logic [4:0]  skp_offset;
 
@@ -81,12 +84,12 @@ module lane_receiver
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       scan_hit     <= '0;
-      skp_pending  <= 1'b0;
+      skp_jump     <= 1'b0;
       skp_distance <= '0;
       skp_offset   <= '0;
     end else begin
       scan_hit     <= scan_match;
-      skp_pending  <= |scan_hit;
+      skp_jump     <= |scan_hit && hunting_next;
       skp_distance <= hit_distance;
       skp_offset   <= hit_offset;
     end
@@ -97,40 +100,47 @@ module lane_receiver
   // Distance, modulo 130, from window bit 32 to the next bit at the hunt base (in
   // HUNT) or at the chosen offset (in VERIFY and LOCKED). Reset value 8 puts the
   // first group at stream bit 0.
-  logic       hunting;
   logic       win_pending, move_pending, return_pending;
-  logic       skp_jump, win_start;
+  logic       win_start;
   logic [2:0] win_index;
   logic [7:0] frame_distance;
-  logic [8:0] step, distance_low;
-  logic [7:0] distance_wrap, distance_next;
+  logic [8:0] step, step_next, distance_low;
+  logic [7:0] step_wrap, step_wrap_next, distance_wrap, distance_next;
   logic       check;
 
   // An SKP hit and a candidate win decided in the same cycle go to the SKP hit,
   // whose header is always the earlier one in the stream.
-  assign skp_jump  = skp_pending && hunting;
   assign win_start = win_pending && !skp_jump;
 
-  // Each cycle moves the window by 8 bits, so the step is -8 plus any event. The
-  // step ignores SKP jumps, which load the distance instead, to keep them off the
-  // adder input.
-  always_comb begin
-    step = -9'sd8;
-    if (win_pending)    step = {6'h3F, win_index};
-    if (move_pending)   step = 9'd0;
-    if (return_pending) step = -9'sd7;
-  end
+  // Each cycle moves the window by 8 bits, so the step is -8 plus any event. A win
+  // or a move enters the step register one cycle after its flag, so the adders take
+  // their operands straight from flops. That cycle never holds a check, because a
+  // win leaves HUNT and a move comes a dozen cycles before the next check. A return
+  // adds one through the carry input at once, because HUNT may check in the next
+  // cycle, and it never meets a win or a move, which are decided in HUNT only. The
+  // step ignores SKP jumps, which load the distance instead.
+  assign step_next = {{6{!move_pending}}, win_start ? win_index : 3'd0};
 
-  assign distance_low = {1'b0, frame_distance} + step;
-
-  // A negative sum lies in -8..-1, so the wrapped value 130 + sum is a table on its
-  // low three bits. This keeps a single carry chain in the loop.
+  // Step plus 130, as a table to keep a carry chain off the step
   always_comb begin
-    distance_wrap = '0;
+    step_wrap_next = 8'(FRAME_BITS);
     for (int k = 0; k < 8; k++)
-      if (distance_low[2:0] == 3'(k)) distance_wrap = 8'(FRAME_BITS - 8 + k);
+      if (step_next[8] && step_next[2:0] == 3'(k)) step_wrap_next = 8'(FRAME_BITS - 8 + k);
   end
 
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      step      <= -9'sd8;
+      step_wrap <= 8'(FRAME_BITS - 8);
+    end else begin
+      step      <= step_next;
+      step_wrap <= step_wrap_next;
+    end
+
+  // The sum and the sum plus 130 come from two carry chains side by side, and a
+  // negative sum picks the second, so only a select follows the chains.
+  assign distance_low  = 9'(({1'b0, frame_distance, 1'b1} + {step, return_pending}) >> 1);
+  assign distance_wrap = 8'(({frame_distance, 1'b1} + {step_wrap, return_pending}) >> 1);
   assign distance_next = distance_low[8] ? distance_wrap : distance_low[7:0];
 
   // After an SKP jump the next bit at the chosen offset is the SKP header plus 130,
@@ -169,18 +179,27 @@ module lane_receiver
   // ---------------------------------------------------------------------------
   logic                       evaluate;
   logic [CANDIDATES-1:0]      header_ok, candidate_win, candidate_out;
-  logic [CANDIDATES-1:0]      strike, rejected;
+  logic [CANDIDATES-1:0]      strike, rejected, ready;
   logic [CANDIDATES-1:0][2:0] valid_count;
   logic                       any_win, all_out;
   logic [2:0]                 win_select;
 
   assign evaluate = hunt_check || move_pending;
 
+  // A candidate one valid header short of a win is registered from the counts of
+  // the cycle before. The counts change only in an evaluation, a return or an SKP
+  // jump, and none of these comes in the cycle before a check's evaluation, so the
+  // flag is current whenever it is used.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) ready <= '0;
+    else
+      for (int j = 0; j < CANDIDATES; j++)
+        ready[j] <= !rejected[j] && valid_count[j] == 3'(HUNT_VALID - 1);
+
   always_comb begin
     for (int j = 0; j < CANDIDATES; j++) begin
       header_ok[j]     = hunt_bits[j] ^ hunt_bits[j+1];
-      candidate_win[j] = !move_pending && !rejected[j] && header_ok[j]
-                         && valid_count[j] == 3'(HUNT_VALID - 1);
+      candidate_win[j] = !move_pending && ready[j] && header_ok[j];
       candidate_out[j] = !move_pending && (rejected[j] || (!header_ok[j] && strike[j]));
     end
     any_win = |candidate_win;
@@ -228,10 +247,41 @@ module lane_receiver
       win_index    <= win_select;
     end
 
+  always_comb begin
+    hunting_next = hunting;
+    if (skp_jump || win_start) hunting_next = 1'b0;
+    else if (return_pending)   hunting_next = 1'b1;
+  end
+
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)                        hunting <= 1'b1;
-    else if (skp_jump || win_start)    hunting <= 1'b0;
-    else if (return_pending)           hunting <= 1'b1;
+    if (!rst_n) hunting <= 1'b1;
+    else        hunting <= hunting_next;
+
+`ifndef SYNTHESIS
+  // Checks of the ready flags and of the late window-move step
+  // The enable starts cleared rather than random, so that no check fires on the
+  // random start values before the first reset.
+  logic [CANDIDATES-1:0] ready_now;
+  logic                  checking;
+
+  initial checking = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) checking <= 1'b0;
+    else        checking <= 1'b1;
+
+  always_comb
+    for (int j = 0; j < CANDIDATES; j++)
+      ready_now[j] = !rejected[j] && valid_count[j] == 3'(HUNT_VALID - 1);
+
+  assert property (@(posedge clk) disable iff (!checking)
+                   evaluate && !move_pending |-> ready == ready_now)
+    else $error("lane_receiver: stale ready flags in an evaluation");
+
+  assert property (@(posedge clk) disable iff (!checking)
+                   move_pending |-> frame_distance >= 8'd16)
+    else $error("lane_receiver: window move within two cycles of a check");
+`endif
 
   // ---------------------------------------------------------------------------
   // Symbol extraction
@@ -298,29 +348,55 @@ module lane_receiver
   logic [7:0] symbol;
   logic       decode_valid, decode_header;
   logic [1:0] decode_sync;
-  logic [4:0] decode_index;
+  logic       decode_first, decode_third, decode_word_end, decode_end_slot;
   logic [7:0] decode_symbol;
   logic       decode_exact, decode_one_off;
 
   assign symbol = extract_header ? extract_bits[9:2] : extract_bits[7:0];
 
+  // Both symbol positions are classified and the header flag picks one last, to
+  // keep the select off the start of the compare.
+  function automatic logic skp_exact(input logic [7:0] value);
+    return value == SYM_SKP;
+  endfunction
+
+  function automatic logic skp_one_off(input logic [7:0] value);
+    logic [7:0] difference;
+    logic       low_zero, high_zero, low_single, high_single;
+    difference  = value ^ SYM_SKP;
+    low_zero    = difference[3:0] == 4'd0;
+    high_zero   = difference[7:4] == 4'd0;
+    low_single  = $countones(difference[3:0]) == 1;
+    high_single = $countones(difference[7:4]) == 1;
+    return (low_single && high_zero) || (low_zero && high_single);
+  endfunction
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      decode_valid   <= 1'b0;
-      decode_header  <= 1'b0;
-      decode_sync    <= '0;
-      decode_index   <= '0;
-      decode_symbol  <= '0;
-      decode_exact   <= 1'b0;
-      decode_one_off <= 1'b0;
+      decode_valid    <= 1'b0;
+      decode_header   <= 1'b0;
+      decode_sync     <= '0;
+      decode_first    <= 1'b1;
+      decode_third    <= 1'b0;
+      decode_word_end <= 1'b0;
+      decode_end_slot <= 1'b0;
+      decode_symbol   <= '0;
+      decode_exact    <= 1'b0;
+      decode_one_off  <= 1'b0;
     end else begin
-      decode_valid   <= extract_valid && !skp_jump;
-      decode_header  <= extract_header;
-      decode_sync    <= extract_bits[1:0];
-      decode_index   <= extract_index;
-      decode_symbol  <= symbol;
-      decode_exact   <= symbol == SYM_SKP;
-      decode_one_off <= $countones(symbol ^ SYM_SKP) == 1;
+      decode_valid    <= extract_valid && !skp_jump;
+      decode_header   <= extract_header;
+      decode_sync     <= extract_bits[1:0];
+      decode_first    <= extract_index == 5'd0;
+      decode_third    <= extract_index == 5'd3;
+      decode_word_end <= extract_index[1:0] == 2'd3;
+      decode_end_slot <= extract_index[1:0] == 2'd0 && extract_index != 5'd0
+                         && extract_index <= 5'd16;
+      decode_symbol   <= symbol;
+      decode_exact    <= extract_header ? skp_exact(extract_bits[9:2])
+                                        : skp_exact(extract_bits[7:0]);
+      decode_one_off  <= extract_header ? skp_one_off(extract_bits[9:2])
+                                        : skp_one_off(extract_bits[7:0]);
     end
 
   // ---------------------------------------------------------------------------
@@ -337,17 +413,21 @@ module lane_receiver
   assign block_os_header    = block_sync == HDR_OS;
 
   // First word within one bit of AAAAAAAA
-  assign first_exact   = (decode_index == 5'd0) ? decode_exact
-                                               : word_exact && decode_exact;
-  assign first_one_off = (decode_index == 5'd0) ? decode_one_off
-                                               : (word_one_off && decode_exact)
-                                                 || (word_exact && decode_one_off);
+  assign first_exact   = decode_first ? decode_exact
+                                      : word_exact && decode_exact;
+  assign first_one_off = decode_first ? decode_one_off
+                                      : (word_one_off && decode_exact)
+                                        || (word_exact && decode_one_off);
 
-  assign skp_decision = block_os_header ? (first_exact || first_one_off)
-                                        : (block_header_error && first_exact);
+  // The decision is used only at symbol 3, where the first-word terms above reduce
+  // to their running forms, so it is written in those to keep it short.
+  assign skp_decision = block_os_header
+                        ? (word_exact && decode_exact) || (word_one_off && decode_exact)
+                          || (word_exact && decode_one_off)
+                        : block_header_error && word_exact && decode_exact;
 
-  assign word_done = decode_valid && decode_index[1:0] == 2'd3;
-  assign word_skp  = (decode_index == 5'd3) ? skp_decision : block_skp;
+  assign word_done = decode_valid && decode_word_end;
+  assign word_skp  = decode_third ? skp_decision : block_skp;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -367,10 +447,9 @@ module lane_receiver
         block_sync   <= decode_sync;
         skp_end_seen <= 1'b0;
       end
-      if (decode_index == 5'd3)
+      if (decode_third)
         block_skp <= skp_decision;
-      if (decode_index[1:0] == 2'd0 && decode_index != 5'd0 && decode_index <= 5'd16
-          && !decode_exact && !decode_one_off)
+      if (decode_end_slot && !decode_exact && !decode_one_off)
         skp_end_seen <= 1'b1;
     end
 
@@ -448,7 +527,7 @@ module lane_receiver
         word_buffer <= {decode_symbol, word_buffer[23:8]};
       if (word_done && block_emit) begin
         word[31:0]            <= {decode_symbol, word_buffer};
-        word[TAG_BLOCK_START] <= decode_index == 5'd3;
+        word[TAG_BLOCK_START] <= decode_third;
         word[TAG_OS]          <= word_skp || block_os_header;
         word[TAG_SKP]         <= word_skp;
         word[TAG_HDR_ERR]     <= block_header_error;

@@ -38,7 +38,8 @@ Other targets:
 | `make tb-case CASE=tb_smoke` | one pin-level scenario |
 | `make synth` | synthesis of the whole design |
 | `make pnr SEED=1` | full place and route on the device |
-| `make pnr-seeds` | place and route with seeds 1 to 4 side by side |
+| `make pnr-seeds` | place and route with seeds 1 to 4 side by side, clocks and hold per seed |
+| `make pnr-summary-check` | the seed summary must fail each bad log in `tests/cases` (in `make test`) |
 | `make bitstream` | packs the routed design into a bitstream |
 | `make ooc-UNIT`, `make ooc-all` | out-of-context timing of one unit, or of every unit |
 | `make tb-all`, `make tb-seeds` | every scenario, and every scenario at 20 other seeds |
@@ -72,7 +73,8 @@ at 198b8de, is in `runs/2026-12-21-first-pnr`), and from the out-of-context runs
 - 18 of 18 pin-level scenarios pass, and so do all 360 runs of them at 20 other seeds.
   82 model unit tests pass. The lint, pin-plan, pin-table, memory-primitive and
   crossing checks pass, and each is seen to fail on a bad input.
-- Planted faults: 6 rows, every one caught (`tests/mutations.tsv`).
+- Planted faults: 7 rows. Six are caught, and M2 is proven equivalent at the ports of
+  its module on every run, so it stays listed and M7 was drawn (`tests/mutations.tsv`).
 - Place and route on the LFE5U-85F-8BG554: every clock met on all four seeds (core
   69.8 to 72.5 MHz against 50, groups 160.9 to 183.9 against 150, host 160.9 to 171.1
   against 100). Every routed crossing meets its bound. 32,645 logic cells (39 %),
@@ -86,11 +88,10 @@ at 198b8de, is in `runs/2026-12-21-first-pnr`), and from the out-of-context runs
 - Trace, trigger and record builder, SDRAM controller and record streaming are not
   built. Their formats, rules and tests are specified; the review findings R1 to R4 and
   S4 wait for them, and BUSY and WARNING-OVERFLOW cannot assert yet.
-- The record rate scenarios fail until the trace unit, the SDRAM controller and the
-  host model's record reception are in: `tb_rates_short` in `tb-all`, and `make rates`
-  (`tb_rates_long`, 20 ms, outside CI). The SDRAM model in the harness checks every
-  run, but sees only idle pins so far.
-- Hold timing is unchecked, because nextpnr-ecp5 0.11 reports no hold analysis.
+- Hold is checked on every seed by `scripts/pnr_summary.py` from nextpnr's own hold
+  analysis of same-clock paths, but no full place and route has run with the check
+  yet, so no hold result is recorded. Pin paths and crossings are outside that
+  analysis (doc/verification.rst, place-and-route timing).
 - The LVDS, SDRAM and bridge I/O budgets rest on assumed figures and are not timed by
   the tools.
 - Every SKP word deleted by a lane holding a backlog costs one forwarding cycle on all
@@ -120,10 +121,8 @@ at 198b8de, is in `runs/2026-12-21-first-pnr`), and from the out-of-context runs
 - Release checks not yet run: full-length Verilator runs at the stated rates, line
   coverage, the smoke test on the synthesized netlist, and a four-state Icarus run of
   the whole design.
-- The assembled lane path out of context reaches 170.3 to 190.3 MHz on the group
-  clocks against the 200 MHz target, limited by the receiver's window check and an
-  elastic buffer's write enable once the SKP scan was registered
-  (`runs/2026-12-21-out-of-context`). Each unit alone meets its target, and the full
-  device meets 150 MHz on all seeds.
-- Planted fault M2 widened a declaration and was caught only by the simulator build's
-  width check; it is probably equivalent in function.
+- The assembled lane path out of context meets its 200 MHz group-clock target on seed 1
+  after the receiver's frame position and decode stage and the buffer's full flag were
+  pipelined (201.5 to 219.5 MHz at commit 9fde025, `runs/2026-12-21-group-clock-pipelining`),
+  with 0.07 ns to spare on group 3. Seed 2 did not finish routing. The full device has
+  not been placed and routed with these commits; before them it met 150 MHz on all seeds.
