@@ -332,19 +332,26 @@ case.
    * - P5
      - Pauses shorter than the starvation limit leave the lanes that do not pause a
        backlog that never drains, so repeated pauses add up (protocol model DP4).
-     - None yet.
-     - ``tb_mc4_short_pauses`` and ``tb_mc4_short_pauses_two_groups`` fail at commit
-       095415e: EB_MAX_FILL reaches 447 and 444 words after thirty pauses, against
-       the bound of 124.
+     - A lane more than 32 words below the fullest receiving lane in the mask leaves it
+       (the lateness rule). A ready lane outside the mask keeps its words while more
+       than four below that lane and joins only within four of it. New fill bound
+       115 words.
+     - Deletion pipeline model, four copies, the repeated-pause copy included.
+       ``tb_mc4_short_pauses`` and ``tb_mc4_short_pauses_two_groups`` pass at commit
+       b151ee5: the largest fill of the lanes that do not pause is about 50 words
+       (447 and 444 before), no overflow, the other lanes stay in sync, and the
+       counters equal the model's. A paused group whose lateness passes the window
+       stays out of sync, which the scenarios leave unjudged.
    * - P6
      - A host soft-reset write whose acknowledge the bridge cannot take before the
        reset pulse arrives (``usb_txe_n`` high for 2 µs) loses the acknowledge.
-     - None yet.
-     - ``tb_host_reset_stalled`` fails at commit 095415e on the acknowledge. The read
-       waiting at the release is taken 40 ns after it and answered correctly.
+     - A host-domain soft reset waits until the bridge adapter has answered every
+       packet it took and has stopped reading the bridge.
+     - ``tb_host_reset_stalled`` passes at commit b151ee5: the acknowledge arrives once,
+       and the read waiting at the release is taken 40 ns after it.
    * - P7
      - A PLL lock loss resets the host domain with the core, so the access in flight
        is lost instead of held through the reset and run again on the reset state.
-     - None yet.
-     - ``tb_mc7_pll_lock_cut`` fails at commit 095415e: the access in flight is lost
-       at each of the five instants.
+     - The two PLL locks are qualified apart. A PLL 0 loss leaves the host domain
+       running, so the bridge holds its request through the core reset.
+     - ``tb_mc7_pll_lock_cut`` passes at commit b151ee5 at all five instants.
