@@ -105,28 +105,24 @@ Every record scenario compares each record with the model word for word, and che
 handshake pins against the state table (ERROR, OUT-OF-SYNC, BUSY, WARNING-OVERFLOW,
 READY) outside 200 ns after each change of its inputs.
 
-The following scenarios fail on the design at commit 095415e and stay listed as
-misses. The table gives the first failing check of each.
+Every scenario passes at commit b151ee5 (``make tb-all``, 45 of 45). The scenarios
+below failed on earlier designs and were kept unchanged until the fault was fixed.
 
-=========================== ==================================================================
-Scenario                    Failing check
-=========================== ==================================================================
-mc4_short_pauses            the largest EB_MAX_FILL of the lanes that do not pause is 151
-                            words after 10 pauses, 292 after 20 and 447 after 30 (bound
-                            124), and their aligned words leave later than 3.3 µs. No
-                            overflow, no lane leaves IN_SYNC, counters equal the model's.
-mc4_short_pauses_two_groups EB_MAX_FILL 158, 299 and 444 words, otherwise as above
-mc7_pll_lock_cut            the PLL lock loss also resets the host domain, so the access in
-                            flight is lost in all five bursts: the read before the write
-                            once, the write while it was being taken once and the write
-                            awaiting its acknowledge three times
-host_reset_stalled          ``SOFT_RESET host write acknowledged once: no acknowledge, lost
-                            in the host reset``. The read waiting at the release is taken
-                            40 ns after it and answered correctly.
-=========================== ==================================================================
-
-The scenario trace_reset_sdram, listed as a miss at commit 9c23dca, passes from commit
-27c78fb, where the bridge adapter drops a cut record's buffered chunks.
+=========================== ================================================= ==========
+Scenario                    Failing check before the fix                      Passes from
+=========================== ================================================= ==========
+mc4_short_pauses            EB_MAX_FILL of the lanes that do not pause 447    b151ee5
+                            words after 30 pauses, against 124
+mc4_short_pauses_two_groups EB_MAX_FILL 444 words, otherwise as above         b151ee5
+mc7_pll_lock_cut            the access in flight lost in all five bursts,     476fda3
+                            because a PLL 0 loss also reset the host domain
+host_reset_stalled          the SOFT_RESET host write lost its acknowledge    d00b1a8
+                            in the host reset
+trace_reset_sdram           chunks of the dropped record sent after the       0206372
+                            SDRAM reset, without a first chunk
+trace_phase_a/b             records compared with the CRC included, which     f283816
+                            covers the phase-dependent header words
+=========================== ================================================= ==========
 
 Protocol models
 ---------------
