@@ -12,12 +12,15 @@ Design Review Findings
 Findings
 ========
 
-The architecture was reviewed against the requirements by working concrete cases
-through it. A second review of the architecture added the findings S1 to S6, and the
-project's own models and tests added the findings marked P. The following table gives each finding with its
-failing case, its severity, the fix, and the test or run that covers it. The result
-column names the run that produced it. "Not built" means that the unit is not in the
-design yet, so its rule is in the specification and its test is in the test plan.
+The architecture was reviewed against the requirements by working concrete cases through
+it. A second review of the architecture added the findings S1 to S6, and the project's
+own models and tests added the findings marked P. The change of the deletion rules (the
+lateness rule, the join hold and the join window) was reviewed by working concrete cases
+through the new rules, which added the findings T1 to T3. The following table gives each
+finding with its failing case, its severity, the fix, and the test or run that covers
+it. The result column names the run that produced it. "Not built" means that the unit is
+not in the design yet, so its rule is in the specification and its test is in the test
+plan.
 
 .. list-table::
    :header-rows: 1
@@ -172,6 +175,57 @@ design yet, so its rule is in the specification and its test is in the test plan
        tb_trace_ring_full (WARNING at its level, BUSY with the ring full) and
        tb_trace_handshake (states meeting, ERROR and its clear).
      - See section 2.
+   * - T1
+     - Lanes 0, 2, 10 and 15 have 64 symbols of skew and the others 0 to 56, with SKP
+       sets of 16 symbols every 128 blocks. Lane 15 sends eight sets of 8 symbols from
+       60 µs and ends 16 words fuller than the others. Group 0 is dropped for 5 µs at
+       180 µs and joins within four words of lane 15, so its lanes take over that
+       surplus and sit 13 words later than their skew. Lane 0 then sends eight sets of
+       8 symbols from 220 µs and ends 29 to 34 words above the undisturbed lanes. The
+       lateness rule takes out lanes 4 to 14 at 335.2 to 336.2 µs. They join level
+       with lane 0 and land 22 to 25 words later than their skew, so lanes 4, 9, 10
+       and 12 stay out of sync, and lanes 9 and 10 are not back within 100 µs of the
+       return of group 2 (dropped at 345 µs). No two lanes are ever more than 64
+       symbols apart, and neither drift exceeds the 16 words of the specification's
+       table of the ordinary fill difference. That table does not count the surplus
+       that a lane takes over when it joins level with the fullest lane.
+     - critical
+     - Refer each fill to the reference before it is compared. For a lane with delay d,
+       ``fill + d - W`` depends only on the lane's own time skew. The lateness test
+       compares it with the largest such value of the receiving lanes, against a limit
+       of 16 words of skew plus the SKP set and sampling terms. A returning lane holds
+       and joins within four words of that value, which lands it at an offset of 0 to
+       16 words. A lane without a delay yet counts with d = W.
+     - Pin-level scenario with the inputs above (tb_t1_drift_rejoin, to be written),
+       and the same with only one of the two drifts.
+     - Fails at commit b151ee5, see section 2.
+   * - T2
+     - Lane 0 at 0 symbols of skew sends eight SKP sets of 24 symbols from 60 µs while
+       lane 15 at 64 symbols sends eight of 8 symbols and every other lane 16. At every
+       set boundary no two lanes are more than 64 symbols apart, but lanes 0 and 15
+       change places, so their fill difference moves by 32 words where the ordinary
+       fill difference counts 16. The lateness rule takes the undisturbed lane 0 out
+       at 167.9 µs.
+     - major
+     - The referred fill of T1 follows the skew itself, which the requirement bounds
+       at every instant. With raw fills the term is 32 words, the limit at least
+       46 words and the fill bound 129 words.
+     - Pin-level scenario with the inputs above (tb_t2_skew_swing, to be written).
+     - Fails at commit b151ee5, see section 2.
+   * - T3
+     - Planted fault M1 (arrival starvation that also needs the no-data backstop) lets
+       a stopped group leave 33 to 46 cycles after its last word, the last lane by the
+       lateness rule, where the design takes 32 cycles. The undisturbed lanes rise by
+       30 words instead of 22. Both lie within the specification's 35 words above a
+       stopped lane and its fill bound of 115 words, so no scenario check tells them
+       apart.
+     - minor
+     - Specify the stall that the starvation rule gives (the lane leaves 32 cycles
+       after its last arrival, at most 24 words on the others), and check every
+       stopped lane's leave time against it in the scenario checker.
+     - ``make mutants`` with the leave-time check in ``tb_mc1_stale_rejoin`` and
+       ``tb_r7_stop_5us``.
+     - Open, see section 2.
 
 Results
 =======
@@ -288,6 +342,29 @@ S6
    ``tb_trace_handshake`` shows WARNING, BUSY over it during a drain, OUT-OF-SYNC over
    BUSY while group 2 is lost, ERROR after an SDRAM reset with 3 records stored, and
    BUSY after the RW1C write while the SDRAM initialises. Both pass.
+T1
+   The scenario (seed 201, L = 128, skews of 64, 44, 64, 0, 56, 28, 4, 20, 12, 44,
+   64, 28, 48, 12, 28 and 64 symbols on lanes 0 to 15, no bit errors, every lane
+   following its group's SKP length except where forced) was run with
+   ``scripts/run_case.sh`` at commit b151ee5 from a scenario file outside the
+   repository. The checker reports eleven lanes leaving outside any disturbance at
+   335.2 to 336.2 µs, LANE_IN_SYNC reads e9ef at 470 µs, and lanes 4, 9, 10 and 12
+   still alternate between WAIT_JOIN and SEARCH at the end of the run (560 µs). The
+   same scenario passes at commit c3c44ea, before the change, with group 2 back in
+   sync 16.9 to 20.3 µs after its gap, and it passes at b151ee5 with either drift
+   alone. A cycle model of the controller rules, run on the same sequence of drifts
+   and drops, gives the same eleven exits and lands the lanes that rejoin lane 0 at
+   offsets of 28 to 43 words.
+T2
+   Run in the same way at commit b151ee5 with the skews of T1 except lane 0 at 0
+   symbols and no group gaps. Lane 0 leaves at 167.92 µs and is in sync again at
+   174.46 µs, after one exit from IN_SYNC. The scenario passes at commit c3c44ea.
+T3
+   From the cycle model of the controller rules, a stop of group 1 at twelve phases
+   leaves after 32 cycles by starvation in every case, the undisturbed lanes going
+   from 5 to 27 words. With M1 three lanes leave after 33 or 34 cycles and the fourth
+   after 45 or 46 by lateness, and the undisturbed lanes reach 35 words. The leave-time
+   check is not written, so M1 still survives ``tb-all``.
 
 Findings of the project's own checks
 ====================================
