@@ -6,6 +6,9 @@ TB_JOBS      ?= 12
 TB_LONG      := tests/cases/tb_rates_long.json
 TB_CASES     := $(filter-out $(TB_LONG),$(sort $(wildcard tests/cases/tb_*.json)))
 TB_SEED_CASES := $(filter-out tests/cases/tb_rates_%.json,$(TB_CASES))
+TB_RECORD_CASES := $(sort $(wildcard tests/cases/tb_trace_*.json)) tests/cases/tb_rates_short.json
+TB_RECORD_SEED_CASES := $(filter tests/cases/tb_trace_%.json,$(TB_SEED_CASES))
+TB_LANE_SEED_CASES := $(filter-out tests/cases/tb_trace_%.json,$(TB_SEED_CASES))
 
 # The behavioral cells replace the ECP5 ones of the synthesis list.
 ifneq ($(CELL_BEHAV_FILES),)
@@ -48,14 +51,20 @@ tb-phase-pair:
 	$(PYTHON) scripts/compare_record_crcs.py build/tb/trace_phase_a build/tb/trace_phase_b
 
 # Every scenario again with other seeds, which moves traffic, errors and phases.
-# The rate scenarios measure throughput, which the seed does not change.
+# The rate scenarios measure throughput, which the seed does not change. The record
+# scenarios run at fewer seeds, because their traffic matters less than their
+# trigger and reset timing and they are long.
 TB_SEED_OFFSETS ?= $(shell seq 1000 1000 20000)
+TB_RECORD_SEED_OFFSETS ?= 1000 2000 3000
 tb-seeds: tb-build
-	@for offset in $(TB_SEED_OFFSETS); do \
-	    for scenario in $(TB_SEED_CASES); do echo "$$offset $$scenario"; done; \
-	done | xargs -P $(TB_JOBS) -n 2 sh -c 'TB_SEED_OFFSET=$$0 scripts/run_case.sh -q $$1' \
+	@{ for offset in $(TB_SEED_OFFSETS); do \
+	    for scenario in $(TB_LANE_SEED_CASES); do echo "$$offset $$scenario"; done; \
+	done; for offset in $(TB_RECORD_SEED_OFFSETS); do \
+	    for scenario in $(TB_RECORD_SEED_CASES); do echo "$$offset $$scenario"; done; \
+	done; } | xargs -P $(TB_JOBS) -n 2 sh -c 'TB_SEED_OFFSET=$$0 scripts/run_case.sh -q $$1' \
 	    | tee build/tb/seeds_summary.txt; \
-	total=$$(( $(words $(TB_SEED_CASES)) * $(words $(TB_SEED_OFFSETS)) )); \
+	total=$$(( $(words $(TB_LANE_SEED_CASES)) * $(words $(TB_SEED_OFFSETS)) \
+	         + $(words $(TB_RECORD_SEED_CASES)) * $(words $(TB_RECORD_SEED_OFFSETS)) )); \
 	passed=$$(grep -c '^PASS ' build/tb/seeds_summary.txt); \
 	echo "tb-seeds: $$passed of $$total seeded runs passed"; \
 	test "$$passed" -eq "$$total"

@@ -52,6 +52,7 @@ RECORD_POOL = TRACE_POOL + [
 LPF_POOL = ["constraints/manresa.lpf"]
 
 RTL_CHECK = "tb-all"
+RECORD_CHECK = "tb-record"
 LPF_CHECK = "pins"
 
 
@@ -153,8 +154,8 @@ def draw(count, seed, pool_name):
     rng = random.Random(f"{seed}:{len(rows)}")
     pool, operators, check = {
         "rtl": (RTL_POOL, RTL_OPERATORS, RTL_CHECK),
-        "record": (RECORD_POOL, RTL_OPERATORS, RTL_CHECK),
-        "trace": (TRACE_POOL, RTL_OPERATORS, RTL_CHECK),
+        "record": (RECORD_POOL, RTL_OPERATORS, RECORD_CHECK),
+        "trace": (TRACE_POOL, RTL_OPERATORS, RECORD_CHECK),
         "lpf": (LPF_POOL, LPF_OPERATORS, LPF_CHECK),
     }[pool_name]
     candidates = []
@@ -219,6 +220,10 @@ def check_commands(check):
     for part in check.split("+"):
         if part == "tb-all":
             commands.append(["make", "--no-print-directory", "tb-all"])
+        elif part == "tb-record":
+            # The record scenarios alone, for faults in the record path
+            commands.append(["make", "--no-print-directory", "tb-all",
+                             "TB_CASES=$(TB_RECORD_CASES)"])
         elif part == "pins":
             commands.append(["/usr/bin/python3", "scripts/check_pins.py", "constraints/manresa.lpf"])
         else:
@@ -243,7 +248,7 @@ def run_checks(destination, check, baseline):
         if result.returncode == 0:
             continue
         # A scenario that already fails on the clean design is a listed miss and catches nothing.
-        if command[-1] == "tb-all" and baseline is not None:
+        if "tb-all" in command and baseline is not None:
             failures = scenario_failures(destination)
             if failures and failures <= baseline:
                 continue
