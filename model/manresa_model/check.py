@@ -11,8 +11,9 @@ from bisect import bisect_left, bisect_right
 from .constants import (
     ALIGN_WINDOW, FS_PER_NS, LREG_ALIGN_MISSES, LREG_BIT_ERRORS, LREG_BLOCK_ERRORS,
     LREG_COMPARED_HI, LREG_COMPARED_LO, LREG_EB_MAX_FILL, LREG_HEADER_ERRORS,
-    LREG_SKP_DELETED, LREG_SYNC_LOSSES, LREG_WORD_ERRORS, NUM_LANES, STATE_IN_SYNC,
-    STATE_NO_CLOCK, STATE_SEARCH, WORDS_PER_BLOCK, group_of,
+    LREG_SKP_DELETED, LREG_SYNC_LOSSES, LREG_WORD_ERRORS, NUM_LANES, STARVE_CYCLES,
+    STATE_FILL, STATE_IN_SYNC, STATE_NAMES, STATE_NO_CLOCK, STATE_SEARCH, WORDS_PER_BLOCK,
+    group_of,
 )
 from .lanepath import compare, lane_content, periodic_miss
 from .logs import LogError, parse_aligned_log, parse_events_log, parse_host_log, parse_trace_log
@@ -32,6 +33,9 @@ RESET_SLACK_NS = 1000.0
 FIRST_TAKE_NS = 150.0
 TRACE_KINDS = ("readback", "after_reset", "first_after_reset", "domain_resets")
 UNKNOWN_LOCK_STATES = (0, 3, 4, 5, 6)
+MASK_STATES = (STATE_SEARCH, STATE_FILL, STATE_IN_SYNC)
+# Pin to buffer, pointer crossing, the leave itself and the lane state register
+LEAVE_ALLOWANCE_CYCLES = 8
 
 
 class Results:
@@ -117,6 +121,7 @@ class Checker:
         self.layouts = [LaneLayout.from_json(layout) for layout in self.expect["layouts"]]
         self.patterns = [Pattern.from_json(pattern) for pattern in self.expect["patterns"]]
         self.predictions = {int(lane): value for lane, value in self.expect["predictions"].items()}
+        self.all_word_times = {}
         self.bits = []
         for lane in range(NUM_LANES):
             with open(self.path("lane_%02d.bits" % lane), "rb") as handle:
@@ -626,6 +631,66 @@ class Checker:
                 self.results.record(ok, name, detail)
 
     # ------------------------------------------------------------------------
+    # Leave of a stopped group
+    # ------------------------------------------------------------------------
+    def check_gap_leaves(self):
+        """Lanes of a group whose clock stops past the bound leave the mask once, in time."""
+        limit = (STARVE_CYCLES + LEAVE_ALLOWANCE_CYCLES) * CORE_CYCLE_NS
+        checked = 0
+        for group, clock in enumerate(self.clocks):
+            lanes = [lane for lane in self.lanes if group_of(lane) == group]
+            for gap in clock.gaps:
+                start = gap.start_fs / FS_PER_NS
+                end = gap.end_fs / FS_PER_NS
+                if end - start <= limit or not lanes:
+                    continue
+                for lane in lanes:
+                    checked += 1
+                    self.check_gap_leave(lane, gap.kind, start, end, limit)
+        if not checked:
+            self.results.record(False, "stopped lanes leave the mask in time",
+                                "no gap longer than %.0f ns on an enabled lane" % limit)
+
+    def gap_word_times(self, lane):
+        """End times of every word the lane's buffer receives, SKP words included."""
+        if lane not in self.all_word_times:
+            clock = self.clocks[group_of(lane)]
+            content = lane_content(self.bits[lane], self.layouts[lane], clock,
+                                   self.case["lane_bits"][lane], keep_skp=True)
+            self.all_word_times[lane] = [clock.bit_end_fs(bit) / FS_PER_NS
+                                         for bit in content.end_bits]
+        return self.all_word_times[lane]
+
+    def check_gap_leave(self, lane, kind, start, end, limit):
+        name = "lane %d leaves the mask once after the %s at %.0f ns" % (lane, kind, start)
+        times = self.gap_word_times(lane)
+        index = bisect_right(times, start)
+        if not index:
+            self.results.record(False, name, "no word before the gap")
+            return
+        last = times[index - 1]
+        track = StateTrack(self.events.lane[lane])
+        state = track.at(last)
+        if state not in MASK_STATES:
+            self.results.record(False, name, "%s at its last word (%.0f ns), not in the mask"
+                                % (STATE_NAMES[state], last))
+            return
+        leaves = [(time, after) for time, after in track.changes_between(last, end)
+                  if after not in MASK_STATES]
+        if not leaves:
+            self.results.record(False, name, "still in the mask at the end of the gap")
+            return
+        leave, after = leaves[0]
+        rejoins = [time for time, after in track.changes_between(leave, end)
+                   if after in MASK_STATES]
+        detail = ("%s %.0f ns (%.1f cycles) after its last word, limit %.0f ns"
+                  % (STATE_NAMES[after], leave - last, (leave - last) / CORE_CYCLE_NS, limit))
+        if rejoins:
+            detail += ", joined again at %.0f ns before the clock resumed at %.0f ns" % (
+                rejoins[0], end)
+        self.results.record(leave - last <= limit and not rejoins, name, detail)
+
+    # ------------------------------------------------------------------------
     # Register expectations
     # ------------------------------------------------------------------------
     def expected_in_sync(self, time):
@@ -889,6 +954,8 @@ class Checker:
             if self.host is not None and self.events is not None:
                 self.resolve_disturbances()
                 self.check_lane_states()
+                if self.params["gap_leave"]:
+                    self.check_gap_leaves()
                 self.check_reads()
                 if self.aligned is not None:
                     self.check_counters()

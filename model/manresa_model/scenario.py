@@ -58,6 +58,7 @@ EXPECT_DEFAULTS = {
     "tts_at": [],
     "raw_skp_sets": {},
     "backlog_records": [],
+    "gap_leave": False,
 }
 PULSE_MIN_NS = 60
 KNOWN_KEYS = set(DEFAULTS) | {"name", "seed", "pattern_length", "lanes", "sim_end_us",

@@ -8,6 +8,7 @@ import io
 import json
 import os
 import shutil
+from bisect import bisect_right
 
 import pytest
 
@@ -207,6 +208,69 @@ def test_checker_follows_a_clock_gap(tmp_path):
     code, text = run_check(directory)
     assert code != 0
     assert "FAIL lane 4 relock after drop gap of group 1" in text
+
+
+@pytest.fixture(scope="module")
+def gap_leave_case(tmp_path_factory):
+    directory = tmp_path_factory.mktemp("gap_leave")
+    scenario = directory / "tb_unit_gap.json"
+    scenario.write_text(json.dumps(dict(GAP_SCENARIO, expect={"gap_leave": True})))
+    case = directory / "case"
+    assert gen.main(["--scenario", str(scenario), "--out", str(case)]) == 0
+    FakeHarness(str(case)).write_logs()
+    checker = Checker(str(case), io.StringIO())
+    checker.load_inputs()
+    times = checker.gap_word_times(4)
+    return case, times[bisect_right(times, 70000.0) - 1]
+
+
+def set_leave(directory, last, delay, rejoin=None):
+    """Lane 4 leaves to WAIT_JOIN delay ns after its last word, and rejoins if asked."""
+    lines = (directory / "events.log").read_text().splitlines()
+    lines = [line for line in lines
+             if not (line.split()[1:3] == ["LANE", "4"] and 70000 <= float(line.split()[0]) < 72000)]
+    lines.append("%.0f LANE 4 3" % (last + delay))
+    if rejoin is not None:
+        lines.append("%.0f LANE 4 4" % (last + rejoin))
+    lines.sort(key=lambda line: float(line.split()[0]))
+    (directory / "events.log").write_text("\n".join(lines) + "\n")
+
+
+def test_gap_leave_bound(gap_leave_case, tmp_path):
+    source, last = gap_leave_case
+    name = "lane 4 leaves the mask once after the drop at 70000 ns"
+    for delay, rejoin, verdict, detail in ((760, None, "PASS", "38.0 cycles"),
+                                           (800, None, "PASS", "40.0 cycles"),
+                                           (860, None, "FAIL", "43.0 cycles"),
+                                           (760, 1500, "FAIL", "joined again")):
+        directory = tmp_path / ("case_%d_%s" % (delay, rejoin))
+        shutil.copytree(source, directory)
+        set_leave(directory, last, delay, rejoin)
+        code, text = run_check(directory)
+        lines = [line for line in text.splitlines() if name in line]
+        assert len(lines) == 1, text
+        assert lines[0].startswith(verdict) and detail in lines[0], lines[0]
+        assert (code == 0) == (verdict == "PASS"), text
+
+
+def test_gap_leave_needs_the_lane_in_the_mask(gap_leave_case, tmp_path):
+    source, last = gap_leave_case
+    directory = tmp_path / "case"
+    shutil.copytree(source, directory)
+    set_leave(directory, last, -100)
+    code, text = run_check(directory)
+    assert code != 0
+    assert "FAIL lane 4 leaves the mask once after the drop at 70000 ns: WAIT_JOIN at its " \
+           "last word" in text
+
+
+def test_gap_leave_without_a_gap_fails(smoke_copy):
+    expect = json.loads((smoke_copy / "expect.json").read_text())
+    expect["scenario"]["expect"]["gap_leave"] = True
+    (smoke_copy / "expect.json").write_text(json.dumps(expect))
+    code, text = run_check(smoke_copy)
+    assert code != 0
+    assert "FAIL stopped lanes leave the mask in time: no gap longer than 800 ns" in text
 
 
 def test_relock_histogram_runs():
