@@ -33,6 +33,30 @@ the same pattern address, compares every counter read over the bridge with the m
 checks relock times against 100 µs, checks that lanes of undisturbed groups never leave
 IN_SYNC, and checks the scenario's own expectations. A missing or malformed log fails.
 
+In the scenarios that set ``gap_leave``, the checker also times the leave of every lane
+whose group clock stops (a drop or a pause) for longer than 800 ns. The specification's
+starvation rule takes such a lane out of the mask after 32 core cycles without an
+arrival while another lane in the mask receives. The check allows 8 more core cycles for
+the front end and the write-pointer crossing up to the arrival, the leave itself and the
+lane state, which follows the mask three cycles late. It measures from the last word,
+SKP words included, whose last bit reached the pins before the gap. The lane's first
+change in ``events.log`` from SEARCH, FILL or IN_SYNC to another state must come within
+these 40 cycles (800 ns), and the lane must not return to those states before the clock
+resumes. A shorter gap is not timed, because the lane's arrival gap then ends close to
+the limit. A scenario that sets the key without such a gap, or whose lane is outside the
+mask at its last word, fails.
+
+The following table gives the leave times over the 68 timed lanes of the 14 scenarios
+that set the key (``scripts/mutants.py run --only M1`` at commit 2e25320, which runs
+``tb-all`` on the clean design and with planted fault M1).
+
+================  ===================  ======================
+Design            Leave, core cycles   Lanes over 40 cycles
+================  ===================  ======================
+clean             36.0 to 38.3         0
+fault M1          38.0 to 73.0         60
+================  ===================  ======================
+
 The following table lists the scenarios. Every scenario sends an SKP set every 128
 blocks.
 
@@ -58,6 +82,9 @@ case1_persistent_backlog    SKP sets of 24 and 8 symbols on two running lanes, t
 case2_group_pause_3us       a whole group pauses for 3 µs and resumes where it stopped
 resets                      soft reset of each domain alone in mid-traffic, with
                             back-to-back reads across each release
+mc1_stale_rejoin            group 1 dropped for 18 blocks (1.95 µs), its lanes timed out of
+                            the mask and kept out until the clock resumes
+mc2_stop_together           groups 1 and 2 dropped together for 18 blocks
 mc3_stopped_alone           group 0 alone in the mask pauses for 3 µs, group 1 made ready
                             in the pause must join before group 0's loss is seen
 mc4_short_pauses            thirty pauses of 10 to 28 core cycles on group 1, elastic fill
@@ -143,7 +170,9 @@ swapped, a constant incremented, an ``if`` condition negated, an I/O standard ch
 The table of faults (``tests/mutations.tsv``) only grows. The runner first runs every
 scenario on the clean design, and a fault counts as caught by the testbench only when a
 scenario that passes there fails, because the listed misses fail without any fault. A fault shown to be
-equivalent stays listed, with the reason, and another is drawn.
+equivalent stays listed, with the reason, and another is drawn. Fault M1, which keeps a
+stopped lane in the mask until its head has also held no data for 32 cycles, is caught
+only by the leave time of the ``gap_leave`` scenarios.
 
 Not yet run
 -----------
