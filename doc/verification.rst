@@ -57,6 +57,10 @@ clean             36.0 to 38.3         0
 fault M1          38.0 to 73.0         60
 ================  ===================  ======================
 
+Over the 20 seed offsets of ``make tb-seeds`` the 12 shorter of these scenarios (all but
+trace_backlog and trace_truncate, commit 5aac72c) timed 1,200 lanes at 35.8 to 38.5
+cycles, so the clean design stays 1.5 cycles inside the bound.
+
 The following table lists the scenarios. Every scenario sends an SKP set every 128
 blocks.
 
