@@ -35,6 +35,34 @@ IN_SYNC, and checks the scenario's own expectations. Where a scenario asks for i
 (``rejoin_searches``), every lane of a group whose clock stopped must rejoin with that
 number of SEARCH entries, because a clean rejoin finds its match within L forwards. A missing or malformed log fails.
 
+In the scenarios that set ``gap_leave``, the checker also times the leave of every lane
+whose group clock stops (a drop or a pause) for longer than 800 ns. The specification's
+starvation rule takes such a lane out of the mask after 32 core cycles without an
+arrival while another lane in the mask receives. The check allows 8 more core cycles for
+the front end and the write-pointer crossing up to the arrival, the leave itself and the
+lane state, which follows the mask three cycles late. It measures from the last word,
+SKP words included, whose last bit reached the pins before the gap. The lane's first
+change in ``events.log`` from SEARCH, FILL or IN_SYNC to another state must come within
+these 40 cycles (800 ns), and the lane must not return to those states before the clock
+resumes. A shorter gap is not timed, because the lane's arrival gap then ends close to
+the limit. A scenario that sets the key without such a gap, or whose lane is outside the
+mask at its last word, fails.
+
+The following table gives the leave times over the 68 timed lanes of the 14 scenarios
+that set the key (``scripts/mutants.py run --only M1`` at commit 2e25320, which runs
+``tb-all`` on the clean design and with planted fault M1).
+
+================  ===================  ======================
+Design            Leave, core cycles   Lanes over 40 cycles
+================  ===================  ======================
+clean             36.0 to 38.3         0
+fault M1          38.0 to 73.0         60
+================  ===================  ======================
+
+Over the 20 seed offsets of ``make tb-seeds`` the 12 shorter of these scenarios (all but
+trace_backlog and trace_truncate, commit 5aac72c) timed 1,200 lanes at 35.8 to 38.5
+cycles, so the clean design stays 1.5 cycles inside the bound.
+
 The following table lists the scenarios. Every scenario sends an SKP set every 128
 blocks.
 
@@ -60,6 +88,9 @@ case1_persistent_backlog    SKP sets of 24 and 8 symbols on two running lanes, t
 case2_group_pause_3us       a whole group pauses for 3 µs and resumes where it stopped
 resets                      soft reset of each domain alone in mid-traffic, with
                             back-to-back reads across each release
+mc1_stale_rejoin            group 1 dropped for 18 blocks (1.95 µs), its lanes timed out of
+                            the mask and kept out until the clock resumes
+mc2_stop_together           groups 1 and 2 dropped together for 18 blocks
 mc3_stopped_alone           group 0 alone in the mask pauses for 3 µs, group 1 made ready
                             in the pause must join before group 0's loss is seen
 mc4_short_pauses            thirty pauses of 10 to 28 core cycles on group 1, elastic fill
@@ -193,6 +224,8 @@ reason in a comment line and ``equivalent`` in its status column, and another is
 Such a row is not required to be caught, but every run proves it again with a Yosys
 induction proof of the faulty module against the original at its ports, and a proof
 that fails counts as a failed row.
+Fault M1, which keeps a stopped lane in the mask until its head has also held no data
+for 32 cycles, is caught only by the leave time of the ``gap_leave`` scenarios.
 
 Not yet run
 -----------

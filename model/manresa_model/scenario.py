@@ -59,6 +59,7 @@ EXPECT_DEFAULTS = {
     "raw_skp_sets": {},
     "backlog_records": [],
     "rejoin_searches": None,
+    "gap_leave": False,
 }
 PULSE_MIN_NS = 60
 KNOWN_KEYS = set(DEFAULTS) | {"name", "seed", "pattern_length", "lanes", "sim_end_us",
