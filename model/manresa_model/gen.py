@@ -12,6 +12,8 @@
                         group's, 0 gives every lane its group's lengths [8]
   skp_lane_change       chance that a lane departs from its group's length at a set [1]
   skew_symbols          16 content offsets, or {"spread": S, "extremes": [a, b]}
+  skew_limit_symbols    refuse the case when two enabled lanes are ever further
+                        apart in time than this many symbols [no limit]
   start_block           pattern block at the virtual stream start [random]
   groups                4 x {"ppm", "phase_ps", "gaps": [{"start_us", "length_us" or
                         "blocks", "kind": "drop"|"pause", "align": "mid_block"|"lock_safe"}],
@@ -79,6 +81,7 @@ def expect_json(case):
         "patterns": [pattern.to_json() for pattern in case.expected_patterns],
         "layouts": [layout.to_json() for layout in case.layouts],
         "skews": case.skews,
+        "largest_skew": case.largest_skew,
         "predictions": {str(lane): value for lane, value in case.predictions.items()},
         "disturbances": case.disturbances,
         "expectations": case.program.expectations,
@@ -130,10 +133,13 @@ def main(argv=None):
             print("gen: %s" % problem, file=sys.stderr)
         return 1
     write_case(case, arguments.out)
-    print("gen: %s: %d lanes, %d host commands, %d random and %d targeted errors"
+    print("gen: %s: %d lanes, %d host commands, %d random and %d targeted errors, "
+          "largest skew %.2f symbols (lanes %d and %d at %.1f us)"
           % (case.scenario["name"], len(case.lanes), len(case.program.lines),
              sum(1 for error in case.errors if error["kind"] == "random"),
-             sum(1 for error in case.errors if error["kind"] != "random")))
+             sum(1 for error in case.errors if error["kind"] != "random"),
+             case.largest_skew["symbols"], case.largest_skew["lanes"][0],
+             case.largest_skew["lanes"][1], case.largest_skew["at_us"]))
     return 0
 
 

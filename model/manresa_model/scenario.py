@@ -14,7 +14,7 @@ from .constants import (
     REG_LANE_ENABLE, REG_LANE_IN_SYNC, REG_PATTERN_DATA, REG_PATTERN_LENGTH,
     REG_PATTERN_SELECT, REG_PATTERN_TAGS, REG_SOFT_RESET, REG_VERSION, STARVE_CYCLES,
     REG_WARNING_LEVEL, SOFT_RESET_CORE, SOFT_RESET_GROUP0, SOFT_RESET_HOST,
-    SOFT_RESET_SDRAM, VERSION_VALUE, WARNING_LEVEL_RESET, WORDS_PER_BLOCK,
+    SOFT_RESET_SDRAM, UI_NOMINAL_X3_FS, VERSION_VALUE, WARNING_LEVEL_RESET, WORDS_PER_BLOCK,
     group_of,
 )
 from .hostcmd import HostProgram
@@ -32,6 +32,7 @@ DEFAULTS = {
     "skp_lane_debt": 8,
     "skp_lane_change": 1.0,
     "skew_symbols": {"spread": 16},
+    "skew_limit_symbols": None,
     "bit_error_rate": 0.0,
     "errors": [],
     "skp_force": [],
@@ -150,6 +151,14 @@ def build_case(scenario):
     _build_lanes(case, pause_clocks)
     case.clocks = [_place_drops(case, group, pause_clocks[group])
                    for group in range(NUM_GROUPS)]
+    case.largest_skew = _largest_skew(case)
+    limit = scenario["skew_limit_symbols"]
+    if limit is not None and case.largest_skew["symbols"] > limit:
+        raise ValueError("lanes %d and %d are %.2f symbols apart at %.1f us, past the "
+                         "limit of %s" % (case.largest_skew["lanes"][0],
+                                          case.largest_skew["lanes"][1],
+                                          case.largest_skew["symbols"],
+                                          case.largest_skew["at_us"], limit))
     _inject_errors(case)
 
     case.contents = []
@@ -264,6 +273,38 @@ def _build_lanes(case, clocks):
                                      forced.get(lane, []))
         case.bits.append(bits)
         case.layouts.append(layout)
+
+
+def _largest_skew(case):
+    """Largest difference in send time of one content block between two enabled
+    lanes, in symbol times.
+
+    The difference moves only at SKP sets, so the blocks on both sides of every
+    set cover the run. Times count from each group's first slot and leave out
+    pauses, because the clock phase is not skew and a pause is a disturbance.
+    """
+    interval = case.scenario["skp_interval"]
+    symbol_fs = 4 * UI_NOMINAL_X3_FS / 3
+    sets = min(len(case.layouts[lane].skp_symbols) for lane in case.lanes)
+    largest = {"symbols": 0.0, "lanes": [case.lanes[0], case.lanes[0]], "at_us": 0.0}
+    for index in range(sets + 1):
+        for block in (index * interval - 1, index * interval):
+            if block < 0:
+                continue
+            times = []
+            for lane in case.lanes:
+                layout = case.layouts[lane]
+                bit = layout.block_start(block) - layout.lead
+                times.append((bit * case.clocks[group_of(lane)].ui_fs / 2, lane))
+            early, late = min(times), max(times)
+            if late[0] < 0 or early[0] > case.sim_end_fs:
+                continue
+            # Rounding drops the femtoseconds lost in the rounded slot period.
+            symbols = round((late[0] - early[0]) / symbol_fs, 3)
+            if symbols > largest["symbols"]:
+                largest = {"symbols": symbols, "lanes": [early[1], late[1]],
+                           "at_us": round(max(early[0], 0) / FS_PER_US, 3)}
+    return largest
 
 
 def _tx_bit_at(clock, time_fs):
