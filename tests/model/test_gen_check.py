@@ -247,6 +247,24 @@ def test_skew_and_lock_safe_drop(tmp_path):
         assert sum(1 for value in content.content if value < 0) <= 4
 
 
+def test_skew_limit_refuses_a_wider_swing(tmp_path):
+    scenario = load_scenario(os.path.join(CASES, "tb_t2_skew_swing.json"))
+    case = build_case(scenario)
+    assert case.largest_skew["symbols"] == 64.0
+
+    # A ninth long set takes lane 0 to 72 symbols behind lane 3
+    scenario = json.loads(open(os.path.join(CASES, "tb_t2_skew_swing.json")).read())
+    scenario["skp_force"][0]["count"] = 9
+    path = tmp_path / "tb_unit_swing.json"
+    path.write_text(json.dumps(scenario))
+    with pytest.raises(ValueError, match="72.00 symbols apart"):
+        build_case(load_scenario(str(path)))
+    scenario.pop("skew_limit_symbols")
+    path.write_text(json.dumps(scenario))
+    case = build_case(load_scenario(str(path)))
+    assert case.largest_skew["symbols"] == 72.0
+    assert sorted(case.largest_skew["lanes"]) == [0, 3]
+
 def bare_checker(host_entries, group_resets):
     checker = Checker("unused", io.StringIO())
     checker.host = host_entries
