@@ -58,6 +58,14 @@ r8_three_stops              three groups stopped 4.9 µs apart while the fourth 
 case1_persistent_backlog    SKP sets of 24 and 8 symbols on two running lanes, then a group
                             returns and must rejoin
 case2_group_pause_3us       a whole group pauses for 3 µs and resumes where it stopped
+t1_drift_rejoin             lane 15 and later lane 0 move from 64 to 0 symbols of skew by
+                            eight SKP sets of 8 symbols, with 5 µs drops of group 0 between
+                            the drifts and of group 2 after them
+t1_drift_lane15             the drops of t1_drift_rejoin with only the drift of lane 15
+t1_drift_lane0              the drops of t1_drift_rejoin with only the drift of lane 0
+t2_skew_swing               lane 0 moves from 0 to 64 symbols by SKP sets of 24 symbols
+                            while lane 15 moves from 64 to 0 by sets of 8, with no exit
+                            from IN_SYNC allowed
 resets                      soft reset of each domain alone in mid-traffic, with
                             back-to-back reads across each release
 mc3_stopped_alone           group 0 alone in the mask pauses for 3 µs, group 1 made ready
@@ -105,6 +113,14 @@ Every record scenario compares each record with the model word for word, and che
 handshake pins against the state table (ERROR, OUT-OF-SYNC, BUSY, WARNING-OVERFLOW,
 READY) outside 200 ns after each change of its inputs.
 
+The generator reports the largest skew of every case, taken as the difference in send
+time of one content block between two enabled lanes on both sides of every SKP set. The
+clock phase within one slot and clock pauses are not counted. A scenario that gives
+``skew_limit_symbols`` is refused when its skew passes that limit, and the T1 and T2
+scenarios give 64 and reach exactly 64 symbols. Scenarios that spread the skew over
+64 symbols and also change SKP lengths per lane or drift their groups reach more
+(``full16`` 80.1 symbols), so they test beyond the requirement.
+
 Every scenario passes at commit b151ee5 (``make tb-all``, 45 of 45). The scenarios
 below failed on earlier designs and were kept unchanged until the fault was fixed.
 
@@ -123,6 +139,25 @@ trace_reset_sdram           chunks of the dropped record sent after the       02
 trace_phase_a/b             records compared with the CRC included, which     f283816
                             covers the phase-dependent header words
 =========================== ================================================= ==========
+
+The scenarios of review findings T1 and T2 were added after that run and fail on the
+design, so ``make tb-all`` lists them as misses until the fix. The following table
+gives their failing checks from ``scripts/run_case.sh`` at commit 2c3c6d0. The
+simulator built from the RTL of commit b151ee5 gives the same lane events, and the
+RTL of commit c3c44ea, before the lateness rule and the join hold, passes
+``t1_drift_rejoin``, ``t1_drift_lane15`` and ``t2_skew_swing``. The two controls pass.
+
+=========================== ============================================================
+Scenario                    Failing checks
+=========================== ============================================================
+t1_drift_rejoin             lanes 4 to 14 leave IN_SYNC outside any disturbance at
+                            335.24 to 336.20 µs, lanes 9 and 10 are not in sync 100 µs
+                            after the group 2 drop, LANE_IN_SYNC reads a0cf at 348 µs
+                            (f0ff expected) and e9ef at 470 µs with the handshake
+                            OUT-OF-SYNC (16 of 291 checks fail)
+t2_skew_swing               lane 0 leaves IN_SYNC at 167.92 µs and is back at
+                            174.46 µs (1 of 210 checks fails)
+=========================== ============================================================
 
 Protocol models
 ---------------
