@@ -52,8 +52,20 @@ module crossing_fifo #(
   logic          in_flight;
   logic          pop_head;
   logic          queue_room;
+  logic          head_valid_ram;
+  logic          next_valid_ram;
+  logic [WIDTH-1:0] head_word_ram;
   logic [WIDTH-1:0] next_word;
   logic [WIDTH-1:0] ram_word;
+
+  localparam int OUT_DEPTH = 3;
+  logic             take;
+  logic             arrive;
+  logic             leave;
+  logic [1:0]       out_count;
+  logic [1:0]       out_count_next;
+  logic [WIDTH-1:0] out_word [OUT_DEPTH];
+  logic [WIDTH-1:0] out_word_next [OUT_DEPTH];
 
   // ==========================================================================
   // Write side
@@ -128,9 +140,9 @@ module crossing_fifo #(
 
   // Read issue
   // The two queue entries and the read in flight never exceed two, so a read
-  // is issued whenever the total drops below two after this cycle's pop.
-  assign pop_head   = pop & head_valid;
-  assign queue_room = ~next_valid & ~(head_valid & in_flight);
+  // is issued whenever the total drops below two after this cycle's take.
+  assign pop_head   = take & head_valid_ram;
+  assign queue_room = ~next_valid_ram & ~(head_valid_ram & in_flight);
   assign issue      = ~ram_empty & (queue_room | pop_head);
 
   always_ff @(posedge rd_clk or negedge rd_rst_n)
@@ -145,31 +157,67 @@ module crossing_fifo #(
         rd_ptr <= rd_ptr + 1'b1;
     end
 
-  // Look-ahead queue
+  // Look-ahead queue at the RAM
   always_ff @(posedge rd_clk or negedge rd_rst_n)
     if (!rd_rst_n) begin
-      head_valid <= 1'b0;
-      next_valid <= 1'b0;
-      head_word  <= '0;
-      next_word  <= '0;
+      head_valid_ram <= 1'b0;
+      next_valid_ram <= 1'b0;
+      head_word_ram  <= '0;
+      next_word      <= '0;
     end else begin
-      head_valid <= next_valid | in_flight | (head_valid & ~pop_head);
-      next_valid <= ~pop_head & (next_valid | (head_valid & in_flight));
+      head_valid_ram <= next_valid_ram | in_flight | (head_valid_ram & ~pop_head);
+      next_valid_ram <= ~pop_head & (next_valid_ram | (head_valid_ram & in_flight));
 
-      if (pop_head && next_valid)
-        head_word <= next_word;
-      else if (in_flight && (!head_valid || pop_head))
-        head_word <= ram_word;
+      if (pop_head && next_valid_ram)
+        head_word_ram <= next_word;
+      else if (in_flight && (!head_valid_ram || pop_head))
+        head_word_ram <= ram_word;
 
-      if (in_flight && head_valid && !pop_head)
+      if (in_flight && head_valid_ram && !pop_head)
         next_word <= ram_word;
     end
 
-  // Words available, queue and read in flight included
+  // ==========================================================================
+  // Output queue
+  // ==========================================================================
+
+  // The reader pops a queue of registers, and the take from the look-ahead
+  // queue is a register too, so no combinational path runs from the reader
+  // back to the RAM. The take is decided one cycle ahead without the pop,
+  // which keeps the queue from overflowing and still moves one word per
+  // cycle once the queue holds one word and one arrives.
+  assign arrive = take & head_valid_ram;
+  assign leave  = pop & head_valid;
+
+  always_comb begin
+    out_count_next = out_count + 2'(arrive) - 2'(leave);
+    for (int i = 0; i < OUT_DEPTH; i++)
+      out_word_next[i] = 2'(i) < out_count ? out_word[i] : head_word_ram;
+    if (leave)
+      for (int i = 0; i < OUT_DEPTH - 1; i++)
+        out_word_next[i] = 2'(i + 1) < out_count ? out_word[i+1] : head_word_ram;
+  end
+
+  always_ff @(posedge rd_clk or negedge rd_rst_n)
+    if (!rd_rst_n) begin
+      take      <= 1'b0;
+      out_count <= '0;
+      for (int i = 0; i < OUT_DEPTH; i++) out_word[i] <= '0;
+    end else begin
+      take      <= 3'(out_count) + 3'(arrive) < 3'(OUT_DEPTH);
+      out_count <= out_count_next;
+      for (int i = 0; i < OUT_DEPTH; i++) out_word[i] <= out_word_next[i];
+    end
+
+  assign head_valid = out_count != 0;
+  assign head_word  = out_word[0];
+  assign next_valid = out_count >= 2'd2;
+
+  // Words available, both queues and the read in flight included
   always_ff @(posedge rd_clk or negedge rd_rst_n)
     if (!rd_rst_n)
       rd_count <= '0;
-    else if (pop_head)
+    else if (leave)
       rd_count <= rd_count + 1'b1;
 
   assign rd_available = 10'(wr_ptr_at_rd - rd_count);

@@ -277,6 +277,24 @@ module sdram_controller #(
                       || (state == S_IDLE && rec_up && record_valid && write_offset == 0
                           && !head_first);
   assign issue_write = pop_word && beat == 0;
+
+`ifndef SYNTHESIS
+  // Write bursts pop without looking at the valid flag, because readiness
+  // counted the words beforehand. Checked only after a reset has been seen,
+  // because registers start at random values in two-state simulation.
+  bit checking;
+
+  initial begin
+    checking = 1'b0;
+    wait (rst_n === 1'b0);
+    wait (rst_n === 1'b1);
+    checking = 1'b1;
+  end
+
+  always @(posedge clk)
+    if (checking && pop_word && rec_half_up && rec_up && !record_valid)
+      $error("sdram_controller: write burst beat without a record word");
+`endif
   assign stop_now    = pop_word && (head_last || write_offset + 1'b1 >= write_limit);
 
   // Arbitration waits one cycle after a burst or a commit, so that the
