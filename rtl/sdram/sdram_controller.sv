@@ -149,6 +149,7 @@ module sdram_controller #(
   // Write side of the ring
   logic [8:0]  write_slot;
   logic [16:0] write_offset;
+  logic        write_at_start;
   logic        write_two_slots;
   logic        write_complete;
   logic        write_ready;
@@ -165,6 +166,7 @@ module sdram_controller #(
   logic        read_two_slots;
   logic        read_length_valid;
   logic [9:0]  readable;
+  logic        read_end_taken;
   logic        read_ready;
   logic [16:0] read_remaining;
   logic        read_last_burst;
@@ -237,7 +239,7 @@ module sdram_controller #(
     end else begin
       write_ready <= rec_up && record_valid && (record_next_valid || head_last)
                      && (record_words_available >= 10'(BURST_WORDS) || end_in_fifo)
-                     && (write_offset != 0 || head_first);
+                     && (!write_at_start || head_first);
       read_ready  <= stream_up && read_length_valid && readable != 0
                      && stream_used <= 10'(512 - 2 * BURST_WORDS);
       read_remaining  <= read_length - read_offset;
@@ -274,7 +276,7 @@ module sdram_controller #(
   assign pop_word = state == S_BURST && burst_write && !write_stop
                     && (burst_started || (beat == 0 && write_block == 0));
   assign record_pop = pop_word || (state == S_DISCARD && record_valid)
-                      || (state == S_IDLE && rec_up && record_valid && write_offset == 0
+                      || (state == S_IDLE && rec_up && record_valid && write_at_start
                           && !head_first);
   assign issue_write = pop_word && beat == 0;
 
@@ -577,12 +579,14 @@ module sdram_controller #(
     if (!rst_n) begin
       write_slot      <= '0;
       write_offset    <= '0;
+      write_at_start  <= 1'b1;
       write_two_slots <= 1'b0;
       write_complete  <= 1'b0;
       ends_seen       <= '0;
       ends_taken      <= '0;
     end else if (!rec_up) begin
       write_offset    <= '0;
+      write_at_start  <= 1'b1;
       write_complete  <= 1'b0;
       ends_seen       <= '0;
       ends_taken      <= '0;
@@ -593,10 +597,12 @@ module sdram_controller #(
         ends_taken <= ends_taken + 1'b1;
 
       if (pop_word || (state == S_DISCARD && record_valid)) begin
-        if (write_offset == 0)
+        if (write_at_start)
           write_two_slots <= record_word[35:34] == 2'd2;
-        if (write_offset < write_limit || write_offset == 0)
-          write_offset <= write_offset + 1'b1;
+        if (write_offset < write_limit || write_at_start) begin
+          write_offset   <= write_offset + 1'b1;
+          write_at_start <= 1'b0;
+        end
         if (head_last)
           write_complete <= 1'b1;
       end
@@ -604,6 +610,7 @@ module sdram_controller #(
       if (commit) begin
         write_slot     <= write_slot + 9'(commit_slots);
         write_offset   <= '0;
+        write_at_start <= 1'b1;
         write_complete <= 1'b0;
       end
     end
@@ -631,7 +638,8 @@ module sdram_controller #(
 
   assign lookup_busy = lookup_free_ram || lookup_read_ram || lookup_free_done || lookup_read_done;
   assign lookup_free = free_pending != 0 && !lookup_busy;
-  assign lookup_read = !lookup_free && !read_length_valid && readable != 0 && !lookup_busy && stream_up;
+  assign lookup_read = !lookup_free && !read_length_valid && readable != 0 && !lookup_busy && stream_up
+                       && !read_end_taken;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -665,7 +673,9 @@ module sdram_controller #(
   logic [9:0] readable_next;
 
   // The last burst of a record moves the read position to the next record as
-  // it starts, since the burst carries its own address and length
+  // it starts, since the burst carries its own address and length. The
+  // readable count follows one cycle later to keep the arbitration out of its
+  // adder, and the next lookup waits for it.
   assign read_record_end = start_read && read_last_burst;
   assign free_now   = lookup_free_done && stored_records != 0;
   assign free_slots = table_word[17] ? 2'd2 : 2'd1;
@@ -674,7 +684,7 @@ module sdram_controller #(
     stored_records_next = stored_records + 10'(commit) - 10'(free_now);
     stored_slots_next   = stored_slots + (commit ? 10'(commit_slots) : 10'd0)
                         - (free_now ? 10'(free_slots) : 10'd0);
-    readable_next       = readable + 10'(commit) - 10'(read_record_end);
+    readable_next       = readable + 10'(commit) - 10'(read_end_taken);
   end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -682,6 +692,7 @@ module sdram_controller #(
       stored_records    <= '0;
       stored_slots      <= '0;
       readable          <= '0;
+      read_end_taken    <= 1'b0;
       free_slot         <= '0;
       free_pending      <= '0;
       read_slot         <= '0;
@@ -712,7 +723,8 @@ module sdram_controller #(
         read_length_valid <= 1'b0;
       end
 
-      readable <= readable_next;
+      read_end_taken <= read_record_end;
+      readable       <= readable_next;
 
       // A host-domain reset sends every unfreed record again, oldest first
       if (!stream_up) begin
