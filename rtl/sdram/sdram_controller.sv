@@ -152,6 +152,7 @@ module sdram_controller #(
   logic        write_at_start;
   logic        write_two_slots;
   logic        write_complete;
+  logic        commit_due;
   logic        write_ready;
   logic [7:0]  ends_seen;
   logic [7:0]  ends_taken;
@@ -262,6 +263,8 @@ module sdram_controller #(
   logic        stop_now;
   logic        issue_write;
   logic        pop_word;
+  logic        burst_end;
+  logic        discard_end;
   logic        precharge_all_ok;
   logic [23:0] write_address;
   logic [23:0] read_address;
@@ -280,9 +283,17 @@ module sdram_controller #(
                           && !head_first);
   assign issue_write = pop_word && beat == 0;
 
+  assign burst_end   = state == S_BURST && (burst_started || command_next != CMD_NOP) && beat == 3'd7
+                       && (burst_commands == 0 || (burst_write && (write_stop || stop_now || !rec_up))
+                           || (!burst_write && !stream_up));
+  assign discard_end = state == S_DISCARD && (!rec_up || (record_valid && head_last));
+
+  assign stop_now    = pop_word && (head_last || write_offset + 1'b1 >= write_limit);
+
 `ifndef SYNTHESIS
   // Write bursts pop without looking at the valid flag, because readiness
-  // counted the words beforehand. Checked only after a reset has been seen,
+  // counted the words beforehand, and commit_due stands in for a completed
+  // record in S_IDLE. Both are checked only after a reset has been seen,
   // because registers start at random values in two-state simulation.
   bit checking;
 
@@ -296,8 +307,11 @@ module sdram_controller #(
   always @(posedge clk)
     if (checking && pop_word && rec_half_up && rec_up && !record_valid)
       $error("sdram_controller: write burst beat without a record word");
+
+  always @(posedge clk)
+    if (checking && rec_up && commit_due != (write_complete && state == S_IDLE))
+      $error("sdram_controller: registered commit differs from the completed record in S_IDLE");
 `endif
-  assign stop_now    = pop_word && (head_last || write_offset + 1'b1 >= write_limit);
 
   // Arbitration waits one cycle after a burst or a commit, so that the
   // registered readiness reflects the words already taken
@@ -415,7 +429,7 @@ module sdram_controller #(
 
         // Words past the reserved slots are dropped up to the record's end
         S_DISCARD:
-          if (!rec_up || (record_valid && head_last)) state <= S_IDLE;
+          if (discard_end) state <= S_IDLE;
 
         // Refresh with every bank closed
         S_REFRESH_PRECHARGE:
@@ -467,8 +481,7 @@ module sdram_controller #(
             end
             if (stop_now || (burst_write && !rec_up))
               write_stop <= 1'b1;
-            if (beat == 3'd7 && (burst_commands == 0 || (burst_write && (write_stop || stop_now || !rec_up))
-                                 || (!burst_write && !stream_up))) begin
+            if (burst_end) begin
               last_burst_write <= burst_write;
               state            <= S_IDLE;
             end
@@ -572,7 +585,7 @@ module sdram_controller #(
 
   // A record commits after the burst that wrote its last word, or after the
   // words past its slots have been dropped
-  assign commit = rec_up && write_complete && state == S_IDLE;
+  assign commit = rec_up && commit_due;
   assign commit_slots = write_two_slots ? 2'd2 : 2'd1;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -582,12 +595,14 @@ module sdram_controller #(
       write_at_start  <= 1'b1;
       write_two_slots <= 1'b0;
       write_complete  <= 1'b0;
+      commit_due      <= 1'b0;
       ends_seen       <= '0;
       ends_taken      <= '0;
     end else if (!rec_up) begin
       write_offset    <= '0;
       write_at_start  <= 1'b1;
       write_complete  <= 1'b0;
+      commit_due      <= 1'b0;
       ends_seen       <= '0;
       ends_taken      <= '0;
     end else begin
@@ -606,6 +621,11 @@ module sdram_controller #(
         if (head_last)
           write_complete <= 1'b1;
       end
+
+      // Registered form of write_complete in S_IDLE, which a record reaches
+      // only from the burst or discard that took its last word
+      commit_due <= (burst_end || discard_end)
+                    && (write_complete || ((pop_word || state == S_DISCARD && record_valid) && head_last));
 
       if (commit) begin
         write_slot     <= write_slot + 9'(commit_slots);
