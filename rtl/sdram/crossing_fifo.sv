@@ -44,7 +44,8 @@ module crossing_fifo #(
 
   logic [PW-1:0] rd_ptr;
   logic [PW-1:0] rd_gray;
-  logic [PW-1:0] rd_count;
+  logic [PW-1:0] taken_count;
+  logic [PW-1:0] ram_words;
   logic [PW-1:0] wr_gray_at_rd;
   logic [PW-1:0] wr_ptr_at_rd;
   logic          ram_empty;
@@ -214,12 +215,18 @@ module crossing_fifo #(
   assign next_valid = out_count >= 2'd2;
 
   // Words available, both queues and the read in flight included
+  // The RAM-side count is registered against this cycle's take, so the
+  // reader's pop stays out of it. It lags the write pointer by one cycle and
+  // can only understate.
   always_ff @(posedge rd_clk or negedge rd_rst_n)
-    if (!rd_rst_n)
-      rd_count <= '0;
-    else if (leave)
-      rd_count <= rd_count + 1'b1;
+    if (!rd_rst_n) begin
+      taken_count <= '0;
+      ram_words   <= '0;
+    end else begin
+      taken_count <= taken_count + PW'(arrive);
+      ram_words   <= wr_ptr_at_rd - taken_count - PW'(arrive);
+    end
 
-  assign rd_available = 10'(wr_ptr_at_rd - rd_count);
+  assign rd_available = 10'(ram_words + PW'(out_count));
 
 endmodule
