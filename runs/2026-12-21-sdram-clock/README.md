@@ -13,7 +13,7 @@ of the record pop) decided the pop of the record crossing combinationally. The p
 through the FIFO's look-ahead queue (`pop_head`), the empty test against the Gray write
 pointer and the read issue into the block RAM's clock enable. The controller is placed
 next to the SDRAM pins in the top bank (x 96 to 109) and the FIFO RAM at x 46 to 65, so
-the path carried two or three routes of 1.0 to 1.7 ns besides its 12 to 14 LUTs.
+the path carried two routes of 1.0 to 1.7 ns besides its nine or ten LUTs.
 
 ```
 seed 2  9.68 ns  write_offset -> write_two_slots CE logic -> (107,19)->(77,15) 1.70 ns -> pop_head -> issue -> u_ram CEB
@@ -59,10 +59,12 @@ the simulation with `$error`. Each was seen to fail once on a deliberately broke
 of the tree (a take threshold of two words, and a `commit_due` without its
 `write_complete` term), both with `scripts/run_case.sh trace_external`.
 
-The pins see the same commands, bursts, data and order. The record words reach the
-controller two SDRAM cycles later, and a record's next lookup starts one cycle later.
-No rule of the specification's SDRAM ring or record-path reset changes, because the
-output queue is part of the read half of its crossing and is reset with it.
+The SDRAM and bridge pins see the same bursts, data and order as before, and only the
+cycles at which they occur can move. The record words reach the controller, and the
+stream words the bridge, one or two cycles later. The available count and the
+slot-table lookup of the next record to read each follow one cycle later. No rule of
+the specification's SDRAM ring or record-path reset changes, because the output queue
+belongs to the read half of its crossing and is reset with it.
 
 ## Results
 
