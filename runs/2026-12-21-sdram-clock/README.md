@@ -90,16 +90,33 @@ that did not finish routing.
 
 | Clock | Target | 0fbdb87 s1 | 0fbdb87 s2 | 0fbdb87 s3 | 0fbdb87 s4 | 0ce12c0 s2 | 0ce12c0 s3 | aa41f0a s2 | aa41f0a s3 |
 |---|---|---|---|---|---|---|---|---|---|
-| sdram | 100 | (74.0) | 103.3 | 98.0 | (86.0) | 120.5 | 118.9 | TBD | TBD |
-| host | 100 | (130.3) | 120.0 | 119.8 | (136.9) | 133.1 | 133.2 | TBD | TBD |
-| core | 50 | (54.8) | 70.2 | 71.7 | (57.9) | 75.2 | 70.9 | TBD | TBD |
-| group 0 | 150 | (102.2) | 161.0 | 170.7 | (124.2) | 164.6 | 155.9 | TBD | TBD |
-| group 1 | 150 | (109.1) | 169.8 | 170.4 | (139.2) | 172.8 | 175.9 | TBD | TBD |
-| group 2 | 150 | (116.1) | 170.0 | 165.4 | (115.3) | 168.5 | 171.6 | TBD | TBD |
-| group 3 | 150 | (112.1) | 161.7 | 157.4 | (125.1) | 134.6 | 169.9 | TBD | TBD |
-| ref | 25 | (87.2) | 142.0 | 145.4 | (105.5) | 154.5 | 154.5 | TBD | TBD |
+| sdram | 100 | (74.0) | 103.3 | 98.0 | (86.0) | 120.5 | 118.9 | 125.9 | 118.4 |
+| host | 100 | (130.3) | 120.0 | 119.8 | (136.9) | 133.1 | 133.2 | 116.2 | 122.0 |
+| core | 50 | (54.8) | 70.2 | 71.7 | (57.9) | 75.2 | 70.9 | 66.9 | 73.9 |
+| group 0 | 150 | (102.2) | 161.0 | 170.7 | (124.2) | 164.6 | 155.9 | 166.9 | 163.3 |
+| group 1 | 150 | (109.1) | 169.8 | 170.4 | (139.2) | 172.8 | 175.9 | 169.4 | 171.9 |
+| group 2 | 150 | (116.1) | 170.0 | 165.4 | (115.3) | 168.5 | 171.6 | 167.9 | 159.6 |
+| group 3 | 150 | (112.1) | 161.7 | 157.4 | (125.1) | 134.6 | 169.9 | 167.0 | 159.0 |
+| ref | 25 | (87.2) | 142.0 | 145.4 | (105.5) | 154.5 | 154.5 | 137.3 | 133.2 |
 
-TBD-PATHS
+At aa41f0a both seeds meet every clock and pack a bitstream. Seed 2 of 0ce12c0 missed
+group clock 3 (134.6 MHz) in the lane path, which this work does not touch. The SDRAM
+clock has 18 to 26 % of margin. Its worst path on both seeds now stays inside the
+controller next to the pins, from the burst state through `command_next` into the
+read-beat token of the capture delay line (eight or nine LUTs, x 92 to 101). The host clock is
+limited by the bridge's descriptor push (8.20 and 8.61 ns), and no path of either
+crossing FIFO is on a worst path.
+
+```
+0ce12c0 seed 3  8.41 ns  pop_word -> record_pop (95,12)->(61,12) 1.83 ns -> leave -> rd_count CE
+aa41f0a seed 2  7.94 ns  burst state -> command_next -> read beat token, (97,11) to (101,14)
+aa41f0a seed 3  8.45 ns  burst state -> command_next -> capture_pipe[0], (92,15) to (99,15)
+pnr: Max frequency for clock '$glbnet$sdram_clk_int': 125.93 MHz (PASS at 100.00 MHz)
+pnr: Max frequency for clock '$glbnet$sdram_clk_int': 118.37 MHz (PASS at 100.00 MHz)
+```
+
+The intermediate commit 0ce12c0 still had the pop crossing the die to the FIFO's
+available-word counter (seed 3, above), which commit aa41f0a removes.
 
 ## Regression
 
@@ -116,5 +133,9 @@ and `tb_trace_reset_sdram` with four "chunk 50ff without a first chunk" bridge f
 ## Not checked
 
 `make tb-all` was not run at commit 98ffa73, and `make tb-seeds` was not run. `make
-pnr-seeds` was not run, so seeds 1 and 4 are unknown after the change. Hold timing and
+pnr-seeds` was not run, so seeds 1 and 4 are unknown after the change.
+`scripts/check_crossings.py` on the reports of seeds 2 and 3 fails 5 of 27 pairs, every
+pair to or from the SDRAM clock, because its crossing list has no SDRAM-clock pairs. It
+fails in the same way on the report of seed 2 before the change, so the routed delays of
+these crossings are not checked. Hold timing and
 the SDRAM I/O timing are not reported by nextpnr-ecp5 0.11.
