@@ -18,9 +18,7 @@ own models and tests added the findings marked P. The change of the deletion rul
 lateness rule, the join hold and the join window) was reviewed by working concrete cases
 through the new rules, which added the findings T1 to T3. The following table gives each
 finding with its failing case, its severity, the fix, and the test or run that covers
-it. The result column names the run that produced it. "Not built" means that the unit is
-not in the design yet, so its rule is in the specification and its test is in the test
-plan.
+it. The result column names the run that produced it.
 
 .. list-table::
    :header-rows: 1

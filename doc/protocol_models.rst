@@ -262,7 +262,7 @@ Left out
 
 * Two faults in one run, for example a core reset while a group restarts after a
   clock loss. Such a run passed 80 million states without finishing in five minutes.
-* The SDRAM domain and the record crossing, which are not built.
+* The SDRAM domain and the record crossing, which the record ring model covers.
 * Timing. The 64-cycle pulses, the restart delays and the detection times are not
   modelled, only their order.
 * Data beyond one word per reset, and more than one lane per group.
