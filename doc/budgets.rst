@@ -37,7 +37,10 @@ SDRAM
 -----
 
 The SDRAM is a 64 MB, 32-bit SDR part at 100 MHz (10 ns) with CAS latency 3. Commands,
-addresses, masks and write data leave I/O registers on the rising edge of sdram_clk.
+addresses and write data leave I/O registers on the rising edge of sdram_clk. The DQM
+lines and the data output enable leave fabric flops, so their output delay is longer
+and not covered by this table. A late DQM can only let a masked write land in the
+unused rest of a slot, and reads are never masked.
 The SDRAM clock leaves through an output DDR cell in the same bank, inverted, so its
 rising edge at the pin follows the internal falling edge and lies half a period after
 the data launch. The following table gives the write direction.
