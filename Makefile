@@ -41,4 +41,4 @@ relock-histogram:
 	$(PYTHON) -m manresa_model.relock_histogram
 
 # Every result from a clean checkout: the CI checks, four seeds, both models
-release: test pnr-seeds model relock-histogram
+release: test pnr-seeds model relock-histogram rates
