@@ -169,9 +169,11 @@ class Checker:
                 if entry.kind == "rd":
                     good = command[0] in ("rd", "hammer_rd")
                 elif entry.kind in ("lost", "timeout"):
-                    good = command[0] in ("rd", "hammer_rd", "wr", "wrfix")
+                    good = command[0] in ("rd", "hammer_rd", "wr", "wrfix", "raw_packet")
                 elif entry.kind == "wr":
                     good = command[0] in ("wr", "wrfix")
+                elif entry.kind == "raw":
+                    good = command[0] == "raw_packet"
                 elif entry.kind == "fault":
                     good = True
                 else:
@@ -244,9 +246,10 @@ class Checker:
         excess = [command for command, count in lost.items() if count > allowed.get(command, 0)]
         self.results.record(not excess, "requests lost only in a host-domain reset",
                             "commands %s" % excess if excess else "%d lost" % sum(lost.values()))
-        logged = {entry.index - self.base for entry in self.host if entry.kind in ("rd", "wr")}
+        logged = {entry.index - self.base for entry in self.host
+                  if entry.kind in ("rd", "wr", "raw")}
         missing = [index for index, line in enumerate(self.host_lines)
-                   if line.split()[0] in ("rd", "wr", "wrfix", "hammer_rd")
+                   if line.split()[0] in ("rd", "wr", "wrfix", "hammer_rd", "raw_packet")
                    and index not in logged]
         self.results.record(not missing, "every host command completed",
                             "%d missing, first %s" % (len(missing), missing[:1]) if missing else

@@ -83,6 +83,22 @@ class HostProgram:
         self.time_ns = max(self.time_ns, float(until_ns)) + COST_READ_NS
         return index
 
+    def raw(self, words, answer_address=None):
+        """Bridge words with their byte enables, sent as listed. With an answer address
+        the words make one packet, answered with its first word and that address."""
+        pairs = []
+        for word, enable in words:
+            if not 0 <= word <= 0xFFFF or not 0 <= enable <= 3:
+                raise ValueError("raw word %x with byte enable %d" % (word, enable))
+            pairs.append("%04x %x" % (word, enable))
+        cost = COST_WRITE_NS * len(words) / 4
+        if answer_address is None:
+            return self._add("raw " + " ".join(pairs), cost)
+        if len(words) < 2 or words[0][1] != 3 or words[1] != (answer_address, 3):
+            raise ValueError("an answered raw packet starts with its header and address, "
+                             "both with full byte enables")
+        return self._add("raw_packet %04x %s" % (answer_address, " ".join(pairs)), cost)
+
     def end(self):
         return self._add("end")
 

@@ -9,6 +9,7 @@ from .constants import NUM_LANES, STATE_NAMES
 HEX_DIGITS = re.compile(r"^[0-9a-fA-F]+$")
 READ_KINDS = ("rd", "hammer_rd")
 WRITE_KINDS = ("wr", "wrfix")
+RAW_KINDS = ("raw_packet",)
 OTHER_KINDS = ("mark", "at", "wait", "end")
 OUTCOME_KINDS = ("timeout", "lost")
 FAULT_KINDS = ("unexpected", "unexpected_word", "bus_error", "record_error")
@@ -78,6 +79,11 @@ def parse_host_log(path):
             if not rest:
                 raise LogError("%s: a write needs an address" % where)
             entries.append(HostEntry(time, index, "wr", _hex(rest[0], where)))
+        elif kind in RAW_KINDS:
+            if not rest:
+                raise LogError("%s: a raw packet answer needs an address" % where)
+            entries.append(HostEntry(time, index, "raw", _hex(rest[0], where),
+                                     [_hex(token, where) for token in rest[1:]]))
         elif kind in OUTCOME_KINDS:
             address = _hex(rest[0], where) if rest else None
             entries.append(HostEntry(time, index, kind, address))

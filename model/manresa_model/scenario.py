@@ -462,6 +462,9 @@ def _compile_host(case):
                 program.expect(command, step.get("what", "read %04x" % address),
                                int(str(step["expect"]), 16),
                                mask=int(str(step.get("mask", "ffffffff")), 16))
+        elif op == "raw_words":
+            words = [(int(str(item["word"]), 16), int(item.get("be", 3))) for item in step["words"]]
+            program.raw(words, int(str(step["answer_addr"]), 16) if "answer_addr" in step else None)
         elif op == "wait":
             program.wait(step["us"] * 1000)
         elif op == "soft_reset":

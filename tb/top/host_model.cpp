@@ -96,6 +96,11 @@ std::vector<HostCommand> loadHostCommands(const std::string& path) {
             ok = (count == 1 || count == 2) && (count == 1 || (command.args[1] >= 1 && command.args[1] <= 4096));
         else if (command.op == "hammer_rd")
             ok = count == 2;
+        else if (command.op == "raw")
+            ok = count >= 2 && count % 2 == 0;
+        else if (command.op == "raw_packet")
+            ok = count >= 5 && count % 2 == 1 && command.args[1] <= 0xFFFF && command.args[2] == 3 &&
+                 command.args[3] == command.args[0] && command.args[4] == 3;
         else if (command.op == "end")
             ok = count == 0;
         else
@@ -107,6 +112,11 @@ std::vector<HostCommand> loadHostCommands(const std::string& path) {
         if ((command.op == "wr" || command.op == "wrfix" || command.op == "rd" || command.op == "hammer_rd") &&
             command.args[0] > 0xFFFF)
             throw std::runtime_error("host.txt line " + std::to_string(line) + ": address past 16 bits");
+        if (command.op == "raw" || command.op == "raw_packet")
+            for (size_t i = command.args.size() % 2; i < command.args.size(); i += 2)
+                if (command.args[i] > 0xFFFF || command.args[i + 1] > 3)
+                    throw std::runtime_error("host.txt line " + std::to_string(line) +
+                                             ": raw word past 16 bits or byte enable past 3");
         commands.push_back(command);
     }
     return commands;
@@ -152,10 +162,11 @@ void HostModel::risingEdge(uint64_t nowFs, const DevicePins& device) {
 
     // host to device
     if (!device.oe_n && !device.rd_n && !m_rxfDriven) {
+        bool counted = m_toDevice.front().request;
         m_toDevice.pop_front();
         ++m_wordsToDevice;
         for (Request& request : m_requests) {
-            if (request.wordsTaken == request.words) continue;
+            if (!counted || request.wordsTaken == request.words) continue;
             if (++request.wordsTaken == request.words) {
                 request.takenFs = nowFs;
                 traceLine(nowFs, "TAKEN " + std::to_string(request.command) + " " + request.kind + " " +
@@ -200,6 +211,10 @@ void HostModel::fallingEdge(uint64_t nowFs, const DevicePins& device, BridgePins
                 continue;
             }
         }
+        if (m_phase == Phase::Raw && m_toDevice.empty()) {
+            m_phase = Phase::Start;
+            continue;
+        }
         if (m_phase == Phase::Hammer) {
             checkTimeout(nowFs);
             // One request always waits at the bridge, so that one is taken as soon as the device can.
@@ -230,8 +245,8 @@ void HostModel::fallingEdge(uint64_t nowFs, const DevicePins& device, BridgePins
 
     // The bridge drives the bus whenever usb_oe_n is low, pull-ups hold it otherwise.
     if (!device.oe_n) {
-        pins.data = m_rxfDriven ? FLOATING_WORD : m_toDevice.front();
-        pins.be = 3;
+        pins.data = m_rxfDriven ? FLOATING_WORD : m_toDevice.front().data;
+        pins.be = m_rxfDriven ? 3 : m_toDevice.front().be;
     } else {
         pins.data = static_cast<uint16_t>((device.data_out & device.data_en) | ~device.data_en);
         pins.be = static_cast<uint8_t>(((device.be_out & device.be_en) | ~device.be_en) & 3);
@@ -286,6 +301,12 @@ void HostModel::startCommand(uint64_t nowFs) {
         m_hammerAddress = static_cast<uint16_t>(command.args[0]);
         m_hammerUntilFs = command.args[1] * FS_PER_NS;
         m_phase = Phase::Hammer;
+    } else if (command.op == "raw") {
+        issueRaw(command, false);
+        m_phase = Phase::Raw;
+    } else if (command.op == "raw_packet") {
+        issueRaw(command, true);
+        m_phase = Phase::Single;
     } else if (command.op == "mark") {
         logLine(nowFs, m_current, "mark " + command.label);
         m_phase = Phase::Start;
@@ -307,12 +328,30 @@ void HostModel::issue(const std::string& kind, unsigned op, uint16_t address, co
     request.written = data;
     request.words = 2 + 2 * static_cast<unsigned>(data.size());
 
-    m_toDevice.push_back(request.header);
-    m_toDevice.push_back(address);
+    m_toDevice.push_back({request.header, 3, true});
+    m_toDevice.push_back({address, 3, true});
     for (uint32_t word : data) {
-        m_toDevice.push_back(static_cast<uint16_t>(word & 0xFFFF));
-        m_toDevice.push_back(static_cast<uint16_t>(word >> 16));
+        m_toDevice.push_back({static_cast<uint16_t>(word & 0xFFFF), 3, true});
+        m_toDevice.push_back({static_cast<uint16_t>(word >> 16), 3, true});
     }
+    m_requests.push_back(request);
+}
+
+// Raw words reach the pins exactly as listed, partial byte enables included. An answered
+// packet is matched by its first word and the address given, like any other request.
+void HostModel::issueRaw(const HostCommand& command, bool answered) {
+    size_t first = answered ? 1 : 0;
+    for (size_t i = first; i < command.args.size(); i += 2)
+        m_toDevice.push_back({static_cast<uint16_t>(command.args[i]), static_cast<uint8_t>(command.args[i + 1]),
+                              answered});
+    if (!answered) return;
+
+    Request request;
+    request.command = m_current;
+    request.kind = command.op;
+    request.header = static_cast<uint16_t>(command.args[1]);
+    request.address = static_cast<uint16_t>(command.args[0]);
+    request.words = static_cast<unsigned>((command.args.size() - 1) / 2);
     m_requests.push_back(request);
 }
 

@@ -26,6 +26,13 @@ struct DevicePins {
     uint8_t be_out, be_en;
 };
 
+// A word waiting at the bridge. Raw words belong to no request.
+struct BridgeWord {
+    uint16_t data;
+    uint8_t be;
+    bool request;
+};
+
 struct BridgePins {
     bool rxf_n = true;
     bool txe_n = true;
@@ -84,7 +91,7 @@ class HostModel {
     uint64_t recordErrors() const { return m_recordErrors; }
 
   private:
-    enum class Phase { Start, Waiting, Single, Hammer, Done };
+    enum class Phase { Start, Waiting, Single, Hammer, Raw, Done };
 
     struct Request {
         int command = -1;
@@ -100,6 +107,7 @@ class HostModel {
     void startCommand(uint64_t nowFs);
     void issue(const std::string& kind, unsigned op, uint16_t address, const std::vector<uint32_t>& data,
                unsigned readCount);
+    void issueRaw(const HostCommand& command, bool answered);
     void checkTimeout(uint64_t nowFs);
     void receiveWord(uint64_t nowFs, uint16_t word);
     void packetDone(uint64_t nowFs);
@@ -127,7 +135,7 @@ class HostModel {
 
     std::deque<Request> m_requests;  // issue order, oldest first
     uint64_t m_frontSinceFs = 0;
-    std::deque<uint16_t> m_toDevice;
+    std::deque<BridgeWord> m_toDevice;
     std::vector<uint16_t> m_packet;
     size_t m_packetLength = 0;
 
