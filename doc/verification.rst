@@ -72,6 +72,9 @@ Scenario                    Content
 smoke                       four lanes, one per group, clean traffic
 register_map                identity and trace registers at reset, unmapped, read-only and
                             narrow registers, and the error flags they set
+bridge_framing              unknown headers and words with a partial byte enable dropped
+                            word by word, also inside a write's data, each setting
+                            ERROR_FLAGS bit 3, which its RW1C write clears alone
 full16                      all lanes, SKP lengths changed independently on every lane,
                             64 symbols of skew, ±100 ppm drift, random errors at 1e-5
 clock_loss                  group 2 clock lost mid-block for 20 µs, relock measured
@@ -226,6 +229,10 @@ induction proof of the faulty module against the original at its ports, and a pr
 that fails counts as a failed row.
 Fault M1, which keeps a stopped lane in the mask until its head has also held no data
 for 32 cycles, is caught only by the leave time of the ``gap_leave`` scenarios.
+Fault M8, which sets the bridge framing flag only when a bad header and a partial word
+arrive in the same cycle, fails seven ERROR_FLAGS checks of ``bridge_framing`` when
+planted by hand. Its row runs the record scenarios, which do not include that scenario,
+so ``make mutants`` does not yet count it as caught.
 
 Not yet run
 -----------
