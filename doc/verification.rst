@@ -139,7 +139,7 @@ Every record scenario compares each record with the model word for word, and che
 handshake pins against the state table (ERROR, OUT-OF-SYNC, BUSY, WARNING-OVERFLOW,
 READY) outside 200 ns after each change of its inputs.
 
-Every scenario passes at commit b151ee5 (``make tb-all``, 45 of 45). The scenarios
+Every scenario passes at commit da5b4b0 (``make tb-all``, 46 of 46). The scenarios
 below failed on earlier designs and were kept unchanged until the fault was fixed.
 
 =========================== ================================================= ==========
