@@ -72,6 +72,9 @@ Scenario                    Content
 smoke                       four lanes, one per group, clean traffic
 register_map                identity and trace registers at reset, unmapped, read-only and
                             narrow registers, and the error flags they set
+bridge_framing              unknown headers and words with a partial byte enable dropped
+                            word by word, also inside a write's data, each setting
+                            ERROR_FLAGS bit 3, which its RW1C write clears alone
 full16                      all lanes, SKP lengths changed independently on every lane,
                             64 symbols of skew, ±100 ppm drift, random errors at 1e-5
 clock_loss                  group 2 clock lost mid-block for 20 µs, relock measured
@@ -152,7 +155,7 @@ scenarios give 64 and reach exactly 64 symbols. Scenarios that spread the skew o
 64 symbols and also change SKP lengths per lane or drift their groups reach more
 (``full16`` 80.1 symbols), so they test beyond the requirement.
 
-Every scenario passes at commit b151ee5 (``make tb-all``, 45 of 45). The scenarios
+Every scenario passed at commit b151ee5 (``make tb-all``, 45 of 45). The scenarios
 below failed on earlier designs and were kept unchanged until the fault was fixed.
 
 =========================== ================================================= ==========
@@ -261,6 +264,12 @@ induction proof of the faulty module against the original at its ports, and a pr
 that fails counts as a failed row.
 Fault M1, which keeps a stopped lane in the mask until its head has also held no data
 for 32 cycles, is caught only by the leave time of the ``gap_leave`` scenarios.
+Fault M8, which sets the bridge framing flag only when a bad header and a partial word
+arrive in the same cycle, was drawn from the record-path pool with the record scenarios
+as its check and survived them at commit 98978cf, because no scenario sent a malformed
+packet. ``bridge_framing`` was written for that gap and fails seven ERROR_FLAGS checks
+with the fault planted. The bridge adapter's framing logic lies outside the record
+path, so the row now runs every scenario.
 
 Not yet run
 -----------
