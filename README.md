@@ -2,8 +2,10 @@
 
 The capture subsystem of a PCIe tester pin ASIC: sixteen 128b/130b lanes over 36 LVDS
 pairs in four clock groups are block-locked, stripped of SKP ordered sets, deskewed and
-compared against per-lane expected streams. The RTL is written for tape-out and is
-closed as a prototype on an LFE5U-85F-8BG554. Every SRAM, synchronizer, divider and PLL
+compared against per-lane expected streams, and triggered windows of the aligned lanes
+are captured into records in a 64 MB SDRAM that the host reads through a USB FIFO
+bridge. The RTL is written for tape-out and is closed as a prototype on an
+LFE5U-85F-8BG554. Every SRAM, synchronizer, divider and PLL
 sits behind a wrapper cell with a behavioral and an ECP5 implementation.
 
 ## Documents
@@ -13,7 +15,7 @@ sits behind a wrapper cell with a behavioral and an ECP5 implementation.
 | doc/specification.rst | functional specification, sizes, budgets, crossings, verification plan |
 | doc/interface.rst | ports, host packets, register map, outcomes where requests meet, pin table |
 | doc/design_review.rst | review findings with their fixes, tests and results |
-| doc/protocol_models.rst | the Rumur models of the deletion pipeline and the lane join protocol |
+| doc/protocol_models.rst | the Rumur models of the deletion pipeline, the lane join protocol and the record ring |
 | runs/ | records of the full-size implementation runs |
 
 ## Build and test
@@ -24,17 +26,19 @@ The test command, which CI runs through `.ci/run`, is
 
 It lints the RTL, runs the reference model's unit tests, plays the SDRAM model's good
 and bad command sequences (`tests/cases/sdram_*.txt`), runs every pin-level scenario
-in `tests/cases/tb_*.json` under Verilator against the reference model (once, then at
-20 other seeds), checks the pin plan and pin table against the Trellis package
-database, synthesizes the whole design with `synth_ecp5`, checks the memory
-primitives, packs the design for the device, and plants the faults of
-`tests/mutations.tsv`, each of which a check must catch.
+in `tests/cases/tb_*.json` under Verilator against the reference model (once, then the
+lane scenarios at 20 other seeds and the record scenarios at three), compares the
+records of the phase pair, checks the pin plan and pin table against the Trellis
+package database, checks that the place-and-route summary fails on bad logs,
+synthesizes the whole design with `synth_ecp5`, checks the memory primitives, packs
+the design for the device, and plants the faults of `tests/mutations.tsv`, each of
+which a check must catch.
 
 Other targets:
 
 | Target | Action |
 |---|---|
-| `make model` | runs both Rumur protocol models (outside CI) |
+| `make model` | runs the Rumur protocol models (outside CI) |
 | `make tb-case CASE=tb_smoke` | one pin-level scenario |
 | `make synth` | synthesis of the whole design |
 | `make pnr SEED=1` | full place and route on the device |
@@ -42,12 +46,13 @@ Other targets:
 | `make pnr-summary-check` | the seed summary must fail each bad log in `tests/cases` (in `make test`) |
 | `make bitstream` | packs the routed design into a bitstream |
 | `make ooc-UNIT`, `make ooc-all` | out-of-context timing of one unit, or of every unit |
-| `make tb-all`, `make tb-seeds` | every scenario, and every scenario at 20 other seeds |
+| `make tb-all`, `make tb-seeds` | every scenario, and every scenario at other seeds |
+| `make tb-phase-pair` | the records of one traffic at two sets of clock phases must agree |
 | `make sdram-model-test` | the SDRAM model against its good and bad command sequences |
 | `make rates` | the 20 ms record rate scenario, 140 MB/s in and out of the SDRAM (outside CI) |
 | `make mutants` | plants each fault of `tests/mutations.tsv` and runs its check |
 | `make relock-histogram` | block-lock and relock time distribution from the model |
-| `make release` | every result from a clean checkout: `test`, four seeds, both models, the histogram |
+| `make release` | every result from a clean checkout: `test`, four seeds, the models, the histogram, the rates |
 
 Tools: Yosys with `read_slang`, nextpnr-ecp5 and ecppack with the Trellis database,
 Verilator 5, Python 3 with pytest. `.ci/run` installs the Debian packages it needs and
