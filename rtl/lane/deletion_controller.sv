@@ -15,6 +15,8 @@ module deletion_controller
   input  logic [LANES-1:0]     head_valid,
   input  lane_word_t           head_word [LANES],
   input  logic [FILL_BITS-1:0] rd_fill [LANES],
+  input  logic [DELAY_BITS-1:0] delay [LANES],
+  input  logic [LANES-1:0]     aligned,
   input  logic [LANES-1:0]     rd_arrival,
   input  logic [LANES-1:0]     lane_ready,
   input  logic [LANES-1:0]     drop_req,
@@ -32,6 +34,7 @@ module deletion_controller
   localparam int RECENT_CYCLES = 8;
   localparam int TREE_LEVELS   = $clog2(LANES);
   localparam int TREE_LEAVES   = 1 << TREE_LEVELS;
+  localparam int LEVEL_BITS    = FILL_BITS + 1;
 
   logic [LANES-1:0] effective;
   logic [LANES-1:0] head_data;
@@ -49,12 +52,15 @@ module deletion_controller
   logic [LANES-1:0]     recent;
   logic [LANES-1:0]     starved;
   logic [LANES-1:0]     low_fill;
-  logic [FILL_BITS-1:0] fill_sample  [LANES];
-  logic [LANES-1:0]     receiving_sample;
-  logic [FILL_BITS-1:0] fill_delayed [LANES];
-  logic [FILL_BITS-1:0] fullest_node [2*TREE_LEAVES-1];
-  logic [FILL_BITS-1:0] fullest;
-  logic signed [FILL_BITS:0] lag [LANES];
+  logic [DELAY_BITS-1:0] term [LANES];
+  logic [LEVEL_BITS-1:0] level_sample  [LANES];
+  logic [LANES-1:0]      receiving_sample;
+  logic [LEVEL_BITS-1:0] level_delayed [LANES];
+  logic [LEVEL_BITS-1:0] fullest_node  [2*TREE_LEAVES-1];
+  logic [LEVEL_BITS-1:0] fullest;
+  logic [LEVEL_BITS-1:0] join_level;
+  logic signed [LEVEL_BITS:0] lag      [LANES];
+  logic signed [LEVEL_BITS:0] join_lag [LANES];
   logic [LANES-1:0]     late;
   logic [LANES-1:0]     below;
   logic [LANES-1:0]     above;
@@ -79,8 +85,7 @@ module deletion_controller
 
   // SKP heads are deleted in and out of the mask. Lanes outside the mask
   // drain, but a ready lane stops draining when it is more than HOLD_LIMIT
-  // words below the fullest receiving lane, so that it joins level with the
-  // running lanes and not with a lane that has fallen behind.
+  // words below the join level, so that it lands in the alignment window.
   for (genvar l = 0; l < LANES; l++) begin : g_pop
     assign pop[l] = effective[l] ? (head_skp[l] | forward)
                                  : head_valid[l] & ~(lane_ready[l] & below[l]);
@@ -131,11 +136,17 @@ module deletion_controller
   // Lateness
   // ==========================================================================
 
-  // Fills are sampled, reduced to their largest in a registered tree and
+  // Every fill is referred to the alignment reference by adding the lane's
+  // delay, so that a lane's level follows its own skew and not the offset it
+  // took when it joined. A lane outside the mask or not yet aligned counts
+  // with the delay W, which is what it will get if it joins at the level.
+  // The constant W is left in every level and cancels in the comparisons.
+  //
+  // Levels are sampled, reduced to their largest in a registered tree and
   // compared with the same sample, so both tests lag the fills by two cycles.
   for (genvar i = 0; i < TREE_LEAVES; i++) begin : g_leaf
     if (i < LANES) begin : g_lane
-      assign fullest_node[TREE_LEAVES-1+i] = receiving_sample[i] ? fill_sample[i] : '0;
+      assign fullest_node[TREE_LEAVES-1+i] = receiving_sample[i] ? level_sample[i] : '0;
     end else begin : g_pad
       assign fullest_node[TREE_LEAVES-1+i] = '0;
     end
@@ -146,11 +157,14 @@ module deletion_controller
                                                                        : fullest_node[2*i+2];
   end
 
+  // A returning lane cannot hold less than nothing, so the join level is
+  // never below an empty lane's level.
   for (genvar l = 0; l < LANES; l++) begin : g_late
-    assign lag[l]   = $signed({1'b0, fullest}) - $signed({1'b0, fill_delayed[l]});
-    assign late[l]  = effective[l] & (lag[l] > $signed((FILL_BITS+1)'(LATE_LIMIT)));
-    assign below[l] = lag[l] > $signed((FILL_BITS+1)'(HOLD_LIMIT));
-    assign above[l] = lag[l] < -$signed((FILL_BITS+1)'(HOLD_LIMIT));
+    assign lag[l]      = $signed({1'b0, fullest})    - $signed({1'b0, level_delayed[l]});
+    assign join_lag[l] = $signed({1'b0, join_level}) - $signed({1'b0, level_delayed[l]});
+    assign late[l]     = effective[l] & (lag[l] > $signed((LEVEL_BITS+1)'(LATE_LIMIT)));
+    assign below[l]    = join_lag[l] > $signed((LEVEL_BITS+1)'(HOLD_LIMIT));
+    assign above[l]    = join_lag[l] < -$signed((LEVEL_BITS+1)'(HOLD_LIMIT));
   end
 
   // ==========================================================================
@@ -184,11 +198,13 @@ module deletion_controller
       fwd_active  <= '0;
       receiving_sample <= '0;
       fullest          <= '0;
+      join_level       <= LEVEL_BITS'(ALIGN_WINDOW);
       for (int l = 0; l < LANES; l++) begin
-        idle[l]         <= IDLE_BITS'(STARVE_CYCLES);
-        dry[l]          <= '0;
-        fill_sample[l]  <= '0;
-        fill_delayed[l] <= '0;
+        idle[l]          <= IDLE_BITS'(STARVE_CYCLES);
+        dry[l]           <= '0;
+        term[l]          <= DELAY_BITS'(ALIGN_WINDOW);
+        level_sample[l]  <= '0;
+        level_delayed[l] <= '0;
       end
     end else begin
       active      <= active_next;
@@ -199,9 +215,12 @@ module deletion_controller
 
       receiving_sample <= effective & recent;
       fullest          <= fullest_node[0];
+      join_level       <= fullest_node[0] > LEVEL_BITS'(ALIGN_WINDOW) ? fullest_node[0]
+                                                                      : LEVEL_BITS'(ALIGN_WINDOW);
       for (int l = 0; l < LANES; l++) begin
-        fill_sample[l]  <= rd_fill[l];
-        fill_delayed[l] <= fill_sample[l];
+        term[l]          <= active[l] && aligned[l] ? delay[l] : DELAY_BITS'(ALIGN_WINDOW);
+        level_sample[l]  <= LEVEL_BITS'(rd_fill[l]) + LEVEL_BITS'(term[l]);
+        level_delayed[l] <= level_sample[l];
       end
 
       for (int l = 0; l < LANES; l++) begin
