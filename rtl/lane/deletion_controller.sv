@@ -53,6 +53,13 @@ module deletion_controller
   logic [LANES-1:0]     starved;
   logic [LANES-1:0]     low_fill;
   logic [DELAY_BITS-1:0] term [LANES];
+  logic [LANES-1:0]      referred;
+  logic [1:0]            age [LANES];
+  logic [LANES-1:0]      settled;
+  logic [LANES-1:0]      settled_sample;
+  logic [LEVEL_BITS-1:0] lowest_node [2*TREE_LEAVES-1];
+  logic [LEVEL_BITS-1:0] lowest;
+  logic [LANES-1:0]      early;
   logic [LEVEL_BITS-1:0] level_sample  [LANES];
   logic [LANES-1:0]      receiving_sample;
   logic [LEVEL_BITS-1:0] level_delayed [LANES];
@@ -62,6 +69,7 @@ module deletion_controller
   logic signed [LEVEL_BITS:0] lag      [LANES];
   logic signed [LEVEL_BITS:0] join_lag [LANES];
   logic [LANES-1:0]     late;
+  logic signed [LEVEL_BITS:0] lead [LANES];
   logic [LANES-1:0]     below;
   logic [LANES-1:0]     above;
   logic                 join_open;
@@ -146,15 +154,33 @@ module deletion_controller
   // compared with the same sample, so both tests lag the fills by two cycles.
   for (genvar i = 0; i < TREE_LEAVES; i++) begin : g_leaf
     if (i < LANES) begin : g_lane
-      assign fullest_node[TREE_LEAVES-1+i] = receiving_sample[i] ? level_sample[i] : '0;
+      assign fullest_node[TREE_LEAVES-1+i] = receiving_sample[i] & settled_sample[i] ? level_sample[i]
+                                                                                 : '0;
+      assign lowest_node[TREE_LEAVES-1+i]  = receiving_sample[i] ? level_sample[i] : '1;
     end else begin : g_pad
       assign fullest_node[TREE_LEAVES-1+i] = '0;
+      assign lowest_node[TREE_LEAVES-1+i]  = '1;
     end
   end
 
   for (genvar i = 0; i < TREE_LEAVES - 1; i++) begin : g_node
     assign fullest_node[i] = fullest_node[2*i+1] > fullest_node[2*i+2] ? fullest_node[2*i+1]
                                                                        : fullest_node[2*i+2];
+    assign lowest_node[i]  = lowest_node[2*i+1] < lowest_node[2*i+2] ? lowest_node[2*i+1]
+                                                                     : lowest_node[2*i+2];
+  end
+
+  // The alignment knows the offset only modulo L, so a lane whose content is
+  // about L words late can be aligned as an early one, and its level would
+  // then take every other lane out. A lane whose delay has just been set
+  // therefore counts in the highest level only after its level has been
+  // checked against the lowest one, and leaves when it is above that by more
+  // than the lateness limit.
+  for (genvar l = 0; l < LANES; l++) begin : g_settle
+    assign settled[l] = age[l] == 2'd3;
+    assign lead[l]    = $signed({1'b0, level_delayed[l]}) - $signed({1'b0, lowest});
+    assign early[l]   = effective[l] & age[l] == 2'd2
+                      & (lead[l] > $signed((LEVEL_BITS+1)'(LATE_LIMIT)));
   end
 
   // A returning lane cannot hold less than nothing, so the join level is
@@ -183,7 +209,7 @@ module deletion_controller
   assign join_open   = ~|(effective & recent) | |low_fill;
   assign joining     = ~active & lane_ready & head_valid & recent & ~below & ~above
                      & {LANES{join_open}};
-  assign active_next = (effective & ~starved & ~late) | joining;
+  assign active_next = (effective & ~starved & ~late & ~early) | joining;
 
   // ==========================================================================
   // State and outputs
@@ -197,12 +223,16 @@ module deletion_controller
       fwd_valid   <= 1'b0;
       fwd_active  <= '0;
       receiving_sample <= '0;
+      settled_sample   <= '0;
+      referred         <= '0;
       fullest          <= '0;
+      lowest           <= '0;
       join_level       <= LEVEL_BITS'(ALIGN_WINDOW);
       for (int l = 0; l < LANES; l++) begin
         idle[l]          <= IDLE_BITS'(STARVE_CYCLES);
         dry[l]           <= '0;
         term[l]          <= DELAY_BITS'(ALIGN_WINDOW);
+        age[l]           <= 2'd3;
         level_sample[l]  <= '0;
         level_delayed[l] <= '0;
       end
@@ -214,11 +244,18 @@ module deletion_controller
       fwd_active  <= forward ? effective : '0;
 
       receiving_sample <= effective & recent;
+      settled_sample   <= settled;
+      referred         <= active & aligned;
       fullest          <= fullest_node[0];
+      lowest           <= lowest_node[0];
       join_level       <= fullest_node[0] > LEVEL_BITS'(ALIGN_WINDOW) ? fullest_node[0]
                                                                       : LEVEL_BITS'(ALIGN_WINDOW);
       for (int l = 0; l < LANES; l++) begin
         term[l]          <= active[l] && aligned[l] ? delay[l] : DELAY_BITS'(ALIGN_WINDOW);
+        if (active[l] && aligned[l] && !referred[l])
+          age[l] <= '0;
+        else if (!settled[l])
+          age[l] <= age[l] + 1'b1;
         level_sample[l]  <= LEVEL_BITS'(rd_fill[l]) + LEVEL_BITS'(term[l]);
         level_delayed[l] <= level_sample[l];
       end

@@ -356,7 +356,7 @@ module lane_path
           next = LANE_HUNT;
         else if (searching[l])
           next = LANE_SEARCH;
-        else if (aligned[l] && in_sync[l])
+        else if (in_sync[l])
           next = LANE_IN_SYNC;
         else if (aligned[l] && !sync_failed[l])
           next = LANE_FILL;
