@@ -65,9 +65,9 @@ module deletion_controller
   logic [LEVEL_BITS-1:0] level_delayed [LANES];
   logic [LEVEL_BITS-1:0] fullest_node  [2*TREE_LEAVES-1];
   logic [LEVEL_BITS-1:0] fullest;
-  logic [LEVEL_BITS-1:0] join_level;
   logic signed [LEVEL_BITS:0] lag      [LANES];
-  logic signed [LEVEL_BITS:0] join_lag [LANES];
+  logic [LANES-1:0]      under_floor;
+  logic [LANES-1:0]      over_floor;
   logic [LANES-1:0]     late;
   logic signed [LEVEL_BITS:0] lead [LANES];
   logic [LANES-1:0]     below;
@@ -184,13 +184,15 @@ module deletion_controller
   end
 
   // A returning lane cannot hold less than nothing, so the join level is
-  // never below an empty lane's level.
+  // never below an empty lane's level W. The floor is applied to each lane's
+  // own level rather than after the tree, which keeps it off the tree path.
   for (genvar l = 0; l < LANES; l++) begin : g_late
-    assign lag[l]      = $signed({1'b0, fullest})    - $signed({1'b0, level_delayed[l]});
-    assign join_lag[l] = $signed({1'b0, join_level}) - $signed({1'b0, level_delayed[l]});
-    assign late[l]     = effective[l] & (lag[l] > $signed((LEVEL_BITS+1)'(LATE_LIMIT)));
-    assign below[l]    = join_lag[l] > $signed((LEVEL_BITS+1)'(HOLD_LIMIT));
-    assign above[l]    = join_lag[l] < -$signed((LEVEL_BITS+1)'(HOLD_LIMIT));
+    assign lag[l]         = $signed({1'b0, fullest}) - $signed({1'b0, level_delayed[l]});
+    assign under_floor[l] = level_delayed[l] < LEVEL_BITS'(ALIGN_WINDOW - HOLD_LIMIT);
+    assign over_floor[l]  = level_delayed[l] > LEVEL_BITS'(ALIGN_WINDOW + HOLD_LIMIT);
+    assign late[l]        = effective[l] & (lag[l] > $signed((LEVEL_BITS+1)'(LATE_LIMIT)));
+    assign below[l]       = (lag[l] > $signed((LEVEL_BITS+1)'(HOLD_LIMIT))) | under_floor[l];
+    assign above[l]       = (lag[l] < -$signed((LEVEL_BITS+1)'(HOLD_LIMIT))) & over_floor[l];
   end
 
   // ==========================================================================
@@ -227,7 +229,6 @@ module deletion_controller
       referred         <= '0;
       fullest          <= '0;
       lowest           <= '0;
-      join_level       <= LEVEL_BITS'(ALIGN_WINDOW);
       for (int l = 0; l < LANES; l++) begin
         idle[l]          <= IDLE_BITS'(STARVE_CYCLES);
         dry[l]           <= '0;
@@ -248,8 +249,6 @@ module deletion_controller
       referred         <= active & aligned;
       fullest          <= fullest_node[0];
       lowest           <= lowest_node[0];
-      join_level       <= fullest_node[0] > LEVEL_BITS'(ALIGN_WINDOW) ? fullest_node[0]
-                                                                      : LEVEL_BITS'(ALIGN_WINDOW);
       for (int l = 0; l < LANES; l++) begin
         term[l]          <= active[l] && aligned[l] ? delay[l] : DELAY_BITS'(ALIGN_WINDOW);
         if (active[l] && aligned[l] && !referred[l])
