@@ -56,12 +56,13 @@ module deletion_controller
   logic [LANES-1:0]      referred;
   logic [1:0]            age [LANES];
   logic [LANES-1:0]      settled;
-  logic [LANES-1:0]      settled_sample;
   logic [LEVEL_BITS-1:0] lowest_node [2*TREE_LEAVES-1];
   logic [LEVEL_BITS-1:0] lowest;
   logic [LANES-1:0]      early;
+  logic [LEVEL_BITS-1:0] level_next    [LANES];
   logic [LEVEL_BITS-1:0] level_sample  [LANES];
-  logic [LANES-1:0]      receiving_sample;
+  logic [LEVEL_BITS-1:0] high_sample   [LANES];
+  logic [LEVEL_BITS-1:0] low_sample    [LANES];
   logic [LEVEL_BITS-1:0] level_delayed [LANES];
   logic [LEVEL_BITS-1:0] fullest_node  [2*TREE_LEAVES-1];
   logic [LEVEL_BITS-1:0] fullest;
@@ -152,11 +153,12 @@ module deletion_controller
   //
   // Levels are sampled, reduced to their largest in a registered tree and
   // compared with the same sample, so both tests lag the fills by two cycles.
+  // The leaves are registered with the levels, so that the trees start at a
+  // flip-flop.
   for (genvar i = 0; i < TREE_LEAVES; i++) begin : g_leaf
     if (i < LANES) begin : g_lane
-      assign fullest_node[TREE_LEAVES-1+i] = receiving_sample[i] & settled_sample[i] ? level_sample[i]
-                                                                                 : '0;
-      assign lowest_node[TREE_LEAVES-1+i]  = receiving_sample[i] ? level_sample[i] : '1;
+      assign fullest_node[TREE_LEAVES-1+i] = high_sample[i];
+      assign lowest_node[TREE_LEAVES-1+i]  = low_sample[i];
     end else begin : g_pad
       assign fullest_node[TREE_LEAVES-1+i] = '0;
       assign lowest_node[TREE_LEAVES-1+i]  = '1;
@@ -177,6 +179,7 @@ module deletion_controller
   // checked against the lowest one, and leaves when it is above that by more
   // than the lateness limit.
   for (genvar l = 0; l < LANES; l++) begin : g_settle
+    assign level_next[l] = LEVEL_BITS'(rd_fill[l]) + LEVEL_BITS'(term[l]);
     assign settled[l] = age[l] == 2'd3;
     assign lead[l]    = $signed({1'b0, level_delayed[l]}) - $signed({1'b0, lowest});
     assign early[l]   = effective[l] & age[l] == 2'd2
@@ -224,8 +227,6 @@ module deletion_controller
       lane_left   <= '0;
       fwd_valid   <= 1'b0;
       fwd_active  <= '0;
-      receiving_sample <= '0;
-      settled_sample   <= '0;
       referred         <= '0;
       fullest          <= '0;
       lowest           <= '0;
@@ -235,6 +236,8 @@ module deletion_controller
         term[l]          <= DELAY_BITS'(ALIGN_WINDOW);
         age[l]           <= 2'd3;
         level_sample[l]  <= '0;
+        high_sample[l]   <= '0;
+        low_sample[l]    <= '1;
         level_delayed[l] <= '0;
       end
     end else begin
@@ -244,8 +247,6 @@ module deletion_controller
       fwd_valid   <= forward;
       fwd_active  <= forward ? effective : '0;
 
-      receiving_sample <= effective & recent;
-      settled_sample   <= settled;
       referred         <= active & aligned;
       fullest          <= fullest_node[0];
       lowest           <= lowest_node[0];
@@ -255,7 +256,9 @@ module deletion_controller
           age[l] <= '0;
         else if (!settled[l])
           age[l] <= age[l] + 1'b1;
-        level_sample[l]  <= LEVEL_BITS'(rd_fill[l]) + LEVEL_BITS'(term[l]);
+        level_sample[l]  <= level_next[l];
+        high_sample[l]   <= effective[l] && recent[l] && settled[l] ? level_next[l] : '0;
+        low_sample[l]    <= effective[l] && recent[l] ? level_next[l] : '1;
         level_delayed[l] <= level_sample[l];
       end
 
