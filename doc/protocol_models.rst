@@ -40,9 +40,9 @@ Active mask              one bit per lane, lane_ready taken in the same cycle
 Arrival counter          cycles since the synchronized write pointer last moved
 No-data counter          cycles without data at the head while another lane in the mask
                          holds data (the backstop)
-Fill samples, fullest    three results per lane (late, below the hold, outside the join
-fill                     window) taken from the current fills and used two edges later,
-                         which is what the RTL's sampled fills and registered tree give
+Level samples, highest   three results per lane (late, below the hold, outside the join
+level                    window) taken from the current levels and used two edges later,
+                         which is what the RTL's sampled levels and registered tree give
 ======================== ================================================================
 
 Pointers are kept relative to the read pointer, and a data word carries its sequence
@@ -93,6 +93,7 @@ Receive window             8 cycles                       2 cycles
 Join threshold             4 words                        2 words
 Lateness limit             32 words                       12 words
 Hold and join window       4 words                        2 words
+Deskew delay               0 to 64 words, W = 32          W for every lane
 Faults per run             any                            1 (two inputs stopping together
                                                           count as one)
 ========================== ============================== ==================================
@@ -174,6 +175,13 @@ Left out
 * The Gray-code crossing itself. Only its delay is modelled.
 * Alignment and the deskew window. The model cannot see why a lane must join on a
   drained backlog, and a copy with the join threshold removed passes (section 5).
+* Skew and the referral of fills. Every model lane has the delay W, so its level is
+  its fill, and the lateness and join tests compare fills as before. The model
+  therefore does not cover a lane whose delay differs from W, the level jump when a
+  delay is set, the early test of a newly aligned lane, the hold of a new delay out
+  of the highest level, or the join level's floor at zero. These parts are covered
+  only by the pin-level scenarios ``tb_t1_drift_rejoin``, ``tb_t2_skew_swing``,
+  ``tb_mc4_short_pauses`` and ``tb_mc4_short_pauses_two_groups``.
 * Lanes that receive only SKP words. The backstop exists for them, but the model's
   traffic never produces one.
 
@@ -294,14 +302,18 @@ The models forced the following decisions. The specification states decisions 1,
    takes no access until the reset.
 #. An access whose acknowledge is cut by a core reset from outside runs again after
    the release, on the reset state. The bridge holds its request through the reset.
-#. A lane in the mask leaves when its fill is more than the lateness limit below the
-   fullest receiving lane in the mask. The fill difference is the only measure of a
-   pause that the controller has, because a pause keeps the lane's content.
+#. A lane in the mask leaves when its level is more than the lateness limit below the
+   highest level of the receiving lanes in the mask. The level difference is the only
+   measure of a pause that the controller has, because a pause keeps the lane's
+   content. The level (fill plus deskew delay less W) replaces the fill of the
+   earlier form, which a lane that joined level with a drifted lane, or two lanes
+   whose skews swung apart, pushed past the limit at pin level. The model, whose lanes
+   all have the delay W, checks this rule on fills.
 #. A ready lane outside the mask stops discarding while it is more than the join
-   threshold below the fullest receiving lane, and joins only within the join
-   threshold of that lane, above or below. A lane that joined level with the emptiest
-   lane took over a lagging lane's lateness and was taken out again at once, and a lane
-   that joined before it had drained made a steady lane look late.
+   threshold below the join level, and joins only within the join threshold of that
+   level, above or below. A lane that joined level with the emptiest lane took over a
+   lagging lane's lateness and was taken out again at once, and a lane that joined
+   before it had drained made a steady lane look late.
 
 Record ring model
 =================

@@ -29,8 +29,8 @@ const
   DRY_LIMIT     : 16;   -- cycles with no data at the head before a lane leaves (32)
   RECENT_LIMIT  : 2;    -- a lane receives when its last arrival is this recent (8)
   JOIN_MAX_FILL : 2;    -- emptiest active lane at most this for a join (4)
-  LATE_LIMIT    : 12;   -- fill below the fullest receiving lane before a lane leaves (32)
-  HOLD_LIMIT    : 2;    -- fill off the fullest receiving lane for a join (4)
+  LATE_LIMIT    : 12;   -- level below the highest receiving level before a lane leaves (32)
+  HOLD_LIMIT    : 2;    -- level off the join level for a join (4)
   STEADY_FILL   : 16;   -- largest fill of a lane whose input has not stopped since it joined
   SKP_GATE      : 2;    -- active lane fill at most this when SKP is sent
   SEQ_MOD       : 16;
@@ -107,6 +107,14 @@ var
 function fill(s : LaneState) : Fill;
 begin
   return s.seen2 + s.queued + (s.reading ? 1 : 0);
+end;
+
+-- A lane's level is its fill plus its deskew delay less W. The model has no
+-- skew and no alignment, so every lane keeps the delay W and its level is its
+-- fill. The early test of a newly aligned lane never applies.
+function level(s : LaneState) : Fill;
+begin
+  return fill(s);
 end;
 
 function data_head(s : LaneState) : boolean;
@@ -283,19 +291,20 @@ begin
       min_fill := fill(lane[l]);
     end;
   end;
-  -- The RTL samples the fills, takes their largest in a registered tree and
+  -- The RTL samples the levels, takes their largest in a registered tree and
   -- compares against the same sample, so both comparisons are modelled as
-  -- made now and used two edges later.
+  -- made now and used two edges later. The join level is never below zero,
+  -- which levels equal to fills always satisfy.
   max_fill := 0;
   for l : Lane do
-    if eff[l] & lane[l].idle < RECENT_LIMIT & fill(lane[l]) > max_fill then
-      max_fill := fill(lane[l]);
+    if eff[l] & lane[l].idle < RECENT_LIMIT & level(lane[l]) > max_fill then
+      max_fill := level(lane[l]);
     end;
   end;
   for l : Lane do
-    behind[l] := fill(lane[l]) + LATE_LIMIT < max_fill;
-    short[l] := fill(lane[l]) + HOLD_LIMIT < max_fill;
-    misfit[l] := short[l] | fill(lane[l]) > max_fill + HOLD_LIMIT;
+    behind[l] := level(lane[l]) + LATE_LIMIT < max_fill;
+    short[l] := level(lane[l]) + HOLD_LIMIT < max_fill;
+    misfit[l] := short[l] | level(lane[l]) > max_fill + HOLD_LIMIT;
     late[l] := eff[l] & lane[l].late2;
   end;
 

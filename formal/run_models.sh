@@ -19,7 +19,7 @@ done
 status=0
 
 # Six verifier threads at most, since the machine is shared.
-threads=6
+threads=${MODEL_THREADS:-6}
 
 # check NAME SOURCE [RUMUR OPTION...]
 check() {
