@@ -79,6 +79,6 @@ done
 check lane_join "$root/formal/lane_join.m" --deadlock-detection off
 
 # Runs of the ring model end at rest too.
-check record_ring --deadlock-detection off
+check record_ring "$root/formal/record_ring.m" --deadlock-detection off
 
 exit $status
