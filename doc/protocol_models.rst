@@ -507,23 +507,26 @@ Run figures
 ===========
 
 ``make model`` runs ``formal/run_models.sh``, which translates each model with Rumur,
-compiles the verifier with ``gcc -O2 -mcx16`` and runs it with six threads under a
-five-minute limit per copy. Any error, counterexample, time-out or missing tool fails
-the run. The following table lists the figures of the committed models (Rumur
-2025.02.02, ``make model`` at commit 31789ac). The machine ran other jobs at the same
-time, so the seconds vary from run to run while the counts do not. The state store is
+compiles the verifier with ``gcc -O2 -mcx16`` and runs it with six threads
+(``MODEL_THREADS`` sets fewer) under a five-minute limit per copy. Any error,
+counterexample, time-out or missing tool fails the run. The following table lists the
+figures of the committed models (Rumur 2025.02.02, ``MODEL_THREADS=4 make model`` at
+commit 4a0afdb). The machine ran other jobs at the same time, so the seconds vary
+from run to run while the counts do not. The counts equal those before the levels
+were introduced, because every model lane keeps the delay W. With three threads the
+pause copy took 299 seconds, at the limit. The state store is
 the number of states times the packed state size (80 bytes for the deletion pipeline,
 19 for the lane join).
 
 =========================== ============ ============= ========= ============
 Model                       States       Rules fired   Seconds   State store
 =========================== ============ ============= ========= ============
-deletion_pipeline_0 (stop)  1,786,000    3,420,057     19        0.14 GB
-deletion_pipeline_1 (two)   1,371,595    2,836,757     15        0.11 GB
-deletion_pipeline_2 (ready) 194,933      356,427       3         0.02 GB
-deletion_pipeline_3 (pause) 11,661,219   21,026,749    136       0.93 GB
-lane_join                   3,843,260    40,256,403    85        0.07 GB
-record_ring                 641,707      2,502,334     3         0.01 GB
+deletion_pipeline_0 (stop)  1,786,000    3,420,057     40        0.14 GB
+deletion_pipeline_1 (two)   1,371,595    2,836,757     27        0.11 GB
+deletion_pipeline_2 (ready) 194,933      356,427       5         0.02 GB
+deletion_pipeline_3 (pause) 11,661,219   21,026,749    229       0.93 GB
+lane_join                   3,843,260    40,256,403    101       0.07 GB
+record_ring                 641,707      2,502,334     4         0.01 GB
 =========================== ============ ============= ========= ============
 
 Before the lateness rule the deletion pipeline model was one copy of 13,383,540 states
