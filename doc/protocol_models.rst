@@ -40,9 +40,9 @@ Active mask              one bit per lane, lane_ready taken in the same cycle
 Arrival counter          cycles since the synchronized write pointer last moved
 No-data counter          cycles without data at the head while another lane in the mask
                          holds data (the backstop)
-Fill samples, fullest    three results per lane (late, below the hold, outside the join
-fill                     window) taken from the current fills and used two edges later,
-                         which is what the RTL's sampled fills and registered tree give
+Level samples, highest   three results per lane (late, below the hold, outside the join
+level                    window) taken from the current levels and used two edges later,
+                         which is what the RTL's sampled levels and registered tree give
 ======================== ================================================================
 
 Pointers are kept relative to the read pointer, and a data word carries its sequence
@@ -93,6 +93,7 @@ Receive window             8 cycles                       2 cycles
 Join threshold             4 words                        2 words
 Lateness limit             32 words                       12 words
 Hold and join window       4 words                        2 words
+Deskew delay               0 to 64 words, W = 32          W for every lane
 Faults per run             any                            1 (two inputs stopping together
                                                           count as one)
 ========================== ============================== ==================================
@@ -174,6 +175,13 @@ Left out
 * The Gray-code crossing itself. Only its delay is modelled.
 * Alignment and the deskew window. The model cannot see why a lane must join on a
   drained backlog, and a copy with the join threshold removed passes (section 5).
+* Skew and the referral of fills. Every model lane has the delay W, so its level is
+  its fill, and the lateness and join tests compare fills as before. The model
+  therefore does not cover a lane whose delay differs from W, the level jump when a
+  delay is set, the early test of a newly aligned lane, the hold of a new delay out
+  of the highest level, or the join level's floor at zero. These parts are covered
+  only by the pin-level scenarios ``tb_t1_drift_rejoin``, ``tb_t2_skew_swing``,
+  ``tb_mc4_short_pauses`` and ``tb_mc4_short_pauses_two_groups``.
 * Lanes that receive only SKP words. The backstop exists for them, but the model's
   traffic never produces one.
 
@@ -294,14 +302,18 @@ The models forced the following decisions. The specification states decisions 1,
    takes no access until the reset.
 #. An access whose acknowledge is cut by a core reset from outside runs again after
    the release, on the reset state. The bridge holds its request through the reset.
-#. A lane in the mask leaves when its fill is more than the lateness limit below the
-   fullest receiving lane in the mask. The fill difference is the only measure of a
-   pause that the controller has, because a pause keeps the lane's content.
+#. A lane in the mask leaves when its level is more than the lateness limit below the
+   highest level of the receiving lanes in the mask. The level difference is the only
+   measure of a pause that the controller has, because a pause keeps the lane's
+   content. The level (fill plus deskew delay less W) replaces the fill of the
+   earlier form, which a lane that joined level with a drifted lane, or two lanes
+   whose skews swung apart, pushed past the limit at pin level. The model, whose lanes
+   all have the delay W, checks this rule on fills.
 #. A ready lane outside the mask stops discarding while it is more than the join
-   threshold below the fullest receiving lane, and joins only within the join
-   threshold of that lane, above or below. A lane that joined level with the emptiest
-   lane took over a lagging lane's lateness and was taken out again at once, and a lane
-   that joined before it had drained made a steady lane look late.
+   threshold below the join level, and joins only within the join threshold of that
+   level, above or below. A lane that joined level with the emptiest lane took over a
+   lagging lane's lateness and was taken out again at once, and a lane that joined
+   before it had drained made a steady lane look late.
 
 Record ring model
 =================
@@ -495,23 +507,26 @@ Run figures
 ===========
 
 ``make model`` runs ``formal/run_models.sh``, which translates each model with Rumur,
-compiles the verifier with ``gcc -O2 -mcx16`` and runs it with six threads under a
-five-minute limit per copy. Any error, counterexample, time-out or missing tool fails
-the run. The following table lists the figures of the committed models (Rumur
-2025.02.02, ``make model`` at commit 31789ac). The machine ran other jobs at the same
-time, so the seconds vary from run to run while the counts do not. The state store is
+compiles the verifier with ``gcc -O2 -mcx16`` and runs it with six threads
+(``MODEL_THREADS`` sets fewer) under a five-minute limit per copy. Any error,
+counterexample, time-out or missing tool fails the run. The following table lists the
+figures of the committed models (Rumur 2025.02.02, ``MODEL_THREADS=4 make model`` at
+commit 4a0afdb). The machine ran other jobs at the same time, so the seconds vary
+from run to run while the counts do not. The counts equal those before the levels
+were introduced, because every model lane keeps the delay W. With three threads the
+pause copy took 299 seconds, at the limit. The state store is
 the number of states times the packed state size (80 bytes for the deletion pipeline,
 19 for the lane join).
 
 =========================== ============ ============= ========= ============
 Model                       States       Rules fired   Seconds   State store
 =========================== ============ ============= ========= ============
-deletion_pipeline_0 (stop)  1,786,000    3,420,057     19        0.14 GB
-deletion_pipeline_1 (two)   1,371,595    2,836,757     15        0.11 GB
-deletion_pipeline_2 (ready) 194,933      356,427       3         0.02 GB
-deletion_pipeline_3 (pause) 11,661,219   21,026,749    136       0.93 GB
-lane_join                   3,843,260    40,256,403    85        0.07 GB
-record_ring                 641,707      2,502,334     3         0.01 GB
+deletion_pipeline_0 (stop)  1,786,000    3,420,057     40        0.14 GB
+deletion_pipeline_1 (two)   1,371,595    2,836,757     27        0.11 GB
+deletion_pipeline_2 (ready) 194,933      356,427       5         0.02 GB
+deletion_pipeline_3 (pause) 11,661,219   21,026,749    229       0.93 GB
+lane_join                   3,843,260    40,256,403    101       0.07 GB
+record_ring                 641,707      2,502,334     4         0.01 GB
 =========================== ============ ============= ========= ============
 
 Before the lateness rule the deletion pipeline model was one copy of 13,383,540 states

@@ -19,7 +19,7 @@ done
 status=0
 
 # Six verifier threads at most, since the machine is shared.
-threads=6
+threads=${MODEL_THREADS:-6}
 
 # check NAME SOURCE [RUMUR OPTION...]
 check() {
@@ -79,6 +79,6 @@ done
 check lane_join "$root/formal/lane_join.m" --deadlock-detection off
 
 # Runs of the ring model end at rest too.
-check record_ring --deadlock-detection off
+check record_ring "$root/formal/record_ring.m" --deadlock-detection off
 
 exit $status
