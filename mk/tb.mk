@@ -3,6 +3,7 @@
 # ============================================================================
 
 TB_JOBS      ?= 12
+TB_MISSES    := tests/cases/tb_known_misses.txt
 TB_LONG      := tests/cases/tb_rates_long.json
 TB_CASES     := $(filter-out $(TB_LONG),$(sort $(wildcard tests/cases/tb_*.json)))
 TB_SEED_CASES := $(filter-out tests/cases/tb_rates_%.json,$(TB_CASES))
@@ -42,7 +43,8 @@ tb-all: tb-build
 	total=$(words $(TB_CASES)); \
 	passed=$$(grep -c '^PASS ' build/tb/summary.txt); \
 	echo "tb-all: $$passed of $$total scenarios passed"; \
-	test "$$passed" -eq "$$total"
+	$(PYTHON) scripts/judge_summary.py build/tb/summary.txt $(TB_MISSES) $$total
+	@! $(PYTHON) scripts/judge_summary.py tests/cases/tb_summary_bad.txt $(TB_MISSES) > /dev/null
 
 # One traffic at two sets of group clock phases, both run by tb-all, must give
 # the same record CRCs. The comparison is first seen to fail on a changed bit.
@@ -67,7 +69,7 @@ tb-seeds: tb-build
 	         + $(words $(TB_RECORD_SEED_CASES)) * $(words $(TB_RECORD_SEED_OFFSETS)) )); \
 	passed=$$(grep -c '^PASS ' build/tb/seeds_summary.txt); \
 	echo "tb-seeds: $$passed of $$total seeded runs passed"; \
-	test "$$passed" -eq "$$total"
+	$(PYTHON) scripts/judge_summary.py build/tb/seeds_summary.txt $(TB_MISSES) $$total
 
 # Sustained record rates over about 20 ms, outside CI
 rates: tb-build

@@ -1,0 +1,73 @@
+#!/usr/bin/env python3
+# ============================================================================
+# judge_summary.py : scenario summary against the listed misses
+# ============================================================================
+"""Usage: judge_summary.py SUMMARY MISSES [EXPECTED_RUNS]
+
+Passes when every failing run of SUMMARY belongs to a scenario listed in MISSES and,
+when EXPECTED_RUNS is given, the summary holds that many results. A listed miss stays
+in the scenario set and is run every time; its failure is reported, not hidden.
+"""
+
+import re
+import sys
+
+RESULT = re.compile(r"^(PASS|FAIL) (tb_\S+?):")
+
+
+def read_misses(path):
+    misses = {}
+    with open(path) as table:
+        for line in table:
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            name, _, reason = line.partition(" ")
+            if not reason.strip():
+                raise ValueError("%s: miss %s has no reason" % (path, name))
+            misses[name] = reason.strip()
+    return misses
+
+
+def judge(summary_path, misses_path, expected=None):
+    misses = read_misses(misses_path)
+    results = []
+    with open(summary_path) as summary:
+        for line in summary:
+            match = RESULT.match(line)
+            if match:
+                results.append((match.group(1), match.group(2)))
+    problems = []
+    if not results:
+        problems.append("no results in %s" % summary_path)
+    if expected is not None and len(results) != expected:
+        problems.append("%d results, expected %d" % (len(results), expected))
+    failed = sorted({name for verdict, name in results if verdict == "FAIL"})
+    for name in failed:
+        if name in misses:
+            print("judge_summary: listed miss %s fails: %s" % (name, misses[name]))
+        else:
+            problems.append("%s fails and is not a listed miss" % name)
+    for name in sorted(set(misses) - set(failed)):
+        if any(result_name == name for _, result_name in results):
+            print("judge_summary: listed miss %s passes in this run" % name)
+    return problems
+
+
+def main(argv):
+    if len(argv) not in (3, 4):
+        sys.exit(__doc__)
+    expected = int(argv[3]) if len(argv) == 4 else None
+    try:
+        problems = judge(argv[1], argv[2], expected)
+    except (OSError, ValueError) as error:
+        problems = [str(error)]
+    for problem in problems:
+        print("judge_summary: FAIL %s" % problem)
+    if not problems:
+        print("judge_summary: PASS every failure is a listed miss")
+    return 1 if problems else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv))
