@@ -194,9 +194,11 @@ it. The result column names the run that produced it.
        of 16 words of skew plus the SKP set and sampling terms. A returning lane holds
        and joins within four words of that value, which lands it at an offset of 0 to
        16 words. A lane without a delay yet counts with d = W.
-     - Pin-level scenario with the inputs above (tb_t1_drift_rejoin, to be written),
-       and the same with only one of the two drifts.
-     - Fails at commit b151ee5, see section 2.
+     - Pin-level scenario ``tb_t1_drift_rejoin`` with the inputs above, and
+       ``tb_t1_drift_lane0`` and ``tb_t1_drift_lane15`` with one drift each.
+     - Fixed: each fill is referred to the alignment (its level, fill + d - W), and the
+       lateness, hold and join tests compare levels. All three pass at commit 68577e9;
+       ``tb_t1_drift_rejoin`` failed at b151ee5, see section 2.
    * - T2
      - Lane 0 at 0 symbols of skew sends eight SKP sets of 24 symbols from 60 µs while
        lane 15 at 64 symbols sends eight of 8 symbols and every other lane 16. At every
@@ -208,8 +210,8 @@ it. The result column names the run that produced it.
      - The referred fill of T1 follows the skew itself, which the requirement bounds
        at every instant. With raw fills the term is 32 words, the limit at least
        46 words and the fill bound 129 words.
-     - Pin-level scenario with the inputs above (tb_t2_skew_swing, to be written).
-     - Fails at commit b151ee5, see section 2.
+     - Pin-level scenario ``tb_t2_skew_swing`` with the inputs above.
+     - Fixed by T1's referral. Passes at commit 68577e9; failed at b151ee5.
    * - T3
      - Planted fault M1 (arrival starvation that also needs the no-data backstop) lets
        a stopped group leave 33 to 46 cycles after its last word, the last lane by the
@@ -223,7 +225,9 @@ it. The result column names the run that produced it.
        stopped lane's leave time against it in the scenario checker.
      - ``make mutants`` with the leave-time check in ``tb_mc1_stale_rejoin`` and
        ``tb_r7_stop_5us``.
-     - Open, see section 2.
+     - Fixed in the testbench: a stopped group's lanes must leave within 40 core cycles
+       of their last word at the pins (``gap_leave``, 14 scenarios), which catches M1
+       (60 of 68 lanes late with it planted, at commit 2e25320).
 
 Results
 =======
@@ -362,7 +366,7 @@ T3
    leaves after 32 cycles by starvation in every case, the undisturbed lanes going
    from 5 to 27 words. With M1 three lanes leave after 33 or 34 cycles and the fourth
    after 45 or 46 by lateness, and the undisturbed lanes reach 35 words. The leave-time
-   check is not written, so M1 still survives ``tb-all``.
+   check written since catches it at the pins.
 
 Findings of the project's own checks
 ====================================
@@ -409,14 +413,17 @@ case.
        backlog that never drains, so repeated pauses add up (protocol model DP4).
      - A lane more than 32 words below the fullest receiving lane in the mask leaves it
        (the lateness rule). A ready lane outside the mask keeps its words while more
-       than four below that lane and joins only within four of it. New fill bound
-       115 words.
+       than four below that lane and joins only within four of it. Fills are compared
+       as levels referred to the alignment since review case T1. Fill bound 155 words.
      - Deletion pipeline model, four copies, the repeated-pause copy included.
-       ``tb_mc4_short_pauses`` and ``tb_mc4_short_pauses_two_groups`` pass at commit
-       b151ee5: the largest fill of the lanes that do not pause is about 50 words
-       (447 and 444 before), no overflow, the other lanes stay in sync, and the
-       counters equal the model's. A paused group whose lateness passes the window
-       stays out of sync, which the scenarios leave unjudged.
+       ``tb_mc4_short_pauses`` and ``tb_mc4_short_pauses_two_groups`` passed at commit
+       b151ee5: the largest fill of the lanes that do not pause was about 50 words
+       (447 and 444 before), no overflow, the other lanes in sync, and the counters
+       equal to the model's. At commit 68577e9 the fills are at most 74 words and the
+       other lanes stay in sync, but in the two-group scenario the aligned words of
+       lanes 2, 5 and 12 leave up to 3.32 us after arrival, past the checker's 3.3 us
+       window, so it stays in as a listed miss. A paused group whose lateness passes
+       the window stays out of sync, which the scenarios leave unjudged.
    * - P6
      - A host soft-reset write whose acknowledge the bridge cannot take before the
        reset pulse arrives (``usb_txe_n`` high for 2 µs) loses the acknowledge.
