@@ -60,11 +60,11 @@ fails if a tool of the machine image is missing.
 
 ## Status
 
-The figures below come from `make test` at commit 6f3313c (scenarios, seeded runs,
-model tests, checks and planted faults; 9.5 minutes in a clean clone), from the place
-and route of commit 436069f recorded in `runs/2026-12-21-second-pnr` (the first run,
-at 198b8de, is in `runs/2026-12-21-first-pnr`), and from the out-of-context runs in
-`runs/2026-12-21-out-of-context`.
+The figures below name their run. The pin-level figures come from `make tb-all` at
+commit 68577e9 and from the clean-clone `make test` run named under CI time; the
+place-and-route figures from `runs/2026-12-21-final-pnr`; the rates from
+`runs/2026-12-21-record-rates`; the out-of-context figures from the runs/ records of
+each unit.
 
 ### Met
 
@@ -72,62 +72,67 @@ at 198b8de, is in `runs/2026-12-21-first-pnr`), and from the out-of-context runs
   changed independently on every lane, 64 symbols of skew, ±100 ppm drift and random
   bit errors (`tb_full16`). Counters read over the bridge equal the model's.
 - A group clock lost mid-block leaves the other twelve lanes aligned, and its lanes
-  relock and rejoin within 100 µs: 10.2 to 20.8 µs after the clock returns in every
-  pin-level scenario, at error rates up to 1e-4 (`tb_clock_loss`, `tb_r7_*`,
-  `tb_r8_three_stops`, `tb_r10_relock_errors`). The relock budget totals 67.0 µs.
-- 18 of 18 pin-level scenarios pass, and so do all 360 runs of them at 20 other seeds.
-  82 model unit tests pass. The lint, pin-plan, pin-table, memory-primitive and
-  crossing checks pass, and each is seen to fail on a bad input.
-- Planted faults: 7 rows. Six are caught, and M2 is proven equivalent at the ports of
-  its module on every run, so it stays listed and M7 was drawn (`tests/mutations.tsv`).
-- Place and route on the LFE5U-85F-8BG554: every clock met on all four seeds (core
-  69.8 to 72.5 MHz against 50, groups 160.9 to 183.9 against 150, host 160.9 to 171.1
-  against 100). Every routed crossing meets its bound. 32,645 logic cells (39 %),
-  25,495 flip-flops (30 %), 48 block RAMs (23 %).
-- Out of context every unit is at least a third faster than its clock.
-- Both protocol models pass under `make model`: the deletion pipeline (13,383,540
-  states, 41 s) and the lane join protocol (3,843,260 states, 61 s), on 15 threads.
+  relock and rejoin within 100 µs (10.2 to 20.8 µs after the clock returns in the
+  pin-level scenarios, at error rates up to 1e-4).
+- Repeated short pauses of one group or of two groups at once leave the other lanes'
+  elastic fill bounded (at most 74 words against the specification's 155) and those
+  lanes in sync (`tb_mc4_short_pauses`, `tb_mc4_short_pauses_two_groups`; the second
+  is a listed miss on its latency window, see below). The deletion rules behind this
+  were reviewed by working concrete cases through them, and the three findings (T1
+  to T3) are fixed and have their scenarios.
+- Every record read at the bridge pins equals the model's prediction word for word,
+  CRC included, in aligned and raw mode: every trigger source, triggers rejected
+  during the drain, raw records on every N-th trigger, the 1,800-entry record with its
+  truncation flag and a lost clock in the window, the ring full with BUSY and then
+  freed, WARNING-OVERFLOW at its level, the state table's priority, resets of the core,
+  SDRAM, host and a group domain alone in mid-record with an access at the first cycle
+  after each, and review cases R1 to R4, R9 and S4 (`tb_trace_*`, `tb_bridge_framing`).
+- 140 MB/s of record writes and 140 MB/s of host reads at once: 141.7 and 141.8 MB/s
+  over 20.6 ms, SDRAM busy 74.1 %, 2,571 refreshes, no lost or rejected record and no
+  SDRAM model violation (`make rates` at commit 0206372). `tb_rates_short` checks the
+  same in CI.
+- 49 of 50 pin-level scenarios pass at commit 68577e9, the fiftieth being the listed
+  miss. The SDRAM model fails each of its 27 bad command sequences with its own
+  violation. The lint, pin-plan, pin-table, memory-primitive, crossing, hold-summary and
+  scenario-summary checks pass, and each is seen to fail on a bad input.
+- The protocol models pass under `make model`: the deletion pipeline in four copies,
+  the lane join protocol and the record ring (figures in doc/protocol_models.rst).
+- Planted faults: 14 rows in `tests/mutations.tsv`. M2 is proven equivalent on every
+  run; the other 13 must be caught.
 
 ### Open (known issues)
 
-- Trace, trigger and record builder, SDRAM controller and record streaming are not
-  built. Their formats, rules and tests are specified; the review findings R1 to R4 and
-  S4 wait for them, and BUSY and WARNING-OVERFLOW cannot assert yet.
-- Hold is checked on every seed by `scripts/pnr_summary.py` from nextpnr's own hold
-  analysis of same-clock paths, but no full place and route has run with the check
-  yet, so no hold result is recorded. Pin paths and crossings are outside that
-  analysis (doc/verification.rst, place-and-route timing).
+- `tb_mc4_short_pauses_two_groups` is a listed miss: the aligned words of lanes 2, 5 and
+  12 leave up to 3.32 µs after they arrive, past the checker's 3.3 µs window, which
+  one pattern period at L = 128 caps. Referring fills to the alignment lets two lanes'
+  offsets differ by up to 40 words, which the specification's 155-word bound allows.
+- The assembled lane path out of context misses its targets on seed 1 after the level
+  referral (core 61.9 MHz against 67, group 1 196.0 MHz against 200); the worst core
+  path runs from the buffer fill through the join test to the mask. The full device's
+  figures are in the place-and-route record.
+- Hold is checked on every seed from nextpnr's own analysis of same-clock register
+  paths. Pin paths, the IDDRX2F inputs and every crossing between clocks are outside
+  that analysis (doc/verification.rst).
 - The LVDS, SDRAM and bridge I/O budgets rest on assumed figures and are not timed by
-  the tools.
-- Every SKP word deleted by a lane holding a backlog costs one forwarding cycle on all
-  lanes, so the design sustains SKP sets no more often than every 128 blocks per lane.
-  A data-only look-ahead in the buffer read side would remove this limit.
-- Pauses of a group shorter than the 32-cycle starvation limit are bounded by the
-  lateness rule (protocol model counterexample DP4), but no pin-level pause scenario
-  (MC4) runs yet.
-- A returning lane joins within four words of the fullest receiving lane. If its own
-  content trails that lane's by more than 20 words of fill, and it sits at the late
-  edge of the 64-symbol skew, it lands outside the 32-word alignment window and stays
-  out of sync. The ordinary fill difference budget allows 24 words of such trailing;
-  the pin-level scenarios reach 16 words between receiving lanes.
-- Planted fault M1 (the arrival starvation test made to need the no-data backstop as
-  well) survives `tb-all` since the lateness rule, so `make mutants` fails on it. A
-  stopped lane then leaves by the lateness rule instead, up to about 13 cycles later
-  (32 words at 0.74 words per cycle is 44 cycles against the 32-cycle limit), and no
-  pin-level check bounds the stall that closely. The deletion pipeline model checks
-  that bound ("stopped lane leaves in time"), but planted faults are judged by `tb-all`
-  alone. A scenario check on MC1's leave time would catch it.
-- The protocol models allow one fault per run; two-fault runs did not finish within
-  five minutes, so cases such as a core reset during a group's restart are unchecked.
-- Counterexamples MC3, MC4, MC5, MC7, MC8 and MC9 of the models are not yet pin-level
-  scenarios, and MC6 is one only for reads.
-- A host-domain soft reset can lose its own write acknowledge when the bridge cannot
-  send it within about 150 ns.
-- Release checks not yet run: full-length Verilator runs at the stated rates, line
-  coverage, the smoke test on the synthesized netlist, and a four-state Icarus run of
-  the whole design.
-- The assembled lane path out of context meets its 200 MHz group-clock target on seed 1
-  after the receiver's frame position and decode stage and the buffer's full flag were
-  pipelined (201.5 to 219.5 MHz at commit 9fde025, `runs/2026-12-21-group-clock-pipelining`),
-  with 0.07 ns to spare on group 3. Seed 2 did not finish routing. The full device has
-  not been placed and routed with these commits; before them it met 150 MHz on all seeds.
+  the tools. The SDRAM DQM lines and the data output enable leave fabric flops, not I/O
+  registers, because synthesis merges their identical flops.
+- The design sustains SKP sets no more often than every 128 blocks per lane; PCIe and
+  the replay board send them every 370 to 375 blocks.
+- A paused group whose accumulated lateness passes the alignment window stays out of
+  sync and keeps retrying; the scenarios leave its state unjudged. The deletion model
+  keeps every lane's delay fixed, so the level referral, its early test and floor are
+  checked only at the pins. A lane whose alignment offset wraps by one pattern period
+  can still be accepted.
+- Record-path races, specified and not covered by a scenario: a reservation within
+  about three core cycles of a core reset may not be counted, and a record whose last
+  word left the pins within about 100 ns of an SDRAM reset may be counted as dropped.
+  A host-domain soft reset waits for the host to read its acknowledge, without a time
+  limit. In aligned mode a window waits for output words, so with RUN cleared or every
+  lane out of sync the trace stays busy.
+- The record checks take the trigger entry index and timestamp from the device, as
+  review case R4's fix states; a CRC over the whole record is not phase independent.
+- The record scenarios run at three extra seeds, the lane scenarios at 20. The protocol
+  models allow one or two faults per run, and counterexamples MC8 and MC9 are not
+  pin-level scenarios.
+- Release checks not yet run: line coverage, the smoke test on the synthesized netlist,
+  and a four-state Icarus run of the whole design.
