@@ -15,10 +15,7 @@
 --
 -- Faults (an input stopping, lane_ready dropping on a running lane) draw on a
 -- budget of FAULTS per run, and recovery is free. Once the budget is spent the
--- run is fault-free, and the progress bounds are checked there. A pause run
--- spends no budget. One input, the first to pause, pauses and resumes any
--- number of times until the pauses end, and every pause ends before the
--- lane's arrival counter reaches the starvation limit.
+-- run is fault-free, and the progress bounds are checked there.
 
 -- ----------------------------------------------------------------------------
 -- Sizes
@@ -29,19 +26,11 @@ const
   DRY_LIMIT     : 16;   -- cycles with no data at the head before a lane leaves (32)
   RECENT_LIMIT  : 2;    -- a lane receives when its last arrival is this recent (8)
   JOIN_MAX_FILL : 2;    -- emptiest active lane at most this for a join (4)
-  LATE_LIMIT    : 12;   -- level below the highest receiving level before a lane leaves (32)
-  HOLD_LIMIT    : 2;    -- level off the join level for a join (4)
-  STEADY_FILL   : 16;   -- largest fill of a lane whose input has not stopped since it joined
   SKP_GATE      : 2;    -- active lane fill at most this when SKP is sent
   SEQ_MOD       : 16;
   FAULTS        : 1;
-  JOIN_WAIT     : 60;   -- cycles a ready running lane may wait to join
+  JOIN_WAIT     : 28;   -- cycles a ready running lane may wait to join
   FORWARD_WAIT  : 20;   -- cycles with no forward while every input runs
-
-  -- Each kind of run is checked on its own to stay within the time limit:
-  -- 0 one input stops, 1 two inputs stop together, 2 lane_ready drops on a
-  -- running lane, 3 pauses.
-  RUN_KIND      : 0;
 
 type
   Lane   : scalarset(3);
@@ -49,7 +38,6 @@ type
   Slot   : 0..DEPTH-1;
   Seq    : 0..SEQ_MOD-1;
   Fill   : 0..DEPTH+3;
-  Phase  : enum { FAULTY, PAUSING, CLEAN };
   SkpDue : enum { NO_SKP, SHORT_SKP, LONG_SKP };
 
   Word : record
@@ -78,16 +66,9 @@ type
     active    : boolean;
     idle      : 0..ARRIVAL_LIMIT;
     dry       : 0..DRY_LIMIT-1;
-    late1     : boolean;
-    late2     : boolean;
-    below1    : boolean;
-    below2    : boolean;
-    misfit1   : boolean;
-    misfit2   : boolean;
     -- observers
     expect    : Seq;
     clean     : boolean;
-    steady    : boolean;
     stale     : Fill;
     stall     : 0..ARRIVAL_LIMIT+1;
     waiting   : 0..JOIN_WAIT;
@@ -96,8 +77,6 @@ type
 var
   lane      : array [Lane] of LaneState;
   late_half : boolean;
-  phase     : Phase;
-  pauser    : Lane;
   faults    : 0..FAULTS;
   stalled   : 0..FORWARD_WAIT;
 
@@ -107,14 +86,6 @@ var
 function fill(s : LaneState) : Fill;
 begin
   return s.seen2 + s.queued + (s.reading ? 1 : 0);
-end;
-
--- A lane's level is its fill plus its deskew delay less W. The model has no
--- skew and no alignment, so every lane keeps the delay W and its level is its
--- fill. The early test of a newly aligned lane never applies.
-function level(s : LaneState) : Fill;
-begin
-  return fill(s);
 end;
 
 function data_head(s : LaneState) : boolean;
@@ -164,7 +135,6 @@ procedure leave(var s : LaneState);
 begin
   s.active := false;
   undefine s.dry;
-  undefine s.steady;
   undefine s.expect;
   undefine s.stall;
 end;
@@ -191,7 +161,6 @@ procedure stop_input(var s : LaneState);
 begin
   s.running := false;
   s.clean := false;
-  if s.active then s.steady := false; end;
   s.skp_due := NO_SKP;
   s.skp_left := 0;
 end;
@@ -207,32 +176,18 @@ begin
     lane[l].ready := false;
     leave(lane[l]);
     lane[l].idle := ARRIVAL_LIMIT;
-    lane[l].late1 := false;
-    lane[l].late2 := false;
-    lane[l].below1 := false;
-    lane[l].below2 := false;
-    lane[l].misfit1 := false;
-    lane[l].misfit2 := false;
     undefine lane[l].waiting;
   end;
   late_half := false;
-  if RUN_KIND = 3 then
-    phase := PAUSING;
-    faults := 0;
-  else
-    phase := FAULTY;
-    faults := FAULTS;
-  end;
+  faults := FAULTS;
   undefine stalled;
-  undefine pauser;
 end;
 
 -- ----------------------------------------------------------------------------
 -- Core clock edge
 -- ----------------------------------------------------------------------------
 rule "core clock edge"
-  phase != PAUSING
-  | forall l : Lane do lane[l].running | lane[l].idle < ARRIVAL_LIMIT - 1 end
+  true
 ==>
 var
   eff      : array [Lane] of boolean;
@@ -240,16 +195,11 @@ var
   idle     : array [Lane] of 0..ARRIVAL_LIMIT;
   pop      : array [Lane] of boolean;
   starved  : array [Lane] of boolean;
-  late     : array [Lane] of boolean;
-  behind   : array [Lane] of boolean;
-  short    : array [Lane] of boolean;
-  misfit   : array [Lane] of boolean;
   join     : array [Lane] of boolean;
   any_eff  : boolean;
   forward  : boolean;
   holding  : boolean;
   min_fill : Fill;
-  max_fill : Fill;
   pending  : 0..3;
   issue    : boolean;
   w        : Word;
@@ -267,7 +217,7 @@ begin
     if eff[l] then
       pop[l] := skp_head(lane[l]) | forward;
     else
-      pop[l] := lane[l].queued > 0 & !(lane[l].ready & lane[l].below2);
+      pop[l] := lane[l].queued > 0;
     end;
   end;
 
@@ -291,23 +241,6 @@ begin
       min_fill := fill(lane[l]);
     end;
   end;
-  -- The RTL samples the levels, takes their largest in a registered tree and
-  -- compares against the same sample, so both comparisons are modelled as
-  -- made now and used two edges later. The join level is never below zero,
-  -- which levels equal to fills always satisfy.
-  max_fill := 0;
-  for l : Lane do
-    if eff[l] & lane[l].idle < RECENT_LIMIT & level(lane[l]) > max_fill then
-      max_fill := level(lane[l]);
-    end;
-  end;
-  for l : Lane do
-    behind[l] := level(lane[l]) + LATE_LIMIT < max_fill;
-    short[l] := level(lane[l]) + HOLD_LIMIT < max_fill;
-    misfit[l] := short[l] | level(lane[l]) > max_fill + HOLD_LIMIT;
-    late[l] := eff[l] & lane[l].late2;
-  end;
-
   for l : Lane do
     starved[l] :=
       eff[l] & idle[l] = ARRIVAL_LIMIT
@@ -316,7 +249,7 @@ begin
     -- With no receiving lane in the mask the join is open, so a lane that
     -- stopped inside the mask cannot bar the others until its loss is seen.
     join[l] := !lane[l].active & lane[l].ready & lane[l].queued > 0
-               & lane[l].idle < RECENT_LIMIT & !lane[l].misfit2
+               & lane[l].idle < RECENT_LIMIT
                & (min_fill <= JOIN_MAX_FILL | min_fill = DEPTH + 3);
   end;
 
@@ -335,12 +268,6 @@ begin
       end;
       if starved[l] then
         assert !s.clean "running lane starved out of the mask";
-      end;
-      if late[l] then
-        assert !s.steady "steady lane judged late";
-      end;
-      if eff[l] & s.steady then
-        assert fill(s) <= STEADY_FILL "steady lane fill past its bound";
       end;
     end;
   end;
@@ -427,13 +354,7 @@ begin
 
       -- mask
       s.idle := idle[l];
-      s.late2 := s.late1;
-      s.late1 := behind[l];
-      s.below2 := s.below1;
-      s.below1 := short[l];
-      s.misfit2 := s.misfit1;
-      s.misfit1 := misfit[l];
-      if eff[l] & !starved[l] & !late[l] then
+      if eff[l] & !starved[l] then
         if has_data[l] | !holding then
           s.dry := 0;
         else
@@ -444,7 +365,6 @@ begin
       end;
       if join[l] then
         s.active := true;
-        s.steady := s.running;
         s.dry := 0;
         undefine s.expect;
         undefine s.stall;
@@ -455,7 +375,7 @@ begin
   late_half := !late_half;
 
   -- progress observers, fault-free runs only
-  if phase = CLEAN then
+  if faults = 0 then
     for l : Lane do
       alias s : lane[l] do
         if s.running & s.ready & !s.active then
@@ -511,60 +431,34 @@ end;
 -- Faults and recovery between edges
 -- ----------------------------------------------------------------------------
 rule "faults end"
-  phase = FAULTY
+  faults > 0
 ==>
 begin
   faults := 0;
-  phase := CLEAN;
-end;
-
-rule "pauses end"
-  phase = PAUSING & forall l : Lane do lane[l].running end
-==>
-begin
-  phase := CLEAN;
-  undefine pauser;
 end;
 
 ruleset l : Lane do
   rule "input stops"
-    faults > 0 & RUN_KIND = 0 & lane[l].running
+    faults > 0 & lane[l].running
   ==>
   begin
     faults := faults - 1;
-    if faults = 0 then phase := CLEAN; end;
     stop_input(lane[l]);
-  end;
-
-  -- A pause keeps the content, an SKP ordered set it cuts included, and the
-  -- input resumes where it stopped by the free rule below.
-  rule "input pauses"
-    phase = PAUSING & lane[l].running & (isundefined(pauser) | pauser = l)
-  ==>
-  begin
-    pauser := l;
-    lane[l].running := false;
-    lane[l].clean := false;
-    if lane[l].active then lane[l].steady := false; end;
   end;
 
   ruleset m : Lane do
     rule "two inputs stop together"
-      faults > 0 & RUN_KIND = 1 & l != m & lane[l].running & lane[m].running
+      faults > 0 & l != m & lane[l].running & lane[m].running
     ==>
     begin
       faults := faults - 1;
-      if faults = 0 then phase := CLEAN; end;
       stop_input(lane[l]);
       stop_input(lane[m]);
     end;
   end;
 
-  -- After two inputs stop together, an input resumes only once its lane has
-  -- left the mask, and lane_ready stays high, which keeps that kind of run
-  -- within its time limit.
   rule "input resumes"
-    !lane[l].running & (RUN_KIND != 1 | !lane[l].active)
+    !lane[l].running
   ==>
   begin
     lane[l].running := true;
@@ -581,14 +475,10 @@ ruleset l : Lane do
   end;
 
   rule "lane ready drops"
-    lane[l].ready
-    & (faults > 0 & RUN_KIND = 2 | !lane[l].running & phase != PAUSING & RUN_KIND != 1)
+    lane[l].ready & (faults > 0 | !lane[l].running)
   ==>
   begin
-    if lane[l].running then
-      faults := faults - 1;
-      if faults = 0 then phase := CLEAN; end;
-    end;
+    if lane[l].running then faults := faults - 1; end;
     lane[l].ready := false;
   end;
 

@@ -9,7 +9,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 out=$root/build/formal
 mkdir -p "$out"
 
-for tool in rumur gcc timeout sed; do
+for tool in rumur gcc timeout; do
     if ! command -v $tool >/dev/null 2>&1; then
         echo "run_models: $tool not found" >&2
         exit 1
@@ -18,17 +18,13 @@ done
 
 status=0
 
-# Six verifier threads at most, since the machine is shared.
-threads=${MODEL_THREADS:-6}
-
-# check NAME SOURCE [RUMUR OPTION...]
+# check MODEL [RUMUR OPTION...]
 check() {
     model=$1
-    source=$2
-    shift 2
+    shift
     log=$out/$model.log
 
-    if ! rumur --colour off --threads $threads "$@" --output "$out/$model.c" "$source" \
+    if ! rumur --colour off "$@" --output "$out/$model.c" "$root/formal/$model.m" \
             >"$out/$model.rumur.log" 2>&1; then
         echo "$model: FAIL (rumur, see $out/$model.rumur.log)"
         status=1
@@ -62,23 +58,13 @@ check() {
     fi
 }
 
-# One copy of the deletion pipeline model per kind of run
-for kind in 0 1 2 3; do
-    copy=$out/deletion_pipeline_$kind.m
-    sed "s/^  RUN_KIND      : 0;/  RUN_KIND      : $kind;/" "$root/formal/deletion_pipeline.m" > "$copy"
-    if ! grep -q "^  RUN_KIND      : $kind;" "$copy"; then
-        echo "deletion_pipeline_$kind: FAIL (RUN_KIND not set)"
-        status=1
-        continue
-    fi
-    check deletion_pipeline_$kind "$copy"
-done
+check deletion_pipeline
 
 # Every fault-free run of this model ends at rest, so progress is checked by
 # its liveness properties rather than by deadlock detection.
-check lane_join "$root/formal/lane_join.m" --deadlock-detection off
+check lane_join --deadlock-detection off
 
 # Runs of the ring model end at rest too.
-check record_ring "$root/formal/record_ring.m" --deadlock-detection off
+check record_ring --deadlock-detection off
 
 exit $status

@@ -5,9 +5,7 @@
 module deletion_controller
   import manresa_pkg::*;
 #(
-  parameter int LANES      = NUM_LANES,
-  parameter int LATE_LIMIT = 32,
-  parameter int HOLD_LIMIT = JOIN_MAX_FILL
+  parameter int LANES = NUM_LANES
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -15,8 +13,6 @@ module deletion_controller
   input  logic [LANES-1:0]     head_valid,
   input  lane_word_t           head_word [LANES],
   input  logic [FILL_BITS-1:0] rd_fill [LANES],
-  input  logic [DELAY_BITS-1:0] delay [LANES],
-  input  logic [LANES-1:0]     aligned,
   input  logic [LANES-1:0]     rd_arrival,
   input  logic [LANES-1:0]     lane_ready,
   input  logic [LANES-1:0]     drop_req,
@@ -32,9 +28,6 @@ module deletion_controller
 
   localparam int IDLE_BITS     = $clog2(STARVE_CYCLES + 1);
   localparam int RECENT_CYCLES = 8;
-  localparam int TREE_LEVELS   = $clog2(LANES);
-  localparam int TREE_LEAVES   = 1 << TREE_LEVELS;
-  localparam int LEVEL_BITS    = FILL_BITS + 1;
 
   logic [LANES-1:0] effective;
   logic [LANES-1:0] head_data;
@@ -52,27 +45,6 @@ module deletion_controller
   logic [LANES-1:0]     recent;
   logic [LANES-1:0]     starved;
   logic [LANES-1:0]     low_fill;
-  logic [DELAY_BITS-1:0] term [LANES];
-  logic [LANES-1:0]      referred;
-  logic [1:0]            age [LANES];
-  logic [LANES-1:0]      settled;
-  logic [LEVEL_BITS-1:0] lowest_node [2*TREE_LEAVES-1];
-  logic [LEVEL_BITS-1:0] lowest;
-  logic [LANES-1:0]      early;
-  logic [LEVEL_BITS-1:0] level_next    [LANES];
-  logic [LEVEL_BITS-1:0] level_sample  [LANES];
-  logic [LEVEL_BITS-1:0] high_sample   [LANES];
-  logic [LEVEL_BITS-1:0] low_sample    [LANES];
-  logic [LEVEL_BITS-1:0] level_delayed [LANES];
-  logic [LEVEL_BITS-1:0] fullest_node  [2*TREE_LEAVES-1];
-  logic [LEVEL_BITS-1:0] fullest;
-  logic signed [LEVEL_BITS:0] lag      [LANES];
-  logic [LANES-1:0]      under_floor;
-  logic [LANES-1:0]      over_floor;
-  logic [LANES-1:0]     late;
-  logic signed [LEVEL_BITS:0] lead [LANES];
-  logic [LANES-1:0]     below;
-  logic [LANES-1:0]     above;
   logic                 join_open;
   logic [LANES-1:0]     joining;
   logic [LANES-1:0]     active_next;
@@ -92,12 +64,9 @@ module deletion_controller
 
   assign forward = any_effective & &(~effective | head_data);
 
-  // SKP heads are deleted in and out of the mask. Lanes outside the mask
-  // drain, but a ready lane stops draining when it is more than HOLD_LIMIT
-  // words below the join level, so that it lands in the alignment window.
+  // SKP heads are deleted in and out of the mask; lanes outside the mask drain.
   for (genvar l = 0; l < LANES; l++) begin : g_pop
-    assign pop[l] = effective[l] ? (head_skp[l] | forward)
-                                 : head_valid[l] & ~(lane_ready[l] & below[l]);
+    assign pop[l] = effective[l] ? (head_skp[l] | forward) : head_valid[l];
   end
 
   // ==========================================================================
@@ -142,63 +111,6 @@ module deletion_controller
   end
 
   // ==========================================================================
-  // Lateness
-  // ==========================================================================
-
-  // Every fill is referred to the alignment reference by adding the lane's
-  // delay, so that a lane's level follows its own skew and not the offset it
-  // took when it joined. A lane outside the mask or not yet aligned counts
-  // with the delay W, which is what it will get if it joins at the level.
-  // The constant W is left in every level and cancels in the comparisons.
-  //
-  // Levels are sampled, reduced to their largest in a registered tree and
-  // compared with the same sample, so both tests lag the fills by two cycles.
-  // The leaves are registered with the levels, so that the trees start at a
-  // flip-flop.
-  for (genvar i = 0; i < TREE_LEAVES; i++) begin : g_leaf
-    if (i < LANES) begin : g_lane
-      assign fullest_node[TREE_LEAVES-1+i] = high_sample[i];
-      assign lowest_node[TREE_LEAVES-1+i]  = low_sample[i];
-    end else begin : g_pad
-      assign fullest_node[TREE_LEAVES-1+i] = '0;
-      assign lowest_node[TREE_LEAVES-1+i]  = '1;
-    end
-  end
-
-  for (genvar i = 0; i < TREE_LEAVES - 1; i++) begin : g_node
-    assign fullest_node[i] = fullest_node[2*i+1] > fullest_node[2*i+2] ? fullest_node[2*i+1]
-                                                                       : fullest_node[2*i+2];
-    assign lowest_node[i]  = lowest_node[2*i+1] < lowest_node[2*i+2] ? lowest_node[2*i+1]
-                                                                     : lowest_node[2*i+2];
-  end
-
-  // The alignment knows the offset only modulo L, so a lane whose content is
-  // about L words late can be aligned as an early one, and its level would
-  // then take every other lane out. A lane whose delay has just been set
-  // therefore counts in the highest level only after its level has been
-  // checked against the lowest one, and leaves when it is above that by more
-  // than the lateness limit.
-  for (genvar l = 0; l < LANES; l++) begin : g_settle
-    assign level_next[l] = LEVEL_BITS'(rd_fill[l]) + LEVEL_BITS'(term[l]);
-    assign settled[l] = age[l] == 2'd3;
-    assign lead[l]    = $signed({1'b0, level_delayed[l]}) - $signed({1'b0, lowest});
-    assign early[l]   = effective[l] & age[l] == 2'd2
-                      & (lead[l] > $signed((LEVEL_BITS+1)'(LATE_LIMIT)));
-  end
-
-  // A returning lane cannot hold less than nothing, so the join level is
-  // never below an empty lane's level W. The floor is applied to each lane's
-  // own level rather than after the tree, which keeps it off the tree path.
-  for (genvar l = 0; l < LANES; l++) begin : g_late
-    assign lag[l]         = $signed({1'b0, fullest}) - $signed({1'b0, level_delayed[l]});
-    assign under_floor[l] = level_delayed[l] < LEVEL_BITS'(ALIGN_WINDOW - HOLD_LIMIT);
-    assign over_floor[l]  = level_delayed[l] > LEVEL_BITS'(ALIGN_WINDOW + HOLD_LIMIT);
-    assign late[l]        = effective[l] & (lag[l] > $signed((LEVEL_BITS+1)'(LATE_LIMIT)));
-    assign below[l]       = (lag[l] > $signed((LEVEL_BITS+1)'(HOLD_LIMIT))) | under_floor[l];
-    assign above[l]       = (lag[l] < -$signed((LEVEL_BITS+1)'(HOLD_LIMIT))) & over_floor[l];
-  end
-
-  // ==========================================================================
   // Join
   // ==========================================================================
 
@@ -212,9 +124,8 @@ module deletion_controller
   // With no receiving lane in the mask the join is open, so a lane that
   // stopped inside the mask cannot bar the others until its loss is seen.
   assign join_open   = ~|(effective & recent) | |low_fill;
-  assign joining     = ~active & lane_ready & head_valid & recent & ~below & ~above
-                     & {LANES{join_open}};
-  assign active_next = (effective & ~starved & ~late & ~early) | joining;
+  assign joining     = ~active & lane_ready & head_valid & recent & {LANES{join_open}};
+  assign active_next = (effective & ~starved) | joining;
 
   // ==========================================================================
   // State and outputs
@@ -227,18 +138,9 @@ module deletion_controller
       lane_left   <= '0;
       fwd_valid   <= 1'b0;
       fwd_active  <= '0;
-      referred         <= '0;
-      fullest          <= '0;
-      lowest           <= '0;
       for (int l = 0; l < LANES; l++) begin
-        idle[l]          <= IDLE_BITS'(STARVE_CYCLES);
-        dry[l]           <= '0;
-        term[l]          <= DELAY_BITS'(ALIGN_WINDOW);
-        age[l]           <= 2'd3;
-        level_sample[l]  <= '0;
-        high_sample[l]   <= '0;
-        low_sample[l]    <= '1;
-        level_delayed[l] <= '0;
+        idle[l] <= IDLE_BITS'(STARVE_CYCLES);
+        dry[l]  <= '0;
       end
     end else begin
       active      <= active_next;
@@ -246,25 +148,9 @@ module deletion_controller
       lane_left   <= active & ~active_next;
       fwd_valid   <= forward;
       fwd_active  <= forward ? effective : '0;
-
-      referred         <= active & aligned;
-      fullest          <= fullest_node[0];
-      lowest           <= lowest_node[0];
-      for (int l = 0; l < LANES; l++) begin
-        term[l]          <= active[l] && aligned[l] ? delay[l] : DELAY_BITS'(ALIGN_WINDOW);
-        if (active[l] && aligned[l] && !referred[l])
-          age[l] <= '0;
-        else if (!settled[l])
-          age[l] <= age[l] + 1'b1;
-        level_sample[l]  <= level_next[l];
-        high_sample[l]   <= effective[l] && recent[l] && settled[l] ? level_next[l] : '0;
-        low_sample[l]    <= effective[l] && recent[l] ? level_next[l] : '1;
-        level_delayed[l] <= level_sample[l];
-      end
-
       for (int l = 0; l < LANES; l++) begin
         idle[l] <= idle_next[l];
-        if (effective[l] && !starved[l] && !late[l] && !head_data[l] && holding)
+        if (effective[l] && !starved[l] && !head_data[l] && holding)
           dry[l] <= dry[l] + 1'b1;
         else
           dry[l] <= '0;

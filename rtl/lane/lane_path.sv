@@ -97,8 +97,6 @@ module lane_path
   lane_word_t           fwd_word [NUM_LANES];
   logic [NUM_LANES-1:0] fwd_active;
   logic [NUM_LANES-1:0] active;
-  logic [NUM_LANES-1:0]  aligned;
-  logic [DELAY_BITS-1:0] delay [NUM_LANES];
 
   // Join and leave pulses are not used here, since the alignment state
   // follows the active mask itself.
@@ -122,8 +120,6 @@ module lane_path
     .head_valid  (head_valid),
     .head_word   (head_word),
     .rd_fill     (rd_fill),
-    .delay       (delay),
-    .aligned     (aligned),
     .rd_arrival  (rd_arrival),
     .lane_ready  (lane_ready),
     .drop_req    (drop_req),
@@ -191,7 +187,9 @@ module lane_path
   logic [FIFO_AW-1:0]    gen_addr;
   logic                  sync_armed;
   logic [NUM_LANES-1:0]  searching;
+  logic [NUM_LANES-1:0]  aligned;
   logic [NUM_LANES-1:0]  initial_member;
+  logic [DELAY_BITS-1:0] delay [NUM_LANES];
   logic [NUM_LANES-1:0]  match;
   logic [NUM_LANES-1:0]  check_fail;
   logic [NUM_LANES-1:0]  in_sync;
@@ -356,7 +354,7 @@ module lane_path
           next = LANE_HUNT;
         else if (searching[l])
           next = LANE_SEARCH;
-        else if (in_sync[l])
+        else if (aligned[l] && in_sync[l])
           next = LANE_IN_SYNC;
         else if (aligned[l] && !sync_failed[l])
           next = LANE_FILL;
