@@ -40,9 +40,6 @@ Active mask              one bit per lane, lane_ready taken in the same cycle
 Arrival counter          cycles since the synchronized write pointer last moved
 No-data counter          cycles without data at the head while another lane in the mask
                          holds data (the backstop)
-Level samples, highest   three results per lane (late, below the hold, outside the join
-level                    window) taken from the current levels and used two edges later,
-                         which is what the RTL's sampled levels and registered tree give
 ======================== ================================================================
 
 Pointers are kept relative to the read pointer, and a data word carries its sequence
@@ -60,21 +57,10 @@ others must send a short one, as a retimer following its group's drift would, so
 lane's content falls more than four words behind another's.
 
 The environment can stop a lane's input, stop two inputs together, resume an input
-where it stopped, reset a stopped lane's group once lane_ready is low, and drop or
-raise lane_ready. A stop cuts the SKP set in progress, as a lost clock does. Stopping
-an input or dropping lane_ready on a running lane is a fault. Each run has a budget of
-one fault, and recovery is free. Once the budget is spent, by a fault or by the rule
-that ends faults, the run is fault-free.
-
-A pause run spends no budget. One input, the first to pause, pauses and resumes any
-number of times. A pause keeps the content, so an SKP set that it cuts is finished
-after it, and every pause ends before the lane's arrival counter reaches the arrival
-limit, because a longer one is a stop. lane_ready stays high while a lane pauses. The
-run is fault-free once the pauses end.
-
-Each kind of run is checked as its own copy of the model (``RUN_KIND``): one input
-stopping, two inputs stopping together, lane_ready dropping on a running lane, and
-pauses. ``formal/run_models.sh`` generates the four copies in ``build/formal/``.
+where it stopped (a pause), reset a stopped lane's group once lane_ready is low, and
+drop or raise lane_ready. Stopping an input or dropping lane_ready on a running lane is
+a fault. Each run has a budget of one fault, and recovery is free. Once the budget is
+spent, by a fault or by the rule that ends faults, the run is fault-free.
 
 The model is scaled down from the design as the following table shows.
 
@@ -91,9 +77,6 @@ Arrival limit              32 cycles                      4 cycles
 No-data backstop           32 cycles                      16 cycles
 Receive window             8 cycles                       2 cycles
 Join threshold             4 words                        2 words
-Lateness limit             32 words                       12 words
-Hold and join window       4 words                        2 words
-Deskew delay               0 to 64 words, W = 32          W for every lane
 Faults per run             any                            1 (two inputs stopping together
                                                           count as one)
 ========================== ============================== ==================================
@@ -105,18 +88,11 @@ receive it while the others hold data adds six words to their backlog, and each 
 others' long sets adds three more. A 14-word buffer overflowed, 15 words passed, and
 the model uses 16.
 
-The lateness limit is scaled from the same terms as the design's. The model's retimer
-rule lets one lane's content fall 4 words behind another's, an SKP set is up to 6
-words and a lane joins within 2 words of the fullest lane, which gives 12 words, and
-the sample age of about one word at the model's write rate is left to the margin. A
-limit of 8 words fails and 11 words passes (section 5).
-
 Checks
 ------
 
 The following table lists the checks. Assertions are evaluated in every cycle of every
-run. The two progress bounds apply only once the run is fault-free. A lane is steady
-while its input has not stopped or paused since it joined the mask.
+run. The two progress bounds apply only after the fault budget is spent.
 
 =========================================== ==================================================
 Check                                       Form
@@ -136,52 +112,28 @@ Stopped lane leaves in time                 a lane whose input stopped leaves wi
                                             in the mask runs
 Running lane never starved out              a lane whose input has run since its last fresh
                                             word never leaves by either counter
-Steady lane never judged late               the lateness rule never takes out a steady lane,
-                                            a lane that has just joined included
-Steady lane fill bounded                    a steady lane in the mask never holds more than
-                                            16 words, whatever the pauses of another lane
 Returning lane joins (no exclusion)         a running, ready lane outside the mask joins
-                                            within 60 cycles
+                                            within 28 cycles
 No deadlock                                 a forward within 20 cycles while every input
                                             runs and is ready
 Synchronizer never ahead of the RAM         invariant
 =========================================== ==================================================
 
 The two progress checks are bounded responses over every fault-free path, which is
-stronger than Rumur's liveness form (some path reaches the goal). The join bound of 28
-cycles fails in the pause runs, because a returning lane now waits until it is level
-with the fullest lane and the backlog left by the pauses has drained. The bound of 60
-cycles passes and has not been tightened. The forward bound of 20 cycles is unchanged.
-The fill bound of 16 words is the lateness limit, two words of sample age and the join
-threshold.
+stronger than Rumur's liveness form (some path reaches the goal). The bounds are the
+smallest, in steps of two, that pass. Both worst cases occur while a backlog drains
+after a 6-word SKP set.
 
 Left out
 --------
 
-* More than one fault per run, other than the repeated pauses of a pause run. A trial
-  with two faults ran past 50 million states before it stopped on DP4 (section 4).
-* Two inputs pausing at once, and pauses of more than one lane in one run. The
-  pin-level pause scenarios cover pauses on two groups at once.
-* After two inputs stop together, lane_ready dropping, the group reset that follows
-  it, and an input that resumes while its lane is still in the mask. With all of them
-  that kind of run passed 27 million states without finishing in five minutes, and
-  without the resume it took 25 million states and 296 seconds. A single stopped
-  input has all of them.
-* SKP sets while a lane in the mask holds more than two words. The model sends a set
-  only when every lane in the mask is nearly empty, so no set arrives while a lagging
-  lane keeps a backlog on the others.
+* More than one fault per run. A trial with two faults ran past 50 million states
+  before it stopped on the open point DP4 (section 4).
 * The two-stage form of the controller with mirrored look-ahead state. It needs its
   own model before it is built.
 * The Gray-code crossing itself. Only its delay is modelled.
 * Alignment and the deskew window. The model cannot see why a lane must join on a
   drained backlog, and a copy with the join threshold removed passes (section 5).
-* Skew and the referral of fills. Every model lane has the delay W, so its level is
-  its fill, and the lateness and join tests compare fills as before. The model
-  therefore does not cover a lane whose delay differs from W, the level jump when a
-  delay is set, the early test of a newly aligned lane, the hold of a new delay out
-  of the highest level, or the join level's floor at zero. These parts are covered
-  only by the pin-level scenarios ``tb_t1_drift_rejoin``, ``tb_t2_skew_swing``,
-  ``tb_mc4_short_pauses`` and ``tb_mc4_short_pauses_two_groups``.
 * Lanes that receive only SKP words. The backstop exists for them, but the model's
   traffic never produces one.
 
@@ -270,7 +222,7 @@ Left out
 
 * Two faults in one run, for example a core reset while a group restarts after a
   clock loss. Such a run passed 80 million states without finishing in five minutes.
-* The SDRAM domain and the record crossing, which the record ring model covers.
+* The SDRAM domain and the record crossing, which are not built.
 * Timing. The 64-cycle pulses, the restart delays and the detection times are not
   modelled, only their order.
 * Data beyond one word per reset, and more than one lane per group.
@@ -279,7 +231,7 @@ Decisions
 =========
 
 The models forced the following decisions. The specification states decisions 1, 2, 3,
-6, 7, 10 and 11. Decisions 4, 5, 8 and 9 are not yet stated in it.
+6 and 7. Decisions 4, 5, 8 and 9 are not yet stated in it.
 
 #. A lane leaves on arrivals, not on its head: no word arrived for 32 cycles while
    another lane in the mask receives. The head-based count stays as a backstop.
@@ -302,18 +254,6 @@ The models forced the following decisions. The specification states decisions 1,
    takes no access until the reset.
 #. An access whose acknowledge is cut by a core reset from outside runs again after
    the release, on the reset state. The bridge holds its request through the reset.
-#. A lane in the mask leaves when its level is more than the lateness limit below the
-   highest level of the receiving lanes in the mask. The level difference is the only
-   measure of a pause that the controller has, because a pause keeps the lane's
-   content. The level (fill plus deskew delay less W) replaces the fill of the
-   earlier form, which a lane that joined level with a drifted lane, or two lanes
-   whose skews swung apart, pushed past the limit at pin level. The model, whose lanes
-   all have the delay W, checks this rule on fills.
-#. A ready lane outside the mask stops discarding while it is more than the join
-   threshold below the join level, and joins only within the join threshold of that
-   level, above or below. A lane that joined level with the emptiest lane took over a
-   lagging lane's lateness and was taken out again at once, and a lane that joined
-   before it had drained made a steady lane look late.
 
 Record ring model
 =================
@@ -402,22 +342,11 @@ DP2    Two inputs stopped together. One lane still      Starvation on arrivals (
 DP3    A lane that stopped inside the mask, with no     The join is open when no lane in the  MC3
        other lane there receiving, barred every         mask receives (decision 2).
        returning lane until its loss was seen.
-DP4    With two faults, a pause shorter than the        Lateness rule (decision 10).          MC4
+DP4    With two faults, a pause shorter than the        None yet. Open point below.           MC4
        starvation limit left the other lanes a
        backlog that never drains while the paused
        lane stays in the mask, and a later join and
        SKP set overflowed the model's buffer.
-DP5    With the lateness rule alone, one input paused   Hold and join level with the fullest  MC8
-       until its lane was taken out. A returning lane   lane (decision 11).
-       joined in the same cycle, level with the
-       leaving lane, and so 13 words below the
-       running lane. It was judged late at once, and
-       every later join repeated this.
-DP6    A lane that had just starved out after a pause   Join window above as well as below    MC9
-       rejoined 7 words above the others before it      the fullest lane (decision 11).
-       had drained. A long SKP set on another lane
-       then left a steady lane 13 words below it, and
-       the steady lane was judged late.
 LJ1    The register file's soft-reset toggle was        Request held until acknowledged       MC5
        cleared by the core reset it had requested,      (decision 7).
        which the reset controller saw as a second
@@ -443,13 +372,30 @@ RR4    The drop count read the freed count after the    Drop count from a copy h
        already read were counted as dropped.
 ====== ================================================ ===================================== ==========
 
-A pause preserves the paused lanes' content, so the forwarded stream stays consistent
-and no alignment check fails, but the other lanes keep the stall's words as a backlog
-for as long as the paused lanes stay in the mask. Before the lateness rule, repeated
-pauses below the 32-cycle limit added up (up to 24 words each), and a lane that
-returned meanwhile landed ahead of the reference by that backlog. The pause runs of
-the model now check that a steady lane never holds more than 16 words, whatever the
-pauses of another lane, and that no steady lane is taken out.
+DP4 is open. A pause preserves the paused lanes' content, so the forwarded stream stays
+consistent and no alignment check fails, but the other lanes keep the stall's words as
+a backlog for as long as the paused lanes stay in the mask. Repeated pauses below the
+32-cycle limit add up, and a lane that returns meanwhile lands ahead of the reference by
+that backlog. Each such pause adds up to 24 words. The buffer margin of 388 words
+absorbs about 16 of them, but the rejoin window of 32 words, less 16 words of skew,
+absorbs less than one.
+
+Two fixes were built and withdrawn. The first took a lane out of the mask when its fill
+fell more than 32 words below the fullest receiving lane (a lateness rule), held a
+returning lane's words until its fill came within four words of that lane, and joined
+it only there. The model, extended with repeated pauses, found two further cases on
+the way (DP5, a returning lane joining level with a lagging lane and judged late at
+once; DP6, a lane rejoining before it had drained), and the rule passed it in four
+copies. A review of the rule by concrete cases then showed that ordinary drift within
+the 64-symbol skew limit and one clock drop take healthy lanes out and land them
+outside the alignment window (review cases T1 and T2, scenarios ``tb_t1_drift_rejoin``
+and ``tb_t2_skew_swing``), because raw fills carry the offsets that lanes took when
+they joined. The second fix compared fills referred to the alignment (fill + d - W);
+it passed T1 and T2 and every scenario at its base seed, but at other seeds it took
+healthy lanes out in ``tb_case2_group_pause_3us`` (6 of 20 seeds) and in both
+short-pause scenarios. The model keeps every lane's delay fixed and could not show
+that. Both are withdrawn, and the controller and this model are those of the design
+before them.
 
 Checks seen to fail
 ===================
@@ -458,9 +404,6 @@ Every check was run once on a copy of a model with a fault placed on purpose. Th
 copies are generated in ``build/formal/`` and are not kept. The following table lists
 the result of each, with the states explored until the check failed. That count varies
 between runs, because the verifier's threads stop at the first error any of them finds.
-The rows down to the reset controller were run on the deletion pipeline model before
-the lateness rule, the rows after it on the committed model, each on the kind of run
-named.
 
 ================================================ =========================================== ============
 Copy                                             Failing check                               States
@@ -479,24 +422,11 @@ Receiver locks while its group is in reset       crossing half in reset holds a 
 No register-file hold after a core soft reset    register write replayed                     2,955,301
 Soft-reset request as a toggle                   core soft reset without a request           8,755
 Reset controller never sees the crossing resets  liveness: every lane rejoins                421,676
-Lateness rule removed (pauses)                   steady lane fill past its bound             554,732
-Hold removed, join on the emptiest lane (pauses) steady lane judged late                     2,496,152
-Lateness limit 8 (one input stops)               steady lane judged late                     597,356
-Join wait bound 28 (pauses)                      ready lane kept out of the mask             9,208,346
-Join window above removed (one input stops)      none, passes                                1,657,649
-Steady-lane fill bound 14 (pauses)               steady lane fill past its bound             5,292,975
 Ring: core half released before counts settle   slots in use within the ring                22,047
 Ring: fetch restarts at once after a host reset  slot freed that holds no sent record        14,724
 Ring: fetch from a slot not yet committed        read of undefined value                     5
 Ring: core half released while the trace drains  reservation never below the slots in use    1,109
 ================================================ =========================================== ============
-
-The join window above the fullest lane was added for DP6, which an earlier form of the
-pause runs found. The copy without it passes the runs with one stopped input, and a pause
-run of it, made before the steady observer was corrected, reached the five-minute limit
-without an error. That part of the join rule therefore has no failing copy in the
-committed model. A lateness limit of 11 words and a steady-lane fill bound of 15 words
-also pass the pause runs, so neither figure is tight, while a bound of 14 words fails.
 
 The assertion "lane forwards while its group is in reset" was never seen to fail on its
 own. Every copy that broke it was caught first by the half-reset invariant, because the
@@ -507,29 +437,14 @@ Run figures
 ===========
 
 ``make model`` runs ``formal/run_models.sh``, which translates each model with Rumur,
-compiles the verifier with ``gcc -O2 -mcx16`` and runs it with six threads
-(``MODEL_THREADS`` sets fewer) under a five-minute limit per copy. Any error,
-counterexample, time-out or missing tool fails the run. The following table lists the
-figures of the committed models (Rumur 2025.02.02, ``MODEL_THREADS=4 make model`` at
-commit 4a0afdb). The machine ran other jobs at the same time, so the seconds vary
-from run to run while the counts do not. The counts equal those before the levels
-were introduced, because every model lane keeps the delay W. With three threads the
-pause copy took 299 seconds, at the limit. The state store is
-the number of states times the packed state size (80 bytes for the deletion pipeline,
-19 for the lane join).
+compiles the verifier with ``gcc -O2 -mcx16`` and runs it under a five-minute limit. Any
+error, counterexample, time-out or missing tool fails the run. The following table lists
+the figures of the committed models (Rumur 2025.02.02, 15 threads).
 
-=========================== ============ ============= ========= ============
-Model                       States       Rules fired   Seconds   State store
-=========================== ============ ============= ========= ============
-deletion_pipeline_0 (stop)  1,786,000    3,420,057     40        0.14 GB
-deletion_pipeline_1 (two)   1,371,595    2,836,757     27        0.11 GB
-deletion_pipeline_2 (ready) 194,933      356,427       5         0.02 GB
-deletion_pipeline_3 (pause) 11,661,219   21,026,749    229       0.93 GB
-lane_join                   3,843,260    40,256,403    101       0.07 GB
-record_ring                 641,707      2,502,334     4         0.01 GB
-=========================== ============ ============= ========= ============
-
-Before the lateness rule the deletion pipeline model was one copy of 13,383,540 states
-(51 seconds with 15 threads). With the new rules, the runs with one input or two
-inputs stopping, checked together, passed 37 million states without finishing in 400
-seconds with six threads, which is why the kinds are now checked apart.
+=================== ============ ============= ========= ==========
+Model               States       Rules fired   Seconds   Memory
+=================== ============ ============= ========= ==========
+deletion_pipeline   13,383,540   30,989,464    51        1.5 GB
+lane_join           3,843,260    40,256,403    67        0.2 GB
+record_ring         641,707      2,502,334     3         0.1 GB
+=================== ============ ============= ========= ==========

@@ -181,18 +181,13 @@ one RAM read in flight, so the head of every lane is a register and a word can l
 on every core cycle.
 
 The deletion controller decides, every core cycle, what each lane's read side does.
-Its lateness and join tests compare levels rather than fills. A lane's level is its
-fill plus its deskew delay d less W (section 5.2). A lane outside the mask, or in it
-without a delay yet, counts with d = W, so its level is its fill. The join level is
-the highest level of the receiving lanes in the mask, or zero when that is lower or no
-lane in the mask receives. The following rules apply in this order.
+The following rules apply in this order.
 
 #. A lane whose head is an SKP word pops it. SKP words are never forwarded.
 #. When the active mask is not empty and every lane in it has a data word at its head,
    every lane in the mask pops its head and the words leave together as one forward.
-#. Lanes outside the mask pop any valid head and discard it, so they join on fresh
-   data. A ready lane stops discarding while its level is more than four words below
-   the join level.
+#. Lanes outside the mask pop any valid head and discard it, so they always join on
+   fresh data.
 #. A lane leaves the mask at once when it stops being ready (disabled, group clock
    lost, group in reset, block lock lost, RUN cleared) or when the deskew stage
    requests it (alignment failed or periodic check failed).
@@ -203,75 +198,15 @@ lane in the mask receives. The following rules apply in this order.
    rule does not depend on how much backlog a lane holds. As a backstop, a lane in the
    mask whose head has held no data for 32 consecutive cycles while another lane in
    the mask holds data also leaves, which catches a lane that receives only SKP words.
-#. A lane in the mask whose level is more than 32 words below the highest level of
-   the receiving lanes in the mask leaves the mask (the lateness rule). A lane whose
-   delay has just been set leaves the mask when its level is more than 32 words above
-   the lowest level of the receiving lanes in the mask, and its level counts in the
-   highest one only after this test.
 #. A lane receives when a word has arrived within the last 8 cycles. A ready lane
    outside the mask that receives and has a word at its head joins when the emptiest
    receiving lane in the mask holds at most four words, or when no lane in the mask
-   receives, and its own level is within four words of the join level, above or
-   below. The joining lane's head word is drained in the join cycle like any word
-   outside the mask.
+   receives. Its head word is drained in the join cycle like any word outside the mask.
 
 The join rule looks only at receiving lanes, so that a lane which has stopped inside
 the mask, and is about to starve, neither bars a returning lane nor lets one in on its
 own empty buffer. The deletion pipeline model and the pin-level scenarios found both
 cases.
-
-A group that pauses for less than the starvation limit keeps its content, so it falls
-behind the other lanes for good. Forwarding then runs at its arrival rate, the other
-lanes keep the words of the pause as a backlog, and repeated pauses add up. A pause
-adds its length to the lane's skew and lowers its level by as much, and the lateness
-rule takes the lane out once the level difference passes the limit derived below. The
-other lanes then drain their backlog. The late lane rejoins by the join rule and
-realigns against the running reference, or goes out of sync when its offset is outside
-the alignment window.
-
-A returning lane keeps its words until its level is within four words of the join
-level, and joins there. While the emptiest receiving lane in the mask holds more than
-four words it waits, so it joins on a drained backlog.
-
-Levels and the lateness and join tests
---------------------------------------
-
-A lane in the mask forwards content word ``n + e`` at forward n, so its content offset
-e is fixed while it stays in the mask. Let its words arrive s words of time after
-those of a lane without skew, with SKP sets of different lengths counted in s. At time
-t, counted in words, its fill is ``t - s - n - e``. The alignment matches the lane at
-``o = -e - r`` and gives it ``d = W - o = W + e + r``, because every lane reads its
-delay line at ``d + 8`` and all lanes must output the same content word. The level is
-therefore ``t - n + r - s``. The first three terms are common to all lanes, so the
-level difference of two lanes in the mask is their skew difference alone, whatever
-offsets they took when they joined. The specification bounds it at 64 symbols
-(16 words) at every instant.
-
-Raw fills do not have this property. A lane that joins level with the fullest lane
-takes over any surplus that lane has gathered by sending shorter SKP sets, and lands
-later than its skew by as much. Two lanes whose skews swing by 64 symbols in opposite
-directions change their fill difference by 32 words.
-
-A lane that joins at the join level takes ``e = -r - (s - s0)``, where s0 is the skew of
-the lane with the highest level, and lands at ``o = s - s0``. This lies between -16 and
-16 words, and between 0 and 16 words when the earliest lane is in the mask, plus the
-join window, inside the window W. A lane that is not yet aligned joined at the join
-level with the level of the lane that set it, so d = W is the right count for it until
-its own delay is set. When the highest level is below zero, a returning lane joins on
-fresh data and lands later than its skew by the difference.
-
-The alignment finds an offset only modulo L. A group whose pauses have added L - W
-words or more to its skew is aligned as an early lane, and its level would then be up
-to W words above the others and take them out by the lateness rule. A lane whose
-delay has just been set is therefore held out of the highest level for three cycles
-and is taken out instead when its level is more than 32 words above the lowest one. A
-healthy lane is never that far above another, by the lateness table below.
-
-The tests use the fills of two cycles before. Every lane's level is registered, the
-highest and lowest levels of the receiving lanes in the mask are taken from these in
-registered trees, and each lane's registered level is compared with them in the next
-cycle. A lane judged late leaves at the end of that cycle, three cycles after the fill
-that passed the limit. A lane's delay enters its level one cycle after it is set.
 
 Because data words only leave in lockstep, the content offset between any two lanes in
 the mask is fixed when a lane joins and does not change across SKP sets of different
@@ -304,51 +239,29 @@ N blocks   Forwarding cycles per µs  Drain, words per µs
 A backlog therefore drains at no less than 6.7 words/µs at the design's limit. The
 pin-level scenarios send an SKP set every 128 blocks.
 
-The lateness limit must stay above every level difference that ordinary traffic
-produces between two lanes in the mask. The following table derives that difference.
+The following table derives the largest fill of a lane in the mask.
 
 =============================================================== ========
 Contribution                                                    Words
 =============================================================== ========
-Skew between two lanes, 64 symbols                              16
-One SKP set deleted by one lane and not yet by the other        6
-Join window of a lane not yet aligned, and two cycles of age    6
-Crossing and word burst                                         2
-Total                                                           30
-=============================================================== ========
-
-The limit is 32 words. The 64 symbols bound the skew of two lanes at every instant,
-whether it comes from the traces or from SKP sets of different lengths, so the level
-difference of two healthy lanes stays within the table however far they have drifted
-since they joined. A pause takes a lane out when the skew it adds, on top of the
-ordinary difference at the time, passes 32 words. A pause that adds two words or less
-never does.
-
-A fill is the lane's level plus its offset o. Two lanes in the mask differ in level by
-at most the lateness limit and the three cycles of the test, and each took its offset
-within 16 words and the join window of the lane that set the join level, so their
-offsets differ by at most 40 words. The following table derives the largest fill of a
-lane in the mask from these terms.
-
-=============================================================== ========
-Contribution                                                    Words
-=============================================================== ========
-Lateness limit, level above the emptiest lane in the mask       32
-Lateness test, three cycles from the sample to the leave        3
-Offsets of the two lanes, 16 words and the join window each     40
-Emptiest lane in the mask (join threshold)                      4
+Content skew, 64 symbols                                        16
+Starvation stall, 32 idle cycles and 5 of crossing and decision 28
 SKP deletion stalls, 6 words on each of 16 lanes in turn        71
+Join threshold                                                  4
 Pipeline, crossing and word burst                               5
-Total                                                           155
+Total                                                           124
 =============================================================== ========
 
-Only forwarding stalls raise a fill. A lane that stops or pauses in the mask stalls
-the others only once its own buffer is empty, and the others can then rise no more
-than 35 words in level above it before it is taken out, so the starvation stall and
-any sequence of pauses fall within the first three rows. The SKP deletion stalls raise
-every lane alike. The 512-word buffer leaves a margin of 357 words. The fill is
-reported per lane (``EB_MAX_FILL``). A write into a full buffer is dropped, the lane
-goes out of sync and ERROR_FLAGS bit 1 is set.
+The 512-word buffer leaves a margin of 388 words. The fill is reported per lane
+(``EB_MAX_FILL``). A write into a full buffer is dropped, the lane goes out of sync and
+ERROR_FLAGS bit 1 is set.
+
+The table does not bound short pauses. A pause of a group shorter than the starvation
+limit stalls forwarding while the group's buffers are empty, and the other lanes keep
+the words that arrived meanwhile, up to about 24 words a pause. Because the paused lanes
+then arrive just in time, that backlog never drains while they stay in the mask, and
+repeated pauses add up until the elastic buffers of the other lanes overflow. The
+protocol models found this case (DP4), and it is open.
 
 Deskew, expected stream and compare
 ===================================
@@ -457,12 +370,9 @@ Code  State      Condition
 ===== ========== ==============================================================
 
 A lane leaves IN_SYNC when its group clock is lost, when it loses block lock, when it
-starves in the mask, when it falls behind by the lateness limit, or when it fails its
-periodic check. The other lanes keep forwarding. A returning lane relocks, joins the
-mask at the join level and realigns against the running reference, with no reset
-outside its own group. A lane that is taken out of the mask in the cycle in which it
-starts comparing shows IN_SYNC for that cycle, so every count in SYNC_LOSSES is seen
-in the lane state.
+starves in the mask, or when it fails its periodic check. The other lanes keep
+forwarding. A returning lane relocks, joins the mask on fresh data and realigns against
+the running reference, with no reset outside its own group.
 
 Trace, triggers and records
 ===========================

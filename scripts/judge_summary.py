@@ -13,6 +13,7 @@ import re
 import sys
 
 RESULT = re.compile(r"^(PASS|FAIL) (tb_\S+?):")
+SEEDED = re.compile(r"-s\d+$")
 
 
 def read_misses(path):
@@ -43,13 +44,19 @@ def judge(summary_path, misses_path, expected=None):
     if expected is not None and len(results) != expected:
         problems.append("%d results, expected %d" % (len(results), expected))
     failed = sorted({name for verdict, name in results if verdict == "FAIL"})
+    listed_failures = set()
     for name in failed:
-        if name in misses:
-            print("judge_summary: listed miss %s fails: %s" % (name, misses[name]))
+        # A listed scenario covers its runs at every seed; a listed seeded run
+        # (name-sOFFSET) covers that run alone.
+        listed = name if name in misses else SEEDED.sub("", name)
+        if listed in misses:
+            listed_failures.add(listed)
+            print("judge_summary: listed miss %s fails: %s" % (name, misses[listed]))
         else:
             problems.append("%s fails and is not a listed miss" % name)
-    for name in sorted(set(misses) - set(failed)):
-        if any(result_name == name for _, result_name in results):
+    for name in sorted(set(misses) - listed_failures):
+        if any(result_name == name or SEEDED.sub("", result_name) == name
+               for _, result_name in results):
             print("judge_summary: listed miss %s passes in this run" % name)
     return problems
 
