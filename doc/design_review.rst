@@ -196,9 +196,10 @@ it. The result column names the run that produced it.
        16 words. A lane without a delay yet counts with d = W.
      - Pin-level scenario ``tb_t1_drift_rejoin`` with the inputs above, and
        ``tb_t1_drift_lane0`` and ``tb_t1_drift_lane15`` with one drift each.
-     - Fixed: each fill is referred to the alignment (its level, fill + d - W), and the
-       lateness, hold and join tests compare levels. All three pass at commit 68577e9;
-       ``tb_t1_drift_rejoin`` failed at b151ee5, see section 2.
+     - The referral was built (commit 68577e9) and passed all three, but took healthy
+       lanes out in ``tb_case2_group_pause_3us`` at 6 of 20 seeds, so both the rule and
+       the referral were withdrawn (commit 144d7c8), where the three scenarios pass
+       again. ``tb_t1_drift_rejoin`` failed at b151ee5, see section 2.
    * - T2
      - Lane 0 at 0 symbols of skew sends eight SKP sets of 24 symbols from 60 µs while
        lane 15 at 64 symbols sends eight of 8 symbols and every other lane 16. At every
@@ -211,7 +212,8 @@ it. The result column names the run that produced it.
        at every instant. With raw fills the term is 32 words, the limit at least
        46 words and the fill bound 129 words.
      - Pin-level scenario ``tb_t2_skew_swing`` with the inputs above.
-     - Fixed by T1's referral. Passes at commit 68577e9; failed at b151ee5.
+     - Passed with T1's referral at 68577e9; the rule is withdrawn since 144d7c8.
+       Failed at b151ee5.
    * - T3
      - Planted fault M1 (arrival starvation that also needs the no-data backstop) lets
        a stopped group leave 33 to 46 cycles after its last word, the last lane by the
@@ -411,19 +413,13 @@ case.
    * - P5
      - Pauses shorter than the starvation limit leave the lanes that do not pause a
        backlog that never drains, so repeated pauses add up (protocol model DP4).
-     - A lane more than 32 words below the fullest receiving lane in the mask leaves it
-       (the lateness rule). A ready lane outside the mask keeps its words while more
-       than four below that lane and joins only within four of it. Fills are compared
-       as levels referred to the alignment since review case T1. Fill bound 155 words.
-     - Deletion pipeline model, four copies, the repeated-pause copy included.
-       ``tb_mc4_short_pauses`` and ``tb_mc4_short_pauses_two_groups`` passed at commit
-       b151ee5: the largest fill of the lanes that do not pause was about 50 words
-       (447 and 444 before), no overflow, the other lanes in sync, and the counters
-       equal to the model's. At commit 68577e9 the fills are at most 74 words and the
-       other lanes stay in sync, but in the two-group scenario the aligned words of
-       lanes 2, 5 and 12 leave up to 3.32 us after arrival, past the checker's 3.3 us
-       window, so it stays in as a listed miss. A paused group whose lateness passes
-       the window stays out of sync, which the scenarios leave unjudged.
+     - None. Two fixes were built and withdrawn (rows T1 to T3 and the protocol-model
+       record): a lateness rule on raw fills, and the same rule on fills referred to
+       the alignment.
+     - ``tb_mc4_short_pauses`` and ``tb_mc4_short_pauses_two_groups`` are listed misses
+       at commit 144d7c8 (EB_MAX_FILL past 124 words). With the first fix both passed
+       at commit b151ee5 (largest fill about 50 words); with the second, the two-group
+       scenario missed its latency window and both failed at other seeds.
    * - P6
      - A host soft-reset write whose acknowledge the bridge cannot take before the
        reset pulse arrives (``usb_txe_n`` high for 2 µs) loses the acknowledge.

@@ -155,15 +155,16 @@ scenarios give 64 and reach exactly 64 symbols. Scenarios that spread the skew o
 64 symbols and also change SKP lengths per lane or drift their groups reach more
 (``full16`` 80.1 symbols), so they test beyond the requirement.
 
-Every scenario passed at commit b151ee5 (``make tb-all``, 45 of 45). The scenarios
-below failed on earlier designs and were kept unchanged until the fault was fixed.
+At commit 144d7c8 ``make tb-all`` passes 48 of 50 scenarios. The two that fail,
+``mc4_short_pauses`` and ``mc4_short_pauses_two_groups``, are listed misses in
+``tests/cases/tb_known_misses.txt`` with their reason (protocol model case DP4, open),
+and so are three seeds of ``mc6_reset_access`` whose generator refuses the case. The
+scenarios below failed on earlier designs and were kept unchanged until the fault was
+fixed.
 
 =========================== ================================================= ==========
 Scenario                    Failing check before the fix                      Passes from
 =========================== ================================================= ==========
-mc4_short_pauses            EB_MAX_FILL of the lanes that do not pause 447    b151ee5
-                            words after 30 pauses, against 124
-mc4_short_pauses_two_groups EB_MAX_FILL 444 words, otherwise as above         b151ee5
 mc7_pll_lock_cut            the access in flight lost in all five bursts,     476fda3
                             because a PLL 0 loss also reset the host domain
 host_reset_stalled          the SOFT_RESET host write lost its acknowledge    d00b1a8
@@ -174,12 +175,10 @@ trace_phase_a/b             records compared with the CRC included, which     f2
                             covers the phase-dependent header words
 =========================== ================================================= ==========
 
-The scenarios of review findings T1 and T2 were added after that run and fail on the
-design, so ``make tb-all`` lists them as misses until the fix. The following table
-gives their failing checks from ``scripts/run_case.sh`` at commit 2c3c6d0. The
-simulator built from the RTL of commit b151ee5 gives the same lane events, and the
-RTL of commit c3c44ea, before the lateness rule and the join hold, passes
-``t1_drift_rejoin``, ``t1_drift_lane15`` and ``t2_skew_swing``. The two controls pass.
+The scenarios of review findings T1 and T2 failed on the design with the lateness rule
+and the join hold. The following table gives their failing checks from
+``scripts/run_case.sh`` at commit 2c3c6d0 (RTL of commit b151ee5). They pass at
+commit 144d7c8, where that rule is withdrawn, as they did at commit c3c44ea before it.
 
 =========================== ============================================================
 Scenario                    Failing checks
