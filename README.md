@@ -61,7 +61,7 @@ fails if a tool of the machine image is missing.
 ## Status
 
 The figures below name their run. The pin-level figures come from `make tb-all` at
-commit 68577e9 and from the clean-clone `make test` run named under CI time; the
+commit 144d7c8 and from a clean-clone run of `.ci/run` at commit c2e5f79; the
 place-and-route figures from `runs/2026-12-21-final-pnr`; the rates from
 `runs/2026-12-21-record-rates`; the out-of-context figures from the runs/ records of
 each unit.
@@ -74,12 +74,6 @@ each unit.
 - A group clock lost mid-block leaves the other twelve lanes aligned, and its lanes
   relock and rejoin within 100 µs (10.2 to 20.8 µs after the clock returns in the
   pin-level scenarios, at error rates up to 1e-4).
-- Repeated short pauses of one group or of two groups at once leave the other lanes'
-  elastic fill bounded (at most 74 words against the specification's 155) and those
-  lanes in sync (`tb_mc4_short_pauses`, `tb_mc4_short_pauses_two_groups`; the second
-  is a listed miss on its latency window, see below). The deletion rules behind this
-  were reviewed by working concrete cases through them, and the three findings (T1
-  to T3) are fixed and have their scenarios.
 - Every record read at the bridge pins equals the model's prediction word for word,
   CRC included, in aligned and raw mode: every trigger source, triggers rejected
   during the drain, raw records on every N-th trigger, the 1,800-entry record with its
@@ -91,25 +85,40 @@ each unit.
   over 20.6 ms, SDRAM busy 74.1 %, 2,571 refreshes, no lost or rejected record and no
   SDRAM model violation (`make rates` at commit 0206372). `tb_rates_short` checks the
   same in CI.
-- 49 of 50 pin-level scenarios pass at commit 68577e9, the fiftieth being the listed
-  miss. The SDRAM model fails each of its 27 bad command sequences with its own
+- 48 of 50 pin-level scenarios pass at commit 144d7c8; the two short-pause scenarios
+  are listed misses (below). The review cases T1 and T2 of the withdrawn deletion rule
+  pass. The SDRAM model fails each of its 27 bad command sequences with its own
   violation. The lint, pin-plan, pin-table, memory-primitive, crossing, hold-summary and
   scenario-summary checks pass, and each is seen to fail on a bad input.
-- The protocol models pass under `make model`: the deletion pipeline in four copies,
-  the lane join protocol and the record ring (figures in doc/protocol_models.rst).
+- The protocol models pass under `make model` at commit 144d7c8: the deletion pipeline
+  (13,383,540 states, 62 s), the lane join protocol (3,843,260 states, 80 s) and the
+  record ring (641,707 states, 3 s).
+- Out of context the assembled lane path meets 200 MHz on every group clock and 67 MHz
+  on the core clock on seed 1 after the receiver and buffer write side were pipelined
+  (201.5 to 219.5 MHz, `runs/2026-12-21-group-clock-pipelining`). The trace unit
+  reaches 119.2 to 127.8 MHz against 67 (`make ooc-trace_unit`, seeds 1 to 3, commit
+  83e9163; no run record), the record store 140.9 to 154.6 MHz on its SDRAM clock
+  against 133 (`runs/2026-12-21-sdram-clock`), and the bridge adapter 159.0 to
+  167.5 MHz against 133 (`runs/2026-12-21-bridge-stream-ooc`), 150.4 and 156.6 MHz
+  after the stream flush (commit 27c78fb, no run record).
 - Planted faults: 14 rows in `tests/mutations.tsv`. M2 is proven equivalent on every
   run; the other 13 must be caught.
 
 ### Open (known issues)
 
-- `tb_mc4_short_pauses_two_groups` is a listed miss: the aligned words of lanes 2, 5 and
-  12 leave up to 3.32 µs after they arrive, past the checker's 3.3 µs window, which
-  one pattern period at L = 128 caps. Referring fills to the alignment lets two lanes'
-  offsets differ by up to 40 words, which the specification's 155-word bound allows.
-- The assembled lane path out of context misses its targets on seed 1 after the level
-  referral (core 61.9 MHz against 67, group 1 196.0 MHz against 200); the worst core
-  path runs from the buffer fill through the join test to the mask. The full device's
-  figures are in the place-and-route record.
+- Short group pauses (protocol model case DP4) are not bounded: a pause of a group
+  shorter than the 32-cycle starvation limit leaves the other lanes a backlog that
+  never drains, and repeated pauses add up until their elastic buffers overflow.
+  `tb_mc4_short_pauses` and `tb_mc4_short_pauses_two_groups` fail on it and are listed
+  misses (`tests/cases/tb_known_misses.txt`). Two fixes were built and withdrawn: a
+  lateness rule on raw fills, which a review by concrete cases showed to take healthy
+  lanes out after in-spec drift and a clock drop (T1, T2), and the same rule on fills
+  referred to the alignment, which took healthy lanes out in the 3 µs group pause at 6
+  of 20 seeds (doc/protocol_models.rst, doc/design_review.rst). Three seeds of
+  `tb_mc6_reset_access` are listed because the generator refuses their pattern writes.
+- The seed-2 out-of-context run of the lane path after the pipelining did not finish
+  routing, so the 200 MHz group-clock figure stands on one seed, with 0.07 ns to spare
+  on group 3.
 - Hold is checked on every seed from nextpnr's own analysis of same-clock register
   paths. Pin paths, the IDDRX2F inputs and every crossing between clocks are outside
   that analysis (doc/verification.rst).
@@ -118,11 +127,6 @@ each unit.
   registers, because synthesis merges their identical flops.
 - The design sustains SKP sets no more often than every 128 blocks per lane; PCIe and
   the replay board send them every 370 to 375 blocks.
-- A paused group whose accumulated lateness passes the alignment window stays out of
-  sync and keeps retrying; the scenarios leave its state unjudged. The deletion model
-  keeps every lane's delay fixed, so the level referral, its early test and floor are
-  checked only at the pins. A lane whose alignment offset wraps by one pattern period
-  can still be accepted.
 - Record-path races, specified and not covered by a scenario: a reservation within
   about three core cycles of a core reset may not be counted, and a record whose last
   word left the pins within about 100 ns of an SDRAM reset may be counted as dropped.
@@ -132,7 +136,6 @@ each unit.
 - The record checks take the trigger entry index and timestamp from the device, as
   review case R4's fix states; a CRC over the whole record is not phase independent.
 - The record scenarios run at three extra seeds, the lane scenarios at 20. The protocol
-  models allow one or two faults per run, and counterexamples MC8 and MC9 are not
-  pin-level scenarios.
+  models allow one fault per run.
 - Release checks not yet run: line coverage, the smoke test on the synthesized netlist,
   and a four-state Icarus run of the whole design.
