@@ -124,7 +124,11 @@ each unit.
   that analysis (doc/verification.rst).
 - The LVDS, SDRAM and bridge I/O budgets rest on assumed figures and are not timed by
   the tools. The SDRAM DQM lines and the data output enable leave fabric flops, not I/O
-  registers, because synthesis merges their identical flops.
+  registers, because synthesis merges their identical flops. The SDRAM read data are
+  captured by fabric flops too: nextpnr packed the command, address and write-data
+  flops and the clock's output DDR cell into the I/O cells, but not the input flops of
+  the bidirectional data pads (`runs/2026-12-21-final-pnr`), so the read budget's input
+  register figure does not hold on the board as built.
 - The design sustains SKP sets no more often than every 128 blocks per lane; PCIe and
   the replay board send them every 370 to 375 blocks.
 - Record-path races, specified and not covered by a scenario: a reservation within
@@ -137,5 +141,10 @@ each unit.
   review case R4's fix states; a CRC over the whole record is not phase independent.
 - The record scenarios run at three extra seeds, the lane scenarios at 20. The protocol
   models allow one fault per run.
+- `make test` took 40 min 44 s in a clean clone with an empty HOME (`.ci/run` at commit
+  c2e5f79), twice the twenty-minute aim; the planted faults (each runs the testbench)
+  and the seeded runs take most of it.
+- Planted faults M5 and M10 are caught only because the simulator build stops on a
+  width warning, not by a scenario; they may be equivalent in function.
 - Release checks not yet run: line coverage, the smoke test on the synthesized netlist,
   and a four-state Icarus run of the whole design.
