@@ -41,7 +41,7 @@ Other targets:
 | `make model` | runs the Rumur protocol models (outside CI) |
 | `make tb-case CASE=tb_smoke` | one pin-level scenario |
 | `make synth` | synthesis of the whole design |
-| `make pnr SEED=1` | full place and route on the device |
+| `make pnr SEED=2` | full place and route on the device (seed 2 is the committed seed) |
 | `make pnr-seeds` | place and route with seeds 1 to 4 side by side, clocks and hold per seed |
 | `make pnr-summary-check` | the seed summary must fail each bad log in `tests/cases` (in `make test`) |
 | `make bitstream` | packs the routed design into a bitstream |
@@ -102,7 +102,13 @@ each unit.
   167.5 MHz against 133 (`runs/2026-12-21-bridge-stream-ooc`), 150.4 and 156.6 MHz
   after the stream flush (commit 27c78fb, no run record).
 - Planted faults: 14 rows in `tests/mutations.tsv`. M2 is proven equivalent on every
-  run; the other 13 must be caught.
+  run, and the other 13 are caught (clean-clone run at commit c2e5f79).
+- Place and route of the whole design on the LFE5U-85F-8BG554 at commit 144d7c8
+  (`runs/2026-12-21-final-pnr`): the committed seed 2 and seed 3 meet every clock with
+  no hold violation (core 71.8 MHz against 50, groups 156.0 to 215.3 against 150, SDRAM
+  122.8 and 124.1 against 100, host 124.5 and 124.0 against 100), and every routed
+  crossing of seed 2 meets its bound. 39,484 logic cells (47 %), 31,498 flip-flops
+  (37 %) and 120 block RAMs (57 %), against the estimates of 53,500 LUTs and 124 RAMs.
 
 ### Open (known issues)
 
