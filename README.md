@@ -104,10 +104,11 @@ each unit.
 - Planted faults: 14 rows in `tests/mutations.tsv`. M2 is proven equivalent on every
   run, and the other 13 are caught (clean-clone run at commit c2e5f79).
 - Place and route of the whole design on the LFE5U-85F-8BG554 at commit 144d7c8
-  (`runs/2026-12-21-final-pnr`): the committed seed 2 and seed 3 meet every clock with
-  no hold violation (core 71.8 MHz against 50, groups 156.0 to 215.3 against 150, SDRAM
-  122.8 and 124.1 against 100, host 124.5 and 124.0 against 100), and every routed
-  crossing of seed 2 meets its bound. 39,484 logic cells (47 %), 31,498 flip-flops
+  (`runs/2026-12-21-final-pnr`): the committed seed 2 and seeds 3 and 4 meet every
+  clock with no hold violation (core 71.3 to 71.8 MHz against 50, groups 156.0 to
+  215.3 against 150, SDRAM 122.8 to 124.6 against 100, host 114.5 to 124.5 against
+  100), and every routed crossing of seed 2 meets its bound. Seed 1 did not finish
+  routing within 44 minutes and was stopped. 39,484 logic cells (47 %), 31,498 flip-flops
   (37 %) and 120 block RAMs (57 %), against the estimates of 53,500 LUTs and 124 RAMs.
 
 ### Open (known issues)

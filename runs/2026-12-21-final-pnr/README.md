@@ -10,10 +10,30 @@ commits change only tests, scripts and documents.
 
 ## Timing
 
-SEED_TABLE
+Seeds 2 (committed), 3 and 4 met every clock and packed a bitstream. Seed 1 was
+stopped after 44 minutes of routing with about 11,600 wires still overused; its
+placement estimate had the group clocks at 111 to 139 MHz. The same seed also failed to
+finish in the first record-path run.
+
+| Clock | Target | Seed 2 | Seed 3 | Seed 4 | Seed 1 |
+|---|---|---|---|---|---|
+| core | 50 | 71.8 | 71.8 | 71.3 | - |
+| group 0 | 150 | 215.3 | 171.6 | 206.5 | - |
+| group 1 | 150 | 203.1 | 183.8 | 200.2 | - |
+| group 2 | 150 | 178.1 | 156.0 | 158.6 | - |
+| group 3 | 150 | 177.2 | 164.1 | 207.1 | - |
+| host | 100 | 124.5 | 124.0 | 114.5 | - |
+| SDRAM | 100 | 122.8 | 124.1 | 124.6 | - |
+| ref | 25 | 140.0 | 134.3 | 153.5 | - |
+| hold violations | 0 | 0 | 0 | 0 | not routed |
 
 ```
-SUMMARY_LINES
+pnr_summary: hold seed2: 0 violations
+pnr_summary: hold seed3: 0 violations
+pnr_summary: hold seed4: 0 violations
+pnr_summary: hold seed1: unknown, no finished routing in the log
+pnr_summary: PASS committed seed meets timing, 2 of 3 others meet it
+check_crossings: 27 pairs, 0 failed in build/fpga/seed2/report.json
 ```
 
 Hold was analysed by nextpnr on every same-clock register path after routing and
@@ -64,6 +84,8 @@ fabric flops by design.
 
 ## Not checked
 
-NOT_CHECKED
+Seed 1 has no routed result. The I/O budgets are not timed by nextpnr, and the read
+data capture in fabric flops is untimed against the board. The committed seed was
+changed from 1 to 2 with this run, because seed 1 did not finish routing.
 
 ![placement, seed 2](placement-seed2.png)
