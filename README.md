@@ -126,6 +126,9 @@ each unit.
 - The seed-2 out-of-context run of the lane path after the pipelining did not finish
   routing, so the 200 MHz group-clock figure stands on one seed, with 0.07 ns to spare
   on group 3.
+- Place-and-route seed 1 did not finish routing in either full run with the record path
+  (stopped after 40 and 44 minutes with wires still overused), so seed 2 is now the
+  committed seed; the congestion behind it was not looked into.
 - Hold is checked on every seed from nextpnr's own analysis of same-clock register
   paths. Pin paths, the IDDRX2F inputs and every crossing between clocks are outside
   that analysis (doc/verification.rst).
