@@ -202,6 +202,10 @@ The following rules apply in this order.
    outside the mask that receives and has a word at its head joins when the emptiest
    receiving lane in the mask holds at most four words, or when no lane in the mask
    receives. Its head word is drained in the join cycle like any word outside the mask.
+#. A lane in the mask whose level lies more than LATE_LIMIT (48 words) below the
+   fullest level leaves the mask (it is late). A lane whose delay has just been set is
+   compared once, three cycles later, with the lowest level, and leaves when it lies
+   more than LATE_LIMIT above it (it is early). Levels are defined below.
 
 The join rule looks only at receiving lanes, so that a lane which has stopped inside
 the mask, and is about to starve, neither bars a returning lane nor lets one in on its
@@ -211,6 +215,47 @@ cases.
 Because data words only leave in lockstep, the content offset between any two lanes in
 the mask is fixed when a lane joins and does not change across SKP sets of different
 lengths.
+
+Lateness
+--------
+
+A lane's level is its fill plus its delay ``d`` from the alignment. The fill alone
+carries the word offset that a lane took when it joined, which the delay takes out
+again, so the level follows only the lane's own time skew. Two in-sync lanes whose
+words arrive at the same time have the same level, and a lane whose words arrive k
+words later has a level k lower. A lane in the mask that has no delay yet counts with
+the largest delay, 2W = 64, so it can only be taken out when it is late whatever delay
+the alignment gives it.
+
+The fullest level is the largest level of the settled receiving lanes in the mask, and
+the lowest level the smallest. A lane is settled from the fourth cycle after its delay
+is set. Levels are sampled, reduced in a registered comparator tree and compared with
+the same sample, so a test acts on fills three cycles old. A rejoining lane's compare
+starts only after its early test, so a lane taken out as early never shows IN_SYNC.
+
+When a group pauses for less than the starvation limit, forwarding stalls while its
+buffers are empty, and the other lanes keep the words that arrived meanwhile. The paused
+lanes then arrive later than before, so their level drops against the others by the
+words of the pause, and it never recovers while they stay in the mask. Repeated pauses
+add up until the group is late and leaves. The other lanes then drain at the rate of
+the rates table below, and the group joins again on fresh data and realigns. A group
+whose words arrive more than W words late against the reference cannot realign and
+stays out of sync.
+
+LATE_LIMIT is W + 16 = 48 words, for the following reason. A rejoining lane is accepted
+anywhere within W of the reference, and the alignment knows offsets only modulo L, so a
+group that is late by about L words is aligned one period over as an early one (the
+3 µs pause of ``tb_case2_group_pause_3us`` lands 17 words early). A limit below the
+window would take out lanes that the alignment accepts, or refuse that group for good
+at some skews. The further 16 words cover the SKP words that a buffer holds (6), the
+write-pointer crossing and word rate (3), pacing by the emptiest lane (2) and the
+sampling delay (3), with 2 to spare. Lanes within the specification's skew of 16 words
+lie at most about 30 words apart in level and are never taken out. The early test keeps
+a lane aligned one period over from becoming the fullest lane when it is more than
+LATE_LIMIT above every other lane, because the lateness test would then take out the
+others. A group therefore leaves when its pauses have added 48 words of lateness, less
+its lead over the latest lane before them, which is at least 16 words beyond the
+specification's skew limit for a group that started within it.
 
 Rates and depths
 ----------------
@@ -252,16 +297,28 @@ Pipeline, crossing and word burst                               5
 Total                                                           124
 =============================================================== ========
 
-The 512-word buffer leaves a margin of 388 words. The fill is reported per lane
-(``EB_MAX_FILL``). A write into a full buffer is dropped, the lane goes out of sync and
-ERROR_FLAGS bit 1 is set.
+The table holds while every lane in the mask lies within the specification's skew.
+When a group pauses, the lateness rule bounds the fill of the other lanes instead. A
+lane m then holds at most the fill of the emptiest lane p, plus the difference of their
+delays, plus the level spread that the rule allows. The following table derives it.
 
-The table does not bound short pauses. A pause of a group shorter than the starvation
-limit stalls forwarding while the group's buffers are empty, and the other lanes keep
-the words that arrived meanwhile, up to about 24 words a pause. Because the paused lanes
-then arrive just in time, that backlog never drains while they stay in the mask, and
-repeated pauses add up until the elastic buffers of the other lanes overflow. The
-protocol models found this case (DP4), and it is open.
+=============================================================== ========
+Contribution                                                    Words
+=============================================================== ========
+Emptiest lane: SKP deletion stalls, join threshold, pipeline    80
+Delay difference, at most 2W                                    64
+Level spread below the lateness limit                           48
+Spread added while the test acts, 3 cycles                      3
+Total                                                           195
+=============================================================== ========
+
+The 512-word buffer leaves a margin of 317 words against the larger bound. The fill is
+reported per lane (``EB_MAX_FILL``). A write into a full buffer is dropped, the lane
+goes out of sync and ERROR_FLAGS bit 1 is set.
+
+No level is settled during the initial alignment, so the lateness rule does not act
+before the first delays are set. Pauses during the initial window are bounded only by
+the starvation rule.
 
 Deskew, expected stream and compare
 ===================================
@@ -306,7 +363,8 @@ initial one.
 
 The generator address of output word ``n`` is ``g = (n - W - r) mod L``, common to all
 lanes. A lane's compare starts at the first output word with ``g = 0`` after its delay
-is set, and the lane is in sync from then.
+is set, for a rejoining lane after its early test (section on lateness), and the lane
+is in sync from then.
 
 Forwards are counted modulo L from the first forward after RUN is set, and r in
 ALIGN_STATUS uses this count. The arc is ``[p, p + W]`` inclusive with candidate starts

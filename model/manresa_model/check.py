@@ -261,6 +261,7 @@ class Checker:
     def check_aligned_words(self):
         lines = self.aligned
         low, high = (value * 1000.0 for value in self.params["latency_us"])
+        run_high = max(high, (self.params["latency_run_us"] or 0.0) * 1000.0)
         self.matched = {lane: [-1] * len(lines) for lane in range(NUM_LANES)}
         self.shifted = {lane: [False] * len(lines) for lane in range(NUM_LANES)}
 
@@ -282,7 +283,7 @@ class Checker:
             problems = []
             verified = 0
             for first, last in stretches:
-                problem = self.match_stretch(lane, first, last, low, high)
+                problem = self.match_stretch(lane, first, last, low, high, run_high)
                 if problem:
                     problems.append(problem)
                 else:
@@ -293,7 +294,10 @@ class Checker:
                       else "; ".join(problems[:3]))
             self.results.record(not problems, name, detail)
 
-    def match_stretch(self, lane, first, last, low, high):
+    def match_stretch(self, lane, first, last, low, high, run_high):
+        """The first word of a stretch fixes its pattern period within the latency
+        window, which is shorter than a period. Later words may wait longer while
+        a late lane holds the mask back, up to run_high."""
         lines = self.aligned
         length = self.length
         content = self.contents[lane]
@@ -310,7 +314,7 @@ class Checker:
                 continue
             if index + count > len(times):
                 continue
-            if all(low <= lines[first + step].time - times[index + step] <= high
+            if all(low <= lines[first + step].time - times[index + step] <= run_high
                    for step in range(count)):
                 candidates.append((start.time - times[index], index))
         if not candidates:

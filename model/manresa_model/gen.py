@@ -30,7 +30,7 @@
   trig_pulses           pulses on trig_in [none]: {"at_us", "width_ns", "count",
                         "period_us"} or {"poisson_khz", "from_us", "to_us", "width_ns"}
   resync_pulses         pulses on resync_in, the same forms [none]
-  expect                {"latency_us", "eb_max_fill", "relock_us", "initial_us",
+  expect                {"latency_us", "latency_run_us", "eb_max_fill", "relock_us", "initial_us",
                         "realign_us", "error_flags", "records", "raw_records",
                         "truncated_records", "rejected_triggers", "record_sources",
                         "records_dropped", "tts_follows_trace", "tts_at",

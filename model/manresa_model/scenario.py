@@ -43,6 +43,7 @@ DEFAULTS = {
 }
 EXPECT_DEFAULTS = {
     "latency_us": [0.0, 3.3],
+    "latency_run_us": None,
     "eb_max_fill": EB_FILL_LIMIT,
     "relock_us": 100.0,
     "initial_us": 100.0,

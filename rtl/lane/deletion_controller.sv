@@ -13,6 +13,8 @@ module deletion_controller
   input  logic [LANES-1:0]     head_valid,
   input  lane_word_t           head_word [LANES],
   input  logic [FILL_BITS-1:0] rd_fill [LANES],
+  input  logic [DELAY_BITS-1:0] delay [LANES],
+  input  logic [LANES-1:0]     aligned,
   input  logic [LANES-1:0]     rd_arrival,
   input  logic [LANES-1:0]     lane_ready,
   input  logic [LANES-1:0]     drop_req,
@@ -23,11 +25,16 @@ module deletion_controller
   output logic [LANES-1:0]     fwd_active,
   output logic [LANES-1:0]     active,
   output logic [LANES-1:0]     lane_joined,
-  output logic [LANES-1:0]     lane_left
+  output logic [LANES-1:0]     lane_left,
+  output logic [LANES-1:0]     level_checked
 );
 
   localparam int IDLE_BITS     = $clog2(STARVE_CYCLES + 1);
   localparam int RECENT_CYCLES = 8;
+  localparam int TREE_LEVELS   = $clog2(LANES);
+  localparam int TREE_LEAVES   = 1 << TREE_LEVELS;
+  localparam int LEVEL_BITS    = FILL_BITS + 1;
+  localparam int UNALIGNED     = 2 * ALIGN_WINDOW;
 
   logic [LANES-1:0] effective;
   logic [LANES-1:0] head_data;
@@ -45,6 +52,24 @@ module deletion_controller
   logic [LANES-1:0]     recent;
   logic [LANES-1:0]     starved;
   logic [LANES-1:0]     low_fill;
+
+  logic [DELAY_BITS-1:0] term          [LANES];
+  logic [LANES-1:0]      referred;
+  logic [1:0]            age           [LANES];
+  logic [LANES-1:0]      settled;
+  logic [LEVEL_BITS-1:0] level_next    [LANES];
+  logic [LEVEL_BITS-1:0] level_sample  [LANES];
+  logic [LEVEL_BITS-1:0] level_delayed [LANES];
+  logic [LEVEL_BITS-1:0] high_sample   [LANES];
+  logic [LEVEL_BITS-1:0] low_sample    [LANES];
+  logic [LEVEL_BITS-1:0] fullest_node  [2*TREE_LEAVES-1];
+  logic [LEVEL_BITS-1:0] lowest_node   [2*TREE_LEAVES-1];
+  logic [LEVEL_BITS-1:0] fullest;
+  logic [LEVEL_BITS-1:0] lowest;
+  logic signed [LEVEL_BITS:0] lag  [LANES];
+  logic signed [LEVEL_BITS:0] lead [LANES];
+  logic [LANES-1:0]      late;
+  logic [LANES-1:0]      early;
   logic                 join_open;
   logic [LANES-1:0]     joining;
   logic [LANES-1:0]     active_next;
@@ -111,6 +136,50 @@ module deletion_controller
   end
 
   // ==========================================================================
+  // Lateness
+  // ==========================================================================
+
+  // A lane's level is its fill plus its delay, which takes out the word
+  // offset it joined with and leaves its own time skew. A lane in the mask
+  // without a delay yet counts with the largest delay, so it is taken out
+  // only when it is late whatever delay it gets.
+  for (genvar l = 0; l < LANES; l++) begin : g_level
+    assign level_next[l] = LEVEL_BITS'(rd_fill[l]) + LEVEL_BITS'(term[l]);
+    assign settled[l]    = age[l] == 2'd3;
+  end
+
+  // Largest and smallest level of the settled receiving lanes, from
+  // registered leaves through a comparator tree into a register
+  for (genvar i = 0; i < TREE_LEAVES; i++) begin : g_leaf
+    if (i < LANES) begin : g_lane
+      assign fullest_node[TREE_LEAVES-1+i] = high_sample[i];
+      assign lowest_node[TREE_LEAVES-1+i]  = low_sample[i];
+    end else begin : g_pad
+      assign fullest_node[TREE_LEAVES-1+i] = '0;
+      assign lowest_node[TREE_LEAVES-1+i]  = '1;
+    end
+  end
+
+  for (genvar i = 0; i < TREE_LEAVES - 1; i++) begin : g_node
+    assign fullest_node[i] = fullest_node[2*i+1] > fullest_node[2*i+2] ? fullest_node[2*i+1]
+                                                                       : fullest_node[2*i+2];
+    assign lowest_node[i]  = lowest_node[2*i+1] < lowest_node[2*i+2] ? lowest_node[2*i+1]
+                                                                     : lowest_node[2*i+2];
+  end
+
+  // A lane more than LATE_LIMIT below the fullest lane is late. A lane whose
+  // delay has just been set is checked against the lowest lane before it
+  // counts in the fullest, because the alignment knows the offset only
+  // modulo L and a lane late by about L words is aligned as an early one.
+  for (genvar l = 0; l < LANES; l++) begin : g_late
+    assign lag[l]   = $signed({1'b0, fullest}) - $signed({1'b0, level_delayed[l]});
+    assign lead[l]  = $signed({1'b0, level_delayed[l]}) - $signed({1'b0, lowest});
+    assign late[l]  = effective[l] & (lag[l] > $signed((LEVEL_BITS+1)'(LATE_LIMIT)));
+    assign early[l] = effective[l] & referred[l] & age[l] == 2'd2
+                    & (lead[l] > $signed((LEVEL_BITS+1)'(LATE_LIMIT)));
+  end
+
+  // ==========================================================================
   // Join
   // ==========================================================================
 
@@ -125,7 +194,7 @@ module deletion_controller
   // stopped inside the mask cannot bar the others until its loss is seen.
   assign join_open   = ~|(effective & recent) | |low_fill;
   assign joining     = ~active & lane_ready & head_valid & recent & {LANES{join_open}};
-  assign active_next = (effective & ~starved) | joining;
+  assign active_next = (effective & ~starved & ~late & ~early) | joining;
 
   // ==========================================================================
   // State and outputs
@@ -138,9 +207,18 @@ module deletion_controller
       lane_left   <= '0;
       fwd_valid   <= 1'b0;
       fwd_active  <= '0;
+      referred    <= '0;
+      fullest     <= '0;
+      lowest      <= '1;
       for (int l = 0; l < LANES; l++) begin
-        idle[l] <= IDLE_BITS'(STARVE_CYCLES);
-        dry[l]  <= '0;
+        idle[l]          <= IDLE_BITS'(STARVE_CYCLES);
+        dry[l]           <= '0;
+        term[l]          <= DELAY_BITS'(UNALIGNED);
+        age[l]           <= 2'd3;
+        level_sample[l]  <= '0;
+        level_delayed[l] <= '0;
+        high_sample[l]   <= '0;
+        low_sample[l]    <= '1;
       end
     end else begin
       active      <= active_next;
@@ -148,6 +226,23 @@ module deletion_controller
       lane_left   <= active & ~active_next;
       fwd_valid   <= forward;
       fwd_active  <= forward ? effective : '0;
+
+      // Level pipeline
+      referred <= active & aligned;
+      fullest  <= fullest_node[0];
+      lowest   <= lowest_node[0];
+      for (int l = 0; l < LANES; l++) begin
+        term[l] <= active[l] && aligned[l] ? delay[l] : DELAY_BITS'(UNALIGNED);
+        if (active[l] && aligned[l] && !referred[l])
+          age[l] <= '0;
+        else if (!settled[l])
+          age[l] <= age[l] + 1'b1;
+        level_sample[l]  <= level_next[l];
+        level_delayed[l] <= level_sample[l];
+        high_sample[l]   <= effective[l] && referred[l] && recent[l] && settled[l] ? level_next[l] : '0;
+        low_sample[l]    <= effective[l] && referred[l] && recent[l] && settled[l] ? level_next[l] : '1;
+      end
+
       for (int l = 0; l < LANES; l++) begin
         idle[l] <= idle_next[l];
         if (effective[l] && !starved[l] && !head_data[l] && holding)
@@ -156,6 +251,8 @@ module deletion_controller
           dry[l] <= '0;
       end
     end
+
+  assign level_checked = active & referred & settled;
 
   always_ff @(posedge clk)
     if (forward)

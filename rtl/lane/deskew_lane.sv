@@ -20,6 +20,7 @@ module deskew_lane
 
   // Alignment state from the controller
   input  logic                  aligned,
+  input  logic                  level_checked,
   input  logic                  initial_member,
   input  logic [DELAY_BITS-1:0] delay,
   output logic                  match,
@@ -251,8 +252,10 @@ module deskew_lane
   assign check_last   = diff_gen == FIFO_AW'(3);
   assign check_total  = (diff_gen == '0 ? 8'd0 : check_sum) + 8'(bit_count);
 
-  assign enter_sync   = diff_valid && aligned && !in_sync && !sync_failed &&
-                        diff_gen == '0 && (!initial_member || diff_armed);
+  // A rejoining lane's compare waits until the deletion controller has
+  // checked its level, so a lane taken out as early never shows IN_SYNC.
+  assign enter_sync   = diff_valid && aligned && !in_sync && !sync_failed && diff_gen == '0 &&
+                        (initial_member ? diff_armed : level_checked);
   assign word_in_sync = diff_valid && aligned && (in_sync || enter_sync);
 
   assign check_miss   = check_total > 8'(ALIGN_THRESHOLD) ||

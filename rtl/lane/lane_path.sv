@@ -97,6 +97,9 @@ module lane_path
   lane_word_t           fwd_word [NUM_LANES];
   logic [NUM_LANES-1:0] fwd_active;
   logic [NUM_LANES-1:0] active;
+  logic [NUM_LANES-1:0] level_checked;
+  logic [NUM_LANES-1:0]  aligned;
+  logic [DELAY_BITS-1:0] delay [NUM_LANES];
 
   // Join and leave pulses are not used here, since the alignment state
   // follows the active mask itself.
@@ -120,6 +123,8 @@ module lane_path
     .head_valid  (head_valid),
     .head_word   (head_word),
     .rd_fill     (rd_fill),
+    .delay       (delay),
+    .aligned     (aligned),
     .rd_arrival  (rd_arrival),
     .lane_ready  (lane_ready),
     .drop_req    (drop_req),
@@ -129,7 +134,8 @@ module lane_path
     .fwd_active  (fwd_active),
     .active      (active),
     .lane_joined (lane_joined),
-    .lane_left   (lane_left)
+    .lane_left     (lane_left),
+    .level_checked (level_checked)
   );
 
   // ==========================================================================
@@ -187,9 +193,7 @@ module lane_path
   logic [FIFO_AW-1:0]    gen_addr;
   logic                  sync_armed;
   logic [NUM_LANES-1:0]  searching;
-  logic [NUM_LANES-1:0]  aligned;
   logic [NUM_LANES-1:0]  initial_member;
-  logic [DELAY_BITS-1:0] delay [NUM_LANES];
   logic [NUM_LANES-1:0]  match;
   logic [NUM_LANES-1:0]  check_fail;
   logic [NUM_LANES-1:0]  in_sync;
@@ -289,6 +293,7 @@ module lane_path
       .gen_addr       (gen_addr),
       .sync_armed     (sync_armed),
       .aligned        (aligned[l]),
+      .level_checked  (level_checked[l]),
       .initial_member (initial_member[l]),
       .delay          (delay[l]),
       .match          (match[l]),

@@ -26,6 +26,7 @@ package manresa_pkg;
   localparam int ALIGN_THRESHOLD = 16;
   localparam int STARVE_CYCLES   = 32;
   localparam int JOIN_MAX_FILL   = 4;
+  localparam int LATE_LIMIT      = ALIGN_WINDOW + 16;
   localparam int DELAY_BITS      = 7;
 
   // ---------------------------------------------------------------------------
