@@ -288,7 +288,8 @@ class Checker:
                     problems.append(problem)
                 else:
                     verified += last - first + 1
-            if self.predictions.get(lane, {}).get("aligned") and not stretches:
+            if (self.predictions.get(lane, {}).get("aligned") and not stretches
+                    and not self.free_from_start(lane)):
                 problems.append("never in sync")
             detail = ("%d words in %d stretches" % (verified, len(stretches)) if not problems
                       else "; ".join(problems[:3]))
@@ -562,6 +563,16 @@ class Checker:
                 until = end + (deadline * 1000.0 if deadline else relock_ns)
                 self.disturbances.append(dict(item, start_ns=start, end_ns=end, until_ns=until))
 
+    def free_from_start(self, lane):
+        """A lane whose free pauses begin before its initial alignment deadline need
+        not align at all, because a group late past the window cannot realign."""
+        runs = self.expect["run_commands"]
+        if not runs or not getattr(self, "disturbances", None):
+            return False
+        deadline = self.command_time(runs[0]) + self.params["initial_us"] * 1000.0
+        return any(lane in item["lanes"] and item["relock"] == "free"
+                   and item["start_ns"] <= deadline for item in self.disturbances)
+
     def permitted(self, lane, time):
         return any(lane in item["lanes"] and item["start_ns"] <= time <= item["until_ns"]
                    for item in self.disturbances)
@@ -595,6 +606,14 @@ class Checker:
                 continue
             first = [time for time in entries if time >= run_time]
             deadline = run_time + initial_ns
+            if self.free_from_start(lane):
+                self.results.record(True, "lane %d initial alignment" % lane,
+                                    "not judged, free pauses before %.1f us after RUN, "
+                                    "%s" % (initial_ns / 1000.0,
+                                            "in sync %.1f us after RUN"
+                                            % ((first[0] - run_time) / 1000)
+                                            if first else "never in sync"))
+                continue
             self.results.record(bool(first) and first[0] <= deadline,
                                 "lane %d initial alignment" % lane,
                                 "in sync %.1f us after RUN" % ((first[0] - run_time) / 1000)
@@ -964,12 +983,13 @@ class Checker:
             self.build_contents()
             if self.host is not None:
                 self.check_host_complete()
+            if self.host is not None and self.events is not None:
+                self.resolve_disturbances()
             if self.aligned is not None:
                 self.check_aligned_words()
                 self.check_generator_steps()
                 self.check_cross_lane()
             if self.host is not None and self.events is not None:
-                self.resolve_disturbances()
                 self.check_lane_states()
                 if self.params["gap_leave"]:
                     self.check_gap_leaves()

@@ -68,6 +68,7 @@ module deletion_controller
   logic [LEVEL_BITS-1:0] lowest;
   logic signed [LEVEL_BITS:0] lag  [LANES];
   logic signed [LEVEL_BITS:0] lead [LANES];
+  logic                  none_settled;
   logic [LANES-1:0]      late;
   logic [LANES-1:0]      early;
   logic                 join_open;
@@ -149,7 +150,9 @@ module deletion_controller
   end
 
   // Largest and smallest level of the settled receiving lanes, from
-  // registered leaves through a comparator tree into a register
+  // registered leaves through a comparator tree into a register. While no
+  // lane is settled, as in the initial window, lanes without a delay count in
+  // the largest with their common term, so short pauses are bounded there too.
   for (genvar i = 0; i < TREE_LEAVES; i++) begin : g_leaf
     if (i < LANES) begin : g_lane
       assign fullest_node[TREE_LEAVES-1+i] = high_sample[i];
@@ -208,6 +211,7 @@ module deletion_controller
       fwd_valid   <= 1'b0;
       fwd_active  <= '0;
       referred    <= '0;
+      none_settled <= 1'b1;
       fullest     <= '0;
       lowest      <= '1;
       for (int l = 0; l < LANES; l++) begin
@@ -228,7 +232,8 @@ module deletion_controller
       fwd_active  <= forward ? effective : '0;
 
       // Level pipeline
-      referred <= active & aligned;
+      referred     <= active & aligned;
+      none_settled <= ~|(active & referred & settled);
       fullest  <= fullest_node[0];
       lowest   <= lowest_node[0];
       for (int l = 0; l < LANES; l++) begin
@@ -239,7 +244,8 @@ module deletion_controller
           age[l] <= age[l] + 1'b1;
         level_sample[l]  <= level_next[l];
         level_delayed[l] <= level_sample[l];
-        high_sample[l]   <= effective[l] && referred[l] && recent[l] && settled[l] ? level_next[l] : '0;
+        high_sample[l]   <= effective[l] && recent[l] &&
+                            (referred[l] ? settled[l] : none_settled) ? level_next[l] : '0;
         low_sample[l]    <= effective[l] && referred[l] && recent[l] && settled[l] ? level_next[l] : '1;
       end
 
