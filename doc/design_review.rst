@@ -16,7 +16,9 @@ The architecture was reviewed against the requirements by working concrete cases
 it. A second review of the architecture added the findings S1 to S6, and the project's
 own models and tests added the findings marked P. The change of the deletion rules (the
 lateness rule, the join hold and the join window) was reviewed by working concrete cases
-through the new rules, which added the findings T1 to T3. The following table gives each
+through the new rules, which added the findings T1 to T3. Its replacement, the lateness
+rule on levels (fill plus delay), was reviewed in the same way, which added the findings
+U1 to U4. The following table gives each
 finding with its failing case, its severity, the fix, and the test or run that covers
 it. The result column names the run that produced it.
 
@@ -199,7 +201,8 @@ it. The result column names the run that produced it.
      - The referral was built (commit 68577e9) and passed all three, but took healthy
        lanes out in ``tb_case2_group_pause_3us`` at 6 of 20 seeds, so both the rule and
        the referral were withdrawn (commit 144d7c8), where the three scenarios pass
-       again. ``tb_t1_drift_rejoin`` failed at b151ee5, see section 2.
+       again. ``tb_t1_drift_rejoin`` failed at b151ee5, see section 2. The level rule
+       of row P5 passes all three at commit c98e40e.
    * - T2
      - Lane 0 at 0 symbols of skew sends eight SKP sets of 24 symbols from 60 µs while
        lane 15 at 64 symbols sends eight of 8 symbols and every other lane 16. At every
@@ -213,7 +216,7 @@ it. The result column names the run that produced it.
        46 words and the fill bound 129 words.
      - Pin-level scenario ``tb_t2_skew_swing`` with the inputs above.
      - Passed with T1's referral at 68577e9; the rule is withdrawn since 144d7c8.
-       Failed at b151ee5.
+       Failed at b151ee5. Passes with the level rule at commit c98e40e.
    * - T3
      - Planted fault M1 (arrival starvation that also needs the no-data backstop) lets
        a stopped group leave 33 to 46 cycles after its last word, the last lane by the
@@ -230,6 +233,65 @@ it. The result column names the run that produced it.
      - Fixed in the testbench: a stopped group's lanes must leave within 40 core cycles
        of their last word at the pins (``gap_leave``, 14 scenarios), which catches M1
        (60 of 68 lanes late with it planted, at commit 2e25320).
+   * - U1
+     - No skew, all lanes near offset 0. Four pauses of 0.271 µs (10 words each) leave
+       group 1 40 words late, below the lateness limit of 48, so it stays in sync and
+       the other lanes hold 45 words. Group 2 loses its clock from 100 to 120 µs,
+       relocks, drains and joins level with group 1, the emptiest lane, so its content
+       leads by 40 words and its offset is -40, outside the window of ±32. Lanes 8 to 11
+       go from WAIT_JOIN to SEARCH and back every 3.4 µs and are not back 100 µs after
+       the clock returns. With group 2 at 64 symbols ahead the same offset results.
+     - major
+     - None yet. A lane that stays in the mask must not lose more level than a drained
+       rejoin can absorb, about W less its own offset, while the lateness limit must
+       stay above the one-period aliasing case. A wider early side of the rejoin window
+       (to 56 words) was tried and let a newly aligned lane take a healthy lane out in
+       ``tb_mc4_short_pauses_two_groups`` (U3), so it was not kept.
+     - ``tb_u1_rejoin_past_late_group`` and ``tb_u1_rejoin_past_late_group_no_skew``
+       (40 words late). ``tb_u1_rejoin_lag30`` (30 words late) is the boundary case.
+     - Open. See section 2.
+   * - U2
+     - A 512-word pattern, 16 symbols of skew, and group 1 pausing for 27 core cycles
+       in every 35 from RUN. No lane is settled until the initial window closes, and
+       the window lasts L forwards, which run at the paused group's rate, so the
+       lateness rule never acts. EB_MAX_FILL reached 514 words with ERROR_FLAGS bit 1
+       set, and with one pause in every 100 cycles 303, 227 and 362 words at three
+       seeds against the bound of 195.
+     - major
+     - While no lane in the mask is settled, the lanes without a delay count in the
+       fullest level with their common term of 2W, so their raw fills are compared.
+       At RUN every lane joins on fresh data, so the fills differ only by the change of
+       time skew since.
+     - ``tb_u2_pauses_initial_window`` and ``tb_u2_pauses_initial_window_light``.
+     - Fixed at commit c98e40e. See section 2.
+   * - U3
+     - Group 1 at 0 symbols, the others at 64. Group 1 pauses with its content kept
+       and realigns one period over at offset -31, 47 words above the lowest level, so
+       the early test accepts it. A 6-word SKP set in its buffer and the crossing and
+       sampling terms then put a healthy group 53 to 61 words below it, which is taken
+       out as late, realigns, and repeats.
+     - minor
+     - None yet. The early test needs a margin below the lateness limit for the jitter
+       terms, which raises the limit and widens U1. The scenario generator refuses
+       offsets within about 6 words of the window edge, so the case itself was not run.
+     - ``tb_u3_alias_25_early`` (25 words early, 41 above the lowest level) is the
+       nearest case that the generator builds.
+     - Open. The mechanism was seen at the pins with the wider rejoin window of U1.
+   * - U4
+     - Lane 14 fails its periodic check twice while four short pauses leave group 1
+       40 words late. It rejoins before it has drained and realigns in about 3.4 µs.
+     - no fault
+     - No change. U1 applies only to a lane that has drained.
+     - ``tb_u4_realign_past_late_group``.
+     - Passes. See section 2.
+
+The review of the level rule also worked the following cases through it and found no
+fault: the 3 µs group pause (``tb_case2_group_pause_3us``, which the withdrawn referral
+failed at 6 of 20 seeds), both short-pause scenarios, T1 and T2 at seven seeds, lanes
+in SEARCH pacing the mask (their term of 2W overstates their level, so they are never
+taken out wrongly), the compare start after the early test (rejoin FILL waits of 0.84
+to 1.82 µs, with no extra pattern period), and the fill bound of 195 words wherever a
+settled receiving lane exists.
 
 Results
 =======
@@ -369,6 +431,20 @@ T3
    from 5 to 27 words. With M1 three lanes leave after 33 or 34 cycles and the fourth
    after 45 or 46 by lateness, and the undisturbed lanes reach 35 words. The leave-time
    check written since catches it at the pins.
+U1
+   ``tb_u1_rejoin_past_late_group`` and ``tb_u1_rejoin_past_late_group_no_skew`` fail
+   at commits c105d5f and c98e40e: lanes 8 to 11 are not back in sync 100 µs after the
+   drop of group 2 and LANE_IN_SYNC reads f0ff at the end. Both are listed misses.
+   ``tb_u1_rejoin_lag30`` passes. With the rejoin window widened to 56 words on the
+   early side both passed, but a lane of ``tb_mc4_short_pauses_two_groups`` left
+   IN_SYNC outside any disturbance, so the widening was not committed.
+U2
+   At commit c105d5f EB_MAX_FILL reached 514 words with ERROR_FLAGS bit 1 set in
+   ``tb_u2_pauses_initial_window``, and 303, 227 and 362 words at three seeds in the
+   light case. At commit c98e40e both pass with 83 words and ERROR_FLAGS 0, and the
+   paused group is left out of the initial alignment.
+U4
+   ``tb_u4_realign_past_late_group`` passes at commits c105d5f and c98e40e.
 
 Findings of the project's own checks
 ====================================
@@ -413,13 +489,17 @@ case.
    * - P5
      - Pauses shorter than the starvation limit leave the lanes that do not pause a
        backlog that never drains, so repeated pauses add up (protocol model DP4).
-     - None. Two fixes were built and withdrawn (rows T1 to T3 and the protocol-model
-       record): a lateness rule on raw fills, and the same rule on fills referred to
-       the alignment.
-     - ``tb_mc4_short_pauses`` and ``tb_mc4_short_pauses_two_groups`` are listed misses
-       at commit 144d7c8 (EB_MAX_FILL past 124 words). With the first fix both passed
-       at commit b151ee5 (largest fill about 50 words); with the second, the two-group
-       scenario missed its latency window and both failed at other seeds.
+     - A lane whose level (fill plus delay) lies more than 48 words below the fullest
+       level leaves the mask, and a newly aligned lane more than 48 words above the
+       lowest level leaves as early (specification, section on lateness). Two earlier
+       fixes were built and withdrawn (rows T1 to T3 and the protocol-model record): a
+       lateness rule on raw fills, and a rule on referred fills with a limit of 32
+       words and a join hold. The review of the level rule gave rows U1 to U4.
+     - ``tb_mc4_short_pauses`` and ``tb_mc4_short_pauses_two_groups`` were listed
+       misses at commit 144d7c8 (EB_MAX_FILL past 124 words). They pass at commit
+       c98e40e with the largest healthy fill at 99 and 94 words against the bound of
+       195, the other lanes in sync throughout and every counter equal to the
+       model's.
    * - P6
      - A host soft-reset write whose acknowledge the bridge cannot take before the
        reset pulse arrives (``usb_txe_n`` high for 2 µs) loses the acknowledge.

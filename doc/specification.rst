@@ -316,9 +316,19 @@ The 512-word buffer leaves a margin of 317 words against the larger bound. The f
 reported per lane (``EB_MAX_FILL``). A write into a full buffer is dropped, the lane
 goes out of sync and ERROR_FLAGS bit 1 is set.
 
-No level is settled during the initial alignment, so the lateness rule does not act
-before the first delays are set. Pauses during the initial window are bounded only by
-the starvation rule.
+While no lane in the mask has a settled level, as in the initial window, the lanes
+without a delay count in the fullest level with their common term of 2W, so the rule
+compares their raw fills. At RUN every lane joins on fresh data, so their fills differ
+only by the change of their time skew since, and a group that pauses in the initial
+window is taken out once its fill falls 48 words behind.
+
+The rule leaves two cases open. A rejoining lane joins level with the emptiest lane, so
+a group that stays in the mask between about W and LATE_LIMIT words late shifts a
+drained rejoining lane's offset to the early side by as much, and the lane is refused
+until that group leaves or falls back within the window (review finding U1). The early
+test compares against the limit itself, without a margin for the jitter terms above,
+so a lane accepted within a few words of it can later take out the lowest lanes
+(review finding U3).
 
 Deskew, expected stream and compare
 ===================================

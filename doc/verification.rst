@@ -35,6 +35,16 @@ IN_SYNC, and checks the scenario's own expectations. Where a scenario asks for i
 (``rejoin_searches``), every lane of a group whose clock stopped must rejoin with that
 number of SEARCH entries, because a clean rejoin finds its match within L forwards. A missing or malformed log fails.
 
+The first word of every in-sync stretch must leave the device within 0 to 3.3 µs of the
+model's word, which is shorter than one period of the shortest pattern and so fixes the
+pattern period that the stretch belongs to. The later words of the stretch must follow
+the model word by word. In the scenarios where a late group holds the other lanes back
+(``latency_run_us``), those later words may wait up to 8.2 µs, the time of the
+specification's fill bound of 195 words and the deskew delay line. A group whose pauses
+a scenario marks as free (``pause_sync``) may leave and rejoin without a verdict, and
+need not align at all when its pauses begin before its initial alignment deadline,
+because a group late past the alignment window cannot realign.
+
 In the scenarios that set ``gap_leave``, the checker also times the leave of every lane
 whose group clock stops (a drop or a pause) for longer than 800 ns. The specification's
 starvation rule takes such a lane out of the mask after 32 core cycles without an
@@ -66,82 +76,95 @@ cycles, so the clean design stays 1.5 cycles inside the bound.
 The following table lists the scenarios. Every scenario sends an SKP set every 128
 blocks.
 
-=========================== ==================================================================
-Scenario                    Content
-=========================== ==================================================================
-smoke                       four lanes, one per group, clean traffic
-register_map                identity and trace registers at reset, unmapped, read-only and
-                            narrow registers, and the error flags they set
-bridge_framing              unknown headers and words with a partial byte enable dropped
-                            word by word, also inside a write's data, each setting
-                            ERROR_FLAGS bit 3, which its RW1C write clears alone
-full16                      all lanes, SKP lengths changed independently on every lane,
-                            64 symbols of skew, ±100 ppm drift, random errors at 1e-5
-clock_loss                  group 2 clock lost mid-block for 20 µs, relock measured
-r5_align_L128               initial alignment at L = 128 from four start phases, one lane
-                            288 symbols out, which must stay out of sync
-r5_align_L512               initial alignment at L = 512 from two start phases
-r5_short_L_refused          PATTERN_LENGTH values outside the rules refused, old value kept
-r6_skp_header_error         single errors in SKP sets, a data header and alignment blocks
-r6_clock_gap_40_blocks      a 40-block drop on one group, a 4-block drop that keeps lock
-r7_stop_5us, r7_stop_4p9us  a group clock stopped for 5.0 µs and 4.9 µs, relock measured
-r8_three_stops              three groups stopped 4.9 µs apart while the fourth aligns
-case1_persistent_backlog    SKP sets of 24 and 8 symbols on two running lanes, then a group
-                            returns and must rejoin
-case2_group_pause_3us       a whole group pauses for 3 µs and resumes where it stopped
-t1_drift_rejoin             lane 15 and later lane 0 move from 64 to 0 symbols of skew by
-                            eight SKP sets of 8 symbols, with 5 µs drops of group 0 between
-                            the drifts and of group 2 after them
-t1_drift_lane15             the drops of t1_drift_rejoin with only the drift of lane 15
-t1_drift_lane0              the drops of t1_drift_rejoin with only the drift of lane 0
-t2_skew_swing               lane 0 moves from 0 to 64 symbols by SKP sets of 24 symbols
-                            while lane 15 moves from 64 to 0 by sets of 8, with no exit
-                            from IN_SYNC allowed
-resets                      soft reset of each domain alone in mid-traffic, with
-                            back-to-back reads across each release
-mc1_stale_rejoin            group 1 dropped for 18 blocks (1.95 µs), its lanes timed out of
-                            the mask and kept out until the clock resumes
-mc2_stop_together           groups 1 and 2 dropped together for 18 blocks
-mc3_stopped_alone           group 0 alone in the mask pauses for 3 µs, group 1 made ready
-                            in the pause must join before group 0's loss is seen
-mc4_short_pauses            thirty pauses of 10 to 28 core cycles on group 1, elastic fill
-                            against the case's bound, other lanes in sync
-mc4_short_pauses_two_groups the same pauses on groups 1 and 2 at once
-mc5_reset_twice             core, host and core soft resets 20 µs apart, each answered by
-                            exactly its own reset, cycle counter read across each
-mc6_reset_access            pattern writes and a read issued 0 to 400 ns behind a core
-                            soft-reset write, all taken after the reset
-mc7_pll_lock_cut            PLL lock forced low at five instants across a write's handshake
-                            in WARNING_LEVEL bursts, every access answered once
-host_reset_stalled          host soft reset written while the bridge holds ``usb_txe_n``
-                            high for 2 µs, acknowledge delivered once, read taken at the
-                            release
-trace_external              two external triggers, aligned records
-trace_register              two register triggers, short pre-trigger window
-trace_mismatch              mismatch triggers on the watched lanes only
-trace_out_of_sync           out-of-sync trigger from a lost group clock
-trace_os_match              ordered-set match trigger on one pattern word
-trace_drain_reject          triggers during the drain rejected and counted
-trace_raw_every             every second record raw, SKP sets of 6 and 2 words rebuilt
-trace_truncate              the largest aligned record (1,800 entries) with a clock lost in
-                            the window
-trace_ring_full             512 single-entry records fill the ring with STREAM clear,
-                            WARNING at WARNING_LEVEL 8, BUSY and 8 rejected triggers when
-                            full, then the host reads all 512
-trace_handshake             WARNING, BUSY, OUT-OF-SYNC and ERROR meeting, the RW1C clear
-trace_reset_core            core soft reset while a record drains, stored record kept
-trace_reset_sdram           SDRAM soft reset while a record streams and one is stored
-trace_reset_host            host soft reset while a record streams, record sent again
-trace_reset_group           group soft reset inside a record window
-trace_rearm                 pulses every 0.4 µs, each record triggered just after re-arm
-trace_poisson               Poisson triggers at 100 kHz, every fourth accepted one raw
-trace_backlog               the largest record taken while the elastic buffers drain a
-                            stall's backlog, then a record in the next slot
-trace_phase_a/b             one traffic with group clocks 1 to 10 ns apart, records
-                            compared outside the trigger index and timestamp by
-                            ``make tb-phase-pair``
-rates_short                 140 MB/s of records in and out of the SDRAM
-=========================== ==================================================================
+================================== ==================================================================
+Scenario                           Content
+================================== ==================================================================
+smoke                              four lanes, one per group, clean traffic
+register_map                       identity and trace registers at reset, unmapped, read-only and
+                                   narrow registers, and the error flags they set
+bridge_framing                     unknown headers and words with a partial byte enable dropped
+                                   word by word, also inside a write's data, each setting
+                                   ERROR_FLAGS bit 3, which its RW1C write clears alone
+full16                             all lanes, SKP lengths changed independently on every lane,
+                                   64 symbols of skew, ±100 ppm drift, random errors at 1e-5
+clock_loss                         group 2 clock lost mid-block for 20 µs, relock measured
+r5_align_L128                      initial alignment at L = 128 from four start phases, one lane
+                                   288 symbols out, which must stay out of sync
+r5_align_L512                      initial alignment at L = 512 from two start phases
+r5_short_L_refused                 PATTERN_LENGTH values outside the rules refused, old value kept
+r6_skp_header_error                single errors in SKP sets, a data header and alignment blocks
+r6_clock_gap_40_blocks             a 40-block drop on one group, a 4-block drop that keeps lock
+r7_stop_5us, r7_stop_4p9us         a group clock stopped for 5.0 µs and 4.9 µs, relock measured
+r8_three_stops                     three groups stopped 4.9 µs apart while the fourth aligns
+case1_persistent_backlog           SKP sets of 24 and 8 symbols on two running lanes, then a group
+                                   returns and must rejoin
+case2_group_pause_3us              a whole group pauses for 3 µs and resumes where it stopped
+t1_drift_rejoin                    lane 15 and later lane 0 move from 64 to 0 symbols of skew by
+                                   eight SKP sets of 8 symbols, with 5 µs drops of group 0 between
+                                   the drifts and of group 2 after them
+t1_drift_lane15                    the drops of t1_drift_rejoin with only the drift of lane 15
+t1_drift_lane0                     the drops of t1_drift_rejoin with only the drift of lane 0
+t2_skew_swing                      lane 0 moves from 0 to 64 symbols by SKP sets of 24 symbols
+                                   while lane 15 moves from 64 to 0 by sets of 8, with no exit
+                                   from IN_SYNC allowed
+resets                             soft reset of each domain alone in mid-traffic, with
+                                   back-to-back reads across each release
+mc1_stale_rejoin                   group 1 dropped for 18 blocks (1.95 µs), its lanes timed out of
+                                   the mask and kept out until the clock resumes
+mc2_stop_together                  groups 1 and 2 dropped together for 18 blocks
+mc3_stopped_alone                  group 0 alone in the mask pauses for 3 µs, group 1 made ready
+                                   in the pause must join before group 0's loss is seen
+mc4_short_pauses                   thirty pauses of 10 to 28 core cycles on group 1, elastic fill
+                                   against the lateness bound of 195 words, other lanes in sync,
+                                   the paused group free to leave and rejoin
+mc4_short_pauses_two_groups        the same pauses on groups 1 and 2 at once
+u1_rejoin_past_late_group          four short pauses leave group 1 40 words late, then group 2
+                                   (64 symbols ahead) loses its clock and must rejoin within
+                                   100 µs
+u1_rejoin_past_late_group_no_skew  the same with no skew
+u1_rejoin_lag30                    the same with group 1 30 words late
+u2_pauses_initial_window           group 1 pauses for 27 core cycles in every 35 through the
+                                   initial window of a 512-word pattern
+u2_pauses_initial_window_light     the same with one pause in every 100 cycles
+u3_alias_25_early                  group 1 (64 symbols ahead) pauses 6.36 µs and rejoins one
+                                   pattern period over, 25 words early
+u4_realign_past_late_group         lane 14 fails its periodic check twice while group 1 is 40
+                                   words late, and must realign
+mc5_reset_twice                    core, host and core soft resets 20 µs apart, each answered by
+                                   exactly its own reset, cycle counter read across each
+mc6_reset_access                   pattern writes and a read issued 0 to 400 ns behind a core
+                                   soft-reset write, all taken after the reset
+mc7_pll_lock_cut                   PLL lock forced low at five instants across a write's handshake
+                                   in WARNING_LEVEL bursts, every access answered once
+host_reset_stalled                 host soft reset written while the bridge holds ``usb_txe_n``
+                                   high for 2 µs, acknowledge delivered once, read taken at the
+                                   release
+trace_external                     two external triggers, aligned records
+trace_register                     two register triggers, short pre-trigger window
+trace_mismatch                     mismatch triggers on the watched lanes only
+trace_out_of_sync                  out-of-sync trigger from a lost group clock
+trace_os_match                     ordered-set match trigger on one pattern word
+trace_drain_reject                 triggers during the drain rejected and counted
+trace_raw_every                    every second record raw, SKP sets of 6 and 2 words rebuilt
+trace_truncate                     the largest aligned record (1,800 entries) with a clock lost in
+                                   the window
+trace_ring_full                    512 single-entry records fill the ring with STREAM clear,
+                                   WARNING at WARNING_LEVEL 8, BUSY and 8 rejected triggers when
+                                   full, then the host reads all 512
+trace_handshake                    WARNING, BUSY, OUT-OF-SYNC and ERROR meeting, the RW1C clear
+trace_reset_core                   core soft reset while a record drains, stored record kept
+trace_reset_sdram                  SDRAM soft reset while a record streams and one is stored
+trace_reset_host                   host soft reset while a record streams, record sent again
+trace_reset_group                  group soft reset inside a record window
+trace_rearm                        pulses every 0.4 µs, each record triggered just after re-arm
+trace_poisson                      Poisson triggers at 100 kHz, every fourth accepted one raw
+trace_backlog                      the largest record taken while the elastic buffers drain a
+                                   stall's backlog, then a record in the next slot
+trace_phase_a/b                    one traffic with group clocks 1 to 10 ns apart, records
+                                   compared outside the trigger index and timestamp by
+                                   ``make tb-phase-pair``
+rates_short                        140 MB/s of records in and out of the SDRAM
+================================== ==================================================================
 
 Every record scenario compares each record with the model word for word, and checks the
 handshake pins against the state table (ERROR, OUT-OF-SYNC, BUSY, WARNING-OVERFLOW,
