@@ -11,7 +11,7 @@ from bisect import bisect_left, bisect_right
 from .constants import (
     ALIGN_WINDOW, FS_PER_NS, LREG_ALIGN_MISSES, LREG_BIT_ERRORS, LREG_BLOCK_ERRORS,
     LREG_COMPARED_HI, LREG_COMPARED_LO, LREG_EB_MAX_FILL, LREG_HEADER_ERRORS,
-    LREG_SKP_DELETED, LREG_SYNC_LOSSES, LREG_WORD_ERRORS, NUM_LANES, STARVE_CYCLES,
+    LREG_SKP_DELETED, LREG_SYNC_LOSSES, LREG_WORD_ERRORS, NUM_LANES, REJOIN_EARLY, STARVE_CYCLES,
     STATE_FILL, STATE_IN_SYNC, STATE_NAMES, STATE_NO_CLOCK, STATE_SEARCH, WORDS_PER_BLOCK,
     group_of,
 )
@@ -23,7 +23,7 @@ from .rates import check_rates
 from .traffic import GroupClock, LaneLayout
 
 WORD_NS = 130 / 4 / 1.2
-CROSS_LANE_SPREAD_WORDS = 2 * ALIGN_WINDOW + 8
+CROSS_LANE_SPREAD_WORDS = ALIGN_WINDOW + REJOIN_EARLY + 8
 POP_MAX_NS = 2500.0
 LOCK_EVENT_SLACK_NS = 500.0
 COMMAND_SLACK_NS = 2000.0
@@ -265,40 +265,61 @@ class Checker:
         self.matched = {lane: [-1] * len(lines) for lane in range(NUM_LANES)}
         self.shifted = {lane: [False] * len(lines) for lane in range(NUM_LANES)}
 
+        stretches = {}
         for lane in range(NUM_LANES):
             bit = 1 << lane
             in_sync = [index for index, line in enumerate(lines) if line.mask & bit]
-            name = "lane %d aligned words" % lane
             if lane not in self.lanes:
-                self.results.record(not in_sync, name,
+                self.results.record(not in_sync, "lane %d aligned words" % lane,
                                     "disabled lane in sync on %d words" % len(in_sync)
                                     if in_sync else "disabled, never in sync")
                 continue
-            stretches = []
+            stretches[lane] = []
             for index in in_sync:
-                if stretches and stretches[-1][1] == index - 1:
-                    stretches[-1][1] = index
+                if stretches[lane] and stretches[lane][-1][1] == index - 1:
+                    stretches[lane][-1][1] = index
                 else:
-                    stretches.append([index, index])
-            problems = []
-            verified = 0
-            for first, last in stretches:
-                problem = self.match_stretch(lane, first, last, low, high, run_high)
-                if problem:
-                    problems.append(problem)
-                else:
-                    verified += last - first + 1
-            if (self.predictions.get(lane, {}).get("aligned") and not stretches
+                    stretches[lane].append([index, index])
+
+        # A stretch that starts with a longer wait, as when a lane rejoins while a
+        # late group holds the others back, takes the pattern period whose words
+        # were sent closest to those of the lanes already matched on its first line.
+        outcome = {}
+        for guided in (False, True):
+            for lane, spans in stretches.items():
+                for first, last in spans:
+                    key = (lane, first)
+                    if guided and outcome[key] is not None and outcome[key].startswith("no model"):
+                        outcome[key] = self.match_stretch(lane, first, last, low, run_high,
+                                                          run_high, self.guide_time(lane, first))
+                    elif not guided:
+                        outcome[key] = self.match_stretch(lane, first, last, low, high, run_high)
+
+        for lane, spans in stretches.items():
+            problems = [outcome[(lane, first)] for first, _ in spans
+                        if outcome[(lane, first)] is not None]
+            verified = sum(last - first + 1 for first, last in spans
+                           if outcome[(lane, first)] is None)
+            if (self.predictions.get(lane, {}).get("aligned") and not spans
                     and not self.free_from_start(lane)):
                 problems.append("never in sync")
-            detail = ("%d words in %d stretches" % (verified, len(stretches)) if not problems
+            detail = ("%d words in %d stretches" % (verified, len(spans)) if not problems
                       else "; ".join(problems[:3]))
-            self.results.record(not problems, name, detail)
+            self.results.record(not problems, "lane %d aligned words" % lane, detail)
 
-    def match_stretch(self, lane, first, last, low, high, run_high):
+    def guide_time(self, lane, line_index):
+        """Median send time of the other lanes' matched words on one output line."""
+        times = sorted(self.word_times[other][self.matched[other][line_index]]
+                       for other in self.lanes
+                       if other != lane and self.matched[other][line_index] >= 0)
+        return times[len(times) // 2] if times else None
+
+    def match_stretch(self, lane, first, last, low, high, run_high, guide=None):
         """The first word of a stretch fixes its pattern period within the latency
         window, which is shorter than a period. Later words may wait longer while
-        a late lane holds the mask back, up to run_high."""
+        a late lane holds the mask back, up to run_high. With a guide time the
+        window may be longer than a period, and the period sent closest to the
+        guide is taken."""
         lines = self.aligned
         length = self.length
         content = self.contents[lane]
@@ -321,10 +342,12 @@ class Checker:
         if not candidates:
             return ("no model word at pattern address %d within %.0f..%.0f ns before "
                     "%.0f ns" % (start.gen, low, high, start.time))
-        if len(candidates) > 1:
+        if len(candidates) > 1 and guide is None:
             return ("stretch at %.0f ns matches %d pattern periods (latencies %s ns)"
                     % (start.time, len(candidates),
                        ", ".join("%.0f" % latency for latency, _ in candidates)))
+        if guide is not None:
+            candidates.sort(key=lambda item: abs(times[item[1]] - guide))
         origin = candidates[0][1]
 
         shift_line = None

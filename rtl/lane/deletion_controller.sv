@@ -68,9 +68,10 @@ module deletion_controller
   logic [LEVEL_BITS-1:0] lowest;
   logic signed [LEVEL_BITS:0] lag  [LANES];
   logic signed [LEVEL_BITS:0] lead [LANES];
+  logic [LANES-1:0]      outlier;
+  logic [LANES-1:0]      counted;
   logic                  none_settled;
   logic [LANES-1:0]      late;
-  logic [LANES-1:0]      early;
   logic                 join_open;
   logic [LANES-1:0]     joining;
   logic [LANES-1:0]     active_next;
@@ -171,15 +172,16 @@ module deletion_controller
   end
 
   // A lane more than LATE_LIMIT below the fullest lane is late. A lane whose
-  // delay has just been set is checked against the lowest lane before it
-  // counts in the fullest, because the alignment knows the offset only
-  // modulo L and a lane late by about L words is aligned as an early one.
+  // delay has just been set is compared with the lowest lane before it counts
+  // in either level. More than LEVEL_SPREAD above it, the lane stays in the
+  // mask as an outlier and never counts, because the alignment knows offsets
+  // only modulo L and a lane late by about L words is aligned as an early one,
+  // which would otherwise take the others out.
   for (genvar l = 0; l < LANES; l++) begin : g_late
-    assign lag[l]   = $signed({1'b0, fullest}) - $signed({1'b0, level_delayed[l]});
-    assign lead[l]  = $signed({1'b0, level_delayed[l]}) - $signed({1'b0, lowest});
-    assign late[l]  = effective[l] & (lag[l] > $signed((LEVEL_BITS+1)'(LATE_LIMIT)));
-    assign early[l] = effective[l] & referred[l] & age[l] == 2'd2
-                    & (lead[l] > $signed((LEVEL_BITS+1)'(LATE_LIMIT)));
+    assign lag[l]     = $signed({1'b0, fullest}) - $signed({1'b0, level_delayed[l]});
+    assign lead[l]    = $signed({1'b0, level_delayed[l]}) - $signed({1'b0, lowest});
+    assign late[l]    = effective[l] & (lag[l] > $signed((LEVEL_BITS+1)'(LATE_LIMIT)));
+    assign counted[l] = effective[l] & referred[l] & settled[l] & ~outlier[l];
   end
 
   // ==========================================================================
@@ -197,7 +199,7 @@ module deletion_controller
   // stopped inside the mask cannot bar the others until its loss is seen.
   assign join_open   = ~|(effective & recent) | |low_fill;
   assign joining     = ~active & lane_ready & head_valid & recent & {LANES{join_open}};
-  assign active_next = (effective & ~starved & ~late & ~early) | joining;
+  assign active_next = (effective & ~starved & ~late) | joining;
 
   // ==========================================================================
   // State and outputs
@@ -211,6 +213,7 @@ module deletion_controller
       fwd_valid   <= 1'b0;
       fwd_active  <= '0;
       referred    <= '0;
+      outlier     <= '0;
       none_settled <= 1'b1;
       fullest     <= '0;
       lowest      <= '1;
@@ -233,7 +236,7 @@ module deletion_controller
 
       // Level pipeline
       referred     <= active & aligned;
-      none_settled <= ~|(active & referred & settled);
+      none_settled <= ~|counted;
       fullest  <= fullest_node[0];
       lowest   <= lowest_node[0];
       for (int l = 0; l < LANES; l++) begin
@@ -242,11 +245,15 @@ module deletion_controller
           age[l] <= '0;
         else if (!settled[l])
           age[l] <= age[l] + 1'b1;
+        if (!referred[l])
+          outlier[l] <= 1'b0;
+        else if (age[l] == 2'd2)
+          outlier[l] <= lead[l] > $signed((LEVEL_BITS+1)'(LEVEL_SPREAD));
         level_sample[l]  <= level_next[l];
         level_delayed[l] <= level_sample[l];
-        high_sample[l]   <= effective[l] && recent[l] &&
-                            (referred[l] ? settled[l] : none_settled) ? level_next[l] : '0;
-        low_sample[l]    <= effective[l] && referred[l] && recent[l] && settled[l] ? level_next[l] : '1;
+        high_sample[l]   <= recent[l] && (counted[l] || effective[l] && !referred[l] && none_settled)
+                            ? level_next[l] : '0;
+        low_sample[l]    <= recent[l] && counted[l] ? level_next[l] : '1;
       end
 
       for (int l = 0; l < LANES; l++) begin
