@@ -202,10 +202,11 @@ The following rules apply in this order.
    outside the mask that receives and has a word at its head joins when the emptiest
    receiving lane in the mask holds at most four words, or when no lane in the mask
    receives. Its head word is drained in the join cycle like any word outside the mask.
-#. A lane in the mask whose level lies more than LATE_LIMIT (48 words) below the
+#. A lane in the mask whose level lies more than LATE_LIMIT (56 words) below the
    fullest level leaves the mask (it is late). A lane whose delay has just been set is
-   compared once, three cycles later, with the lowest level, and leaves when it lies
-   more than LATE_LIMIT above it (it is early). Levels are defined below.
+   compared once, three cycles later, with the lowest level. When it lies more than
+   LEVEL_SPREAD (30 words) above it, the lane stays in the mask as an outlier that
+   counts in neither level. Levels are defined below.
 
 The join rule looks only at receiving lanes, so that a lane which has stopped inside
 the mask, and is about to starve, neither bars a returning lane nor lets one in on its
@@ -224,38 +225,58 @@ carries the word offset that a lane took when it joined, which the delay takes o
 again, so the level follows only the lane's own time skew. Two in-sync lanes whose
 words arrive at the same time have the same level, and a lane whose words arrive k
 words later has a level k lower. A lane in the mask that has no delay yet counts with
-the largest delay, 2W = 64, so it can only be taken out when it is late whatever delay
-the alignment gives it.
+the largest delay that the alignment can give, W + REJOIN_EARLY = 96, so it can only be
+taken out when it is late whatever delay it gets.
 
-The fullest level is the largest level of the settled receiving lanes in the mask, and
-the lowest level the smallest. A lane is settled from the fourth cycle after its delay
-is set. Levels are sampled, reduced in a registered comparator tree and compared with
-the same sample, so a test acts on fills three cycles old. A rejoining lane's compare
-starts only after its early test, so a lane taken out as early never shows IN_SYNC.
+The fullest level is the largest level of the counted receiving lanes in the mask, and
+the lowest level the smallest. A lane is counted from the fourth cycle after its delay
+is set, unless it is an outlier. While no lane is counted, as in the initial window, the
+lanes without a delay count in the fullest level with their common term, so the rule
+compares their raw fills. At RUN every lane joins on fresh data, so their fills differ
+only by the change of their time skew since. Levels are sampled, reduced in a registered
+comparator tree and compared with the same sample, so a test acts on fills three cycles
+old. A rejoining lane's compare starts after its first comparison, so a lane that is
+late at once never shows IN_SYNC.
 
 When a group pauses for less than the starvation limit, forwarding stalls while its
 buffers are empty, and the other lanes keep the words that arrived meanwhile. The paused
 lanes then arrive later than before, so their level drops against the others by the
 words of the pause, and it never recovers while they stay in the mask. Repeated pauses
 add up until the group is late and leaves. The other lanes then drain at the rate of
-the rates table below, and the group joins again on fresh data and realigns. A group
-whose words arrive more than W words late against the reference cannot realign and
-stays out of sync.
+the rates table below, and the group joins again on fresh data and realigns, one
+pattern period over if its lateness calls for it (``tb_case2_group_pause_3us``).
 
-LATE_LIMIT is W + 16 = 48 words, for the following reason. A rejoining lane is accepted
-anywhere within W of the reference, and the alignment knows offsets only modulo L, so a
-group that is late by about L words is aligned one period over as an early one (the
-3 µs pause of ``tb_case2_group_pause_3us`` lands 17 words early). A limit below the
-window would take out lanes that the alignment accepts, or refuse that group for good
-at some skews. The further 16 words cover the SKP words that a buffer holds (6), the
-write-pointer crossing and word rate (3), pacing by the emptiest lane (2) and the
-sampling delay (3), with 2 to spare. Lanes within the specification's skew of 16 words
-lie at most about 30 words apart in level and are never taken out. The early test keeps
-a lane aligned one period over from becoming the fullest lane when it is more than
-LATE_LIMIT above every other lane, because the lateness test would then take out the
-others. A group therefore leaves when its pauses have added 48 words of lateness, less
-its lead over the latest lane before them, which is at least 16 words beyond the
-specification's skew limit for a group that started within it.
+The limits follow from the jitter of a level. A buffer may hold an SKP set of up to 6
+words, the write-pointer crossing and word rate add 3 and pacing by the emptiest lane 2,
+so a sampled level lies up to 11 words above the lane's time place, and two samples
+differ by up to 11 words more than their lanes' skew. The following table gives the
+limits.
+
+============== ======= ==========================================================
+Limit          Words   Derivation
+============== ======= ==========================================================
+LEVEL_SPREAD   30      skew limit 16, two samples 11, 3 spare
+LATE_LIMIT     56      LEVEL_SPREAD, the jitter of both samples since (22),
+                       3 cycles of sampling (3), 1 spare
+REJOIN_EARLY   64      LATE_LIMIT and its sampling (59), join threshold (4), 1
+                       spare, and half the shortest pattern
+============== ======= ==========================================================
+
+Lanes within the specification's skew of 16 words are therefore never outliers and
+never late. A lane that was within LEVEL_SPREAD of the lowest lane when it was counted
+cannot later take that lane out, so a group aligned one pattern period over is counted
+when it lands near the others and is an outlier otherwise, and in neither case takes
+healthy lanes out. A group therefore leaves when its pauses have added 56 words of
+lateness, less its lead over the latest lane before them, which is 40 words or more
+past the specification's skew limit.
+
+A rejoining lane joins level with the emptiest lane, so while a group lies up to
+LATE_LIMIT behind the others, a drained lane that rejoins takes an offset up to 63
+words to the early side of its own place. The rejoin window therefore reaches
+REJOIN_EARLY = 64 words on the early side (section on alignment). A lane that is
+itself placed on the early side and then falls behind can still shift a rejoining lane
+past the window, and a lane counted before an outlier came can leave the fullest level
+to the outlier alone once every other counted lane has left. Both stay open.
 
 Rates and depths
 ----------------
@@ -298,7 +319,7 @@ Total                                                           124
 =============================================================== ========
 
 The table holds while every lane in the mask lies within the specification's skew.
-When a group pauses, the lateness rule bounds the fill of the other lanes instead. A
+When a group pauses, the lateness rule bounds the fill of the counted lanes instead. A
 lane m then holds at most the fill of the emptiest lane p, plus the difference of their
 delays, plus the level spread that the rule allows. The following table derives it.
 
@@ -306,36 +327,25 @@ delays, plus the level spread that the rule allows. The following table derives 
 Contribution                                                    Words
 =============================================================== ========
 Emptiest lane: SKP deletion stalls, join threshold, pipeline    80
-Delay difference, at most 2W                                    64
-Level spread below the lateness limit                           48
+Delay difference, at most W + REJOIN_EARLY                      96
+Level spread below the lateness limit                           56
 Spread added while the test acts, 3 cycles                      3
-Total                                                           195
+Total                                                           235
 =============================================================== ========
 
-The 512-word buffer leaves a margin of 317 words against the larger bound. The fill is
-reported per lane (``EB_MAX_FILL``). A write into a full buffer is dropped, the lane
-goes out of sync and ERROR_FLAGS bit 1 is set.
-
-While no lane in the mask has a settled level, as in the initial window, the lanes
-without a delay count in the fullest level with their common term of 2W, so the rule
-compares their raw fills. At RUN every lane joins on fresh data, so their fills differ
-only by the change of their time skew since, and a group that pauses in the initial
-window is taken out once its fill falls 48 words behind.
-
-The rule leaves two cases open. A rejoining lane joins level with the emptiest lane, so
-a group that stays in the mask between about W and LATE_LIMIT words late shifts a
-drained rejoining lane's offset to the early side by as much, and the lane is refused
-until that group leaves or falls back within the window (review finding U1). The early
-test compares against the limit itself, without a margin for the jitter terms above,
-so a lane accepted within a few words of it can later take out the lowest lanes
-(review finding U3).
+An outlier lane joined level with the emptiest lane, and its fill has since grown by at
+most the lateness that the rule allows the emptiest lane (59 words), a skew swing of 32
+words and the join threshold, so it holds at most 80 + 95 = 175 words. The 512-word
+buffer leaves a margin of 277 words against the larger bound. The fill is reported per
+lane (``EB_MAX_FILL``). A write into a full buffer is dropped, the lane goes out of sync
+and ERROR_FLAGS bit 1 is set.
 
 Deskew, expected stream and compare
 ===================================
 
 Forwarded words are written in lockstep into each lane's deskew RAM (512 x 36) at a
 common write address. The deskew RAM is a delay line: lane ``l`` reads the word written
-``d_l`` forwards earlier, with ``0 <= d_l <= 64``.
+``d_l`` forwards earlier, with ``0 <= d_l <= 96``.
 
 Expected stream
 ---------------
@@ -366,15 +376,16 @@ match go out of sync.
 
 A lane that joins while a reference exists searches for its match. With the offset
 ``o = (p - r) mod L`` taken in the range ``-L/2`` to ``L/2 - 1``, the lane is accepted when
-``|o| <= W`` and receives ``d = W - o``. Otherwise, or without a match within
+``-REJOIN_EARLY <= o <= W`` (-64 to 32 words) and receives ``d = W - o``, at most 96.
+The early side is wider for the reason given in the section on lateness. Otherwise, or without a match within
 ``L + W`` forwards, it goes out of sync and tries again after it rejoins the mask. When
 no lane is aligned any more, the reference is dropped and the next alignment is an
 initial one.
 
 The generator address of output word ``n`` is ``g = (n - W - r) mod L``, common to all
 lanes. A lane's compare starts at the first output word with ``g = 0`` after its delay
-is set, for a rejoining lane after its early test (section on lateness), and the lane
-is in sync from then.
+is set, for a rejoining lane after its first level comparison (section on lateness),
+and the lane is in sync from then.
 
 Forwards are counted modulo L from the first forward after RUN is set, and r in
 ALIGN_STATUS uses this count. The arc is ``[p, p + W]`` inclusive with candidate starts
@@ -908,8 +919,8 @@ Block lock                                          30 µs
 Backlog drained before the join, 24 words at 6.7/µs 3.6 µs
 Alignment block found, L + W = 544 words            14.7 µs
 Wait for generator address 0, one period            13.9 µs
-Deskew delay line filled, 64 words                  1.7 µs
-Total                                               67.0 µs
+Deskew delay line filled, 96 words                  2.6 µs
+Total                                               67.9 µs
 =================================================== ==========
 
 Pins and banks

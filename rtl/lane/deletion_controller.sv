@@ -34,7 +34,7 @@ module deletion_controller
   localparam int TREE_LEVELS   = $clog2(LANES);
   localparam int TREE_LEAVES   = 1 << TREE_LEVELS;
   localparam int LEVEL_BITS    = FILL_BITS + 1;
-  localparam int UNALIGNED     = 2 * ALIGN_WINDOW;
+  localparam int UNALIGNED     = ALIGN_WINDOW + REJOIN_EARLY;
 
   logic [LANES-1:0] effective;
   logic [LANES-1:0] head_data;
