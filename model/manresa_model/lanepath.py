@@ -8,7 +8,7 @@ from bisect import bisect_right
 
 from .bitstream import BitWriter
 from .constants import (
-    ALIGN_THRESHOLD, ALIGN_WINDOW, BLOCK_BITS, DATA_MASK, REJOIN_EARLY, TAG_BLOCK_START,
+    ALIGN_THRESHOLD, ALIGN_WINDOW, BLOCK_BITS, DATA_MASK, TAG_BLOCK_START,
     WORD36_MASK, WORDS_PER_BLOCK,
 )
 from .receiver import KIND_SKP, track
@@ -217,10 +217,10 @@ def initial_delays(positions, length, window=ALIGN_WINDOW):
     return reference, delays
 
 
-def rejoin_delay(position, reference, length, window=ALIGN_WINDOW, early=REJOIN_EARLY):
+def rejoin_delay(position, reference, length, window=ALIGN_WINDOW):
     """Deskew delay of a rejoining lane, or None when it is refused."""
     offset = signed_offset(position - reference, length)
-    if offset > window or offset < -early:
+    if abs(offset) > window:
         return None
     return window - offset
 
@@ -247,7 +247,7 @@ def content_position(layout, clock, time_fs, length):
 
 
 def predict_alignment(positions, length, window=ALIGN_WINDOW,
-                      margin=PREDICTION_MARGIN_WORDS, early=REJOIN_EARLY):
+                      margin=PREDICTION_MARGIN_WORDS):
     """Final alignment of each lane from estimated positions.
 
     Returns lane -> (offset, verdict) where verdict is "aligned", "refused"
@@ -258,9 +258,9 @@ def predict_alignment(positions, length, window=ALIGN_WINDOW,
     outcome = {}
     for lane, position in positions.items():
         offset = signed_offset(position - reference, length)
-        if -early + margin <= offset <= window - margin:
+        if abs(offset) <= window - margin:
             verdict = "aligned"
-        elif offset >= window + margin or offset <= -early - margin:
+        elif abs(offset) >= window + margin:
             verdict = "refused"
         else:
             verdict = "uncertain"

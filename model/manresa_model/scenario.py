@@ -7,12 +7,12 @@ import random
 from bisect import bisect_left
 
 from .constants import (
-    ALIGN_WINDOW, BLOCK_BITS, EB_FILL_LIMIT, FS_PER_NS, FS_PER_US, HANDSHAKE_BUSY, HANDSHAKE_ERROR,
+    BLOCK_BITS, EB_FILL_LIMIT, FS_PER_NS, FS_PER_US, HANDSHAKE_BUSY, HANDSHAKE_ERROR,
     HANDSHAKE_OUT_OF_SYNC, HANDSHAKE_READY, HANDSHAKE_WARNING, ID_VALUE, LANES_PER_GROUP,
     NUM_GROUPS, NUM_LANES, PATTERN_LENGTH_RESET, REG_ALIGN_STATUS, REG_CONTROL,
     REG_CYCLES_LO, REG_ERROR_FLAGS, REG_GROUP_STATUS, REG_HANDSHAKE, REG_ID,
     REG_LANE_ENABLE, REG_LANE_IN_SYNC, REG_PATTERN_DATA, REG_PATTERN_LENGTH,
-    REG_PATTERN_SELECT, REG_PATTERN_TAGS, REG_SOFT_RESET, REG_VERSION, REJOIN_EARLY, STARVE_CYCLES,
+    REG_PATTERN_SELECT, REG_PATTERN_TAGS, REG_SOFT_RESET, REG_VERSION, STARVE_CYCLES,
     REG_WARNING_LEVEL, SOFT_RESET_CORE, SOFT_RESET_GROUP0, SOFT_RESET_HOST,
     SOFT_RESET_SDRAM, UI_NOMINAL_X3_FS, VERSION_VALUE, WARNING_LEVEL_RESET, WORDS_PER_BLOCK,
     group_of,
@@ -888,16 +888,15 @@ def _predict_rejoin(case, group_lanes, gap, positions, outcome):
             offsets.append(signed_offset(now - other_now + outcome[other][0], length))
         if not offsets:
             continue
-        margin = 6
-        if all(-REJOIN_EARLY + margin <= offset <= ALIGN_WINDOW - margin for offset in offsets):
+        low = min(abs(offset) for offset in offsets)
+        high = max(abs(offset) for offset in offsets)
+        if high <= 32 - 6:
             verdicts.add(True)
-        elif all(offset >= ALIGN_WINDOW + margin or offset <= -REJOIN_EARLY - margin
-                 for offset in offsets):
+        elif low >= 32 + 6:
             verdicts.add(False)
         else:
             case.problems.append("lane %d: rejoin offset after the pause is %.1f to %.1f "
-                                 "words, too close to the window edge"
-                                 % (lane, min(offsets), max(offsets)))
+                                 "words, too close to the window edge" % (lane, low, high))
             verdicts.add(True)
     if len(verdicts) > 1:
         case.problems.append("lanes of one group disagree on rejoining after a pause")

@@ -77,12 +77,12 @@ module align_controller
       length_q      <= 10'(PATTERN_MIN);
       last_position <= 10'(PATTERN_MIN - 1);
       arm_distance  <= 10'(PATTERN_MIN + ARM_WORDS + OUTPUT_LAG);
-      rejoin_high   <= 10'(PATTERN_MIN - REJOIN_EARLY);
+      rejoin_high   <= 10'(PATTERN_MIN - W);
     end else begin
       length_q      <= pattern_length;
       last_position <= pattern_length - 10'd1;
       arm_distance  <= pattern_length + 10'(ARM_WORDS + OUTPUT_LAG);
-      rejoin_high   <= pattern_length - 10'(REJOIN_EARLY);
+      rejoin_high   <= pattern_length - 10'(W);
     end
 
   function automatic logic [FIFO_AW-1:0] wrap_add(input logic [FIFO_AW-1:0] value,
@@ -428,9 +428,7 @@ module align_controller
   // ==========================================================================
 
   // (p - r) mod L from the match stage position, which is three words past p,
-  // against r + 3. The early side reaches REJOIN_EARLY, past W, because a
-  // rejoining lane joins level with the emptiest lane, which may lie up to
-  // LATE_LIMIT behind the others.
+  // against r + 3.
   logic [FIFO_AW-1:0]    reference_plus;
   logic [FIFO_AW-1:0]    rejoin_offset;
   logic                  rejoin_near;

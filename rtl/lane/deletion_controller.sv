@@ -34,7 +34,7 @@ module deletion_controller
   localparam int TREE_LEVELS   = $clog2(LANES);
   localparam int TREE_LEAVES   = 1 << TREE_LEVELS;
   localparam int LEVEL_BITS    = FILL_BITS + 1;
-  localparam int UNALIGNED     = ALIGN_WINDOW + REJOIN_EARLY;
+  localparam int UNALIGNED     = 2 * ALIGN_WINDOW;
 
   logic [LANES-1:0] effective;
   logic [LANES-1:0] head_data;
@@ -70,6 +70,13 @@ module deletion_controller
   logic signed [LEVEL_BITS:0] lead [LANES];
   logic [LANES-1:0]      outlier;
   logic [LANES-1:0]      counted;
+  logic [LANES-1:0]      in_band;
+  logic [FILL_BITS-1:0]  band_node [2*TREE_LEAVES-1];
+  logic [FILL_BITS-1:0]  band_fill;
+  logic                  band_valid;
+  logic [LANES-1:0]      short_fill;
+  logic [LANES-1:0]      long_fill;
+  logic [LANES-1:0]      hold;
   logic                  none_settled;
   logic [LANES-1:0]      late;
   logic                 join_open;
@@ -91,9 +98,11 @@ module deletion_controller
 
   assign forward = any_effective & &(~effective | head_data);
 
-  // SKP heads are deleted in and out of the mask; lanes outside the mask drain.
+  // SKP heads are deleted in and out of the mask. Lanes outside the mask
+  // drain, except that a returning lane holds its words while it is short of
+  // the band fill (see Join).
   for (genvar l = 0; l < LANES; l++) begin : g_pop
-    assign pop[l] = effective[l] ? (head_skp[l] | forward) : head_valid[l];
+    assign pop[l] = effective[l] ? (head_skp[l] | forward) : head_valid[l] & ~hold[l];
   end
 
   // ==========================================================================
@@ -185,6 +194,27 @@ module deletion_controller
   end
 
   // ==========================================================================
+  // Band fill
+  // ==========================================================================
+
+  // The band holds the counted receiving lanes within LEVEL_SPREAD of the
+  // fullest level, and the band fill is the smallest fill among them. A group
+  // that is late but not yet out stays below the band, so a returning lane
+  // is never paired with it.
+  for (genvar i = 0; i < TREE_LEAVES; i++) begin : g_band_leaf
+    if (i < LANES) begin : g_lane
+      assign band_node[TREE_LEAVES-1+i] = in_band[i] ? rd_fill[i] : '1;
+    end else begin : g_pad
+      assign band_node[TREE_LEAVES-1+i] = '1;
+    end
+  end
+
+  for (genvar i = 0; i < TREE_LEAVES - 1; i++) begin : g_band_node
+    assign band_node[i] = band_node[2*i+1] < band_node[2*i+2] ? band_node[2*i+1]
+                                                               : band_node[2*i+2];
+  end
+
+  // ==========================================================================
   // Join
   // ==========================================================================
 
@@ -198,7 +228,18 @@ module deletion_controller
   // With no receiving lane in the mask the join is open, so a lane that
   // stopped inside the mask cannot bar the others until its loss is seen.
   assign join_open   = ~|(effective & recent) | |low_fill;
-  assign joining     = ~active & lane_ready & head_valid & recent & {LANES{join_open}};
+
+  // While the band exists, a returning lane instead holds its words until
+  // its fill is within JOIN_MAX_FILL of the band fill and joins there, so it
+  // is paired with the band and not with a late lane that paces the mask.
+  for (genvar l = 0; l < LANES; l++) begin : g_hold
+    assign short_fill[l] = band_valid & (11'(rd_fill[l]) + 11'(JOIN_MAX_FILL) < 11'(band_fill));
+    assign long_fill[l]  = band_valid & (11'(rd_fill[l]) > 11'(band_fill) + 11'(JOIN_MAX_FILL));
+    assign hold[l]       = lane_ready[l] & recent[l] & short_fill[l];
+  end
+
+  assign joining = ~active & lane_ready & head_valid & recent & ~short_fill & ~long_fill
+                 & ({LANES{band_valid}} | {LANES{join_open}});
   assign active_next = (effective & ~starved & ~late) | joining;
 
   // ==========================================================================
@@ -214,6 +255,9 @@ module deletion_controller
       fwd_active  <= '0;
       referred    <= '0;
       outlier     <= '0;
+      in_band     <= '0;
+      band_fill   <= '0;
+      band_valid  <= 1'b0;
       none_settled <= 1'b1;
       fullest     <= '0;
       lowest      <= '1;
@@ -237,14 +281,18 @@ module deletion_controller
       // Level pipeline
       referred     <= active & aligned;
       none_settled <= ~|counted;
-      fullest  <= fullest_node[0];
-      lowest   <= lowest_node[0];
+      fullest    <= fullest_node[0];
+      lowest     <= lowest_node[0];
+      band_fill  <= band_node[0];
+      band_valid <= |in_band;
       for (int l = 0; l < LANES; l++) begin
         term[l] <= active[l] && aligned[l] ? delay[l] : DELAY_BITS'(UNALIGNED);
         if (active[l] && aligned[l] && !referred[l])
           age[l] <= '0;
         else if (!settled[l])
           age[l] <= age[l] + 1'b1;
+        in_band[l] <= counted[l] && recent[l] &&
+                      lag[l] <= $signed((LEVEL_BITS+1)'(LEVEL_SPREAD));
         if (!referred[l])
           outlier[l] <= 1'b0;
         else if (age[l] == 2'd2)

@@ -28,7 +28,6 @@ package manresa_pkg;
   localparam int JOIN_MAX_FILL   = 4;
   localparam int LEVEL_SPREAD    = 30;
   localparam int LATE_LIMIT      = 56;
-  localparam int REJOIN_EARLY    = 64;
   localparam int DELAY_BITS      = 7;
 
   // ---------------------------------------------------------------------------

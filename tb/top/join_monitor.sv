@@ -41,15 +41,23 @@ module join_monitor #(
           if (active[l] && !active_seen[l] && !allowed[l])
             $error("join_monitor: lane %0d joined the mask against the join rule at %t", l, $realtime);
 
+      // A lane joins level with a receiving lane of the mask: within
+      // JOIN_MAX_FILL of the emptiest one, or of the band lane it was held
+      // for. The band itself is not recomputed here, so any receiving lane
+      // counts, with two words for the band fill's register stage.
       effective = active & lane_ready & ~drop_req;
       for (int l = 0; l < LANES; l++)
         receiving[l] = effective[l] && idle[l] < RECENT_CYCLES;
       open = receiving == '0;
-      for (int l = 0; l < LANES; l++)
-        if (receiving[l] && rd_fill[l] <= 10'(JOIN_MAX_FILL))
-          open = 1'b1;
-      for (int l = 0; l < LANES; l++)
-        allowed[l] <= open && idle[l] < RECENT_CYCLES;
+      for (int l = 0; l < LANES; l++) begin
+        logic level_with;
+        level_with = open;
+        for (int q = 0; q < LANES; q++)
+          if (receiving[q] && int'(rd_fill[l]) <= int'(rd_fill[q]) + JOIN_MAX_FILL + 2 &&
+              int'(rd_fill[q]) <= int'(rd_fill[l]) + JOIN_MAX_FILL + 2)
+            level_with = 1'b1;
+        allowed[l] <= level_with && idle[l] < RECENT_CYCLES;
+      end
 
       active_seen <= active;
       armed       <= 1'b1;
