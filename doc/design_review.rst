@@ -242,21 +242,21 @@ it. The result column names the run that produced it.
        go from WAIT_JOIN to SEARCH and back every 3.4 µs and are not back 100 µs after
        the clock returns. With group 2 at 64 symbols ahead the same offset results.
      - major
-     - None yet. A lane that stays in the mask must not lose more level than a drained
-       rejoin can absorb, about W less its own offset, while the lateness limit must
-       stay above the one-period aliasing case. A wider early side of the rejoin window
-       (to 56 words) was tried and let a newly aligned lane take a healthy lane out in
-       ``tb_mc4_short_pauses_two_groups`` (U3), so it was not kept.
+     - A returning lane holds its words until its fill is within four words of the band
+       fill (the smallest fill of the counted receiving lanes within LEVEL_SPREAD of the
+       fullest level) and joins there, so it is paired with the band and not with the
+       late group. A wider early side of the rejoin window was tried first and
+       withdrawn, see section 2.
      - ``tb_u1_rejoin_past_late_group`` and ``tb_u1_rejoin_past_late_group_no_skew``
        (40 words late). ``tb_u1_rejoin_lag30`` (30 words late) is the boundary case.
-     - Open. See section 2.
+     - Fixed at commit cb1bfdb. See section 2.
    * - U2
      - A 512-word pattern, 16 symbols of skew, and group 1 pausing for 27 core cycles
        in every 35 from RUN. No lane is settled until the initial window closes, and
        the window lasts L forwards, which run at the paused group's rate, so the
        lateness rule never acts. EB_MAX_FILL reached 514 words with ERROR_FLAGS bit 1
        set, and with one pause in every 100 cycles 303, 227 and 362 words at three
-       seeds against the bound of 195.
+       seeds against the bound of 195 words of that commit.
      - major
      - While no lane in the mask is settled, the lanes without a delay count in the
        fullest level with their common term of 2W, so their raw fills are compared.
@@ -271,12 +271,16 @@ it. The result column names the run that produced it.
        sampling terms then put a healthy group 53 to 61 words below it, which is taken
        out as late, realigns, and repeats.
      - minor
-     - None yet. The early test needs a margin below the lateness limit for the jitter
-       terms, which raises the limit and widens U1. The scenario generator refuses
-       offsets within about 6 words of the window edge, so the case itself was not run.
+     - A newly aligned lane more than LEVEL_SPREAD (30 words) above the lowest level no
+       longer leaves. It stays in the mask as an outlier that counts in neither level.
+       LATE_LIMIT is 56 words, above LEVEL_SPREAD by the jitter of both samples and the
+       sampling delay, so a lane counted within LEVEL_SPREAD of the lowest lane cannot
+       later take it out.
      - ``tb_u3_alias_25_early`` (25 words early, 41 above the lowest level) is the
-       nearest case that the generator builds.
-     - Open. The mechanism was seen at the pins with the wider rejoin window of U1.
+       nearest case that the generator builds. The scenario generator refuses offsets
+       within about 6 words of the window edge, so the case itself was not run.
+     - Fixed at commit 87d104e by arithmetic. The mechanism was seen at the pins once,
+       see section 2.
    * - U4
      - Lane 14 fails its periodic check twice while four short pauses leave group 1
        40 words late. It rejoins before it has drained and realigns in about 3.4 µs.
@@ -290,8 +294,8 @@ fault: the 3 µs group pause (``tb_case2_group_pause_3us``, which the withdrawn 
 failed at 6 of 20 seeds), both short-pause scenarios, T1 and T2 at seven seeds, lanes
 in SEARCH pacing the mask (their term of 2W overstates their level, so they are never
 taken out wrongly), the compare start after the early test (rejoin FILL waits of 0.84
-to 1.82 µs, with no extra pattern period), and the fill bound of 195 words wherever a
-settled receiving lane exists.
+to 1.82 µs, with no extra pattern period), and the fill bound of that commit (195
+words at a limit of 48) wherever a settled receiving lane exists.
 
 Results
 =======
@@ -434,17 +438,24 @@ T3
 U1
    ``tb_u1_rejoin_past_late_group`` and ``tb_u1_rejoin_past_late_group_no_skew`` fail
    at commits c105d5f and c98e40e: lanes 8 to 11 are not back in sync 100 µs after the
-   drop of group 2 and LANE_IN_SYNC reads f0ff at the end. Both are listed misses.
-   ``tb_u1_rejoin_lag30`` passes. With the rejoin window widened to 56 words on the
-   early side both passed, but a lane of ``tb_mc4_short_pauses_two_groups`` left
-   IN_SYNC outside any disturbance, so the widening was not committed.
+   drop of group 2 and LANE_IN_SYNC reads f0ff at the end. ``tb_u1_rejoin_lag30``
+   passes. A rejoin window widened to 56 words on the early side (not committed) let
+   both pass, but with the early test of c98e40e a lane of
+   ``tb_mc4_short_pauses_two_groups`` left IN_SYNC outside any disturbance, which is
+   the mechanism of U3. A window of 64 words with outliers (commit 87d104e) passed
+   both, but moved the far lane of ``tb_r5_align_L128`` (288 symbols) to 58.6 words
+   early, inside the wider window, and the generator refused the case. The join hold
+   of commit cb1bfdb keeps the window at W: both U1 scenarios pass with lanes 8 to 11
+   back in sync 13.3 to 13.8 µs after the clock returns, and ``tb_r5_align_L128``
+   passes.
 U2
    At commit c105d5f EB_MAX_FILL reached 514 words with ERROR_FLAGS bit 1 set in
    ``tb_u2_pauses_initial_window``, and 303, 227 and 362 words at three seeds in the
-   light case. At commit c98e40e both pass with 83 words and ERROR_FLAGS 0, and the
-   paused group is left out of the initial alignment.
+   light case. At commit c98e40e both pass with 83 words and ERROR_FLAGS 0, and at
+   commit cb1bfdb with 98 and 102 words, and the paused group is left out of the
+   initial alignment.
 U4
-   ``tb_u4_realign_past_late_group`` passes at commits c105d5f and c98e40e.
+   ``tb_u4_realign_past_late_group`` passes at commits c105d5f, c98e40e and cb1bfdb.
 
 Findings of the project's own checks
 ====================================
@@ -489,16 +500,17 @@ case.
    * - P5
      - Pauses shorter than the starvation limit leave the lanes that do not pause a
        backlog that never drains, so repeated pauses add up (protocol model DP4).
-     - A lane whose level (fill plus delay) lies more than 48 words below the fullest
-       level leaves the mask, and a newly aligned lane more than 48 words above the
-       lowest level leaves as early (specification, section on lateness). Two earlier
+     - A lane whose level (fill plus delay) lies more than 56 words below the fullest
+       level leaves the mask, a newly aligned lane more than 30 words above the lowest
+       level counts in neither level, and a returning lane joins level with the band
+       (specification, section on lateness). Two earlier
        fixes were built and withdrawn (rows T1 to T3 and the protocol-model record): a
        lateness rule on raw fills, and a rule on referred fills with a limit of 32
        words and a join hold. The review of the level rule gave rows U1 to U4.
      - ``tb_mc4_short_pauses`` and ``tb_mc4_short_pauses_two_groups`` were listed
        misses at commit 144d7c8 (EB_MAX_FILL past 124 words). They pass at commit
-       c98e40e with the largest healthy fill at 99 and 94 words against the bound of
-       195, the other lanes in sync throughout and every counter equal to the
+       cb1bfdb with the largest healthy fill at 95 and 90 words against the bound of
+       203, the other lanes in sync throughout and every counter equal to the
        model's.
    * - P6
      - A host soft-reset write whose acknowledge the bridge cannot take before the

@@ -201,7 +201,10 @@ The following rules apply in this order.
 #. A lane receives when a word has arrived within the last 8 cycles. A ready lane
    outside the mask that receives and has a word at its head joins when the emptiest
    receiving lane in the mask holds at most four words, or when no lane in the mask
-   receives. Its head word is drained in the join cycle like any word outside the mask.
+   receives. While a band exists (below), it instead holds its words while its fill
+   lies more than four words below the band fill, drains while it lies more than four
+   above, and joins in between. Its head word is drained in the join cycle like any
+   word outside the mask.
 #. A lane in the mask whose level lies more than LATE_LIMIT (56 words) below the
    fullest level leaves the mask (it is late). A lane whose delay has just been set is
    compared once, three cycles later, with the lowest level. When it lies more than
@@ -225,8 +228,8 @@ carries the word offset that a lane took when it joined, which the delay takes o
 again, so the level follows only the lane's own time skew. Two in-sync lanes whose
 words arrive at the same time have the same level, and a lane whose words arrive k
 words later has a level k lower. A lane in the mask that has no delay yet counts with
-the largest delay that the alignment can give, W + REJOIN_EARLY = 96, so it can only be
-taken out when it is late whatever delay it gets.
+the largest delay that the alignment can give, 2W = 64, so it can only be taken out when
+it is late whatever delay it gets.
 
 The fullest level is the largest level of the counted receiving lanes in the mask, and
 the lowest level the smallest. A lane is counted from the fourth cycle after its delay
@@ -243,8 +246,11 @@ buffers are empty, and the other lanes keep the words that arrived meanwhile. Th
 lanes then arrive later than before, so their level drops against the others by the
 words of the pause, and it never recovers while they stay in the mask. Repeated pauses
 add up until the group is late and leaves. The other lanes then drain at the rate of
-the rates table below, and the group joins again on fresh data and realigns, one
-pattern period over if its lateness calls for it (``tb_case2_group_pause_3us``).
+the rates table below. The group joins again paired with the others by time, so its
+offset shows its whole lateness, and it realigns only when that lateness modulo L lies
+within W, one pattern period over (a 3 µs pause, 111 words at L = 128, lands 17 words
+early in ``tb_case2_group_pause_3us``). Otherwise it stays out of sync and tries again
+at every rejoin.
 
 The limits follow from the jitter of a level. A buffer may hold an SKP set of up to 6
 words, the write-pointer crossing and word rate add 3 and pacing by the emptiest lane 2,
@@ -258,8 +264,6 @@ Limit          Words   Derivation
 LEVEL_SPREAD   30      skew limit 16, two samples 11, 3 spare
 LATE_LIMIT     56      LEVEL_SPREAD, the jitter of both samples since (22),
                        3 cycles of sampling (3), 1 spare
-REJOIN_EARLY   64      LATE_LIMIT and its sampling (59), join threshold (4), 1
-                       spare, and half the shortest pattern
 ============== ======= ==========================================================
 
 Lanes within the specification's skew of 16 words are therefore never outliers and
@@ -270,13 +274,16 @@ healthy lanes out. A group therefore leaves when its pauses have added 56 words 
 lateness, less its lead over the latest lane before them, which is 40 words or more
 past the specification's skew limit.
 
-A rejoining lane joins level with the emptiest lane, so while a group lies up to
-LATE_LIMIT behind the others, a drained lane that rejoins takes an offset up to 63
-words to the early side of its own place. The rejoin window therefore reaches
-REJOIN_EARLY = 64 words on the early side (section on alignment). A lane that is
-itself placed on the early side and then falls behind can still shift a rejoining lane
-past the window, and a lane counted before an outlier came can leave the fullest level
-to the outlier alone once every other counted lane has left. Both stay open.
+The band is the set of counted receiving lanes whose level lies within LEVEL_SPREAD of
+the fullest level, and the band fill is the smallest fill among them. A returning lane
+that joined level with the emptiest lane of the mask would be paired with a group that
+is late but not yet out, and its offset would move to the early side by that lateness,
+up to 59 words, which the rejoin window of W does not hold. Joined level with the band
+fill instead, it is paired with lanes within the specification's skew of its own place,
+as at the initial alignment. Without a late group the band fill is the emptiest lane's
+fill, so the hold changes little. A lane counted before an outlier came can leave the
+fullest level to the outlier alone once every other counted lane has left, which stays
+open.
 
 Rates and depths
 ----------------
@@ -327,16 +334,16 @@ delays, plus the level spread that the rule allows. The following table derives 
 Contribution                                                    Words
 =============================================================== ========
 Emptiest lane: SKP deletion stalls, join threshold, pipeline    80
-Delay difference, at most W + REJOIN_EARLY                      96
+Delay difference, at most 2W                                    64
 Level spread below the lateness limit                           56
 Spread added while the test acts, 3 cycles                      3
-Total                                                           235
+Total                                                           203
 =============================================================== ========
 
-An outlier lane joined level with the emptiest lane, and its fill has since grown by at
-most the lateness that the rule allows the emptiest lane (59 words), a skew swing of 32
-words and the join threshold, so it holds at most 80 + 95 = 175 words. The 512-word
-buffer leaves a margin of 277 words against the larger bound. The fill is reported per
+An outlier lane joined within four words of the band fill, or of the emptiest lane
+without a band, and its fill has since moved against the band by at most a skew swing
+of 32 words, so it holds at most 203 + 36 = 239 words. The 512-word buffer leaves a
+margin of 273 words against that bound. The fill is reported per
 lane (``EB_MAX_FILL``). A write into a full buffer is dropped, the lane goes out of sync
 and ERROR_FLAGS bit 1 is set.
 
@@ -345,7 +352,7 @@ Deskew, expected stream and compare
 
 Forwarded words are written in lockstep into each lane's deskew RAM (512 x 36) at a
 common write address. The deskew RAM is a delay line: lane ``l`` reads the word written
-``d_l`` forwards earlier, with ``0 <= d_l <= 96``.
+``d_l`` forwards earlier, with ``0 <= d_l <= 64``.
 
 Expected stream
 ---------------
@@ -376,8 +383,7 @@ match go out of sync.
 
 A lane that joins while a reference exists searches for its match. With the offset
 ``o = (p - r) mod L`` taken in the range ``-L/2`` to ``L/2 - 1``, the lane is accepted when
-``-REJOIN_EARLY <= o <= W`` (-64 to 32 words) and receives ``d = W - o``, at most 96.
-The early side is wider for the reason given in the section on lateness. Otherwise, or without a match within
+``|o| <= W`` and receives ``d = W - o``. Otherwise, or without a match within
 ``L + W`` forwards, it goes out of sync and tries again after it rejoins the mask. When
 no lane is aligned any more, the reference is dropped and the next alignment is an
 initial one.
@@ -919,8 +925,8 @@ Block lock                                          30 µs
 Backlog drained before the join, 24 words at 6.7/µs 3.6 µs
 Alignment block found, L + W = 544 words            14.7 µs
 Wait for generator address 0, one period            13.9 µs
-Deskew delay line filled, 96 words                  2.6 µs
-Total                                               67.9 µs
+Deskew delay line filled, 64 words                  1.7 µs
+Total                                               67.0 µs
 =================================================== ==========
 
 Pins and banks

@@ -40,7 +40,10 @@ model's word, which is shorter than one period of the shortest pattern and so fi
 pattern period that the stretch belongs to. The later words of the stretch must follow
 the model word by word. In the scenarios where a late group holds the other lanes back
 (``latency_run_us``), those later words may wait up to 8.2 µs, the time of the
-specification's fill bound of 195 words and the deskew delay line. A group whose pauses
+specification's fill bound of 203 words and the deskew delay line. A stretch whose first
+word waits longer than 3.3 µs, as when a lane rejoins while a late group holds the
+others back, takes the pattern period whose words were sent closest to those of the
+lanes already matched on its first output line. A group whose pauses
 a scenario marks as free (``pause_sync``) may leave and rejoin without a verdict, and
 need not align at all when its pauses begin before its initial alignment deadline,
 because a group late past the alignment window cannot realign.
@@ -115,7 +118,7 @@ mc2_stop_together                  groups 1 and 2 dropped together for 18 blocks
 mc3_stopped_alone                  group 0 alone in the mask pauses for 3 µs, group 1 made ready
                                    in the pause must join before group 0's loss is seen
 mc4_short_pauses                   thirty pauses of 10 to 28 core cycles on group 1, elastic fill
-                                   against the lateness bound of 195 words, other lanes in sync,
+                                   against the lateness bound of 203 words, other lanes in sync,
                                    the paused group free to leave and rejoin
 mc4_short_pauses_two_groups        the same pauses on groups 1 and 2 at once
 u1_rejoin_past_late_group          four short pauses leave group 1 40 words late, then group 2
