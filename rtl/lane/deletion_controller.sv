@@ -7,32 +7,31 @@ module deletion_controller
 #(
   parameter int LANES = NUM_LANES
 ) (
-  input  logic                 clk,
-  input  logic                 rst_n,
+  input  logic                  clk,
+  input  logic                  rst_n,
 
-  input  logic [LANES-1:0]     head_valid,
-  input  lane_word_t           head_word [LANES],
-  input  logic [FILL_BITS-1:0] rd_fill [LANES],
+  input  logic [LANES-1:0]      head_valid,
+  input  lane_word_t            head_word [LANES],
+  input  logic [FILL_BITS-1:0]  rd_fill [LANES],
   input  logic [DELAY_BITS-1:0] delay [LANES],
-  input  logic [LANES-1:0]     aligned,
-  input  logic [LANES-1:0]     rd_arrival,
-  input  logic [LANES-1:0]     lane_ready,
-  input  logic [LANES-1:0]     drop_req,
+  input  logic [LANES-1:0]      aligned,
+  input  logic [LANES-1:0]      rd_arrival,
+  input  logic [LANES-1:0]      lane_ready,
+  input  logic [LANES-1:0]      drop_req,
 
-  output logic [LANES-1:0]     pop,
-  output logic                 fwd_valid,
-  output lane_word_t           fwd_word [LANES],
-  output logic [LANES-1:0]     fwd_active,
-  output logic [LANES-1:0]     active,
-  output logic [LANES-1:0]     lane_joined,
-  output logic [LANES-1:0]     lane_left,
-  output logic [LANES-1:0]     level_checked
+  output logic [LANES-1:0]      pop,
+  output logic                  fwd_valid,
+  output lane_word_t            fwd_word [LANES],
+  output logic [LANES-1:0]      fwd_active,
+  output logic [LANES-1:0]      active,
+  output logic [LANES-1:0]      lane_joined,
+  output logic [LANES-1:0]      lane_left,
+  output logic [LANES-1:0]      level_checked
 );
 
   localparam int IDLE_BITS     = $clog2(STARVE_CYCLES + 1);
   localparam int RECENT_CYCLES = 8;
-  localparam int TREE_LEVELS   = $clog2(LANES);
-  localparam int TREE_LEAVES   = 1 << TREE_LEVELS;
+  localparam int GROUPS        = LANES / LANES_PER_GROUP;
   localparam int LEVEL_BITS    = FILL_BITS + 1;
   localparam int UNALIGNED     = 2 * ALIGN_WINDOW;
 
@@ -57,31 +56,35 @@ module deletion_controller
   logic [LANES-1:0]      referred;
   logic [1:0]            age           [LANES];
   logic [LANES-1:0]      settled;
+  logic [LANES-1:0]      counted;
+  logic                  none_counted;
+  logic                  anchor_counted;
   logic [LEVEL_BITS-1:0] level_next    [LANES];
   logic [LEVEL_BITS-1:0] level_sample  [LANES];
   logic [LEVEL_BITS-1:0] level_delayed [LANES];
-  logic [LEVEL_BITS-1:0] high_sample   [LANES];
-  logic [LEVEL_BITS-1:0] low_sample    [LANES];
-  logic [LEVEL_BITS-1:0] fullest_node  [2*TREE_LEAVES-1];
-  logic [LEVEL_BITS-1:0] lowest_node   [2*TREE_LEAVES-1];
-  logic [LEVEL_BITS-1:0] fullest;
-  logic [LEVEL_BITS-1:0] lowest;
-  logic signed [LEVEL_BITS:0] lag  [LANES];
-  logic signed [LEVEL_BITS:0] lead [LANES];
-  logic [LANES-1:0]      outlier;
-  logic [LANES-1:0]      counted;
-  logic [LANES-1:0]      in_band;
-  logic [FILL_BITS-1:0]  band_node [2*TREE_LEAVES-1];
-  logic [FILL_BITS-1:0]  band_fill;
-  logic                  band_valid;
+  logic [LEVEL_BITS-1:0] level_aged    [LANES];
+  logic [LEVEL_BITS-1:0] leaf          [LANES];
+  logic [LEVEL_BITS-1:0] group_top     [GROUPS];
+  logic [LEVEL_BITS-1:0] group_level   [GROUPS];
+  logic [LEVEL_BITS-1:0] first;
+  logic [LEVEL_BITS-1:0] second;
+  logic [LEVEL_BITS-1:0] top_level;
+  logic [LEVEL_BITS-1:0] anchor;
+  logic                  anchor_valid;
+  logic [LEVEL_BITS-1:0] anchor_held;
+  logic                  held_valid;
+  logic signed [LEVEL_BITS:0] lag     [LANES];
+  logic signed [LEVEL_BITS:0] top_lag [LANES];
+  logic [LANES-1:0]      late;
+
+  logic [LEVEL_BITS-1:0] target;
+  logic                  target_valid;
   logic [LANES-1:0]      short_fill;
   logic [LANES-1:0]      long_fill;
   logic [LANES-1:0]      hold;
-  logic                  none_settled;
-  logic [LANES-1:0]      late;
-  logic                 join_open;
-  logic [LANES-1:0]     joining;
-  logic [LANES-1:0]     active_next;
+  logic                  join_open;
+  logic [LANES-1:0]      joining;
+  logic [LANES-1:0]      active_next;
 
   // ==========================================================================
   // Decision
@@ -100,7 +103,7 @@ module deletion_controller
 
   // SKP heads are deleted in and out of the mask. Lanes outside the mask
   // drain, except that a returning lane holds its words while it is short of
-  // the band fill (see Join).
+  // the join target (see Join).
   for (genvar l = 0; l < LANES; l++) begin : g_pop
     assign pop[l] = effective[l] ? (head_skp[l] | forward) : head_valid[l] & ~hold[l];
   end
@@ -147,71 +150,62 @@ module deletion_controller
   end
 
   // ==========================================================================
-  // Lateness
+  // Levels
   // ==========================================================================
 
   // A lane's level is its fill plus its delay, which takes out the word
-  // offset it joined with and leaves its own time skew. A lane in the mask
+  // offset it joined with and leaves its own time place. A lane in the mask
   // without a delay yet counts with the largest delay, so it is taken out
-  // only when it is late whatever delay it gets.
+  // only when it is late whatever delay it gets. A lane is counted from the
+  // fourth cycle after its delay is set.
   for (genvar l = 0; l < LANES; l++) begin : g_level
     assign level_next[l] = LEVEL_BITS'(rd_fill[l]) + LEVEL_BITS'(term[l]);
     assign settled[l]    = age[l] == 2'd3;
+    assign counted[l]    = effective[l] & referred[l] & settled[l] & recent[l];
   end
 
-  // Largest and smallest level of the settled receiving lanes, from
-  // registered leaves through a comparator tree into a register. While no
-  // lane is settled, as in the initial window, lanes without a delay count in
-  // the largest with their common term, so short pauses are bounded there too.
-  for (genvar i = 0; i < TREE_LEAVES; i++) begin : g_leaf
-    if (i < LANES) begin : g_lane
-      assign fullest_node[TREE_LEAVES-1+i] = high_sample[i];
-      assign lowest_node[TREE_LEAVES-1+i]  = low_sample[i];
-    end else begin : g_pad
-      assign fullest_node[TREE_LEAVES-1+i] = '0;
-      assign lowest_node[TREE_LEAVES-1+i]  = '1;
+  // Highest level of each group, from registered leaves. While no lane is
+  // counted, as in the initial window, the lanes without a delay stand in
+  // with their common term, so short pauses are bounded there too.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    always_comb begin
+      group_top[g] = '0;
+      for (int i = 0; i < LANES_PER_GROUP; i++)
+        if (leaf[LANES_PER_GROUP*g + i] > group_top[g])
+          group_top[g] = leaf[LANES_PER_GROUP*g + i];
     end
   end
 
-  for (genvar i = 0; i < TREE_LEAVES - 1; i++) begin : g_node
-    assign fullest_node[i] = fullest_node[2*i+1] > fullest_node[2*i+2] ? fullest_node[2*i+1]
-                                                                       : fullest_node[2*i+2];
-    assign lowest_node[i]  = lowest_node[2*i+1] < lowest_node[2*i+2] ? lowest_node[2*i+1]
-                                                                     : lowest_node[2*i+2];
+  // The anchor is the second highest group level, so that no single group,
+  // early or late, sets it. When only one group is counted, the anchor that
+  // two or more groups last set is kept, so a group left alone in the mask
+  // cannot become the reference for the groups that return. Without a kept
+  // anchor that one group's level is used.
+  always_comb begin
+    first  = '0;
+    second = '0;
+    for (int g = 0; g < GROUPS; g++)
+      if (group_level[g] > first) begin
+        second = first;
+        first  = group_level[g];
+      end else if (group_level[g] > second) begin
+        second = group_level[g];
+      end
   end
 
-  // A lane more than LATE_LIMIT below the fullest lane is late. A lane whose
-  // delay has just been set is compared with the lowest lane before it counts
-  // in either level. More than LEVEL_SPREAD above it, the lane stays in the
-  // mask as an outlier and never counts, because the alignment knows offsets
-  // only modulo L and a lane late by about L words is aligned as an early one,
-  // which would otherwise take the others out.
+  // ==========================================================================
+  // Lateness
+  // ==========================================================================
+
+  // A lane more than LATE_LIMIT below the anchor is late, and so is a lane
+  // more than TOP_LIMIT below the highest level, which bounds the fill when
+  // three groups fall behind together.
   for (genvar l = 0; l < LANES; l++) begin : g_late
-    assign lag[l]     = $signed({1'b0, fullest}) - $signed({1'b0, level_delayed[l]});
-    assign lead[l]    = $signed({1'b0, level_delayed[l]}) - $signed({1'b0, lowest});
-    assign late[l]    = effective[l] & (lag[l] > $signed((LEVEL_BITS+1)'(LATE_LIMIT)));
-    assign counted[l] = effective[l] & referred[l] & settled[l] & ~outlier[l];
-  end
-
-  // ==========================================================================
-  // Band fill
-  // ==========================================================================
-
-  // The band holds the counted receiving lanes within LEVEL_SPREAD of the
-  // fullest level, and the band fill is the smallest fill among them. A group
-  // that is late but not yet out stays below the band, so a returning lane
-  // is never paired with it.
-  for (genvar i = 0; i < TREE_LEAVES; i++) begin : g_band_leaf
-    if (i < LANES) begin : g_lane
-      assign band_node[TREE_LEAVES-1+i] = in_band[i] ? rd_fill[i] : '1;
-    end else begin : g_pad
-      assign band_node[TREE_LEAVES-1+i] = '1;
-    end
-  end
-
-  for (genvar i = 0; i < TREE_LEAVES - 1; i++) begin : g_band_node
-    assign band_node[i] = band_node[2*i+1] < band_node[2*i+2] ? band_node[2*i+1]
-                                                               : band_node[2*i+2];
+    assign lag[l]     = $signed({1'b0, anchor})    - $signed({1'b0, level_aged[l]});
+    assign top_lag[l] = $signed({1'b0, top_level}) - $signed({1'b0, level_aged[l]});
+    assign late[l]    = effective[l] & anchor_valid
+                      & (lag[l] > $signed((LEVEL_BITS+1)'(LATE_LIMIT))
+                       | top_lag[l] > $signed((LEVEL_BITS+1)'(TOP_LIMIT)));
   end
 
   // ==========================================================================
@@ -227,19 +221,20 @@ module deletion_controller
 
   // With no receiving lane in the mask the join is open, so a lane that
   // stopped inside the mask cannot bar the others until its loss is seen.
-  assign join_open   = ~|(effective & recent) | |low_fill;
+  assign join_open = ~|(effective & recent) | |low_fill;
 
-  // While the band exists, a returning lane instead holds its words until
-  // its fill is within JOIN_MAX_FILL of the band fill and joins there, so it
-  // is paired with the band and not with a late lane that paces the mask.
+  // While counted lanes set the anchor, a returning lane instead holds its
+  // words until its fill is within JOIN_MAX_FILL of the anchor less W, and
+  // joins there. Its delay then comes out near W whatever the lanes that
+  // pace the mask hold, so a late group cannot push it out of the window.
   for (genvar l = 0; l < LANES; l++) begin : g_hold
-    assign short_fill[l] = band_valid & (11'(rd_fill[l]) + 11'(JOIN_MAX_FILL) < 11'(band_fill));
-    assign long_fill[l]  = band_valid & (11'(rd_fill[l]) > 11'(band_fill) + 11'(JOIN_MAX_FILL));
+    assign short_fill[l] = target_valid & (LEVEL_BITS'(rd_fill[l]) + LEVEL_BITS'(JOIN_MAX_FILL) < target);
+    assign long_fill[l]  = target_valid & (LEVEL_BITS'(rd_fill[l]) > target + LEVEL_BITS'(JOIN_MAX_FILL));
     assign hold[l]       = lane_ready[l] & recent[l] & short_fill[l];
   end
 
-  assign joining = ~active & lane_ready & head_valid & recent & ~short_fill & ~long_fill
-                 & ({LANES{band_valid}} | {LANES{join_open}});
+  assign joining     = ~active & lane_ready & head_valid & recent & ~short_fill & ~long_fill
+                     & ({LANES{target_valid}} | {LANES{join_open}});
   assign active_next = (effective & ~starved & ~late) | joining;
 
   // ==========================================================================
@@ -248,19 +243,23 @@ module deletion_controller
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      active      <= '0;
-      lane_joined <= '0;
-      lane_left   <= '0;
-      fwd_valid   <= 1'b0;
-      fwd_active  <= '0;
-      referred    <= '0;
-      outlier     <= '0;
-      in_band     <= '0;
-      band_fill   <= '0;
-      band_valid  <= 1'b0;
-      none_settled <= 1'b1;
-      fullest     <= '0;
-      lowest      <= '1;
+      active         <= '0;
+      lane_joined    <= '0;
+      lane_left      <= '0;
+      fwd_valid      <= 1'b0;
+      fwd_active     <= '0;
+      referred       <= '0;
+      none_counted   <= 1'b1;
+      anchor_counted <= 1'b0;
+      anchor         <= '0;
+      anchor_valid   <= 1'b0;
+      anchor_held    <= '0;
+      held_valid     <= 1'b0;
+      top_level      <= '0;
+      target         <= '0;
+      target_valid   <= 1'b0;
+      for (int g = 0; g < GROUPS; g++)
+        group_level[g] <= '0;
       for (int l = 0; l < LANES; l++) begin
         idle[l]          <= IDLE_BITS'(STARVE_CYCLES);
         dry[l]           <= '0;
@@ -268,8 +267,8 @@ module deletion_controller
         age[l]           <= 2'd3;
         level_sample[l]  <= '0;
         level_delayed[l] <= '0;
-        high_sample[l]   <= '0;
-        low_sample[l]    <= '1;
+        level_aged[l]    <= '0;
+        leaf[l]          <= '0;
       end
     end else begin
       active      <= active_next;
@@ -278,31 +277,43 @@ module deletion_controller
       fwd_valid   <= forward;
       fwd_active  <= forward ? effective : '0;
 
-      // Level pipeline
+      // Level pipeline: leaves, group levels, anchor
       referred     <= active & aligned;
-      none_settled <= ~|counted;
-      fullest    <= fullest_node[0];
-      lowest     <= lowest_node[0];
-      band_fill  <= band_node[0];
-      band_valid <= |in_band;
+      none_counted <= ~|counted;
       for (int l = 0; l < LANES; l++) begin
         term[l] <= active[l] && aligned[l] ? delay[l] : DELAY_BITS'(UNALIGNED);
         if (active[l] && aligned[l] && !referred[l])
           age[l] <= '0;
         else if (!settled[l])
           age[l] <= age[l] + 1'b1;
-        in_band[l] <= counted[l] && recent[l] &&
-                      lag[l] <= $signed((LEVEL_BITS+1)'(LEVEL_SPREAD));
-        if (!referred[l])
-          outlier[l] <= 1'b0;
-        else if (age[l] == 2'd2)
-          outlier[l] <= lead[l] > $signed((LEVEL_BITS+1)'(LEVEL_SPREAD));
+        leaf[l] <= counted[l] || none_counted && effective[l] && !referred[l] && recent[l]
+                   ? level_next[l] : '0;
         level_sample[l]  <= level_next[l];
         level_delayed[l] <= level_sample[l];
-        high_sample[l]   <= recent[l] && (counted[l] || effective[l] && !referred[l] && none_settled)
-                            ? level_next[l] : '0;
-        low_sample[l]    <= recent[l] && counted[l] ? level_next[l] : '1;
+        level_aged[l]    <= level_delayed[l];
       end
+      for (int g = 0; g < GROUPS; g++)
+        group_level[g] <= group_top[g];
+      anchor_counted <= ~none_counted;
+
+      if (second != '0) begin
+        anchor <= second;
+        if (anchor_counted) begin
+          anchor_held <= second;
+          held_valid  <= 1'b1;
+        end
+      end else begin
+        anchor <= held_valid && anchor_counted ? anchor_held : first;
+      end
+      if (first == '0 || !anchor_counted)
+        held_valid <= 1'b0;
+      anchor_valid <= first != '0;
+      top_level    <= first;
+
+      // The target trails the anchor by one cycle and is used only while
+      // counted lanes set the anchor.
+      target       <= anchor > LEVEL_BITS'(ALIGN_WINDOW) ? anchor - LEVEL_BITS'(ALIGN_WINDOW) : '0;
+      target_valid <= anchor_valid && anchor_counted;
 
       for (int l = 0; l < LANES; l++) begin
         idle[l] <= idle_next[l];

@@ -26,8 +26,8 @@ package manresa_pkg;
   localparam int ALIGN_THRESHOLD = 16;
   localparam int STARVE_CYCLES   = 32;
   localparam int JOIN_MAX_FILL   = 4;
-  localparam int LEVEL_SPREAD    = 30;
-  localparam int LATE_LIMIT      = 56;
+  localparam int LATE_LIMIT      = 40;
+  localparam int TOP_LIMIT       = 96;
   localparam int DELAY_BITS      = 7;
 
   // ---------------------------------------------------------------------------

@@ -5,10 +5,15 @@
 `timescale 1ns/1fs
 
 module join_monitor #(
-  parameter int LANES         = 16,
-  parameter int RECENT_CYCLES = 8,
-  parameter int IDLE_LIMIT    = 32,
-  parameter int JOIN_MAX_FILL = 4
+  parameter int LANES           = 16,
+  parameter int LANES_PER_GROUP = 4,
+  parameter int RECENT_CYCLES   = 8,
+  parameter int IDLE_LIMIT      = 32,
+  parameter int JOIN_MAX_FILL   = 4,
+  parameter int ALIGN_WINDOW    = 32,
+  parameter int SLACK           = 4,
+  parameter int SETTLE          = 4,
+  parameter int HISTORY         = 6
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -16,24 +21,46 @@ module join_monitor #(
   input  logic [LANES-1:0] lane_ready,
   input  logic [LANES-1:0] drop_req,
   input  logic [LANES-1:0] rd_arrival,
-  input  logic [9:0]       rd_fill [LANES]
+  input  logic [9:0]       rd_fill [LANES],
+  input  logic [LANES-1:0] aligned,
+  input  logic [6:0]       delay [LANES]
 );
 
+  localparam int GROUPS = LANES / LANES_PER_GROUP;
+
   int               idle [LANES];
+  int               age  [LANES];
   logic [LANES-1:0] allowed;
   logic [LANES-1:0] active_seen;
   logic             armed = 1'b0;
+  logic [HISTORY-1:0] open_history;
+  logic [HISTORY-1:0] target_history;
+  int               target_seen [HISTORY];
+  int               held = 0;
 
-  // Rule from the specification, computed from the controller's inputs
+  // Rule from the specification, computed from the controller's inputs. The
+  // controller decides on levels a few cycles old, so a join is accepted when
+  // the rule held in any of the last HISTORY cycles, within SLACK words.
   always @(posedge clk) begin
     logic [LANES-1:0] effective;
     logic [LANES-1:0] receiving;
     logic             open;
+    int               group_top [GROUPS];
+    int               first;
+    int               second;
+    int               anchor;
+    int               target;
+    logic             target_valid;
 
     if (!rst_n) begin
       armed <= 1'b0;
-      for (int l = 0; l < LANES; l++)
+      held  <= 0;
+      open_history   <= '0;
+      target_history <= '0;
+      for (int l = 0; l < LANES; l++) begin
         idle[l] <= IDLE_LIMIT;
+        age[l]  <= 0;
+      end
     end else begin
       // Joins decided in the previous cycle show up now
       if (armed)
@@ -41,28 +68,75 @@ module join_monitor #(
           if (active[l] && !active_seen[l] && !allowed[l])
             $error("join_monitor: lane %0d joined the mask against the join rule at %t", l, $realtime);
 
-      // A lane joins level with a receiving lane of the mask: within
-      // JOIN_MAX_FILL of the emptiest one, or of the band lane it was held
-      // for. The band itself is not recomputed here, so any receiving lane
-      // counts, with two words for the band fill's register stage.
       effective = active & lane_ready & ~drop_req;
       for (int l = 0; l < LANES; l++)
         receiving[l] = effective[l] && idle[l] < RECENT_CYCLES;
+
+      // Old rule: the emptiest receiving lane of the mask, or none receiving
       open = receiving == '0;
-      for (int l = 0; l < LANES; l++) begin
-        logic level_with;
-        level_with = open;
-        for (int q = 0; q < LANES; q++)
-          if (receiving[q] && int'(rd_fill[l]) <= int'(rd_fill[q]) + JOIN_MAX_FILL + 2 &&
-              int'(rd_fill[q]) <= int'(rd_fill[l]) + JOIN_MAX_FILL + 2)
-            level_with = 1'b1;
-        allowed[l] <= level_with && idle[l] < RECENT_CYCLES;
+      for (int l = 0; l < LANES; l++)
+        if (receiving[l] && rd_fill[l] <= 10'(JOIN_MAX_FILL))
+          open = 1'b1;
+
+      // Anchor: second highest group level of the counted lanes
+      for (int g = 0; g < GROUPS; g++) begin
+        group_top[g] = 0;
+        for (int i = 0; i < LANES_PER_GROUP; i++) begin
+          int l;
+          l = LANES_PER_GROUP * g + i;
+          if (receiving[l] && aligned[l] && age[l] >= SETTLE &&
+              int'(rd_fill[l]) + int'(delay[l]) > group_top[g])
+            group_top[g] = int'(rd_fill[l]) + int'(delay[l]);
+        end
       end
+      first  = 0;
+      second = 0;
+      for (int g = 0; g < GROUPS; g++)
+        if (group_top[g] > first) begin
+          second = first;
+          first  = group_top[g];
+        end else if (group_top[g] > second) begin
+          second = group_top[g];
+        end
+      if (second != 0) begin
+        anchor = second;
+        held  <= second;
+      end else begin
+        anchor = held != 0 ? held : first;
+      end
+      if (first == 0)
+        held <= 0;
+      target_valid = first != 0;
+      target       = anchor > ALIGN_WINDOW ? anchor - ALIGN_WINDOW : 0;
+
+      for (int l = 0; l < LANES; l++) begin
+        logic ok;
+        ok = 1'b0;
+        for (int h = 0; h < HISTORY; h++) begin
+          if (open_history[h] && !(&target_history))
+            ok = 1'b1;
+          if (target_history[h] &&
+              int'(rd_fill[l]) >= target_seen[h] - JOIN_MAX_FILL - SLACK &&
+              int'(rd_fill[l]) <= target_seen[h] + JOIN_MAX_FILL + SLACK)
+            ok = 1'b1;
+        end
+        if (open && !target_valid)
+          ok = 1'b1;
+        allowed[l] <= ok && idle[l] < RECENT_CYCLES;
+      end
+
+      open_history   <= {open_history[HISTORY-2:0], open};
+      target_history <= {target_history[HISTORY-2:0], target_valid};
+      for (int h = HISTORY - 1; h > 0; h--)
+        target_seen[h] <= target_seen[h-1];
+      target_seen[0] <= target;
 
       active_seen <= active;
       armed       <= 1'b1;
-      for (int l = 0; l < LANES; l++)
+      for (int l = 0; l < LANES; l++) begin
         idle[l] <= rd_arrival[l] ? 0 : (idle[l] < IDLE_LIMIT ? idle[l] + 1 : IDLE_LIMIT);
+        age[l]  <= effective[l] && aligned[l] ? age[l] + 1 : 0;
+      end
     end
   end
 

@@ -165,7 +165,9 @@ module tb_top (
     .lane_ready (dut.u_core.u_lane_path.u_deletion.lane_ready),
     .drop_req   (dut.u_core.u_lane_path.u_deletion.drop_req),
     .rd_arrival (dut.u_core.u_lane_path.u_deletion.rd_arrival),
-    .rd_fill    (dut.u_core.u_lane_path.u_deletion.rd_fill)
+    .rd_fill    (dut.u_core.u_lane_path.u_deletion.rd_fill),
+    .aligned    (dut.u_core.u_lane_path.u_deletion.aligned),
+    .delay      (dut.u_core.u_lane_path.u_deletion.delay)
   );
 
 endmodule
