@@ -187,7 +187,7 @@ The following rules apply in this order.
 #. When the active mask is not empty and every lane in it has a data word at its head,
    every lane in the mask pops its head and the words leave together as one forward.
 #. Lanes outside the mask pop any valid head and discard it, so they always join on
-   fresh data.
+   fresh data, except a returning lane that holds its words for the join (rule 6).
 #. A lane leaves the mask at once when it stops being ready (disabled, group clock
    lost, group in reset, block lock lost, RUN cleared) or when the deskew stage
    requests it (alignment failed or periodic check failed).
@@ -201,15 +201,13 @@ The following rules apply in this order.
 #. A lane receives when a word has arrived within the last 8 cycles. A ready lane
    outside the mask that receives and has a word at its head joins when the emptiest
    receiving lane in the mask holds at most four words, or when no lane in the mask
-   receives. While a band exists (below), it instead holds its words while its fill
-   lies more than four words below the band fill, drains while it lies more than four
-   above, and joins in between. Its head word is drained in the join cycle like any
-   word outside the mask.
-#. A lane in the mask whose level lies more than LATE_LIMIT (56 words) below the
-   fullest level leaves the mask (it is late). A lane whose delay has just been set is
-   compared once, three cycles later, with the lowest level. When it lies more than
-   LEVEL_SPREAD (30 words) above it, the lane stays in the mask as an outlier that
-   counts in neither level. Levels are defined below.
+   receives. While counted lanes set the anchor (below), it instead holds its words
+   while its fill lies more than four words below the join target (the anchor less W),
+   drains while it lies more than four above, and joins in between. Its head word is
+   drained in the join cycle like any word outside the mask.
+#. A lane in the mask whose level lies more than LATE_LIMIT (40 words) below the anchor,
+   or more than TOP_LIMIT (96 words) below the highest level, leaves the mask (it is
+   late). Levels and the anchor are defined below.
 
 The join rule looks only at receiving lanes, so that a lane which has stopped inside
 the mask, and is about to starve, neither bars a returning lane nor lets one in on its
@@ -225,65 +223,67 @@ Lateness
 
 A lane's level is its fill plus its delay ``d`` from the alignment. The fill alone
 carries the word offset that a lane took when it joined, which the delay takes out
-again, so the level follows only the lane's own time skew. Two in-sync lanes whose
+again, so the level follows only the lane's own time place. Two in-sync lanes whose
 words arrive at the same time have the same level, and a lane whose words arrive k
 words later has a level k lower. A lane in the mask that has no delay yet counts with
-the largest delay that the alignment can give, 2W = 64, so it can only be taken out when
-it is late whatever delay it gets.
+the largest delay, 2W = 64, so it can only be taken out when it is late whatever delay
+it gets. A lane is counted while it receives, from the fourth cycle after its delay is
+set.
 
-The fullest level is the largest level of the counted receiving lanes in the mask, and
-the lowest level the smallest. A lane is counted from the fourth cycle after its delay
-is set, unless it is an outlier. While no lane is counted, as in the initial window, the
-lanes without a delay count in the fullest level with their common term, so the rule
-compares their raw fills. At RUN every lane joins on fresh data, so their fills differ
-only by the change of their time skew since. Levels are sampled, reduced in a registered
-comparator tree and compared with the same sample, so a test acts on fills three cycles
-old. A rejoining lane's compare starts after its first comparison, so a lane that is
-late at once never shows IN_SYNC.
+The level of a group is the highest level of its counted lanes, and the anchor is the
+second highest group level, so that no single group, early or late, sets it. When only
+one group is counted, the anchor that two or more groups last set is kept, so a group
+left alone in the mask cannot become the reference for the groups that return. Without
+a kept anchor, that group's level is used. While no lane is counted, as in the initial
+window, the lanes without a delay stand in with their common term, so the rule compares
+their raw fills. At RUN every lane joins on fresh data, so their fills differ only by
+the change of their time skew since. Levels are sampled and reduced through registers,
+so a test acts on fills three cycles old, and a rejoining lane's compare starts only
+after its first test, so a lane that is late at once never shows IN_SYNC.
 
 When a group pauses for less than the starvation limit, forwarding stalls while its
 buffers are empty, and the other lanes keep the words that arrived meanwhile. The paused
 lanes then arrive later than before, so their level drops against the others by the
 words of the pause, and it never recovers while they stay in the mask. Repeated pauses
-add up until the group is late and leaves. The other lanes then drain at the rate of
-the rates table below. The group joins again paired with the others by time, so its
-offset shows its whole lateness, and it realigns only when that lateness modulo L lies
-within W, one pattern period over (a 3 µs pause, 111 words at L = 128, lands 17 words
-early in ``tb_case2_group_pause_3us``). Otherwise it stays out of sync and tries again
-at every rejoin.
+add up until the group lies more than LATE_LIMIT below the anchor and leaves. The other
+lanes then drain at the rate of the rates table below. The group joins again at the
+join target, so its offset shows its whole lateness, and it realigns only when that
+lateness modulo L lies within W, one pattern period over (a 3 µs pause, 111 words at
+L = 128, lands 17 words early in ``tb_case2_group_pause_3us``). Otherwise it stays out
+of sync and tries again at every rejoin.
+
+A returning lane that joined level with the emptiest lane of the mask would be paired
+with whatever paces the mask, a group that is late but not yet out, or one that joined
+that way itself, and its offset would move by that lateness, step after step. At the
+join target its delay comes out as W plus the anchor less its own level, so its offset
+depends only on its place against the anchor group, within the specification's skew,
+as at the initial alignment. Without a late group the target lies within the pacing
+lanes' fill of the old rule.
 
 The limits follow from the jitter of a level. A buffer may hold an SKP set of up to 6
-words, the write-pointer crossing and word rate add 3 and pacing by the emptiest lane 2,
-so a sampled level lies up to 11 words above the lane's time place, and two samples
-differ by up to 11 words more than their lanes' skew. The following table gives the
-limits.
+words, the write-pointer crossing and word rate add 3 and pacing by the emptiest lane
+2, so a sampled level lies up to 11 words above the lane's time place. The following
+table gives the limits.
 
 ============== ======= ==========================================================
 Limit          Words   Derivation
 ============== ======= ==========================================================
-LEVEL_SPREAD   30      skew limit 16, two samples 11, 3 spare
-LATE_LIMIT     56      LEVEL_SPREAD, the jitter of both samples since (22),
-                       3 cycles of sampling (3), 1 spare
+LATE_LIMIT     40      skew limit 16, two samples 11, 3 cycles of sampling 3,
+                       10 spare
+TOP_LIMIT      96      a group aligned one period over, up to W (32) early, the
+                       skew limit and a swing across it (48), jitter 11, 5 spare
+Join target    anchor  a lane within the skew limit of the anchor group lands at
+               - W     an offset within ±27 words
 ============== ======= ==========================================================
 
-Lanes within the specification's skew of 16 words are therefore never outliers and
-never late. A lane that was within LEVEL_SPREAD of the lowest lane when it was counted
-cannot later take that lane out, so a group aligned one pattern period over is counted
-when it lands near the others and is an outlier otherwise, and in neither case takes
-healthy lanes out. A group therefore leaves when its pauses have added 56 words of
-lateness, less its lead over the latest lane before them, which is 40 words or more
-past the specification's skew limit.
-
-The band is the set of counted receiving lanes whose level lies within LEVEL_SPREAD of
-the fullest level, and the band fill is the smallest fill among them. A returning lane
-that joined level with the emptiest lane of the mask would be paired with a group that
-is late but not yet out, and its offset would move to the early side by that lateness,
-up to 59 words, which the rejoin window of W does not hold. Joined level with the band
-fill instead, it is paired with lanes within the specification's skew of its own place,
-as at the initial alignment. Without a late group the band fill is the emptiest lane's
-fill, so the hold changes little. A lane counted before an outlier came can leave the
-fullest level to the outlier alone once every other counted lane has left, which stays
-open.
+Lanes within the specification's skew of 16 words are therefore never late. A group
+leaves when its pauses have added 40 words of lateness against the anchor, less its
+lead over the anchor group before them, which is 24 words or more past the
+specification's skew limit for a group that started within it. Two cases stay open. A
+group left alone in the mask while every other group is lost can fall behind unseen,
+so the returning groups are refused against the reference it holds (review finding
+V2). Three groups that fall behind together lower the anchor with them, so only
+TOP_LIMIT bounds the fill of the fourth.
 
 Rates and depths
 ----------------
@@ -326,24 +326,24 @@ Total                                                           124
 =============================================================== ========
 
 The table holds while every lane in the mask lies within the specification's skew.
-When a group pauses, the lateness rule bounds the fill of the counted lanes instead. A
-lane m then holds at most the fill of the emptiest lane p, plus the difference of their
-delays, plus the level spread that the rule allows. The following table derives it.
+When a group pauses, the lateness rule bounds the fill instead. A lane m then holds at
+most the fill of the emptiest lane p, plus the difference of their delays, plus the
+level spread that the rule allows, which TOP_LIMIT bounds whatever the anchor does.
+The following table derives it.
 
 =============================================================== ========
 Contribution                                                    Words
 =============================================================== ========
 Emptiest lane: SKP deletion stalls, join threshold, pipeline    80
 Delay difference, at most 2W                                    64
-Level spread below the lateness limit                           56
+Level spread below the highest level                            96
 Spread added while the test acts, 3 cycles                      3
-Total                                                           203
+Total                                                           243
 =============================================================== ========
 
-An outlier lane joined within four words of the band fill, or of the emptiest lane
-without a band, and its fill has since moved against the band by at most a skew swing
-of 32 words, so it holds at most 203 + 36 = 239 words. The 512-word buffer leaves a
-margin of 273 words against that bound. The fill is reported per
+With one or two groups late the spread stays within LATE_LIMIT of the anchor and the
+anchor group's own skew, about 70 words, so the fill stays near 214 words. The
+512-word buffer leaves a margin of 269 words against the larger bound. The fill is reported per
 lane (``EB_MAX_FILL``). A write into a full buffer is dropped, the lane goes out of sync
 and ERROR_FLAGS bit 1 is set.
 
