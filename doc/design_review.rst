@@ -18,7 +18,8 @@ own models and tests added the findings marked P. The change of the deletion rul
 lateness rule, the join hold and the join window) was reviewed by working concrete cases
 through the new rules, which added the findings T1 to T3. Its replacement, the lateness
 rule on levels (fill plus delay), was reviewed in the same way, which added the findings
-U1 to U4. The following table gives each
+U1 to U4, and two further reviews of its corrections added V1 to V5 and W1 to W3.
+The following table gives each
 finding with its failing case, its severity, the fix, and the test or run that covers
 it. The result column names the run that produced it.
 
@@ -242,14 +243,14 @@ it. The result column names the run that produced it.
        go from WAIT_JOIN to SEARCH and back every 3.4 µs and are not back 100 µs after
        the clock returns. With group 2 at 64 symbols ahead the same offset results.
      - major
-     - A returning lane holds its words until its fill is within four words of the band
-       fill (the smallest fill of the counted receiving lanes within LEVEL_SPREAD of the
-       fullest level) and joins there, so it is paired with the band and not with the
-       late group. A wider early side of the rejoin window was tried first and
-       withdrawn, see section 2.
+     - A returning lane holds its words until its fill is within four words of the
+       join target, the anchor less W, and joins there, so its delay depends only on
+       its place against the anchor group. A wider early side of the rejoin window and
+       a hold to the smallest fill of a band were tried first, see section 2 and rows
+       W1 to W3.
      - ``tb_u1_rejoin_past_late_group`` and ``tb_u1_rejoin_past_late_group_no_skew``
        (40 words late). ``tb_u1_rejoin_lag30`` (30 words late) is the boundary case.
-     - Fixed at commit cb1bfdb. See section 2.
+     - Fixed at commit 4867489. See section 2.
    * - U2
      - A 512-word pattern, 16 symbols of skew, and group 1 pausing for 27 core cycles
        in every 35 from RUN. No lane is settled until the initial window closes, and
@@ -271,16 +272,14 @@ it. The result column names the run that produced it.
        sampling terms then put a healthy group 53 to 61 words below it, which is taken
        out as late, realigns, and repeats.
      - minor
-     - A newly aligned lane more than LEVEL_SPREAD (30 words) above the lowest level no
-       longer leaves. It stays in the mask as an outlier that counts in neither level.
-       LATE_LIMIT is 56 words, above LEVEL_SPREAD by the jitter of both samples and the
-       sampling delay, so a lane counted within LEVEL_SPREAD of the lowest lane cannot
-       later take it out.
+     - The early test is gone. Lateness is judged against the anchor, the second
+       highest group level, so a group aligned one period over never sets it. An
+       outlier rule (commit 87d104e) came first and was replaced (row V1).
      - ``tb_u3_alias_25_early`` (25 words early, 41 above the lowest level) is the
        nearest case that the generator builds. The scenario generator refuses offsets
        within about 6 words of the window edge, so the case itself was not run.
-     - Fixed at commit 87d104e by arithmetic. The mechanism was seen at the pins once,
-       see section 2.
+     - Fixed at commit 4867489 by construction. The mechanism was seen at the pins
+       once, see section 2.
    * - U4
      - Lane 14 fails its periodic check twice while four short pauses leave group 1
        40 words late. It rejoins before it has drained and realigns in about 3.4 µs.
@@ -288,6 +287,82 @@ it. The result column names the run that produced it.
      - No change. U1 applies only to a lane that has drained.
      - ``tb_u4_realign_past_late_group``.
      - Passes. See section 2.
+
+   * - V1
+     - No skew, L = 128. Groups 0, 2 and 3 lose their clocks from 100 to 120 µs while
+       group 1, alone in the mask, pauses five times (about 50 words). They rejoin at
+       offset -50 and become outliers against group 1, the lowest level, for good, so
+       group 1 is the only counted lane and never late. Thirty more pauses raise
+       EB_MAX_FILL to 501 words.
+     - major
+     - Outliers removed. The anchor is kept while one group is counted, and a
+       returning lane joins at the target from it.
+     - ``tb_v1_outliers_capture``.
+     - Fails at commit 44ffef0, passes at 4867489.
+   * - V2
+     - Same, with group 1 pausing eight times (about 80 words) while the other groups
+       are lost. Group 1 alone falls behind unseen, and the returning groups lie 80
+       words early of the reference it holds, so all twelve lanes are refused until
+       the end.
+     - major
+     - None yet. With one group in the mask nothing shows which side is late. A
+       refused match early of the window from two or more returning groups could take
+       the lone group out.
+     - ``tb_v2_rejoin_refused_alone``.
+     - Open, listed miss.
+   * - V3
+     - Group 2 at 0 symbols, the others at 64, realigned at offset -16. It is dropped
+       while group 1 falls 50 words behind, and rejoins paired with group 1 at about
+       -66 words, outside the window of the time.
+     - major
+     - The join target of row U1.
+     - ``tb_v3_early_group_refused``.
+     - Fails at commit 44ffef0, passes at 4867489.
+   * - V4
+     - Group 1, 64 symbols behind, pauses 5.8 µs and is aligned one period over 26
+       words above the lowest level, so it counts. An SKP swing within the skew limit
+       then moves it 28 words further, and the other twelve lanes are taken out as
+       late, again and again.
+     - major
+     - The anchor (second highest group level) keeps one group from taking the others
+       out.
+     - ``tb_v4_alias_swing`` (28 words early; with the window of ±W the generator
+       refuses it as too close to the edge) and ``tb_v4_alias_swing_inside`` (6.02 µs,
+       about 20 words early).
+     - Fixed at commit 4867489. ``tb_v4_alias_swing`` is a listed miss because the
+       generator refuses it, ``tb_v4_alias_swing_inside`` passes.
+   * - V5
+     - The documents and the scenarios' fill limits lagged the rule.
+     - minor
+     - Updated with each change.
+     - This table, the specification and the scenarios.
+     - Done at commit d8c6ccf.
+   * - W1
+     - No skew. Group 1 falls 20 words behind, within the band of commit cb1bfdb.
+       Group 2 drops, holds to the band fill of group 1 and aligns with delay 53, then
+       falls 20 words behind itself. Group 3 drops and would need delay 73, offset -41,
+       and is refused until the end.
+     - major
+     - The join target of row U1, from the anchor and not from a lane's fill.
+     - ``tb_w1_band_ratchet``.
+     - Fails at commit cb1bfdb, passes at 4867489.
+   * - W2
+     - The same ratchet within the skew limit: each group in turn falls 14.8 words
+       (59 symbols) behind, and each drop pairs the returning group with the latest
+       one, until group 0 would need delay 77 and is refused.
+     - critical
+     - As W1. The old rule of joining level with the emptiest lane makes the same
+       pairing, so the fault predates the lateness rule.
+     - ``tb_w2_band_ratchet_in_skew``.
+     - Fails at commit cb1bfdb, passes at 4867489.
+   * - W3
+     - Group 1 falls 40 words behind, then groups 0, 2 and 3 drop together and return
+       paired with group 1, the only lane in the mask, at offset -40.
+     - major
+     - The anchor kept while one group is counted.
+     - ``tb_w4_late_group_left_alone``. ``tb_w3_rejoin_lag34`` is a passing boundary
+       case.
+     - Fails at commit cb1bfdb, passes at 4867489.
 
 The review of the level rule also worked the following cases through it and found no
 fault: the 3 µs group pause (``tb_case2_group_pause_3us``, which the withdrawn referral
@@ -445,17 +520,20 @@ U1
    the mechanism of U3. A window of 64 words with outliers (commit 87d104e) passed
    both, but moved the far lane of ``tb_r5_align_L128`` (288 symbols) to 58.6 words
    early, inside the wider window, and the generator refused the case. The join hold
-   of commit cb1bfdb keeps the window at W: both U1 scenarios pass with lanes 8 to 11
+   of commit cb1bfdb kept the window at W: both U1 scenarios passed with lanes 8 to 11
    back in sync 13.3 to 13.8 µs after the clock returns, and ``tb_r5_align_L128``
-   passes.
+   passed, but its target, the smallest fill of a band, let rejoins ratchet (W1 to
+   W3). With the join target from the anchor (commit 4867489) all three U1 scenarios
+   and ``tb_r5_align_L128`` pass.
 U2
    At commit c105d5f EB_MAX_FILL reached 514 words with ERROR_FLAGS bit 1 set in
    ``tb_u2_pauses_initial_window``, and 303, 227 and 362 words at three seeds in the
    light case. At commit c98e40e both pass with 83 words and ERROR_FLAGS 0, and at
-   commit cb1bfdb with 98 and 102 words, and the paused group is left out of the
+   commit 4867489 with 86 and 88 words, and the paused group is left out of the
    initial alignment.
 U4
-   ``tb_u4_realign_past_late_group`` passes at commits c105d5f, c98e40e and cb1bfdb.
+   ``tb_u4_realign_past_late_group`` passes at commits c105d5f, c98e40e, cb1bfdb and
+   4867489.
 
 Findings of the project's own checks
 ====================================
@@ -500,17 +578,18 @@ case.
    * - P5
      - Pauses shorter than the starvation limit leave the lanes that do not pause a
        backlog that never drains, so repeated pauses add up (protocol model DP4).
-     - A lane whose level (fill plus delay) lies more than 56 words below the fullest
-       level leaves the mask, a newly aligned lane more than 30 words above the lowest
-       level counts in neither level, and a returning lane joins level with the band
-       (specification, section on lateness). Two earlier
+     - A lane whose level (fill plus delay) lies more than 40 words below the anchor,
+       the second highest group level, or 96 below the highest level leaves the mask,
+       and a returning lane joins at the anchor less W (specification, section on
+       lateness). Two earlier
        fixes were built and withdrawn (rows T1 to T3 and the protocol-model record): a
        lateness rule on raw fills, and a rule on referred fills with a limit of 32
-       words and a join hold. The review of the level rule gave rows U1 to U4.
+       words and a join hold. The reviews of the level rule gave rows U1
+       to U4, V1 to V5 and W1 to W3.
      - ``tb_mc4_short_pauses`` and ``tb_mc4_short_pauses_two_groups`` were listed
        misses at commit 144d7c8 (EB_MAX_FILL past 124 words). They pass at commit
-       cb1bfdb with the largest healthy fill at 95 and 90 words against the bound of
-       203, the other lanes in sync throughout and every counter equal to the
+       4867489 with the largest healthy fill at 90 and 82 words against the bound of
+       243, the other lanes in sync throughout and every counter equal to the
        model's.
    * - P6
      - A host soft-reset write whose acknowledge the bridge cannot take before the
