@@ -31,7 +31,10 @@ stand in for the ECP5 primitives. The checker compares every aligned word of eve
 in-sync lane with the model, checks that all in-sync lanes of one output word come from
 the same pattern address, compares every counter read over the bridge with the model,
 checks relock times against 100 µs, checks that lanes of undisturbed groups never leave
-IN_SYNC, and checks the scenario's own expectations. Where a scenario asks for it
+IN_SYNC, and checks the scenario's own expectations. A join monitor recomputes the join
+rule of the specification from the deletion controller's inputs, the anchor and join
+target included, and stops the run on a join that the rule did not allow in any of the
+last six cycles, within four words. Where a scenario asks for it
 (``rejoin_searches``), every lane of a group whose clock stopped must rejoin with that
 number of SEARCH entries, because a clean rejoin finds its match within L forwards. A missing or malformed log fails.
 
@@ -133,6 +136,23 @@ u3_alias_25_early                  group 1 (64 symbols ahead) pauses 6.36 µs an
                                    pattern period over, 25 words early
 u4_realign_past_late_group         lane 14 fails its periodic check twice while group 1 is 40
                                    words late, and must realign
+v1_outliers_capture                groups 0, 2 and 3 lost while group 1 falls 50 words behind,
+                                   then thirty pauses of group 1, fill against the bound
+v2_rejoin_refused_alone            groups 0, 2 and 3 lost while group 1 falls 80 words behind,
+                                   all must rejoin
+v3_early_group_refused             group 2, 64 symbols ahead and realigned at -16 words, drops
+                                   while group 1 is 50 words late, and must rejoin
+v4_alias_swing                     group 1 aligned one period over 28 words early, then an
+                                   SKP swing within the skew limit
+v4_alias_swing_inside              the same 20 words early
+v4_swing_no_pause                  the same swing without the pause
+w1_band_ratchet                    groups 1 and 2 fall 20 words behind in turn, with a drop
+                                   of each next group between, group 3 must rejoin
+w2_band_ratchet_in_skew            groups 1, 2 and 3 fall 14.8 words behind in turn, within
+                                   the skew limit, with drops between, group 0 must rejoin
+w3_rejoin_lag34                    group 2 drops while group 1 is 34 words late
+w4_late_group_left_alone           groups 0, 2 and 3 drop together while group 1 is 40 words
+                                   late, all must rejoin
 mc5_reset_twice                    core, host and core soft resets 20 µs apart, each answered by
                                    exactly its own reset, cycle counter read across each
 mc6_reset_access                   pattern writes and a read issued 0 to 400 ns behind a core
@@ -181,12 +201,12 @@ scenarios give 64 and reach exactly 64 symbols. Scenarios that spread the skew o
 64 symbols and also change SKP lengths per lane or drift their groups reach more
 (``full16`` 80.1 symbols), so they test beyond the requirement.
 
-At commit 144d7c8 ``make tb-all`` passes 48 of 50 scenarios. The two that fail,
-``mc4_short_pauses`` and ``mc4_short_pauses_two_groups``, are listed misses in
-``tests/cases/tb_known_misses.txt`` with their reason (protocol model case DP4, open),
-and so are three seeds of ``mc6_reset_access`` whose generator refuses the case. The
-scenarios below failed on earlier designs and were kept unchanged until the fault was
-fixed.
+At commit 4867489 ``make tb-all`` passes 65 of 67 scenarios. The two that fail,
+``v2_rejoin_refused_alone`` (review finding V2, open) and ``v4_alias_swing`` (refused
+by the generator), are listed misses in ``tests/cases/tb_known_misses.txt`` with their
+reason, and so are three seeds of ``mc6_reset_access`` whose generator refuses the
+case. The scenarios below failed on earlier designs and were kept unchanged until the
+fault was fixed.
 
 =========================== ================================================= ==========
 Scenario                    Failing check before the fix                      Passes from
@@ -199,6 +219,15 @@ trace_reset_sdram           chunks of the dropped record sent after the       02
                             SDRAM reset, without a first chunk
 trace_phase_a/b             records compared with the CRC included, which     f283816
                             covers the phase-dependent header words
+mc4_short_pauses            EB_MAX_FILL past 124 words on the healthy lanes   c105d5f
+mc4_short_pauses_two_groups the same                                          c105d5f
+u1_rejoin_past_late_group   group 2 not back in sync 100 µs after its drop    4867489
+u2_pauses_initial_window    EB_MAX_FILL 514 words, ERROR_FLAGS bit 1          c98e40e
+v1_outliers_capture         EB_MAX_FILL 501 words                             4867489
+v3_early_group_refused      group 2 not back in sync, LANE_IN_SYNC f0ff       4867489
+w1_band_ratchet             group 3 not back in sync, LANE_IN_SYNC 0fff       4867489
+w2_band_ratchet_in_skew     group 0 not back in sync, LANE_IN_SYNC fff0       4867489
+w4_late_group_left_alone    groups 0, 2 and 3 not back in sync               4867489
 =========================== ================================================= ==========
 
 The scenarios of review findings T1 and T2 failed on the design with the lateness rule
