@@ -227,7 +227,7 @@ v1_outliers_capture         EB_MAX_FILL 501 words                             48
 v3_early_group_refused      group 2 not back in sync, LANE_IN_SYNC f0ff       4867489
 w1_band_ratchet             group 3 not back in sync, LANE_IN_SYNC 0fff       4867489
 w2_band_ratchet_in_skew     group 0 not back in sync, LANE_IN_SYNC fff0       4867489
-w4_late_group_left_alone    groups 0, 2 and 3 not back in sync               4867489
+w4_late_group_left_alone    groups 0, 2 and 3 not back in sync                4867489
 =========================== ================================================= ==========
 
 The scenarios of review findings T1 and T2 failed on the design with the lateness rule
