@@ -73,6 +73,7 @@ module deletion_controller
   logic                  anchor_valid;
   logic [LEVEL_BITS-1:0] anchor_held;
   logic                  held_valid;
+  logic [5:0]            pair_age;
   logic signed [LEVEL_BITS:0] lag     [LANES];
   logic signed [LEVEL_BITS:0] top_lag [LANES];
   logic [LANES-1:0]      late;
@@ -178,9 +179,11 @@ module deletion_controller
 
   // The anchor is the second highest group level, so that no single group,
   // early or late, sets it. When only one group is counted, the anchor that
-  // two or more groups last set is kept, so a group left alone in the mask
-  // cannot become the reference for the groups that return. Without a kept
-  // anchor that one group's level is used.
+  // two or more groups set for at least 63 cycles is kept, so a group left
+  // alone in the mask cannot become the reference for the groups that return,
+  // even when they stop a few cycles apart. Without a kept anchor that one
+  // group's level is used. The kept anchor is dropped when no lane in the mask
+  // is aligned.
   always_comb begin
     first  = '0;
     second = '0;
@@ -255,6 +258,7 @@ module deletion_controller
       anchor_valid   <= 1'b0;
       anchor_held    <= '0;
       held_valid     <= 1'b0;
+      pair_age       <= '0;
       top_level      <= '0;
       target         <= '0;
       target_valid   <= 1'b0;
@@ -296,16 +300,20 @@ module deletion_controller
         group_level[g] <= group_top[g];
       anchor_counted <= ~none_counted;
 
+      if (second != '0 && anchor_counted)
+        pair_age <= pair_age + {5'd0, pair_age != 6'd63};
+      else
+        pair_age <= '0;
       if (second != '0) begin
         anchor <= second;
-        if (anchor_counted) begin
+        if (anchor_counted && pair_age == 6'd63) begin
           anchor_held <= second;
           held_valid  <= 1'b1;
         end
       end else begin
         anchor <= held_valid && anchor_counted ? anchor_held : first;
       end
-      if (first == '0 || !anchor_counted)
+      if (!(|(active & referred)))
         held_valid <= 1'b0;
       anchor_valid <= first != '0;
       top_level    <= first;

@@ -37,6 +37,7 @@ module join_monitor #(
   logic [HISTORY-1:0] target_history;
   int               target_seen [HISTORY];
   int               held = 0;
+  int               pair_age = 0;
 
   // Rule from the specification, computed from the controller's inputs. The
   // controller decides on levels a few cycles old, so a join is accepted when
@@ -55,6 +56,7 @@ module join_monitor #(
     if (!rst_n) begin
       armed <= 1'b0;
       held  <= 0;
+      pair_age <= 0;
       open_history   <= '0;
       target_history <= '0;
       for (int l = 0; l < LANES; l++) begin
@@ -98,13 +100,17 @@ module join_monitor #(
         end else if (group_top[g] > second) begin
           second = group_top[g];
         end
+      // Kept anchor: set by two or more groups for 63 cycles, dropped when no
+      // lane of the mask is aligned
+      pair_age <= second != 0 ? (pair_age < 63 ? pair_age + 1 : 63) : 0;
       if (second != 0) begin
         anchor = second;
-        held  <= second;
+        if (pair_age == 63)
+          held <= second;
       end else begin
         anchor = held != 0 ? held : first;
       end
-      if (first == 0)
+      if ((active & aligned) == '0)
         held <= 0;
       target_valid = first != 0;
       target       = anchor > ALIGN_WINDOW ? anchor - ALIGN_WINDOW : 0;
