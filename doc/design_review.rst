@@ -18,7 +18,8 @@ own models and tests added the findings marked P. The change of the deletion rul
 lateness rule, the join hold and the join window) was reviewed by working concrete cases
 through the new rules, which added the findings T1 to T3. Its replacement, the lateness
 rule on levels (fill plus delay), was reviewed in the same way, which added the findings
-U1 to U4, and two further reviews of its corrections added V1 to V5 and W1 to W3.
+U1 to U4, and three further reviews of its corrections added V1 to V5, W1 to W3 and X1
+to X9.
 The following table gives each
 finding with its failing case, its severity, the fix, and the test or run that covers
 it. The result column names the run that produced it.
@@ -364,6 +365,88 @@ it. The result column names the run that produced it.
        case.
      - Fails at commit cb1bfdb, passes at 4867489.
 
+   * - X1
+     - Groups 1 and 2, 16 words behind, each pause 5.91 µs and are aligned one period
+       over about 24 words above the others, so they set the anchor. A swing within the
+       skew limit then moves groups 0 and 3 more than 40 words below it, and they leave
+       and are refused on return.
+     - major
+     - None yet. A delay threshold cannot tell a group aligned one period over from an
+       early returning lane within the skew limit.
+     - ``tb_x1_two_alias_swing``.
+     - Open, listed miss.
+   * - X2
+     - A late group is left alone when the three others stop within 0.5 µs. It drains
+       its backlog, its level falls 45 words below the kept anchor, and it leaves for
+       9.3 µs although its clock never stopped.
+     - minor
+     - None yet. Keeping the anchor as a difference from the lone group's level would
+       follow the drain.
+     - ``tb_x2_kept_anchor_drain``.
+     - Open, listed miss.
+   * - X3
+     - Groups 0 and 2 drop while group 1 falls 80 words behind. With groups 1 and 3
+       counted, the anchor is group 1's level, so it is never late, and the returning
+       groups lie 80 words early and are refused.
+     - major
+     - None yet. Freezing a lost group's last level in the anchor until it rejoins
+       would keep it.
+     - ``tb_x3_two_left_one_late``.
+     - Open, listed miss.
+   * - X4
+     - Groups 1 and 2 are 37 words late, within LATE_LIMIT but past W. Group 0 drops,
+       the anchor becomes the higher late group, and group 0 returns 37 words early of
+       it and is refused.
+     - major
+     - As X3.
+     - ``tb_x4_two_late_one_lost``.
+     - Open, listed miss.
+   * - X5
+     - Groups 0, 2 and 3 stop a few cycles apart, so the last pair counted is the late
+       group 1 and one on-time group, and the kept anchor is group 1's level.
+     - major
+     - The kept anchor is set only after two or more groups have set the anchor for 63
+       cycles.
+     - ``tb_x7_kept_anchor_late_pair`` (the reviewer's seed offset 10000 of
+       ``tb_w4_late_group_left_alone``).
+     - Still fails at commit eb974d7, listed miss.
+   * - X6
+     - One 0.25 µs pause of the lone group clears the kept anchor, because no lane is
+       counted for those cycles.
+     - major
+     - The kept anchor is dropped only when no lane of the mask is aligned.
+     - ``tb_x6_kept_anchor_lost_on_pause``.
+     - Fails at commit d8c6ccf, passes at eb974d7.
+   * - X7
+     - Group 1 crosses the lateness limit just before groups 0, 2 and 3 are lost. No
+       lane is aligned, the reference is dropped, and group 1 aligns alone as a new
+       reference 40 words late, so the returning groups are refused.
+     - major
+     - None yet. Keeping the reference while a lost group is within its relock budget
+       would hold it.
+     - ``tb_x8_late_group_remakes_reference``, and ``tb_w4_late_group_left_alone`` at 7
+       of 20 seed offsets.
+     - Open, listed misses.
+   * - X8
+     - The specification gave the returning lane's delay with the sign reversed.
+     - minor
+     - Corrected: the delay is W plus the lane's level less the anchor.
+     - Reading.
+     - Done at commit eb974d7.
+   * - X9
+     - The relock budget still counted the drain of the old join rule (3.6 µs), where
+       the hold now lasts up to 7.3 µs.
+     - minor
+     - Budget row replaced, total 70.7 µs.
+     - Reading.
+     - Done at commit eb974d7.
+
+The third review also worked these cases and found no fault: the anchor group itself
+pausing, two groups pausing alternately or together with two on time, a lone group
+pausing under a kept anchor, and the join target clamped at zero after a swing
+(``tb_x5_clamp_swing_drop``, passing at eleven seeds). The largest fill in its runs was
+87 words.
+
 The review of the level rule also worked the following cases through it and found no
 fault: the 3 µs group pause (``tb_case2_group_pause_3us``, which the withdrawn referral
 failed at 6 of 20 seeds), both short-pause scenarios, T1 and T2 at seven seeds, lanes
@@ -585,7 +668,7 @@ case.
        fixes were built and withdrawn (rows T1 to T3 and the protocol-model record): a
        lateness rule on raw fills, and a rule on referred fills with a limit of 32
        words and a join hold. The reviews of the level rule gave rows U1
-       to U4, V1 to V5 and W1 to W3.
+       to U4, V1 to V5, W1 to W3 and X1 to X9.
      - ``tb_mc4_short_pauses`` and ``tb_mc4_short_pauses_two_groups`` were listed
        misses at commit 144d7c8 (EB_MAX_FILL past 124 words). They pass at commit
        4867489 with the largest healthy fill at 90 and 82 words against the bound of

@@ -232,9 +232,10 @@ set.
 
 The level of a group is the highest level of its counted lanes, and the anchor is the
 second highest group level, so that no single group, early or late, sets it. When only
-one group is counted, the anchor that two or more groups last set is kept, so a group
-left alone in the mask cannot become the reference for the groups that return. Without
-a kept anchor, that group's level is used. While no lane is counted, as in the initial
+one group is counted, the anchor that two or more groups last set for at least 63
+cycles is kept, so a group left alone in the mask cannot become the reference for the
+groups that return, even when they stop a few cycles apart. Without a kept anchor, that
+group's level is used. The kept anchor is dropped when no lane of the mask is aligned. While no lane is counted, as in the initial
 window, the lanes without a delay stand in with their common term, so the rule compares
 their raw fills. At RUN every lane joins on fresh data, so their fills differ only by
 the change of their time skew since. Levels are sampled and reduced through registers,
@@ -255,7 +256,7 @@ of sync and tries again at every rejoin.
 A returning lane that joined level with the emptiest lane of the mask would be paired
 with whatever paces the mask, a group that is late but not yet out, or one that joined
 that way itself, and its offset would move by that lateness, step after step. At the
-join target its delay comes out as W plus the anchor less its own level, so its offset
+join target its delay comes out as W plus its own level less the anchor, so its offset
 depends only on its place against the anchor group, within the specification's skew,
 as at the initial alignment. Without a late group the target lies within the pacing
 lanes' fill of the old rule.
@@ -279,11 +280,20 @@ Join target    anchor  a lane within the skew limit of the anchor group lands at
 Lanes within the specification's skew of 16 words are therefore never late. A group
 leaves when its pauses have added 40 words of lateness against the anchor, less its
 lead over the anchor group before them, which is 24 words or more past the
-specification's skew limit for a group that started within it. Two cases stay open. A
-group left alone in the mask while every other group is lost can fall behind unseen,
-so the returning groups are refused against the reference it holds (review finding
-V2). Three groups that fall behind together lower the anchor with them, so only
-TOP_LIMIT bounds the fill of the fourth.
+specification's skew limit for a group that started within it.
+
+The rule leaves open cases in which groups lie beyond the skew limit while others are
+lost, each a finding of the design review. A group left alone in the mask can fall
+behind the lost groups unseen, and the returning groups are refused against the
+reference it holds (V2). With only two groups counted, a late group is its own anchor
+(X3), and two groups late by W to LATE_LIMIT set the anchor once a third is lost (X4).
+A late group that leaves just before the others are lost aligns alone as a new
+reference (X7), and the kept anchor may come from a late group and the last on-time one
+(X5). Two groups aligned one pattern period over set the anchor, and a swing within
+the skew limit then takes the on-time groups out (X1). The kept anchor is an absolute
+level, so a lone group that drains its backlog falls below it and leaves for a few
+microseconds (X2). Three groups that fall behind together lower the anchor with them,
+so only TOP_LIMIT bounds the fill of the fourth.
 
 Rates and depths
 ----------------
@@ -922,12 +932,16 @@ Step                                                Worst case
 Clock seen present (32 toggle edges and sync)       1.8 µs
 Edge clock and divider restart (32 ref cycles)      1.3 µs
 Block lock                                          30 µs
-Backlog drained before the join, 24 words at 6.7/µs 3.6 µs
+Hold to the join target, 271 words at 36.9/µs        7.3 µs
 Alignment block found, L + W = 544 words            14.7 µs
 Wait for generator address 0, one period            13.9 µs
 Deskew delay line filled, 64 words                  1.7 µs
-Total                                               67.0 µs
+Total                                               70.7 µs
 =================================================== ==========
+
+A returning lane holds until its fill reaches the join target, which is at most the
+fill bound plus the largest delay, less W and the join threshold (243 + 64 - 32 - 4 =
+271 words).
 
 Pins and banks
 ==============
