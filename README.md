@@ -60,8 +60,9 @@ fails if a tool of the machine image is missing.
 
 ## Status
 
-The figures below name their run. The pin-level figures come from `make tb-all` at
-commit 144d7c8 and from a clean-clone run of `.ci/run` at commit c2e5f79; the
+The figures below name their run. The pin-level figures come from `make tb-all` and
+`make tb-seeds` at commit eb974d7 and from a clean-clone run of `.ci/run` at commit
+c2e5f79 (planted faults); the
 place-and-route figures from `runs/2026-12-21-final-pnr`; the rates from
 `runs/2026-12-21-record-rates`; the out-of-context figures from the runs/ records of
 each unit.
@@ -85,10 +86,20 @@ each unit.
   over 20.6 ms, SDRAM busy 74.1 %, 2,571 refreshes, no lost or rejected record and no
   SDRAM model violation (`make rates` at commit 0206372). `tb_rates_short` checks the
   same in CI.
-- 48 of 50 pin-level scenarios pass at commit 144d7c8; the two short-pause scenarios
-  are listed misses (below). The review cases T1 and T2 of the withdrawn deletion rule
-  pass. The SDRAM model fails each of its 27 bad command sequences with its own
-  violation. The lint, pin-plan, pin-table, memory-primitive, crossing, hold-summary and
+- Repeated group pauses shorter than the starvation limit no longer let the other
+  lanes' backlog grow: a lane whose level (fill plus deskew delay) falls more than 40
+  words below the anchor, the second highest group level, leaves the mask, and a
+  returning lane joins at the anchor less W, so its offset does not inherit a late
+  group's lateness. Thirty pauses of 10 to 28 core cycles on one group and on two
+  groups at once keep the healthy lanes at 90 and 82 words against the bound of 243,
+  with the other lanes in sync and every counter equal to the model's
+  (`tb_mc4_short_pauses*`), and the same in the initial window (86 and 88 words,
+  `tb_u2_*`). The rule was reviewed by concrete cases in four rounds (review rows T,
+  U, V, W and X), and every case within the specification's skew passes, including a
+  ratchet of rejoins (`tb_w2_band_ratchet_in_skew`).
+- 67 of 75 pin-level scenarios pass at commit eb974d7; the eight others are listed
+  misses (below). The review cases T1 and T2 of the withdrawn deletion rule pass. The
+  SDRAM model fails each of its 27 bad command sequences with its own violation. The lint, pin-plan, pin-table, memory-primitive, crossing, hold-summary and
   scenario-summary checks pass, and each is seen to fail on a bad input.
 - The protocol models pass under `make model` at commit 144d7c8: the deletion pipeline
   (13,383,540 states, 62 s), the lane join protocol (3,843,260 states, 80 s) and the
@@ -113,16 +124,22 @@ each unit.
 
 ### Open (known issues)
 
-- Short group pauses (protocol model case DP4) are not bounded: a pause of a group
-  shorter than the 32-cycle starvation limit leaves the other lanes a backlog that
-  never drains, and repeated pauses add up until their elastic buffers overflow.
-  `tb_mc4_short_pauses` and `tb_mc4_short_pauses_two_groups` fail on it and are listed
-  misses (`tests/cases/tb_known_misses.txt`). Two fixes were built and withdrawn: a
-  lateness rule on raw fills, which a review by concrete cases showed to take healthy
-  lanes out after in-spec drift and a clock drop (T1, T2), and the same rule on fills
-  referred to the alignment, which took healthy lanes out in the 3 µs group pause at 6
-  of 20 seeds (doc/protocol_models.rst, doc/design_review.rst). Three seeds of
-  `tb_mc6_reset_access` are listed because the generator refuses their pattern writes.
+- The lateness rule leaves open cases in which a group lies beyond the skew limit while
+  other groups are lost (review findings V2, X1, X2, X3, X4, X5 and X7 in
+  doc/design_review.rst): a late group left alone or with one other group can hold the
+  reference so that the returning groups are refused, a late group that leaves just
+  before the others are lost can make a new reference alone, two groups aligned one
+  pattern period over can set the anchor, and a lone group draining its backlog can
+  leave for a few microseconds. Their scenarios (`tb_v2_*`, `tb_x1_*` to `tb_x4_*`,
+  `tb_x7_*`, `tb_x8_*`, and `tb_w4_late_group_left_alone` at 7 of 20 seeds) are listed
+  misses in `tests/cases/tb_known_misses.txt`, and so is `tb_v4_alias_swing`, whose
+  case the generator refuses as too close to the window edge. Three groups that fall
+  behind together are bounded only by the 96-word limit below the highest level.
+  Three seeds of `tb_mc6_reset_access` are listed because the generator refuses their
+  pattern writes.
+- The join monitor of the testbench accepts a join when the rule held in any of the
+  last six cycles within four words, because the controller decides on levels three
+  cycles old.
 - The seed-2 out-of-context run of the lane path after the pipelining did not finish
   routing, so the 200 MHz group-clock figure stands on one seed, with 0.07 ns to spare
   on group 3.
