@@ -409,7 +409,8 @@ it. The result column names the run that produced it.
        cycles.
      - ``tb_x7_kept_anchor_late_pair`` (the reviewer's seed offset 10000 of
        ``tb_w4_late_group_left_alone``).
-     - Still fails at commit eb974d7, listed miss.
+     - Fails at commit eb974d7 at its base seed and 6 of 20 seed offsets, listed
+       miss.
    * - X6
      - One 0.25 µs pause of the lone group clears the kept anchor, because no lane is
        counted for those cycles.
@@ -424,8 +425,9 @@ it. The result column names the run that produced it.
      - major
      - None yet. Keeping the reference while a lost group is within its relock budget
        would hold it.
-     - ``tb_x8_late_group_remakes_reference``, and ``tb_w4_late_group_left_alone`` at 7
-       of 20 seed offsets.
+     - ``tb_x8_late_group_remakes_reference`` (fails at 10 of 20 seed offsets), and
+       ``tb_w4_late_group_left_alone`` and ``tb_x6_kept_anchor_lost_on_pause`` at 11 of
+       20 (``make tb-seeds`` at commit eb974d7).
      - Open, listed misses.
    * - X8
      - The specification gave the returning lane's delay with the sign reversed.

@@ -131,7 +131,8 @@ each unit.
   before the others are lost can make a new reference alone, two groups aligned one
   pattern period over can set the anchor, and a lone group draining its backlog can
   leave for a few microseconds. Their scenarios (`tb_v2_*`, `tb_x1_*` to `tb_x4_*`,
-  `tb_x7_*`, `tb_x8_*`, and `tb_w4_late_group_left_alone` at 7 of 20 seeds) are listed
+  `tb_x7_*`, `tb_x8_*`, and `tb_w4_late_group_left_alone` and `tb_x6_*` at 11 of 20
+  seeds) are listed
   misses in `tests/cases/tb_known_misses.txt`, and so is `tb_v4_alias_swing`, whose
   case the generator refuses as too close to the window edge. Three groups that fall
   behind together are bounded only by the 96-word limit below the highest level.
