@@ -57,6 +57,7 @@ module deletion_controller
   logic [1:0]            age           [LANES];
   logic [LANES-1:0]      settled;
   logic [LANES-1:0]      counted;
+  logic [LANES-1:0]      left_late;
   logic                  none_counted;
   logic                  anchor_counted;
   logic [LEVEL_BITS-1:0] level_next    [LANES];
@@ -104,7 +105,9 @@ module deletion_controller
 
   // SKP heads are deleted in and out of the mask. Lanes outside the mask
   // drain, except that a returning lane holds its words while it is short of
-  // the join target (see Join).
+  // the join target (see Join). The hold is registered, so the fill compare
+  // stays off the buffer's read-issue path, and a lane holds or drains one
+  // word more than the target, which the join window of JOIN_MAX_FILL takes.
   for (genvar l = 0; l < LANES; l++) begin : g_pop
     assign pop[l] = effective[l] ? (head_skp[l] | forward) : head_valid[l] & ~hold[l];
   end
@@ -158,11 +161,14 @@ module deletion_controller
   // offset it joined with and leaves its own time place. A lane in the mask
   // without a delay yet counts with the largest delay, so it is taken out
   // only when it is late whatever delay it gets. A lane is counted from the
-  // fourth cycle after its delay is set.
+  // fourth cycle after its delay is set, unless it has left the mask as late:
+  // its words then arrive more than LATE_LIMIT behind, so a delay inside the
+  // window means it was aligned one pattern period over, and counted it would
+  // pull the anchor early.
   for (genvar l = 0; l < LANES; l++) begin : g_level
     assign level_next[l] = LEVEL_BITS'(rd_fill[l]) + LEVEL_BITS'(term[l]);
     assign settled[l]    = age[l] == 2'd3;
-    assign counted[l]    = effective[l] & referred[l] & settled[l] & recent[l];
+    assign counted[l]    = effective[l] & referred[l] & settled[l] & recent[l] & ~left_late[l];
   end
 
   // Highest level of each group, from registered leaves. While no lane is
@@ -233,7 +239,6 @@ module deletion_controller
   for (genvar l = 0; l < LANES; l++) begin : g_hold
     assign short_fill[l] = target_valid & (LEVEL_BITS'(rd_fill[l]) + LEVEL_BITS'(JOIN_MAX_FILL) < target);
     assign long_fill[l]  = target_valid & (LEVEL_BITS'(rd_fill[l]) > target + LEVEL_BITS'(JOIN_MAX_FILL));
-    assign hold[l]       = lane_ready[l] & recent[l] & short_fill[l];
   end
 
   assign joining     = ~active & lane_ready & head_valid & recent & ~short_fill & ~long_fill
@@ -262,6 +267,8 @@ module deletion_controller
       top_level      <= '0;
       target         <= '0;
       target_valid   <= 1'b0;
+      hold           <= '0;
+      left_late      <= '0;
       for (int g = 0; g < GROUPS; g++)
         group_level[g] <= '0;
       for (int l = 0; l < LANES; l++) begin
@@ -322,6 +329,14 @@ module deletion_controller
       // counted lanes set the anchor.
       target       <= anchor > LEVEL_BITS'(ALIGN_WINDOW) ? anchor - LEVEL_BITS'(ALIGN_WINDOW) : '0;
       target_valid <= anchor_valid && anchor_counted;
+      hold         <= lane_ready & recent & short_fill & ~active_next;
+
+      // A lane that left as late stays marked until its group restarts or
+      // the reference is dropped.
+      if (!(|(active & referred)))
+        left_late <= '0;
+      else
+        left_late <= (left_late | late) & lane_ready;
 
       for (int l = 0; l < LANES; l++) begin
         idle[l] <= idle_next[l];

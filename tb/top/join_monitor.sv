@@ -38,6 +38,7 @@ module join_monitor #(
   int               target_seen [HISTORY];
   int               held = 0;
   int               pair_age = 0;
+  logic [LANES-1:0] left_late = '0;
 
   // Rule from the specification, computed from the controller's inputs. The
   // controller decides on levels a few cycles old, so a join is accepted when
@@ -86,7 +87,7 @@ module join_monitor #(
         for (int i = 0; i < LANES_PER_GROUP; i++) begin
           int l;
           l = LANES_PER_GROUP * g + i;
-          if (receiving[l] && aligned[l] && age[l] >= SETTLE &&
+          if (receiving[l] && aligned[l] && age[l] >= SETTLE && !left_late[l] &&
               int'(rd_fill[l]) + int'(delay[l]) > group_top[g])
             group_top[g] = int'(rd_fill[l]) + int'(delay[l]);
         end
@@ -136,6 +137,15 @@ module join_monitor #(
       for (int h = HISTORY - 1; h > 0; h--)
         target_seen[h] <= target_seen[h-1];
       target_seen[0] <= target;
+
+      // A lane that leaves while ready, receiving and not dropped by the deskew
+      // stage left as late, and counts in no group level until its group
+      // restarts or no lane of the mask is aligned.
+      for (int l = 0; l < LANES; l++)
+        if (!lane_ready[l] || (active & aligned) == '0)
+          left_late[l] <= 1'b0;
+        else if (active_seen[l] && !active[l] && !drop_req[l] && idle[l] < RECENT_CYCLES)
+          left_late[l] <= 1'b1;
 
       active_seen <= active;
       armed       <= 1'b1;
