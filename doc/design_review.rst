@@ -371,10 +371,14 @@ it. The result column names the run that produced it.
        skew limit then moves groups 0 and 3 more than 40 words below it, and they leave
        and are refused on return.
      - major
-     - None yet. A delay threshold cannot tell a group aligned one period over from an
-       early returning lane within the skew limit.
-     - ``tb_x1_two_alias_swing``.
-     - Open, listed miss.
+     - A lane that left the mask as late counts in no group level until its group
+       restarts, which covers groups that fall behind by short pauses and return one
+       period over (the case met ``tb_mc4_short_pauses_two_groups`` at commit
+       eb974d7 with the hold registered). Groups that stop past the starvation limit
+       leave as starved and are not marked, and a delay threshold cannot tell them from
+       an early returning lane within the skew limit.
+     - ``tb_x1_two_alias_swing`` (pauses of 5.91 µs).
+     - Open for long pauses, listed miss. Short pauses fixed at commit fdd6879.
    * - X2
      - A late group is left alone when the three others stop within 0.5 µs. It drains
        its backlog, its level falls 45 words below the kept anchor, and it leaves for

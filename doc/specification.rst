@@ -203,7 +203,8 @@ The following rules apply in this order.
    receiving lane in the mask holds at most four words, or when no lane in the mask
    receives. While counted lanes set the anchor (below), it instead holds its words
    while its fill lies more than four words below the join target (the anchor less W),
-   drains while it lies more than four above, and joins in between. Its head word is
+   drains while it lies more than four above, and joins in between. The hold acts on
+   the fill of the cycle before. Its head word is
    drained in the join cycle like any word outside the mask.
 #. A lane in the mask whose level lies more than LATE_LIMIT (40 words) below the anchor,
    or more than TOP_LIMIT (96 words) below the highest level, leaves the mask (it is
@@ -228,7 +229,9 @@ words arrive at the same time have the same level, and a lane whose words arrive
 words later has a level k lower. A lane in the mask that has no delay yet counts with
 the largest delay, 2W = 64, so it can only be taken out when it is late whatever delay
 it gets. A lane is counted while it receives, from the fourth cycle after its delay is
-set.
+set, unless it has left the mask as late since its group last restarted. Such a lane's
+words arrive more than LATE_LIMIT behind, so a delay inside the window means it was
+aligned one pattern period over, and counted it would pull the anchor early.
 
 The level of a group is the highest level of its counted lanes, and the anchor is the
 second highest group level, so that no single group, early or late, sets it. When only
@@ -289,8 +292,9 @@ reference it holds (V2). With only two groups counted, a late group is its own a
 (X3), and two groups late by W to LATE_LIMIT set the anchor once a third is lost (X4).
 A late group that leaves just before the others are lost aligns alone as a new
 reference (X7), and the kept anchor may come from a late group and the last on-time one
-(X5). Two groups aligned one pattern period over set the anchor, and a swing within
-the skew limit then takes the on-time groups out (X1). The kept anchor is an absolute
+(X5). Two groups that return after pauses longer than the starvation limit, aligned one
+pattern period over, set the anchor, and a swing within the skew limit then takes the
+on-time groups out (X1). The kept anchor is an absolute
 level, so a lone group that drains its backlog falls below it and leaves for a few
 microseconds (X2). Three groups that fall behind together lower the anchor with them,
 so only TOP_LIMIT bounds the fill of the fourth.
