@@ -618,7 +618,7 @@ U2
    At commit c105d5f EB_MAX_FILL reached 514 words with ERROR_FLAGS bit 1 set in
    ``tb_u2_pauses_initial_window``, and 303, 227 and 362 words at three seeds in the
    light case. At commit c98e40e both pass with 83 words and ERROR_FLAGS 0, and at
-   commit 4867489 with 86 and 88 words, and the paused group is left out of the
+   commit fdd6879 with 87 and 89 words, and the paused group is left out of the
    initial alignment.
 U4
    ``tb_u4_realign_past_late_group`` passes at commits c105d5f, c98e40e, cb1bfdb and
@@ -677,7 +677,7 @@ case.
        to U4, V1 to V5, W1 to W3 and X1 to X9.
      - ``tb_mc4_short_pauses`` and ``tb_mc4_short_pauses_two_groups`` were listed
        misses at commit 144d7c8 (EB_MAX_FILL past 124 words). They pass at commit
-       4867489 with the largest healthy fill at 90 and 82 words against the bound of
+       fdd6879 with the largest healthy fill at 89 and 87 words against the bound of
        243, the other lanes in sync throughout and every counter equal to the
        model's.
    * - P6

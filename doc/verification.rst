@@ -201,11 +201,12 @@ scenarios give 64 and reach exactly 64 symbols. Scenarios that spread the skew o
 64 symbols and also change SKP lengths per lane or drift their groups reach more
 (``full16`` 80.1 symbols), so they test beyond the requirement.
 
-At commit 4867489 ``make tb-all`` passes 65 of 67 scenarios. The two that fail,
-``v2_rejoin_refused_alone`` (review finding V2, open) and ``v4_alias_swing`` (refused
-by the generator), are listed misses in ``tests/cases/tb_known_misses.txt`` with their
-reason, and so are three seeds of ``mc6_reset_access`` whose generator refuses the
-case. The scenarios below failed on earlier designs and were kept unchanged until the
+At commit fdd6879 ``make tb-all`` passes 67 of 75 scenarios. The eight that fail are
+listed misses in ``tests/cases/tb_known_misses.txt`` with their reason: six scenarios
+of open review findings (V2, X1 to X5, X7) and ``v4_alias_swing``, refused by the
+generator. So are three seeds of ``mc6_reset_access`` whose generator refuses the case,
+and ``w4_late_group_left_alone`` and ``x6_kept_anchor_lost_on_pause``, which pass at
+their base seed and fail at some seeds by finding X7. The scenarios below failed on earlier designs and were kept unchanged until the
 fault was fixed.
 
 =========================== ================================================= ==========

@@ -61,7 +61,7 @@ fails if a tool of the machine image is missing.
 ## Status
 
 The figures below name their run. The pin-level figures come from `make tb-all` and
-`make tb-seeds` at commit eb974d7 and from a clean-clone run of `.ci/run` at commit
+`make tb-seeds` at commit fdd6879 and from a clean-clone run of `.ci/run` at commit
 c2e5f79 (planted faults); the
 place-and-route figures from `runs/2026-12-21-final-pnr`; the rates from
 `runs/2026-12-21-record-rates`; the out-of-context figures from the runs/ records of
@@ -91,13 +91,13 @@ each unit.
   words below the anchor, the second highest group level, leaves the mask, and a
   returning lane joins at the anchor less W, so its offset does not inherit a late
   group's lateness. Thirty pauses of 10 to 28 core cycles on one group and on two
-  groups at once keep the healthy lanes at 90 and 82 words against the bound of 243,
+  groups at once keep the healthy lanes at 89 and 87 words against the bound of 243,
   with the other lanes in sync and every counter equal to the model's
-  (`tb_mc4_short_pauses*`), and the same in the initial window (86 and 88 words,
+  (`tb_mc4_short_pauses*`), and the same in the initial window (87 and 89 words,
   `tb_u2_*`). The rule was reviewed by concrete cases in four rounds (review rows T,
   U, V, W and X), and every case within the specification's skew passes, including a
   ratchet of rejoins (`tb_w2_band_ratchet_in_skew`).
-- 67 of 75 pin-level scenarios pass at commit eb974d7; the eight others are listed
+- 67 of 75 pin-level scenarios pass at commit fdd6879; the eight others are listed
   misses (below). The review cases T1 and T2 of the withdrawn deletion rule pass. The
   SDRAM model fails each of its 27 bad command sequences with its own violation. The lint, pin-plan, pin-table, memory-primitive, crossing, hold-summary and
   scenario-summary checks pass, and each is seen to fail on a bad input.
