@@ -202,7 +202,7 @@ scenarios give 64 and reach exactly 64 symbols. Scenarios that spread the skew o
 (``full16`` 80.1 symbols), so they test beyond the requirement.
 
 At commit fdd6879 ``make tb-all`` passes 67 of 75 scenarios. The eight that fail are
-listed misses in ``tests/cases/tb_known_misses.txt`` with their reason: six scenarios
+listed misses in ``tests/cases/tb_known_misses.txt`` with their reason: seven scenarios
 of open review findings (V2, X1 to X5, X7) and ``v4_alias_swing``, refused by the
 generator. So are three seeds of ``mc6_reset_access`` whose generator refuses the case,
 and ``w4_late_group_left_alone`` and ``x6_kept_anchor_lost_on_pause``, which pass at
