@@ -1,5 +1,5 @@
 -- ============================================================================
--- deletion_pipeline.m : SKP deletion and lockstep forwarding, cycle by cycle
+-- deletion_pipeline.m : SKP deletion, levels and lockstep, cycle by cycle
 -- ============================================================================
 
 -- One firing of "core clock edge" is one core cycle. Every running lane
@@ -9,28 +9,50 @@
 -- edge. A write that misses the edge looks the same to the read side as a
 -- write one cycle later.
 --
--- RAM contents are kept relative to the read pointer, and a data word carries
--- its sequence number relative to the next word to be written, so states that
--- differ only by pointer or sequence rotation are stored once.
+-- The RAM keeps only each word's SKP flag, from the read pointer up. A data
+-- word read from it takes its sequence number from the data words written
+-- after it, and the sequence is relative to the next word to be written, so
+-- states that differ only by pointer or sequence rotation are stored once.
 --
--- Faults (an input stopping, lane_ready dropping on a running lane) draw on a
--- budget of FAULTS per run, and recovery is free. Once the budget is spent the
--- run is fault-free, and the progress bounds are checked there.
+-- A lane's lag counts the write slots in which it wrote no data word, less
+-- those of every lane. Two lanes' content offset follows from their lags and
+-- the data words they hold, and the alignment takes its delays from it.
 
 -- ----------------------------------------------------------------------------
 -- Sizes
 -- ----------------------------------------------------------------------------
 const
-  DEPTH         : 16;   -- elastic buffer words (512)
+  DEPTH         : 96;   -- elastic buffer words (512)
   ARRIVAL_LIMIT : 4;    -- cycles with no arriving word before a lane leaves (32)
   DRY_LIMIT     : 16;   -- cycles with no data at the head before a lane leaves (32)
   RECENT_LIMIT  : 2;    -- a lane receives when its last arrival is this recent (8)
-  JOIN_MAX_FILL : 2;    -- emptiest active lane at most this for a join (4)
-  SKP_GATE      : 2;    -- active lane fill at most this when SKP is sent
-  SEQ_MOD       : 16;
-  FAULTS        : 1;
-  JOIN_WAIT     : 28;   -- cycles a ready running lane may wait to join
+  JOIN_MAX_FILL : 2;    -- join window around the target, emptiest lane for the old join (4)
+  WINDOW        : 16;   -- alignment window W (32)
+  PERIOD        : 64;   -- pattern length L (128 to 512)
+  LATE_LIMIT    : 24;   -- level below the anchor before a lane is late (40)
+  TOP_LIMIT     : 40;   -- level below the highest before a lane is late (96)
+  PAIR_AGE      : 7;    -- cycles of two counted groups before the anchor is kept (63)
+  SKEW_BAND     : 4;    -- content skew between lanes at power-on (16)
+  SEARCH_LIMIT  : 4;    -- cycles of search before the alignment decides (L + W forwards)
+  SKP_GATE      : 2;    -- emptiest receiving lane at most this when SKP is sent
+  SEQ_MOD       : 128;
+  LAG_TOP       : 2 * PERIOD;
+
+  -- observer bounds
+  FILL_BOUND    : 84;   -- largest fill of a lane in the mask that never paused
+  LAG_BOUND     : 52;   -- largest lag of a lane in the mask behind one that never paused
+  JOIN_WAIT     : 80;   -- cycles a ready running lane may wait to join
   FORWARD_WAIT  : 20;   -- cycles with no forward while every input runs
+
+  LEVEL_TOP     : DEPTH + 3 + 2 * WINDOW;
+
+  -- Each kind of run is checked on its own to stay within the time limit:
+  -- 0 one fault (an input stops, two stop together, lane_ready drops),
+  -- 1 one input pauses any number of times,
+  -- 2 as 1, and another input may stop once while the pauses go on.
+  RUN_KIND      : 0;
+  LONG_SETS     : RUN_KIND = 0;
+  STOP_LAG      : 12;   -- lag of the paused lane before another input stops
 
 type
   Lane   : scalarset(3);
@@ -38,7 +60,12 @@ type
   Slot   : 0..DEPTH-1;
   Seq    : 0..SEQ_MOD-1;
   Fill   : 0..DEPTH+3;
+  Delay  : 0..2*WINDOW;
+  Level  : 0..LEVEL_TOP;
+  Lag    : 0..LAG_TOP;
+  Phase  : enum { FAULTY, PAUSING, CLEAN };
   SkpDue : enum { NO_SKP, SHORT_SKP, LONG_SKP };
+  Align  : enum { IDLE, LOOKING, ALIGNED, DROP };
 
   Word : record
     skp : boolean;
@@ -47,68 +74,185 @@ type
 
   LaneState : record
     -- write side
-    running   : boolean;
-    skp_due   : SkpDue;
-    skp_long  : boolean;
-    skp_left  : 0..5;
+    running     : boolean;
+    lag         : Lag;
+    skp_due     : SkpDue;
+    skp_long    : boolean;
+    skp_left    : 0..5;
     -- RAM from the read pointer up, and the write pointer synchronizer
-    ram       : array [Slot] of Word;
-    held      : Count;
-    seen1     : Count;
-    seen2     : Count;
+    ram         : array [Slot] of boolean;
+    held        : Count;
+    seen1       : Count;
+    seen2       : Count;
     -- read side
-    reading   : boolean;
-    read_word : Word;
-    queue     : array [0..1] of Word;
-    queued    : 0..2;
+    reading     : boolean;
+    read_word   : Word;
+    queue       : array [0..1] of Word;
+    queued      : 0..2;
+    -- alignment
+    align       : Align;
+    delay       : Delay;
+    search      : 0..SEARCH_LIMIT;
+    active_q    : boolean;
     -- controller
-    ready     : boolean;
-    active    : boolean;
-    idle      : 0..ARRIVAL_LIMIT;
-    dry       : 0..DRY_LIMIT-1;
+    ready       : boolean;
+    active      : boolean;
+    idle        : 0..ARRIVAL_LIMIT;
+    dry         : 0..DRY_LIMIT-1;
+    hold        : boolean;
+    left_late   : boolean;
+    -- level pipeline
+    referred    : boolean;
+    term        : Delay;
+    age         : 0..3;
+    sample      : Level;
+    delayed     : Level;
+    aged        : Level;
+    leaf        : Level;
+    group_level : Level;
     -- observers
-    expect    : Seq;
-    clean     : boolean;
-    stale     : Fill;
-    stall     : 0..ARRIVAL_LIMIT+1;
-    waiting   : 0..JOIN_WAIT;
+    expect      : Seq;
+    clean       : boolean;
+    steady      : boolean;
+    stale       : Fill;
+    stall       : 0..ARRIVAL_LIMIT+1;
+    waiting     : 0..JOIN_WAIT;
   end;
 
 var
-  lane      : array [Lane] of LaneState;
-  late_half : boolean;
-  faults    : 0..FAULTS;
-  stalled   : 0..FORWARD_WAIT;
+  lane           : array [Lane] of LaneState;
+  none_counted   : boolean;
+  anchor_counted : boolean;
+  anchor         : Level;
+  anchor_valid   : boolean;
+  anchor_held    : Level;
+  held_valid     : boolean;
+  pair_age       : 0..PAIR_AGE;
+  top_level      : Level;
+  target         : Level;
+  target_valid   : boolean;
+  late_half      : boolean;
+  phase          : Phase;
+  pauser         : Lane;
+  faults         : 0..1;
+  stalled        : 0..FORWARD_WAIT;
 
 -- ----------------------------------------------------------------------------
 -- Helpers
 -- ----------------------------------------------------------------------------
-function fill(s : LaneState) : Fill;
+function fill(l : Lane) : Fill;
 begin
-  return s.seen2 + s.queued + (s.reading ? 1 : 0);
+  return lane[l].seen2 + lane[l].queued + (lane[l].reading ? 1 : 0);
 end;
 
-function data_head(s : LaneState) : boolean;
+function data_head(l : Lane) : boolean;
 begin
-  return s.queued > 0 & !s.queue[0].skp;
+  return lane[l].queued > 0 & !lane[l].queue[0].skp;
 end;
 
-function skp_head(s : LaneState) : boolean;
+function skp_head(l : Lane) : boolean;
 begin
-  return s.queued > 0 & s.queue[0].skp;
+  return lane[l].queued > 0 & lane[l].queue[0].skp;
 end;
 
-function skp_outstanding(s : LaneState) : boolean;
+function skp_outstanding(l : Lane) : boolean;
 begin
-  if s.skp_due != NO_SKP | s.skp_left > 0 then return true; end;
-  if s.reading & s.read_word.skp then return true; end;
+  if lane[l].skp_due != NO_SKP | lane[l].skp_left > 0 then return true; end;
+  if lane[l].reading & lane[l].read_word.skp then return true; end;
   for i : 0..1 do
-    if i < s.queued & s.queue[i].skp then return true; end;
+    if i < lane[l].queued & lane[l].queue[i].skp then return true; end;
   end;
-  for i : Slot do
-    if i < s.held & s.ram[i].skp then return true; end;
+  if lane[l].held > 0 then
+    for i := 0 to lane[l].held - 1 do
+      if lane[l].ram[i] then return true; end;
+    end;
   end;
   return false;
+end;
+
+-- Data words written and not yet forwarded or discarded
+function backlog(l : Lane) : 0..DEPTH+3;
+var
+  count : 0..DEPTH+3;
+begin
+  count := 0;
+  if lane[l].held > 0 then
+    for i := 0 to lane[l].held - 1 do
+      if !lane[l].ram[i] then count := count + 1; end;
+    end;
+  end;
+  if lane[l].reading & !lane[l].read_word.skp then count := count + 1; end;
+  for i : 0..1 do
+    if i < lane[l].queued & !lane[l].queue[i].skp then count := count + 1; end;
+  end;
+  return count;
+end;
+
+-- How far the content of a lane's next forwarded word lies behind that of
+-- a lane with position 0, modulo L
+function position(l : Lane) : 0..PERIOD-1;
+begin
+  return (lane[l].lag + backlog(l)) % PERIOD;
+end;
+
+-- A content offset taken into -L/2 to L/2 - 1, as the alignment sees it
+function wrapped(offset : -4*PERIOD..4*PERIOD) : -PERIOD..PERIOD;
+var
+  o : 0..PERIOD-1;
+begin
+  o := (offset + 4 * PERIOD) % PERIOD;
+  if o >= PERIOD / 2 then return o - PERIOD; end;
+  return o;
+end;
+
+function paused(l : Lane) : boolean;
+begin
+  return phase = PAUSING & !isundefined(pauser) & pauser = l;
+end;
+
+function settled(l : Lane) : boolean;
+begin
+  return lane[l].age = 3;
+end;
+
+-- Fill of the emptiest receiving lane in the mask, 0 when none receives
+function emptiest_receiving() : Fill;
+var
+  lowest_fill : Fill;
+  any         : boolean;
+begin
+  lowest_fill := DEPTH + 3;
+  any := false;
+  for l : Lane do
+    if lane[l].active & lane[l].ready & lane[l].align != DROP & lane[l].idle < RECENT_LIMIT then
+      any := true;
+      if fill(l) < lowest_fill then lowest_fill := fill(l); end;
+    end;
+  end;
+  return any ? lowest_fill : 0;
+end;
+
+-- A lane may serve as the alignment reference when it is aligned and has
+-- been in the mask since before the previous edge.
+-- A stopped input loses its words, so its lane's content place is known
+-- again only after it resumes.
+function reference(l : Lane) : boolean;
+begin
+  return lane[l].active & lane[l].active_q & lane[l].align = ALIGNED
+         & !isundefined(lane[l].expect) & (lane[l].running | paused(l));
+end;
+
+function searching(l : Lane) : boolean;
+begin
+  return lane[l].active & lane[l].active_q & lane[l].align = LOOKING
+         & !isundefined(lane[l].expect) & (lane[l].running | paused(l));
+end;
+
+function can_align(l : Lane) : boolean;
+begin
+  return searching(l)
+         & (exists m : Lane do reference(m) end
+            | forall m : Lane do lane[m].align != ALIGNED end);
 end;
 
 procedure age_word(var w : Word);
@@ -119,9 +263,6 @@ end;
 -- A new data word takes sequence SEQ_MOD-1 and every older one steps down.
 procedure age_lane(var s : LaneState);
 begin
-  for i : Slot do
-    if i < s.held then age_word(s.ram[i]); end;
-  end;
   for i : 0..1 do
     if i < s.queued then age_word(s.queue[i]); end;
   end;
@@ -165,49 +306,117 @@ begin
   s.skp_left := 0;
 end;
 
+procedure spend_fault();
+begin
+  faults := faults - 1;
+  if phase = FAULTY then phase := CLEAN; end;
+end;
+
 -- ----------------------------------------------------------------------------
 -- Reset
 -- ----------------------------------------------------------------------------
-startstate "power on"
-begin
-  for l : Lane do
-    empty_lane(lane[l]);
-    lane[l].running := true;
-    lane[l].ready := false;
-    leave(lane[l]);
-    lane[l].idle := ARRIVAL_LIMIT;
-    undefine lane[l].waiting;
+-- One lane starts with lag 0 and each other lane with 0 or the skew band.
+-- Fault runs take one lane at the skew band only.
+ruleset second : boolean; third : boolean do
+  startstate "power on"
+  var
+    index : 0..2;
+  begin
+    index := 0;
+    for l : Lane do
+      alias s : lane[l] do
+        empty_lane(s);
+        s.running := true;
+        s.lag := (index = 1 & (second | RUN_KIND = 0) | index = 2 & third & RUN_KIND != 0
+                  ? SKEW_BAND : 0);
+        s.ready := true;
+        index := (index + 1) % 3;
+        leave(s);
+        s.idle := ARRIVAL_LIMIT;
+        s.hold := false;
+        s.left_late := false;
+        s.align := IDLE;
+        undefine s.delay;
+        undefine s.search;
+        s.active_q := false;
+        s.referred := false;
+        s.term := 2 * WINDOW;
+        s.age := 3;
+        s.sample := 0;
+        s.delayed := 0;
+        s.aged := 0;
+        s.leaf := 0;
+        s.group_level := 0;
+        s.steady := true;
+        undefine s.waiting;
+      end;
+    end;
+    none_counted := true;
+    anchor_counted := false;
+    undefine anchor;
+    anchor_valid := false;
+    undefine anchor_held;
+    held_valid := false;
+    pair_age := 0;
+    top_level := 0;
+    undefine target;
+    target_valid := false;
+    late_half := false;
+    faults := (RUN_KIND = 1 ? 0 : 1);
+    if RUN_KIND != 0 then
+      phase := PAUSING;
+    else
+      phase := FAULTY;
+    end;
+    undefine stalled;
+    undefine pauser;
   end;
-  late_half := false;
-  faults := FAULTS;
-  undefine stalled;
 end;
 
 -- ----------------------------------------------------------------------------
 -- Core clock edge
 -- ----------------------------------------------------------------------------
+-- A pause ends in time for its next word to arrive before the arrival
+-- counter reaches the starvation limit.
 rule "core clock edge"
-  true
+  forall l : Lane do
+    paused(l) & !lane[l].running -> lane[l].idle + (late_half ? 3 : 2) < ARRIVAL_LIMIT
+  end
+  & forall l : Lane do
+      !(can_align(l) & !isundefined(lane[l].search) & lane[l].search = SEARCH_LIMIT)
+    end
 ==>
 var
-  eff      : array [Lane] of boolean;
-  has_data : array [Lane] of boolean;
-  idle     : array [Lane] of 0..ARRIVAL_LIMIT;
-  pop      : array [Lane] of boolean;
-  starved  : array [Lane] of boolean;
-  join     : array [Lane] of boolean;
-  any_eff  : boolean;
-  forward  : boolean;
-  holding  : boolean;
-  min_fill : Fill;
-  pending  : 0..3;
-  issue    : boolean;
-  w        : Word;
+  eff         : array [Lane] of boolean;
+  has_data    : array [Lane] of boolean;
+  idle        : array [Lane] of 0..ARRIVAL_LIMIT;
+  recent      : array [Lane] of boolean;
+  pop         : array [Lane] of boolean;
+  starved     : array [Lane] of boolean;
+  counted     : array [Lane] of boolean;
+  level_next  : array [Lane] of Level;
+  late        : array [Lane] of boolean;
+  short_fill  : array [Lane] of boolean;
+  long_fill   : array [Lane] of boolean;
+  joining     : array [Lane] of boolean;
+  active_next : array [Lane] of boolean;
+  any_eff     : boolean;
+  forward     : boolean;
+  holding     : boolean;
+  join_open   : boolean;
+  any_counted : boolean;
+  any_referred: boolean;
+  first       : Level;
+  second      : Level;
+  pending     : 0..3;
+  issue       : boolean;
+  data_after  : 0..DEPTH;
+  w           : Word;
 begin
   -- deletion decision
   for l : Lane do
-    eff[l] := lane[l].active & lane[l].ready;
-    has_data[l] := data_head(lane[l]);
+    eff[l] := lane[l].active & lane[l].ready & lane[l].align != DROP;
+    has_data[l] := data_head(l);
   end;
   any_eff := exists l : Lane do eff[l] end;
   forward := any_eff & forall l : Lane do eff[l] -> has_data[l] end;
@@ -215,13 +424,13 @@ begin
 
   for l : Lane do
     if eff[l] then
-      pop[l] := skp_head(lane[l]) | forward;
+      pop[l] := skp_head(l) | forward;
     else
-      pop[l] := lane[l].queued > 0;
+      pop[l] := lane[l].queued > 0 & !lane[l].hold;
     end;
   end;
 
-  -- A word arrives when the synchronized write pointer moves.
+  -- starvation
   for l : Lane do
     if lane[l].seen1 > lane[l].seen2 then
       idle[l] := 0;
@@ -230,27 +439,49 @@ begin
     else
       idle[l] := ARRIVAL_LIMIT;
     end;
-  end;
-
-  -- leave and join
-  -- The emptiest lane is taken over the lanes in the mask that still receive
-  -- words; DEPTH + 3 means there is none.
-  min_fill := DEPTH + 3;
-  for l : Lane do
-    if eff[l] & lane[l].idle < RECENT_LIMIT & fill(lane[l]) < min_fill then
-      min_fill := fill(lane[l]);
-    end;
+    recent[l] := lane[l].idle < RECENT_LIMIT;
   end;
   for l : Lane do
     starved[l] :=
       eff[l] & idle[l] = ARRIVAL_LIMIT
         & exists m : Lane do m != l & eff[m] & idle[m] < ARRIVAL_LIMIT end
       | eff[l] & !has_data[l] & holding & lane[l].dry = DRY_LIMIT - 1;
-    -- With no receiving lane in the mask the join is open, so a lane that
-    -- stopped inside the mask cannot bar the others until its loss is seen.
-    join[l] := !lane[l].active & lane[l].ready & lane[l].queued > 0
-               & lane[l].idle < RECENT_LIMIT
-               & (min_fill <= JOIN_MAX_FILL | min_fill = DEPTH + 3);
+  end;
+
+  -- levels
+  for l : Lane do
+    counted[l] := eff[l] & lane[l].referred & settled(l) & recent[l] & !lane[l].left_late;
+    level_next[l] := fill(l) + lane[l].term;
+  end;
+  any_counted := exists l : Lane do counted[l] end;
+
+  -- One lane per group, so a group level is its lane's registered leaf.
+  first := 0;
+  second := 0;
+  for l : Lane do
+    if lane[l].group_level > first then
+      second := first;
+      first := lane[l].group_level;
+    elsif lane[l].group_level > second then
+      second := lane[l].group_level;
+    end;
+  end;
+
+  -- lateness
+  for l : Lane do
+    late[l] := eff[l] & anchor_valid
+               & (anchor > lane[l].aged + LATE_LIMIT | top_level > lane[l].aged + TOP_LIMIT);
+  end;
+
+  -- join
+  join_open := !(exists l : Lane do eff[l] & recent[l] end)
+               | exists l : Lane do eff[l] & recent[l] & fill(l) <= JOIN_MAX_FILL end;
+  for l : Lane do
+    short_fill[l] := target_valid & fill(l) + JOIN_MAX_FILL < target;
+    long_fill[l] := target_valid & fill(l) > target + JOIN_MAX_FILL;
+    joining[l] := !lane[l].active & lane[l].ready & lane[l].queued > 0 & recent[l]
+                  & !short_fill[l] & !long_fill[l] & (target_valid | join_open);
+    active_next[l] := eff[l] & !starved[l] & !late[l] | joining[l];
   end;
 
   -- lockstep and sequence checks
@@ -272,10 +503,34 @@ begin
     end;
   end;
 
+  -- lateness and fill checks
+  for l : Lane do
+    alias s : lane[l] do
+      if late[l] then
+        assert !s.steady "healthy lane taken out by the lateness rule";
+      end;
+      if eff[l] & s.steady then
+        assert fill(l) <= FILL_BOUND "healthy lane fill past its bound";
+      end;
+      if phase = PAUSING & !isundefined(pauser) then
+        if l = pauser & s.active & !active_next[l] & s.ready & s.align != DROP then
+          assert late[l] "paused lane left other than as late";
+        end;
+        if l = pauser & eff[l] & s.align = ALIGNED & s.referred & settled(l) then
+          for m : Lane do
+            if m != l & eff[m] & lane[m].steady & lane[m].align = ALIGNED then
+              assert s.lag <= lane[m].lag + LAG_BOUND "lagging lane kept in the mask";
+            end;
+          end;
+        end;
+      end;
+    end;
+  end;
+
   -- stopped lane observer
   for l : Lane do
     alias s : lane[l] do
-      if eff[l] & !s.running
+      if eff[l] & !s.running & !paused(l)
          & exists m : Lane do m != l & eff[m] & lane[m].running end then
         if isundefined(s.stall) then s.stall := 0; end;
         assert s.stall < ARRIVAL_LIMIT + 1 "stopped lane held the mask past the limit";
@@ -285,6 +540,77 @@ begin
       end;
     end;
   end;
+
+  -- level pipeline: leaves, group levels, anchor
+  any_referred := exists l : Lane do lane[l].active & lane[l].referred end;
+  for l : Lane do
+    alias s : lane[l] do
+      s.group_level := s.leaf;
+      if counted[l] | none_counted & eff[l] & !s.referred & recent[l] then
+        s.leaf := level_next[l];
+      else
+        s.leaf := 0;
+      end;
+      s.aged := s.delayed;
+      s.delayed := s.sample;
+      s.sample := level_next[l];
+      if s.active & s.align = ALIGNED & !s.referred then
+        s.age := 0;
+      elsif !settled(l) then
+        s.age := s.age + 1;
+      end;
+      s.referred := s.active & s.align = ALIGNED;
+      s.term := s.referred ? s.delay : 2 * WINDOW;
+      s.hold := s.ready & recent[l] & short_fill[l] & !active_next[l];
+      if !any_referred then
+        s.left_late := false;
+      else
+        s.left_late := (s.left_late | late[l]) & s.ready;
+      end;
+
+      -- alignment state follows the mask one edge late
+      if !s.active_q then
+        s.align := IDLE;
+        undefine s.delay;
+      elsif s.align = IDLE then
+        s.align := LOOKING;
+      end;
+      s.active_q := s.active;
+    end;
+  end;
+
+  target_valid := anchor_valid & anchor_counted;
+  if target_valid then
+    target := anchor > WINDOW ? anchor - WINDOW : 0;
+  else
+    undefine target;
+  end;
+  if second != 0 then
+    anchor := second;
+    if anchor_counted & pair_age = PAIR_AGE then
+      anchor_held := second;
+      held_valid := true;
+    end;
+  elsif held_valid & anchor_counted then
+    anchor := anchor_held;
+  elsif first != 0 then
+    anchor := first;
+  else
+    undefine anchor;
+  end;
+  if !any_referred then
+    held_valid := false;
+    undefine anchor_held;
+  end;
+  if second != 0 & anchor_counted then
+    if pair_age < PAIR_AGE then pair_age := pair_age + 1; end;
+  else
+    pair_age := 0;
+  end;
+  anchor_valid := first != 0;
+  top_level := first;
+  anchor_counted := !none_counted;
+  none_counted := !any_counted;
 
   for l : Lane do
     alias s : lane[l] do
@@ -307,12 +633,21 @@ begin
 
       -- RAM read
       if issue then
-        s.read_word := s.ram[0];
+        s.read_word.skp := s.ram[0];
+        if s.ram[0] then
+          undefine s.read_word.seq;
+        else
+          data_after := 0;
+          for i : Slot do
+            if i > 0 & i < s.held & !s.ram[i] then data_after := data_after + 1; end;
+          end;
+          s.read_word.seq := SEQ_MOD - 1 - data_after;
+        end;
         s.reading := true;
         for i : Slot do
-          if i < DEPTH - 1 then s.ram[i] := s.ram[i + 1]; end;
+          if i + 1 < s.held then s.ram[i] := s.ram[i + 1]; end;
         end;
-        undefine s.ram[DEPTH - 1];
+        undefine s.ram[s.held - 1];
         s.held := s.held - 1;
         s.seen1 := s.seen1 - 1;
         s.seen2 := s.seen2 - 1;
@@ -326,35 +661,41 @@ begin
       s.seen1 := s.held;
 
       -- The write side sees the read pointer up to one core cycle late.
-      if s.running & late_half then
-        assert s.held + (issue ? 1 : 0) < DEPTH - 1 "elastic buffer overflow";
-        if s.skp_left > 0 then
-          w.skp := true;
-          undefine w.seq;
-          s.skp_left := s.skp_left - 1;
-        elsif s.skp_due != NO_SKP then
-          w.skp := true;
-          undefine w.seq;
-          if s.skp_due = LONG_SKP then
-            s.skp_left := 5;
-            s.skp_long := true;
+      if late_half then
+        if s.running then
+          assert s.held + (issue ? 1 : 0) < DEPTH - 1 "elastic buffer overflow";
+          if s.skp_left > 0 then
+            w.skp := true;
+            s.skp_left := s.skp_left - 1;
+          elsif s.skp_due != NO_SKP then
+            w.skp := true;
+            if s.skp_due = LONG_SKP then
+              s.skp_left := 5;
+              s.skp_long := true;
+            else
+              s.skp_left := 1;
+            end;
+            s.skp_due := NO_SKP;
           else
-            s.skp_left := 1;
+            age_lane(s);
+            w.skp := false;
           end;
-          s.skp_due := NO_SKP;
-        else
-          age_lane(s);
-          w.skp := false;
-          w.seq := SEQ_MOD - 1;
+          s.ram[s.held] := w.skp;
+          s.held := s.held + 1;
+          s.seen1 := s.held;
+          if w.skp then
+            assert s.lag < LAG_TOP "lag past its range";
+            s.lag := s.lag + 1;
+          end;
+        elsif paused(l) then
+          assert s.lag < LAG_TOP "lag past its range";
+          s.lag := s.lag + 1;
         end;
-        s.ram[s.held] := w;
-        s.held := s.held + 1;
-        s.seen1 := s.held;
       end;
 
       -- mask
       s.idle := idle[l];
-      if eff[l] & !starved[l] then
+      if eff[l] & !starved[l] & !late[l] then
         if has_data[l] | !holding then
           s.dry := 0;
         else
@@ -363,7 +704,7 @@ begin
       elsif s.active then
         leave(s);
       end;
-      if join[l] then
+      if joining[l] then
         s.active := true;
         s.dry := 0;
         undefine s.expect;
@@ -372,10 +713,35 @@ begin
     end;
   end;
 
+  -- Slots in which no lane wrote data shift every lag alike.
+  if late_half & forall l : Lane do lane[l].lag > 0 end then
+    for l : Lane do lane[l].lag := lane[l].lag - 1; end;
+  end;
   late_half := !late_half;
 
+  -- search time
+  for l : Lane do
+    if searching(l) then
+      if isundefined(lane[l].search) then
+        lane[l].search := 0;
+      elsif lane[l].search < SEARCH_LIMIT then
+        lane[l].search := lane[l].search + 1;
+      end;
+    else
+      undefine lane[l].search;
+    end;
+  end;
+
+  -- Pauses end once the paused lane has left the mask.
+  if phase = PAUSING & !isundefined(pauser) then
+    if !lane[pauser].active & lane[pauser].running then
+      phase := CLEAN;
+      undefine pauser;
+    end;
+  end;
+
   -- progress observers, fault-free runs only
-  if faults = 0 then
+  if phase = CLEAN & faults = 0 then
     for l : Lane do
       alias s : lane[l] do
         if s.running & s.ready & !s.active then
@@ -398,21 +764,117 @@ begin
 end;
 
 -- ----------------------------------------------------------------------------
+-- Alignment between edges
+-- ----------------------------------------------------------------------------
+-- Initial alignment takes as reference the start of the arc of W words that
+-- holds the most searching lanes, ties to the shortest span. Lanes outside
+-- the arc are dropped.
+function arc_offset(l : Lane; start : Lane) : 0..PERIOD-1;
+begin
+  return (position(l) - position(start) + PERIOD) % PERIOD;
+end;
+
+function arc_count(start : Lane) : 0..3;
+var
+  count : 0..3;
+begin
+  count := 0;
+  for l : Lane do
+    if searching(l) & arc_offset(l, start) <= WINDOW then count := count + 1; end;
+  end;
+  return count;
+end;
+
+function arc_span(start : Lane) : 0..PERIOD-1;
+var
+  span : 0..PERIOD-1;
+begin
+  span := 0;
+  for l : Lane do
+    if searching(l) & arc_offset(l, start) <= WINDOW & arc_offset(l, start) > span then
+      span := arc_offset(l, start);
+    end;
+  end;
+  return span;
+end;
+
+ruleset a : Lane do
+  rule "initial alignment"
+    searching(a)
+    & forall l : Lane do lane[l].align != ALIGNED end
+    & forall b : Lane do
+        searching(b) ->
+          arc_count(b) < arc_count(a) | arc_count(b) = arc_count(a) & arc_span(b) >= arc_span(a)
+      end
+  ==>
+  begin
+    for l : Lane do
+      if searching(l) then
+        if arc_offset(l, a) <= WINDOW then
+          lane[l].align := ALIGNED;
+          lane[l].delay := WINDOW - arc_offset(l, a);
+        else
+          lane[l].align := DROP;
+        end;
+      end;
+    end;
+  end;
+end;
+
+-- A searching lane is aligned against any aligned lane in the mask; every
+-- such lane must give the same delay.
+ruleset n : Lane do
+  rule "rejoining lane aligns"
+    searching(n) & exists m : Lane do reference(m) end
+  ==>
+  var
+    offset : -PERIOD..PERIOD;
+    other  : -PERIOD..PERIOD;
+    found  : boolean;
+  begin
+    found := false;
+    for m : Lane do
+      if reference(m) then
+        other := wrapped(WINDOW - lane[m].delay + position(n) - position(m));
+        if found then
+          assert other = offset "aligned lanes disagree on the reference";
+        end;
+        offset := other;
+        found := true;
+      end;
+    end;
+    if offset >= -WINDOW & offset <= WINDOW then
+      lane[n].align := ALIGNED;
+      lane[n].delay := WINDOW - offset;
+    else
+      assert !lane[n].steady "returning lane outside the window";
+      lane[n].align := DROP;
+    end;
+  end;
+end;
+
+-- ----------------------------------------------------------------------------
 -- Traffic between edges
 -- ----------------------------------------------------------------------------
 -- SKP ordered sets are about 1,480 words apart, so the backlog one of them
--- leaves has drained long before the next. The fill gate stands for that.
+-- leaves has drained as far as it can before the next. The gate on the
+-- emptiest receiving lane stands for that, and lets a set arrive while a
+-- lagging lane holds a backlog on the others.
 rule "SKP ordered sets sent"
-  forall l : Lane do
-    !skp_outstanding(lane[l]) & (lane[l].active -> fill(lane[l]) <= SKP_GATE)
-  end
+  forall l : Lane do !skp_outstanding(l) end & emptiest_receiving() <= SKP_GATE
 ==>
 begin
   if forall l : Lane do lane[l].skp_long end then
     for l : Lane do lane[l].skp_long := false; end;
   end;
+  -- A paused input sends the set after the pause. A stopped clock loses it
+  -- like any other word, so that lane's content moves on by a short set.
   for l : Lane do
-    if lane[l].running then lane[l].skp_due := SHORT_SKP; end;
+    if lane[l].running | phase = PAUSING & !isundefined(pauser) & pauser = l then
+      lane[l].skp_due := SHORT_SKP;
+    else
+      lane[l].lag := lane[l].lag + 2;
+    end;
   end;
 end;
 
@@ -420,7 +882,7 @@ ruleset l : Lane do
   -- A lane whose last long SKP is not yet matched by the others stays short,
   -- so no lane's content falls more than four words behind another's.
   rule "retimer lengthens the SKP ordered set"
-    lane[l].skp_due = SHORT_SKP & !lane[l].skp_long
+    lane[l].skp_due = SHORT_SKP & !lane[l].skp_long & LONG_SETS
   ==>
   begin
     lane[l].skp_due := LONG_SKP;
@@ -428,41 +890,73 @@ ruleset l : Lane do
 end;
 
 -- ----------------------------------------------------------------------------
--- Faults and recovery between edges
+-- Faults, pauses and recovery between edges
 -- ----------------------------------------------------------------------------
 rule "faults end"
   faults > 0
 ==>
 begin
   faults := 0;
+  if phase = FAULTY then phase := CLEAN; end;
+end;
+
+rule "pauses end"
+  phase = PAUSING & forall l : Lane do lane[l].running | isundefined(pauser) | l != pauser end
+==>
+begin
+  phase := CLEAN;
+  undefine pauser;
 end;
 
 ruleset l : Lane do
+  -- A stopped clock loses the words it did not carry, so the lane keeps its
+  -- own skew.
   rule "input stops"
     faults > 0 & lane[l].running
+    & (RUN_KIND = 0 | !isundefined(pauser) & pauser != l & lane[pauser].lag >= STOP_LAG)
   ==>
   begin
-    faults := faults - 1;
+    spend_fault();
     stop_input(lane[l]);
+  end;
+
+  -- A pause keeps the content, an SKP ordered set it cuts included, and the
+  -- input resumes where it stopped.
+  rule "input pauses"
+    phase = PAUSING & lane[l].running & lane[l].active & lane[l].align = ALIGNED
+    & (isundefined(pauser) | pauser = l)
+    & lane[l].idle + (late_half ? 3 : 2) < ARRIVAL_LIMIT
+  ==>
+  begin
+    pauser := l;
+    lane[l].running := false;
+    lane[l].clean := false;
+    lane[l].steady := false;
   end;
 
   ruleset m : Lane do
     rule "two inputs stop together"
-      faults > 0 & l != m & lane[l].running & lane[m].running
+      faults > 0 & RUN_KIND = 0 & l != m & lane[l].running & lane[m].running
     ==>
     begin
-      faults := faults - 1;
+      spend_fault();
       stop_input(lane[l]);
       stop_input(lane[m]);
     end;
   end;
 
+  -- A lane still aligned in the mask when its clock returns has the wrong
+  -- delay, and its periodic alignment check drops it (taken at once here).
   rule "input resumes"
     !lane[l].running
   ==>
   begin
     lane[l].running := true;
     lane[l].stale := lane[l].held + lane[l].queued + (lane[l].reading ? 1 : 0);
+    if (phase != PAUSING | isundefined(pauser) | pauser != l)
+       & lane[l].active & lane[l].align = ALIGNED then
+      lane[l].align := DROP;
+    end;
   end;
 
   -- The reset lasts many core cycles with lane_ready low, so the controller
@@ -475,10 +969,12 @@ ruleset l : Lane do
   end;
 
   rule "lane ready drops"
-    lane[l].ready & (faults > 0 | !lane[l].running)
+    lane[l].ready
+    & (faults > 0 & RUN_KIND = 0 & lane[l].running
+       | !lane[l].running & (isundefined(pauser) | pauser != l))
   ==>
   begin
-    if lane[l].running then faults := faults - 1; end;
+    if lane[l].running then spend_fault(); end;
     lane[l].ready := false;
   end;
 

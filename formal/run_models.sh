@@ -3,13 +3,17 @@
 # run_models.sh : build and check the Rumur protocol models
 # ============================================================================
 
+# run_models.sh          check every model, each kind of run on its own
+# run_models.sh faults   check that every copy with a planted fault fails
+
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=$root/build/formal
 mkdir -p "$out"
+threads=5
 
-for tool in rumur gcc timeout; do
+for tool in rumur gcc timeout sed; do
     if ! command -v $tool >/dev/null 2>&1; then
         echo "run_models: $tool not found" >&2
         exit 1
@@ -18,53 +22,123 @@ done
 
 status=0
 
-# check MODEL [RUMUR OPTION...]
-check() {
-    model=$1
+# variant NAME MODEL [SED EXPRESSION...]
+# Writes a copy of formal/MODEL.m to build/formal/NAME.m with each expression
+# applied, and fails when an expression changes nothing.
+variant() {
+    name=$1
+    model=$2
+    shift 2
+    cp "$root/formal/$model.m" "$out/$name.m"
+    for expression in "$@"; do
+        cp "$out/$name.m" "$out/$name.prev"
+        sed -i "$expression" "$out/$name.m"
+        if cmp -s "$out/$name.m" "$out/$name.prev"; then
+            echo "$name: FAIL (no change from '$expression')"
+            status=1
+            return 1
+        fi
+    done
+    rm -f "$out/$name.prev"
+}
+
+# build NAME [RUMUR OPTION...]
+build() {
+    name=$1
     shift
-    log=$out/$model.log
-
-    if ! rumur --colour off "$@" --output "$out/$model.c" "$root/formal/$model.m" \
-            >"$out/$model.rumur.log" 2>&1; then
-        echo "$model: FAIL (rumur, see $out/$model.rumur.log)"
+    if ! rumur --colour off --threads $threads "$@" --output "$out/$name.c" "$out/$name.m" \
+            >"$out/$name.rumur.log" 2>&1; then
+        echo "$name: FAIL (rumur, see $out/$name.rumur.log)"
         status=1
-        return
+        return 1
     fi
-    if ! gcc -std=c11 -O2 -mcx16 -o "$out/$model" "$out/$model.c" -lpthread \
-            >"$out/$model.gcc.log" 2>&1; then
-        echo "$model: FAIL (gcc, see $out/$model.gcc.log)"
+    if ! gcc -std=c11 -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread \
+            >"$out/$name.gcc.log" 2>&1; then
+        echo "$name: FAIL (gcc, see $out/$name.gcc.log)"
         status=1
-        return
-    fi
-
-    start=$(date +%s)
-    timeout 300 "$out/$model" >"$log" 2>&1
-    rc=$?
-    seconds=$(( $(date +%s) - start ))
-
-    figures=$(grep -E '^[[:space:]]+[0-9]+ states, [0-9]+ rules fired' "$log" | tail -n 1)
-    if [ $rc -eq 124 ]; then
-        echo "$model: FAIL (time-out after 300 s, see $log)"
-        status=1
-    elif [ $rc -ne 0 ] || ! grep -q 'No error found' "$log" || [ -z "$figures" ]; then
-        echo "$model: FAIL (exit $rc, see $log)"
-        grep -E 'Assertion failed|invariant .* failed|liveness property|deadlock|read of undefined' \
-            "$log" | head -n 3
-        status=1
-    else
-        states=$(echo "$figures" | awk '{print $1}')
-        rules=$(echo "$figures" | awk '{print $3}')
-        printf '%s: PASS  %s states  %s rules fired  %s s\n' "$model" "$states" "$rules" "$seconds"
+        return 1
     fi
 }
 
-check deletion_pipeline
+# run NAME: verifier exit code in rc, seconds and peak memory alongside
+run() {
+    name=$1
+    log=$out/$name.log
+    start=$(date +%s)
+    /usr/bin/time -f '%M' -o "$out/$name.mem" timeout 300 "$out/$name" >"$log" 2>&1
+    rc=$?
+    seconds=$(( $(date +%s) - start ))
+    megabytes=$(( $(tail -n 1 "$out/$name.mem") / 1024 ))
+    figures=$(grep -E '^[[:space:]]+[0-9]+ states, [0-9]+ rules fired' "$log" | tail -n 1)
+}
+
+# check NAME [RUMUR OPTION...]: the copy must pass
+check() {
+    name=$1
+    shift
+    build "$name" "$@" || return
+    run "$name"
+    if [ $rc -eq 124 ]; then
+        echo "$name: FAIL (time-out after 300 s, see $out/$name.log)"
+        status=1
+    elif [ $rc -ne 0 ] || ! grep -q 'No error found' "$out/$name.log" || [ -z "$figures" ]; then
+        echo "$name: FAIL (exit $rc, see $out/$name.log)"
+        grep -E 'Assertion failed|invariant .* failed|liveness property|deadlock|read of undefined' \
+            "$out/$name.log" | head -n 3
+        status=1
+    else
+        printf '%-28s PASS  %10s states  %11s rules fired  %4s s  %6s MB\n' "$name" \
+            "$(echo "$figures" | awk '{print $1}')" "$(echo "$figures" | awk '{print $3}')" \
+            "$seconds" "$megabytes"
+    fi
+}
+
+# expect NAME MESSAGE [RUMUR OPTION...]: the copy must fail on MESSAGE
+expect() {
+    name=$1
+    message=$2
+    shift 2
+    build "$name" "$@" || return
+    run "$name"
+    if grep -q -F "$message" "$out/$name.log"; then
+        printf '%-28s fails as planted (%s) after %s states\n' "$name" "$message" \
+            "$(grep -E '^[[:space:]]+[0-9]+ states' "$out/$name.log" | tail -n 1 | awk '{print $1}')"
+    else
+        echo "$name: FAIL (planted fault not found, expected '$message', see $out/$name.log)"
+        status=1
+    fi
+}
+
+kind() {
+    echo "s/^  RUN_KIND      : 0;/  RUN_KIND      : $1;/"
+}
+
+if [ "${1:-}" = faults ]; then
+    variant dp_no_lateness deletion_pipeline "$(kind 1)" \
+        's/^    late\[l\] := eff\[l\] & anchor_valid$/    late[l] := false \& anchor_valid/' &&
+        expect dp_no_lateness "healthy lane fill past its bound"
+    variant dp_anchor_highest deletion_pipeline "$(kind 1)" \
+        's/^    anchor := second;$/    anchor := first;/' &&
+        expect dp_anchor_highest "healthy lane taken out by the lateness rule"
+    variant dp_late_limit_small deletion_pipeline "$(kind 1)" \
+        's/^  LATE_LIMIT    : [0-9]*;/  LATE_LIMIT    : 12;/' &&
+        expect dp_late_limit_small "healthy lane taken out by the lateness rule"
+    variant dp_join_emptiest deletion_pipeline "$(kind 2)" \
+        's/^    target := anchor > WINDOW ? anchor - WINDOW : 0;$/    target := emptiest_receiving();/' &&
+        expect dp_join_emptiest "returning lane outside the window"
+    exit $status
+fi
+
+for run_kind in 0 1 2; do
+    variant deletion_pipeline_$run_kind deletion_pipeline "$(kind $run_kind)" &&
+        check deletion_pipeline_$run_kind
+done
 
 # Every fault-free run of this model ends at rest, so progress is checked by
 # its liveness properties rather than by deadlock detection.
-check lane_join --deadlock-detection off
+variant lane_join lane_join && check lane_join --deadlock-detection off
 
 # Runs of the ring model end at rest too.
-check record_ring --deadlock-detection off
+variant record_ring record_ring && check record_ring --deadlock-detection off
 
 exit $status
