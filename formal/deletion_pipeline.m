@@ -49,9 +49,9 @@ const
   -- Each kind of run is checked on its own to stay within the time limit:
   -- 0 one fault (an input stops, two stop together, lane_ready drops),
   -- 1 one input pauses any number of times,
-  -- 2 as 1, and another input may stop once while the pauses go on.
+  -- 2 as 1, and another input may stop once, which ends the pauses.
   RUN_KIND      : 0;
-  LONG_SETS     : RUN_KIND = 0;
+  LONG_SETS     : false;  -- retimer lengthens SKP sets (6 words)
   STOP_LAG      : 12;   -- lag of the paused lane before another input stops
 
 type
@@ -926,6 +926,7 @@ ruleset l : Lane do
     phase = PAUSING & lane[l].running & lane[l].active & lane[l].align = ALIGNED
     & (isundefined(pauser) | pauser = l)
     & lane[l].idle + (late_half ? 3 : 2) < ARRIVAL_LIMIT
+    & (RUN_KIND != 2 | faults > 0)
   ==>
   begin
     pauser := l;
