@@ -12,12 +12,13 @@ Protocol Models
 Deletion pipeline model
 =======================
 
-``formal/deletion_pipeline.m`` follows the deletion decision cycle by cycle for three
-lanes, so that two running lanes and a returning lane meet in the mask. One firing of
-its clock rule is one core cycle. The group-clock write side is folded into the same
-step, and the first synchronizer stage samples a write at that edge. A write that
-misses the edge looks the same to the read side as a write one cycle later, so the
-model does not branch on it.
+``formal/deletion_pipeline.m`` follows the deletion decision and the level pipeline of
+the lateness and join rules cycle by cycle for three lanes, one per group, the smallest
+size at which the anchor (the second highest group level) differs from the highest and
+the lowest. One firing of its clock rule is one core cycle. The group-clock write side
+is folded into the same step, and the first synchronizer stage samples a write at that
+edge. A write that misses the edge looks the same to the read side as a write one cycle
+later, so the model does not branch on it.
 
 Structure
 ---------
@@ -28,7 +29,8 @@ table lists them per lane.
 ======================== ================================================================
 Register                 Model
 ======================== ================================================================
-RAM                      16 words, each an SKP flag and a data sequence number
+RAM                      96 words, an SKP flag each; a data word read from it takes its
+                         sequence number from the data words written after it
 Write pointer sync       two stages (``seen1``, ``seen2``); a word is visible to the read
                          side two edges after its write
 RAM read                 registered, one cycle; at most one read in flight
@@ -40,100 +42,143 @@ Active mask              one bit per lane, lane_ready taken in the same cycle
 Arrival counter          cycles since the synchronized write pointer last moved
 No-data counter          cycles without data at the head while another lane in the mask
                          holds data (the backstop)
+Join hold                registered, from the previous cycle's fill and target
+Left late                set when the lane leaves as late, cleared with lane_ready or
+                         when no lane of the mask is aligned
+referred, term, age      aligned flag, delay term (2W without a delay), cycles since the
+                         delay was set
+Level samples            three stages (sample, delayed, aged) of fill + term
+Leaf, group level        leaf of a counted lane (or of a stand-in lane), group level one
+                         cycle later
 ======================== ================================================================
 
-Pointers are kept relative to the read pointer, and a data word carries its sequence
-number relative to the next word to be written, so states that differ only by rotation
-are stored once. Words that are not held anywhere, and counters of lanes outside the
-mask, are undefined.
+The following table lists the shared registers.
 
-Traffic, faults and scaling
----------------------------
+======================== ================================================================
+Register                 Model
+======================== ================================================================
+none_counted             no lane counted in the previous cycle
+anchor_counted           none_counted one cycle later
+Anchor, anchor valid     second highest group level, kept or highest as the RTL has it
+Kept anchor              anchor_held, held_valid and the pair age, scaled to 7 cycles
+Highest level            top_level
+Join target              anchor - W clamped at 0, and its valid flag
+======================== ================================================================
+
+A lane's content lag counts the write slots in which it wrote no data word, less those
+of every lane. The initial alignment takes the arc of W words that holds the most
+searching lanes, and a rejoining lane takes its delay from its content offset to any
+aligned lane, modulo L. Pointers are kept relative to the read pointer, so states that
+differ only by rotation are stored once. Words that are not held anywhere, the kept
+anchor without held_valid, the target without its valid flag and counters of lanes
+outside the mask are undefined.
+
+Runs, traffic and scaling
+-------------------------
 
 Every running lane writes exactly one word in each window of two core cycles, so the
-read side is twice as fast as the write side. SKP sets of 2 or 6 words are sent on
-every running lane at once. A lane whose last long set has not been matched by the
-others must send a short one, as a retimer following its group's drift would, so no
-lane's content falls more than four words behind another's.
+read side is twice as fast as the write side. SKP sets of 2 words are sent on every
+running lane at once. The model is checked in three kinds of run, each on its own to
+stay within the time limit.
 
-The environment can stop a lane's input, stop two inputs together, resume an input
-where it stopped (a pause), reset a stopped lane's group once lane_ready is low, and
-drop or raise lane_ready. Stopping an input or dropping lane_ready on a running lane is
-a fault. Each run has a budget of one fault, and recovery is free. Once the budget is
-spent, by a fault or by the rule that ends faults, the run is fault-free.
+====== ================================================================================
+Kind   Events
+====== ================================================================================
+0      one fault: an input stops (its words are lost), two inputs stop together, or
+       lane_ready drops on a running lane; resuming, the group reset and lane_ready
+       rising are free. One lane starts at the skew band, the others at 0.
+1      one input pauses (its words are kept) any number of times, each pause ending in
+       time for a word to arrive before the arrival limit, until its lane leaves the
+       mask or the pauses end. Each lane starts at 0 or the skew band.
+2      as kind 1, and another input may stop once after the paused lane lags by 12
+       words. The stop ends the pauses, and the input returns with its own skew.
+====== ================================================================================
 
 The model is scaled down from the design as the following table shows.
 
 ========================== ============================== ==================================
 Quantity                   Design                         Model
 ========================== ============================== ==================================
-Lanes                      16                             3
-Elastic buffer             512 words                      16 words
+Lanes, groups              16, 4                          3, 3
+Elastic buffer             512 words                      96 words
 Write rate                 0.74 words per core cycle      0.5 words per core cycle
-SKP set spacing            370 blocks, at least 128       next set only when every lane in
-                                                          the mask holds at most 2 words and
-                                                          no SKP word is outstanding
+SKP set                    2 or 6 words                   2 words
+SKP set spacing            370 blocks, at least 128       next set only when the emptiest
+                                                          receiving lane holds at most 2
+                                                          words and no SKP is outstanding
 Arrival limit              32 cycles                      4 cycles
 No-data backstop           32 cycles                      16 cycles
 Receive window             8 cycles                       2 cycles
-Join threshold             4 words                        2 words
-Faults per run             any                            1 (two inputs stopping together
-                                                          count as one)
+Join window, threshold     4 words                        2 words
+Alignment window W         32 words                       16 words
+Pattern length L           128 to 512 words               64 words
+Skew at power-on           16 words                       4 words
+LATE_LIMIT                 40 words                       24 words
+TOP_LIMIT                  96 words                       40 words
+Anchor pair age            63 cycles                      7 cycles
+Search before alignment    L + W forwards                 0 to 4 cycles
 ========================== ============================== ==================================
 
-The backstop cannot be scaled as far as the arrival limit, because a 6-word SKP set
-arriving at the model's write rate leaves a lane without data for up to 13 cycles. The
-buffer is sized for the model's own SKP traffic: a long set deleted by the last lane to
-receive it while the others hold data adds six words to their backlog, and each of the
-others' long sets adds three more. A 14-word buffer overflowed, 15 words passed, and
-the model uses 16.
+W and the limits keep the design's margins over the model's own level jitter, which is
+set by the SKP set, the crossing and the pacing as in the design.
 
 Checks
 ------
 
 The following table lists the checks. Assertions are evaluated in every cycle of every
-run. The two progress bounds apply only after the fault budget is spent.
+run. The two progress bounds apply only after faults and pauses have ended. A healthy
+lane is one whose input has never paused, so it lies within the skew band of the
+others.
 
 =========================================== ==================================================
 Check                                       Form
 =========================================== ==================================================
 Lockstep, order, no loss or repeat          each forwarded word of a lane in the mask is the
-                                            successor of its previous one, so the content
-                                            offset between two lanes in the mask never
-                                            changes
+                                            successor of its previous one
 Data leaves only in a forward               a lane in the mask pops data only on a forward
 No SKP word forwarded                       assertion at every forward
 Look-ahead queue never overruns             assertion on every arrival of RAM data
 No buffer overflow                          a write is an overflow when the RAM already
-                                            holds 15 words, because the write side sees the
-                                            read pointer up to one core cycle late
+                                            holds 95 words
+Fill bound                                  a healthy lane in the mask holds at most 84
+                                            words
+Paused lane leaves as late                  a paused lane that leaves while ready leaves by
+                                            the lateness rule, and while aligned and settled
+                                            it lags a healthy lane by at most 52 words
+Healthy lane never late                     the lateness rule never takes out a healthy lane
+Returning lane within the window            a healthy lane that rejoins aligns with an offset
+                                            within W
+Aligned lanes agree                         every aligned lane gives a rejoining lane the
+                                            same offset
 Stopped lane leaves in time                 a lane whose input stopped leaves within
                                             arrival limit + 1 cycles in which another lane
                                             in the mask runs
 Running lane never starved out              a lane whose input has run since its last fresh
                                             word never leaves by either counter
 Returning lane joins (no exclusion)         a running, ready lane outside the mask joins
-                                            within 28 cycles
+                                            within 80 cycles
 No deadlock                                 a forward within 20 cycles while every input
                                             runs and is ready
 Synchronizer never ahead of the RAM         invariant
 =========================================== ==================================================
 
-The two progress checks are bounded responses over every fault-free path, which is
-stronger than Rumur's liveness form (some path reaches the goal). The bounds are the
-smallest, in steps of two, that pass. Both worst cases occur while a backlog drains
-after a 6-word SKP set.
-
 Left out
 --------
 
-* More than one fault per run. A trial with two faults ran past 50 million states
-  before it stopped on the open point DP4 (section 4).
-* The two-stage form of the controller with mirrored look-ahead state. It needs its
-  own model before it is built.
-* The Gray-code crossing itself. Only its delay is modelled.
-* Alignment and the deskew window. The model cannot see why a lane must join on a
-  drained backlog, and a copy with the join threshold removed passes (section 5).
+* Long SKP sets (6 words). With them, kind 0 ran past 26 million states and the five
+  minutes, so the retimer's lengthened set and its 4 words of jitter are not in any
+  run.
+* More than one fault per run, a stop in a pause run before the paused lane lags by
+  12 words, and pauses after the stop. Kind 2 with pauses after the stop ran past 24
+  million states without an error before the five-minute limit.
+* Pauses in fault runs. Kind 0 has no late lane, so its window check covers returning
+  lanes against healthy ones only.
+* Lanes that share a group. A group level is the level of its one lane.
+* The two-stage form of the controller with mirrored look-ahead state, and the
+  Gray-code crossing itself. Only its delay is modelled.
+* The search for the alignment block. A lane is aligned 0 to 4 cycles after it is in
+  the mask, and the periodic check drops a lane at once when its input returns with
+  lost words.
 * Lanes that receive only SKP words. The backstop exists for them, but the model's
   traffic never produces one.
 
@@ -342,11 +387,16 @@ DP2    Two inputs stopped together. One lane still      Starvation on arrivals (
 DP3    A lane that stopped inside the mask, with no     The join is open when no lane in the  MC3
        other lane there receiving, barred every         mask receives (decision 2).
        returning lane until its loss was seen.
-DP4    With two faults, a pause shorter than the        None yet. Open point below.           MC4
-       starvation limit left the other lanes a
-       backlog that never drains while the paused
-       lane stays in the mask, and a later join and
-       SKP set overflowed the model's buffer.
+DP4    With two faults, a pause shorter than the        A lane more than LATE_LIMIT below the MC4
+       starvation limit left the other lanes a          anchor or TOP_LIMIT below the highest
+       backlog that never drains while the paused       level leaves as late, and a returning
+       lane stays in the mask, and a later join and     lane joins at the anchor less W
+       SKP set overflowed the model's buffer.           (specification, lateness).
+DP7    Pauses on one lane left it 17 words late,        None yet. Open point below (review    none
+       within LATE_LIMIT, and another input stopped.    finding X3).
+       With two groups counted the late lane was the
+       anchor, and the returning lane joined at its
+       target, 18 words outside the window.
 LJ1    The register file's soft-reset toggle was        Request held until acknowledged       MC5
        cleared by the core reset it had requested,      (decision 7).
        which the reset controller saw as a second
@@ -372,61 +422,61 @@ RR4    The drop count read the freed count after the    Drop count from a copy h
        already read were counted as dropped.
 ====== ================================================ ===================================== ==========
 
-DP4 is open. A pause preserves the paused lanes' content, so the forwarded stream stays
-consistent and no alignment check fails, but the other lanes keep the stall's words as
-a backlog for as long as the paused lanes stay in the mask. Repeated pauses below the
-32-cycle limit add up, and a lane that returns meanwhile lands ahead of the reference by
-that backlog. Each such pause adds up to 24 words. The buffer margin of 388 words
-absorbs about 16 of them, but the rejoin window of 32 words, less 16 words of skew,
-absorbs less than one.
-
-Two fixes were built and withdrawn. The first took a lane out of the mask when its fill
-fell more than 32 words below the fullest receiving lane (a lateness rule), held a
-returning lane's words until its fill came within four words of that lane, and joined
-it only there. The model, extended with repeated pauses, found two further cases on
-the way (DP5, a returning lane joining level with a lagging lane and judged late at
-once; DP6, a lane rejoining before it had drained), and the rule passed it in four
-copies. A review of the rule by concrete cases then showed that ordinary drift within
-the 64-symbol skew limit and one clock drop take healthy lanes out and land them
-outside the alignment window (review cases T1 and T2, scenarios ``tb_t1_drift_rejoin``
-and ``tb_t2_skew_swing``), because raw fills carry the offsets that lanes took when
-they joined. The second fix compared fills referred to the alignment (fill + d - W);
-it passed T1 and T2 and every scenario at its base seed, but at other seeds it took
-healthy lanes out in ``tb_case2_group_pause_3us`` (6 of 20 seeds) and in both
-short-pause scenarios. The model keeps every lane's delay fixed and could not show
-that. Both are withdrawn, and the controller and this model are those of the design
-before them.
+DP4 is fixed by the level rule for pauses alone. In kind 1 the paused lane leaves the
+mask as late after its pauses have added up, every healthy lane stays within the fill
+bound of 84 words and is never taken out, and in kind 0 every healthy lane that returns
+lands within the window. Kind 2 fails (DP7, open). The paused lane lags the healthy
+lane by 17 words, within LATE_LIMIT, when the third input stops. With two groups
+counted, the paused lane's own level (17) is the anchor, and the kept anchor is the
+same level. The returning lane joins at the target of 1 word while the healthy lane
+holds 19, so it aligns with an offset of -18, outside W = 16. The late group is its own
+anchor (review finding X3), and the join target follows it. The rule has a history. A
+lateness rule on raw fills and a second one on fills referred to the alignment were
+withdrawn, because drift within the skew limit and other seeds of the pause scenarios
+took healthy lanes out. The level rule then went through corrections after reviews,
+from outliers and a band hold to the anchor and the join target that the model now
+follows.
 
 Checks seen to fail
 ===================
 
 Every check was run once on a copy of a model with a fault placed on purpose. The
-copies are generated in ``build/formal/`` and are not kept. The following table lists
+copies are generated in ``build/formal/`` and are not kept. The rows of the new
+deletion-pipeline checks (kinds 1 and 2) come from ``formal/run_models.sh faults``,
+which builds each copy with ``sed`` and fails when a copy does not fail as planted. The
+nine deletion-pipeline rows above them were run on the model before the level pipeline
+and have not been run again on this one. The following table lists
 the result of each, with the states explored until the check failed. That count varies
 between runs, because the verifier's threads stop at the first error any of them finds.
 
-================================================ =========================================== ============
-Copy                                             Failing check                               States
-================================================ =========================================== ============
-Forward taken on an SKP head                     SKP word forwarded                          6,638
-Read issue ignores the read in flight            look-ahead queue overrun                    10,847
-Stopped-lane bound one cycle tighter             stopped lane held the mask past the limit   155,444
-Head-based starvation only, stall bound widened  ready lane kept out of the mask             571,512
-Join on the fullest lane (the first join rule)   ready lane kept out of the mask             76,921
-Join threshold removed                           none, passes (alignment not modelled)       12,900,146
-Backstop limit 13                                running lane starved out of the mask        87,607
-Join wait bound 26                               ready lane kept out of the mask             11,697,695
-Forward wait bound 18                            no forward while every input runs           39,457
-Core reset reaching the write side only          sides disagree on the words held            14,948
-Receiver locks while its group is in reset       crossing half in reset holds a transfer     15
-No register-file hold after a core soft reset    register write replayed                     2,955,301
-Soft-reset request as a toggle                   core soft reset without a request           8,755
-Reset controller never sees the crossing resets  liveness: every lane rejoins                421,676
+=============================================== =========================================== ==========
+Copy                                            Failing check                               States
+=============================================== =========================================== ==========
+Forward taken on an SKP head                    SKP word forwarded                          6,638
+Read issue ignores the read in flight           look-ahead queue overrun                    10,847
+Stopped-lane bound one cycle tighter            stopped lane held the mask past the limit   155,444
+Head-based starvation only, stall bound widened ready lane kept out of the mask             571,512
+Join on the fullest lane (the first join rule)  ready lane kept out of the mask             76,921
+Join threshold removed                          none, passes (alignment not modelled)       12,900,146
+Backstop limit 13                               running lane starved out of the mask        87,607
+Join wait bound 26                              ready lane kept out of the mask             11,697,695
+Forward wait bound 18                           no forward while every input runs           39,457
+Kind 1, lateness test removed                   lagging lane kept in the mask               723,953
+Kind 1, lateness test removed, lag bound 120    healthy lane fill past its bound            see below
+Kind 1, anchor replaced by the highest level    none, passes (no early group)               493,361
+Kind 1, LATE_LIMIT 12, 8, 6 or 4                none, passes (level spread below 4)         268,642
+Kind 1, LATE_LIMIT 2                            healthy lane taken out by the lateness rule 7,422
+Kind 2, join target at the emptiest lane's fill returning lane outside the window           5,042,762
+Core reset reaching the write side only         sides disagree on the words held            14,948
+Receiver locks while its group is in reset      crossing half in reset holds a transfer     15
+No register-file hold after a core soft reset   register write replayed                     2,955,301
+Soft-reset request as a toggle                  core soft reset without a request           8,755
+Reset controller never sees the crossing resets liveness: every lane rejoins                421,676
 Ring: core half released before counts settle   slots in use within the ring                22,047
-Ring: fetch restarts at once after a host reset  slot freed that holds no sent record        14,724
-Ring: fetch from a slot not yet committed        read of undefined value                     5
-Ring: core half released while the trace drains  reservation never below the slots in use    1,109
-================================================ =========================================== ============
+Ring: fetch restarts at once after a host reset slot freed that holds no sent record        14,724
+Ring: fetch from a slot not yet committed       read of undefined value                     5
+Ring: core half released while the trace drains reservation never below the slots in use    1,109
+=============================================== =========================================== ==========
 
 The assertion "lane forwards while its group is in reset" was never seen to fail on its
 own. Every copy that broke it was caught first by the half-reset invariant, because the
@@ -439,12 +489,18 @@ Run figures
 ``make model`` runs ``formal/run_models.sh``, which translates each model with Rumur,
 compiles the verifier with ``gcc -O2 -mcx16`` and runs it under a five-minute limit. Any
 error, counterexample, time-out or missing tool fails the run. The following table lists
-the figures of the committed models (Rumur 2025.02.02, 15 threads).
+the figures of the models at commit e23ca00 (Rumur 2025.02.02, 5 threads). Memory is
+the verifier's peak resident size.
 
-=================== ============ ============= ========= ==========
-Model               States       Rules fired   Seconds   Memory
-=================== ============ ============= ========= ==========
-deletion_pipeline   13,383,540   30,989,464    51        1.5 GB
-lane_join           3,843,260    40,256,403    67        0.2 GB
-record_ring         641,707      2,502,334     3         0.1 GB
-=================== ============ ============= ========= ==========
+=================== ============ ============= ========= ========== =========================
+Model               States       Rules fired   Seconds   Memory     Result
+=================== ============ ============= ========= ========== =========================
+deletion_pipeline_0 8,416,586    16,864,832    114       1.4 GB     pass
+deletion_pipeline_1 534,149      925,231       11        0.1 GB     pass
+deletion_pipeline_2 3,005,409    5,815,503     44        --         fails, returning lane
+                                                                    outside the window (DP7)
+lane_join           3,843,260    40,256,403    90        0.2 GB     pass
+record_ring         641,707      2,502,334     3         0.03 GB    pass
+=================== ============ ============= ========= ========== =========================
+
+Kind 2 stays in the run as a listed miss, so ``make model`` fails until DP7 has a fix.
