@@ -462,10 +462,10 @@ Backstop limit 13                               running lane starved out of the 
 Join wait bound 26                              ready lane kept out of the mask             11,697,695
 Forward wait bound 18                           no forward while every input runs           39,457
 Kind 1, lateness test removed                   lagging lane kept in the mask               723,953
-Kind 1, lateness test removed, lag bound 120    healthy lane fill past its bound            see below
+Kind 1, lateness test removed, lag bound 120    healthy lane fill past its bound            2,194,509
 Kind 1, anchor replaced by the highest level    none, passes (no early group)               493,361
 Kind 1, LATE_LIMIT 12, 8, 6 or 4                none, passes (level spread below 4)         268,642
-Kind 1, LATE_LIMIT 2                            healthy lane taken out by the lateness rule 7,422
+Kind 1, LATE_LIMIT 2                            healthy lane taken out by the lateness rule 8,585
 Kind 2, join target at the emptiest lane's fill returning lane outside the window           5,042,762
 Core reset reaching the write side only         sides disagree on the words held            14,948
 Receiver locks while its group is in reset      crossing half in reset holds a transfer     15
