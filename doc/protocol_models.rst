@@ -466,7 +466,7 @@ Kind 1, lateness test removed, lag bound 120    healthy lane fill past its bound
 Kind 1, anchor replaced by the highest level    none, passes (no early group)               493,361
 Kind 1, LATE_LIMIT 12, 8, 6 or 4                none, passes (level spread below 4)         268,642
 Kind 1, LATE_LIMIT 2                            healthy lane taken out by the lateness rule 8,585
-Kind 2, join target at the emptiest lane's fill returning lane outside the window           5,042,762
+Kind 2, join target at the emptiest lane's fill returning lane outside the window           9,195,222
 Core reset reaching the write side only         sides disagree on the words held            14,948
 Receiver locks while its group is in reset      crossing half in reset holds a transfer     15
 No register-file hold after a core soft reset   register write replayed                     2,955,301
@@ -477,6 +477,9 @@ Ring: fetch restarts at once after a host reset slot freed that holds no sent re
 Ring: fetch from a slot not yet committed       read of undefined value                     5
 Ring: core half released while the trace drains reservation never below the slots in use    1,109
 =============================================== =========================================== ==========
+
+The kind 2 copy with the join target at the emptiest lane's fill does not show that
+check on its own, because kind 2 without the fault fails the same check (DP7).
 
 The assertion "lane forwards while its group is in reset" was never seen to fail on its
 own. Every copy that broke it was caught first by the half-reset invariant, because the
