@@ -394,8 +394,9 @@ it. The result column names the run that produced it.
        groups lie 80 words early and are refused.
      - major
      - None yet. Freezing a lost group's last level in the anchor until it rejoins
-       would keep it.
-     - ``tb_x3_two_left_one_late``.
+       would keep it. The deletion pipeline model finds the same case with the join
+       target (protocol model case DP7).
+     - ``tb_x3_two_left_one_late``, and run kind 2 of the deletion pipeline model.
      - Open, listed miss.
    * - X4
      - Groups 1 and 2 are 37 words late, within LATE_LIMIT but past W. Group 0 drops,

@@ -288,8 +288,10 @@ specification's skew limit for a group that started within it.
 The rule leaves open cases in which groups lie beyond the skew limit while others are
 lost, each a finding of the design review. A group left alone in the mask can fall
 behind the lost groups unseen, and the returning groups are refused against the
-reference it holds (V2). With only two groups counted, a late group is its own anchor
-(X3), and two groups late by W to LATE_LIMIT set the anchor once a third is lost (X4).
+reference it holds (V2). With only two groups counted, a late group is its own anchor,
+and the join target follows it, so a returning group lands early of the window (X3,
+and protocol model case DP7), and two groups late by W to LATE_LIMIT set the anchor
+once a third is lost (X4).
 A late group that leaves just before the others are lost aligns alone as a new
 reference (X7), and the kept anchor may come from a late group and the last on-time one
 (X5). Two groups that return after pauses longer than the starvation limit, aligned one

@@ -101,9 +101,12 @@ each unit.
   misses (below). The review cases T1 and T2 of the withdrawn deletion rule pass. The
   SDRAM model fails each of its 27 bad command sequences with its own violation. The lint, pin-plan, pin-table, memory-primitive, crossing, hold-summary and
   scenario-summary checks pass, and each is seen to fail on a bad input.
-- The protocol models pass under `make model` at commit 144d7c8: the deletion pipeline
-  (13,383,540 states, 62 s), the lane join protocol (3,843,260 states, 80 s) and the
-  record ring (641,707 states, 3 s).
+- The protocol models under `make model` at commit e23ca00 (5 verifier threads): the
+  deletion pipeline with the level rule passes its fault run (8,416,586 states, 114 s)
+  and its run of repeated pauses (534,149 states, 11 s, healthy fill within its bound,
+  the paused lane out as late), the lane join protocol passes (3,843,260 states, 90 s)
+  and the record ring passes (641,707 states, 3 s). The pause run with a later stop of
+  another input fails (below).
 - Out of context the assembled lane path meets 200 MHz on every group clock and 67 MHz
   on the core clock on seed 1 after the receiver and buffer write side were pipelined
   (201.5 to 219.5 MHz, `runs/2026-12-21-group-clock-pipelining`). The trace unit
@@ -138,6 +141,11 @@ each unit.
   behind together are bounded only by the 96-word limit below the highest level.
   Three seeds of `tb_mc6_reset_access` are listed because the generator refuses their
   pattern writes.
+- `make model` fails on the deletion pipeline's run kind 2 (3,005,409 states, 44 s):
+  with two groups counted a late lane is its own anchor, and a returning lane joins at
+  its target outside the window (protocol model case DP7, review finding X3). The
+  model leaves out SKP sets longer than two words, pauses after the stop, and lanes
+  sharing a group (doc/protocol_models.rst).
 - The join monitor of the testbench accepts a join when the rule held in any of the
   last six cycles within four words, because the controller decides on levels three
   cycles old.
