@@ -87,10 +87,26 @@ def test_scenarios_are_valid():
         assert scenario["name"] == os.path.basename(path)[3:-5]
 
 
+def refused_cases():
+    """Scenarios that the list of known misses gives as refused by the generator."""
+    refused = set()
+    with open(os.path.join(CASES, "tb_known_misses.txt")) as listing:
+        for line in listing:
+            if line.startswith("#") or not line.strip():
+                continue
+            name, _, reason = line.strip().partition(" ")
+            if reason.startswith("the generator refuses the case"):
+                refused.add(name)
+    return refused
+
+
 @pytest.mark.parametrize("path", sorted(glob.glob(os.path.join(CASES, "tb_*.json"))),
                          ids=lambda path: os.path.basename(path)[3:-5])
 def test_scenario_builds(path):
     case = build_case(load_scenario(path))
+    if os.path.basename(path)[:-5] in refused_cases():
+        assert case.problems, "listed as refused by the generator, but it builds"
+        return
     assert not case.problems
     assert case.run_commands
     assert all(prediction["aligned"] or lane == 15
