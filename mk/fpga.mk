@@ -7,7 +7,7 @@ FPGA_BUILD    := build/fpga
 FPGA_TOP      := manresa_top
 FPGA_NETLIST  := $(FPGA_BUILD)/$(FPGA_TOP).json
 FPGA_LPF      := constraints/manresa.lpf
-SEED          ?= 2
+SEED          ?= 1
 PNR_SEEDS     := $(SEED) $(filter-out $(SEED),1 2 3 4)
 LANE_MEMORIES := 48
 

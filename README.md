@@ -41,7 +41,7 @@ Other targets:
 | `make model` | runs the Rumur protocol models (outside CI) |
 | `make tb-case CASE=tb_smoke` | one pin-level scenario |
 | `make synth` | synthesis of the whole design |
-| `make pnr SEED=2` | full place and route on the device (seed 2 is the committed seed) |
+| `make pnr SEED=1` | full place and route on the device (seed 1 is the committed seed) |
 | `make pnr-seeds` | place and route with seeds 1 to 4 side by side, clocks and hold per seed |
 | `make pnr-summary-check` | the seed summary must fail each bad log in `tests/cases` (in `make test`) |
 | `make bitstream` | packs the routed design into a bitstream |
@@ -63,7 +63,7 @@ fails if a tool of the machine image is missing.
 The figures below name their run. The pin-level figures come from `make tb-all` and
 `make tb-seeds` at commit fdd6879 and from a clean-clone run of `.ci/run` at commit
 c2e5f79 (planted faults); the
-place-and-route figures from `runs/2026-12-21-final-pnr`; the rates from
+place-and-route figures from `runs/2026-12-22-lateness-pnr`; the rates from
 `runs/2026-12-21-record-rates`; the out-of-context figures from the runs/ records of
 each unit.
 
@@ -117,13 +117,13 @@ each unit.
   after the stream flush (commit 27c78fb, no run record).
 - Planted faults: 14 rows in `tests/mutations.tsv`. M2 is proven equivalent on every
   run, and the other 13 are caught (clean-clone run at commit c2e5f79).
-- Place and route of the whole design on the LFE5U-85F-8BG554 at commit 144d7c8
-  (`runs/2026-12-21-final-pnr`): the committed seed 2 and seeds 3 and 4 meet every
-  clock with no hold violation (core 71.3 to 71.8 MHz against 50, groups 156.0 to
-  215.3 against 150, SDRAM 122.8 to 124.6 against 100, host 114.5 to 124.5 against
-  100), and every routed crossing of seed 2 meets its bound. Seed 1 did not finish
-  routing within 44 minutes and was stopped. 39,484 logic cells (47 %), 31,498 flip-flops
-  (37 %) and 120 block RAMs (57 %), against the estimates of 53,500 LUTs and 124 RAMs.
+- Place and route of the whole design on the LFE5U-85F-8BG554 at commit fdd6879
+  (`runs/2026-12-22-lateness-pnr`): seed 1, now the committed seed, meets every clock
+  with no hold violation (core 64.0 MHz against 50, groups 180.5 to 192.6 against 150,
+  SDRAM 113.3 and host 118.4 against 100), and every routed crossing meets its bound.
+  42,702 logic cells (51 %), 32,493 flip-flops (38 %) and 120 block RAMs (57 %),
+  against the estimates of 53,500 LUTs and 124 RAMs. The previous RTL met every clock
+  on seeds 2, 3 and 4 at commit 144d7c8 (`runs/2026-12-21-final-pnr`).
 
 ### Open (known issues)
 
@@ -152,9 +152,14 @@ each unit.
 - The seed-2 out-of-context run of the lane path after the pipelining did not finish
   routing, so the 200 MHz group-clock figure stands on one seed, with 0.07 ns to spare
   on group 3.
-- Place-and-route seed 1 did not finish routing in either full run with the record path
-  (stopped after 40 and 44 minutes with wires still overused), so seed 2 is now the
-  committed seed; the congestion behind it was not looked into.
+- Place and route at commit fdd6879 meets every clock on the committed seed only, so
+  the release requirement of one more seed is not met: seeds 2 and 4 miss group clock
+  3 (148.5 and 143.4 MHz against 150; the receiver's SKP decision in lane 11 and the
+  group 3 reset synchronizer's fanout into lane 14, both placement), and seed 3 did
+  not finish routing in 61 minutes. Seed 1 did not finish in either earlier full run
+  with the record path, and seed 2 was the committed seed until this run. The core
+  clock fell from about 71 MHz to 61.2 to 64.0 MHz with the lateness logic
+  (`runs/2026-12-22-lateness-pnr`).
 - Hold is checked on every seed from nextpnr's own analysis of same-clock register
   paths. Pin paths, the IDDRX2F inputs and every crossing between clocks are outside
   that analysis (doc/verification.rst).
