@@ -62,8 +62,7 @@ fails if a tool of the machine image is missing.
 
 The figures below name their run. The pin-level figures come from `make tb-all` and
 `make tb-seeds` at commit fdd6879 and from a clean-clone run of `.ci/run` at commit
-c2e5f79 (planted faults); the
-place-and-route figures from `runs/2026-12-22-lateness-pnr`; the rates from
+b086c5f (planted faults); the place-and-route figures from `runs/2026-12-22-lateness-pnr`; the rates from
 `runs/2026-12-21-record-rates`; the out-of-context figures from the runs/ records of
 each unit.
 
@@ -116,7 +115,7 @@ each unit.
   167.5 MHz against 133 (`runs/2026-12-21-bridge-stream-ooc`), 150.4 and 156.6 MHz
   after the stream flush (commit 27c78fb, no run record).
 - Planted faults: 14 rows in `tests/mutations.tsv`. M2 is proven equivalent on every
-  run, and the other 13 are caught (clean-clone run at commit c2e5f79).
+  run, and the other 13 are caught (clean-clone run at commit b086c5f).
 - Place and route of the whole design on the LFE5U-85F-8BG554 at commit fdd6879
   (`runs/2026-12-22-lateness-pnr`): seed 1, now the committed seed, meets every clock
   with no hold violation (core 64.0 MHz against 50, groups 180.5 to 192.6 against 150,
@@ -182,9 +181,10 @@ each unit.
   review case R4's fix states; a CRC over the whole record is not phase independent.
 - The record scenarios run at three extra seeds, the lane scenarios at 20. The protocol
   models allow one fault per run.
-- `make test` took 40 min 44 s in a clean clone with an empty HOME (`.ci/run` at commit
-  c2e5f79), twice the twenty-minute aim; the planted faults (each runs the testbench)
-  and the seeded runs take most of it.
+- `make test` took 55 min in a clean clone with an empty HOME (`.ci/run` at commit
+  b086c5f, on a machine shared with place and route), against the twenty-minute aim;
+  the planted faults (each runs the testbench) and the 1,157 seeded runs take most of
+  it.
 - Planted faults M5 and M10 are caught only because the simulator build stops on a
   width warning, not by a scenario; they may be equivalent in function.
 - Release checks not yet run: line coverage, the smoke test on the synthesized netlist,
