@@ -62,9 +62,9 @@ fails if a tool of the machine image is missing.
 
 The figures below name their run. The pin-level figures come from `make tb-all` and
 `make tb-seeds` at commit fdd6879 and from a clean-clone run of `.ci/run` at commit
-b086c5f (planted faults); the place-and-route figures from `runs/2026-12-22-lateness-pnr`; the rates from
-`runs/2026-12-21-record-rates`; the out-of-context figures from the runs/ records of
-each unit.
+b086c5f (planted faults); the place-and-route figures from
+`runs/2026-12-22-lateness-pnr`; the rates from `runs/2026-12-21-record-rates`; the
+out-of-context figures from the runs/ records of each unit.
 
 ### Met
 
@@ -73,7 +73,8 @@ each unit.
   bit errors (`tb_full16`). Counters read over the bridge equal the model's.
 - A group clock lost mid-block leaves the other twelve lanes aligned, and its lanes
   relock and rejoin within 100 µs (10.2 to 20.8 µs after the clock returns in the
-  pin-level scenarios, at error rates up to 1e-4).
+  clock-loss scenarios, at error rates up to 1e-4, and at most 72.6 µs where a late
+  group holds the others back, `tb_v1_outliers_capture`).
 - Every record read at the bridge pins equals the model's prediction word for word,
   CRC included, in aligned and raw mode: every trigger source, triggers rejected
   during the drain, raw records on every N-th trigger, the 1,800-entry record with its
@@ -94,11 +95,12 @@ each unit.
   with the other lanes in sync and every counter equal to the model's
   (`tb_mc4_short_pauses*`), and the same in the initial window (87 and 89 words,
   `tb_u2_*`). The rule was reviewed by concrete cases in four rounds (review rows T,
-  U, V, W and X), and every case within the specification's skew passes, including a
-  ratchet of rejoins (`tb_w2_band_ratchet_in_skew`).
+  U, V, W and X), and every review case within the specification's skew passes,
+  including a ratchet of rejoins (`tb_w2_band_ratchet_in_skew`).
 - 67 of 75 pin-level scenarios pass at commit fdd6879; the eight others are listed
   misses (below). The review cases T1 and T2 of the withdrawn deletion rule pass. The
-  SDRAM model fails each of its 27 bad command sequences with its own violation. The lint, pin-plan, pin-table, memory-primitive, crossing, hold-summary and
+  SDRAM model fails each of its 27 bad command sequences with its own violation. The
+  lint, pin-plan, pin-table, memory-primitive, crossing, hold-summary and
   scenario-summary checks pass, and each is seen to fail on a bad input.
 - The protocol models under `make model` at commit e23ca00 (5 verifier threads): the
   deletion pipeline with the level rule passes its fault run (8,416,586 states, 114 s)
@@ -134,9 +136,9 @@ each unit.
   pattern period over can set the anchor, and a lone group draining its backlog can
   leave for a few microseconds. Their scenarios (`tb_v2_*`, `tb_x1_*` to `tb_x4_*`,
   `tb_x7_*`, `tb_x8_*`, and `tb_w4_late_group_left_alone` and `tb_x6_*` at 11 of 20
-  seeds) are listed
-  misses in `tests/cases/tb_known_misses.txt`, and so is `tb_v4_alias_swing`, whose
-  case the generator refuses as too close to the window edge. Three groups that fall
+  seeds) are listed misses in `tests/cases/tb_known_misses.txt`, and so is
+  `tb_v4_alias_swing`, whose case the generator refuses as too close to the window
+  edge. Three groups that fall
   behind together are bounded only by the 96-word limit below the highest level.
   Three seeds of `tb_mc6_reset_access` are listed because the generator refuses their
   pattern writes.
