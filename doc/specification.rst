@@ -238,9 +238,9 @@ second highest group level, so that no single group, early or late, sets it. Whe
 one group is counted, the anchor that two or more groups last set for at least 63
 cycles is kept, so a group left alone in the mask cannot become the reference for the
 groups that return, even when they stop a few cycles apart. Without a kept anchor, that
-group's level is used. The kept anchor is dropped when no lane of the mask is aligned. While no lane is counted, as in the initial
-window, the lanes without a delay stand in with their common term, so the rule compares
-their raw fills. At RUN every lane joins on fresh data, so their fills differ only by
+group's level is used. The kept anchor is dropped when no lane of the mask is aligned.
+While no lane is counted, as in the initial window, the lanes without a delay stand in
+with their common term, so the rule compares their raw fills. At RUN every lane joins on fresh data, so their fills differ only by
 the change of their time skew since. Levels are sampled and reduced through registers,
 so a test acts on fills three cycles old, and a rejoining lane's compare starts only
 after its first test, so a lane that is late at once never shows IN_SYNC.
@@ -359,8 +359,8 @@ Total                                                           243
 
 With one or two groups late the spread stays within LATE_LIMIT of the anchor and the
 anchor group's own skew, about 70 words, so the fill stays near 214 words. The
-512-word buffer leaves a margin of 269 words against the larger bound. The fill is reported per
-lane (``EB_MAX_FILL``). A write into a full buffer is dropped, the lane goes out of sync
+512-word buffer leaves a margin of 269 words against the larger bound. The fill is
+reported per lane (``EB_MAX_FILL``). A write into a full buffer is dropped, the lane goes out of sync
 and ERROR_FLAGS bit 1 is set.
 
 Deskew, expected stream and compare
