@@ -412,7 +412,7 @@ it. The result column names the run that produced it.
      - major
      - The kept anchor is set only after two or more groups have set the anchor for 63
        cycles.
-     - ``tb_x7_kept_anchor_late_pair`` (the reviewer's seed offset 10000 of
+     - ``tb_x7_kept_anchor_late_pair`` (seed offset 10000 of
        ``tb_w4_late_group_left_alone``).
      - Fails at commit eb974d7 at its base seed and 6 of 20 seed offsets, listed
        miss.
