@@ -13,6 +13,7 @@ from bisect import bisect_right
 import pytest
 
 from fake_harness import FakeHarness
+from judge_summary import read_misses
 from manresa_model import gen, relock_histogram
 from manresa_model.check import Checker
 from manresa_model.constants import TAG_BLOCK_START
@@ -87,24 +88,17 @@ def test_scenarios_are_valid():
         assert scenario["name"] == os.path.basename(path)[3:-5]
 
 
-def refused_cases():
-    """Scenarios that the list of known misses gives as refused by the generator."""
-    refused = set()
-    with open(os.path.join(CASES, "tb_known_misses.txt")) as listing:
-        for line in listing:
-            if line.startswith("#") or not line.strip():
-                continue
-            name, _, reason = line.strip().partition(" ")
-            if reason.startswith("the generator refuses the case"):
-                refused.add(name)
-    return refused
+# Scenarios that the list of known misses gives as refused by the generator
+REFUSED = {name for name, reason
+           in read_misses(os.path.join(CASES, "tb_known_misses.txt")).items()
+           if reason.startswith("the generator refuses the case")}
 
 
 @pytest.mark.parametrize("path", sorted(glob.glob(os.path.join(CASES, "tb_*.json"))),
                          ids=lambda path: os.path.basename(path)[3:-5])
 def test_scenario_builds(path):
     case = build_case(load_scenario(path))
-    if os.path.basename(path)[:-5] in refused_cases():
+    if os.path.basename(path)[:-5] in REFUSED:
         assert case.problems, "listed as refused by the generator, but it builds"
         return
     assert not case.problems
