@@ -183,10 +183,10 @@ out-of-context figures from the runs/ records of each unit.
   review case R4's fix states; a CRC over the whole record is not phase independent.
 - The record scenarios run at three extra seeds, the lane scenarios at 20. The protocol
   models allow one fault per run.
-- `make test` took 55 min in a clean clone with an empty HOME (`.ci/run` at commit
-  b086c5f, on a machine shared with place and route), against the twenty-minute aim;
-  the planted faults (each runs the testbench) and the 1,157 seeded runs take most of
-  it.
+- `make test` took 24 min 38 s in a clean clone with an empty HOME (`.ci/run` at
+  commit c0f9484 on an otherwise idle machine; 55 min at commit b086c5f on a machine
+  shared with place and route), against the twenty-minute aim. The planted faults
+  (each runs the testbench) and the 1,157 seeded runs take most of it.
 - Planted faults M5 and M10 are caught only because the simulator build stops on a
   width warning, not by a scenario; they may be equivalent in function.
 - Release checks not yet run: line coverage, the smoke test on the synthesized netlist,
