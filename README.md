@@ -62,7 +62,9 @@ fails if a tool of the machine image is missing.
 
 The figures below name their run. The pin-level figures come from `make tb-all` and
 `make tb-seeds` at commit fdd6879 and from a clean-clone run of `.ci/run` at commit
-b086c5f (planted faults); the place-and-route figures from
+b086c5f (planted faults), and a clean-clone run at commit c0f9484 gave the same counts
+(67 of 75 scenarios, 996 of 1,157 seeded runs, 13 faults caught and M2 equivalent);
+the place-and-route figures from
 `runs/2026-12-22-lateness-pnr`; the rates from `runs/2026-12-21-record-rates`; the
 out-of-context figures from the runs/ records of each unit.
 
