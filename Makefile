@@ -6,7 +6,8 @@ PYTHON ?= /usr/bin/python3
 
 export PYTHONPATH := $(CURDIR)/model
 
-.PHONY: all test lint model-test model mutants relock-histogram release
+.PHONY: all test test-testbench test-design lint model-test model mutants mutants-check \
+        relock-histogram release
 
 all: test
 
@@ -19,7 +20,15 @@ include mk/tb.mk
 # ----------------------------------------------------------------------------
 # Checks run by CI
 # ----------------------------------------------------------------------------
-test: lint model-test sdram-model-test tb-all tb-phase-pair tb-seeds pins-check pnr-summary-check synth memories-check pack mutants
+# The testbench runs take most cores, so the reference model's tests and the
+# implementation run beside them. Each chain stops at its first failure, and every
+# target's output is printed whole when it ends.
+test:
+	@$(MAKE) --no-print-directory -j2 --output-sync=target test-testbench test-design
+
+.NOTPARALLEL: test-testbench test-design
+test-testbench: lint sdram-model-test tb-all tb-phase-pair tb-seeds mutants-check mutants
+test-design: model-test pins-check pnr-summary-check synth memories-check pack
 
 lint:
 	scripts/lint.sh
@@ -27,9 +36,21 @@ lint:
 model-test:
 	$(PYTHON) -m pytest -q tests/model
 
-# Planted faults; each must be caught by its check
-mutants:
-	TB_JOBS=6 $(PYTHON) scripts/mutants.py run --jobs 2
+# Planted faults; each must be caught by its check. The clean design's results are
+# those of tb-all.
+mutants: tb-all
+	$(PYTHON) scripts/mutants.py run --jobs $(TB_JOBS)
+
+# The runner must fail a row wrongly marked equivalent and an incomplete baseline
+mutants-check:
+	@out=$$($(PYTHON) scripts/mutants.py run --jobs 1 --table tests/cases/mutations_bad_equivalent.tsv 2>&1) \
+	    && { echo "$$out"; echo "mutants-check: the wrong equivalence passed"; exit 1; }; \
+	    echo "$$out" | grep -q "^ERROR .*equivalence not proven" || { echo "$$out"; exit 1; }; \
+	    echo "mutants-check: tests/cases/mutations_bad_equivalent.tsv fails as expected"
+	@out=$$($(PYTHON) scripts/mutants.py run --baseline tests/cases/tb_summary_bad.txt 2>&1) \
+	    && { echo "$$out"; echo "mutants-check: the incomplete baseline passed"; exit 1; }; \
+	    echo "$$out" | grep -q "lacks .* scenarios" || { echo "$$out"; exit 1; }; \
+	    echo "mutants-check: tests/cases/tb_summary_bad.txt is refused as a baseline"
 
 # ----------------------------------------------------------------------------
 # Outside CI
@@ -40,5 +61,6 @@ model:
 relock-histogram:
 	$(PYTHON) -m manresa_model.relock_histogram
 
-# Every result from a clean checkout: the CI checks, four seeds, both models
-release: test pnr-seeds model relock-histogram rates
+# Every result from a clean checkout: the CI checks, the full seed sweep, four
+# place-and-route seeds, the models, the histogram and the rates
+release: test tb-seeds-full pnr-seeds model relock-histogram rates

@@ -24,10 +24,17 @@ TB_RTL_FILES ?= rtl/pkg/manresa_pkg.sv \
 endif
 export TB_RTL_FILES
 
-.PHONY: tb-files tb-build tb-case tb-all tb-seeds tb-phase-pair sdram-model-test rates
+.PHONY: tb-files tb-cases tb-record-cases tb-build tb-case tb-all tb-seeds tb-seeds-full \
+        tb-phase-pair sdram-model-test rates
 
 tb-files:
 	@echo $(TB_RTL_FILES)
+
+tb-cases:
+	@echo $(TB_CASES)
+
+tb-record-cases:
+	@echo $(TB_RECORD_CASES)
 
 tb-build:
 	tb/top/build_sim.sh
@@ -55,21 +62,27 @@ tb-phase-pair:
 # Every scenario again with other seeds, which moves traffic, errors and phases.
 # The rate scenarios measure throughput, which the seed does not change. The record
 # scenarios run at fewer seeds, because their traffic matters less than their
-# trigger and reset timing and they are long.
-TB_SEED_OFFSETS ?= $(shell seq 1000 1000 20000)
-TB_RECORD_SEED_OFFSETS ?= 1000 2000 3000
+# trigger and reset timing and they are long. CI takes two offsets for the lane
+# scenarios and one for the record scenarios; tb-seeds-full takes the release set.
+TB_SEED_OFFSETS ?= 1000 2000
+TB_RECORD_SEED_OFFSETS ?= 1000
+TB_SEED_SUMMARY ?= build/tb/seeds_summary.txt
 tb-seeds: tb-build
 	@{ for offset in $(TB_SEED_OFFSETS); do \
 	    for scenario in $(TB_LANE_SEED_CASES); do echo "$$offset $$scenario"; done; \
 	done; for offset in $(TB_RECORD_SEED_OFFSETS); do \
 	    for scenario in $(TB_RECORD_SEED_CASES); do echo "$$offset $$scenario"; done; \
 	done; } | xargs -P $(TB_JOBS) -n 2 sh -c 'TB_SEED_OFFSET=$$0 scripts/run_case.sh -q $$1' \
-	    | tee build/tb/seeds_summary.txt; \
+	    | tee $(TB_SEED_SUMMARY); \
 	total=$$(( $(words $(TB_LANE_SEED_CASES)) * $(words $(TB_SEED_OFFSETS)) \
 	         + $(words $(TB_RECORD_SEED_CASES)) * $(words $(TB_RECORD_SEED_OFFSETS)) )); \
-	passed=$$(grep -c '^PASS ' build/tb/seeds_summary.txt); \
-	echo "tb-seeds: $$passed of $$total seeded runs passed"; \
-	$(PYTHON) scripts/judge_summary.py build/tb/seeds_summary.txt $(TB_MISSES) $$total
+	passed=$$(grep -c '^PASS ' $(TB_SEED_SUMMARY)); \
+	echo "$@: $$passed of $$total seeded runs passed"; \
+	$(PYTHON) scripts/judge_summary.py $(TB_SEED_SUMMARY) $(TB_MISSES) $$total
+
+tb-seeds-full:
+	$(MAKE) --no-print-directory tb-seeds TB_SEED_OFFSETS="$$(seq -s ' ' 1000 1000 20000)" \
+	    TB_RECORD_SEED_OFFSETS="1000 2000 3000" TB_SEED_SUMMARY=build/tb/seeds_full_summary.txt
 
 # Sustained record rates over about 20 ms, outside CI
 rates: tb-build

@@ -5,12 +5,19 @@
 """Planted faults.
 
   mutants.py draw --count N [--seed S] [--pool rtl|record|trace|lpf]   add rows to the table
-  mutants.py run [--jobs J] [--only ID]                    plant each fault, run its check
+  mutants.py run [--jobs J] [--only ID ...] [--table T] [--baseline S]  plant and check
 
 Table columns (tab separated): id, file, anchor, operator, check, and an optional
 status. The anchor is the stripped text of the line before the fault. When the line is
 renamed, moved or rewritten, the anchor is updated by hand so that the same fault
 follows it. Rows are never removed by this script.
+
+The run takes the clean design's results from the summary of tb-all (build/tb/summary.txt
+unless --baseline is given), which must hold every scenario and be newer than the
+sources. Every fault is planted in its own copy, and the faults run side by side in J
+slots. A fault stops at the first scenario that fails for it and passes on the clean
+design, and its remaining scenarios are killed. A faulty design that does not build
+fails the run, because such a row must leave the table.
 
 A row whose status is "equivalent" stays in the table but is not required to be caught.
 Its equivalence is proved again on every run with a Yosys induction proof of the
@@ -22,8 +29,10 @@ import os
 import random
 import re
 import shutil
+import signal
 import subprocess
 import sys
+import time
 from concurrent.futures import ThreadPoolExecutor
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -111,22 +120,22 @@ LPF_OPERATORS = ["lpf-iotype"]
 # ----------------------------------------------------------------------------
 # Table
 # ----------------------------------------------------------------------------
-def read_table():
+def read_table(path=TABLE):
     rows = []
-    if not os.path.exists(TABLE):
+    if not os.path.exists(path):
         return rows
-    with open(TABLE) as table:
+    with open(path) as table:
         for number, text in enumerate(table, 1):
             text = text.rstrip("\n")
             if not text or text.startswith("#"):
                 continue
             fields = text.split("\t")
             if len(fields) not in (5, 6):
-                sys.exit(f"mutants: {TABLE}:{number}: expected 5 or 6 fields, got {len(fields)}")
+                sys.exit(f"mutants: {path}:{number}: expected 5 or 6 fields, got {len(fields)}")
             row = dict(zip(("id", "file", "anchor", "operator", "check", "status"), fields))
             row.setdefault("status", "")
             if row["status"] not in ("", "equivalent"):
-                sys.exit(f"mutants: {TABLE}:{number}: unknown status {row['status']}")
+                sys.exit(f"mutants: {path}:{number}: unknown status {row['status']}")
             rows.append(row)
     return rows
 
@@ -184,14 +193,126 @@ def draw(count, seed, pool_name):
 
 
 # ----------------------------------------------------------------------------
+# Baseline
+# ----------------------------------------------------------------------------
+SUMMARY = os.path.join(ROOT, "build", "tb", "summary.txt")
+RESULT = re.compile(r"^(PASS|FAIL) (tb_\S+?): (.*)$")
+HARNESS_SECONDS = re.compile(r" in (\d+) s\b")
+
+
+def scenario_list(target):
+    result = subprocess.run(["make", "-s", "--no-print-directory", target], cwd=ROOT,
+                            capture_output=True, text=True)
+    names = [os.path.basename(path)[:-len(".json")] for path in result.stdout.split()]
+    if result.returncode != 0 or not names:
+        sys.exit(f"mutants: make {target} gave no scenarios")
+    return names
+
+
+def read_baseline(path, scenarios):
+    """Failures and harness seconds of the clean design from tb-all's own summary."""
+    if not os.path.exists(path):
+        sys.exit(f"mutants: no baseline {path}; make mutants runs tb-all first")
+    results = {}
+    with open(path) as summary:
+        for line in summary:
+            match = RESULT.match(line.rstrip("\n"))
+            if match:
+                seconds = HARNESS_SECONDS.search(match.group(3))
+                results[match.group(2)] = (match.group(1), int(seconds.group(1)) if seconds else None)
+    missing = [name for name in scenarios if name not in results]
+    if missing:
+        sys.exit(f"mutants: baseline {path} lacks {len(missing)} scenarios ({missing[0]} first)")
+    newest = max(os.path.getmtime(os.path.join(ROOT, name)) for name in source_files()
+                 if name.startswith(("rtl/", "tb/", "tests/cases/tb_", "model/")))
+    if os.path.getmtime(path) < newest:
+        sys.exit(f"mutants: baseline {path} is older than the sources; run make tb-all")
+    failures = {name for name, (verdict, _) in results.items() if verdict == "FAIL"}
+    seconds = {name: value for name, (_, value) in results.items() if value is not None}
+    print("mutants: misses on the clean design: %s" % (" ".join(sorted(failures)) or "none"))
+    return failures, seconds
+
+
+# ----------------------------------------------------------------------------
+# Equivalence proof
+# ----------------------------------------------------------------------------
+CELL_FILES = sorted(os.path.join(ROOT, "rtl", "cells", "behav", name)
+                    for name in os.listdir(os.path.join(ROOT, "rtl", "cells", "behav")))
+CELL_MODULES = [os.path.basename(name)[:-len(".sv")] for name in CELL_FILES]
+
+# Wrapper cells are cut out, their outputs becoming inputs shared by both designs and
+# their inputs outputs to compare. Bits are split so that a widened signal still pairs
+# with the original bit by bit.
+READ_SCRIPT = """
+read_slang {package} {cells} {source} --top {top} {blackboxes}
+proc
+flatten
+memory -nomap
+memory_map
+expose -evert {cell_types}
+opt_dff
+async2sync
+opt_clean
+splitnets
+write_rtlil {netlist}
+"""
+
+PROOF_SCRIPT = """
+read_rtlil {gold}
+read_rtlil {gate}
+equiv_make {module} {module}_faulty equiv
+hierarchy -top equiv
+equiv_induct -seq 2
+equiv_status -assert
+"""
+
+
+def prove_equivalent(row, destination):
+    """Proves the faulty module equal to the original at its ports, None when proven."""
+    with open(os.path.join(ROOT, row["file"])) as source:
+        match = re.search(r"^module\s+(\w+)", source.read(), re.MULTILINE)
+    if not match:
+        return f"no module in {row['file']}"
+    module = match.group(1)
+    faulty = os.path.join(destination, row["file"])
+    with open(faulty) as source:
+        text = source.read()
+    renamed = os.path.join(destination, "faulty_" + os.path.basename(row["file"]))
+    with open(renamed, "w") as target:
+        target.write(re.sub(rf"^module\s+{module}\b", f"module {module}_faulty", text,
+                            count=1, flags=re.MULTILINE))
+    netlists = {}
+    for name, path, top in (("gold", os.path.join(ROOT, row["file"]), module),
+                            ("gate", renamed, module + "_faulty")):
+        netlists[name] = os.path.join(destination, name + ".il")
+        script = READ_SCRIPT.format(
+            package=os.path.join(ROOT, "rtl", "pkg", "manresa_pkg.sv"), cells=" ".join(CELL_FILES),
+            source=path, top=top, netlist=netlists[name],
+            blackboxes=" ".join(f"--blackboxed-module {cell}" for cell in CELL_MODULES),
+            cell_types=" ".join(f"t:{cell}" for cell in CELL_MODULES))
+        result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True)
+        if result.returncode != 0:
+            return f"yosys could not read the {name} module"
+    script = PROOF_SCRIPT.format(module=module, **netlists)
+    result = subprocess.run(["yosys", "-q", "-l", os.path.join(destination, "proof.log"),
+                             "-p", script], capture_output=True, text=True)
+    if result.returncode != 0:
+        return f"equivalence not proven (log {os.path.join(destination, 'proof.log')})"
+    return None
+
+
+# ----------------------------------------------------------------------------
 # Run
 # ----------------------------------------------------------------------------
-def copy_tree(destination):
+def source_files():
     files = subprocess.run(["git", "ls-files", "-co", "--exclude-standard"], cwd=ROOT,
                            check=True, capture_output=True, text=True).stdout.split()
-    for name in files:
-        if name.startswith("build/") or not os.path.isfile(os.path.join(ROOT, name)):
-            continue
+    return [name for name in files
+            if not name.startswith("build/") and os.path.isfile(os.path.join(ROOT, name))]
+
+
+def copy_tree(destination):
+    for name in source_files():
         target = os.path.join(destination, name)
         os.makedirs(os.path.dirname(target), exist_ok=True)
         shutil.copy2(os.path.join(ROOT, name), target)
@@ -215,144 +336,203 @@ def plant(row, destination):
     return None
 
 
-def check_commands(check):
-    commands = []
-    for part in check.split("+"):
-        if part == "tb-all":
-            commands.append(["make", "--no-print-directory", "tb-all"])
-        elif part == "tb-record":
-            # The record scenarios alone, for faults in the record path
-            commands.append(["make", "--no-print-directory", "tb-all",
-                             "TB_CASES=$(TB_RECORD_CASES)"])
-        elif part == "pins":
-            commands.append(["/usr/bin/python3", "scripts/check_pins.py", "constraints/manresa.lpf"])
+def check_pins(destination):
+    result = subprocess.run(["/usr/bin/python3", "scripts/check_pins.py", "constraints/manresa.lpf"],
+                            cwd=destination, capture_output=True, text=True)
+    return "pins" if result.returncode != 0 else None
+
+
+class Fault:
+    """One planted row: its copy, the work left and the processes it runs."""
+
+    def __init__(self, row, prefix):
+        self.row = row
+        self.destination = os.path.join(WORK, prefix + row["id"])
+        self.steps = []
+        self.scenarios = []
+        self.running = []
+        self.verdict = None
+        self.detail = ""
+        self.runs = 0
+        self.started = time.monotonic()
+
+    def decide(self, verdict, detail):
+        self.verdict = verdict
+        self.detail = detail
+        self.steps = []
+        self.scenarios = []
+        for job in self.running:
+            job.stop()
+        seconds = time.monotonic() - self.started
+        row = self.row
+        print(f"{verdict:8s} {row['id']} {row['file']} {row['operator']}: {detail} "
+              f"({self.runs} scenarios run, after {seconds:.0f} s)", flush=True)
+
+
+class Job:
+    """A process or a Python call that holds one slot."""
+
+    def __init__(self, fault, kind, scenario=None, command=None, call=None, env=None):
+        self.fault = fault
+        self.kind = kind
+        self.scenario = scenario
+        self.future = None
+        self.process = None
+        if call is not None:
+            self.future = CALLS.submit(call)
         else:
-            raise ValueError(f"unknown check {part}")
-    return commands
+            name = f"{kind}-{scenario}.out" if scenario else f"{kind}.out"
+            self.output = open(os.path.join(fault.destination, name), "w+")
+            self.process = subprocess.Popen(command, cwd=fault.destination, env=env,
+                                            stdout=self.output, stderr=subprocess.STDOUT,
+                                            start_new_session=True)
+
+    def done(self):
+        return self.future.done() if self.future else self.process.poll() is not None
+
+    def stop(self):
+        # The process group holds the harness and the checker; timeout passes the
+        # signal on to the simulator.
+        if self.process and self.process.poll() is None:
+            try:
+                os.killpg(self.process.pid, signal.SIGTERM)
+                self.process.wait(timeout=20)
+            except subprocess.TimeoutExpired:
+                os.killpg(self.process.pid, signal.SIGKILL)
+                self.process.wait()
+            except ProcessLookupError:
+                pass
+
+    def text(self):
+        self.output.seek(0)
+        return self.output.read()
 
 
-def scenario_failures(destination):
-    """Scenarios that tb-all listed as failing, or None when it wrote no summary."""
-    path = os.path.join(destination, "build", "tb", "summary.txt")
-    if not os.path.exists(path):
-        return None
-    with open(path) as summary:
-        return {line.split()[1].rstrip(":") for line in summary if line.startswith("FAIL ")}
+CALLS = ThreadPoolExecutor(max_workers=4)
 
 
-def run_checks(destination, check, baseline):
-    """The first check that fails, or None."""
-    env = dict(os.environ, TB_TIMEOUT=os.environ.get("TB_TIMEOUT", "900"))
-    for command in check_commands(check):
-        result = subprocess.run(command, cwd=destination, env=env, capture_output=True, text=True)
-        if result.returncode == 0:
+def start_next(faults, turn, baseline_seconds):
+    """Starts the next piece of work, taking the faults in turn, or returns None."""
+    for step in range(len(faults)):
+        fault = faults[(turn + step) % len(faults)]
+        if fault.verdict or any(job.kind != "scenario" for job in fault.running):
             continue
-        # A scenario that already fails on the clean design is a listed miss and catches nothing.
-        if "tb-all" in command and baseline is not None:
-            failures = scenario_failures(destination)
-            if failures and failures <= baseline:
-                continue
-            if failures:
-                return "tb-all: " + " ".join(sorted(failures - baseline))
-        return " ".join(command[-1:])
+        if fault.steps:
+            kind = fault.steps.pop(0)
+            if kind == "prove":
+                return Job(fault, kind, call=lambda fault=fault: prove_equivalent(fault.row, fault.destination))
+            if kind == "pins":
+                return Job(fault, kind, call=lambda fault=fault: check_pins(fault.destination))
+            return Job(fault, kind, command=["tb/top/build_sim.sh"])
+        if fault.scenarios:
+            scenario = fault.scenarios.pop(0)
+            seconds = baseline_seconds.get(scenario, 60)
+            # A fault that hangs the simulation is caught by the timeout, which is held
+            # well above the clean run's time so that machine load does not trip it.
+            env = dict(os.environ, TB_TIMEOUT=str(max(180, 8 * seconds)))
+            fault.runs += 1
+            return Job(fault, "scenario", scenario=scenario, env=env,
+                       command=["scripts/run_case.sh", "-q", f"tests/cases/{scenario}.json"])
     return None
 
 
-# ----------------------------------------------------------------------------
-# Equivalence proof
-# ----------------------------------------------------------------------------
-PROOF_SCRIPT = """
-read_rtlil {gold}
-read_rtlil {gate}
-equiv_make {module} {module}_faulty equiv
-hierarchy -top equiv
-equiv_simple -seq 2
-equiv_induct -seq 2
-equiv_status -assert
-"""
-
-
-def prove_equivalent(row, destination):
-    """Proves the faulty module equal to the original at its ports, None when proven."""
-    with open(os.path.join(ROOT, row["file"])) as source:
-        match = re.search(r"^module\s+(\w+)", source.read(), re.MULTILINE)
-    if not match:
-        return f"no module in {row['file']}"
-    module = match.group(1)
-    faulty = os.path.join(destination, row["file"])
-    with open(faulty) as source:
-        text = source.read()
-    renamed = os.path.join(destination, "faulty_" + os.path.basename(row["file"]))
-    with open(renamed, "w") as target:
-        target.write(re.sub(rf"^module\s+{module}\b", f"module {module}_faulty", text,
-                            count=1, flags=re.MULTILINE))
-    package = os.path.join(ROOT, "rtl", "pkg", "manresa_pkg.sv")
-    netlists = {}
-    for name, path, top in (("gold", os.path.join(ROOT, row["file"]), module),
-                            ("gate", renamed, module + "_faulty")):
-        netlists[name] = os.path.join(destination, name + ".il")
-        result = subprocess.run(
-            ["yosys", "-q", "-p", f"read_slang {package} {path} --top {top}; proc; flatten; "
-             f"async2sync; opt_clean; write_rtlil {netlists[name]}"],
-            capture_output=True, text=True)
-        if result.returncode != 0:
-            return f"yosys could not read the {name} module"
-    script = PROOF_SCRIPT.format(module=module, **netlists)
-    result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True)
-    if result.returncode != 0:
-        return "equivalence not proven"
-    return None
-
-
-def run_one(row, baseline):
-    destination = os.path.join(WORK, row["id"])
-    shutil.rmtree(destination, ignore_errors=True)
-    copy_tree(destination)
-    problem = plant(row, destination)
-    if problem:
-        return row, "ERROR", problem
-    if row["status"] == "equivalent":
-        problem = prove_equivalent(row, destination)
+def finish(job, baseline_failures):
+    fault = job.fault
+    fault.running.remove(job)
+    if fault.verdict:
+        return
+    if job.kind == "prove":
+        problem = job.future.result()
         if problem:
-            return row, "ERROR", problem
-        return row, "EQUIV", "proven equal at the module ports, not required to be caught"
-    failed = run_checks(destination, row["check"], baseline)
-    if failed:
-        return row, "CAUGHT", failed
-    return row, "SURVIVED", "every check passed"
+            fault.decide("ERROR", problem)
+        else:
+            fault.decide("EQUIV", "proven equal at the module ports, not required to be caught")
+        return
+    if job.kind == "pins":
+        if job.future.result():
+            fault.decide("CAUGHT", job.future.result())
+            return
+    elif job.kind == "build":
+        if job.process.returncode != 0:
+            fault.decide("ERROR", "the faulty design does not build, so the row must leave "
+                         f"the table (log {fault.destination}/build.out)")
+            return
+    else:
+        line = job.text().strip().splitlines()[-1:] or [""]
+        match = RESULT.match(line[0])
+        if not match:
+            fault.decide("ERROR", f"{job.scenario} gave no result ({job.output.name})")
+            return
+        if match.group(1) == "FAIL" and job.scenario not in baseline_failures:
+            detail = match.group(3).replace("(log build/", f"(log {fault.destination}/build/")
+            fault.decide("CAUGHT", f"{job.scenario}: {detail}")
+            return
+    if not fault.steps and not fault.scenarios and not fault.running:
+        fault.decide("SURVIVED", "every check passed")
 
 
-def clean_misses():
-    """Scenarios that fail on the unplanted design."""
-    destination = os.path.join(WORK, "clean")
-    shutil.rmtree(destination, ignore_errors=True)
-    copy_tree(destination)
-    subprocess.run(["make", "--no-print-directory", "tb-all"], cwd=destination,
-                   env=dict(os.environ, TB_TIMEOUT=os.environ.get("TB_TIMEOUT", "900")),
-                   capture_output=True, text=True)
-    failures = scenario_failures(destination)
-    if failures is None:
-        sys.exit("mutants: tb-all on the clean design wrote no summary")
-    print("mutants: misses on the clean design: %s" % (" ".join(sorted(failures)) or "none"))
-    return failures
-
-
-def run(jobs, only):
-    rows = [row for row in read_table() if not only or row["id"] in only]
+def run(jobs, only, table, baseline):
+    rows = [row for row in read_table(table) if not only or row["id"] in only]
+    prefix = "" if os.path.abspath(table) == TABLE else os.path.basename(table).split(".")[0] + "-"
     if not rows:
         sys.exit("mutants: no rows to run")
-    baseline = None
-    if any("tb-all" in row["check"].split("+") for row in rows):
-        baseline = clean_misses()
-    caught = 0
-    equivalent = 0
-    with ThreadPoolExecutor(max_workers=jobs) as pool:
-        for row, verdict, detail in pool.map(lambda row: run_one(row, baseline), rows):
-            print(f"{verdict:8s} {row['id']} {row['file']} {row['operator']}: {detail}")
-            caught += verdict == "CAUGHT"
-            equivalent += verdict == "EQUIV"
-    failed = len(rows) - caught - equivalent
-    print(f"mutants: {caught} passed, {failed} failed, {equivalent} skipped")
+    sets = {RTL_CHECK: scenario_list("tb-cases"), RECORD_CHECK: scenario_list("tb-record-cases")}
+    baseline_failures, baseline_seconds = set(), {}
+    if any(part in sets for row in rows if row["status"] != "equivalent"
+           for part in row["check"].split("+")):
+        baseline_failures, baseline_seconds = read_baseline(baseline, sets[RTL_CHECK])
+    faults = []
+    for row in rows:
+        fault = Fault(row, prefix)
+        faults.append(fault)
+        shutil.rmtree(fault.destination, ignore_errors=True)
+        copy_tree(fault.destination)
+        problem = plant(row, fault.destination)
+        if problem:
+            fault.decide("ERROR", problem)
+            continue
+        if row["status"] == "equivalent":
+            fault.steps = ["prove"]
+            continue
+        scenarios = set()
+        for part in row["check"].split("+"):
+            if part == LPF_CHECK:
+                fault.steps.append("pins")
+            elif part in sets:
+                scenarios.update(sets[part])
+            else:
+                sys.exit(f"mutants: {row['id']}: unknown check {part}")
+        if scenarios:
+            # A scenario that fails on the clean design is a listed miss and catches
+            # nothing. The shortest run first, so a caught fault stops early.
+            fault.steps.append("build")
+            fault.scenarios = sorted(scenarios - baseline_failures,
+                                     key=lambda name: (baseline_seconds.get(name, 60), name))
+
+    running = []
+    turn = 0
+    try:
+        while any(fault.verdict is None for fault in faults) or running:
+            while len(running) < jobs:
+                job = start_next(faults, turn, baseline_seconds)
+                if job is None:
+                    break
+                turn += 1
+                job.fault.running.append(job)
+                running.append(job)
+            for job in [job for job in running if job.done()]:
+                running.remove(job)
+                finish(job, baseline_failures)
+            time.sleep(0.2)
+    finally:
+        for job in running:
+            job.stop()
+        CALLS.shutdown()
+
+    caught = sum(fault.verdict == "CAUGHT" for fault in faults)
+    equivalent = sum(fault.verdict == "EQUIV" for fault in faults)
+    failed = len(faults) - caught - equivalent
+    print(f"mutants: {caught} caught, {failed} failed, {equivalent} proven equivalent")
     return 0 if failed == 0 else 1
 
 
@@ -366,11 +546,13 @@ def main():
     run_parser = sub.add_parser("run")
     run_parser.add_argument("--jobs", type=int, default=4)
     run_parser.add_argument("--only", nargs="*")
+    run_parser.add_argument("--table", default=TABLE)
+    run_parser.add_argument("--baseline", default=SUMMARY)
     args = parser.parse_args()
     if args.command == "draw":
         draw(args.count, args.seed, args.pool)
         return 0
-    return run(args.jobs, args.only)
+    return run(args.jobs, args.only, args.table, args.baseline)
 
 
 if __name__ == "__main__":
