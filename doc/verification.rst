@@ -75,7 +75,7 @@ clean             36.0 to 38.3         0
 fault M1          38.0 to 73.0         60
 ================  ===================  ======================
 
-Over the 20 seed offsets of ``make tb-seeds`` the 12 shorter of these scenarios (all but
+Over the 20 seed offsets of ``make tb-seeds-full`` the 12 shorter of these scenarios (all but
 trace_backlog and trace_truncate, commit 5aac72c) timed 1,200 lanes at 35.8 to 38.5
 cycles, so the clean design stays 1.5 cycles inside the bound.
 
@@ -307,16 +307,32 @@ Planted faults
 --------------
 
 CI plants faults in copies of the design and fails unless a check catches each one.
-``scripts/mutants.py`` draws lines from the lane-path RTL and the constraints and picks
-each fault from a fixed list of operators (``==`` and ``!=`` swapped, ``&`` and ``|``
-swapped, a constant incremented, an ``if`` condition negated, an I/O standard changed).
-The table of faults (``tests/mutations.tsv``) only grows. The runner first runs every
-scenario on the clean design, and a fault counts as caught by the testbench only when a
-scenario that passes there fails. A fault shown to be equivalent stays listed, with the
-reason in a comment line and ``equivalent`` in its status column, and another is drawn.
-Such a row is not required to be caught, but every run proves it again with a Yosys
-induction proof of the faulty module against the original at its ports, and a proof
-that fails counts as a failed row.
+``scripts/mutants.py`` draws lines from the lane-path RTL, the record path and the
+constraints and picks each fault from a fixed list of operators (``==`` and ``!=``
+swapped, ``&`` and ``|`` swapped, a constant incremented, an ``if`` condition negated,
+an I/O standard changed). The table of faults (``tests/mutations.tsv``) only grows.
+
+``make mutants`` runs after ``make tb-all`` and takes the clean design's results from
+its summary, which must hold every scenario and be newer than the sources. A fault
+counts as caught by the testbench only when a scenario that passes on the clean design
+fails, so the listed misses are not run on a fault. Every fault is planted in its own
+copy, and the faults run side by side in ``TB_JOBS`` slots, taking each fault's
+scenarios in the order of their clean run times. The first caught failure decides the
+fault, and its remaining scenarios are stopped. A scenario that runs longer than eight
+times its clean time, and at least 180 s, is stopped and counts as failed. A faulty
+design that does not build fails the run, because such a row must leave the table.
+
+A fault shown to be equivalent stays listed, with the reason in a comment line and
+``equivalent`` in its status column, and another is drawn. Such a row is not required to
+be caught, but every run proves it again, and a proof that fails counts as a failed
+row. The proof reads the original and the faulty module in Yosys and cuts out the
+wrapper cells, whose outputs become inputs shared by both designs and whose inputs
+become outputs to compare. Every signal is split into bits, so that a widened signal
+pairs with the original bit by bit, and every pair is proven equal by induction over
+two cycles. ``make mutants-check`` must see the proof fail on a row wrongly marked
+equivalent (``tests/cases/mutations_bad_equivalent.tsv``) and the runner refuse an
+incomplete summary.
+
 Fault M1, which keeps a stopped lane in the mask until its head has also held no data
 for 32 cycles, is caught only by the leave time of the ``gap_leave`` scenarios.
 Fault M8, which sets the bridge framing flag only when a bad header and a partial word
@@ -325,6 +341,53 @@ as its check and survived them at commit 98978cf, because no scenario sent a mal
 packet. ``bridge_framing`` was written for that gap and fails seven ERROR_FLAGS checks
 with the fault planted. The bridge adapter's framing logic lies outside the record
 path, so the row now runs every scenario.
+
+Faults M5 and M10 failed only the simulator build, which stops on Verilator's width
+warning, so no scenario ever ran on them. Both are equivalent in function, and rows
+M15 and M16 were drawn in their place.
+
+* M5 widens ``match_sum`` in ``deskew_lane`` from eight to nine bits. The register is
+  reset to zero and loaded only from the eight-bit ``match_total``, so its bit 8 is zero
+  in every reachable state. The sum that forms ``match_total`` therefore adds the same
+  eight bits as before and is truncated to the same eight-bit result.
+* M10 changes the bank of a write burst in ``sdram_controller`` from
+  ``write_address[10:9]`` to ``write_address[11:9]``. The target ``burst_bank`` is two
+  bits wide, so the assignment keeps the two low bits of the select, which are
+  ``write_address[10:9]`` again.
+
+The induction proof holds for both modules, in about 10 s for ``deskew_lane`` and 4 s
+for ``sdram_controller``. The earlier proof without the cut and the bit split could not
+read either module, because both contain wrapper cells.
+
+The following table gives every row's result in ``make test`` in a clean clone at
+commit 631c9b4 with ``TB_JOBS=3``, on a machine shared with other runs. The rows took
+285 s after ``make mutants-check``. No fault was caught by a scenario in the first
+179 s, while the eleven faulty designs were built and the three proofs ran. The scenario that catches a fault first can change from run
+to run, because the scenarios of one fault run side by side.
+
+===  ===================  ==========  ================================  =======
+Row  Unit                 Operator    Result                            Started
+===  ===================  ==========  ================================  =======
+M1   deletion_controller  and-or      caught, mc1_stale_rejoin          10
+M2   align_controller     const-inc   proven equivalent                 0
+M3   lane_receiver        negate-if   caught, bridge_framing            1
+M4   manresa.lpf          lpf-iotype  caught, pin check                 0
+M5   deskew_lane          const-inc   proven equivalent                 0
+M6   deletion_controller  and-or      caught, u2_pauses_initial_window  25
+M7   align_controller     eq-ne       caught, clock_loss                11
+M8   bridge_adapter       and-or      caught, bridge_framing            1
+M9   sdram_controller     const-inc   caught, trace_phase_a             1
+M10  sdram_controller     const-inc   proven equivalent                 0
+M11  crossing_fifo        and-or      caught, trace_phase_a             1
+M12  sdram_controller     negate-if   caught, trace_phase_a             2
+M13  trace_packer         const-inc   caught, trace_phase_a             1
+M14  trace_packer         eq-ne       caught, trace_phase_a             1
+M15  deletion_controller  and-or      caught, mc2_stop_together         12
+M16  bridge_adapter       eq-ne       caught, trace_phase_a             1
+===  ===================  ==========  ================================  =======
+
+The last column counts the scenarios started on the fault, including those stopped
+when it was caught.
 
 Not yet run
 -----------

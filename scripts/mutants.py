@@ -366,7 +366,7 @@ class Fault:
         seconds = time.monotonic() - self.started
         row = self.row
         print(f"{verdict:8s} {row['id']} {row['file']} {row['operator']}: {detail} "
-              f"({self.runs} scenarios run, after {seconds:.0f} s)", flush=True)
+              f"({self.runs} scenarios started, after {seconds:.0f} s)", flush=True)
 
 
 class Job:

@@ -27,12 +27,34 @@ The test command, which CI runs through `.ci/run`, is
 It lints the RTL, runs the reference model's unit tests, plays the SDRAM model's good
 and bad command sequences (`tests/cases/sdram_*.txt`), runs every pin-level scenario
 in `tests/cases/tb_*.json` under Verilator against the reference model (once, then the
-lane scenarios at 20 other seeds and the record scenarios at three), compares the
+lane scenarios at two other seeds and the record scenarios at one), compares the
 records of the phase pair, checks the pin plan and pin table against the Trellis
 package database, checks that the place-and-route summary fails on bad logs,
 synthesizes the whole design with `synth_ecp5`, checks the memory primitives, packs
 the design for the device, and plants the faults of `tests/mutations.tsv`, each of
-which a check must catch.
+which a check must catch or a proof must show equivalent. The model tests, pin checks,
+synthesis and packing run beside the testbench chain, and each step's output is
+printed whole when the step ends. `TB_JOBS` sets how many scenarios run at once (12
+unless set, and the number of cores less three in `.ci/run`). The planted faults take
+the clean design's results from `make tb-all`, run side by side, and each stops at its
+first caught failure. The full seed sweep (20 seeds of the lane scenarios, three of the
+record scenarios) runs in `make release`.
+
+`make test` took 13 min 47 s in a clean clone with an empty HOME at commit 631c9b4,
+with `TB_JOBS=3` on a machine shared with other runs. The following table gives the
+steps of its two chains.
+
+| Chain | Steps | Ends after | Own time |
+|---|---|---|---|
+| design | model tests | 76 s | 76 s |
+| design | pins, synthesis, memory check, packing | 251 s | 175 s |
+| testbench | lint, SDRAM model, `tb-all` (75 scenarios), phase pair | 231 s | 231 s |
+| testbench | `tb-seeds` (129 runs) | 533 s | 302 s |
+| testbench | `mutants-check` | 542 s | 9 s |
+| testbench | `mutants` (16 rows) | 827 s | 285 s |
+
+The whole `.ci/run`, with its package installation and all cores, has not been timed
+at this commit.
 
 Other targets:
 
@@ -46,13 +68,15 @@ Other targets:
 | `make pnr-summary-check` | the seed summary must fail each bad log in `tests/cases` (in `make test`) |
 | `make bitstream` | packs the routed design into a bitstream |
 | `make ooc-UNIT`, `make ooc-all` | out-of-context timing of one unit, or of every unit |
-| `make tb-all`, `make tb-seeds` | every scenario, and every scenario at other seeds |
+| `make tb-all`, `make tb-seeds` | every scenario, and every scenario at two other seeds (one for the record scenarios) |
+| `make tb-seeds-full` | every scenario at 20 other seeds, the record scenarios at three (in `make release`) |
 | `make tb-phase-pair` | the records of one traffic at two sets of clock phases must agree |
 | `make sdram-model-test` | the SDRAM model against its good and bad command sequences |
 | `make rates` | the 20 ms record rate scenario, 140 MB/s in and out of the SDRAM (outside CI) |
-| `make mutants` | plants each fault of `tests/mutations.tsv` and runs its check |
+| `make mutants` | plants each fault of `tests/mutations.tsv` and runs its check after `tb-all` |
+| `make mutants-check` | the fault runner must fail a wrong equivalence and an incomplete baseline (in `make test`) |
 | `make relock-histogram` | block-lock and relock time distribution from the model |
-| `make release` | every result from a clean checkout: `test`, four seeds, the models, the histogram, the rates |
+| `make release` | every result from a clean checkout: `test`, the full seed sweep, four place-and-route seeds, the models, the histogram, the rates |
 
 Tools: Yosys with `read_slang`, nextpnr-ecp5 and ecppack with the Trellis database,
 Verilator 5, Python 3 with pytest. `.ci/run` installs the Debian packages it needs and
@@ -181,13 +205,8 @@ out-of-context figures from the runs/ records of each unit.
   lane out of sync the trace stays busy.
 - The record checks take the trigger entry index and timestamp from the device, as
   review case R4's fix states; a CRC over the whole record is not phase independent.
-- The record scenarios run at three extra seeds, the lane scenarios at 20. The protocol
-  models allow one fault per run.
-- `make test` took 55 min in a clean clone with an empty HOME (`.ci/run` at commit
-  b086c5f, on a machine shared with place and route), against the twenty-minute aim;
-  the planted faults (each runs the testbench) and the 1,157 seeded runs take most of
-  it.
-- Planted faults M5 and M10 are caught only because the simulator build stops on a
-  width warning, not by a scenario; they may be equivalent in function.
+- CI runs the lane scenarios at two extra seeds and the record scenarios at one. The
+  sweep of 20 and three seeds runs only in `make release`. The protocol models allow
+  one fault per run.
 - Release checks not yet run: line coverage, the smoke test on the synthesized netlist,
   and a four-state Icarus run of the whole design.
