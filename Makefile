@@ -22,8 +22,11 @@ include mk/tb.mk
 # ----------------------------------------------------------------------------
 # The testbench runs take most cores, so the reference model's tests and the
 # implementation run beside them. Each chain stops at its first failure, and every
-# target's output is printed whole when it ends.
+# target's output is printed whole when it ends. Make before 4.4 ignores the
+# prerequisites of .NOTPARALLEL and would run each chain's steps at once.
 test:
+	@$(if $(filter 3.% 4.0% 4.1% 4.2% 4.3%,$(MAKE_VERSION)), \
+	    echo "test: GNU make 4.4 or later is needed (this is $(MAKE_VERSION))"; exit 1;)
 	@$(MAKE) --no-print-directory -j2 --output-sync=target test-testbench test-design
 
 .NOTPARALLEL: test-testbench test-design
