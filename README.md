@@ -53,8 +53,9 @@ steps of its two chains.
 | testbench | `mutants-check` | 542 s | 9 s |
 | testbench | `mutants` (16 rows) | 827 s | 285 s |
 
-The whole `.ci/run`, with its package installation and all cores, has not been timed
-at this commit.
+The whole `.ci/run`, with its package installation and `TB_JOBS=12`, took 6 min 24 s
+in a clean clone with an empty HOME at commit cb168f5, while place and route ran beside
+it.
 
 Other targets:
 
