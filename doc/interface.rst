@@ -267,6 +267,10 @@ Trigger in ARMED with too few free slots                         rejected and co
 Two trigger sources in one cycle                                 one trigger, the lowest source code, counted once
 Trace configuration write while a window is open                 applies from the next re-arm
 ARM cleared while a record drains                                the record completes, the trace goes to IDLE
+RUN cleared or every lane out of the mask during an aligned POST  the window closes 256 core cycles after its last entry, its record carries the closed flag
+Trigger accepted in ARMED while no output word arrives            the window closes 256 core cycles after the acceptance, its record has no trigger entry
+RUN set again within 256 core cycles of an open window's entry   the window takes the output words of the new run
+Trigger while RUN is clear and the trace is in REFILL             rejected and counted, the trace waits for P output words after RUN is set
 ``resync_in`` while a record drains                              numbering restarts, the record keeps its own numbers
 Refresh falling due during a burst                               the burst completes, the refresh goes before the next burst
 Record write and host read waiting together                      bursts alternate

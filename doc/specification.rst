@@ -520,7 +520,7 @@ Code State    Behaviour
 0    IDLE     ARM clear, nothing written
 1    REFILL   entries written, triggers rejected, ARMED after P fresh entries
 2    ARMED    entries written, a trigger is accepted when a record slot is free
-3    POST     entries written until Q entries follow the trigger entry or the cap is reached
+3    POST     entries written until Q' entries follow the trigger entry, or the window closes
 4    DRAIN    writes stopped, the window is read out as a record, triggers rejected
 ==== ======== =============================================================================
 
@@ -530,6 +530,28 @@ REFILL. The end of every drain is a re-arm: the configuration is latched again, 
 source chosen again and REFILL entered, so a window never holds an entry older than the
 previous record. Clearing ARM stops acceptance at once. A window already triggered
 completes its record, and the unit then goes to IDLE.
+
+An aligned window takes an entry only for a valid output word, and output words stop
+for good when RUN is cleared or every lane has left the mask. A window in POST
+therefore closes when 256 consecutive core cycles pass without an entry, counted from
+the acceptance of its trigger or from its last entry. It is drained at once as a
+record with the closed flag, so every accepted trigger still gives a record with its
+trigger number, as the test floor expects of a readout (see "The CMS Tracker Readout
+Front End Driver", section II.B). A raw window writes an entry on every cycle and never
+closes this way.
+
+The bound is twice the clock monitor's loss time of 64 reference cycles (128 core
+cycles). With the mask not empty, forwarding stalls for longer than the starvation
+limit of 32 cycles only when no lane of the mask receives, that is when every group in
+it has stopped. Such a stop either ends within the loss time and the output words
+resume, or the groups are declared lost and their lanes leave until they relock, which
+takes over 10 µs. An output gap inside a window is therefore either shorter than about
+140 core cycles or longer than the bound, and the content of a closed record depends
+only on the traffic. A closed record leaves the trace 5.12 µs after its last entry.
+
+A window in REFILL waits for P fresh output words without a bound. While RUN is clear
+or the mask is empty, the trace stays in REFILL and rejects every trigger, and the
+handshake shows BUSY, or OUT-OF-SYNC while RUN is set.
 
 The unit counts the triggers accepted since the last raw window or the last core reset.
 The next window is raw when RAW_EVERY (N) is not zero and this count has reached N - 1,
@@ -595,7 +617,7 @@ Word  Content
 ===== ================================================================================
 0     [15:0] magic ``4D52``, [23:16] format version (1), [31:24] type (1 aligned, 2 raw)
 1     trigger number
-2     [7:0] trigger source (codes above), [8] truncated
+2     [7:0] trigger source (codes above), [8] truncated, [9] closed before its end
 3     trigger entry index (aligned: output-word index, raw: entry index)
 4     core-cycle timestamp of the trigger entry, low word (CYCLES counter)
 5     core-cycle timestamp, high word
@@ -614,6 +636,14 @@ output valid). A raw payload has 20 words per entry: the sixteen data words,
 bit 17 output valid) and a zero word. In aligned records the lanes in sync at an entry
 are those with a nonzero slice or mismatch bit. HDR_ERR and SKP are not kept in aligned
 records, because SKP words are never forwarded and the compare counts header errors.
+
+The record of a closed window holds the P entries before the trigger entry and every
+entry written after them, and the payload length gives their number times 18. Words 8
+and 9 still give P and Q'. A window that closes before its trigger entry has no entry
+with the trigger bit. Its word 3 then holds the output-word index that the trigger entry
+would have had, words 4 and 5 the CYCLES value of the cycle in which the trigger was
+accepted, and word 6 no lane in sync. With P = 0 such a record has no payload (13
+words). The truncated and closed flags can both be set.
 
 The trailer is one word holding the CRC-32 of the header and payload bytes in memory
 order (polynomial 04C11DB7 reflected, initial value FFFFFFFF, final inversion, the same
