@@ -117,9 +117,11 @@ module trace_packer
     endcase
   end
 
-  // Entry register filled from the read port, next read as the port empties
+  // Entry register filled from the read port, next read as the port empties.
+  // A window closed before its first entry has no payload and reads nothing.
   assign take    = read_full && (!entry_full || entry_end);
-  assign rd_en   = !rec_abort && (start || (reads_left != '0 && (!read_full || take)));
+  assign rd_en   = !rec_abort && ((start && entries != '0) ||
+                                  (reads_left != '0 && (!read_full || take)));
   assign rd_addr = start ? start_address : next_address;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -160,7 +162,7 @@ module trace_packer
       else if (entry_end) entry_full <= 1'b0;
       if (rd_en)          read_full  <= 1'b1;
       else if (take)      read_full  <= 1'b0;
-      if (start)      reads_left <= entries - 12'd1;
+      if (start)      reads_left <= entries == '0 ? '0 : entries - 12'd1;
       else if (rd_en) reads_left <= reads_left - 12'd1;
 
       if (accepted && !rec_last) crc <= crc_stepped;
@@ -182,7 +184,7 @@ module trace_packer
         unique case (phase)
           PHASE_HEADER: begin
             header_count <= header_count + 4'd1;
-            if (header_count == 4'd11) phase <= PHASE_PAYLOAD;
+            if (header_count == 4'd11) phase <= entries_left == '0 ? PHASE_CRC : PHASE_PAYLOAD;
           end
           PHASE_PAYLOAD:
             if (entry_end) begin

@@ -155,6 +155,7 @@ module trace_unit import manresa_pkg::*; (
   logic [31:0] header_number;
   logic [2:0]  header_source;
   logic        header_truncated;
+  logic        header_closed;
   logic [31:0] header_index;
   logic [63:0] header_timestamp;
   logic [15:0] header_in_sync;
@@ -201,6 +202,7 @@ module trace_unit import manresa_pkg::*; (
     .header_number      (header_number),
     .header_source      (header_source),
     .header_truncated   (header_truncated),
+    .header_closed      (header_closed),
     .header_index       (header_index),
     .header_timestamp   (header_timestamp),
     .header_in_sync     (header_in_sync),
@@ -256,7 +258,7 @@ module trace_unit import manresa_pkg::*; (
 
   assign header[0]  = {raw_mode ? 8'd2 : 8'd1, VERSION, MAGIC};
   assign header[1]  = header_number;
-  assign header[2]  = {23'd0, header_truncated, 5'd0, header_source};
+  assign header[2]  = {22'd0, header_closed, header_truncated, 5'd0, header_source};
   assign header[3]  = header_index;
   assign header[4]  = header_timestamp[31:0];
   assign header[5]  = header_timestamp[63:32];

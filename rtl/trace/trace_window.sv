@@ -57,6 +57,7 @@ module trace_window
   output logic [31:0]      header_number,
   output logic [2:0]       header_source,
   output logic             header_truncated,
+  output logic             header_closed,
   output logic [31:0]      header_index,
   output logic [63:0]      header_timestamp,
   output logic [15:0]      header_in_sync,
@@ -84,6 +85,7 @@ module trace_window
   localparam logic [11:0] CAP_ALIGNED       = 12'd1800;
   localparam logic [11:0] CAP_RAW           = 12'd2048;
   localparam logic [11:0] RAW_ONE_SLOT      = 12'd1637;
+  localparam logic [7:0]  QUIET_LAST        = 8'd255;
 
   // ==========================================================================
   // Window bounds from the registers
@@ -228,6 +230,9 @@ module trace_window
   logic [10:0] refill_next;
   logic [10:0] post_count;
   logic        window_full;
+  logic [7:0]  quiet_count;
+  logic [11:0] kept_entries;
+  logic        window_closed;
 
   assign write_enable = (state == S_REFILL || state == S_ARMED || state == S_POST) &&
                         entry_present && entry_raw == raw_mode;
@@ -238,6 +243,13 @@ module trace_window
   assign window_full = write_mark ? window_post == '0
                                   : state == S_POST && !pending && write_enable &&
                                     post_count + 11'd1 == window_post;
+
+  // An aligned window waits for output words, which stop for good when RUN is
+  // cleared or every lane has left the mask. It closes after 256 core cycles in
+  // POST without an entry, twice the clock monitor's loss time, so a pause that
+  // the lanes ride out never closes it.
+  assign window_closed = state == S_POST && !rec_abort && !write_enable &&
+                         quiet_count == QUIET_LAST;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -251,6 +263,7 @@ module trace_window
       window_pre         <= '0;
       window_post        <= '0;
       header_truncated   <= 1'b0;
+      header_closed      <= 1'b0;
       header_payload     <= '0;
       drain_entries      <= '0;
       raw_count          <= '0;
@@ -258,6 +271,8 @@ module trace_window
       aborted            <= 1'b0;
       refill_count       <= '0;
       post_count         <= '0;
+      quiet_count        <= '0;
+      kept_entries       <= '0;
       write_address      <= '0;
       drain_start        <= 1'b0;
       drain_address      <= '0;
@@ -283,12 +298,33 @@ module trace_window
       // Trace buffer
       if (write_enable) write_address <= write_address + 11'd1;
 
-      // Accepted trigger
+      // Accepted trigger, with the header of a window that closes before its
+      // trigger entry
       if (accept) begin
-        header_number <= trigger_number + 32'd1;
-        header_source <= source;
-        pending       <= !write_mark;
-        raw_count     <= raw_mode ? '0 : raw_count + 8'(raw_count != '1);
+        header_number    <= trigger_number + 32'd1;
+        header_source    <= source;
+        pending          <= !write_mark;
+        raw_count        <= raw_mode ? '0 : raw_count + 8'(raw_count != '1);
+        header_index     <= word_index + 32'(entry_output_valid);
+        header_timestamp <= entry_cycles;
+        header_in_sync   <= '0;
+        header_enabled   <= entry_enabled;
+      end
+
+      // Entries kept if the window closes early
+      if (accept)
+        kept_entries <= 12'(window_pre) + 12'(write_mark);
+      else if (state == S_POST && write_enable)
+        kept_entries <= kept_entries + 12'd1;
+
+      if (accept || write_enable) quiet_count <= '0;
+      else if (state == S_POST)   quiet_count <= quiet_count + 8'd1;
+
+      if (window_closed) begin
+        header_closed  <= 1'b1;
+        drain_entries  <= kept_entries;
+        header_payload <= (16'(kept_entries) << 4) + (16'(kept_entries) << 1);
+        if (pending) drain_address <= write_address - window_pre;
       end
 
       // Trigger entry
@@ -333,7 +369,7 @@ module trace_window
           if (rec_abort) begin
             state   <= S_DRAIN;
             aborted <= 1'b1;
-          end else if (window_full) begin
+          end else if (window_full || window_closed) begin
             state       <= S_DRAIN;
             drain_start <= 1'b1;
           end
@@ -356,6 +392,7 @@ module trace_window
         window_post        <= d_post;
         window_slots       <= d_slots;
         header_truncated   <= d_truncated;
+        header_closed      <= 1'b0;
         header_payload     <= d_payload;
         drain_entries      <= d_entries;
         window_enable      <= trigger_enable;
