@@ -32,7 +32,8 @@
   resync_pulses         pulses on resync_in, the same forms [none]
   expect                {"latency_us", "latency_run_us", "eb_max_fill", "relock_us", "initial_us",
                         "realign_us", "error_flags", "records", "raw_records",
-                        "truncated_records", "rejected_triggers", "record_sources",
+                        "truncated_records", "closed_records", "rejected_triggers",
+                        "record_sources",
                         "records_dropped", "tts_follows_trace", "tts_at",
                         "raw_skp_sets"}
 """

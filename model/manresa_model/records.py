@@ -25,6 +25,7 @@ ALIGNED_PAYLOAD_CAP = 1800
 RAW_ENTRY_CAP = 2048
 SLOT_WORDS = 32768
 FLAG_TRUNCATED = 1 << 8
+FLAG_CLOSED = 1 << 9
 CYCLE_TRIGGER = 1 << 0
 CYCLE_VALID = 1 << 1
 
@@ -89,11 +90,12 @@ def _tag_mask(words, tag):
 
 def header_words(record_type, trigger_number, trigger_source, truncated,
                  trigger_index, timestamp, in_sync, enabled, payload_words,
-                 pre_trigger, post_trigger):
+                 pre_trigger, post_trigger, closed=False):
     return [
         MAGIC | FORMAT_VERSION << 16 | record_type << 24,
         trigger_number & 0xFFFFFFFF,
-        (trigger_source & 0xFF) | (FLAG_TRUNCATED if truncated else 0),
+        ((trigger_source & 0xFF) | (FLAG_TRUNCATED if truncated else 0)
+         | (FLAG_CLOSED if closed else 0)),
         trigger_index & 0xFFFFFFFF,
         timestamp & 0xFFFFFFFF,
         (timestamp >> 32) & 0xFFFFFFFF,
@@ -137,11 +139,13 @@ def pack(words):
 
 
 def aligned_record(outputs, trigger_number, trigger_source, trigger_index,
-                   timestamp, in_sync, enabled, pre_trigger, post_trigger, truncated=None):
+                   timestamp, in_sync, enabled, pre_trigger, post_trigger, truncated=None,
+                   closed=False):
     """Words of an aligned record, payload capped at 1,800 output words.
 
     truncated defaults to the payload cap being reached; a window carries the
-    flag when its post-trigger length was cut.
+    flag when its post-trigger length was cut. closed marks a window that ran
+    out of output words before its end, whose outputs stop where the words did.
     """
     if truncated is None:
         truncated = len(outputs) > ALIGNED_PAYLOAD_CAP
@@ -149,7 +153,7 @@ def aligned_record(outputs, trigger_number, trigger_source, trigger_index,
     payload = aligned_payload(outputs)
     header = header_words(TYPE_ALIGNED, trigger_number, trigger_source, truncated,
                           trigger_index, timestamp, in_sync, enabled, len(payload),
-                          pre_trigger, post_trigger)
+                          pre_trigger, post_trigger, closed)
     body = header + payload
     return body + [crc32(pack(body))]
 
@@ -188,6 +192,7 @@ def parse_record(data):
         "trigger_number": words[1],
         "trigger_source": words[2] & 0xFF,
         "truncated": bool(words[2] & FLAG_TRUNCATED),
+        "closed": bool(words[2] & FLAG_CLOSED),
         "trigger_index": words[3],
         "timestamp": words[4] | words[5] << 32,
         "in_sync": words[6] & 0xFFFF,

@@ -52,6 +52,7 @@ EXPECT_DEFAULTS = {
     "records": None,
     "raw_records": None,
     "truncated_records": None,
+    "closed_records": None,
     "rejected_triggers": None,
     "record_sources": None,
     "records_dropped": 0,

@@ -44,6 +44,10 @@ SDRAM_INIT_NS = 200000.0
 SDRAM_READY_NS = 250000.0
 RAW_POP_MAX_NS = 4000.0
 IN_SYNC_SETTLE_NS = 2000.0
+# An aligned window closes after this many core cycles in POST without an entry. An
+# output word this close to the bound cannot be placed on either side of it.
+WINDOW_QUIET_CYCLES = 256
+QUIET_MARGIN_NS = 8 * CORE_NS
 STATE_IN_SYNC = 6
 
 TTS_READY, TTS_WARNING, TTS_BUSY, TTS_OUT_OF_SYNC, TTS_ERROR = 0b1000, 0b0001, 0b0100, 0b0010, 0b1100
@@ -86,6 +90,7 @@ class Window:
         self.dropped = False
         self.span = None
         self.trigger_line = None
+        self.closed = False
 
 
 class RecordCheck:
@@ -542,25 +547,40 @@ class RecordCheck:
             if abs(parsed["trigger_index"] - index) > tolerance:
                 return None, ("trigger entry index %d, model %d" % (parsed["trigger_index"], index))
             index = parsed["trigger_index"]
+            written, problem = self.entries_before_close(trigger_line + 1, post,
+                                                         lines[trigger_line].time)
+            written = written + 1 if written is not None else None
         else:
             index = parsed["trigger_index"]
             trigger_line = base + index
-            if not 0 <= trigger_line < len(lines):
+            if not 0 <= trigger_line <= len(lines):
                 return None, "trigger entry index %d outside the output words" % index
-            self.check_asynchronous(window, source, lines[trigger_line].time, name)
+            written, problem = self.entries_before_close(trigger_line, post + 1, event.time)
+            if written:
+                self.check_asynchronous(window, source, lines[trigger_line].time, name)
+            elif written == 0:
+                self.check_index_at_close(window, trigger_line, base, name)
             if word_line is not None and word_line < trigger_line - ENTRY_LINES_AFTER_EVENT:
                 return None, ("a %s trigger at %.0f ns comes before the %s trigger entry"
                               % (SOURCE_NAMES[self.qualifies(word_line, config)],
                                  lines[word_line].time, SOURCE_NAMES.get(source, source)))
+        if written is None:
+            return None, problem
 
-        first, last = trigger_line - pre, trigger_line + post
-        if first < 0 or last >= len(lines):
+        first, last = trigger_line - pre, trigger_line + written - 1
+        if first < 0:
             return None, "window of output words %d..%d outside aligned.log" % (first, last)
-        window.span = (first, last)
+        window.closed = written < post + 1
+        if window.closed:
+            self.check_close_time(window, name)
+        if last >= first:
+            window.span = (first, last)
         window.trigger_line = trigger_line
-        fresh = window.refill is None or lines[first].time > window.refill
-        self.record(fresh, "%s window holds only fresh entries" % name,
-                    "first entry %.0f ns, refill from %s ns" % (lines[first].time, window.refill))
+        if pre:
+            fresh = window.refill is None or lines[first].time > window.refill
+            self.record(fresh, "%s window holds only fresh entries" % name,
+                        "first entry %.0f ns, refill from %s ns" % (lines[first].time,
+                                                                   window.refill))
 
         outputs = []
         unverified = 0
@@ -569,12 +589,70 @@ class RecordCheck:
             unverified += missing
             outputs.append(rec.OutputWord(words, mismatch, trigger=line_index == trigger_line))
         timestamp = parsed["timestamp"]
-        self.check_timestamp("aligned", timestamp, lines[trigger_line].time, name)
+        if written:
+            self.check_timestamp("aligned", timestamp, lines[trigger_line].time, name)
+            in_sync = lines[trigger_line].mask
+        else:
+            # Without a trigger entry the header holds the cycle of the acceptance.
+            self.check_timestamp("aligned, closed before the trigger entry", timestamp,
+                                 event.time, name)
+            in_sync = 0
         lanes = sum(1 << lane for lane in checker.lanes)
         words = rec.aligned_record(outputs, window.number, source, index, timestamp,
-                                   lines[trigger_line].mask, lanes, pre, post, truncated)
-        notes = "%d lane words not matched to the model" % unverified if unverified else ""
-        return words, notes
+                                   in_sync, lanes, pre, post, truncated, window.closed)
+        notes = []
+        if window.closed:
+            notes.append("closed after %d of %d entries from the trigger entry"
+                         % (written, post + 1))
+        if unverified:
+            notes.append("%d lane words not matched to the model" % unverified)
+        return words, ", ".join(notes)
+
+    def entries_before_close(self, first_line, count, start):
+        """How many of count entries from output word first_line are written before the
+        window closes, the previous entry or the acceptance being at time start."""
+        lines = self.checker.aligned
+        bound = WINDOW_QUIET_CYCLES * CORE_NS
+        end = max(self.probe.last_time, self.checker.log_end())
+        previous = start
+        for written in range(count):
+            line = first_line + written
+            time = lines[line].time if line < len(lines) else end
+            gap = time - previous
+            if gap > bound + QUIET_MARGIN_NS:
+                self.last_entry_time = previous
+                return written, None
+            if gap >= bound - QUIET_MARGIN_NS:
+                return None, ("output word %d comes %.0f ns after the previous entry, too close "
+                              "to the quiet bound of %d cycles to decide"
+                              % (line, gap, WINDOW_QUIET_CYCLES))
+            if line >= len(lines):
+                return None, "the window is still open at the end of aligned.log"
+            previous = time
+        return count, None
+
+    def check_close_time(self, window, name):
+        """A closed window enters DRAIN the quiet bound after its last entry or its
+        acceptance."""
+        drains = [time for time, state, _, _ in self.probe.trace
+                  if state == STATE_DRAIN and time > window.event.time - self.lag_ns]
+        quiet = drains[0] - self.last_entry_time if drains else None
+        self.record(quiet is not None
+                    and abs(quiet - WINDOW_QUIET_CYCLES * CORE_NS) <= QUIET_MARGIN_NS,
+                    "%s closes the quiet bound after its last entry" % name,
+                    "DRAIN %.0f ns after the last entry or the acceptance" % quiet
+                    if quiet is not None else "no DRAIN after the acceptance")
+
+    def check_index_at_close(self, window, trigger_line, base, name):
+        """A window closed before its trigger entry gives the index that entry would have
+        had: the output words from RUN or resync up to the acceptance."""
+        times = self.line_times
+        event = window.event.time
+        low = bisect_right(times, event - EVENT_SLACK_NS)
+        high = bisect_right(times, event + EVENT_SLACK_NS)
+        self.record(low <= trigger_line <= high, "%s trigger entry index at the close" % name,
+                    "%d, model %d output words before the acceptance"
+                    % (trigger_line - base, low - base))
 
     def check_asynchronous(self, window, source, entry_time, name):
         """Trigger entry of an external, register or out-of-sync trigger."""
@@ -854,6 +932,8 @@ class RecordCheck:
                 ("raw_records", sum(window.raw for window in received), "raw records received"),
                 ("truncated_records", sum(self.window_lengths(window.raw, window.config)[2]
                                           for window in received), "truncated records received"),
+                ("closed_records", sum(window.closed for window in received),
+                 "records closed before their end"),
                 ("rejected_triggers", len(self.rejected), "triggers rejected")):
             if params.get(key) is not None:
                 self.record(value == params[key], what, "%d, expected %d" % (value, params[key]))

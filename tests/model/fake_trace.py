@@ -23,16 +23,19 @@ READ_NS_PER_WORD = 25
 CYCLE_BASE = 1000
 POP_DELAY_NS = 400
 POP_CHANCE = 0.9
+QUIET_NS = 256 * CORE_NS
 
 
 class FakeTrace:
     """External triggers on aligned windows, written after the fake harness ran."""
 
-    def __init__(self, directory, pre, post, raw=False):
+    def __init__(self, directory, pre, post, raw=False, close_delay_ns=QUIET_NS):
         self.directory = directory
         self.pre = pre
         self.post = post
         self.raw = raw
+        self.close_delay_ns = close_delay_ns
+        self.final_state = 2
         self.raw_lines = []
         with open(self.path("case.json")) as handle:
             self.case = json.load(handle)
@@ -104,15 +107,17 @@ class FakeTrace:
                 words, post_end = self.raw_window(state_since, event, number, run_time, lanes)
             else:
                 trigger_index = next(index for index, time in enumerate(times) if time >= event)
+                # Output words that stop inside the window close it after the quiet bound.
+                last = min(trigger_index + self.post, len(times) - 1)
+                closed = last < trigger_index + self.post
                 outputs = [self.output(index, index == trigger_index)
-                           for index in range(trigger_index - self.pre,
-                                              trigger_index + self.post + 1)]
+                           for index in range(trigger_index - self.pre, last + 1)]
                 timestamp = CYCLE_BASE + (times[trigger_index] - run_time) // CORE_NS
                 words = rec.aligned_record(outputs, number, rec.SOURCE_EXTERNAL,
                                            trigger_index, timestamp,
                                            self.lines[trigger_index].mask, lanes, self.pre,
-                                           self.post, truncated=False)
-                post_end = times[trigger_index + self.post]
+                                           self.post, truncated=False, closed=closed)
+                post_end = times[last] + (self.close_delay_ns if closed else 0)
             probe.append("%d TRACE 4 %d 1" % (post_end, self.raw))
             drained = post_end + DRAIN_NS_PER_WORD * len(words)
             probe.append("%d BUILT" % drained)
@@ -122,12 +127,17 @@ class FakeTrace:
             records.append((arrived, words))
             triggers.append(event)
             state_since = drained
-            refill_from = next(index for index, time in enumerate(times) if time > drained)
-        armed_time = times[refill_from + self.pre - 1]
-        if self.raw:
-            armed_time = state_since + CORE_NS * self.pre
-        probe.append("%d TRACE 2 %d 0" % (armed_time, self.raw))
-        probe.append("%d TTS 1000" % (armed_time + CORE_NS))
+            refill_from = next((index for index, time in enumerate(times) if time > drained),
+                               len(times))
+        # Without output words after the last record the trace stays in REFILL.
+        if self.raw or refill_from + self.pre - 1 < len(times):
+            armed_time = times[min(refill_from + self.pre - 1, len(times) - 1)]
+            if self.raw:
+                armed_time = state_since + CORE_NS * self.pre
+            probe.append("%d TRACE 2 %d 0" % (armed_time, self.raw))
+            probe.append("%d TTS 1000" % (armed_time + CORE_NS))
+        else:
+            self.final_state = 1
         probe.sort(key=lambda line: int(line.split()[0]))
 
         with open(self.path("trace_probe.log"), "w") as handle:
@@ -224,7 +234,9 @@ class FakeTrace:
                 time = float(fields[0])
                 seen = sum(1 for event in triggers if event <= time)
                 done = sum(1 for arrived, _ in records if arrived <= time)
-                values = [seen, 0, done, done, seen - done, 0, 2 | self.raw << 3 | 1 << 5]
+                busy = self.final_state == 1
+                values = [seen, 0, done, done, seen - done, 0,
+                          self.final_state | self.raw << 3 | busy << 4 | 1 << 5]
                 fields = fields[:4] + ["%08x" % value for value in values]
             result.append(" ".join(fields))
         with open(self.path("host.log"), "w") as handle:

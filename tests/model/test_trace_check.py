@@ -79,6 +79,37 @@ def raw_copy(raw_case, tmp_path):
     return target
 
 
+# Output words stop 300 ns after the second trigger, inside its window.
+CLOSED_SCENARIO = dict(TRACE_SCENARIO, name="unit_closed", expect={
+    "records": 2, "closed_records": 1, "rejected_triggers": 0})
+OUTPUT_STOP_NS = 180300
+
+
+def closed_trace(directory, close_delay_ns=256 * 20):
+    path = directory / "scenario.json"
+    path.write_text(json.dumps(CLOSED_SCENARIO))
+    assert gen.main(["--scenario", str(path), "--out", str(directory / "case")]) == 0
+    FakeHarness(str(directory / "case")).write_logs()
+    aligned = directory / "case" / "aligned.log"
+    lines = aligned.read_text().splitlines()
+    aligned.write_text("".join(line + "\n" for line in lines
+                               if float(line.split()[0]) < OUTPUT_STOP_NS))
+    FakeTrace(str(directory / "case"), PRE, POST, close_delay_ns=close_delay_ns).run()
+    return directory / "case"
+
+
+@pytest.fixture(scope="module")
+def closed_case(tmp_path_factory):
+    return closed_trace(tmp_path_factory.mktemp("closed"))
+
+
+@pytest.fixture
+def closed_copy(closed_case, tmp_path):
+    target = tmp_path / "case"
+    shutil.copytree(closed_case, target)
+    return target
+
+
 @pytest.fixture
 def trace_copy(trace_case, tmp_path):
     target = tmp_path / "case"
@@ -372,3 +403,64 @@ def test_overlapping_windows_fail():
     windows[1].span = (165, 229)
     check.check_disjoint_windows()
     assert check.results.lines[-1][0]
+
+
+def test_checker_passes_a_window_closed_by_the_quiet_bound(closed_copy):
+    code, text = run_check(closed_copy)
+    assert code == 0, "\n".join(failures(text))
+    assert "PASS record 1 (trigger 2, aligned) closes the quiet bound after its last entry" in text
+    assert "PASS records closed before their end: 1, expected 1" in text
+    second = parse_records_log(str(closed_copy / "records.log")).records[1]
+    parsed = rec.parse_record(rec.pack(second.words))
+    assert parsed["closed"] and parsed["payload_words"] < (PRE + 1 + POST) * 18
+
+
+def test_a_closed_record_without_its_flag_fails(closed_copy):
+    def clear(records):
+        time, words = records[1]
+        words[2] &= ~rec.FLAG_CLOSED
+        records[1] = (time, reseal(words))
+        return records
+    edit_records(closed_copy, clear)
+    code, text = run_check(closed_copy)
+    assert code == 1
+    assert any("record 1" in line and "header word 2" in line for line in failures(text))
+
+
+def test_a_window_closed_early_fails(tmp_path):
+    case = closed_trace(tmp_path, close_delay_ns=128 * 20)
+    code, text = run_check(case)
+    assert code == 1
+    bad = failures(text)
+    assert bad and all("closes the quiet bound" in line for line in bad), bad
+
+
+def test_an_output_word_at_the_quiet_bound_is_undecided():
+    from manresa_model.trace_check import RecordCheck, WINDOW_QUIET_CYCLES
+
+    class Line:
+        def __init__(self, time):
+            self.time = time
+
+    class Probe:
+        last_time = 100000.0
+
+    class Owner:
+        aligned = [Line(1000.0 + 20.0 * index) for index in range(10)]
+
+        def log_end(self):
+            return 100000.0
+
+    check = RecordCheck.__new__(RecordCheck)
+    check.checker = Owner()
+    check.probe = Probe()
+    assert check.entries_before_close(0, 10, 990.0) == (10, None)
+    assert check.entries_before_close(0, 12, 990.0) == (10, None)
+    bound = WINDOW_QUIET_CYCLES * 20.0
+    Owner.aligned.append(Line(Owner.aligned[-1].time + bound))
+    written, problem = check.entries_before_close(0, 12, 990.0)
+    assert written is None and "too close" in problem
+    Owner.aligned[-1] = Line(Owner.aligned[-2].time + bound + 400)
+    assert check.entries_before_close(0, 12, 990.0) == (10, None)
+    Owner.aligned[-1] = Line(Owner.aligned[-2].time + bound - 400)
+    assert check.entries_before_close(0, 12, 990.0) == (11, None)
