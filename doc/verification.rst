@@ -43,7 +43,10 @@ model's word, which is shorter than one period of the shortest pattern and so fi
 pattern period that the stretch belongs to. The later words of the stretch must follow
 the model word by word. In the scenarios where a late group holds the other lanes back
 (``latency_run_us``), those later words may wait up to 8.2 µs, the time of the
-specification's fill bound of 203 words and the deskew delay line. A stretch whose first
+specification's fill bound of 203 words and the deskew delay line. In
+``trace_clocks_lost``, where every group clock stops at once, no lane starves against a
+receiving one, so the words already buffered wait for the clock monitor's loss time of
+2.56 µs. That scenario allows 6 µs. A stretch whose first
 word waits longer than 3.3 µs, as when a lane rejoins while a late group holds the
 others back, takes the pattern period whose words were sent closest to those of the
 lanes already matched on its first output line. A group whose pauses
@@ -183,6 +186,12 @@ trace_rearm                        pulses every 0.4 µs, each record triggered j
 trace_poisson                      Poisson triggers at 100 kHz, every fourth accepted one raw
 trace_backlog                      the largest record taken while the elastic buffers drain a
                                    stall's backlog, then a record in the next slot
+trace_run_cleared                  RUN cleared inside an aligned window, a trigger rejected in
+                                   REFILL while RUN is clear, then triggers taken while RUN is
+                                   clear with P = 32 and P = 0, each window closed by the quiet
+                                   bound
+trace_clocks_lost                  every group clock lost for 10 µs inside an aligned window,
+                                   which closes, then a whole window after the relock
 trace_phase_a/b                    one traffic with group clocks 1 to 10 ns apart, records
                                    compared outside the trigger index and timestamp by
                                    ``make tb-phase-pair``
@@ -192,6 +201,15 @@ rates_short                        140 MB/s of records in and out of the SDRAM
 Every record scenario compares each record with the model word for word, and checks the
 handshake pins against the state table (ERROR, OUT-OF-SYNC, BUSY, WARNING-OVERFLOW,
 READY) outside 200 ns after each change of its inputs.
+
+The model closes an aligned window where the output words of ``aligned.log`` leave a
+gap of more than 256 core cycles after the acceptance or an entry, and predicts the
+record from the entries before it. An output word within 8 core cycles of the bound
+cannot be placed on either side of it, so such a gap fails the record. The checker also
+requires DRAIN within 8 core cycles of the bound after the last entry, and for a window
+closed before its trigger entry, a trigger entry index equal to the output words
+counted up to the acceptance. The model tests plant a record without the closed flag
+and a window closed after 128 cycles, and both must fail.
 
 The generator reports the largest skew of every case, taken as the difference in send
 time of one content block between two enabled lanes on both sides of every SKP set. The
