@@ -694,3 +694,18 @@ case.
      - The two PLL locks are qualified apart. A PLL 0 loss leaves the host domain
        running, so the bridge holds its request through the core reset.
      - ``tb_mc7_pll_lock_cut`` passes at commit b151ee5 at all five instants.
+   * - P8
+     - In aligned mode a window waits for output words, so with RUN cleared or every
+       lane out of the mask it stayed in POST without end. In
+       ``tb_trace_run_cleared`` the accepted trigger gave no record and every later
+       trigger was rejected, and in ``tb_trace_clocks_lost`` the window stayed open
+       through a 10 µs loss of all four group clocks, so the trigger after the relock
+       was rejected.
+     - A window in POST closes after 256 core cycles without an entry, twice the
+       clock monitor's loss time, and drains its entries with header word 2 bit 9
+       set. A window closed before its trigger entry reports the output-word index and
+       CYCLES value of the acceptance (specification, section on window and states).
+     - Both scenarios pass at commit 4d25b53 at their base seed and at seed offsets
+       1000, 2000 and 3000: four closed records (one with no payload) and one whole
+       record, each equal to the model's byte for byte, DRAIN 5.10 to 5.14 µs after
+       the last entry or the acceptance, and one trigger rejected in REFILL.

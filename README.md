@@ -82,6 +82,12 @@ out-of-context figures from the runs/ records of each unit.
   freed, WARNING-OVERFLOW at its level, the state table's priority, resets of the core,
   SDRAM, host and a group domain alone in mid-record with an access at the first cycle
   after each, and review cases R1 to R4, R9 and S4 (`tb_trace_*`, `tb_bridge_framing`).
+- An aligned window whose output words stop (RUN cleared, or all four group clocks
+  lost) closes 256 core cycles after its last entry and drains with the closed flag,
+  so every accepted trigger gives its record. Four closed records, one of them with no
+  payload, equal the model's byte for byte at the base seed and three seed offsets
+  (`tb_trace_run_cleared`, `tb_trace_clocks_lost`, `make tb-all` and the record seeds
+  of `make tb-seeds` at commit 4d25b53).
 - 140 MB/s of record writes and 140 MB/s of host reads at once: 141.7 and 141.8 MB/s
   over 20.6 ms, SDRAM busy 74.1 %, 2,571 refreshes, no lost or rejected record and no
   SDRAM model violation (`make rates` at commit 0206372). `tb_rates_short` checks the
@@ -97,8 +103,8 @@ out-of-context figures from the runs/ records of each unit.
   `tb_u2_*`). The rule was reviewed by concrete cases in four rounds (review rows T,
   U, V, W and X), and every review case within the specification's skew passes,
   including a ratchet of rejoins (`tb_w2_band_ratchet_in_skew`).
-- 67 of 75 pin-level scenarios pass at commit fdd6879; the eight others are listed
-  misses (below). The review cases T1 and T2 of the withdrawn deletion rule pass. The
+- 69 of 77 pin-level scenarios pass at commit 4d25b53 (67 of 75 at commit fdd6879);
+  the eight others are listed misses (below). The review cases T1 and T2 of the withdrawn deletion rule pass. The
   SDRAM model fails each of its 27 bad command sequences with its own violation. The
   lint, pin-plan, pin-table, memory-primitive, crossing, hold-summary and
   scenario-summary checks pass, and each is seen to fail on a bad input.
@@ -177,8 +183,8 @@ out-of-context figures from the runs/ records of each unit.
   about three core cycles of a core reset may not be counted, and a record whose last
   word left the pins within about 100 ns of an SDRAM reset may be counted as dropped.
   A host-domain soft reset waits for the host to read its acknowledge, without a time
-  limit. In aligned mode a window waits for output words, so with RUN cleared or every
-  lane out of sync the trace stays busy.
+  limit. A trace in REFILL waits for P output words without a time limit, so while RUN
+  is clear it rejects every trigger and shows BUSY.
 - The record checks take the trigger entry index and timestamp from the device, as
   review case R4's fix states; a CRC over the whole record is not phase independent.
 - The record scenarios run at three extra seeds, the lane scenarios at 20. The protocol
