@@ -6,7 +6,7 @@ PYTHON ?= /usr/bin/python3
 
 export PYTHONPATH := $(CURDIR)/model
 
-.PHONY: all test lint model-test model mutants relock-histogram release
+.PHONY: all test lint model-test convergence-check model mutants relock-histogram release
 
 all: test
 
@@ -19,13 +19,18 @@ include mk/tb.mk
 # ----------------------------------------------------------------------------
 # Checks run by CI
 # ----------------------------------------------------------------------------
-test: lint model-test sdram-model-test tb-all tb-phase-pair tb-seeds pins-check pnr-summary-check synth memories-check pack mutants
+test: lint model-test convergence-check sdram-model-test tb-all tb-phase-pair tb-seeds pins-check pnr-summary-check synth memories-check pack mutants
 
 lint:
 	scripts/lint.sh
 
 model-test:
 	$(PYTHON) -m pytest -q tests/model
+
+# The convergence verdict must accept the good case and reject each bad one for its reason
+convergence-check:
+	$(PYTHON) -m manresa_model.convergence tests/cases/convergence_good.json
+	$(PYTHON) -m manresa_model.convergence --must-fail $(sort $(wildcard tests/cases/convergence_bad_*.json))
 
 # Planted faults; each must be caught by its check
 mutants:

@@ -44,7 +44,11 @@ tb-all: tb-build
 	passed=$$(grep -c '^PASS ' build/tb/summary.txt); \
 	echo "tb-all: $$passed of $$total scenarios passed"; \
 	$(PYTHON) scripts/judge_summary.py build/tb/summary.txt $(TB_MISSES) $$total
-	@! $(PYTHON) scripts/judge_summary.py tests/cases/tb_summary_bad.txt $(TB_MISSES) > /dev/null
+	@for bad in tests/cases/tb_summary_bad*.txt; do \
+	    if $(PYTHON) scripts/judge_summary.py $$bad $(TB_MISSES) > /dev/null; then \
+	        echo "tb-all: judge_summary.py accepted $$bad"; exit 1; \
+	    fi; \
+	done
 
 # One traffic at two sets of group clock phases, both run by tb-all, must give
 # the same record CRCs. The comparison is first seen to fail on a changed bit.

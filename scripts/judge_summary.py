@@ -4,9 +4,10 @@
 # ============================================================================
 """Usage: judge_summary.py SUMMARY MISSES [EXPECTED_RUNS]
 
-Passes when every failing run of SUMMARY belongs to a scenario listed in MISSES and,
-when EXPECTED_RUNS is given, the summary holds that many results. A listed miss stays
-in the scenario set and is run every time; its failure is reported, not hidden.
+Passes when every failing run of SUMMARY belongs to a scenario listed in MISSES,
+every passing run carries the convergence check's verdict and, when EXPECTED_RUNS is
+given, the summary holds that many results. A listed miss stays in the scenario set and
+is run every time; its failure is reported, not hidden.
 """
 
 import re
@@ -14,6 +15,7 @@ import sys
 
 RESULT = re.compile(r"^(PASS|FAIL) (tb_\S+?):")
 SEEDED = re.compile(r"-s\d+$")
+CONVERGENCE = re.compile(r"convergence (judged|outside the specification|failed|not decided)")
 
 
 def read_misses(path):
@@ -33,12 +35,27 @@ def read_misses(path):
 def judge(summary_path, misses_path, expected=None):
     misses = read_misses(misses_path)
     results = []
+    verdicts = {}
+    undecided = []
     with open(summary_path) as summary:
         for line in summary:
             match = RESULT.match(line)
             if match:
                 results.append((match.group(1), match.group(2)))
+                found = CONVERGENCE.search(line)
+                verdict = found.group(1) if found else "not decided"
+                verdicts[verdict] = verdicts.get(verdict, 0) + 1
+                if match.group(1) == "PASS" and verdict not in ("judged", "outside the specification"):
+                    undecided.append(match.group(2))
     problems = []
+    for name in undecided:
+        problems.append("%s passes without a convergence verdict" % name)
+    if results:
+        print("judge_summary: convergence judged in %d of %d runs, %d with the pins outside "
+              "the specification to the end, %d failed, %d not decided"
+              % (verdicts.get("judged", 0), len(results),
+                 verdicts.get("outside the specification", 0), verdicts.get("failed", 0),
+                 verdicts.get("not decided", 0)))
     if not results:
         problems.append("no results in %s" % summary_path)
     if expected is not None and len(results) != expected:

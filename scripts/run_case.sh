@@ -79,10 +79,12 @@ checker=$?
 
 speed=$(awk '/^simulated_us/ {us = $2} /^wall_s/ {s = $2} END {printf "%.0f us in %.0f s", us, s}' \
     "$case_dir/harness.txt" 2>/dev/null)
+converged=$(head -1 "$case_dir/convergence.txt" 2>/dev/null)
+converged=${converged:-convergence not decided}
 if [ $checker -ne 0 ]; then
-    result FAIL "checker exited with $checker, $speed (log $log)" "$checker"
+    result FAIL "checker exited with $checker, $speed, $converged (log $log)" "$checker"
 fi
 if [ $harness -ne 0 ]; then
-    result FAIL "harness exited with $harness, $speed (log $log)" "$harness"
+    result FAIL "harness exited with $harness, $speed, $converged (log $log)" "$harness"
 fi
-result PASS "$speed" 0
+result PASS "$speed, $converged" 0

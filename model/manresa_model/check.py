@@ -8,12 +8,13 @@ import os
 import sys
 from bisect import bisect_left, bisect_right
 
+from . import convergence
 from .constants import (
     ALIGN_WINDOW, FS_PER_NS, LREG_ALIGN_MISSES, LREG_BIT_ERRORS, LREG_BLOCK_ERRORS,
     LREG_COMPARED_HI, LREG_COMPARED_LO, LREG_EB_MAX_FILL, LREG_HEADER_ERRORS,
     LREG_SKP_DELETED, LREG_SYNC_LOSSES, LREG_WORD_ERRORS, NUM_LANES, STARVE_CYCLES,
-    STATE_FILL, STATE_IN_SYNC, STATE_NAMES, STATE_NO_CLOCK, STATE_SEARCH, WORDS_PER_BLOCK,
-    group_of,
+    REG_LANE_ENABLE, STATE_FILL, STATE_IN_SYNC, STATE_NAMES, STATE_NO_CLOCK, STATE_SEARCH,
+    WORDS_PER_BLOCK, group_of,
 )
 from .lanepath import compare, lane_content, periodic_miss
 from .logs import LogError, parse_aligned_log, parse_events_log, parse_host_log, parse_trace_log
@@ -36,6 +37,7 @@ UNKNOWN_LOCK_STATES = (0, 3, 4, 5, 6)
 MASK_STATES = (STATE_SEARCH, STATE_FILL, STATE_IN_SYNC)
 # Pin to buffer, pointer crossing, the leave itself and the lane state register
 LEAVE_ALLOWANCE_CYCLES = 8
+PIN_REASONS = (" gap of group ", "alignment block corrupted twice")
 
 
 class Results:
@@ -750,6 +752,96 @@ class Checker:
         self.results.record(leave - last <= limit and not rejoins, name, detail)
 
     # ------------------------------------------------------------------------
+    # Convergence once the pins are within the specification
+    # ------------------------------------------------------------------------
+    def simulated_end(self):
+        try:
+            with open(self.path("harness.txt")) as handle:
+                for line in handle:
+                    fields = line.split()
+                    if len(fields) == 2 and fields[0] == "simulated_us":
+                        return float(fields[1]) * 1000.0
+        except (OSError, ValueError):
+            return None
+        return None
+
+    def enabled_at_end(self):
+        """Lanes of the last LANE_ENABLE write, with its time, or no lanes when a
+        core reset came after it."""
+        writes = []
+        for index, line in enumerate(self.host_lines):
+            fields = line.split()
+            if fields[0] == "wr" and len(fields) == 3 and int(fields[1], 16) == REG_LANE_ENABLE:
+                writes.append((index, int(fields[2], 16)))
+        if not writes:
+            return [], None
+        index, mask = writes[-1]
+        written = self.command_time(index)
+        if written is None:
+            raise LogError("LANE_ENABLE write %d not in host.log" % index)
+        cleared = [item for item in self.disturbances
+                   if item["reason"] == "core reset" or item["reason"].startswith("PLL lock")]
+        if any(item["start_ns"] > written for item in cleared):
+            return [], written
+        return [lane for lane in self.lanes if mask >> lane & 1], written
+
+    def host_condition(self, enable_ns):
+        runs = self.expect["run_commands"]
+        if not runs:
+            return convergence.condition("RUN set, host steps done", None, "RUN never set")
+        first = self.command_time(runs[0])
+        if first is None:
+            raise LogError("RUN write not in host.log")
+        latest = (first, "RUN set at %.2f us" % (first / 1000))
+        if enable_ns is not None and enable_ns > latest[0]:
+            latest = (enable_ns, "LANE_ENABLE written at %.2f us" % (enable_ns / 1000))
+        for item in self.disturbances:
+            if any(reason in item["reason"] for reason in PIN_REASONS):
+                continue
+            if item["relock"] is False:
+                return convergence.condition("RUN set, host steps done", None,
+                                             "%s at %.2f us, never undone"
+                                             % (item["reason"], item["start_ns"] / 1000))
+            if item["end_ns"] > latest[0]:
+                latest = (item["end_ns"], "%s ends at %.2f us"
+                          % (item["reason"], item["end_ns"] / 1000))
+        return convergence.condition("RUN set, host steps done", latest[0], latest[1])
+
+    def check_convergence(self):
+        name = "every lane in sync 100 us after the pins meet the specification"
+        try:
+            end = self.simulated_end()
+            if end is None:
+                raise LogError("harness.txt gives no simulated_us")
+            lanes, enable_ns = self.enabled_at_end()
+            clocks = convergence.clock_condition(self.clocks, lanes, end)
+            targeted = [(error["lane"], error["time_ns"])
+                        for error in self.expect["targeted_errors"] if error["lane"] in lanes]
+            conditions = [
+                self.host_condition(enable_ns), clocks,
+                convergence.error_condition(self.expect["scenario"]["bit_error_rate"],
+                                            targeted),
+                convergence.skew_condition(self.clocks, self.layouts, lanes, self.length,
+                                           clocks["from_ns"], end),
+            ]
+        except LogError as error:
+            verdict = convergence.Verdict(False, "failed", "not decided, %s" % error,
+                                          "not decided")
+            facts = None
+        else:
+            facts = {"scenario": self.case["name"], "seed": self.case["seed"],
+                     "end_ns": end, "lanes": lanes, "conditions": conditions,
+                     "states": {str(lane): self.events.lane[lane] for lane in lanes}}
+            verdict = convergence.judge(facts)
+            with open(self.path("convergence.json"), "w") as handle:
+                json.dump(facts, handle, indent=1)
+                handle.write("\n")
+        with open(self.path("convergence.txt"), "w") as handle:
+            handle.write(verdict.line() + "\n")
+        self.results.record(verdict.ok, name, "%s, %s" % (verdict.line().split(":")[0],
+                                                          verdict.detail))
+
+    # ------------------------------------------------------------------------
     # Register expectations
     # ------------------------------------------------------------------------
     def expected_in_sync(self, time):
@@ -1016,6 +1108,7 @@ class Checker:
                 self.check_lane_states()
                 if self.params["gap_leave"]:
                     self.check_gap_leaves()
+                self.check_convergence()
                 self.check_reads()
                 if self.aligned is not None:
                     self.check_counters()

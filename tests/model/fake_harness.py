@@ -397,6 +397,8 @@ class FakeHarness:
             handle.write("\n".join(host) + "\n")
         with open(os.path.join(self.directory, "events.log"), "w") as handle:
             handle.write("\n".join("%.0f %s" % event for event in events) + "\n")
+        with open(os.path.join(self.directory, "harness.txt"), "w") as handle:
+            handle.write("simulated_us %.3f\n" % (end_ns / 1000))
 
         # No trace unit here, so the record path logs are those of a build without it.
         with open(os.path.join(self.directory, "trace_probe.log"), "w") as handle:

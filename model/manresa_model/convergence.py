@@ -1,0 +1,269 @@
+# ============================================================================
+# convergence.py : every lane in sync once the pins are within limits
+# ============================================================================
+
+import argparse
+import json
+import sys
+from bisect import bisect_right
+
+from .constants import (
+    CLOCK_LOST_NS, FS_PER_NS, STATE_IN_SYNC, STATE_NAMES, group_of,
+)
+
+SKEW_LIMIT_WORDS = 16
+ERROR_RATE_LIMIT = 1e-4
+CONVERGE_NS = 100_000.0
+SAMPLE_NS = 100.0
+BLOCK_NS = 130 / 1.2
+
+
+# ----------------------------------------------------------------------------
+# Pin conditions
+# ----------------------------------------------------------------------------
+def condition(name, from_ns, detail):
+    """The instant from which a condition holds to the end, None for never."""
+    return {"name": name, "from_ns": None if from_ns is None else round(from_ns, 1),
+            "detail": detail}
+
+
+def clock_condition(clocks, lanes, end_ns):
+    """Every group clock with an enabled lane runs, and has run for the clock
+    monitor's loss time, from the end of its last gap on."""
+    latest = 0.0
+    where = "no gap"
+    for group, clock in enumerate(clocks):
+        if not any(group_of(lane) == group for lane in lanes):
+            continue
+        for gap in clock.gaps:
+            gap_end = gap.end_fs / FS_PER_NS
+            if gap_end >= end_ns:
+                return condition("group clocks running", None,
+                                 "group %d clock %s from %.2f us to the end"
+                                 % (group, "dropped" if gap.kind == "drop" else "paused",
+                                    gap.start_fs / FS_PER_NS / 1000))
+            if gap_end + CLOCK_LOST_NS > latest:
+                latest = gap_end + CLOCK_LOST_NS
+                where = "group %d %s ends at %.2f us" % (group, gap.kind, gap_end / 1000)
+    return condition("group clocks running", latest, where)
+
+
+def error_condition(rate, targeted):
+    """Random errors at most the specification's rate, and no targeted error
+    that flips more than one bit of a block. targeted holds (lane, time_ns)
+    per flipped bit."""
+    if rate > ERROR_RATE_LIMIT:
+        return condition("bit errors", None, "random errors at %g, limit %g"
+                         % (rate, ERROR_RATE_LIMIT))
+    bursts = []
+    for lane, time in sorted(targeted):
+        if bursts and bursts[-1][0] == lane and time - bursts[-1][2] < BLOCK_NS:
+            bursts[-1][1] += 1
+            bursts[-1][2] = time
+        else:
+            bursts.append([lane, 1, time])
+    wide = [burst for burst in bursts if burst[1] > 1]
+    if not wide:
+        return condition("bit errors", 0.0, "random errors at %g, %d single targeted errors"
+                         % (rate, len(bursts)))
+    last = max(wide, key=lambda burst: burst[2])
+    return condition("bit errors", last[2], "random errors at %g, last targeted error of "
+                     "%d bits in one block on lane %d at %.2f us"
+                     % (rate, last[1], last[0], last[2] / 1000))
+
+
+def lane_position(layout, clock, time_fs):
+    """Content index in words sent at a time, or None inside an SKP set or
+    before the lane's first slot."""
+    slot = clock.last_slot_before(time_fs)
+    if slot < 0:
+        return None
+    kind, _, _ = layout.locate(2 * slot + layout.lead)
+    if kind == "skp":
+        return None
+    return layout.content_at(2 * slot + layout.lead)
+
+
+def arc_of(positions, length):
+    """Shortest circular arc modulo length that holds every position, with the
+    lanes at its two ends."""
+    ordered = sorted((position % length, lane) for lane, position in positions.items())
+    widest = (ordered[0][0] + length - ordered[-1][0], ordered[0][1], ordered[-1][1])
+    for (value, lane), (following, after) in zip(ordered, ordered[1:]):
+        if following - value > widest[0]:
+            widest = (following - value, after, lane)
+    return length - widest[0], widest[1], widest[2]
+
+
+def skew_condition(clocks, layouts, lanes, length, start_ns, end_ns, step_ns=SAMPLE_NS):
+    """Content skew of the enabled lanes within the limit from some instant to
+    the end. Instants at which a lane is inside an SKP set are passed over,
+    because a set moves a lane's content only while it is sent."""
+    if start_ns is None:
+        return condition("content skew", None, "not measured, the clocks never run")
+    if not lanes:
+        return condition("content skew", None, "not measured, no lane enabled")
+    last_bad = None
+    first_good_after = None
+    largest = (0.0, None)
+    samples = 0
+    time = max(start_ns, step_ns)
+    while time < end_ns:
+        positions = {}
+        for lane in lanes:
+            position = lane_position(layouts[lane], clocks[group_of(lane)],
+                                     int(time * FS_PER_NS))
+            if position is None:
+                break
+            positions[lane] = position
+        else:
+            samples += 1
+            arc, early, late = arc_of(positions, length)
+            if arc > SKEW_LIMIT_WORDS:
+                last_bad = (time, arc, early, late)
+                first_good_after = None
+            else:
+                if first_good_after is None:
+                    first_good_after = time
+                if arc > largest[0]:
+                    largest = (arc, time)
+        time += step_ns
+    if not samples:
+        return condition("content skew", None, "no instant without an SKP set after %.2f us"
+                         % (start_ns / 1000))
+    if last_bad is not None and first_good_after is None:
+        return condition("content skew", None,
+                         "lanes %d to %d %.2f words apart modulo %d at %.2f us, limit %d, "
+                         "to the end" % (last_bad[2], last_bad[3], last_bad[1], length,
+                                         last_bad[0] / 1000, SKEW_LIMIT_WORDS))
+    if last_bad is not None:
+        return condition("content skew", first_good_after,
+                         "lanes %d to %d %.2f words apart modulo %d at %.2f us, within %d "
+                         "from %.2f us, largest after %.2f words"
+                         % (last_bad[2], last_bad[3], last_bad[1], length, last_bad[0] / 1000,
+                            SKEW_LIMIT_WORDS, first_good_after / 1000, largest[0]))
+    return condition("content skew", start_ns, "largest %.2f words modulo %d, limit %d"
+                     % (largest[0], length, SKEW_LIMIT_WORDS))
+
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+class Verdict:
+    def __init__(self, ok, outcome, detail, brief):
+        self.ok = ok
+        self.outcome = outcome
+        self.detail = detail
+        self.brief = brief
+
+    def line(self):
+        """One line for the scenario summary."""
+        return "convergence %s: %s" % ({"judged": "judged", "outside": "outside the "
+                                        "specification"}.get(self.outcome, "failed"),
+                                       self.brief)
+
+
+def state_at(changes, time):
+    times = [change[0] for change in changes]
+    index = bisect_right(times, time) - 1
+    return changes[index][1] if index >= 0 else 0
+
+
+def judge(facts):
+    conditions = facts["conditions"]
+    if not conditions:
+        return Verdict(False, "failed", "no conditions given", "no conditions")
+    never = [item for item in conditions if item["from_ns"] is None]
+    if never:
+        return Verdict(True, "outside", "pins never back within it: " +
+                       "; ".join("%s, %s" % (item["name"], item["detail"]) for item in never),
+                       ", ".join(item["name"] for item in never))
+    lanes = facts["lanes"]
+    if not lanes:
+        return Verdict(True, "outside", "no lane enabled at the end", "no lane enabled")
+
+    decisive = max(conditions, key=lambda item: item["from_ns"])
+    start = decisive["from_ns"]
+    deadline = start + CONVERGE_NS
+    end = facts["end_ns"]
+    origin = "t0 %.2f us (%s, %s)" % (start / 1000, decisive["name"], decisive["detail"])
+    if deadline > end:
+        return Verdict(False, "failed", "%s, run ends at %.2f us before t0 + 100 us"
+                       % (origin, end / 1000),
+                       "run ends %.2f us before t0 + 100 us" % ((deadline - end) / 1000))
+
+    problems = []
+    failed = []
+    latest = None
+    for lane in lanes:
+        changes = [tuple(change) for change in facts["states"].get(str(lane), [])]
+        state = state_at(changes, deadline)
+        leaves = [(time, after) for time, after in changes
+                  if deadline < time <= end and after != STATE_IN_SYNC]
+        if state != STATE_IN_SYNC:
+            problems.append("lane %d not in sync (%s at t0 + 100 us)"
+                            % (lane, STATE_NAMES[state]))
+        elif leaves:
+            problems.append("lane %d leaves IN_SYNC for %s at %.2f us"
+                            % (lane, STATE_NAMES[leaves[0][1]], leaves[0][0] / 1000))
+        else:
+            entries = [time for time, after in changes
+                       if time <= deadline and after == STATE_IN_SYNC]
+            settled = max(0.0, entries[-1] - start) if entries else 0.0
+            if latest is None or settled > latest[0]:
+                latest = (settled, lane)
+            continue
+        failed.append(lane)
+    if problems:
+        return Verdict(False, "failed", "%s, %d of %d lanes fail: %s"
+                       % (origin, len(problems), len(lanes), "; ".join(problems)),
+                       "lanes %s out of sync from t0 + 100 us, t0 %.2f us (%s)"
+                       % (" ".join(str(lane) for lane in failed), start / 1000,
+                          decisive["name"]))
+    return Verdict(True, "judged", "%s, %d lanes in sync, last lane %d %.2f us after t0"
+                   % (origin, len(lanes), latest[1], latest[0] / 1000),
+                   "last lane in sync %.2f us after t0 %.2f us (%s)"
+                   % (latest[0] / 1000, start / 1000, decisive["name"]))
+
+
+# ----------------------------------------------------------------------------
+# Checker-level cases
+# ----------------------------------------------------------------------------
+def main(argv=None):
+    parser = argparse.ArgumentParser(prog="manresa_model.convergence")
+    parser.add_argument("facts", nargs="+")
+    parser.add_argument("--must-fail", action="store_true",
+                        help="pass only when each case fails with its expected_failure text")
+    arguments = parser.parse_args(argv)
+
+    status = 0
+    for path in arguments.facts:
+        try:
+            with open(path) as handle:
+                facts = json.load(handle)
+            verdict = judge(facts)
+        except (OSError, ValueError, KeyError, TypeError, IndexError) as error:
+            print("FAIL %s: unreadable case, %s: %s" % (path, type(error).__name__, error))
+            status = 1
+            continue
+        print("%s %s: %s" % ("PASS" if verdict.ok else "FAIL", path, verdict.detail))
+        if not arguments.must_fail:
+            status |= int(not verdict.ok)
+            continue
+        wanted = facts.get("expected_failure")
+        if not wanted:
+            print("convergence: %s gives no expected_failure" % path)
+            status = 1
+        elif verdict.ok:
+            print("convergence: %s was accepted" % path)
+            status = 1
+        elif wanted not in verdict.detail:
+            print("convergence: %s failed without %r" % (path, wanted))
+            status = 1
+        else:
+            print("convergence: %s rejected as required" % path)
+    return status
+
+
+if __name__ == "__main__":
+    sys.exit(main())
