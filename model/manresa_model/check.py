@@ -814,16 +814,11 @@ class Checker:
             if end is None:
                 raise LogError("harness.txt gives no simulated_us")
             lanes, enable_ns = self.enabled_at_end()
-            clocks = convergence.clock_condition(self.clocks, lanes, end)
             targeted = [(error["lane"], error["time_ns"])
                         for error in self.expect["targeted_errors"] if error["lane"] in lanes]
-            conditions = [
-                self.host_condition(enable_ns), clocks,
-                convergence.error_condition(self.expect["scenario"]["bit_error_rate"],
-                                            targeted),
-                convergence.skew_condition(self.clocks, self.layouts, lanes, self.length,
-                                           clocks["from_ns"], end),
-            ]
+            conditions = [self.host_condition(enable_ns)] + convergence.pin_conditions(
+                self.clocks, self.layouts, lanes, self.length, end,
+                self.expect["scenario"]["bit_error_rate"], targeted)
         except LogError as error:
             verdict = convergence.Verdict(False, "failed", "not decided, %s" % error,
                                           "not decided")

@@ -16,6 +16,7 @@ ERROR_RATE_LIMIT = 1e-4
 CONVERGE_NS = 100_000.0
 SAMPLE_NS = 100.0
 BLOCK_NS = 130 / 1.2
+END_MARGIN_NS = 5_000.0
 
 
 # ----------------------------------------------------------------------------
@@ -144,6 +145,26 @@ def skew_condition(clocks, layouts, lanes, length, start_ns, end_ns, step_ns=SAM
                             SKEW_LIMIT_WORDS, first_good_after / 1000, largest[0]))
     return condition("content skew", start_ns, "largest %.2f words modulo %d, limit %d"
                      % (largest[0], length, SKEW_LIMIT_WORDS))
+
+
+def pin_conditions(clocks, layouts, lanes, length, end_ns, rate, targeted):
+    clock = clock_condition(clocks, lanes, end_ns)
+    return [clock, error_condition(rate, targeted),
+            skew_condition(clocks, layouts, lanes, length, clock["from_ns"], end_ns)]
+
+
+def needed_end_ns(case):
+    """Run length that leaves 100 us after the pins meet the specification, or
+    None when the run is long enough or the pins never meet it."""
+    end = case.sim_end_fs / FS_PER_NS
+    targeted = [(error["lane"], error["time_ns"]) for error in case.errors
+                if error["kind"] != "random" and error["lane"] in case.lanes]
+    conditions = pin_conditions(case.clocks, case.layouts, case.lanes, case.length, end,
+                                case.scenario["bit_error_rate"], targeted)
+    if any(item["from_ns"] is None for item in conditions):
+        return None
+    needed = max(item["from_ns"] for item in conditions) + CONVERGE_NS + END_MARGIN_NS
+    return needed if needed > end else None
 
 
 # ----------------------------------------------------------------------------

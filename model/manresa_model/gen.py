@@ -39,15 +39,19 @@
 
 import argparse
 import json
+import math
 import os
 import sys
 
 from .constants import (
     FS_PER_NS, NUM_LANES, REF_CLK_PERIOD_FS, USB_CLK_PERIOD_FS,
 )
+from .convergence import needed_end_ns
 from .scenario import build_case, load_scenario
 
 MODEL_VERSION = 1
+LENGTHEN_TRIES = 4
+LENGTHEN_STEP_US = 5
 
 
 def case_json(case):
@@ -125,6 +129,18 @@ def main(argv=None):
         scenario = load_scenario(arguments.scenario)
         scenario["seed"] += arguments.seed_offset
         case = build_case(scenario)
+
+        # A longer run keeps the traffic sent so far, so the pins can only come
+        # within the specification later or leave it again.
+        for _ in range(LENGTHEN_TRIES):
+            needed = needed_end_ns(case)
+            if needed is None:
+                break
+            written = scenario["sim_end_us"]
+            scenario["sim_end_us"] = LENGTHEN_STEP_US * math.ceil(needed / 1000 / LENGTHEN_STEP_US)
+            print("gen: run lengthened from %s to %d us, so that the lanes are judged 100 us "
+                  "after the pins meet the specification" % (written, scenario["sim_end_us"]))
+            case = build_case(scenario)
     except (ValueError, KeyError) as error:
         print("gen: %s: %s" % (arguments.scenario, error), file=sys.stderr)
         return 1
