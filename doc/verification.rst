@@ -248,6 +248,98 @@ t2_skew_swing               lane 0 leaves IN_SYNC at 167.92 µs and is back at
                             174.46 µs (1 of 210 checks fails)
 =========================== ============================================================
 
+Convergence check
+-----------------
+
+Every scenario also checks that the lanes converge without a global reset once the pins
+are within the specification. The checker finds the first instant t0 from which the
+conditions of the following table hold to the end of the run, and every enabled lane
+must then be IN_SYNC, as ``events.log`` reports its state, from t0 + 100 µs to the end.
+The enabled lanes are those of the last LANE_ENABLE write, and none when a core reset or
+a PLL lock loss comes after it. t0 is the latest of the instants in the table.
+
+=============== ========================================================================
+Condition       Holds from
+=============== ========================================================================
+Host            the first RUN write, the last LANE_ENABLE write and the end of every
+                soft reset, PLL lock loss and cleared RUN (the next RUN write, or the
+                release of a group reset)
+Group clocks    2.56 µs, the clock monitor's loss time, after the end of the last drop
+                or pause of every group with an enabled lane, detected or not
+Bit errors      the start of the run when random errors are injected at 1e-4 or less,
+                and the last targeted error that flips more than one bit of a block
+Content skew    the first sample after the last one at which the enabled lanes'
+                content positions do not fit in an arc of 16 words modulo L
+=============== ========================================================================
+
+A lane's content position is the index of the content word that it sends at an instant.
+A pause delays the group's content for good, so the position keeps the words of every
+pause. The positions are taken modulo L because the alignment takes them so. A group
+that lies a whole pattern period behind the others therefore counts as within the
+limit, and one that lies L - 20 words behind counts as 20 words early. Positions are
+sampled every 100 ns from the clock condition on, and a sample at which any lane is
+sending an SKP set is passed over, because the set stalls that lane's content only
+while it is sent. The sync headers make the specification's 64 symbol times 15.75
+content words, so the limit of 16 words allows one symbol time more. A single targeted
+error (a header, an SKP symbol, one bit of an alignment block) is within what the lane
+path must absorb and does not move t0.
+
+When a condition does not hold at the end of the run, the check passes with the outcome
+"outside the specification" and gives the condition and its last violation in the log.
+This is a decided outcome, because the requirement makes no claim for such pins. The
+causes are RUN cleared or a core reset left in place at the end, a clock stopped at the
+end, random errors above 1e-4, and content skew past the limit at the end. When
+t0 + 100 µs falls after the end of the simulated run (``simulated_us`` in
+``harness.txt``) or a log or time is missing, the check fails.
+
+The clock, error and skew conditions depend only on the traffic, so the generator
+computes them and lengthens the run in steps of 5 µs until t0 + 105 µs lies inside it,
+and prints the new length in the scenario's log. A longer run keeps the traffic already
+sent, so the pins can only meet the specification later or leave it again, and at most
+four steps are taken. The generator does not know when the host steps end, so a
+scenario whose host steps end late is lengthened in its own file (``resets`` to 460 µs
+and ``x5_clamp_swing_drop`` to 310 µs).
+
+``scripts/run_case.sh`` adds the verdict to the scenario's summary line, and
+``scripts/judge_summary.py`` counts the runs judged, outside and failed and fails a
+passing run without a verdict (``tests/cases/tb_summary_bad_convergence.txt``). The
+checker writes the facts of the verdict to ``convergence.json`` in the case directory.
+``make convergence-check`` (in ``make test``) must accept
+``tests/cases/convergence_good.json``, taken unchanged from ``r8_three_stops``, and
+reject each ``tests/cases/convergence_bad_*.json`` with its own failure: a lane left in
+FILL after its group's drop, a lane that leaves IN_SYNC 132 µs after t0, and a run cut
+before t0 + 100 µs.
+
+The following table gives the verdicts at commit 864af58, whose RTL is that of commit
+c0f9484. The record scenarios run at offsets 1000 to 3000 in the second line and not in
+the third.
+
+=========================================== ====== ======= ======= ====== ===========
+Run                                         Runs   Judged  Outside Failed No verdict
+=========================================== ====== ======= ======= ====== ===========
+``make tb-all``                             75     35      39      0      1
+``make tb-seeds``, offsets 1000 and 2000    167    86      79      0      2
+``make tb-seeds``, offsets 3000 and 4000    110    35      73      0      2
+=========================================== ====== ======= ======= ====== ===========
+
+The runs without a verdict are those of ``v4_alias_swing``, which the generator
+refuses. In every judged run every lane is in sync within 29.0 µs of t0
+(``r5_align_L512`` at offset 4000). The generator lengthened nine seeded runs, and
+seven of them then ended outside the specification.
+
+Most scenarios lie outside the specification at the end, so the check does not judge
+them. At the base seed 12 of the 39 spread the skew over 64 symbols and also change SKP
+lengths per lane or drift their groups, which the generator reports as 71 to 92
+symbols (``clock_loss``, ``case1_persistent_backlog``, ``full16``, ``mc1_stale_rejoin``,
+``r5_align_L512``, ``r5_short_L_refused``, ``r6_skp_header_error``, ``r7_*``,
+``r10_relock_errors``, ``resets`` and ``trace_raw_every``). These are judged only at the
+seeds at which the skew ends within the limit. ``r5_align_L128`` keeps one lane 288
+symbols out. 24 leave a group late by its pauses for good (``case2_group_pause_3us``,
+``mc3_stopped_alone``, ``mc4_*``, ``u*``, ``v1`` to ``v3``, ``v4_alias_swing_inside``,
+``w1``, ``w3``, ``w4`` and every ``x*`` but ``x2`` and ``x5``), and ``mc5_reset_twice`` and
+``mc7_pll_lock_cut`` end in a core reset. The scenarios of the open findings V2, X1, X3, X4, X5 and X7 are all outside, so
+the check does not catch those failures.
+
 Protocol models
 ---------------
 
