@@ -329,16 +329,16 @@ seven of them then ended outside the specification.
 
 Most scenarios lie outside the specification at the end, so the check does not judge
 them. At the base seed 12 of the 39 spread the skew over 64 symbols and also change SKP
-lengths per lane or drift their groups, which the generator reports as 71 to 92
-symbols (``clock_loss``, ``case1_persistent_backlog``, ``full16``, ``mc1_stale_rejoin``,
+lengths per lane or drift their groups, which the generator reports as 71 to 92 symbols
+(``clock_loss``, ``case1_persistent_backlog``, ``full16``, ``mc1_stale_rejoin``,
 ``r5_align_L512``, ``r5_short_L_refused``, ``r6_skp_header_error``, ``r7_*``,
 ``r10_relock_errors``, ``resets`` and ``trace_raw_every``). These are judged only at the
 seeds at which the skew ends within the limit. ``r5_align_L128`` keeps one lane 288
 symbols out. 24 leave a group late by its pauses for good (``case2_group_pause_3us``,
 ``mc3_stopped_alone``, ``mc4_*``, ``u*``, ``v1`` to ``v3``, ``v4_alias_swing_inside``,
-``w1``, ``w3``, ``w4`` and every ``x*`` but ``x2`` and ``x5``), and ``mc5_reset_twice`` and
-``mc7_pll_lock_cut`` end in a core reset. The scenarios of the open findings V2, X1, X3, X4, X5 and X7 are all outside, so
-the check does not catch those failures.
+``w1``, ``w3``, ``w4`` and every ``x*`` but ``x2`` and ``x5``), and ``mc5_reset_twice``
+and ``mc7_pll_lock_cut`` end in a core reset. The scenarios of the open findings V2, X1,
+X3, X4, X5 and X7 are all outside, so the check does not catch those failures.
 
 Protocol models
 ---------------
