@@ -338,7 +338,9 @@ symbols out. 24 leave a group late by its pauses for good (``case2_group_pause_3
 ``mc3_stopped_alone``, ``mc4_*``, ``u*``, ``v1`` to ``v3``, ``v4_alias_swing_inside``,
 ``w1``, ``w3``, ``w4`` and every ``x*`` but ``x2`` and ``x5``), and ``mc5_reset_twice``
 and ``mc7_pll_lock_cut`` end in a core reset. The scenarios of the open findings V2, X1,
-X3, X4, X5 and X7 are all outside, so the check does not catch those failures.
+X3, X4, X5 and X7 are all outside, so the check does not catch those failures. The
+scenario of finding X2 is judged and passes, because its lone group's leave ends
+before t0 + 100 µs.
 
 Protocol models
 ---------------
