@@ -6,8 +6,8 @@ PYTHON ?= /usr/bin/python3
 
 export PYTHONPATH := $(CURDIR)/model
 
-.PHONY: all test test-testbench test-design lint model-test model mutants mutants-check \
-        relock-histogram release
+.PHONY: all test test-testbench test-design lint model-test convergence-check model mutants \
+        mutants-check relock-histogram release
 
 all: test
 
@@ -31,13 +31,18 @@ test:
 
 .NOTPARALLEL: test-testbench test-design
 test-testbench: lint sdram-model-test tb-all tb-phase-pair tb-seeds mutants-check mutants
-test-design: model-test pins-check pnr-summary-check synth memories-check pack
+test-design: model-test convergence-check pins-check pnr-summary-check synth memories-check pack
 
 lint:
 	scripts/lint.sh
 
 model-test:
 	$(PYTHON) -m pytest -q tests/model
+
+# The convergence verdict must accept the good case and reject each bad one for its reason
+convergence-check:
+	$(PYTHON) -m manresa_model.convergence tests/cases/convergence_good.json
+	$(PYTHON) -m manresa_model.convergence --must-fail $(sort $(wildcard tests/cases/convergence_bad_*.json))
 
 # Planted faults; each must be caught by its check. The clean design's results are
 # those of tb-all.
