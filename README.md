@@ -194,7 +194,11 @@ out-of-context figures from the runs/ records of each unit.
   not finish routing in 61 minutes. Seed 1 did not finish in either earlier full run
   with the record path, and seed 2 was the committed seed until this run. The core
   clock fell from about 71 MHz to 61.2 to 64.0 MHz with the lateness logic
-  (`runs/2026-12-22-lateness-pnr`).
+  (`runs/2026-12-22-lateness-pnr`). The router's heat maps at commit c0f9484 put the
+  congestion at the lane hub left of the centre, crossed by the trace buffer's paths
+  (its RAMs were placed in the middle rows) and by the core reset (15,860 loads) on
+  general routing; a first floorplan did not legalise and is not applied
+  (`runs/2026-12-22-congestion-diagnosis`).
 - Hold is checked on every seed from nextpnr's own analysis of same-clock register
   paths. Pin paths, the IDDRX2F inputs and every crossing between clocks are outside
   that analysis (doc/verification.rst).
