@@ -162,6 +162,14 @@ out-of-context figures from the runs/ records of each unit.
 
 ### Open (known issues)
 
+- The convergence check (every enabled lane in sync 100 µs after the pins return within
+  the specification) judged 36 of 77 scenarios and 51 of 131 seeded runs in the
+  clean-clone CI run at commit 082b84d, all passing. The other runs end with the pins
+  outside the specification (skew spread past 64 symbols with per-lane SKP changes or
+  drift, a group left late by pauses, a core reset at the end), which the check reports
+  as such. The scenarios of the open findings below are all in that set, so the check
+  does not yet guard the deletion rule; scenarios of those findings within the
+  specification are still to be written.
 - The lateness rule leaves open cases in which a group lies beyond the skew limit while
   other groups are lost (review findings V2, X1, X2, X3, X4, X5 and X7 in
   doc/design_review.rst): a late group left alone or with one other group can hold the
