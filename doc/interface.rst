@@ -12,37 +12,57 @@ Capture Subsystem Interface
 Device ports
 ============
 
-The following table lists the ports of the device top (``manresa_top``). Pins, banks
-and I/O standards are in section 6.
+The following table lists the ports of the device top (``manresa_top``), the clock
+domain that drives or samples each port, and its value while that domain is in reset.
+Pins, banks and I/O standards are in section "Pins and banks".
 
-=============== ====== ===== ===================================================================
-Port            Dir    Width Function
-=============== ====== ===== ===================================================================
-ref_clk_25      in     1     25 MHz reference for PLL 0 and the reset controller
-grp_clk_p       in     4     forwarded 300 MHz group clocks, LVDS
-grp_data_p      in     32    lane data pairs, LVDS; pair ``p`` is lane ``p / 2``, pair ``p mod 2``
-usb_clk         in     1     bridge clock, 100 MHz
-usb_data        inout  16    bridge data
-usb_be          inout  2     bridge byte enables
-usb_rxf_n       in     1     bridge holds host data for the device
-usb_txe_n       in     1     bridge can take data from the device
-usb_rd_n        out    1     read strobe
-usb_wr_n        out    1     write strobe
-usb_oe_n        out    1     bridge output enable
-usb_wakeup_n    out    1     held high
-sdram_*         out/io 57    SDRAM clock, control, address, bank, mask and data
-tts             out    4     buffer-status handshake
-trig_in         in     1     external trigger
-resync_in       in     1     resynchronization request from the test floor
-=============== ====== ===== ===================================================================
+================ ===== ===== ============= ======== ========================================================
+Port             Dir   Width Domain        In reset Function
+================ ===== ===== ============= ======== ========================================================
+``ref_clk_25``   in    1     -             -        25 MHz reference for PLL 0, the reset controller and the
+                                                    clock monitors
+``grp_clk_p``    in    4     -             -        forwarded 300 MHz group clocks, LVDS
+``grp_data_p``   in    32    group ``p /   ignored  lane data pairs, LVDS. Pair ``p`` is pair ``p mod 2`` of
+                             8``                    lane ``p / 2``, and pair 0 of a lane carries its even
+                                                    bits
+``usb_clk``      in    1     -             -        bridge clock, 100 MHz
+``usb_data``     inout 16    host          released bridge data
+``usb_be``       inout 2     host          released bridge byte enables, driven 11 by the device
+``usb_rxf_n``    in    1     host          ignored  the bridge holds host data for the device
+``usb_txe_n``    in    1     host          ignored  the bridge can take data from the device
+``usb_rd_n``     out   1     host          high     read strobe
+``usb_wr_n``     out   1     host          high     write strobe
+``usb_oe_n``     out   1     host          high     bridge output enable
+``usb_wakeup_n`` out   1     -             high     held high
+``sdram_clk``    out   1     sdram         running  SDRAM clock, the SDRAM domain clock inverted
+``sdram_cke``    out   1     sdram         low      clock enable
+``sdram_cs_n``   out   1     sdram         high     chip select
+``sdram_ras_n``  out   1     sdram         high     row address strobe
+``sdram_cas_n``  out   1     sdram         high     column address strobe
+``sdram_we_n``   out   1     sdram         high     write enable
+``sdram_dqm``    out   4     sdram         1111     byte masks
+``sdram_ba``     out   2     sdram         00       bank address
+``sdram_a``      out   13    sdram         0        address
+``sdram_dq``     inout 32    sdram         released data
+``tts``          out   4     core          0000     buffer-status handshake
+``trig_in``      in    1     core          ignored  external trigger, synchronized
+``resync_in``    in    1     core          ignored  resynchronization request from the test floor,
+                                                    synchronized
+================ ===== ===== ============= ======== ========================================================
 
-Lane ``l`` belongs to group ``l / 4``. Group 0 is on bank 7, group 1 on bank 6, group 2
-on bank 2 and group 3 on bank 3. ``trig_in`` and ``resync_in`` are synchronized to the
-core clock and must stay high and low for at least 60 ns each. The SDRAM clock leaves
-through an output DDR cell. The SDRAM command, address and bank lines, the write data
-and the read data use I/O registers. The four DQM lines and the data output enable
-leave fabric flops, because each group carries one value and synthesis merges its
-flops.
+Lane ``l`` belongs to group ``l / 4``. Groups 0 and 1 are on the left banks and groups
+2 and 3 on the right banks: group 0 on bank 7 with its pair 7 on bank 6, group 1 on
+bank 6, group 2 on bank 2 with its pair 23 on bank 3, and group 3 on bank 3.
+``trig_in`` and ``resync_in`` are synchronized to the core clock and must stay high and
+low for at least 60 ns each. The SDRAM clock leaves through an output DDR cell. The
+SDRAM command, address and bank lines, the write data and the read data use I/O
+registers. The four DQM lines and the data output enable leave fabric flops, because
+each group carries one value and synthesis merges its flops.
+
+The SDRAM output registers have no reset. They start from the reset values of the table
+at configuration and take them from the controller at the first SDRAM clock edge of an
+SDRAM-domain reset. While PLL 0 is unlocked and its SDRAM output stopped, they keep
+their last values.
 
 Bridge bus
 ==========
@@ -51,16 +71,17 @@ The bridge is a 16-bit synchronous FIFO. The device reads a word at every rising
 of ``usb_clk`` at which ``usb_oe_n``, ``usb_rd_n`` and ``usb_rxf_n`` are all low.
 ``usb_oe_n`` goes low at least one cycle before ``usb_rd_n``, so the device has released
 the bus before the bridge drives it. The device writes a word at every rising edge at
-which ``usb_wr_n`` and ``usb_txe_n`` are low, and drives the bus only while ``usb_oe_n``
-is high. While the host domain is in reset, ``usb_rd_n``, ``usb_wr_n`` and ``usb_oe_n``
-are high and no word is taken.
+which ``usb_wr_n`` and ``usb_txe_n`` are low, drives ``usb_be`` to 11 with every word,
+and drives the bus only while ``usb_oe_n`` is high. While the host domain is in reset,
+``usb_rd_n``, ``usb_wr_n`` and ``usb_oe_n`` are high, the bus is released and no word
+is taken.
 
 Packets
 -------
 
 Host and device exchange packets of 16-bit words. A packet starts with a header word
-whose bits 15:12 hold the operation and bits 11:0 the count less one. The operations
-are listed in the following table.
+whose bits 15:12 hold the operation and bits 11:0 the count less one, so a packet
+reaches up to 4,096 registers. The operations are listed in the following table.
 
 ==== =========== ==================================== =====================================
 Op   Name        Host sends after the header           Device answers
@@ -73,12 +94,14 @@ Op   Name        Host sends after the header           Device answers
 5    RECORD      never sent by the host                a record chunk, see below
 ==== =========== ==================================== =====================================
 
-WRITE writes every data word to the same address, which suits PATTERN_DATA. The
-``_INC`` operations step the address by one per word. Only the word 0000 is a NOP. A
-header with any other operation is dropped word by word, and so is a word with a
-partial byte enable; both set ERROR_FLAGS bit 3. Packets are processed in
-order, and the answer to a packet leaves before any later packet is started, so the host
-sees its answers in the order of its requests.
+The answer's header and address words repeat the request's header word and its first
+address. WRITE writes every data word to the same address, which suits PATTERN_DATA.
+The ``_INC`` operations step the address by one per register. Only the word 0000 is a
+NOP. Any other header word that is not operation 1 to 4 (operation 0 with a count,
+operation 5 and operations 6 to 15) is dropped word by word, and so is a word with a
+partial byte enable wherever it arrives, a write's data included. Both set ERROR_FLAGS
+bit 3. Packets are processed in order, and the answer to a packet leaves before any
+later packet is started, so the host sees its answers in the order of its requests.
 
 Record stream
 -------------
@@ -124,46 +147,54 @@ that is queued or being sent is sent in full.
 Register bus
 ============
 
-Registers are 32 bits wide at 16-bit word addresses. Every access crosses into the core
-clock domain through a four-phase request and acknowledge handshake. A request that
-arrives while the core domain is in reset is held and completes after the release,
-so no access is lost or accepted by logic in reset.
+Registers are 32 bits wide at 16-bit word addresses. The bridge adapter issues one
+register access at a time and waits for its acknowledge. Every access crosses into the
+core clock domain through a four-phase request and acknowledge handshake. A request
+that arrives while the core domain is in reset is held and completes after the
+release, so no access is lost or accepted by logic in reset.
 
 Register map
 ------------
 
 The following table lists the registers. A write to an RO register is refused and sets
 ERROR_FLAGS bit 0. RW1C bits clear when written with one. A write to an address not in
-the table is ignored, a read returns zero, and both set ERROR_FLAGS bit 2. A new error
-event in the cycle of a clear leaves its bit set.
+the table is ignored, a read returns zero, and both set ERROR_FLAGS bit 2. The
+addresses not in the table are 000F, 0013 to 001F, 002F to 003F, 0060 to 00FF, lane
+registers ``k`` = 11 to 15, and 0200 to FFFF. Bits not named in the table read zero and
+are ignored when written, except by the PATTERN_LENGTH check. No read has a side
+effect.
 
 =============== ============== ===== ============ ==================================================
 Address         Name           Acc   Reset        Fields
 =============== ============== ===== ============ ==================================================
 0000            ID             RO    4D414E52     "MANR"
 0001            VERSION        RO    00010000
-0002            CONTROL        RW    0            [0] RUN, [1] COUNTER_CLEAR (write one, self-clearing),
-                                                  [2] SNAPSHOT (write one, self-clearing)
+0002            CONTROL        RW    0            [0] RUN, [1] COUNTER_CLEAR (write one, self-clearing,
+                                                  reads 0), [2] SNAPSHOT (write one, self-clearing,
+                                                  reads 0)
 0003            LANE_ENABLE    RW    0            [15:0] one bit per lane
 0004            PATTERN_LENGTH RW    128          [9:0] L in words
-0005            SOFT_RESET     WO    -            [0] core, [1] sdram, [2] host, [7:4] groups 3 to 0
+0005            SOFT_RESET     WO    -            [0] core, [1] sdram, [2] host, [7:4] groups 3 to 0,
+                                                  reads 0
 0006            LANE_IN_SYNC   RO    0            [15:0]
 0007            LANE_LOCKED    RO    0            [15:0] receiver block lock
 0008            GROUP_STATUS   RO    -            [3:0] clock present, [7:4] group domain in reset
 0009            ERROR_FLAGS    RW1C  0            [0] write refused, [1] elastic overflow,
                                                   [2] unmapped address, [3] bridge framing error,
                                                   [4] records dropped by an SDRAM reset
-000A            HANDSHAKE      RO    -            [3:0] code on the pins, [6:4] state
+000A            HANDSHAKE      RO    -            [3:0] code on the pins, [6:4] state (0 READY,
+                                                  1 WARNING-OVERFLOW, 2 BUSY, 3 OUT-OF-SYNC, 4 ERROR)
 000B            WARNING_LEVEL  RW    384          [9:0] record slots in use for WARNING-OVERFLOW
-000C            CYCLES_LO      RO    -            64-bit core cycle counter at the last SNAPSHOT,
+000C            CYCLES_LO      RO    0            64-bit core cycle counter at the last SNAPSHOT,
                                                   bits 31:0
-000D            CYCLES_HI      RO    -            bits 63:32
+000D            CYCLES_HI      RO    0            bits 63:32
 000E            ALIGN_STATUS   RO    0            [8:0] reference r, [16] reference valid
 0010            PATTERN_SELECT RW    0            [3:0] lane, [4] broadcast, [24:16] word address
-0011            PATTERN_DATA   WO    -            data word written at the address, address + 1
+0011            PATTERN_DATA   WO    -            data word written at the address, address + 1,
+                                                  reads 0
 0012            PATTERN_TAGS   RW    0            [0] OS flag of the following words
 0020            TRACE_CONTROL  RW    0            [0] ARM, [1] STREAM, [2] TRIGGER (write one,
-                                                  self-clearing, register trigger)
+                                                  self-clearing, register trigger, reads 0)
 0021            TRIGGER_ENABLE RW    0            [0] external, [1] register, [2] mismatch,
                                                   [3] out of sync, [4] ordered-set match
 0022            TRIGGER_LANES  RW    FFFF         [15:0] lanes watched by the internal sources
@@ -181,13 +212,15 @@ Address         Name           Acc   Reset        Fields
 002D            RECORDS_DROP   RO    0            records dropped by resets
 002E            TRACE_STATUS   RO    0            [2:0] trace state, [3] raw window, [4] busy,
                                                   [5] SDRAM ready
-0040 + p        PAIR_DELAY     RW    0            [6:0] input delay taps of pair ``p`` (0 to 31)
+0040 + p        PAIR_DELAY     RW    0            [6:0] input delay taps of pair ``p`` (0 to 127)
 0100 + 16l + k  lane ``l``     RO                 see the lane table
 =============== ============== ===== ============ ==================================================
 
 The lane registers at ``0100 + 16 l + k`` are listed in the following table. Counters
 read the copy taken by the last SNAPSHOT, so a set of counters read after one
-SNAPSHOT belongs to one core cycle.
+SNAPSHOT belongs to one core cycle. The lane counters stop at all ones and do not wrap.
+Their rules and the lane state codes are given in the specification, sections "Compare
+and counters" and "Lane states".
 
 === ================= ==============================================================
 k   Name              Content
@@ -205,25 +238,60 @@ k   Name              Content
 10  EB_MAX_FILL       largest elastic-buffer fill since the last clear
 === ================= ==============================================================
 
+Side effects
+------------
+
+The following table gives the side effect of a write to each register that has one.
+A write to any other writable register only sets its value.
+
+=============== ===================================================================================================
+Register        Side effect of a write
+=============== ===================================================================================================
+CONTROL         RUN as written. COUNTER_CLEAR restarts the live lane counters, and SNAPSHOT copies them and the
+                cycle counter into the read copies. Clearing RUN takes every lane out of the mask and stops the
+                output words.
+LANE_ENABLE     A cleared lane leaves the mask and reads DISABLED. A set lane joins by the join rule.
+PATTERN_LENGTH  Refused by the rules below.
+SOFT_RESET      Issues the selected resets (below). A read returns 0 and resets nothing.
+ERROR_FLAGS     Clears the bits written with one.
+WARNING_LEVEL   WARNING-OVERFLOW is shown while SLOTS_IN_USE is at or above the value.
+PATTERN_SELECT  Sets lane, broadcast and word address. A read gives the address that the next PATTERN_DATA write
+                will use.
+PATTERN_DATA    Stores the word and steps the address. A read returns 0.
+TRACE_CONTROL   Setting ARM latches the trace configuration. Clearing ARM stops acceptance at once. STREAM starts
+                or stops the record stream at a chunk boundary. TRIGGER raises a register trigger.
+0021 to 0027    Taken at the next re-arm.
+PAIR_DELAY      Steps the input delay of the pair towards the value (below).
+=============== ===================================================================================================
+
 Register rules
 --------------
 
 A PATTERN_LENGTH write is refused, and ERROR_FLAGS bit 0 set, when the value is below
-128, above 512, not a multiple of four, or written while RUN is set. A refused write
-keeps the old value and is still acknowledged.
+128, above 512, not a multiple of four, or written while RUN is set. The whole 32-bit
+value is checked. A refused write keeps the old value and is still acknowledged.
 
 The trace configuration registers (0021 to 0027) can be written at any time. The trace
 takes their values when ARM is set and at every re-arm, so a write while a window is
 open applies from the next window. TRIGGER_NUMBER, TRIGGERS_REJ, RECORDS_BUILT,
 RECORDS_READ and RECORDS_DROP are 32 bits wide and wrap, and a core reset clears them.
-SLOTS_IN_USE follows the SDRAM ring through a core reset.
+A rising edge of ``resync_in`` also restarts TRIGGER_NUMBER and TRIGGERS_REJ.
+SLOTS_IN_USE follows the SDRAM ring through a core reset, and reads 0 until the first
+ring snapshot after a reset of either domain.
 
 A PATTERN_DATA write stores the data with its tags at the selected lane's word address
 (every lane when broadcast is set) and steps the address, wrapping at 512. BLOCK_START
 is set when the address is a multiple of four, OS comes from PATTERN_TAGS, and SKP and
 HDR_ERR are zero. A write to words 0 to 3 also updates the lane's alignment-block
 register. The generator RAM has one write port and one read port, so it cannot be read
-back over the bus.
+back over the bus. A core reset clears the alignment-block registers and keeps the
+generator RAM, so words 0 to 3 of every lane must be written again after a core reset
+before the lanes can align.
+
+In the ECP5 front end a PAIR_DELAY value is taken on the reference clock once two
+samples agree, and the pair's delay then steps one tap every two reference cycles
+(80 ns) until it reaches the value. A core reset sets every PAIR_DELAY to 0, so the delays step back to 0 and must
+be written again.
 
 A SOFT_RESET write is acknowledged first and then issues a 64-cycle reset pulse on the
 reference clock for each selected domain. Writes that arrive while a pulse is pending
@@ -244,45 +312,165 @@ release, so the host can queue its next packet as soon as it has the answer.
 Outcomes where requests meet
 ============================
 
-The following table gives the outcome wherever two requests can meet on one address or
-resource.
+The tables below give the outcome wherever two requests can meet on one address or
+resource. "Order free" marks a case in which either order can occur and the host must
+accept both.
 
-================================================================ ======================================================================================
-Requests                                                         Outcome
-================================================================ ======================================================================================
-COUNTER_CLEAR and SNAPSHOT in one CONTROL write                  SNAPSHOT takes the counters before the clear
-A counter event in the cycle of COUNTER_CLEAR                    the event counts after the clear
-PATTERN_DATA write to the word the generator reads that cycle    the compare may use the old or the new word (order free); load patterns with RUN clear
-SOFT_RESET of the core while a host request waits                the request is held and completes once, after the reset
-SOFT_RESET of the host while the bridge cannot take the answer   the reset waits until the answer has been taken
-Host packets queued behind a SOFT_RESET write of the host        a packet begun at the pins is answered before the reset, later ones after it
-Host request during a host-domain reset                          the bridge takes no word until the release
-PATTERN_LENGTH write with RUN set                                refused, ERROR_FLAGS bit 0
-Two lanes reaching the join rule in one cycle                    both join in the same cycle
-A lane starving in the cycle another leaves for a drop request   both leave in that cycle
-Group clock lost while its lane is joining                       leaving wins, the lane does not join
-Host read of the slot being written                              cannot occur, a record is sent only once its last word is stored
-Trigger while the trace is in REFILL, POST or DRAIN              rejected, TRIGGER_NUMBER and TRIGGERS_REJ count it
-Trigger in ARMED with too few free slots                         rejected and counted, BUSY shown
-Two trigger sources in one cycle                                 one trigger, the lowest source code, counted once
-Trace configuration write while a window is open                 applies from the next re-arm
-ARM cleared while a record drains                                the record completes, the trace goes to IDLE
-RUN cleared or every lane out of the mask during an aligned POST  the window closes 256 core cycles after its last entry, its record carries the closed flag
-Trigger accepted in ARMED while no output word arrives            the window closes 256 core cycles after the acceptance, its record has no trigger entry
-RUN set again within 256 core cycles of an open window's entry   the window takes the output words of the new run
-Trigger while RUN is clear and the trace is in REFILL             rejected and counted, the trace waits for P output words after RUN is set
-``resync_in`` while a record drains                              numbering restarts, the record keeps its own numbers
-Refresh falling due during a burst                               the burst completes, the refresh goes before the next burst
-Record write and host read waiting together                      bursts alternate
-SDRAM-domain reset during a burst                                the burst is cut, the records are dropped and counted
-SDRAM-domain reset during a record chunk                         the chunk completes as announced, the record's other words are dropped
-SDRAM-domain reset while a chunk header waits for the bridge     the header is withdrawn and the record's buffered chunks are dropped
-Answer ready at an SDRAM-domain reset                            the answer is sent in full, the flush drops record words only
-Host soft reset requested during a record chunk                  the chunk completes, then the reset follows
-Host-domain reset from lost PLL lock during a record chunk       the chunk is lost, the record is sent again from its start
-Core-domain reset while a record drains                          the record is dropped and counted, stored records kept
-Answer ready during a record chunk                               the chunk completes first, then the answer
-================================================================ ======================================================================================
+Registers and counters
+----------------------
+
+The following table covers the register bus, the registers and the counters.
+
+================================================== ======================================================================
+Requests                                           Outcome
+================================================== ======================================================================
+Two host accesses                                  never meet, because the bridge adapter issues one access at a time, in
+                                                   packet order and in address order within a packet, and waits for its
+                                                   acknowledge
+COUNTER_CLEAR and SNAPSHOT in one CONTROL write    SNAPSHOT takes the counters before the clear
+A counter event in the cycle of COUNTER_CLEAR      the event counts after the clear
+A counter event in the cycle of SNAPSHOT           the event is in the live counter and appears at the next SNAPSHOT
+Read of a lane counter after COUNTER_CLEAR and     returns the copy of the last SNAPSHOT
+before the next SNAPSHOT
+Read of a live value (LANE_STATE, TRIGGER_NUMBER,  the value of one core cycle, before or after the change (order free).
+TRIGGERS_REJ, RECORDS_BUILT, RECORDS_READ,         All 32 bits come from that cycle
+SLOTS_IN_USE, RECORDS_DROP) while it changes
+Read of TRIGGER_NUMBER or TRIGGERS_REJ in the      the old or the restarted count (order free)
+cycle of a resync restart
+An ERROR_FLAGS clear and a new event of the same   the bit stays set
+bit in one cycle
+PATTERN_DATA write to the word the generator reads the compare may use the old or the new word (order free). Load
+that cycle                                         patterns with RUN clear
+PATTERN_DATA write to words 0 to 3 while a lane    the check may use the old or the new word (order free)
+checks its alignment block
+PATTERN_LENGTH write with RUN set                  refused, ERROR_FLAGS bit 0
+PATTERN_LENGTH and CONTROL in one WRITE_INC packet in address order, so CONTROL (0002) is written first and a RUN set
+                                                   there refuses the length
+PAIR_DELAY write while the group runs              the taps move one at a time. Bits of the pair may be wrong while they
+                                                   move (order free against the traffic)
+================================================== ======================================================================
+
+Trace and triggers
+------------------
+
+The following table covers the trace and its triggers.
+
+================================================== ======================================================================
+Requests                                           Outcome
+================================================== ======================================================================
+Trigger while ARM is clear                         not counted
+ARM and TRIGGER set in one TRACE_CONTROL write     the trigger is not accepted, because the trace is still in IDLE or
+                                                   REFILL. It is counted as rejected when the register source is enabled
+ARM cleared in the cycle of a trigger              the trigger is not counted and the trace goes to IDLE
+Trigger while the trace is in REFILL, POST or      rejected, TRIGGER_NUMBER and TRIGGERS_REJ count it
+DRAIN
+Trigger in ARMED with too few free slots           rejected and counted, BUSY shown
+Trigger while the SDRAM is initializing or the     rejected and counted, because no slot is free
+record crossing is in reset
+Two trigger sources in one cycle                   one trigger, the lowest source code, counted once
+Trace configuration write while a window is open   applies from the next re-arm
+ARM cleared while a window is in POST or DRAIN     the record completes, the trace goes to IDLE
+RUN cleared or every lane out of the mask during   the window closes 256 core cycles after its last entry, its record
+an aligned POST                                    carries the closed flag
+Trigger accepted in ARMED while no output word     the window closes 256 core cycles after the acceptance, its record has
+arrives                                            no trigger entry
+RUN set again within 256 core cycles of an open    the window takes the output words of the new run
+window's entry
+Trigger while RUN is clear and the trace is in     rejected and counted, the trace waits for P output words after RUN is
+REFILL                                             set
+``resync_in`` rising edge in the cycle of a        the trigger is the first of the new numbering and is rejected
+trigger
+``resync_in`` while the trace is in REFILL or      the refill starts again
+ARMED
+``resync_in`` while a window is in POST or DRAIN   numbering restarts, the record keeps its own numbers
+================================================== ======================================================================
+
+SDRAM ring
+----------
+
+The following table covers the SDRAM, shared by record writes, host reads and refresh.
+
+================================================== ======================================================================
+Requests                                           Outcome
+================================================== ======================================================================
+Refresh falling due during a burst                 the burst completes, the refresh goes before the next burst
+Refresh, record write and host read waiting at one the refresh first, then the write and read bursts
+burst boundary
+Record write and host read waiting together        bursts alternate
+Words of a record past its reserved slots          dropped up to the record's last word, before any write or read burst
+Host read of the slot being written                cannot occur, a record is readable only once its last word is stored
+Slot freed by the host in the cycle of a           both are counted. A freed slot reaches SLOTS_IN_USE and the free-slot
+reservation                                        count with the next ring snapshot, so a trigger before it sees the
+                                                   slot still in use
+================================================== ======================================================================
+
+Bridge and record stream
+------------------------
+
+The following table covers the words that share the bridge pins.
+
+================================================== ======================================================================
+Requests                                           Outcome
+================================================== ======================================================================
+Answer ready during a record chunk                 the chunk completes first, then the answer
+Chunk and answer both ready between chunks         the answer first
+Host words waiting while chunks are ready          read between chunks, for at most 16 cycles per chunk
+STREAM cleared during a chunk                      the chunk completes, the stream stops at the chunk boundary
+Bridge holds ``usb_txe_n`` high during a chunk     the chunk waits word by word and completes when the bridge takes words
+                                                   again
+================================================== ======================================================================
+
+Resets
+------
+
+The following table covers resets that meet a transfer. The ports that refuse
+transfers during each reset are listed in the hand-off plans, section "Reset of one
+domain alone".
+
+================================================== ======================================================================
+Requests                                           Outcome
+================================================== ======================================================================
+SOFT_RESET of the core while a host request waits  the request is held and completes once, after the reset
+SOFT_RESET of the core inside a WRITE or WRITE_INC the remaining writes of the packet are held and run after the reset,
+packet                                             on the reset state. The answer follows the last write
+Two SOFT_RESET writes within one pulse             the domains are merged into the pulse, which restarts its 64 cycles
+SOFT_RESET of the host while the bridge cannot     the reset waits until the answer has been taken
+take the answer
+Host packets queued behind a SOFT_RESET write of   a packet begun at the pins is answered before the reset, later ones
+the host                                           after it
+Host request during a host-domain reset            the bridge takes no word until the release
+SOFT_RESET of a group whose clock is lost          the group stays halted until its clock returns
+Core reset from PLL 0 lock lost during an access   the access runs again after the release, on the reset state
+Core-domain reset while a record drains            the record is dropped and counted, stored records kept
+Core-domain reset while a record streams           STREAM is cleared, so the stream stops at the chunk boundary. The
+                                                   stored records are sent once STREAM is set again
+SDRAM-domain reset during a burst                  the burst is cut, the records are dropped and counted
+SDRAM-domain reset during a record chunk           the chunk completes as announced, the record's other words are dropped
+SDRAM-domain reset while a chunk header waits for  the header is withdrawn and the record's buffered chunks are dropped
+the bridge
+Answer ready at an SDRAM-domain reset              the answer is sent in full, the flush drops record words only
+Core and SDRAM reset together (PLL 0 lock lost)    the stored records are dropped and not counted, because RECORDS_DROP
+                                                   is cleared with the core
+Host soft reset requested during a record chunk    the chunk completes, then the reset follows
+Host-domain reset from lost PLL lock during a      the chunk is lost, the record is sent again from its start
+record chunk
+Group reset inside a record window                 the group's lanes leave the mask and their slices are zero in the
+                                                   following entries. The window goes on with the other lanes
+================================================== ======================================================================
+
+Lane path
+---------
+
+The following table covers the lane mask.
+
+================================================== ======================================================================
+Requests                                           Outcome
+================================================== ======================================================================
+Two lanes reaching the join rule in one cycle      both join in the same cycle
+A lane starving in the cycle another leaves for a  both leave in that cycle
+drop request
+Group clock lost while its lane is joining         leaving wins, the lane does not join
+================================================== ======================================================================
 
 Pins and banks
 ==============
