@@ -988,18 +988,21 @@ against it by the pin-plan check. The banks are used as in the following table.
 ===== ====== ====== ===========================================================
 Bank  Side   VCCIO  Use
 ===== ====== ====== ===========================================================
-7     left   2.5 V  group 0: 8 data pairs and the forwarded clock pair
-6     left   2.5 V  group 1
-2     right  2.5 V  group 2
-3     right  2.5 V  group 3
-0     top    3.3 V  SDRAM data and control, reference clock
-1     top    3.3 V  bridge with its clock on a PCLK pin, rest of the SDRAM data
-4     bottom 3.3 V  SDRAM address and bank lines
-8     bottom 3.3 V  handshake, trigger and resync inputs, remaining address lines
+7     left   2.5 V  group 0: the forwarded clock pair and 7 data pairs
+6     left   2.5 V  group 1, and data pair 7 of group 0
+2     right  2.5 V  group 2: the forwarded clock pair and 7 data pairs
+3     right  2.5 V  group 3, and data pair 23 of group 2
+0     top    3.3 V  SDRAM clock, command, masks and data bits 19:0, reference
+                    clock on a PLL input pad
+1     top    3.3 V  bridge with its clock on a PLL input pad, SDRAM data bits
+                    31:20
+4     bottom 3.3 V  SDRAM bank lines and address bits 11:0
+8     bottom 3.3 V  handshake, trigger and resync inputs, SDRAM address bit 12
 ===== ====== ====== ===========================================================
 
 The pin-by-pin table is generated with the constraints and is given in the interface
-specification.
+specification. The placement rules and the pin counts of each bank are in the hand-off
+plans, section "Pin and bank plan".
 
 I/O timing budgets
 ==================
