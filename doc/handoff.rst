@@ -114,7 +114,8 @@ Every clock in the table has a FREQUENCY constraint at its frequency. PLL 1 runs
 ratio of one. The clock monitor of each group divides its group clock by 16 and judges
 the toggle on the reference clock, and its divider is reset only at power-on, so it
 keeps running while the group domain is in reset. The edge clock of a group is stopped
-while the group is lost and while its front end restarts.
+for 8 reference cycles after the group is declared lost and again at the start of its
+restart, and runs in between, so that the monitor can see the clock return.
 
 Reset plan
 ==========

@@ -943,10 +943,14 @@ sdram    Both halves of the record crossing and the stream crossing are reset, t
 
 A clock monitor per group watches a divide-by-16 toggle of the group clock from the
 reference clock. The group is lost after 64 reference cycles (2.56 µs) without a toggle
-edge and present again after 32 toggle edges without such a gap. While lost, the group's
-ECLKSYNCB is stopped and its CLKDIVF held in reset. When the clock is present again the
-controller releases ECLKSYNCB after 8 reference cycles, CLKDIVF 8 cycles later, and the
-group domain 16 cycles after that.
+edge and present again after 32 toggle edges without such a gap. A lost group's
+ECLKSYNCB is stopped and its CLKDIVF held in reset for 8 reference cycles and then let
+go, so that the monitor can see the clock return, while the group domain stays in
+reset. When the clock is present again the
+controller releases the CLKDIVF and IDDRX2F resets after 16 reference cycles and the
+group domain after 32. The edge clock starts only after the divider and the gearing
+have left reset (4 reference cycles later in the ECP5 front end), so that they all
+start on the same edge.
 
 Clock crossings
 ---------------
