@@ -29,9 +29,10 @@ The generator applies these rules in order:
   termination.
 * A group clock is placed on a PCLKT true pin that starts an A/B pair of the group's
   own bank. The data pairs take the free A/B pairs of that bank nearest the clock.
-* Banks 7 and 2 bond only eight A/B pairs, and the clock takes one of them. The eighth
-  data pair of groups 0 and 2 therefore goes to the other bank of the same side,
-  nearest the clock (pair 7 in bank 6, pair 23 in bank 3).
+* Banks 7 and 2 bond only eight A/B pairs in the package database, and the clock takes
+  one of them. The eighth data pair of groups 0 and 2 therefore goes to the other bank
+  of the same side, nearest the clock (pair 7 in bank 6, pair 23 in bank 3), as
+  ``make pins-check`` reports when it generates the plan.
 * Every 3.3 V signal sits in a top or bottom bank (0, 1, 4 and 8). The reference clock
   and the bridge clock are placed on PLL input pads, and the complement pad of each is
   left empty.
@@ -235,13 +236,12 @@ PLL 0 lock lost  Register bus, record stream, LVDS pairs,     The bridge pins ke
                  SDRAM pins, as for a core, an SDRAM and      the reset state. Stored records are dropped, and
                  every group reset.                           RECORDS_DROP and ERROR_FLAGS, cleared with the core,
                                                               do not count them.
-PLL 1 lock lost  Bridge pins, register bus and record stream, A packet in progress is lost and must be sent again.
-                 as for a host and a core reset.              The core registers return to their reset state.
-                                                              Stored records are kept and sent again, from the
-                                                              oldest unfreed record, once STREAM is set again.
+PLL 1 lock lost  Bridge pins, register bus, record stream,    A packet in progress is lost and must be sent again.
+                 LVDS pairs, ``tts``, ``trig_in`` and         The core registers return to their reset state.
+                 ``resync_in``, as for a host, a core and     Stored records are kept and sent again, from the
+                 every group reset.                           oldest unfreed record, once STREAM is set again.
 ================ ============================================ ====================================================
 
-The SDRAM output registers have no reset of their own. They take the controller's reset
-values (CKE low, commands deselected, DQM high, data bus released) at the first SDRAM
-clock edge of the reset. If PLL 0 loses lock and its SDRAM output stops, they keep
-their last values until the clock returns.
+The value of every port while its domain is in reset is listed in the interface
+specification, section "Device ports", together with the behaviour of the SDRAM pins
+while PLL 0 is unlocked.
