@@ -705,7 +705,9 @@ writes (value ``033``). After every SDRAM-domain reset the controller waits 200 
 high and the device deselected, precharges all banks, issues eight auto-refresh commands
 and sets the mode register. Until then it sends no record word, and SDRAM_READY
 (TRACE_STATUS bit 5) stays clear, so the trace sees no free slot. While the SDRAM domain
-is in reset, CKE is low and the device is deselected.
+is in reset, CKE is low and the device is deselected from the first SDRAM clock edge of
+the reset, because the pin registers have no reset. If PLL 0 loses lock and its SDRAM
+output stops, the pins keep their last values.
 
 Ring and slots
 --------------
