@@ -14,50 +14,52 @@ Device ports
 
 The following table lists the ports of the device top (``manresa_top``), the clock
 domain that drives or samples each port, and its value while that domain is in reset.
-Pins, banks and I/O standards are in section "Pins and banks".
+Pins, banks and I/O standards are in the section "Pins and banks".
 
-================ ===== ===== ============= ======== ========================================================
-Port             Dir   Width Domain        In reset Function
-================ ===== ===== ============= ======== ========================================================
-``ref_clk_25``   in    1     -             -        25 MHz reference for PLL 0, the reset controller and the
-                                                    clock monitors
-``grp_clk_p``    in    4     -             -        forwarded 300 MHz group clocks, LVDS
-``grp_data_p``   in    32    group ``p /   ignored  lane data pairs, LVDS. Pair ``p`` is pair ``p mod 2`` of
-                             8``                    lane ``p / 2``, and pair 0 of a lane carries its even
-                                                    bits
-``usb_clk``      in    1     -             -        bridge clock, 100 MHz
-``usb_data``     inout 16    host          released bridge data
-``usb_be``       inout 2     host          released bridge byte enables, driven 11 by the device
-``usb_rxf_n``    in    1     host          ignored  the bridge holds host data for the device
-``usb_txe_n``    in    1     host          ignored  the bridge can take data from the device
-``usb_rd_n``     out   1     host          high     read strobe
-``usb_wr_n``     out   1     host          high     write strobe
-``usb_oe_n``     out   1     host          high     bridge output enable
-``usb_wakeup_n`` out   1     -             high     held high
-``sdram_clk``    out   1     sdram         running  SDRAM clock, the SDRAM domain clock inverted
-``sdram_cke``    out   1     sdram         low      clock enable
-``sdram_cs_n``   out   1     sdram         high     chip select
-``sdram_ras_n``  out   1     sdram         high     row address strobe
-``sdram_cas_n``  out   1     sdram         high     column address strobe
-``sdram_we_n``   out   1     sdram         high     write enable
-``sdram_dqm``    out   4     sdram         1111     byte masks
-``sdram_ba``     out   2     sdram         00       bank address
-``sdram_a``      out   13    sdram         0        address
-``sdram_dq``     inout 32    sdram         released data
-``tts``          out   4     core          0000     buffer-status handshake
-``trig_in``      in    1     core          ignored  external trigger, synchronized
-``resync_in``    in    1     core          ignored  resynchronization request from the test floor,
-                                                    synchronized
-================ ===== ===== ============= ======== ========================================================
+================ ===== ===== =============== ======== ========================================================
+Port             Dir   Width Domain          In reset Function
+================ ===== ===== =============== ======== ========================================================
+``ref_clk_25``   in    1     -               -        25 MHz reference for PLL 0, the reset controller and the
+                                                      clock monitors
+``grp_clk_p``    in    4     -               -        forwarded 300 MHz group clocks, LVDS
+``grp_data_p``   in    32    group ``p / 8`` ignored  lane data pairs, LVDS. Pair ``p`` is pair ``p mod 2`` of
+                                                      lane ``p / 2``, and pair 0 of a lane carries its even
+                                                      bits
+``usb_clk``      in    1     -               -        bridge clock, 100 MHz
+``usb_data``     inout 16    host            released bridge data
+``usb_be``       inout 2     host            released bridge byte enables, driven 11 by the device
+``usb_rxf_n``    in    1     host            ignored  the bridge holds host data for the device
+``usb_txe_n``    in    1     host            ignored  the bridge can take data from the device
+``usb_rd_n``     out   1     host            high     read strobe
+``usb_wr_n``     out   1     host            high     write strobe
+``usb_oe_n``     out   1     host            high     bridge output enable
+``usb_wakeup_n`` out   1     -               high     held high
+``sdram_clk``    out   1     sdram           running  SDRAM clock, the SDRAM domain clock inverted
+``sdram_cke``    out   1     sdram           low      clock enable
+``sdram_cs_n``   out   1     sdram           high     chip select
+``sdram_ras_n``  out   1     sdram           high     row address strobe
+``sdram_cas_n``  out   1     sdram           high     column address strobe
+``sdram_we_n``   out   1     sdram           high     write enable
+``sdram_dqm``    out   4     sdram           1111     byte masks
+``sdram_ba``     out   2     sdram           00       bank address
+``sdram_a``      out   13    sdram           0        address
+``sdram_dq``     inout 32    sdram           released data
+``tts``          out   4     core            0000     buffer-status handshake
+``trig_in``      in    1     core            ignored  external trigger, synchronized
+``resync_in``    in    1     core            ignored  resynchronization request from the test floor,
+                                                      synchronized
+================ ===== ===== =============== ======== ========================================================
 
 Lane ``l`` belongs to group ``l / 4``. Groups 0 and 1 are on the left banks and groups
 2 and 3 on the right banks: group 0 on bank 7 with its pair 7 on bank 6, group 1 on
 bank 6, group 2 on bank 2 with its pair 23 on bank 3, and group 3 on bank 3.
 ``trig_in`` and ``resync_in`` are synchronized to the core clock and must stay high and
 low for at least 60 ns each. The SDRAM clock leaves through an output DDR cell. The
-SDRAM command, address and bank lines, the write data and the read data use I/O
-registers. The four DQM lines and the data output enable leave fabric flops, because
-each group carries one value and synthesis merges its flops.
+SDRAM command, address and bank lines and the write data leave I/O registers. The read
+data are captured by input registers that the RTL marks for the I/O cells, but place
+and route has so far left them in the fabric. The four DQM lines and the data output
+enable leave fabric flops, because each group carries one value and synthesis merges
+its flops.
 
 The SDRAM output registers have no reset. They start from the reset values of the table
 at configuration and take them from the controller at the first SDRAM clock edge of an
@@ -80,8 +82,8 @@ Packets
 -------
 
 Host and device exchange packets of 16-bit words. A packet starts with a header word
-whose bits 15:12 hold the operation and bits 11:0 the count less one, so a packet
-reaches up to 4,096 registers. The operations are listed in the following table.
+whose bits 15:12 hold the operation and bits 11:0 the count less one, so one packet
+covers up to 4,096 registers. The operations are listed in the following table.
 
 ==== =========== ==================================== =====================================
 Op   Name        Host sends after the header           Device answers
@@ -290,8 +292,8 @@ before the lanes can align.
 
 In the ECP5 front end a PAIR_DELAY value is taken on the reference clock once two
 samples agree, and the pair's delay then steps one tap every two reference cycles
-(80 ns) until it reaches the value. A core reset sets every PAIR_DELAY to 0, so the delays step back to 0 and must
-be written again.
+(80 ns) until it reaches the value. A core reset sets every PAIR_DELAY to 0, so the
+delays step back to 0 and must be written again.
 
 A SOFT_RESET write is acknowledged first and then issues a 64-cycle reset pulse on the
 reference clock for each selected domain. Writes that arrive while a pulse is pending
