@@ -321,7 +321,10 @@ accept both.
 Registers and counters
 ----------------------
 
-The following table covers the register bus, the registers and the counters.
+No register that the host writes is also written by the core, apart from the
+ERROR_FLAGS bits and the self-clearing bits, so a host write and a core update meet
+only in the cases below. The following table covers the register bus, the registers
+and the counters.
 
 ================================================== ======================================================================
 Requests                                           Outcome
