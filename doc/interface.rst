@@ -366,7 +366,8 @@ Requests                                           Outcome
 Trigger while ARM is clear                         not counted
 ARM and TRIGGER set in one TRACE_CONTROL write     the trigger is not accepted, because the trace is still in IDLE or
                                                    REFILL. It is counted as rejected when the register source is enabled
-ARM cleared in the cycle of a trigger              the trigger is not counted and the trace goes to IDLE
+ARM cleared in the cycle of a trigger              the trigger is not counted. The trace goes to IDLE at once from REFILL
+                                                   or ARMED, and after its record from POST or DRAIN
 Trigger while the trace is in REFILL, POST or      rejected, TRIGGER_NUMBER and TRIGGERS_REJ count it
 DRAIN
 Trigger in ARMED with too few free slots           rejected and counted, BUSY shown
@@ -438,7 +439,8 @@ Requests                                           Outcome
 SOFT_RESET of the core while a host request waits  the request is held and completes once, after the reset
 SOFT_RESET of the core inside a WRITE or WRITE_INC the remaining writes of the packet are held and run after the reset,
 packet                                             on the reset state. The answer follows the last write
-Two SOFT_RESET writes within one pulse             the domains are merged into the pulse, which restarts its 64 cycles
+Two SOFT_RESET writes within one pulse             the second write's domains join the running pulse, which restarts its
+                                                   64 cycles
 SOFT_RESET of the host while the bridge cannot     the reset waits until the answer has been taken
 take the answer
 Host packets queued behind a SOFT_RESET write of   a packet begun at the pins is answered before the reset, later ones
