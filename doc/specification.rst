@@ -705,7 +705,9 @@ writes (value ``033``). After every SDRAM-domain reset the controller waits 200 
 high and the device deselected, precharges all banks, issues eight auto-refresh commands
 and sets the mode register. Until then it sends no record word, and SDRAM_READY
 (TRACE_STATUS bit 5) stays clear, so the trace sees no free slot. While the SDRAM domain
-is in reset, CKE is low and the device is deselected.
+is in reset, CKE is low and the device is deselected from the first SDRAM clock edge of
+the reset, because the pin registers have no reset. If PLL 0 loses lock and its SDRAM
+output stops, the pins keep their last values.
 
 Ring and slots
 --------------
@@ -943,10 +945,14 @@ sdram    Both halves of the record crossing and the stream crossing are reset, t
 
 A clock monitor per group watches a divide-by-16 toggle of the group clock from the
 reference clock. The group is lost after 64 reference cycles (2.56 µs) without a toggle
-edge and present again after 32 toggle edges without such a gap. While lost, the group's
-ECLKSYNCB is stopped and its CLKDIVF held in reset. When the clock is present again the
-controller releases ECLKSYNCB after 8 reference cycles, CLKDIVF 8 cycles later, and the
-group domain 16 cycles after that.
+edge and present again after 32 toggle edges without such a gap. A lost group's
+ECLKSYNCB is stopped and its CLKDIVF held in reset for 8 reference cycles and then let
+go, so that the monitor can see the clock return, while the group domain stays in
+reset. When the clock is present again the
+controller releases the CLKDIVF and IDDRX2F resets after 16 reference cycles and the
+group domain after 32. The edge clock starts only after the divider and the gearing
+have left reset (4 reference cycles later in the ECP5 front end), so that they all
+start on the same edge.
 
 Clock crossings
 ---------------
@@ -988,18 +994,21 @@ against it by the pin-plan check. The banks are used as in the following table.
 ===== ====== ====== ===========================================================
 Bank  Side   VCCIO  Use
 ===== ====== ====== ===========================================================
-7     left   2.5 V  group 0: 8 data pairs and the forwarded clock pair
-6     left   2.5 V  group 1
-2     right  2.5 V  group 2
-3     right  2.5 V  group 3
-0     top    3.3 V  SDRAM data and control, reference clock
-1     top    3.3 V  bridge with its clock on a PCLK pin, rest of the SDRAM data
-4     bottom 3.3 V  SDRAM address and bank lines
-8     bottom 3.3 V  handshake, trigger and resync inputs, remaining address lines
+7     left   2.5 V  group 0: the forwarded clock pair and 7 data pairs
+6     left   2.5 V  group 1, and data pair 7 of group 0
+2     right  2.5 V  group 2: the forwarded clock pair and 7 data pairs
+3     right  2.5 V  group 3, and data pair 23 of group 2
+0     top    3.3 V  SDRAM clock, command, masks and data bits 19:0, reference
+                    clock on a PLL input pad
+1     top    3.3 V  bridge with its clock on a PLL input pad, SDRAM data bits
+                    31:20
+4     bottom 3.3 V  SDRAM bank lines and address bits 11:0
+8     bottom 3.3 V  handshake, trigger and resync inputs, SDRAM address bit 12
 ===== ====== ====== ===========================================================
 
 The pin-by-pin table is generated with the constraints and is given in the interface
-specification.
+specification. The placement rules and the pin counts of each bank are in the hand-off
+plans, section "Pin and bank plan".
 
 I/O timing budgets
 ==================
