@@ -956,6 +956,28 @@ routed design must meet.
 
 .. include:: crossings.rst
 
+The elastic buffers and the record and stream crossings are built on one dual-clock FIFO
+cell. It holds a 512-word RAM behind its wrapper cell, binary and Gray write and read
+pointers, a two-flop synchronizer for each Gray pointer, and a two-entry look-ahead
+queue after the RAM's registered read with at most one read in flight. In both uses
+the full flag is taken against the read pointer of two write cycles before, so it can
+stay set two cycles too long but never lets a write through early. The two settings
+of the cell are given in the following table.
+
+======================= ================================ ================================
+Setting                 Elastic buffer                   Record and stream crossings
+======================= ================================ ================================
+Full flag               512 words, registered compares   511 words, from the registered
+                        of the next Gray pointers        binary used count
+Used count              none                             write side, registered
+Write pointer, read     decoded from the synchronizer    decoded into a register, one
+side                                                     core or SDRAM cycle later
+Head seen by the reader look-ahead queue                 three-register output queue
+                                                         fed by a registered take
+Fill seen by the reader words written less words popped  words in the RAM, the
+                                                         look-ahead and output queues
+======================= ================================ ================================
+
 Relock budget
 =============
 

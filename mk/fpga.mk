@@ -31,6 +31,7 @@ CELL_BEHAV_FILES := rtl/cells/behav/cell_sync.sv \
                     rtl/cells/behav/cell_out_reg.sv \
                     rtl/cells/behav/cell_in_reg.sv \
                     rtl/cells/behav/cell_clock_out.sv
+COMMON_FILES     := rtl/common/gray_fifo.sv
 LANE_FILES       := rtl/lane/lane_receiver.sv \
                     rtl/lane/elastic_buffer.sv \
                     rtl/lane/deletion_controller.sv \
@@ -53,7 +54,7 @@ CORE_FILES       := rtl/core/reset_controller.sv \
                     rtl/core/capture_core.sv
 FPGA_FILES       := rtl/fpga/bridge_adapter.sv \
                     rtl/fpga/manresa_top.sv
-RTL_FILES        := $(PKG_FILES) $(CELL_ECP5_FILES) $(LANE_FILES) $(SDRAM_FILES) $(CORE_FILES) $(FPGA_FILES)
+RTL_FILES        := $(PKG_FILES) $(CELL_ECP5_FILES) $(COMMON_FILES) $(LANE_FILES) $(SDRAM_FILES) $(CORE_FILES) $(FPGA_FILES)
 
 # Units timed out of context on a group clock; the others run at the core target
 OOC_MHZ_lane_receiver  := 200

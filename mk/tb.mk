@@ -13,12 +13,14 @@ TB_LANE_SEED_CASES := $(filter-out tests/cases/tb_trace_%.json,$(TB_SEED_CASES))
 
 # The behavioral cells replace the ECP5 ones of the synthesis list.
 ifneq ($(CELL_BEHAV_FILES),)
-TB_RTL_FILES ?= $(PKG_FILES) $(CELL_BEHAV_FILES) $(LANE_FILES) $(SDRAM_FILES) $(CORE_FILES) $(FPGA_FILES)
+TB_RTL_FILES ?= $(PKG_FILES) $(CELL_BEHAV_FILES) $(COMMON_FILES) $(LANE_FILES) $(SDRAM_FILES) $(CORE_FILES) $(FPGA_FILES)
 else
 TB_RTL_FILES ?= rtl/pkg/manresa_pkg.sv \
                 $(sort $(wildcard rtl/cells/behav/*.sv)) \
+                $(sort $(wildcard rtl/common/*.sv)) \
                 $(sort $(wildcard rtl/lane/*.sv)) \
                 $(sort $(wildcard rtl/sdram/*.sv)) \
+                $(sort $(wildcard rtl/trace/*.sv)) \
                 $(sort $(wildcard rtl/core/*.sv)) \
                 $(sort $(wildcard rtl/fpga/*.sv))
 endif
