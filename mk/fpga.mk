@@ -31,7 +31,8 @@ CELL_BEHAV_FILES := rtl/cells/behav/cell_sync.sv \
                     rtl/cells/behav/cell_out_reg.sv \
                     rtl/cells/behav/cell_in_reg.sv \
                     rtl/cells/behav/cell_clock_out.sv
-COMMON_FILES     := rtl/common/gray_fifo.sv
+COMMON_FILES     := rtl/common/gray_fifo.sv \
+                    rtl/common/small_fifo.sv
 LANE_FILES       := rtl/lane/lane_receiver.sv \
                     rtl/lane/elastic_buffer.sv \
                     rtl/lane/deletion_controller.sv \

@@ -53,9 +53,7 @@ module bridge_adapter
 );
 
   localparam int RX_AW     = $clog2(RX_DEPTH);
-  localparam int TX_AW     = $clog2(TX_DEPTH);
   localparam int RECORD_AW = $clog2(RECORD_DEPTH);
-  localparam int CHUNK_AW  = $clog2(CHUNK_DEPTH);
   localparam int DWELL_W   = $clog2(READ_DWELL + 1);
 
   assign usb_be_out   = 2'b11;
@@ -81,35 +79,31 @@ module bridge_adapter
       in_valid <= !usb_rxf_n && !usb_rd_n && !usb_oe_n;
     end
 
-  // Receive FIFO, words with partial byte enables are dropped
-  logic [15:0]      rx_mem [RX_DEPTH];
-  logic [RX_AW-1:0] rx_wr_ptr;
-  logic [RX_AW-1:0] rx_rd_ptr;
-  logic [RX_AW:0]   rx_count;
-  logic             rx_push;
-  logic             rx_pop;
-  logic             rx_valid;
-  logic [15:0]      rx_word;
-  logic             partial_word;
+  // Receive queue, words with partial byte enables are dropped
+  logic [RX_AW:0] rx_count;
+  logic           rx_push;
+  logic           rx_pop;
+  logic           rx_valid;
+  logic [15:0]    rx_word;
+  logic           partial_word;
 
   assign rx_push      = in_valid && in_be == 2'b11;
   assign partial_word = in_valid && in_be != 2'b11;
-  assign rx_valid     = rx_count != '0;
-  assign rx_word      = rx_mem[rx_rd_ptr];
 
-  always_ff @(posedge host_clk)
-    if (rx_push) rx_mem[rx_wr_ptr] <= in_data;
-
-  always_ff @(posedge host_clk or negedge host_rst_n)
-    if (!host_rst_n) begin
-      rx_wr_ptr <= '0;
-      rx_rd_ptr <= '0;
-      rx_count  <= '0;
-    end else begin
-      if (rx_push) rx_wr_ptr <= rx_wr_ptr + 1'b1;
-      if (rx_pop)  rx_rd_ptr <= rx_rd_ptr + 1'b1;
-      rx_count <= rx_count + (RX_AW+1)'(rx_push) - (RX_AW+1)'(rx_pop);
-    end
+  /* verilator lint_off PINCONNECTEMPTY */
+  small_fifo #(.WIDTH(16), .DEPTH(RX_DEPTH)) u_rx_queue (
+    .clk       (host_clk),
+    .rst_n     (host_rst_n),
+    .clear     (1'b0),
+    .push      (rx_push),
+    .push_word (in_data),
+    .pop       (rx_pop),
+    .head_word (rx_word),
+    .count     (rx_count),
+    .not_empty (rx_valid),
+    .not_full  ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // Space check for rd_n. Up to two words can still arrive after this edge
   // (one captured now, one at the next edge), and one is waiting in in_valid.
@@ -189,35 +183,30 @@ module bridge_adapter
   assign take_ok = !hold_off || (!usb_rd_n && !usb_oe_n ? next_left_2 : next_left_1);
 
   // ==========================================================================
-  // Transmit FIFO
+  // Transmit queue
   // ==========================================================================
 
-  logic [15:0]      tx_mem [TX_DEPTH];
-  logic [TX_AW-1:0] tx_wr_ptr;
-  logic [TX_AW-1:0] tx_rd_ptr;
-  logic [TX_AW:0]   tx_count;
-  logic             tx_push;
-  logic [15:0]      tx_push_word;
-  logic             tx_load;
-  logic             tx_space;
-  logic             tx_any;
+  logic        tx_push;
+  logic [15:0] tx_push_word;
+  logic        tx_load;
+  logic [15:0] tx_head;
+  logic        tx_space;
+  logic        tx_any;
 
-  assign tx_space = tx_count != (TX_AW+1)'(TX_DEPTH);
-  assign tx_any   = tx_count != '0;
-
-  always_ff @(posedge host_clk)
-    if (tx_push) tx_mem[tx_wr_ptr] <= tx_push_word;
-
-  always_ff @(posedge host_clk or negedge host_rst_n)
-    if (!host_rst_n) begin
-      tx_wr_ptr <= '0;
-      tx_rd_ptr <= '0;
-      tx_count  <= '0;
-    end else begin
-      if (tx_push) tx_wr_ptr <= tx_wr_ptr + 1'b1;
-      if (tx_load) tx_rd_ptr <= tx_rd_ptr + 1'b1;
-      tx_count <= tx_count + (TX_AW+1)'(tx_push) - (TX_AW+1)'(tx_load);
-    end
+  /* verilator lint_off PINCONNECTEMPTY */
+  small_fifo #(.WIDTH(16), .DEPTH(TX_DEPTH)) u_tx_queue (
+    .clk       (host_clk),
+    .rst_n     (host_rst_n),
+    .clear     (1'b0),
+    .push      (tx_push),
+    .push_word (tx_push_word),
+    .pop       (tx_load),
+    .head_word (tx_head),
+    .count     (),
+    .not_empty (tx_any),
+    .not_full  (tx_space)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // ==========================================================================
   // Record buffer
@@ -321,33 +310,24 @@ module bridge_adapter
     end
 
   // Chunk descriptors
-  logic [8:0]          desc_mem [CHUNK_DEPTH];
-  logic [CHUNK_AW-1:0] desc_wr_ptr;
-  logic [CHUNK_AW-1:0] desc_rd_ptr;
-  logic [CHUNK_AW:0]   desc_count;
-  logic                desc_pop;
-  logic [8:0]          desc_head;
+  logic       desc_pop;
+  logic [8:0] desc_head;
+  logic       desc_any;
 
-  assign chunk_room = desc_count != (CHUNK_AW+1)'(CHUNK_DEPTH);
-  assign desc_head  = desc_mem[desc_rd_ptr];
-
-  always_ff @(posedge host_clk)
-    if (desc_push) desc_mem[desc_wr_ptr] <= desc_push_word;
-
-  always_ff @(posedge host_clk or negedge host_rst_n)
-    if (!host_rst_n) begin
-      desc_wr_ptr <= '0;
-      desc_rd_ptr <= '0;
-      desc_count  <= '0;
-    end else if (drop) begin
-      desc_wr_ptr <= '0;
-      desc_rd_ptr <= '0;
-      desc_count  <= '0;
-    end else begin
-      if (desc_push) desc_wr_ptr <= desc_wr_ptr + 1'b1;
-      if (desc_pop)  desc_rd_ptr <= desc_rd_ptr + 1'b1;
-      desc_count <= desc_count + (CHUNK_AW+1)'(desc_push) - (CHUNK_AW+1)'(desc_pop);
-    end
+  /* verilator lint_off PINCONNECTEMPTY */
+  small_fifo #(.WIDTH(9), .DEPTH(CHUNK_DEPTH)) u_desc_queue (
+    .clk       (host_clk),
+    .rst_n     (host_rst_n),
+    .clear     (drop),
+    .push      (desc_push),
+    .push_word (desc_push_word),
+    .pop       (desc_pop),
+    .head_word (desc_head),
+    .count     (),
+    .not_empty (desc_any),
+    .not_full  (chunk_room)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // ==========================================================================
   // Flush on a stream crossing reset
@@ -398,7 +378,7 @@ module bridge_adapter
   logic        out_header;
   logic        retract;
 
-  assign chunk_ready = desc_count != '0 && stream_enable && !hold_off && !answer_open && !flush_hold;
+  assign chunk_ready = desc_any && stream_enable && !hold_off && !answer_open && !flush_hold;
   assign chunk_go    = chunk_ready && !chunk_active && !tx_any && !host_waiting;
 
   always_comb
@@ -407,7 +387,7 @@ module bridge_adapter
       source_word  = chunk_high ? ahead_head[31:16] : ahead_head[15:0];
     end else if (tx_any) begin
       source_valid = 1'b1;
-      source_word  = tx_mem[tx_rd_ptr];
+      source_word  = tx_head;
     end else begin
       source_valid = chunk_go;
       source_word  = {OP_RECORD, desc_head[8:7], 2'b00, desc_head[6:0], 1'b1};
