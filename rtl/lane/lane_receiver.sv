@@ -45,12 +45,9 @@ module lane_receiver
   // ---------------------------------------------------------------------------
   // SKP signature scan
   // ---------------------------------------------------------------------------
-  // Position k tests an ordered-set header at window bit k-1 followed by an exact
-  // AAAAAAAA word. The eight results are registered before they are encoded, to
-  // keep the compare and the encoding in separate cycles at 150 MHz. The jump
-  // therefore comes two cycles after the window that holds the signature. The
-  // jump itself is registered with the next hunting state, so that it reaches the
-  // frame position and its many enables straight from a flop.
+  // Position k tests a header at window bit k-1 and an exact AAAAAAAA word. The
+  // hits and the jump are each registered for 150 MHz, so the jump comes two
+  // cycles after the window that holds the signature.
   localparam logic [33:0] SKP_SIGNATURE = {{4{SYM_SKP}}, HDR_OS};
 
   logic [40:0] scan_bits;
@@ -97,9 +94,8 @@ module lane_receiver
   // ---------------------------------------------------------------------------
   // Frame position
   // ---------------------------------------------------------------------------
-  // Distance, modulo 130, from window bit 32 to the next bit at the hunt base (in
-  // HUNT) or at the chosen offset (in VERIFY and LOCKED). Reset value 8 puts the
-  // first group at stream bit 0.
+  // Distance, modulo 130, from window bit 32 to the next hunt base or chosen
+  // offset. Reset value 8 puts the first group at stream bit 0.
   logic       win_pending, move_pending, return_pending;
   logic       win_start;
   logic [2:0] win_index;
@@ -112,13 +108,9 @@ module lane_receiver
   // whose header is always the earlier one in the stream.
   assign win_start = win_pending && !skp_jump;
 
-  // Each cycle moves the window by 8 bits, so the step is -8 plus any event. A win
-  // or a move enters the step register one cycle after its flag, so the adders take
-  // their operands straight from flops. That cycle never holds a check, because a
-  // win leaves HUNT and a move comes a dozen cycles before the next check. A return
-  // adds one through the carry input at once, because HUNT may check in the next
-  // cycle, and it never meets a win or a move, which are decided in HUNT only. The
-  // step ignores SKP jumps, which load the distance instead.
+  // A win or a move reaches the step one cycle late, to keep the adders fed from
+  // flops, and no check falls in that cycle. A return adds one at once through the
+  // carry input, because HUNT may check in the next cycle.
   assign step_next = {{6{!move_pending}}, win_start ? win_index : 3'd0};
 
   // Step plus 130, as a table to keep a carry chain off the step
@@ -186,10 +178,8 @@ module lane_receiver
 
   assign evaluate = hunt_check || move_pending;
 
-  // A candidate one valid header short of a win is registered from the counts of
-  // the cycle before. The counts change only in an evaluation, a return or an SKP
-  // jump, and none of these comes in the cycle before a check's evaluation, so the
-  // flag is current whenever it is used.
+  // Registered from the counts of the cycle before, which never change in the
+  // cycle before a check's evaluation.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) ready <= '0;
     else
@@ -286,10 +276,8 @@ module lane_receiver
   // ---------------------------------------------------------------------------
   // Symbol extraction
   // ---------------------------------------------------------------------------
-  // A header is taken together with symbol 0. The offset then grows by two, and a
-  // cycle with the offset at 8 or more is a bubble that takes no bits. An SKP jump
-  // resumes at symbol 4, which is still 9 to 16 bits up the window, so it waits
-  // out one or two bubbles.
+  // A cycle with the offset at 8 or more is a bubble. An SKP jump resumes at
+  // symbol 4, 9 to 16 bits up the window, so it waits out one or two bubbles.
   logic       block_skp, skp_end_seen;
   logic [4:0] parse_offset;
   logic       header_due;

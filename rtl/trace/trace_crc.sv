@@ -10,9 +10,7 @@ module trace_crc (
 
   localparam logic [31:0] POLY_REFLECTED = 32'hEDB8_8320;
 
-  // Column b of the update matrix: the bits of crc ^ data that feed bit b
-  // after 32 shifts of the reflected register, found by running the shifts
-  // on bit masks.
+  // Column b of the update matrix, from 32 shifts of bit masks
   function automatic logic [31:0] taps(logic [4:0] b);
     logic [31:0] state [32];
     logic [31:0] low;

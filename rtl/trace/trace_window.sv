@@ -91,12 +91,9 @@ module trace_window
   // Window bounds from the registers
   // ==========================================================================
 
-  // The bounds are derived from the registers continuously in four stages and
-  // taken from the last stage at a re-arm, because the limit, the cap and the
-  // payload size form too long a chain for one cycle. A register write
-  // therefore reaches a re-arm at least four cycles after it, well inside
-  // the gap between two register accesses. After a reset, ARM waits until
-  // the pipeline holds register values.
+  // The bounds take four pipeline stages, so a register write reaches a re-arm
+  // four cycles later, well inside the gap between two register accesses. After
+  // a reset, ARM waits until the pipeline holds register values.
   logic [7:0]  raw_count;
   logic [3:0]  bounds_filled;
   logic        bounds_valid;
@@ -244,10 +241,9 @@ module trace_window
                                   : state == S_POST && !pending && write_enable &&
                                     post_count + 11'd1 == window_post;
 
-  // An aligned window waits for output words, which stop for good when RUN is
-  // cleared or every lane has left the mask. It closes after 256 core cycles in
-  // POST without an entry, twice the clock monitor's loss time, so a pause that
-  // the lanes ride out never closes it.
+  // An aligned window closes after 256 core cycles in POST without an entry,
+  // twice the clock monitor's loss time, so a pause that the lanes ride out
+  // never closes it.
   assign window_closed = state == S_POST && !rec_abort && !write_enable &&
                          quiet_count == QUIET_LAST;
 
