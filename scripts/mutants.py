@@ -40,6 +40,7 @@ TABLE = os.path.join(ROOT, "tests", "mutations.tsv")
 WORK = os.path.join(ROOT, "build", "mutants")
 
 RTL_POOL = [
+    "rtl/common/gray_fifo.sv",
     "rtl/lane/lane_receiver.sv",
     "rtl/lane/elastic_buffer.sv",
     "rtl/lane/deletion_controller.sv",
@@ -56,6 +57,7 @@ RECORD_POOL = TRACE_POOL + [
     "rtl/sdram/sdram_controller.sv",
     "rtl/sdram/ring_status.sv",
     "rtl/sdram/crossing_fifo.sv",
+    "rtl/common/small_fifo.sv",
     "rtl/fpga/bridge_adapter.sv",
 ]
 LPF_POOL = ["constraints/manresa.lpf"]
@@ -239,12 +241,14 @@ def read_baseline(path, scenarios):
 CELL_FILES = sorted(os.path.join(ROOT, "rtl", "cells", "behav", name)
                     for name in os.listdir(os.path.join(ROOT, "rtl", "cells", "behav")))
 CELL_MODULES = [os.path.basename(name)[:-len(".sv")] for name in CELL_FILES]
+COMMON_DIR = os.path.join(ROOT, "rtl", "common")
+COMMON_FILES = sorted(os.path.join(COMMON_DIR, name) for name in os.listdir(COMMON_DIR))
 
 # Wrapper cells are cut out, their outputs becoming inputs shared by both designs and
 # their inputs outputs to compare. Bits are split so that a widened signal still pairs
 # with the original bit by bit.
 READ_SCRIPT = """
-read_slang {package} {cells} {source} --top {top} {blackboxes}
+read_slang {package} {cells} {common} {source} --top {top} {blackboxes}
 proc
 flatten
 memory -nomap
@@ -281,13 +285,15 @@ def prove_equivalent(row, destination):
     with open(renamed, "w") as target:
         target.write(re.sub(rf"^module\s+{module}\b", f"module {module}_faulty", text,
                             count=1, flags=re.MULTILINE))
+    # Shared modules below the unit are read whole, except the faulty file itself
+    common = " ".join(name for name in COMMON_FILES if name != os.path.join(ROOT, row["file"]))
     netlists = {}
     for name, path, top in (("gold", os.path.join(ROOT, row["file"]), module),
                             ("gate", renamed, module + "_faulty")):
         netlists[name] = os.path.join(destination, name + ".il")
         script = READ_SCRIPT.format(
             package=os.path.join(ROOT, "rtl", "pkg", "manresa_pkg.sv"), cells=" ".join(CELL_FILES),
-            source=path, top=top, netlist=netlists[name],
+            common=common, source=path, top=top, netlist=netlists[name],
             blackboxes=" ".join(f"--blackboxed-module {cell}" for cell in CELL_MODULES),
             cell_types=" ".join(f"t:{cell}" for cell in CELL_MODULES))
         result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True)
