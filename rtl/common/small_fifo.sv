@@ -41,7 +41,10 @@ module small_fifo #(
     end else begin
       if (push) wr_ptr <= wr_ptr + 1'b1;
       if (pop)  rd_ptr <= rd_ptr + 1'b1;
-      count <= count + (AW+1)'(push) - (AW+1)'(pop);
+      if (push && !pop)
+        count <= count + 1'b1;
+      else if (pop && !push)
+        count <= count - 1'b1;
     end
 
   assign head_word = mem[rd_ptr];
