@@ -501,6 +501,11 @@ M16  bridge_adapter       eq-ne       caught, trace_phase_a             1
 The last column counts the scenarios started on the fault, including those stopped
 when it was caught.
 
+Row M11 has since moved with its line into the shared FIFO cell ``gray_fifo``, which the
+elastic buffers use as well. ``make mutants`` at commit a709520 with ``TB_JOBS=2``
+caught it in ``trace_rearm``, where the join monitor saw lane 14 join against the join
+rule, and caught 13 faults in all with M2, M5 and M10 proven equivalent.
+
 Not yet run
 -----------
 
