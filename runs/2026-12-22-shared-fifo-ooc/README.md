@@ -3,8 +3,9 @@
 The elastic buffer and the record and stream crossings now use one Gray-pointer FIFO
 cell (`rtl/common/gray_fifo.sv`), and the bridge adapter's receive, answer and
 descriptor queues use one register FIFO (`rtl/common/small_fifo.sv`). The bridge
-adapter and the record store were timed alone with `make ooc-bridge_adapter` and
-`make ooc-record_store`, nextpnr-ecp5 0.11.1 `--placer static`, one thread per run.
+adapter, the record store and the elastic buffer were timed alone with
+`make ooc-bridge_adapter`, `make ooc-record_store` and `make ooc-elastic_buffer`,
+nextpnr-ecp5 0.11.1 `--placer static`, one thread per run.
 The same targets at commit 3720c93, before the change, give the figures to compare
 with. Seed 2 of the bridge adapter was run with `OOC_SEED=2` on both commits.
 
@@ -45,6 +46,8 @@ The following table gives the clock figures after routing.
 | record_store, seed 1 | core | 67 | 139.8 | 144.3 |
 | record_store, seed 1 | SDRAM | 133 | 154.6 | 153.8 |
 | record_store, seed 1 | host | 133 | 175.7 | 180.7 |
+| elastic_buffer, seed 1 | group (write) | 200 | 281.8 | 284.1 |
+| elastic_buffer, seed 1 | core (read) | 67 | 181.9 | 184.6 |
 
 The record store's worst paths lie outside the FIFOs, in the controller's commit
 decision on the SDRAM clock and in the ring status on the core clock, as before.
@@ -77,5 +80,5 @@ At commit a709520 `make lint`, `make memories-check` and `make pack` pass, `make
 with `TB_JOBS=2` passes 69 of 77 scenarios with only the listed misses failing, and
 `make mutants` catches 13 faults and proves M2, M5 and M10 equivalent.
 
-Not run: the record store on seeds other than 1, the lane path and the elastic buffer
+Not run: the record store and the elastic buffer on seeds other than 1, the lane path
 out of context, and place and route of the whole design.
