@@ -676,7 +676,7 @@ module bridge_adapter
             host_req <= 1'b0;
             if (!write_op) begin
               read_data   <= host_rdata;
-              parse_phase <= first_read ? PARSE_REPLY_HEADER : PARSE_REPLY_LOW;
+              parse_phase <= parse_phase_t'(first_read ? PARSE_REPLY_HEADER : PARSE_REPLY_LOW);
             end else if (remaining == '0) begin
               parse_phase <= PARSE_REPLY_HEADER;
             end else begin
@@ -690,7 +690,7 @@ module bridge_adapter
           if (tx_space) parse_phase <= PARSE_REPLY_ADDRESS;
 
         PARSE_REPLY_ADDRESS:
-          if (tx_space) parse_phase <= write_op ? PARSE_HEADER : PARSE_REPLY_LOW;
+          if (tx_space) parse_phase <= parse_phase_t'(write_op ? PARSE_HEADER : PARSE_REPLY_LOW);
 
         PARSE_REPLY_LOW:
           if (tx_space) parse_phase <= PARSE_REPLY_HIGH;

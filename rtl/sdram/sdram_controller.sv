@@ -387,7 +387,7 @@ module sdram_controller #(
         S_INIT_REFRESH: begin
           init_refreshes <= init_refreshes + 1'b1;
           state          <= S_WAIT;
-          resume         <= init_refreshes == 4'(INIT_REFRESHES - 1) ? S_INIT_MODE : S_INIT_REFRESH;
+          resume         <= state_t'(init_refreshes == 4'(INIT_REFRESHES - 1) ? S_INIT_MODE : S_INIT_REFRESH);
           wait_count     <= 15'(T_RFC - 2);
         end
         S_INIT_MODE: begin

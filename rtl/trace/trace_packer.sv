@@ -184,7 +184,7 @@ module trace_packer
         unique case (phase)
           PHASE_HEADER: begin
             header_count <= header_count + 4'd1;
-            if (header_count == 4'd11) phase <= entries_left == '0 ? PHASE_CRC : PHASE_PAYLOAD;
+            if (header_count == 4'd11) phase <= phase_t'(entries_left == '0 ? PHASE_CRC : PHASE_PAYLOAD);
           end
           PHASE_PAYLOAD:
             if (entry_end) begin
