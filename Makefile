@@ -31,7 +31,8 @@ test:
 
 .NOTPARALLEL: test-testbench test-design
 test-testbench: lint sdram-model-test tb-all tb-phase-pair tb-seeds mutants-check mutants
-test-design: model-test convergence-check pins-check pnr-summary-check synth memories-check pack
+test-design: model-test convergence-check coverage-check pins-check \
+             pnr-summary-check synth memories-check pack
 
 lint:
 	scripts/lint.sh
@@ -70,5 +71,5 @@ relock-histogram:
 	$(PYTHON) -m manresa_model.relock_histogram
 
 # Every result from a clean checkout: the CI checks, the full seed sweep, four
-# place-and-route seeds, the models, the histogram and the rates
-release: test tb-seeds-full pnr-seeds model relock-histogram rates
+# place-and-route seeds, the models, the histogram, the rates and line coverage
+release: test tb-seeds-full pnr-seeds model relock-histogram rates coverage

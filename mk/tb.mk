@@ -25,7 +25,7 @@ endif
 export TB_RTL_FILES
 
 .PHONY: tb-files tb-cases tb-record-cases tb-build tb-case tb-all tb-seeds tb-seeds-full \
-        tb-phase-pair sdram-model-test rates
+        tb-phase-pair sdram-model-test rates coverage coverage-check
 
 tb-files:
 	@echo $(TB_RTL_FILES)
@@ -119,3 +119,48 @@ sdram-model-test: $(SDRAM_TEST)
 	        { echo "sdram-model-test: runner did not judge $$meta"; cat build/sdram/meta.txt; exit 1; }; \
 	    echo "rejected as required: $$(head -1 build/sdram/meta.txt)"; \
 	done
+
+# ----------------------------------------------------------------------------
+# Release checks
+# ----------------------------------------------------------------------------
+COVERAGE_DIR        := build/coverage
+COVERAGE_BAR        := 90
+COVERAGE_EXCLUSIONS := tests/cases/coverage_exclusions.txt
+
+# Every scenario of tb-all once in a line coverage build. The checker's verdicts are
+# tb-all's. Here every run must end in the harness and leave its coverage data,
+# except a listed miss whose case the generator refuses.
+coverage:
+	@rm -rf $(COVERAGE_DIR) && mkdir -p $(COVERAGE_DIR)
+	TB_COVERAGE=1 TB_BUILD_JOBS=$(TB_JOBS) tb/top/build_sim.sh > /dev/null
+	@printf '%s\n' $(TB_CASES) | TB_COVERAGE=1 TB_OUT_DIR=$(COVERAGE_DIR)/runs \
+	    xargs -P $(TB_JOBS) -n 1 scripts/run_case.sh -q | tee $(COVERAGE_DIR)/summary.txt
+	@status=0; for scenario in $(TB_CASES); do \
+	    name=$$(basename $$scenario .json); run=$(COVERAGE_DIR)/runs/$${name#tb_}; \
+	    [ -f $$run/coverage.dat ] && continue; \
+	    if grep -q "^$$name " $(TB_MISSES) && grep -q "^FAIL $$name: model generator failed" \
+	            $(COVERAGE_DIR)/summary.txt; then \
+	        echo "coverage: $$name is a listed miss that the generator refuses, no data"; \
+	    else \
+	        echo "coverage: $$name left no coverage data"; status=1; \
+	    fi; \
+	done; exit $$status
+	verilator_coverage --write $(COVERAGE_DIR)/merged.dat $(COVERAGE_DIR)/runs/*/coverage.dat
+	verilator_coverage --write-info $(COVERAGE_DIR)/merged.info $(COVERAGE_DIR)/merged.dat
+	@$(PYTHON) scripts/line_coverage.py --bar $(COVERAGE_BAR) --exclusions $(COVERAGE_EXCLUSIONS) \
+	    $(COVERAGE_DIR)/merged.info $(filter rtl/%,$(TB_RTL_FILES)) > $(COVERAGE_DIR)/report.txt; \
+	status=$$?; cat $(COVERAGE_DIR)/report.txt; exit $$status
+
+# The coverage judge must fail a file under the bar and an excluded line that was reached
+coverage-check:
+	@out=$$($(PYTHON) scripts/line_coverage.py --bar $(COVERAGE_BAR) tests/cases/coverage_bad.info) \
+	    && { echo "$$out"; echo "coverage-check: the report under the bar passed"; exit 1; }; \
+	    echo "$$out" | grep -q "^FAIL rtl/core/register_file.sv: 80.0 % of 10 lines is under" \
+	    || { echo "$$out"; exit 1; }; \
+	    echo "coverage-check: tests/cases/coverage_bad.info fails as expected"
+	@out=$$($(PYTHON) scripts/line_coverage.py --bar $(COVERAGE_BAR) \
+	    --exclusions tests/cases/coverage_bad_exclusions.txt tests/cases/coverage_bad.info \
+	    rtl/core/handshake.sv) \
+	    && { echo "$$out"; echo "coverage-check: the exclusion of a reached line passed"; exit 1; }; \
+	    echo "$$out" | grep -q "excluded lines 12 were reached" || { echo "$$out"; exit 1; }; \
+	    echo "coverage-check: tests/cases/coverage_bad_exclusions.txt fails as expected"

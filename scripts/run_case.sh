@@ -24,12 +24,13 @@ scenario=tests/cases/tb_$name.json
 offset=${TB_SEED_OFFSET:-0}
 run=$name
 [ "$offset" = 0 ] || run=$name-s$offset
-case_dir=build/tb/$run
-log=build/tb/$run.log
+out_dir=${TB_OUT_DIR:-build/tb}
+case_dir=$out_dir/$run
+log=$out_dir/$run.log
 python=/usr/bin/python3
 timeout_s=${TB_TIMEOUT:-1200}
 
-mkdir -p build/tb
+mkdir -p "$out_dir"
 : > "$log"
 if [ $quiet -eq 1 ]; then
     exec 3>&1 > "$log" 2>&1
@@ -56,8 +57,12 @@ if ! PYTHONPATH=model $python -m manresa_model.gen --scenario "$scenario" --out 
 fi
 
 # Simulator
+# TB_SIM names a simulator built elsewhere, as the netlist one
 echo "== build"
-if ! sim=$(tb/top/build_sim.sh); then
+if [ -n "${TB_SIM:-}" ]; then
+    sim=$TB_SIM
+    [ -x "$sim" ] || result FAIL "no simulator $sim" 1
+elif ! sim=$(tb/top/build_sim.sh); then
     result FAIL "simulator build failed (log $log)" 1
 fi
 

@@ -23,7 +23,7 @@ for file in $TB_RTL_FILES $harness $headers; do
 done
 
 # The C++ is built at -O2 so that the binary runs on any x86-64 host.
-flags="--cc --exe --build --build-jobs 8 --timing --assert --pins-inout-enables
+flags="--cc --exe --build --timing --assert --pins-inout-enables
  --timescale 1ns/1fs --top-module tb_top --x-assign unique --x-initial unique --x-initial-edge
  -CFLAGS -O2 -CFLAGS -std=c++17
  -MAKEFLAGS OPT_FAST=-O2 -MAKEFLAGS OPT_SLOW=-O2 -MAKEFLAGS OPT_GLOBAL=-O2 -o Vtb_top"
@@ -36,6 +36,11 @@ esac
 # Waveforms cost speed, so they get a build of their own.
 if [ "${TB_TRACE:-0}" = 1 ]; then
     flags="$flags --trace-fst -CFLAGS -DTB_TRACE"
+fi
+
+# Line coverage, for make coverage
+if [ "${TB_COVERAGE:-0}" = 1 ]; then
+    flags="$flags --coverage-line -CFLAGS -DTB_COVERAGE"
 fi
 
 # Cache key
@@ -59,7 +64,8 @@ if [ ! -x "$dir/Vtb_top" ]; then
     mkdir -p "$dir"
     echo "build_sim: verilating into $dir" >&2
     # shellcheck disable=SC2086
-    if ! verilator $flags -Mdir "$dir" $TB_RTL_FILES $harness > "$dir/build.log" 2>&1; then
+    if ! verilator $flags --build-jobs "${TB_BUILD_JOBS:-8}" -Mdir "$dir" $TB_RTL_FILES $harness \
+            > "$dir/build.log" 2>&1; then
         tail -40 "$dir/build.log" >&2
         echo "build_sim: build failed, log in $dir/build.log" >&2
         exit 1

@@ -22,6 +22,9 @@
 #include "record_probe.h"
 #include "sdram_model.h"
 #include "verilated.h"
+#ifdef TB_COVERAGE
+#include "verilated_cov.h"
+#endif
 #ifdef TB_TRACE
 #include "verilated_fst_c.h"
 #endif
@@ -493,6 +496,9 @@ int run(const Options& options) {
     top->final();
 #ifdef TB_TRACE
     if (wave) wave->close();
+#endif
+#ifdef TB_COVERAGE
+    context->coveragep()->write(dir + "/coverage.dat");
 #endif
     std::fclose(hostLog);
     std::fclose(alignedLog);
