@@ -71,5 +71,6 @@ relock-histogram:
 	$(PYTHON) -m manresa_model.relock_histogram
 
 # Every result from a clean checkout: the CI checks, the full seed sweep, four
-# place-and-route seeds, the models, the histogram, the rates and line coverage
-release: test tb-seeds-full pnr-seeds model relock-histogram rates coverage
+# place-and-route seeds, the models, the histogram, the rates, line coverage and the
+# smoke scenario on the netlist
+release: test tb-seeds-full pnr-seeds model relock-histogram rates coverage netlist-smoke

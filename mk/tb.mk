@@ -25,7 +25,7 @@ endif
 export TB_RTL_FILES
 
 .PHONY: tb-files tb-cases tb-record-cases tb-build tb-case tb-all tb-seeds tb-seeds-full \
-        tb-phase-pair sdram-model-test rates coverage coverage-check
+        tb-phase-pair sdram-model-test rates coverage coverage-check netlist-smoke
 
 tb-files:
 	@echo $(TB_RTL_FILES)
@@ -164,3 +164,18 @@ coverage-check:
 	    && { echo "$$out"; echo "coverage-check: the exclusion of a reached line passed"; exit 1; }; \
 	    echo "$$out" | grep -q "excluded lines 12 were reached" || { echo "$$out"; exit 1; }; \
 	    echo "coverage-check: tests/cases/coverage_bad_exclusions.txt fails as expected"
+
+# The smoke scenario on the synthesized netlist. Synthesis runs as in make synth,
+# except that the nets the harness probes are kept by name.
+NETLIST_DIR  := build/netlist
+NETLIST_KEEP := $(addprefix w:u_core.u_lane_path.,core_clk aligned_valid aligned_gen_addr \
+                    aligned_in_sync aligned_word lane_state group_rst_n core_rst_n snapshot \
+                    counter_clear run) \
+                w:u_core.host_rst_n w:u_core.sdram_rst_n
+netlist-smoke:
+	SYNTH_KEEP='$(NETLIST_KEEP)' scripts/synth.sh $(FPGA_TOP) $(NETLIST_DIR) $(RTL_FILES)
+	yosys -q -p "read_json $(NETLIST_DIR)/$(FPGA_TOP).json; hierarchy -top $(FPGA_TOP); \
+	    write_verilog -noattr $(NETLIST_DIR)/$(FPGA_TOP).v"
+	TB_BUILD_JOBS=$(TB_JOBS) tb/netlist/build_netlist_sim.sh $(NETLIST_DIR)/$(FPGA_TOP).v $(NETLIST_DIR)/sim
+	TB_SIM=$(NETLIST_DIR)/sim/Vtb_top TB_OUT_DIR=$(NETLIST_DIR)/runs TB_TIMEOUT=$${TB_TIMEOUT:-7200} \
+	    scripts/run_case.sh smoke

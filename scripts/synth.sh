@@ -24,8 +24,16 @@ for lib in "$datdir/cells_bb.v" "$datdir/cells_sim.v"; do
 done
 libraries="-v $datdir/cells_bb.v -v $datdir/cells_sim.v --allow-lib-module-redef --blackboxed-module DP16KD"
 
+# SYNTH_KEEP names wires to keep through synthesis, so that a testbench can
+# probe them in the netlist. make synth sets none.
+keep=""
+if [ -n "${SYNTH_KEEP:-}" ]; then
+    keep="setattr -set keep 1 $SYNTH_KEEP"
+fi
+
 yosys -q -l "$outdir/synth.log" -p "
     read_slang -D SYNTHESIS $libraries $* --top $top
+    $keep
     synth_ecp5 -nowidelut -top $top -json $outdir/$top.json
     tee -q -o $outdir/stat.txt stat
 "

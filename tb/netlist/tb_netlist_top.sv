@@ -1,0 +1,134 @@
+// ============================================================================
+// tb_netlist_top.sv : device pins and netlist probes for the harness
+// ============================================================================
+
+`timescale 1ns/1fs
+
+module tb_netlist_top (
+  input  logic              ref_clk_25,
+  input  logic [3:0]        grp_clk_p,
+  input  logic [31:0]       grp_data_p,
+
+  input  logic              usb_clk,
+  inout  wire  [15:0]       usb_data,
+  inout  wire  [1:0]        usb_be,
+  input  logic              usb_rxf_n,
+  input  logic              usb_txe_n,
+  output logic              usb_rd_n,
+  output logic              usb_wr_n,
+  output logic              usb_oe_n,
+  output logic              usb_wakeup_n,
+
+  output logic              sdram_clk,
+  output logic              sdram_cke,
+  output logic              sdram_cs_n,
+  output logic              sdram_ras_n,
+  output logic              sdram_cas_n,
+  output logic              sdram_we_n,
+  output logic [3:0]        sdram_dqm,
+  output logic [1:0]        sdram_ba,
+  output logic [12:0]       sdram_a,
+  inout  wire  [31:0]       sdram_dq,
+
+  output logic [3:0]        tts,
+  input  logic              trig_in,
+  input  logic              resync_in,
+
+  input  logic              pll_lock_low,
+
+  output logic              probe_core_clk,
+  output logic              probe_aligned_valid,
+  output logic [8:0]        probe_aligned_gen_addr,
+  output logic [15:0]       probe_aligned_in_sync,
+  output logic [15:0][35:0] probe_aligned_word,
+  output logic [15:0][2:0]  probe_lane_state,
+  output logic [3:0]        probe_group_rst_n,
+  output logic              probe_core_rst_n,
+  output logic              probe_host_rst_n,
+  output logic              probe_snapshot,
+  output logic              probe_counter_clear,
+
+  output logic              probe_trace_present,
+  output logic              probe_sdram_rst_n,
+  output logic              probe_run,
+  output logic [2:0]        probe_trace_state,
+  output logic              probe_trace_raw,
+  output logic              probe_trace_busy,
+  output logic              probe_trigger_event,
+  output logic [31:0]       probe_trigger_number,
+  output logic              probe_slot_reserve,
+  output logic [1:0]        probe_slot_reserve_count,
+  output logic [9:0]        probe_slots_free,
+  output logic [63:0]       probe_cycles,
+  output logic              probe_record_built,
+  output logic              probe_resync_sync,
+  output logic              probe_trace_valid,
+  output logic [15:0]       probe_raw_pop,
+  output logic [15:0][35:0] probe_raw_word
+);
+
+  // --------------------------------------------------------------------------
+  // Device netlist
+  // --------------------------------------------------------------------------
+  manresa_top dut (
+    .ref_clk_25, .grp_clk_p, .grp_data_p,
+    .usb_clk, .usb_data, .usb_be, .usb_rxf_n, .usb_txe_n,
+    .usb_rd_n, .usb_wr_n, .usb_oe_n, .usb_wakeup_n,
+    .sdram_clk, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
+    .sdram_dqm, .sdram_ba, .sdram_a, .sdram_dq,
+    .tts, .trig_in, .resync_in
+  );
+
+  // --------------------------------------------------------------------------
+  // PLL lock loss
+  // --------------------------------------------------------------------------
+  // The netlist has no lock net to force, so a scenario that cuts the lock
+  // stops the run instead of passing without the cut.
+  // The first evaluation can see an edge on the input's initial value, so only
+  // an edge after time zero counts.
+  always @(posedge pll_lock_low)
+    if ($realtime > 0) $error("tb_netlist_top: the netlist run cannot cut the PLL lock");
+
+  // --------------------------------------------------------------------------
+  // Lane path probes
+  // --------------------------------------------------------------------------
+  // Synthesis keeps these nets by name (SYNTH_KEEP of make netlist-smoke). The
+  // unpacked arrays are flattened with element 0 in the top bits.
+  assign probe_core_clk         = dut.\u_core.u_lane_path.core_clk ;
+  assign probe_aligned_valid    = dut.\u_core.u_lane_path.aligned_valid ;
+  assign probe_aligned_gen_addr = dut.\u_core.u_lane_path.aligned_gen_addr ;
+  assign probe_aligned_in_sync  = dut.\u_core.u_lane_path.aligned_in_sync ;
+  assign probe_group_rst_n      = dut.\u_core.u_lane_path.group_rst_n ;
+  assign probe_core_rst_n       = dut.\u_core.u_lane_path.core_rst_n ;
+  assign probe_host_rst_n       = dut.\u_core.host_rst_n ;
+  assign probe_snapshot         = dut.\u_core.u_lane_path.snapshot ;
+  assign probe_counter_clear    = dut.\u_core.u_lane_path.counter_clear ;
+  assign probe_sdram_rst_n      = dut.\u_core.sdram_rst_n ;
+  assign probe_run              = dut.\u_core.u_lane_path.run ;
+
+  for (genvar lane = 0; lane < 16; lane++) begin : g_lane
+    assign probe_aligned_word[lane] = dut.\u_core.u_lane_path.aligned_word [36*(15-lane) +: 36];
+    assign probe_lane_state[lane]   = dut.\u_core.u_lane_path.lane_state [3*(15-lane) +: 3];
+  end
+
+  // --------------------------------------------------------------------------
+  // Record path probes
+  // --------------------------------------------------------------------------
+  // Not kept in the netlist, so record scenarios cannot run here
+  assign probe_trace_present      = 1'b0;
+  assign probe_trace_state        = '0;
+  assign probe_trace_raw          = 1'b0;
+  assign probe_trace_busy         = 1'b0;
+  assign probe_trigger_event      = 1'b0;
+  assign probe_trigger_number     = '0;
+  assign probe_slot_reserve       = 1'b0;
+  assign probe_slot_reserve_count = '0;
+  assign probe_slots_free         = '0;
+  assign probe_cycles             = '0;
+  assign probe_record_built       = 1'b0;
+  assign probe_resync_sync        = 1'b0;
+  assign probe_trace_valid        = 1'b0;
+  assign probe_raw_pop            = '0;
+  assign probe_raw_word           = '0;
+
+endmodule
