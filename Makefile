@@ -31,7 +31,7 @@ test:
 
 .NOTPARALLEL: test-testbench test-design
 test-testbench: lint sdram-model-test tb-all tb-phase-pair tb-seeds mutants-check mutants
-test-design: model-test convergence-check coverage-check pins-check \
+test-design: model-test convergence-check coverage-check four-state-check pins-check \
              pnr-summary-check synth memories-check pack
 
 lint:
@@ -71,6 +71,6 @@ relock-histogram:
 	$(PYTHON) -m manresa_model.relock_histogram
 
 # Every result from a clean checkout: the CI checks, the full seed sweep, four
-# place-and-route seeds, the models, the histogram, the rates, line coverage and the
-# smoke scenario on the netlist
-release: test tb-seeds-full pnr-seeds model relock-histogram rates coverage netlist-smoke
+# place-and-route seeds, the models, the histogram, the rates, line coverage, the
+# smoke scenario on the netlist and the four-state run
+release: test tb-seeds-full pnr-seeds model relock-histogram rates coverage netlist-smoke four-state

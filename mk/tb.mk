@@ -25,7 +25,8 @@ endif
 export TB_RTL_FILES
 
 .PHONY: tb-files tb-cases tb-record-cases tb-build tb-case tb-all tb-seeds tb-seeds-full \
-        tb-phase-pair sdram-model-test rates coverage coverage-check netlist-smoke
+        tb-phase-pair sdram-model-test rates coverage coverage-check netlist-smoke four-state \
+        four-state-check
 
 tb-files:
 	@echo $(TB_RTL_FILES)
@@ -179,3 +180,27 @@ netlist-smoke:
 	TB_BUILD_JOBS=$(TB_JOBS) tb/netlist/build_netlist_sim.sh $(NETLIST_DIR)/$(FPGA_TOP).v $(NETLIST_DIR)/sim
 	TB_SIM=$(NETLIST_DIR)/sim/Vtb_top TB_OUT_DIR=$(NETLIST_DIR)/runs TB_TIMEOUT=$${TB_TIMEOUT:-7200} \
 	    scripts/run_case.sh smoke
+
+# A short run of the whole design in Icarus with every register unknown at the start.
+# SYNTHESIS leaves out the concurrent assertions, which Icarus cannot parse.
+FOURSTATE_DIR      := build/fourstate
+FOURSTATE_SCENARIO := tests/cases/fourstate_traffic.json
+FOURSTATE_NS       := 226000
+FOURSTATE_SIGNALS  := usb_rd_n usb_wr_n usb_oe_n usb_wakeup_n usb_data_oe sdram_clk sdram_cke \
+                      sdram_cs_n sdram_ras_n sdram_cas_n sdram_we_n sdram_dqm sdram_ba sdram_a \
+                      sdram_dq_tristate tts
+four-state:
+	@rm -rf $(FOURSTATE_DIR) && mkdir -p $(FOURSTATE_DIR)
+	$(PYTHON) -m manresa_model.gen --scenario $(FOURSTATE_SCENARIO) --out $(FOURSTATE_DIR)/case
+	$(PYTHON) scripts/fourstate_stimulus.py $(FOURSTATE_DIR)/case $(FOURSTATE_DIR)
+	iverilog -g2012 -DSYNTHESIS -o $(FOURSTATE_DIR)/sim.vvp -s tb_fourstate $(TB_RTL_FILES) \
+	    tb/fourstate/tb_fourstate.sv 2> $(FOURSTATE_DIR)/build.log \
+	    || { cat $(FOURSTATE_DIR)/build.log; exit 1; }
+	vvp -n $(FOURSTATE_DIR)/sim.vvp +STIMULUS_DIR=$(FOURSTATE_DIR) \
+	    +VALUES=$(FOURSTATE_DIR)/values.txt +TRAFFIC_NS=$(FOURSTATE_NS)
+	$(PYTHON) scripts/check_four_state.py --min-traffic-ns $(FOURSTATE_NS) \
+	    $(FOURSTATE_DIR)/values.txt $(FOURSTATE_SIGNALS)
+
+# The four-state judge must fail a value list with an unknown control output
+four-state-check:
+	$(PYTHON) scripts/check_four_state.py --bad tests/cases/fourstate_bad_values.txt $(FOURSTATE_SIGNALS)
