@@ -501,9 +501,137 @@ M16  bridge_adapter       eq-ne       caught, trace_phase_a             1
 The last column counts the scenarios started on the fault, including those stopped
 when it was caught.
 
-Not yet run
------------
+Release checks
+--------------
 
-The following checks belong to a release and are not run yet: full-length Verilator
-runs at the stated rates, line coverage of the testbench, the smoke test on the
-synthesized netlist, and a four-state run in Icarus of the whole design.
+Three checks belong to a release and run in ``make release``, not in ``make test``.
+The judges of line coverage and of the four-state run are seen to fail on bad inputs in
+``make test`` (``coverage-check`` and ``four-state-check``). The smoke test on the
+netlist is judged by the checker of the pin-level scenarios. The figures below come from runs at
+commit d1e36ee with ``TB_JOBS=2``, beside other runs on a shared machine.
+
+Line coverage
+~~~~~~~~~~~~~
+
+``make coverage`` builds the Verilator harness with ``--coverage-line``, runs every
+scenario of ``tb-all`` once, merges the runs with ``verilator_coverage`` and writes an
+lcov report, which ``scripts/line_coverage.py`` judges per file of ``rtl/``. A file
+fails under 90 % of its lines, and so does a file without coverage data, an excluded
+line that was reached and any line of the report that does not parse. The checker
+verdicts of the runs are those of ``tb-all``. Every run must leave its coverage data,
+except a listed miss whose case the generator refuses (``tb_v4_alias_swing``).
+
+Exclusions are listed with their reasons in ``tests/cases/coverage_exclusions.txt``.
+Verilator gives line coverage points to procedural code only, so the package and the
+three files of instances and continuous assignments (``capture_core``,
+``record_store``, ``cell_clock_out``) carry none. The constant function of
+``trace_crc`` runs during elaboration only. The statements of the behavioral PLL that
+precede the first event control of its ``initial`` blocks do run, but Verilator 5.046
+gives such statements no count.
+
+The run took 6 min 10 s with 76 of the 77 scenarios (69 passing, the seven others
+listed misses). The following table gives the files of the RTL with their lines.
+
+====================================  =====  =======  ========
+File                                  Lines  Reached  Per cent
+====================================  =====  =======  ========
+lane/lane_receiver.sv                   260      257      98.8
+lane/elastic_buffer.sv                   84       80      95.2
+lane/deletion_controller.sv             110      110     100.0
+lane/align_controller.sv                299      298      99.7
+lane/deskew_lane.sv                     184      179      97.3
+lane/lane_path.sv                       108      108     100.0
+sdram/sdram_controller.sv               362      358      98.9
+sdram, crossings and ring (5 files)     167      167     100.0
+core/register_file.sv                   166      164      98.8
+core, other 4 files                     218      218     100.0
+trace/trace_window.sv                   171      169      98.8
+trace/trace_packer.sv                    73       72      98.6
+trace, trigger and unit                  50       50     100.0
+fpga/bridge_adapter.sv                  287      287     100.0
+fpga/manresa_top.sv                       7        7     100.0
+cells/behav (7 files)                    64       64     100.0
+Total                                  2610     2588      99.2
+====================================  =====  =======  ========
+
+Of the 22 lines not reached, 17 are an elastic buffer overflow, a block lock lost to
+invalid sync headers, the SDRAM controller's discard of words past the reserved slots,
+reads of LANE_LOCKED and CYCLES_HI, an alignment apply step without a lane, a resync
+edge during REFILL, a record abort during the drain and the default branch of the
+packer's unique case. The other five are the branches of the deskew bit-count function,
+which runs 209 million times in the runs. Verilator turns its case into a table, so
+its branches get no count.
+
+Smoke test on the netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make netlist-smoke`` synthesizes the design with the commands of ``make synth`` and
+keeps by name the nets that the harness probes (``SYNTH_KEEP`` of ``scripts/synth.sh``),
+writes the netlist as Verilog and runs ``tb_smoke`` on it in Verilator against the
+model with the same harness and checker as the RTL. The ECP5 cell models are read from
+the installed Yosys. That library declares the following primitives as black boxes
+only, so behavioral stand-ins in ``tb/netlist/ecp5_standins.sv`` take their place at
+the netlist's boundary.
+
+==========  =======================  ==================================================
+Primitive   Wrapper cell             Stand-in
+==========  =======================  ==================================================
+EHXPLLL     ``cell_pll``             output bursts locked to the input edge after eight
+                                     input edges, as the behavioral PLL
+ECLKSYNCB   ``cell_lvds_group_rx``   edge clock gated by STOP, taken while the clock is
+                                     low
+CLKDIVF     ``cell_lvds_group_rx``   divide by two, cleared by RST
+DELAYF      ``cell_lvds_group_rx``   0.025 ns per tap, loaded on LOADN and stepped on
+                                     MOVE
+IDDRX2F     ``cell_lvds_group_rx``   four samples on both edge-clock edges, handed over
+                                     while SCLK is high, as the behavioral front end
+ODDRX1F     ``cell_clock_out``       D0 while SCLK is high, D1 while it is low
+PDPW16KD    ``cell_ram_sdp``         512 x 36 words, byte enables, the NOREG setting
+                                     only
+==========  =======================  ==================================================
+
+The harness of the netlist (``tb/netlist/tb_netlist_top.sv``) has no join monitor and
+no record path probes, and it stops a scenario that cuts the PLL lock, because the
+netlist has no lock net to force. Kept nets add LUTs and flip-flops against
+``make synth``, as the following table shows.
+
+===============  ==========  =============  ==========
+Cells            make synth  netlist-smoke  Difference
+===============  ==========  =============  ==========
+LUT4                 28,211         28,285         +74
+CCU2C                 5,579          5,582          +3
+TRELLIS_FF           32,598         32,607          +9
+PDPW16KD                 52             52           0
+DP16KD                   68             68           0
+TRELLIS_DPR16X4          19             19           0
+===============  ==========  =============  ==========
+
+At commit d1e36ee ``tb_smoke`` passes on the netlist with all 68 checks of the model's
+checker, 4,721 aligned words among them, and its last lane is in sync 9.78 µs after
+the convergence check's t0, as in the RTL run. The netlist has 933,763 lines of Verilog. The target took
+23 min 30 s: synthesis 3 min 30 s, Verilator 19 min 41 s with two build jobs, and the
+run itself 10 s for 165 µs (16.5 µs/s). Only the smoke scenario runs on the netlist.
+
+Four-state run
+~~~~~~~~~~~~~~
+
+``make four-state`` runs the whole RTL with the behavioral cells in Icarus Verilog 13
+(``-g2012``), where every register without a configuration value starts unknown.
+``SYNTHESIS`` is defined, which leaves out the concurrent assertions that Icarus cannot
+parse. The traffic comes from the model's generator for
+``tests/cases/fourstate_traffic.json`` (one lane per group, RUN, a register trigger
+streamed to the host), and the testbench drives the lanes, a bridge that holds each
+timed host step until its time, and an SDRAM that answers bursts of eight at CAS
+latency 3. From the end of the last domain reset (core, host, SDRAM and the four
+groups) for 226 µs, every change of the bridge control lines and bus enable, the SDRAM
+clock, command, address, bank, DQM and DQ enable lines and the four handshake lines is
+written to a value list. ``scripts/check_four_state.py`` fails any x or z in it, a
+signal without a value at the end of reset, a run shorter than 226 µs and any line it
+cannot parse. It must fail ``tests/cases/fourstate_bad_values.txt``.
+
+At commit d1e36ee the domain resets ended at 3.95 µs, and the run took 1 min 27 s. No
+control output was unknown in 46,457 values. The host's 394 words were all taken, the
+SDRAM initialised and 106 write bursts of the triggered record left the device. The
+record was not read back before the run ended, so the read bursts and the stream to the
+host are not part of the check.
+
