@@ -27,7 +27,8 @@ endif
 export TB_RTL_FILES
 
 .PHONY: tb-files tb-cases tb-record-cases tb-build tb-case tb-all tb-seeds tb-seeds-full \
-        tb-phase-pair sdram-model-test rates
+        tb-phase-pair sdram-model-test rates coverage coverage-check netlist-smoke four-state \
+        four-state-check
 
 tb-files:
 	@echo $(TB_RTL_FILES)
@@ -121,3 +122,87 @@ sdram-model-test: $(SDRAM_TEST)
 	        { echo "sdram-model-test: runner did not judge $$meta"; cat build/sdram/meta.txt; exit 1; }; \
 	    echo "rejected as required: $$(head -1 build/sdram/meta.txt)"; \
 	done
+
+# ----------------------------------------------------------------------------
+# Release checks
+# ----------------------------------------------------------------------------
+COVERAGE_DIR        := build/coverage
+COVERAGE_BAR        := 90
+COVERAGE_EXCLUSIONS := tests/cases/coverage_exclusions.txt
+
+# Every scenario of tb-all once in a line coverage build. The checker's verdicts are
+# tb-all's. Here every run must end in the harness and leave its coverage data,
+# except a listed miss whose case the generator refuses.
+coverage:
+	@rm -rf $(COVERAGE_DIR) && mkdir -p $(COVERAGE_DIR)
+	TB_COVERAGE=1 TB_BUILD_JOBS=$(TB_JOBS) tb/top/build_sim.sh > /dev/null
+	@printf '%s\n' $(TB_CASES) | TB_COVERAGE=1 TB_OUT_DIR=$(COVERAGE_DIR)/runs \
+	    xargs -P $(TB_JOBS) -n 1 scripts/run_case.sh -q | tee $(COVERAGE_DIR)/summary.txt
+	@status=0; for scenario in $(TB_CASES); do \
+	    name=$$(basename $$scenario .json); run=$(COVERAGE_DIR)/runs/$${name#tb_}; \
+	    [ -f $$run/coverage.dat ] && continue; \
+	    if grep -q "^$$name " $(TB_MISSES) && grep -q "^FAIL $$name: model generator failed" \
+	            $(COVERAGE_DIR)/summary.txt; then \
+	        echo "coverage: $$name is a listed miss that the generator refuses, no data"; \
+	    else \
+	        echo "coverage: $$name left no coverage data"; status=1; \
+	    fi; \
+	done; exit $$status
+	verilator_coverage --write $(COVERAGE_DIR)/merged.dat $(COVERAGE_DIR)/runs/*/coverage.dat
+	verilator_coverage --write-info $(COVERAGE_DIR)/merged.info $(COVERAGE_DIR)/merged.dat
+	@$(PYTHON) scripts/line_coverage.py --bar $(COVERAGE_BAR) --exclusions $(COVERAGE_EXCLUSIONS) \
+	    $(COVERAGE_DIR)/merged.info $(filter rtl/%,$(TB_RTL_FILES)) > $(COVERAGE_DIR)/report.txt; \
+	status=$$?; cat $(COVERAGE_DIR)/report.txt; exit $$status
+
+# The coverage judge must fail a file under the bar and an excluded line that was reached
+coverage-check:
+	@out=$$($(PYTHON) scripts/line_coverage.py --bar $(COVERAGE_BAR) tests/cases/coverage_bad.info) \
+	    && { echo "$$out"; echo "coverage-check: the report under the bar passed"; exit 1; }; \
+	    echo "$$out" | grep -q "^FAIL rtl/core/register_file.sv: 80.0 % of 10 lines is under" \
+	    || { echo "$$out"; exit 1; }; \
+	    echo "coverage-check: tests/cases/coverage_bad.info fails as expected"
+	@out=$$($(PYTHON) scripts/line_coverage.py --bar $(COVERAGE_BAR) \
+	    --exclusions tests/cases/coverage_bad_exclusions.txt tests/cases/coverage_bad.info \
+	    rtl/core/handshake.sv) \
+	    && { echo "$$out"; echo "coverage-check: the exclusion of a reached line passed"; exit 1; }; \
+	    echo "$$out" | grep -q "excluded lines 12 were reached" || { echo "$$out"; exit 1; }; \
+	    echo "coverage-check: tests/cases/coverage_bad_exclusions.txt fails as expected"
+
+# The smoke scenario on the synthesized netlist. Synthesis runs as in make synth,
+# except that the nets the harness probes are kept by name.
+NETLIST_DIR  := build/netlist
+NETLIST_KEEP := $(addprefix w:u_core.u_lane_path.,core_clk aligned_valid aligned_gen_addr \
+                    aligned_in_sync aligned_word lane_state group_rst_n core_rst_n snapshot \
+                    counter_clear run) \
+                w:u_core.host_rst_n w:u_core.sdram_rst_n
+netlist-smoke:
+	SYNTH_KEEP='$(NETLIST_KEEP)' scripts/synth.sh $(FPGA_TOP) $(NETLIST_DIR) $(RTL_FILES)
+	yosys -q -p "read_json $(NETLIST_DIR)/$(FPGA_TOP).json; hierarchy -top $(FPGA_TOP); \
+	    write_verilog -noattr $(NETLIST_DIR)/$(FPGA_TOP).v"
+	TB_BUILD_JOBS=$(TB_JOBS) tb/netlist/build_netlist_sim.sh $(NETLIST_DIR)/$(FPGA_TOP).v $(NETLIST_DIR)/sim
+	TB_SIM=$(NETLIST_DIR)/sim/Vtb_top TB_OUT_DIR=$(NETLIST_DIR)/runs TB_TIMEOUT=$${TB_TIMEOUT:-7200} \
+	    scripts/run_case.sh smoke
+
+# A short run of the whole design in Icarus with every register unknown at the start.
+# SYNTHESIS leaves out the concurrent assertions, which Icarus cannot parse.
+FOURSTATE_DIR      := build/fourstate
+FOURSTATE_SCENARIO := tests/cases/fourstate_traffic.json
+FOURSTATE_NS       := 226000
+FOURSTATE_SIGNALS  := usb_rd_n usb_wr_n usb_oe_n usb_wakeup_n usb_data_oe sdram_clk sdram_cke \
+                      sdram_cs_n sdram_ras_n sdram_cas_n sdram_we_n sdram_dqm sdram_ba sdram_a \
+                      sdram_dq_tristate tts
+four-state:
+	@rm -rf $(FOURSTATE_DIR) && mkdir -p $(FOURSTATE_DIR)
+	$(PYTHON) -m manresa_model.gen --scenario $(FOURSTATE_SCENARIO) --out $(FOURSTATE_DIR)/case
+	$(PYTHON) scripts/fourstate_stimulus.py $(FOURSTATE_DIR)/case $(FOURSTATE_DIR)
+	iverilog -g2012 -DSYNTHESIS -o $(FOURSTATE_DIR)/sim.vvp -s tb_fourstate $(TB_RTL_FILES) \
+	    tb/fourstate/tb_fourstate.sv 2> $(FOURSTATE_DIR)/build.log \
+	    || { cat $(FOURSTATE_DIR)/build.log; exit 1; }
+	vvp -n $(FOURSTATE_DIR)/sim.vvp +STIMULUS_DIR=$(FOURSTATE_DIR) \
+	    +VALUES=$(FOURSTATE_DIR)/values.txt +TRAFFIC_NS=$(FOURSTATE_NS)
+	$(PYTHON) scripts/check_four_state.py --min-traffic-ns $(FOURSTATE_NS) \
+	    $(FOURSTATE_DIR)/values.txt $(FOURSTATE_SIGNALS)
+
+# The four-state judge must fail a value list with an unknown control output
+four-state-check:
+	$(PYTHON) scripts/check_four_state.py --bad tests/cases/fourstate_bad_values.txt $(FOURSTATE_SIGNALS)
