@@ -70,5 +70,5 @@ relock-histogram:
 	$(PYTHON) -m manresa_model.relock_histogram
 
 # Every result from a clean checkout: the CI checks, the full seed sweep, four
-# place-and-route seeds, the models, the histogram and the rates
-release: test tb-seeds-full pnr-seeds model relock-histogram rates
+# place-and-route seeds, the models, the histogram, the rates and the long lane run
+release: test tb-seeds-full pnr-seeds model relock-histogram rates lanes-long

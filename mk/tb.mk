@@ -4,7 +4,7 @@
 
 TB_JOBS      ?= 12
 TB_MISSES    := tests/cases/tb_known_misses.txt
-TB_LONG      := tests/cases/tb_rates_long.json
+TB_LONG      := tests/cases/tb_rates_long.json tests/cases/tb_lanes_long.json
 TB_CASES     := $(filter-out $(TB_LONG),$(sort $(wildcard tests/cases/tb_*.json)))
 TB_SEED_CASES := $(filter-out tests/cases/tb_rates_%.json,$(TB_CASES))
 TB_RECORD_CASES := $(sort $(wildcard tests/cases/tb_trace_*.json)) tests/cases/tb_rates_short.json
@@ -27,7 +27,7 @@ endif
 export TB_RTL_FILES
 
 .PHONY: tb-files tb-cases tb-record-cases tb-build tb-case tb-all tb-seeds tb-seeds-full \
-        tb-phase-pair sdram-model-test rates
+        tb-phase-pair sdram-model-test rates lanes-long
 
 tb-files:
 	@echo $(TB_RTL_FILES)
@@ -95,6 +95,21 @@ rates: tb-build
 	@TB_TIMEOUT=$${TB_TIMEOUT:-10800} scripts/run_case.sh rates_long; status=$$?; \
 	grep '^\(PASS\|FAIL\) \(rates:\|SDRAM\|sdram\)' build/tb/rates_long.log; \
 	exit $$status
+
+# Every lane at the full lane rate for some milliseconds, outside CI. A pass needs
+# the convergence check's judged verdict, since a run whose pins end outside the
+# specification also passes the checker. The verdict test is first seen to refuse
+# such a result line.
+LANES_LONG_JUDGED := grep -q '^PASS tb_lanes_long: .*, convergence judged: '
+lanes-long: tb-build
+	@if $(LANES_LONG_JUDGED) tests/cases/lanes_long_bad_outside.txt; then \
+	    echo "lanes-long: tests/cases/lanes_long_bad_outside.txt was taken as judged"; exit 1; \
+	fi
+	@TB_TIMEOUT=$${TB_TIMEOUT:-10800} scripts/run_case.sh -q lanes_long | tee build/tb/lanes_long_summary.txt; \
+	grep '^\(FAIL \|harness: \|PASS lane [0-9]* relock\|PASS every lane in sync\|[0-9]* passed\)' \
+	    build/tb/lanes_long.log; \
+	$(LANES_LONG_JUDGED) build/tb/lanes_long_summary.txt || \
+	    { echo "lanes-long: no pass with a judged convergence verdict"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # SDRAM model against command sequences
