@@ -506,9 +506,24 @@ elastic buffers use as well. ``make mutants`` at commit a709520 with ``TB_JOBS=2
 caught it in ``trace_rearm``, where the join monitor saw lane 14 join against the join
 rule, and caught 13 faults in all with M2, M5 and M10 proven equivalent.
 
+Full-length runs
+----------------
+
+``make rates`` and ``make lanes-long`` run two scenarios of about 20 ms outside CI, and
+both belong to ``make release``. In ``tb_rates_long`` the trace writes records into the
+SDRAM at 141.7 MB/s while the host reads them at 141.8 MB/s (commit 989eba1).
+``tb_lanes_long`` runs all 16 lanes at 1.2 Gb/s for 20.56 ms with 40 symbols of skew,
+drift up to 100 ppm, SKP lengths chosen per lane, random errors at 1e-5, seven targeted
+errors and a 40 µs loss of group 2. Its target passes only when the convergence check
+judges the run. At commit 510ff3c every aligned word and counter equalled the model's,
+the lanes of group 2 were in sync 12.5 µs after their clock returned, and the check
+judged the run (``runs/2026-12-22-full-length``). The skew stays below the
+specification's 64 symbols, because with 64 symbols and per-lane SKP lengths the
+content skew exceeds the check's 16 words and the run could not be judged.
+
 Not yet run
 -----------
 
-The following checks belong to a release and are not run yet: full-length Verilator
-runs at the stated rates, line coverage of the testbench, the smoke test on the
-synthesized netlist, and a four-state run in Icarus of the whole design.
+The following checks belong to a release and are not run yet: line coverage of the
+testbench, the smoke test on the synthesized netlist, and a four-state run in Icarus of
+the whole design.
