@@ -515,7 +515,7 @@ SDRAM at 141.7 MB/s while the host reads them at 141.8 MB/s (commit 989eba1).
 ``tb_lanes_long`` runs all 16 lanes at 1.2 Gb/s for 20.56 ms with 40 symbols of skew,
 drift up to 100 ppm, SKP lengths chosen per lane, random errors at 1e-5, seven targeted
 errors and a 40 µs loss of group 2. Its target passes only when the convergence check
-judges the run. At commit 510ff3c every aligned word and counter equalled the model's,
+judges the run. At commit ae0ad50 every aligned word and counter equalled the model's,
 the lanes of group 2 were in sync 12.5 µs after their clock returned, and the check
 judged the run (``runs/2026-12-22-full-length``). The skew stays below the
 specification's 64 symbols, because with 64 symbols and per-lane SKP lengths the

@@ -1,12 +1,13 @@
-# Full-length Verilator runs at the stated rates, commits 989eba1 and 510ff3c
+# Full-length Verilator runs at the stated rates, commits 989eba1 and ae0ad50
 
 Two runs of the whole design at the pins, each about 20 ms long, were made in Verilator
 5.046 with the behavioral cells, one core per run, on a machine shared with other runs.
 `make rates` ran `tb_rates_long` on the tree of commit 989eba1, which holds the shared
-FIFO cells. `make lanes-long` ran `tb_lanes_long` at commit 510ff3c, which adds that
+FIFO cells. `make lanes-long` ran `tb_lanes_long` at commit ae0ad50, which adds that
 scenario and its target to 989eba1 and changes no RTL, harness or model source, so
 both runs used the same simulator build. Both passed, and the convergence check judged
-both.
+both. An earlier `make lanes-long` at commit 510ff3c, before the scenario was held to
+64 symbols of skew, drove the same stimulus and printed the same lines and counters.
 
 ## Lane run
 
@@ -19,7 +20,7 @@ following table gives its traffic.
 | Pattern | 256 words, four ordered-set blocks per pattern |
 | Group clocks | +100, -100, +50 and -50 ppm |
 | SKP sets | every 128 blocks, each lane's length chosen at every set within 8 symbols of its group's |
-| Skew | 40 symbols between the extreme lanes, 60.90 symbols largest in send time (lanes 2 and 7 at 5,868.9 us) |
+| Skew | 40 symbols between the extreme lanes, 60.90 symbols largest in send time (lanes 2 and 7 at 5,868.9 us), which the generator holds to 64 |
 | Random errors | 1e-5 per bit, 3,874 in all lanes |
 | Targeted errors | one bit in an SKP header (lane 1), an SKP symbol (lane 6), an SKP_END symbol (lane 13) and a data header (lane 4), three bits in each of two data blocks (lane 15), 20 bits in one alignment block (lane 11) and in two in a row (lane 2), 70 bits in all, at 400 to 708 us |
 | Clock loss | group 2 (lanes 8 to 11) dropped mid-block from 10,300.0 to 10,340.0 us |
@@ -28,8 +29,8 @@ following table gives its traffic.
 The target printed the following lines.
 
 ```
-PASS tb_lanes_long: 20560 us in 268 s, convergence judged: last lane in sync 9.98 us after t0 10342.52 us (group clocks running)
-harness: 20560.0 us simulated in 268.3 s (76.62 us/s), 106863779 evals, 1027985 core edges, 750272 aligned words, 1014 words to device, 1388 from device
+PASS tb_lanes_long: 20560 us in 236 s, convergence judged: last lane in sync 9.98 us after t0 10342.52 us (group clocks running)
+harness: 20560.0 us simulated in 236.4 s (86.99 us/s), 106863779 evals, 1027985 core edges, 750272 aligned words, 1014 words to device, 1388 from device
 PASS lane 8 relock after drop gap of group 2: in sync 12.5 us after the end
 PASS lane 9 relock after drop gap of group 2: in sync 12.5 us after the end
 PASS lane 10 relock after drop gap of group 2: in sync 12.5 us after the end
@@ -111,27 +112,30 @@ commit 0206372, which judged the run with its last lane in sync 16.44 us after R
 
 ## Run times
 
-Both runs shared the machine with place-and-route and testbench runs of other
-branches, at a load of about 20 on 15 cores, so their wall times are upper figures. The
+The runs shared the machine with place-and-route and testbench runs of other
+branches, at a load of 9 to 21 on 15 cores, so their wall times are upper figures. The
 following table gives them.
 
 | Run | Simulated | Simulator | Per simulated ms | Whole target |
 |---|---|---|---|---|
-| `make lanes-long` | 20.56 ms | 268 s | 13.0 s | 423 s |
+| `make lanes-long`, commit ae0ad50 | 20.56 ms | 236 s | 11.5 s | 369 s |
+| `make lanes-long`, commit 510ff3c | 20.56 ms | 268 s | 13.0 s | 423 s |
 | `make rates` | 20.62 ms | 312 s | 15.1 s | 452 s |
 
 The rest of each target is the model's generator and checker. The checker of
 `tb_lanes_long` needs about 4 GB of memory (3.97 GB peak resident in a run of the same
 scenario under `/usr/bin/time`). At these speeds the lane run was made as long as the
-rate run. A 2.56 ms version of the same traffic took 48 s for the whole scenario.
+rate run. A 2.56 ms version of the same traffic took 48 s for the whole scenario. Because
+`make model-test` builds the case of every scenario, `tb_lanes_long` adds 27 s to it.
 
 ## Other seeds
 
 `tb_lanes_long` was also run with `scripts/run_case.sh` at seed offsets 1000 to 5000 on
 commit 510ff3c, two at a time, which moves the skew, phases, SKP choices and errors.
-Every run passed its 293 checks and was judged. The following table gives the relock
-of the four lanes of group 2 after their clock returned and the largest content skew
-after t0.
+Every run passed its 293 checks and was judged. At offset 3000 two lanes lie 64.15
+symbols apart in send time, so the generator of commit ae0ad50 refuses that seed. The
+following table gives the relock of the four lanes of group 2 after their clock
+returned and the largest content skew after t0.
 
 | Seed offset | Relock of lanes 8 to 11 | Content skew | Largest skew in send time |
 |---|---|---|---|
@@ -142,16 +146,18 @@ after t0.
 | 4000 | 17.2 us | 15.25 words | 62.07 symbols |
 | 5000 | 13.1 to 20.2 us | 14.69 words | 59.50 symbols |
 
-At offset 1000 the content skew came within 0.31 words of the check's limit, so
-some seeds of this scenario can end outside the specification, and the target would
-then fail for want of a judged verdict rather than for a fault of the design.
+At offset 1000 the content skew came within 0.31 words of the check's limit. The
+target runs the base seed only, but another seed or a change to the generator can leave
+the run outside the specification, and the target then fails for want of a judged
+verdict rather than for a fault of the design.
 
 ## Not covered
 
-Each run was made once at its base seed within its target, and the lane run at five
-more seeds outside it. The rate run was not repeated at other seeds. The skew is 40 symbols, not the specification's 64, because with
-64 symbols and per-lane SKP lengths the content skew exceeds the convergence check's 16
-words and the check could not judge the run, as in `tb_full16`. The lane run loses one
-group once, at one error rate, and the relock time stands on that one loss. The SDRAM
-and bridge figures of the rate run are the budgets' assumed ones. Both runs use the
-behavioral cells, not the synthesized netlist.
+Within its target each scenario ran at its base seed only, and the lane run at five
+more seeds outside it. The rate run was not repeated at other seeds. The lane run starts
+with 40 symbols of skew, not the specification's 64, because with 64 symbols and
+per-lane SKP lengths the content skew exceeds the convergence check's 16 words and the
+check could not judge the run, as in `tb_full16`. The lane run loses one group once, at
+one error rate, and its relock time stands on that one loss. The SDRAM and bridge
+figures of the rate run are the budgets' assumed ones. Both runs use the behavioral
+cells, not the synthesized netlist.
