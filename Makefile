@@ -71,6 +71,7 @@ relock-histogram:
 	$(PYTHON) -m manresa_model.relock_histogram
 
 # Every result from a clean checkout: the CI checks, the full seed sweep, four
-# place-and-route seeds, the models, the histogram, the rates, line coverage, the
-# smoke scenario on the netlist and the four-state run
-release: test tb-seeds-full pnr-seeds model relock-histogram rates coverage netlist-smoke four-state
+# place-and-route seeds, the models, the histogram, the rates, the long lane run,
+# line coverage, the smoke scenario on the netlist and the four-state run
+release: test tb-seeds-full pnr-seeds model relock-histogram rates lanes-long coverage \
+         netlist-smoke four-state
