@@ -19,7 +19,9 @@ from .constants import (
 )
 from .hostcmd import HostProgram
 from .lanepath import content_position, lane_content, predict_alignment, signed_offset
-from .patterns import Pattern, build_patterns, check_length, uniqueness_violations
+from .patterns import (
+    Pattern, block_start_violations, build_patterns, check_length, uniqueness_violations,
+)
 from .traffic import (
     Gap, GroupClock, apply_errors, generate_lane, group_skp_lengths,
     random_error_positions, skp_bits, ui_for_ppm,
@@ -749,7 +751,10 @@ def _reset_access(case, step, registers):
     if form == "write":
         lane = int(step.get("lane", 0))
         word = int(str(step["word"]), 16)
-        data = int(str(step["data"]), 16)
+        if step["data"] == "derived":
+            data = _legal_pattern_word(case, lane, word)
+        else:
+            data = int(str(step["data"]), 16)
         select = program.wr(REG_PATTERN_SELECT, lane | word << 16)
         written = program.wr(REG_PATTERN_DATA, data)
         read = program.rd(REG_PATTERN_SELECT)
@@ -769,6 +774,24 @@ def _reset_access(case, step, registers):
                              "answered after the reset" % delay_ns)
     case.reset_commands.append(command)
     return [disturbance]
+
+
+def _legal_pattern_word(case, lane, word):
+    """A word drawn from the seed that differs from the one it replaces and keeps
+    the lane's pattern legal after the writes before it."""
+    pattern = Pattern(case.patterns[lane].words, case.patterns[lane].os_flags)
+    for write in case.pattern_writes:
+        if write["lane"] == lane:
+            pattern.words[write["word"]] = write["data"]
+    rng = sub_rng(case.seed, "pattern_write/%d/%x" % (lane, word))
+    for _ in range(1000):
+        data = rng.getrandbits(32)
+        if data == pattern.words[word]:
+            continue
+        pattern.words[word] = data
+        if not block_start_violations(pattern) and not uniqueness_violations(pattern):
+            return data
+    raise ValueError("no legal pattern word found for lane %d word %x" % (lane, word))
 
 
 def _pll_lock_low(case, step, registers):
