@@ -39,9 +39,9 @@ lint:
 model-test:
 	$(PYTHON) -m pytest -q tests/model
 
-# The convergence verdict must accept the good case and reject each bad one for its reason
+# The convergence verdict must accept the good cases and reject each bad one for its reason
 convergence-check:
-	$(PYTHON) -m manresa_model.convergence tests/cases/convergence_good.json
+	$(PYTHON) -m manresa_model.convergence $(sort $(wildcard tests/cases/convergence_good*.json))
 	$(PYTHON) -m manresa_model.convergence --must-fail $(sort $(wildcard tests/cases/convergence_bad_*.json))
 
 # Planted faults; each must be caught by its check. The clean design's results are

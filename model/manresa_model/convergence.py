@@ -6,6 +6,7 @@ import argparse
 import json
 import sys
 from bisect import bisect_right
+from itertools import combinations
 
 from .constants import (
     CLOCK_LOST_NS, FS_PER_NS, STATE_IN_SYNC, STATE_NAMES, group_of,
@@ -96,40 +97,42 @@ def arc_of(positions, length):
     return length - widest[0], widest[1], widest[2]
 
 
-def skew_condition(clocks, layouts, lanes, length, start_ns, end_ns, step_ns=SAMPLE_NS):
-    """Content skew of the enabled lanes within the limit from some instant to
-    the end. Instants at which a lane is inside an SKP set are passed over,
-    because a set moves a lane's content only while it is sent."""
-    if start_ns is None:
-        return condition("content skew", None, "not measured, the clocks never run")
-    if not lanes:
-        return condition("content skew", None, "not measured, no lane enabled")
+def skew_samples(clocks, layouts, lanes, start_ns, end_ns, step_ns=SAMPLE_NS):
+    """Content position of every lane at each sample instant, None for a lane
+    inside an SKP set."""
+    samples = []
+    time = max(start_ns, step_ns)
+    while time < end_ns:
+        samples.append((time, {lane: lane_position(layouts[lane], clocks[group_of(lane)],
+                                                   int(time * FS_PER_NS))
+                               for lane in lanes}))
+        time += step_ns
+    return samples
+
+
+def skew_of(samples, lanes, length, start_ns):
+    """Skew condition of some lanes. Instants at which one of them is inside an
+    SKP set are passed over, because a set moves a lane's content only while it
+    is sent."""
     last_bad = None
     first_good_after = None
     largest = (0.0, None)
-    samples = 0
-    time = max(start_ns, step_ns)
-    while time < end_ns:
-        positions = {}
-        for lane in lanes:
-            position = lane_position(layouts[lane], clocks[group_of(lane)],
-                                     int(time * FS_PER_NS))
-            if position is None:
-                break
-            positions[lane] = position
+    count = 0
+    for time, everyone in samples:
+        positions = {lane: everyone[lane] for lane in lanes}
+        if any(position is None for position in positions.values()):
+            continue
+        count += 1
+        arc, early, late = arc_of(positions, length)
+        if arc > SKEW_LIMIT_WORDS:
+            last_bad = (time, arc, early, late)
+            first_good_after = None
         else:
-            samples += 1
-            arc, early, late = arc_of(positions, length)
-            if arc > SKEW_LIMIT_WORDS:
-                last_bad = (time, arc, early, late)
-                first_good_after = None
-            else:
-                if first_good_after is None:
-                    first_good_after = time
-                if arc > largest[0]:
-                    largest = (arc, time)
-        time += step_ns
-    if not samples:
+            if first_good_after is None:
+                first_good_after = time
+            if arc > largest[0]:
+                largest = (arc, time)
+    if not count:
         return condition("content skew", None, "no instant without an SKP set after %.2f us"
                          % (start_ns / 1000))
     if last_bad is not None and first_good_after is None:
@@ -147,6 +150,59 @@ def skew_condition(clocks, layouts, lanes, length, start_ns, end_ns, step_ns=SAM
                      % (largest[0], length, SKEW_LIMIT_WORDS))
 
 
+def group_list(groups):
+    names = [str(group) for group in groups]
+    if len(names) == 1:
+        return "group " + names[0]
+    return "groups " + ", ".join(names[:-1]) + " and " + names[-1]
+
+
+def clusters_of(samples, lanes, length, start_ns):
+    """The largest sets of groups whose lanes keep within the skew limit to the
+    end, each with its own skew condition."""
+    groups = sorted({group_of(lane) for lane in lanes})
+    clusters = []
+    for size in range(len(groups), 0, -1):
+        for subset in combinations(groups, size):
+            if any(set(subset) <= set(cluster["groups"]) for cluster in clusters):
+                continue
+            members = [lane for lane in lanes if group_of(lane) in subset]
+            result = skew_of(samples, members, length, start_ns)
+            if result["from_ns"] is None:
+                continue
+            result["name"] = "content skew of " + group_list(subset)
+            result.update(groups=list(subset), lanes=members)
+            clusters.append(result)
+    return clusters
+
+
+def skew_condition(clocks, layouts, lanes, length, start_ns, end_ns, step_ns=SAMPLE_NS):
+    """Content skew of the enabled lanes within the limit from some instant to
+    the end. When it is not, the condition lists the clusters of groups that
+    are."""
+    if start_ns is None:
+        return condition("content skew", None, "not measured, the clocks never run")
+    if not lanes:
+        return condition("content skew", None, "not measured, no lane enabled")
+    samples = skew_samples(clocks, layouts, lanes, start_ns, end_ns, step_ns)
+    result = skew_of(samples, lanes, length, start_ns)
+    if result["from_ns"] is not None or not result["detail"].endswith("to the end"):
+        return result
+
+    # Groups are clustered only when each group's own lanes keep within the
+    # limit. Lanes of one group spread past it are outside the specification
+    # whichever group is late, and their skew moves t0 to the end of the run.
+    loose = [group for group in sorted({group_of(lane) for lane in lanes})
+             if skew_of(samples, [lane for lane in lanes if group_of(lane) == group],
+                        length, start_ns)["from_ns"] is None]
+    if loose:
+        result["detail"] += ", lanes of %s alone past the limit" % group_list(loose)
+        result["clusters"] = []
+    else:
+        result["clusters"] = clusters_of(samples, lanes, length, start_ns)
+    return result
+
+
 def pin_conditions(clocks, layouts, lanes, length, end_ns, rate, targeted):
     clock = clock_condition(clocks, lanes, end_ns)
     return [clock, error_condition(rate, targeted),
@@ -155,15 +211,22 @@ def pin_conditions(clocks, layouts, lanes, length, end_ns, rate, targeted):
 
 def needed_end_ns(case):
     """Run length that leaves 100 us after the pins meet the specification, or
-    None when the run is long enough or the pins never meet it."""
+    None when the run is long enough or the pins never meet it. When the skew
+    holds only for clusters of groups, the latest cluster decides."""
     end = case.sim_end_fs / FS_PER_NS
     targeted = [(error["lane"], error["time_ns"]) for error in case.errors
                 if error["kind"] != "random" and error["lane"] in case.lanes]
     conditions = pin_conditions(case.clocks, case.layouts, case.lanes, case.length, end,
                                 case.scenario["bit_error_rate"], targeted)
-    if any(item["from_ns"] is None for item in conditions):
-        return None
-    needed = max(item["from_ns"] for item in conditions) + CONVERGE_NS + END_MARGIN_NS
+    starts = []
+    for item in conditions:
+        if item["from_ns"] is not None:
+            starts.append(item["from_ns"])
+        elif item.get("clusters"):
+            starts.append(max(cluster["from_ns"] for cluster in item["clusters"]))
+        else:
+            return None
+    needed = max(starts) + CONVERGE_NS + END_MARGIN_NS
     return needed if needed > end else None
 
 
@@ -190,24 +253,14 @@ def state_at(changes, time):
     return changes[index][1] if index >= 0 else 0
 
 
-def judge(facts):
-    conditions = facts["conditions"]
-    if not conditions:
-        return Verdict(False, "failed", "no conditions given", "no conditions")
-    never = [item for item in conditions if item["from_ns"] is None]
-    if never:
-        return Verdict(True, "outside", "pins never back within it: " +
-                       "; ".join("%s, %s" % (item["name"], item["detail"]) for item in never),
-                       ", ".join(item["name"] for item in never))
-    lanes = facts["lanes"]
-    if not lanes:
-        return Verdict(True, "outside", "no lane enabled at the end", "no lane enabled")
-
+def judge_lanes(facts, lanes, conditions, scope=""):
+    """Every lane of a set IN_SYNC from t0 + 100 us to the end of the run."""
     decisive = max(conditions, key=lambda item: item["from_ns"])
     start = decisive["from_ns"]
     deadline = start + CONVERGE_NS
     end = facts["end_ns"]
-    origin = "t0 %.2f us (%s, %s)" % (start / 1000, decisive["name"], decisive["detail"])
+    origin = "%st0 %.2f us (%s, %s)" % (scope, start / 1000, decisive["name"],
+                                       decisive["detail"])
     if deadline > end:
         return Verdict(False, "failed", "%s, run ends at %.2f us before t0 + 100 us"
                        % (origin, end / 1000),
@@ -238,13 +291,79 @@ def judge(facts):
     if problems:
         return Verdict(False, "failed", "%s, %d of %d lanes fail: %s"
                        % (origin, len(problems), len(lanes), "; ".join(problems)),
-                       "lanes %s out of sync from t0 + 100 us, t0 %.2f us (%s)"
-                       % (" ".join(str(lane) for lane in failed), start / 1000,
+                       "%slanes %s out of sync from t0 + 100 us, t0 %.2f us (%s)"
+                       % (scope, " ".join(str(lane) for lane in failed), start / 1000,
                           decisive["name"]))
     return Verdict(True, "judged", "%s, %d lanes in sync, last lane %d %.2f us after t0"
                    % (origin, len(lanes), latest[1], latest[0] / 1000),
-                   "last lane in sync %.2f us after t0 %.2f us (%s)"
-                   % (latest[0] / 1000, start / 1000, decisive["name"]))
+                   "%slast lane in sync %.2f us after t0 %.2f us (%s)"
+                   % (scope, latest[0] / 1000, start / 1000, decisive["name"]))
+
+
+def in_sync_at_end(facts, lane):
+    changes = [tuple(change) for change in facts["states"].get(str(lane), [])]
+    return state_at(changes, facts["end_ns"]) == STATE_IN_SYNC
+
+
+def judge_clusters(facts, conditions, skew):
+    """Content skew past the limit for the whole set: the majority cluster is
+    judged, or with none, every cluster that is wholly IN_SYNC at the end."""
+    lanes = facts["lanes"]
+    others = [item for item in conditions if item is not skew]
+    clusters = [cluster for cluster in skew["clusters"]
+                if all(lane in lanes for lane in cluster["lanes"])]
+    if len(clusters) != len(skew["clusters"]):
+        return Verdict(False, "failed", "a cluster holds a lane that is not enabled",
+                       "cluster lanes not enabled")
+    sizes = sorted((len(cluster["lanes"]) for cluster in clusters), reverse=True)
+    listing = "; ".join("%s (%d lanes, from %.2f us)" % (group_list(cluster["groups"]),
+                                                        len(cluster["lanes"]),
+                                                        cluster["from_ns"] / 1000)
+                        for cluster in clusters) or "none"
+    if sizes and (len(sizes) == 1 or sizes[0] > sizes[1]):
+        chosen = [cluster for cluster in clusters if len(cluster["lanes"]) == sizes[0]]
+        kind = "majority"
+    else:
+        chosen = [cluster for cluster in clusters
+                  if all(in_sync_at_end(facts, lane) for lane in cluster["lanes"])]
+        kind = "in sync"
+        if not chosen:
+            return Verdict(True, "outside", "pins never back within it: content skew, %s; "
+                           "no majority cluster and none wholly IN_SYNC at the end, "
+                           "clusters: %s" % (skew["detail"], listing),
+                           "content skew, no majority cluster")
+
+    verdicts = []
+    for cluster in chosen:
+        members = cluster["lanes"]
+        outside = [lane for lane in lanes if lane not in members]
+        scope = "%s cluster %s, %d lanes outside it, " % (kind, group_list(cluster["groups"]),
+                                                          len(outside))
+        verdicts.append(judge_lanes(facts, members, others + [cluster], scope))
+    failed = [verdict for verdict in verdicts if not verdict.ok]
+    shown = failed or verdicts
+    return Verdict(not failed, "failed" if failed else "judged",
+                   "whole set: %s; clusters: %s; %s"
+                   % (skew["detail"], listing, "; ".join(verdict.detail for verdict in shown)),
+                   "; ".join(verdict.brief for verdict in shown))
+
+
+def judge(facts):
+    conditions = facts["conditions"]
+    if not conditions:
+        return Verdict(False, "failed", "no conditions given", "no conditions")
+    never = [item for item in conditions if item["from_ns"] is None]
+    if len(never) == 1 and never[0]["name"] == "content skew" and never[0].get("clusters") \
+            and facts["lanes"]:
+        return judge_clusters(facts, conditions, never[0])
+    if never:
+        return Verdict(True, "outside", "pins never back within it: " +
+                       "; ".join("%s, %s" % (item["name"], item["detail"]) for item in never),
+                       ", ".join(item["name"] for item in never))
+    lanes = facts["lanes"]
+    if not lanes:
+        return Verdict(True, "outside", "no lane enabled at the end", "no lane enabled")
+    return judge_lanes(facts, lanes, conditions)
 
 
 # ----------------------------------------------------------------------------
