@@ -34,8 +34,8 @@
                         "realign_us", "error_flags", "records", "raw_records",
                         "truncated_records", "closed_records", "rejected_triggers",
                         "record_sources",
-                        "records_dropped", "tts_follows_trace", "tts_at",
-                        "raw_skp_sets"}
+                        "records_dropped", "records_drop_by_rule", "tts_follows_trace",
+                        "tts_at", "raw_skp_sets"}
 """
 
 import argparse

@@ -58,6 +58,7 @@ EXPECT_DEFAULTS = {
     "rejected_triggers": None,
     "record_sources": None,
     "records_dropped": 0,
+    "records_drop_by_rule": False,
     "tts_follows_trace": True,
     "tts_priority": True,
     "tts_at": [],
@@ -550,7 +551,12 @@ def _compile_host(case):
 
     program.mark("final")
     if program.trace_writes:
-        program.read_trace_counters({"RECORDS_DROP": scenario["expect"]["records_dropped"]})
+        # Across several core resets, or inside a race window, the reset rules
+        # judge the count rather than a fixed value.
+        if scenario["expect"]["records_drop_by_rule"]:
+            program.read_trace_counters({})
+        else:
+            program.read_trace_counters({"RECORDS_DROP": scenario["expect"]["records_dropped"]})
     command = program.rd(REG_CONTROL)
     program.expect(command, "CONTROL at the end", program.control, mask=0x1)
     command = program.rd(REG_LANE_ENABLE)

@@ -48,6 +48,17 @@ IN_SYNC_SETTLE_NS = 2000.0
 # output word this close to the bound cannot be placed on either side of it.
 WINDOW_QUIET_CYCLES = 256
 QUIET_MARGIN_NS = 8 * CORE_NS
+# Record-path races of the specification: a reservation this close before a core
+# reset may go uncounted, and a record whose last word was taken this close before
+# an SDRAM reset, or that the adapter completes after it, may be counted as dropped.
+CORE_RACE_NS = 3 * CORE_NS
+SDRAM_RACE_NS = 100.0
+ADAPTER_FINISH_NS = 2000.0
+# A record built this shortly before a core reset may still be in the record
+# crossing, so whether it committed is not known from the probe.
+COMMIT_NS = 10000.0
+# The SDRAM domain's count of a core reset arrives after the crossing's release.
+DROP_REPORT_NS = 5000.0
 STATE_IN_SYNC = 6
 
 TTS_READY, TTS_WARNING, TTS_BUSY, TTS_OUT_OF_SYNC, TTS_ERROR = 0b1000, 0b0001, 0b0100, 0b0010, 0b1100
@@ -73,6 +84,50 @@ COUNTER_NAMES = ("TRIGGER_NUMBER", "TRIGGERS_REJ", "RECORDS_BUILT", "RECORDS_REA
 
 def check_records(checker):
     RecordCheck(checker).run()
+
+
+def drop_bounds(windows, core_resets, sdram_resets, time):
+    """Least and most RECORDS_DROP at a time by the specification's reset rules.
+
+    windows holds (reservation, built, received) per accepted trigger: the time of
+    its slot reservation, of its BUILT pulse or None, and of the last word of its
+    record at the pins or None. core_resets holds (start, release) pairs.
+    """
+    resets = sorted([(start, "core", release) for start, release in core_resets]
+                    + [(start, "sdram", None) for start in sdram_resets])
+    settled = set()
+    least = most = 0
+    for start, kind, release in resets:
+        if start > time:
+            break
+        if kind == "core":
+            sure = maybe = 0
+            for index, (reserved, built, received) in enumerate(windows):
+                if index in settled or reserved >= start:
+                    continue
+                if received is not None and received < start:
+                    settled.add(index)
+                elif built is None or built >= start:
+                    settled.add(index)
+                    if reserved >= start - CORE_RACE_NS:
+                        maybe += 1
+                    else:
+                        sure += 1
+                elif received is None and built >= start - COMMIT_NS:
+                    maybe += 1
+            least = 0 if time < release + DROP_REPORT_NS else sure
+            most = sure + maybe
+            continue
+        for index, (reserved, built, received) in enumerate(windows):
+            if index in settled or reserved >= start:
+                continue
+            settled.add(index)
+            if received is None:
+                least += 1
+                most += 1
+            elif start - SDRAM_RACE_NS <= received < start + ADAPTER_FINISH_NS:
+                most += 1
+    return least, most
 
 
 class Window:
@@ -102,6 +157,7 @@ class RecordCheck:
         self.writes = self.expect.get("trace_writes", [])
         self.timestamp_offsets = {}
         self.skp_seen = {}
+        self.drop_windows = None
 
     def record(self, ok, name, detail=""):
         return self.results.record(ok, name, detail)
@@ -923,9 +979,12 @@ class RecordCheck:
         self.record(not self.unmatched, "no record without its accepted trigger",
                     "%d records out of order, duplicated or unexpected, first at %.0f ns"
                     % (len(self.unmatched), self.unmatched[0].time) if self.unmatched else "")
-        self.record(len(dropped) == params.get("records_dropped", 0),
-                    "records dropped by resets",
-                    "%d, expected %d" % (len(dropped), params.get("records_dropped", 0)))
+        # Where a reset meets a record, which records it cuts depends on the seed's
+        # phases, and RECORDS_DROP is judged by the reset rules instead.
+        if not params.get("records_drop_by_rule"):
+            self.record(len(dropped) == params.get("records_dropped", 0),
+                        "records dropped by resets",
+                        "%d, expected %d" % (len(dropped), params.get("records_dropped", 0)))
         received = [window for window in windows if window.record is not None]
         for key, value, what in (
                 ("records", len(self.stream.records), "records received"),
@@ -1165,6 +1224,25 @@ class RecordCheck:
             return True
         return None
 
+    def drop_bounds_at(self, time):
+        if self.drop_windows is None:
+            accepted = [window.event.time for window in self.windows]
+            self.drop_windows = []
+            for index, window in enumerate(self.windows):
+                following = accepted[index + 1] if index + 1 < len(accepted) else None
+                built = [when for when in self.probe.built if when > accepted[index]
+                         and (following is None or when < following)]
+                self.drop_windows.append((accepted[index], built[0] if built else None,
+                                          window.record.time if window.record else None))
+            changes = self.probe.resets["core"]
+            self.core_reset_spans = []
+            for position, (start, value) in enumerate(changes):
+                if value:
+                    releases = [when for when, later in changes[position + 1:] if not later]
+                    self.core_reset_spans.append((start, releases[0] if releases
+                                                  else float("inf")))
+        return drop_bounds(self.drop_windows, self.core_reset_spans, self.sdram_resets, time)
+
     def check_counter_reads(self):
         host = self.checker.host
         for expectation in self.expect["expectations"]:
@@ -1177,9 +1255,9 @@ class RecordCheck:
                 self.record(False, name, "no read response")
                 continue
             entry = entries[0]
-            samples = [self.counts_at(entry.time - READ_WINDOW_NS * step / 4)
-                       for step in range(5)]
-            samples.append(self.counts_at(entry.time - 2 * READ_WINDOW_NS))
+            times = [entry.time - READ_WINDOW_NS * step / 4 for step in range(5)]
+            times.append(entry.time - 2 * READ_WINDOW_NS)
+            samples = [self.counts_at(sample_time) for sample_time in times]
             problems = []
             fixed = expectation.get("fixed", {})
             for position, register in enumerate(COUNTER_NAMES):
@@ -1189,6 +1267,11 @@ class RecordCheck:
                         problems.append("%s %x, expected %x" % (register, value, fixed[register]))
                     continue
                 if register == "RECORDS_DROP":
+                    low = min(self.drop_bounds_at(sample_time)[0] for sample_time in times)
+                    high = max(self.drop_bounds_at(sample_time)[1] for sample_time in times)
+                    if not low <= value <= high:
+                        problems.append("RECORDS_DROP %d, reset rules give %d..%d"
+                                        % (value, low, high))
                     continue
                 if register == "TRACE_STATUS":
                     allowed = {sample[position] for sample in samples}

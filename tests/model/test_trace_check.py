@@ -16,6 +16,7 @@ from manresa_model import records as rec
 from manresa_model.check import Checker
 from manresa_model.record_logs import parse_records_log
 from manresa_model.scenario import build_case, load_scenario
+from manresa_model.trace_check import drop_bounds
 
 PRE = 16
 POST = 24
@@ -464,3 +465,52 @@ def test_an_output_word_at_the_quiet_bound_is_undecided():
     assert check.entries_before_close(0, 12, 990.0) == (10, None)
     Owner.aligned[-1] = Line(Owner.aligned[-2].time + bound - 400)
     assert check.entries_before_close(0, 12, 990.0) == (11, None)
+
+
+# ----------------------------------------------------------------------------
+# RECORDS_DROP by the reset rules
+# ----------------------------------------------------------------------------
+CORE_RESET = [(0.0, 3000.0), (100_000.0, 102_600.0)]
+
+
+def test_a_reservation_long_before_a_core_reset_is_counted():
+    windows = [(99_900.0, None, None)]
+    assert drop_bounds(windows, CORE_RESET, [], 110_000.0) == (1, 1)
+    # The SDRAM domain's count arrives only after the crossing's release.
+    assert drop_bounds(windows, CORE_RESET, [], 101_000.0) == (0, 1)
+
+
+def test_a_reservation_within_three_cycles_of_a_core_reset_may_go_uncounted():
+    assert drop_bounds([(99_940.0, None, None)], CORE_RESET, [], 110_000.0) == (0, 1)
+    assert drop_bounds([(99_920.0, None, None)], CORE_RESET, [], 110_000.0) == (1, 1)
+
+
+def test_a_committed_record_survives_a_core_reset():
+    windows = [(50_000.0, 60_000.0, 120_000.0)]
+    assert drop_bounds(windows, CORE_RESET, [], 130_000.0) == (0, 0)
+    # Built just before the reset, it may still have been in the crossing.
+    assert drop_bounds([(90_000.0, 95_000.0, None)], CORE_RESET, [], 110_000.0) == (0, 1)
+
+
+def test_an_sdram_reset_counts_every_record_not_taken_before_it():
+    windows = [(10_000.0, 11_000.0, 20_000.0), (30_000.0, 31_000.0, 49_950.0),
+               (40_000.0, 41_000.0, None), (45_000.0, None, 50_040.0)]
+    assert drop_bounds(windows, [(0.0, 3000.0)], [50_000.0], 60_000.0) == (1, 3)
+    assert drop_bounds(windows, [(0.0, 3000.0)], [50_000.0], 49_000.0) == (0, 0)
+
+
+def test_a_record_taken_more_than_100_ns_before_an_sdram_reset_is_not_counted():
+    windows = [(10_000.0, 11_000.0, 49_899.0)]
+    assert drop_bounds(windows, [(0.0, 3000.0)], [50_000.0], 60_000.0) == (0, 0)
+
+
+def test_a_core_reset_clears_the_sdram_count():
+    windows = [(10_000.0, 11_000.0, None), (60_000.0, 61_000.0, None)]
+    resets = [(0.0, 3000.0), (80_000.0, 82_600.0)]
+    assert drop_bounds(windows, resets, [50_000.0], 70_000.0) == (1, 1)
+    assert drop_bounds(windows, resets, [50_000.0], 90_000.0) == (0, 0)
+    # The record stored before the core reset is kept, then dropped by the next
+    # SDRAM reset together with the one in progress.
+    assert drop_bounds(windows, resets, [50_000.0, 85_000.0], 90_000.0) == (1, 1)
+    assert drop_bounds(windows + [(84_000.0, None, None)], resets, [50_000.0, 85_000.0],
+                       90_000.0) == (2, 2)
