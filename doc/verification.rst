@@ -156,10 +156,18 @@ w2_band_ratchet_in_skew            groups 1, 2 and 3 fall 14.8 words behind in t
 w3_rejoin_lag34                    group 2 drops while group 1 is 34 words late
 w4_late_group_left_alone           groups 0, 2 and 3 drop together while group 1 is 40 words
                                    late, all must rejoin
+y1_lone_group_period_*             as v2 with thirteen or twelve pauses, which leave group 1 130
+                                   or 120 words behind, within the skew limit modulo L, all must
+                                   rejoin
+y2_two_left_one_period_*           groups 0 and 2 lost while group 1 falls 130 or 120 words
+                                   behind group 3, all must rejoin
+y3_late_group_leaves_period_*      group 1 leaves late and falls 130 or 120 words behind before
+                                   groups 0, 2 and 3 are lost, all must rejoin
 mc5_reset_twice                    core, host and core soft resets 20 µs apart, each answered by
                                    exactly its own reset, cycle counter read across each
 mc6_reset_access                   pattern writes and a read issued 0 to 400 ns behind a core
-                                   soft-reset write, all taken after the reset
+                                   soft-reset write, all taken after the reset, the written words
+                                   drawn from the seed within the alignment-block rule
 mc7_pll_lock_cut                   PLL lock forced low at five instants across a write's handshake
                                    in WARNING_LEVEL bursts, every access answered once
 host_reset_stalled                 host soft reset written while the bridge holds ``usb_txe_n``
@@ -182,6 +190,10 @@ trace_reset_core                   core soft reset while a record drains, stored
 trace_reset_sdram                  SDRAM soft reset while a record streams and one is stored
 trace_reset_host                   host soft reset while a record streams, record sent again
 trace_reset_group                  group soft reset inside a record window
+trace_reset_race_core              a trigger reserved 0 to 7 core cycles before each of seven
+                                   core soft resets
+trace_reset_race_sdram             eight SDRAM soft resets from before a record's last word at the
+                                   pins to 497 ns after it
 trace_rearm                        pulses every 0.4 µs, each record triggered just after re-arm
 trace_poisson                      Poisson triggers at 100 kHz, every fourth accepted one raw
 trace_backlog                      the largest record taken while the elastic buffers drain a
@@ -202,6 +214,57 @@ Every record scenario compares each record with the model word for word, and che
 handshake pins against the state table (ERROR, OUT-OF-SYNC, BUSY, WARNING-OVERFLOW,
 READY) outside 200 ns after each change of its inputs.
 
+Every RECORDS_DROP read that a scenario does not fix is judged by the reset rules of
+the specification, with the exact bounds of the following table. A core reset clears
+the count, and the SDRAM domain then reports the accepted records that were not yet
+built at the reset. Each SDRAM reset adds every accepted record not yet counted whose
+last word the host has not taken. A read may give any count that the rules allow at an
+instant of its read window. A scenario that sets ``records_drop_by_rule`` is judged by
+these rules alone, its final read included, because the records that a reset cuts
+there depend on the seed's clock phases.
+
+============================================= ===============================================
+Case                                          Count
+============================================= ===============================================
+Reservation (its probed TRIG edge) within     0 or 1
+60 ns, three core cycles, before a core reset
+Record built within 10 µs before a core       0 or 1, because the probe does not show
+reset and never received                      whether it committed
+Read within 5 µs of a core reset's release    from 0 up, the SDRAM domain's count may not
+                                              have arrived
+Last word taken within 100 ns before an       0 or 1
+SDRAM reset, or completed by the adapter
+within 2 µs after it
+============================================= ===============================================
+
+The two race scenarios sweep the instant across each window. The following table gives
+the points reached and the counts read, from ``make tb-case`` at the base seed and
+``TB_SEED_OFFSET`` 1000 and 2000 at commit 7cbc41f. A core reset point is the number of
+core cycles from the reservation to the reset, and an SDRAM reset point the time from
+the record's last word at the pins to the reset (cut when the reset came first).
+
+=================== ====== ========================================== ==================
+Scenario            Offset Points                                     Counted
+=================== ====== ========================================== ==================
+race_core           0      0, 1, 2, 3, 4, 5, 6 cycles                 from 2 cycles
+race_core           1000   0, 3, 2, 3, 0, 3, 6 cycles                 from 2 cycles
+race_core           2000   4, 1, 2, 3, 2, 3, 6 cycles                 from 2 cycles
+race_sdram          0      267, 297, 67 ns, cut, cut, 27 ns, cut,     up to 67 ns and cut
+                           47 ns
+race_sdram          1000   467, 467, 327 ns, cut, cut, 37, 447,       up to 67 ns and cut
+                           67 ns
+race_sdram          2000   187, 437, 497, 297 ns, cut, 267 ns, cut,   cut
+                           cut
+=================== ====== ========================================== ==================
+
+RECORDS_DROP follows the rules at every point. The soft-reset write reaches the device
+over the bridge that carries the record, so it is taken either between the last chunks,
+which puts the reset 27 to 67 ns after the last word, or after the record, at least
+187 ns after it. Points between 67 and 187 ns were not reached. RECORDS_READ leaves out
+each record that RECORDS_DROP counts after its last word was taken, although the
+interface defines it as the records read by the host in full, so
+``trace_reset_race_sdram`` is a listed miss at every seed that reaches such a point.
+
 The model closes an aligned window where the output words of ``aligned.log`` leave a
 gap of more than 256 core cycles after the acceptance or an entry, and predicts the
 record from the entries before it. An output word within 8 core cycles of the bound
@@ -219,12 +282,17 @@ scenarios give 64 and reach exactly 64 symbols. Scenarios that spread the skew o
 64 symbols and also change SKP lengths per lane or drift their groups reach more
 (``full16`` 80.1 symbols), so they test beyond the requirement.
 
-At commit fdd6879 ``make tb-all`` passes 67 of 75 scenarios. The eight that fail are
-listed misses in ``tests/cases/tb_known_misses.txt`` with their reason: seven scenarios
-of open review findings (V2, X1 to X5, X7) and ``v4_alias_swing``, refused by the
-generator. So are three seeds of ``mc6_reset_access`` whose generator refuses the case,
-and ``w4_late_group_left_alone`` and ``x6_kept_anchor_lost_on_pause``, which pass at
-their base seed and fail at some seeds by finding X7. The scenarios below failed on earlier designs and were kept unchanged until the
+At commit 7cbc41f ``make tb-all`` passes 74 of 85 scenarios, and ``make tb-seeds``
+125 of 145 runs. The 11 scenarios that fail are listed misses in
+``tests/cases/tb_known_misses.txt`` with their reason: seven scenarios of open review
+findings (V2, X1 to X5, X7), ``v4_alias_swing``, refused by the generator, the two
+variants of X3 within the specification, whose output spread fails while the late group
+is its own anchor, and ``trace_reset_race_sdram``. So are ``w4_late_group_left_alone``
+and ``x6_kept_anchor_lost_on_pause``, which pass at their base seed and fail at some
+seeds by finding X7. ``mc6_reset_access`` draws its pattern words from the seed within
+the alignment-block rule. The generator builds it at the base seed and at every offset
+of ``make tb-seeds-full``, and it passes at offsets 12000, 15000 and 20000, which the
+generator refused before (``make tb-case`` with ``TB_SEED_OFFSET``). The scenarios below failed on earlier designs and were kept unchanged until the
 fault was fixed.
 
 =========================== ================================================= ==========
@@ -302,63 +370,110 @@ content words, so the limit of 16 words allows one symbol time more. A single ta
 error (a header, an SKP symbol, one bit of an alignment block) is within what the lane
 path must absorb and does not move t0.
 
-When a condition does not hold at the end of the run, the check passes with the outcome
-"outside the specification" and gives the condition and its last violation in the log.
-This is a decided outcome, because the requirement makes no claim for such pins. The
-causes are RUN cleared or a core reset left in place at the end, a clock stopped at the
-end, random errors above 1e-4, and content skew past the limit at the end. When
-t0 + 100 µs falls after the end of the simulated run (``simulated_us`` in
-``harness.txt``) or a log or time is missing, the check fails.
+A group that is late past the skew limit must leave alone, and it must never cause
+groups that agree with each other to be refused. When the content skew of the enabled
+lanes does not hold at the end, the check therefore judges the groups that agree. A
+cluster is a set of groups with enabled lanes whose lanes' content positions fit in an
+arc of 16 words modulo L from some instant to the end, by the sampling rules above
+(a sample is passed over when a lane of the set sends an SKP set), and which lies in no
+larger such set. Clusters may overlap, and each has its own skew condition. The check
+proceeds as follows:
+
+#. When the lanes of some group do not fit in the arc by themselves, no cluster is
+   formed and the run passes as outside the specification. Such pins are outside it
+   whichever group is late, and the skew of one group's own lanes moves t0 to the end
+   of the run.
+#. A cluster that holds strictly more enabled lanes than every other cluster is the
+   majority cluster. Its lanes are judged as above, with the cluster's skew condition
+   in place of that of all enabled lanes. The lanes outside it may be out of sync.
+#. Without a majority cluster (two groups against two, or overlapping clusters of
+   equal size), every cluster whose lanes are all IN_SYNC at the end of the run is
+   judged in the same way. When there is none, the run passes as outside the
+   specification.
+
+The host, clock and error conditions stay those of every enabled lane, so a late
+group's last pause still moves t0.
+
+When a condition does not hold at the end of the run and no cluster is judged, the
+check passes with the outcome "outside the specification" and gives the condition and
+its last violation in the log. This is a decided outcome, because the requirement makes
+no claim for such pins. The causes are RUN cleared or a core reset left in place at the
+end, a clock stopped at the end, random errors above 1e-4, and content skew past the
+limit at the end with no cluster to judge. When t0 + 100 µs falls after the end of the
+simulated run (``simulated_us`` in ``harness.txt``) or a log or time is missing, the
+check fails.
 
 The clock, error and skew conditions depend only on the traffic, so the generator
 computes them and lengthens the run in steps of 5 µs until t0 + 105 µs lies inside it,
-and prints the new length in the scenario's log. A longer run keeps the traffic already
+and prints the new length in the scenario's log. When the skew holds only for clusters,
+the latest cluster's condition sets the length. A longer run keeps the traffic already
 sent, so the pins can only meet the specification later or leave it again, and at most
 four steps are taken. The generator does not know when the host steps end, so a
-scenario whose host steps end late is lengthened in its own file (``resets`` to 460 µs
-and ``x5_clamp_swing_drop`` to 310 µs).
+scenario whose host steps end late is lengthened in its own file (``resets`` to 460 µs,
+``x5_clamp_swing_drop`` to 310 µs and ``trace_reset_race_core`` to 770 µs).
 
 ``scripts/run_case.sh`` adds the verdict to the scenario's summary line, and
 ``scripts/judge_summary.py`` counts the runs judged, outside and failed and fails a
 passing run without a verdict (``tests/cases/tb_summary_bad_convergence.txt``). The
 checker writes the facts of the verdict to ``convergence.json`` in the case directory.
-``make convergence-check`` (in ``make test``) must accept
-``tests/cases/convergence_good.json``, taken unchanged from ``r8_three_stops``, and
-reject each ``tests/cases/convergence_bad_*.json`` with its own failure: a lane left in
-FILL after its group's drop, a lane that leaves IN_SYNC 132 µs after t0, and a run cut
-before t0 + 100 µs.
+``make convergence-check`` (in ``make test``) must accept each
+``tests/cases/convergence_good*.json`` and reject each
+``tests/cases/convergence_bad_*.json`` with its own failure. The following table lists
+the cases, each written by the checker for the scenario named.
 
-The following table gives the verdicts at commit 864af58, whose RTL is that of commit
-c0f9484. The record scenarios run at offsets 1000 to 3000 in the second line and not in
-the third.
+=================================== =========================== ======================================
+Case                                Scenario                    Content
+=================================== =========================== ======================================
+convergence_good                    r8_three_stops              unchanged, every lane in sync
+convergence_good_late_group_out     u1_rejoin_past_late_group   unchanged, group 1 late and out of
+                                                                sync, the majority cluster in sync
+convergence_bad_lane_out            r8_three_stops              lane 9 left in FILL after its group's
+                                                                drop
+convergence_bad_late_leave          r8_three_stops              lane 14 leaves IN_SYNC 132 µs after t0
+convergence_bad_short               r8_three_stops              run cut before t0 + 100 µs
+convergence_bad_majority_lane_out   u1_rejoin_past_late_group   lane 9 of the majority cluster in
+                                                                SEARCH from 260 µs
+convergence_bad_majority_refused    v2_rejoin_refused_alone     unchanged, the twelve lanes of the
+                                                                majority refused while the late group
+                                                                stays aligned
+=================================== =========================== ======================================
+
+The following table gives the verdicts at commit 7cbc41f, whose RTL is that of commit
+3720c93. The lane scenarios run at offsets 1000 and 2000 in the second line and the
+record scenarios at offset 1000. The third line gives the check before clusters were
+judged, at commit 3720c93.
 
 =========================================== ====== ======= ======= ====== ===========
 Run                                         Runs   Judged  Outside Failed No verdict
 =========================================== ====== ======= ======= ====== ===========
-``make tb-all``                             75     35      39      0      1
-``make tb-seeds``, offsets 1000 and 2000    167    86      79      0      2
-``make tb-seeds``, offsets 3000 and 4000    110    35      73      0      2
+``make tb-all``                             85     69      11      4      1
+``make tb-seeds``                           145    114     22      7      2
+``make tb-all``, commit 3720c93             77     36      40      0      1
 =========================================== ====== ======= ======= ====== ===========
 
 The runs without a verdict are those of ``v4_alias_swing``, which the generator
-refuses. In every judged run every lane is in sync within 29.0 µs of t0
-(``r5_align_L512`` at offset 4000). The generator lengthened nine seeded runs, and
-seven of them then ended outside the specification.
+refuses. The failed verdicts are those of ``v2_rejoin_refused_alone``,
+``x3_two_left_one_late``, ``x7_kept_anchor_late_pair`` (but at offset 2000) and
+``x8_late_group_remakes_reference``, in which the lanes of the majority cluster are
+refused while the late group stays aligned. These scenarios are listed misses for the
+open review findings V2, X3, X5 and X7. In every judged run that passes, every lane is
+in sync within 21.4 µs of t0 (``y3_late_group_leaves_period_early``). The generator
+lengthened nine runs of ``make tb-all`` and 17 seeded runs.
 
-Most scenarios lie outside the specification at the end, so the check does not judge
-them. At the base seed 12 of the 39 spread the skew over 64 symbols and also change SKP
-lengths per lane or drift their groups, which the generator reports as 71 to 92 symbols
-(``clock_loss``, ``case1_persistent_backlog``, ``full16``, ``mc1_stale_rejoin``,
-``r5_align_L512``, ``r5_short_L_refused``, ``r6_skp_header_error``, ``r7_*``,
-``r10_relock_errors``, ``resets`` and ``trace_raw_every``). These are judged only at the
-seeds at which the skew ends within the limit. ``r5_align_L128`` keeps one lane 288
-symbols out. 24 leave a group late by its pauses for good (``case2_group_pause_3us``,
-``mc3_stopped_alone``, ``mc4_*``, ``u*``, ``v1`` to ``v3``, ``v4_alias_swing_inside``,
-``w1``, ``w3``, ``w4`` and every ``x*`` but ``x2`` and ``x5``), and ``mc5_reset_twice``
-and ``mc7_pll_lock_cut`` end in a core reset. The scenarios of the open findings V2, X1,
-X3, X4, X5 and X7 are all outside, so the check does not catch those failures. The
-scenario of finding X2 is judged and passes, because its lone group's leave ends
-before t0 + 100 µs.
+Of the 85 scenarios at the base seed, 20 are judged on a majority cluster (the late
+group's pauses in ``case2``, ``mc4_short_pauses``, ``u*``, ``v1`` to ``v4``, ``w3``,
+``w4`` and the ``x*`` of a late group, and ``r7_stop_5us``), and nine on the clusters
+that are wholly in sync at the end. Of these nine, ``x1_two_alias_swing`` and
+``x4_two_late_one_lost`` set two groups against two, and the check judges the two
+groups that stay aligned, so their refused groups fail only the scenarios' other
+checks. 11 remain outside the specification. ``clock_loss``, ``full16``,
+``mc1_stale_rejoin``, ``r10_relock_errors``, ``r7_stop_4p9us``, ``resets`` and
+``trace_raw_every`` spread the skew over 64 symbols and also change SKP lengths per
+lane or drift their groups, so the lanes of one group end more than 16 words apart.
+``r5_align_L128`` keeps one lane 288 symbols out, and ``mc5_reset_twice``,
+``mc7_pll_lock_cut`` and ``trace_run_cleared`` end in a core reset or with RUN clear.
+The scenario of finding X2 is judged and passes the check, because its lone group's
+leave ends before t0 + 100 µs.
 
 Protocol models
 ---------------
