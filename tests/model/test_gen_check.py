@@ -396,3 +396,14 @@ def test_checker_fails_on_a_wrong_in_sync_mask(smoke_copy):
     code, text = run_check(smoke_copy)
     assert code != 0
     assert "FAIL LANE_IN_SYNC" in text
+
+
+def test_reset_access_words_keep_the_alignment_block_rule():
+    # Offset 20000 is one at which the fixed words of the scenario broke the rule.
+    scenario = load_scenario(os.path.join(CASES, "tb_mc6_reset_access.json"))
+    scenario["seed"] += 20000
+    case = build_case(scenario)
+    assert not case.problems
+    assert len(case.pattern_writes) == 4
+    for write in case.pattern_writes:
+        assert write["data"] != case.patterns[write["lane"]].words[write["word"]]

@@ -514,3 +514,34 @@ def test_a_core_reset_clears_the_sdram_count():
     assert drop_bounds(windows, resets, [50_000.0, 85_000.0], 90_000.0) == (1, 1)
     assert drop_bounds(windows + [(84_000.0, None, None)], resets, [50_000.0, 85_000.0],
                        90_000.0) == (2, 2)
+
+
+def drop_read(directory, value):
+    """Leave the final RECORDS_DROP read to the reset rules and give it a value."""
+    path = directory / "expect.json"
+    expect = json.loads(path.read_text())
+    reads = [item for item in expect["expectations"] if item.get("kind") == "trace_counters"]
+    for item in reads:
+        item["fixed"].pop("RECORDS_DROP", None)
+    path.write_text(json.dumps(expect))
+    command = reads[-1]["cmd"]
+    path = directory / "host.log"
+    lines = []
+    for line in path.read_text().splitlines():
+        fields = line.split()
+        if len(fields) == 11 and fields[1] == str(command) and fields[2] == "rd":
+            fields[9] = "%08x" % value
+            line = " ".join(fields)
+        lines.append(line)
+    path.write_text("\n".join(lines) + "\n")
+
+
+def test_records_drop_is_judged_by_the_reset_rules(trace_copy):
+    drop_read(trace_copy, 0)
+    code, text = run_check(trace_copy)
+    assert code == 0, "\n".join(failures(text))
+
+    drop_read(trace_copy, 1)
+    code, text = run_check(trace_copy)
+    assert code == 1
+    assert any("RECORDS_DROP 1, reset rules give 0..0" in line for line in failures(text))
