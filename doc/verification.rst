@@ -451,6 +451,9 @@ Run                                         Runs   Judged  Outside Failed No ver
 ``make tb-all``, commit 3720c93             77     36      40      0      1
 =========================================== ====== ======= ======= ====== ===========
 
+``make tb-all`` and ``make tb-seeds`` at commit 1f0b8f1, which merges the shared FIFO
+cells, give the same counts and the same verdict for every run of ``make tb-all``.
+
 The runs without a verdict are those of ``v4_alias_swing``, which the generator
 refuses. The failed verdicts are those of ``v2_rejoin_refused_alone``,
 ``x3_two_left_one_late``, ``x7_kept_anchor_late_pair`` (but at offset 2000) and
