@@ -45,6 +45,7 @@ SDRAM_FILES      := rtl/sdram/crossing_fifo.sv \
                     rtl/sdram/sdram_controller.sv \
                     rtl/sdram/record_store.sv
 CORE_FILES       := rtl/core/reset_controller.sv \
+                    rtl/core/reset_tree.sv \
                     rtl/core/clock_monitor.sv \
                     rtl/core/host_bus_cdc.sv \
                     rtl/core/register_file.sv \

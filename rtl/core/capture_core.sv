@@ -188,6 +188,43 @@ module capture_core
     .rst_n   (done_host_rst_n)
   );
 
+  // ==========================================================================
+  // Core reset leaves
+  // ==========================================================================
+
+  // The core reset reaches every unit through its own registered leaf instead
+  // of one net of some 16,000 loads. The crossings' core-side resets pass one
+  // such stage as well, so that every core-domain unit still leaves reset in
+  // the same cycle as before relative to the others.
+  localparam int LEAF_REGISTERS = 0;
+  localparam int LEAF_TRACE     = 1;
+  localparam int LEAF_RECORD    = 2;
+  localparam int LEAF_HANDSHAKE = 3;
+  localparam int LEAF_STATUS    = 4;
+  localparam int CORE_LEAVES    = 5;
+
+  logic [CORE_LEAVES-1:0] unit_rst_n;
+  logic                   host_bus_core_unit_rst_n;
+  logic                   rec_core_unit_rst_n;
+
+  reset_tree #(.LEAVES(CORE_LEAVES)) u_core_reset_tree (
+    .clk        (core_clk),
+    .root_rst_n (core_rst_n),
+    .rst_n      (unit_rst_n)
+  );
+
+  reset_tree #(.LEAVES(1)) u_host_bus_core_reset_tree (
+    .clk        (core_clk),
+    .root_rst_n (host_bus_core_rst_n),
+    .rst_n      (host_bus_core_unit_rst_n)
+  );
+
+  reset_tree #(.LEAVES(1)) u_record_core_reset_tree (
+    .clk        (core_clk),
+    .root_rst_n (rec_core_rst_n),
+    .rst_n      (rec_core_unit_rst_n)
+  );
+
   // Group domains and the read sides of their elastic buffers
   for (genvar g = 0; g < NUM_GROUPS; g++) begin : g_group
     cell_reset_sync u_group_reset (
@@ -220,14 +257,14 @@ module capture_core
 
   cell_sync #(.WIDTH(4)) u_present_sync (
     .clk   (core_clk),
-    .rst_n (core_rst_n),
+    .rst_n (unit_rst_n[LEAF_STATUS]),
     .d     (group_present_ref),
     .q     (group_present)
   );
 
   cell_sync #(.WIDTH(4), .RESET_VALUE(4'hF)) u_group_reset_sync (
     .clk   (core_clk),
-    .rst_n (core_rst_n),
+    .rst_n (unit_rst_n[LEAF_STATUS]),
     .d     (rst_group),
     .q     (group_in_reset)
   );
@@ -263,7 +300,7 @@ module capture_core
     .host_rdata         (host_rdata),
     .host_framing_error (host_framing_error),
     .core_clk           (core_clk),
-    .core_side_rst_n    (host_bus_core_rst_n),
+    .core_side_rst_n    (host_bus_core_unit_rst_n),
     .access_ready       (access_ready),
     .access_valid       (access_valid),
     .access_we          (access_we),
@@ -278,8 +315,8 @@ module capture_core
   logic        run;
   logic [15:0] lane_enable;
   logic [9:0]  pattern_length;
-  logic        counter_clear;
-  logic        snapshot;
+  logic [15:0] counter_clear;
+  logic [15:0] snapshot;
   logic [9:0]  warning_level;
   logic        elastic_error;
   logic        records_error;
@@ -319,7 +356,7 @@ module capture_core
 
   register_file u_register_file (
     .core_clk              (core_clk),
-    .core_rst_n            (core_rst_n),
+    .core_rst_n            (unit_rst_n[LEAF_REGISTERS]),
     .access_ready          (access_ready),
     .access_valid          (access_valid),
     .access_we             (access_we),
@@ -437,7 +474,7 @@ module capture_core
 
   cell_sync #(.WIDTH(2)) u_trigger_sync (
     .clk   (core_clk),
-    .rst_n (core_rst_n),
+    .rst_n (unit_rst_n[LEAF_STATUS]),
     .d     ({resync_in, trig_in}),
     .q     ({resync_sync, trig_sync})
   );
@@ -456,7 +493,7 @@ module capture_core
 
   trace_unit u_trace (
     .core_clk           (core_clk),
-    .core_rst_n         (core_rst_n),
+    .core_rst_n         (unit_rst_n[LEAF_TRACE]),
     .aligned_valid      (aligned_valid),
     .aligned_in_sync    (aligned_in_sync),
     .aligned_word       (aligned_word),
@@ -502,8 +539,8 @@ module capture_core
 
   record_store u_record_store (
     .core_clk              (core_clk),
-    .core_rst_n            (core_rst_n),
-    .rec_core_rst_n        (rec_core_rst_n),
+    .core_rst_n            (unit_rst_n[LEAF_RECORD]),
+    .rec_core_rst_n        (rec_core_unit_rst_n),
     .rec_valid             (rec_valid),
     .rec_data              (rec_data),
     .rec_first             (rec_first),
@@ -558,7 +595,7 @@ module capture_core
 
   handshake u_handshake (
     .core_clk        (core_clk),
-    .core_rst_n      (core_rst_n),
+    .core_rst_n      (unit_rst_n[LEAF_HANDSHAKE]),
     .run             (run),
     .lane_enable     (lane_enable),
     .lane_in_sync    (lane_in_sync),

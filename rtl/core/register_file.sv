@@ -29,8 +29,8 @@ module register_file
   output logic             run,
   output logic [15:0]      lane_enable,
   output logic [9:0]       pattern_length,
-  output logic             counter_clear,
-  output logic             snapshot,
+  output logic [15:0]      counter_clear,
+  output logic [15:0]      snapshot,
   output logic [9:0]       warning_level,
   output logic [31:0][6:0] pair_delay,
   output logic [63:0]      cycles,
@@ -232,8 +232,6 @@ module register_file
       pattern_length <= 10'(PATTERN_MIN);
       warning_level  <= WARNING_LEVEL_RESET;
       pair_delay     <= '0;
-      counter_clear  <= 1'b0;
-      snapshot       <= 1'b0;
       trace_arm      <= 1'b0;
       stream_enable  <= 1'b0;
       soft_trigger   <= 1'b0;
@@ -245,8 +243,6 @@ module register_file
       os_match_value <= '0;
       os_match_mask  <= '0;
     end else begin
-      counter_clear <= 1'b0;
-      snapshot      <= 1'b0;
       soft_trigger  <= 1'b0;
 
       if (own_write && !refused) begin
@@ -254,11 +250,7 @@ module register_file
           pair_delay[access_addr[4:0]] <= access_wdata[6:0];
 
         case (access_addr)
-          REG_CONTROL: begin
-            run           <= access_wdata[0];
-            counter_clear <= access_wdata[1];
-            snapshot      <= access_wdata[2];
-          end
+          REG_CONTROL:        run            <= access_wdata[0];
           REG_LANE_ENABLE:    lane_enable    <= access_wdata[15:0];
           REG_PATTERN_LENGTH: pattern_length <= access_wdata[9:0];
           REG_WARNING_LEVEL:  warning_level  <= access_wdata[9:0];
@@ -278,6 +270,26 @@ module register_file
         endcase
       end
     end
+
+  // Counter strobes, one copy per lane
+  // Each lane's clear and snapshot strobe leaves its own flop, kept apart in
+  // synthesis, because one strobe net reached some 4,500 counter flops across
+  // the lane hub. Every copy pulses in the same cycle.
+  logic control_write;
+
+  assign control_write = own_write && !refused && access_addr == REG_CONTROL;
+
+  for (genvar lane = 0; lane < 16; lane++) begin : g_strobe
+    (* keep *)
+    always_ff @(posedge core_clk or negedge core_rst_n)
+      if (!core_rst_n) counter_clear[lane] <= 1'b0;
+      else             counter_clear[lane] <= control_write && access_wdata[1];
+
+    (* keep *)
+    always_ff @(posedge core_clk or negedge core_rst_n)
+      if (!core_rst_n) snapshot[lane] <= 1'b0;
+      else             snapshot[lane] <= control_write && access_wdata[2];
+  end
 
   // Cycle counter
   always_ff @(posedge core_clk or negedge core_rst_n)

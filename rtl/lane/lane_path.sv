@@ -14,7 +14,7 @@ module lane_path
   input  logic                 run,
   input  logic [15:0]          lane_enable,
   input  logic [9:0]           pattern_length,
-  input  logic                 counter_clear, snapshot,
+  input  logic [15:0]          counter_clear, snapshot,
   input  logic                 lp_wr, lp_rd,
   input  logic [15:0]          lp_addr,
   input  logic [31:0]          lp_wdata,
@@ -33,6 +33,47 @@ module lane_path
   output manresa_pkg::lane_word_t raw_word [16],
   output manresa_pkg::lane_state_t lane_state [16]
 );
+
+  // ==========================================================================
+  // Reset leaves
+  // ==========================================================================
+
+  // Every reset of this path reaches its units through registered leaves, one
+  // clock after its synchronizer. Each lane's receiver and buffer write side
+  // share one group-clock leaf, and each buffer read side has its own
+  // core-clock leaf, so that parts that talk to each other release together.
+  localparam int LEAF_GLUE     = 0;
+  localparam int LEAF_DELETION = 1;
+  localparam int LEAF_ALIGN    = 2;
+  localparam int LEAF_LANE     = 3;
+  localparam int CORE_LEAVES   = LEAF_LANE + NUM_LANES;
+
+  logic [CORE_LEAVES-1:0] unit_rst_n;
+  logic [NUM_LANES-1:0]   lane_group_rst_n;
+  logic [NUM_LANES-1:0]   lane_read_rst_n;
+  logic                   glue_rst_n;
+
+  reset_tree #(.LEAVES(CORE_LEAVES)) u_core_reset_tree (
+    .clk        (core_clk),
+    .root_rst_n (core_rst_n),
+    .rst_n      (unit_rst_n)
+  );
+
+  assign glue_rst_n = unit_rst_n[LEAF_GLUE];
+
+  for (genvar g = 0; g < NUM_GROUPS; g++) begin : g_group_reset
+    reset_tree #(.LEAVES(LANES_PER_GROUP)) u_group_reset_tree (
+      .clk        (group_clk[g]),
+      .root_rst_n (group_rst_n[g]),
+      .rst_n      (lane_group_rst_n[LANES_PER_GROUP*g +: LANES_PER_GROUP])
+    );
+
+    reset_tree #(.LEAVES(LANES_PER_GROUP)) u_read_reset_tree (
+      .clk        (core_clk),
+      .root_rst_n (eb_rd_rst_n[g]),
+      .rst_n      (lane_read_rst_n[LANES_PER_GROUP*g +: LANES_PER_GROUP])
+    );
+  end
 
   // ==========================================================================
   // Receivers and elastic buffers
@@ -54,7 +95,7 @@ module lane_path
 
     lane_receiver u_receiver (
       .clk        (group_clk[G]),
-      .rst_n      (group_rst_n[G]),
+      .rst_n      (lane_group_rst_n[l]),
       .lane_bits  (lane_bits[l]),
       .word_valid (rx_valid[l]),
       .word       (rx_word[l]),
@@ -63,11 +104,11 @@ module lane_path
 
     elastic_buffer u_buffer (
       .wr_clk      (group_clk[G]),
-      .wr_rst_n    (group_rst_n[G]),
+      .wr_rst_n    (lane_group_rst_n[l]),
       .wr_valid    (rx_valid[l]),
       .wr_word     (rx_word[l]),
       .rd_clk      (core_clk),
-      .rd_rst_n    (eb_rd_rst_n[G]),
+      .rd_rst_n    (lane_read_rst_n[l]),
       .head_valid  (head_valid[l]),
       .head_word   (head_word[l]),
       .pop         (pop[l]),
@@ -81,7 +122,7 @@ module lane_path
   for (genvar g = 0; g < NUM_GROUPS; g++) begin : g_group
     cell_sync #(.WIDTH(LANES_PER_GROUP)) u_lock_sync (
       .clk   (core_clk),
-      .rst_n (core_rst_n),
+      .rst_n (glue_rst_n),
       .d     (rx_locked[LANES_PER_GROUP*g +: LANES_PER_GROUP]),
       .q     (lane_locked[LANES_PER_GROUP*g +: LANES_PER_GROUP])
     );
@@ -108,18 +149,18 @@ module lane_path
   logic [NUM_LANES-1:0] lane_left;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  always_ff @(posedge core_clk or negedge core_rst_n)
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk or negedge glue_rst_n)
+    if (!glue_rst_n) begin
       lane_ready <= '0;
     end else begin
       for (int l = 0; l < NUM_LANES; l++)
         lane_ready[l] <= lane_enable[l] && run && group_present[l / LANES_PER_GROUP] &&
-                         lane_locked[l] && eb_rd_rst_n[l / LANES_PER_GROUP];
+                         lane_locked[l] && lane_read_rst_n[l];
     end
 
   deletion_controller u_deletion (
     .clk         (core_clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (unit_rst_n[LEAF_DELETION]),
     .head_valid  (head_valid),
     .head_word   (head_word),
     .rd_fill     (rd_fill),
@@ -151,8 +192,8 @@ module lane_path
   logic [NUM_LANES-1:0] overflow_q;
   logic [FILL_BITS-1:0] fill_q [NUM_LANES];
 
-  always_ff @(posedge core_clk or negedge core_rst_n)
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk or negedge glue_rst_n)
+    if (!glue_rst_n) begin
       stage_valid  <= 1'b0;
       stage_active <= '0;
       active_q     <= '0;
@@ -161,11 +202,6 @@ module lane_path
       skp_event    <= '0;
       overflow_q   <= '0;
       eb_overflow  <= 1'b0;
-      for (int l = 0; l < NUM_LANES; l++) begin
-        stage_word[l] <= '0;
-        raw_word[l]   <= '0;
-        fill_q[l]     <= '0;
-      end
     end else begin
       stage_valid  <= fwd_valid;
       stage_active <= fwd_valid ? fwd_active : '0;
@@ -174,14 +210,21 @@ module lane_path
       overflow_q   <= rd_overflow;
       eb_overflow  <= |rd_overflow;
       for (int l = 0; l < NUM_LANES; l++) begin
-        if (fwd_valid) stage_word[l] <= fwd_word[l];
-        raw_word[l]     <= head_word[l];
-        fill_q[l]       <= rd_fill[l];
         header_event[l] <= pop[l] && head_valid[l] &&
                            head_word[l][TAG_BLOCK_START] && head_word[l][TAG_HDR_ERR];
         skp_event[l]    <= pop[l] && head_valid[l] &&
                            head_word[l][TAG_BLOCK_START] && head_word[l][TAG_SKP];
       end
+    end
+
+  // Words without reset or enable
+  // Every reader qualifies these words with stage_valid, raw_pop or a later
+  // valid, so they load each cycle and keep the forward strobe off 576 flops.
+  always_ff @(posedge core_clk)
+    for (int l = 0; l < NUM_LANES; l++) begin
+      stage_word[l] <= fwd_word[l];
+      raw_word[l]   <= head_word[l];
+      fill_q[l]     <= rd_fill[l];
     end
 
   // ==========================================================================
@@ -201,7 +244,7 @@ module lane_path
 
   align_controller u_align (
     .clk                (core_clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (unit_rst_n[LEAF_ALIGN]),
     .run                (run),
     .pattern_length     (pattern_length),
     .fwd_valid          (stage_valid),
@@ -236,8 +279,8 @@ module lane_path
   logic [FIFO_AW-1:0]   pattern_addr;
   lane_word_t           pattern_word;
 
-  always_ff @(posedge core_clk or negedge core_rst_n)
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk or negedge glue_rst_n)
+    if (!glue_rst_n) begin
       select_lane      <= '0;
       select_broadcast <= 1'b0;
       select_addr      <= '0;
@@ -283,7 +326,7 @@ module lane_path
   for (genvar l = 0; l < NUM_LANES; l++) begin : g_deskew
     deskew_lane u_deskew (
       .clk            (core_clk),
-      .rst_n          (core_rst_n),
+      .rst_n          (unit_rst_n[LEAF_LANE + l]),
       .fwd_valid      (stage_valid),
       .fwd_active     (stage_active[l]),
       .fwd_word       (stage_word[l]),
@@ -306,8 +349,8 @@ module lane_path
       .header_error   (header_event[l]),
       .skp_deleted    (skp_event[l]),
       .fill           (fill_q[l]),
-      .counter_clear  (counter_clear),
-      .snapshot       (snapshot),
+      .counter_clear  (counter_clear[l]),
+      .snapshot       (snapshot[l]),
       .out_word       (aligned_word[l]),
       .out_in_sync    (aligned_in_sync[l]),
       .out_mismatch   (aligned_mismatch[l]),
@@ -322,8 +365,8 @@ module lane_path
   logic               output_valid_pipe [COMPARE_STAGES];
   logic [FIFO_AW-1:0] output_gen_pipe   [COMPARE_STAGES];
 
-  always_ff @(posedge core_clk or negedge core_rst_n)
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk or negedge glue_rst_n)
+    if (!glue_rst_n) begin
       for (int i = 0; i < COMPARE_STAGES; i++) begin
         output_valid_pipe[i] <= 1'b0;
         output_gen_pipe[i]   <= '0;
@@ -344,8 +387,8 @@ module lane_path
   // Lane state
   // ==========================================================================
 
-  always_ff @(posedge core_clk or negedge core_rst_n)
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk or negedge glue_rst_n)
+    if (!glue_rst_n) begin
       lane_in_sync <= '0;
       for (int l = 0; l < NUM_LANES; l++) lane_state[l] <= LANE_DISABLED;
     end else begin
@@ -353,7 +396,7 @@ module lane_path
         lane_state_t next;
         if (!lane_enable[l])
           next = LANE_DISABLED;
-        else if (!group_present[l / LANES_PER_GROUP] || !eb_rd_rst_n[l / LANES_PER_GROUP])
+        else if (!group_present[l / LANES_PER_GROUP] || !lane_read_rst_n[l])
           next = LANE_NO_CLOCK;
         else if (!lane_locked[l])
           next = LANE_HUNT;
@@ -392,8 +435,8 @@ module lane_path
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n)
-    if (!core_rst_n)  lp_rdata <= '0;
+  always_ff @(posedge core_clk or negedge glue_rst_n)
+    if (!glue_rst_n)  lp_rdata <= '0;
     else if (lp_rd)   lp_rdata <= read_value;
 
 endmodule

@@ -92,7 +92,6 @@ module trace_unit import manresa_pkg::*; (
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
-      entry              <= '0;
       entry_present      <= 1'b0;
       entry_raw          <= 1'b0;
       entry_output_valid <= 1'b0;
@@ -100,7 +99,6 @@ module trace_unit import manresa_pkg::*; (
       entry_in_sync      <= '0;
       entry_enabled      <= '0;
     end else begin
-      entry              <= entry_next;
       entry_present      <= raw_mode || aligned_valid;
       entry_raw          <= raw_mode;
       entry_output_valid <= aligned_valid;
@@ -108,6 +106,10 @@ module trace_unit import manresa_pkg::*; (
       entry_in_sync      <= raw_mode ? lane_in_sync : aligned_in_sync;
       entry_enabled      <= lane_enable;
     end
+
+  // The buffer writes an entry only under entry_present, so it needs no reset
+  always_ff @(posedge core_clk)
+    entry <= entry_next;
 
   // ==========================================================================
   // Triggers

@@ -102,8 +102,8 @@ module tb_top (
   assign probe_group_rst_n      = dut.u_core.u_lane_path.group_rst_n;
   assign probe_core_rst_n       = dut.u_core.u_lane_path.core_rst_n;
   assign probe_host_rst_n       = dut.u_core.host_rst_n;
-  assign probe_snapshot         = dut.u_core.u_lane_path.snapshot;
-  assign probe_counter_clear    = dut.u_core.u_lane_path.counter_clear;
+  assign probe_snapshot         = dut.u_core.u_lane_path.snapshot[0];
+  assign probe_counter_clear    = dut.u_core.u_lane_path.counter_clear[0];
 
   for (genvar lane = 0; lane < 16; lane++) begin : g_lane
     assign probe_aligned_word[lane] = dut.u_core.u_lane_path.aligned_word[lane];
