@@ -77,7 +77,7 @@ synth: $(FPGA_NETLIST)
 # checkout gives every file a new date while build/ may be kept.
 content_stamp = $(FPGA_BUILD)/$(1)-$(shell cat $(2) 2>/dev/null | sha256sum | cut -c1-16).stamp
 SYNTH_STAMP := $(call content_stamp,synth,$(RTL_FILES) scripts/synth.sh)
-PNR_STAMP    = $(call content_stamp,pnr,$(FPGA_NETLIST) $(FPGA_LPF) scripts/pnr.sh)
+PNR_STAMP    = $(call content_stamp,pnr,$(FPGA_NETLIST) $(FPGA_LPF) scripts/pnr.sh scripts/floorplan.py)
 
 $(FPGA_BUILD)/%.stamp:
 	@mkdir -p $(FPGA_BUILD)

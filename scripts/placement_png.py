@@ -21,6 +21,7 @@ UNITS = (
     ("deletion_controller", r"u_lane_path\.u_deletion", (220, 30, 30)),
     ("align_controller", r"u_lane_path\.u_align", (160, 40, 200)),
     ("deskew_lane", r"u_lane_path\.g_deskew", (40, 170, 80)),
+    ("trace", r"u_core\.u_trace", (20, 20, 20)),
     ("registers and bridge", r"u_core\.u_register|u_bridge|u_core\.u_host", (200, 180, 40)),
     ("other", r".", (150, 150, 150)),
 )

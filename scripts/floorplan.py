@@ -1,0 +1,57 @@
+# ============================================================================
+# floorplan.py : nextpnr-ecp5 pre-place floorplan of manresa_top
+# ============================================================================
+# Run by scripts/pnr.sh as nextpnr's --pre-place script, so ctx is nextpnr's.
+
+import re
+import sys
+
+# ----------------------------------------------------------------------------
+# Trace buffer RAMs
+# ----------------------------------------------------------------------------
+# The 68 blocks of the 612-bit trace buffer are bound to the bottom RAM row and
+# to the right end of the row above it. Left to the placer they filled the two
+# middle rows under the lane hub, and the trace write and read paths then crossed
+# the most congested part of the die. Blocks go in slice order, so each lane's
+# four slices sit side by side.
+TRACE_RAM = re.compile(r"^u_core\.u_trace\.u_buffer\.g_dp16kd\.g_block\[(\d+)\]\.u_ram$")
+TRACE_BLOCKS = 68
+TRACE_ROWS = (
+    (82, 0),     # bottom row, every site from the left
+    (70, 87),    # second row from the bottom, sites right of X87 only
+)
+
+
+def fail(message):
+    print(f"floorplan: {message}", file=sys.stderr)
+    raise SystemExit(1)
+
+
+trace_cells = {}
+for name, cell in ctx.cells:
+    match = TRACE_RAM.match(name)
+    if match:
+        if cell.type != "DP16KD":
+            fail(f"{name} is {cell.type}, not DP16KD")
+        trace_cells[int(match.group(1))] = cell
+if sorted(trace_cells) != list(range(TRACE_BLOCKS)):
+    fail(f"found {len(trace_cells)} trace buffer blocks, not {TRACE_BLOCKS}")
+
+sites = {}
+for bel in ctx.getBels():
+    if ctx.getBelType(bel) == "DP16KD":
+        location = ctx.getBelLocation(bel)
+        sites.setdefault(location.y, []).append((location.x, bel))
+
+trace_sites = []
+for row, first_x in TRACE_ROWS:
+    trace_sites += [bel for x, bel in sorted(sites.get(row, [])) if x >= first_x]
+if len(trace_sites) != TRACE_BLOCKS:
+    fail(f"the trace rows hold {len(trace_sites)} RAM sites, not {TRACE_BLOCKS}")
+
+for block, bel in enumerate(trace_sites):
+    if not ctx.checkBelAvail(bel):
+        fail(f"RAM site {bel} is taken")
+    ctx.bindBel(bel, trace_cells[block], STRENGTH_USER)
+print(f"floorplan: {TRACE_BLOCKS} trace buffer blocks bound, "
+      f"{trace_sites[0]} to {trace_sites[-1]}")
