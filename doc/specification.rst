@@ -890,6 +890,30 @@ A lock loss of PLL 0 resets the core, SDRAM and group domains. A lock loss of PL
 crossing needs both of its clocks to leave reset as a unit. A PLL 0 loss leaves the
 host domain running, so the bridge holds a request through it.
 
+Each synchronizer drives a reset tree of registered leaves in its own clock instead of
+one net, because the core reset alone reached some 16,000 flip-flops. A leaf is asserted
+with its synchronizer and released one clock later, so the units fed from one
+synchronizer still leave reset together, and every unit of a domain leaves reset in the
+same cycle relative to the others as before. Synthesis keeps the leaves apart. The
+leaves are listed in the following table.
+
+=================================== ======== ======================================================
+Synchronizer                        Clock    Leaves
+=================================== ======== ======================================================
+core                                core     register file, trace, record store, handshake,
+                                             status synchronizers, lane-path glue, deletion
+                                             controller, alignment controller, each deskew lane
+                                             (24)
+register-bus crossing, core side    core     the crossing's core half (1)
+record crossing, core side          core     the crossing's core half (1)
+group g                             group g  each lane's receiver and buffer write side (4)
+buffer read side of group g         core     each lane's buffer read side (4)
+=================================== ======== ======================================================
+
+A lane's receiver and buffer write side share one leaf because they exchange words from
+the first cycle after release. Registers whose every reader is qualified by a valid
+(the trace entry, the forwarded and raw words of the lane path) have no reset.
+
 A soft reset is requested by a write to SOFT_RESET. The request is issued only after the
 write's four-phase handshake has closed, so the write is never replayed, and the reset
 is a self-timed pulse of 64 reference cycles. The request is a level held until the
@@ -1000,6 +1024,33 @@ Bank  Side   VCCIO  Use
 
 The pin-by-pin table is generated with the constraints and is given in the interface
 specification.
+
+Floorplan
+=========
+
+The placer is free everywhere except for the trace buffer. Its 68 RAM blocks are bound
+to fixed sites by a pre-place script of the implementation flow, because the placer put
+them in the two middle RAM rows under the lane hub, and the 612-bit write and read paths
+then crossed the most congested area of the die. The LFE5U-85F has four RAM rows of 52
+sites each, at Y22, Y46, Y70 and Y82. The sites are given in the following table.
+
+============ ===================== ====== =====================================================
+Region       Sites                 Blocks Reason
+============ ===================== ====== =====================================================
+trace, row 1 Y82, X4 to X120       52     bottom row, the farthest from the lane hub (X41 to
+                                          X72, Y48 to Y58)
+trace, row 2 Y70, X87 to X120      16     right end of the next row, clear of the hub's
+                                          columns
+============ ===================== ====== =====================================================
+
+Blocks are bound in slice order, so a lane's four 9-bit slices are neighbours. The other
+52 blocks (delay lines, expected streams, elastic buffers, record path) are placed
+freely in rows Y22, Y46 and Y70. The place-and-route script fails a run whose trace
+blocks lie outside these sites.
+
+Besides the reset tree, the counter clear and snapshot strobes leave one flop per lane
+in the register file, all in the same cycle, because a single strobe net reached 4,512
+counter flops across the hub.
 
 I/O timing budgets
 ==================
