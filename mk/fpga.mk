@@ -66,7 +66,8 @@ OOC_CLOCKS_record_store   := core_clk:67 sdram_clk:133 host_clk:133
 OOC_UNITS := lane_receiver elastic_buffer deletion_controller align_controller deskew_lane \
              lane_path register_file bridge_adapter record_store trace_unit
 
-.PHONY: synth pack pnr pnr-seeds pnr-summary-check bitstream pinplan pins-check memories-check ooc-all
+.PHONY: synth pack pnr pnr-seeds pnr-summary-check floorplan-check bitstream pinplan pins-check \
+        memories-check ooc-all
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -77,7 +78,7 @@ synth: $(FPGA_NETLIST)
 # checkout gives every file a new date while build/ may be kept.
 content_stamp = $(FPGA_BUILD)/$(1)-$(shell cat $(2) 2>/dev/null | sha256sum | cut -c1-16).stamp
 SYNTH_STAMP := $(call content_stamp,synth,$(RTL_FILES) scripts/synth.sh)
-PNR_STAMP    = $(call content_stamp,pnr,$(FPGA_NETLIST) $(FPGA_LPF) scripts/pnr.sh scripts/floorplan.py)
+PNR_STAMP    = $(call content_stamp,pnr,$(FPGA_NETLIST) $(FPGA_LPF) scripts/pnr.sh scripts/floorplan.py scripts/check_floorplan.py)
 
 $(FPGA_BUILD)/%.stamp:
 	@mkdir -p $(FPGA_BUILD)
@@ -141,6 +142,21 @@ pnr-summary-check:
 	    echo "$$out" | grep -q "$$reason" || { echo "$$out"; echo "pnr-summary-check: $$log failed for another reason"; exit 1; }; \
 	    echo "pnr-summary-check: $$log fails as expected ($$reason)"; \
 	done
+
+# The floorplan must refuse a netlist without the trace buffer, and its check a
+# routed design with one trace block moved to a middle row
+floorplan-check:
+	@mkdir -p $(FPGA_BUILD)
+	@out=$$(nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json tests/cases/floorplan_bad_netlist.json \
+	    --placer static --threads 1 --pre-place scripts/floorplan.py --no-route --quiet \
+	    --log $(FPGA_BUILD)/floorplan-check.log 2>&1) \
+	    && { echo "$$out"; echo "floorplan-check: tests/cases/floorplan_bad_netlist.json passed"; exit 1; }; \
+	    echo "$$out" | grep -q "found 0 trace buffer blocks" || { echo "$$out"; exit 1; }; \
+	    echo "floorplan-check: tests/cases/floorplan_bad_netlist.json fails as expected"
+	@out=$$($(PYTHON) scripts/check_floorplan.py tests/cases/floorplan_bad_routed.json 2>&1) \
+	    && { echo "$$out"; echo "floorplan-check: tests/cases/floorplan_bad_routed.json passed"; exit 1; }; \
+	    echo "$$out" | grep -q "outside the floorplan: .*g_block\[12\].* at X13/Y46/" || { echo "$$out"; exit 1; }; \
+	    echo "floorplan-check: tests/cases/floorplan_bad_routed.json fails as expected"
 
 # Each seed runs on one core; a failed seed is reported, not fatal
 pnr-seeds: $(FPGA_NETLIST) $(FPGA_LPF)

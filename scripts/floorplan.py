@@ -2,6 +2,7 @@
 # floorplan.py : nextpnr-ecp5 pre-place floorplan of manresa_top
 # ============================================================================
 # Run by scripts/pnr.sh as nextpnr's --pre-place script, so ctx is nextpnr's.
+# scripts/check_floorplan.py reads the literal settings below.
 
 import re
 import sys
@@ -14,11 +15,11 @@ import sys
 # middle rows under the lane hub, and the trace write and read paths then crossed
 # the most congested part of the die. Blocks go in slice order, so each lane's
 # four slices sit side by side.
-TRACE_RAM = re.compile(r"^u_core\.u_trace\.u_buffer\.g_dp16kd\.g_block\[(\d+)\]\.u_ram$")
+TRACE_RAM_NAME = r"^u_core\.u_trace\.u_buffer\.g_dp16kd\.g_block\[(\d+)\]\.u_ram$"
 TRACE_BLOCKS = 68
 TRACE_ROWS = (
     (82, 0),     # bottom row, every site from the left
-    (70, 87),    # second row from the bottom, sites right of X87 only
+    (70, 87),    # second row from the bottom, sites from X87 on
 )
 
 
@@ -27,9 +28,10 @@ def fail(message):
     raise SystemExit(1)
 
 
+trace_ram = re.compile(TRACE_RAM_NAME)
 trace_cells = {}
 for name, cell in ctx.cells:
-    match = TRACE_RAM.match(name)
+    match = trace_ram.match(name)
     if match:
         if cell.type != "DP16KD":
             fail(f"{name} is {cell.type}, not DP16KD")

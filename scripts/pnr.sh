@@ -66,23 +66,18 @@ if [ "$status" -ne 0 ]; then
 fi
 
 if [ "$mode" = full ]; then
-    # Edge-clock cells and trace buffer blocks as placed
-    /usr/bin/python3 - "$outdir/routed.json" <<'PLACED' || { echo fail > "$outdir/status"; exit 1; }
-import json, re, sys
+    # Edge-clock cells as placed
+    /usr/bin/python3 - "$outdir/routed.json" <<'PLACED'
+import json, sys
 cells = next(iter(json.load(open(sys.argv[1]))["modules"].values()))["cells"]
 for name, cell in sorted(cells.items()):
     if cell["type"] in ("ECLKSYNCB", "CLKDIVF", "EHXPLLL"):
         print(f"pnr: {cell['type']:<9} {name:<36} {cell['attributes'].get('NEXTPNR_BEL', '?')}")
-
-# Trace buffer blocks where the floorplan put them
-sites = [re.match(r"X(\d+)/Y(\d+)/", cell["attributes"].get("NEXTPNR_BEL", ""))
-         for name, cell in cells.items() if name.startswith("u_core.u_trace.u_buffer.")
-         and cell["type"] == "DP16KD"]
-outside = [site for site in sites if not site or not
-           (int(site[2]) == 82 or (int(site[2]) == 70 and int(site[1]) >= 87))]
-print(f"pnr: trace buffer blocks {len(sites)}, outside the floorplan {len(outside)}")
-sys.exit(1 if len(sites) != 68 or outside else 0)
 PLACED
+
+    # Trace buffer blocks where the floorplan put them
+    /usr/bin/python3 "$(dirname "$0")/check_floorplan.py" "$outdir/routed.json" ||
+        { echo fail > "$outdir/status"; exit 1; }
 
     # Bitstream for a quad SPI configuration flash
     ecppack --compress --spimode qspi --input "$outdir/manresa_top.config" --bit "$outdir/manresa_top.bit"
