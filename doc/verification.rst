@@ -388,6 +388,13 @@ nextpnr. A missing or truncated log and any hold line that does not parse fail t
 seed. ``make pnr-summary-check`` runs in ``make test`` and must see each of the logs
 ``tests/cases/pnr_bad_hold_*.txt`` fail for its own reason.
 
+Every full run also checks the floorplan. ``scripts/check_floorplan.py`` fails a routed
+design whose trace buffer blocks are not all on the floorplan's sites, and the
+floorplan script itself stops nextpnr when the netlist's trace blocks or the device's
+sites do not match it. ``make floorplan-check`` runs in ``make test`` and must see the
+floorplan refuse ``tests/cases/floorplan_bad_netlist.json`` (no trace buffer) and the
+check refuse ``tests/cases/floorplan_bad_routed.json`` (one block in row Y46).
+
 The following table lists the paths that nextpnr does not check for hold, and what
 covers them instead.
 
