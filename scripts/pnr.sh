@@ -39,6 +39,7 @@ else
     status=0
     nextpnr-ecp5 "${device[@]}" --json "$netlist" --lpf "$lpf" \
         --placer static --seed "$seed" --threads 1 \
+        --pre-place "$(dirname "$0")/floorplan.py" \
         --report "$outdir/report.json" \
         --placed-svg "$outdir/placement.svg" \
         --textcfg "$outdir/manresa_top.config" \
@@ -73,6 +74,10 @@ for name, cell in sorted(cells.items()):
     if cell["type"] in ("ECLKSYNCB", "CLKDIVF", "EHXPLLL"):
         print(f"pnr: {cell['type']:<9} {name:<36} {cell['attributes'].get('NEXTPNR_BEL', '?')}")
 PLACED
+
+    # Trace buffer blocks where the floorplan put them
+    /usr/bin/python3 "$(dirname "$0")/check_floorplan.py" "$outdir/routed.json" ||
+        { echo fail > "$outdir/status"; exit 1; }
 
     # Bitstream for a quad SPI configuration flash
     ecppack --compress --spimode qspi --input "$outdir/manresa_top.config" --bit "$outdir/manresa_top.bit"
