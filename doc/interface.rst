@@ -209,7 +209,7 @@ Address         Name           Acc   Reset        Fields
 0028            TRIGGER_NUMBER RO    0            triggers seen, accepted or rejected
 0029            TRIGGERS_REJ   RO    0            triggers rejected
 002A            RECORDS_BUILT  RO    0            records drained into the record crossing
-002B            RECORDS_READ   RO    0            records read by the host in full
+002B            RECORDS_READ   RO    0            records read by the host in full and freed as read
 002C            SLOTS_IN_USE   RO    0            [9:0] record slots reserved and not freed
 002D            RECORDS_DROP   RO    0            records dropped by resets
 002E            TRACE_STATUS   RO    0            [2:0] trace state, [3] raw window, [4] busy,

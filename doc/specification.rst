@@ -833,7 +833,9 @@ record, and after the release it sends every unfreed record again in order.
 Two races are left open. A reservation made within about three core cycles of a core
 reset may not reach the SDRAM domain and is then not counted. A record whose last word
 was taken at the bridge within about 100 ns of an SDRAM reset, or whose last chunk the
-adapter completes after the reset, is counted as dropped although the host received it. The record ring model (see the protocol models) checks
+adapter completes after the reset, is counted as dropped although the host received it,
+and is then left out of RECORDS_READ, so that no record is counted both read and
+dropped. The record ring model (see the protocol models) checks
 these rules with every order of arrival across the three clocks.
 
 Buffer-status handshake

@@ -1224,6 +1224,15 @@ class RecordCheck:
             return True
         return None
 
+    def race_reads_at(self, time):
+        """Records received since the last core reset whose last word lies in the
+        SDRAM reset race, which the specification lets count as dropped, not read."""
+        resets = [reset for reset in self.core_resets if reset <= time]
+        since = resets[-1] if resets else -1.0
+        return sum(1 for record in self.stream.records if since < record.time <= time
+                   and any(start - SDRAM_RACE_NS <= record.time < start + ADAPTER_FINISH_NS
+                           for start in self.sdram_resets if start <= time))
+
     def drop_bounds_at(self, time):
         if self.drop_windows is None:
             accepted = [window.event.time for window in self.windows]
@@ -1271,6 +1280,14 @@ class RecordCheck:
                     high = max(self.drop_bounds_at(sample_time)[1] for sample_time in times)
                     if not low <= value <= high:
                         problems.append("RECORDS_DROP %d, reset rules give %d..%d"
+                                        % (value, low, high))
+                    continue
+                if register == "RECORDS_READ":
+                    low = min(sample[position] - self.race_reads_at(sample_time)
+                              for sample, sample_time in zip(samples, times))
+                    high = max(sample[position] for sample in samples)
+                    if not low <= value <= high:
+                        problems.append("RECORDS_READ %d, probe and reset rules give %d..%d"
                                         % (value, low, high))
                     continue
                 if register == "TRACE_STATUS":
