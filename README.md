@@ -16,6 +16,7 @@ sits behind a wrapper cell with a behavioral and an ECP5 implementation.
 | doc/interface.rst | ports, host packets, register map, outcomes where requests meet, pin table |
 | doc/design_review.rst | review findings with their fixes, tests and results |
 | doc/protocol_models.rst | the Rumur models of the deletion pipeline, the lane join protocol and the record ring |
+| doc/handoff.rst | pin and bank plan, clock plan, reset plan |
 | runs/ | records of the full-size implementation runs |
 
 ## Build and test
@@ -74,10 +75,16 @@ Other targets:
 | `make tb-phase-pair` | the records of one traffic at two sets of clock phases must agree |
 | `make sdram-model-test` | the SDRAM model against its good and bad command sequences |
 | `make rates` | the 20 ms record rate scenario, 140 MB/s in and out of the SDRAM (outside CI) |
+| `make lanes-long` | all 16 lanes at the full rate for 20 ms with drift, errors and a 40 µs group loss, judged by the convergence check (outside CI) |
+| `make coverage` | line coverage of every RTL file over every scenario, at least 90 % per file (outside CI) |
+| `make netlist-smoke` | `tb_smoke` on the synthesized netlist with the ECP5 simulation cells (outside CI) |
+| `make four-state` | the whole RTL in Icarus with unknown registers, every control output checked after reset (outside CI) |
+| `make coverage-check`, `make four-state-check` | the coverage and four-state judges must fail their bad inputs (in `make test`) |
+| `make floorplan-check` | the trace RAM placement check must fail its bad inputs (in `make test`) |
 | `make mutants` | plants each fault of `tests/mutations.tsv` and runs its check after `tb-all` |
 | `make mutants-check` | the fault runner must fail a wrong equivalence and an incomplete baseline (in `make test`) |
 | `make relock-histogram` | block-lock and relock time distribution from the model |
-| `make release` | every result from a clean checkout: `test`, the full seed sweep, four place-and-route seeds, the models, the histogram, the rates |
+| `make release` | every result from a clean checkout: `test`, the full seed sweep, four place-and-route seeds, the models, the histogram, the rates, the long lane run, coverage, the netlist smoke test and the four-state run |
 
 Tools: Yosys with `read_slang`, nextpnr-ecp5 and ecppack with the Trellis database,
 Verilator 5, Python 3 with pytest. `.ci/run` installs the Debian packages it needs and
