@@ -33,7 +33,7 @@ device=(--85k --package CABGA554 --speed 8)
 if [ "$mode" = pack ]; then
     status=0
     nextpnr-ecp5 "${device[@]}" --json "$netlist" --lpf "$lpf" \
-        --pack-only --log "$log" --quiet || status=$?
+        --pack-only --write "$outdir/packed.json" --log "$log" --quiet || status=$?
 else
     # One thread per run, so that seeds can run side by side
     status=0

@@ -16,13 +16,13 @@ done
 mkdir -p "$outdir"
 
 # Primitive declarations come from the installed yosys as library files.
-# DP16KD is declared only with its simulation model there, so it is named
-# as a black box to keep that model out of the netlist.
+# DP16KD and BB are declared only with their simulation models there, so
+# they are named as black boxes to keep those models out of the netlist.
 datdir=$(yosys-config --datdir)/ecp5
 for lib in "$datdir/cells_bb.v" "$datdir/cells_sim.v"; do
     [ -f "$lib" ] || { echo "synth: $lib not found" >&2; exit 1; }
 done
-libraries="-v $datdir/cells_bb.v -v $datdir/cells_sim.v --allow-lib-module-redef --blackboxed-module DP16KD"
+libraries="-v $datdir/cells_bb.v -v $datdir/cells_sim.v --allow-lib-module-redef --blackboxed-module DP16KD --blackboxed-module BB"
 
 yosys -q -l "$outdir/synth.log" -p "
     read_slang -D SYNTHESIS $libraries $* --top $top

@@ -14,17 +14,17 @@ module bridge_adapter
   input  logic        host_clk,
   input  logic        host_rst_n,
 
-  // FIFO bridge pins
-  input  logic [15:0] usb_data_in,
-  output logic [15:0] usb_data_out,
-  input  logic [1:0]  usb_be_in,
+  // FIFO bridge pins, data through the pin registers outside
+  input  logic [15:0] usb_data_q,
+  output logic [15:0] usb_data_next,
+  input  logic [1:0]  usb_be_q,
   output logic [1:0]  usb_be_out,
-  output logic        usb_data_oe,
+  output logic        usb_data_oe_next,
   input  logic        usb_rxf_n,
   input  logic        usb_txe_n,
-  output logic        usb_rd_n,
-  output logic        usb_wr_n,
-  output logic        usb_oe_n,
+  output logic        usb_rd_n_next,
+  output logic        usb_wr_n_next,
+  output logic        usb_oe_n_next,
   output logic        usb_wakeup_n,
 
   // Host register bus
@@ -61,25 +61,29 @@ module bridge_adapter
   assign usb_be_out   = 2'b11;
   assign usb_wakeup_n = 1'b1;
 
+  // Copies of the pin registers, set in the pin control below
+  logic [15:0] usb_data_out;
+  logic        usb_data_oe;
+  logic        usb_rd_n;
+  logic        usb_wr_n;
+  logic        usb_oe_n;
+
   // ==========================================================================
   // Receive path
   // ==========================================================================
 
-  // Input capture, a word is taken at an edge with oe_n, rd_n and rxf_n low
+  // Input capture, a word is taken at an edge with oe_n, rd_n and rxf_n low.
+  // Data and byte enables arrive from the input registers at the pins.
   logic [15:0] in_data;
   logic [1:0]  in_be;
   logic        in_valid;
 
+  assign in_data = usb_data_q;
+  assign in_be   = usb_be_q;
+
   always_ff @(posedge host_clk or negedge host_rst_n)
-    if (!host_rst_n) begin
-      in_data  <= '0;
-      in_be    <= '0;
-      in_valid <= 1'b0;
-    end else begin
-      in_data  <= usb_data_in;
-      in_be    <= usb_be_in;
-      in_valid <= !usb_rxf_n && !usb_rd_n && !usb_oe_n;
-    end
+    if (!host_rst_n) in_valid <= 1'b0;
+    else             in_valid <= !usb_rxf_n && !usb_rd_n && !usb_oe_n;
 
   // Receive FIFO, words with partial byte enables are dropped
   logic [15:0]      rx_mem [RX_DEPTH];
@@ -458,6 +462,7 @@ module bridge_adapter
   } bus_phase_t;
 
   bus_phase_t         bus_phase;
+  bus_phase_t         bus_phase_next;
   logic               out_pending;
   logic               tx_taken;
   logic               tx_held;
@@ -488,14 +493,71 @@ module bridge_adapter
   assign leave_write = (!tx_held && !tx_any && !chunk_active && (!chunk_ready || host_waiting)) ||
                        (tx_held && txe_seen && !rxf_seen && rx_room);
 
+  // Next pin values, registered both at the pins and in the copies below
+  always_comb begin
+    bus_phase_next   = bus_phase;
+    usb_data_next    = load ? source_word : usb_data_out;
+    usb_data_oe_next = usb_data_oe;
+    usb_rd_n_next    = usb_rd_n;
+    usb_wr_n_next    = usb_wr_n;
+    usb_oe_n_next    = usb_oe_n;
+
+    case (bus_phase)
+      BUS_TO_READ: begin
+        usb_oe_n_next  = 1'b0;
+        bus_phase_next = BUS_READ;
+      end
+
+      BUS_READ:
+        if (send_wanted && !txe_seen && !host_waiting) begin
+          usb_rd_n_next  = 1'b1;
+          usb_oe_n_next  = 1'b1;
+          bus_phase_next = BUS_TO_WRITE;
+        end else begin
+          usb_rd_n_next  = !(rx_room && take_ok);
+        end
+
+      BUS_TO_WRITE: begin
+        usb_data_oe_next = 1'b1;
+        usb_wr_n_next    = !(tx_held || load);
+        bus_phase_next   = BUS_WRITE;
+      end
+
+      default:
+        if (leave_write) begin
+          usb_wr_n_next    = 1'b1;
+          usb_data_oe_next = 1'b0;
+          bus_phase_next   = BUS_TO_READ;
+        end else begin
+          usb_wr_n_next    = !(tx_held || load);
+        end
+    endcase
+
+    if (retract) usb_wr_n_next = 1'b1;
+  end
+
+  // Pin state for the adapter's own logic. The flops are kept, because
+  // synthesis would otherwise merge them with the identical pin registers,
+  // and a merged flop cannot sit in an I/O cell.
+  (* keep *)
+  always_ff @(posedge host_clk or negedge host_rst_n)
+    if (!host_rst_n) begin
+      usb_oe_n     <= 1'b1;
+      usb_rd_n     <= 1'b1;
+      usb_wr_n     <= 1'b1;
+      usb_data_oe  <= 1'b0;
+      usb_data_out <= '0;
+    end else begin
+      usb_oe_n     <= usb_oe_n_next;
+      usb_rd_n     <= usb_rd_n_next;
+      usb_wr_n     <= usb_wr_n_next;
+      usb_data_oe  <= usb_data_oe_next;
+      usb_data_out <= usb_data_next;
+    end
+
   always_ff @(posedge host_clk or negedge host_rst_n)
     if (!host_rst_n) begin
       bus_phase          <= BUS_TO_READ;
-      usb_oe_n           <= 1'b1;
-      usb_rd_n           <= 1'b1;
-      usb_wr_n           <= 1'b1;
-      usb_data_oe        <= 1'b0;
-      usb_data_out       <= '0;
       out_pending        <= 1'b0;
       out_record_end     <= 1'b0;
       out_header         <= 1'b0;
@@ -504,12 +566,12 @@ module bridge_adapter
       rxf_seen           <= 1'b1;
       read_cycles        <= '0;
     end else begin
+      bus_phase          <= bus_phase_next;
       txe_seen           <= usb_txe_n;
       rxf_seen           <= usb_rxf_n;
       stream_record_done <= tx_taken && out_record_end;
 
       if (load) begin
-        usb_data_out   <= source_word;
         out_pending    <= 1'b1;
         out_record_end <= load_data && chunk_high && chunk_left == 8'd1 && chunk_last;
         out_header     <= load_header;
@@ -525,39 +587,6 @@ module bridge_adapter
         read_cycles <= '0;
       else if (bus_phase == BUS_READ && read_cycles != DWELL_W'(READ_DWELL))
         read_cycles <= read_cycles + 1'b1;
-
-      case (bus_phase)
-        BUS_TO_READ: begin
-          usb_oe_n  <= 1'b0;
-          bus_phase <= BUS_READ;
-        end
-
-        BUS_READ:
-          if (send_wanted && !txe_seen && !host_waiting) begin
-            usb_rd_n  <= 1'b1;
-            usb_oe_n  <= 1'b1;
-            bus_phase <= BUS_TO_WRITE;
-          end else begin
-            usb_rd_n  <= !(rx_room && take_ok);
-          end
-
-        BUS_TO_WRITE: begin
-          usb_data_oe <= 1'b1;
-          usb_wr_n    <= !(tx_held || load);
-          bus_phase   <= BUS_WRITE;
-        end
-
-        default:
-          if (leave_write) begin
-            usb_wr_n    <= 1'b1;
-            usb_data_oe <= 1'b0;
-            bus_phase   <= BUS_TO_READ;
-          end else begin
-            usb_wr_n    <= !(tx_held || load);
-          end
-      endcase
-
-      if (retract) usb_wr_n <= 1'b1;
     end
 
   // ==========================================================================

@@ -205,10 +205,6 @@ module manresa_top
   // SDRAM pins
   // ==========================================================================
 
-  logic [31:0] sdram_dq_out;
-  logic        sdram_dq_tristate;
-  logic [31:0] sdram_dq_pad_in;
-
   // The SDRAM clock is inverted at the pin, so commands and write data are
   // centred on its rising edge and read data are captured on sdram_clk_int
   cell_clock_out u_sdram_clock (
@@ -216,80 +212,57 @@ module manresa_top
     .pad (sdram_clk)
   );
 
-  cell_out_reg #(.WIDTH(20), .RESET_VALUE({1'b0, 4'hF, 2'b00, 13'd0})) u_sdram_control (
-    .clk (sdram_clk_int),
-    .d   ({sdram_cke_next, sdram_cs_n_next, sdram_ras_n_next, sdram_cas_n_next, sdram_we_n_next,
-           sdram_ba_next, sdram_a_next}),
-    .q   ({sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n,
-           sdram_ba, sdram_a})
+  cell_out_reg #(.WIDTH(24), .RESET_VALUE({1'b0, 4'hF, 4'hF, 2'b00, 13'd0})) u_sdram_control (
+    .clk   (sdram_clk_int),
+    .rst_n (1'b1),
+    .d     ({sdram_cke_next, sdram_cs_n_next, sdram_ras_n_next, sdram_cas_n_next, sdram_we_n_next,
+             sdram_dqm_next, sdram_ba_next, sdram_a_next}),
+    .q     ({sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n,
+             sdram_dqm, sdram_ba, sdram_a})
   );
 
-  // The four DQM lines always carry one value, and synthesis merges their
-  // flops, so they leave one fabric flop. A late DQM can only let a write past
-  // the end of a record land in the unused rest of its slot, and reads are
-  // never masked.
-  cell_out_reg #(.WIDTH(4), .RESET_VALUE(4'hF), .IO_CELL(1'b0)) u_sdram_dqm (
-    .clk (sdram_clk_int),
-    .d   (sdram_dqm_next),
-    .q   (sdram_dqm)
+  cell_io_bidir #(.WIDTH(32)) u_sdram_dq (
+    .clk     (sdram_clk_int),
+    .rst_n   (1'b1),
+    .out_d   (sdram_dq_next),
+    .drive_d ({32{sdram_dq_oe_next}}),
+    .in_q    (sdram_dq_in),
+    .pad     (sdram_dq)
   );
-
-  cell_out_reg #(.WIDTH(32)) u_sdram_dq_out (
-    .clk (sdram_clk_int),
-    .d   (sdram_dq_next),
-    .q   (sdram_dq_out)
-  );
-
-  // The DQ tristate control is one fabric flop, because synthesis merges
-  // identical flops and a merged flop cannot sit in 32 I/O cells. The bus
-  // turnaround leaves two idle cycles either way, so its delay is not critical.
-  cell_out_reg #(.WIDTH(1), .RESET_VALUE(1'b1), .IO_CELL(1'b0)) u_sdram_dq_tristate (
-    .clk (sdram_clk_int),
-    .d   (!sdram_dq_oe_next),
-    .q   (sdram_dq_tristate)
-  );
-
-  cell_in_reg #(.WIDTH(32)) u_sdram_dq_in (
-    .clk (sdram_clk_int),
-    .d   (sdram_dq_pad_in),
-    .q   (sdram_dq_in)
-  );
-
-  for (genvar i = 0; i < 32; i++) begin : g_sdram_dq
-    assign sdram_dq[i] = sdram_dq_tristate ? 1'bz : sdram_dq_out[i];
-  end
-  assign sdram_dq_pad_in = sdram_dq;
 
   // ==========================================================================
   // Host bridge
   // ==========================================================================
 
-  logic [15:0] usb_data_out;
-  logic [15:0] usb_data_in;
+  logic [15:0] usb_data_next;
+  logic [15:0] usb_data_q;
   logic [1:0]  usb_be_out;
-  logic [1:0]  usb_be_in;
-  logic        usb_data_oe;
+  logic [1:0]  usb_be_q;
+  logic        usb_data_oe_next;
+  logic        usb_rd_n_next;
+  logic        usb_wr_n_next;
+  logic        usb_oe_n_next;
 
   bridge_adapter u_bridge (
-    .host_clk      (host_clk),
-    .host_rst_n    (host_rst_n),
-    .usb_data_in   (usb_data_in),
-    .usb_data_out  (usb_data_out),
-    .usb_be_in     (usb_be_in),
-    .usb_be_out    (usb_be_out),
-    .usb_data_oe   (usb_data_oe),
-    .usb_rxf_n     (usb_rxf_n),
-    .usb_txe_n     (usb_txe_n),
-    .usb_rd_n      (usb_rd_n),
-    .usb_wr_n      (usb_wr_n),
-    .usb_oe_n      (usb_oe_n),
-    .usb_wakeup_n  (usb_wakeup_n),
-    .host_req      (host_req),
-    .host_we       (host_we),
-    .host_addr     (host_addr),
-    .host_wdata    (host_wdata),
-    .host_ack      (host_ack),
-    .host_rdata    (host_rdata),
+    .host_clk         (host_clk),
+    .host_rst_n       (host_rst_n),
+    .usb_data_q       (usb_data_q),
+    .usb_data_next    (usb_data_next),
+    .usb_be_q         (usb_be_q),
+    .usb_be_out       (usb_be_out),
+    .usb_data_oe_next (usb_data_oe_next),
+    .usb_rxf_n        (usb_rxf_n),
+    .usb_txe_n        (usb_txe_n),
+    .usb_rd_n_next    (usb_rd_n_next),
+    .usb_wr_n_next    (usb_wr_n_next),
+    .usb_oe_n_next    (usb_oe_n_next),
+    .usb_wakeup_n     (usb_wakeup_n),
+    .host_req         (host_req),
+    .host_we          (host_we),
+    .host_addr        (host_addr),
+    .host_wdata       (host_wdata),
+    .host_ack         (host_ack),
+    .host_rdata       (host_rdata),
     .framing_error      (host_framing_error),
     .stream_rst_n       (stream_host_rst_n),
     .stream_enable      (stream_enable),
@@ -303,9 +276,31 @@ module manresa_top
     .soft_reset_ready   (host_reset_ready)
   );
 
-  assign usb_data    = usb_data_oe ? usb_data_out : 'z;
-  assign usb_be      = usb_data_oe ? usb_be_out : 'z;
-  assign usb_data_in = usb_data;
-  assign usb_be_in   = usb_be;
+  // The pin registers take the same next values and reset as the adapter's
+  // own copies of them, so the pins keep the adapter's cycle timing
+  cell_io_bidir #(.WIDTH(16)) u_usb_data (
+    .clk     (host_clk),
+    .rst_n   (host_rst_n),
+    .out_d   (usb_data_next),
+    .drive_d ({16{usb_data_oe_next}}),
+    .in_q    (usb_data_q),
+    .pad     (usb_data)
+  );
+
+  cell_io_bidir #(.WIDTH(2)) u_usb_be (
+    .clk     (host_clk),
+    .rst_n   (host_rst_n),
+    .out_d   (usb_be_out),
+    .drive_d ({2{usb_data_oe_next}}),
+    .in_q    (usb_be_q),
+    .pad     (usb_be)
+  );
+
+  cell_out_reg #(.WIDTH(3), .RESET_VALUE(3'b111)) u_usb_control (
+    .clk   (host_clk),
+    .rst_n (host_rst_n),
+    .d     ({usb_rd_n_next, usb_wr_n_next, usb_oe_n_next}),
+    .q     ({usb_rd_n, usb_wr_n, usb_oe_n})
+  );
 
 endmodule

@@ -1,22 +1,19 @@
 // ============================================================================
-// cell_out_reg.sv : output register at the pad, behavioral model
+// cell_out_reg.sv : output registers at the pads, behavioral model
 // ============================================================================
 
-// RESET_VALUE and IO_CELL select the prototype's flop and have no meaning
-// here
-/* verilator lint_off UNUSEDPARAM */
 module cell_out_reg #(
   parameter int               WIDTH       = 1,
-  parameter logic [WIDTH-1:0] RESET_VALUE = '0,
-  parameter bit               IO_CELL     = 1'b1
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
 ) (
   input  logic             clk,
+  input  logic             rst_n,
   input  logic [WIDTH-1:0] d,
   output logic [WIDTH-1:0] q
 );
 
-  always_ff @(posedge clk)
-    q <= d;
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) q <= RESET_VALUE;
+    else        q <= d;
 
 endmodule
-/* verilator lint_on UNUSEDPARAM */

@@ -1,33 +1,30 @@
 // ============================================================================
-// cell_out_reg.sv : output register in the ECP5 I/O cell
+// cell_out_reg.sv : output registers in the ECP5 I/O cells
 // ============================================================================
 
 module cell_out_reg #(
   parameter int               WIDTH       = 1,
-  parameter logic [WIDTH-1:0] RESET_VALUE = '0,
-  parameter bit               IO_CELL     = 1'b1
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
 ) (
   input  logic             clk,
+  input  logic             rst_n,
   input  logic [WIDTH-1:0] d,
   output logic [WIDTH-1:0] q
 );
 
-  // Each bit must drive its pad directly so that nextpnr packs the flop into
-  // the pad's IOLOGIC. RESET_VALUE is the value set at configuration.
-  if (IO_CELL) begin : g_io_cell
-    (* syn_useioff, ioff_dir = "output" *) logic [WIDTH-1:0] flop = RESET_VALUE;
+  // One kept flop per pin, because nextpnr packs a flop into the pad's
+  // IOLOGIC only when its output drives that pad alone. Flops with one
+  // input would otherwise be merged. RESET_VALUE is also the configuration
+  // value.
+  for (genvar i = 0; i < WIDTH; i++) begin : g_pin
+    (* syn_useioff, ioff_dir = "output" *) logic flop = RESET_VALUE[i];
 
-    always_ff @(posedge clk)
-      flop <= d;
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) flop <= RESET_VALUE[i];
+      else        flop <= d[i];
 
-    assign q = flop;
-  end else begin : g_fabric
-    logic [WIDTH-1:0] flop = RESET_VALUE;
-
-    always_ff @(posedge clk)
-      flop <= d;
-
-    assign q = flop;
+    assign q[i] = flop;
   end
 
 endmodule
