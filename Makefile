@@ -31,7 +31,8 @@ test:
 
 .NOTPARALLEL: test-testbench test-design
 test-testbench: lint sdram-model-test tb-all tb-phase-pair tb-seeds mutants-check mutants
-test-design: model-test convergence-check pins-check pnr-summary-check synth memories-check pack
+test-design: model-test convergence-check pins-check pnr-summary-check synth memories-check pack \
+             io-registers-check
 
 lint:
 	scripts/lint.sh

@@ -65,7 +65,8 @@ OOC_CLOCKS_record_store   := core_clk:67 sdram_clk:133 host_clk:133
 OOC_UNITS := lane_receiver elastic_buffer deletion_controller align_controller deskew_lane \
              lane_path register_file bridge_adapter record_store trace_unit
 
-.PHONY: synth pack pnr pnr-seeds pnr-summary-check bitstream pinplan pins-check memories-check ooc-all
+.PHONY: synth pack pnr pnr-seeds pnr-summary-check io-registers-check bitstream pinplan pins-check \
+        memories-check ooc-all
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -125,7 +126,14 @@ pins-check:
 pack: $(FPGA_NETLIST) $(FPGA_LPF)
 	scripts/pnr.sh --pack-only $(FPGA_NETLIST) $(FPGA_LPF) $(FPGA_BUILD)/pack
 
-pnr bitstream: $(FPGA_BUILD)/seed$(SEED)/$(FPGA_TOP).bit
+bitstream: $(FPGA_BUILD)/seed$(SEED)/$(FPGA_TOP).bit
+
+# Every SDRAM, bridge and LVDS data pin must use its I/O registers as routed
+check_io_registers = $(PYTHON) scripts/check_io_registers.py $(1) > $(2); status=$$?; cat $(2)
+
+pnr: $(FPGA_BUILD)/seed$(SEED)/$(FPGA_TOP).bit
+	@$(call check_io_registers,$(FPGA_BUILD)/seed$(SEED)/routed.json,$(FPGA_BUILD)/seed$(SEED)/io_registers.txt); \
+	exit $$status
 
 .SECONDEXPANSION:
 $(FPGA_BUILD)/seed%/$(FPGA_TOP).bit: $(FPGA_NETLIST) $$(PNR_STAMP)
@@ -141,6 +149,24 @@ pnr-summary-check:
 	    echo "pnr-summary-check: $$log fails as expected ($$reason)"; \
 	done
 
+# The I/O register check must fail each bad netlist for its own reason and
+# pass the packed design
+IO_BAD_NETLISTS := input:'sdram_dq\[5\]: input register in the fabric' \
+                   enable:'usb_data\[0\]: output enable register in the fabric' \
+                   merged:'sdram_dqm\[2\]: output register in the fabric' \
+                   clock:'SDRAM: I/O registers on 2 clocks' \
+                   no_top:'cannot read .* expected one top module'
+io-registers-check: pack
+	@for entry in $(IO_BAD_NETLISTS); do \
+	    netlist=tests/cases/io_registers_bad_$${entry%%:*}.json; reason=$${entry#*:}; \
+	    out=$$($(PYTHON) scripts/check_io_registers.py $$netlist) \
+	        && { echo "$$out"; echo "io-registers-check: $$netlist passed"; exit 1; }; \
+	    echo "$$out" | grep -q "$$reason" || { echo "$$out"; echo "io-registers-check: $$netlist failed for another reason"; exit 1; }; \
+	    echo "io-registers-check: $$netlist fails as expected ($$reason)"; \
+	done
+	@$(call check_io_registers,$(FPGA_BUILD)/pack/packed.json,$(FPGA_BUILD)/pack/io_registers.txt); \
+	exit $$status
+
 # Each seed runs on one core; a failed seed is reported, not fatal
 pnr-seeds: $(FPGA_NETLIST) $(FPGA_LPF)
 	$(MAKE) --no-print-directory -k -j$(words $(PNR_SEEDS)) \
@@ -150,6 +176,8 @@ pnr-seeds: $(FPGA_NETLIST) $(FPGA_LPF)
 	$(PYTHON) scripts/check_crossings.py $(FPGA_BUILD)/seed$(SEED)/report.json \
 	    > $(FPGA_BUILD)/crossings.txt || status=1; cat $(FPGA_BUILD)/crossings.txt; \
 	$(PYTHON) scripts/check_crossings.py --bad tests/cases/crossings_bad_report.json > /dev/null || status=1; \
+	$(PYTHON) scripts/check_io_registers.py $(FPGA_BUILD)/seed$(SEED)/routed.json \
+	    > $(FPGA_BUILD)/io_registers.txt || status=1; cat $(FPGA_BUILD)/io_registers.txt; \
 	$(PYTHON) scripts/placement_png.py $(FPGA_BUILD)/seed$(SEED)/routed.json $(FPGA_BUILD)/placement.png || status=1; \
 	$(PYTHON) scripts/unit_usage.py $(FPGA_BUILD)/seed$(SEED)/routed.json > $(FPGA_BUILD)/unit_usage.txt || status=1; \
 	cat $(FPGA_BUILD)/unit_usage.txt; exit $$status
