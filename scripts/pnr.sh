@@ -39,7 +39,7 @@ else
     status=0
     nextpnr-ecp5 "${device[@]}" --json "$netlist" --lpf "$lpf" \
         --placer static --seed "$seed" --threads 1 \
-        --report "$outdir/report.json" \
+        --report "$outdir/report.json" --detailed-timing-report \
         --placed-svg "$outdir/placement.svg" \
         --textcfg "$outdir/manresa_top.config" \
         --write "$outdir/routed.json" \
