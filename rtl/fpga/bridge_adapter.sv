@@ -388,6 +388,7 @@ module bridge_adapter
   // built, and once started it is loaded to its end before any answer word.
   logic        answer_open;
   logic        host_waiting;
+  logic        host_ready;
   logic        chunk_ready;
   logic        chunk_go;
   logic [7:0]  chunk_left;
@@ -403,7 +404,7 @@ module bridge_adapter
   logic        retract;
 
   assign chunk_ready = desc_count != '0 && stream_enable && !hold_off && !answer_open && !flush_hold;
-  assign chunk_go    = chunk_ready && !chunk_active && !tx_any && !host_waiting;
+  assign chunk_go    = chunk_ready && !chunk_active && !tx_any && !host_ready;
 
   always_comb
     if (chunk_active) begin
@@ -485,12 +486,17 @@ module bridge_adapter
   // The bus turns to read between chunks when the bridge holds host words.
   // Reading for the host takes at most READ_DWELL cycles per chunk while there
   // is data to send, so a flood of host words cannot stall the stream.
-  assign host_waiting = !rxf_seen && rx_room && take_ok && read_cycles != DWELL_W'(READ_DWELL);
+  assign host_ready   = !rxf_seen && rx_room && read_cycles != DWELL_W'(READ_DWELL);
+  assign host_waiting = host_ready && take_ok;
   assign send_wanted  = out_pending || tx_any || chunk_active || chunk_ready;
 
   assign load = source_valid && !tx_held && (bus_phase == BUS_TO_WRITE || bus_phase == BUS_WRITE);
 
-  assign leave_write = (!tx_held && !tx_any && !chunk_active && (!chunk_ready || host_waiting)) ||
+  // take_ok is low only while hold_off is set, and chunk_ready is then low
+  // too, so chunk_go and leave_write use host_ready in place of host_waiting.
+  // This keeps the word just taken at the pins, through take_ok, off the
+  // paths into the output registers at the pins.
+  assign leave_write = (!tx_held && !tx_any && !chunk_active && (!chunk_ready || host_ready)) ||
                        (tx_held && txe_seen && !rxf_seen && rx_room);
 
   // Next pin values, registered both at the pins and in the copies below
