@@ -71,5 +71,6 @@ relock-histogram:
 	$(PYTHON) -m manresa_model.relock_histogram
 
 # Every result from a clean checkout: the CI checks, the full seed sweep, four
-# place-and-route seeds, the models, the histogram and the rates
-release: test tb-seeds-full pnr-seeds model relock-histogram rates
+# place-and-route seeds with the routed pin delays, the models, the histogram
+# and the rates
+release: test tb-seeds-full pnr-seeds io-delays model relock-histogram rates

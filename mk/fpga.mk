@@ -65,8 +65,8 @@ OOC_CLOCKS_record_store   := core_clk:67 sdram_clk:133 host_clk:133
 OOC_UNITS := lane_receiver elastic_buffer deletion_controller align_controller deskew_lane \
              lane_path register_file bridge_adapter record_store trace_unit
 
-.PHONY: synth pack pnr pnr-seeds pnr-summary-check io-registers-check bitstream pinplan pins-check \
-        memories-check ooc-all
+.PHONY: synth pack pnr pnr-seeds pnr-summary-check io-registers-check io-delays bitstream pinplan \
+        pins-check memories-check ooc-all
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -148,6 +148,16 @@ pnr-summary-check:
 	    echo "$$out" | grep -q "$$reason" || { echo "$$out"; echo "pnr-summary-check: $$log failed for another reason"; exit 1; }; \
 	    echo "pnr-summary-check: $$log fails as expected ($$reason)"; \
 	done
+
+# Routed delays of the pin and clock paths of the committed seed, from an SDF
+# back-annotation of its routed netlist
+io-delays: $(FPGA_BUILD)/seed$(SEED)/$(FPGA_TOP).bit
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $(FPGA_BUILD)/seed$(SEED)/routed.json \
+	    --lpf $(FPGA_LPF) --no-pack --no-place --no-route --sdf $(FPGA_BUILD)/seed$(SEED)/routed.sdf \
+	    --log $(FPGA_BUILD)/seed$(SEED)/sdf.log --quiet
+	$(PYTHON) scripts/io_delays.py $(FPGA_BUILD)/seed$(SEED)/routed.json $(FPGA_BUILD)/seed$(SEED)/routed.sdf \
+	    > $(FPGA_BUILD)/seed$(SEED)/io_delays.txt; status=$$?; cat $(FPGA_BUILD)/seed$(SEED)/io_delays.txt; \
+	exit $$status
 
 # The I/O register check must fail each bad netlist for its own reason and
 # pass the packed design
