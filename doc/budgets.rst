@@ -3,10 +3,49 @@
    budgets.rst : LVDS, SDRAM and bridge timing budgets
    ============================================================================
 
-Figures marked (A) are assumed: board figures from the replay board and the PCB, and
-device or part figures that must be confirmed against the data sheets before the
-board is released. None of these budgets is checked by nextpnr, because its ECP5 flow
-does not time the pins against board figures.
+Every budget below starts and ends at I/O registers in the pads' I/O logic. The I/O
+register check finds them at every SDRAM pin, every bridge data, byte enable and strobe
+pin and every LVDS data pair in the routed netlist of ``make pnr SEED=2`` at commit
+35d79da. The following table counts the I/O registers of that routed design.
+
+=========== ===== ====== ============= ===== ======= =====
+Interface   Input Output Output enable DDR   IDDRX2F Total
+=========== ===== ====== ============= ===== ======= =====
+SDRAM       32    56     32            1     0       121
+Bridge      18    21     18            0     0       57
+LVDS        0     0      0             0     32      32
+=========== ===== ====== ============= ===== ======= =====
+
+Device figures come from the Project Trellis timing database for speed grade 8 (cells
+IOLOGIC and PIO). Where the database gives a spread over its corners, the least figure
+is used for hold and the greatest for setup. Routed connections come from the SDF of
+the same routed design (``make io-delays SEED=2`` at commit 35d79da). nextpnr gives the
+global clock network no delay, so the network's delay and its skew between two cells
+are assumed figures. Figures marked (A) are assumed: board figures of the replay board,
+the PCB, the SDRAM and the bridge, and those two clock figures. They must be confirmed
+before the board is released. None of these budgets is checked by nextpnr,
+because its ECP5 flow does not time the pins against board figures.
+
+The following table lists the device figures.
+
+======================================== ==================== ==============
+Device figure                            Source               ns
+======================================== ==================== ==============
+Input register setup                     IOLOGIC IREG         0.317
+Input register hold                      IOLOGIC IREG         0.258
+Output register clock to output          IOLOGIC OREG         1.018
+Tristate register clock to output        IOLOGIC TSREG        0.763
+Output DDR cell clock to output          IOLOGIC ODDRX1F      0.739 to 0.743
+IDDRX2F setup, hold to the edge clock    IOLOGIC IDDRX2F      0.284, 0.098
+LVCMOS33 output buffer                   PIO, PADDO to pad    1.819 to 2.193
+LVCMOS33 output enable to driven pad     PIO, PADDT to pad    2.113 to 2.542
+LVCMOS33 input buffer                    PIO, pad to PADDI    0.921 to 0.970
+LVDS input buffer                        PIO, pad to PADDI    0.437
+Pad to input register                    routed               0.050
+Output register to pad                   routed               0.100
+Tristate register to pad                 routed               0.050
+Global clock skew between two cells (A)  assumed              0.300
+======================================== ==================== ==============
 
 LVDS capture
 ------------
@@ -19,68 +58,85 @@ clock runs at 300 MHz and IDDRX2F samples on both edges, so the unit interval is
 Item                                                         ps
 ============================================================ ========
 Unit interval at 600 Mb/s                                    1,667
-IDDRX2F centred setup plus hold, 320 + 320 (A)               640
+IDDRX2F setup plus hold, 284 + 98                            382
 Replay board data-to-clock skew within a group, ±150 (A)     300
 PCB skew within a group, ±50 (A)                             100
 Forwarded clock jitter, peak to peak (A)                     60
 Edge clock duty-cycle distortion (A)                         50
 Edge clock skew across the bank (A)                          80
-Margin                                                       437
+Margin                                                       695
 ============================================================ ========
 
-The margin of 437 ps is ±218 ps about the centre. Per-pair input delays (DELAYF, set
-through PAIR_DELAY) trim a pair's own skew. The device figures come from the ECP5
-high-speed I/O technical note's example for the centred receive interface at 400 MHz
-and are used here at 300 MHz without derating.
+The margin of 695 ps is ±347 ps about the centre. The database figures hold at the
+IDDRX2F's own inputs. The data of a pair reach them through the LVDS buffer, a routed
+connection of 0.050 ns, the pair's DELAYF and 0.100 ns more. The clock reaches them
+through its buffer, 0.250 ns to the ECLKSYNCB, 0.100 ns to the edge clock buffer and
+the edge clock tree, which nextpnr counts as zero. The DELAYF's
+own delay and the ECLKSYNCB's are in neither tool's figures. The difference between the
+two paths is common to the pairs of a group and moves the sampling point off the centre
+of the eye until the per-pair input delays (DELAYF, set through PAIR_DELAY) take it out,
+together with each pair's own skew.
 
 SDRAM
 -----
 
 The SDRAM is a 64 MB, 32-bit SDR part at 100 MHz (10 ns) with CAS latency 3. Commands,
-addresses and write data leave I/O registers on the rising edge of sdram_clk. The DQM
-lines and the data output enable leave fabric flops, so their output delay is longer
-and not covered by this table. A late DQM can only let a masked write land in the
-unused rest of a slot, and reads are never masked.
-The SDRAM clock leaves through an output DDR cell in the same bank, inverted, so its
-rising edge at the pin follows the internal falling edge and lies half a period after
-the data launch. The following table gives the write direction.
+addresses, DQM, write data and the data output enables leave output and tristate
+registers on the rising edge of sdram_clk_int, and read data enter input registers on
+the same edge. The SDRAM clock leaves through an output DDR cell in the same bank,
+inverted, so its rising edge at the pin follows the internal falling edge and lies half
+a period after the data launch. The following table gives the write direction, with
+times from a rising edge of sdram_clk_int at the I/O cells.
 
-============================================================ ========
-Write (device to SDRAM)                                      ns
-============================================================ ========
-Half period between launch and SDRAM clock edge              5.0
-Clock-to-data output skew, same bank (A)                     0.8
-PCB skew, clock against data (A)                             0.3
-Clock duty-cycle distortion at the pin (A)                   0.3
-SDRAM input setup tIS (A)                                    1.5
-Setup margin                                                 2.1
-SDRAM input hold tIH (A)                                     0.8
-Hold margin                                                  2.8
-============================================================ ========
+============================================ ================================ ========
+Write (device to SDRAM)                      Terms                            ns
+============================================ ================================ ========
+Data at the pad, latest                      1.018 + 0.100 + 2.193            3.311
+Data driven in a first write cycle, latest   0.763 + 0.050 + 2.542            3.355
+SDRAM clock at the pad, earliest             5.0 + 0.739 + 0.100 + 1.819      7.658
+Clock skew between the I/O cells (A)                                          0.3
+PCB skew, clock against data (A)                                              0.3
+Clock duty-cycle distortion at the pin (A)                                    0.3
+SDRAM input setup tIS (A)                                                     1.5
+Setup margin                                                                  1.903
+Next data at the pad, earliest               10.0 + 1.018 + 0.100 + 1.819     12.937
+SDRAM clock at the pad, latest               5.0 + 0.743 + 0.100 + 2.193      8.036
+SDRAM input hold tIH (A)                                                      0.8
+Hold margin, less the same three skews                                        3.201
+============================================ ================================ ========
 
-Read data are captured by the input registers on the rising edge of sdram_clk, one and
-a half periods after the internal falling edge that makes the SDRAM edge at which the
-word is output (CAS latency less one). The following table gives the read direction,
-with times from that falling edge.
+Commands, addresses and DQM leave output registers like the write data and share their
+margins. The data output enables turn the drivers on by the first write cycle, which
+the table counts.
 
-============================================================ ========
-Read (SDRAM to device)                                       ns
-============================================================ ========
-Clock output delay, pad (A)                                  4.5
-PCB flight, clock out and data back, 0.5 + 0.5 (A)           1.0
-SDRAM access time tAC at CL 3 (A)                            5.4
-Device input setup with the input register (A)               1.0
-Latest capture edge needed                                   11.9
-Capture edge, sdram_clk rising                               15.0
-Setup margin                                                 3.1
-Data held to next SDRAM edge 15.0 + tOH 2.5 (A) + 0.5        18.0
-Hold margin, device input hold 0.0 (A)                       3.0
-============================================================ ========
+Read data are captured by the input registers on the rising edge of sdram_clk_int, one
+and a half periods after the internal falling edge that makes the SDRAM edge at which
+the word is output (CAS latency less one). The following table gives the read
+direction, with times from that falling edge at the output DDR cell.
 
-Setup holds while the clock output delay is below 7.6 ns and hold while it is above
-1.5 ns, so the capture edge does not depend on the exact pad delay. A READ that leaves
-the controller's command register in cycle c gives its first word at the input
-register's output in cycle c + 5.
+============================================ ================================ ========
+Read (SDRAM to device)                       Terms                            ns
+============================================ ================================ ========
+SDRAM clock at its pin, latest               0.743 + 0.100 + 2.193 + 0.5      3.536
+PCB flight of the clock (A), in the above                                     0.5
+SDRAM access time tAC at CL 3 (A)                                             5.4
+PCB flight of the data (A)                                                    0.5
+Input buffer and connection                  0.970 + 0.050                    1.020
+Input register setup                                                          0.317
+Latest capture edge needed                                                    10.773
+Capture edge less clock skew 0.3 (A)         15.0 - 0.3                       14.700
+Setup margin                                                                  3.927
+Data held at the register                    3.158 + 10 + 2.5 + 0.5 + 0.971   17.129
+SDRAM output hold tOH (A), in the above                                       2.5
+Capture edge, clock skew and register hold   15.0 + 0.3 + 0.258               15.558
+Hold margin                                                                   1.571
+============================================ ================================ ========
+
+The clock output delay of the SDRAM clock (DDR cell, connection and buffer) is
+2.658 to 3.036 ns as built. Setup holds while it stays below 7.0 ns and hold while
+it stays above 1.1 ns, so the capture edge does not depend on the exact pad delay. A
+READ that leaves the controller's command register in cycle c gives its first word at
+the input register's output in cycle c + 5.
 
 Bandwidth
 ~~~~~~~~~
@@ -108,28 +164,78 @@ Host bridge
 -----------
 
 The bridge's 16-bit synchronous FIFO interface runs at 100 MHz from the bridge's own
-clock, which PLL 1 deskews so that the internal clock edge lines up with the pin. The
-following table gives both directions.
+clock, which reaches PLL 1 through its input buffer and a routed connection of 0.250 ns.
+The PLL aligns its feedback input with that reference input. The feedback is routed
+from the PLL's output directly (0.586 to 0.696 ns), while the host clock reaches the I/O
+registers through a DCC (0.150 ns) and the global network, so the network's delay is
+not removed. nextpnr counts it as zero. The following table gives the host clock at the
+I/O registers behind the rising edge at the ``usb_clk`` pin.
 
-============================================================ ========
-Bridge to device                                             ns
-============================================================ ========
-Period                                                       10.0
-Bridge clock-to-output, maximum (A)                          7.0
-PCB flight (A)                                               0.5
-Device input setup with the input register (A)               1.0
-Setup margin                                                 1.5
-============================================================ ========
+============================================ ========== ==========
+Host clock at the I/O registers              Earliest   Latest
+============================================ ========== ==========
+Input buffer                                 0.921      0.970
+Pad to PLL reference input, routed           0.250      0.250
+Feedback connection, routed, removed         -0.696     -0.586
+PLL output to DCC, routed                    0.150      0.150
+Global network, DCC to I/O cell (A)          0.000      1.000
+Clock behind the pin                         0.625      1.784
+============================================ ========== ==========
 
-============================================================ ========
-Device to bridge                                             ns
-============================================================ ========
-Period                                                       10.0
-Device clock-to-output with the output register (A)          5.0
-PCB flight (A)                                               0.5
-Bridge input setup (A)                                       1.0
-Setup margin                                                 3.5
-============================================================ ========
+The following tables give both directions, with times from the rising edge at the
+``usb_clk`` pin.
+
+============================================ ================================ ========
+Bridge to device                             Terms                            ns
+============================================ ================================ ========
+Bridge clock-to-output, maximum (A)                                           7.0
+PCB flight (A)                                                                0.5
+Input buffer, connection and setup           0.970 + 0.050 + 0.317            1.337
+Latest capture edge needed                                                    8.837
+Capture edge, earliest                       10.0 + 0.625                     10.625
+Setup margin                                                                  1.788
+Bridge clock-to-output, minimum (A)                                           1.0
+Data held at the register                    1.0 + 0.5 + 0.921 + 0.050        2.471
+Capture edge, latest, and register hold      1.784 + 0.258                    2.042
+Hold margin                                                                   0.429
+============================================ ================================ ========
+
+======================================== ======================================== ========
+Device to bridge                         Terms                                    ns
+======================================== ======================================== ========
+Data at the bridge, latest               1.784 + 1.018 + 0.100 + 2.193 + 0.5      5.595
+Data driven in a first write cycle       1.784 + 0.763 + 0.050 + 2.542 + 0.5      5.639
+Bridge input setup (A)                                                            1.0
+Setup margin, from the later figure                                               3.361
+Data at the bridge, earliest             0.625 + 1.018 + 0.100 + 1.819 + 0.5      4.062
+Bridge input hold (A)                                                             0.0
+Hold margin                                                                       4.062
+======================================== ======================================== ========
+
+``usb_txe_n`` and ``usb_rxf_n`` have no input register. ``usb_txe_n`` decides in the
+same cycle whether the presented word was taken, and through the load of the next word
+it reaches the data and strobe output registers. nextpnr's worst path from an input pad
+into a host clock register is that path, 9.83 ns from the input buffer's output
+into a data output register (``make pnr SEED=2`` at commit 35d79da). The following
+table shows that it does not fit.
+
+============================================ ================================ ========
+usb_txe_n to the output registers            Terms                            ns
+============================================ ================================ ========
+usb_txe_n at the pad, latest (A)             7.0 + 0.5                        7.500
+Input buffer                                                                  0.970
+Routed path into a data output register                                       9.830
+Latest capture edge needed                                                    18.300
+Capture edge, earliest                       10.0 + 0.625                     10.625
+Setup margin                                                                  -7.675
+============================================ ================================ ========
+
+The bridge would have to present ``usb_txe_n`` 7.7 ns earlier than its assumed
+clock-to-output, so the adapter must register ``usb_txe_n`` and keep the words that it
+has presented while the bridge is full. ``usb_rxf_n`` enters the receive flag and valid
+flops through at most one gate, 2.17 ns routed to the flop inputs, so it arrives
+0.02 ns after the earliest capture edge even before the flops' setup and does not
+fit either.
 
 The record stream needs 140 MB/s of the bridge's 200 MB/s peak (70 %). The bridge's
 sustained host rate is an assumed figure (A) of 180 MB/s.

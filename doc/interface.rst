@@ -39,10 +39,12 @@ resync_in       in     1     resynchronization request from the test floor
 Lane ``l`` belongs to group ``l / 4``. Group 0 is on bank 7, group 1 on bank 6, group 2
 on bank 2 and group 3 on bank 3. ``trig_in`` and ``resync_in`` are synchronized to the
 core clock and must stay high and low for at least 60 ns each. The SDRAM clock leaves
-through an output DDR cell. The SDRAM command, address and bank lines, the write data
-and the read data use I/O registers. The four DQM lines and the data output enable
-leave fabric flops, because each group carries one value and synthesis merges its
-flops.
+through an output DDR cell. Every other SDRAM pin, the bridge data and byte enables,
+``usb_rd_n``, ``usb_wr_n`` and ``usb_oe_n`` use the I/O registers of their own pads, and
+each data pin also has its own output enable flop there. ``usb_rxf_n`` and
+``usb_txe_n`` enter the fabric without an input register, because the adapter gates
+``usb_rxf_n`` with its strobes before registering it and acts on ``usb_txe_n`` in the
+cycle in which it is sampled.
 
 Bridge bus
 ==========

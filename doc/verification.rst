@@ -395,7 +395,11 @@ covers them instead.
 Paths                            Reason                                           Covered by
 ================================ ================================================ ==============================
 Pin to register, register to pin Pads are unclocked start and end points in the   I/O budgets (LVDS, SDRAM,
-                                 ECP5 timing model                                bridge), assumed figures
+                                 ECP5 timing model                                bridge) from the database's
+                                                                                  I/O figures, the routed pin
+                                                                                  delays and assumed board
+                                                                                  figures, and the I/O
+                                                                                  register check
 Pad to IDDRX2F                   The pad input of the I/O logic is not timed      LVDS capture budget
 IDDRX2F to fabric                Timed, but with fixed figures of the timing      Routed setup and hold on the
                                  model (0.5 ns clock to output) rather than the   divided group clock
@@ -414,6 +418,30 @@ improves the hold result instead of worsening it, so such a pair must never rely
 nextpnr's hold check. The design has no such pair.
 
 Out of context every port is unclocked, so only paths inside the unit are checked.
+
+I/O registers
+-------------
+
+The I/O budgets hold only for pins whose registers sit in their pads' I/O logic.
+``scripts/check_io_registers.py`` reads a packed or routed netlist and checks every
+SDRAM pin, the bridge data, byte enable and strobe pins and the LVDS data pairs
+against its table of registers: an input flop, an output flop, an output enable flop,
+the output DDR cell of the SDRAM clock or the IDDRX2F of an LVDS pair. A pin passes
+only when each of its registers is in the IOLOGIC beside its pad, the pad's output
+and tristate multiplexers select that IOLOGIC, and no fabric cell reads the pad
+directly. The I/O registers of the SDRAM and of the bridge must each run on one clock
+net. ``make pnr`` and ``make pnr-seeds`` run the check on the routed netlist of the
+committed seed. ``make io-registers-check`` runs in ``make test``, where the packed
+netlist must pass and each netlist ``tests/cases/io_registers_bad_*.json`` must fail
+for its own reason (an input flop in the fabric, a tristate control from the fabric,
+four DQM pins from one merged flop, SDRAM registers on two clocks, no top module).
+
+``make io-delays`` loads the routed netlist of the committed seed into nextpnr again,
+writes its delays as SDF and lists the routed delays of the pin and clock paths
+(``scripts/io_delays.py``). nextpnr gives the global clock network no delay and uses
+fixed figures of its own for the I/O logic, so the budgets take the I/O register and
+buffer figures from the Trellis timing database and only the routed connections from
+this list.
 
 Planted faults
 --------------

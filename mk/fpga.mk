@@ -149,9 +149,12 @@ pnr-summary-check:
 	    echo "pnr-summary-check: $$log fails as expected ($$reason)"; \
 	done
 
-# Routed delays of the pin and clock paths of the committed seed, from an SDF
-# back-annotation of its routed netlist
-io-delays: $(FPGA_BUILD)/seed$(SEED)/$(FPGA_TOP).bit
+# Routed delays of the pin and clock paths of one seed, from an SDF
+# back-annotation of its routed netlist. The netlist is written also when the
+# seed misses timing, so it is taken as it is and never made here.
+io-delays:
+	@test -f $(FPGA_BUILD)/seed$(SEED)/routed.json || \
+	    { echo "io-delays: no routed netlist for seed $(SEED), run make pnr SEED=$(SEED)"; exit 1; }
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $(FPGA_BUILD)/seed$(SEED)/routed.json \
 	    --lpf $(FPGA_LPF) --no-pack --no-place --no-route --sdf $(FPGA_BUILD)/seed$(SEED)/routed.sdf \
 	    --log $(FPGA_BUILD)/seed$(SEED)/sdf.log --quiet
