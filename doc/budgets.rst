@@ -5,7 +5,7 @@
 
 Every budget below starts and ends at I/O registers in the pads' I/O logic. The I/O
 register check finds them at every SDRAM pin, every bridge data, byte enable and strobe
-pin and every LVDS data pair in the routed netlist of ``make pnr SEED=2`` at commit
+pin and every LVDS data pair in the routed netlist of ``make pnr SEED=4`` at commit
 35d79da. The following table counts the I/O registers of that routed design.
 
 =========== ===== ====== ============= ===== ======= =====
@@ -19,7 +19,7 @@ LVDS        0     0      0             0     32      32
 Device figures come from the Project Trellis timing database for speed grade 8 (cells
 IOLOGIC and PIO). Where the database gives a spread over its corners, the least figure
 is used for hold and the greatest for setup. Routed connections come from the SDF of
-the same routed design (``make io-delays SEED=2`` at commit 35d79da). nextpnr gives the
+the same routed design (``make io-delays SEED=4`` at commit 35d79da). nextpnr gives the
 global clock network no delay, so the network's delay and its skew between two cells
 are assumed figures. Figures marked (A) are assumed: board figures of the replay board,
 the PCB, the SDRAM and the bridge, and those two clock figures. They must be confirmed
@@ -45,6 +45,7 @@ Pad to input register                    routed               0.050
 Output register to pad                   routed               0.100
 Tristate register to pad                 routed               0.050
 Global clock skew between two cells (A)  assumed              0.300
+Global network delay to an I/O cell (A)  assumed              0.000 to 1.000
 ======================================== ==================== ==============
 
 LVDS capture
@@ -215,8 +216,8 @@ Hold margin                                                                     
 ``usb_txe_n`` and ``usb_rxf_n`` have no input register. ``usb_txe_n`` decides in the
 same cycle whether the presented word was taken, and through the load of the next word
 it reaches the data and strobe output registers. nextpnr's worst path from an input pad
-into a host clock register is that path, 9.83 ns from the input buffer's output
-into a data output register (``make pnr SEED=2`` at commit 35d79da). The following
+into a host clock register is that path, 9.17 ns from the input buffer's output
+into a data output register (``make pnr SEED=4`` at commit 35d79da). The following
 table shows that it does not fit.
 
 ============================================ ================================ ========
@@ -224,17 +225,17 @@ usb_txe_n to the output registers            Terms                            ns
 ============================================ ================================ ========
 usb_txe_n at the pad, latest (A)             7.0 + 0.5                        7.500
 Input buffer                                                                  0.970
-Routed path into a data output register                                       9.830
-Latest capture edge needed                                                    18.300
+Routed path into a data output register                                       9.170
+Latest capture edge needed                                                    17.640
 Capture edge, earliest                       10.0 + 0.625                     10.625
-Setup margin                                                                  -7.675
+Setup margin                                                                  -7.015
 ============================================ ================================ ========
 
-The bridge would have to present ``usb_txe_n`` 7.7 ns earlier than its assumed
+The bridge would have to present ``usb_txe_n`` 7.0 ns earlier than its assumed
 clock-to-output, so the adapter must register ``usb_txe_n`` and keep the words that it
 has presented while the bridge is full. ``usb_rxf_n`` enters the receive flag and valid
-flops through at most one gate, 2.17 ns routed to the flop inputs, so it arrives
-0.02 ns after the earliest capture edge even before the flops' setup and does not
+flops through at most one gate, 2.39 ns routed to the flop inputs, so it arrives
+0.24 ns after the earliest capture edge even before the flops' setup and does not
 fit either.
 
 The record stream needs 140 MB/s of the bridge's 200 MB/s peak (70 %). The bridge's
