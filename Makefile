@@ -32,7 +32,7 @@ test:
 .NOTPARALLEL: test-testbench test-design
 test-testbench: lint sdram-model-test tb-all tb-phase-pair tb-seeds mutants-check mutants
 test-design: model-test convergence-check coverage-check four-state-check pins-check \
-             pnr-summary-check floorplan-check synth memories-check pack
+             pnr-summary-check floorplan-check synth memories-check pack io-registers-check
 
 lint:
 	scripts/lint.sh
@@ -71,7 +71,8 @@ relock-histogram:
 	$(PYTHON) -m manresa_model.relock_histogram
 
 # Every result from a clean checkout: the CI checks, the full seed sweep, four
-# place-and-route seeds, the models, the histogram, the rates, the long lane run,
-# line coverage, the smoke scenario on the netlist and the four-state run
-release: test tb-seeds-full pnr-seeds model relock-histogram rates lanes-long coverage \
-         netlist-smoke four-state
+# place-and-route seeds with the routed pin delays, the models, the histogram, the
+# rates, the long lane run, line coverage, the smoke scenario on the netlist and the
+# four-state run
+release: test tb-seeds-full pnr-seeds io-delays model relock-histogram rates lanes-long \
+         coverage netlist-smoke four-state

@@ -54,12 +54,13 @@ Lane ``l`` belongs to group ``l / 4``. Groups 0 and 1 are on the left banks and 
 2 and 3 on the right banks: group 0 on bank 7 with its pair 7 on bank 6, group 1 on
 bank 6, group 2 on bank 2 with its pair 23 on bank 3, and group 3 on bank 3.
 ``trig_in`` and ``resync_in`` are synchronized to the core clock and must stay high and
-low for at least 60 ns each. The SDRAM clock leaves through an output DDR cell. The
-SDRAM command, address and bank lines and the write data leave I/O registers. The read
-data are captured by input registers that the RTL marks for the I/O cells, but place
-and route has so far left them in the fabric. The four DQM lines and the data output
-enable leave fabric flops, because each group carries one value and synthesis merges
-its flops.
+low for at least 60 ns each. The SDRAM clock leaves
+through an output DDR cell. Every other SDRAM pin, the bridge data and byte enables,
+``usb_rd_n``, ``usb_wr_n`` and ``usb_oe_n`` use the I/O registers of their own pads, and
+each data pin also has its own output enable flop there. ``usb_rxf_n`` and
+``usb_txe_n`` enter the fabric without an input register, because the adapter gates
+``usb_rxf_n`` with its strobes before registering it and acts on ``usb_txe_n`` in the
+cycle in which it is sampled.
 
 The SDRAM output registers have no reset. They start from the reset values of the table
 at configuration and take them from the controller at the first SDRAM clock edge of an

@@ -33,14 +33,14 @@ device=(--85k --package CABGA554 --speed 8)
 if [ "$mode" = pack ]; then
     status=0
     nextpnr-ecp5 "${device[@]}" --json "$netlist" --lpf "$lpf" \
-        --pack-only --log "$log" --quiet || status=$?
+        --pack-only --write "$outdir/packed.json" --log "$log" --quiet || status=$?
 else
     # One thread per run, so that seeds can run side by side
     status=0
     nextpnr-ecp5 "${device[@]}" --json "$netlist" --lpf "$lpf" \
         --placer static --seed "$seed" --threads 1 \
         --pre-place "$(dirname "$0")/floorplan.py" \
-        --report "$outdir/report.json" \
+        --report "$outdir/report.json" --detailed-timing-report \
         --placed-svg "$outdir/placement.svg" \
         --textcfg "$outdir/manresa_top.config" \
         --write "$outdir/routed.json" \
