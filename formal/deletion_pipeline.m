@@ -31,7 +31,8 @@ const
   PERIOD        : 64;   -- pattern length L (128 to 512)
   LATE_LIMIT    : 24;   -- level below the anchor before a lane is late (40)
   TOP_LIMIT     : 40;   -- level below the highest before a lane is late (96)
-  PAIR_AGE      : 7;    -- cycles of two counted groups before the anchor is kept (63)
+  PAIR_AGE      : 7;    -- cycles of two counted groups before differences are kept (63)
+  AGREE_BAND    : 11;   -- places of groups that agree, skew band and jitter (27)
   SKEW_BAND     : 4;    -- content skew between lanes at power-on (16)
   SEARCH_LIMIT  : 4;    -- cycles of search before the alignment decides (L + W forwards)
   SKP_GATE      : 2;    -- emptiest receiving lane at most this when SKP is sent
@@ -43,16 +44,24 @@ const
   LAG_BOUND     : 52;   -- largest lag of a lane in the mask behind one that never paused
   JOIN_WAIT     : 80;   -- cycles a ready running lane may wait to join
   FORWARD_WAIT  : 20;   -- cycles with no forward while every input runs
+  -- One round of leave (2), join (JOIN_WAIT), search start (2), first forward
+  -- (FORWARD_WAIT) and search (SEARCH_LIMIT + 1). A refused healthy lane
+  -- votes in its first round and realigns in the second.
+  ALIGN_ROUND   : 2 + JOIN_WAIT + 2 + FORWARD_WAIT + SEARCH_LIMIT + 1;
+  ALIGN_WAIT    : 2 * ALIGN_ROUND;  -- cycles an agreeing lane may stay unaligned
 
   LEVEL_TOP     : DEPTH + 3 + 2 * WINDOW;
 
   -- Each kind of run is checked on its own to stay within the time limit:
   -- 0 one fault (an input stops, two stop together, lane_ready drops),
   -- 1 one input pauses any number of times,
-  -- 2 as 1, and another input may stop once, which ends the pauses.
+  -- 2 as 1, and another input may stop once as a pause ends,
+  -- 3 as 1, and one other input or both may stop once while the paused lane
+  --   is out of the mask after leaving it.
   RUN_KIND      : 0;
   LONG_SETS     : false;  -- retimer lengthens SKP sets (6 words)
   STOP_LAG      : 12;   -- lag of the paused lane before another input stops
+  STOP_LAG_TOP  : 18;   -- largest lag of the paused lane at the stop
 
 type
   Lane   : scalarset(3);
@@ -63,6 +72,7 @@ type
   Delay  : 0..2*WINDOW;
   Level  : 0..LEVEL_TOP;
   Lag    : 0..LAG_TOP;
+  Place  : -2*LEVEL_TOP..2*LEVEL_TOP;
   Phase  : enum { FAULTY, PAUSING, CLEAN };
   SkpDue : enum { NO_SKP, SHORT_SKP, LONG_SKP };
   Align  : enum { IDLE, LOOKING, ALIGNED, DROP };
@@ -110,6 +120,9 @@ type
     aged        : Level;
     leaf        : Level;
     group_level : Level;
+    evict       : boolean;
+    diff        : Place;
+    vote        : Place;
     -- observers
     expect      : Seq;
     clean       : boolean;
@@ -125,8 +138,7 @@ var
   anchor_counted : boolean;
   anchor         : Level;
   anchor_valid   : boolean;
-  anchor_held    : Level;
-  held_valid     : boolean;
+  several        : boolean;
   pair_age       : 0..PAIR_AGE;
   top_level      : Level;
   target         : Level;
@@ -136,6 +148,7 @@ var
   pauser         : Lane;
   faults         : 0..1;
   stalled        : 0..FORWARD_WAIT;
+  unaligned      : 0..ALIGN_WAIT;
 
 -- ----------------------------------------------------------------------------
 -- Helpers
@@ -205,9 +218,47 @@ begin
   return o;
 end;
 
+function distance(a : Place; b : Place) : 0..4*LEVEL_TOP;
+begin
+  return a > b ? a - b : b - a;
+end;
+
+-- A group counted in the group levels that set the anchor
+function counted_group(l : Lane) : boolean;
+begin
+  return anchor_counted & lane[l].group_level != 0;
+end;
+
 function paused(l : Lane) : boolean;
 begin
   return phase = PAUSING & !isundefined(pauser) & pauser = l;
+end;
+
+-- A lane agrees when its content lies within W less the skew band of every
+-- lane that never paused, so that it must align wherever the reference is.
+function agrees(l : Lane) : boolean;
+begin
+  return forall m : Lane do
+    lane[m].steady -> wrapped(position(l) - position(m)) <= WINDOW - SKEW_BAND
+                      & wrapped(position(l) - position(m)) >= SKEW_BAND - WINDOW
+  end;
+end;
+
+function quiet() : boolean;
+begin
+  return phase = CLEAN & faults = 0
+         & forall l : Lane do lane[l].running & lane[l].ready end;
+end;
+
+-- In kind 2 another input may stop as a pause ends once the paused lane
+-- lags by STOP_LAG, in kind 3 while the paused lane is out of the mask after
+-- leaving it.
+function stop_open(l : Lane) : boolean;
+begin
+  return !isundefined(pauser) & pauser != l
+         & (RUN_KIND = 2 & phase = PAUSING & !lane[pauser].running
+              & lane[pauser].lag >= STOP_LAG & lane[pauser].lag <= STOP_LAG_TOP
+            | RUN_KIND = 3 & phase = CLEAN & !lane[pauser].active);
 end;
 
 function settled(l : Lane) : boolean;
@@ -306,6 +357,18 @@ begin
   s.skp_left := 0;
 end;
 
+-- A lane still aligned in the mask when its clock returns has the wrong
+-- delay, and its periodic alignment check drops it (taken at once here).
+procedure resume_input(l : Lane);
+begin
+  lane[l].running := true;
+  lane[l].stale := lane[l].held + lane[l].queued + (lane[l].reading ? 1 : 0);
+  if (phase != PAUSING | isundefined(pauser) | pauser != l)
+     & lane[l].active & lane[l].align = ALIGNED then
+    lane[l].align := DROP;
+  end;
+end;
+
 procedure spend_fault();
 begin
   faults := faults - 1;
@@ -347,6 +410,9 @@ ruleset second : boolean; third : boolean do
         s.aged := 0;
         s.leaf := 0;
         s.group_level := 0;
+        s.evict := false;
+        undefine s.diff;
+        undefine s.vote;
         s.steady := true;
         undefine s.waiting;
       end;
@@ -355,8 +421,7 @@ ruleset second : boolean; third : boolean do
     anchor_counted := false;
     undefine anchor;
     anchor_valid := false;
-    undefine anchor_held;
-    held_valid := false;
+    several := false;
     pair_age := 0;
     top_level := 0;
     undefine target;
@@ -369,6 +434,7 @@ ruleset second : boolean; third : boolean do
       phase := FAULTY;
     end;
     undefine stalled;
+    undefine unaligned;
     undefine pauser;
   end;
 end;
@@ -408,6 +474,15 @@ var
   any_referred: boolean;
   first       : Level;
   second      : Level;
+  groups      : 0..3;
+  levels      : array [Lane] of Level;
+  place       : array [Lane] of Place;
+  anchor_size : 0..3;
+  cluster     : 0..6;
+  with_counted: boolean;
+  won         : boolean;
+  winner      : Lane;
+  out         : array [Lane] of boolean;
   pending     : 0..3;
   issue       : boolean;
   data_after  : 0..DEPTH;
@@ -467,10 +542,70 @@ begin
     end;
   end;
 
+  groups := 0;
+  for l : Lane do
+    levels[l] := lane[l].group_level;
+    if levels[l] != 0 then groups := groups + 1; end;
+  end;
+
+  -- vote of the returning groups
+  won := false;
+  for l : Lane do
+    out[l] := false;
+    if anchor_valid then
+      place[l] := lane[l].group_level - anchor;
+    else
+      undefine place[l];
+    end;
+  end;
+  if anchor_valid & anchor_counted then
+    anchor_size := 0;
+    for l : Lane do
+      if counted_group(l) & distance(place[l], 0) <= AGREE_BAND then
+        anchor_size := anchor_size + 1;
+      end;
+    end;
+    for v : Lane do
+      if !isundefined(lane[v].vote) then
+        cluster := 0;
+        with_counted := false;
+        for l : Lane do
+          if !isundefined(lane[l].vote) & distance(lane[l].vote, lane[v].vote) <= AGREE_BAND then
+            cluster := cluster + 1;
+          end;
+          if counted_group(l) & distance(place[l], lane[v].vote) <= AGREE_BAND then
+            cluster := cluster + 1;
+            with_counted := true;
+          end;
+        end;
+        if cluster > anchor_size | cluster = anchor_size & lane[v].vote > 0 & with_counted then
+          if won then
+            for l : Lane do
+              if counted_group(l) then
+                assert (distance(place[l], lane[v].vote) <= AGREE_BAND)
+                       = (distance(place[l], lane[winner].vote) <= AGREE_BAND)
+                       "winning votes disagree";
+              end;
+            end;
+          end;
+          won := true;
+          winner := v;
+        end;
+      end;
+    end;
+    if won then
+      for l : Lane do
+        out[l] := counted_group(l) & distance(place[l], lane[winner].vote) > AGREE_BAND;
+      end;
+    end;
+  end;
+
   -- lateness
   for l : Lane do
-    late[l] := eff[l] & anchor_valid
-               & (anchor > lane[l].aged + LATE_LIMIT | top_level > lane[l].aged + TOP_LIMIT);
+    late[l] := eff[l]
+               & (anchor_valid & (several | !lane[l].referred)
+                  & (anchor > lane[l].aged + LATE_LIMIT | top_level > lane[l].aged + TOP_LIMIT)
+                  | lane[l].evict);
   end;
 
   -- join
@@ -585,32 +720,64 @@ begin
   else
     undefine target;
   end;
-  if second != 0 then
+  if groups = 3 then
     anchor := second;
-    if anchor_counted & pair_age = PAIR_AGE then
-      anchor_held := second;
-      held_valid := true;
-    end;
-  elsif held_valid & anchor_counted then
-    anchor := anchor_held;
-  elsif first != 0 then
+  elsif groups = 2 then
     anchor := first;
+  elsif groups = 1 then
+    anchor := first;
+    for l : Lane do
+      if levels[l] != 0 & anchor_counted & !isundefined(lane[l].diff) then
+        if first + lane[l].diff < 0 then
+          anchor := 0;
+        else
+          assert first + lane[l].diff <= LEVEL_TOP "kept difference past the level range";
+          anchor := first + lane[l].diff;
+        end;
+      end;
+    end;
   else
     undefine anchor;
   end;
-  if !any_referred then
-    held_valid := false;
-    undefine anchor_held;
+  if groups >= 2 & anchor_counted & pair_age = PAIR_AGE then
+    for l : Lane do
+      if levels[l] != 0 then
+        lane[l].diff := anchor - levels[l];
+      else
+        undefine lane[l].diff;
+      end;
+    end;
   end;
-  if second != 0 & anchor_counted then
+  if groups >= 2 & anchor_counted & !won then
     if pair_age < PAIR_AGE then pair_age := pair_age + 1; end;
   else
     pair_age := 0;
   end;
+  for l : Lane do
+    alias s : lane[l] do
+      s.evict := out[l];
+      if !any_referred | won then
+        undefine s.diff;
+        undefine s.vote;
+      end;
+      if !s.ready then undefine s.vote; end;
+    end;
+  end;
   anchor_valid := first != 0;
+  several := second != 0;
   top_level := first;
   anchor_counted := !none_counted;
   none_counted := !any_counted;
+
+  -- The next edge rewrites every kept difference without reading it, so the
+  -- old ones are dropped here to keep equal states equal.
+  if anchor_counted & pair_age = PAIR_AGE
+     & exists l : Lane do
+         lane[l].group_level != 0
+         & exists m : Lane do m != l & lane[m].group_level != 0 end
+       end then
+    for l : Lane do undefine lane[l].diff; end;
+  end;
 
   for l : Lane do
     alias s : lane[l] do
@@ -732,12 +899,15 @@ begin
     end;
   end;
 
-  -- Pauses end once the paused lane has left the mask.
+  -- Pauses end once the paused lane has left the mask. Kind 3 keeps the
+  -- paused lane named until the stop or its first rejoin.
   if phase = PAUSING & !isundefined(pauser) then
     if !lane[pauser].active & lane[pauser].running then
       phase := CLEAN;
-      undefine pauser;
     end;
+  end;
+  if phase = CLEAN & (faults = 0 | RUN_KIND != 3 | isundefined(pauser) | lane[pauser].active) then
+    undefine pauser;
   end;
 
   -- progress observers, fault-free runs only
@@ -760,6 +930,14 @@ begin
     else
       undefine stalled;
     end;
+  end;
+  -- agreeing lanes aligned, bounded
+  if quiet() & exists l : Lane do agrees(l) & !(lane[l].active & lane[l].align = ALIGNED) end then
+    if isundefined(unaligned) then unaligned := 0; end;
+    assert unaligned < ALIGN_WAIT - 1 "agreeing lane not aligned in time";
+    unaligned := unaligned + 1;
+  else
+    undefine unaligned;
   end;
 end;
 
@@ -813,6 +991,7 @@ ruleset a : Lane do
         if arc_offset(l, a) <= WINDOW then
           lane[l].align := ALIGNED;
           lane[l].delay := WINDOW - arc_offset(l, a);
+          undefine lane[l].vote;
         else
           lane[l].align := DROP;
         end;
@@ -846,9 +1025,20 @@ ruleset n : Lane do
     if offset >= -WINDOW & offset <= WINDOW then
       lane[n].align := ALIGNED;
       lane[n].delay := WINDOW - offset;
+      undefine lane[n].vote;
     else
-      assert !lane[n].steady "returning lane outside the window";
+      -- A healthy lane may be refused only while no healthy lane with a delay
+      -- is counted, when the anchor comes from a late group alone and the vote
+      -- corrects it.
+      assert !(lane[n].steady
+               & exists m : Lane do
+                   lane[m].steady & lane[m].referred & counted_group(m)
+                 end)
+             "returning lane outside the window";
       lane[n].align := DROP;
+      if anchor_valid & anchor_counted & !lane[n].left_late & !counted_group(n) then
+        lane[n].vote := fill(n) + WINDOW - offset - anchor;
+      end;
     end;
   end;
 end;
@@ -905,7 +1095,7 @@ rule "pauses end"
 ==>
 begin
   phase := CLEAN;
-  undefine pauser;
+  if RUN_KIND != 3 | faults = 0 then undefine pauser; end;
 end;
 
 ruleset l : Lane do
@@ -913,11 +1103,13 @@ ruleset l : Lane do
   -- own skew.
   rule "input stops"
     faults > 0 & lane[l].running
-    & (RUN_KIND = 0 | !isundefined(pauser) & pauser != l & lane[pauser].lag >= STOP_LAG)
+    & (RUN_KIND = 0 | stop_open(l))
   ==>
   begin
+    if RUN_KIND >= 2 & !lane[pauser].running then resume_input(pauser); end;
     spend_fault();
     stop_input(lane[l]);
+    if RUN_KIND >= 2 then lane[l].ready := false; end;
   end;
 
   -- A pause keeps the content, an SKP ordered set it cuts included, and the
@@ -926,7 +1118,7 @@ ruleset l : Lane do
     phase = PAUSING & lane[l].running & lane[l].active & lane[l].align = ALIGNED
     & (isundefined(pauser) | pauser = l)
     & lane[l].idle + (late_half ? 3 : 2) < ARRIVAL_LIMIT
-    & (RUN_KIND != 2 | faults > 0)
+    & (RUN_KIND < 2 | faults > 0)
   ==>
   begin
     pauser := l;
@@ -937,27 +1129,26 @@ ruleset l : Lane do
 
   ruleset m : Lane do
     rule "two inputs stop together"
-      faults > 0 & RUN_KIND = 0 & l != m & lane[l].running & lane[m].running
+      faults > 0 & l != m & lane[l].running & lane[m].running
+      & (RUN_KIND = 0 | RUN_KIND = 3 & stop_open(l) & stop_open(m))
     ==>
     begin
+      if RUN_KIND >= 2 & !lane[pauser].running then resume_input(pauser); end;
       spend_fault();
       stop_input(lane[l]);
       stop_input(lane[m]);
+      if RUN_KIND >= 2 then
+        lane[l].ready := false;
+        lane[m].ready := false;
+      end;
     end;
   end;
 
-  -- A lane still aligned in the mask when its clock returns has the wrong
-  -- delay, and its periodic alignment check drops it (taken at once here).
   rule "input resumes"
-    !lane[l].running
+    !lane[l].running & (RUN_KIND < 2 | paused(l))
   ==>
   begin
-    lane[l].running := true;
-    lane[l].stale := lane[l].held + lane[l].queued + (lane[l].reading ? 1 : 0);
-    if (phase != PAUSING | isundefined(pauser) | pauser != l)
-       & lane[l].active & lane[l].align = ALIGNED then
-      lane[l].align := DROP;
-    end;
+    resume_input(l);
   end;
 
   -- The reset lasts many core cycles with lane_ready low, so the controller
@@ -967,6 +1158,11 @@ ruleset l : Lane do
   ==>
   begin
     empty_lane(lane[l]);
+    -- In pause runs the clock returns with the reset and the lane is ready.
+    if RUN_KIND >= 2 then
+      resume_input(l);
+      lane[l].ready := true;
+    end;
   end;
 
   rule "lane ready drops"

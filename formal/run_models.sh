@@ -6,13 +6,16 @@
 # run_models.sh          check every model, each kind of run on its own
 # run_models.sh faults   check that every copy with a planted fault fails,
 #                        except the anchor copy, which passes
+# MODEL_THREADS sets the verifier threads (5), MODEL_LIMIT the time limit of
+# each run in seconds (300).
 
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=$root/build/formal
 mkdir -p "$out"
-threads=5
+threads=${MODEL_THREADS:-5}
+limit=${MODEL_LIMIT:-300}
 
 for tool in rumur gcc timeout sed; do
     if ! command -v $tool >/dev/null 2>&1; then
@@ -66,7 +69,7 @@ run() {
     name=$1
     log=$out/$name.log
     start=$(date +%s)
-    /usr/bin/time -f '%M' -o "$out/$name.mem" timeout 300 "$out/$name" >"$log" 2>&1
+    /usr/bin/time -f '%M' -o "$out/$name.mem" timeout "$limit" "$out/$name" >"$log" 2>&1
     rc=$?
     seconds=$(( $(date +%s) - start ))
     megabytes=$(( $(tail -n 1 "$out/$name.mem") / 1024 ))
@@ -80,7 +83,7 @@ check() {
     build "$name" "$@" || return
     run "$name"
     if [ $rc -eq 124 ]; then
-        echo "$name: FAIL (time-out after 300 s, see $out/$name.log)"
+        echo "$name: FAIL (time-out after $limit s, see $out/$name.log)"
         status=1
     elif [ $rc -ne 0 ] || ! grep -q 'No error found' "$out/$name.log" || [ -z "$figures" ]; then
         echo "$name: FAIL (exit $rc, see $out/$name.log)"
@@ -116,7 +119,7 @@ kind() {
 
 if [ "${1:-}" = faults ]; then
     variant dp_no_lateness deletion_pipeline "$(kind 1)" \
-        's/^    late\[l\] := eff\[l\] & anchor_valid$/    late[l] := false \& anchor_valid/' \
+        's/^\( *\)& (anchor > lane\[l\]\.aged + LATE_LIMIT | top_level > lane\[l\]\.aged + TOP_LIMIT)$/\1\& false/' \
         's/^  LAG_BOUND     : [0-9]*;/  LAG_BOUND     : 120;/' &&
         expect dp_no_lateness "healthy lane fill past its bound"
     variant dp_anchor_highest deletion_pipeline "$(kind 1)" \
@@ -128,12 +131,21 @@ if [ "${1:-}" = faults ]; then
     variant dp_join_emptiest deletion_pipeline "$(kind 2)" \
         's/^    target := anchor > WINDOW ? anchor - WINDOW : 0;$/    target := emptiest_receiving();/' &&
         expect dp_join_emptiest "returning lane outside the window"
+    variant dp_pair_lower deletion_pipeline "$(kind 2)" \
+        '/^  elsif groups = 2 then$/{n;s/^    anchor := first;$/    anchor := second;/}' &&
+        expect dp_pair_lower "returning lane outside the window"
+    variant dp_kept_absolute deletion_pipeline "$(kind 3)" \
+        's/^          anchor := first + lane\[l\]\.diff;$/          anchor := isundefined(anchor) ? first : anchor;/' &&
+        expect dp_kept_absolute "returning lane outside the window"
+    variant dp_no_vote deletion_pipeline "$(kind 3)" \
+        's/^        if cluster > anchor_size | cluster = anchor_size & lane\[v\]\.vote > 0 & with_counted then$/        if false then/' &&
+        expect dp_no_vote "agreeing lane not aligned in time"
     exit $status
 fi
 
 # The committed model is kind 0.
 variant deletion_pipeline_0 deletion_pipeline && check deletion_pipeline_0
-for run_kind in 1 2; do
+for run_kind in 1 2 3; do
     variant deletion_pipeline_$run_kind deletion_pipeline "$(kind $run_kind)" &&
         check deletion_pipeline_$run_kind
 done
