@@ -134,11 +134,10 @@ if [ "${1:-}" = faults ]; then
     variant dp_pair_lower deletion_pipeline "$(kind 2)" \
         '/^  elsif groups = 2 then$/{n;s/^    anchor := first;$/    anchor := second;/}' &&
         expect dp_pair_lower "returning lane outside the window"
-    # Single stops only: the lone group drains, and DP8 needs both stopped.
-    variant dp_kept_absolute deletion_pipeline "$(kind 3)" \
-        's/^          anchor := first + lane\[l\]\.diff;$/          anchor := isundefined(anchor) ? first : anchor;/' \
-        's/^      & (RUN_KIND = 0 | RUN_KIND = 3 & stop_open(l) & stop_open(m))$/      \& RUN_KIND = 0/' &&
-        expect dp_kept_absolute "returning lane outside the window"
+    variant dp_accept_drops deletion_pipeline \
+        '/^    if offset >= -WINDOW & offset <= WINDOW then$/{n;s/^      lane\[n\]\.align := ALIGNED;$/      lane[n].align := DROP;/}' &&
+        expect dp_accept_drops "agreeing lane not aligned in time"
+    # The livelock lies past the pauses and ALIGN_WAIT further cycles.
     variant dp_no_vote deletion_pipeline "$(kind 3)" \
         's/^        if cluster > anchor_size | cluster = anchor_size & lane\[v\]\.vote > 0 & with_counted then$/        if false then/' &&
         expect dp_no_vote "agreeing lane not aligned in time"
