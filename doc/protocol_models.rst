@@ -12,12 +12,12 @@ Protocol Models
 Deletion pipeline model
 =======================
 
-``formal/deletion_pipeline.m`` follows the deletion decision and the level pipeline of
-the lateness and join rules cycle by cycle for three lanes, one per group, the smallest
-size at which the anchor (the second highest group level) differs from the highest and
-the lowest. One firing of its clock rule is one core cycle. The group-clock write side
-is folded into the same step, and the first synchronizer stage samples a write at that
-edge. A write that misses the edge looks the same to the read side as a write one cycle
+``formal/deletion_pipeline.m`` follows the deletion decision, the level pipeline, the
+anchor and the vote of the lateness rule and the join rule cycle by cycle for three
+lanes, one per group, the smallest size at which the anchor of three groups (the second
+highest group level) differs from the highest and the lowest. One firing of its clock
+rule is one core cycle. The group-clock write side is folded into the same step, and
+the first synchronizer stage samples a write at that edge. A write that misses the edge looks the same to the read side as a write one cycle
 later, so the model does not branch on it.
 
 Structure
@@ -50,6 +50,9 @@ referred, term, age      aligned flag, delay term (2W without a delay), cycles s
 Level samples            three stages (sample, delayed, aged) of fill + term
 Leaf, group level        leaf of a counted lane (or of a stand-in lane), group level one
                          cycle later
+Kept difference          anchor less the group level, signed, and its valid flag
+Vote                     the group's vote ``u``, signed, and its valid flag
+Evict                    set for one cycle by a win, takes the lane out as late
 ======================== ================================================================
 
 The following table lists the shared registers.
@@ -59,8 +62,9 @@ Register                 Model
 ======================== ================================================================
 none_counted             no lane counted in the previous cycle
 anchor_counted           none_counted one cycle later
-Anchor, anchor valid     second highest group level, kept or highest as the RTL has it
-Kept anchor              anchor_held, held_valid and the pair age, scaled to 7 cycles
+Anchor, anchor valid     from the group levels by the rule below
+Several                  two or more group levels nonzero when the anchor was set
+Pair age                 cycles of two or more counted groups, scaled to 7
 Highest level            top_level
 Join target              anchor - W clamped at 0, and its valid flag
 ======================== ================================================================
@@ -69,16 +73,53 @@ A lane's content lag counts the write slots in which it wrote no data word, less
 of every lane. The initial alignment takes the arc of W words that holds the most
 searching lanes, and a rejoining lane takes its delay from its content offset to any
 aligned lane, modulo L. Pointers are kept relative to the read pointer, so states that
-differ only by rotation are stored once. Words that are not held anywhere, the kept
-anchor without held_valid, the target without its valid flag and counters of lanes
-outside the mask are undefined.
+differ only by rotation are stored once. Words that are not held anywhere, kept
+differences and votes without their valid flag, the target without its valid flag and
+counters of lanes outside the mask are undefined. Kept differences are also undefined
+when the next edge overwrites them without reading them (pair age reached and two group
+levels nonzero), which changes no run.
+
+Rule
+----
+
+The model follows the specification's lateness rule and vote at the scale below. The
+anchor is taken from the group levels that are nonzero, stand-in levels included, as
+the controller counts them. The following table gives the anchor by their number.
+
+=================== ==========================================================================
+Group levels        Anchor
+=================== ==========================================================================
+three               second highest
+two                 higher
+one                 that level plus its kept difference, clamped at 0, when anchor_counted and
+                    a difference is kept, else that level
+none                undefined, anchor_valid low
+=================== ==========================================================================
+
+In every cycle in which two or more group levels are nonzero, anchor_counted is high and
+the pair age has reached 7, the difference of the new anchor from each nonzero group
+level is kept, and the differences of the other groups are dropped. All are dropped
+when no lane of the mask is aligned and at a win, which also restarts the pair age. No
+lane with a delay is late while fewer than two group levels were nonzero in the cycle
+that set the anchor.
+
+A refused lane votes ``u`` = fill + W - o - anchor, taken in the refusal step, unless it
+has left the mask as late, its group is counted or anchor_counted is low. The vote is
+dropped when the lane is accepted, while its lane_ready is low, when no lane of the mask
+is aligned and at any win. At each edge the place of every counted group is its group
+level less the anchor, both as registered, and the clusters and the win follow the
+specification. A win sets the evict flag of every counted group outside the winning
+cluster, and those lanes leave as late at the next edge. The model compares places one
+to two cycles old, where the specification allows up to six. The controller takes the
+lowest-numbered of several winning votes. The model's groups are symmetric, so it
+asserts instead that two winning votes never disagree.
 
 Runs, traffic and scaling
 -------------------------
 
 Every running lane writes exactly one word in each window of two core cycles, so the
 read side is twice as fast as the write side. SKP sets of 2 words are sent on every
-running lane at once. The model is checked in three kinds of run, each on its own to
+running lane at once. The model is checked in four kinds of run, each on its own to
 stay within the time limit.
 
 ====== ================================================================================
@@ -90,8 +131,14 @@ Kind   Events
 1      one input pauses (its words are kept) any number of times, each pause ending in
        time for a word to arrive before the arrival limit, until its lane leaves the
        mask or the pauses end. Each lane starts at 0 or the skew band.
-2      as kind 1, and another input may stop once after the paused lane lags by 12
-       words. The stop ends the pauses, and the input returns with its own skew.
+2      as kind 1, and another input may stop once, in the step in which a pause ends
+       while the paused lane lags by 12 to 18 words. The stop ends the pauses, takes
+       lane_ready low, and the input returns with its own skew when its group is
+       reset, with lane_ready high.
+3      as kind 1, and while the paused lane is out of the mask after leaving it, and
+       before it first rejoins, one of the other inputs or both together may stop
+       once, returning as in kind 2. This is where the kept difference follows a lone
+       group's drain and where the vote acts.
 ====== ================================================================================
 
 The model is scaled down from the design as the following table shows.
@@ -116,17 +163,20 @@ Skew at power-on           16 words                       4 words
 LATE_LIMIT                 40 words                       24 words
 TOP_LIMIT                  96 words                       40 words
 Anchor pair age            63 cycles                      7 cycles
+AGREE_BAND                 27 words                       11 words
 Search before alignment    L + W forwards                 0 to 4 cycles
 ========================== ============================== ==================================
 
 W and the limits keep the design's margins over the model's own level jitter, which is
-set by the SKP set, the crossing and the pacing as in the design.
+set by the SKP set, the crossing and the pacing as in the design. That jitter is 7 words
+(SKP set 2, crossing and word rate 3, pacing 2), so AGREE_BAND is the model's skew band
+of 4 words plus 7.
 
 Checks
 ------
 
 The following table lists the checks. Assertions are evaluated in every cycle of every
-run. The two progress bounds apply only after faults and pauses have ended. A healthy
+run. The three progress bounds apply only after faults and pauses have ended. A healthy
 lane is one whose input has never paused, so it lies within the skew band of the
 others.
 
@@ -145,9 +195,15 @@ Fill bound                                  a healthy lane in the mask holds at 
 Paused lane leaves as late                  a paused lane that leaves while ready leaves by
                                             the lateness rule, and while aligned and settled
                                             it lags a healthy lane by at most 52 words
-Healthy lane never late                     the lateness rule never takes out a healthy lane
+Healthy lane never late                     neither the lateness rule nor a win takes out a
+                                            healthy lane
 Returning lane within the window            a healthy lane that rejoins aligns with an offset
-                                            within W
+                                            within W while a healthy lane with a delay is
+                                            counted
+Winning votes agree                         two votes that win in one cycle take out the
+                                            same groups
+Kept difference in range                    a lone level plus its difference stays below the
+                                            top of the level range
 Aligned lanes agree                         every aligned lane gives a rejoining lane the
                                             same offset
 Stopped lane leaves in time                 a lane whose input stopped leaves within
@@ -159,8 +215,37 @@ Returning lane joins (no exclusion)         a running, ready lane outside the ma
                                             within 80 cycles
 No deadlock                                 a forward within 20 cycles while every input
                                             runs and is ready
+Agreeing lanes aligned                      while every input runs and is ready, no lane that
+                                            agrees stays out of alignment for ALIGN_WAIT
+                                            cycles in a row (below)
 Synchronizer never ahead of the RAM         invariant
 =========================================== ==================================================
+
+A lane agrees when its content position lies within W less the skew band (12 words)
+of every healthy lane, modulo L, so it must be accepted against any reference that a
+healthy lane set. The bound ALIGN_WAIT covers two rounds of leave, join and search,
+because a healthy lane refused against a late lone group votes, and the round after
+the win realigns it. The following table derives one round.
+
+=============================================================== ========
+Step                                                            Cycles
+=============================================================== ========
+A dropped or refused lane leaves the mask, alignment state idle 2
+Join, the bound of the join check                               80
+Alignment state follows the mask, search starts                 2
+First forward after the join, the bound of the deadlock check   20
+Search, 0 to SEARCH_LIMIT cycles, and the decision              5
+One round                                                       109
+=============================================================== ========
+
+ALIGN_WAIT is two rounds, 218 cycles. The property is checked as a counter of
+consecutive cycles with an agreeing lane out of alignment, so it bounds each stretch
+but not how often a lane may drop again. Rumur's own liveness property was tried
+first, as "from every state with every input running and ready, a state with every
+agreeing lane aligned is reachable", added to the model of commit 3720c93. Kind 1 passed
+(534,149 states, 23 s on 3 threads), while kind 0 explored its 8.4 million states and
+then had 3.3 million states left unproved when the five minutes ran out. The bounded
+form is also the stronger of the two, because it holds on every path, not on one.
 
 Left out
 --------
@@ -169,16 +254,28 @@ Left out
   minutes, so the retimer's lengthened set and its 4 words of jitter are not in any
   run.
 * More than one fault per run, a stop in a pause run before the paused lane lags by
-  12 words, and pauses after the stop. Kind 2 with pauses after the stop ran past 24
-  million states without an error before the five-minute limit.
+  12 words or after it lags by 18 while it is still in the mask, and pauses after the
+  stop. The stop is taken only in the step in which a pause ends. In kinds 2 and 3 the
+  stopped input returns with its group reset and lane_ready already high, so the
+  orders of loss detection, reset and lane_ready are checked in kind 0 only. Kind 2
+  with the stop at any step of a pause, at any lag and with the stopped group's loss
+  detection, reset and lane_ready in any order ran past 21 million states in 10 minutes
+  on 3 threads without an error.
+* A lone group that keeps pausing after the others are lost (review finding V2). Its
+  vote path is covered only from the late group's own alignment after it left (kind
+  3), not from a kept difference that goes stale.
 * Pauses in fault runs. Kind 0 has no late lane, so its window check covers returning
   lanes against healthy ones only.
 * Lanes that share a group. A group level is the level of its one lane.
+* Four groups, so the anchor of four counted groups, the senior lower pair of a split
+  two against two, and ties of two votes against two are not in the model.
 * The two-stage form of the controller with mirrored look-ahead state, and the
   Gray-code crossing itself. Only its delay is modelled.
 * The search for the alignment block. A lane is aligned 0 to 4 cycles after it is in
   the mask, and the periodic check drops a lane at once when its input returns with
-  lost words.
+  lost words. The initial window is therefore far shorter than the design's L + W
+  forwards, which matters after a win that drops the reference: a lane that rejoins
+  after the window has closed is aligned against whatever lane opened it.
 * Lanes that receive only SKP words. The backstop exists for them, but the model's
   traffic never produces one.
 
@@ -392,11 +489,20 @@ DP4    With two faults, a pause shorter than the        A lane more than LATE_LI
        backlog that never drains while the paused       level leaves as late, and a returning
        lane stays in the mask, and a later join and     lane joins at the anchor less W
        SKP set overflowed the model's buffer.           (specification, lateness).
-DP7    Pauses on one lane left it 17 words late,        None yet. Open point below (review    none
-       within LATE_LIMIT, and another input stopped.    finding X3).
-       With two groups counted the late lane was the
+DP7    Pauses on one lane left it 17 words late,        With two groups counted the anchor is MC8
+       within LATE_LIMIT, and another input stopped.    the higher level (specification,
+       With two groups counted the late lane was the    lateness).
        anchor, and the returning lane joined at its
        target, 18 words outside the window.
+DP8    The paused lane left as late and both other      None yet. Open point below.           none
+       inputs stopped, so the reference was dropped.
+       One returned and aligned alone. In the cycle in
+       which it was first counted the late lane still
+       stood in with fill + 2W, the pair anchor took
+       that level, and the late lane, refused, voted
+       against it. The anchor's cluster was empty, so
+       the single vote won and took out the healthy
+       lane.
 LJ1    The register file's soft-reset toggle was        Request held until acknowledged       MC5
        cleared by the core reset it had requested,      (decision 7).
        which the reset controller saw as a second
@@ -425,29 +531,52 @@ RR4    The drop count read the freed count after the    Drop count from a copy h
 DP4 is fixed by the level rule for pauses alone. In kind 1 the paused lane leaves the
 mask as late after its pauses have added up, every healthy lane stays within the fill
 bound of 84 words and is never taken out, and in kind 0 every healthy lane that returns
-lands within the window. Kind 2 fails (DP7, open). The paused lane lags the healthy
-lane by 17 words, within LATE_LIMIT, when the third input stops. With two groups
-counted, the paused lane's own level (17) is the anchor, and the kept anchor is the
-same level. The returning lane joins at the target of 1 word while the healthy lane
-holds 19, so it aligns with an offset of -18, outside W = 16. The late group is its own
-anchor (review finding X3), and the join target follows it. The rule has a history. A
-lateness rule on raw fills and a second one on fills referred to the alignment were
-withdrawn, because drift within the skew limit and other seeds of the pause scenarios
-took healthy lanes out. The level rule then went through corrections after reviews,
-from outliers and a band hold to the anchor and the join target that the model now
-follows.
+lands within the window. DP7 is fixed by the pair rule. With two groups counted the
+anchor is the higher level, so in kind 2 the returning lane holds to the healthy lane's
+target and is accepted at its first search. With the anchor of a pair at the lower
+level again, kind 2 fails as before (checks seen to fail, below).
+
+Kind 3 fails (DP8, open). The paused lane leaves as late at a lag of 24 words, both
+other inputs stop, no lane of the mask is aligned, the reference is dropped, and with it
+the late lane's mark. One healthy lane returns and aligns alone. The late lane rejoins
+and searches without a delay. The leaves of a cycle take the lanes that stand in while
+the registered none_counted is still high, so in the first cycle in which the healthy
+lane is counted (level 17) the late lane stands in with its fill plus 2W (33). Two group
+levels are nonzero, the anchor is the higher, 33, and anchor_counted is already high,
+because it follows the counted lanes one cycle ahead of the anchor. The late lane is
+refused in that cycle and votes -39. In the next cycle the healthy lane's place is
+-16, outside AGREE_BAND, so the anchor's cluster is empty, the single vote wins, and the
+healthy lane is taken out as late. A copy of the model in which a win also needs a
+non-empty anchor cluster fails differently: a vote taken against the stand-in anchor is
+wrong by up to 2W, two votes that agree with each other both win with different
+clusters, and the one taken depends on the group numbers. A copy with stand-in leaves
+only while no lane is counted in the same cycle, and anchor_counted delayed to match
+the anchor's source, explored 23.6 million kind 3 states in 11 minutes on 3 threads
+without an error, so this pair is the change the model points to. Neither copy is
+committed.
+
+The rule has a history. A lateness rule on raw fills and a second one on fills referred
+to the alignment were withdrawn, because drift within the skew limit and other seeds of
+the pause scenarios took healthy lanes out. The level rule then went through
+corrections after reviews, from outliers and a band hold to the anchor and the join
+target, and then to the pair anchor, the kept difference and the vote that the model
+now follows.
 
 Checks seen to fail
 ===================
 
-Every check was run once on a copy of a model with a fault placed on purpose. The
-copies are generated in ``build/formal/`` and are not kept. The rows of the new
-deletion-pipeline checks (kinds 1 and 2) come from ``formal/run_models.sh faults``,
-which builds each copy with ``sed`` and fails when a copy does not fail as planted. The
-nine deletion-pipeline rows above them were run on the model before the level pipeline
-and have not been run again on this one. The following table lists
-the result of each, with the states explored until the check failed. That count varies
-between runs, because the verifier's threads stop at the first error any of them finds.
+Each check was run on a copy of a model with a fault placed on purpose, except the
+deletion-pipeline checks "winning votes agree" and "kept difference in range", which
+no copy has made fail. The copies are generated in ``build/formal/`` and are not kept.
+``formal/run_models.sh faults`` builds the copies of its list with ``sed`` and fails
+when a copy does not fail as planted, or when the anchor copy does not pass. The rows of
+that list come from its run at commit bfdc3ad with ``MODEL_THREADS=3`` and
+``MODEL_LIMIT=600``. The kind 1 rows with the lateness test removed and with LATE_LIMIT
+12, 8, 6 or 4 were run on the model before the pair anchor and the vote, and the nine
+deletion-pipeline rows above them on the model before the level pipeline. None of
+these has been run again. The following table lists the result of each, with the
+states explored until the check failed. That count varies between runs, because the
+verifier's threads stop at the first error any of them finds.
 
 =============================================== =========================================== ==========
 Copy                                            Failing check                               States
@@ -462,11 +591,19 @@ Backstop limit 13                               running lane starved out of the 
 Join wait bound 26                              ready lane kept out of the mask             11,697,695
 Forward wait bound 18                           no forward while every input runs           39,457
 Kind 1, lateness test removed                   lagging lane kept in the mask               723,953
-Kind 1, lateness test removed, lag bound 120    healthy lane fill past its bound            2,194,509
-Kind 1, anchor replaced by the highest level    none, passes (no early group)               493,361
+Kind 1, lateness test removed, lag bound 120    healthy lane fill past its bound            2,000,417
+Kind 1, anchor of three groups replaced by the  none, passes (no early group)               480,752
+highest level
 Kind 1, LATE_LIMIT 12, 8, 6 or 4                none, passes (level spread below 4)         268,642
-Kind 1, LATE_LIMIT 2                            healthy lane taken out by the lateness rule 8,585
-Kind 2, join target at the emptiest lane's fill returning lane outside the window           9,195,222
+Kind 1, LATE_LIMIT 2                            healthy lane taken out by the lateness rule 7,581
+Kind 2, join target at the emptiest lane's fill returning lane outside the window           668,005
+Kind 2, anchor of two groups at the lower level returning lane outside the window           767,642
+(the rule of DP7)
+Kind 3, lone anchor kept as the last pair's     none, passes (13,450,666 states, 365 s on   --
+level (the absolute kept anchor), single stops  3 threads)
+Kind 0, accepted lane dropped at once           agreeing lane not aligned in time           72,528
+Kind 3, no vote ever wins                       none within 600 s on 3 threads (24 million  --
+                                                states, time-out)
 Core reset reaching the write side only         sides disagree on the words held            14,948
 Receiver locks while its group is in reset      crossing half in reset holds a transfer     15
 No register-file hold after a core soft reset   register write replayed                     2,955,301
@@ -478,8 +615,17 @@ Ring: fetch from a slot not yet committed       read of undefined value         
 Ring: core half released while the trace drains reservation never below the slots in use    1,109
 =============================================== =========================================== ==========
 
-The kind 2 copy with the join target at the emptiest lane's fill does not show that
-check on its own, because kind 2 without the fault fails the same check (DP7).
+The kind 3 copy with the absolute kept anchor allows single stops only, because with
+both other inputs stopped kind 3 fails first on DP8. It was run once by hand at commit
+3bc955c with the same expressions and is not in the script. It passes, so the model's
+single stops do not leave a lone group with enough backlog to drain past the window,
+and only the pin-level scenario of review finding X2 shows that the kept difference
+matters. The copy in which no vote wins stays in the script and fails it, because its
+livelock lies past the pauses and a further ALIGN_WAIT cycles, deeper than the run
+reaches within the time limit. The copy whose accepted lanes drop at once shows the
+bounded alignment check failing. The kind 1 copy with the anchor of three groups at
+the highest level passes, because with one paused lane the highest and the second
+highest of three levels are both healthy.
 
 The assertion "lane forwards while its group is in reset" was never seen to fail on its
 own. Every copy that broke it was caught first by the half-reset invariant, because the
@@ -490,20 +636,26 @@ Run figures
 ===========
 
 ``make model`` runs ``formal/run_models.sh``, which translates each model with Rumur,
-compiles the verifier with ``gcc -O2 -mcx16`` and runs it under a five-minute limit. Any
-error, counterexample, time-out or missing tool fails the run. The following table lists
-the figures of the models at commit e23ca00 (Rumur 2025.02.02, 5 threads). Memory is
+compiles the verifier with ``gcc -O2 -mcx16`` and runs it under a five-minute limit on
+5 threads. ``MODEL_THREADS`` and ``MODEL_LIMIT`` change both. Any error, counterexample,
+time-out or missing tool fails the run. The following table lists the figures of
+``formal/run_models.sh`` at commit 3bc955c with ``MODEL_THREADS=3`` and
+``MODEL_LIMIT=900`` (Rumur 2025.02.02). The run on 5 threads with the five-minute limit
+was not made. Every deletion-pipeline kind took at most 250 s on 3 threads. Memory is
 the verifier's peak resident size.
 
 =================== ============ ============= ========= ========== =========================
 Model               States       Rules fired   Seconds   Memory     Result
 =================== ============ ============= ========= ========== =========================
-deletion_pipeline_0 8,416,586    16,864,832    114       1.4 GB     pass
-deletion_pipeline_1 534,149      925,231       11        0.1 GB     pass
-deletion_pipeline_2 3,005,409    5,815,503     44        --         fails, returning lane
-                                                                    outside the window (DP7)
-lane_join           3,843,260    40,256,403    90        0.2 GB     pass
+deletion_pipeline_0 10,451,022   20,073,755    237       1.8 GB     pass
+deletion_pipeline_1 499,242      858,440       18        0.09 GB    pass
+deletion_pipeline_2 7,992,264    11,817,701    250       1.4 GB     pass
+deletion_pipeline_3 2,762,244    4,521,988     75        0.5 GB     fails, healthy lane taken
+                                                                    out by the lateness rule
+                                                                    (DP8)
+lane_join           3,843,260    40,256,403    88        0.2 GB     pass
 record_ring         641,707      2,502,334     3         0.03 GB    pass
 =================== ============ ============= ========= ========== =========================
 
-Kind 2 stays in the run as a listed miss, so ``make model`` fails until DP7 has a fix.
+Kind 2 passes, so DP7 is closed. Kind 3 stays in the run as a listed miss, and
+``make model`` fails until DP8 has a fix in the specification.
