@@ -551,9 +551,14 @@ non-empty anchor cluster fails differently: a vote taken against the stand-in an
 wrong by up to 2W, two votes that agree with each other both win with different
 clusters, and the one taken depends on the group numbers. A copy with stand-in leaves
 only while no lane is counted in the same cycle, and anchor_counted delayed to match
-the anchor's source, explored 23.6 million kind 3 states in 11 minutes on 3 threads
-without an error, so this pair is the change the model points to. Neither copy is
-committed.
+the anchor's source, passes that point and fails the bounded alignment check after
+30,043,133 states (848 s on 3 threads, kind 3 with stops in every out period of the
+late lane). Each win drops the reference and with it the late lane's mark, the late
+lane rejoins first and aligns alone in the next initial window, and both healthy lanes
+are refused and vote again. In the model the initial window lasts 0 to 4 cycles, which
+the healthy lanes miss, while in the design it lasts L + W forwards, so this loop is
+not shown for the design. The specification's convergence argument relies on the
+winning cluster's lanes being in that window. Neither copy is committed.
 
 The rule has a history. A lateness rule on raw fills and a second one on fills referred
 to the alignment were withdrawn, because drift within the skew limit and other seeds of
