@@ -627,7 +627,8 @@ single stops do not leave a lone group with enough backlog to drain past the win
 and only the pin-level scenario of review finding X2 shows that the kept difference
 matters. The copy in which no vote wins stays in the script and fails it, because its
 livelock lies past the pauses and a further ALIGN_WAIT cycles, deeper than the run
-reaches within the time limit. The copy whose accepted lanes drop at once shows the
+reaches within the time limit. A copy with double stops only, run once by hand at
+commit bfdc3ad, also ran out of its 600 s at 24.4 million states. The copy whose accepted lanes drop at once shows the
 bounded alignment check failing. The kind 1 copy with the anchor of three groups at
 the highest level passes, because with one paused lane the highest and the second
 highest of three levels are both healthy.
