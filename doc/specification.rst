@@ -208,7 +208,9 @@ The following rules apply in this order.
    drained in the join cycle like any word outside the mask.
 #. A lane in the mask whose level lies more than LATE_LIMIT (40 words) below the anchor,
    or more than TOP_LIMIT (96 words) below the highest level, leaves the mask (it is
-   late). Levels and the anchor are defined below.
+   late), unless its group is the only one counted. A lane also leaves as late when a
+   vote of the returning groups takes its group out. Levels, the anchor and the vote
+   are defined below.
 
 The join rule looks only at receiving lanes, so that a lane which has stopped inside
 the mask, and is about to starve, neither bars a returning lane nor lets one in on its
@@ -233,15 +235,23 @@ set, unless it has left the mask as late since its group last restarted. Such a 
 words arrive more than LATE_LIMIT behind, so a delay inside the window means it was
 aligned one pattern period over, and counted it would pull the anchor early.
 
-The level of a group is the highest level of its counted lanes, and the anchor is the
-second highest group level, so that no single group, early or late, sets it. When only
-one group is counted, the anchor that two or more groups last set for at least 63
-cycles is kept, so a group left alone in the mask cannot become the reference for the
-groups that return, even when they stop a few cycles apart. Without a kept anchor, that
-group's level is used. The kept anchor is dropped when no lane of the mask is aligned.
+The level of a group is the highest level of its counted lanes. With three or four
+groups counted, the anchor is the second highest group level, so that no single group,
+early or late, sets it. With two groups counted, the anchor is the higher of the two
+levels, because a pause only ever makes a group later, so the lower group of a pair is
+the one that may be late. While two or more groups have been counted for at least 63
+cycles, the difference of the anchor from each counted group's level is kept for that
+group. When one group is counted, the anchor is its level plus its kept difference, or
+its level alone when it has none, so the anchor follows that group's drain of the
+common backlog and a group left alone cannot become the reference for the groups that
+return. A group alone in the mask is never late, because its own pauses stall every
+forward and do not move its level, and only the returning groups can show that it is
+late (vote, below). The kept differences are dropped when no lane of the mask is aligned
+and when a vote moves the anchor.
+
 While no lane is counted, as in the initial window, the lanes without a delay stand in
-with their common term, so the rule compares their raw fills. At RUN every lane joins on fresh data, so their fills differ only by
-the change of their time skew since. Levels are sampled and reduced through registers,
+with their common term, so the rule compares their raw fills. At RUN every lane joins
+on fresh data, so their fills differ only by the change of their time skew since. Levels are sampled and reduced through registers,
 so a test acts on fills three cycles old, and a rejoining lane's compare starts only
 after its first test, so a lane that is late at once never shows IN_SYNC.
 
@@ -278,6 +288,7 @@ TOP_LIMIT      96      a group aligned one period over, up to W (32) early, the
                        skew limit and a swing across it (48), jitter 11, 5 spare
 Join target    anchor  a lane within the skew limit of the anchor group lands at
                - W     an offset within ±27 words
+AGREE_BAND     27      skew limit 16, jitter of one sampled level 11
 ============== ======= ==========================================================
 
 Lanes within the specification's skew of 16 words are therefore never late. A group
@@ -285,21 +296,73 @@ leaves when its pauses have added 40 words of lateness against the anchor, less 
 lead over the anchor group before them, which is 24 words or more past the
 specification's skew limit for a group that started within it.
 
-The rule leaves open cases in which groups lie beyond the skew limit while others are
-lost, each a finding of the design review. A group left alone in the mask can fall
-behind the lost groups unseen, and the returning groups are refused against the
-reference it holds (V2). With only two groups counted, a late group is its own anchor,
-and the join target follows it, so a returning group lands early of the window (X3,
-and protocol model case DP7), and two groups late by W to LATE_LIMIT set the anchor
-once a third is lost (X4).
-A late group that leaves just before the others are lost aligns alone as a new
-reference (X7), and the kept anchor may come from a late group and the last on-time one
-(X5). Two groups that return after pauses longer than the starvation limit, aligned one
-pattern period over, set the anchor, and a swing within the skew limit then takes the
-on-time groups out (X1). The kept anchor is an absolute
-level, so a lone group that drains its backlog falls below it and leaves for a few
-microseconds (X2). Three groups that fall behind together lower the anchor with them,
-so only TOP_LIMIT bounds the fill of the fourth.
+Vote of the returning groups
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A returning lane whose alignment block lies outside the window is refused, and its match
+offset ``o`` then shows where its group lies against the anchor. With the delay
+``W - o`` that it would receive, its level would be its fill plus ``W - o``. That level
+less the anchor, both of the refusal cycle, is kept as the vote ``u`` of the lane's
+group, the latest refusal of the group replacing an earlier one. A vote is dropped when
+a lane of its group is accepted, when its group restarts, when the reference is dropped
+and when a vote wins. No vote is taken from a lane that has left the mask as late, from
+a group with a counted lane, or while no lane is counted.
+
+Two groups agree when their places differ by at most AGREE_BAND (27 words). The place
+of a counted group is its level less the anchor, and the place of a voting group is its
+vote. The anchor's cluster is the set of counted groups whose place lies within
+AGREE_BAND of zero. A vote's cluster is the set of voting and counted groups that agree
+with that vote. A vote's cluster wins when it holds more groups than the anchor's
+cluster, or as many groups when its vote lies above the anchor (``u > 0``) and it holds a
+counted group. Otherwise the anchor stays, as in a tie of two against two with no
+counted group on the higher side.
+
+A win takes every counted group outside the winning cluster out of the mask as late,
+with all of its lanes in the mask, and drops every vote and every kept difference. When
+the winning cluster holds a counted group, the anchor then follows from the counted
+groups that remain. Otherwise no lane of the mask is aligned any more, the reference is
+dropped, and the next alignment is an initial one, whose largest arc holds the lanes of
+the winning cluster. The vote acts on the places of three cycles before, as the
+lateness test does, and a win takes effect in one cycle.
+
+Convergence
+~~~~~~~~~~~
+
+Let every group clock run from time t0 on, and let the largest set of groups that agree
+with each other lie within the specification's skew (16 words, content positions
+modulo L). These are the in-spec groups, and the other groups are late or early past
+the skew limit. No group restarts after t0, so no mark of a lane that left as late is
+cleared except by a dropped reference.
+
+#. Every counted level is the content position that arrived less the content position
+   that was output, in one frame for all lanes, so in-spec groups that are counted
+   agree within the skew limit and the jitter of one level (16 + 11 = 27 words), and
+   none of them is late against an anchor that an in-spec group sets.
+#. While the anchor's cluster holds an in-spec group, the anchor lies within 27 words
+   of every in-spec group's place. A returning in-spec lane then holds to the join
+   target and lands at an offset within ±27 words, inside W, and is accepted at its
+   first search.
+#. Otherwise an in-spec group that is not counted is either accepted, and counted
+   from then on, or refused at its first search, and then it votes. The in-spec votes
+   and the counted in-spec groups agree with each other, so their cluster holds every
+   in-spec group. It therefore holds more groups than the
+   anchor's cluster, or as many with a counted in-spec group above the anchor, and
+   wins at the refusal of the last in-spec group that must vote. A tie of two against
+   two is won only in that case, which covers two groups that fell behind by pauses
+   while the two others held their place.
+#. After the win the anchor lies in the in-spec cluster, and case 2 holds. When the
+   reference is dropped instead, the in-spec lanes lie within one arc of W at the
+   initial alignment and outnumber the lanes of every other arc, because their groups
+   outnumber every other cluster.
+#. A group outside the in-spec cluster cannot undo the win, because its cluster holds
+   fewer groups, and a group that was taken out gives no vote until the reference is
+   dropped.
+
+The rule does not converge on a tie of two against two in which the higher pair holds
+no counted group, and on two groups that return after pauses longer than the starvation
+limit aligned one pattern period over, above two on-time groups (review finding X1). The
+pair then sets the anchor with two counted groups against two, and its levels lie
+above the others, which a pause never gives, so nothing tells it apart.
 
 Rates and depths
 ----------------
@@ -978,6 +1041,29 @@ Total                                               70.7 µs
 A returning lane holds until its fill reaches the join target, which is at most the
 fill bound plus the largest delay, less W and the join threshold (243 + 64 - 32 - 4 =
 271 words).
+
+When the anchor lies outside the in-spec cluster, the last in-spec group to vote is
+refused once and then realigns. The following table gives the worst case, in which the
+win drops the reference and the lanes align in an initial window. When the winning
+cluster holds a counted group, the last four rows are replaced by a rejoin at the new
+target (7.3, 14.7, 13.9 and 1.7 µs) and the total is 91.9 µs.
+
+=================================================== ==========
+Step                                                Worst case
+=================================================== ==========
+Clock seen present, restart, block lock             33.1 µs
+Hold to the join target, 271 words                  7.3 µs
+Refused search, match within L = 512 words          13.9 µs
+First match of any lane after the rejoin, L words   13.9 µs
+Initial window, L forwards                          13.9 µs
+Arming, 4W + 8 = 136 words                          3.7 µs
+Wait for generator address 0, one period            13.9 µs
+Total                                               99.6 µs
+=================================================== ==========
+
+The total leaves 0.4 µs of the 100 µs. The block-lock row carries the margin, because
+its measured worst case is 22.1 µs at an error rate of 1e-4. The vote's own decision
+takes a few core cycles.
 
 Pins and banks
 ==============
