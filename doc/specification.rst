@@ -304,8 +304,8 @@ offset ``o`` then shows where its group lies against the anchor. With the delay
 ``W - o`` that it would receive, its level would be its fill plus ``W - o``. That level
 less the anchor, both of the refusal cycle, is kept as the vote ``u`` of the lane's
 group, the latest refusal of the group replacing an earlier one. A vote is dropped when
-a lane of its group is accepted, when its group restarts, when the reference is dropped
-and when a vote wins. No vote is taken from a lane that has left the mask as late, from
+a lane of its group is aligned in the mask, when no lane of its group is ready (the
+group restarts), when the reference is dropped and when a vote wins. No vote is taken from a lane that has left the mask as late, from
 a group with a counted lane, or while no lane is counted.
 
 Two groups agree when their places differ by at most AGREE_BAND (27 words). The place
@@ -322,8 +322,9 @@ with all of its lanes in the mask, and drops every vote and every kept differenc
 the winning cluster holds a counted group, the anchor then follows from the counted
 groups that remain. Otherwise no lane of the mask is aligned any more, the reference is
 dropped, and the next alignment is an initial one, whose largest arc holds the lanes of
-the winning cluster. The vote acts on the places of three cycles before, as the
-lateness test does, and a win takes effect in one cycle.
+the winning cluster. A win also restarts the 63 cycles after which differences are
+kept, so none is taken from the groups that it takes out. The vote compares places up
+to six cycles old, and a win takes its lanes out in one cycle.
 
 Convergence
 ~~~~~~~~~~~

@@ -33,6 +33,10 @@ module align_controller
   output logic [DELAY_BITS-1:0] delay [NUM_LANES],
   output logic [NUM_LANES-1:0]  drop_req,
 
+  // Refused rejoin and its signed match offset
+  output logic [NUM_LANES-1:0]  refused,
+  output logic signed [FIFO_AW:0] refused_offset,
+
   output logic [FIFO_AW-1:0]    reference_position,
   output logic                  reference_valid
 );
@@ -442,6 +446,22 @@ module align_controller
   assign rejoin_delay  = rejoin_near ? DELAY_BITS'(10'(W) - 10'(rejoin_offset))
                                      : DELAY_BITS'(length_q + 10'(W) - 10'(rejoin_offset));
   assign rejoin_take   = (reference_valid && rejoin_accept) ? lane_match & ~overflow : '0;
+
+  // A refused match votes in the deletion controller, with its offset taken in
+  // the range -L/2 to L/2 - 1.
+  logic [FIFO_AW:0] offset_wide;
+
+  assign offset_wide = (10'(rejoin_offset) < {1'b0, length_q[9:1]})
+                     ? 10'(rejoin_offset) : 10'(rejoin_offset) - length_q;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      refused        <= '0;
+      refused_offset <= '0;
+    end else begin
+      refused        <= (reference_valid && !rejoin_accept) ? lane_match & ~overflow : '0;
+      refused_offset <= $signed(offset_wide);
+    end
 
   // ==========================================================================
   // Phase

@@ -18,6 +18,8 @@ module deletion_controller
   input  logic [LANES-1:0]      rd_arrival,
   input  logic [LANES-1:0]      lane_ready,
   input  logic [LANES-1:0]      drop_req,
+  input  logic [LANES-1:0]      refused,
+  input  logic signed [FIFO_AW:0] refused_offset,
 
   output logic [LANES-1:0]      pop,
   output logic                  fwd_valid,
@@ -34,6 +36,8 @@ module deletion_controller
   localparam int GROUPS        = LANES / LANES_PER_GROUP;
   localparam int LEVEL_BITS    = FILL_BITS + 1;
   localparam int UNALIGNED     = 2 * ALIGN_WINDOW;
+  localparam int PLACE_BITS    = LEVEL_BITS + 2;
+  localparam int GROUP_BITS    = $clog2(GROUPS);
 
   logic [LANES-1:0] effective;
   logic [LANES-1:0] head_data;
@@ -72,12 +76,45 @@ module deletion_controller
   logic [LEVEL_BITS-1:0] top_level;
   logic [LEVEL_BITS-1:0] anchor;
   logic                  anchor_valid;
-  logic [LEVEL_BITS-1:0] anchor_held;
-  logic                  held_valid;
   logic [5:0]            pair_age;
+  logic                  none_aligned;
+  logic                  several;
+  logic [GROUPS-1:0]     group_counted;
+  logic [GROUP_BITS:0]   groups_counted;
+  logic [GROUP_BITS-1:0] first_group;
+  logic [GROUP_BITS-1:0] top_group;
+  logic [LEVEL_BITS-1:0] pair_anchor;
+  logic signed [PLACE_BITS-1:0] lone_anchor;
+  logic signed [PLACE_BITS-1:0] kept_diff [GROUPS];
+  logic [GROUPS-1:0]     kept_valid;
   logic signed [LEVEL_BITS:0] lag     [LANES];
   logic signed [LEVEL_BITS:0] top_lag [LANES];
   logic [LANES-1:0]      late;
+
+  logic signed [PLACE_BITS-1:0] refusal_lane  [LANES];
+  logic [GROUPS-1:0]            refusal;
+  logic signed [PLACE_BITS-1:0] refusal_next  [GROUPS];
+  logic [GROUPS-1:0]            refusal_q;
+  logic signed [PLACE_BITS-1:0] refusal_level [GROUPS];
+  logic [GROUPS-1:0]            vote_clear;
+  logic [GROUPS-1:0]            vote_valid;
+  logic signed [PLACE_BITS-1:0] vote          [GROUPS];
+  logic [GROUPS-1:0]            place_valid;
+  logic signed [PLACE_BITS-1:0] place         [GROUPS];
+  logic [GROUPS-1:0]            anchor_member;
+  logic [GROUPS-1:0]            voter;
+  logic [GROUPS-1:0]            above;
+  logic [GROUPS-1:0]            member_counted;
+  logic [GROUPS-1:0]            agree_vote    [GROUPS];
+  logic [GROUPS-1:0]            agree_count   [GROUPS];
+  logic [GROUP_BITS+1:0]        cluster_size  [GROUPS];
+  logic [GROUP_BITS:0]          anchor_size;
+  logic [GROUPS-1:0]            wins;
+  logic [GROUPS-1:0]            evict_next;
+  logic                         win_next;
+  logic [GROUPS-1:0]            evict;
+  logic                         vote_won;
+  logic [1:0]                   vote_quiet;
 
   logic [LEVEL_BITS-1:0] target;
   logic                  target_valid;
@@ -183,23 +220,35 @@ module deletion_controller
     end
   end
 
-  // The anchor is the second highest group level, so that no single group,
-  // early or late, sets it. When only one group is counted, the anchor that
-  // two or more groups set for at least 63 cycles is kept, so a group left
-  // alone in the mask cannot become the reference for the groups that return,
-  // even when they stop a few cycles apart. Without a kept anchor that one
-  // group's level is used. The kept anchor is dropped when no lane in the mask
-  // is aligned.
+  // Anchor: the second highest group level, the higher one of a pair, or a
+  // lone group's level plus the difference kept for it while two or more
+  // groups were counted. A pause only makes a group later, so the higher group
+  // of a pair is taken, and a kept difference follows the lone group's drain.
   always_comb begin
-    first  = '0;
-    second = '0;
-    for (int g = 0; g < GROUPS; g++)
+    first          = '0;
+    second         = '0;
+    first_group    = '0;
+    groups_counted = '0;
+    for (int g = 0; g < GROUPS; g++) begin
       if (group_level[g] > first) begin
-        second = first;
-        first  = group_level[g];
+        second      = first;
+        first       = group_level[g];
+        first_group = GROUP_BITS'(g);
       end else if (group_level[g] > second) begin
         second = group_level[g];
       end
+      groups_counted = groups_counted + (GROUP_BITS+1)'(group_level[g] != '0);
+    end
+  end
+
+  assign pair_anchor  = groups_counted == (GROUP_BITS+1)'(2) ? first : second;
+  // The lone anchor is summed from the registered highest level, which keeps
+  // the adder off the sort path, so it trails the group level by one cycle.
+  assign lone_anchor  = $signed(PLACE_BITS'(top_level)) + kept_diff[top_group];
+  assign none_aligned = ~|(active & referred);
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_counted
+    assign group_counted[g] = anchor_counted & (group_level[g] != '0);
   end
 
   // ==========================================================================
@@ -208,14 +257,82 @@ module deletion_controller
 
   // A lane more than LATE_LIMIT below the anchor is late, and so is a lane
   // more than TOP_LIMIT below the highest level, which bounds the fill when
-  // three groups fall behind together.
+  // three groups fall behind together. A lone counted group is never late,
+  // because its own pauses stall every forward, and only a vote takes it out.
   for (genvar l = 0; l < LANES; l++) begin : g_late
     assign lag[l]     = $signed({1'b0, anchor})    - $signed({1'b0, level_aged[l]});
     assign top_lag[l] = $signed({1'b0, top_level}) - $signed({1'b0, level_aged[l]});
-    assign late[l]    = effective[l] & anchor_valid
+    assign late[l]    = effective[l] & anchor_valid & (several | ~referred[l])
                       & (lag[l] > $signed((LEVEL_BITS+1)'(LATE_LIMIT))
-                       | top_lag[l] > $signed((LEVEL_BITS+1)'(TOP_LIMIT)));
+                       | top_lag[l] > $signed((LEVEL_BITS+1)'(TOP_LIMIT)))
+                      | effective[l] & evict[l / LANES_PER_GROUP];
   end
+
+  // ==========================================================================
+  // Vote of refused lanes
+  // ==========================================================================
+
+  function automatic logic agree(input logic signed [PLACE_BITS-1:0] a,
+                                 input logic signed [PLACE_BITS-1:0] b);
+    logic signed [PLACE_BITS:0] difference;
+    difference = $signed({a[PLACE_BITS-1], a}) - $signed({b[PLACE_BITS-1], b});
+    return difference <= $signed((PLACE_BITS+1)'(AGREE_BAND)) &&
+           difference >= -$signed((PLACE_BITS+1)'(AGREE_BAND));
+  endfunction
+
+  // A refused lane would have the level fill + W - o. Lanes that left as late
+  // and groups with a counted lane do not vote, and no vote is taken while no
+  // lane is counted.
+  for (genvar l = 0; l < LANES; l++) begin : g_refusal
+    assign refusal_lane[l] = $signed(PLACE_BITS'(rd_fill[l])) + PLACE_BITS'(ALIGN_WINDOW)
+                           - PLACE_BITS'(refused_offset);
+  end
+
+  always_comb
+    for (int g = 0; g < GROUPS; g++) begin
+      refusal[g]      = 1'b0;
+      refusal_next[g] = '0;
+      for (int i = LANES_PER_GROUP - 1; i >= 0; i--)
+        if (refused[LANES_PER_GROUP*g + i] && !left_late[LANES_PER_GROUP*g + i]) begin
+          refusal[g]      = 1'b1;
+          refusal_next[g] = refusal_lane[LANES_PER_GROUP*g + i];
+        end
+    end
+
+  // A vote lasts until a lane of its group is aligned in the mask, its group
+  // restarts, the reference is dropped or a vote wins.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_vote
+    assign vote_clear[g] = vote_won | none_aligned | group_counted[g]
+                         | ~|lane_ready[LANES_PER_GROUP*g +: LANES_PER_GROUP]
+                         | |(active[LANES_PER_GROUP*g +: LANES_PER_GROUP]
+                             & aligned[LANES_PER_GROUP*g +: LANES_PER_GROUP]);
+  end
+
+  // Clusters, from registered agreement: the anchor's counted groups, and for
+  // each vote the votes and counted groups within AGREE_BAND of it.
+  always_comb begin
+    anchor_size = '0;
+    for (int g = 0; g < GROUPS; g++)
+      anchor_size = anchor_size + (GROUP_BITS+1)'(anchor_member[g]);
+    for (int c = 0; c < GROUPS; c++) begin
+      cluster_size[c] = '0;
+      for (int g = 0; g < GROUPS; g++)
+        cluster_size[c] = cluster_size[c] + (GROUP_BITS+2)'(agree_vote[c][g])
+                        + (GROUP_BITS+2)'(agree_count[c][g]);
+      wins[c] = voter[c] && (cluster_size[c] > (GROUP_BITS+2)'(anchor_size)
+                || cluster_size[c] == (GROUP_BITS+2)'(anchor_size) && above[c] && |agree_count[c]);
+    end
+  end
+
+  // The lowest winning vote takes every counted group outside its cluster out.
+  always_comb begin
+    evict_next = '0;
+    for (int c = GROUPS - 1; c >= 0; c--)
+      if (wins[c])
+        evict_next = member_counted & ~agree_count[c];
+  end
+
+  assign win_next = |wins && anchor_counted && vote_quiet == '0;
 
   // ==========================================================================
   // Join
@@ -261,9 +378,28 @@ module deletion_controller
       anchor_counted <= 1'b0;
       anchor         <= '0;
       anchor_valid   <= 1'b0;
-      anchor_held    <= '0;
-      held_valid     <= 1'b0;
       pair_age       <= '0;
+      top_group      <= '0;
+      several        <= 1'b0;
+      kept_valid     <= '0;
+      refusal_q      <= '0;
+      vote_valid     <= '0;
+      place_valid    <= '0;
+      anchor_member  <= '0;
+      voter          <= '0;
+      above          <= '0;
+      member_counted <= '0;
+      evict          <= '0;
+      vote_won       <= 1'b0;
+      vote_quiet     <= '0;
+      for (int g = 0; g < GROUPS; g++) begin
+        kept_diff[g]     <= '0;
+        refusal_level[g] <= '0;
+        vote[g]          <= '0;
+        place[g]         <= '0;
+        agree_vote[g]    <= '0;
+        agree_count[g]   <= '0;
+      end
       top_level      <= '0;
       target         <= '0;
       target_valid   <= 1'b0;
@@ -307,23 +443,30 @@ module deletion_controller
         group_level[g] <= group_top[g];
       anchor_counted <= ~none_counted;
 
-      if (second != '0 && anchor_counted)
+      // A win restarts the pair age, so the kept differences are not taken
+      // again from the groups that it takes out.
+      if (second != '0 && anchor_counted && !vote_won)
         pair_age <= pair_age + {5'd0, pair_age != 6'd63};
       else
         pair_age <= '0;
       if (second != '0) begin
-        anchor <= second;
-        if (anchor_counted && pair_age == 6'd63) begin
-          anchor_held <= second;
-          held_valid  <= 1'b1;
-        end
+        anchor <= pair_anchor;
+        if (anchor_counted && pair_age == 6'd63)
+          for (int g = 0; g < GROUPS; g++) begin
+            kept_valid[g] <= group_level[g] != '0;
+            kept_diff[g]  <= $signed(PLACE_BITS'(pair_anchor)) - $signed(PLACE_BITS'(group_level[g]));
+          end
+      end else if (anchor_counted && kept_valid[top_group]) begin
+        anchor <= lone_anchor < 0 ? '0 : LEVEL_BITS'(lone_anchor);
       end else begin
-        anchor <= held_valid && anchor_counted ? anchor_held : first;
+        anchor <= first;
       end
-      if (!(|(active & referred)))
-        held_valid <= 1'b0;
+      if (none_aligned || vote_won)
+        kept_valid <= '0;
+      several      <= second != '0;
       anchor_valid <= first != '0;
       top_level    <= first;
+      top_group    <= first_group;
 
       // The target trails the anchor by one cycle and is used only while
       // counted lanes set the anchor.
@@ -333,10 +476,40 @@ module deletion_controller
 
       // A lane that left as late stays marked until its group restarts or
       // the reference is dropped.
-      if (!(|(active & referred)))
+      if (none_aligned)
         left_late <= '0;
       else
         left_late <= (left_late | late) & lane_ready;
+
+      // Vote pipeline: refusal level, vote and places, agreement, win
+      for (int g = 0; g < GROUPS; g++) begin
+        refusal_q[g] <= refusal[g] & ~group_counted[g] & anchor_counted;
+        if (refusal[g])
+          refusal_level[g] <= refusal_next[g];
+        if (vote_clear[g]) begin
+          vote_valid[g] <= 1'b0;
+        end else if (refusal_q[g]) begin
+          vote_valid[g] <= 1'b1;
+          vote[g]       <= refusal_level[g] - $signed(PLACE_BITS'(anchor));
+        end
+        place_valid[g] <= group_counted[g];
+        place[g]       <= $signed(PLACE_BITS'(group_level[g])) - $signed(PLACE_BITS'(anchor));
+      end
+
+      for (int c = 0; c < GROUPS; c++) begin
+        anchor_member[c]  <= place_valid[c] && agree(place[c], '0);
+        member_counted[c] <= place_valid[c];
+        voter[c]          <= vote_valid[c] && !vote_won;
+        above[c]          <= vote[c] > 0;
+        for (int g = 0; g < GROUPS; g++) begin
+          agree_vote[c][g]  <= vote_valid[c] && vote_valid[g] && agree(vote[c], vote[g]);
+          agree_count[c][g] <= vote_valid[c] && place_valid[g] && agree(vote[c], place[g]);
+        end
+      end
+
+      vote_won   <= win_next;
+      evict      <= win_next ? evict_next : '0;
+      vote_quiet <= win_next ? 2'd3 : vote_quiet - 2'(vote_quiet != '0);
 
       for (int l = 0; l < LANES; l++) begin
         idle[l] <= idle_next[l];

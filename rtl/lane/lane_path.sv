@@ -93,6 +93,8 @@ module lane_path
 
   logic [NUM_LANES-1:0] lane_ready;
   logic [NUM_LANES-1:0] drop_req;
+  logic [NUM_LANES-1:0] refused;
+  logic signed [FIFO_AW:0] refused_offset;
   logic                 fwd_valid;
   lane_word_t           fwd_word [NUM_LANES];
   logic [NUM_LANES-1:0] fwd_active;
@@ -128,6 +130,8 @@ module lane_path
     .rd_arrival  (rd_arrival),
     .lane_ready  (lane_ready),
     .drop_req    (drop_req),
+    .refused     (refused),
+    .refused_offset (refused_offset),
     .pop         (pop),
     .fwd_valid   (fwd_valid),
     .fwd_word    (fwd_word),
@@ -219,6 +223,8 @@ module lane_path
     .initial_member     (initial_member),
     .delay              (delay),
     .drop_req           (drop_req),
+    .refused            (refused),
+    .refused_offset     (refused_offset),
     .reference_position (align_reference),
     .reference_valid    (align_reference_valid)
   );

@@ -28,6 +28,7 @@ package manresa_pkg;
   localparam int JOIN_MAX_FILL   = 4;
   localparam int LATE_LIMIT      = 40;
   localparam int TOP_LIMIT       = 96;
+  localparam int AGREE_BAND      = 27;
   localparam int DELAY_BITS      = 7;
 
   // ---------------------------------------------------------------------------

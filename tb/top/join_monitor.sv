@@ -23,7 +23,8 @@ module join_monitor #(
   input  logic [LANES-1:0] rd_arrival,
   input  logic [9:0]       rd_fill [LANES],
   input  logic [LANES-1:0] aligned,
-  input  logic [6:0]       delay [LANES]
+  input  logic [6:0]       delay [LANES],
+  input  logic             vote_won
 );
 
   localparam int GROUPS = LANES / LANES_PER_GROUP;
@@ -36,7 +37,8 @@ module join_monitor #(
   logic [HISTORY-1:0] open_history;
   logic [HISTORY-1:0] target_history;
   int               target_seen [HISTORY];
-  int               held = 0;
+  int               kept [GROUPS];
+  logic [GROUPS-1:0] kept_valid = '0;
   int               pair_age = 0;
   logic [LANES-1:0] left_late = '0;
 
@@ -50,13 +52,15 @@ module join_monitor #(
     int               group_top [GROUPS];
     int               first;
     int               second;
+    int               first_group;
+    int               counted_groups;
     int               anchor;
     int               target;
     logic             target_valid;
 
     if (!rst_n) begin
       armed <= 1'b0;
-      held  <= 0;
+      kept_valid <= '0;
       pair_age <= 0;
       open_history   <= '0;
       target_history <= '0;
@@ -94,25 +98,37 @@ module join_monitor #(
       end
       first  = 0;
       second = 0;
-      for (int g = 0; g < GROUPS; g++)
+      first_group = 0;
+      counted_groups = 0;
+      for (int g = 0; g < GROUPS; g++) begin
         if (group_top[g] > first) begin
           second = first;
           first  = group_top[g];
+          first_group = g;
         end else if (group_top[g] > second) begin
           second = group_top[g];
         end
-      // Kept anchor: set by two or more groups for 63 cycles, dropped when no
-      // lane of the mask is aligned
-      pair_age <= second != 0 ? (pair_age < 63 ? pair_age + 1 : 63) : 0;
-      if (second != 0) begin
-        anchor = second;
-        if (pair_age == 63)
-          held <= second;
-      end else begin
-        anchor = held != 0 ? held : first;
+        if (group_top[g] != 0)
+          counted_groups++;
       end
-      if ((active & aligned) == '0)
-        held <= 0;
+      // Anchor: second highest, the higher of a pair, or a lone group's level
+      // plus the difference kept while two or more groups were counted for 63
+      // cycles, dropped when no lane of the mask is aligned or a vote wins
+      pair_age <= second != 0 && !vote_won ? (pair_age < 63 ? pair_age + 1 : 63) : 0;
+      if (second != 0) begin
+        anchor = counted_groups == 2 ? first : second;
+        if (pair_age == 63)
+          for (int g = 0; g < GROUPS; g++) begin
+            kept[g]       <= anchor - group_top[g];
+            kept_valid[g] <= group_top[g] != 0;
+          end
+      end else begin
+        anchor = kept_valid[first_group] ? first + kept[first_group] : first;
+        if (anchor < 0)
+          anchor = 0;
+      end
+      if ((active & aligned) == '0 || vote_won)
+        kept_valid <= '0;
       target_valid = first != 0;
       target       = anchor > ALIGN_WINDOW ? anchor - ALIGN_WINDOW : 0;
 

@@ -167,7 +167,8 @@ module tb_top (
     .rd_arrival (dut.u_core.u_lane_path.u_deletion.rd_arrival),
     .rd_fill    (dut.u_core.u_lane_path.u_deletion.rd_fill),
     .aligned    (dut.u_core.u_lane_path.u_deletion.aligned),
-    .delay      (dut.u_core.u_lane_path.u_deletion.delay)
+    .delay      (dut.u_core.u_lane_path.u_deletion.delay),
+    .vote_won   (dut.u_core.u_lane_path.u_deletion.vote_won)
   );
 
 endmodule
