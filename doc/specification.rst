@@ -208,9 +208,9 @@ The following rules apply in this order.
    drained in the join cycle like any word outside the mask.
 #. A lane in the mask whose level lies more than LATE_LIMIT (40 words) below the anchor,
    or more than TOP_LIMIT (96 words) below the highest level, leaves the mask (it is
-   late), unless its group is the only one counted. A lane also leaves as late when a
-   vote of the returning groups takes its group out. Levels, the anchor and the vote
-   are defined below.
+   late), unless it has a delay and fewer than two groups are counted. A lane also
+   leaves as late when a vote of the returning groups takes its group out. Levels, the
+   anchor and the vote are defined below.
 
 The join rule looks only at receiving lanes, so that a lane which has stopped inside
 the mask, and is about to starve, neither bars a returning lane nor lets one in on its
@@ -244,16 +244,17 @@ cycles, the difference of the anchor from each counted group's level is kept for
 group. When one group is counted, the anchor is its level plus its kept difference, or
 its level alone when it has none, so the anchor follows that group's drain of the
 common backlog and a group left alone cannot become the reference for the groups that
-return. A group alone in the mask is never late, because its own pauses stall every
-forward and do not move its level, and only the returning groups can show that it is
-late (vote, below). The kept differences are dropped when no lane of the mask is aligned
-and when a vote moves the anchor.
+return. While fewer than two groups are counted, no lane with a delay is late, because
+a lone group's own pauses stall every forward and do not move its level, and only the
+returning groups can show that it is late (vote, below). The kept differences are
+dropped when no lane of the mask is aligned and when a vote moves the anchor.
 
 While no lane is counted, as in the initial window, the lanes without a delay stand in
-with their common term, so the rule compares their raw fills. At RUN every lane joins
-on fresh data, so their fills differ only by the change of their time skew since. Levels are sampled and reduced through registers,
-so a test acts on fills three cycles old, and a rejoining lane's compare starts only
-after its first test, so a lane that is late at once never shows IN_SYNC.
+with their common term, so the rule compares their raw fills. At RUN every lane joins on
+fresh data, so their fills differ only by the change of their time skew since. Levels
+are sampled and reduced through registers, so a test acts on fills three cycles old, and
+a rejoining lane's compare starts only after its first test, so a lane that is late at
+once never shows IN_SYNC.
 
 When a group pauses for less than the starvation limit, forwarding stalls while its
 buffers are empty, and the other lanes keep the words that arrived meanwhile. The paused
@@ -305,8 +306,9 @@ offset ``o`` then shows where its group lies against the anchor. With the delay
 less the anchor, both of the refusal cycle, is kept as the vote ``u`` of the lane's
 group, the latest refusal of the group replacing an earlier one. A vote is dropped when
 a lane of its group is aligned in the mask, when no lane of its group is ready (the
-group restarts), when the reference is dropped and when a vote wins. No vote is taken from a lane that has left the mask as late, from
-a group with a counted lane, or while no lane is counted.
+group restarts), when the reference is dropped and when a vote wins. No vote is taken
+from a lane that has left the mask as late, from a group with a counted lane, or while
+no lane is counted.
 
 Two groups agree when their places differ by at most AGREE_BAND (27 words). The place
 of a counted group is its level less the anchor, and the place of a voting group is its
@@ -314,7 +316,8 @@ vote. The anchor's cluster is the set of counted groups whose place lies within
 AGREE_BAND of zero. A vote's cluster is the set of voting and counted groups that agree
 with that vote. A vote's cluster wins when it holds more groups than the anchor's
 cluster, or as many groups when its vote lies above the anchor (``u > 0``) and it holds a
-counted group. Otherwise the anchor stays, as in a tie of two against two with no
+counted group. When several votes win in one cycle, the vote of the lowest-numbered
+group is taken. Otherwise the anchor stays, as in a tie of two against two with no
 counted group on the higher side.
 
 A win takes every counted group outside the winning cluster out of the mask as late,
