@@ -34,7 +34,8 @@ checks relock times against 100 µs, checks that lanes of undisturbed groups nev
 IN_SYNC, and checks the scenario's own expectations. A join monitor recomputes the join
 rule of the specification from the deletion controller's inputs, the anchor and join
 target included, and stops the run on a join that the rule did not allow in any of the
-last six cycles, within four words. Where a scenario asks for it
+last six cycles, within four words. It takes only a vote's win from the controller,
+because a win drops the kept differences. Where a scenario asks for it
 (``rejoin_searches``), every lane of a group whose clock stopped must rejoin with that
 number of SEARCH entries, because a clean rejoin finds its match within L forwards. A missing or malformed log fails.
 
@@ -219,12 +220,14 @@ scenarios give 64 and reach exactly 64 symbols. Scenarios that spread the skew o
 64 symbols and also change SKP lengths per lane or drift their groups reach more
 (``full16`` 80.1 symbols), so they test beyond the requirement.
 
-At commit fdd6879 ``make tb-all`` passes 67 of 75 scenarios. The eight that fail are
-listed misses in ``tests/cases/tb_known_misses.txt`` with their reason: seven scenarios
-of open review findings (V2, X1 to X5, X7) and ``v4_alias_swing``, refused by the
-generator. So are three seeds of ``mc6_reset_access`` whose generator refuses the case,
-and ``w4_late_group_left_alone`` and ``x6_kept_anchor_lost_on_pause``, which pass at
-their base seed and fail at some seeds by finding X7. The scenarios below failed on earlier designs and were kept unchanged until the
+At commit 5e19e40 ``make tb-all`` passes 75 of 77 scenarios and ``make tb-seeds`` 127
+of 131 runs. The runs that fail are listed misses in ``tests/cases/tb_known_misses.txt``
+with their reason: ``x1_two_alias_swing`` of the open review finding X1, and
+``v4_alias_swing``, refused by the generator. So are three seeds of
+``mc6_reset_access`` whose generator refuses the case. The scenarios of findings V2, X2
+to X5 and X7 and ``w4_late_group_left_alone`` pass at their base seed and 20 seed
+offsets with the vote rule of the specification, which is open for review.
+The scenarios below failed on earlier designs and were kept unchanged until the
 fault was fixed.
 
 =========================== ================================================= ==========
