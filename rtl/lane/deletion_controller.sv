@@ -80,6 +80,13 @@ module deletion_controller
   logic                  none_aligned;
   logic                  several;
   logic [GROUPS-1:0]     group_counted;
+  logic [GROUPS-1:0]     counted_before;
+  logic [GROUPS-1:0]     older [GROUPS];
+  logic [GROUPS-1:0]     place_agree [GROUPS];
+  logic                  senior_low_next;
+  logic [GROUP_BITS-1:0] senior_group_next;
+  logic                  senior_low;
+  logic [GROUP_BITS-1:0] senior_group;
   logic [GROUP_BITS:0]   groups_counted;
   logic [GROUP_BITS-1:0] first_group;
   logic [GROUP_BITS-1:0] top_group;
@@ -324,6 +331,43 @@ module deletion_controller
     end
   end
 
+  // Senior pair: when four counted groups split into two pairs that do not
+  // agree, a lower pair holding a group counted longer than both of the upper
+  // pair keeps the anchor. A pause breaks a group's count, so only a pair that
+  // joined above the others can be junior and higher.
+  always_comb begin
+    logic [GROUP_BITS-1:0] pair [2][2];
+    logic                  split;
+    logic                  first_senior;
+    logic                  second_senior;
+    logic                  first_upper;
+    senior_low_next   = 1'b0;
+    senior_group_next = '0;
+    for (int k = 0; k < 3; k++) begin
+      pair[0][0] = 2'd0;
+      pair[0][1] = 2'(k + 1);
+      pair[1][0] = k == 0 ? 2'd2 : 2'd1;
+      pair[1][1] = k == 2 ? 2'd2 : 2'd3;
+      split = &place_valid
+            && place_agree[pair[0][0]][pair[0][1]] && place_agree[pair[1][0]][pair[1][1]]
+            && !place_agree[pair[0][0]][pair[1][0]] && !place_agree[pair[0][0]][pair[1][1]]
+            && !place_agree[pair[0][1]][pair[1][0]] && !place_agree[pair[0][1]][pair[1][1]];
+      first_senior  = older[pair[0][0]][pair[1][0]] && older[pair[0][0]][pair[1][1]]
+                   || older[pair[0][1]][pair[1][0]] && older[pair[0][1]][pair[1][1]];
+      second_senior = older[pair[1][0]][pair[0][0]] && older[pair[1][0]][pair[0][1]]
+                   || older[pair[1][1]][pair[0][0]] && older[pair[1][1]][pair[0][1]];
+      first_upper   = place[pair[0][0]] > place[pair[1][0]];
+      if (split && first_senior && !second_senior && !first_upper) begin
+        senior_low_next   = 1'b1;
+        senior_group_next = place[pair[0][0]] > place[pair[0][1]] ? pair[0][0] : pair[0][1];
+      end
+      if (split && second_senior && !first_senior && first_upper) begin
+        senior_low_next   = 1'b1;
+        senior_group_next = place[pair[1][0]] > place[pair[1][1]] ? pair[1][0] : pair[1][1];
+      end
+    end
+  end
+
   // The lowest winning vote takes every counted group outside its cluster out.
   always_comb begin
     evict_next = '0;
@@ -381,6 +425,9 @@ module deletion_controller
       pair_age       <= '0;
       top_group      <= '0;
       several        <= 1'b0;
+      counted_before <= '0;
+      senior_low     <= 1'b0;
+      senior_group   <= '0;
       kept_valid     <= '0;
       refusal_q      <= '0;
       vote_valid     <= '0;
@@ -399,6 +446,8 @@ module deletion_controller
         place[g]         <= '0;
         agree_vote[g]    <= '0;
         agree_count[g]   <= '0;
+        older[g]         <= '0;
+        place_agree[g]   <= '0;
       end
       top_level      <= '0;
       target         <= '0;
@@ -450,7 +499,8 @@ module deletion_controller
       else
         pair_age <= '0;
       if (second != '0) begin
-        anchor <= pair_anchor;
+        anchor <= senior_low && group_level[senior_group] != '0 ? group_level[senior_group]
+                                                                 : pair_anchor;
         if (anchor_counted && pair_age == 6'd63)
           for (int g = 0; g < GROUPS; g++) begin
             kept_valid[g] <= group_level[g] != '0;
@@ -495,6 +545,21 @@ module deletion_controller
         place_valid[g] <= group_counted[g];
         place[g]       <= $signed(PLACE_BITS'(group_level[g])) - $signed(PLACE_BITS'(anchor));
       end
+
+      // Count order: a is older than b when a was counted before b's count
+      // began and both are still counted.
+      counted_before <= group_counted;
+      for (int a = 0; a < GROUPS; a++)
+        for (int b = 0; b < GROUPS; b++)
+          if (a == b || !group_counted[a] || !group_counted[b])
+            older[a][b] <= 1'b0;
+          else if (counted_before[a] && !counted_before[b])
+            older[a][b] <= 1'b1;
+      for (int a = 0; a < GROUPS; a++)
+        for (int b = 0; b < GROUPS; b++)
+          place_agree[a][b] <= agree(place[a], place[b]);
+      senior_low   <= senior_low_next;
+      senior_group <= senior_group_next;
 
       for (int c = 0; c < GROUPS; c++) begin
         anchor_member[c]  <= place_valid[c] && agree(place[c], '0);

@@ -24,7 +24,9 @@ module join_monitor #(
   input  logic [9:0]       rd_fill [LANES],
   input  logic [LANES-1:0] aligned,
   input  logic [6:0]       delay [LANES],
-  input  logic             vote_won
+  input  logic             vote_won,
+  input  logic             senior_low,
+  input  logic [1:0]       senior_group
 );
 
   localparam int GROUPS = LANES / LANES_PER_GROUP;
@@ -111,12 +113,15 @@ module join_monitor #(
         if (group_top[g] != 0)
           counted_groups++;
       end
-      // Anchor: second highest, the higher of a pair, or a lone group's level
-      // plus the difference kept while two or more groups were counted for 63
-      // cycles, dropped when no lane of the mask is aligned or a vote wins
+      // Anchor: second highest, the higher of a pair, the top of a senior lower
+      // pair as the controller finds it, or a lone group's level plus the
+      // difference kept while two or more groups were counted for 63 cycles,
+      // dropped when no lane of the mask is aligned or a vote wins
       pair_age <= second != 0 && !vote_won ? (pair_age < 63 ? pair_age + 1 : 63) : 0;
       if (second != 0) begin
         anchor = counted_groups == 2 ? first : second;
+        if (senior_low && group_top[senior_group] != 0)
+          anchor = group_top[senior_group];
         if (pair_age == 63)
           for (int g = 0; g < GROUPS; g++) begin
             kept[g]       <= anchor - group_top[g];

@@ -168,7 +168,9 @@ module tb_top (
     .rd_fill    (dut.u_core.u_lane_path.u_deletion.rd_fill),
     .aligned    (dut.u_core.u_lane_path.u_deletion.aligned),
     .delay      (dut.u_core.u_lane_path.u_deletion.delay),
-    .vote_won   (dut.u_core.u_lane_path.u_deletion.vote_won)
+    .vote_won     (dut.u_core.u_lane_path.u_deletion.vote_won),
+    .senior_low   (dut.u_core.u_lane_path.u_deletion.senior_low),
+    .senior_group (dut.u_core.u_lane_path.u_deletion.senior_group)
   );
 
 endmodule
