@@ -239,15 +239,24 @@ The level of a group is the highest level of its counted lanes. With three or fo
 groups counted, the anchor is the second highest group level, so that no single group,
 early or late, sets it. With two groups counted, the anchor is the higher of the two
 levels, because a pause only ever makes a group later, so the lower group of a pair is
-the one that may be late. While two or more groups have been counted for at least 63
-cycles, the difference of the anchor from each counted group's level is kept for that
-group. When one group is counted, the anchor is its level plus its kept difference, or
-its level alone when it has none, so the anchor follows that group's drain of the
-common backlog and a group left alone cannot become the reference for the groups that
-return. While fewer than two groups are counted, no lane with a delay is late, because
-a lone group's own pauses stall every forward and do not move its level, and only the
-returning groups can show that it is late (vote, below). The kept differences are
-dropped when no lane of the mask is aligned and when a vote moves the anchor.
+the one that may be late. A group's count begins when it becomes counted and breaks when
+it stops being counted, as in a pause of more than 8 cycles or a clock loss. When four
+groups are counted and split into two pairs that do not agree (their levels differ by
+more than AGREE_BAND across the pairs and by at most AGREE_BAND within each pair), the
+anchor is the higher level of the lower pair if that pair holds a group whose count
+began before the counts of both groups of the upper pair. An upper pair counted later
+got above the others at its join, for example aligned one pattern period over, because a
+pause never raises a group, so the lower pair keeps its place.
+
+While two or more groups have been counted for at least 63 cycles, the difference of the
+anchor from each counted group's level is kept for that group. When one group is
+counted, the anchor is its level plus its kept difference, or its level alone when it
+has none, so the anchor follows that group's drain of the common backlog and a group
+left alone cannot become the reference for the groups that return. While fewer than two
+groups are counted, no lane with a delay is late, because a lone group's own pauses
+stall every forward and do not move its level, and only the returning groups can show
+that it is late (vote, below). The kept differences are dropped when no lane of the mask
+is aligned and when a vote moves the anchor.
 
 While no lane is counted, as in the initial window, the lanes without a delay stand in
 with their common term, so the rule compares their raw fills. At RUN every lane joins on
@@ -353,7 +362,10 @@ cleared except by a dropped reference.
    anchor's cluster, or as many with a counted in-spec group above the anchor, and
    wins at the refusal of the last in-spec group that must vote. A tie of two against
    two is won only in that case, which covers two groups that fell behind by pauses
-   while the two others held their place.
+   while the two others held their place. Among four counted groups split two against
+   two, both pairs are largest sets, and the anchor stays with the pair counted longer
+   without a break (the incumbent), or with the upper pair when both have been counted
+   as long.
 #. After the win the anchor lies in the in-spec cluster, and case 2 holds. When the
    reference is dropped instead, the in-spec lanes lie within one arc of W at the
    initial alignment and outnumber the lanes of every other arc, because their groups
@@ -362,11 +374,10 @@ cleared except by a dropped reference.
    fewer groups, and a group that was taken out gives no vote until the reference is
    dropped.
 
-The rule does not converge on a tie of two against two in which the higher pair holds
-no counted group, and on two groups that return after pauses longer than the starvation
-limit aligned one pattern period over, above two on-time groups (review finding X1). The
-pair then sets the anchor with two counted groups against two, and its levels lie
-above the others, which a pause never gives, so nothing tells it apart.
+A tie of two against two in which the higher pair holds no counted group keeps the
+incumbent anchor, so the two refused groups stay out even when they are the ones on
+time, as when two groups alone in the mask fall behind together while the two others
+are lost.
 
 Rates and depths
 ----------------
