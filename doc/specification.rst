@@ -358,12 +358,12 @@ cleared except by a dropped reference.
 #. Otherwise an in-spec group that is not counted is either accepted, and counted
    from then on, or refused at its first search, and then it votes. The in-spec votes
    and the counted in-spec groups agree with each other, so their cluster holds every
-   in-spec group. It therefore holds more groups than the
-   anchor's cluster, or as many with a counted in-spec group above the anchor, and
-   wins at the refusal of the last in-spec group that must vote. A tie of two against
-   two is won only in that case, which covers two groups that fell behind by pauses
-   while the two others held their place. Among four counted groups split two against
-   two, both pairs are largest sets, and the anchor stays with the pair counted longer
+   in-spec group. When the in-spec groups outnumber every other cluster, it holds more
+   groups than the anchor's cluster and wins at the refusal of the last in-spec group
+   that must vote. On a tie of two against two it wins only with a counted in-spec
+   group above the anchor, which covers two groups that fell behind by pauses while
+   the two others held their place. Among four counted groups split two against two,
+   both pairs are largest sets, and the anchor stays with the pair counted longer
    without a break (the incumbent), or with the upper pair when both have been counted
    as long.
 #. After the win the anchor lies in the in-spec cluster, and case 2 holds. When the
