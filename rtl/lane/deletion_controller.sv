@@ -80,17 +80,14 @@ module deletion_controller
   logic                  none_aligned;
   logic                  several;
   logic [GROUPS-1:0]     group_counted;
-  logic [GROUPS-1:0]     group_aligned;
-  logic [GROUP_BITS:0]   groups_aligned;
-  logic                  pair_mode;
-  logic [LEVEL_BITS-1:0] anchor_choice;
-  logic [GROUPS-1:0]     aligned_before;
+  logic [GROUPS-1:0]     counted_before;
   logic [GROUPS-1:0]     older [GROUPS];
   logic [GROUPS-1:0]     place_agree [GROUPS];
   logic                  senior_low_next;
   logic [GROUP_BITS-1:0] senior_group_next;
   logic                  senior_low;
   logic [GROUP_BITS-1:0] senior_group;
+  logic [GROUP_BITS:0]   groups_counted;
   logic [GROUP_BITS-1:0] first_group;
   logic [GROUP_BITS-1:0] top_group;
   logic [LEVEL_BITS-1:0] pair_anchor;
@@ -235,9 +232,10 @@ module deletion_controller
   // groups were counted. A pause only makes a group later, so the higher group
   // of a pair is taken, and a kept difference follows the lone group's drain.
   always_comb begin
-    first       = '0;
-    second      = '0;
-    first_group = '0;
+    first          = '0;
+    second         = '0;
+    first_group    = '0;
+    groups_counted = '0;
     for (int g = 0; g < GROUPS; g++) begin
       if (group_level[g] > first) begin
         second      = first;
@@ -246,14 +244,11 @@ module deletion_controller
       end else if (group_level[g] > second) begin
         second = group_level[g];
       end
+      groups_counted = groups_counted + (GROUP_BITS+1)'(group_level[g] != '0);
     end
   end
 
-  // The pair rule follows the groups aligned in the mask, so a pause that
-  // stops the count of other groups for a few cycles does not switch it. It
-  // also holds with one group aligned while the levels of a group that has
-  // just left still pass through the level registers.
-  assign pair_anchor  = pair_mode ? first : second;
+  assign pair_anchor  = groups_counted == (GROUP_BITS+1)'(2) ? first : second;
   // The lone anchor is summed from the registered highest level, which keeps
   // the adder off the sort path, so it trails the group level by one cycle.
   assign lone_anchor  = $signed(PLACE_BITS'(top_level)) + kept_diff[top_group];
@@ -261,19 +256,7 @@ module deletion_controller
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_counted
     assign group_counted[g] = anchor_counted & (group_level[g] != '0);
-    assign group_aligned[g] = |(active[LANES_PER_GROUP*g +: LANES_PER_GROUP]
-                                & referred[LANES_PER_GROUP*g +: LANES_PER_GROUP]
-                                & ~left_late[LANES_PER_GROUP*g +: LANES_PER_GROUP]);
   end
-
-  always_comb begin
-    groups_aligned = '0;
-    for (int g = 0; g < GROUPS; g++)
-      groups_aligned = groups_aligned + (GROUP_BITS+1)'(group_aligned[g]);
-  end
-
-  assign anchor_choice = senior_low && group_level[senior_group] != '0 ? group_level[senior_group]
-                                                                       : pair_anchor;
 
   // ==========================================================================
   // Lateness
@@ -281,13 +264,12 @@ module deletion_controller
 
   // A lane more than LATE_LIMIT below the anchor is late, and so is a lane
   // more than TOP_LIMIT below the highest level, which bounds the fill when
-  // three groups fall behind together. The counted lanes of a lone group are
-  // never late, because its own pauses stall every forward, and only a vote
-  // takes it out.
+  // three groups fall behind together. A lone counted group is never late,
+  // because its own pauses stall every forward, and only a vote takes it out.
   for (genvar l = 0; l < LANES; l++) begin : g_late
     assign lag[l]     = $signed({1'b0, anchor})    - $signed({1'b0, level_aged[l]});
     assign top_lag[l] = $signed({1'b0, top_level}) - $signed({1'b0, level_aged[l]});
-    assign late[l]    = effective[l] & anchor_valid & (several | ~counted[l])
+    assign late[l]    = effective[l] & anchor_valid & (several | ~referred[l])
                       & (lag[l] > $signed((LEVEL_BITS+1)'(LATE_LIMIT))
                        | top_lag[l] > $signed((LEVEL_BITS+1)'(TOP_LIMIT)))
                       | effective[l] & evict[l / LANES_PER_GROUP];
@@ -334,8 +316,7 @@ module deletion_controller
   end
 
   // Clusters, from registered agreement: the anchor's counted groups, and for
-  // each vote the votes and the other counted groups within AGREE_BAND of it.
-  // A counted group that agrees with both counts for the anchor only.
+  // each vote the votes and counted groups within AGREE_BAND of it.
   always_comb begin
     anchor_size = '0;
     for (int g = 0; g < GROUPS; g++)
@@ -344,17 +325,16 @@ module deletion_controller
       cluster_size[c] = '0;
       for (int g = 0; g < GROUPS; g++)
         cluster_size[c] = cluster_size[c] + (GROUP_BITS+2)'(agree_vote[c][g])
-                        + (GROUP_BITS+2)'(agree_count[c][g] && !anchor_member[g]);
+                        + (GROUP_BITS+2)'(agree_count[c][g]);
       wins[c] = voter[c] && (cluster_size[c] > (GROUP_BITS+2)'(anchor_size)
-                || cluster_size[c] == (GROUP_BITS+2)'(anchor_size) && above[c]
-                   && |(agree_count[c] & ~anchor_member));
+                || cluster_size[c] == (GROUP_BITS+2)'(anchor_size) && above[c] && |agree_count[c]);
     end
   end
 
   // Senior pair: when four counted groups split into two pairs that do not
-  // agree, a lower pair holding a group aligned in the mask longer than both of
-  // the upper pair keeps the anchor, because a pair that joined later above the
-  // others got there at its join.
+  // agree, a lower pair holding a group counted longer than both of the upper
+  // pair keeps the anchor. A pause breaks a group's count, so only a pair that
+  // joined above the others can be junior and higher.
   always_comb begin
     logic [GROUP_BITS-1:0] pair [2][2];
     logic                  split;
@@ -445,8 +425,7 @@ module deletion_controller
       pair_age       <= '0;
       top_group      <= '0;
       several        <= 1'b0;
-      aligned_before <= '0;
-      pair_mode      <= 1'b0;
+      counted_before <= '0;
       senior_low     <= 1'b0;
       senior_group   <= '0;
       kept_valid     <= '0;
@@ -520,11 +499,12 @@ module deletion_controller
       else
         pair_age <= '0;
       if (second != '0) begin
-        anchor <= anchor_choice;
+        anchor <= senior_low && group_level[senior_group] != '0 ? group_level[senior_group]
+                                                                 : pair_anchor;
         if (anchor_counted && pair_age == 6'd63)
           for (int g = 0; g < GROUPS; g++) begin
             kept_valid[g] <= group_level[g] != '0;
-            kept_diff[g]  <= $signed(PLACE_BITS'(anchor_choice)) - $signed(PLACE_BITS'(group_level[g]));
+            kept_diff[g]  <= $signed(PLACE_BITS'(pair_anchor)) - $signed(PLACE_BITS'(group_level[g]));
           end
       end else if (anchor_counted && kept_valid[top_group]) begin
         anchor <= lone_anchor < 0 ? '0 : LEVEL_BITS'(lone_anchor);
@@ -566,16 +546,15 @@ module deletion_controller
         place[g]       <= $signed(PLACE_BITS'(group_level[g])) - $signed(PLACE_BITS'(anchor));
       end
 
-      // Join order: a is older than b when a was aligned in the mask before b
-      // and both still are.
-      aligned_before <= group_aligned;
+      // Count order: a is older than b when a was counted before b's count
+      // began and both are still counted.
+      counted_before <= group_counted;
       for (int a = 0; a < GROUPS; a++)
         for (int b = 0; b < GROUPS; b++)
-          if (a == b || !group_aligned[a] || !group_aligned[b])
+          if (a == b || !group_counted[a] || !group_counted[b])
             older[a][b] <= 1'b0;
-          else if (aligned_before[a] && !aligned_before[b])
+          else if (counted_before[a] && !counted_before[b])
             older[a][b] <= 1'b1;
-      pair_mode <= groups_aligned <= (GROUP_BITS+1)'(2);
       for (int a = 0; a < GROUPS; a++)
         for (int b = 0; b < GROUPS; b++)
           place_agree[a][b] <= agree(place[a], place[b]);
@@ -583,7 +562,7 @@ module deletion_controller
       senior_group <= senior_group_next;
 
       for (int c = 0; c < GROUPS; c++) begin
-        anchor_member[c]  <= place_valid[c] && (agree(place[c], '0) || !several);
+        anchor_member[c]  <= place_valid[c] && agree(place[c], '0);
         member_counted[c] <= place_valid[c];
         voter[c]          <= vote_valid[c] && !vote_won;
         above[c]          <= vote[c] > 0;

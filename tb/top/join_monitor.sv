@@ -26,8 +26,7 @@ module join_monitor #(
   input  logic [6:0]       delay [LANES],
   input  logic             vote_won,
   input  logic             senior_low,
-  input  logic [1:0]       senior_group,
-  input  logic [LANES-1:0] left_late
+  input  logic [1:0]       senior_group
 );
 
   localparam int GROUPS = LANES / LANES_PER_GROUP;
@@ -43,6 +42,7 @@ module join_monitor #(
   int               kept [GROUPS];
   logic [GROUPS-1:0] kept_valid = '0;
   int               pair_age = 0;
+  logic [LANES-1:0] left_late = '0;
 
   // Rule from the specification, computed from the controller's inputs. The
   // controller decides on levels a few cycles old, so a join is accepted when
@@ -55,7 +55,7 @@ module join_monitor #(
     int               first;
     int               second;
     int               first_group;
-    int               aligned_groups;
+    int               counted_groups;
     int               anchor;
     int               target;
     logic             target_valid;
@@ -101,7 +101,7 @@ module join_monitor #(
       first  = 0;
       second = 0;
       first_group = 0;
-      aligned_groups = 0;
+      counted_groups = 0;
       for (int g = 0; g < GROUPS; g++) begin
         if (group_top[g] > first) begin
           second = first;
@@ -110,9 +110,8 @@ module join_monitor #(
         end else if (group_top[g] > second) begin
           second = group_top[g];
         end
-        if ((active[LANES_PER_GROUP*g +: LANES_PER_GROUP] & aligned[LANES_PER_GROUP*g +: LANES_PER_GROUP]
-             & ~left_late[LANES_PER_GROUP*g +: LANES_PER_GROUP]) != '0)
-          aligned_groups++;
+        if (group_top[g] != 0)
+          counted_groups++;
       end
       // Anchor: second highest, the higher of a pair, the top of a senior lower
       // pair as the controller finds it, or a lone group's level plus the
@@ -120,7 +119,7 @@ module join_monitor #(
       // dropped when no lane of the mask is aligned or a vote wins
       pair_age <= second != 0 && !vote_won ? (pair_age < 63 ? pair_age + 1 : 63) : 0;
       if (second != 0) begin
-        anchor = aligned_groups <= 2 ? first : second;
+        anchor = counted_groups == 2 ? first : second;
         if (senior_low && group_top[senior_group] != 0)
           anchor = group_top[senior_group];
         if (pair_age == 63)
@@ -160,8 +159,15 @@ module join_monitor #(
         target_seen[h] <= target_seen[h-1];
       target_seen[0] <= target;
 
-      // Lanes marked late are taken from the controller, because a refused
-      // lane leaves the mask while ready and receiving as a late one does.
+      // A lane that leaves while ready, receiving and not dropped by the deskew
+      // stage left as late, and counts in no group level until its group
+      // restarts or no lane of the mask is aligned.
+      for (int l = 0; l < LANES; l++)
+        if (!lane_ready[l] || (active & aligned) == '0)
+          left_late[l] <= 1'b0;
+        else if (active_seen[l] && !active[l] && !drop_req[l] && idle[l] < RECENT_CYCLES)
+          left_late[l] <= 1'b1;
+
       active_seen <= active;
       armed       <= 1'b1;
       for (int l = 0; l < LANES; l++) begin

@@ -170,8 +170,7 @@ module tb_top (
     .delay      (dut.u_core.u_lane_path.u_deletion.delay),
     .vote_won     (dut.u_core.u_lane_path.u_deletion.vote_won),
     .senior_low   (dut.u_core.u_lane_path.u_deletion.senior_low),
-    .senior_group (dut.u_core.u_lane_path.u_deletion.senior_group),
-    .left_late    (dut.u_core.u_lane_path.u_deletion.left_late)
+    .senior_group (dut.u_core.u_lane_path.u_deletion.senior_group)
   );
 
 endmodule
