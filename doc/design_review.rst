@@ -488,7 +488,8 @@ it. The result column names the run that produced it.
        ties it from above with a counted group, takes the other counted groups out as
        late, and the reference is dropped when no counted group is in it (specification,
        sections on lateness, vote and convergence). The relock budget with one refused
-       search and an initial realignment is 99.6 µs.
+       search and an initial realignment is 100.38 µs at L = 512, which closes only with
+       block lock within its measured 22.1 µs.
      - The scenarios of V2, W4, X1 to X4 and X6 to X8 at their base seed and 20 seed
        offsets, ``make tb-all`` and ``make tb-seeds``.
      - Open for review. At commit 657ff5f every one of these scenarios passes at its

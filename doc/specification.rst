@@ -256,7 +256,7 @@ left alone cannot become the reference for the groups that return. While fewer t
 groups are counted, no lane with a delay is late, because a lone group's own pauses
 stall every forward and do not move its level, and only the returning groups can show
 that it is late (vote, below). The kept differences are dropped when no lane of the mask
-is aligned and when a vote moves the anchor.
+is aligned and when a vote wins.
 
 While no lane is counted, as in the initial window, the lanes without a delay stand in
 with their common term, so the rule compares their raw fills. At RUN every lane joins on
@@ -1058,27 +1058,29 @@ fill bound plus the largest delay, less W and the join threshold (243 + 64 - 32 
 271 words).
 
 When the anchor lies outside the in-spec cluster, the last in-spec group to vote is
-refused once and then realigns. The following table gives the worst case, in which the
-win drops the reference and the lanes align in an initial window. When the winning
-cluster holds a counted group, the last four rows are replaced by a rejoin at the new
-target (7.3, 14.7, 13.9 and 1.7 µs) and the total is 91.9 µs.
+refused once and then realigns. The following table gives the worst case at L = 512, in
+which the win drops the reference and the lanes align in an initial window. Words are
+forwarded at 36.5 per µs, the lane rate less SKP sets of 6 words every 128 blocks.
 
 =================================================== ==========
 Step                                                Worst case
 =================================================== ==========
-Clock seen present, restart, block lock             33.1 µs
-Hold to the join target, 271 words                  7.3 µs
-Refused search, match within L = 512 words          13.9 µs
-First match of any lane after the rejoin, L words   13.9 µs
-Initial window, L forwards                          13.9 µs
-Arming, 4W + 8 = 136 words                          3.7 µs
-Wait for generator address 0, one period            13.9 µs
-Total                                               99.6 µs
+Clock seen present, restart, block lock             33.10 µs
+Hold to the join target, 271 words                  7.43 µs
+Refused search, match within L = 512 words          14.03 µs
+First match of any lane after the rejoin, L words   14.03 µs
+Initial window, L forwards                          14.03 µs
+Arming, 4W + 8 = 136 words                          3.73 µs
+Wait for generator address 0, one period            14.03 µs
+Total                                               100.38 µs
 =================================================== ==========
 
-The total leaves 0.4 µs of the 100 µs. The block-lock row carries the margin, because
-its measured worst case is 22.1 µs at an error rate of 1e-4. The vote's own decision
-takes a few core cycles.
+The total passes the 100 µs by 0.38 µs, so the budget does not close on paper for this
+case. It holds only because block lock, budgeted at 30 µs, took at most 22.1 µs in the
+trials of the lock-time table at an error rate of 1e-4, which gives 92.5 µs. When the
+winning cluster holds a counted group, the last four rows are replaced by a rejoin at
+the new target (7.43, 14.91, 14.03 and 1.75 µs), and the total is 92.7 µs. The vote's
+own decision takes a few core cycles.
 
 Pins and banks
 ==============
