@@ -239,14 +239,14 @@ The level of a group is the highest level of its counted lanes. With three or fo
 groups counted, the anchor is the second highest group level, so that no single group,
 early or late, sets it. With two groups counted, the anchor is the higher of the two
 levels, because a pause only ever makes a group later, so the lower group of a pair is
-the one that may be late. A group's count begins when it becomes counted and breaks when
-it stops being counted, as in a pause of more than 8 cycles or a clock loss. When four
-groups are counted and split into two pairs that do not agree (their levels differ by
-more than AGREE_BAND across the pairs and by at most AGREE_BAND within each pair), the
-anchor is the higher level of the lower pair if that pair holds a group whose count
-began before the counts of both groups of the upper pair. An upper pair counted later
-got above the others at its join, for example aligned one pattern period over, because a
-pause never raises a group, so the lower pair keeps its place.
+the one that may be late. A group is aligned while a lane of it in the mask has a delay.
+When four groups are counted and split into two pairs that do not agree (their levels
+differ by more than AGREE_BAND across the pairs and by at most AGREE_BAND within each
+pair), the anchor is the higher level of the lower pair if that pair holds a group that
+has been aligned since before both groups of the upper pair were. An upper pair aligned
+later got above the others at its join, for example aligned one pattern period over,
+because a pause never raises a group, so the lower pair keeps its place. A pause shorter
+than the starvation limit keeps a group aligned, so it does not change this order.
 
 While two or more groups have been counted for at least 63 cycles, the difference of the
 anchor from each counted group's level is kept for that group. When one group is
@@ -322,8 +322,10 @@ no lane is counted.
 Two groups agree when their places differ by at most AGREE_BAND (27 words). The place
 of a counted group is its level less the anchor, and the place of a voting group is its
 vote. The anchor's cluster is the set of counted groups whose place lies within
-AGREE_BAND of zero. A vote's cluster is the set of voting and counted groups that agree
-with that vote. A vote's cluster wins when it holds more groups than the anchor's
+AGREE_BAND of zero, or the one counted group when only one is counted. A vote's cluster
+is the set of voting groups that agree with that vote and of counted groups outside the
+anchor's cluster that agree with it, so a counted group that agrees with both counts for
+the anchor only. A vote's cluster wins when it holds more groups than the anchor's
 cluster, or as many groups when its vote lies above the anchor (``u > 0``) and it holds a
 counted group. When several votes win in one cycle, the vote of the lowest-numbered
 group is taken. Otherwise the anchor stays, as in a tie of two against two with no
@@ -363,9 +365,8 @@ cleared except by a dropped reference.
    that must vote. On a tie of two against two it wins only with a counted in-spec
    group above the anchor, which covers two groups that fell behind by pauses while
    the two others held their place. Among four counted groups split two against two,
-   both pairs are largest sets, and the anchor stays with the pair counted longer
-   without a break (the incumbent), or with the upper pair when both have been counted
-   as long.
+   both pairs are largest sets, and the anchor stays with the pair aligned longer (the
+   incumbent), or with the upper pair when both have been aligned as long.
 #. After the win the anchor lies in the in-spec cluster, and case 2 holds. When the
    reference is dropped instead, the in-spec lanes lie within one arc of W at the
    initial alignment and outnumber the lanes of every other arc, because their groups

@@ -80,7 +80,8 @@ module deletion_controller
   logic                  none_aligned;
   logic                  several;
   logic [GROUPS-1:0]     group_counted;
-  logic [GROUPS-1:0]     counted_before;
+  logic [GROUPS-1:0]     group_aligned;
+  logic [GROUPS-1:0]     aligned_before;
   logic [GROUPS-1:0]     older [GROUPS];
   logic [GROUPS-1:0]     place_agree [GROUPS];
   logic                  senior_low_next;
@@ -256,6 +257,8 @@ module deletion_controller
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_counted
     assign group_counted[g] = anchor_counted & (group_level[g] != '0);
+    assign group_aligned[g] = |(active[LANES_PER_GROUP*g +: LANES_PER_GROUP]
+                                & referred[LANES_PER_GROUP*g +: LANES_PER_GROUP]);
   end
 
   // ==========================================================================
@@ -316,7 +319,8 @@ module deletion_controller
   end
 
   // Clusters, from registered agreement: the anchor's counted groups, and for
-  // each vote the votes and counted groups within AGREE_BAND of it.
+  // each vote the votes and the other counted groups within AGREE_BAND of it.
+  // A counted group that agrees with both counts for the anchor only.
   always_comb begin
     anchor_size = '0;
     for (int g = 0; g < GROUPS; g++)
@@ -325,16 +329,17 @@ module deletion_controller
       cluster_size[c] = '0;
       for (int g = 0; g < GROUPS; g++)
         cluster_size[c] = cluster_size[c] + (GROUP_BITS+2)'(agree_vote[c][g])
-                        + (GROUP_BITS+2)'(agree_count[c][g]);
+                        + (GROUP_BITS+2)'(agree_count[c][g] && !anchor_member[g]);
       wins[c] = voter[c] && (cluster_size[c] > (GROUP_BITS+2)'(anchor_size)
-                || cluster_size[c] == (GROUP_BITS+2)'(anchor_size) && above[c] && |agree_count[c]);
+                || cluster_size[c] == (GROUP_BITS+2)'(anchor_size) && above[c]
+                   && |(agree_count[c] & ~anchor_member));
     end
   end
 
   // Senior pair: when four counted groups split into two pairs that do not
-  // agree, a lower pair holding a group counted longer than both of the upper
-  // pair keeps the anchor. A pause breaks a group's count, so only a pair that
-  // joined above the others can be junior and higher.
+  // agree, a lower pair holding a group aligned in the mask longer than both
+  // of the upper pair keeps the anchor, because a pair that joined later above
+  // the others got there at its join.
   always_comb begin
     logic [GROUP_BITS-1:0] pair [2][2];
     logic                  split;
@@ -425,7 +430,7 @@ module deletion_controller
       pair_age       <= '0;
       top_group      <= '0;
       several        <= 1'b0;
-      counted_before <= '0;
+      aligned_before <= '0;
       senior_low     <= 1'b0;
       senior_group   <= '0;
       kept_valid     <= '0;
@@ -546,14 +551,14 @@ module deletion_controller
         place[g]       <= $signed(PLACE_BITS'(group_level[g])) - $signed(PLACE_BITS'(anchor));
       end
 
-      // Count order: a is older than b when a was counted before b's count
-      // began and both are still counted.
-      counted_before <= group_counted;
+      // Join order: a is older than b when a was aligned in the mask before b
+      // and both still are, so a short pause does not change it.
+      aligned_before <= group_aligned;
       for (int a = 0; a < GROUPS; a++)
         for (int b = 0; b < GROUPS; b++)
-          if (a == b || !group_counted[a] || !group_counted[b])
+          if (a == b || !group_aligned[a] || !group_aligned[b])
             older[a][b] <= 1'b0;
-          else if (counted_before[a] && !counted_before[b])
+          else if (aligned_before[a] && !aligned_before[b])
             older[a][b] <= 1'b1;
       for (int a = 0; a < GROUPS; a++)
         for (int b = 0; b < GROUPS; b++)
@@ -562,7 +567,7 @@ module deletion_controller
       senior_group <= senior_group_next;
 
       for (int c = 0; c < GROUPS; c++) begin
-        anchor_member[c]  <= place_valid[c] && agree(place[c], '0);
+        anchor_member[c]  <= place_valid[c] && (agree(place[c], '0) || !several);
         member_counted[c] <= place_valid[c];
         voter[c]          <= vote_valid[c] && !vote_won;
         above[c]          <= vote[c] > 0;
