@@ -208,7 +208,7 @@ The following rules apply in this order.
    drained in the join cycle like any word outside the mask.
 #. A lane in the mask whose level lies more than LATE_LIMIT (40 words) below the anchor,
    or more than TOP_LIMIT (96 words) below the highest level, leaves the mask (it is
-   late), unless it has a delay and fewer than two groups are counted. A lane also
+   late), unless it is counted and fewer than two groups are counted. A lane also
    leaves as late when a vote of the returning groups takes its group out. Levels, the
    anchor and the vote are defined below.
 
@@ -253,9 +253,11 @@ anchor from each counted group's level is kept for that group. When one group is
 counted, the anchor is its level plus its kept difference, or its level alone when it
 has none, so the anchor follows that group's drain of the common backlog and a group
 left alone cannot become the reference for the groups that return. While fewer than two
-groups are counted, no lane with a delay is late, because a lone group's own pauses
-stall every forward and do not move its level, and only the returning groups can show
-that it is late (vote, below). The kept differences are dropped when no lane of the mask
+groups are counted, no counted lane is late, because a lone group's own pauses stall
+every forward and do not move its level, and only the returning groups can show that it
+is late (vote, below). Aligned lanes that are not counted, such as those that left as
+late and realigned one pattern period over, are still tested, so their pauses cannot
+grow the lone group's backlog. The kept differences are dropped when no lane of the mask
 is aligned and when a vote wins.
 
 While no lane is counted, as in the initial window, the lanes without a delay stand in

@@ -61,6 +61,7 @@ module deletion_controller
   logic [1:0]            age           [LANES];
   logic [LANES-1:0]      settled;
   logic [LANES-1:0]      counted;
+  logic [LANES-1:0]      counted_q;
   logic [LANES-1:0]      left_late;
   logic                  none_counted;
   logic                  anchor_counted;
@@ -267,12 +268,13 @@ module deletion_controller
 
   // A lane more than LATE_LIMIT below the anchor is late, and so is a lane
   // more than TOP_LIMIT below the highest level, which bounds the fill when
-  // three groups fall behind together. A lone counted group is never late,
-  // because its own pauses stall every forward, and only a vote takes it out.
+  // three groups fall behind together. The counted lanes of a lone group are
+  // never late, because its own pauses stall every forward, and only a vote
+  // takes it out. Aligned lanes that are not counted are still tested.
   for (genvar l = 0; l < LANES; l++) begin : g_late
     assign lag[l]     = $signed({1'b0, anchor})    - $signed({1'b0, level_aged[l]});
     assign top_lag[l] = $signed({1'b0, top_level}) - $signed({1'b0, level_aged[l]});
-    assign late[l]    = effective[l] & anchor_valid & (several | ~referred[l])
+    assign late[l]    = effective[l] & anchor_valid & (several | ~counted_q[l])
                       & (lag[l] > $signed((LEVEL_BITS+1)'(LATE_LIMIT))
                        | top_lag[l] > $signed((LEVEL_BITS+1)'(TOP_LIMIT)))
                       | effective[l] & evict[l / LANES_PER_GROUP];
@@ -423,6 +425,7 @@ module deletion_controller
       fwd_valid      <= 1'b0;
       fwd_active     <= '0;
       referred       <= '0;
+      counted_q      <= '0;
       none_counted   <= 1'b1;
       anchor_counted <= 1'b0;
       anchor         <= '0;
@@ -480,6 +483,7 @@ module deletion_controller
 
       // Level pipeline: leaves, group levels, anchor
       referred     <= active & aligned;
+      counted_q    <= counted;
       none_counted <= ~|counted;
       for (int l = 0; l < LANES; l++) begin
         term[l] <= active[l] && aligned[l] ? delay[l] : DELAY_BITS'(UNALIGNED);
