@@ -312,7 +312,7 @@ it. The result column names the run that produced it.
        refused match early of the window from two or more returning groups could take
        the lone group out.
      - ``tb_v2_rejoin_refused_alone``.
-     - Passes at commit 657ff5f at its base seed and 20 seed offsets with the vote rule
+     - Passes at commit df60e97 at its base seed and 20 seed offsets with the vote rule
        of row Y1 (open for review).
    * - V3
      - Group 2 at 0 symbols, the others at 64, realigned at offset -16. It is dropped
@@ -381,7 +381,7 @@ it. The result column names the run that produced it.
        leave as starved and are not marked, and a delay threshold cannot tell them from
        an early returning lane within the skew limit.
      - ``tb_x1_two_alias_swing`` (pauses of 5.91 µs).
-     - Short pauses fixed at commit fdd6879. Long pauses pass at commit 657ff5f at the
+     - Short pauses fixed at commit fdd6879. Long pauses pass at commit df60e97 at the
        base seed and 20 seed offsets with the senior pair of row Y1 (open for review).
    * - X2
      - A late group is left alone when the three others stop within 0.5 µs. It drains
@@ -391,7 +391,7 @@ it. The result column names the run that produced it.
      - None yet. Keeping the anchor as a difference from the lone group's level would
        follow the drain.
      - ``tb_x2_kept_anchor_drain``.
-     - Passes at commit 657ff5f at its base seed and 20 seed offsets with the vote rule
+     - Passes at commit df60e97 at its base seed and 20 seed offsets with the vote rule
        of row Y1 (open for review).
    * - X3
      - Groups 0 and 2 drop while group 1 falls 80 words behind. With groups 1 and 3
@@ -402,7 +402,7 @@ it. The result column names the run that produced it.
        would keep it. The deletion pipeline model finds the same case with the join
        target (protocol model case DP7).
      - ``tb_x3_two_left_one_late``, and run kind 2 of the deletion pipeline model.
-     - Passes at commit 657ff5f at its base seed and 20 seed offsets with the vote rule
+     - Passes at commit df60e97 at its base seed and 20 seed offsets with the vote rule
        of row Y1 (open for review).
    * - X4
      - Groups 1 and 2 are 37 words late, within LATE_LIMIT but past W. Group 0 drops,
@@ -411,7 +411,7 @@ it. The result column names the run that produced it.
      - major
      - As X3.
      - ``tb_x4_two_late_one_lost``.
-     - Passes at commit 657ff5f at its base seed and 20 seed offsets with the vote rule
+     - Passes at commit df60e97 at its base seed and 20 seed offsets with the vote rule
        of row Y1 (open for review).
    * - X5
      - Groups 0, 2 and 3 stop a few cycles apart, so the last pair counted is the late
@@ -422,7 +422,7 @@ it. The result column names the run that produced it.
      - ``tb_x7_kept_anchor_late_pair`` (seed offset 10000 of
        ``tb_w4_late_group_left_alone``).
      - Fails at commit eb974d7 at its base seed and 6 of 20 seed offsets. Passes at
-       commit 657ff5f at its base seed and 20 seed offsets with the vote rule of row Y1
+       commit df60e97 at its base seed and 20 seed offsets with the vote rule of row Y1
        (open for review).
    * - X6
      - One 0.25 µs pause of the lone group clears the kept anchor, because no lane is
@@ -441,7 +441,7 @@ it. The result column names the run that produced it.
      - ``tb_x8_late_group_remakes_reference`` (fails at 10 of 20 seed offsets), and
        ``tb_w4_late_group_left_alone`` and ``tb_x6_kept_anchor_lost_on_pause`` at 11 of
        20 (``make tb-seeds`` at commit eb974d7).
-     - All three pass at commit 657ff5f at their base seed and 20 seed offsets with the
+     - All three pass at commit df60e97 at their base seed and 20 seed offsets with the
        vote rule of row Y1 (open for review).
    * - X8
      - The specification gave the returning lane's delay with the sign reversed.
@@ -480,19 +480,20 @@ it. The result column names the run that produced it.
        stay out there.
      - major
      - With two groups counted the anchor is the higher level. With four counted groups
-       split two against two, a lower pair holding a group counted longer than both of
-       the upper pair keeps the anchor. A lone group's anchor is its level plus the
-       difference kept while two or more groups were counted, and a lone group is never
-       late. The match offset of a refused returning lane is its group's vote. A cluster
-       of agreeing votes and counted groups that outnumbers the anchor's cluster, or
-       ties it from above with a counted group, takes the other counted groups out as
-       late, and the reference is dropped when no counted group is in it (specification,
-       sections on lateness, vote and convergence). The relock budget with one refused
-       search and an initial realignment is 100.38 µs at L = 512, which closes only with
-       block lock within its measured 22.1 µs.
+       split two against two, a lower pair holding a group aligned in the mask longer
+       than both of the upper pair keeps the anchor. A lone group's anchor is its level
+       plus the difference kept while two or more groups were counted, and its counted
+       lanes are never late, while aligned lanes that are not counted are still tested.
+       The match offset of a refused returning lane is its group's vote. A cluster of
+       agreeing votes and counted groups outside the anchor's cluster that outnumbers
+       the anchor's cluster, or ties it from above with a counted group, takes the other
+       counted groups out as late, and the reference is dropped when no counted group is
+       in it (specification, sections on lateness, vote and convergence). The relock
+       budget with one refused search and an initial realignment is 100.38 µs at L =
+       512, which closes only with block lock within its measured 22.1 µs.
      - The scenarios of V2, W4, X1 to X4 and X6 to X8 at their base seed and 20 seed
        offsets, ``make tb-all`` and ``make tb-seeds``.
-     - Open for review. At commit 657ff5f every one of these scenarios passes at its
+     - Open for review. At commit df60e97 every one of these scenarios passes at its
        base seed and 20 seed offsets.
 
 The third review also worked these cases and found no fault: the anchor group itself

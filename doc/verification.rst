@@ -220,14 +220,15 @@ scenarios give 64 and reach exactly 64 symbols. Scenarios that spread the skew o
 64 symbols and also change SKP lengths per lane or drift their groups reach more
 (``full16`` 80.1 symbols), so they test beyond the requirement.
 
-At commit 657ff5f ``make tb-all`` passes 76 of 77 scenarios, ``make tb-seeds`` 129 of
-131 runs and ``make tb-seeds-full`` 1,140 of 1,163 runs. The runs that fail are listed
-misses in ``tests/cases/tb_known_misses.txt``
-with their reason: ``v4_alias_swing`` at every seed, which the generator refuses. So are
-three seeds of ``mc6_reset_access`` whose generator refuses the case. The scenarios of findings V2
-and X1 to X7 and ``w4_late_group_left_alone`` pass at their base seed and 20 seed
-offsets with the vote rule and the senior pair of the specification, which are open for
-review.
+At commit df60e97 ``make tb-all`` passes 76 of 77 scenarios and ``make tb-seeds`` 129
+of 131 runs, and at commit 657ff5f, whose rule differs in the join order of pairs, the
+cluster of a shared group and the test of uncounted lanes, ``make tb-seeds-full``
+passed 1,140 of 1,163 runs. The runs that fail are listed misses in
+``tests/cases/tb_known_misses.txt`` with their reason: ``v4_alias_swing`` at every
+seed, which the generator refuses, and three seeds of ``mc6_reset_access`` whose
+generator refuses the case. The scenarios of findings V2 and X1 to X7 and
+``w4_late_group_left_alone`` pass at their base seed and 20 seed offsets with the vote
+rule and the senior pair of the specification, which are open for review.
 The scenarios below failed on earlier designs and were kept unchanged until the
 fault was fixed.
 
