@@ -34,7 +34,8 @@ checks relock times against 100 µs, checks that lanes of undisturbed groups nev
 IN_SYNC, and checks the scenario's own expectations. A join monitor recomputes the join
 rule of the specification from the deletion controller's inputs, the anchor and join
 target included, and stops the run on a join that the rule did not allow in any of the
-last six cycles, within four words. Where a scenario asks for it
+last six cycles, within four words. It takes only a vote's win from the controller,
+because a win drops the kept differences. Where a scenario asks for it
 (``rejoin_searches``), every lane of a group whose clock stopped must rejoin with that
 number of SEARCH entries, because a clean rejoin finds its match within L forwards. A missing or malformed log fails.
 
@@ -284,17 +285,20 @@ scenarios give 64 and reach exactly 64 symbols. Scenarios that spread the skew o
 64 symbols and also change SKP lengths per lane or drift their groups reach more
 (``full16`` 80.1 symbols), so they test beyond the requirement.
 
-At commit 7cbc41f ``make tb-all`` passes 74 of 85 scenarios, and ``make tb-seeds``
-125 of 145 runs. The 11 scenarios that fail are listed misses in
-``tests/cases/tb_known_misses.txt`` with their reason: seven scenarios of open review
-findings (V2, X1 to X5, X7), ``v4_alias_swing``, refused by the generator, the two
-variants of X3 within the specification, whose output spread fails while the late group
-is its own anchor, and ``trace_reset_race_sdram``. So are ``w4_late_group_left_alone``
-and ``x6_kept_anchor_lost_on_pause``, which pass at their base seed and fail at some
-seeds by finding X7. ``mc6_reset_access`` draws its pattern words from the seed within
-the alignment-block rule. The generator builds it at the base seed and at every offset
-of ``make tb-seeds-full``, and it passes at offsets 12000, 15000 and 20000, which the
-generator refused before (``make tb-case`` with ``TB_SEED_OFFSET``). The scenarios below failed on earlier designs and were kept unchanged until the
+At commit df60e97, before the scenarios of the convergence clusters and the record-path
+races were merged with it, ``make tb-all`` passed 76 of 77 scenarios and ``make
+tb-seeds`` 129 of 131 runs, and at commit 657ff5f, whose rule differs in the join order
+of pairs, the cluster of a shared group and the test of uncounted lanes, ``make
+tb-seeds-full`` passed 1,140 of 1,163 runs. The scenarios of findings V2 and X1 to X7
+and ``w4_late_group_left_alone`` pass at their base seed and 20 seed offsets with the
+vote rule and the senior pair of the specification. The runs that fail are listed
+misses in ``tests/cases/tb_known_misses.txt`` with their reason, among them
+``v4_alias_swing`` at every seed, which the generator refuses. ``mc6_reset_access``
+draws its pattern words from the seed within the alignment-block rule, and it passes at
+offsets 12000, 15000 and 20000, which the generator refused before (``make tb-case``
+with ``TB_SEED_OFFSET`` at commit 7cbc41f).
+
+The scenarios below failed on earlier designs and were kept unchanged until the
 fault was fixed.
 
 =========================== ================================================= ==========
