@@ -19,8 +19,8 @@ lateness rule, the join hold and the join window) was reviewed by working concre
 through the new rules, which added the findings T1 to T3. Its replacement, the lateness
 rule on levels (fill plus delay), was reviewed in the same way, which added the findings
 U1 to U4, and three further reviews of its corrections added V1 to V5, W1 to W3 and X1
-to X9. The vote rule that answers the open ones among them (row Y1) is open for
-review.
+to X9. The vote rule that answers the open ones among them (row Y1) was reviewed the
+same way, which added Y2 to Y9.
 The following table gives each
 finding with its failing case, its severity, the fix, and the test or run that covers
 it. The result column names the run that produced it.
@@ -493,8 +493,87 @@ it. The result column names the run that produced it.
        512, which closes only with block lock within its measured 22.1 µs.
      - The scenarios of V2, W4, X1 to X4 and X6 to X8 at their base seed and 20 seed
        offsets, ``make tb-all`` and ``make tb-seeds``.
-     - Open for review. At commit df60e97 every one of these scenarios passes at its
-       base seed and 20 seed offsets.
+     - At commit df60e97 every one of these scenarios passes at its base seed and 20
+       seed offsets. The rule was then reviewed by concrete cases at commit 657ff5f
+       (scenarios ``tb_ry1`` to ``tb_ry12``), which added rows Y2 to Y8.
+   * - Y2
+     - Three groups pause together while group 0 runs on. After each pause their lanes
+       are not counted for some cycles, so two groups are counted, the pair rule makes
+       group 0 the anchor (at 116.30 µs counted levels 84 and 34, anchor 83), and the
+       three groups that agree leave as late.
+     - major
+     - None yet. Choosing between the pair rule and the second highest level from the
+       aligned groups in the mask, not from the groups that receive, was built and
+       missed the core clock out of context (64.5 MHz against 67), so it was withdrawn.
+     - ``tb_ry2_three_groups_pause_together``
+     - Fails, listed miss (``make tb-all`` at commit 37fbbca).
+   * - Y3
+     - After Y2 the three groups rejoin aligned but marked late, so they are not
+       counted. While fewer than two groups were counted no aligned lane was tested,
+       and further pauses grew group 0's backlog to 514 words against the bound of 243.
+     - major
+     - Aligned lanes that are not counted are tested for lateness while one group is
+       counted, which keeps the fill at 74 words. The three groups, the majority, still
+       stay out of sync.
+     - ``tb_ry3_three_groups_behind_overflow``
+     - Fails on convergence, listed miss (``make tb-all`` at commit 37fbbca).
+   * - Y4
+     - A vote 35 words above the anchor agrees with group 2 (16 words above) but not with
+       group 0, so agreement within AGREE_BAND is not transitive. The vote's cluster
+       ties the anchor's from above and takes out group 0, which lies within the skew
+       limit of group 2.
+     - major
+     - A group that agrees with both the anchor and a vote counts for the anchor's
+       cluster.
+     - ``tb_ry4_early_vote_borrows``
+     - Passes at commit 37fbbca.
+   * - Y5
+     - Votes are match offsets taken in -L/2 to L/2 - 1. Two returning groups 16 words
+       apart, about 60 and 76 words early of a lone late group, vote +60 and -52, never
+       agree and never win.
+     - major
+     - None yet. Votes must be compared modulo L, which needs the pattern length in the
+       controller.
+     - ``tb_ry5_vote_wrap_pair``
+     - Fails, listed miss (``make tb-all`` at commit 37fbbca).
+   * - Y6
+     - Groups 2 and 3 fall about 36 words behind together, then groups 0 and 1 are lost.
+       On return they vote above the late pair, two against two with no counted group
+       on their side, so the late pair keeps the reference and they are refused to the
+       end. The convergence argument first claimed this case.
+     - major
+     - None. The specification states the tie as a case in which the rule does not
+       converge.
+     - ``tb_ry6_pair_behind_pair_lost``
+     - Fails, listed miss (``make tb-all`` at commit 37fbbca).
+   * - Y7
+     - A 0.2 µs pause of the on-time groups 0 and 3 after the pair aligned one period
+       over has rejoined restarts their count, so the lower pair is no longer the older
+       one and X1 returns.
+     - major
+     - Seniority is taken from the order in which groups joined the mask.
+     - ``tb_ry11_alias_pair_after_pause`` and ``tb_ry12_alias_pair_pause_first``
+     - Both pass at commit 37fbbca.
+   * - Y8
+     - The join monitor of the testbench marked refused lanes as left late, which the
+       controller does not, so after a win that kept the reference it computed another
+       anchor and stopped ``tb_ry4_early_vote_borrows``.
+     - minor
+     - The monitor takes the win and the senior-pair decision from the controller.
+     - ``tb_ry4_early_vote_borrows``
+     - Passes at commit 37fbbca.
+   * - Y9
+     - Protocol model case DP8, on the rule text of commit e0f9708: a late lane leaves,
+       both other groups stop and the reference is dropped. In the first cycle in which
+       the healthy lane that realigned is counted, the registered stand-in term still
+       gives the late lane a level, so two groups set the pair anchor from it; the late
+       lane's vote then wins against an empty anchor cluster and takes the healthy lane
+       out.
+     - major
+     - A lone group now forms the anchor's cluster (commit 98073d7). The deletion
+       pipeline model was not brought to that rule, so the fix is not model-checked.
+     - ``make model``, deletion pipeline run kind 3
+     - Fails at the model's commit (protocol models, table of counterexamples).
 
 The third review also worked these cases and found no fault: the anchor group itself
 pausing, two groups pausing alternately or together with two on time, a lone group

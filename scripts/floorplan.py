@@ -57,3 +57,41 @@ for block, bel in enumerate(trace_sites):
     ctx.bindBel(bel, trace_cells[block], STRENGTH_USER)
 print(f"floorplan: {TRACE_BLOCKS} trace buffer blocks bound, "
       f"{trace_sites[0]} to {trace_sites[-1]}")
+
+# ----------------------------------------------------------------------------
+# Elastic buffer RAMs
+# ----------------------------------------------------------------------------
+# Each lane's elastic buffer RAM is bound to the RAM row beside its group's pins,
+# at the group's edge of the die. Left free, the group 3 buffers went to the left
+# half and pulled their group-clock write logic across the hub, which set the
+# group 3 limit. Groups 0 and 2 use row Y46 (pins Y11 to Y50), groups 1 and 3 row
+# Y70 (pins Y53 to Y86), left for groups 0 and 1 and right for groups 2 and 3.
+BUFFER_RAM_NAME = r"^u_core\.u_lane_path\.g_lane\[(\d+)\]\.u_buffer\.u_fifo\.u_ram\..*\.u_ram$"
+BUFFER_ROWS = (
+    (46, "left"),     # group 0, bank 7
+    (70, "left"),     # group 1, bank 6
+    (46, "right"),    # group 2, bank 2
+    (70, "right"),    # group 3, bank 3
+)
+LANES_PER_GROUP = 4
+
+buffer_ram = re.compile(BUFFER_RAM_NAME)
+buffer_cells = {}
+for name, cell in ctx.cells:
+    match = buffer_ram.match(name)
+    if match:
+        buffer_cells[int(match.group(1))] = cell
+if sorted(buffer_cells) != list(range(len(BUFFER_ROWS) * LANES_PER_GROUP)):
+    fail(f"found {len(buffer_cells)} elastic buffer RAMs, not "
+         f"{len(BUFFER_ROWS) * LANES_PER_GROUP}")
+
+for group, (row, side) in enumerate(BUFFER_ROWS):
+    free = [(x, bel) for x, bel in sorted(sites.get(row, [])) if ctx.checkBelAvail(bel)]
+    if side == "right":
+        free.reverse()
+    if len(free) < LANES_PER_GROUP:
+        fail(f"row Y{row} has {len(free)} free RAM sites for group {group}")
+    for lane in range(LANES_PER_GROUP):
+        ctx.bindBel(free[lane][1], buffer_cells[group * LANES_PER_GROUP + lane], STRENGTH_USER)
+    print(f"floorplan: group {group} elastic buffers bound, {free[0][1]} to "
+          f"{free[LANES_PER_GROUP - 1][1]}")
