@@ -570,8 +570,9 @@ it. The result column names the run that produced it.
        lane's vote then wins against an empty anchor cluster and takes the healthy lane
        out.
      - major
-     - A lone group now forms the anchor's cluster (commit 98073d7). The deletion
-       pipeline model was not brought to that rule, so the fix is not model-checked.
+     - None proven. Commit 98073d7 makes a lone counted group the anchor's cluster,
+       which may close the empty cluster, but the deletion pipeline model was not
+       brought to that rule and no scenario reproduces the case.
      - ``make model``, deletion pipeline run kind 3
      - Fails at the model's commit (protocol models, table of counterexamples).
 
