@@ -1167,7 +1167,8 @@ plans, section "Pin and bank plan".
 Floorplan
 =========
 
-The placer is free everywhere except for the trace buffer. Its 68 RAM blocks are bound
+The placer is free everywhere except for the RAMs of the trace buffer and the elastic
+buffers. The 68 trace blocks are bound
 to fixed sites by a pre-place script of the implementation flow, because the placer put
 them in the two middle RAM rows under the lane hub, and the 612-bit write and read paths
 then crossed the most congested area of the die. The LFE5U-85F has four RAM rows of 52
@@ -1180,12 +1181,23 @@ trace, row 1 Y82, X4 to X120       52     bottom row, the farthest from the lane
                                           X72, Y48 to Y58)
 trace, row 2 Y70, X87 to X120      16     right end of the next row, clear of the hub's
                                           columns
+buffers,     Y46, first free sites 4      beside the pins of group 0 (bank 7, Y11 to Y50)
+group 0      from the left
+buffers,     Y70, first free sites 4      beside the pins of group 1 (bank 6, Y53 to Y86)
+group 1      from the left
+buffers,     Y46, first free sites 4      beside the pins of group 2 (bank 2, Y11 to Y50)
+group 2      from the right
+buffers,     Y70, first free sites 4      beside the pins of group 3 (bank 3), left of the
+group 3      left of X87                  trace blocks
 ============ ===================== ====== =====================================================
 
-Blocks are bound in slice order, so a lane's four 9-bit slices are neighbours. The other
-52 blocks (delay lines, expected streams, elastic buffers, record path) are placed
-freely in rows Y22, Y46 and Y70. The place-and-route script fails a run whose trace
-blocks lie outside these sites.
+Blocks are bound in slice order, so a lane's four 9-bit slices are neighbours. Each
+lane's elastic buffer RAM is bound to the row beside its group's pins, at the group's
+edge of the die, because left free the group 3 buffers went to the left half and pulled
+their group-clock write logic across the hub. The other 36 blocks (delay lines, expected
+streams, record path) are placed freely in rows Y22, Y46 and Y70. The place-and-route
+script fails a run whose trace blocks lie outside their sites; the buffer sites are
+printed by the floorplan script and not checked.
 
 Besides the reset tree, the counter clear and snapshot strobes leave one flop per lane
 in the register file, all in the same cycle, because a single strobe net reached 4,512
