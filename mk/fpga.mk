@@ -21,6 +21,7 @@ CELL_ECP5_FILES  := rtl/cells/ecp5/cell_sync.sv \
                     rtl/cells/ecp5/cell_pll.sv \
                     rtl/cells/ecp5/cell_lvds_group_rx.sv \
                     rtl/cells/ecp5/cell_out_reg.sv \
+                    rtl/cells/ecp5/cell_in_reg.sv \
                     rtl/cells/ecp5/cell_io_bidir.sv \
                     rtl/cells/ecp5/cell_clock_out.sv
 CELL_BEHAV_FILES := rtl/cells/behav/cell_sync.sv \
@@ -29,6 +30,7 @@ CELL_BEHAV_FILES := rtl/cells/behav/cell_sync.sv \
                     rtl/cells/behav/cell_pll.sv \
                     rtl/cells/behav/cell_lvds_group_rx.sv \
                     rtl/cells/behav/cell_out_reg.sv \
+                    rtl/cells/behav/cell_in_reg.sv \
                     rtl/cells/behav/cell_io_bidir.sv \
                     rtl/cells/behav/cell_clock_out.sv
 COMMON_FILES     := rtl/common/gray_fifo.sv \

@@ -14,13 +14,13 @@ module bridge_adapter
   input  logic        host_clk,
   input  logic        host_rst_n,
 
-  // FIFO bridge pins, data through the pin registers outside
+  // FIFO bridge pins, through the pin registers outside except usb_txe_n
   input  logic [15:0] usb_data_q,
   output logic [15:0] usb_data_next,
   input  logic [1:0]  usb_be_q,
   output logic [1:0]  usb_be_out,
   output logic        usb_data_oe_next,
-  input  logic        usb_rxf_n,
+  input  logic        usb_rxf_n_q,
   input  logic        usb_txe_n,
   output logic        usb_rd_n_next,
   output logic        usb_wr_n_next,
@@ -71,17 +71,20 @@ module bridge_adapter
   // ==========================================================================
 
   // Input capture, a word is taken at an edge with oe_n, rd_n and rxf_n low.
-  // Data and byte enables arrive from the input registers at the pins.
+  // Data, byte enables and rxf_n arrive together from the input registers at
+  // the pins, so a word read after the bridge ran empty is discarded here.
   logic [15:0] in_data;
   logic [1:0]  in_be;
   logic        in_valid;
+  logic        read_edge;
 
-  assign in_data = usb_data_q;
-  assign in_be   = usb_be_q;
+  assign in_data  = usb_data_q;
+  assign in_be    = usb_be_q;
+  assign in_valid = read_edge && !usb_rxf_n_q;
 
   always_ff @(posedge host_clk or negedge host_rst_n)
-    if (!host_rst_n) in_valid <= 1'b0;
-    else             in_valid <= !usb_rxf_n && !usb_rd_n && !usb_oe_n;
+    if (!host_rst_n) read_edge <= 1'b0;
+    else             read_edge <= !usb_rd_n && !usb_oe_n;
 
   // Receive queue, words with partial byte enables are dropped
   logic [RX_AW:0] rx_count;
@@ -448,7 +451,6 @@ module bridge_adapter
   logic               tx_taken;
   logic               tx_held;
   logic               txe_seen;
-  logic               rxf_seen;
   logic               leave_write;
   logic               send_wanted;
   logic [DWELL_W-1:0] read_cycles;
@@ -466,7 +468,7 @@ module bridge_adapter
   // The bus turns to read between chunks when the bridge holds host words.
   // Reading for the host takes at most READ_DWELL cycles per chunk while there
   // is data to send, so a flood of host words cannot stall the stream.
-  assign host_ready   = !rxf_seen && rx_room && read_cycles != DWELL_W'(READ_DWELL);
+  assign host_ready   = !usb_rxf_n_q && rx_room && read_cycles != DWELL_W'(READ_DWELL);
   assign host_waiting = host_ready && take_ok;
   assign send_wanted  = out_pending || tx_any || chunk_active || chunk_ready;
 
@@ -477,7 +479,7 @@ module bridge_adapter
   // This keeps the word just taken at the pins, through take_ok, off the
   // paths into the output registers at the pins.
   assign leave_write = (!tx_held && !tx_any && !chunk_active && (!chunk_ready || host_ready)) ||
-                       (tx_held && txe_seen && !rxf_seen && rx_room);
+                       (tx_held && txe_seen && !usb_rxf_n_q && rx_room);
 
   // Next pin values, registered both at the pins and in the copies below
   always_comb begin
@@ -549,12 +551,10 @@ module bridge_adapter
       out_header         <= 1'b0;
       stream_record_done <= 1'b0;
       txe_seen           <= 1'b1;
-      rxf_seen           <= 1'b1;
       read_cycles        <= '0;
     end else begin
       bus_phase          <= bus_phase_next;
       txe_seen           <= usb_txe_n;
-      rxf_seen           <= usb_rxf_n;
       stream_record_done <= tx_taken && out_record_end;
 
       if (load) begin
