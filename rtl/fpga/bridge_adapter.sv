@@ -113,11 +113,25 @@ module bridge_adapter
   /* verilator lint_on PINCONNECTEMPTY */
 
   // Space check for rd_n. Up to two words can still arrive after this edge
-  // (one captured now, one at the next edge), and one is waiting in in_valid.
+  // (one captured now, one at the next edge), and one may be waiting in the
+  // input registers. That one is counted from read_edge without rxf_n, and
+  // the check selects among compares of the count instead of adding to it,
+  // which keeps the flags and strobes out of a carry chain.
   logic rx_room;
+  logic rx_room_1;
+  logic rx_room_2;
+  logic rx_room_3;
 
-  assign rx_room = (RX_AW+2)'(rx_count) + (RX_AW+2)'(in_valid) + (RX_AW+2)'(!usb_rd_n)
-                   <= (RX_AW+2)'(RX_DEPTH - 1);
+  assign rx_room_1 = rx_count <= (RX_AW+1)'(RX_DEPTH - 1);
+  assign rx_room_2 = rx_count <= (RX_AW+1)'(RX_DEPTH - 2);
+  assign rx_room_3 = rx_count <= (RX_AW+1)'(RX_DEPTH - 3);
+
+  always_comb
+    case ({read_edge, !usb_rd_n})
+      2'b00:   rx_room = rx_room_1;
+      2'b11:   rx_room = rx_room_3;
+      default: rx_room = rx_room_2;
+    endcase
 
   // ==========================================================================
   // Packet boundaries at the pins
