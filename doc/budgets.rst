@@ -3,10 +3,12 @@
    budgets.rst : LVDS, SDRAM and bridge timing budgets
    ============================================================================
 
-Every budget below starts and ends at I/O registers in the pads' I/O logic. The I/O
-register check finds them at every SDRAM pin, every bridge data, byte enable and strobe
-pin and every LVDS data pair in the routed netlist of ``make pnr SEED=4`` at commit
-35d79da. The following table counts the I/O registers of that routed design.
+Every budget below starts and ends at I/O registers in the pads' I/O logic, except
+the ``usb_txe_n`` path of the host bridge. The I/O register check finds them at every
+SDRAM pin, every bridge data, byte enable and strobe pin and every LVDS data pair in the
+routed netlist of ``make pnr SEED=4`` at commit 35d79da. The following table counts the
+I/O registers of that routed design. The ``usb_rxf_n`` input register came later and
+is not counted.
 
 =========== ===== ====== ============= ===== ======= =====
 Interface   Input Output Output enable DDR   IDDRX2F Total
@@ -213,12 +215,18 @@ Bridge input hold (A)                                                           
 Hold margin                                                                       4.062
 ======================================== ======================================== ========
 
-``usb_txe_n`` and ``usb_rxf_n`` have no input register. ``usb_txe_n`` decides in the
-same cycle whether the presented word was taken, and through the load of the next word
-it reaches the data and strobe output registers. nextpnr's worst path from an input pad
-into a host clock register is that path, 9.17 ns from the input buffer's output
-into a data output register (``make pnr SEED=4`` at commit 35d79da). The following
-table shows that it does not fit.
+``usb_rxf_n`` is captured in an input register at its pad, as the data are, so its
+setup and hold margins are those of the bridge-to-device table (1.788 and 0.429 ns).
+The adapter accepts a word only when the flag captured at the same edge was low. The
+register is found in the I/O logic by ``make io-registers-check`` on the packed
+netlist of commit e5418d0 and has not yet been placed and routed.
+
+``usb_txe_n`` has no input register. It decides in the same cycle whether the
+presented word was taken, and through the load of the next word it reaches the data and
+strobe output registers. nextpnr's worst path from an input pad into a host clock
+register is that path, 9.17 ns from the input buffer's output into a data output
+register (``make pnr SEED=4`` at commit 35d79da). The following table shows that it
+does not fit.
 
 ============================================ ================================ ========
 usb_txe_n to the output registers            Terms                            ns
@@ -231,12 +239,15 @@ Capture edge, earliest                       10.0 + 0.625                     10
 Setup margin                                                                  -7.015
 ============================================ ================================ ========
 
-The bridge would have to present ``usb_txe_n`` 7.0 ns earlier than its assumed
-clock-to-output, so the adapter must register ``usb_txe_n`` and keep the words that it
-has presented while the bridge is full. ``usb_rxf_n`` enters the receive flag and valid
-flops through at most one gate, 2.39 ns routed to the flop inputs, so it arrives
-0.24 ns after the earliest capture edge even before the flops' setup and does not
-fit either.
+A register at the ``usb_txe_n`` pad would fit with the margins of ``usb_rxf_n``, but
+the flag would then arrive one cycle after the edge at which the bridge used it, when
+the next word is already in the output registers. If the bridge refuses a word and
+takes the next one at the following edge, the two leave in the wrong order, and no
+replay can undo that. With the flag a cycle late the order is therefore kept only if
+every word is followed by an idle cycle, which gives 100 MB/s against the 140 MB/s of
+the stream, or if the bridge keeps ``usb_txe_n`` high for at least two edges whenever it
+raises it. The bridge model raises it for a single edge as well, so the path stays
+open until one of the two is settled.
 
 The record stream needs 140 MB/s of the bridge's 200 MB/s peak (70 %). The bridge's
 sustained host rate is an assumed figure (A) of 180 MB/s.

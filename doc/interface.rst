@@ -56,11 +56,10 @@ bank 6, group 2 on bank 2 with its pair 23 on bank 3, and group 3 on bank 3.
 ``trig_in`` and ``resync_in`` are synchronized to the core clock and must stay high and
 low for at least 60 ns each. The SDRAM clock leaves
 through an output DDR cell. Every other SDRAM pin, the bridge data and byte enables,
-``usb_rd_n``, ``usb_wr_n`` and ``usb_oe_n`` use the I/O registers of their own pads, and
-each data pin also has its own output enable flop there. ``usb_rxf_n`` and
-``usb_txe_n`` enter the fabric without an input register, because the adapter gates
-``usb_rxf_n`` with its strobes before registering it and acts on ``usb_txe_n`` in the
-cycle in which it is sampled.
+``usb_rxf_n``, ``usb_rd_n``, ``usb_wr_n`` and ``usb_oe_n`` use the I/O registers of
+their own pads, and each data pin also has its own output enable flop there.
+``usb_txe_n`` enters the fabric without an input register, because the adapter acts on
+it in the cycle in which it is sampled.
 
 The SDRAM output registers have no reset. They start from the reset values of the table
 at configuration and take them from the controller at the first SDRAM clock edge of an
@@ -78,6 +77,12 @@ which ``usb_wr_n`` and ``usb_txe_n`` are low, drives ``usb_be`` to 11 with every
 and drives the bus only while ``usb_oe_n`` is high. While the host domain is in reset,
 ``usb_rd_n``, ``usb_wr_n`` and ``usb_oe_n`` are high, the bus is released and no word
 is taken.
+
+The device keeps ``usb_rd_n`` low while it has room, also at edges where the bridge
+is empty. ``usb_rxf_n`` is captured at its pad together with the data, and the device
+keeps only the words that arrived at an edge where the captured ``usb_rxf_n`` was low.
+``usb_txe_n`` is used before the edge at which the bridge samples it, so a word refused
+at that edge stays on the bus for the next edge and no later word overtakes it.
 
 Packets
 -------
