@@ -552,8 +552,10 @@ it. The result column names the run that produced it.
        one and X1 returns.
      - major
      - Seniority is taken from the order in which groups joined the mask.
-     - ``tb_ry11_alias_pair_after_pause`` and ``tb_ry12_alias_pair_pause_first``
-     - Both pass at commit 37fbbca.
+     - ``tb_ry11_alias_pair_after_pause`` and ``tb_ry12_alias_pair_pause_before``
+     - Both pass at their base seed (commit 37fbbca). ``tb_ry11`` fails at seed offset
+       1000 and ``tb_ry12`` at 2000 (clean-clone ``.ci/run`` at commit 1adff31), both
+       listed misses whose cause is not analysed, so the fix is not complete.
    * - Y8
      - The join monitor of the testbench marked refused lanes as left late, which the
        controller does not, so after a win that kept the reference it computed another
