@@ -25,15 +25,17 @@ The test command, which CI runs through `.ci/run`, is
 
     make test
 
-It lints the RTL, runs the reference model's unit tests, plays the SDRAM model's good
-and bad command sequences (`tests/cases/sdram_*.txt`), runs every pin-level scenario
-in `tests/cases/tb_*.json` under Verilator against the reference model (once, then the
-lane scenarios at two other seeds and the record scenarios at one), compares the
-records of the phase pair, checks the pin plan and pin table against the Trellis
-package database, checks that the place-and-route summary fails on bad logs,
-synthesizes the whole design with `synth_ecp5`, checks the memory primitives, packs
-the design for the device, and plants the faults of `tests/mutations.tsv`, each of
-which a check must catch or a proof must show equivalent. The model tests, pin checks,
+It lints the RTL, runs the reference model's unit tests and the convergence check's
+good and bad cases, plays the SDRAM model's good and bad command sequences
+(`tests/cases/sdram_*.txt`), runs every pin-level scenario in `tests/cases/tb_*.json`
+under Verilator against the reference model (once, then the lane scenarios at two
+other seeds and the record scenarios at one), compares the records of the phase pair,
+checks the pin plan and pin table against the Trellis package database, requires the
+place-and-route summary, floorplan, coverage and four-state judges to fail their bad
+inputs, synthesizes the whole design with `synth_ecp5`, checks the memory primitives,
+packs the design for the device and checks its I/O registers (and requires five bad
+netlists to fail), and plants the faults of `tests/mutations.tsv`, each of which a
+check must catch or a proof must show equivalent. The model tests, pin checks,
 synthesis and packing run beside the testbench chain, and each step's output is
 printed whole when the step ends. `TB_JOBS` sets how many scenarios run at once (12
 unless set, and the number of cores less three in `.ci/run`). The planted faults take
@@ -41,22 +43,9 @@ the clean design's results from `make tb-all`, run side by side, and each stops 
 first caught failure. The full seed sweep (20 seeds of the lane scenarios, three of the
 record scenarios) runs in `make release`.
 
-`make test` took 13 min 47 s in a clean clone with an empty HOME at commit 631c9b4,
-with `TB_JOBS=3` on a machine shared with other runs. The following table gives the
-steps of its two chains.
-
-| Chain | Steps | Ends after | Own time |
-|---|---|---|---|
-| design | model tests | 76 s | 76 s |
-| design | pins, synthesis, memory check, packing | 251 s | 175 s |
-| testbench | lint, SDRAM model, `tb-all` (75 scenarios), phase pair | 231 s | 231 s |
-| testbench | `tb-seeds` (129 runs) | 533 s | 302 s |
-| testbench | `mutants-check` | 542 s | 9 s |
-| testbench | `mutants` (16 rows) | 827 s | 285 s |
-
-The whole `.ci/run`, with its package installation and `TB_JOBS=12`, took 6 min 24 s
-in a clean clone with an empty HOME at commit cb168f5, while place and route ran beside
-it.
+The whole `.ci/run` took 11 min 29 s in a clean clone with an empty HOME at commit
+150f7b0, with `TB_JOBS=8` while four place-and-route runs and a model check ran beside
+it (9 min 53 s at commit 5213cb2 with `TB_JOBS=6`).
 
 Other targets:
 
@@ -92,150 +81,181 @@ fails if a tool of the machine image is missing.
 
 ## Status
 
-The figures below name their run. The pin-level figures come from `make tb-all` and
-`make tb-seeds` at commit fdd6879 and from a clean-clone run of `.ci/run` at commit
-b086c5f (planted faults), and a clean-clone run at commit c0f9484 gave the same counts
-(67 of 75 scenarios, 996 of 1,157 seeded runs, 13 faults caught and M2 equivalent);
-the place-and-route figures from
-`runs/2026-12-22-lateness-pnr`; the rates from `runs/2026-12-21-record-rates`; the
-out-of-context figures from the runs/ records of each unit.
+The figures below name their run. The pin-level figures come from `make tb-all` at
+commit 37fbbca and from the clean-clone run of `.ci/run` at commit 150f7b0, the
+place-and-route figures from `runs/2026-12-23-final-pnr`, the record rates and the long
+lane run from `runs/2026-12-22-full-length`, the release checks from `make coverage`, `make
+netlist-smoke` and `make four-state` at commit d1e36ee, and the out-of-context figures
+from the runs/ records of each unit. Release 1.0 is not made yet: `make release` has not
+been run from a clean checkout.
 
 ### Met
 
 - All 16 lanes align and match the model word for word at the pins, with SKP lengths
   changed independently on every lane, 64 symbols of skew, ±100 ppm drift and random
   bit errors (`tb_full16`). Counters read over the bridge equal the model's.
+- 20.56 ms of traffic on all 16 lanes at the full lane rate (1.2 Gb/s), with ±100 ppm
+  drift, SKP lengths chosen per lane, errors at 1e-5 and seven targeted errors, and a
+  40 µs loss of group 2: every aligned word and counter equals the model's, group 2 is
+  in sync 12.5 µs after its clock returns, and the convergence check judges the run
+  (`make lanes-long` at commit ae0ad50).
 - A group clock lost mid-block leaves the other twelve lanes aligned, and its lanes
   relock and rejoin within 100 µs (10.2 to 20.8 µs after the clock returns in the
-  clock-loss scenarios, at error rates up to 1e-4, and at most 72.6 µs where a late
-  group holds the others back, `tb_v1_outliers_capture`).
+  clock-loss scenarios at error rates up to 1e-4, and at most 29.4 µs in the scenarios
+  of the review findings at 20 seed offsets).
+- The lateness rule converges on the cases of review findings V2, X1 to X5 and X7: with
+  two groups counted the higher level is the anchor, a lone group's anchor follows its
+  drain through a kept difference, a refused returning lane's match offset votes for
+  where its group lies, a cluster of agreeing groups that outnumbers the anchor's takes
+  the other groups out, and a senior lower pair keeps the anchor in a split of four.
+  Their scenarios (`tb_v2_*`, `tb_w4_*`, `tb_x1_*` to `tb_x4_*`, `tb_x6_*` to
+  `tb_x8_*`) pass at their base seed and 20 seed offsets, and the variants with the
+  late group a pattern period over (`tb_y1_*` to `tb_y3_*`) pass (commit df60e97 and
+  `make tb-all` at 37fbbca). The short-pause bound holds: the healthy lanes reach 89
+  and 91 words against 243 (`tb_mc4_*`) and 87 and 89 in the initial window
+  (`tb_u2_*`). Every scenario runs the convergence check, which requires the lanes of
+  the largest cluster of groups within the skew limit to be in sync 100 µs after the
+  pins return within the specification, and which fails each of its bad cases.
 - Every record read at the bridge pins equals the model's prediction word for word,
-  CRC included, in aligned and raw mode: every trigger source, triggers rejected
-  during the drain, raw records on every N-th trigger, the 1,800-entry record with its
-  truncation flag and a lost clock in the window, the ring full with BUSY and then
-  freed, WARNING-OVERFLOW at its level, the state table's priority, resets of the core,
-  SDRAM, host and a group domain alone in mid-record with an access at the first cycle
-  after each, and review cases R1 to R4, R9 and S4 (`tb_trace_*`, `tb_bridge_framing`).
-- An aligned window whose output words stop (RUN cleared, or all four group clocks
-  lost) closes 256 core cycles after its last entry and drains with the closed flag,
-  so every accepted trigger gives its record. Four closed records, one of them with no
-  payload, equal the model's byte for byte at the base seed and three seed offsets
-  (`tb_trace_run_cleared`, `tb_trace_clocks_lost`, `make tb-all` and the record seeds
-  of `make tb-seeds` at commit 4d25b53).
+  CRC included, in aligned and raw mode, with every trigger source, the drain, the ring
+  full and freed, WARNING-OVERFLOW, the state table's priority, resets of each domain
+  alone in mid-record with an access at the first cycle after each, review cases R1 to
+  R4, R9 and S4, and aligned windows closed by RUN cleared or all clocks lost
+  (`tb_trace_*`, `tb_bridge_framing`). Both record-path reset races are swept at the
+  pins, and RECORDS_DROP and RECORDS_READ follow the specified rules at every point
+  reached (`tb_trace_reset_race_core`, `tb_trace_reset_race_sdram`, base seed and seed
+  offsets 1000 and 2000).
 - 140 MB/s of record writes and 140 MB/s of host reads at once: 141.7 and 141.8 MB/s
   over 20.6 ms, SDRAM busy 74.1 %, 2,571 refreshes, no lost or rejected record and no
-  SDRAM model violation (`make rates` at commit 0206372). `tb_rates_short` checks the
+  SDRAM model violation (`make rates` at commit 989eba1). `tb_rates_short` checks the
   same in CI.
-- Repeated group pauses shorter than the starvation limit no longer let the other
-  lanes' backlog grow: a lane whose level (fill plus deskew delay) falls more than 40
-  words below the anchor, the second highest group level, leaves the mask, and a
-  returning lane joins at the anchor less W, so its offset does not inherit a late
-  group's lateness. Thirty pauses of 10 to 28 core cycles on one group and on two
-  groups at once keep the healthy lanes at 89 and 87 words against the bound of 243,
-  with the other lanes in sync and every counter equal to the model's
-  (`tb_mc4_short_pauses*`), and the same in the initial window (87 and 89 words,
-  `tb_u2_*`). The rule was reviewed by concrete cases in four rounds (review rows T,
-  U, V, W and X), and every review case within the specification's skew passes,
-  including a ratchet of rejoins (`tb_w2_band_ratchet_in_skew`).
-- 69 of 77 pin-level scenarios pass at commit 4d25b53 (67 of 75 at commit fdd6879);
-  the eight others are listed misses (below). The review cases T1 and T2 of the withdrawn deletion rule pass. The
-  SDRAM model fails each of its 27 bad command sequences with its own violation. The
-  lint, pin-plan, pin-table, memory-primitive, crossing, hold-summary and
-  scenario-summary checks pass, and each is seen to fail on a bad input.
-- The protocol models under `make model` at commit e23ca00 (5 verifier threads): the
-  deletion pipeline with the level rule passes its fault run (8,416,586 states, 114 s)
-  and its run of repeated pauses (534,149 states, 11 s, healthy fill within its bound,
-  the paused lane out as late), the lane join protocol passes (3,843,260 states, 90 s)
-  and the record ring passes (641,707 states, 3 s). The pause run with a later stop of
-  another input fails (below).
-- Out of context the assembled lane path meets 200 MHz on every group clock and 67 MHz
-  on the core clock on seed 1 after the receiver and buffer write side were pipelined
-  (201.5 to 219.5 MHz, `runs/2026-12-21-group-clock-pipelining`). The trace unit
-  reaches 119.2 to 127.8 MHz against 67 (`make ooc-trace_unit`, seeds 1 to 3, commit
-  83e9163; no run record), the record store 140.9 to 154.6 MHz on its SDRAM clock
-  against 133 (`runs/2026-12-21-sdram-clock`), and the bridge adapter 159.0 to
-  167.5 MHz against 133 (`runs/2026-12-21-bridge-stream-ooc`), 150.4 and 156.6 MHz
-  after the stream flush (commit 27c78fb, no run record).
+- 92 of 97 pin-level scenarios and 157 of 169 seeded runs pass, and every failure is a
+  listed miss (below) (clean-clone `.ci/run` at commit 150f7b0). The SDRAM model fails
+  each of its bad command sequences with its own violation. The lint, pin-plan,
+  pin-table, memory-primitive, crossing, hold-summary,
+  floorplan, I/O-register, coverage, four-state, convergence and scenario-summary checks
+  pass, and each is seen to fail on a bad input.
+- Line coverage of the RTL by the testbench is 99.2 % (2,588 of 2,610 lines) and at
+  least 95.2 % in every file, with named exclusions (`make coverage` at commit d1e36ee).
+  `tb_smoke` passes on the synthesized netlist with the ECP5 simulation cells (68 of 68
+  checks, `make netlist-smoke`), and the four-state Icarus run shows no unknown value
+  in 46,457 values of the control outputs over 226 µs after reset (`make four-state`).
+- Every SDRAM pin and the bridge data, byte-enable, strobe and enable pins use their
+  I/O registers (121 SDRAM and 58 bridge I/O flops, 32 IDDRX2F, on seed 1 at commit
+  1adff31), and the check of the
+  routed design fails five bad netlists (`make io-registers-check`,
+  `runs/2026-12-22-io-registers-pnr`). The budgets from the routed connections give
+  695 ps of LVDS margin, 1.9 / 3.2 ns SDRAM write setup and hold, 3.9 / 1.6 ns read, and
+  1.8 / 0.4 ns bridge input and 3.4 ns bridge output setup, with the assumed board
+  figures marked (doc/budgets.rst).
+- Place and route of the whole design at commit 1adff31 routes all four seeds, where
+  seed 3 did not finish before the reset tree and the trace RAM floorplan
+  (`runs/2026-12-22-routing-fix`, `runs/2026-12-23-final-pnr`). The group clocks reach
+  193.2 to 218.6 MHz against 150, the core clock 55.8 to 61.4 against 50 and the SDRAM
+  clock 114.1 to 129.3 against 100, with no hold violation on any seed and all 27
+  crossings of seed 1 within their bounds. Seed 1 uses 46,336 LUTs (55 %), 33,305
+  flip-flops (39 %) and 120 block RAMs (57 %) against the estimates of 53,500 LUTs and
+  124 RAMs; the deletion and deskew controller takes 7,173 LUTs against its estimate of
+  3,000.
+- The protocol models under `make model` at commit 3bc955c (3 threads): the deletion
+  pipeline with the pair anchor, kept differences and the vote passes run kinds 0, 1
+  and 2 (10,451,022 states in 237 s, 499,242 in 18 s, and 7,992,264 in 250 s, which
+  closes case DP7), the lane join protocol passes (3,843,260 states, 88 s) and the
+  record ring passes (641,707 states, 3 s).
 - Planted faults: 16 rows in `tests/mutations.tsv`. M2, M5 and M10 are proven
-  equivalent on every run, and the other 13 are caught (clean-clone run of `make test`
-  at commit 631c9b4).
-- Place and route of the whole design on the LFE5U-85F-8BG554 at commit fdd6879
-  (`runs/2026-12-22-lateness-pnr`): seed 1, now the committed seed, meets every clock
-  with no hold violation (core 64.0 MHz against 50, groups 180.5 to 192.6 against 150,
-  SDRAM 113.3 and host 118.4 against 100), and every routed crossing meets its bound.
-  42,702 logic cells (51 %), 32,493 flip-flops (38 %) and 120 block RAMs (57 %),
-  against the estimates of 53,500 LUTs and 124 RAMs. The previous RTL met every clock
-  on seeds 2, 3 and 4 at commit 144d7c8 (`runs/2026-12-21-final-pnr`).
+  equivalent, and the other 13 are caught (`.ci/run` at commit 150f7b0).
+- Out of context at commit a709520: the bridge adapter reaches 162.1 and 166.2 MHz on
+  seeds 1 and 2 against 133, the record store 144.3 MHz core, 153.8 SDRAM and 180.7
+  host, and the elastic buffer 284.1 and 184.6 MHz (`runs/2026-12-22-shared-fifo-ooc`).
+  The deletion controller with the vote reaches 74.3 MHz against 67 (`make
+  ooc-deletion_controller` at commit df60e97, seed 1, no run record).
 
 ### Open (known issues)
 
-- The convergence check (every enabled lane in sync 100 µs after the pins return within
-  the specification) judged 36 of 77 scenarios and 51 of 131 seeded runs in the
-  clean-clone CI run at commit 082b84d, all passing. The other runs end with the pins
-  outside the specification (skew spread past 64 symbols with per-lane SKP changes or
-  drift, a group left late by pauses, a core reset at the end), which the check reports
-  as such. The scenarios of the open findings below are all in that set, so the check
-  does not yet guard the deletion rule; scenarios of those findings within the
-  specification are still to be written.
-- The lateness rule leaves open cases in which a group lies beyond the skew limit while
-  other groups are lost (review findings V2, X1, X2, X3, X4, X5 and X7 in
-  doc/design_review.rst): a late group left alone or with one other group can hold the
-  reference so that the returning groups are refused, a late group that leaves just
-  before the others are lost can make a new reference alone, two groups aligned one
-  pattern period over can set the anchor, and a lone group draining its backlog can
-  leave for a few microseconds. Their scenarios (`tb_v2_*`, `tb_x1_*` to `tb_x4_*`,
-  `tb_x7_*`, `tb_x8_*`, and `tb_w4_late_group_left_alone` and `tb_x6_*` at 11 of 20
-  seeds) are listed misses in `tests/cases/tb_known_misses.txt`, and so is
-  `tb_v4_alias_swing`, whose case the generator refuses as too close to the window
-  edge. Three groups that fall
-  behind together are bounded only by the 96-word limit below the highest level.
-  Three seeds of `tb_mc6_reset_access` are listed because the generator refuses their
-  pattern writes.
-- `make model` fails on the deletion pipeline's run kind 2 (3,005,409 states, 44 s):
-  with two groups counted a late lane is its own anchor, and a returning lane joins at
-  its target outside the window (protocol model case DP7, review finding X3). The
-  model leaves out SKP sets longer than two words, pauses after the stop, and lanes
-  sharing a group (doc/protocol_models.rst).
+- The vote rule leaves four review cases open, each a listed miss in
+  `tests/cases/tb_known_misses.txt` (review rows Y2, Y3, Y5 and Y6). Three groups that
+  pause together are counted as only two for a few cycles, so the pair rule makes the
+  fourth group the anchor and the three leave as late (`tb_ry2_*`), and they then stay
+  out of sync because they rejoin marked late and are not counted (`tb_ry3_*`). Votes
+  are compared after wrapping at half a pattern period, so two returning groups 16
+  words apart can vote +60 and -52 and never agree (`tb_ry5_*`). A tie of two groups
+  against two with no counted group on the returning side keeps the late pair's
+  reference, and the on-time pair stays out (`tb_ry6_*`), as the specification states.
+  The pins in each of these cases lie outside the specification's skew limit.
+- The senior-pair fix of review row Y7 holds at the base seeds of its scenarios only:
+  `tb_ry11_alias_pair_after_pause` fails at seed offset 1000 (the pair aligned one
+  period over leaves words the checker cannot place) and `tb_ry12_alias_pair_pause_before`
+  at 2000 (the on-time groups stay out, as in finding X1). Both are listed misses whose
+  cause is not analysed.
+- The relock budget of the vote path is 100.38 µs on paper at L = 512 against the
+  requirement's 100 µs (specification, section on the relock budget). It closes only
+  with block lock within its measured 22.1 µs instead of its 30 µs budget row; the
+  worst relock measured in the scenarios is 29.4 µs.
+- `make model` fails on the deletion pipeline's run kind 3 (2,762,244 states, 75 s):
+  case DP8, in which a stand-in level sets the pair anchor for one cycle after the
+  reference is dropped and a lone vote wins against an empty anchor cluster (review row
+  Y9). The model follows the rule text of commit e0f9708; the later changes of the
+  rule (join order of pairs, shared groups, a lone group as the anchor's cluster, the
+  test of uncounted lanes, the senior pair) are not modelled, and the planted fault
+  "no vote ever wins" is not found within the time limit, so `run_models.sh faults`
+  fails too. Runs kind 2 and 3 are cut down (the stop only as a pause ends) and the
+  model has three lanes of one group each (doc/protocol_models.rst).
+- The convergence check cannot see an on-time pair refused in a tie of two against
+  two, counts a run as outside the specification when one group's own lanes spread
+  past 16 words or a clock is stopped at the end, and takes t0 after the late group's
+  own pauses. With 64 symbols of skew and SKP lengths changed per lane the content
+  skew passes the check's 16 words, so `tb_full16` and the long lane run at 64 symbols
+  are not judged; `make lanes-long` uses 40 symbols.
 - The join monitor of the testbench accepts a join when the rule held in any of the
-  last six cycles within four words, because the controller decides on levels three
-  cycles old.
-- The seed-2 out-of-context run of the lane path after the pipelining did not finish
-  routing, so the 200 MHz group-clock figure stands on one seed, with 0.07 ns to spare
-  on group 3.
-- Place and route at commit fdd6879 meets every clock on the committed seed only, so
-  the release requirement of one more seed is not met: seeds 2 and 4 miss group clock
-  3 (148.5 and 143.4 MHz against 150; the receiver's SKP decision in lane 11 and the
-  group 3 reset synchronizer's fanout into lane 14, both placement), and seed 3 did
-  not finish routing in 61 minutes. Seed 1 did not finish in either earlier full run
-  with the record path, and seed 2 was the committed seed until this run. The core
-  clock fell from about 71 MHz to 61.2 to 64.0 MHz with the lateness logic
-  (`runs/2026-12-22-lateness-pnr`). The router's heat maps at commit c0f9484 put the
-  congestion at the lane hub left of the centre, crossed by the trace buffer's paths
-  (its RAMs were placed in the middle rows) and by the core reset (15,860 loads) on
-  general routing; a first floorplan did not legalise and is not applied
-  (`runs/2026-12-22-congestion-diagnosis`).
+  last six cycles within four words, and it takes the vote's win and the senior pair
+  from the controller, so those two decisions are checked by the scenario outcomes
+  only.
+- The host clock misses on every seed of the place and route at commit 1adff31 (91.2 to
+  99.3 MHz against 100, `runs/2026-12-23-final-pnr`), so no seed meets every clock and
+  the release requirement of the committed seed and one other is not met. The critical
+  path runs from the bridge adapter's transmit queue through the `usb_txe_n` logic and
+  the next word's selection into the data pins' output registers (10.9 ns on seed 1, 8.6
+  ns of it routing, the logic spread from X77 to X99 and Y8 to Y25 while the pins are at
+  Y0). At commit 4c0bed7, before the elastic buffer floorplan and the vote rule, seeds
+  1, 3 and 4 met every clock with the host clock at 101.0 to 104.5 MHz.
+- The bridge flags `usb_txe_n` and `usb_rxf_n` miss their input budgets at 100 MHz
+  (-7.0 ns and about -0.24 ns, `runs/2026-12-22-io-registers-pnr`) because the adapter
+  acts on `usb_txe_n` in the cycle in which it samples it and gates `usb_rxf_n` before
+  registering it. `usb_rxf_n` is now captured at its pad, which closes its budget (setup
+  1.79 ns and hold 0.43 ns from the timing database, not from a routed run). Registering
+  `usb_txe_n` as well keeps the word order only if the bridge holds TXE# high for two
+  edges or more once it raises it, or at half rate (100 MB/s against 140), and the
+  testbench's bridge model raises it for single edges.
+- nextpnr gives the global clock network no delay, so the budgets take 0 to 1.0 ns for
+  it (assumed), and the bridge's minimum clock-to-output (1.0 ns) and input hold (0 ns)
+  are assumed. The PLL feedback is routed from the PLL output, not after the global
+  clock network, so the clock tree delay is not removed as `cell_pll` states.
 - Hold is checked on every seed from nextpnr's own analysis of same-clock register
   paths. Pin paths, the IDDRX2F inputs and every crossing between clocks are outside
   that analysis (doc/verification.rst).
-- The LVDS, SDRAM and bridge I/O budgets rest on assumed figures and are not timed by
-  the tools. The SDRAM DQM lines and the data output enable leave fabric flops, not I/O
-  registers, because synthesis merges their identical flops. The SDRAM read data are
-  captured by fabric flops too: nextpnr packed the command, address and write-data
-  flops and the clock's output DDR cell into the I/O cells, but not the input flops of
-  the bidirectional data pads (`runs/2026-12-21-final-pnr`), so the read budget's input
-  register figure does not hold on the board as built.
 - The design sustains SKP sets no more often than every 128 blocks per lane; PCIe and
   the replay board send them every 370 to 375 blocks.
-- Record-path races, specified and not covered by a scenario: a reservation within
-  about three core cycles of a core reset may not be counted, and a record whose last
-  word left the pins within about 100 ns of an SDRAM reset may be counted as dropped.
-  A host-domain soft reset waits for the host to read its acknowledge, without a time
+- A core reset, and so a PLL 1 lock loss, clears the lanes' copies of the alignment
+  block, STREAM and every PAIR_DELAY, so the host must write pattern words 0 to 3 and
+  those registers again. A PLL 0 lock loss drops the stored records without counting
+  them, because RECORDS_DROP and ERROR_FLAGS are reset with the SDRAM domain. The
+  SDRAM pins keep their last values while PLL 0's output is stopped. ARM and TRIGGER
+  in one register write never accept the trigger. The parameter STOP_CYCLES of the
+  reset controller has no effect in either front-end cell. A lane taken out of the
+  mask by its group's reset leaves one cycle after its buffer's read side is reset,
+  which stalls the other lanes for that cycle (doc/handoff.rst, doc/interface.rst).
+  These outcomes are read from the RTL and have no scenario.
+- A host-domain soft reset waits for the host to read its acknowledge, without a time
   limit. A trace in REFILL waits for P output words without a time limit, so while RUN
-  is clear it rejects every trigger and shows BUSY.
+  is clear it rejects every trigger and shows BUSY. The SDRAM reset race between 67 and
+  187 ns after a record's last word could not be reached at the pins.
 - The record checks take the trigger entry index and timestamp from the device, as
   review case R4's fix states; a CRC over the whole record is not phase independent.
+- Release checks: the netlist smoke test runs only `tb_smoke`, on a netlist that keeps
+  the probed nets by name (74 LUTs more than `make synth`), with stand-ins for seven
+  ECP5 primitives that copy the behavioral cells; the four-state run enables four lanes
+  with the assertions compiled out and ends before the record is read back; coverage is
+  line coverage only, and 17 reachable lines are not reached.
 - CI runs the lane scenarios at two extra seeds and the record scenarios at one. The
-  sweep of 20 and three seeds runs only in `make release`. The protocol models allow
-  one fault per run.
-- Release checks not yet run: line coverage, the smoke test on the synthesized netlist,
-  and a four-state Icarus run of the whole design.
+  sweep of 20 and three seeds runs only in `make release`, and it was last run at
+  commit 657ff5f (1,140 of 1,163 runs, every failure listed).
