@@ -1168,7 +1168,7 @@ Floorplan
 =========
 
 The placer is free everywhere except for the RAMs of the trace buffer and the elastic
-buffers. The 68 trace blocks are bound
+buffers and the logic of the bridge adapter. The 68 trace blocks are bound
 to fixed sites by a pre-place script of the implementation flow, because the placer put
 them in the two middle RAM rows under the lane hub, and the 612-bit write and read paths
 then crossed the most congested area of the die. The LFE5U-85F has four RAM rows of 52
@@ -1189,6 +1189,9 @@ buffers,     Y46, first free sites 4      beside the pins of group 2 (bank 2, Y1
 group 2      from the right
 buffers,     Y70, first free sites 4      beside the pins of group 3 (bank 3), left of the
 group 3      left of X87                  trace blocks
+bridge       X96 to X124, Y1 to    logic  under the bridge pins of bank 1 (Y0); the word for
+adapter      Y12                   cells  the data pins' output registers is chosen in the
+                                          cycle before through about 13 LUT levels
 ============ ===================== ====== =====================================================
 
 Blocks are bound in slice order, so a lane's four 9-bit slices are neighbours. Each
@@ -1198,6 +1201,12 @@ their group-clock write logic across the hub. The other 36 blocks (delay lines, 
 streams, record path) are placed freely in rows Y22, Y46 and Y70. The place-and-route
 script fails a run whose trace blocks lie outside their sites; the buffer sites are
 printed by the floorplan script and not checked.
+
+The bridge adapter's logic cells are constrained to a region under its pins. Left free,
+they spread from X71 to X110 and Y2 to Y39, and with the elastic buffers bound the path
+from the transmit queue through the ``usb_txe_n`` logic to the data pins' output
+registers took 10.5 to 11.5 ns of the host clock's 10 ns, 8 ns of it routing. The
+region is not checked on the routed design.
 
 Besides the reset tree, the counter clear and snapshot strobes leave one flop per lane
 in the register file, all in the same cycle, because a single strobe net reached 4,512

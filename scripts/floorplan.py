@@ -95,3 +95,20 @@ for group, (row, side) in enumerate(BUFFER_ROWS):
         ctx.bindBel(free[lane][1], buffer_cells[group * LANES_PER_GROUP + lane], STRENGTH_USER)
     print(f"floorplan: group {group} elastic buffers bound, {free[0][1]} to "
           f"{free[LANES_PER_GROUP - 1][1]}")
+
+# ----------------------------------------------------------------------------
+# Bridge adapter
+# ----------------------------------------------------------------------------
+# The adapter computes each word for the bridge pins' output registers in the
+# cycle before, so its logic is kept in a region under the bridge pins of bank 1.
+BRIDGE_NAME = "u_bridge."
+BRIDGE_REGION = (96, 1, 124, 12)    # x0, y0, x1, y1
+
+ctx.createRectangularRegion("bridge", *BRIDGE_REGION)
+bridge_count = 0
+for name, cell in ctx.cells:
+    if name.startswith(BRIDGE_NAME) and cell.type in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "CCU2C", "TRELLIS_SLICE"):
+        ctx.constrainCellToRegion(name, "bridge")
+        bridge_count += 1
+print(f"floorplan: {bridge_count} bridge adapter cells constrained to X{BRIDGE_REGION[0]}-{BRIDGE_REGION[2]} "
+      f"Y{BRIDGE_REGION[1]}-{BRIDGE_REGION[3]}")
