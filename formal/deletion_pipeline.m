@@ -57,8 +57,11 @@ const
   -- 1 one input pauses any number of times,
   -- 2 as 1, and another input may stop once as a pause ends,
   -- 3 as 1, and one other input or both may stop once while the paused lane
-  --   is out of the mask after leaving it.
+  --   is out of the mask after leaving it,
+  -- 4 no fault, one lane starts LATE_START words behind and aligns alone,
+  --   and the others become ready once it is counted, so a vote must win.
   RUN_KIND      : 0;
+  LATE_START    : 24;   -- content lag of the late lane in kind 4
   LONG_SETS     : false;  -- retimer lengthens SKP sets (6 words)
   STOP_LAG      : 12;   -- lag of the paused lane before another input stops
   STOP_LAG_TOP  : 18;   -- largest lag of the paused lane at the stop
@@ -120,9 +123,20 @@ type
     aged        : Level;
     leaf        : Level;
     group_level : Level;
-    evict       : boolean;
+    counted_q   : boolean;
     diff        : Place;
+    -- vote pipeline, a field undefined stands for its valid flag low
+    refusal     : Place;
+    refusal_level : Place;
     vote        : Place;
+    place       : Place;
+    member      : boolean;
+    member_counted : boolean;
+    voter       : boolean;
+    above       : boolean;
+    agree_vote  : array [Lane] of boolean;
+    agree_count : array [Lane] of boolean;
+    evict       : boolean;
     -- observers
     expect      : Seq;
     clean       : boolean;
@@ -141,6 +155,9 @@ var
   several        : boolean;
   pair_age       : 0..PAIR_AGE;
   top_level      : Level;
+  top_group      : Lane;
+  vote_won       : boolean;
+  vote_quiet     : 0..3;
   target         : Level;
   target_valid   : boolean;
   late_half      : boolean;
@@ -244,10 +261,19 @@ begin
   end;
 end;
 
+-- In kind 4 the late lane is reset after a win, and the others become
+-- ready in the cycle in which it is first counted.
 function quiet() : boolean;
 begin
   return phase = CLEAN & faults = 0
-         & forall l : Lane do lane[l].running & lane[l].ready end;
+         & forall l : Lane do
+             lane[l].running & (lane[l].ready | RUN_KIND = 4 & !lane[l].steady)
+           end;
+end;
+
+function late_counted() : boolean;
+begin
+  return exists l : Lane do !lane[l].steady & lane[l].ready & lane[l].counted_q end;
 end;
 
 -- In kind 2 another input may stop as a pause ends once the paused lane
@@ -304,6 +330,11 @@ begin
   return searching(l)
          & (exists m : Lane do reference(m) end
             | forall m : Lane do lane[m].align != ALIGNED end);
+end;
+
+procedure copy_place(var target_place : Place; var source : Place);
+begin
+  if isundefined(source) then undefine target_place; else target_place := source; end;
 end;
 
 procedure age_word(var w : Word);
@@ -379,7 +410,8 @@ end;
 -- Reset
 -- ----------------------------------------------------------------------------
 -- One lane starts with lag 0 and each other lane with 0 or the skew band.
--- Fault runs take one lane at the skew band only.
+-- Fault runs take one lane at the skew band only. In kind 4 the first lane
+-- starts LATE_START behind, and the others wait for lane_ready.
 ruleset second : boolean; third : boolean do
   startstate "power on"
   var
@@ -393,6 +425,15 @@ ruleset second : boolean; third : boolean do
         s.lag := (index = 1 & (second | RUN_KIND = 0) | index = 2 & third & RUN_KIND != 0
                   ? SKEW_BAND : 0);
         s.ready := true;
+        s.steady := true;
+        if RUN_KIND = 4 then
+          if index = 0 then
+            s.lag := LATE_START;
+            s.steady := false;
+          else
+            s.ready := false;
+          end;
+        end;
         index := (index + 1) % 3;
         leave(s);
         s.idle := ARRIVAL_LIMIT;
@@ -410,25 +451,39 @@ ruleset second : boolean; third : boolean do
         s.aged := 0;
         s.leaf := 0;
         s.group_level := 0;
-        s.evict := false;
+        s.counted_q := false;
         undefine s.diff;
+        undefine s.refusal;
+        undefine s.refusal_level;
         undefine s.vote;
-        s.steady := true;
+        undefine s.place;
+        undefine s.member;
+        undefine s.member_counted;
+        s.voter := false;
+        undefine s.above;
+        undefine s.agree_vote;
+        undefine s.agree_count;
+        s.evict := false;
         undefine s.waiting;
       end;
     end;
     none_counted := true;
     anchor_counted := false;
-    undefine anchor;
+    anchor := 0;
     anchor_valid := false;
     several := false;
     pair_age := 0;
     top_level := 0;
+    undefine top_group;
+    vote_won := false;
+    vote_quiet := 0;
     undefine target;
     target_valid := false;
     late_half := false;
-    faults := (RUN_KIND = 1 ? 0 : 1);
-    if RUN_KIND != 0 then
+    faults := (RUN_KIND = 1 | RUN_KIND = 4 ? 0 : 1);
+    if RUN_KIND = 4 then
+      phase := CLEAN;
+    elsif RUN_KIND != 0 then
       phase := PAUSING;
     else
       phase := FAULTY;
@@ -451,6 +506,7 @@ rule "core clock edge"
   & forall l : Lane do
       !(can_align(l) & !isundefined(lane[l].search) & lane[l].search = SEARCH_LIMIT)
     end
+  & !(RUN_KIND = 4 & late_counted() & exists l : Lane do !lane[l].ready end)
 ==>
 var
   eff         : array [Lane] of boolean;
@@ -476,13 +532,17 @@ var
   second      : Level;
   groups      : 0..3;
   levels      : array [Lane] of Level;
-  place       : array [Lane] of Place;
+  top_next    : Lane;
+  group_counted : array [Lane] of boolean;
   anchor_size : 0..3;
   cluster     : 0..6;
   with_counted: boolean;
   won         : boolean;
-  winner      : Lane;
   out         : array [Lane] of boolean;
+  vote_clear  : array [Lane] of boolean;
+  next        : array [Lane] of LaneState;
+  any_vote    : boolean;
+  any_voter   : boolean;
   pending     : 0..3;
   issue       : boolean;
   data_after  : 0..DEPTH;
@@ -548,62 +608,106 @@ begin
     if levels[l] != 0 then groups := groups + 1; end;
   end;
 
-  -- vote of the returning groups
-  won := false;
+  -- vote of the returning groups, wins from the registered clusters
   for l : Lane do
-    out[l] := false;
-    if anchor_valid then
-      place[l] := lane[l].group_level - anchor;
-    else
-      undefine place[l];
+    group_counted[l] := counted_group(l);
+  end;
+  -- Member flags are kept only while a lane votes.
+  anchor_size := 0;
+  for g : Lane do
+    if !isundefined(lane[g].member) then
+      if lane[g].member then anchor_size := anchor_size + 1; end;
     end;
   end;
-  if anchor_valid & anchor_counted then
-    anchor_size := 0;
-    for l : Lane do
-      if counted_group(l) & distance(place[l], 0) <= AGREE_BAND then
-        anchor_size := anchor_size + 1;
-      end;
-    end;
-    for v : Lane do
-      if !isundefined(lane[v].vote) then
-        cluster := 0;
-        with_counted := false;
-        for l : Lane do
-          if !isundefined(lane[l].vote) & distance(lane[l].vote, lane[v].vote) <= AGREE_BAND then
-            cluster := cluster + 1;
-          end;
-          if counted_group(l) & distance(place[l], lane[v].vote) <= AGREE_BAND then
-            cluster := cluster + 1;
-            with_counted := true;
-          end;
-        end;
-        if cluster > anchor_size | cluster = anchor_size & lane[v].vote > 0 & with_counted then
-          if won then
-            for l : Lane do
-              if counted_group(l) then
-                assert (distance(place[l], lane[v].vote) <= AGREE_BAND)
-                       = (distance(place[l], lane[winner].vote) <= AGREE_BAND)
-                       "winning votes disagree";
-              end;
-            end;
-          end;
-          won := true;
-          winner := v;
+  won := false;
+  for l : Lane do out[l] := false; end;
+  for c : Lane do
+    if lane[c].voter then
+      cluster := 0;
+      with_counted := false;
+      for g : Lane do
+        if lane[c].agree_vote[g] then cluster := cluster + 1; end;
+        if lane[c].agree_count[g] & !lane[g].member then
+          cluster := cluster + 1;
+          with_counted := true;
         end;
       end;
-    end;
-    if won then
-      for l : Lane do
-        out[l] := counted_group(l) & distance(place[l], lane[winner].vote) > AGREE_BAND;
+      if anchor_counted & vote_quiet = 0
+         & (cluster > anchor_size | cluster = anchor_size & lane[c].above & with_counted) then
+        if won then
+          for g : Lane do
+            assert (lane[g].member_counted & !lane[c].agree_count[g]) = out[g]
+                   "winning votes disagree";
+          end;
+        end;
+        won := true;
+        for g : Lane do
+          out[g] := lane[g].member_counted & !lane[c].agree_count[g];
+        end;
       end;
     end;
   end;
 
+  -- vote pipeline registers
+  for l : Lane do
+    vote_clear[l] := vote_won | !(exists m : Lane do lane[m].active & lane[m].referred end)
+                     | group_counted[l] | !lane[l].ready
+                     | lane[l].active & lane[l].align = ALIGNED;
+  end;
+  any_vote := false;
+  for l : Lane do
+    alias s : lane[l] do
+      alias n : next[l] do
+        if !isundefined(s.refusal) & !group_counted[l] & anchor_counted then
+          n.refusal_level := s.refusal;
+        else
+          undefine n.refusal_level;
+        end;
+        if vote_clear[l] then
+          undefine n.vote;
+        elsif !isundefined(s.refusal_level) then
+          n.vote := s.refusal_level - anchor;
+        elsif !isundefined(s.vote) then
+          n.vote := s.vote;
+        else
+          undefine n.vote;
+        end;
+        if !isundefined(n.vote) then any_vote := true; end;
+        if group_counted[l] then
+          n.place := s.group_level - anchor;
+        else
+          undefine n.place;
+        end;
+        if !isundefined(s.place) then
+          n.member := distance(s.place, 0) <= AGREE_BAND | !several;
+          n.member_counted := true;
+        else
+          n.member := false;
+          n.member_counted := false;
+        end;
+        n.voter := !isundefined(s.vote) & !vote_won;
+        if n.voter then
+          n.above := s.vote > 0;
+          for g : Lane do
+            n.agree_vote[g] := !isundefined(lane[g].vote)
+                               & distance(s.vote, lane[g].vote) <= AGREE_BAND;
+            n.agree_count[g] := !isundefined(lane[g].place)
+                                & distance(s.vote, lane[g].place) <= AGREE_BAND;
+          end;
+        else
+          undefine n.above;
+          undefine n.agree_vote;
+          undefine n.agree_count;
+        end;
+      end;
+    end;
+  end;
+  any_voter := exists l : Lane do next[l].voter end;
+
   -- lateness
   for l : Lane do
     late[l] := eff[l]
-               & (anchor_valid & (several | !lane[l].referred)
+               & (anchor_valid & (several | !lane[l].counted_q)
                   & (anchor > lane[l].aged + LATE_LIMIT | top_level > lane[l].aged + TOP_LIMIT)
                   | lane[l].evict);
   end;
@@ -695,6 +799,7 @@ begin
         s.age := s.age + 1;
       end;
       s.referred := s.active & s.align = ALIGNED;
+      s.counted_q := counted[l];
       s.term := s.referred ? s.delay : 2 * WINDOW;
       s.hold := s.ready & recent[l] & short_fill[l] & !active_next[l];
       if !any_referred then
@@ -720,48 +825,88 @@ begin
   else
     undefine target;
   end;
-  if groups = 3 then
-    anchor := second;
-  elsif groups = 2 then
-    anchor := first;
-  elsif groups = 1 then
-    anchor := first;
-    for l : Lane do
-      if levels[l] != 0 & anchor_counted & !isundefined(lane[l].diff) then
-        if first + lane[l].diff < 0 then
-          anchor := 0;
+  -- The lone anchor is taken from the registered highest level and group,
+  -- so it trails the group level by one cycle.
+  if groups >= 2 then
+    anchor := (groups = 3 ? second : first);
+    if anchor_counted & pair_age = PAIR_AGE then
+      for l : Lane do
+        if levels[l] != 0 then
+          lane[l].diff := anchor - levels[l];
         else
-          assert first + lane[l].diff <= LEVEL_TOP "kept difference past the level range";
-          anchor := first + lane[l].diff;
+          undefine lane[l].diff;
         end;
       end;
     end;
-  else
-    undefine anchor;
-  end;
-  if groups >= 2 & anchor_counted & pair_age = PAIR_AGE then
-    for l : Lane do
-      if levels[l] != 0 then
-        lane[l].diff := anchor - levels[l];
-      else
-        undefine lane[l].diff;
-      end;
+  elsif anchor_counted & !isundefined(top_group) & !isundefined(lane[top_group].diff) then
+    if top_level + lane[top_group].diff < 0 then
+      anchor := 0;
+    else
+      assert top_level + lane[top_group].diff <= LEVEL_TOP "kept difference past the level range";
+      anchor := top_level + lane[top_group].diff;
     end;
+  else
+    anchor := first;
   end;
-  if groups >= 2 & anchor_counted & !won then
+  if groups >= 2 & anchor_counted & !vote_won then
     if pair_age < PAIR_AGE then pair_age := pair_age + 1; end;
   else
     pair_age := 0;
   end;
+  if !any_referred | vote_won then
+    for l : Lane do undefine lane[l].diff; end;
+  end;
+
+  -- The controller takes the lowest-numbered of tied highest groups. The
+  -- model's groups are symmetric, so it asserts that the choice changes
+  -- nothing.
+  undefine top_next;
+  for l : Lane do
+    if levels[l] != 0 & levels[l] = first then
+      if !isundefined(top_next) then
+        assert isundefined(lane[l].diff) & isundefined(lane[top_next].diff)
+               | !isundefined(lane[l].diff) & !isundefined(lane[top_next].diff)
+                 & lane[l].diff = lane[top_next].diff
+               "tied highest groups keep different differences";
+      end;
+      top_next := l;
+    end;
+  end;
+  if isundefined(top_next) then undefine top_group; else top_group := top_next; end;
+
+  -- vote pipeline, kept only while it is in use
   for l : Lane do
     alias s : lane[l] do
-      s.evict := out[l];
-      if !any_referred | won then
-        undefine s.diff;
-        undefine s.vote;
+      copy_place(s.refusal_level, next[l].refusal_level);
+      undefine s.refusal;
+      copy_place(s.vote, next[l].vote);
+      copy_place(s.place, next[l].place);
+      s.member := next[l].member;
+      s.member_counted := next[l].member_counted;
+      s.voter := next[l].voter;
+      if s.voter then
+        s.above := next[l].above;
+        s.agree_vote := next[l].agree_vote;
+        s.agree_count := next[l].agree_count;
+      else
+        undefine s.above;
+        undefine s.agree_vote;
+        undefine s.agree_count;
       end;
-      if !s.ready then undefine s.vote; end;
+      s.evict := won & out[l];
+      if RUN_KIND = 4 & won & !s.steady then s.ready := false; end;
+      if !any_vote then undefine s.place; end;
+      if !any_voter then
+        undefine s.member;
+        undefine s.member_counted;
+      end;
     end;
+  end;
+  vote_won := won;
+  if won then
+    vote_quiet := 3;
+  elsif vote_quiet > 0 then
+    vote_quiet := vote_quiet - 1;
   end;
   anchor_valid := first != 0;
   several := second != 0;
@@ -991,7 +1136,6 @@ ruleset a : Lane do
         if arc_offset(l, a) <= WINDOW then
           lane[l].align := ALIGNED;
           lane[l].delay := WINDOW - arc_offset(l, a);
-          undefine lane[l].vote;
         else
           lane[l].align := DROP;
         end;
@@ -1025,7 +1169,6 @@ ruleset n : Lane do
     if offset >= -WINDOW & offset <= WINDOW then
       lane[n].align := ALIGNED;
       lane[n].delay := WINDOW - offset;
-      undefine lane[n].vote;
     else
       -- A healthy lane may be refused only while no healthy lane with a delay
       -- is counted, when the anchor comes from a late group alone and the vote
@@ -1036,8 +1179,8 @@ ruleset n : Lane do
                  end)
              "returning lane outside the window";
       lane[n].align := DROP;
-      if anchor_valid & anchor_counted & !lane[n].left_late & !counted_group(n) then
-        lane[n].vote := fill(n) + WINDOW - offset - anchor;
+      if !lane[n].left_late then
+        lane[n].refusal := fill(n) + WINDOW - offset;
       end;
     end;
   end;
@@ -1176,7 +1319,7 @@ ruleset l : Lane do
   end;
 
   rule "lane ready rises"
-    !lane[l].ready & lane[l].running
+    !lane[l].ready & lane[l].running & (RUN_KIND != 4 | late_counted())
   ==>
   begin
     lane[l].ready := true;

@@ -123,7 +123,7 @@ if [ "${1:-}" = faults ]; then
         's/^  LAG_BOUND     : [0-9]*;/  LAG_BOUND     : 120;/' &&
         expect dp_no_lateness "healthy lane fill past its bound"
     variant dp_anchor_highest deletion_pipeline "$(kind 1)" \
-        's/^    anchor := second;$/    anchor := first;/' &&
+        's/^    anchor := (groups = 3 ? second : first);$/    anchor := first;/' &&
         check dp_anchor_highest
     variant dp_late_limit_small deletion_pipeline "$(kind 1)" \
         's/^  LATE_LIMIT    : [0-9]*;/  LATE_LIMIT    : 2;/' &&
@@ -132,21 +132,20 @@ if [ "${1:-}" = faults ]; then
         's/^    target := anchor > WINDOW ? anchor - WINDOW : 0;$/    target := emptiest_receiving();/' &&
         expect dp_join_emptiest "returning lane outside the window"
     variant dp_pair_lower deletion_pipeline "$(kind 2)" \
-        '/^  elsif groups = 2 then$/{n;s/^    anchor := first;$/    anchor := second;/}' &&
+        's/^    anchor := (groups = 3 ? second : first);$/    anchor := second;/' &&
         expect dp_pair_lower "returning lane outside the window"
     variant dp_accept_drops deletion_pipeline \
         '/^    if offset >= -WINDOW & offset <= WINDOW then$/{n;s/^      lane\[n\]\.align := ALIGNED;$/      lane[n].align := DROP;/}' &&
         expect dp_accept_drops "agreeing lane not aligned in time"
-    # The livelock lies past the pauses and ALIGN_WAIT further cycles.
-    variant dp_no_vote deletion_pipeline "$(kind 3)" \
-        's/^        if cluster > anchor_size | cluster = anchor_size & lane\[v\]\.vote > 0 & with_counted then$/        if false then/' &&
+    variant dp_no_vote deletion_pipeline "$(kind 4)" \
+        's/^         & (cluster > anchor_size | cluster = anchor_size & lane\[c\]\.above & with_counted) then$/         \& false then/' &&
         expect dp_no_vote "agreeing lane not aligned in time"
     exit $status
 fi
 
 # The committed model is kind 0.
 variant deletion_pipeline_0 deletion_pipeline && check deletion_pipeline_0
-for run_kind in 1 2 3; do
+for run_kind in 1 2 3 4; do
     variant deletion_pipeline_$run_kind deletion_pipeline "$(kind $run_kind)" &&
         check deletion_pipeline_$run_kind
 done
