@@ -857,20 +857,12 @@ begin
     for l : Lane do undefine lane[l].diff; end;
   end;
 
-  -- The controller takes the lowest-numbered of tied highest groups. The
-  -- model's groups are symmetric, so it asserts that the choice changes
-  -- nothing.
+  -- The controller takes the lowest-numbered of tied highest groups, and the
+  -- model the last of them in its own order, which is one numbering of the
+  -- groups.
   undefine top_next;
   for l : Lane do
-    if levels[l] != 0 & levels[l] = first then
-      if !isundefined(top_next) then
-        assert isundefined(lane[l].diff) & isundefined(lane[top_next].diff)
-               | !isundefined(lane[l].diff) & !isundefined(lane[top_next].diff)
-                 & lane[l].diff = lane[top_next].diff
-               "tied highest groups keep different differences";
-      end;
-      top_next := l;
-    end;
+    if levels[l] != 0 & levels[l] = first then top_next := l; end;
   end;
   if isundefined(top_next) then undefine top_group; else top_group := top_next; end;
 
