@@ -50,8 +50,13 @@ referred, term, age      aligned flag, delay term (2W without a delay), cycles s
 Level samples            three stages (sample, delayed, aged) of fill + term
 Leaf, group level        leaf of a counted lane (or of a stand-in lane), group level one
                          cycle later
+Counted, registered      the lane's counted flag of the previous cycle (counted_q)
 Kept difference          anchor less the group level, signed, and its valid flag
+Refusal level            fill + W - o of the refusal cycle, and refusal_q
 Vote                     the group's vote ``u``, signed, and its valid flag
+Place                    group level less the anchor, and its valid flag
+Cluster flags            anchor member, member counted, voter, vote above the anchor,
+                         agreement of the vote with every vote and every place
 Evict                    set for one cycle by a win, takes the lane out as late
 ======================== ================================================================
 
@@ -65,7 +70,8 @@ anchor_counted           none_counted one cycle later
 Anchor, anchor valid     from the group levels by the rule below
 Several                  two or more group levels nonzero when the anchor was set
 Pair age                 cycles of two or more counted groups, scaled to 7
-Highest level            top_level
+Highest level, group     top_level and top_group
+Win, quiet count         vote_won, and vote_quiet, which bars a win for 3 cycles after one
 Join target              anchor - W clamped at 0, and its valid flag
 ======================== ================================================================
 
@@ -74,52 +80,66 @@ of every lane. The initial alignment takes the arc of W words that holds the mos
 searching lanes, and a rejoining lane takes its delay from its content offset to any
 aligned lane, modulo L. Pointers are kept relative to the read pointer, so states that
 differ only by rotation are stored once. Words that are not held anywhere, kept
-differences and votes without their valid flag, the target without its valid flag and
-counters of lanes outside the mask are undefined. Kept differences are also undefined
-when the next edge overwrites them without reading them (pair age reached and two group
-levels nonzero), which changes no run.
+differences, refusal levels, votes and places without their valid flag, the target
+without its valid flag and counters of lanes outside the mask are undefined. Kept
+differences are also undefined when the next edge overwrites them without reading them
+(pair age reached and two group levels nonzero). Places are undefined in a cycle with
+no valid vote, and the cluster flags of a group are undefined while it is not a voter,
+because no win can read them then. Neither changes a run.
 
 Rule
 ----
 
-The model follows the specification's lateness rule and vote at the scale below. The
-anchor is taken from the group levels that are nonzero, stand-in levels included, as
-the controller counts them. The following table gives the anchor by their number.
+The model follows the lateness rule and the vote as built in the deletion controller
+(``rtl/lane/deletion_controller.sv``), at the scale below. Where the specification's
+text and the RTL differ, the model takes the RTL. The anchor is taken from the group
+levels that are nonzero, stand-in levels included, as the controller counts them. The
+following table gives the anchor by their number.
 
 =================== ==========================================================================
 Group levels        Anchor
 =================== ==========================================================================
 three               second highest
 two                 higher
-one                 that level plus its kept difference, clamped at 0, when anchor_counted and
-                    a difference is kept, else that level
-none                undefined, anchor_valid low
+one or none         top_level plus the kept difference of top_group, clamped at 0, when
+                    anchor_counted and that group has a difference kept, else the highest
+                    level (0 with none)
 =================== ==========================================================================
 
-In every cycle in which two or more group levels are nonzero, anchor_counted is high and
-the pair age has reached 7, the difference of the new anchor from each nonzero group
-level is kept, and the differences of the other groups are dropped. All are dropped
-when no lane of the mask is aligned and at a win, which also restarts the pair age. No
-lane with a delay is late while fewer than two group levels were nonzero in the cycle
-that set the anchor.
+top_level and top_group are the highest group level and its group of the previous
+cycle, so the lone anchor trails the group level by one cycle. In every cycle in which
+two or more group levels are nonzero, anchor_counted is high and the pair age has
+reached 7, the difference of the new anchor from each nonzero group level is kept, and
+the differences of the other groups are dropped. All are dropped when no lane of the
+mask is aligned and in the cycle after a win, which also restarts the pair age. A lane
+is tested for lateness while two or more group levels were nonzero in the cycle that
+set the anchor, or while it was not counted in the previous cycle. The counted lanes of
+a lone group are therefore never late.
 
-A refused lane votes ``u`` = fill + W - o - anchor, taken in the refusal step, unless it
-has left the mask as late, its group is counted or anchor_counted is low. The vote is
-dropped when the lane is accepted, while its lane_ready is low, when no lane of the mask
-is aligned and at any win. At each edge the place of every counted group is its group
-level less the anchor, both as registered, and the clusters and the win follow the
-specification. A win sets the evict flag of every counted group outside the winning
-cluster, and those lanes leave as late at the next edge. The model compares places one
-to two cycles old, where the specification allows up to six. The controller takes the
-lowest-numbered of several winning votes. The model's groups are symmetric, so it
-asserts instead that two winning votes never disagree.
+A refused lane that has not left the mask as late sets its group's refusal level to
+fill + W - o in the refusal cycle. At the next edge the refusal is kept (refusal_q)
+when its group is not counted and anchor_counted is high, and at the edge after that
+the vote ``u`` is the refusal level less the anchor of that cycle. A vote is dropped
+while its group is counted, while its lane_ready is low, when its lane is aligned in
+the mask, when no lane of the mask is aligned and in the cycle after a win. Every
+cluster flag is registered from the votes and places of the cycle before, and a place
+is the group level less the anchor, both registered. A counted group is a member of
+the anchor's cluster when its place lies within AGREE_BAND of zero or when fewer than
+two group levels were nonzero as the anchor was set. A vote's cluster holds the votes
+that agree with it and the counted groups outside the anchor's cluster that agree with
+it. It wins when it holds more groups than the anchor's cluster, or as many when the
+vote is above zero and it holds a counted group, while anchor_counted is high and no
+win came in the 3 cycles before. A win sets the evict flag of every counted group that
+disagrees with the winning vote, and those lanes leave as late at the next edge. The
+controller takes the lowest-numbered of several winning votes. The model's groups are
+symmetric, so it asserts instead that two winning votes take out the same groups.
 
 Runs, traffic and scaling
 -------------------------
 
 Every running lane writes exactly one word in each window of two core cycles, so the
 read side is twice as fast as the write side. SKP sets of 2 words are sent on every
-running lane at once. The model is checked in four kinds of run, each on its own to
+running lane at once. The model is checked in five kinds of run, each on its own to
 stay within the time limit.
 
 ====== ================================================================================
@@ -139,6 +159,11 @@ Kind   Events
        before it first rejoins, one of the other inputs or both together may stop
        once, returning as in kind 2. This is where the kept difference follows a lone
        group's drain and where the vote acts.
+4      no fault or pause. One lane starts LATE_START (24 words) behind, outside W, and
+       aligns alone. The other two start at 0 or the skew band and become ready in the
+       cycle in which the late lane is first counted, so both are refused and only a
+       win brings them in. The late lane's lane_ready drops with the win, and it stays
+       out.
 ====== ================================================================================
 
 The model is scaled down from the design as the following table shows.
@@ -263,12 +288,25 @@ Left out
   on 3 threads without an error.
 * A lone group that keeps pausing after the others are lost (review finding V2). Its
   vote path is covered only from the late group's own alignment after it left (kind
-  3), not from a kept difference that goes stale.
+  3) and from a late lane that aligns first at power-on (kind 4), not from a kept
+  difference that goes stale.
+* The late lane's return after a win in kind 4. Its lane_ready stays low, so kind 4
+  shows that two healthy lanes vote out a lone late group and then align, and nothing
+  after that.
+* Ties of the highest group level. The controller's top_group is the lowest-numbered
+  of the tied groups, and their kept differences can differ (kind 0 reached a tie in
+  which only one of them held a difference). The model takes one of them, which
+  follows one numbering of the groups and not every one.
+* The lone anchor in the cycle after one with no group level. The controller's
+  top_group is then group 0, and it adds group 0's kept difference to a top_level of
+  0. The model's groups are symmetric, so it takes the highest level instead.
 * Pauses in fault runs. Kind 0 has no late lane, so its window check covers returning
   lanes against healthy ones only.
 * Lanes that share a group. A group level is the level of its one lane.
 * Four groups, so the anchor of four counted groups, the senior lower pair of a split
-  two against two, and ties of two votes against two are not in the model.
+  two against two, and ties of two votes against two are not in the model. A refused
+  lane has its own offset, while the controller takes one refused_offset for all
+  lanes, so two refusals in one cycle are not modelled as the controller sees them.
 * The two-stage form of the controller with mirrored look-ahead state, and the
   Gray-code crossing itself. Only its delay is modelled.
 * The search for the alignment block. A lane is aligned 0 to 4 cycles after it is in
@@ -494,15 +532,15 @@ DP7    Pauses on one lane left it 17 words late,        With two groups counted 
        With two groups counted the late lane was the    lateness).
        anchor, and the returning lane joined at its
        target, 18 words outside the window.
-DP8    The paused lane left as late and both other      None yet. Open point below.           none
-       inputs stopped, so the reference was dropped.
-       One returned and aligned alone. In the cycle in
-       which it was first counted the late lane still
-       stood in with fill + 2W, the pair anchor took
+DP8    The paused lane left as late and both other      Rule as built: no vote is taken       none
+       inputs stopped, so the reference was dropped.    against the stand-in anchor, and a
+       One returned and aligned alone. In the cycle in  lone counted group is the anchor's
+       which it was first counted the late lane still   cluster. Open until kind 3 completes
+       stood in with fill + 2W, the pair anchor took    (below).
        that level, and the late lane, refused, voted
        against it. The anchor's cluster was empty, so
        the single vote won and took out the healthy
-       lane.
+       lane (rule text of commit e0f9708).
 LJ1    The register file's soft-reset toggle was        Request held until acknowledged       MC5
        cleared by the core reset it had requested,      (decision 7).
        which the reset controller saw as a second
@@ -536,29 +574,53 @@ anchor is the higher level, so in kind 2 the returning lane holds to the healthy
 target and is accepted at its first search. With the anchor of a pair at the lower
 level again, kind 2 fails as before (checks seen to fail, below).
 
-Kind 3 fails (DP8, open). The paused lane leaves as late at a lag of 24 words, both
-other inputs stop, no lane of the mask is aligned, the reference is dropped, and with it
-the late lane's mark. One healthy lane returns and aligns alone. The late lane rejoins
-and searches without a delay. The leaves of a cycle take the lanes that stand in while
-the registered none_counted is still high, so in the first cycle in which the healthy
-lane is counted (level 17) the late lane stands in with its fill plus 2W (33). Two group
-levels are nonzero, the anchor is the higher, 33, and anchor_counted is already high,
-because it follows the counted lanes one cycle ahead of the anchor. The late lane is
-refused in that cycle and votes -39. In the next cycle the healthy lane's place is
--16, outside AGREE_BAND, so the anchor's cluster is empty, the single vote wins, and the
-healthy lane is taken out as late. A copy of the model in which a win also needs a
-non-empty anchor cluster fails differently: a vote taken against the stand-in anchor is
-wrong by up to 2W, two votes that agree with each other both win with different
-clusters, and the one taken depends on the group numbers. A copy with stand-in leaves
-only while no lane is counted in the same cycle, and anchor_counted delayed to match
-the anchor's source, passes that point and fails the bounded alignment check after
-30,043,133 states (848 s on 3 threads, kind 3 with stops in every out period of the
-late lane). Each win drops the reference and with it the late lane's mark, the late
-lane rejoins first and aligns alone in the next initial window, and both healthy lanes
-are refused and vote again. In the model the initial window lasts 0 to 4 cycles, which
-the healthy lanes miss, while in the design it lasts L + W forwards, so this loop is
-not shown for the design. The specification's convergence argument relies on the
-winning cluster's lanes being in that window. Neither copy is committed.
+DP8 was found on the rule text of commit e0f9708, in which a vote was taken against the
+anchor of the refusal cycle and the anchor's cluster held only counted groups within
+AGREE_BAND of zero. Kind 3 failed after 2,762,244 states. The paused lane left as late
+at a lag of 24 words, both other inputs stopped and the reference was dropped. One
+healthy lane returned and aligned alone. In the first cycle in which it was counted,
+the late lane stood in with its fill plus 2W (33) because the registered none_counted
+was still high, the pair anchor took 33 with anchor_counted already high, and the late
+lane, refused, voted -39 against it. The healthy lane's place was then -16, so the
+anchor's cluster was empty and the single vote won.
+
+The model now follows the controller of ``rtl/lane/deletion_controller.sv``, and kind 3
+no longer finds DP8 in the states it reaches (12.1 million states in 300 s, time-out),
+while the rule text failed after 2,762,244. The same trace runs as follows in the
+controller. Cycle t is the first in which the healthy group H is counted.
+
+===== ================================================================================
+Cycle Controller
+===== ================================================================================
+t     none_counted is high, so leaf of the late lane P takes fill + 2W (stand-in) and
+      leaf of H its level
+t+1   group_level holds both, none_counted is low and anchor_counted still low
+t+2   anchor is the pair anchor from the stand-in level, anchor_counted and several are
+      high, and group_level holds H only
+t+3   anchor is H's own level (no kept difference is valid after the reference was
+      dropped), and several is low
+===== ================================================================================
+
+A refusal in cycle r gives refusal_q only when anchor_counted(r) is high and P's group is
+not counted, and the vote then takes the anchor of cycle r + 1. The earliest vote from P
+is therefore taken in cycle t + 4 against the anchor of t + 3, which is H's level, so
+the stand-in anchor of t + 2 never enters a vote. The place that the stand-in anchor
+gives H (-16) reaches anchor_member only in cycle t + 4, with several(t + 3) low, so
+H is a member whatever its place. A lone vote then ties the anchor's cluster at one
+group and holds no counted group outside it, so it cannot win. This argument covers
+the trace above and is not a proof of kind 3, which did not complete within the time
+limit. DP8 therefore stays open until kind 3 completes, with a longer limit or a smaller
+configuration.
+
+The vote still acts where it must. In kind 4 a late lane aligns alone and two healthy
+lanes are refused against it, and kind 4 passes, so their votes win and both align
+within ALIGN_WAIT. The copy of kind 4 in which no vote wins fails the bounded alignment
+check.
+
+Two cuts of kind 3 were tried on the model of commit bcab387, with its stop rule
+changed by hand, and also ran out of the 300 s on 3 threads without an error. With the two inputs stopping together only, the run reached
+11.7 million states, and with the stop allowed only in the cycle after the late lane
+left, also 11.7 million. Neither cut is committed.
 
 The rule has a history. A lateness rule on raw fills and a second one on fills referred
 to the alignment were withdrawn, because drift within the skew limit and other seeds of
@@ -575,8 +637,8 @@ deletion-pipeline checks "winning votes agree" and "kept difference in range", w
 no copy has made fail. The copies are generated in ``build/formal/`` and are not kept.
 ``formal/run_models.sh faults`` builds the copies of its list with ``sed`` and fails
 when a copy does not fail as planted, or when the anchor copy does not pass. The rows of
-that list come from its run at commit bfdc3ad with ``MODEL_THREADS=3`` and
-``MODEL_LIMIT=600``. The kind 1 rows with the lateness test removed and with LATE_LIMIT
+that list come from its run at commit 2638000 with ``MODEL_THREADS=3`` and the
+five-minute limit, which passes. The kind 1 rows with the lateness test removed and with LATE_LIMIT
 12, 8, 6 or 4 were run on the model before the pair anchor and the vote, and the nine
 deletion-pipeline rows above them on the model before the level pipeline. None of
 these has been run again. The following table lists the result of each, with the
@@ -596,19 +658,18 @@ Backstop limit 13                               running lane starved out of the 
 Join wait bound 26                              ready lane kept out of the mask             11,697,695
 Forward wait bound 18                           no forward while every input runs           39,457
 Kind 1, lateness test removed                   lagging lane kept in the mask               723,953
-Kind 1, lateness test removed, lag bound 120    healthy lane fill past its bound            2,000,417
-Kind 1, anchor of three groups replaced by the  none, passes (no early group)               480,752
+Kind 1, lateness test removed, lag bound 120    healthy lane fill past its bound            1,957,038
+Kind 1, anchor of three groups replaced by the  none, passes (no early group)               481,778
 highest level
 Kind 1, LATE_LIMIT 12, 8, 6 or 4                none, passes (level spread below 4)         268,642
-Kind 1, LATE_LIMIT 2                            healthy lane taken out by the lateness rule 7,581
-Kind 2, join target at the emptiest lane's fill returning lane outside the window           668,005
-Kind 2, anchor of two groups at the lower level returning lane outside the window           767,642
+Kind 1, LATE_LIMIT 2                            healthy lane taken out by the lateness rule 7,035
+Kind 2, join target at the emptiest lane's fill returning lane outside the window           659,221
+Kind 2, anchor of two groups at the lower level returning lane outside the window           761,420
 (the rule of DP7)
 Kind 3, lone anchor kept as the last pair's     none, passes (13,450,666 states, 365 s on   --
 level (the absolute kept anchor), single stops  3 threads)
-Kind 0, accepted lane dropped at once           agreeing lane not aligned in time           72,528
-Kind 3, no vote ever wins                       none within 600 s on 3 threads (24 million  --
-                                                states, time-out)
+Kind 0, accepted lane dropped at once           agreeing lane not aligned in time           88,983
+Kind 4, no vote ever wins                       agreeing lane not aligned in time           348,201
 Core reset reaching the write side only         sides disagree on the words held            14,948
 Receiver locks while its group is in reset      crossing half in reset holds a transfer     15
 No register-file hold after a core soft reset   register write replayed                     2,955,301
@@ -621,15 +682,15 @@ Ring: core half released while the trace drains reservation never below the slot
 =============================================== =========================================== ==========
 
 The kind 3 copy with the absolute kept anchor allows single stops only, because with
-both other inputs stopped kind 3 fails first on DP8. It was run once by hand at commit
-3bc955c with the same expressions and is not in the script. It passes, so the model's
+both other inputs stopped kind 3 then failed first on DP8. It was run once by hand at
+commit 3bc955c with the same expressions and is not in the script. It passes, so the model's
 single stops do not leave a lone group with enough backlog to drain past the window,
 and only the pin-level scenario of review finding X2 shows that the kept difference
-matters. The copy in which no vote wins stays in the script and fails it, because its
-livelock lies past the pauses and a further ALIGN_WAIT cycles, deeper than the run
-reaches within the time limit. A copy with double stops only, run once by hand at
-commit bfdc3ad, also ran out of its 600 s at 24.4 million states. The copy whose accepted lanes drop at once shows the
-bounded alignment check failing. The kind 1 copy with the anchor of three groups at
+matters. The copy in which no vote wins is run on kind 4, in which a vote must win,
+and fails the bounded alignment check within 10 s. On kind 3 the same copy ran out of
+a 600 s limit at commit bfdc3ad (24 million states), because its livelock lies past
+the pauses and a further ALIGN_WAIT cycles. The copy whose accepted lanes drop at once
+shows the bounded alignment check failing. The kind 1 copy with the anchor of three groups at
 the highest level passes, because with one paused lane the highest and the second
 highest of three levels are both healthy.
 
@@ -645,23 +706,23 @@ Run figures
 compiles the verifier with ``gcc -O2 -mcx16`` and runs it under a five-minute limit on
 5 threads. ``MODEL_THREADS`` and ``MODEL_LIMIT`` change both. Any error, counterexample,
 time-out or missing tool fails the run. The following table lists the figures of
-``formal/run_models.sh`` at commit 3bc955c with ``MODEL_THREADS=3`` and
-``MODEL_LIMIT=900`` (Rumur 2025.02.02). The run on 5 threads with the five-minute limit
-was not made. Every deletion-pipeline kind took at most 250 s on 3 threads. Memory is
-the verifier's peak resident size.
+``MODEL_THREADS=3 formal/run_models.sh`` at commit 2638000 (Rumur 2025.02.02), with the
+five-minute limit. The run on 5 threads was not made. Memory is the verifier's peak
+resident size.
 
 =================== ============ ============= ========= ========== =========================
 Model               States       Rules fired   Seconds   Memory     Result
 =================== ============ ============= ========= ========== =========================
-deletion_pipeline_0 10,451,022   20,073,755    237       1.8 GB     pass
-deletion_pipeline_1 499,242      858,440       18        0.09 GB    pass
-deletion_pipeline_2 7,992,264    11,817,701    250       1.4 GB     pass
-deletion_pipeline_3 2,762,244    4,521,988     75        0.5 GB     fails, healthy lane taken
-                                                                    out by the lateness rule
-                                                                    (DP8)
-lane_join           3,843,260    40,256,403    88        0.2 GB     pass
+deletion_pipeline_0 10,537,488   20,283,793    240       2.0 GB     pass
+deletion_pipeline_1 500,268      860,691       19        0.1 GB     pass
+deletion_pipeline_2 8,025,969    11,872,164    238       1.6 GB     pass
+deletion_pipeline_3 12.1 million --            300       2.3 GB     fails, time-out without
+                                                                    an error
+deletion_pipeline_4 35,812       56,205        1         0.01 GB    pass
+lane_join           3,843,260    40,256,403    83        0.2 GB     pass
 record_ring         641,707      2,502,334     3         0.03 GB    pass
 =================== ============ ============= ========= ========== =========================
 
-Kind 2 passes, so DP7 is closed. Kind 3 stays in the run as a listed miss, and
-``make model`` fails until DP8 has a fix in the specification.
+Kind 2 passes, so DP7 stays closed. Kind 3 no longer fails on DP8 within the states it
+reaches, but it does not complete, so ``make model`` fails on its time-out until kind 3
+is cut down to a size that completes or DP8 is shown closed another way.
