@@ -572,11 +572,13 @@ it. The result column names the run that produced it.
        lane's vote then wins against an empty anchor cluster and takes the healthy lane
        out.
      - major
-     - None proven. Commit 98073d7 makes a lone counted group the anchor's cluster,
-       which may close the empty cluster, but the deletion pipeline model was not
-       brought to that rule and no scenario reproduces the case.
-     - ``make model``, deletion pipeline run kind 3
-     - Fails at the model's commit (protocol models, table of counterexamples).
+     - The rule as built takes no vote against the stand-in anchor (a refusal counts only
+       while the registered anchor_counted is set, against the next cycle's anchor),
+       and a lone counted group is the anchor's cluster. The model at commit 2638000
+       follows the RTL and finds no DP8 in about 12.1 million states of kind 3, which
+       does not complete in 300 s, so the fix is not proven.
+     - ``make model``, deletion pipeline run kinds 3 and 4
+     - Kind 3 times out without an error and kind 4 passes (commit 2638000).
 
 The third review also worked these cases and found no fault: the anchor group itself
 pausing, two groups pausing alternately or together with two on time, a lone group

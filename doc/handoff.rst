@@ -245,3 +245,13 @@ PLL 1 lock lost  Bridge pins, register bus, record stream,    A packet in progre
 The value of every port while its domain is in reset is listed in the interface
 specification, section "Device ports", together with the behaviour of the SDRAM pins
 while PLL 0 is unlocked.
+
+Floorplan
+=========
+
+The floorplan is applied by ``scripts/floorplan.py`` before placement. It binds the
+trace buffer's RAMs to the bottom rows, each lane's elastic buffer RAM beside its
+group's pins and the bridge adapter's logic under its pins, and leaves everything else
+to the placer. Its regions and their reasons are in the specification, section
+"Floorplan". The placement of the committed seed at commit 8201ef4 is the picture
+``runs/2026-12-23-final-pnr/placement-seed1.png``.

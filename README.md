@@ -83,7 +83,7 @@ fails if a tool of the machine image is missing.
 
 The figures below name their run. The pin-level figures come from `make tb-all` at
 commit 37fbbca and from the clean-clone run of `.ci/run` at commit 150f7b0, the
-place-and-route figures from `runs/2026-12-23-final-pnr`, the record rates and the long
+place-and-route figures from `runs/2026-12-23-final-pnr` (commit 8201ef4), the record rates and the long
 lane run from `runs/2026-12-22-full-length`, the release checks from `make coverage`, `make
 netlist-smoke` and `make four-state` at commit d1e36ee, and the out-of-context figures
 from the runs/ records of each unit. Release 1.0 is not made yet: `make release` has not
@@ -148,20 +148,24 @@ been run from a clean checkout.
   695 ps of LVDS margin, 1.9 / 3.2 ns SDRAM write setup and hold, 3.9 / 1.6 ns read, and
   1.8 / 0.4 ns bridge input and 3.4 ns bridge output setup, with the assumed board
   figures marked (doc/budgets.rst).
-- Place and route of the whole design at commit 1adff31 routes all four seeds, where
-  seed 3 did not finish before the reset tree and the trace RAM floorplan
-  (`runs/2026-12-22-routing-fix`, `runs/2026-12-23-final-pnr`). The group clocks reach
-  193.2 to 218.6 MHz against 150, the core clock 55.8 to 61.4 against 50 and the SDRAM
-  clock 114.1 to 129.3 against 100, with no hold violation on any seed and all 27
-  crossings of seed 1 within their bounds. Seed 1 uses 46,336 LUTs (55 %), 33,305
+- Place and route of the whole design at commit 8201ef4 (`runs/2026-12-23-final-pnr`):
+  all four seeds finish routing and meet every clock with no hold violation, so the
+  committed seed 1 and three others meet timing. The core clock reaches 57.2 to 61.2 MHz
+  against 50, the group clocks 197.8 to 215.5 against 150, the host clock 101.0 to
+  112.5 and the SDRAM clock 122.8 to 131.5 against 100, and all 27 crossings of seed 1
+  meet their bounds. The floorplan binds the trace RAMs to the bottom rows, each elastic
+  buffer RAM beside its group's pins and the bridge adapter's logic under its pins
+  (specification, section on the floorplan). Seed 1 uses 46,336 LUTs (55 %), 33,305
   flip-flops (39 %) and 120 block RAMs (57 %) against the estimates of 53,500 LUTs and
   124 RAMs; the deletion and deskew controller takes 7,173 LUTs against its estimate of
   3,000.
-- The protocol models under `make model` at commit 3bc955c (3 threads): the deletion
-  pipeline with the pair anchor, kept differences and the vote passes run kinds 0, 1
-  and 2 (10,451,022 states in 237 s, 499,242 in 18 s, and 7,992,264 in 250 s, which
-  closes case DP7), the lane join protocol passes (3,843,260 states, 88 s) and the
-  record ring passes (641,707 states, 3 s).
+- The protocol models under `make model` at commit 2638000 (3 threads): the deletion
+  pipeline, which follows the deletion controller's RTL register by register, passes run
+  kinds 0, 1, 2 and 4 (10,537,488 states in 240 s, 500,268 in 19 s, 8,025,969 in 238 s,
+  which closes case DP7, and 35,812 in 1 s, in which only a vote's win lets the lanes
+  in), the lane join protocol passes (3,843,260 states, 83 s) and the record ring passes
+  (641,707 states, 3 s). Every planted fault copy of `run_models.sh faults` fails as
+  planted, the no-vote copy among them.
 - Planted faults: 16 rows in `tests/mutations.tsv`. M2, M5 and M10 are proven
   equivalent, and the other 13 are caught (`.ci/run` at commit 150f7b0).
 - Out of context at commit a709520: the bridge adapter reaches 162.1 and 166.2 MHz on
@@ -191,15 +195,18 @@ been run from a clean checkout.
   requirement's 100 µs (specification, section on the relock budget). It closes only
   with block lock within its measured 22.1 µs instead of its 30 µs budget row; the
   worst relock measured in the scenarios is 29.4 µs.
-- `make model` fails on the deletion pipeline's run kind 3 (2,762,244 states, 75 s):
-  case DP8, in which a stand-in level sets the pair anchor for one cycle after the
-  reference is dropped and a lone vote wins against an empty anchor cluster (review row
-  Y9). The model follows the rule text of commit e0f9708; the later changes of the
-  rule (join order of pairs, shared groups, a lone group as the anchor's cluster, the
-  test of uncounted lanes, the senior pair) are not modelled, and the planted fault
-  "no vote ever wins" is not found within the time limit, so `run_models.sh faults`
-  fails too. Runs kind 2 and 3 are cut down (the stop only as a pause ends) and the
-  model has three lanes of one group each (doc/protocol_models.rst).
+- `make model` fails, because the deletion pipeline's run kind 3 (a late lane out, then
+  one or both other groups stop) reaches about 12.1 million states in its 300 s limit
+  without an error and without completing. Case DP8 (review row Y9) is not seen with the
+  rule as built, and an argument from the RTL's pipeline says it cannot occur, but it
+  is not proven. The model takes one of two tied highest groups where the RTL takes the
+  lowest-numbered, cannot show the one-cycle lone anchor of group 0 after a cycle
+  without group levels, and shares one refusal offset between lanes as the RTL does
+  without modelling two refusals in one cycle. The specification's vote text differs
+  from the RTL in five details that the model follows from the RTL (the vote is taken
+  against the next cycle's anchor, a win blocks the next for 3 cycles, a vote is
+  cleared while its group is counted, the lone anchor uses last cycle's highest group,
+  and stand-in levels count as groups) (doc/protocol_models.rst).
 - The convergence check cannot see an on-time pair refused in a tie of two against
   two, counts a run as outside the specification when one group's own lanes spread
   past 16 words or a clock is stopped at the end, and takes t0 after the late group's
@@ -210,14 +217,11 @@ been run from a clean checkout.
   last six cycles within four words, and it takes the vote's win and the senior pair
   from the controller, so those two decisions are checked by the scenario outcomes
   only.
-- The host clock misses on every seed of the place and route at commit 1adff31 (91.2 to
-  99.3 MHz against 100, `runs/2026-12-23-final-pnr`), so no seed meets every clock and
-  the release requirement of the committed seed and one other is not met. The critical
-  path runs from the bridge adapter's transmit queue through the `usb_txe_n` logic and
-  the next word's selection into the data pins' output registers (10.9 ns on seed 1, 8.6
-  ns of it routing, the logic spread from X77 to X99 and Y8 to Y25 while the pins are at
-  Y0). At commit 4c0bed7, before the elastic buffer floorplan and the vote rule, seeds
-  1, 3 and 4 met every clock with the host clock at 101.0 to 104.5 MHz.
+- The host clock's critical path from the bridge adapter's transmit queue through the
+  `usb_txe_n` logic into the data pins' output registers is 13 LUT levels, and it meets
+  100 MHz only with the adapter's logic held under its pins; seed 3 has 1 % of margin
+  there (`runs/2026-12-23-final-pnr`). The bridge region and the elastic buffer sites
+  are not checked on the routed design, only the trace sites.
 - The bridge flags `usb_txe_n` and `usb_rxf_n` miss their input budgets at 100 MHz
   (-7.0 ns and about -0.24 ns, `runs/2026-12-22-io-registers-pnr`) because the adapter
   acts on `usb_txe_n` in the cycle in which it samples it and gates `usb_rxf_n` before
