@@ -43,9 +43,9 @@ the clean design's results from `make tb-all`, run side by side, and each stops 
 first caught failure. The full seed sweep (20 seeds of the lane scenarios, three of the
 record scenarios) runs in `make release`.
 
-The whole `.ci/run` took 11 min 29 s in a clean clone with an empty HOME at commit
-150f7b0, with `TB_JOBS=8` while four place-and-route runs and a model check ran beside
-it (9 min 53 s at commit 5213cb2 with `TB_JOBS=6`).
+The whole `.ci/run` took 8 min 16 s in a clean clone with an empty HOME at commit
+7581bf3, with `TB_JOBS=12` on an otherwise idle machine (11 min 29 s at commit 150f7b0
+while four place-and-route runs ran beside it).
 
 Other targets:
 
@@ -82,7 +82,7 @@ fails if a tool of the machine image is missing.
 ## Status
 
 The figures below name their run. The pin-level figures come from `make tb-all` at
-commit 37fbbca and from the clean-clone run of `.ci/run` at commit 150f7b0, the
+commit 37fbbca and from the clean-clone run of `.ci/run` at commit 7581bf3, the
 place-and-route figures from `runs/2026-12-23-final-pnr` (commit 8201ef4), the record rates and the long
 lane run from `runs/2026-12-22-full-length`, the release checks from `make coverage`, `make
 netlist-smoke` and `make four-state` at commit d1e36ee, and the out-of-context figures
@@ -130,7 +130,7 @@ been run from a clean checkout.
   SDRAM model violation (`make rates` at commit 989eba1). `tb_rates_short` checks the
   same in CI.
 - 92 of 97 pin-level scenarios and 157 of 169 seeded runs pass, and every failure is a
-  listed miss (below) (clean-clone `.ci/run` at commit 150f7b0). The SDRAM model fails
+  listed miss (below) (clean-clone `.ci/run` at commit 7581bf3). The SDRAM model fails
   each of its bad command sequences with its own violation. The lint, pin-plan,
   pin-table, memory-primitive, crossing, hold-summary,
   floorplan, I/O-register, coverage, four-state, convergence and scenario-summary checks
@@ -167,7 +167,7 @@ been run from a clean checkout.
   (641,707 states, 3 s). Every planted fault copy of `run_models.sh faults` fails as
   planted, the no-vote copy among them.
 - Planted faults: 16 rows in `tests/mutations.tsv`. M2, M5 and M10 are proven
-  equivalent, and the other 13 are caught (`.ci/run` at commit 150f7b0).
+  equivalent, and the other 13 are caught (`.ci/run` at commit 7581bf3).
 - Out of context at commit a709520: the bridge adapter reaches 162.1 and 166.2 MHz on
   seeds 1 and 2 against 133, the record store 144.3 MHz core, 153.8 SDRAM and 180.7
   host, and the elastic buffer 284.1 and 184.6 MHz (`runs/2026-12-22-shared-fifo-ooc`).
