@@ -86,6 +86,12 @@ def check_records(checker):
     RecordCheck(checker).run()
 
 
+def in_sdram_race(received, start):
+    """A record's last word taken at the pins close enough to an SDRAM reset at start
+    that the specification lets it count as dropped."""
+    return start - SDRAM_RACE_NS <= received < start + ADAPTER_FINISH_NS
+
+
 def drop_bounds(windows, core_resets, sdram_resets, time):
     """Least and most RECORDS_DROP at a time by the specification's reset rules.
 
@@ -125,7 +131,7 @@ def drop_bounds(windows, core_resets, sdram_resets, time):
             if received is None:
                 least += 1
                 most += 1
-            elif start - SDRAM_RACE_NS <= received < start + ADAPTER_FINISH_NS:
+            elif in_sdram_race(received, start):
                 most += 1
     return least, most
 
@@ -1198,12 +1204,15 @@ class RecordCheck:
     # ------------------------------------------------------------------------
     # Register reads
     # ------------------------------------------------------------------------
+    def core_reset_before(self, time):
+        resets = [reset for reset in self.core_resets if reset <= time]
+        return resets[-1] if resets else -1.0
+
     def counts_at(self, time):
         start, _ = self.restart_before(time)
         events = [trigger for trigger in self.probe.triggers
                   if trigger.event and start < trigger.time <= time]
-        resets = [reset for reset in self.core_resets if reset <= time]
-        since = resets[-1] if resets else -1.0
+        since = self.core_reset_before(time)
         built = sum(1 for built in self.probe.built if since < built <= time)
         read = sum(1 for record in self.stream.records if since < record.time <= time)
         slots = 512 - min(512, self.slots_at(time + 1e-3))
@@ -1227,10 +1236,9 @@ class RecordCheck:
     def race_reads_at(self, time):
         """Records received since the last core reset whose last word lies in the
         SDRAM reset race, which the specification lets count as dropped, not read."""
-        resets = [reset for reset in self.core_resets if reset <= time]
-        since = resets[-1] if resets else -1.0
+        since = self.core_reset_before(time)
         return sum(1 for record in self.stream.records if since < record.time <= time
-                   and any(start - SDRAM_RACE_NS <= record.time < start + ADAPTER_FINISH_NS
+                   and any(in_sdram_race(record.time, start)
                            for start in self.sdram_resets if start <= time))
 
     def drop_bounds_at(self, time):
@@ -1276,8 +1284,9 @@ class RecordCheck:
                         problems.append("%s %x, expected %x" % (register, value, fixed[register]))
                     continue
                 if register == "RECORDS_DROP":
-                    low = min(self.drop_bounds_at(sample_time)[0] for sample_time in times)
-                    high = max(self.drop_bounds_at(sample_time)[1] for sample_time in times)
+                    bounds = [self.drop_bounds_at(sample_time) for sample_time in times]
+                    low = min(least for least, _ in bounds)
+                    high = max(most for _, most in bounds)
                     if not low <= value <= high:
                         problems.append("RECORDS_DROP %d, reset rules give %d..%d"
                                         % (value, low, high))
