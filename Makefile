@@ -70,9 +70,21 @@ model:
 relock-histogram:
 	$(PYTHON) -m manresa_model.relock_histogram
 
-# Every result from a clean checkout: the CI checks, the full seed sweep, four
-# place-and-route seeds with the routed pin delays, the models, the histogram, the
-# rates, the long lane run, line coverage, the smoke scenario on the netlist and the
-# four-state run
-release: test tb-seeds-full pnr-seeds io-delays model relock-histogram rates lanes-long \
-         coverage netlist-smoke four-state
+# Every result from a clean checkout. The CI checks come first, then the models on an
+# otherwise idle machine because their limit is in seconds, then the long runs side by
+# side. Each long run's output is printed whole when it ends, and every one runs even
+# when another fails.
+RELEASE_JOBS ?= 8
+
+release:
+	@$(MAKE) --no-print-directory test
+	@$(MAKE) --no-print-directory model
+	@$(MAKE) --no-print-directory -k -j --output-sync=target TB_JOBS=$(RELEASE_JOBS) release-long
+
+.PHONY: release-long release-pnr
+release-long: tb-seeds-full release-pnr relock-histogram rates lanes-long coverage netlist-smoke \
+              four-state
+
+release-pnr:
+	@$(MAKE) --no-print-directory pnr-seeds
+	@$(MAKE) --no-print-directory io-delays
