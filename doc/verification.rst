@@ -406,8 +406,11 @@ its last violation in the log. This is a decided outcome, because the requiremen
 no claim for such pins. The causes are RUN cleared or a core reset left in place at the
 end, a clock stopped at the end, random errors above 1e-4, and content skew past the
 limit at the end with no cluster to judge. When t0 + 100 µs falls after the end of the
-simulated run (``simulated_us`` in ``harness.txt``) or a log or time is missing, the
-check fails.
+simulated run (``simulated_us`` in ``harness.txt``), the check passes only if every lane
+judged is IN_SYNC at t0 and stays so to the end, and fails otherwise. With 64 symbols of
+skew and SKP lengths changed per lane, the content skew can come back within the limit
+shortly before the end while every lane has been in sync for a long time
+(``tb_full16`` at seed offset 4000). When a log or time is missing, the check fails.
 
 The clock, error and skew conditions depend only on the traffic, so the generator
 computes them and lengthens the run in steps of 5 µs until t0 + 105 µs lies inside it,
@@ -437,6 +440,10 @@ convergence_bad_lane_out            r8_three_stops              lane 9 left in F
                                                                 drop
 convergence_bad_late_leave          r8_three_stops              lane 14 leaves IN_SYNC 132 µs after t0
 convergence_bad_short               r8_three_stops              run cut before t0 + 100 µs
+convergence_good_in_sync_short      full16, offset 4000         unchanged, clusters within the skew
+                                                                limit 51 and 9 µs before the end,
+                                                                every lane in sync throughout
+convergence_bad_short_leave         full16, offset 4000         lane 5 in SEARCH from 745 to 749 µs
 convergence_bad_majority_lane_out   u1_rejoin_past_late_group   lane 9 of the majority cluster in
                                                                 SEARCH from 260 µs
 convergence_bad_majority_refused    v2_rejoin_refused_alone     unchanged, the twelve lanes of the

@@ -253,6 +253,12 @@ def state_at(changes, time):
     return changes[index][1] if index >= 0 else 0
 
 
+def steady_in_sync(facts, lane, start, end):
+    changes = [tuple(change) for change in facts["states"].get(str(lane), [])]
+    return state_at(changes, start) == STATE_IN_SYNC and \
+        all(after == STATE_IN_SYNC for time, after in changes if start < time <= end)
+
+
 def judge_lanes(facts, lanes, conditions, scope=""):
     """Every lane of a set IN_SYNC from t0 + 100 us to the end of the run."""
     decisive = max(conditions, key=lambda item: item["from_ns"])
@@ -261,7 +267,15 @@ def judge_lanes(facts, lanes, conditions, scope=""):
     end = facts["end_ns"]
     origin = "%st0 %.2f us (%s, %s)" % (scope, start / 1000, decisive["name"],
                                        decisive["detail"])
+    # A run that ends before t0 + 100 us is judged only when every lane is already in
+    # sync at t0 and stays so, because the content skew at 64 symbols can wander back
+    # within the limit shortly before the end.
     if deadline > end:
+        if all(steady_in_sync(facts, lane, start, end) for lane in lanes):
+            return Verdict(True, "judged", "%s, %d lanes in sync from t0 to the end of the "
+                           "run at %.2f us, before t0 + 100 us" % (origin, len(lanes), end / 1000),
+                           "%severy lane in sync from t0 %.2f us to the end (%s)"
+                           % (scope, start / 1000, decisive["name"]))
         return Verdict(False, "failed", "%s, run ends at %.2f us before t0 + 100 us"
                        % (origin, end / 1000),
                        "run ends %.2f us before t0 + 100 us" % ((deadline - end) / 1000))

@@ -50,9 +50,22 @@ def test_judge_fails_a_lane_that_leaves_late():
 
 
 def test_judge_fails_a_short_run():
-    verdict = judge(facts({"0": [[0, 0], [50_000, STATE_IN_SYNC]]}, end_ns=170_000.0))
+    verdict = judge(facts({"0": [[0, 0], [90_000, STATE_IN_SYNC]]}, end_ns=170_000.0))
     assert not verdict.ok
     assert "before t0 + 100 us" in verdict.detail
+
+
+def test_judge_fails_a_short_run_with_a_leave():
+    verdict = judge(facts({"0": [[0, 0], [50_000, STATE_IN_SYNC], [120_000, STATE_SEARCH],
+                                 [130_000, STATE_IN_SYNC]]}, end_ns=170_000.0))
+    assert not verdict.ok
+    assert "before t0 + 100 us" in verdict.detail
+
+
+def test_judge_passes_a_short_run_in_sync_throughout():
+    verdict = judge(facts({"0": [[0, 0], [50_000, STATE_IN_SYNC]]}, end_ns=170_000.0))
+    assert verdict.ok and verdict.outcome == "judged"
+    assert "every lane in sync from t0 80.00 us to the end" in verdict.line()
 
 
 def test_judge_states_pins_outside():
@@ -132,7 +145,8 @@ def test_majority_refused_while_late_group_aligned_fails():
 
 
 def test_majority_cluster_takes_its_own_t0():
-    verdict = judge(split({"0": IN_SYNC, "4": REFUSED, "8": IN_SYNC, "12": IN_SYNC},
+    verdict = judge(split({"0": IN_SYNC, "4": REFUSED, "8": IN_SYNC,
+                           "12": [[0, 0], [215_000, STATE_IN_SYNC]]},
                           [cluster([0, 2, 3], from_ns=210_000.0), cluster([1])]))
     assert not verdict.ok
     assert "before t0 + 100 us" in verdict.detail
