@@ -913,11 +913,40 @@ record, and after the release it sends every unfreed record again in order.
 
 Two races are left open. A reservation made within about three core cycles of a core
 reset may not reach the SDRAM domain and is then not counted. A record whose last word
-was taken at the bridge within about 100 ns of an SDRAM reset, or whose last chunk the
-adapter completes after the reset, is counted as dropped although the host received it,
-and is then left out of RECORDS_READ, so that no record is counted both read and
-dropped. The record ring model (see the protocol models) checks
-these rules with every order of arrival across the three clocks.
+was taken at the bridge pins less than 260 ns before an SDRAM reset, or whose last
+chunk the adapter completes after the reset, may be counted as dropped although the
+host received it. It is then left out of RECORDS_READ, so that no record is counted
+both read and dropped. The record ring model (see the protocol models) checks these
+rules with every order of arrival across the three clocks.
+
+The SDRAM race lasts as long as the freeing of a taken record takes to reach the core
+domain's counts. The SDRAM reset clears the SDRAM half of the ring status and the core
+half's request synchronizer in the same core cycle. A free that the core has not
+captured by then is lost with the snapshot that carries it, and the core counts the
+record as stored. The following table gives the longest path from the core cycle in
+which the last word is taken at the pins to the core's capture of the free. Every
+synchronizer is taken to sample one cycle late for phase and none to settle late.
+
+==================================================== ====== ====== ======
+Step                                                 Clock  Cycles ns
+==================================================== ====== ====== ======
+Record-done pulse to the Gray count                  host   1      10
+Gray count synchronizer                              SDRAM  2      20
+Event, pending free, slot table read, freed count    SDRAM  6      60
+Slot table busy with a read lookup                   SDRAM  2      20
+Snapshot taken just ahead of the free,               core   3      60
+request synchronizer and acknowledge
+Acknowledge synchronizer and next snapshot           SDRAM  3      30
+Request synchronizer and capture of the next         core   3      60
+snapshot
+Total                                                              260
+==================================================== ====== ====== ======
+
+A synchronizer whose first stage settles late adds one cycle of its clock at each of
+the four synchronizer passes, so the window is up to 60 ns longer in the device. The
+testbench's synchronizers never settle late, and its checker uses 260 ns. The shortest
+path, with the next snapshot taken in the cycle after the free, is about 130 ns, so a
+record taken less than that before the reset is always counted as dropped.
 
 Buffer-status handshake
 =======================

@@ -51,8 +51,14 @@ QUIET_MARGIN_NS = 8 * CORE_NS
 # Record-path races of the specification: a reservation this close before a core
 # reset may go uncounted, and a record whose last word was taken this close before
 # an SDRAM reset, or that the adapter completes after it, may be counted as dropped.
+# The SDRAM race is the path from the pins to the core's snapshot capture: one host
+# cycle, ten SDRAM cycles to the freed count, a snapshot just missed (three core and
+# three SDRAM cycles) and the next one's three core cycles. The testbench's
+# synchronizers never settle late, so the silicon's further 60 ns are left out.
 CORE_RACE_NS = 3 * CORE_NS
-SDRAM_RACE_NS = 100.0
+HOST_NS = 10.0
+SDRAM_NS = 10.0
+SDRAM_RACE_NS = HOST_NS + 10 * SDRAM_NS + (3 * CORE_NS + 3 * SDRAM_NS) + 3 * CORE_NS
 ADAPTER_FINISH_NS = 2000.0
 # A record built this shortly before a core reset may still be in the record
 # crossing, so whether it committed is not known from the probe.

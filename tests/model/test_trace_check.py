@@ -499,9 +499,15 @@ def test_an_sdram_reset_counts_every_record_not_taken_before_it():
     assert drop_bounds(windows, [(0.0, 3000.0)], [50_000.0], 49_000.0) == (0, 0)
 
 
-def test_a_record_taken_more_than_100_ns_before_an_sdram_reset_is_not_counted():
-    windows = [(10_000.0, 11_000.0, 49_899.0)]
+def test_a_record_taken_more_than_260_ns_before_an_sdram_reset_is_not_counted():
+    windows = [(10_000.0, 11_000.0, 49_739.0)]
     assert drop_bounds(windows, [(0.0, 3000.0)], [50_000.0], 60_000.0) == (0, 0)
+
+
+def test_a_record_taken_within_260_ns_before_an_sdram_reset_may_be_counted():
+    for received in (49_741.0, 49_893.0):
+        windows = [(10_000.0, 11_000.0, received)]
+        assert drop_bounds(windows, [(0.0, 3000.0)], [50_000.0], 60_000.0) == (0, 1)
 
 
 def test_a_core_reset_clears_the_sdram_count():
