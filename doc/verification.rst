@@ -233,16 +233,18 @@ Record built within 10 µs before a core       0 or 1, because the probe does no
 reset and never received                      whether it committed
 Read within 5 µs of a core reset's release    from 0 up, the SDRAM domain's count may not
                                               have arrived
-Last word taken within 100 ns before an       0 or 1
+Last word taken within 260 ns before an       0 or 1
 SDRAM reset, or completed by the adapter
 within 2 µs after it
 ============================================= ===============================================
 
 The two race scenarios sweep the instant across each window. The following table gives
-the points reached and the counts read, from ``make tb-case`` at the base seed and
-``TB_SEED_OFFSET`` 1000 and 2000 at commit 7cbc41f. A core reset point is the number of
-core cycles from the reservation to the reset, and an SDRAM reset point the time from
-the record's last word at the pins to the reset (cut when the reset came first).
+the points reached and the counts read. The core race comes from ``make tb-case`` at the
+base seed and ``TB_SEED_OFFSET`` 1000 and 2000 at commit 7cbc41f, and the SDRAM race
+from ``scripts/run_case.sh`` at the base seed and ``TB_SEED_OFFSET`` 1000 to 10000 at
+commit 2de5eb5. A core reset point is the number of core cycles from the reservation to
+the reset, and an SDRAM reset point the time in ns from the record's last word at the
+pins to the reset (cut when the reset came first). Every cut record was counted.
 
 =================== ====== ========================================== ==================
 Scenario            Offset Points                                     Counted
@@ -250,23 +252,31 @@ Scenario            Offset Points                                     Counted
 race_core           0      0, 1, 2, 3, 4, 5, 6 cycles                 from 2 cycles
 race_core           1000   0, 3, 2, 3, 0, 3, 6 cycles                 from 2 cycles
 race_core           2000   4, 1, 2, 3, 2, 3, 6 cycles                 from 2 cycles
-race_sdram          0      267, 297, 67 ns, cut, cut, 27 ns, cut,     up to 67 ns and cut
-                           47 ns
-race_sdram          1000   467, 467, 327 ns, cut, cut, 37, 447,       up to 67 ns and cut
-                           67 ns
-race_sdram          2000   187, 437, 497, 297 ns, cut, 267 ns, cut,   cut
-                           cut
+race_sdram          0      267, 297, 67, cut, cut, 27, cut, 47        27, 47, 67
+race_sdram          1000   467, 467, 327, cut, cut, 37, 447, 67       37, 67
+race_sdram          2000   187, 437, 497, 297, cut, 267, cut, cut     none
+race_sdram          3000   447, 507, 57, cut, cut, 107, 437, cut      57, 107
+race_sdram          4000   447, 337, cut, 447, cut, 437, 437, 337     none
+race_sdram          5000   267, 67, 117, 317, cut, 37, cut, cut       37, 67, 117
+race_sdram          6000   697, 437, cut, cut, 307, 437, 177, cut     none
+race_sdram          7000   287, 467, 257, 167, 517, cut, 217, cut     none
+race_sdram          8000   457, 767, cut, 457, cut, cut, 167, cut     167
+race_sdram          9000   167, 437, 297, 317, cut, 137, cut, 287     137, 167
+race_sdram          10000  467, 447, cut, 107, cut, 57, cut, 47       47, 57, 107
 =================== ====== ========================================== ==================
 
 RECORDS_DROP follows the rules at every point. The soft-reset write reaches the device
 over the bridge that carries the record, so it is taken either between the last chunks,
-which puts the reset 27 to 67 ns after the last word, or after the record, at least
-187 ns after it. Points between 67 and 187 ns were not reached. A record that
-RECORDS_DROP counts after its last word was taken is left out of RECORDS_READ, as the
-specification states, and the checker allows RECORDS_READ to fall short of the records
-received by exactly the records whose last word lies in the race window. With that
-rule ``trace_reset_race_sdram`` passes at the base seed (``make tb-case`` at the commit
-that added the rule).
+which puts the reset 27 to 67 ns after the last word, or after the record, from 107 ns
+after it. Every point up to 137 ns was counted as dropped, 167 ns went either way, and
+every point from 177 ns was read. Over the 42 records read in these runs, SLOTS_IN_USE
+and RECORDS_READ changed 147 to 217 ns after the last word, within the 260 ns of the
+specification's path. A record that RECORDS_DROP counts after its last word was taken
+is left out of RECORDS_READ, as the specification states, and the checker allows
+RECORDS_READ to fall short of the records received by exactly the records whose last
+word lies in the race window. No run reached a latency above 217 ns, so the longest
+path of the specification's table, with a read lookup and a snapshot in flight at the
+free, was not exercised.
 
 The model closes an aligned window where the output words of ``aligned.log`` leave a
 gap of more than 256 core cycles after the acceptance or an entry, and predicts the
