@@ -923,24 +923,22 @@ The SDRAM race lasts as long as the freeing of a taken record takes to reach the
 domain's counts. The SDRAM reset clears the SDRAM half of the ring status and the core
 half's request synchronizer in the same core cycle. A free that the core has not
 captured by then is lost with the snapshot that carries it, and the core counts the
-record as stored. The following table gives the longest path from the core cycle in
+record as stored. The following table gives the longest path from the host clock edge at
 which the last word is taken at the pins to the core's capture of the free. Every
 synchronizer is taken to sample one cycle late for phase and none to settle late.
 
-==================================================== ====== ====== ======
-Step                                                 Clock  Cycles ns
-==================================================== ====== ====== ======
-Record-done pulse to the Gray count                  host   1      10
-Gray count synchronizer                              SDRAM  2      20
-Event, pending free, slot table read, freed count    SDRAM  6      60
-Slot table busy with a read lookup                   SDRAM  2      20
-Snapshot taken just ahead of the free,               core   3      60
-request synchronizer and acknowledge
-Acknowledge synchronizer and next snapshot           SDRAM  3      30
-Request synchronizer and capture of the next         core   3      60
-snapshot
-Total                                                              260
-==================================================== ====== ====== ======
+======================================================== ====== ====== ====
+Step                                                     Clock  Cycles ns
+======================================================== ====== ====== ====
+Record-done pulse to the Gray count                      host   1      10
+Gray count synchronizer                                  SDRAM  2      20
+Event, pending free, slot table read, freed count        SDRAM  6      60
+Slot table busy with a read lookup                       SDRAM  2      20
+Snapshot just ahead of the free, request and acknowledge core   3      60
+Acknowledge synchronizer and next snapshot               SDRAM  3      30
+Request synchronizer and capture of the next snapshot    core   3      60
+Total                                                                  260
+======================================================== ====== ====== ====
 
 A synchronizer whose first stage settles late adds one cycle of its clock at each of
 the four synchronizer passes, so the window is up to 60 ns longer in the device. The
