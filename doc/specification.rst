@@ -329,9 +329,13 @@ is the set of voting groups that agree with that vote and of counted groups outs
 anchor's cluster that agree with it, so a counted group that agrees with both counts for
 the anchor only. A vote's cluster wins when it holds more groups than the anchor's
 cluster, or as many groups when its vote lies above the anchor (``u > 0``) and it holds a
-counted group. When several votes win in one cycle, the vote of the lowest-numbered
-group is taken. Otherwise the anchor stays, as in a tie of two against two with no
-counted group on the higher side.
+counted group, unless a group of the anchor's cluster has been aligned in the mask
+longer than every counted group of the vote's cluster. Such a counted group got above
+the anchor at its own join, as a pair aligned one pattern period over does, because a
+pause never raises a group. The order of alignment is the one that the senior pair
+uses. When several votes win in one cycle, the vote of the lowest-numbered group is
+taken. Otherwise the anchor stays, as in a tie of two against two with no counted
+group on the higher side.
 
 A win takes every counted group outside the winning cluster out of the mask as late,
 with all of its lanes in the mask, and drops every vote and every kept difference. When
@@ -365,9 +369,10 @@ cleared except by a dropped reference.
    in-spec group. When the in-spec groups outnumber every other cluster, it holds more
    groups than the anchor's cluster and wins at the refusal of the last in-spec group
    that must vote. On a tie of two against two it wins only with a counted in-spec
-   group above the anchor, which covers two groups that fell behind by pauses while
-   the two others held their place. Among four counted groups split two against two,
-   both pairs are largest sets, and the anchor stays with the pair aligned longer (the
+   group above the anchor that is not younger than every group of the anchor's
+   cluster. That covers two groups that fell behind by pauses while the two others
+   held their place, because pauses do not change the order of alignment. Among four
+   counted groups split two against two, both pairs are largest sets, and the anchor stays with the pair aligned longer (the
    incumbent), or with the upper pair when both have been aligned as long.
 #. After the win the anchor lies in the in-spec cluster, and case 2 holds. When the
    reference is dropped instead, the in-spec lanes lie within one arc of W at the
@@ -380,7 +385,8 @@ cleared except by a dropped reference.
 A tie of two against two in which the higher pair holds no counted group keeps the
 incumbent anchor, so the two refused groups stay out even when they are the ones on
 time, as when two groups alone in the mask fall behind together while the two others
-are lost.
+are lost. The same holds when the higher pair's counted group rejoined after both
+groups of the lower pair were aligned and the lower pair then fell behind by pauses.
 
 Rates and depths
 ----------------

@@ -323,7 +323,12 @@ module deletion_controller
   // Clusters, from registered agreement: the anchor's counted groups, and for
   // each vote the votes and the other counted groups within AGREE_BAND of it.
   // A counted group that agrees with both counts for the anchor only.
+  // A tie from above is refused while an anchor group has been aligned longer
+  // than every counted group of the vote's cluster, because such a group got
+  // above the anchor at its own join, as a pair aligned one period over does.
   always_comb begin
+    logic [GROUPS-1:0] helpers;
+    logic              incumbent;
     anchor_size = '0;
     for (int g = 0; g < GROUPS; g++)
       anchor_size = anchor_size + (GROUP_BITS+1)'(anchor_member[g]);
@@ -332,9 +337,14 @@ module deletion_controller
       for (int g = 0; g < GROUPS; g++)
         cluster_size[c] = cluster_size[c] + (GROUP_BITS+2)'(agree_vote[c][g])
                         + (GROUP_BITS+2)'(agree_count[c][g] && !anchor_member[g]);
+      helpers   = agree_count[c] & ~anchor_member;
+      incumbent = 1'b0;
+      for (int a = 0; a < GROUPS; a++)
+        if (anchor_member[a] && (helpers & ~older[a]) == '0)
+          incumbent = 1'b1;
       wins[c] = voter[c] && (cluster_size[c] > (GROUP_BITS+2)'(anchor_size)
                 || cluster_size[c] == (GROUP_BITS+2)'(anchor_size) && above[c]
-                   && |(agree_count[c] & ~anchor_member));
+                   && |helpers && !incumbent);
     end
   end
 
