@@ -315,16 +315,21 @@ A returning lane whose alignment block lies outside the window is refused, and i
 offset ``o`` then shows where its group lies against the anchor. With the delay
 ``W - o`` that it would receive, its level would be its fill plus ``W - o``. That level
 less the anchor, both of the refusal cycle, is kept as the vote ``u`` of the lane's
-group, the latest refusal of the group replacing an earlier one. A vote is dropped when
-a lane of its group is aligned in the mask, when no lane of its group is ready (the
-group restarts), when the reference is dropped and when a vote wins. No vote is taken
+group, the latest refusal of the group replacing an earlier one. Because ``o`` is known
+only modulo L, so is the vote. It is reduced into ``-L/2`` to ``L/2 - 1`` by one period
+per cycle and counts only once it lies there. A vote is dropped when a lane of its
+group is aligned in the mask, when no lane of its group is ready (the group restarts),
+when the reference is dropped and when a vote wins. No vote is taken
 from a lane that has left the mask as late, from a group with a counted lane, or while
 no lane is counted.
 
 Two groups agree when their places differ by at most AGREE_BAND (27 words). The place
 of a counted group is its level less the anchor, and the place of a voting group is its
-vote. The anchor's cluster is the set of counted groups whose place lies within
-AGREE_BAND of zero, or the one counted group when only one is counted. A vote's cluster
+vote. Where a vote is compared, with another vote or with a counted group's place, the
+difference is taken modulo L, so two votes of +60 and -52 at L = 128 agree. For that
+compare the places are reduced into ``-L/2`` to ``L/2 - 1`` in two register stages.
+The anchor's cluster is the set of counted groups whose place lies within AGREE_BAND of
+zero, or the one counted group when only one is counted. A vote's cluster
 is the set of voting groups that agree with that vote and of counted groups outside the
 anchor's cluster that agree with it, so a counted group that agrees with both counts for
 the anchor only. A vote's cluster wins when it holds more groups than the anchor's
@@ -344,7 +349,7 @@ groups that remain. Otherwise no lane of the mask is aligned any more, the refer
 dropped, and the next alignment is an initial one, whose largest arc holds the lanes of
 the winning cluster. A win also restarts the 63 cycles after which differences are
 kept, so none is taken from the groups that it takes out. The vote compares places up
-to six cycles old, and a win takes its lanes out in one cycle.
+to eight cycles old, and a win takes its lanes out in one cycle.
 
 Convergence
 ~~~~~~~~~~~

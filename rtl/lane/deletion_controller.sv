@@ -9,6 +9,7 @@ module deletion_controller
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic [9:0]            pattern_length,
 
   input  logic [LANES-1:0]      head_valid,
   input  lane_word_t            head_word [LANES],
@@ -38,6 +39,7 @@ module deletion_controller
   localparam int UNALIGNED     = 2 * ALIGN_WINDOW;
   localparam int PLACE_BITS    = LEVEL_BITS + 2;
   localparam int GROUP_BITS    = $clog2(GROUPS);
+  localparam int WRAP_BITS     = PLACE_BITS + 2;
 
   logic [LANES-1:0] effective;
   logic [LANES-1:0] head_data;
@@ -124,6 +126,13 @@ module deletion_controller
   logic [GROUPS-1:0]            evict;
   logic                         vote_won;
   logic [1:0]                   vote_quiet;
+  logic signed [WRAP_BITS-1:0]  period;
+  logic signed [PLACE_BITS:0]   far_band;
+  logic [GROUPS-1:0]            vote_wrapped;
+  logic signed [PLACE_BITS-1:0] place_coarse  [GROUPS];
+  logic [GROUPS-1:0]            coarse_valid;
+  logic signed [PLACE_BITS-1:0] place_wrapped [GROUPS];
+  logic [GROUPS-1:0]            wrapped_valid;
 
   logic [LEVEL_BITS-1:0] target;
   logic                  target_valid;
@@ -292,6 +301,33 @@ module deletion_controller
            difference >= -$signed((PLACE_BITS+1)'(AGREE_BAND));
   endfunction
 
+  // Votes come from match offsets, which are known only modulo L, so a vote
+  // is compared modulo L. Both sides lie in -L/2 .. L/2 - 1 here, so one
+  // period either way is enough.
+  function automatic logic agree_wrapped(input logic signed [PLACE_BITS-1:0] a,
+                                         input logic signed [PLACE_BITS-1:0] b);
+    logic signed [PLACE_BITS:0] difference;
+    difference = $signed({a[PLACE_BITS-1], a}) - $signed({b[PLACE_BITS-1], b});
+    return difference <= $signed((PLACE_BITS+1)'(AGREE_BAND)) &&
+           difference >= -$signed((PLACE_BITS+1)'(AGREE_BAND))
+        || difference >= far_band || difference <= -far_band;
+  endfunction
+
+  // One step of the reduction into -L/2 .. L/2 - 1, by a multiple of L
+  function automatic logic signed [WRAP_BITS-1:0] wrap_step(input logic signed [WRAP_BITS-1:0] value,
+                                                            input logic signed [WRAP_BITS-1:0] step);
+    if (value >= (step >>> 1))
+      return value - step;
+    else if (value < -(step >>> 1))
+      return value + step;
+    else
+      return value;
+  endfunction
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_wrapped
+    assign vote_wrapped[g] = vote[g] < PLACE_BITS'(period >>> 1) && vote[g] >= -PLACE_BITS'(period >>> 1);
+  end
+
   // A refused lane would have the level fill + W - o. Lanes that left as late
   // and groups with a counted lane do not vote, and no vote is taken while no
   // lane is counted.
@@ -457,11 +493,17 @@ module deletion_controller
       evict          <= '0;
       vote_won       <= 1'b0;
       vote_quiet     <= '0;
+      period         <= WRAP_BITS'(PATTERN_MIN);
+      far_band       <= (PLACE_BITS+1)'(PATTERN_MIN - AGREE_BAND);
+      coarse_valid   <= '0;
+      wrapped_valid  <= '0;
       for (int g = 0; g < GROUPS; g++) begin
         kept_diff[g]     <= '0;
         refusal_level[g] <= '0;
         vote[g]          <= '0;
         place[g]         <= '0;
+        place_coarse[g]  <= '0;
+        place_wrapped[g] <= '0;
         agree_vote[g]    <= '0;
         agree_count[g]   <= '0;
         older[g]         <= '0;
@@ -560,9 +602,25 @@ module deletion_controller
         end else if (refusal_q[g]) begin
           vote_valid[g] <= 1'b1;
           vote[g]       <= refusal_level[g] - $signed(PLACE_BITS'(anchor));
+        end else begin
+          vote[g]       <= PLACE_BITS'(wrap_step(WRAP_BITS'(vote[g]), period));
         end
         place_valid[g] <= group_counted[g];
         place[g]       <= $signed(PLACE_BITS'(group_level[g])) - $signed(PLACE_BITS'(anchor));
+      end
+
+      // A vote is reduced by one period per cycle and counts once it lies in
+      // -L/2 .. L/2 - 1. Places are reduced in two stages, for the compare
+      // with the votes only.
+      period   <= WRAP_BITS'(pattern_length);
+      far_band <= (PLACE_BITS+1)'(pattern_length) - (PLACE_BITS+1)'(AGREE_BAND);
+      for (int g = 0; g < GROUPS; g++) begin
+        coarse_valid[g]  <= place_valid[g];
+        place_coarse[g]  <= PLACE_BITS'(wrap_step(wrap_step(WRAP_BITS'(place[g]), period <<< 3),
+                                                  period <<< 2));
+        wrapped_valid[g] <= coarse_valid[g];
+        place_wrapped[g] <= PLACE_BITS'(wrap_step(wrap_step(WRAP_BITS'(place_coarse[g]), period <<< 1),
+                                                  period));
       end
 
       // Join order: a is older than b when a was aligned in the mask before b
@@ -583,11 +641,13 @@ module deletion_controller
       for (int c = 0; c < GROUPS; c++) begin
         anchor_member[c]  <= place_valid[c] && (agree(place[c], '0) || !several);
         member_counted[c] <= place_valid[c];
-        voter[c]          <= vote_valid[c] && !vote_won;
+        voter[c]          <= vote_valid[c] && vote_wrapped[c] && !vote_won;
         above[c]          <= vote[c] > 0;
         for (int g = 0; g < GROUPS; g++) begin
-          agree_vote[c][g]  <= vote_valid[c] && vote_valid[g] && agree(vote[c], vote[g]);
-          agree_count[c][g] <= vote_valid[c] && place_valid[g] && agree(vote[c], place[g]);
+          agree_vote[c][g]  <= vote_valid[c] && vote_wrapped[c] && vote_valid[g] && vote_wrapped[g]
+                               && agree_wrapped(vote[c], vote[g]);
+          agree_count[c][g] <= vote_valid[c] && vote_wrapped[c] && wrapped_valid[g]
+                               && agree_wrapped(vote[c], place_wrapped[g]);
         end
       end
 

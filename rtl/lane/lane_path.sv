@@ -163,6 +163,7 @@ module lane_path
   deletion_controller u_deletion (
     .clk         (core_clk),
     .rst_n       (unit_rst_n[LEAF_DELETION]),
+    .pattern_length (pattern_length),
     .head_valid  (head_valid),
     .head_word   (head_word),
     .rd_fill     (rd_fill),
