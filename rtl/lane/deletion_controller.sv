@@ -259,6 +259,7 @@ module deletion_controller
     end
   end
 
+  assign none_counted = ~|counted_q;
   assign pair_anchor  = groups_counted == (GROUP_BITS+1)'(2) ? first : second;
   // The lone anchor is summed from the registered highest level, which keeps
   // the adder off the sort path, so it trails the group level by one cycle.
@@ -472,7 +473,6 @@ module deletion_controller
       fwd_active     <= '0;
       referred       <= '0;
       counted_q      <= '0;
-      none_counted   <= 1'b1;
       anchor_counted <= 1'b0;
       anchor         <= '0;
       anchor_valid   <= 1'b0;
@@ -536,7 +536,6 @@ module deletion_controller
       // Level pipeline: leaves, group levels, anchor
       referred     <= active & aligned;
       counted_q    <= counted;
-      none_counted <= ~|counted;
       for (int l = 0; l < LANES; l++) begin
         term[l] <= active[l] && aligned[l] ? delay[l] : DELAY_BITS'(UNALIGNED);
         if (active[l] && aligned[l] && !referred[l])
