@@ -498,8 +498,9 @@ initial one.
 
 The generator address of output word ``n`` is ``g = (n - W - r) mod L``, common to all
 lanes. A lane's compare starts at the first output word with ``g = 0`` after its delay
-is set, for a rejoining lane after its first level comparison (section on lateness),
-and the lane is in sync from then.
+is set, for a lane of an initial alignment once the output has also reached word
+``p_first + L + 2W + 8`` (section on the relock budget), for a rejoining lane after its
+first level comparison (section on lateness), and the lane is in sync from then.
 
 Forwards are counted modulo L from the first forward after RUN is set, and r in
 ALIGN_STATUS uses this count. The arc is ``[p, p + W]`` inclusive with candidate starts
@@ -1138,17 +1139,21 @@ Hold to the join target, 271 words                  7.43 µs
 Refused search, match within L = 512 words          14.03 µs
 First match of any lane after the rejoin, L words   14.03 µs
 Initial window, L forwards                          14.03 µs
-Arming, 4W + 8 = 136 words                          3.73 µs
+Arming, 2W + 8 = 72 words                           1.97 µs
 Wait for generator address 0, one period            14.03 µs
-Total                                               100.38 µs
+Total                                               98.62 µs
 =================================================== ==========
 
-The total passes the 100 µs by 0.38 µs, so the budget does not close on paper for this
-case. It holds only because block lock, budgeted at 30 µs, took at most 22.1 µs in the
-trials of the lock-time table at an error rate of 1e-4, which gives 92.5 µs. When the
-winning cluster holds a counted group, the last four rows are replaced by a rejoin at
-the new target (7.43, 14.91, 14.03 and 1.75 µs), and the total is 92.7 µs. The vote's
-own decision takes a few core cycles.
+The lanes of an initial alignment start comparing at the first generator address 0
+after the reference is applied and the output has reached word ``p_first + L + 2W + 8``
+(arming). A lane reads its delay line ``d + 8 <= 2W + 8`` words back, so from there
+every lane reads at address 0 the block of its recorded match or a later one, never a
+word written before it joined. The arc search and the apply take 71 core cycles
+(1.42 µs), and arming waits for whichever of the two ends later. The total leaves
+1.38 µs against the 100 µs with block lock at its 30 µs budget row. When the winning
+cluster holds a counted group, the last four rows are replaced by a rejoin at the new
+target (7.43, 14.91, 14.03 and 1.75 µs), and the total is 92.7 µs. The vote's own
+decision, its reduction modulo L included, takes a few core cycles.
 
 Pins and banks
 ==============

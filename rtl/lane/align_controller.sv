@@ -44,7 +44,7 @@ module align_controller
   localparam int W           = ALIGN_WINDOW;
   localparam int OUTPUT_LAG  = 8;     // every lane reads d + 8 words back
   localparam int MATCH_SPAN  = 3;     // words after the first word of a match
-  localparam int ARM_WORDS   = 4 * W;
+  localparam int ARM_WORDS   = 2 * W;
   localparam int STEPS       = NUM_LANES * NUM_LANES / 4;
   localparam int ARC_LATENCY = 4;
 
@@ -534,37 +534,32 @@ module align_controller
     else                                              gen_addr <= '0;
 
   // Lanes of an initial alignment start comparing at the first generator
-  // address zero at or after output word p_first + L + ARM_WORDS, which is
-  // later than the end of the arc search.
+  // address zero once the reference is applied and the output has reached
+  // word p_first + L + 2W + 8. From there every lane reads, at address zero,
+  // the block of its recorded match or a later one, never words written
+  // before it joined.
   logic       armed;
+  logic       arm_due;
+  logic       arm_reached;
   logic       arm_now;
   logic [9:0] forward_distance;
 
   assign forward_distance = forward_count - first_count;
-  assign arm_now          = fwd_valid && phase != PHASE_WAIT && forward_distance == arm_distance;
+  assign arm_due          = fwd_valid && phase != PHASE_WAIT && forward_distance == arm_distance;
+  assign arm_now          = fwd_valid && phase == PHASE_HOLD && (arm_reached || arm_due);
   assign sync_armed       = armed || arm_now;
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)                    armed <= 1'b0;
-    else if (phase == PHASE_WAIT)  armed <= 1'b0;
-    else if (arm_now)              armed <= 1'b1;
-
-`ifndef SYNTHESIS
-  // Checked only after a reset has been seen, because registers start at
-  // random values in two-state simulation.
-  bit checking;
-
-  initial begin
-    checking = 1'b0;
-    wait (rst_n === 1'b0);
-    wait (rst_n === 1'b1);
-    checking = 1'b1;
-  end
-
-  always @(posedge clk)
-    if (checking && arm_now && !armed && phase != PHASE_HOLD)
-      $error("align_controller: initial alignment not applied before its first output word");
-`endif
+    if (!rst_n) begin
+      armed       <= 1'b0;
+      arm_reached <= 1'b0;
+    end else if (phase == PHASE_WAIT) begin
+      armed       <= 1'b0;
+      arm_reached <= 1'b0;
+    end else begin
+      if (arm_due) arm_reached <= 1'b1;
+      if (arm_now) armed       <= 1'b1;
+    end
 
   // ==========================================================================
   // Rejoin search length
