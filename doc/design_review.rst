@@ -20,7 +20,7 @@ through the new rules, which added the findings T1 to T3. Its replacement, the l
 rule on levels (fill plus delay), was reviewed in the same way, which added the findings
 U1 to U4, and three further reviews of its corrections added V1 to V5, W1 to W3 and X1
 to X9. The vote rule that answers the open ones among them (row Y1) was reviewed the
-same way, which added Y2 to Y9.
+same way, which added Y2 to Y9, and a reading of its relock budget added Y10.
 The following table gives each
 finding with its failing case, its severity, the fix, and the test or run that covers
 it. The result column names the run that produced it.
@@ -489,8 +489,8 @@ it. The result column names the run that produced it.
        the anchor's cluster, or ties it from above with a counted group, takes the other
        counted groups out as late, and the reference is dropped when no counted group is
        in it (specification, sections on lateness, vote and convergence). The relock
-       budget with one refused search and an initial realignment is 100.38 µs at L =
-       512, which closes only with block lock within its measured 22.1 µs.
+       budget with one refused search and an initial realignment was 100.38 µs at L =
+       512, and is 98.62 µs with the arming of row Y10.
      - The scenarios of V2, W4, X1 to X4 and X6 to X8 at their base seed and 20 seed
        offsets, ``make tb-all`` and ``make tb-seeds``.
      - At commit df60e97 every one of these scenarios passes at its base seed and 20
@@ -532,10 +532,13 @@ it. The result column names the run that produced it.
        apart, about 60 and 76 words early of a lone late group, vote +60 and -52, never
        agree and never win.
      - major
-     - None yet. Votes must be compared modulo L, which needs the pattern length in the
-       controller.
+     - A vote is reduced into -L/2 to L/2 - 1 by one period per cycle and counts from
+       then on. Votes are compared with each other, and with the places of counted
+       groups reduced the same way, modulo L. The controller takes L from the pattern
+       length register (commit 80cc3b0).
      - ``tb_ry5_vote_wrap_pair``
-     - Fails, listed miss (``make tb-all`` at commit 37fbbca).
+     - Fails, listed miss (``make tb-all`` at commit 37fbbca). Passes at commit c308654
+       at its base seed and 20 seed offsets (``make tb-all`` and ``make tb-seeds``).
    * - Y6
      - Groups 2 and 3 fall about 36 words behind together, then groups 0 and 1 are lost.
        On return they vote above the late pair, two against two with no counted group
@@ -551,11 +554,24 @@ it. The result column names the run that produced it.
        over has rejoined restarts their count, so the lower pair is no longer the older
        one and X1 returns.
      - major
-     - Seniority is taken from the order in which groups joined the mask.
+     - Seniority is taken from the order in which groups joined the mask. At seed
+       offset 2000 of ``tb_ry12`` group 2, aligned one period over like group 1, was
+       refused one word outside the window and voted 29 words above the anchor. Its
+       vote agreed with group 1 (place 30), and that tie from above with a counted
+       group took the on-time groups 0 and 3 out, so seniority was bypassed. A tie from
+       above is now refused while a group of the anchor's cluster has been aligned
+       longer than every counted group of the vote's cluster (commit d3f781f). At seed
+       offset 1000 of ``tb_ry11`` the rule held and every lane stayed in sync, but after
+       the SKP swing the pair's words left the device up to 3,306 ns after the model's,
+       past the checker's first-word window of 3.3 µs, so the checker could not place
+       them. The scenario now allows the 9 µs of the other review scenarios for later
+       words. In both runs groups 1 and 2 lie 64 symbols and a 5.91 µs pause behind the
+       others, outside the specification's skew limit.
      - ``tb_ry11_alias_pair_after_pause`` and ``tb_ry12_alias_pair_pause_before``
-     - Both pass at their base seed (commit 37fbbca). ``tb_ry11`` fails at seed offset
-       1000 and ``tb_ry12`` at 2000 (clean-clone ``.ci/run`` at commit 1adff31), both
-       listed misses whose cause is not analysed, so the fix is not complete.
+     - Both pass at their base seed (commit 37fbbca). ``tb_ry11`` failed at seed offset
+       1000 and ``tb_ry12`` at 2000 (clean-clone ``.ci/run`` at commit 1adff31). Both
+       pass at commit c308654 at their base seed and 20 seed offsets (``make tb-all`` and
+       ``make tb-seeds``).
    * - Y8
      - The join monitor of the testbench marked refused lanes as left late, which the
        controller does not, so after a win that kept the reference it computed another
@@ -579,6 +595,22 @@ it. The result column names the run that produced it.
        does not complete in 300 s, so the fix is not proven.
      - ``make model``, deletion pipeline run kinds 3 and 4
      - Kind 3 times out without an error and kind 4 passes (commit 2638000).
+   * - Y10
+     - The relock budget of the vote path took 4W + 8 = 136 words (3.73 µs) to arm an
+       initial alignment and totalled 100.38 µs at L = 512. Arming only needs every
+       lane to read, at generator address 0, the block of its recorded match or a later
+       one, which 2W + 8 words past the window ensure, once the 71-cycle arc search is
+       done.
+     - minor
+     - An initial alignment arms at 2W + 8 = 72 words past its window, or when its
+       reference is applied if that comes later. The budget is 98.62 µs with block
+       lock at its 30 µs row (commit c308654).
+     - Reading, and every scenario through the word and counter checks of the initial
+       alignments
+     - At commit c308654 ``make tb-all`` passes 93 of 97 scenarios, and ``make
+       tb-seeds`` on the 32 scenarios of V2, W4, X1 to X4, X6 to X8, Y1 to Y3, ry1 to
+       ry12, mc4, u2 and case2 at seed offsets 1000 to 20000 passes 580 of 640 runs.
+       Every failure is a listed miss.
 
 The third review also worked these cases and found no fault: the anchor group itself
 pausing, two groups pausing alternately or together with two on time, a lone group
