@@ -237,9 +237,16 @@ aligned one pattern period over, and counted it would pull the anchor early.
 
 The level of a group is the highest level of its counted lanes. With three or four
 groups counted, the anchor is the second highest group level, so that no single group,
-early or late, sets it. With two groups counted, the anchor is the higher of the two
+early or late, sets it. A group is aligned while a lane of it in the mask has a delay.
+With two groups counted and no third group aligned, the anchor is the higher of the two
 levels, because a pause only ever makes a group later, so the lower group of a pair is
-the one that may be late. A group is aligned while a lane of it in the mask has a delay.
+the one that may be late. While a third group is aligned but not counted, and has no
+lane that left the mask as late, the lower of the two counted levels is the anchor, as
+with more groups counted. Groups that pause
+together resume a few cycles apart, and the first of them to be counted again would
+otherwise be measured against the group that ran on. The aligned groups are taken two
+cycles after their lanes.
+
 When four groups are counted and split into two pairs that do not agree (their levels
 differ by more than AGREE_BAND across the pairs and by at most AGREE_BAND within each
 pair), the anchor is the higher level of the lower pair if that pair holds a group that

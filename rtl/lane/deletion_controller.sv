@@ -95,6 +95,8 @@ module deletion_controller
   logic [GROUP_BITS-1:0] first_group;
   logic [GROUP_BITS-1:0] top_group;
   logic [LEVEL_BITS-1:0] pair_anchor;
+  logic                  pair_only;
+  logic [GROUPS-1:0]     group_eligible;
   logic signed [PLACE_BITS-1:0] lone_anchor;
   logic signed [PLACE_BITS-1:0] kept_diff [GROUPS];
   logic [GROUPS-1:0]     kept_valid;
@@ -260,7 +262,12 @@ module deletion_controller
   end
 
   assign none_counted = ~|counted_q;
-  assign pair_anchor  = groups_counted == (GROUP_BITS+1)'(2) ? first : second;
+  // The higher group of a pair is taken only while no third group that
+  // may be counted is aligned in the mask. Groups that pause together resume
+  // a few cycles apart, and the first to be counted again must not be
+  // measured against the group that ran on.
+  assign pair_only    = $countones(group_eligible) <= 2;
+  assign pair_anchor  = groups_counted == (GROUP_BITS+1)'(2) && pair_only ? first : second;
   // The lone anchor is summed from the registered highest level, which keeps
   // the adder off the sort path, so it trails the group level by one cycle.
   assign lone_anchor  = $signed(PLACE_BITS'(top_level)) + kept_diff[top_group];
@@ -480,6 +487,7 @@ module deletion_controller
       top_group      <= '0;
       several        <= 1'b0;
       aligned_before <= '0;
+      group_eligible <= '0;
       senior_low     <= 1'b0;
       senior_group   <= '0;
       kept_valid     <= '0;
@@ -625,6 +633,10 @@ module deletion_controller
       // Join order: a is older than b when a was aligned in the mask before b
       // and both still are, so a short pause does not change it.
       aligned_before <= group_aligned;
+      for (int g = 0; g < GROUPS; g++)
+        group_eligible[g] <= |(active[LANES_PER_GROUP*g +: LANES_PER_GROUP]
+                               & referred[LANES_PER_GROUP*g +: LANES_PER_GROUP]
+                               & ~left_late[LANES_PER_GROUP*g +: LANES_PER_GROUP]);
       for (int a = 0; a < GROUPS; a++)
         for (int b = 0; b < GROUPS; b++)
           if (a == b || !group_aligned[a] || !group_aligned[b])

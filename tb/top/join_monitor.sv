@@ -56,6 +56,7 @@ module join_monitor #(
     int               second;
     int               first_group;
     int               counted_groups;
+    int               aligned_groups;
     int               anchor;
     int               target;
     logic             target_valid;
@@ -102,6 +103,11 @@ module join_monitor #(
       second = 0;
       first_group = 0;
       counted_groups = 0;
+      aligned_groups = 0;
+      for (int g = 0; g < GROUPS; g++)
+        if ((active[LANES_PER_GROUP*g +: LANES_PER_GROUP] & aligned[LANES_PER_GROUP*g +: LANES_PER_GROUP]
+             & ~left_late[LANES_PER_GROUP*g +: LANES_PER_GROUP]) != '0)
+          aligned_groups++;
       for (int g = 0; g < GROUPS; g++) begin
         if (group_top[g] > first) begin
           second = first;
@@ -113,13 +119,14 @@ module join_monitor #(
         if (group_top[g] != 0)
           counted_groups++;
       end
-      // Anchor: second highest, the higher of a pair, the top of a senior lower
-      // pair as the controller finds it, or a lone group's level plus the
-      // difference kept while two or more groups were counted for 63 cycles,
-      // dropped when no lane of the mask is aligned or a vote wins
+      // Anchor: second highest, the higher of a pair while no third unmarked
+      // group is aligned in the mask, the top of a senior lower pair as the
+      // controller finds it, or a lone group's level plus the difference kept
+      // while two or more groups were counted for 63 cycles, dropped when no
+      // lane of the mask is aligned or a vote wins
       pair_age <= second != 0 && !vote_won ? (pair_age < 63 ? pair_age + 1 : 63) : 0;
       if (second != 0) begin
-        anchor = counted_groups == 2 ? first : second;
+        anchor = counted_groups == 2 && aligned_groups <= 2 ? first : second;
         if (senior_low && group_top[senior_group] != 0)
           anchor = group_top[senior_group];
         if (pair_age == 63)
