@@ -502,11 +502,15 @@ it. The result column names the run that produced it.
        group 0 the anchor (at 116.30 µs counted levels 84 and 34, anchor 83), and the
        three groups that agree leave as late.
      - major
-     - None yet. Choosing between the pair rule and the second highest level from the
-       aligned groups in the mask, not from the groups that receive, was built and
-       missed the core clock out of context (64.5 MHz against 67), so it was withdrawn.
+     - The higher group of a pair is the anchor only while no third group that may be
+       counted (aligned in the mask and not marked late) is aligned. The groups are
+       taken from a register two cycles after their lanes, so the choice does not
+       lengthen the sort path. An earlier form that chose from the aligned groups
+       directly missed the core clock out of context (64.5 MHz against 67). This one
+       reaches 71.7 MHz (``make ooc-deletion_controller``, seed 1, commit fccddc3).
      - ``tb_ry2_three_groups_pause_together``
-     - Fails, listed miss (``make tb-all`` at commit 37fbbca).
+     - Fails, listed miss (``make tb-all`` at commit 37fbbca). Passes at commit fccddc3
+       at its base seed and 20 seed offsets (``make tb-all`` and ``make tb-seeds``).
    * - Y3
      - After Y2 the three groups rejoin aligned but marked late, so they are not
        counted. While fewer than two groups were counted no aligned lane was tested,
@@ -514,9 +518,14 @@ it. The result column names the run that produced it.
      - major
      - Aligned lanes that are not counted are tested for lateness while one group is
        counted, which keeps the fill at 74 words. The three groups, the majority, still
-       stay out of sync.
+       stay out of sync. With the fix of row Y2 they keep the anchor until their levels
+       lie TOP_LIMIT below group 0, leave as late, and are back in sync after the last
+       pause.
      - ``tb_ry3_three_groups_behind_overflow``
-     - Fails on convergence, listed miss (``make tb-all`` at commit 37fbbca).
+     - Fails on convergence, listed miss (``make tb-all`` at commit 37fbbca). At commit
+       fccddc3 the convergence check passes at its base seed and 20 seed offsets (in
+       sync 24.6 to 67.5 µs after the last pause). It stays a listed miss because the
+       checker's cross-lane spread and relock checks of the pauses fail.
    * - Y4
      - A vote 35 words above the anchor agrees with group 2 (16 words above) but not with
        group 0, so agreement within AGREE_BAND is not transitive. The vote's cluster
