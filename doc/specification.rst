@@ -237,9 +237,16 @@ aligned one pattern period over, and counted it would pull the anchor early.
 
 The level of a group is the highest level of its counted lanes. With three or four
 groups counted, the anchor is the second highest group level, so that no single group,
-early or late, sets it. With two groups counted, the anchor is the higher of the two
+early or late, sets it. A group is aligned while a lane of it in the mask has a delay.
+With two groups counted and no third group aligned, the anchor is the higher of the two
 levels, because a pause only ever makes a group later, so the lower group of a pair is
-the one that may be late. A group is aligned while a lane of it in the mask has a delay.
+the one that may be late. While a third group is aligned but not counted, and has no
+lane that left the mask as late, the lower of the two counted levels is the anchor, as
+with more groups counted. Groups that pause
+together resume a few cycles apart, and the first of them to be counted again would
+otherwise be measured against the group that ran on. The aligned groups are taken two
+cycles after their lanes.
+
 When four groups are counted and split into two pairs that do not agree (their levels
 differ by more than AGREE_BAND across the pairs and by at most AGREE_BAND within each
 pair), the anchor is the higher level of the lower pair if that pair holds a group that
@@ -315,23 +322,32 @@ A returning lane whose alignment block lies outside the window is refused, and i
 offset ``o`` then shows where its group lies against the anchor. With the delay
 ``W - o`` that it would receive, its level would be its fill plus ``W - o``. That level
 less the anchor, both of the refusal cycle, is kept as the vote ``u`` of the lane's
-group, the latest refusal of the group replacing an earlier one. A vote is dropped when
-a lane of its group is aligned in the mask, when no lane of its group is ready (the
-group restarts), when the reference is dropped and when a vote wins. No vote is taken
+group, the latest refusal of the group replacing an earlier one. Because ``o`` is known
+only modulo L, so is the vote. It is reduced into ``-L/2`` to ``L/2 - 1`` by one period
+per cycle and counts only once it lies there. A vote is dropped when a lane of its
+group is aligned in the mask, when no lane of its group is ready (the group restarts),
+when the reference is dropped and when a vote wins. No vote is taken
 from a lane that has left the mask as late, from a group with a counted lane, or while
 no lane is counted.
 
 Two groups agree when their places differ by at most AGREE_BAND (27 words). The place
 of a counted group is its level less the anchor, and the place of a voting group is its
-vote. The anchor's cluster is the set of counted groups whose place lies within
-AGREE_BAND of zero, or the one counted group when only one is counted. A vote's cluster
+vote. Where a vote is compared, with another vote or with a counted group's place, the
+difference is taken modulo L, so two votes of +60 and -52 at L = 128 agree. For that
+compare the places are reduced into ``-L/2`` to ``L/2 - 1`` in two register stages.
+The anchor's cluster is the set of counted groups whose place lies within AGREE_BAND of
+zero, or the one counted group when only one is counted. A vote's cluster
 is the set of voting groups that agree with that vote and of counted groups outside the
 anchor's cluster that agree with it, so a counted group that agrees with both counts for
 the anchor only. A vote's cluster wins when it holds more groups than the anchor's
 cluster, or as many groups when its vote lies above the anchor (``u > 0``) and it holds a
-counted group. When several votes win in one cycle, the vote of the lowest-numbered
-group is taken. Otherwise the anchor stays, as in a tie of two against two with no
-counted group on the higher side.
+counted group, unless a group of the anchor's cluster has been aligned in the mask
+longer than every counted group of the vote's cluster. Such a counted group got above
+the anchor at its own join, as a pair aligned one pattern period over does, because a
+pause never raises a group. The order of alignment is the one that the senior pair
+uses. When several votes win in one cycle, the vote of the lowest-numbered group is
+taken. Otherwise the anchor stays, as in a tie of two against two with no counted
+group on the higher side.
 
 A win takes every counted group outside the winning cluster out of the mask as late,
 with all of its lanes in the mask, and drops every vote and every kept difference. When
@@ -340,7 +356,7 @@ groups that remain. Otherwise no lane of the mask is aligned any more, the refer
 dropped, and the next alignment is an initial one, whose largest arc holds the lanes of
 the winning cluster. A win also restarts the 63 cycles after which differences are
 kept, so none is taken from the groups that it takes out. The vote compares places up
-to six cycles old, and a win takes its lanes out in one cycle.
+to eight cycles old, and a win takes its lanes out in one cycle.
 
 Convergence
 ~~~~~~~~~~~
@@ -365,9 +381,10 @@ cleared except by a dropped reference.
    in-spec group. When the in-spec groups outnumber every other cluster, it holds more
    groups than the anchor's cluster and wins at the refusal of the last in-spec group
    that must vote. On a tie of two against two it wins only with a counted in-spec
-   group above the anchor, which covers two groups that fell behind by pauses while
-   the two others held their place. Among four counted groups split two against two,
-   both pairs are largest sets, and the anchor stays with the pair aligned longer (the
+   group above the anchor that is not younger than every group of the anchor's
+   cluster. That covers two groups that fell behind by pauses while the two others
+   held their place, because pauses do not change the order of alignment. Among four
+   counted groups split two against two, both pairs are largest sets, and the anchor stays with the pair aligned longer (the
    incumbent), or with the upper pair when both have been aligned as long.
 #. After the win the anchor lies in the in-spec cluster, and case 2 holds. When the
    reference is dropped instead, the in-spec lanes lie within one arc of W at the
@@ -380,7 +397,8 @@ cleared except by a dropped reference.
 A tie of two against two in which the higher pair holds no counted group keeps the
 incumbent anchor, so the two refused groups stay out even when they are the ones on
 time, as when two groups alone in the mask fall behind together while the two others
-are lost.
+are lost. The same holds when the higher pair's counted group rejoined after both
+groups of the lower pair were aligned and the lower pair then fell behind by pauses.
 
 Rates and depths
 ----------------
@@ -487,8 +505,9 @@ initial one.
 
 The generator address of output word ``n`` is ``g = (n - W - r) mod L``, common to all
 lanes. A lane's compare starts at the first output word with ``g = 0`` after its delay
-is set, for a rejoining lane after its first level comparison (section on lateness),
-and the lane is in sync from then.
+is set, for a lane of an initial alignment once the output has also reached word
+``p_first + L + 2W + 8`` (section on the relock budget), for a rejoining lane after its
+first level comparison (section on lateness), and the lane is in sync from then.
 
 Forwards are counted modulo L from the first forward after RUN is set, and r in
 ALIGN_STATUS uses this count. The arc is ``[p, p + W]`` inclusive with candidate starts
@@ -1154,17 +1173,21 @@ Hold to the join target, 271 words                  7.43 µs
 Refused search, match within L = 512 words          14.03 µs
 First match of any lane after the rejoin, L words   14.03 µs
 Initial window, L forwards                          14.03 µs
-Arming, 4W + 8 = 136 words                          3.73 µs
+Arming, 2W + 8 = 72 words                           1.97 µs
 Wait for generator address 0, one period            14.03 µs
-Total                                               100.38 µs
+Total                                               98.62 µs
 =================================================== ==========
 
-The total passes the 100 µs by 0.38 µs, so the budget does not close on paper for this
-case. It holds only because block lock, budgeted at 30 µs, took at most 22.1 µs in the
-trials of the lock-time table at an error rate of 1e-4, which gives 92.5 µs. When the
-winning cluster holds a counted group, the last four rows are replaced by a rejoin at
-the new target (7.43, 14.91, 14.03 and 1.75 µs), and the total is 92.7 µs. The vote's
-own decision takes a few core cycles.
+The lanes of an initial alignment start comparing at the first generator address 0
+after the reference is applied and the output has reached word ``p_first + L + 2W + 8``
+(arming). A lane reads its delay line ``d + 8 <= 2W + 8`` words back, so from there
+every lane reads at address 0 the block of its recorded match or a later one, never a
+word written before it joined. The arc search and the apply take 71 core cycles
+(1.42 µs), and arming waits for whichever of the two ends later. The total leaves
+1.38 µs against the 100 µs with block lock at its 30 µs budget row. When the winning
+cluster holds a counted group, the last four rows are replaced by a rejoin at the new
+target (7.43, 14.91, 14.03 and 1.75 µs), and the total is 92.7 µs. The vote's own
+decision, its reduction modulo L included, takes a few core cycles.
 
 Pins and banks
 ==============

@@ -9,6 +9,7 @@ module deletion_controller
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic [9:0]            pattern_length,
 
   input  logic [LANES-1:0]      head_valid,
   input  lane_word_t            head_word [LANES],
@@ -38,6 +39,7 @@ module deletion_controller
   localparam int UNALIGNED     = 2 * ALIGN_WINDOW;
   localparam int PLACE_BITS    = LEVEL_BITS + 2;
   localparam int GROUP_BITS    = $clog2(GROUPS);
+  localparam int WRAP_BITS     = PLACE_BITS + 2;
 
   logic [LANES-1:0] effective;
   logic [LANES-1:0] head_data;
@@ -93,6 +95,8 @@ module deletion_controller
   logic [GROUP_BITS-1:0] first_group;
   logic [GROUP_BITS-1:0] top_group;
   logic [LEVEL_BITS-1:0] pair_anchor;
+  logic                  pair_only;
+  logic [GROUPS-1:0]     group_eligible;
   logic signed [PLACE_BITS-1:0] lone_anchor;
   logic signed [PLACE_BITS-1:0] kept_diff [GROUPS];
   logic [GROUPS-1:0]     kept_valid;
@@ -124,6 +128,13 @@ module deletion_controller
   logic [GROUPS-1:0]            evict;
   logic                         vote_won;
   logic [1:0]                   vote_quiet;
+  logic signed [WRAP_BITS-1:0]  period;
+  logic signed [PLACE_BITS:0]   far_band;
+  logic [GROUPS-1:0]            vote_wrapped;
+  logic signed [PLACE_BITS-1:0] place_coarse  [GROUPS];
+  logic [GROUPS-1:0]            coarse_valid;
+  logic signed [PLACE_BITS-1:0] place_wrapped [GROUPS];
+  logic [GROUPS-1:0]            wrapped_valid;
 
   logic [LEVEL_BITS-1:0] target;
   logic                  target_valid;
@@ -250,7 +261,13 @@ module deletion_controller
     end
   end
 
-  assign pair_anchor  = groups_counted == (GROUP_BITS+1)'(2) ? first : second;
+  assign none_counted = ~|counted_q;
+  // The higher group of a pair is taken only while no third group that
+  // may be counted is aligned in the mask. Groups that pause together resume
+  // a few cycles apart, and the first to be counted again must not be
+  // measured against the group that ran on.
+  assign pair_only    = $countones(group_eligible) <= 2;
+  assign pair_anchor  = groups_counted == (GROUP_BITS+1)'(2) && pair_only ? first : second;
   // The lone anchor is summed from the registered highest level, which keeps
   // the adder off the sort path, so it trails the group level by one cycle.
   assign lone_anchor  = $signed(PLACE_BITS'(top_level)) + kept_diff[top_group];
@@ -292,6 +309,33 @@ module deletion_controller
            difference >= -$signed((PLACE_BITS+1)'(AGREE_BAND));
   endfunction
 
+  // Votes come from match offsets, which are known only modulo L, so a vote
+  // is compared modulo L. Both sides lie in -L/2 .. L/2 - 1 here, so one
+  // period either way is enough.
+  function automatic logic agree_wrapped(input logic signed [PLACE_BITS-1:0] a,
+                                         input logic signed [PLACE_BITS-1:0] b);
+    logic signed [PLACE_BITS:0] difference;
+    difference = $signed({a[PLACE_BITS-1], a}) - $signed({b[PLACE_BITS-1], b});
+    return difference <= $signed((PLACE_BITS+1)'(AGREE_BAND)) &&
+           difference >= -$signed((PLACE_BITS+1)'(AGREE_BAND))
+        || difference >= far_band || difference <= -far_band;
+  endfunction
+
+  // One step of the reduction into -L/2 .. L/2 - 1, by a multiple of L
+  function automatic logic signed [WRAP_BITS-1:0] wrap_step(input logic signed [WRAP_BITS-1:0] value,
+                                                            input logic signed [WRAP_BITS-1:0] step);
+    if (value >= (step >>> 1))
+      return value - step;
+    else if (value < -(step >>> 1))
+      return value + step;
+    else
+      return value;
+  endfunction
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_wrapped
+    assign vote_wrapped[g] = vote[g] < PLACE_BITS'(period >>> 1) && vote[g] >= -PLACE_BITS'(period >>> 1);
+  end
+
   // A refused lane would have the level fill + W - o. Lanes that left as late
   // and groups with a counted lane do not vote, and no vote is taken while no
   // lane is counted.
@@ -323,7 +367,12 @@ module deletion_controller
   // Clusters, from registered agreement: the anchor's counted groups, and for
   // each vote the votes and the other counted groups within AGREE_BAND of it.
   // A counted group that agrees with both counts for the anchor only.
+  // A tie from above is refused while an anchor group has been aligned longer
+  // than every counted group of the vote's cluster, because such a group got
+  // above the anchor at its own join, as a pair aligned one period over does.
   always_comb begin
+    logic [GROUPS-1:0] helpers;
+    logic              incumbent;
     anchor_size = '0;
     for (int g = 0; g < GROUPS; g++)
       anchor_size = anchor_size + (GROUP_BITS+1)'(anchor_member[g]);
@@ -332,9 +381,14 @@ module deletion_controller
       for (int g = 0; g < GROUPS; g++)
         cluster_size[c] = cluster_size[c] + (GROUP_BITS+2)'(agree_vote[c][g])
                         + (GROUP_BITS+2)'(agree_count[c][g] && !anchor_member[g]);
+      helpers   = agree_count[c] & ~anchor_member;
+      incumbent = 1'b0;
+      for (int a = 0; a < GROUPS; a++)
+        if (anchor_member[a] && (helpers & ~older[a]) == '0)
+          incumbent = 1'b1;
       wins[c] = voter[c] && (cluster_size[c] > (GROUP_BITS+2)'(anchor_size)
                 || cluster_size[c] == (GROUP_BITS+2)'(anchor_size) && above[c]
-                   && |(agree_count[c] & ~anchor_member));
+                   && |helpers && !incumbent);
     end
   end
 
@@ -426,7 +480,6 @@ module deletion_controller
       fwd_active     <= '0;
       referred       <= '0;
       counted_q      <= '0;
-      none_counted   <= 1'b1;
       anchor_counted <= 1'b0;
       anchor         <= '0;
       anchor_valid   <= 1'b0;
@@ -434,6 +487,7 @@ module deletion_controller
       top_group      <= '0;
       several        <= 1'b0;
       aligned_before <= '0;
+      group_eligible <= '0;
       senior_low     <= 1'b0;
       senior_group   <= '0;
       kept_valid     <= '0;
@@ -447,11 +501,17 @@ module deletion_controller
       evict          <= '0;
       vote_won       <= 1'b0;
       vote_quiet     <= '0;
+      period         <= WRAP_BITS'(PATTERN_MIN);
+      far_band       <= (PLACE_BITS+1)'(PATTERN_MIN - AGREE_BAND);
+      coarse_valid   <= '0;
+      wrapped_valid  <= '0;
       for (int g = 0; g < GROUPS; g++) begin
         kept_diff[g]     <= '0;
         refusal_level[g] <= '0;
         vote[g]          <= '0;
         place[g]         <= '0;
+        place_coarse[g]  <= '0;
+        place_wrapped[g] <= '0;
         agree_vote[g]    <= '0;
         agree_count[g]   <= '0;
         older[g]         <= '0;
@@ -484,7 +544,6 @@ module deletion_controller
       // Level pipeline: leaves, group levels, anchor
       referred     <= active & aligned;
       counted_q    <= counted;
-      none_counted <= ~|counted;
       for (int l = 0; l < LANES; l++) begin
         term[l] <= active[l] && aligned[l] ? delay[l] : DELAY_BITS'(UNALIGNED);
         if (active[l] && aligned[l] && !referred[l])
@@ -550,14 +609,34 @@ module deletion_controller
         end else if (refusal_q[g]) begin
           vote_valid[g] <= 1'b1;
           vote[g]       <= refusal_level[g] - $signed(PLACE_BITS'(anchor));
+        end else begin
+          vote[g]       <= PLACE_BITS'(wrap_step(WRAP_BITS'(vote[g]), period));
         end
         place_valid[g] <= group_counted[g];
         place[g]       <= $signed(PLACE_BITS'(group_level[g])) - $signed(PLACE_BITS'(anchor));
       end
 
+      // A vote is reduced by one period per cycle and counts once it lies in
+      // -L/2 .. L/2 - 1. Places are reduced in two stages, for the compare
+      // with the votes only.
+      period   <= WRAP_BITS'(pattern_length);
+      far_band <= (PLACE_BITS+1)'(pattern_length) - (PLACE_BITS+1)'(AGREE_BAND);
+      for (int g = 0; g < GROUPS; g++) begin
+        coarse_valid[g]  <= place_valid[g];
+        place_coarse[g]  <= PLACE_BITS'(wrap_step(wrap_step(WRAP_BITS'(place[g]), period <<< 3),
+                                                  period <<< 2));
+        wrapped_valid[g] <= coarse_valid[g];
+        place_wrapped[g] <= PLACE_BITS'(wrap_step(wrap_step(WRAP_BITS'(place_coarse[g]), period <<< 1),
+                                                  period));
+      end
+
       // Join order: a is older than b when a was aligned in the mask before b
       // and both still are, so a short pause does not change it.
       aligned_before <= group_aligned;
+      for (int g = 0; g < GROUPS; g++)
+        group_eligible[g] <= |(active[LANES_PER_GROUP*g +: LANES_PER_GROUP]
+                               & referred[LANES_PER_GROUP*g +: LANES_PER_GROUP]
+                               & ~left_late[LANES_PER_GROUP*g +: LANES_PER_GROUP]);
       for (int a = 0; a < GROUPS; a++)
         for (int b = 0; b < GROUPS; b++)
           if (a == b || !group_aligned[a] || !group_aligned[b])
@@ -573,11 +652,13 @@ module deletion_controller
       for (int c = 0; c < GROUPS; c++) begin
         anchor_member[c]  <= place_valid[c] && (agree(place[c], '0) || !several);
         member_counted[c] <= place_valid[c];
-        voter[c]          <= vote_valid[c] && !vote_won;
+        voter[c]          <= vote_valid[c] && vote_wrapped[c] && !vote_won;
         above[c]          <= vote[c] > 0;
         for (int g = 0; g < GROUPS; g++) begin
-          agree_vote[c][g]  <= vote_valid[c] && vote_valid[g] && agree(vote[c], vote[g]);
-          agree_count[c][g] <= vote_valid[c] && place_valid[g] && agree(vote[c], place[g]);
+          agree_vote[c][g]  <= vote_valid[c] && vote_wrapped[c] && vote_valid[g] && vote_wrapped[g]
+                               && agree_wrapped(vote[c], vote[g]);
+          agree_count[c][g] <= vote_valid[c] && vote_wrapped[c] && wrapped_valid[g]
+                               && agree_wrapped(vote[c], place_wrapped[g]);
         end
       end
 
