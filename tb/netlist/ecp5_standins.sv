@@ -41,7 +41,6 @@ module EHXPLLL #(
   output logic CLKOP, CLKOS, CLKOS2, CLKOS3, LOCK, INTLOCK, REFCLK, CLKINTFB
 );
 
-  localparam int LOCK_EDGES = 8;
   localparam int RATIO0     = CLKFB_DIV / CLKI_DIV;
   localparam int RATIO1     = CLKOS_ENABLE == "ENABLED" ? RATIO0 * CLKOP_DIV / CLKOS_DIV : 0;
 
@@ -57,55 +56,18 @@ module EHXPLLL #(
   assign REFCLK   = CLKI;
   assign CLKINTFB = 1'b0;
 
-  // Input period and lock
-  realtime     last_edge;
-  realtime     period;
-  int unsigned edges;
-
-  initial begin
-    last_edge = 0.0;
-    period    = 0.0;
-    edges     = 0;
-    LOCK      = 1'b0;
-    forever begin
-      @(posedge CLKI);
-      if (edges != 0) period = $realtime - last_edge;
-      last_edge = $realtime;
-      if (edges < LOCK_EDGES) edges = edges + 1;
-      else                    LOCK = 1'b1;
-    end
-  end
-
-  // Output bursts, first rising edge on the input edge
-  /* verilator lint_off ZERODLY */
-  initial begin
-    CLKOP = 1'b0;
-    forever begin
-      @(posedge CLKI);
-      if (LOCK)
-        for (int i = 0; i < RATIO0; i++) begin
-          CLKOP = 1'b1;
-          #(period / (2 * RATIO0));
-          CLKOP = 1'b0;
-          if (i != RATIO0 - 1) #(period / (2 * RATIO0));
-        end
-    end
-  end
-
-  initial begin
-    CLKOS = 1'b0;
-    forever begin
-      @(posedge CLKI);
-      if (LOCK)
-        for (int i = 0; i < RATIO1; i++) begin
-          CLKOS = 1'b1;
-          #(period / (2 * RATIO1));
-          CLKOS = 1'b0;
-          if (i != RATIO1 - 1) #(period / (2 * RATIO1));
-        end
-    end
-  end
-  /* verilator lint_on ZERODLY */
+  // The behavioral wrapper cell needs only the output ratios, so the input is
+  // given as 1 MHz and the outputs as their multiples of it.
+  cell_pll #(
+    .IN_MHZ   (1),
+    .OUT0_MHZ (RATIO0),
+    .OUT1_MHZ (RATIO1)
+  ) u_model (
+    .clk_in   (CLKI),
+    .clk_out0 (CLKOP),
+    .clk_out1 (CLKOS),
+    .locked   (LOCK)
+  );
 
 endmodule
 
@@ -318,3 +280,31 @@ module PDPW16KD #(
 endmodule
 /* verilator lint_on UNUSEDPARAM */
 /* verilator lint_on UNUSEDSIGNAL */
+
+// ============================================================================
+// I/O pad
+// ============================================================================
+
+// Replaces the pad model of the installed Yosys, whose test of T against z
+// makes Verilator refuse every bidirectional pin as a tristate top-level port.
+module TRELLIS_IO #(
+  parameter string DIR = "INPUT"
+) (
+  inout  wire  B,
+  input  logic I,
+  input  logic T,
+  output logic O
+);
+
+  if (DIR == "INPUT") begin : g_input
+    assign B = 1'bz;
+    assign O = B;
+  end else if (DIR == "OUTPUT") begin : g_output
+    assign B = T ? 1'bz : I;
+    assign O = 1'b0;
+  end else begin : g_bidir
+    assign B = T ? 1'bz : I;
+    assign O = B;
+  end
+
+endmodule

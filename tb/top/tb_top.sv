@@ -1,5 +1,5 @@
 // ============================================================================
-// tb_top.sv : device pins and lane path probes for the harness
+// tb_top.sv : device pins and probes for the harness
 // ============================================================================
 
 `timescale 1ns/1fs
@@ -80,6 +80,7 @@ module tb_top (
     .tts, .trig_in, .resync_in
   );
 
+`ifndef TB_NETLIST
   // --------------------------------------------------------------------------
   // PLL lock loss
   // --------------------------------------------------------------------------
@@ -104,20 +105,53 @@ module tb_top (
   assign probe_host_rst_n       = dut.u_core.host_rst_n;
   assign probe_snapshot         = dut.u_core.u_lane_path.snapshot[0];
   assign probe_counter_clear    = dut.u_core.u_lane_path.counter_clear[0];
+  assign probe_sdram_rst_n      = dut.u_core.sdram_rst_n;
+  assign probe_run              = dut.u_core.u_lane_path.run;
 
   for (genvar lane = 0; lane < 16; lane++) begin : g_lane
     assign probe_aligned_word[lane] = dut.u_core.u_lane_path.aligned_word[lane];
     assign probe_lane_state[lane]   = dut.u_core.u_lane_path.lane_state[lane];
   end
+`else
+  // --------------------------------------------------------------------------
+  // PLL lock loss, netlist
+  // --------------------------------------------------------------------------
+  // The netlist has no lock net to force, so a scenario that cuts the lock
+  // stops the run instead of passing without the cut.
+  // The first evaluation can see an edge on the input's initial value, so only
+  // an edge after time zero counts.
+  always @(posedge pll_lock_low)
+    if ($realtime > 0) $error("tb_top: the netlist run cannot cut the PLL lock");
+
+  // --------------------------------------------------------------------------
+  // Lane path probes, netlist
+  // --------------------------------------------------------------------------
+  // Synthesis keeps these nets by name (SYNTH_KEEP of make netlist-smoke). The
+  // unpacked arrays are flattened with element 0 in the top bits.
+  assign probe_core_clk         = dut.\u_core.u_lane_path.core_clk ;
+  assign probe_aligned_valid    = dut.\u_core.u_lane_path.aligned_valid ;
+  assign probe_aligned_gen_addr = dut.\u_core.u_lane_path.aligned_gen_addr ;
+  assign probe_aligned_in_sync  = dut.\u_core.u_lane_path.aligned_in_sync ;
+  assign probe_group_rst_n      = dut.\u_core.u_lane_path.group_rst_n ;
+  assign probe_core_rst_n       = dut.\u_core.u_lane_path.core_rst_n ;
+  assign probe_host_rst_n       = dut.\u_core.host_rst_n ;
+  assign probe_snapshot         = dut.\u_core.u_lane_path.snapshot ;
+  assign probe_counter_clear    = dut.\u_core.u_lane_path.counter_clear ;
+  assign probe_sdram_rst_n      = dut.\u_core.sdram_rst_n ;
+  assign probe_run              = dut.\u_core.u_lane_path.run ;
+
+  for (genvar lane = 0; lane < 16; lane++) begin : g_lane
+    assign probe_aligned_word[lane] = dut.\u_core.u_lane_path.aligned_word [36*(15-lane) +: 36];
+    assign probe_lane_state[lane]   = dut.\u_core.u_lane_path.lane_state [3*(15-lane) +: 3];
+  end
+`endif
 
   // --------------------------------------------------------------------------
   // Record path probes
   // --------------------------------------------------------------------------
-  // The trace unit's ports are probed only in a build that has it, which
-  // build_sim.sh marks with TB_TRACE_UNIT.
-  assign probe_sdram_rst_n = dut.u_core.sdram_rst_n;
-  assign probe_run         = dut.u_core.u_lane_path.run;
-
+  // The trace unit's ports are probed only in an RTL build that has it, which
+  // build_sim.sh marks with TB_TRACE_UNIT. The netlist does not keep them, so
+  // record scenarios cannot run there.
 `ifdef TB_TRACE_UNIT
   assign probe_trace_present      = 1'b1;
   assign probe_trace_state        = dut.u_core.u_trace.trace_state;
@@ -155,6 +189,7 @@ module tb_top (
   assign probe_raw_word           = '0;
 `endif
 
+`ifndef TB_NETLIST
   // --------------------------------------------------------------------------
   // Join rule check
   // --------------------------------------------------------------------------
@@ -172,5 +207,6 @@ module tb_top (
     .senior_low   (dut.u_core.u_lane_path.u_deletion.senior_low),
     .senior_group (dut.u_core.u_lane_path.u_deletion.senior_group)
   );
+`endif
 
 endmodule
