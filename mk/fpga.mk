@@ -154,20 +154,36 @@ pnr-summary-check:
 	    echo "pnr-summary-check: $$log fails as expected ($$reason)"; \
 	done
 
-# The floorplan must refuse a netlist without the trace buffer, and its check a
-# routed design with one trace block moved to a middle row
+# The floorplan must refuse a netlist without the trace buffer, and its routed
+# check each bad case for its own reason, an unreadable record too, while it
+# passes the good case
+FLOORPLAN_BAD_CASES := routed:'outside the floorplan: .*g_block\[12\].* at X13/Y46/' \
+                       buffer:'off its bound site X4/Y46/EBR0: .*g_lane\[0\]' \
+                       bridge:'outside the bridge region: u_bridge\.' \
+                       fabric:'inside the bridge region: u_core\.'
 floorplan-check:
 	@mkdir -p $(FPGA_BUILD)
-	@out=$$(nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json tests/cases/floorplan_bad_netlist.json \
+	@out=$$(FLOORPLAN_RECORD=$(FPGA_BUILD)/floorplan-check.json nextpnr-ecp5 --85k --package CABGA554 \
+	    --speed 8 --json tests/cases/floorplan_bad_netlist.json \
 	    --placer static --threads 1 --pre-place scripts/floorplan.py --no-route --quiet \
 	    --log $(FPGA_BUILD)/floorplan-check.log 2>&1) \
 	    && { echo "$$out"; echo "floorplan-check: tests/cases/floorplan_bad_netlist.json passed"; exit 1; }; \
 	    echo "$$out" | grep -q "found 0 trace buffer blocks" || { echo "$$out"; exit 1; }; \
 	    echo "floorplan-check: tests/cases/floorplan_bad_netlist.json fails as expected"
-	@out=$$($(PYTHON) scripts/check_floorplan.py tests/cases/floorplan_bad_routed.json 2>&1) \
-	    && { echo "$$out"; echo "floorplan-check: tests/cases/floorplan_bad_routed.json passed"; exit 1; }; \
-	    echo "$$out" | grep -q "outside the floorplan: .*g_block\[12\].* at X13/Y46/" || { echo "$$out"; exit 1; }; \
-	    echo "floorplan-check: tests/cases/floorplan_bad_routed.json fails as expected"
+	@out=$$($(PYTHON) scripts/check_floorplan.py tests/cases/floorplan_good_routed.json \
+	    tests/cases/floorplan_record.json 2>&1) || { echo "$$out"; exit 1; }; echo "$$out" | tail -1
+	@for entry in $(FLOORPLAN_BAD_CASES); do \
+	    routed=tests/cases/floorplan_bad_$${entry%%:*}.json; reason=$${entry#*:}; \
+	    out=$$($(PYTHON) scripts/check_floorplan.py $$routed tests/cases/floorplan_record.json 2>&1) \
+	        && { echo "$$out"; echo "floorplan-check: $$routed passed"; exit 1; }; \
+	    echo "$$out" | grep -q "$$reason" || { echo "$$out"; echo "floorplan-check: $$routed failed for another reason"; exit 1; }; \
+	    echo "floorplan-check: $$routed fails as expected"; \
+	done
+	@out=$$($(PYTHON) scripts/check_floorplan.py tests/cases/floorplan_good_routed.json \
+	    tests/cases/floorplan_no_record.json 2>&1) \
+	    && { echo "$$out"; echo "floorplan-check: a missing record passed"; exit 1; }; \
+	    echo "$$out" | grep -q "cannot read floorplan record" || { echo "$$out"; exit 1; }; \
+	    echo "floorplan-check: a missing record fails as expected"
 
 # Routed delays of the pin and clock paths of one seed, from an SDF
 # back-annotation of its routed netlist. The netlist is written also when the

@@ -2,8 +2,11 @@
 # floorplan.py : nextpnr-ecp5 pre-place floorplan of manresa_top
 # ============================================================================
 # Run by scripts/pnr.sh as nextpnr's --pre-place script, so ctx is nextpnr's.
-# scripts/check_floorplan.py reads the literal settings below.
+# scripts/check_floorplan.py reads the literal settings below and the record
+# that this script writes to FLOORPLAN_RECORD.
 
+import json
+import os
 import re
 import sys
 
@@ -28,6 +31,12 @@ def fail(message):
     raise SystemExit(1)
 
 
+record_path = os.environ.get("FLOORPLAN_RECORD")
+if not record_path:
+    fail("FLOORPLAN_RECORD names no file for the record")
+bound = {}
+
+
 trace_ram = re.compile(TRACE_RAM_NAME)
 trace_cells = {}
 for name, cell in ctx.cells:
@@ -35,7 +44,7 @@ for name, cell in ctx.cells:
     if match:
         if cell.type != "DP16KD":
             fail(f"{name} is {cell.type}, not DP16KD")
-        trace_cells[int(match.group(1))] = cell
+        trace_cells[int(match.group(1))] = (name, cell)
 if sorted(trace_cells) != list(range(TRACE_BLOCKS)):
     fail(f"found {len(trace_cells)} trace buffer blocks, not {TRACE_BLOCKS}")
 
@@ -54,7 +63,9 @@ if len(trace_sites) != TRACE_BLOCKS:
 for block, bel in enumerate(trace_sites):
     if not ctx.checkBelAvail(bel):
         fail(f"RAM site {bel} is taken")
-    ctx.bindBel(bel, trace_cells[block], STRENGTH_USER)
+    name, cell = trace_cells[block]
+    ctx.bindBel(bel, cell, STRENGTH_USER)
+    bound[name] = bel
 print(f"floorplan: {TRACE_BLOCKS} trace buffer blocks bound, "
       f"{trace_sites[0]} to {trace_sites[-1]}")
 
@@ -80,7 +91,7 @@ buffer_cells = {}
 for name, cell in ctx.cells:
     match = buffer_ram.match(name)
     if match:
-        buffer_cells[int(match.group(1))] = cell
+        buffer_cells[int(match.group(1))] = (name, cell)
 if sorted(buffer_cells) != list(range(len(BUFFER_ROWS) * LANES_PER_GROUP)):
     fail(f"found {len(buffer_cells)} elastic buffer RAMs, not "
          f"{len(BUFFER_ROWS) * LANES_PER_GROUP}")
@@ -92,7 +103,9 @@ for group, (row, side) in enumerate(BUFFER_ROWS):
     if len(free) < LANES_PER_GROUP:
         fail(f"row Y{row} has {len(free)} free RAM sites for group {group}")
     for lane in range(LANES_PER_GROUP):
-        ctx.bindBel(free[lane][1], buffer_cells[group * LANES_PER_GROUP + lane], STRENGTH_USER)
+        name, cell = buffer_cells[group * LANES_PER_GROUP + lane]
+        ctx.bindBel(free[lane][1], cell, STRENGTH_USER)
+        bound[name] = free[lane][1]
     print(f"floorplan: group {group} elastic buffers bound, {free[0][1]} to "
           f"{free[LANES_PER_GROUP - 1][1]}")
 
@@ -103,12 +116,62 @@ for group, (row, side) in enumerate(BUFFER_ROWS):
 # cycle before, so its logic is kept in a region under the bridge pins of bank 1.
 BRIDGE_NAME = "u_bridge."
 BRIDGE_REGION = (96, 1, 124, 12)    # x0, y0, x1, y1
+LOGIC_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 
+# The annealing refinement after the static placer moves the cell it displaces
+# without testing that cell's region, so a region open to other logic loses its
+# own cells. Every other logic cell is therefore held in a region of its own
+# that leaves out the bridge area.
+x0, y0, x1, y1 = BRIDGE_REGION
 ctx.createRectangularRegion("bridge", *BRIDGE_REGION)
-bridge_count = 0
+# An empty rectangle starts the fabric region, which is then filled bel by bel
+ctx.createRectangularRegion("fabric", 1, 1, 0, 0)
+for bel in ctx.getBels():
+    if ctx.getBelType(bel) in LOGIC_TYPES:
+        location = ctx.getBelLocation(bel)
+        if not (x0 <= location.x <= x1 and y0 <= location.y <= y1):
+            ctx.addBelToRegion("fabric", bel)
+
+# Cells that nextpnr may pack as one cluster must share a region, so a cell
+# tied to a bridge cell by a slice-internal path goes with the bridge.
+CLUSTER_OUTPUTS = ("F", "FCO", "OFX", "WDO", "WADO")
+CLUSTER_INPUTS = ("DI", "FCI", "FXA", "FXB", "WD", "WAD")
+logic = set()
 for name, cell in ctx.cells:
-    if name.startswith(BRIDGE_NAME) and cell.type in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "CCU2C", "TRELLIS_SLICE"):
-        ctx.constrainCellToRegion(name, "bridge")
-        bridge_count += 1
-print(f"floorplan: {bridge_count} bridge adapter cells constrained to X{BRIDGE_REGION[0]}-{BRIDGE_REGION[2]} "
-      f"Y{BRIDGE_REGION[1]}-{BRIDGE_REGION[3]}")
+    if cell.type in LOGIC_TYPES:
+        logic.add(name)
+parent = {name: name for name in logic}
+
+
+def root(name):
+    while parent[name] != name:
+        parent[name] = parent[parent[name]]
+        name = parent[name]
+    return name
+
+
+for _, net in ctx.nets:
+    driver = net.driver
+    if driver.cell is None or driver.cell.name not in logic:
+        continue
+    if not driver.port.startswith(CLUSTER_OUTPUTS):
+        continue
+    for user in net.users:
+        if user.cell is not None and user.cell.name in logic and user.port.startswith(CLUSTER_INPUTS):
+            parent[root(user.cell.name)] = root(driver.cell.name)
+
+bridge_roots = {root(name) for name in logic if name.startswith(BRIDGE_NAME)}
+bridge_cells = sorted(name for name in logic if root(name) in bridge_roots)
+if not bridge_cells:
+    fail(f"no logic cell named {BRIDGE_NAME}*")
+for name in logic:
+    ctx.constrainCellToRegion(name, "bridge" if root(name) in bridge_roots else "fabric")
+print(f"floorplan: {len(bridge_cells)} bridge adapter cells constrained to X{x0}-{x1} Y{y0}-{y1}, "
+      f"{len(logic) - len(bridge_cells)} other logic cells kept out")
+
+# ----------------------------------------------------------------------------
+# Record for the routed check
+# ----------------------------------------------------------------------------
+with open(record_path, "w") as record:
+    json.dump({"sites": bound, "bridge_region": BRIDGE_REGION, "bridge_cells": bridge_cells},
+              record, indent=1)

@@ -37,6 +37,8 @@ if [ "$mode" = pack ]; then
 else
     # One thread per run, so that seeds can run side by side
     status=0
+    rm -f "$outdir/floorplan.json"
+    FLOORPLAN_RECORD=$outdir/floorplan.json \
     nextpnr-ecp5 "${device[@]}" --json "$netlist" --lpf "$lpf" \
         --placer static --seed "$seed" --threads 1 \
         --pre-place "$(dirname "$0")/floorplan.py" \
@@ -75,9 +77,11 @@ for name, cell in sorted(cells.items()):
         print(f"pnr: {cell['type']:<9} {name:<36} {cell['attributes'].get('NEXTPNR_BEL', '?')}")
 PLACED
 
-    # Trace buffer blocks where the floorplan put them
-    /usr/bin/python3 "$(dirname "$0")/check_floorplan.py" "$outdir/routed.json" ||
-        { echo fail > "$outdir/status"; exit 1; }
+    # Floorplan sites and regions as routed
+    /usr/bin/python3 "$(dirname "$0")/check_floorplan.py" "$outdir/routed.json" "$outdir/floorplan.json" \
+        > "$outdir/floorplan.txt"; floorplan_status=$?
+    cat "$outdir/floorplan.txt"
+    [ "$floorplan_status" -eq 0 ] || { echo fail > "$outdir/status"; exit 1; }
 
     # Bitstream for a quad SPI configuration flash
     ecppack --compress --spimode qspi --input "$outdir/manresa_top.config" --bit "$outdir/manresa_top.bit"
