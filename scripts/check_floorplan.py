@@ -19,7 +19,7 @@ from pathlib import Path
 
 FLOORPLAN = Path(__file__).with_name("floorplan.py")
 SETTINGS = ("TRACE_RAM_NAME", "TRACE_BLOCKS", "TRACE_ROWS", "BUFFER_RAM_NAME", "BUFFER_ROWS",
-            "LANES_PER_GROUP", "BRIDGE_NAME", "BRIDGE_REGION", "LOGIC_TYPES")
+            "LANES_PER_GROUP", "BRIDGE_NAMES", "BRIDGE_REGION", "LOGIC_TYPES")
 SITE = re.compile(r"^X(\d+)/Y(\d+)/")
 LISTED = 20
 
@@ -132,7 +132,7 @@ def main():
             if not within:
                 outside += 1
                 failures.append(f"outside the bridge region: {name} at {place}")
-        elif name.startswith(plan["BRIDGE_NAME"]):
+        elif name.startswith(tuple(plan["BRIDGE_NAMES"])):
             failures.append(f"not constrained to the bridge region: {name}")
         elif within:
             inside += 1

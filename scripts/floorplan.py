@@ -114,7 +114,9 @@ for group, (row, side) in enumerate(BUFFER_ROWS):
 # ----------------------------------------------------------------------------
 # The adapter computes each word for the bridge pins' output registers in the
 # cycle before, so its logic is kept in a region under the bridge pins of bank 1.
-BRIDGE_NAME = "u_bridge."
+# Synthesis names some adapter cells after the bridge pins' nets (usb_txe_n, the
+# input registers of u_usb_data), so those names count as the adapter's too.
+BRIDGE_NAMES = ("u_bridge.", "usb_", "u_usb_")
 BRIDGE_REGION = (96, 1, 124, 12)    # x0, y0, x1, y1
 LOGIC_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 
@@ -160,10 +162,10 @@ for _, net in ctx.nets:
         if user.cell is not None and user.cell.name in logic and user.port.startswith(CLUSTER_INPUTS):
             parent[root(user.cell.name)] = root(driver.cell.name)
 
-bridge_roots = {root(name) for name in logic if name.startswith(BRIDGE_NAME)}
+bridge_roots = {root(name) for name in logic if name.startswith(BRIDGE_NAMES)}
 bridge_cells = sorted(name for name in logic if root(name) in bridge_roots)
 if not bridge_cells:
-    fail(f"no logic cell named {BRIDGE_NAME}*")
+    fail(f"no logic cell named {BRIDGE_NAMES[0]}*")
 for name in logic:
     ctx.constrainCellToRegion(name, "bridge" if root(name) in bridge_roots else "fabric")
 print(f"floorplan: {len(bridge_cells)} bridge adapter cells constrained to X{x0}-{x1} Y{y0}-{y1}, "
