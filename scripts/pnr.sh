@@ -78,8 +78,9 @@ for name, cell in sorted(cells.items()):
 PLACED
 
     # Floorplan sites and regions as routed
+    floorplan_status=0
     /usr/bin/python3 "$(dirname "$0")/check_floorplan.py" "$outdir/routed.json" "$outdir/floorplan.json" \
-        > "$outdir/floorplan.txt"; floorplan_status=$?
+        > "$outdir/floorplan.txt" 2>&1 || floorplan_status=$?
     cat "$outdir/floorplan.txt"
     [ "$floorplan_status" -eq 0 ] || { echo fail > "$outdir/status"; exit 1; }
 
