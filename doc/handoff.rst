@@ -251,7 +251,8 @@ Floorplan
 
 The floorplan is applied by ``scripts/floorplan.py`` before placement. It binds the
 trace buffer's RAMs to the bottom rows, each lane's elastic buffer RAM beside its
-group's pins and the bridge adapter's logic under its pins, and leaves everything else
-to the placer. Its regions and their reasons are in the specification, section
-"Floorplan". The placement of the committed seed at commit 8201ef4 is the picture
-``runs/2026-12-23-final-pnr/placement-seed1.png``.
+group's pins and the bridge adapter's logic to a region under its pins that no other
+logic may use, and leaves everything else to the placer. Every full run checks the
+routed design against it. Its regions and their reasons are in the specification,
+section "Floorplan". The placement of the committed seed at commit 8201ef4 is the
+picture ``runs/2026-12-23-final-pnr/placement-seed1.png``.

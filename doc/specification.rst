@@ -1198,15 +1198,25 @@ Blocks are bound in slice order, so a lane's four 9-bit slices are neighbours. E
 lane's elastic buffer RAM is bound to the row beside its group's pins, at the group's
 edge of the die, because left free the group 3 buffers went to the left half and pulled
 their group-clock write logic across the hub. The other 36 blocks (delay lines, expected
-streams, record path) are placed freely in rows Y22, Y46 and Y70. The place-and-route
-script fails a run whose trace blocks lie outside their sites; the buffer sites are
-printed by the floorplan script and not checked.
+streams, record path) are placed freely in rows Y22, Y46 and Y70.
 
-The bridge adapter's logic cells are constrained to a region under its pins. Left free,
-they spread from X71 to X110 and Y2 to Y39, and with the elastic buffers bound the path
-from the transmit queue through the ``usb_txe_n`` logic to the data pins' output
-registers took 10.5 to 11.5 ns of the host clock's 10 ns, 8 ns of it routing. The
-region is not checked on the routed design.
+The bridge adapter's logic cells are constrained to a region under its pins. They are
+the cells named ``u_bridge.`` and those that synthesis named after the bridge pins'
+nets (``usb_`` and ``u_usb_``). Left free, they spread from X71 to X110 and Y2 to Y39,
+and with the elastic buffers bound the path from the transmit queue through the
+``usb_txe_n`` logic to the data pins' output registers took 10.5 to 11.5 ns of the host
+clock's 10 ns, 8 ns of it routing. The region is reserved for the adapter, and every
+other logic cell is constrained to the rest of the die. The annealing refinement of
+nextpnr 0.11 tests the region of the cell it moves but not that of the cell it
+displaces, so a region shared with other logic loses most of its own cells. A cell that
+a slice-internal path (carry, wide multiplexer, LUT to flip-flop, distributed RAM write
+port) ties to an adapter cell is placed with the adapter, because nextpnr may pack the
+two as one cluster.
+
+The place-and-route script fails a run in which a bound RAM is not at its site, a trace
+block is outside its rows, an elastic buffer RAM is outside its group's row or side, an
+adapter cell lies outside the bridge region or any other logic cell lies inside it. The
+floorplan script records the sites and the adapter's cells for this check.
 
 Besides the reset tree, the counter clear and snapshot strobes leave one flop per lane
 in the register file, all in the same cycle, because a single strobe net reached 4,512

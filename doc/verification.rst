@@ -512,12 +512,30 @@ nextpnr. A missing or truncated log and any hold line that does not parse fail t
 seed. ``make pnr-summary-check`` runs in ``make test`` and must see each of the logs
 ``tests/cases/pnr_bad_hold_*.txt`` fail for its own reason.
 
-Every full run also checks the floorplan. ``scripts/check_floorplan.py`` fails a routed
-design whose trace buffer blocks are not all on the floorplan's sites, and the
-floorplan script itself stops nextpnr when the netlist's trace blocks or the device's
-sites do not match it. ``make floorplan-check`` runs in ``make test`` and must see the
-floorplan refuse ``tests/cases/floorplan_bad_netlist.json`` (no trace buffer) and the
-check refuse ``tests/cases/floorplan_bad_routed.json`` (one block in row Y46).
+Every full run also checks the floorplan on the routed design. The floorplan script
+writes the sites it bound and the cells it put in the bridge region to
+``floorplan.json`` beside the routed netlist, and ``scripts/check_floorplan.py`` fails
+the run when a bound RAM is not at its site, a trace block is outside its rows, an
+elastic buffer RAM is outside its group's row or side, a bridge adapter cell lies
+outside the bridge region, a logic cell of the adapter was not constrained, or any
+other logic cell lies inside the region. A routed netlist or record that cannot be
+read also fails. The floorplan script itself stops nextpnr when the netlist's trace
+blocks or the device's sites do not match it.
+
+``make floorplan-check`` runs in ``make test``. It must see the floorplan refuse
+``tests/cases/floorplan_bad_netlist.json`` (no trace buffer), the check pass
+``tests/cases/floorplan_good_routed.json`` and refuse each bad case of the following
+table for its own reason, and refuse a missing record. The cases are cut from a routed
+run and its record by ``scripts/floorplan_cases.py``.
+
+======================================== ================================================
+Case                                     Fault
+======================================== ================================================
+``floorplan_bad_routed.json``            trace block 12 in row Y46
+``floorplan_bad_buffer.json``            elastic buffer RAMs of lanes 0 and 1 swapped
+``floorplan_bad_bridge.json``            one adapter flip-flop at X80/Y20
+``floorplan_bad_fabric.json``            one core LUT at X96/Y1, inside the bridge region
+======================================== ================================================
 
 The following table lists the paths that nextpnr does not check for hold, and what
 covers them instead.
@@ -740,8 +758,8 @@ the netlist's boundary.
 ==========  =======================  ==================================================
 Primitive   Wrapper cell             Stand-in
 ==========  =======================  ==================================================
-EHXPLLL     ``cell_pll``             output bursts locked to the input edge after eight
-                                     input edges, as the behavioral PLL
+EHXPLLL     ``cell_pll``             the behavioral ``cell_pll`` itself, given the
+                                     output ratios of the divider settings
 ECLKSYNCB   ``cell_lvds_group_rx``   edge clock gated by STOP, taken while the clock is
                                      low
 CLKDIVF     ``cell_lvds_group_rx``   divide by two, cleared by RST
@@ -752,29 +770,33 @@ IDDRX2F     ``cell_lvds_group_rx``   four samples on both edge-clock edges, hand
 ODDRX1F     ``cell_clock_out``       D0 while SCLK is high, D1 while it is low
 PDPW16KD    ``cell_ram_sdp``         512 x 36 words, byte enables, the NOREG setting
                                      only
+TRELLIS_IO  ``cell_io_bidir`` and    pad driven from I unless T is high, in place of
+            the pins                 the library model, whose test of T against z
+                                     Verilator refuses on a bidirectional top-level pin
 ==========  =======================  ==================================================
 
-The harness of the netlist (``tb/netlist/tb_netlist_top.sv``) has no join monitor and
-no record path probes, and it stops a scenario that cuts the PLL lock, because the
-netlist has no lock net to force. Kept nets add LUTs and flip-flops against
-``make synth``, as the following table shows.
+The netlist runs in the harness of the RTL (``tb/top/tb_top.sv``), built with
+``TB_NETLIST`` defined. It then probes the kept nets by their flattened names, has no
+join monitor and no record path probes, and stops a scenario that cuts the PLL lock,
+because the netlist has no lock net to force. Kept nets change the cell counts of
+``make synth`` a little, as the following table shows for the RTL of commit aed0db6.
 
 ===============  ==========  =============  ==========
 Cells            make synth  netlist-smoke  Difference
 ===============  ==========  =============  ==========
-LUT4                 28,211         28,285         +74
-CCU2C                 5,579          5,582          +3
-TRELLIS_FF           32,598         32,607          +9
+LUT4                 29,284         29,154        -130
+CCU2C                 6,490          6,484          -6
+TRELLIS_FF           33,483         33,510         +27
 PDPW16KD                 52             52           0
 DP16KD                   68             68           0
 TRELLIS_DPR16X4          19             19           0
 ===============  ==========  =============  ==========
 
-At commit d1e36ee ``tb_smoke`` passes on the netlist with all 68 checks of the model's
-checker, 4,721 aligned words among them, and its last lane is in sync 9.78 µs after
-the convergence check's t0, as in the RTL run. The netlist has 933,763 lines of Verilog. The target took
-23 min 30 s: synthesis 3 min 30 s, Verilator 19 min 41 s with two build jobs, and the
-run itself 10 s for 165 µs (16.5 µs/s). Only the smoke scenario runs on the netlist.
+At commit aed0db6 ``tb_smoke`` passes on the netlist with all 68 checks of the model's
+checker, and its last lane is in sync 9.78 µs after the convergence check's t0, as in
+the RTL run. The netlist has 973,576 lines of Verilog. Synthesis took about 3 min 45 s
+and the Verilator build 15 min 22 s with two build jobs, and the run itself 10 s for
+165 µs. Only the smoke scenario runs on the netlist.
 
 Four-state run
 ~~~~~~~~~~~~~~
