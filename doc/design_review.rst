@@ -20,7 +20,10 @@ through the new rules, which added the findings T1 to T3. Its replacement, the l
 rule on levels (fill plus delay), was reviewed in the same way, which added the findings
 U1 to U4, and three further reviews of its corrections added V1 to V5, W1 to W3 and X1
 to X9. The vote rule that answers the open ones among them (row Y1) was reviewed the
-same way, which added Y2 to Y9, and a reading of its relock budget added Y10.
+same way, which added Y2 to Y9, and a reading of its relock budget added Y10. Five
+later changes of the rule (the incumbent term of the tie from above, the compare modulo
+L, the pair rule's third group, none_counted from counted_q and the arming of an initial
+alignment) were reviewed by concrete cases, which added Z1 to Z3.
 The following table gives each
 finding with its failing case, its severity, the fix, and the test or run that covers
 it. The result column names the run that produced it.
@@ -620,6 +623,86 @@ it. The result column names the run that produced it.
        tb-seeds`` on the 32 scenarios of V2, W4, X1 to X4, X6 to X8, Y1 to Y3, ry1 to
        ry12, mc4, u2 and case2 at seed offsets 1000 to 20000 passes 580 of 640 runs.
        Every failure is a listed miss.
+   * - Z1
+     - Group 2 is aligned before group 0 rejoins after a loss, and group 3 rejoins after
+       group 0. While group 1 is lost, groups 2 and 3 fall about 45 words behind by
+       short pauses and keep the anchor, and group 0 stays counted 45 words above it.
+       Group 1 returns, is refused and votes with group 0, two against two from above.
+       Group 2 alone is older than group 0, so the incumbent term refuses the tie and
+       group 1 is refused to the end. The convergence argument claims the win here,
+       because group 0 is not younger than every group of the anchor's cluster, and its
+       stated exception covers only a counted group that rejoined after both.
+     - major
+     - None yet. The rule and the convergence argument must be brought to one
+       condition. Refusing the tie only while every group of the anchor's cluster is
+       older than every counted group of the vote's cluster converges here and still
+       covers row Y7, in which the pair aligned one period over joined after both
+       on-time groups. A pair that joined between them would then win, so that case
+       would have to be stated as open.
+     - ``tb_rz1_incumbent_split_seniority``, and ``tb_rz1_incumbent_no_younger`` with
+       the same traffic but no loss of group 0
+     - The first fails at its base seed and seed offsets 1000 to 3000, group 1 in SEARCH
+       at t0 + 100 µs (``scripts/run_case.sh`` at commit 8d24616), and is a listed
+       miss. The second passes at the same seeds, with group 1 in sync 17.8 to 20.5 µs
+       after t0.
+   * - Z2
+     - ``tb_ry12`` at seed offset 2000, in which group 2 is refused once and votes from
+       above with counted group 1 (row Y7), with a 0.3 µs pause of group 0 at 105 µs
+       while that vote is pending. A lane that has received nothing for 8 cycles is not
+       counted, so during the pause the anchor's cluster holds group 3 alone, and
+       neither its size nor the incumbent term sees group 0. The vote wins two against
+       one and takes group 3 out. Group 0 resumes below the new anchor, leaves as late
+       and is refused to the end, while groups 1 and 2, aligned one period over, keep
+       the reference. The pause leaves group 0 within 11 words of group 3.
+     - major
+     - None yet. A win could wait while a group that is aligned in the mask and not
+       marked late is not counted, as the pair rule already tests, so that a pause
+       shorter than the starvation limit cannot change the clusters.
+     - ``tb_rz2_incumbent_anchor_pause``
+     - Fails as described at its base seed and seed offset 1000 (commit 4807a65), listed
+       miss. At offsets 2000 and 3000 group 2 returns after the pause, and the runs fail
+       only on the cross-lane spread (2,058 ns against 1,950 ns).
+   * - Z3
+     - ``tb_rz1_incumbent_no_younger`` with eight pauses, so that groups 2 and 3 fall
+       about 72 words behind group 0 at L = 128. Group 1 votes 72 words above the
+       anchor, which is reduced to about -56, so the vote is not above the anchor and
+       the tie is never taken, although its counted group 0 lies 72 words above.
+       Group 1 is refused to the end. The rule takes "above" from the reduced vote,
+       while the convergence argument needs the counted group above the anchor, and the
+       two differ once the cluster lies more than L/2 above it, which TOP_LIMIT (96
+       words) allows at L = 128.
+     - major
+     - None yet. "Above" can be taken from the places of the counted groups in the
+       vote's cluster, which are not reduced, instead of from the sign of the reduced
+       vote.
+     - ``tb_rz3_tie_above_past_half_period``
+     - Fails at its base seed and seed offsets 1000 to 3000 (commit 4807a65), listed
+       miss. The same traffic 45 words behind (``tb_rz1_incumbent_no_younger``)
+       passes. The late pair's backlog also passes the checker's cross-lane spread
+       (1,952 ns against 1,950 ns).
+
+The review of the five later changes also worked these cases and found no fault. An
+initial alignment at L = 128 and L = 512 with 16 words of skew, an arc that wraps past
+the end of the window and a lane that joins after the window opens cannot arm early.
+At the arming point every lane reads a word at least L words past the first match,
+which is after its own recorded match and its join, so the first periodic check reads
+its own alignment block. The forward distance reaches at most L + 2W + 8 = 584 words,
+inside its 10 bits, and the arc search ends within 73 cycles of the window close, no
+later than the arming point at the rates of the relock budget. At L = 128 two in-spec
+votes that straddle -L/2 differ by at most 27 words modulo L and agree, and the
+reduction of the places by 8L, 4L, 2L and L covers every place that a fill of 512
+words and a delay of 2W give. A third group that is refused or searching is not aligned
+in the mask, so the higher level of the pair stays the anchor, as the specification
+states, and a third group that pauses only lowers the anchor to the lower level of the
+pair for the length of its pause. Taking none_counted from counted_q gives the value of
+the register that it replaces.
+
+The relock budget of the vote path was recomputed at 36.49 words per µs (the lane rate
+less SKP sets of 6 words every 128 blocks). Its rows give 98.62 µs as stated. They
+leave out the detection of the refused match (three words after the block start and
+three cycles) and the vote's decision, the eviction and the drop of the reference
+(about ten cycles), about 0.35 µs in all, which gives about 99.0 µs with block lock at
+its 30 µs row.
 
 The third review also worked these cases and found no fault: the anchor group itself
 pausing, two groups pausing alternately or together with two on time, a lone group
