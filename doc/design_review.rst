@@ -681,6 +681,9 @@ it. The result column names the run that produced it.
        passes. The late pair's backlog also passes the checker's cross-lane spread
        (1,952 ns against 1,950 ns).
 
+With the scenarios of rows Z1 to Z3, ``make tb-all`` at commit e097f9b passes 95 of 101
+scenarios, and every failure is a listed miss. ``make lint`` passes at the same commit.
+
 The review of the five later changes also worked these cases and found no fault. An
 initial alignment at L = 128 and L = 512 with 16 words of skew, an arc that wraps past
 the end of the window and a lane that joins after the window opens cannot arm early.
