@@ -381,9 +381,10 @@ cleared except by a dropped reference.
    in-spec group. When the in-spec groups outnumber every other cluster, it holds more
    groups than the anchor's cluster and wins at the refusal of the last in-spec group
    that must vote. On a tie of two against two it wins only with a counted in-spec
-   group above the anchor that is not younger than every group of the anchor's
-   cluster. That covers two groups that fell behind by pauses while the two others
-   held their place, because pauses do not change the order of alignment. Among four
+   group above the anchor that has been aligned longer than every group of the
+   anchor's cluster. That covers two groups that fell behind by pauses while an
+   on-time group aligned before both held its place, because pauses do not change the
+   order of alignment. Among four
    counted groups split two against two, both pairs are largest sets, and the anchor stays with the pair aligned longer (the
    incumbent), or with the upper pair when both have been aligned as long.
 #. After the win the anchor lies in the in-spec cluster, and case 2 holds. When the
@@ -397,8 +398,9 @@ cleared except by a dropped reference.
 A tie of two against two in which the higher pair holds no counted group keeps the
 incumbent anchor, so the two refused groups stay out even when they are the ones on
 time, as when two groups alone in the mask fall behind together while the two others
-are lost. The same holds when the higher pair's counted group rejoined after both
-groups of the lower pair were aligned and the lower pair then fell behind by pauses.
+are lost. The same holds when the higher pair's counted group rejoined after either
+group of the lower pair was aligned and the lower pair then fell behind by pauses
+(review row Z1).
 
 Rates and depths
 ----------------
