@@ -238,8 +238,12 @@ void HostModel::fallingEdge(uint64_t nowFs, const DevicePins& device, BridgePins
     else if (chance())
         m_txeStall = 1 + static_cast<uint32_t>(m_random() % m_settings.stall_max_cycles);
 
+    // Once raised, usb_txe_n stays high for at least two rising edges, as the bridge is assumed to do.
+    bool txeHigh = m_txeStall != 0 || inWindow(m_settings.txe_stalls, nowFs) || (m_txeDriven && m_txeHighEdges < 2);
+    m_txeHighEdges = txeHigh ? (m_txeDriven ? m_txeHighEdges + 1 : 1) : 0;
+
     m_rxfDriven = m_toDevice.empty() || m_rxfStall != 0 || inWindow(m_settings.rxf_stalls, nowFs);
-    m_txeDriven = m_txeStall != 0 || inWindow(m_settings.txe_stalls, nowFs);
+    m_txeDriven = txeHigh;
     pins.rxf_n = m_rxfDriven;
     pins.txe_n = m_txeDriven;
 

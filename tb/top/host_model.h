@@ -143,6 +143,7 @@ class HostModel {
     uint32_t m_txeStall = 0;
     bool m_rxfDriven = true;
     bool m_txeDriven = true;
+    uint32_t m_txeHighEdges = 0;
     bool m_oePrevious = true;
 
     uint64_t m_busErrors = 0;
