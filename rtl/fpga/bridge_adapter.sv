@@ -14,14 +14,14 @@ module bridge_adapter
   input  logic        host_clk,
   input  logic        host_rst_n,
 
-  // FIFO bridge pins, through the pin registers outside except usb_txe_n
+  // FIFO bridge pins, through the pin registers outside
   input  logic [15:0] usb_data_q,
   output logic [15:0] usb_data_next,
   input  logic [1:0]  usb_be_q,
   output logic [1:0]  usb_be_out,
   output logic        usb_data_oe_next,
   input  logic        usb_rxf_n_q,
-  input  logic        usb_txe_n,
+  input  logic        usb_txe_n_q,
   output logic        usb_rd_n_next,
   output logic        usb_wr_n_next,
   output logic        usb_oe_n_next,
@@ -396,8 +396,6 @@ module bridge_adapter
   logic        load;
   logic        load_header;
   logic        load_data;
-  logic        out_record_end;
-  logic        out_header;
   logic        retract;
 
   assign chunk_ready = desc_any && stream_enable && !hold_off && !answer_open && !flush_hold;
@@ -461,44 +459,77 @@ module bridge_adapter
 
   bus_phase_t         bus_phase;
   bus_phase_t         bus_phase_next;
-  logic               out_pending;
-  logic               tx_taken;
-  logic               tx_held;
-  logic               txe_seen;
+  logic               write_phase;
+  logic               send;
+  logic               replay_send;
+  logic               txe_before;
   logic               leave_write;
   logic               send_wanted;
   logic [DWELL_W-1:0] read_cycles;
 
-  // A presented word is written at an edge where wr_n and txe_n are both
-  // low. txe_n is used here without a register because the word must be
-  // replaced in the same cycle to keep one word per edge.
-  assign tx_taken = !usb_wr_n && !usb_txe_n;
-  assign tx_held  = out_pending && !tx_taken;
+  // Words in flight. The bridge writes a word at an edge where wr_n and
+  // txe_n are both low, and the flag of that edge reaches the adapter through
+  // its input register while the next word is already on the pins. A word is
+  // therefore sent only after a low flag, so when the bridge refuses a word,
+  // the word behind it is refused as well (TXE# stays high for at least two
+  // edges once raised). Both are sent again from the replay queue, oldest
+  // first, before any new word.
+  logic        pins_write;
+  logic        pins_end;
+  logic        pins_header;
+  logic        last_write;
+  logic [15:0] last_word;
+  logic        last_end;
+  logic        last_header;
+  logic        last_replayed;
+  logic        last_taken;
+  logic        last_refused;
+  logic        in_flight;
 
-  // A flush withdraws a chunk header that the bridge has not yet taken, so a
-  // chunk counts as started only once the bridge holds its header.
-  assign retract  = flush_req && out_header && tx_held;
+  logic [1:0]  replay_count;
+  logic [15:0] replay_word [2];
+  logic [1:0]  replay_end;
+  logic [1:0]  replay_header;
+  logic        send_end;
+  logic        send_header;
+
+  assign pins_write   = !usb_wr_n;
+  assign last_taken   = last_write && !usb_txe_n_q;
+  assign last_refused = last_write && usb_txe_n_q && !last_replayed;
+  assign in_flight    = pins_write || last_write || replay_count != 2'd0;
+
+  // A flush withdraws a chunk header that the bridge refused, together with
+  // the data words queued behind it. Nothing is on the pins then, because no
+  // word is sent while the header waits at the head of the queue.
+  assign retract = flush_hold && replay_count != 2'd0 && replay_header[0] && !last_refused;
 
   // The bus turns to read between chunks when the bridge holds host words.
   // Reading for the host takes at most READ_DWELL cycles per chunk while there
   // is data to send, so a flood of host words cannot stall the stream.
   assign host_ready   = !usb_rxf_n_q && rx_room && read_cycles != DWELL_W'(READ_DWELL);
   assign host_waiting = host_ready && take_ok;
-  assign send_wanted  = out_pending || tx_any || chunk_active || chunk_ready;
+  assign send_wanted  = replay_count != 2'd0 || tx_any || chunk_active || chunk_ready;
 
-  assign load = source_valid && !tx_held && (bus_phase == BUS_TO_WRITE || bus_phase == BUS_WRITE);
+  // Word selection, replayed words first
+  assign write_phase = bus_phase == BUS_TO_WRITE || bus_phase == BUS_WRITE;
+  assign replay_send = write_phase && !usb_txe_n_q && replay_count != 2'd0 && !retract;
+  assign load        = write_phase && !usb_txe_n_q && replay_count == 2'd0 && source_valid;
+  assign send        = replay_send || load;
+  assign send_end    = replay_send ? replay_end[0]
+                                   : load_data && chunk_high && chunk_left == 8'd1 && chunk_last;
+  assign send_header = replay_send ? replay_header[0] : load_header;
 
   // take_ok is low only while hold_off is set, and chunk_ready is then low
   // too, so chunk_go and leave_write use host_ready in place of host_waiting.
   // This keeps the word just taken at the pins, through take_ok, off the
   // paths into the output registers at the pins.
-  assign leave_write = (!tx_held && !tx_any && !chunk_active && (!chunk_ready || host_ready)) ||
-                       (tx_held && txe_seen && !usb_rxf_n_q && rx_room);
+  assign leave_write = (replay_count == 2'd0 && !tx_any && !chunk_active && (!chunk_ready || host_ready)) ||
+                       (usb_txe_n_q && txe_before && !usb_rxf_n_q && rx_room);
 
   // Next pin values, registered both at the pins and in the copies below
   always_comb begin
     bus_phase_next   = bus_phase;
-    usb_data_next    = load ? source_word : usb_data_out;
+    usb_data_next    = replay_send ? replay_word[0] : load ? source_word : usb_data_out;
     usb_data_oe_next = usb_data_oe;
     usb_rd_n_next    = usb_rd_n;
     usb_wr_n_next    = usb_wr_n;
@@ -511,7 +542,7 @@ module bridge_adapter
       end
 
       BUS_READ:
-        if (send_wanted && !txe_seen && !host_waiting) begin
+        if (send_wanted && !usb_txe_n_q && !host_waiting) begin
           usb_rd_n_next  = 1'b1;
           usb_oe_n_next  = 1'b1;
           bus_phase_next = BUS_TO_WRITE;
@@ -521,7 +552,7 @@ module bridge_adapter
 
       BUS_TO_WRITE: begin
         usb_data_oe_next = 1'b1;
-        usb_wr_n_next    = !(tx_held || load);
+        usb_wr_n_next    = !send;
         bus_phase_next   = BUS_WRITE;
       end
 
@@ -531,11 +562,9 @@ module bridge_adapter
           usb_data_oe_next = 1'b0;
           bus_phase_next   = BUS_TO_READ;
         end else begin
-          usb_wr_n_next    = !(tx_held || load);
+          usb_wr_n_next    = !send;
         end
     endcase
-
-    if (retract) usb_wr_n_next = 1'b1;
   end
 
   // Pin state for the adapter's own logic. The flops are kept, because
@@ -557,31 +586,74 @@ module bridge_adapter
       usb_data_out <= usb_data_next;
     end
 
+  // Flight and replay
+  always_ff @(posedge host_clk or negedge host_rst_n)
+    if (!host_rst_n) begin
+      pins_end       <= 1'b0;
+      pins_header    <= 1'b0;
+      last_write     <= 1'b0;
+      last_word      <= '0;
+      last_end       <= 1'b0;
+      last_header    <= 1'b0;
+      last_replayed  <= 1'b0;
+      replay_count   <= 2'd0;
+      replay_word[0] <= '0;
+      replay_word[1] <= '0;
+      replay_end     <= '0;
+      replay_header  <= '0;
+    end else begin
+      pins_end      <= send && send_end;
+      pins_header   <= send && send_header;
+      last_write    <= pins_write;
+      last_word     <= usb_data_out;
+      last_end      <= pins_end;
+      last_header   <= pins_header;
+      last_replayed <= last_refused && pins_write;
+
+      // The word on the pins is queued with the refused one, and it is marked
+      // so that its own refusal at the next edge is not queued twice. A
+      // refused word without one behind it goes ahead of a queued word.
+      if (last_refused) begin
+        replay_word[0]   <= last_word;
+        replay_end[0]    <= last_end;
+        replay_header[0] <= last_header;
+        if (pins_write) begin
+          replay_word[1]   <= usb_data_out;
+          replay_end[1]    <= pins_end;
+          replay_header[1] <= pins_header;
+          replay_count     <= 2'd2;
+        end else begin
+          replay_word[1]   <= replay_word[0];
+          replay_end[1]    <= replay_end[0];
+          replay_header[1] <= replay_header[0];
+          replay_count     <= replay_count + 1'b1;
+        end
+      end else if (replay_send) begin
+        replay_word[0]   <= replay_word[1];
+        replay_end[0]    <= replay_end[1];
+        replay_header[0] <= replay_header[1];
+        replay_count     <= replay_count - 1'b1;
+      end else if (retract) begin
+        replay_count <= 2'd0;
+      end
+
+      if (flush_req) begin
+        pins_end   <= 1'b0;
+        last_end   <= 1'b0;
+        replay_end <= '0;
+      end
+    end
+
   always_ff @(posedge host_clk or negedge host_rst_n)
     if (!host_rst_n) begin
       bus_phase          <= BUS_TO_READ;
-      out_pending        <= 1'b0;
-      out_record_end     <= 1'b0;
-      out_header         <= 1'b0;
       stream_record_done <= 1'b0;
-      txe_seen           <= 1'b1;
+      txe_before         <= 1'b1;
       read_cycles        <= '0;
     end else begin
       bus_phase          <= bus_phase_next;
-      txe_seen           <= usb_txe_n;
-      stream_record_done <= tx_taken && out_record_end;
-
-      if (load) begin
-        out_pending    <= 1'b1;
-        out_record_end <= load_data && chunk_high && chunk_left == 8'd1 && chunk_last;
-        out_header     <= load_header;
-      end else if (tx_taken || retract) begin
-        out_pending    <= 1'b0;
-        out_record_end <= 1'b0;
-        out_header     <= 1'b0;
-      end
-
-      if (flush_req) out_record_end <= 1'b0;
+      txe_before         <= usb_txe_n_q;
+      stream_record_done <= last_taken && last_end;
 
       if (load_header)
         read_cycles <= '0;
@@ -767,7 +839,7 @@ module bridge_adapter
     end else begin
       if (pending_sync) hold_off <= 1'b1;
       soft_reset_ready <= hold_off && usb_rd_n && !in_valid && !left_1 && !rx_valid &&
-                          parse_phase == PARSE_HEADER && !tx_any && !out_pending && !chunk_active;
+                          parse_phase == PARSE_HEADER && !tx_any && !in_flight && !chunk_active;
     end
 
 endmodule

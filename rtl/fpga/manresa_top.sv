@@ -243,6 +243,7 @@ module manresa_top
   logic        usb_wr_n_next;
   logic        usb_oe_n_next;
   logic        usb_rxf_n_q;
+  logic        usb_txe_n_q;
 
   bridge_adapter u_bridge (
     .host_clk         (host_clk),
@@ -253,7 +254,7 @@ module manresa_top
     .usb_be_out       (usb_be_out),
     .usb_data_oe_next (usb_data_oe_next),
     .usb_rxf_n_q      (usb_rxf_n_q),
-    .usb_txe_n        (usb_txe_n),
+    .usb_txe_n_q      (usb_txe_n_q),
     .usb_rd_n_next    (usb_rd_n_next),
     .usb_wr_n_next    (usb_wr_n_next),
     .usb_oe_n_next    (usb_oe_n_next),
@@ -304,11 +305,11 @@ module manresa_top
     .q     ({usb_rd_n, usb_wr_n, usb_oe_n})
   );
 
-  cell_in_reg #(.WIDTH(1), .RESET_VALUE(1'b1)) u_usb_rxf (
+  cell_in_reg #(.WIDTH(2), .RESET_VALUE(2'b11)) u_usb_flags (
     .clk   (host_clk),
     .rst_n (host_rst_n),
-    .pad   (usb_rxf_n),
-    .q     (usb_rxf_n_q)
+    .pad   ({usb_rxf_n, usb_txe_n}),
+    .q     ({usb_rxf_n_q, usb_txe_n_q})
   );
 
 endmodule
