@@ -555,7 +555,7 @@ I/O registers
 
 The I/O budgets hold only for pins whose registers sit in their pads' I/O logic.
 ``scripts/check_io_registers.py`` reads a packed or routed netlist and checks every
-SDRAM pin, the bridge data, byte enable and strobe pins and the LVDS data pairs
+SDRAM pin, the bridge data, byte enable, strobe and flag pins and the LVDS data pairs
 against its table of registers: an input flop, an output flop, an output enable flop,
 the output DDR cell of the SDRAM clock or the IDDRX2F of an LVDS pair. A pin passes
 only when each of its registers is in the IOLOGIC beside its pad, the pad's output
@@ -565,7 +565,8 @@ net. ``make pnr`` and ``make pnr-seeds`` run the check on the routed netlist of 
 committed seed. ``make io-registers-check`` runs in ``make test``, where the packed
 netlist must pass and each netlist ``tests/cases/io_registers_bad_*.json`` must fail
 for its own reason (an input flop in the fabric, a tristate control from the fabric,
-four DQM pins from one merged flop, SDRAM registers on two clocks, no top module).
+``usb_txe_n`` read by fabric logic, four DQM pins from one merged flop, SDRAM registers
+on two clocks, no top module).
 
 ``make io-delays`` loads the routed netlist of the committed seed into nextpnr again,
 writes its delays as SDF and lists the routed delays of the pin and clock paths

@@ -186,6 +186,7 @@ io-delays:
 # pass the packed design
 IO_BAD_NETLISTS := input:'sdram_dq\[5\]: input register in the fabric' \
                    enable:'usb_data\[0\]: output enable register in the fabric' \
+                   flag:'usb_txe_n: input register in the fabric (pad read by' \
                    merged:'sdram_dqm\[2\]: output register in the fabric' \
                    clock:'SDRAM: I/O registers on 2 clocks' \
                    no_top:'cannot read .* expected one top module'

@@ -29,6 +29,7 @@ PINS = [
     ("bridge", "usb_wr_n",    1,  ("out",)),
     ("bridge", "usb_oe_n",    1,  ("out",)),
     ("bridge", "usb_rxf_n",   1,  ("in",)),
+    ("bridge", "usb_txe_n",   1,  ("in",)),
     ("bridge", "usb_data",    16, ("in", "out", "enable")),
     ("bridge", "usb_be",      2,  ("in", "out", "enable")),
     ("LVDS",   "grp_data_p",  32, ("gearing",)),
