@@ -27,7 +27,7 @@ endif
 export TB_RTL_FILES
 
 .PHONY: tb-files tb-cases tb-record-cases tb-build tb-case tb-all tb-seeds tb-seeds-full \
-        tb-phase-pair sdram-model-test rates lanes-long coverage coverage-check netlist-smoke \
+        bridge-monitor-check tb-phase-pair sdram-model-test rates lanes-long coverage coverage-check netlist-smoke \
         four-state four-state-check
 
 tb-files:
@@ -59,6 +59,25 @@ tb-all: tb-build
 	        echo "tb-all: judge_summary.py accepted $$bad"; exit 1; \
 	    fi; \
 	done
+	@$(MAKE) --no-print-directory bridge-monitor-check
+
+# The bridge model's protocol monitor must stop a run in which usb_txe_n is raised for
+# fewer edges than the bridge allows. The checker is not run, so the exit code and the
+# monitor's line decide.
+BRIDGE_BAD_CASE := tests/cases/bridge_bad_txe_single_edge.json
+BRIDGE_BAD_DIR  := build/tb/bridge_bad_txe_single_edge
+bridge-monitor-check: tb-build
+	@rm -rf $(BRIDGE_BAD_DIR) && mkdir -p $(BRIDGE_BAD_DIR)
+	$(PYTHON) -m manresa_model.gen --scenario $(BRIDGE_BAD_CASE) --out $(BRIDGE_BAD_DIR)/case
+	@sim=$$(tb/top/build_sim.sh) || exit 1; \
+	$$sim $(BRIDGE_BAD_DIR)/case > $(BRIDGE_BAD_DIR)/harness.log 2>&1; status=$$?; \
+	rule='^harness: bridge monitor: usb_txe_n was raised [0-9]* times for fewer than 2 edges$$'; \
+	if [ $$status -ne 3 ] || ! grep -q "$$rule" $(BRIDGE_BAD_DIR)/harness.log; then \
+	    tail -5 $(BRIDGE_BAD_DIR)/harness.log; \
+	    echo "bridge-monitor-check: the monitor did not reject $(BRIDGE_BAD_CASE) (harness exit $$status)"; \
+	    exit 1; \
+	fi; \
+	echo "bridge-monitor-check: $(BRIDGE_BAD_CASE) fails as expected: $$(grep "$$rule" $(BRIDGE_BAD_DIR)/harness.log)"
 
 # One traffic at two sets of group clock phases, both run by tb-all, must give
 # the same record CRCs. The comparison is first seen to fail on a changed bit.

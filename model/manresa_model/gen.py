@@ -30,6 +30,9 @@
   trig_pulses           pulses on trig_in [none]: {"at_us", "width_ns", "count",
                         "period_us"} or {"poisson_khz", "from_us", "to_us", "width_ns"}
   resync_pulses         pulses on resync_in, the same forms [none]
+  txe_patterns          usb_txe_n runs in place of the bridge's random stalls [none]:
+                        {"from_us", "to_us", "high": [min, max], "low": [min, max]} in edges
+  host_timeout_us       the bridge model's answer time-out [20]
   expect                {"latency_us", "latency_run_us", "eb_max_fill", "relock_us", "initial_us",
                         "realign_us", "error_flags", "records", "raw_records",
                         "truncated_records", "closed_records", "rejected_triggers",
@@ -74,6 +77,13 @@ def case_json(case):
         result["pll_lock_low"] = case.pll_lock_low
     if case.txe_stall:
         result["txe_stall"] = case.txe_stall
+    if case.scenario["txe_patterns"]:
+        result["txe_pattern"] = [
+            {"start_ns": int(round(item["from_us"] * 1000)), "end_ns": int(round(item["to_us"] * 1000)),
+             "high": item["high"], "low": item["low"]}
+            for item in case.scenario["txe_patterns"]]
+    if "host_timeout_us" in case.scenario:
+        result["host_timeout_ns"] = int(round(case.scenario["host_timeout_us"] * 1000))
     return result
 
 

@@ -42,6 +42,7 @@ DEFAULTS = {
     "expect": {},
     "trig_pulses": [],
     "resync_pulses": [],
+    "txe_patterns": [],
 }
 EXPECT_DEFAULTS = {
     "latency_us": [0.0, 3.3],
@@ -69,7 +70,7 @@ EXPECT_DEFAULTS = {
 }
 PULSE_MIN_NS = 60
 KNOWN_KEYS = set(DEFAULTS) | {"name", "seed", "pattern_length", "lanes", "sim_end_us",
-                              "groups", "start_block", "description"}
+                              "groups", "start_block", "description", "host_timeout_us"}
 REJOIN_SETTLE_US = 20.0
 CORE_CYCLE_NS = 20
 # A lane's arrival gap is longer than its pause by about a word and the

@@ -128,7 +128,7 @@ std::vector<HostCommand> loadHostCommands(const std::string& path) {
 HostModel::HostModel(std::vector<HostCommand> commands, FILE* log, FILE* trace, uint64_t seed,
                      HostSettings settings)
     : m_commands(std::move(commands)), m_log(log), m_trace(trace), m_random(seed ^ 0x5553424272696467ull),
-      m_settings(settings) {}
+      m_settings(settings), m_patternRandom(seed ^ 0x5458455061747465ull) {}
 
 bool HostModel::chance() {
     return m_settings.stall_per_mille != 0 && (m_random() % 1000) < m_settings.stall_per_mille;
@@ -236,10 +236,14 @@ void HostModel::fallingEdge(uint64_t nowFs, const DevicePins& device, BridgePins
     if (m_txeStall)
         --m_txeStall;
     else if (chance())
-        m_txeStall = 1 + static_cast<uint32_t>(m_random() % m_settings.stall_max_cycles);
+        m_txeStall = std::max(TXE_MIN_HIGH_EDGES, 1 + static_cast<uint32_t>(m_random() % m_settings.stall_max_cycles));
+
+    // A pattern replaces the random usb_txe_n stalls while it runs.
+    bool patternLevel = false;
+    if (txePattern(nowFs, patternLevel)) m_txeStall = 0;
 
     m_rxfDriven = m_toDevice.empty() || m_rxfStall != 0 || inWindow(m_settings.rxf_stalls, nowFs);
-    m_txeDriven = m_txeStall != 0 || inWindow(m_settings.txe_stalls, nowFs);
+    m_txeDriven = patternLevel || m_txeStall != 0 || inWindow(m_settings.txe_stalls, nowFs);
     pins.rxf_n = m_rxfDriven;
     pins.txe_n = m_txeDriven;
 
@@ -251,6 +255,29 @@ void HostModel::fallingEdge(uint64_t nowFs, const DevicePins& device, BridgePins
         pins.data = static_cast<uint16_t>((device.data_out & device.data_en) | ~device.data_en);
         pins.be = static_cast<uint8_t>(((device.be_out & device.be_en) | ~device.be_en) & 3);
     }
+}
+
+bool HostModel::chunkOpen() const { return !m_packet.empty() && (m_packet[0] >> 12) == OP_RECORD; }
+
+// A run that has begun is finished after its window closes, so the window's end never cuts a
+// high run short.
+bool HostModel::txePattern(uint64_t nowFs, bool& level) {
+    if (m_patternLeft == 0) {
+        const TxePattern* active = nullptr;
+        for (const TxePattern& pattern : m_settings.txe_patterns)
+            if (nowFs >= pattern.window.start_fs && nowFs < pattern.window.end_fs) active = &pattern;
+        if (!active) {
+            m_patternHigh = false;
+            return false;
+        }
+        m_patternHigh = !m_patternHigh;
+        uint32_t low = m_patternHigh ? active->high_min : active->low_min;
+        uint32_t high = m_patternHigh ? active->high_max : active->low_max;
+        m_patternLeft = low + static_cast<uint32_t>(m_patternRandom() % (high - low + 1));
+    }
+    --m_patternLeft;
+    level = m_patternHigh;
+    return true;
 }
 
 // A host that resets the bridge side knows that every packet already in the device is gone.
@@ -518,4 +545,70 @@ void HostModel::recordChunk(uint64_t nowFs, const std::vector<uint16_t>& packet)
         std::fwrite(line.data(), 1, line.size(), m_records);
     }
     m_recordWords.clear();
+}
+
+// ----------------------------------------------------------------------------
+// Bridge protocol monitor
+// ----------------------------------------------------------------------------
+void BridgeMonitor::risingEdge(uint64_t nowFs, bool txeN, const DevicePins& device, bool chunkOpen) {
+    // The bridge holds usb_txe_n high from power-up until it is first ready, and that run is not a stall.
+    if (txeN) {
+        ++m_highRun;
+    } else {
+        if (m_highRun != 0 && m_seenLow) highRunEnded(nowFs);
+        m_highRun = 0;
+        m_seenLow = true;
+    }
+
+    if (device.wr_n) {
+        if (!txeN && chunkOpen) {
+            ++m_idleInChunk;
+            if (device.oe_n && device.rd_n) ++m_idleInChunkWriting;
+        }
+        return;
+    }
+    if (txeN) {
+        ++m_refused;
+        std::fprintf(m_log, "%llu R %04x\n", static_cast<unsigned long long>(nowFs / FS_PER_NS), device.data_out);
+    } else {
+        ++m_taken;
+        std::fprintf(m_log, "%llu T %04x\n", static_cast<unsigned long long>(nowFs / FS_PER_NS), device.data_out);
+    }
+}
+
+void BridgeMonitor::highRunEnded(uint64_t nowFs) {
+    uint32_t edges = m_highRun;
+    m_highRun = 0;
+    m_longestHigh = std::max(m_longestHigh, edges);
+    ++m_highRuns[edges == 1 ? 0 : edges == 2 ? 1 : edges <= 16 ? 2 : 3];
+    std::fprintf(m_log, "%llu H %u\n", static_cast<unsigned long long>(nowFs / FS_PER_NS), edges);
+    if (edges >= TXE_MIN_HIGH_EDGES) return;
+
+    ++m_violations;
+    std::fprintf(m_log, "%llu VIOLATION usb_txe_n high for %u edge\n", static_cast<unsigned long long>(nowFs / FS_PER_NS),
+                 edges);
+    if (m_violations <= 10)
+        std::fprintf(stderr,
+                     "harness: %llu ns: bridge monitor: usb_txe_n was high for %u edge before this one, "
+                     "the bridge holds it high for at least %u\n",
+                     static_cast<unsigned long long>(nowFs / FS_PER_NS), edges, TXE_MIN_HIGH_EDGES);
+}
+
+// A run still high at the end has not ended, so it is not judged.
+void BridgeMonitor::finish(uint64_t nowFs) {
+    std::fprintf(m_log, "%llu END %s\n", static_cast<unsigned long long>(nowFs / FS_PER_NS), summary().c_str());
+}
+
+std::string BridgeMonitor::summary() const {
+    char text[320];
+    std::snprintf(text, sizeof text,
+                  "%llu words taken, %llu refused, usb_txe_n high runs of 1 edge %llu, 2 edges %llu, "
+                  "3 to 16 edges %llu, over 16 edges %llu (longest %u), %llu idle edges with usb_txe_n low "
+                  "inside a record chunk (%llu with the bus in the write direction)",
+                  static_cast<unsigned long long>(m_taken), static_cast<unsigned long long>(m_refused),
+                  static_cast<unsigned long long>(m_highRuns[0]), static_cast<unsigned long long>(m_highRuns[1]),
+                  static_cast<unsigned long long>(m_highRuns[2]), static_cast<unsigned long long>(m_highRuns[3]),
+                  m_longestHigh, static_cast<unsigned long long>(m_idleInChunk),
+                  static_cast<unsigned long long>(m_idleInChunkWriting));
+    return text;
 }

@@ -48,6 +48,18 @@ struct TimeWindow {
 
 bool inWindow(const std::vector<TimeWindow>& windows, uint64_t nowFs);
 
+// The assumed bridge holds usb_txe_n high for at least this many edges once it raises it.
+constexpr uint32_t TXE_MIN_HIGH_EDGES = 2;
+
+// usb_txe_n high and low runs, in edges, drawn within [min, max] while the window is open
+struct TxePattern {
+    TimeWindow window;
+    uint32_t high_min;
+    uint32_t high_max;
+    uint32_t low_min;
+    uint32_t low_max;
+};
+
 struct HostSettings {
     uint32_t stall_per_mille = 30;  // chance per cycle that a stall begins
     uint32_t stall_max_cycles = 8;
@@ -56,6 +68,7 @@ struct HostSettings {
     size_t hammer_window = 2;  // requests open at once
     std::vector<TimeWindow> rxf_stalls;
     std::vector<TimeWindow> txe_stalls;
+    std::vector<TxePattern> txe_patterns;
 };
 
 class HostModel {
@@ -78,6 +91,9 @@ class HostModel {
     uint64_t packetErrors() const { return m_packetErrors; }
     uint64_t wordsToDevice() const { return m_wordsToDevice; }
     uint64_t wordsFromDevice() const { return m_wordsFromDevice; }
+
+    bool txeDriven() const { return m_txeDriven; }
+    bool chunkOpen() const;
 
     // ------------------------------------------------------------------------
     // Record stream
@@ -116,6 +132,7 @@ class HostModel {
     void logLine(uint64_t nowFs, int command, const std::string& text);
     void traceLine(uint64_t nowFs, const std::string& text);
     bool chance();
+    bool txePattern(uint64_t nowFs, bool& level);
     void recordChunk(uint64_t nowFs, const std::vector<uint16_t>& packet);
     void discardRecord(uint64_t nowFs, const char* reason);
     void recordFault(uint64_t nowFs, const std::string& what);
@@ -145,6 +162,10 @@ class HostModel {
     bool m_txeDriven = true;
     bool m_oePrevious = true;
 
+    std::mt19937_64 m_patternRandom;
+    bool m_patternHigh = false;
+    uint32_t m_patternLeft = 0;
+
     uint64_t m_busErrors = 0;
     uint64_t m_packetErrors = 0;
     uint64_t m_wordsToDevice = 0;
@@ -157,4 +178,34 @@ class HostModel {
     std::vector<uint32_t> m_recordWords;
     uint64_t m_recordsReceived = 0;
     uint64_t m_recordErrors = 0;
+};
+
+// ----------------------------------------------------------------------------
+// Bridge protocol monitor
+// ----------------------------------------------------------------------------
+class BridgeMonitor {
+  public:
+    explicit BridgeMonitor(FILE* log) : m_log(log) {}
+
+    // The pins as the bridge sampled them at a rising usb_clk edge
+    void risingEdge(uint64_t nowFs, bool txeN, const DevicePins& device, bool chunkOpen);
+
+    void finish(uint64_t nowFs);
+
+    uint64_t violations() const { return m_violations; }
+    std::string summary() const;
+
+  private:
+    void highRunEnded(uint64_t nowFs);
+
+    FILE* m_log;
+    uint32_t m_highRun = 0;
+    bool m_seenLow = false;
+    uint64_t m_violations = 0;
+    uint64_t m_taken = 0;
+    uint64_t m_refused = 0;
+    uint64_t m_idleInChunk = 0;
+    uint64_t m_idleInChunkWriting = 0;
+    uint64_t m_highRuns[4] = {};  // 1, 2, 3 to 16, over 16 edges
+    uint32_t m_longestHigh = 0;
 };

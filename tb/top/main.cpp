@@ -47,7 +47,7 @@ void usage() {
     std::fprintf(stderr,
                  "usage: Vtb_top CASE_DIR [--fst FILE [--fst-start NS]]\n"
                  "  CASE_DIR holds case.json, lane_00.bits .. lane_15.bits and host.txt;\n"
-                 "  host.log, aligned.log, events.log, trace.log and sdram.log are written there,\n"
+                 "  host.log, aligned.log, events.log, trace.log, bridge.log and sdram.log are written there,\n"
                  "  with records.log, trace_probe.log and raw.log for the record path.\n"
                  "  --fst needs a build with TB_TRACE=1.\n");
 }
@@ -211,6 +211,32 @@ std::vector<TimeWindow> readWindows(const JsonValue& scenario, const std::string
     }
     return windows;
 }
+// Optional case.json list of {"start_ns", "end_ns", "high": [min, max], "low": [min, max]}.
+// A high run shorter than the bridge allows is accepted here, so that the monitor can be
+// seen to reject it.
+std::vector<TxePattern> readTxePatterns(const JsonValue& scenario) {
+    std::vector<TxePattern> patterns;
+    if (!scenario.has("txe_pattern")) return patterns;
+    const char* rule = "case.json: txe_pattern needs start_ns < end_ns and runs of 1 <= min <= max edges";
+    for (const JsonValue& entry : scenario["txe_pattern"].items) {
+        int64_t start = entry["start_ns"].asInt();
+        int64_t end = entry["end_ns"].asInt();
+        const JsonValue& high = entry["high"];
+        const JsonValue& low = entry["low"];
+        if (start < 0 || end <= start || high.size() != 2 || low.size() != 2) throw std::runtime_error(rule);
+        int64_t runs[4] = {high[0].asInt(), high[1].asInt(), low[0].asInt(), low[1].asInt()};
+        if (runs[0] < 1 || runs[1] < runs[0] || runs[2] < 1 || runs[3] < runs[2] || runs[1] > 1000000 ||
+            runs[3] > 1000000)
+            throw std::runtime_error(rule);
+        if (!patterns.empty() && static_cast<uint64_t>(start) * FS_PER_NS < patterns.back().window.end_fs)
+            throw std::runtime_error("case.json: txe_pattern windows must be in order and apart");
+        patterns.push_back(TxePattern{{static_cast<uint64_t>(start) * FS_PER_NS, static_cast<uint64_t>(end) * FS_PER_NS},
+                                      static_cast<uint32_t>(runs[0]), static_cast<uint32_t>(runs[1]),
+                                      static_cast<uint32_t>(runs[2]), static_cast<uint32_t>(runs[3])});
+    }
+    return patterns;
+}
+
 // ----------------------------------------------------------------------------
 // Trigger and resync pins
 // ----------------------------------------------------------------------------
@@ -343,6 +369,7 @@ int run(const Options& options) {
     if (settings.stall_max_cycles == 0) throw std::runtime_error("case.json: host_stall_max_cycles must be at least 1");
     settings.rxf_stalls = readWindows(scenario, "rxf_stall");
     settings.txe_stalls = readWindows(scenario, "txe_stall");
+    settings.txe_patterns = readTxePatterns(scenario);
 
     // PLL lock forced low, as level changes in time order
     std::vector<std::pair<uint64_t, bool>> lockChanges;
@@ -360,6 +387,8 @@ int run(const Options& options) {
     FILE* traceLog = openLog(dir + "/trace.log");
     HostModel host(std::move(commands), hostLog, traceLog, seed, settings);
     ProbeLog probes(alignedLog, eventsLog, traceLog);
+    FILE* bridgeLog = openLog(dir + "/bridge.log");
+    BridgeMonitor bridgeMonitor(bridgeLog);
     FILE* sdramLog = openLog(dir + "/sdram.log");
     SdramModel sdram(sdramLog, sdramSettings(scenario, seed));
 
@@ -456,6 +485,7 @@ int run(const Options& options) {
         if (usbClock.nextTime == now) {
             usbClock.advance();
             if (usbClock.level) {
+                bridgeMonitor.risingEdge(now, host.txeDriven(), devicePins(*top), host.chunkOpen());
                 host.risingEdge(now, devicePins(*top));
             } else {
                 host.fallingEdge(now, devicePins(*top), bridge);
@@ -491,6 +521,7 @@ int run(const Options& options) {
     // wrap up
     if (status == EXIT_DONE) now = endFs;
     host.finish(now);
+    bridgeMonitor.finish(now);
     recordProbe.finish(now);
     sdram.finish(now);
     top->final();
@@ -508,6 +539,7 @@ int run(const Options& options) {
     std::fclose(traceProbeLog);
     std::fclose(rawLog);
     std::fclose(sdramLog);
+    std::fclose(bridgeLog);
 
     double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - wallStart).count();
     double simulatedUs = static_cast<double>(now) / 1e9;
@@ -541,6 +573,12 @@ int run(const Options& options) {
         std::fprintf(stderr, "harness: %llu bus rule and %llu packet errors from the device\n",
                      static_cast<unsigned long long>(host.busErrors()),
                      static_cast<unsigned long long>(host.packetErrors()));
+        if (status == EXIT_DONE) status = EXIT_RUN_FAULT;
+    }
+    std::fprintf(stderr, "harness: bridge: %s\n", bridgeMonitor.summary().c_str());
+    if (bridgeMonitor.violations() != 0) {
+        std::fprintf(stderr, "harness: bridge monitor: usb_txe_n was raised %llu times for fewer than %u edges\n",
+                     static_cast<unsigned long long>(bridgeMonitor.violations()), TXE_MIN_HIGH_EDGES);
         if (status == EXIT_DONE) status = EXIT_RUN_FAULT;
     }
     if (sdram.violations() != 0) {
