@@ -3,12 +3,12 @@
    budgets.rst : LVDS, SDRAM and bridge timing budgets
    ============================================================================
 
-Every budget below starts and ends at I/O registers in the pads' I/O logic, except
-the ``usb_txe_n`` path of the host bridge. The I/O register check finds them at every
+Every budget below starts and ends at I/O registers in the pads' I/O logic. The I/O
+register check finds them at every
 SDRAM pin, every bridge data, byte enable and strobe pin and every LVDS data pair in the
 routed netlist of ``make pnr SEED=4`` at commit 35d79da. The following table counts the
-I/O registers of that routed design. The ``usb_rxf_n`` input register came later and
-is not counted.
+I/O registers of that routed design. The ``usb_rxf_n`` and ``usb_txe_n`` input
+registers came later and are not counted.
 
 =========== ===== ====== ============= ===== ======= =====
 Interface   Input Output Output enable DDR   IDDRX2F Total
@@ -215,39 +215,31 @@ Bridge input hold (A)                                                           
 Hold margin                                                                       4.062
 ======================================== ======================================== ========
 
-``usb_rxf_n`` is captured in an input register at its pad, as the data are, so its
-setup and hold margins are those of the bridge-to-device table (1.788 and 0.429 ns).
-The adapter accepts a word only when the flag captured at the same edge was low. The
-register is found in the I/O logic by ``make io-registers-check`` on the packed
-netlist of commit e5418d0 and has not yet been placed and routed.
+``usb_rxf_n`` and ``usb_txe_n`` are captured in input registers at their pads, as the
+data are, with the same input buffer, connection and register, so their setup and hold
+margins are those of the bridge-to-device table. The following table gives the
+``usb_txe_n`` input before and after its register. The earlier figure is the routed
+path from the pad through the adapter's logic into a data output register (``make pnr
+SEED=4`` at commit 35d79da).
 
-``usb_txe_n`` has no input register. It decides in the same cycle whether the
-presented word was taken, and through the load of the next word it reaches the data and
-strobe output registers. nextpnr's worst path from an input pad into a host clock
-register is that path, 9.17 ns from the input buffer's output into a data output
-register (``make pnr SEED=4`` at commit 35d79da). The following table shows that it
-does not fit.
+============================================ ================== ================
+``usb_txe_n``                                Setup margin, ns   Hold margin, ns
+============================================ ================== ================
+Into the fabric, 0.970 + 9.170 after the pad -7.015             -
+Input register at the pad                    1.788              0.429
+============================================ ================== ================
 
-============================================ ================================ ========
-usb_txe_n to the output registers            Terms                            ns
-============================================ ================================ ========
-usb_txe_n at the pad, latest (A)             7.0 + 0.5                        7.500
-Input buffer                                                                  0.970
-Routed path into a data output register                                       9.170
-Latest capture edge needed                                                    17.640
-Capture edge, earliest                       10.0 + 0.625                     10.625
-Setup margin                                                                  -7.015
-============================================ ================================ ========
+Both registers are found in the I/O logic by ``make io-registers-check`` on the packed
+netlist. Neither has yet been placed and routed in the whole design, so the 0.050 ns
+connection is nextpnr's fixed figure and not a routed one.
 
-A register at the ``usb_txe_n`` pad would fit with the margins of ``usb_rxf_n``, but
-the flag would then arrive one cycle after the edge at which the bridge used it, when
-the next word is already in the output registers. If the bridge refuses a word and
-takes the next one at the following edge, the two leave in the wrong order, and no
-replay can undo that. With the flag a cycle late the order is therefore kept only if
-every word is followed by an idle cycle, which gives 100 MB/s against the 140 MB/s of
-the stream, or if the bridge keeps ``usb_txe_n`` high for at least two edges whenever it
-raises it. The bridge model raises it for a single edge as well, so the path stays
-open until one of the two is settled.
+The flag reaches the adapter one cycle after the edge at which the bridge used it. The
+adapter keeps the word order only because the bridge is assumed (A) to ignore a word
+driven while ``usb_txe_n`` is high and to keep ``usb_txe_n`` high for at least two
+edges once it raises it. A word is driven only after an edge with the captured flag low,
+so a refused word is always followed by a refused word or an idle edge, and both
+refused words are driven again in order (see the interface's section on the bridge
+bus). The cost is two idle edges after every stall, which the bus time below counts.
 
 The record stream needs 140 MB/s of the bridge's 200 MB/s peak (70 %). The bridge's
 sustained host rate is an assumed figure (A) of 180 MB/s.
@@ -266,12 +258,14 @@ Chunk header                                                 1
 Data words, 128 record words                                 256
 Turn to read, host words read (16 at most), turn back        19
 Answer to a single-register read                             4
-Bridge not ready at its sustained 180 MB/s (A), 10 %         31
-Total                                                        311
+Bridge not ready at its sustained 180 MB/s (A), 10 %         35
+Two idle edges after each stall, stalls of two edges (A)     35
+Total                                                        350
 ============================================================ ========
 
-The 512 bytes of a chunk in 311 cycles of 10 ns give 164.6 MB/s, which leaves 24.6 MB/s
-above the 140 MB/s of the stream. Register traffic beyond one short packet per chunk
+Stalls of two edges, the shortest the bridge may give, are the worst case, because the
+two idle edges then double the time lost. The 512 bytes of a chunk in 350 cycles of
+10 ns give 146.3 MB/s, which leaves 6.3 MB/s above the 140 MB/s of the stream. Register traffic beyond one short packet per chunk
 comes out of this margin, because answers go before the next chunk. The adapter takes
 one record word per cycle from the stream crossing into a 512-word buffer (one block
 RAM, four chunks), so the SDRAM's alternating bursts never stall a chunk that has

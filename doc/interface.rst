@@ -56,10 +56,9 @@ bank 6, group 2 on bank 2 with its pair 23 on bank 3, and group 3 on bank 3.
 ``trig_in`` and ``resync_in`` are synchronized to the core clock and must stay high and
 low for at least 60 ns each. The SDRAM clock leaves
 through an output DDR cell. Every other SDRAM pin, the bridge data and byte enables,
-``usb_rxf_n``, ``usb_rd_n``, ``usb_wr_n`` and ``usb_oe_n`` use the I/O registers of
-their own pads, and each data pin also has its own output enable flop there.
-``usb_txe_n`` enters the fabric without an input register, because the adapter acts on
-it in the cycle in which it is sampled.
+``usb_rxf_n``, ``usb_txe_n``, ``usb_rd_n``, ``usb_wr_n`` and ``usb_oe_n`` use the I/O
+registers of their own pads, and each data pin also has its own output enable flop
+there.
 
 The SDRAM output registers have no reset. They start from the reset values of the table
 at configuration and take them from the controller at the first SDRAM clock edge of an
@@ -79,10 +78,19 @@ and drives the bus only while ``usb_oe_n`` is high. While the host domain is in 
 is taken.
 
 The device keeps ``usb_rd_n`` low while it has room, also at edges where the bridge
-is empty. ``usb_rxf_n`` is captured at its pad together with the data, and the device
-keeps only the words that arrived at an edge where the captured ``usb_rxf_n`` was low.
-``usb_txe_n`` is used before the edge at which the bridge samples it, so a word refused
-at that edge stays on the bus for the next edge and no later word overtakes it.
+is empty. ``usb_rxf_n`` and ``usb_txe_n`` are captured at their pads together with the
+data, and the device keeps only the words that arrived at an edge where the captured
+``usb_rxf_n`` was low.
+
+The bridge is assumed to ignore a word driven while ``usb_txe_n`` is high, and to keep
+``usb_txe_n`` high for at least two edges once it raises it. This is an assumed bridge
+figure that must be confirmed for the bridge part. The device sees the flag of an edge
+one cycle later, when the next word is already on the bus, so it drives a word only
+after an edge at which the captured ``usb_txe_n`` was low. A refused word is then always
+followed by a refused word or by an idle edge. The device keeps both refused words and
+drives them again, oldest first, before any new word, so the bridge takes every word
+exactly once and in order. While ``usb_txe_n`` stays low the device writes one word per
+edge, and a stall of n edges stops the words for n + 2 edges.
 
 Packets
 -------
@@ -142,10 +150,11 @@ sends the cut record again from its first chunk.
 An SDRAM-domain reset drops the stored records and counts them in RECORDS_DROP, and it
 resets both halves of the stream crossing. The bridge adapter sees the reset of the
 crossing's host half two host clock cycles after it is asserted. At that point a chunk
-whose header the bridge has taken is completed with exactly the number of data words
-that its header gives, so the host's framing is never broken. A chunk header that the
-bridge has not yet taken is withdrawn. Every other chunk that the adapter holds and the
-open chunk of the cut record are dropped, and no record word is taken from the crossing
+whose header is on the bus is completed with exactly the number of data words that
+its header gives, so the host's framing is never broken. A chunk header that the bridge
+has refused and that waits to be driven again while the flush is pending is withdrawn
+with the data words behind it, and its chunk is dropped. Every other chunk that the adapter holds and the open chunk of
+the cut record are dropped, and no record word is taken from the crossing
 until two host clock cycles after its release. The next chunk sent is therefore the
 first chunk of the next record. The last chunk of a cut record normally has the
 last-chunk flag clear. If it is the record's last chunk, the host receives the record
