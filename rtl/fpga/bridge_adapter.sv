@@ -470,13 +470,16 @@ module bridge_adapter
   // Words in flight. The bridge writes a word at an edge where wr_n and
   // txe_n are both low, and the flag of that edge reaches the adapter through
   // its input register while the next word is already on the pins. A word is
-  // therefore sent only after a low flag, so when the bridge refuses a word,
-  // the word behind it is refused as well (TXE# stays high for at least two
-  // edges once raised). Both are sent again from the replay queue, oldest
-  // first, before any new word.
+  // sent behind a word still on the pins only when a refusal of the one would
+  // also refuse the other, that is after a low flag (TXE# stays high for at
+  // least two edges once raised) or when the word on the pins is already
+  // known to be refused. Otherwise the adapter waits one edge, so during a
+  // stall it offers the oldest word at every other edge. Refused words are
+  // sent again, oldest first, before any new word.
   logic        pins_write;
   logic        pins_end;
   logic        pins_header;
+  logic        pins_doomed;
   logic        last_write;
   logic [15:0] last_word;
   logic        last_end;
@@ -484,6 +487,8 @@ module bridge_adapter
   logic        last_replayed;
   logic        last_taken;
   logic        last_refused;
+  logic        txe_rise;
+  logic        can_send;
   logic        in_flight;
 
   logic [1:0]  replay_count;
@@ -494,42 +499,74 @@ module bridge_adapter
   logic        send_header;
 
   assign pins_write   = !usb_wr_n;
+  assign txe_rise     = usb_txe_n_q && !txe_before;
   assign last_taken   = last_write && !usb_txe_n_q;
   assign last_refused = last_write && usb_txe_n_q && !last_replayed;
+  assign pins_doomed  = pins_write && txe_rise;
+  assign can_send     = !(pins_write && usb_txe_n_q && txe_before);
   assign in_flight    = pins_write || last_write || replay_count != 2'd0;
 
+  // Words to send again, in order: the word refused at the last edge, the
+  // word on the pins when it is sure to be refused, then the replay queue.
+  // At most two are waiting at any time.
+  logic [1:0]  redo_count;
+  logic [15:0] redo_word [2];
+  logic [1:0]  redo_end;
+  logic [1:0]  redo_header;
+
+  always_comb begin
+    redo_count  = replay_count;
+    redo_word   = replay_word;
+    redo_end    = replay_end;
+    redo_header = replay_header;
+    if (last_refused && pins_doomed) begin
+      redo_count  = 2'd2;
+      redo_word   = '{last_word, usb_data_out};
+      redo_end    = {pins_end, last_end};
+      redo_header = {pins_header, last_header};
+    end else if (last_refused || pins_doomed) begin
+      redo_count     = replay_count + 1'b1;
+      redo_word[1]   = replay_word[0];
+      redo_end[1]    = replay_end[0];
+      redo_header[1] = replay_header[0];
+      redo_word[0]   = last_refused ? last_word   : usb_data_out;
+      redo_end[0]    = last_refused ? last_end    : pins_end;
+      redo_header[0] = last_refused ? last_header : pins_header;
+    end
+  end
+
   // A flush withdraws a chunk header that the bridge refused, together with
-  // the data words queued behind it. Nothing is on the pins then, because no
-  // word is sent while the header waits at the head of the queue.
-  assign retract = flush_hold && replay_count != 2'd0 && replay_header[0] && !last_refused;
+  // the data words behind it, which are then refused or not yet sent.
+  assign retract = flush_hold && redo_count != 2'd0 && redo_header[0];
 
   // The bus turns to read between chunks when the bridge holds host words.
   // Reading for the host takes at most READ_DWELL cycles per chunk while there
   // is data to send, so a flood of host words cannot stall the stream.
   assign host_ready   = !usb_rxf_n_q && rx_room && read_cycles != DWELL_W'(READ_DWELL);
   assign host_waiting = host_ready && take_ok;
-  assign send_wanted  = replay_count != 2'd0 || tx_any || chunk_active || chunk_ready;
+  assign send_wanted  = redo_count != 2'd0 || tx_any || chunk_active || chunk_ready;
 
-  // Word selection, replayed words first
-  assign write_phase = bus_phase == BUS_TO_WRITE || bus_phase == BUS_WRITE;
-  assign replay_send = write_phase && !usb_txe_n_q && replay_count != 2'd0 && !retract;
-  assign load        = write_phase && !usb_txe_n_q && replay_count == 2'd0 && source_valid;
+  // Word selection, words to send again first. No word is taken from the
+  // queue or the source in the cycle in which the bus turns to read.
+  assign write_phase = bus_phase == BUS_TO_WRITE || (bus_phase == BUS_WRITE && !leave_write);
+  assign replay_send = write_phase && can_send && redo_count != 2'd0 && !retract;
+  assign load        = write_phase && can_send && redo_count == 2'd0 && source_valid;
   assign send        = replay_send || load;
-  assign send_end    = replay_send ? replay_end[0]
+  assign send_end    = replay_send ? redo_end[0]
                                    : load_data && chunk_high && chunk_left == 8'd1 && chunk_last;
-  assign send_header = replay_send ? replay_header[0] : load_header;
+  assign send_header = replay_send ? redo_header[0] : load_header;
 
   // take_ok is low only while hold_off is set, and chunk_ready is then low
   // too, so chunk_go and leave_write use host_ready in place of host_waiting.
   // This keeps the word just taken at the pins, through take_ok, off the
   // paths into the output registers at the pins.
-  assign leave_write = (replay_count == 2'd0 && !tx_any && !chunk_active && (!chunk_ready || host_ready)) ||
+  assign leave_write = (redo_count == 2'd0 && !tx_any && !chunk_active && (!chunk_ready || host_ready)) ||
                        (usb_txe_n_q && txe_before && !usb_rxf_n_q && rx_room);
 
   // Next pin values, registered both at the pins and in the copies below
   always_comb begin
     bus_phase_next   = bus_phase;
-    usb_data_next    = replay_send ? replay_word[0] : load ? source_word : usb_data_out;
+    usb_data_next    = replay_send ? redo_word[0] : load ? source_word : usb_data_out;
     usb_data_oe_next = usb_data_oe;
     usb_rd_n_next    = usb_rd_n;
     usb_wr_n_next    = usb_wr_n;
@@ -608,33 +645,20 @@ module bridge_adapter
       last_word     <= usb_data_out;
       last_end      <= pins_end;
       last_header   <= pins_header;
-      last_replayed <= last_refused && pins_write;
+      last_replayed <= pins_doomed;
 
-      // The word on the pins is queued with the refused one, and it is marked
-      // so that its own refusal at the next edge is not queued twice. A
-      // refused word without one behind it goes ahead of a queued word.
-      if (last_refused) begin
-        replay_word[0]   <= last_word;
-        replay_end[0]    <= last_end;
-        replay_header[0] <= last_header;
-        if (pins_write) begin
-          replay_word[1]   <= usb_data_out;
-          replay_end[1]    <= pins_end;
-          replay_header[1] <= pins_header;
-          replay_count     <= 2'd2;
-        end else begin
-          replay_word[1]   <= replay_word[0];
-          replay_end[1]    <= replay_end[0];
-          replay_header[1] <= replay_header[0];
-          replay_count     <= replay_count + 1'b1;
-        end
-      end else if (replay_send) begin
-        replay_word[0]   <= replay_word[1];
-        replay_end[0]    <= replay_end[1];
-        replay_header[0] <= replay_header[1];
-        replay_count     <= replay_count - 1'b1;
-      end else if (retract) begin
+      if (retract) begin
         replay_count <= 2'd0;
+      end else if (replay_send) begin
+        replay_count     <= redo_count - 1'b1;
+        replay_word[0]   <= redo_word[1];
+        replay_end[0]    <= redo_end[1];
+        replay_header[0] <= redo_header[1];
+      end else begin
+        replay_count  <= redo_count;
+        replay_word   <= redo_word;
+        replay_end    <= redo_end;
+        replay_header <= redo_header;
       end
 
       if (flush_req) begin
