@@ -236,10 +236,10 @@ connection is nextpnr's fixed figure and not a routed one.
 The flag reaches the adapter one cycle after the edge at which the bridge used it. The
 adapter keeps the word order only because the bridge is assumed (A) to ignore a word
 driven while ``usb_txe_n`` is high and to keep ``usb_txe_n`` high for at least two
-edges once it raises it. A word is driven only after an edge with the captured flag low,
-so a refused word is always followed by a refused word or an idle edge, and both
-refused words are driven again in order (see the interface's section on the bridge
-bus). The cost is two idle edges after every stall, which the bus time below counts.
+edges once it raises it. A refused word is then always followed by a refused word or an
+idle edge, and the refused words are driven again in order (see the interface's section
+on the bridge bus). The cost is one idle edge after every stall, which the bus time
+below counts.
 
 The record stream needs 140 MB/s of the bridge's 200 MB/s peak (70 %). The bridge's
 sustained host rate is an assumed figure (A) of 180 MB/s.
@@ -258,14 +258,14 @@ Chunk header                                                 1
 Data words, 128 record words                                 256
 Turn to read, host words read (16 at most), turn back        19
 Answer to a single-register read                             4
-Bridge not ready at its sustained 180 MB/s (A), 10 %         35
-Two idle edges after each stall, stalls of two edges (A)     35
-Total                                                        350
+Bridge not ready at its sustained 180 MB/s (A), 10 %         33
+One idle edge after each stall, stalls of two edges (A)      17
+Total                                                        330
 ============================================================ ========
 
 Stalls of two edges, the shortest the bridge may give, are the worst case, because the
-two idle edges then double the time lost. The 512 bytes of a chunk in 350 cycles of
-10 ns give 146.3 MB/s, which leaves 6.3 MB/s above the 140 MB/s of the stream. Register traffic beyond one short packet per chunk
+idle edge then adds half to the time lost. The 512 bytes of a chunk in 330 cycles of
+10 ns give 155.2 MB/s, which leaves 15.2 MB/s above the 140 MB/s of the stream. Register traffic beyond one short packet per chunk
 comes out of this margin, because answers go before the next chunk. The adapter takes
 one record word per cycle from the stream crossing into a 512-word buffer (one block
 RAM, four chunks), so the SDRAM's alternating bursts never stall a chunk that has

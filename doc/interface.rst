@@ -85,12 +85,15 @@ data, and the device keeps only the words that arrived at an edge where the capt
 The bridge is assumed to ignore a word driven while ``usb_txe_n`` is high, and to keep
 ``usb_txe_n`` high for at least two edges once it raises it. This is an assumed bridge
 figure that must be confirmed for the bridge part. The device sees the flag of an edge
-one cycle later, when the next word is already on the bus, so it drives a word only
-after an edge at which the captured ``usb_txe_n`` was low. A refused word is then always
-followed by a refused word or by an idle edge. The device keeps both refused words and
-drives them again, oldest first, before any new word, so the bridge takes every word
-exactly once and in order. While ``usb_txe_n`` stays low the device writes one word per
-edge, and a stall of n edges stops the words for n + 2 edges.
+one cycle later, when the next word is already on the bus. It drives a word directly
+behind another only when a refusal of the first would also refuse the second, that is
+after an edge at which the captured ``usb_txe_n`` was low, or when the first is already
+known to be refused because ``usb_txe_n`` has just risen. Otherwise it leaves the next
+edge idle, so a refused word is always followed by a refused word or by an idle edge,
+and during a stall the oldest word is driven at every other edge. Refused words are
+driven again, oldest first, before any new word, so the bridge takes every word exactly
+once and in order. While ``usb_txe_n`` stays low the device writes one word per edge,
+and a stall of n edges in a stream of words stops the words for n + 1 edges.
 
 Packets
 -------
