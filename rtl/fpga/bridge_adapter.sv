@@ -546,9 +546,8 @@ module bridge_adapter
   assign host_waiting = host_ready && take_ok;
   assign send_wanted  = redo_count != 2'd0 || tx_any || chunk_active || chunk_ready;
 
-  // Word selection, words to send again first. No word is taken from the
-  // queue or the source in the cycle in which the bus turns to read.
-  assign write_phase = bus_phase == BUS_TO_WRITE || (bus_phase == BUS_WRITE && !leave_write);
+  // Word selection, words to send again first
+  assign write_phase = bus_phase == BUS_TO_WRITE || bus_phase == BUS_WRITE;
   assign replay_send = write_phase && can_send && redo_count != 2'd0 && !retract;
   assign load        = write_phase && can_send && redo_count == 2'd0 && source_valid;
   assign send        = replay_send || load;
@@ -559,9 +558,11 @@ module bridge_adapter
   // take_ok is low only while hold_off is set, and chunk_ready is then low
   // too, so chunk_go and leave_write use host_ready in place of host_waiting.
   // This keeps the word just taken at the pins, through take_ok, off the
-  // paths into the output registers at the pins.
+  // paths into the output registers at the pins. The bus turns to read in a
+  // stall only while the adapter must wait anyway, so that no word is taken
+  // from the queue or the source in that cycle.
   assign leave_write = (redo_count == 2'd0 && !tx_any && !chunk_active && (!chunk_ready || host_ready)) ||
-                       (usb_txe_n_q && txe_before && !usb_rxf_n_q && rx_room);
+                       (!can_send && !usb_rxf_n_q && rx_room);
 
   // Next pin values, registered both at the pins and in the copies below
   always_comb begin
