@@ -93,7 +93,10 @@ edge idle, so a refused word is always followed by a refused word or by an idle 
 and during a stall the oldest word is driven at every other edge. Refused words are
 driven again, oldest first, before any new word, so the bridge takes every word exactly
 once and in order. While ``usb_txe_n`` stays low the device writes one word per edge,
-and a stall of n edges in a stream of words stops the words for n + 1 edges.
+and a stall of n edges in a stream of words stops the words for n + 1 edges. A bridge
+whose low edges all fall on the device's idle edges stops the stream for as long as
+that lasts. ``usb_txe_n`` held high for three edges after every single low edge does
+this (``tb_bridge_txe_starve``), so the bridge part must be checked for such a pattern.
 
 Packets
 -------
