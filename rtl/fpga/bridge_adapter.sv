@@ -476,6 +476,12 @@ module bridge_adapter
   // known to be refused. Otherwise the adapter waits one edge, so during a
   // stall it offers the oldest word at every other edge. Refused words are
   // sent again, oldest first, before any new word.
+  //
+  // The early offer after a refused word is made only at every other rise of
+  // TXE#. With it at every rise, a bridge that stays high for an odd number of
+  // edges after each single low edge meets only the adapter's idle edges, and
+  // without it one that stays high for an even number does, so the stream
+  // would stop. Alternating breaks both patterns.
   logic        pins_write;
   logic        pins_end;
   logic        pins_header;
@@ -488,6 +494,7 @@ module bridge_adapter
   logic        last_taken;
   logic        last_refused;
   logic        txe_rise;
+  logic        early_offer;
   logic        can_send;
   logic        in_flight;
 
@@ -503,7 +510,7 @@ module bridge_adapter
   assign last_taken   = last_write && !usb_txe_n_q;
   assign last_refused = last_write && usb_txe_n_q && !last_replayed;
   assign pins_doomed  = pins_write && txe_rise;
-  assign can_send     = !(pins_write && usb_txe_n_q && txe_before);
+  assign can_send     = !(pins_write && usb_txe_n_q && (txe_before || !early_offer));
   assign in_flight    = pins_write || last_write || replay_count != 2'd0;
 
   // Words to send again, in order: the word refused at the last edge, the
@@ -674,10 +681,12 @@ module bridge_adapter
       bus_phase          <= BUS_TO_READ;
       stream_record_done <= 1'b0;
       txe_before         <= 1'b1;
+      early_offer        <= 1'b0;
       read_cycles        <= '0;
     end else begin
       bus_phase          <= bus_phase_next;
       txe_before         <= usb_txe_n_q;
+      early_offer        <= early_offer ^ txe_rise;
       stream_record_done <= last_taken && last_end;
 
       if (load_header)
