@@ -87,16 +87,20 @@ The bridge is assumed to ignore a word driven while ``usb_txe_n`` is high, and t
 figure that must be confirmed for the bridge part. The device sees the flag of an edge
 one cycle later, when the next word is already on the bus. It drives a word directly
 behind another only when a refusal of the first would also refuse the second, that is
-after an edge at which the captured ``usb_txe_n`` was low, or when the first is already
-known to be refused because ``usb_txe_n`` has just risen. Otherwise it leaves the next
-edge idle, so a refused word is always followed by a refused word or by an idle edge,
-and during a stall the oldest word is driven at every other edge. Refused words are
-driven again, oldest first, before any new word, so the bridge takes every word exactly
-once and in order. While ``usb_txe_n`` stays low the device writes one word per edge,
-and a stall of n edges in a stream of words stops the words for n + 1 edges. A bridge
-whose low edges all fall on the device's idle edges stops the stream for as long as
-that lasts. ``usb_txe_n`` held high for three edges after every single low edge does
-this (``tb_bridge_txe_starve``), so the bridge part must be checked for such a pattern.
+after an edge at which the captured ``usb_txe_n`` was low, or, at every other rise of
+``usb_txe_n``, when the first is already known to be refused because the flag has just
+risen. Otherwise it leaves the next edge idle, so a refused word is always followed by a
+refused word or by an idle edge, and during a stall the oldest word is driven at every
+other edge. Refused words are driven again, oldest first, before any new word, so the
+bridge takes every word exactly once and in order. While ``usb_txe_n`` stays low the
+device writes one word per edge, and a stall of n edges in a stream of words stops the
+words for n + 1 edges.
+
+The early offer alternates because a fixed rule lets some periodic ``usb_txe_n``
+patterns place every low edge on an idle edge of the device, which stops the stream.
+With the offer at every rise this happens for three edges high after every single low
+edge, and without it for two edges high. Both patterns are run by
+``tb_bridge_txe_starve`` and ``tb_bridge_txe_pulses``, and the stream keeps moving.
 
 Packets
 -------
