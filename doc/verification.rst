@@ -174,6 +174,9 @@ mc7_pll_lock_cut                   PLL lock forced low at five instants across a
 host_reset_stalled                 host soft reset written while the bridge holds ``usb_txe_n``
                                    high for 2 µs, acknowledge delivered once, read taken at the
                                    release
+bridge_txe_starve                  ``usb_txe_n`` high for three edges after every single low edge
+                                   for 200 µs while a record streams, status reads answered
+                                   within 30 µs
 trace_external                     two external triggers, aligned records
 trace_register                     two register triggers, short pre-trigger window
 trace_mismatch                     mismatch triggers on the watched lanes only
