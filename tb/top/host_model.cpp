@@ -554,16 +554,22 @@ void BridgeMonitor::risingEdge(uint64_t nowFs, bool txeN, const DevicePins& devi
     // The bridge holds usb_txe_n high from power-up until it is first ready, and that run is not a stall.
     if (txeN) {
         ++m_highRun;
+        m_lowRun = 0;
     } else {
         if (m_highRun != 0 && m_seenLow) highRunEnded(nowFs);
         m_highRun = 0;
         m_seenLow = true;
+        ++m_lowRun;
     }
 
+    // Idle edges inside a chunk while the device drives the bus, counted by their place after a stall.
+    // Turnarounds, where the bus is not driven, are left out.
     if (device.wr_n) {
-        if (!txeN && chunkOpen) {
-            ++m_idleInChunk;
-            if (device.oe_n && device.rd_n) ++m_idleInChunkWriting;
+        bool driven = device.data_en == 0xFFFF && device.oe_n;
+        if (!txeN && chunkOpen && driven) {
+            unsigned place = std::min<uint32_t>(m_lowRun, 3) - 1;
+            ++m_idleInChunk[place];
+            std::fprintf(m_log, "%llu I %u\n", static_cast<unsigned long long>(nowFs / FS_PER_NS), m_lowRun);
         }
         return;
     }
@@ -600,15 +606,15 @@ void BridgeMonitor::finish(uint64_t nowFs) {
 }
 
 std::string BridgeMonitor::summary() const {
-    char text[320];
+    char text[400];
     std::snprintf(text, sizeof text,
                   "%llu words taken, %llu refused, usb_txe_n high runs of 1 edge %llu, 2 edges %llu, "
-                  "3 to 16 edges %llu, over 16 edges %llu (longest %u), %llu idle edges with usb_txe_n low "
-                  "inside a record chunk (%llu with the bus in the write direction)",
+                  "3 to 16 edges %llu, over 16 edges %llu (longest %u), idle edges with usb_txe_n low inside a "
+                  "record chunk with the bus driven %llu, %llu and %llu at the first, second and later low edges",
                   static_cast<unsigned long long>(m_taken), static_cast<unsigned long long>(m_refused),
                   static_cast<unsigned long long>(m_highRuns[0]), static_cast<unsigned long long>(m_highRuns[1]),
                   static_cast<unsigned long long>(m_highRuns[2]), static_cast<unsigned long long>(m_highRuns[3]),
-                  m_longestHigh, static_cast<unsigned long long>(m_idleInChunk),
-                  static_cast<unsigned long long>(m_idleInChunkWriting));
+                  m_longestHigh, static_cast<unsigned long long>(m_idleInChunk[0]),
+                  static_cast<unsigned long long>(m_idleInChunk[1]), static_cast<unsigned long long>(m_idleInChunk[2]));
     return text;
 }

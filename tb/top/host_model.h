@@ -204,8 +204,8 @@ class BridgeMonitor {
     uint64_t m_violations = 0;
     uint64_t m_taken = 0;
     uint64_t m_refused = 0;
-    uint64_t m_idleInChunk = 0;
-    uint64_t m_idleInChunkWriting = 0;
+    uint32_t m_lowRun = 0;
+    uint64_t m_idleInChunk[3] = {};
     uint64_t m_highRuns[4] = {};  // 1, 2, 3 to 16, over 16 edges
     uint32_t m_longestHigh = 0;
 };
