@@ -230,7 +230,7 @@ Input register at the pad                    1.788              0.429
 ============================================ ================== ================
 
 Both registers are found in the I/O logic by ``make io-registers-check`` on the packed
-netlist. Neither has yet been placed and routed in the whole design, so the 0.050 ns
+netlist of commit 0e179d2. Neither has yet been placed and routed in the whole design, so the 0.050 ns
 connection is nextpnr's fixed figure and not a routed one.
 
 The flag reaches the adapter one cycle after the edge at which the bridge used it. The
