@@ -33,6 +33,7 @@
   txe_patterns          usb_txe_n runs in place of the bridge's random stalls [none]:
                         {"from_us", "to_us", "high": [min, max], "low": [min, max]} in edges
   host_timeout_us       the bridge model's answer time-out [20]
+  hammer_timeout_us     the bridge model's time-out of a hammered read [8]
   expect                {"latency_us", "latency_run_us", "eb_max_fill", "relock_us", "initial_us",
                         "realign_us", "error_flags", "records", "raw_records",
                         "truncated_records", "closed_records", "rejected_triggers",
@@ -84,6 +85,8 @@ def case_json(case):
             for item in case.scenario["txe_patterns"]]
     if "host_timeout_us" in case.scenario:
         result["host_timeout_ns"] = int(round(case.scenario["host_timeout_us"] * 1000))
+    if "hammer_timeout_us" in case.scenario:
+        result["hammer_timeout_ns"] = int(round(case.scenario["hammer_timeout_us"] * 1000))
     return result
 
 

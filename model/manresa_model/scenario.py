@@ -70,7 +70,8 @@ EXPECT_DEFAULTS = {
 }
 PULSE_MIN_NS = 60
 KNOWN_KEYS = set(DEFAULTS) | {"name", "seed", "pattern_length", "lanes", "sim_end_us",
-                              "groups", "start_block", "description", "host_timeout_us"}
+                              "groups", "start_block", "description", "host_timeout_us",
+                              "hammer_timeout_us"}
 REJOIN_SETTLE_US = 20.0
 CORE_CYCLE_NS = 20
 # A lane's arrival gap is longer than its pause by about a word and the
