@@ -12,7 +12,7 @@ from .constants import (
     POST_TRIGGER_RESET, group_of,
 )
 from .lanepath import compare, lane_content
-from .logs import LogError
+from .logs import LogError, parse_trace_log
 from .record_logs import parse_probe_log, parse_raw_log, parse_records_log
 from . import records as rec
 
@@ -30,7 +30,7 @@ ENTRY_LINES_AFTER_EVENT = 3
 WORD_TO_EVENT_NS = (-EVENT_SLACK_NS, 10 * CORE_NS)
 PIN_TO_EVENT_NS = (0.0, 10 * CORE_NS)
 LEAVE_TO_EVENT_NS = (-5 * CORE_NS, 10 * CORE_NS)
-COMMAND_TO_EVENT_NS = 2500.0
+TAKE_TO_EVENT_NS = (0.0, 20 * CORE_NS)
 TIMESTAMP_OFFSET_LIMIT = 4
 MATCH_CYCLES = 64
 RAW_INDEX_LIMIT = 3
@@ -154,6 +154,15 @@ class Window:
         self.closed = False
 
 
+def trigger_write_take(event_time, take_times):
+    """Take time of the TRIGGER write that raised a register trigger at event_time, or None.
+    The write is timed from its take at the pins, because its answer may wait behind a
+    record chunk."""
+    near = [time for time in take_times if time is not None
+            and TAKE_TO_EVENT_NS[0] <= event_time - time <= TAKE_TO_EVENT_NS[1]]
+    return max(near) if near else None
+
+
 class RecordCheck:
     def __init__(self, checker):
         self.checker = checker
@@ -164,9 +173,24 @@ class RecordCheck:
         self.timestamp_offsets = {}
         self.skp_seen = {}
         self.drop_windows = None
+        self.takes = None
 
     def record(self, ok, name, detail=""):
         return self.results.record(ok, name, detail)
+
+    def take_times(self):
+        """Command number to the time its last word was taken at the pins, from trace.log."""
+        if self.takes is None:
+            trace = self.checker.trace
+            if trace is None:
+                try:
+                    trace = parse_trace_log(self.checker.path("trace.log"))
+                except LogError as error:
+                    self.record(False, "trace.log readable for the TRIGGER writes", str(error))
+                    self.takes = {}
+                    return self.takes
+            self.takes = {command - self.checker.base: time for time, command in trace.taken}
+        return self.takes
 
     # ------------------------------------------------------------------------
     # Inputs
@@ -731,12 +755,13 @@ class RecordCheck:
             ok = ok and delay is not None and PIN_TO_EVENT_NS[0] <= delay <= PIN_TO_EVENT_NS[1]
             detail += ", %s ns after the trig_in edge" % ("%.0f" % delay if rises else "no edge")
         elif source == rec.SOURCE_REGISTER:
-            times = [self.checker.command_time(write["cmd"]) for write in self.writes
-                     if write["addr"] == REG_TRACE_CONTROL and write["value"] & TRACE_TRIGGER]
-            near = [time for time in times if time is not None
-                    and time - COMMAND_TO_EVENT_NS <= event.time <= time + EVENT_SLACK_NS]
-            ok = ok and bool(near)
-            detail += ", %s" % ("within the TRIGGER write" if near else "no TRIGGER write near")
+            takes = self.take_times()
+            commands = [write["cmd"] for write in self.writes
+                        if write["addr"] == REG_TRACE_CONTROL and write["value"] & TRACE_TRIGGER]
+            taken = trigger_write_take(event.time, [takes.get(command) for command in commands])
+            ok = ok and taken is not None
+            detail += ", %s" % ("%.0f ns after the TRIGGER write was taken" % (event.time - taken)
+                                if taken is not None else "no TRIGGER write taken just before")
         elif source == rec.SOURCE_OUT_OF_SYNC:
             leaves = []
             for lane in self.checker.lanes:

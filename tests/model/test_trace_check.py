@@ -16,7 +16,7 @@ from manresa_model import records as rec
 from manresa_model.check import Checker
 from manresa_model.record_logs import parse_records_log
 from manresa_model.scenario import build_case, load_scenario
-from manresa_model.trace_check import drop_bounds
+from manresa_model.trace_check import drop_bounds, trigger_write_take
 
 PRE = 16
 POST = 24
@@ -545,3 +545,16 @@ def test_records_drop_is_judged_by_the_reset_rules(trace_copy):
     code, text = run_check(trace_copy)
     assert code == 1
     assert any("RECORDS_DROP 1, reset rules give 0..0" in line for line in failures(text))
+
+
+def test_a_register_trigger_is_timed_from_the_write_take():
+    assert trigger_write_take(300167.0, [215000.0, 300000.0]) == 300000.0
+    assert trigger_write_take(300400.0, [300000.0]) == 300000.0
+
+
+def test_a_register_trigger_far_from_every_write_take_fails():
+    # The answer of the write, 2.81 us after its take, is not a take
+    assert trigger_write_take(300167.0, [302810.0]) is None
+    assert trigger_write_take(300401.0, [300000.0]) is None
+    assert trigger_write_take(300167.0, [None]) is None
+    assert trigger_write_take(300167.0, []) is None
