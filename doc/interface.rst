@@ -94,7 +94,10 @@ refused word or by an idle edge, and during a stall the oldest word is driven at
 other edge. Refused words are driven again, oldest first, before any new word, so the
 bridge takes every word exactly once and in order. While ``usb_txe_n`` stays low the
 device writes one word per edge, and a stall of n edges in a stream of words stops the
-words for n + 1 edges.
+words for n + 1 edges. A bridge that raises ``usb_txe_n`` for two edges after every
+single low edge therefore takes a word at every other low edge, one word per six edges,
+and a full chunk of 257 words then takes 15.4 µs. An answer queued behind such a chunk
+waits as long.
 
 The early offer alternates because a fixed rule lets some periodic ``usb_txe_n``
 patterns place every low edge on an idle edge of the device, which stops the stream.

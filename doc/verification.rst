@@ -177,6 +177,11 @@ host_reset_stalled                 host soft reset written while the bridge hold
 bridge_txe_starve                  ``usb_txe_n`` high for three edges after every single low edge
                                    for 200 µs while a record streams, status reads answered
                                    within 30 µs
+bridge_txe_reset_host              host soft reset while ``usb_txe_n`` is high for two edges after
+                                   every single low edge, record sent again from its first chunk,
+                                   ID hammered for 20 µs with a 20 µs read time-out
+bridge_txe_reset_sdram             SDRAM soft reset under the same ``usb_txe_n`` pattern, refused
+                                   chunk headers and words at the flush, ID hammered as above
 trace_external                     two external triggers, aligned records
 trace_register                     two register triggers, short pre-trigger window
 trace_mismatch                     mismatch triggers on the watched lanes only
