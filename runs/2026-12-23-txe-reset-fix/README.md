@@ -42,7 +42,7 @@ timed from the answer and on one 401 ns after the take.
 
 ## Result
 
-| Run                                  | Before (branch txe)           | After (commit 7670bcf) |
+| Run                                  | Before (commit e258927)       | After (commit 7670bcf) |
 |--------------------------------------|-------------------------------|------------------------|
 | tb_bridge_txe_reset_host             | fail, 13 checks               | pass                   |
 | tb_bridge_txe_reset_sdram            | fail, hammer reads never sent | pass                   |
@@ -53,7 +53,7 @@ timed from the answer and on one 401 ns after the take.
 
 The two seeded misses are `tb_trace_reset_race_sdram` at offsets 2000 and 3000, where a
 record taken at the pins just before an SDRAM reset is counted as dropped. The adapter of
-branch txe fails the same way at offset 2000, and the cause was not analysed.
+commit e258927 fails the same way at offset 2000, and the cause was not analysed.
 `tb_rates_short` was run at the base seed only, because its rates do not depend on the
 seed. `make ooc-bridge_adapter` (seed 1) and `make synth pack io-registers-check` ran at
 commit 094c4dc, whose RTL is that of commit 7670bcf.
