@@ -174,6 +174,14 @@ mc7_pll_lock_cut                   PLL lock forced low at five instants across a
 host_reset_stalled                 host soft reset written while the bridge holds ``usb_txe_n``
                                    high for 2 µs, acknowledge delivered once, read taken at the
                                    release
+bridge_txe_starve                  ``usb_txe_n`` high for three edges after every single low edge
+                                   for 200 µs while a record streams, status reads answered
+                                   within 30 µs
+bridge_txe_reset_host              host soft reset while ``usb_txe_n`` is high for two edges after
+                                   every single low edge, record sent again from its first chunk,
+                                   ID hammered for 20 µs with a 20 µs read time-out
+bridge_txe_reset_sdram             SDRAM soft reset under the same ``usb_txe_n`` pattern, refused
+                                   chunk headers and words at the flush, ID hammered as above
 trace_external                     two external triggers, aligned records
 trace_register                     two register triggers, short pre-trigger window
 trace_mismatch                     mismatch triggers on the watched lanes only
@@ -590,7 +598,7 @@ I/O registers
 
 The I/O budgets hold only for pins whose registers sit in their pads' I/O logic.
 ``scripts/check_io_registers.py`` reads a packed or routed netlist and checks every
-SDRAM pin, the bridge data, byte enable and strobe pins and the LVDS data pairs
+SDRAM pin, the bridge data, byte enable, strobe and flag pins and the LVDS data pairs
 against its table of registers: an input flop, an output flop, an output enable flop,
 the output DDR cell of the SDRAM clock or the IDDRX2F of an LVDS pair. A pin passes
 only when each of its registers is in the IOLOGIC beside its pad, the pad's output
@@ -600,7 +608,8 @@ net. ``make pnr`` and ``make pnr-seeds`` run the check on the routed netlist of 
 committed seed. ``make io-registers-check`` runs in ``make test``, where the packed
 netlist must pass and each netlist ``tests/cases/io_registers_bad_*.json`` must fail
 for its own reason (an input flop in the fabric, a tristate control from the fabric,
-four DQM pins from one merged flop, SDRAM registers on two clocks, no top module).
+``usb_txe_n`` read by fabric logic, four DQM pins from one merged flop, SDRAM registers
+on two clocks, no top module).
 
 ``make io-delays`` loads the routed netlist of the committed seed into nextpnr again,
 writes its delays as SDF and lists the routed delays of the pin and clock paths

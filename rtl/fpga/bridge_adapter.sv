@@ -14,14 +14,14 @@ module bridge_adapter
   input  logic        host_clk,
   input  logic        host_rst_n,
 
-  // FIFO bridge pins, through the pin registers outside except usb_txe_n
+  // FIFO bridge pins, through the pin registers outside
   input  logic [15:0] usb_data_q,
   output logic [15:0] usb_data_next,
   input  logic [1:0]  usb_be_q,
   output logic [1:0]  usb_be_out,
   output logic        usb_data_oe_next,
   input  logic        usb_rxf_n_q,
-  input  logic        usb_txe_n,
+  input  logic        usb_txe_n_q,
   output logic        usb_rd_n_next,
   output logic        usb_wr_n_next,
   output logic        usb_oe_n_next,
@@ -249,15 +249,22 @@ module bridge_adapter
   logic [7:0]           open_count;
   logic                 open_first;
   logic                 chunk_room;
+  logic                 record_open;
+  logic                 stray;
   logic                 take;
   logic                 desc_push;
   logic [8:0]           desc_push_word;
   logic                 flush_hold;
   logic                 drop;
 
+  // Words ahead of the first record start after a reset or flush are taken
+  // from the crossing and discarded. A read burst that the stream crossing
+  // reset stopped halfway resumes after the release and delivers the rest of
+  // the cut record before the record is sent again from its first word.
+  assign stray        = !record_open && !stream_first;
   assign record_room  = record_count != (RECORD_AW+1)'(RECORD_DEPTH);
-  assign stream_ready = stream_enable && record_room && chunk_room && !flush_hold;
-  assign take         = stream_valid && stream_ready;
+  assign stream_ready = stream_enable && !flush_hold && (stray || (record_room && chunk_room));
+  assign take         = stream_valid && stream_ready && !stray;
   assign desc_push    = take && (stream_last || open_count == 8'(CHUNK_RECORD_WORDS - 1));
 
   // Descriptor: first, last, record words less one
@@ -273,6 +280,11 @@ module bridge_adapter
       if (open_count == '0) open_first <= stream_first;
       open_count <= open_count + 1'b1;
     end
+
+  always_ff @(posedge host_clk or negedge host_rst_n)
+    if (!host_rst_n)               record_open <= 1'b0;
+    else if (drop)                 record_open <= 1'b0;
+    else if (take && stream_first) record_open <= 1'b1;
 
   cell_ram_sdp #(
     .WIDTH (36),
@@ -396,8 +408,6 @@ module bridge_adapter
   logic        load;
   logic        load_header;
   logic        load_data;
-  logic        out_record_end;
-  logic        out_header;
   logic        retract;
 
   assign chunk_ready = desc_any && stream_enable && !hold_off && !answer_open && !flush_hold;
@@ -461,44 +471,122 @@ module bridge_adapter
 
   bus_phase_t         bus_phase;
   bus_phase_t         bus_phase_next;
-  logic               out_pending;
-  logic               tx_taken;
-  logic               tx_held;
-  logic               txe_seen;
+  logic               write_phase;
+  logic               send;
+  logic               replay_send;
+  logic               txe_before;
   logic               leave_write;
   logic               send_wanted;
   logic [DWELL_W-1:0] read_cycles;
 
-  // A presented word is written at an edge where wr_n and txe_n are both
-  // low. txe_n is used here without a register because the word must be
-  // replaced in the same cycle to keep one word per edge.
-  assign tx_taken = !usb_wr_n && !usb_txe_n;
-  assign tx_held  = out_pending && !tx_taken;
+  // Words in flight. The bridge writes a word at an edge where wr_n and
+  // txe_n are both low, and the flag of that edge reaches the adapter through
+  // its input register while the next word is already on the pins. A word is
+  // sent behind a word still on the pins only when a refusal of the one would
+  // also refuse the other, that is after a low flag (TXE# stays high for at
+  // least two edges once raised) or when the word on the pins is already
+  // known to be refused. Otherwise the adapter waits one edge, so during a
+  // stall it offers the oldest word at every other edge. Refused words are
+  // sent again, oldest first, before any new word.
+  //
+  // The early offer after a refused word is made only at every other rise of
+  // TXE#. With it at every rise, a bridge that stays high for an odd number of
+  // edges after each single low edge meets only the adapter's idle edges, and
+  // without it one that stays high for an even number does, so the stream
+  // would stop. Alternating breaks both patterns.
+  logic        pins_write;
+  logic        pins_end;
+  logic        pins_header;
+  logic        pins_doomed;
+  logic        last_write;
+  logic [15:0] last_word;
+  logic        last_end;
+  logic        last_header;
+  logic        last_replayed;
+  logic        last_taken;
+  logic        last_refused;
+  logic        txe_rise;
+  logic        early_offer;
+  logic        can_send;
+  logic        in_flight;
 
-  // A flush withdraws a chunk header that the bridge has not yet taken, so a
-  // chunk counts as started only once the bridge holds its header.
-  assign retract  = flush_req && out_header && tx_held;
+  logic [1:0]  replay_count;
+  logic [15:0] replay_word [2];
+  logic [1:0]  replay_end;
+  logic [1:0]  replay_header;
+  logic        send_end;
+  logic        send_header;
+
+  assign pins_write   = !usb_wr_n;
+  assign txe_rise     = usb_txe_n_q && !txe_before;
+  assign last_taken   = last_write && !usb_txe_n_q;
+  assign last_refused = last_write && usb_txe_n_q && !last_replayed;
+  assign pins_doomed  = pins_write && txe_rise;
+  assign can_send     = !(pins_write && usb_txe_n_q && (txe_before || !early_offer));
+  assign in_flight    = pins_write || last_write || replay_count != 2'd0;
+
+  // Words to send again, in order: the word refused at the last edge, the
+  // word on the pins when it is sure to be refused, then the replay queue.
+  // At most two are waiting at any time.
+  logic [1:0]  redo_count;
+  logic [15:0] redo_word [2];
+  logic [1:0]  redo_end;
+  logic [1:0]  redo_header;
+
+  always_comb begin
+    redo_count  = replay_count;
+    redo_word   = replay_word;
+    redo_end    = replay_end;
+    redo_header = replay_header;
+    if (last_refused && pins_doomed) begin
+      redo_count  = 2'd2;
+      redo_word   = '{last_word, usb_data_out};
+      redo_end    = {pins_end, last_end};
+      redo_header = {pins_header, last_header};
+    end else if (last_refused || pins_doomed) begin
+      redo_count     = replay_count + 1'b1;
+      redo_word[1]   = replay_word[0];
+      redo_end[1]    = replay_end[0];
+      redo_header[1] = replay_header[0];
+      redo_word[0]   = last_refused ? last_word   : usb_data_out;
+      redo_end[0]    = last_refused ? last_end    : pins_end;
+      redo_header[0] = last_refused ? last_header : pins_header;
+    end
+  end
+
+  // A flush withdraws a chunk header that the bridge refused, together with
+  // the data words behind it, which are then refused or not yet sent.
+  assign retract = flush_hold && redo_count != 2'd0 && redo_header[0];
 
   // The bus turns to read between chunks when the bridge holds host words.
   // Reading for the host takes at most READ_DWELL cycles per chunk while there
   // is data to send, so a flood of host words cannot stall the stream.
   assign host_ready   = !usb_rxf_n_q && rx_room && read_cycles != DWELL_W'(READ_DWELL);
   assign host_waiting = host_ready && take_ok;
-  assign send_wanted  = out_pending || tx_any || chunk_active || chunk_ready;
+  assign send_wanted  = redo_count != 2'd0 || tx_any || chunk_active || chunk_ready;
 
-  assign load = source_valid && !tx_held && (bus_phase == BUS_TO_WRITE || bus_phase == BUS_WRITE);
+  // Word selection, words to send again first
+  assign write_phase = bus_phase == BUS_TO_WRITE || bus_phase == BUS_WRITE;
+  assign replay_send = write_phase && can_send && redo_count != 2'd0 && !retract;
+  assign load        = write_phase && can_send && redo_count == 2'd0 && source_valid;
+  assign send        = replay_send || load;
+  assign send_end    = replay_send ? redo_end[0]
+                                   : load_data && chunk_high && chunk_left == 8'd1 && chunk_last;
+  assign send_header = replay_send ? redo_header[0] : load_header;
 
   // take_ok is low only while hold_off is set, and chunk_ready is then low
   // too, so chunk_go and leave_write use host_ready in place of host_waiting.
   // This keeps the word just taken at the pins, through take_ok, off the
-  // paths into the output registers at the pins.
-  assign leave_write = (!tx_held && !tx_any && !chunk_active && (!chunk_ready || host_ready)) ||
-                       (tx_held && txe_seen && !usb_rxf_n_q && rx_room);
+  // paths into the output registers at the pins. The bus turns to read in a
+  // stall only while the adapter must wait anyway, so that no word is taken
+  // from the queue or the source in that cycle.
+  assign leave_write = (redo_count == 2'd0 && !tx_any && !chunk_active && (!chunk_ready || host_ready)) ||
+                       (!can_send && !usb_rxf_n_q && rx_room);
 
   // Next pin values, registered both at the pins and in the copies below
   always_comb begin
     bus_phase_next   = bus_phase;
-    usb_data_next    = load ? source_word : usb_data_out;
+    usb_data_next    = replay_send ? redo_word[0] : load ? source_word : usb_data_out;
     usb_data_oe_next = usb_data_oe;
     usb_rd_n_next    = usb_rd_n;
     usb_wr_n_next    = usb_wr_n;
@@ -511,7 +599,7 @@ module bridge_adapter
       end
 
       BUS_READ:
-        if (send_wanted && !txe_seen && !host_waiting) begin
+        if (send_wanted && !usb_txe_n_q && !host_waiting) begin
           usb_rd_n_next  = 1'b1;
           usb_oe_n_next  = 1'b1;
           bus_phase_next = BUS_TO_WRITE;
@@ -521,7 +609,7 @@ module bridge_adapter
 
       BUS_TO_WRITE: begin
         usb_data_oe_next = 1'b1;
-        usb_wr_n_next    = !(tx_held || load);
+        usb_wr_n_next    = !send;
         bus_phase_next   = BUS_WRITE;
       end
 
@@ -531,11 +619,9 @@ module bridge_adapter
           usb_data_oe_next = 1'b0;
           bus_phase_next   = BUS_TO_READ;
         end else begin
-          usb_wr_n_next    = !(tx_held || load);
+          usb_wr_n_next    = !send;
         end
     endcase
-
-    if (retract) usb_wr_n_next = 1'b1;
   end
 
   // Pin state for the adapter's own logic. The flops are kept, because
@@ -557,31 +643,63 @@ module bridge_adapter
       usb_data_out <= usb_data_next;
     end
 
+  // Flight and replay
+  always_ff @(posedge host_clk or negedge host_rst_n)
+    if (!host_rst_n) begin
+      pins_end       <= 1'b0;
+      pins_header    <= 1'b0;
+      last_write     <= 1'b0;
+      last_word      <= '0;
+      last_end       <= 1'b0;
+      last_header    <= 1'b0;
+      last_replayed  <= 1'b0;
+      replay_count   <= 2'd0;
+      replay_word[0] <= '0;
+      replay_word[1] <= '0;
+      replay_end     <= '0;
+      replay_header  <= '0;
+    end else begin
+      pins_end      <= send && send_end;
+      pins_header   <= send && send_header;
+      last_write    <= pins_write;
+      last_word     <= usb_data_out;
+      last_end      <= pins_end;
+      last_header   <= pins_header;
+      last_replayed <= pins_doomed;
+
+      if (retract) begin
+        replay_count <= 2'd0;
+      end else if (replay_send) begin
+        replay_count     <= redo_count - 1'b1;
+        replay_word[0]   <= redo_word[1];
+        replay_end[0]    <= redo_end[1];
+        replay_header[0] <= redo_header[1];
+      end else begin
+        replay_count  <= redo_count;
+        replay_word   <= redo_word;
+        replay_end    <= redo_end;
+        replay_header <= redo_header;
+      end
+
+      if (flush_req) begin
+        pins_end   <= 1'b0;
+        last_end   <= 1'b0;
+        replay_end <= '0;
+      end
+    end
+
   always_ff @(posedge host_clk or negedge host_rst_n)
     if (!host_rst_n) begin
       bus_phase          <= BUS_TO_READ;
-      out_pending        <= 1'b0;
-      out_record_end     <= 1'b0;
-      out_header         <= 1'b0;
       stream_record_done <= 1'b0;
-      txe_seen           <= 1'b1;
+      txe_before         <= 1'b1;
+      early_offer        <= 1'b0;
       read_cycles        <= '0;
     end else begin
       bus_phase          <= bus_phase_next;
-      txe_seen           <= usb_txe_n;
-      stream_record_done <= tx_taken && out_record_end;
-
-      if (load) begin
-        out_pending    <= 1'b1;
-        out_record_end <= load_data && chunk_high && chunk_left == 8'd1 && chunk_last;
-        out_header     <= load_header;
-      end else if (tx_taken || retract) begin
-        out_pending    <= 1'b0;
-        out_record_end <= 1'b0;
-        out_header     <= 1'b0;
-      end
-
-      if (flush_req) out_record_end <= 1'b0;
+      txe_before         <= usb_txe_n_q;
+      early_offer        <= early_offer ^ txe_rise;
+      stream_record_done <= last_taken && last_end;
 
       if (load_header)
         read_cycles <= '0;
@@ -767,7 +885,7 @@ module bridge_adapter
     end else begin
       if (pending_sync) hold_off <= 1'b1;
       soft_reset_ready <= hold_off && usb_rd_n && !in_valid && !left_1 && !rx_valid &&
-                          parse_phase == PARSE_HEADER && !tx_any && !out_pending && !chunk_active;
+                          parse_phase == PARSE_HEADER && !tx_any && !in_flight && !chunk_active;
     end
 
 endmodule
