@@ -618,7 +618,8 @@ module deletion_controller
 
       // A vote is reduced by one period per cycle and counts once it lies in
       // -L/2 .. L/2 - 1. Places are reduced in two stages, for the compare
-      // with the votes only.
+      // with the votes only, so a helper must also be counted now: its reduced
+      // place is two cycles older than anchor_member.
       period   <= WRAP_BITS'(pattern_length);
       far_band <= (PLACE_BITS+1)'(pattern_length) - (PLACE_BITS+1)'(AGREE_BAND);
       for (int g = 0; g < GROUPS; g++) begin
@@ -658,7 +659,7 @@ module deletion_controller
           agree_vote[c][g]  <= vote_valid[c] && vote_wrapped[c] && vote_valid[g] && vote_wrapped[g]
                                && agree_wrapped(vote[c], vote[g]);
           agree_count[c][g] <= vote_valid[c] && vote_wrapped[c] && wrapped_valid[g]
-                               && agree_wrapped(vote[c], place_wrapped[g]);
+                               && place_valid[g] && agree_wrapped(vote[c], place_wrapped[g]);
         end
       end
 
