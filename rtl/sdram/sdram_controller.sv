@@ -145,6 +145,7 @@ module sdram_controller #(
   logic [2:0]  beat;
   logic        burst_started;
   logic        write_stop;
+  logic        read_cut;
 
   // Write side of the ring
   logic [8:0]  write_slot;
@@ -283,9 +284,14 @@ module sdram_controller #(
                           && !head_first);
   assign issue_write = pop_word && beat == 0;
 
-  assign burst_end   = state == S_BURST && (burst_started || command_next != CMD_NOP) && beat == 3'd7
-                       && (burst_commands == 0 || (burst_write && (write_stop || stop_now || !rec_up))
-                           || (!burst_write && !stream_up));
+  // A read burst that saw the stream crossing down ends without another READ,
+  // because the reset rewinds the read position and the rest of the burst would
+  // send words of the old position ahead of the record sent again.
+  assign burst_end   = state == S_BURST
+                       && (((burst_started || command_next != CMD_NOP) && beat == 3'd7
+                            && (burst_commands == 0 || (burst_write && (write_stop || stop_now || !rec_up))
+                                || (!burst_write && (!stream_up || read_cut))))
+                           || (!burst_write && read_cut && !burst_started));
   assign discard_end = state == S_DISCARD && (!rec_up || (record_valid && head_last));
 
   assign stop_now    = pop_word && (head_last || write_offset + 1'b1 >= write_limit);
@@ -345,7 +351,8 @@ module sdram_controller #(
         a_next = {4'd0, burst_address[8:0]};
         if (burst_write) begin
           if (issue_write) command_next = CMD_WRITE;
-        end else if (beat == 0 && burst_commands != 0 && stream_up && (burst_started || read_block == 0)) begin
+        end else if (beat == 0 && burst_commands != 0 && stream_up && !read_cut
+                     && (burst_started || read_block == 0)) begin
           command_next = CMD_READ;
         end
       end
@@ -370,6 +377,7 @@ module sdram_controller #(
       beat             <= '0;
       burst_started    <= 1'b0;
       write_stop       <= 1'b0;
+      read_cut         <= 1'b0;
       bank_open        <= '0;
       for (int b = 0; b < 4; b++) bank_row[b] <= '0;
     end else begin
@@ -450,6 +458,7 @@ module sdram_controller #(
           beat          <= '0;
           burst_started <= 1'b0;
           write_stop    <= 1'b0;
+          read_cut      <= 1'b0;
           if (burst_write) burst_commands <= 4'd8;
           if (!bank_open[burst_bank])                    state <= S_ACTIVATE;
           else if (bank_row[burst_bank] != burst_row)    state <= S_PRECHARGE;
@@ -471,7 +480,9 @@ module sdram_controller #(
         end
 
         // Eight-word commands every eight cycles
-        S_BURST:
+        S_BURST: begin
+          if (!burst_write && !stream_up)
+            read_cut <= 1'b1;
           if (burst_started || command_next != CMD_NOP) begin
             burst_started <= 1'b1;
             beat          <= beat + 1'b1;
@@ -481,11 +492,12 @@ module sdram_controller #(
             end
             if (stop_now || (burst_write && !rec_up))
               write_stop <= 1'b1;
-            if (burst_end) begin
-              last_burst_write <= burst_write;
-              state            <= S_IDLE;
-            end
           end
+          if (burst_end) begin
+            last_burst_write <= burst_write;
+            state            <= S_IDLE;
+          end
+        end
 
         default: state <= S_IDLE;
       endcase
