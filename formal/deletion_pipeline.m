@@ -33,6 +33,7 @@ const
   TOP_LIMIT     : 40;   -- level below the highest before a lane is late (96)
   PAIR_AGE      : 7;    -- cycles of two counted groups before differences are kept (63)
   AGREE_BAND    : 11;   -- places of groups that agree, skew band and jitter (27)
+  FAR_BAND      : PERIOD - AGREE_BAND;  -- far_band, agreement across a period (L - 27)
   SKEW_BAND     : 4;    -- content skew between lanes at power-on (16)
   SEARCH_LIMIT  : 4;    -- cycles of search before the alignment decides (L + W forwards)
   SKP_GATE      : 2;    -- emptiest receiving lane at most this when SKP is sent
@@ -130,6 +131,8 @@ type
     refusal_level : Place;
     vote        : Place;
     place       : Place;
+    place_coarse  : Place;
+    place_wrapped : Place;
     member      : boolean;
     member_counted : boolean;
     voter       : boolean;
@@ -137,6 +140,7 @@ type
     agree_vote  : array [Lane] of boolean;
     agree_count : array [Lane] of boolean;
     evict       : boolean;
+    group_eligible : boolean;
     -- observers
     expect      : Seq;
     clean       : boolean;
@@ -148,7 +152,6 @@ type
 
 var
   lane           : array [Lane] of LaneState;
-  none_counted   : boolean;
   anchor_counted : boolean;
   anchor         : Level;
   anchor_valid   : boolean;
@@ -238,6 +241,30 @@ end;
 function distance(a : Place; b : Place) : 0..4*LEVEL_TOP;
 begin
   return a > b ? a - b : b - a;
+end;
+
+-- One step of the reduction into -L/2 to L/2 - 1, by a multiple of L
+function wrap_step(value : Place; step : 0..8*PERIOD) : Place;
+begin
+  if value >= step / 2 then return value - step; end;
+  if value < -(step / 2) then return value + step; end;
+  return value;
+end;
+
+function vote_wrapped(vote : Place) : boolean;
+begin
+  return vote < PERIOD / 2 & vote >= -(PERIOD / 2);
+end;
+
+-- Both sides lie in -L/2 to L/2 - 1, so one period either way is enough.
+function agree_wrapped(a : Place; b : Place) : boolean;
+begin
+  return distance(a, b) <= AGREE_BAND | a - b >= FAR_BAND | a - b <= -FAR_BAND;
+end;
+
+function none_counted() : boolean;
+begin
+  return forall l : Lane do !lane[l].counted_q end;
 end;
 
 -- A group counted in the group levels that set the anchor
@@ -457,6 +484,8 @@ ruleset second : boolean; third : boolean do
         undefine s.refusal_level;
         undefine s.vote;
         undefine s.place;
+        undefine s.place_coarse;
+        undefine s.place_wrapped;
         undefine s.member;
         undefine s.member_counted;
         s.voter := false;
@@ -464,10 +493,10 @@ ruleset second : boolean; third : boolean do
         undefine s.agree_vote;
         undefine s.agree_count;
         s.evict := false;
+        s.group_eligible := false;
         undefine s.waiting;
       end;
     end;
-    none_counted := true;
     anchor_counted := false;
     anchor := 0;
     anchor_valid := false;
@@ -526,7 +555,12 @@ var
   forward     : boolean;
   holding     : boolean;
   join_open   : boolean;
-  any_counted : boolean;
+  nothing_counted : boolean;
+  aligned_now : array [Lane] of boolean;
+  eligible    : 0..3;
+  pair_only   : boolean;
+  keep_place  : boolean;
+  keep_coarse : boolean;
   any_referred: boolean;
   first       : Level;
   second      : Level;
@@ -588,7 +622,10 @@ begin
     counted[l] := eff[l] & lane[l].referred & settled(l) & recent[l] & !lane[l].left_late;
     level_next[l] := fill(l) + lane[l].term;
   end;
-  any_counted := exists l : Lane do counted[l] end;
+  nothing_counted := none_counted();
+  for l : Lane do
+    aligned_now[l] := lane[l].active & lane[l].referred;
+  end;
 
   -- One lane per group, so a group level is its lane's registered leaf.
   first := 0;
@@ -603,10 +640,13 @@ begin
   end;
 
   groups := 0;
+  eligible := 0;
   for l : Lane do
     levels[l] := lane[l].group_level;
     if levels[l] != 0 then groups := groups + 1; end;
+    if lane[l].group_eligible then eligible := eligible + 1; end;
   end;
+  pair_only := eligible <= 2;
 
   -- vote of the returning groups, wins from the registered clusters
   for l : Lane do
@@ -632,6 +672,10 @@ begin
           with_counted := true;
         end;
       end;
+      -- A tie from above with a counted group needs two anchor groups besides
+      -- the vote and the counted group, so the controller's seniority test of
+      -- such a tie is left out.
+      assert !(cluster = anchor_size & with_counted) "tie with a counted group at three groups";
       if anchor_counted & vote_quiet = 0
          & (cluster > anchor_size | cluster = anchor_size & lane[c].above & with_counted) then
         if won then
@@ -668,7 +712,7 @@ begin
         elsif !isundefined(s.refusal_level) then
           n.vote := s.refusal_level - anchor;
         elsif !isundefined(s.vote) then
-          n.vote := s.vote;
+          n.vote := wrap_step(s.vote, PERIOD);
         else
           undefine n.vote;
         end;
@@ -679,6 +723,16 @@ begin
           undefine n.place;
         end;
         if !isundefined(s.place) then
+          n.place_coarse := wrap_step(wrap_step(s.place, 8 * PERIOD), 4 * PERIOD);
+        else
+          undefine n.place_coarse;
+        end;
+        if !isundefined(s.place_coarse) then
+          n.place_wrapped := wrap_step(wrap_step(s.place_coarse, 2 * PERIOD), PERIOD);
+        else
+          undefine n.place_wrapped;
+        end;
+        if !isundefined(s.place) then
           n.member := distance(s.place, 0) <= AGREE_BAND | !several;
           n.member_counted := true;
         else
@@ -686,13 +740,19 @@ begin
           n.member_counted := false;
         end;
         n.voter := !isundefined(s.vote) & !vote_won;
+        if n.voter then n.voter := vote_wrapped(s.vote); end;
         if n.voter then
           n.above := s.vote > 0;
           for g : Lane do
-            n.agree_vote[g] := !isundefined(lane[g].vote)
-                               & distance(s.vote, lane[g].vote) <= AGREE_BAND;
-            n.agree_count[g] := !isundefined(lane[g].place)
-                                & distance(s.vote, lane[g].place) <= AGREE_BAND;
+            n.agree_vote[g] := !isundefined(lane[g].vote);
+            if n.agree_vote[g] then
+              n.agree_vote[g] := vote_wrapped(lane[g].vote)
+                                 & agree_wrapped(s.vote, lane[g].vote);
+            end;
+            n.agree_count[g] := !isundefined(lane[g].place_wrapped);
+            if n.agree_count[g] then
+              n.agree_count[g] := agree_wrapped(s.vote, lane[g].place_wrapped);
+            end;
           end;
         else
           undefine n.above;
@@ -785,7 +845,7 @@ begin
   for l : Lane do
     alias s : lane[l] do
       s.group_level := s.leaf;
-      if counted[l] | none_counted & eff[l] & !s.referred & recent[l] then
+      if counted[l] | nothing_counted & eff[l] & !s.referred & recent[l] then
         s.leaf := level_next[l];
       else
         s.leaf := 0;
@@ -798,6 +858,7 @@ begin
       elsif !settled(l) then
         s.age := s.age + 1;
       end;
+      s.group_eligible := aligned_now[l] & !s.left_late;
       s.referred := s.active & s.align = ALIGNED;
       s.counted_q := counted[l];
       s.term := s.referred ? s.delay : 2 * WINDOW;
@@ -828,7 +889,7 @@ begin
   -- The lone anchor is taken from the registered highest level and group,
   -- so it trails the group level by one cycle.
   if groups >= 2 then
-    anchor := (groups = 3 ? second : first);
+    anchor := (groups = 2 & pair_only ? first : second);
     if anchor_counted & pair_age = PAIR_AGE then
       for l : Lane do
         if levels[l] != 0 then
@@ -873,6 +934,8 @@ begin
       undefine s.refusal;
       copy_place(s.vote, next[l].vote);
       copy_place(s.place, next[l].place);
+      copy_place(s.place_coarse, next[l].place_coarse);
+      copy_place(s.place_wrapped, next[l].place_wrapped);
       s.member := next[l].member;
       s.member_counted := next[l].member_counted;
       s.voter := next[l].voter;
@@ -887,13 +950,22 @@ begin
       end;
       s.evict := won & out[l];
       if RUN_KIND = 4 & won & !s.steady then s.ready := false; end;
-      if !any_vote then undefine s.place; end;
       if !any_voter then
         undefine s.member;
         undefine s.member_counted;
       end;
     end;
   end;
+  -- A place reaches a vote's agreement three edges later, through the two
+  -- reduction stages, so each stage is kept from the search that can refuse.
+  keep_coarse := any_vote | exists l : Lane do !isundefined(next[l].refusal_level) end;
+  keep_place := keep_coarse | exists l : Lane do lane[l].align = LOOKING end;
+  for l : Lane do
+    if !any_vote then undefine lane[l].place_wrapped; end;
+    if !keep_coarse then undefine lane[l].place_coarse; end;
+    if !keep_place then undefine lane[l].place; end;
+  end;
+
   vote_won := won;
   if won then
     vote_quiet := 3;
@@ -903,8 +975,7 @@ begin
   anchor_valid := first != 0;
   several := second != 0;
   top_level := first;
-  anchor_counted := !none_counted;
-  none_counted := !any_counted;
+  anchor_counted := !nothing_counted;
 
   -- The next edge rewrites every kept difference without reading it, so the
   -- old ones are dropped here to keep equal states equal.

@@ -123,7 +123,7 @@ if [ "${1:-}" = faults ]; then
         's/^  LAG_BOUND     : [0-9]*;/  LAG_BOUND     : 120;/' &&
         expect dp_no_lateness "healthy lane fill past its bound"
     variant dp_anchor_highest deletion_pipeline "$(kind 1)" \
-        's/^    anchor := (groups = 3 ? second : first);$/    anchor := first;/' &&
+        's/^    anchor := (groups = 2 & pair_only ? first : second);$/    anchor := first;/' &&
         check dp_anchor_highest
     variant dp_late_limit_small deletion_pipeline "$(kind 1)" \
         's/^  LATE_LIMIT    : [0-9]*;/  LATE_LIMIT    : 2;/' &&
@@ -132,7 +132,7 @@ if [ "${1:-}" = faults ]; then
         's/^    target := anchor > WINDOW ? anchor - WINDOW : 0;$/    target := emptiest_receiving();/' &&
         expect dp_join_emptiest "returning lane outside the window"
     variant dp_pair_lower deletion_pipeline "$(kind 2)" \
-        's/^    anchor := (groups = 3 ? second : first);$/    anchor := second;/' &&
+        's/^    anchor := (groups = 2 & pair_only ? first : second);$/    anchor := second;/' &&
         expect dp_pair_lower "returning lane outside the window"
     variant dp_accept_drops deletion_pipeline \
         '/^    if offset >= -WINDOW & offset <= WINDOW then$/{n;s/^      lane\[n\]\.align := ALIGNED;$/      lane[n].align := DROP;/}' &&
