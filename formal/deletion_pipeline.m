@@ -56,10 +56,11 @@ const
   -- 0 one fault (an input stops, two stop together, lane_ready drops),
   -- 1 one input pauses any number of times,
   -- 2 as 1, and another input may stop once as a pause ends,
-  -- 3 as 1, and one other input or both may stop once while the paused lane
-  --   is out of the mask after leaving it,
+  -- 3 as 1 from lag 0 on every lane, and both other inputs may stop together
+  --   once while the paused lane is out of the mask after leaving it,
   -- 4 no fault, one lane starts LATE_START words behind and aligns alone,
-  --   and the others become ready once it is counted, so a vote must win.
+  --   and the others become ready once it is counted, so a vote must win,
+  -- 5 as 3, with one other input stopping instead of both.
   RUN_KIND      : 0;
   LATE_START    : 24;   -- content lag of the late lane in kind 4
   LONG_SETS     : false;  -- retimer lengthens SKP sets (6 words)
@@ -277,14 +278,14 @@ begin
 end;
 
 -- In kind 2 another input may stop as a pause ends once the paused lane
--- lags by STOP_LAG, in kind 3 while the paused lane is out of the mask after
--- leaving it.
+-- lags by STOP_LAG, in kinds 3 and 5 while the paused lane is out of the
+-- mask after leaving it.
 function stop_open(l : Lane) : boolean;
 begin
   return !isundefined(pauser) & pauser != l
          & (RUN_KIND = 2 & phase = PAUSING & !lane[pauser].running
               & lane[pauser].lag >= STOP_LAG & lane[pauser].lag <= STOP_LAG_TOP
-            | RUN_KIND = 3 & phase = CLEAN & !lane[pauser].active);
+            | (RUN_KIND = 3 | RUN_KIND = 5) & phase = CLEAN & !lane[pauser].active);
 end;
 
 function settled(l : Lane) : boolean;
@@ -384,6 +385,7 @@ procedure stop_input(var s : LaneState);
 begin
   s.running := false;
   s.clean := false;
+  s.stale := 0;
   s.skp_due := NO_SKP;
   s.skp_left := 0;
 end;
@@ -397,6 +399,7 @@ begin
   if (phase != PAUSING | isundefined(pauser) | pauser != l)
      & lane[l].active & lane[l].align = ALIGNED then
     lane[l].align := DROP;
+    undefine lane[l].delay;
   end;
 end;
 
@@ -410,8 +413,9 @@ end;
 -- Reset
 -- ----------------------------------------------------------------------------
 -- One lane starts with lag 0 and each other lane with 0 or the skew band.
--- Fault runs take one lane at the skew band only. In kind 4 the first lane
--- starts LATE_START behind, and the others wait for lane_ready.
+-- Fault runs take one lane at the skew band only, and kinds 3 and 5 none, to
+-- stay within the time limit. In kind 4 the first lane starts LATE_START behind,
+-- and the others wait for lane_ready.
 ruleset second : boolean; third : boolean do
   startstate "power on"
   var
@@ -422,7 +426,8 @@ ruleset second : boolean; third : boolean do
       alias s : lane[l] do
         empty_lane(s);
         s.running := true;
-        s.lag := (index = 1 & (second | RUN_KIND = 0) | index = 2 & third & RUN_KIND != 0
+        s.lag := (RUN_KIND != 3 & RUN_KIND != 5
+                  & (index = 1 & (second | RUN_KIND = 0) | index = 2 & third & RUN_KIND != 0)
                   ? SKEW_BAND : 0);
         s.ready := true;
         s.steady := true;
@@ -1036,14 +1041,20 @@ begin
     end;
   end;
 
-  -- Pauses end once the paused lane has left the mask. Kind 3 keeps the
-  -- paused lane named until the stop or its first rejoin.
+  -- Pauses end once the paused lane has left the mask. Kinds 3 and 5 keep
+  -- the paused lane named until the stop or its first rejoin.
   if phase = PAUSING & !isundefined(pauser) then
     if !lane[pauser].active & lane[pauser].running then
       phase := CLEAN;
     end;
   end;
-  if phase = CLEAN & (faults = 0 | RUN_KIND != 3 | isundefined(pauser) | lane[pauser].active) then
+  if phase = CLEAN & faults > 0
+     & (RUN_KIND = 2
+        | (RUN_KIND = 3 | RUN_KIND = 5) & (isundefined(pauser) | lane[pauser].active)) then
+    faults := 0;
+  end;
+  if phase = CLEAN
+     & (faults = 0 | RUN_KIND < 3 | RUN_KIND = 4 | isundefined(pauser) | lane[pauser].active) then
     undefine pauser;
   end;
 
@@ -1217,8 +1228,10 @@ end;
 -- ----------------------------------------------------------------------------
 -- Faults, pauses and recovery between edges
 -- ----------------------------------------------------------------------------
+-- A pause run without the stop is a run of kind 1, so kinds 2, 3 and 5 spend
+-- the fault at the edge after which the stop can no longer come.
 rule "faults end"
-  faults > 0
+  faults > 0 & RUN_KIND = 0
 ==>
 begin
   faults := 0;
@@ -1230,7 +1243,7 @@ rule "pauses end"
 ==>
 begin
   phase := CLEAN;
-  if RUN_KIND != 3 | faults = 0 then undefine pauser; end;
+  if RUN_KIND < 3 | RUN_KIND = 4 | faults = 0 then undefine pauser; end;
 end;
 
 ruleset l : Lane do
@@ -1238,7 +1251,7 @@ ruleset l : Lane do
   -- own skew.
   rule "input stops"
     faults > 0 & lane[l].running
-    & (RUN_KIND = 0 | stop_open(l))
+    & (RUN_KIND = 0 | RUN_KIND != 3 & stop_open(l))
   ==>
   begin
     if RUN_KIND >= 2 & !lane[pauser].running then resume_input(pauser); end;
@@ -1259,6 +1272,7 @@ ruleset l : Lane do
     pauser := l;
     lane[l].running := false;
     lane[l].clean := false;
+    lane[l].stale := 0;
     lane[l].steady := false;
   end;
 
@@ -1288,8 +1302,14 @@ ruleset l : Lane do
 
   -- The reset lasts many core cycles with lane_ready low, so the controller
   -- has taken the lane out of the mask before the buffer empties.
+  -- In kind 3 a stopped input returns only while the other stopped input is
+  -- still out or another healthy lane is counted, to stay within the time
+  -- limit.
   rule "group reset while the clock is absent"
     !lane[l].running & !lane[l].ready & !lane[l].active
+    & (RUN_KIND != 3
+       | exists m : Lane do m != l & !lane[m].running end
+       | exists m : Lane do m != l & lane[m].steady & lane[m].counted_q end)
   ==>
   begin
     empty_lane(lane[l]);

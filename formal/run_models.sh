@@ -137,6 +137,12 @@ if [ "${1:-}" = faults ]; then
     variant dp_accept_drops deletion_pipeline \
         '/^    if offset >= -WINDOW & offset <= WINDOW then$/{n;s/^      lane\[n\]\.align := ALIGNED;$/      lane[n].align := DROP;/}' &&
         expect dp_accept_drops "agreeing lane not aligned in time"
+    # The vote and lone-group rules of the rule text in which DP8 was found
+    variant dp_vote_refusal_anchor deletion_pipeline "$(kind 3)" \
+        's/^        elsif !isundefined(s\.refusal_level) then$/        elsif !isundefined(s.refusal) \& !group_counted[l] \& anchor_counted then/' \
+        's/^          n\.vote := s\.refusal_level - anchor;$/          n.vote := s.refusal - anchor;/' \
+        's/^          n\.member := distance(s\.place, 0) <= AGREE_BAND | !several;$/          n.member := distance(s.place, 0) <= AGREE_BAND;/' &&
+        expect dp_vote_refusal_anchor "healthy lane taken out by the lateness rule"
     variant dp_no_vote deletion_pipeline "$(kind 4)" \
         's/^         & (cluster > anchor_size | cluster = anchor_size & lane\[c\]\.above & with_counted) then$/         \& false then/' &&
         expect dp_no_vote "agreeing lane not aligned in time"
@@ -145,7 +151,7 @@ fi
 
 # The committed model is kind 0.
 variant deletion_pipeline_0 deletion_pipeline && check deletion_pipeline_0
-for run_kind in 1 2 3 4; do
+for run_kind in 1 2 3 4 5; do
     variant deletion_pipeline_$run_kind deletion_pipeline "$(kind $run_kind)" &&
         check deletion_pipeline_$run_kind
 done
