@@ -578,7 +578,12 @@ it. The result column names the run that produced it.
        follows the RTL and finds no DP8 in about 12.1 million states of kind 3, which
        does not complete in 300 s, so the fix is not proven.
      - ``make model``, deletion pipeline run kinds 3 and 4
-     - Kind 3 times out without an error and kind 4 passes (commit 2638000).
+     - Kind 3, cut to the case's stop of both other groups, passes with 1,324,036
+       states in 34 s, and kind 4 passes (``make model`` at commit cf1f726). The copy of
+       kind 3 with the vote and lone-group rules of the rule text of commit e0f9708
+       fails with the DP8 sequence (``formal/run_models.sh faults`` at commit cf1f726),
+       so the cut keeps the case. Closed at the model's size. Start skew, four groups
+       and a second group returning before the first is counted are not checked.
 
 The third review also worked these cases and found no fault: the anchor group itself
 pausing, two groups pausing alternately or together with two on time, a lone group

@@ -139,8 +139,9 @@ Runs, traffic and scaling
 
 Every running lane writes exactly one word in each window of two core cycles, so the
 read side is twice as fast as the write side. SKP sets of 2 words are sent on every
-running lane at once. The model is checked in five kinds of run, each on its own to
-stay within the time limit.
+running lane at once. The model is checked in six kinds of run, each on its own to
+stay within the time limit. What each kind leaves out is listed in the verification
+document, section on protocol models.
 
 ====== ================================================================================
 Kind   Events
@@ -155,15 +156,18 @@ Kind   Events
        while the paused lane lags by 12 to 18 words. The stop ends the pauses, takes
        lane_ready low, and the input returns with its own skew when its group is
        reset, with lane_ready high.
-3      as kind 1, and while the paused lane is out of the mask after leaving it, and
-       before it first rejoins, one of the other inputs or both together may stop
-       once, returning as in kind 2. This is where the kept difference follows a lone
-       group's drain and where the vote acts.
+3      as kind 1 with every lane starting at 0, and while the paused lane is out of
+       the mask after leaving it, and before it first rejoins, both other inputs may
+       stop together once, returning as in kind 2. The first of them returns at any
+       cycle, and the second only while the first one's lane is counted. This is the
+       run of case DP8, in which the reference is dropped and the vote acts.
 4      no fault or pause. One lane starts LATE_START (24 words) behind, outside W, and
        aligns alone. The other two start at 0 or the skew band and become ready in the
        cycle in which the late lane is first counted, so both are refused and only a
        win brings them in. The late lane's lane_ready drops with the win, and it stays
        out.
+5      as kind 3, with one of the other inputs stopping instead of both. Its return is
+       free. This is where the kept difference follows a lone group's drain.
 ====== ================================================================================
 
 The model is scaled down from the design as the following table shows.
@@ -280,7 +284,7 @@ Left out
   run.
 * More than one fault per run, a stop in a pause run before the paused lane lags by
   12 words or after it lags by 18 while it is still in the mask, and pauses after the
-  stop. The stop is taken only in the step in which a pause ends. In kinds 2 and 3 the
+  stop. The stop is taken only in the step in which a pause ends. In kinds 2, 3 and 5 the
   stopped input returns with its group reset and lane_ready already high, so the
   orders of loss detection, reset and lane_ready are checked in kind 0 only. Kind 2
   with the stop at any step of a pause, at any lag and with the stopped group's loss
@@ -535,8 +539,8 @@ DP7    Pauses on one lane left it 17 words late,        With two groups counted 
 DP8    The paused lane left as late and both other      Rule as built: no vote is taken       none
        inputs stopped, so the reference was dropped.    against the stand-in anchor, and a
        One returned and aligned alone. In the cycle in  lone counted group is the anchor's
-       which it was first counted the late lane still   cluster. Open until kind 3 completes
-       stood in with fill + 2W, the pair anchor took    (below).
+       which it was first counted the late lane still   cluster. Kind 3 passes at its cut
+       stood in with fill + 2W, the pair anchor took    size (below).
        that level, and the late lane, refused, voted
        against it. The anchor's cluster was empty, so
        the single vote won and took out the healthy
@@ -584,10 +588,9 @@ was still high, the pair anchor took 33 with anchor_counted already high, and th
 lane, refused, voted -39 against it. The healthy lane's place was then -16, so the
 anchor's cluster was empty and the single vote won.
 
-The model now follows the controller of ``rtl/lane/deletion_controller.sv``, and kind 3
-no longer finds DP8 in the states it reaches (12.1 million states in 300 s, time-out),
-while the rule text failed after 2,762,244. The same trace runs as follows in the
-controller. Cycle t is the first in which the healthy group H is counted.
+The model now follows the controller of ``rtl/lane/deletion_controller.sv``. The same
+trace runs as follows in the controller. Cycle t is the first in which the healthy
+group H is counted.
 
 ===== ================================================================================
 Cycle Controller
@@ -607,20 +610,22 @@ is therefore taken in cycle t + 4 against the anchor of t + 3, which is H's leve
 the stand-in anchor of t + 2 never enters a vote. The place that the stand-in anchor
 gives H (-16) reaches anchor_member only in cycle t + 4, with several(t + 3) low, so
 H is a member whatever its place. A lone vote then ties the anchor's cluster at one
-group and holds no counted group outside it, so it cannot win. This argument covers
-the trace above and is not a proof of kind 3, which did not complete within the time
-limit. DP8 therefore stays open until kind 3 completes, with a longer limit or a smaller
-configuration.
+group and holds no counted group outside it, so it cannot win.
+
+Kind 3 was cut down until it completes (below), and it passes, so no run of its size
+reaches DP8 or any other failure. The copy of kind 3 with the two rules of the DP8 rule
+text (a vote taken from the refusal against the anchor of the same edge, and an anchor's
+cluster of counted groups within AGREE_BAND of zero only) fails "healthy lane taken out
+by the lateness rule" with the DP8 sequence: lane 2 pauses until it leaves as late,
+lanes 0 and 1 stop together, lane 0 returns and is aligned alone, lane 2 rejoins and is
+refused, and its vote takes lane 0 out. The cut therefore keeps the case. DP8 is closed
+for the model's size and kind 3's inputs. Runs outside them (start skew, a second
+return before the first returned lane is counted, four groups) are not checked.
 
 The vote still acts where it must. In kind 4 a late lane aligns alone and two healthy
 lanes are refused against it, and kind 4 passes, so their votes win and both align
 within ALIGN_WAIT. The copy of kind 4 in which no vote wins fails the bounded alignment
 check.
-
-Two cuts of kind 3 were tried on the model of commit bcab387, with its stop rule
-changed by hand, and also ran out of the 300 s on 3 threads without an error. With the two inputs stopping together only, the run reached
-11.7 million states, and with the stop allowed only in the cycle after the late lane
-left, also 11.7 million. Neither cut is committed.
 
 The rule has a history. A lateness rule on raw fills and a second one on fills referred
 to the alignment were withdrawn, because drift within the skew limit and other seeds of
@@ -628,6 +633,65 @@ the pause scenarios took healthy lanes out. The level rule then went through
 corrections after reviews, from outliers and a band hold to the anchor and the join
 target, and then to the pair anchor, the kept difference and the vote that the model
 now follows.
+
+Size of kind 3
+--------------
+
+Kind 3 of commit 2638000, in which one or both other inputs could stop, ran to the
+300 s limit at about 12.1 million states on 3 threads. Two cuts of its stop rule on the
+model of commit bcab387 (two inputs together only, and the stop only in the cycle after
+the late lane left) reached 11.7 million each, so the stop's timing was not where the
+states came from. The
+sources were found from a dump of 1.67 million states of the first 240 s on one thread,
+counting the states that remain distinct when one field is left out, and then from runs
+of cut copies to completion.
+
+The dump showed three things. In 12 % of the states the free rule "faults end" had
+ended the fault during the pauses, so no stop could follow and the run repeated one of
+kind 1 (spending the fault only once the stop can no longer come cut a copy by 11 %,
+rows four and eight below). The lag took the values 0 and 4 far more often than any
+other, which is the start skew: with lanes at 0 and the skew band the paused lane can
+be either kind of lane, which makes five distinct pairs of start and paused lane where
+equal lags make one. The remaining fields that split states most (the RAM, the stale
+count and the lag, each by a factor of about 1.3) carry the content and the traffic,
+and the observer counters split them by about 1.1 or less. The stale count was kept
+while its input was stopped or paused, although it is rewritten when the input resumes,
+and the delay of a lane dropped by its returning input was kept although it is never
+read. Both are now cleared.
+
+The following table gives the cut copies of kind 3 of commit 2638000 and the two kinds
+as committed. Each ran on one thread on a shared machine, so the times compare only
+roughly. "Fault spent" means that the fault ends when the stop can no longer come,
+not by the free rule.
+
+================================================================= ============ =========
+Copy                                                              States       Seconds
+================================================================= ============ =========
+Two inputs together, the second never returns                     above 5.4 M  469, cut
+As above, every lane from lag 0                                   1,193,285    114
+As above, and no SKP set after the stop                           799,483      82
+Two inputs together, the second returns while the first is        1,500,583    128
+counted, lag 0
+One or two inputs, free returns, lag 0, fault spent               above 4.9 M  379, cut
+As above, two inputs together only                                above 2.7 M  202, cut
+One or two inputs, the second returns while the first is          4,361,501    367
+counted, lag 0, fault spent
+As above, two inputs together only                                1,337,954    121
+Kind 3 of commit cf1f726 (as above, with the idle fields cleared) 1,324,036    116
+Kind 5 of commit cf1f726                                          3,116,776    264
+Kind 3 of commit cf1f726 with free returns, on 3 threads          above 11.3 M 300, cut
+Kind 3 of commit cf1f726, the second also returning while the     above 8.9 M  240, cut
+first holds a vote, on 3 threads
+================================================================= ============ =========
+
+The start skew and the free return of the second stopped input were the two large
+factors. Kind 3 keeps the SKP sets after the stop, because they cost only a third. The
+single stops, which do not drop the reference, run on their own as kind 5 with free
+returns. Note that in kind 3 a first returning lane that is refused against the late
+lane is never counted, so the second stopped input does not return in that run, every
+input never runs again and the progress checks do not apply to it. The vote of two
+returning groups against a late group that aligned alone after the stop is therefore
+not in any kind. Kind 4 has the same vote from power-on.
 
 Checks seen to fail
 ===================
@@ -637,7 +701,7 @@ deletion-pipeline checks "winning votes agree" and "kept difference in range", w
 no copy has made fail. The copies are generated in ``build/formal/`` and are not kept.
 ``formal/run_models.sh faults`` builds the copies of its list with ``sed`` and fails
 when a copy does not fail as planted, or when the anchor copy does not pass. The rows of
-that list come from its run at commit 2638000 with ``MODEL_THREADS=3`` and the
+that list come from its run at commit cf1f726 with ``MODEL_THREADS=3`` and the
 five-minute limit, which passes. The kind 1 rows with the lateness test removed and with LATE_LIMIT
 12, 8, 6 or 4 were run on the model before the pair anchor and the vote, and the nine
 deletion-pipeline rows above them on the model before the level pipeline. None of
@@ -658,18 +722,22 @@ Backstop limit 13                               running lane starved out of the 
 Join wait bound 26                              ready lane kept out of the mask             11,697,695
 Forward wait bound 18                           no forward while every input runs           39,457
 Kind 1, lateness test removed                   lagging lane kept in the mask               723,953
-Kind 1, lateness test removed, lag bound 120    healthy lane fill past its bound            1,957,038
-Kind 1, anchor of three groups replaced by the  none, passes (no early group)               481,778
+Kind 1, lateness test removed, lag bound 120    healthy lane fill past its bound            1,658,321
+Kind 1, anchor of three groups replaced by the  none, passes (no early group)               415,067
 highest level
 Kind 1, LATE_LIMIT 12, 8, 6 or 4                none, passes (level spread below 4)         268,642
-Kind 1, LATE_LIMIT 2                            healthy lane taken out by the lateness rule 7,035
-Kind 2, join target at the emptiest lane's fill returning lane outside the window           659,221
-Kind 2, anchor of two groups at the lower level returning lane outside the window           761,420
+Kind 1, LATE_LIMIT 2                            healthy lane taken out by the lateness rule 6,749
+Kind 2, join target at the emptiest lane's fill returning lane outside the window           518,642
+Kind 2, anchor of two groups at the lower level returning lane outside the window           591,673
 (the rule of DP7)
-Kind 3, lone anchor kept as the last pair's     none, passes (13,450,666 states, 365 s on   --
-level (the absolute kept anchor), single stops  3 threads)
-Kind 0, accepted lane dropped at once           agreeing lane not aligned in time           88,983
-Kind 4, no vote ever wins                       agreeing lane not aligned in time           348,201
+Kind 3 before its cut, lone anchor kept as the  none, passes (13,450,666 states, 365 s on   --
+last pair's level (the absolute kept anchor),   3 threads)
+single stops
+Kind 3, vote from the refusal against the       healthy lane taken out by the lateness rule 287,492
+anchor of the same edge, no lone member (the    (DP8)
+rules of DP8)
+Kind 0, accepted lane dropped at once           agreeing lane not aligned in time           44,569
+Kind 4, no vote ever wins                       agreeing lane not aligned in time           356,783
 Core reset reaching the write side only         sides disagree on the words held            14,948
 Receiver locks while its group is in reset      crossing half in reset holds a transfer     15
 No register-file hold after a core soft reset   register write replayed                     2,955,301
@@ -681,8 +749,8 @@ Ring: fetch from a slot not yet committed       read of undefined value         
 Ring: core half released while the trace drains reservation never below the slots in use    1,109
 =============================================== =========================================== ==========
 
-The kind 3 copy with the absolute kept anchor allows single stops only, because with
-both other inputs stopped kind 3 then failed first on DP8. It was run once by hand at
+The kind 3 copy with the absolute kept anchor allows single stops only, as kind 5 now
+does, because with both other inputs stopped kind 3 then failed first on DP8. It was run once by hand at
 commit 3bc955c with the same expressions and is not in the script. It passes, so the model's
 single stops do not leave a lone group with enough backlog to drain past the window,
 and only the pin-level scenario of review finding X2 shows that the kept difference
@@ -702,27 +770,8 @@ seconds from run to run, while the state and rule counts do not.
 Run figures
 ===========
 
-``make model`` runs ``formal/run_models.sh``, which translates each model with Rumur,
-compiles the verifier with ``gcc -O2 -mcx16`` and runs it under a five-minute limit on
-5 threads. ``MODEL_THREADS`` and ``MODEL_LIMIT`` change both. Any error, counterexample,
-time-out or missing tool fails the run. The following table lists the figures of
-``MODEL_THREADS=3 formal/run_models.sh`` at commit 2638000 (Rumur 2025.02.02), with the
-five-minute limit. The run on 5 threads was not made. Memory is the verifier's peak
-resident size.
-
-=================== ============ ============= ========= ========== =========================
-Model               States       Rules fired   Seconds   Memory     Result
-=================== ============ ============= ========= ========== =========================
-deletion_pipeline_0 10,537,488   20,283,793    240       2.0 GB     pass
-deletion_pipeline_1 500,268      860,691       19        0.1 GB     pass
-deletion_pipeline_2 8,025,969    11,872,164    238       1.6 GB     pass
-deletion_pipeline_3 12.1 million --            300       2.3 GB     fails, time-out without
-                                                                    an error
-deletion_pipeline_4 35,812       56,205        1         0.01 GB    pass
-lane_join           3,843,260    40,256,403    83        0.2 GB     pass
-record_ring         641,707      2,502,334     3         0.03 GB    pass
-=================== ============ ============= ========= ========== =========================
-
-Kind 2 passes, so DP7 stays closed. Kind 3 no longer fails on DP8 within the states it
-reaches, but it does not complete, so ``make model`` fails on its time-out until kind 3
-is cut down to a size that completes or DP8 is shown closed another way.
+``make model`` runs ``formal/run_models.sh`` with 5 verifier threads and a limit of
+300 s per run, unless ``MODEL_THREADS`` and ``MODEL_LIMIT`` set others. The states,
+rules fired, time and memory of each run are given in the verification document,
+section on protocol models. Kind 2 passes, so DP7 stays closed, and kind 3 passes, so
+DP8 is closed at the size of kind 3.

@@ -487,9 +487,68 @@ leave ends before t0 + 100 µs.
 Protocol models
 ---------------
 
-The deletion pipeline and the lane join protocol are checked with Rumur before and
-alongside the RTL (``make model``). Their contents, sizes, omissions and findings are
-described in the protocol model document.
+The deletion pipeline, the lane join protocol and the record ring are checked with
+Rumur (``make model``, outside CI). Their contents, sizes, findings and the checks seen
+to fail are described in the protocol model document. ``formal/run_models.sh``
+translates each model, compiles the verifier with ``gcc -O2 -mcx16`` and runs it under a
+limit of 300 s. An error, a counterexample, a time-out or a missing tool fails the run.
+
+The deletion pipeline is checked in six kinds of run, each of which leaves out part of
+the inputs so that it completes within the limit. The following table lists what each
+kind leaves out beyond the omissions of the whole model.
+
+====== ==================================================================================
+Kind   Left out
+====== ==================================================================================
+0      pauses, a second fault, and starts with two lanes at the skew band or none
+1      stops, lane_ready dropping on a running input, and pauses of a second input
+2      stops of two inputs, a stop other than in the step in which a pause ends with
+       the paused lane 12 to 18 words behind, pauses after the stop, and the stopped
+       group's loss detection, reset and lane_ready in an order other than together
+3      start skew (every lane starts at lag 0), a single stop, a stop while the paused
+       lane is in the mask or after it has rejoined, a return of the second stopped
+       input while the first one's lane is not counted (so a run in which that lane is
+       refused never has every input running again), pauses after the stop, and the
+       order of loss detection, reset and lane_ready
+4      every fault and pause, and the late lane's return after the vote's win
+5      start skew, stops of two inputs, a stop while the paused lane is in the mask or
+       after it has rejoined, pauses after the stop, and the order of loss detection,
+       reset and lane_ready
+====== ==================================================================================
+
+The requirement that every run in which all inputs run brings every lane into
+alignment is checked in every kind as a bounded count of cycles. A Rumur liveness
+property of the same content did not complete on kind 0 within the limit (protocol
+model document, section on checks). Once faults and pauses have ended and every input
+runs with lane_ready high, no lane whose content lies within W less the skew band of
+every healthy lane may stay out of alignment for 218 cycles in a row, which is two
+rounds of leave, join, search and decision. A lane further out may stay out of sync,
+because its skew is past the specification's limit. The check fails on the planted
+copies in which an accepted lane is dropped at once (kind 0) and in which no vote wins
+(kind 4).
+
+The following table gives the figures of ``MODEL_THREADS=3 make model`` at commit
+cf1f726 (Rumur 2025.02.02) with the 300 s limit, on a machine shared with other jobs.
+Memory is the verifier's peak resident size.
+
+=================== ============ ============= ======= ======== ===========================
+Run                 States       Rules fired   Seconds Memory   Commit 2638000
+=================== ============ ============= ======= ======== ===========================
+deletion_pipeline_0 10,537,488   20,283,793    252     2.0 GB   10,537,488 states, 240 s
+deletion_pipeline_1 431,969      726,154       17      0.09 GB  500,268 states, 19 s
+deletion_pipeline_2 7,350,457    10,454,146    224     1.4 GB   8,025,969 states, 238 s
+deletion_pipeline_3 1,324,036    1,925,341     34      0.25 GB  time-out at 12.1 million
+                                                                states (one or two stops)
+deletion_pipeline_4 35,812       56,205        1       0.01 GB  35,812 states, 1 s
+deletion_pipeline_5 3,116,776    4,726,308     82      0.59 GB  (in kind 3)
+lane_join           3,843,260    40,256,403    92      0.22 GB  3,843,260 states, 83 s
+record_ring         641,707      2,502,334     4       0.03 GB  641,707 states, 3 s
+=================== ============ ============= ======= ======== ===========================
+
+Every run passes. Kinds 1 and 2 shrank because the stale count and the delay are now
+cleared while they are idle, and kind 2 also because its fault is spent once the stop
+can no longer come. Kind 0 takes 84 % of the limit, and a more heavily loaded machine can
+push it past the limit, which fails the run.
 
 Place-and-route timing
 ----------------------
