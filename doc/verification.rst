@@ -492,6 +492,8 @@ Rumur (``make model``, outside CI). Their contents, sizes, findings and the chec
 to fail are described in the protocol model document. ``formal/run_models.sh``
 translates each model, compiles the verifier with ``gcc -O2 -mcx16`` and runs it under a
 limit of 300 s. An error, a counterexample, a time-out or a missing tool fails the run.
+With ``MODEL_LIMIT=5`` at commit 21748bf, six of the eight runs stopped at the limit and
+``make model`` failed.
 
 The deletion pipeline is checked in six kinds of run, each of which leaves out part of
 the inputs so that it completes within the limit. The following table lists what each
