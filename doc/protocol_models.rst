@@ -641,10 +641,9 @@ Kind 3 of commit 2638000, in which one or both other inputs could stop, ran to t
 300 s limit at about 12.1 million states on 3 threads. Two cuts of its stop rule on the
 model of commit bcab387 (two inputs together only, and the stop only in the cycle after
 the late lane left) reached 11.7 million each, so the stop's timing was not where the
-states came from. The
-sources were found from a dump of 1.67 million states of the first 240 s on one thread,
-counting the states that remain distinct when one field is left out, and then from runs
-of cut copies to completion.
+states came from. The sources were found from a dump of 1.67 million states of the
+first 240 s on one thread, counting the states that remain distinct when one field is
+left out, and then from runs of cut copies to completion.
 
 The dump showed three things. In 12 % of the states the free rule "faults end" had
 ended the fault during the pauses, so no stop could follow and the run repeated one of
@@ -660,8 +659,8 @@ and the delay of a lane dropped by its returning input was kept although it is n
 read. Both are now cleared.
 
 The following table gives the cut copies of kind 3 of commit 2638000 and the two kinds
-as committed. Each ran on one thread on a shared machine, so the times compare only
-roughly. "Fault spent" means that the fault ends when the stop can no longer come,
+as committed. Each ran on one thread on a shared machine unless its row says otherwise,
+so the times compare only roughly. "Fault spent" means that the fault ends when the stop can no longer come,
 not by the free rule.
 
 ================================================================= ============ =========
@@ -688,8 +687,8 @@ The start skew and the free return of the second stopped input were the two larg
 factors. Kind 3 keeps the SKP sets after the stop, because they cost only a third. The
 single stops, which do not drop the reference, run on their own as kind 5 with free
 returns. Note that in kind 3 a first returning lane that is refused against the late
-lane is never counted, so the second stopped input does not return in that run, every
-input never runs again and the progress checks do not apply to it. The vote of two
+lane is never counted, so the second stopped input does not return in that run, not
+every input runs again and the progress checks do not apply to it. The vote of two
 returning groups against a late group that aligned alone after the stop is therefore
 not in any kind. Kind 4 has the same vote from power-on.
 
