@@ -677,9 +677,9 @@ begin
           with_counted := true;
         end;
       end;
-      -- A tie from above with a counted group needs two anchor groups besides
-      -- the vote and the counted group, so the controller's seniority test of
-      -- such a tie is left out.
+      -- With three groups a tie with a counted group needs a voting group that
+      -- helps itself through its stale reduced place. The controller's
+      -- seniority test of such a tie is left out, so the tie must not occur.
       assert !(cluster = anchor_size & with_counted) "tie with a counted group at three groups";
       if anchor_counted & vote_quiet = 0
          & (cluster > anchor_size | cluster = anchor_size & lane[c].above & with_counted) then

@@ -137,11 +137,18 @@ if [ "${1:-}" = faults ]; then
     variant dp_accept_drops deletion_pipeline \
         '/^    if offset >= -WINDOW & offset <= WINDOW then$/{n;s/^      lane\[n\]\.align := ALIGNED;$/      lane[n].align := DROP;/}' &&
         expect dp_accept_drops "agreeing lane not aligned in time"
-    # The vote and lone-group rules of the rule text in which DP8 was found
+    # The vote and lone-group rules of the rule text in which DP8 was found,
+    # which compared votes and places without the reduction modulo L
     variant dp_vote_refusal_anchor deletion_pipeline "$(kind 3)" \
         's/^        elsif !isundefined(s\.refusal_level) then$/        elsif !isundefined(s.refusal) \& !group_counted[l] \& anchor_counted then/' \
         's/^          n\.vote := s\.refusal_level - anchor;$/          n.vote := s.refusal - anchor;/' \
-        's/^          n\.member := distance(s\.place, 0) <= AGREE_BAND | !several;$/          n.member := distance(s.place, 0) <= AGREE_BAND;/' &&
+        's/^          n\.member := distance(s\.place, 0) <= AGREE_BAND | !several;$/          n.member := distance(s.place, 0) <= AGREE_BAND;/' \
+        's/^          n\.vote := wrap_step(s\.vote, PERIOD);$/          n.vote := s.vote;/' \
+        '/^        if n\.voter then n\.voter := vote_wrapped(s\.vote); end;$/d' \
+        's/^              n\.agree_vote\[g\] := vote_wrapped(lane\[g\]\.vote)$/              n.agree_vote[g] := distance(s.vote, lane[g].vote) <= AGREE_BAND;/' \
+        '/^                                 & agree_wrapped(s\.vote, lane\[g\]\.vote);$/d' \
+        's/^            n\.agree_count\[g\] := !isundefined(lane\[g\]\.place_wrapped);$/            n.agree_count[g] := !isundefined(lane[g].place);/' \
+        's/^              n\.agree_count\[g\] := agree_wrapped(s\.vote, lane\[g\]\.place_wrapped);$/              n.agree_count[g] := distance(s.vote, lane[g].place) <= AGREE_BAND;/' &&
         expect dp_vote_refusal_anchor "healthy lane taken out by the lateness rule"
     variant dp_no_vote deletion_pipeline "$(kind 4)" \
         's/^         & (cluster > anchor_size | cluster = anchor_size & lane\[c\]\.above & with_counted) then$/         \& false then/' &&
