@@ -603,12 +603,17 @@ it. The result column names the run that produced it.
        follows the RTL and finds no DP8 in about 12.1 million states of kind 3, which
        does not complete in 300 s, so the fix is not proven.
      - ``make model``, deletion pipeline run kinds 3 and 4
-     - Kind 3, cut to the case's stop of both other groups, passes with 1,324,036
-       states in 34 s, and kind 4 passes (``make model`` at commit cf1f726). The copy of
-       kind 3 with the vote and lone-group rules of the rule text of commit e0f9708
-       fails with the DP8 sequence (``formal/run_models.sh faults`` at commit cf1f726),
-       so the cut keeps the case. Closed at the model's size. Start skew, four groups
-       and a second group returning before the first is counted are not checked.
+     - On the rule before the vote reduction of commit 80cc3b0, kind 3, cut to the
+       case's stop of both other groups, passes with 1,324,036 states and kind 4
+       passes (``make model`` at commit cf1f726). The copy of kind 3 with the vote and
+       lone-group rules of the rule text of commit e0f9708 fails with the DP8 sequence
+       (``formal/run_models.sh faults`` at commit cf1f726). With the rule as built at
+       commit fccddc3, kind 3 fails after 217,681 states on protocol model case DP9,
+       the same sequence in which the late group's own stale reduced place joins its
+       vote's cluster, and kind 4 passes (``make model`` at commit 1ac890d). Open. A
+       model copy in which a counted group joins a vote's cluster only while its place
+       is valid passes kinds 0 to 5. Start skew, four groups and a second group
+       returning before the first is counted are not checked.
    * - Y10
      - The relock budget of the vote path took 4W + 8 = 136 words (3.73 µs) to arm an
        initial alignment and totalled 100.38 µs at L = 512. Arming only needs every

@@ -53,11 +53,15 @@ Leaf, group level        leaf of a counted lane (or of a stand-in lane), group l
 Counted, registered      the lane's counted flag of the previous cycle (counted_q)
 Kept difference          anchor less the group level, signed, and its valid flag
 Refusal level            fill + W - o of the refusal cycle, and refusal_q
-Vote                     the group's vote ``u``, signed, and its valid flag
+Vote                     the group's vote ``u``, signed, and its valid flag; reduced by
+                         L at every edge while outside -L/2 to L/2 - 1
 Place                    group level less the anchor, and its valid flag
+Reduced place            place_coarse (steps of 8L and 4L) and place_wrapped (steps of
+                         2L and L), each with its valid flag
 Cluster flags            anchor member, member counted, voter, vote above the anchor,
-                         agreement of the vote with every vote and every place
+                         agreement of the vote with every vote and every reduced place
 Evict                    set for one cycle by a win, takes the lane out as late
+Group eligible           aligned in the mask and not marked late, one cycle later
 ======================== ================================================================
 
 The following table lists the shared registers.
@@ -65,8 +69,9 @@ The following table lists the shared registers.
 ======================== ================================================================
 Register                 Model
 ======================== ================================================================
-none_counted             no lane counted in the previous cycle
+none_counted             no counted_q set (not a register)
 anchor_counted           none_counted one cycle later
+period, far_band         the constants L and L - AGREE_BAND, since L is fixed
 Anchor, anchor valid     from the group levels by the rule below
 Several                  two or more group levels nonzero when the anchor was set
 Pair age                 cycles of two or more counted groups, scaled to 7
@@ -83,16 +88,19 @@ differ only by rotation are stored once. Words that are not held anywhere, kept
 differences, refusal levels, votes and places without their valid flag, the target
 without its valid flag and counters of lanes outside the mask are undefined. Kept
 differences are also undefined when the next edge overwrites them without reading them
-(pair age reached and two group levels nonzero). Places are undefined in a cycle with
-no valid vote, and the cluster flags of a group are undefined while it is not a voter,
-because no win can read them then. Neither changes a run.
+(pair age reached and two group levels nonzero). A place reaches a vote's agreement
+three edges after it is registered, through the two reduction stages. A place is
+therefore undefined while no lane searches, no refusal is kept and no vote is valid, a
+coarse place while no refusal is kept and no vote is valid, and a reduced place while
+no vote is valid. The cluster flags of a group are undefined while it is not a voter.
+No win can read any of them then, so none of this changes a run.
 
 Rule
 ----
 
 The model follows the lateness rule and the vote as built in the deletion controller
-(``rtl/lane/deletion_controller.sv``), at the scale below. Where the specification's
-text and the RTL differ, the model takes the RTL. The anchor is taken from the group
+(``rtl/lane/deletion_controller.sv``) of commit fccddc3, at the scale below. Where the
+specification's text and the RTL differ, the model takes the RTL. The anchor is taken from the group
 levels that are nonzero, stand-in levels included, as the controller counts them. The
 following table gives the anchor by their number.
 
@@ -100,14 +108,18 @@ following table gives the anchor by their number.
 Group levels        Anchor
 =================== ==========================================================================
 three               second highest
-two                 higher
+two                 higher while at most two groups are eligible, else lower
 one or none         top_level plus the kept difference of top_group, clamped at 0, when
                     anchor_counted and that group has a difference kept, else the highest
                     level (0 with none)
 =================== ==========================================================================
 
 top_level and top_group are the highest group level and its group of the previous
-cycle, so the lone anchor trails the group level by one cycle. In every cycle in which
+cycle, so the lone anchor trails the group level by one cycle. A group is eligible when
+its lane was aligned in the mask and not marked late in the previous cycle, so with
+three groups the pair anchor is the lower level while all three are eligible. This
+keeps a group that is counted again first after a common pause from being measured
+against a group that ran on. In every cycle in which
 two or more group levels are nonzero, anchor_counted is high and the pair age has
 reached 7, the difference of the new anchor from each nonzero group level is kept, and
 the differences of the other groups are dropped. All are dropped when no lane of the
@@ -119,20 +131,56 @@ a lone group are therefore never late.
 A refused lane that has not left the mask as late sets its group's refusal level to
 fill + W - o in the refusal cycle. At the next edge the refusal is kept (refusal_q)
 when its group is not counted and anchor_counted is high, and at the edge after that
-the vote ``u`` is the refusal level less the anchor of that cycle. A vote is dropped
-while its group is counted, while its lane_ready is low, when its lane is aligned in
-the mask, when no lane of the mask is aligned and in the cycle after a win. Every
-cluster flag is registered from the votes and places of the cycle before, and a place
-is the group level less the anchor, both registered. A counted group is a member of
-the anchor's cluster when its place lies within AGREE_BAND of zero or when fewer than
-two group levels were nonzero as the anchor was set. A vote's cluster holds the votes
-that agree with it and the counted groups outside the anchor's cluster that agree with
-it. It wins when it holds more groups than the anchor's cluster, or as many when the
-vote is above zero and it holds a counted group, while anchor_counted is high and no
-win came in the 3 cycles before. A win sets the evict flag of every counted group that
+the vote ``u`` is the refusal level less the anchor of that cycle. While the vote lies
+outside -L/2 to L/2 - 1 it is reduced by L at every edge, and the group is a voter
+from the edge after it lies inside. A vote is dropped while its group is counted, while
+its lane_ready is low, when its lane is aligned in the mask, when no lane of the mask
+is aligned and in the cycle after a win. A place is the group level less the anchor,
+both registered, and it is reduced into -L/2 to L/2 - 1 in two further register
+stages. Every cluster flag is registered from the votes and places of the cycle
+before. A counted group is a member of the anchor's cluster when its place lies within
+AGREE_BAND of zero or when fewer than two group levels were nonzero as the anchor was
+set. A vote's cluster holds the votes that agree with it and the counted groups
+outside the anchor's cluster whose reduced place agrees with it. A vote and a reduced
+place, or two votes, agree when their difference d satisfies -AGREE_BAND <= d <= AGREE_BAND,
+d >= L - AGREE_BAND or d <= -(L - AGREE_BAND), which is agreement modulo L because both
+lie in -L/2 to L/2 - 1. A vote wins when its cluster holds more groups than the
+anchor's cluster, or as many when the vote is above zero, it holds a counted group and
+no group of the anchor's cluster has been aligned in the mask longer than every
+counted group of the vote's cluster. anchor_counted must be high and no win may have
+come in the 3 cycles before. A win sets the evict flag of every counted group that
 disagrees with the winning vote, and those lanes leave as late at the next edge. The
 controller takes the lowest-numbered of several winning votes. The model's groups are
 symmetric, so it asserts instead that two winning votes take out the same groups.
+
+The seniority test of a tie from above (the incumbent term of the controller's win) is
+not in the model, and neither are the join order registers that it reads
+(aligned_before and older). A tie with a counted group needs the vote, a counted group
+outside the anchor's cluster and two groups in the anchor's cluster. A group cannot
+vote and be in the anchor's cluster in the same cycle, because the vote is dropped and
+the place is set from the same cycle's group_counted. Three groups can therefore reach
+such a tie only when the voting group counts as its own helper through its stale
+reduced place (case DP9, below). The model asserts that no voter's cluster ties the
+anchor's cluster while it holds a counted group, and no run has reached one. The
+following table gives, for each part of the rule as now built, where it is in the
+model.
+
+=============================================== ===========================================
+Part of the rule                                In the model
+=============================================== ===========================================
+Tie from above refused for an incumbent group   left out, no such tie (assertion)
+Vote reduced by L per cycle, voter once reduced as built; votes lie in -146 to 147, so
+                                                the reduction takes up to two edges
+period and far_band registers                   constants, because L does not change in a
+                                                run
+place_coarse and place_wrapped                  as built; places lie in -131 to 131, so the
+                                                step of 8L never acts
+Votes and places compared modulo L              as built
+group_eligible and the pair anchor              as built
+none_counted from counted_q                     as built, with no change to a run
+Initial alignment armed at 2W + 8 words         void, the model has no arming (the search
+(arm_reached)                                   for the alignment block is left out)
+=============================================== ===========================================
 
 Runs, traffic and scaling
 -------------------------
@@ -231,6 +279,8 @@ Returning lane within the window            a healthy lane that rejoins aligns w
                                             counted
 Winning votes agree                         two votes that win in one cycle take out the
                                             same groups
+No tie with a counted group                 no voter's cluster holds a counted group and
+                                            as many groups as the anchor's cluster
 Kept difference in range                    a lone level plus its difference stays below the
                                             top of the level range
 Aligned lanes agree                         every aligned lane gives a rejoining lane the
@@ -308,9 +358,12 @@ Left out
   lanes against healthy ones only.
 * Lanes that share a group. A group level is the level of its one lane.
 * Four groups, so the anchor of four counted groups, the senior lower pair of a split
-  two against two, and ties of two votes against two are not in the model. A refused
+  two against two, ties of two votes against two and the seniority test of a tie from
+  above are not in the model. A refused
   lane has its own offset, while the controller takes one refused_offset for all
   lanes, so two refusals in one cycle are not modelled as the controller sees them.
+* A change of the pattern length while lanes run. L is the constant 64, so the
+  controller's period and far_band registers and their reset value are not modelled.
 * The two-stage form of the controller with mirrored look-ahead state, and the
   Gray-code crossing itself. Only its delay is modelled.
 * The search for the alignment block. A lane is aligned 0 to 4 cycles after it is in
@@ -545,6 +598,14 @@ DP8    The paused lane left as late and both other      Rule as built: no vote i
        against it. The anchor's cluster was empty, so
        the single vote won and took out the healthy
        lane (rule text of commit e0f9708).
+DP9    The DP8 sequence on the rule as built at commit  None in the RTL yet. A copy of the    none
+       fccddc3. The late lane's stand-in place reached  model in which a counted group joins
+       its own vote's agreement through the two         a vote's cluster only while its place
+       reduction stages two cycles after it was no      is still valid passes kind 3 (below).
+       longer counted, so the late group counted as a
+       counted group outside the anchor's cluster for
+       its own vote, which won two against one and took
+       out the healthy lane.
 LJ1    The register file's soft-reset toggle was        Request held until acknowledged       MC5
        cleared by the core reset it had requested,      (decision 7).
        which the reset controller saw as a second
@@ -612,15 +673,54 @@ gives H (-16) reaches anchor_member only in cycle t + 4, with several(t + 3) low
 H is a member whatever its place. A lone vote then ties the anchor's cluster at one
 group and holds no counted group outside it, so it cannot win.
 
-Kind 3 was cut down until it completes (below), and it passes, so no run of its size
-reaches DP8 or any other failure. The copy of kind 3 with the two rules of the DP8 rule
-text (a vote taken from the refusal against the anchor of the same edge, and an anchor's
-cluster of counted groups within AGREE_BAND of zero only) fails "healthy lane taken out
-by the lateness rule" with the DP8 sequence: lane 2 pauses until it leaves as late,
-lanes 0 and 1 stop together, lane 0 returns and is aligned alone, lane 2 rejoins and is
-refused, and its vote takes lane 0 out. The cut therefore keeps the case. DP8 is closed
-for the model's size and kind 3's inputs. Runs outside them (start skew, a second
-return before the first returned lane is counted, four groups) are not checked.
+Kind 3 was cut down until it completes (below), and at commit cf1f726, on the rule of
+commit 2638000, it passed, so no run of its size reached DP8 or any other failure. The
+copy of kind 3 with the two rules of the DP8 rule text (a vote taken from the refusal
+against the anchor of the same edge, and an anchor's cluster of counted groups within
+AGREE_BAND of zero only) fails "healthy lane taken out by the lateness rule" with the
+DP8 sequence: lane 2 pauses until it leaves as late, lanes 0 and 1 stop together, lane 0
+returns and is aligned alone, lane 2 rejoins and is refused, and its vote takes lane 0
+out. The cut therefore keeps the case. DP8 was closed there for the model's size and
+kind 3's inputs, and DP9 reopens it on the rule as built. Runs outside them (start skew,
+a second return before the first returned lane is counted, four groups) are not checked.
+
+DP9 was found when the model took in the vote reduction and the reduced places of
+commit 80cc3b0. Kind 3 fails "healthy lane taken out by the lateness rule" after
+217,681 states (``make model`` at commit 1ac890d). Lane 0 pauses until it leaves as
+late at a lag of 24 words, lanes 1 and 2 stop together, lane 1 returns and is aligned
+alone while lane 0 is dropped by the initial alignment, and lane 0 rejoins. The
+following table gives the registers after each edge, from the edge at which lane 1
+(H) is first counted. Lane 0 is P.
+
+===== ================================================================================
+Edge  Registers after the edge
+===== ================================================================================
+e     counted_q of H is set, and none_counted was still high, so P's leaf is its
+      stand-in level 33 and H's leaf is 17
+e+1   both group levels are set and anchor_counted is high
+e+2   both groups are counted, so P's place is 33 and H's is 17, and the anchor of the
+      pair is 33. In the next cycle P's search refuses it with a refusal level of -6
+e+3   the refusal is kept because P is no longer counted, P's coarse place is 33, and
+      the anchor is H's level (18), so several is low
+e+4   P's vote is -6 - 18 = -24, and P's reduced place is -31 (33 less L)
+e+5   P is a voter. Its vote agrees with itself and with its own reduced place (7 words
+      apart), and P is not in the anchor's cluster, since its place was no longer
+      valid at e+4. P's cluster holds two groups and the anchor's cluster one (H)
+e+6   the vote has won and H's evict flag is set, so H leaves as late
+===== ================================================================================
+
+The argument above for DP8 holds for the anchor and the vote. It fails for the
+reduced places, which lag the places and the anchor membership by two cycles, so a
+group that is no longer counted still helps a vote for two cycles, its own vote
+included. A copy of the model in which agree_count also requires the
+group's place to be valid in the same cycle (place_valid in the controller, which
+also sets anchor_member) passes every kind. It was run by hand at commit 1ac890d on 4
+threads, with the test of ``lane[g].place`` added to that of ``lane[g].place_wrapped``
+in ``n.agree_count[g]``, and is not in the script. Kind 3 then explores 1,345,509
+states in 26 s, and kinds 0, 1, 2, 4 and 5 the same states as the model. A vote and a valid place of its own group never meet in that form, because
+the vote is dropped in the cycle in which the place is set. The RTL is unchanged, so
+``make model`` fails on kind 3 until the controller takes a fix and the model follows
+it.
 
 The vote still acts where it must. In kind 4 a late lane aligns alone and two healthy
 lanes are refused against it, and kind 4 passes, so their votes win and both align
@@ -696,11 +796,11 @@ Checks seen to fail
 ===================
 
 Each check was run on a copy of a model with a fault placed on purpose, except the
-deletion-pipeline checks "winning votes agree" and "kept difference in range", which
-no copy has made fail. The copies are generated in ``build/formal/`` and are not kept.
+deletion-pipeline checks "winning votes agree", "kept difference in range" and "tie
+with a counted group at three groups", which no copy has made fail. The copies are generated in ``build/formal/`` and are not kept.
 ``formal/run_models.sh faults`` builds the copies of its list with ``sed`` and fails
 when a copy does not fail as planted, or when the anchor copy does not pass. The rows of
-that list come from its run at commit cf1f726 with ``MODEL_THREADS=3`` and the
+that list come from its run at commit d4b466f with ``MODEL_THREADS=4`` and the
 five-minute limit, which passes. The kind 1 rows with the lateness test removed and with LATE_LIMIT
 12, 8, 6 or 4 were run on the model before the pair anchor and the vote, and the nine
 deletion-pipeline rows above them on the model before the level pipeline. None of
@@ -721,22 +821,23 @@ Backstop limit 13                               running lane starved out of the 
 Join wait bound 26                              ready lane kept out of the mask             11,697,695
 Forward wait bound 18                           no forward while every input runs           39,457
 Kind 1, lateness test removed                   lagging lane kept in the mask               723,953
-Kind 1, lateness test removed, lag bound 120    healthy lane fill past its bound            1,658,321
-Kind 1, anchor of three groups replaced by the  none, passes (no early group)               415,067
+Kind 1, lateness test removed, lag bound 120    healthy lane fill past its bound            1,820,265
+Kind 1, anchor of three groups replaced by the  none, passes (no early group)               415,288
 highest level
 Kind 1, LATE_LIMIT 12, 8, 6 or 4                none, passes (level spread below 4)         268,642
-Kind 1, LATE_LIMIT 2                            healthy lane taken out by the lateness rule 6,749
-Kind 2, join target at the emptiest lane's fill returning lane outside the window           518,642
-Kind 2, anchor of two groups at the lower level returning lane outside the window           591,673
+Kind 1, LATE_LIMIT 2                            healthy lane taken out by the lateness rule 9,506
+Kind 2, join target at the emptiest lane's fill returning lane outside the window           642,475
+Kind 2, anchor of two groups at the lower level returning lane outside the window           749,565
 (the rule of DP7)
 Kind 3 before its cut, lone anchor kept as the  none, passes (13,450,666 states, 365 s on   --
 last pair's level (the absolute kept anchor),   3 threads)
 single stops
-Kind 3, vote from the refusal against the       healthy lane taken out by the lateness rule 287,492
-anchor of the same edge, no lone member (the    (DP8)
-rules of DP8)
-Kind 0, accepted lane dropped at once           agreeing lane not aligned in time           44,569
-Kind 4, no vote ever wins                       agreeing lane not aligned in time           356,783
+Kind 3, vote from the refusal against the       healthy lane taken out by the lateness rule 209,370
+anchor of the same edge, no lone member, votes  (DP8)
+and places compared unreduced (the rules of
+DP8)
+Kind 0, accepted lane dropped at once           agreeing lane not aligned in time           52,323
+Kind 4, no vote ever wins                       agreeing lane not aligned in time           228,872
 Core reset reaching the write side only         sides disagree on the words held            14,948
 Receiver locks while its group is in reset      crossing half in reset holds a transfer     15
 No register-file hold after a core soft reset   register write replayed                     2,955,301
@@ -748,7 +849,12 @@ Ring: fetch from a slot not yet committed       read of undefined value         
 Ring: core half released while the trace drains reservation never below the slots in use    1,109
 =============================================== =========================================== ==========
 
-The kind 3 copy with the absolute kept anchor allows single stops only, as kind 5 now
+The DP8 copy first planted only the refusal timing and the anchor membership of the
+DP8 rule text. On the rule as built it passed kind 3 (1,759,840 states at commit
+1ac890d), so with the vote reduction those two rules alone no longer lead to a
+failure in kind 3. It now also compares unreduced votes and places, as that rule text
+did, which removes the path of DP9, so its failure is DP8's. The kind 3 copy with the
+absolute kept anchor allows single stops only, as kind 5 now
 does, because with both other inputs stopped kind 3 then failed first on DP8. It was run once by hand at
 commit 3bc955c with the same expressions and is not in the script. It passes, so the model's
 single stops do not leave a lone group with enough backlog to drain past the window,
@@ -772,5 +878,6 @@ Run figures
 ``make model`` runs ``formal/run_models.sh`` with 5 verifier threads and a limit of
 300 s per run, unless ``MODEL_THREADS`` and ``MODEL_LIMIT`` set others. The states,
 rules fired, time and memory of each run are given in the verification document,
-section on protocol models. Kind 2 passes, so DP7 stays closed, and kind 3 passes, so
-DP8 is closed at the size of kind 3.
+section on protocol models. Kind 2 passes, so DP7 stays closed. Kind 3 fails on DP9
+with the rule as built at commit fccddc3, so DP8 is not closed either, because DP9 is
+the same sequence with the reduced places.

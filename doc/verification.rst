@@ -546,28 +546,31 @@ because its skew is past the specification's limit. The check fails on the plant
 copies in which an accepted lane is dropped at once (kind 0) and in which no vote wins
 (kind 4).
 
-The following table gives the figures of ``MODEL_THREADS=3 make model`` at commit
-cf1f726 (Rumur 2025.02.02) with the 300 s limit, on a machine shared with other jobs.
-Memory is the verifier's peak resident size.
+The following table gives the figures of ``MODEL_THREADS=4 make model`` at commit
+1ac890d (Rumur 2025.02.02) with the 300 s limit, on a machine shared with other jobs,
+against those of ``MODEL_THREADS=3 make model`` at commit cf1f726. Commit 1ac890d
+holds the rule as built at commit fccddc3. Memory is the verifier's peak resident size.
 
 =================== ============ ============= ======= ======== ===========================
-Run                 States       Rules fired   Seconds Memory   Commit 2638000
+Run                 States       Rules fired   Seconds Memory   Commit cf1f726
 =================== ============ ============= ======= ======== ===========================
-deletion_pipeline_0 10,537,488   20,283,793    252     2.0 GB   10,537,488 states, 240 s
-deletion_pipeline_1 431,969      726,154       17      0.09 GB  500,268 states, 19 s
-deletion_pipeline_2 7,350,457    10,454,146    224     1.4 GB   8,025,969 states, 238 s
-deletion_pipeline_3 1,324,036    1,925,341     34      0.25 GB  time-out at 12.1 million
-                                                                states (one or two stops)
+deletion_pipeline_0 10,646,662   20,452,879    183     2.1 GB   10,537,488 states, 252 s
+deletion_pipeline_1 448,776      760,696       13      0.09 GB  431,969 states, 17 s
+deletion_pipeline_2 7,405,344    10,542,364    168     1.5 GB   7,350,457 states, 224 s
+deletion_pipeline_3 217,681      326,611       5       0.05 GB  1,324,036 states, 34 s
+                    (fails)
 deletion_pipeline_4 35,812       56,205        1       0.01 GB  35,812 states, 1 s
-deletion_pipeline_5 3,116,776    4,726,308     82      0.59 GB  (in kind 3)
-lane_join           3,843,260    40,256,403    92      0.22 GB  3,843,260 states, 83 s
-record_ring         641,707      2,502,334     4       0.03 GB  641,707 states, 3 s
+deletion_pipeline_5 3,111,675    4,718,698     61      0.61 GB  3,116,776 states, 82 s
+lane_join           3,843,260    40,256,403    69      0.22 GB  3,843,260 states, 92 s
+record_ring         641,707      2,502,334     3       0.03 GB  641,707 states, 4 s
 =================== ============ ============= ======= ======== ===========================
 
-Every run passes. Kinds 1 and 2 shrank because the stale count and the delay are now
-cleared while they are idle, and kind 2 also because its fault is spent once the stop
-can no longer come. Kind 0 takes 84 % of the limit, and a more heavily loaded machine can
-push it past the limit, which fails the run.
+Kind 3 fails "healthy lane taken out by the lateness rule" on protocol model case DP9,
+so ``make model`` fails. Every other run passes. The reduced places and the eligible
+groups add about 1 % to the states of kinds 0 and 2 and 4 % to those of kind 1, and
+kind 5 has 0.2 % fewer. Kind 0 takes 61 % of the
+limit on 4 threads, and a more heavily loaded machine can push it past the limit,
+which fails the run.
 
 Place-and-route timing
 ----------------------
