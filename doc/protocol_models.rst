@@ -709,18 +709,18 @@ e+5   P is a voter. Its vote agrees with itself and with its own reduced place (
 e+6   the vote has won and H's evict flag is set, so H leaves as late
 ===== ================================================================================
 
-The argument above for DP8 holds for the anchor and the vote. It fails for the
-reduced places, which lag the places and the anchor membership by two cycles, so a
-group that is no longer counted still helps a vote for two cycles, its own vote
-included. A copy of the model in which agree_count also requires the
-group's place to be valid in the same cycle (place_valid in the controller, which
-also sets anchor_member) passes every kind. It was run by hand at commit 1ac890d on 4
-threads, with the test of ``lane[g].place`` added to that of ``lane[g].place_wrapped``
-in ``n.agree_count[g]``, and is not in the script. Kind 3 then explores 1,345,509
-states in 26 s, and kinds 0, 1, 2, 4 and 5 the same states as the model. A vote and a valid place of its own group never meet in that form, because
-the vote is dropped in the cycle in which the place is set. The RTL is unchanged, so
-``make model`` fails on kind 3 until the controller takes a fix and the model follows
-it.
+The argument above for DP8 holds for the anchor and the vote. It fails for the reduced
+places, which lag the places and the anchor membership by two cycles, so a group that is
+no longer counted still helps a vote for two cycles, its own vote included. A copy of
+the model in which agree_count also requires the group's place to be valid in the same
+cycle (place_valid in the controller, which also sets anchor_member) passes every kind.
+It was run by hand at commit 1ac890d on 4 threads, with the test of ``lane[g].place``
+added to that of ``lane[g].place_wrapped`` in ``n.agree_count[g]``, and is not in the
+script. Kind 3 then explores 1,345,509 states in 26 s, and kinds 0, 1, 2, 4 and 5 the
+same states as the model. A vote and a valid place of its own group never meet in that
+form, because the vote is dropped in the cycle in which the place is set. The RTL is
+unchanged, so ``make model`` fails on kind 3 until the controller takes a fix and the
+model follows it.
 
 The vote still acts where it must. In kind 4 a late lane aligns alone and two healthy
 lanes are refused against it, and kind 4 passes, so their votes win and both align
