@@ -582,7 +582,8 @@ it. The result column names the run that produced it.
        states in 34 s, and kind 4 passes (``make model`` at commit cf1f726). The copy of
        kind 3 with the vote and lone-group rules of the rule text of commit e0f9708
        fails with the DP8 sequence (``formal/run_models.sh faults`` at commit cf1f726),
-       so the cut keeps the case. Closed at the model's size. Start skew, four groups
+       so the cut keeps the case. Closed at the model's size for the controller of
+       commit 2638000, without the later vote and pair changes. Start skew, four groups
        and a second group returning before the first is counted are not checked.
 
 The third review also worked these cases and found no fault: the anchor group itself

@@ -91,8 +91,12 @@ Rule
 ----
 
 The model follows the lateness rule and the vote as built in the deletion controller
-(``rtl/lane/deletion_controller.sv``), at the scale below. Where the specification's
-text and the RTL differ, the model takes the RTL. The anchor is taken from the group
+(``rtl/lane/deletion_controller.sv``) of commit 2638000, at the scale below. Where the
+specification's text and the RTL differ, the model takes the RTL. Three later changes
+of the controller are not in the model: votes compared modulo L, the higher group of a
+pair taken only while no third group may be counted, and a tie from above refused while
+an anchor group has been aligned longer than the vote's counted groups. The change that
+takes none_counted from counted_q keeps its timing, so it needs none. The anchor is taken from the group
 levels that are nonzero, stand-in levels included, as the controller counts them. The
 following table gives the anchor by their number.
 
@@ -619,7 +623,7 @@ cluster of counted groups within AGREE_BAND of zero only) fails "healthy lane ta
 by the lateness rule" with the DP8 sequence: lane 2 pauses until it leaves as late,
 lanes 0 and 1 stop together, lane 0 returns and is aligned alone, lane 2 rejoins and is
 refused, and its vote takes lane 0 out. The cut therefore keeps the case. DP8 is closed
-for the model's size and kind 3's inputs. Runs outside them (start skew, a second
+for the model's size, kind 3's inputs and the controller of commit 2638000. Runs outside them (start skew, a second
 return before the first returned lane is counted, four groups) are not checked.
 
 The vote still acts where it must. In kind 4 a late lane aligns alone and two healthy
