@@ -100,9 +100,9 @@ Rule
 
 The model follows the lateness rule and the vote as built in the deletion controller
 (``rtl/lane/deletion_controller.sv``) of commit fccddc3, at the scale below. Where the
-specification's text and the RTL differ, the model takes the RTL. The anchor is taken from the group
-levels that are nonzero, stand-in levels included, as the controller counts them. The
-following table gives the anchor by their number.
+specification's text and the RTL differ, the model takes the RTL. The anchor is taken
+from the group levels that are nonzero, stand-in levels included, as the controller
+counts them. The following table gives the anchor by their number.
 
 =================== ==========================================================================
 Group levels        Anchor
