@@ -610,10 +610,11 @@ it. The result column names the run that produced it.
        (``formal/run_models.sh faults`` at commit cf1f726). With the rule as built at
        commit fccddc3, kind 3 fails after 217,681 states on protocol model case DP9,
        the same sequence in which the late group's own stale reduced place joins its
-       vote's cluster, and kind 4 passes (``make model`` at commit 1ac890d). Open. A
-       model copy in which a counted group joins a vote's cluster only while its place
-       is valid passes kinds 0 to 5. Start skew, four groups and a second group
-       returning before the first is counted are not checked.
+       vote's cluster, and kind 4 passes (``make model`` at commit 1ac890d). With
+       agree_count gated by place_valid (commit b2e89b4, model at the merge of that
+       fix) every kind passes, kind 3 with 1,345,509 states. Start skew, four groups and
+       a second group returning before the first is counted are not checked, and DP9
+       has no pin-level scenario.
    * - Y10
      - The relock budget of the vote path took 4W + 8 = 136 words (3.73 µs) to arm an
        initial alignment and totalled 100.38 µs at L = 512. Arming only needs every

@@ -598,10 +598,10 @@ DP8    The paused lane left as late and both other      Rule as built: no vote i
        against it. The anchor's cluster was empty, so
        the single vote won and took out the healthy
        lane (rule text of commit e0f9708).
-DP9    The DP8 sequence on the rule as built at commit  None in the RTL yet. A copy of the    none
-       fccddc3. The late lane's stand-in place reached  model in which a counted group joins
-       its own vote's agreement through the two         a vote's cluster only while its place
-       reduction stages two cycles after it was no      is still valid passes kind 3 (below).
+DP9    The DP8 sequence on the rule as built at commit  A counted group joins a vote's        none
+       fccddc3. The late lane's stand-in place reached  cluster only while its place is
+       its own vote's agreement through the two         still valid (agree_count needs
+       reduction stages two cycles after it was no      place_valid, commit b2e89b4).
        longer counted, so the late group counted as a
        counted group outside the anchor's cluster for
        its own vote, which won two against one and took
@@ -681,7 +681,8 @@ AGREE_BAND of zero only) fails "healthy lane taken out by the lateness rule" wit
 DP8 sequence: lane 2 pauses until it leaves as late, lanes 0 and 1 stop together, lane 0
 returns and is aligned alone, lane 2 rejoins and is refused, and its vote takes lane 0
 out. The cut therefore keeps the case. DP8 was closed there for the model's size and
-kind 3's inputs, and DP9 reopens it on the rule as built. Runs outside them (start skew,
+kind 3's inputs, and DP9 reopened it on the rule of commit fccddc3 until the fix of
+commit b2e89b4. Runs outside them (start skew,
 a second return before the first returned lane is counted, four groups) are not checked.
 
 DP9 was found when the model took in the vote reduction and the reduced places of
@@ -878,6 +879,7 @@ Run figures
 ``make model`` runs ``formal/run_models.sh`` with 5 verifier threads and a limit of
 300 s per run, unless ``MODEL_THREADS`` and ``MODEL_LIMIT`` set others. The states,
 rules fired, time and memory of each run are given in the verification document,
-section on protocol models. Kind 2 passes, so DP7 stays closed. Kind 3 fails on DP9
-with the rule as built at commit fccddc3, so DP8 is not closed either, because DP9 is
-the same sequence with the reduced places.
+section on protocol models. Kind 2 passes, so DP7 stays closed. Kind 3 failed on DP9
+with the rule of commit fccddc3 and passes with the fix of commit b2e89b4 (1,345,509
+states in 29 s on 4 threads), which closes DP8 and DP9 for the model's size and kind
+3's inputs.

@@ -565,8 +565,10 @@ lane_join           3,843,260    40,256,403    69      0.22 GB  3,843,260 states
 record_ring         641,707      2,502,334     3       0.03 GB  641,707 states, 4 s
 =================== ============ ============= ======= ======== ===========================
 
-Kind 3 fails "healthy lane taken out by the lateness rule" on protocol model case DP9,
-so ``make model`` fails. Every other run passes. The reduced places and the eligible
+Kind 3 failed "healthy lane taken out by the lateness rule" on protocol model case
+DP9. With the fix of commit b2e89b4 (agree_count needs place_valid) every run passes,
+kind 3 with 1,345,509 states in 29 s and kinds 0, 2 and 5 with the states above
+(199, 175 and 62 s, 4 threads). The reduced places and the eligible
 groups add about 1 % to the states of kinds 0 and 2 and 4 % to those of kind 1, and
 kind 5 has 0.2 % fewer. Kind 0 takes 61 % of the
 limit on 4 threads, and a more heavily loaded machine can push it past the limit,

@@ -754,7 +754,7 @@ begin
               n.agree_vote[g] := vote_wrapped(lane[g].vote)
                                  & agree_wrapped(s.vote, lane[g].vote);
             end;
-            n.agree_count[g] := !isundefined(lane[g].place_wrapped);
+            n.agree_count[g] := !isundefined(lane[g].place_wrapped) & !isundefined(lane[g].place);
             if n.agree_count[g] then
               n.agree_count[g] := agree_wrapped(s.vote, lane[g].place_wrapped);
             end;
