@@ -53,11 +53,15 @@ Leaf, group level        leaf of a counted lane (or of a stand-in lane), group l
 Counted, registered      the lane's counted flag of the previous cycle (counted_q)
 Kept difference          anchor less the group level, signed, and its valid flag
 Refusal level            fill + W - o of the refusal cycle, and refusal_q
-Vote                     the group's vote ``u``, signed, and its valid flag
+Vote                     the group's vote ``u``, signed, and its valid flag; reduced by
+                         L at every edge while outside -L/2 to L/2 - 1
 Place                    group level less the anchor, and its valid flag
+Reduced place            place_coarse (steps of 8L and 4L) and place_wrapped (steps of
+                         2L and L), each with its valid flag
 Cluster flags            anchor member, member counted, voter, vote above the anchor,
-                         agreement of the vote with every vote and every place
+                         agreement of the vote with every vote and every reduced place
 Evict                    set for one cycle by a win, takes the lane out as late
+Group eligible           aligned in the mask and not marked late, one cycle later
 ======================== ================================================================
 
 The following table lists the shared registers.
@@ -65,8 +69,9 @@ The following table lists the shared registers.
 ======================== ================================================================
 Register                 Model
 ======================== ================================================================
-none_counted             no lane counted in the previous cycle
+none_counted             no counted_q set (not a register)
 anchor_counted           none_counted one cycle later
+period, far_band         the constants L and L - AGREE_BAND, since L is fixed
 Anchor, anchor valid     from the group levels by the rule below
 Several                  two or more group levels nonzero when the anchor was set
 Pair age                 cycles of two or more counted groups, scaled to 7
@@ -83,31 +88,38 @@ differ only by rotation are stored once. Words that are not held anywhere, kept
 differences, refusal levels, votes and places without their valid flag, the target
 without its valid flag and counters of lanes outside the mask are undefined. Kept
 differences are also undefined when the next edge overwrites them without reading them
-(pair age reached and two group levels nonzero). Places are undefined in a cycle with
-no valid vote, and the cluster flags of a group are undefined while it is not a voter,
-because no win can read them then. Neither changes a run.
+(pair age reached and two group levels nonzero). A place reaches a vote's agreement
+three edges after it is registered, through the two reduction stages. A place is
+therefore undefined while no lane searches, no refusal is kept and no vote is valid, a
+coarse place while no refusal is kept and no vote is valid, and a reduced place while
+no vote is valid. The cluster flags of a group are undefined while it is not a voter.
+No win can read any of them then, so none of this changes a run.
 
 Rule
 ----
 
 The model follows the lateness rule and the vote as built in the deletion controller
-(``rtl/lane/deletion_controller.sv``), at the scale below. Where the specification's
-text and the RTL differ, the model takes the RTL. The anchor is taken from the group
-levels that are nonzero, stand-in levels included, as the controller counts them. The
-following table gives the anchor by their number.
+(``rtl/lane/deletion_controller.sv``) of commit fccddc3, at the scale below. Where the
+specification's text and the RTL differ, the model takes the RTL. The anchor is taken
+from the group levels that are nonzero, stand-in levels included, as the controller
+counts them. The following table gives the anchor by their number.
 
 =================== ==========================================================================
 Group levels        Anchor
 =================== ==========================================================================
 three               second highest
-two                 higher
+two                 higher while at most two groups are eligible, else lower
 one or none         top_level plus the kept difference of top_group, clamped at 0, when
                     anchor_counted and that group has a difference kept, else the highest
                     level (0 with none)
 =================== ==========================================================================
 
 top_level and top_group are the highest group level and its group of the previous
-cycle, so the lone anchor trails the group level by one cycle. In every cycle in which
+cycle, so the lone anchor trails the group level by one cycle. A group is eligible when
+its lane was aligned in the mask and not marked late in the previous cycle, so with
+three groups the pair anchor is the lower level while all three are eligible. This
+keeps a group that is counted again first after a common pause from being measured
+against a group that ran on. In every cycle in which
 two or more group levels are nonzero, anchor_counted is high and the pair age has
 reached 7, the difference of the new anchor from each nonzero group level is kept, and
 the differences of the other groups are dropped. All are dropped when no lane of the
@@ -119,28 +131,65 @@ a lone group are therefore never late.
 A refused lane that has not left the mask as late sets its group's refusal level to
 fill + W - o in the refusal cycle. At the next edge the refusal is kept (refusal_q)
 when its group is not counted and anchor_counted is high, and at the edge after that
-the vote ``u`` is the refusal level less the anchor of that cycle. A vote is dropped
-while its group is counted, while its lane_ready is low, when its lane is aligned in
-the mask, when no lane of the mask is aligned and in the cycle after a win. Every
-cluster flag is registered from the votes and places of the cycle before, and a place
-is the group level less the anchor, both registered. A counted group is a member of
-the anchor's cluster when its place lies within AGREE_BAND of zero or when fewer than
-two group levels were nonzero as the anchor was set. A vote's cluster holds the votes
-that agree with it and the counted groups outside the anchor's cluster that agree with
-it. It wins when it holds more groups than the anchor's cluster, or as many when the
-vote is above zero and it holds a counted group, while anchor_counted is high and no
-win came in the 3 cycles before. A win sets the evict flag of every counted group that
+the vote ``u`` is the refusal level less the anchor of that cycle. While the vote lies
+outside -L/2 to L/2 - 1 it is reduced by L at every edge, and the group is a voter
+from the edge after it lies inside. A vote is dropped while its group is counted, while
+its lane_ready is low, when its lane is aligned in the mask, when no lane of the mask
+is aligned and in the cycle after a win. A place is the group level less the anchor,
+both registered, and it is reduced into -L/2 to L/2 - 1 in two further register
+stages. Every cluster flag is registered from the votes and places of the cycle
+before. A counted group is a member of the anchor's cluster when its place lies within
+AGREE_BAND of zero or when fewer than two group levels were nonzero as the anchor was
+set. A vote's cluster holds the votes that agree with it and the counted groups
+outside the anchor's cluster whose reduced place agrees with it. A vote and a reduced
+place, or two votes, agree when their difference d satisfies -AGREE_BAND <= d <= AGREE_BAND,
+d >= L - AGREE_BAND or d <= -(L - AGREE_BAND), which is agreement modulo L because both
+lie in -L/2 to L/2 - 1. A vote wins when its cluster holds more groups than the
+anchor's cluster, or as many when the vote is above zero, it holds a counted group and
+no group of the anchor's cluster has been aligned in the mask longer than every
+counted group of the vote's cluster. anchor_counted must be high and no win may have
+come in the 3 cycles before. A win sets the evict flag of every counted group that
 disagrees with the winning vote, and those lanes leave as late at the next edge. The
 controller takes the lowest-numbered of several winning votes. The model's groups are
 symmetric, so it asserts instead that two winning votes take out the same groups.
+
+The seniority test of a tie from above (the incumbent term of the controller's win) is
+not in the model, and neither are the join order registers that it reads
+(aligned_before and older). A tie with a counted group needs the vote, a counted group
+outside the anchor's cluster and two groups in the anchor's cluster. A group cannot
+vote and be in the anchor's cluster in the same cycle, because the vote is dropped and
+the place is set from the same cycle's group_counted. Three groups can therefore reach
+such a tie only when the voting group counts as its own helper through its stale
+reduced place (case DP9, below). The model asserts that no voter's cluster ties the
+anchor's cluster while it holds a counted group, and no run has reached one. The
+following table gives, for each part of the rule as now built, where it is in the
+model.
+
+=============================================== ===========================================
+Part of the rule                                In the model
+=============================================== ===========================================
+Tie from above refused for an incumbent group   left out, no such tie (assertion)
+Vote reduced by L per cycle, voter once reduced as built; votes lie in -146 to 147, so
+                                                the reduction takes up to two edges
+period and far_band registers                   constants, because L does not change in a
+                                                run
+place_coarse and place_wrapped                  as built; places lie in -131 to 131, so the
+                                                step of 8L never acts
+Votes and places compared modulo L              as built
+group_eligible and the pair anchor              as built
+none_counted from counted_q                     as built, with no change to a run
+Initial alignment armed at 2W + 8 words         void, the model has no arming (the search
+(arm_reached)                                   for the alignment block is left out)
+=============================================== ===========================================
 
 Runs, traffic and scaling
 -------------------------
 
 Every running lane writes exactly one word in each window of two core cycles, so the
 read side is twice as fast as the write side. SKP sets of 2 words are sent on every
-running lane at once. The model is checked in five kinds of run, each on its own to
-stay within the time limit.
+running lane at once. The model is checked in six kinds of run, each on its own to
+stay within the time limit. What each kind leaves out is listed in the verification
+document, section on protocol models.
 
 ====== ================================================================================
 Kind   Events
@@ -155,15 +204,18 @@ Kind   Events
        while the paused lane lags by 12 to 18 words. The stop ends the pauses, takes
        lane_ready low, and the input returns with its own skew when its group is
        reset, with lane_ready high.
-3      as kind 1, and while the paused lane is out of the mask after leaving it, and
-       before it first rejoins, one of the other inputs or both together may stop
-       once, returning as in kind 2. This is where the kept difference follows a lone
-       group's drain and where the vote acts.
+3      as kind 1 with every lane starting at 0, and while the paused lane is out of
+       the mask after leaving it, and before it first rejoins, both other inputs may
+       stop together once, returning as in kind 2. The first of them returns at any
+       cycle, and the second only while the first one's lane is counted. This is the
+       run of case DP8, in which the reference is dropped and the vote acts.
 4      no fault or pause. One lane starts LATE_START (24 words) behind, outside W, and
        aligns alone. The other two start at 0 or the skew band and become ready in the
        cycle in which the late lane is first counted, so both are refused and only a
        win brings them in. The late lane's lane_ready drops with the win, and it stays
        out.
+5      as kind 3, with one of the other inputs stopping instead of both. Its return is
+       free. This is where the kept difference follows a lone group's drain.
 ====== ================================================================================
 
 The model is scaled down from the design as the following table shows.
@@ -227,6 +279,8 @@ Returning lane within the window            a healthy lane that rejoins aligns w
                                             counted
 Winning votes agree                         two votes that win in one cycle take out the
                                             same groups
+No tie with a counted group                 no voter's cluster holds a counted group and
+                                            as many groups as the anchor's cluster
 Kept difference in range                    a lone level plus its difference stays below the
                                             top of the level range
 Aligned lanes agree                         every aligned lane gives a rejoining lane the
@@ -280,7 +334,7 @@ Left out
   run.
 * More than one fault per run, a stop in a pause run before the paused lane lags by
   12 words or after it lags by 18 while it is still in the mask, and pauses after the
-  stop. The stop is taken only in the step in which a pause ends. In kinds 2 and 3 the
+  stop. The stop is taken only in the step in which a pause ends. In kinds 2, 3 and 5 the
   stopped input returns with its group reset and lane_ready already high, so the
   orders of loss detection, reset and lane_ready are checked in kind 0 only. Kind 2
   with the stop at any step of a pause, at any lag and with the stopped group's loss
@@ -304,9 +358,12 @@ Left out
   lanes against healthy ones only.
 * Lanes that share a group. A group level is the level of its one lane.
 * Four groups, so the anchor of four counted groups, the senior lower pair of a split
-  two against two, and ties of two votes against two are not in the model. A refused
+  two against two, ties of two votes against two and the seniority test of a tie from
+  above are not in the model. A refused
   lane has its own offset, while the controller takes one refused_offset for all
   lanes, so two refusals in one cycle are not modelled as the controller sees them.
+* A change of the pattern length while lanes run. L is the constant 64, so the
+  controller's period and far_band registers and their reset value are not modelled.
 * The two-stage form of the controller with mirrored look-ahead state, and the
   Gray-code crossing itself. Only its delay is modelled.
 * The search for the alignment block. A lane is aligned 0 to 4 cycles after it is in
@@ -535,12 +592,20 @@ DP7    Pauses on one lane left it 17 words late,        With two groups counted 
 DP8    The paused lane left as late and both other      Rule as built: no vote is taken       none
        inputs stopped, so the reference was dropped.    against the stand-in anchor, and a
        One returned and aligned alone. In the cycle in  lone counted group is the anchor's
-       which it was first counted the late lane still   cluster. Open until kind 3 completes
-       stood in with fill + 2W, the pair anchor took    (below).
+       which it was first counted the late lane still   cluster. Kind 3 passes at its cut
+       stood in with fill + 2W, the pair anchor took    size (below).
        that level, and the late lane, refused, voted
        against it. The anchor's cluster was empty, so
        the single vote won and took out the healthy
        lane (rule text of commit e0f9708).
+DP9    The DP8 sequence on the rule as built at commit  A counted group joins a vote's        none
+       fccddc3. The late lane's stand-in place reached  cluster only while its place is
+       its own vote's agreement through the two         still valid (agree_count needs
+       reduction stages two cycles after it was no      place_valid, commit b2e89b4).
+       longer counted, so the late group counted as a
+       counted group outside the anchor's cluster for
+       its own vote, which won two against one and took
+       out the healthy lane.
 LJ1    The register file's soft-reset toggle was        Request held until acknowledged       MC5
        cleared by the core reset it had requested,      (decision 7).
        which the reset controller saw as a second
@@ -584,10 +649,9 @@ was still high, the pair anchor took 33 with anchor_counted already high, and th
 lane, refused, voted -39 against it. The healthy lane's place was then -16, so the
 anchor's cluster was empty and the single vote won.
 
-The model now follows the controller of ``rtl/lane/deletion_controller.sv``, and kind 3
-no longer finds DP8 in the states it reaches (12.1 million states in 300 s, time-out),
-while the rule text failed after 2,762,244. The same trace runs as follows in the
-controller. Cycle t is the first in which the healthy group H is counted.
+The model now follows the controller of ``rtl/lane/deletion_controller.sv``. The same
+trace runs as follows in the controller. Cycle t is the first in which the healthy
+group H is counted.
 
 ===== ================================================================================
 Cycle Controller
@@ -607,20 +671,62 @@ is therefore taken in cycle t + 4 against the anchor of t + 3, which is H's leve
 the stand-in anchor of t + 2 never enters a vote. The place that the stand-in anchor
 gives H (-16) reaches anchor_member only in cycle t + 4, with several(t + 3) low, so
 H is a member whatever its place. A lone vote then ties the anchor's cluster at one
-group and holds no counted group outside it, so it cannot win. This argument covers
-the trace above and is not a proof of kind 3, which did not complete within the time
-limit. DP8 therefore stays open until kind 3 completes, with a longer limit or a smaller
-configuration.
+group and holds no counted group outside it, so it cannot win.
+
+Kind 3 was cut down until it completes (below), and at commit cf1f726, on the rule of
+commit 2638000, it passed, so no run of its size reached DP8 or any other failure. The
+copy of kind 3 with the two rules of the DP8 rule text (a vote taken from the refusal
+against the anchor of the same edge, and an anchor's cluster of counted groups within
+AGREE_BAND of zero only) fails "healthy lane taken out by the lateness rule" with the
+DP8 sequence: lane 2 pauses until it leaves as late, lanes 0 and 1 stop together, lane 0
+returns and is aligned alone, lane 2 rejoins and is refused, and its vote takes lane 0
+out. The cut therefore keeps the case. DP8 was closed there for the model's size and
+kind 3's inputs, and DP9 reopened it on the rule of commit fccddc3 until the fix of
+commit b2e89b4. Runs outside them (start skew,
+a second return before the first returned lane is counted, four groups) are not checked.
+
+DP9 was found when the model took in the vote reduction and the reduced places of
+commit 80cc3b0. Kind 3 fails "healthy lane taken out by the lateness rule" after
+217,681 states (``make model`` at commit 1ac890d). Lane 0 pauses until it leaves as
+late at a lag of 24 words, lanes 1 and 2 stop together, lane 1 returns and is aligned
+alone while lane 0 is dropped by the initial alignment, and lane 0 rejoins. The
+following table gives the registers after each edge, from the edge at which lane 1
+(H) is first counted. Lane 0 is P.
+
+===== ================================================================================
+Edge  Registers after the edge
+===== ================================================================================
+e     counted_q of H is set, and none_counted was still high, so P's leaf is its
+      stand-in level 33 and H's leaf is 17
+e+1   both group levels are set and anchor_counted is high
+e+2   both groups are counted, so P's place is 33 and H's is 17, and the anchor of the
+      pair is 33. In the next cycle P's search refuses it with a refusal level of -6
+e+3   the refusal is kept because P is no longer counted, P's coarse place is 33, and
+      the anchor is H's level (18), so several is low
+e+4   P's vote is -6 - 18 = -24, and P's reduced place is -31 (33 less L)
+e+5   P is a voter. Its vote agrees with itself and with its own reduced place (7 words
+      apart), and P is not in the anchor's cluster, since its place was no longer
+      valid at e+4. P's cluster holds two groups and the anchor's cluster one (H)
+e+6   the vote has won and H's evict flag is set, so H leaves as late
+===== ================================================================================
+
+The argument above for DP8 holds for the anchor and the vote. It fails for the reduced
+places, which lag the places and the anchor membership by two cycles, so a group that is
+no longer counted still helps a vote for two cycles, its own vote included. A copy of
+the model in which agree_count also requires the group's place to be valid in the same
+cycle (place_valid in the controller, which also sets anchor_member) passes every kind.
+It was run by hand at commit 1ac890d on 4 threads, with the test of ``lane[g].place``
+added to that of ``lane[g].place_wrapped`` in ``n.agree_count[g]``, and is not in the
+script. Kind 3 then explores 1,345,509 states in 26 s, and kinds 0, 1, 2, 4 and 5 the
+same states as the model. A vote and a valid place of its own group never meet in that
+form, because the vote is dropped in the cycle in which the place is set. The RTL is
+unchanged, so ``make model`` fails on kind 3 until the controller takes a fix and the
+model follows it.
 
 The vote still acts where it must. In kind 4 a late lane aligns alone and two healthy
 lanes are refused against it, and kind 4 passes, so their votes win and both align
 within ALIGN_WAIT. The copy of kind 4 in which no vote wins fails the bounded alignment
 check.
-
-Two cuts of kind 3 were tried on the model of commit bcab387, with its stop rule
-changed by hand, and also ran out of the 300 s on 3 threads without an error. With the two inputs stopping together only, the run reached
-11.7 million states, and with the stop allowed only in the cycle after the late lane
-left, also 11.7 million. Neither cut is committed.
 
 The rule has a history. A lateness rule on raw fills and a second one on fills referred
 to the alignment were withdrawn, because drift within the skew limit and other seeds of
@@ -629,15 +735,73 @@ corrections after reviews, from outliers and a band hold to the anchor and the j
 target, and then to the pair anchor, the kept difference and the vote that the model
 now follows.
 
+Size of kind 3
+--------------
+
+Kind 3 of commit 2638000, in which one or both other inputs could stop, ran to the
+300 s limit at about 12.1 million states on 3 threads. Two cuts of its stop rule on the
+model of commit bcab387 (two inputs together only, and the stop only in the cycle after
+the late lane left) reached 11.7 million each, so the stop's timing was not where the
+states came from. The sources were found from a dump of 1.67 million states of the
+first 240 s on one thread, counting the states that remain distinct when one field is
+left out, and then from runs of cut copies to completion.
+
+The dump showed three things. In 12 % of the states the free rule "faults end" had
+ended the fault during the pauses, so no stop could follow and the run repeated one of
+kind 1 (spending the fault only once the stop can no longer come cut a copy by 11 %,
+rows four and eight below). The lag took the values 0 and 4 far more often than any
+other, which is the start skew: with lanes at 0 and the skew band the paused lane can
+be either kind of lane, which makes five distinct pairs of start and paused lane where
+equal lags make one. The remaining fields that split states most (the RAM, the stale
+count and the lag, each by a factor of about 1.3) carry the content and the traffic,
+and the observer counters split them by about 1.1 or less. The stale count was kept
+while its input was stopped or paused, although it is rewritten when the input resumes,
+and the delay of a lane dropped by its returning input was kept although it is never
+read. Both are now cleared.
+
+The following table gives the cut copies of kind 3 of commit 2638000 and the two kinds
+as committed. Each ran on one thread on a shared machine unless its row says otherwise,
+so the times compare only roughly. "Fault spent" means that the fault ends when the stop can no longer come,
+not by the free rule.
+
+================================================================= ============ =========
+Copy                                                              States       Seconds
+================================================================= ============ =========
+Two inputs together, the second never returns                     above 5.4 M  469, cut
+As above, every lane from lag 0                                   1,193,285    114
+As above, and no SKP set after the stop                           799,483      82
+Two inputs together, the second returns while the first is        1,500,583    128
+counted, lag 0
+One or two inputs, free returns, lag 0, fault spent               above 4.9 M  379, cut
+As above, two inputs together only                                above 2.7 M  202, cut
+One or two inputs, the second returns while the first is          4,361,501    367
+counted, lag 0, fault spent
+As above, two inputs together only                                1,337,954    121
+Kind 3 of commit cf1f726 (as above, with the idle fields cleared) 1,324,036    116
+Kind 5 of commit cf1f726                                          3,116,776    264
+Kind 3 of commit cf1f726 with free returns, on 3 threads          above 11.3 M 300, cut
+Kind 3 of commit cf1f726, the second also returning while the     above 8.9 M  240, cut
+first holds a vote, on 3 threads
+================================================================= ============ =========
+
+The start skew and the free return of the second stopped input were the two large
+factors. Kind 3 keeps the SKP sets after the stop, because they cost only a third. The
+single stops, which do not drop the reference, run on their own as kind 5 with free
+returns. Note that in kind 3 a first returning lane that is refused against the late
+lane is never counted, so the second stopped input does not return in that run, not
+every input runs again and the progress checks do not apply to it. The vote of two
+returning groups against a late group that aligned alone after the stop is therefore
+not in any kind. Kind 4 has the same vote from power-on.
+
 Checks seen to fail
 ===================
 
 Each check was run on a copy of a model with a fault placed on purpose, except the
-deletion-pipeline checks "winning votes agree" and "kept difference in range", which
-no copy has made fail. The copies are generated in ``build/formal/`` and are not kept.
+deletion-pipeline checks "winning votes agree", "kept difference in range" and "tie
+with a counted group at three groups", which no copy has made fail. The copies are generated in ``build/formal/`` and are not kept.
 ``formal/run_models.sh faults`` builds the copies of its list with ``sed`` and fails
 when a copy does not fail as planted, or when the anchor copy does not pass. The rows of
-that list come from its run at commit 2638000 with ``MODEL_THREADS=3`` and the
+that list come from its run at commit d4b466f with ``MODEL_THREADS=4`` and the
 five-minute limit, which passes. The kind 1 rows with the lateness test removed and with LATE_LIMIT
 12, 8, 6 or 4 were run on the model before the pair anchor and the vote, and the nine
 deletion-pipeline rows above them on the model before the level pipeline. None of
@@ -658,18 +822,23 @@ Backstop limit 13                               running lane starved out of the 
 Join wait bound 26                              ready lane kept out of the mask             11,697,695
 Forward wait bound 18                           no forward while every input runs           39,457
 Kind 1, lateness test removed                   lagging lane kept in the mask               723,953
-Kind 1, lateness test removed, lag bound 120    healthy lane fill past its bound            1,957,038
-Kind 1, anchor of three groups replaced by the  none, passes (no early group)               481,778
+Kind 1, lateness test removed, lag bound 120    healthy lane fill past its bound            1,820,265
+Kind 1, anchor of three groups replaced by the  none, passes (no early group)               415,288
 highest level
 Kind 1, LATE_LIMIT 12, 8, 6 or 4                none, passes (level spread below 4)         268,642
-Kind 1, LATE_LIMIT 2                            healthy lane taken out by the lateness rule 7,035
-Kind 2, join target at the emptiest lane's fill returning lane outside the window           659,221
-Kind 2, anchor of two groups at the lower level returning lane outside the window           761,420
+Kind 1, LATE_LIMIT 2                            healthy lane taken out by the lateness rule 9,506
+Kind 2, join target at the emptiest lane's fill returning lane outside the window           642,475
+Kind 2, anchor of two groups at the lower level returning lane outside the window           749,565
 (the rule of DP7)
-Kind 3, lone anchor kept as the last pair's     none, passes (13,450,666 states, 365 s on   --
-level (the absolute kept anchor), single stops  3 threads)
-Kind 0, accepted lane dropped at once           agreeing lane not aligned in time           88,983
-Kind 4, no vote ever wins                       agreeing lane not aligned in time           348,201
+Kind 3 before its cut, lone anchor kept as the  none, passes (13,450,666 states, 365 s on   --
+last pair's level (the absolute kept anchor),   3 threads)
+single stops
+Kind 3, vote from the refusal against the       healthy lane taken out by the lateness rule 209,370
+anchor of the same edge, no lone member, votes  (DP8)
+and places compared unreduced (the rules of
+DP8)
+Kind 0, accepted lane dropped at once           agreeing lane not aligned in time           52,323
+Kind 4, no vote ever wins                       agreeing lane not aligned in time           228,872
 Core reset reaching the write side only         sides disagree on the words held            14,948
 Receiver locks while its group is in reset      crossing half in reset holds a transfer     15
 No register-file hold after a core soft reset   register write replayed                     2,955,301
@@ -681,8 +850,13 @@ Ring: fetch from a slot not yet committed       read of undefined value         
 Ring: core half released while the trace drains reservation never below the slots in use    1,109
 =============================================== =========================================== ==========
 
-The kind 3 copy with the absolute kept anchor allows single stops only, because with
-both other inputs stopped kind 3 then failed first on DP8. It was run once by hand at
+The DP8 copy first planted only the refusal timing and the anchor membership of the
+DP8 rule text. On the rule as built it passed kind 3 (1,759,840 states at commit
+1ac890d), so with the vote reduction those two rules alone no longer lead to a
+failure in kind 3. It now also compares unreduced votes and places, as that rule text
+did, which removes the path of DP9, so its failure is DP8's. The kind 3 copy with the
+absolute kept anchor allows single stops only, as kind 5 now
+does, because with both other inputs stopped kind 3 then failed first on DP8. It was run once by hand at
 commit 3bc955c with the same expressions and is not in the script. It passes, so the model's
 single stops do not leave a lone group with enough backlog to drain past the window,
 and only the pin-level scenario of review finding X2 shows that the kept difference
@@ -702,27 +876,10 @@ seconds from run to run, while the state and rule counts do not.
 Run figures
 ===========
 
-``make model`` runs ``formal/run_models.sh``, which translates each model with Rumur,
-compiles the verifier with ``gcc -O2 -mcx16`` and runs it under a five-minute limit on
-5 threads. ``MODEL_THREADS`` and ``MODEL_LIMIT`` change both. Any error, counterexample,
-time-out or missing tool fails the run. The following table lists the figures of
-``MODEL_THREADS=3 formal/run_models.sh`` at commit 2638000 (Rumur 2025.02.02), with the
-five-minute limit. The run on 5 threads was not made. Memory is the verifier's peak
-resident size.
-
-=================== ============ ============= ========= ========== =========================
-Model               States       Rules fired   Seconds   Memory     Result
-=================== ============ ============= ========= ========== =========================
-deletion_pipeline_0 10,537,488   20,283,793    240       2.0 GB     pass
-deletion_pipeline_1 500,268      860,691       19        0.1 GB     pass
-deletion_pipeline_2 8,025,969    11,872,164    238       1.6 GB     pass
-deletion_pipeline_3 12.1 million --            300       2.3 GB     fails, time-out without
-                                                                    an error
-deletion_pipeline_4 35,812       56,205        1         0.01 GB    pass
-lane_join           3,843,260    40,256,403    83        0.2 GB     pass
-record_ring         641,707      2,502,334     3         0.03 GB    pass
-=================== ============ ============= ========= ========== =========================
-
-Kind 2 passes, so DP7 stays closed. Kind 3 no longer fails on DP8 within the states it
-reaches, but it does not complete, so ``make model`` fails on its time-out until kind 3
-is cut down to a size that completes or DP8 is shown closed another way.
+``make model`` runs ``formal/run_models.sh`` with 5 verifier threads and a limit of
+300 s per run, unless ``MODEL_THREADS`` and ``MODEL_LIMIT`` set others. The states,
+rules fired, time and memory of each run are given in the verification document,
+section on protocol models. Kind 2 passes, so DP7 stays closed. Kind 3 failed on DP9
+with the rule of commit fccddc3 and passes with the fix of commit b2e89b4 (1,345,509
+states in 29 s on 4 threads), which closes DP8 and DP9 for the model's size and kind
+3's inputs.

@@ -33,6 +33,7 @@ const
   TOP_LIMIT     : 40;   -- level below the highest before a lane is late (96)
   PAIR_AGE      : 7;    -- cycles of two counted groups before differences are kept (63)
   AGREE_BAND    : 11;   -- places of groups that agree, skew band and jitter (27)
+  FAR_BAND      : PERIOD - AGREE_BAND;  -- far_band, agreement across a period (L - 27)
   SKEW_BAND     : 4;    -- content skew between lanes at power-on (16)
   SEARCH_LIMIT  : 4;    -- cycles of search before the alignment decides (L + W forwards)
   SKP_GATE      : 2;    -- emptiest receiving lane at most this when SKP is sent
@@ -56,10 +57,11 @@ const
   -- 0 one fault (an input stops, two stop together, lane_ready drops),
   -- 1 one input pauses any number of times,
   -- 2 as 1, and another input may stop once as a pause ends,
-  -- 3 as 1, and one other input or both may stop once while the paused lane
-  --   is out of the mask after leaving it,
+  -- 3 as 1 from lag 0 on every lane, and both other inputs may stop together
+  --   once while the paused lane is out of the mask after leaving it,
   -- 4 no fault, one lane starts LATE_START words behind and aligns alone,
-  --   and the others become ready once it is counted, so a vote must win.
+  --   and the others become ready once it is counted, so a vote must win,
+  -- 5 as 3, with one other input stopping instead of both.
   RUN_KIND      : 0;
   LATE_START    : 24;   -- content lag of the late lane in kind 4
   LONG_SETS     : false;  -- retimer lengthens SKP sets (6 words)
@@ -130,6 +132,8 @@ type
     refusal_level : Place;
     vote        : Place;
     place       : Place;
+    place_coarse  : Place;
+    place_wrapped : Place;
     member      : boolean;
     member_counted : boolean;
     voter       : boolean;
@@ -137,6 +141,7 @@ type
     agree_vote  : array [Lane] of boolean;
     agree_count : array [Lane] of boolean;
     evict       : boolean;
+    group_eligible : boolean;
     -- observers
     expect      : Seq;
     clean       : boolean;
@@ -148,7 +153,6 @@ type
 
 var
   lane           : array [Lane] of LaneState;
-  none_counted   : boolean;
   anchor_counted : boolean;
   anchor         : Level;
   anchor_valid   : boolean;
@@ -240,6 +244,30 @@ begin
   return a > b ? a - b : b - a;
 end;
 
+-- One step of the reduction into -L/2 to L/2 - 1, by a multiple of L
+function wrap_step(value : Place; step : 0..8*PERIOD) : Place;
+begin
+  if value >= step / 2 then return value - step; end;
+  if value < -(step / 2) then return value + step; end;
+  return value;
+end;
+
+function vote_wrapped(vote : Place) : boolean;
+begin
+  return vote < PERIOD / 2 & vote >= -(PERIOD / 2);
+end;
+
+-- Both sides lie in -L/2 to L/2 - 1, so one period either way is enough.
+function agree_wrapped(a : Place; b : Place) : boolean;
+begin
+  return distance(a, b) <= AGREE_BAND | a - b >= FAR_BAND | a - b <= -FAR_BAND;
+end;
+
+function none_counted() : boolean;
+begin
+  return forall l : Lane do !lane[l].counted_q end;
+end;
+
 -- A group counted in the group levels that set the anchor
 function counted_group(l : Lane) : boolean;
 begin
@@ -277,14 +305,14 @@ begin
 end;
 
 -- In kind 2 another input may stop as a pause ends once the paused lane
--- lags by STOP_LAG, in kind 3 while the paused lane is out of the mask after
--- leaving it.
+-- lags by STOP_LAG, in kinds 3 and 5 while the paused lane is out of the
+-- mask after leaving it.
 function stop_open(l : Lane) : boolean;
 begin
   return !isundefined(pauser) & pauser != l
          & (RUN_KIND = 2 & phase = PAUSING & !lane[pauser].running
               & lane[pauser].lag >= STOP_LAG & lane[pauser].lag <= STOP_LAG_TOP
-            | RUN_KIND = 3 & phase = CLEAN & !lane[pauser].active);
+            | (RUN_KIND = 3 | RUN_KIND = 5) & phase = CLEAN & !lane[pauser].active);
 end;
 
 function settled(l : Lane) : boolean;
@@ -384,6 +412,7 @@ procedure stop_input(var s : LaneState);
 begin
   s.running := false;
   s.clean := false;
+  s.stale := 0;
   s.skp_due := NO_SKP;
   s.skp_left := 0;
 end;
@@ -397,6 +426,7 @@ begin
   if (phase != PAUSING | isundefined(pauser) | pauser != l)
      & lane[l].active & lane[l].align = ALIGNED then
     lane[l].align := DROP;
+    undefine lane[l].delay;
   end;
 end;
 
@@ -410,8 +440,9 @@ end;
 -- Reset
 -- ----------------------------------------------------------------------------
 -- One lane starts with lag 0 and each other lane with 0 or the skew band.
--- Fault runs take one lane at the skew band only. In kind 4 the first lane
--- starts LATE_START behind, and the others wait for lane_ready.
+-- Fault runs take one lane at the skew band only, and kinds 3 and 5 none, to
+-- stay within the time limit. In kind 4 the first lane starts LATE_START behind,
+-- and the others wait for lane_ready.
 ruleset second : boolean; third : boolean do
   startstate "power on"
   var
@@ -422,7 +453,8 @@ ruleset second : boolean; third : boolean do
       alias s : lane[l] do
         empty_lane(s);
         s.running := true;
-        s.lag := (index = 1 & (second | RUN_KIND = 0) | index = 2 & third & RUN_KIND != 0
+        s.lag := (RUN_KIND != 3 & RUN_KIND != 5
+                  & (index = 1 & (second | RUN_KIND = 0) | index = 2 & third & RUN_KIND != 0)
                   ? SKEW_BAND : 0);
         s.ready := true;
         s.steady := true;
@@ -457,6 +489,8 @@ ruleset second : boolean; third : boolean do
         undefine s.refusal_level;
         undefine s.vote;
         undefine s.place;
+        undefine s.place_coarse;
+        undefine s.place_wrapped;
         undefine s.member;
         undefine s.member_counted;
         s.voter := false;
@@ -464,10 +498,10 @@ ruleset second : boolean; third : boolean do
         undefine s.agree_vote;
         undefine s.agree_count;
         s.evict := false;
+        s.group_eligible := false;
         undefine s.waiting;
       end;
     end;
-    none_counted := true;
     anchor_counted := false;
     anchor := 0;
     anchor_valid := false;
@@ -526,7 +560,12 @@ var
   forward     : boolean;
   holding     : boolean;
   join_open   : boolean;
-  any_counted : boolean;
+  nothing_counted : boolean;
+  aligned_now : array [Lane] of boolean;
+  eligible    : 0..3;
+  pair_only   : boolean;
+  keep_place  : boolean;
+  keep_coarse : boolean;
   any_referred: boolean;
   first       : Level;
   second      : Level;
@@ -588,7 +627,10 @@ begin
     counted[l] := eff[l] & lane[l].referred & settled(l) & recent[l] & !lane[l].left_late;
     level_next[l] := fill(l) + lane[l].term;
   end;
-  any_counted := exists l : Lane do counted[l] end;
+  nothing_counted := none_counted();
+  for l : Lane do
+    aligned_now[l] := lane[l].active & lane[l].referred;
+  end;
 
   -- One lane per group, so a group level is its lane's registered leaf.
   first := 0;
@@ -603,10 +645,13 @@ begin
   end;
 
   groups := 0;
+  eligible := 0;
   for l : Lane do
     levels[l] := lane[l].group_level;
     if levels[l] != 0 then groups := groups + 1; end;
+    if lane[l].group_eligible then eligible := eligible + 1; end;
   end;
+  pair_only := eligible <= 2;
 
   -- vote of the returning groups, wins from the registered clusters
   for l : Lane do
@@ -632,6 +677,10 @@ begin
           with_counted := true;
         end;
       end;
+      -- With three groups a tie with a counted group needs a voting group that
+      -- helps itself through its stale reduced place. The controller's
+      -- seniority test of such a tie is left out, so the tie must not occur.
+      assert !(cluster = anchor_size & with_counted) "tie with a counted group at three groups";
       if anchor_counted & vote_quiet = 0
          & (cluster > anchor_size | cluster = anchor_size & lane[c].above & with_counted) then
         if won then
@@ -668,7 +717,7 @@ begin
         elsif !isundefined(s.refusal_level) then
           n.vote := s.refusal_level - anchor;
         elsif !isundefined(s.vote) then
-          n.vote := s.vote;
+          n.vote := wrap_step(s.vote, PERIOD);
         else
           undefine n.vote;
         end;
@@ -679,6 +728,16 @@ begin
           undefine n.place;
         end;
         if !isundefined(s.place) then
+          n.place_coarse := wrap_step(wrap_step(s.place, 8 * PERIOD), 4 * PERIOD);
+        else
+          undefine n.place_coarse;
+        end;
+        if !isundefined(s.place_coarse) then
+          n.place_wrapped := wrap_step(wrap_step(s.place_coarse, 2 * PERIOD), PERIOD);
+        else
+          undefine n.place_wrapped;
+        end;
+        if !isundefined(s.place) then
           n.member := distance(s.place, 0) <= AGREE_BAND | !several;
           n.member_counted := true;
         else
@@ -686,13 +745,19 @@ begin
           n.member_counted := false;
         end;
         n.voter := !isundefined(s.vote) & !vote_won;
+        if n.voter then n.voter := vote_wrapped(s.vote); end;
         if n.voter then
           n.above := s.vote > 0;
           for g : Lane do
-            n.agree_vote[g] := !isundefined(lane[g].vote)
-                               & distance(s.vote, lane[g].vote) <= AGREE_BAND;
-            n.agree_count[g] := !isundefined(lane[g].place)
-                                & distance(s.vote, lane[g].place) <= AGREE_BAND;
+            n.agree_vote[g] := !isundefined(lane[g].vote);
+            if n.agree_vote[g] then
+              n.agree_vote[g] := vote_wrapped(lane[g].vote)
+                                 & agree_wrapped(s.vote, lane[g].vote);
+            end;
+            n.agree_count[g] := !isundefined(lane[g].place_wrapped) & !isundefined(lane[g].place);
+            if n.agree_count[g] then
+              n.agree_count[g] := agree_wrapped(s.vote, lane[g].place_wrapped);
+            end;
           end;
         else
           undefine n.above;
@@ -785,7 +850,7 @@ begin
   for l : Lane do
     alias s : lane[l] do
       s.group_level := s.leaf;
-      if counted[l] | none_counted & eff[l] & !s.referred & recent[l] then
+      if counted[l] | nothing_counted & eff[l] & !s.referred & recent[l] then
         s.leaf := level_next[l];
       else
         s.leaf := 0;
@@ -798,6 +863,7 @@ begin
       elsif !settled(l) then
         s.age := s.age + 1;
       end;
+      s.group_eligible := aligned_now[l] & !s.left_late;
       s.referred := s.active & s.align = ALIGNED;
       s.counted_q := counted[l];
       s.term := s.referred ? s.delay : 2 * WINDOW;
@@ -828,7 +894,7 @@ begin
   -- The lone anchor is taken from the registered highest level and group,
   -- so it trails the group level by one cycle.
   if groups >= 2 then
-    anchor := (groups = 3 ? second : first);
+    anchor := (groups = 2 & pair_only ? first : second);
     if anchor_counted & pair_age = PAIR_AGE then
       for l : Lane do
         if levels[l] != 0 then
@@ -873,6 +939,8 @@ begin
       undefine s.refusal;
       copy_place(s.vote, next[l].vote);
       copy_place(s.place, next[l].place);
+      copy_place(s.place_coarse, next[l].place_coarse);
+      copy_place(s.place_wrapped, next[l].place_wrapped);
       s.member := next[l].member;
       s.member_counted := next[l].member_counted;
       s.voter := next[l].voter;
@@ -887,13 +955,22 @@ begin
       end;
       s.evict := won & out[l];
       if RUN_KIND = 4 & won & !s.steady then s.ready := false; end;
-      if !any_vote then undefine s.place; end;
       if !any_voter then
         undefine s.member;
         undefine s.member_counted;
       end;
     end;
   end;
+  -- A place reaches a vote's agreement three edges later, through the two
+  -- reduction stages, so each stage is kept from the search that can refuse.
+  keep_coarse := any_vote | exists l : Lane do !isundefined(next[l].refusal_level) end;
+  keep_place := keep_coarse | exists l : Lane do lane[l].align = LOOKING end;
+  for l : Lane do
+    if !any_vote then undefine lane[l].place_wrapped; end;
+    if !keep_coarse then undefine lane[l].place_coarse; end;
+    if !keep_place then undefine lane[l].place; end;
+  end;
+
   vote_won := won;
   if won then
     vote_quiet := 3;
@@ -903,8 +980,7 @@ begin
   anchor_valid := first != 0;
   several := second != 0;
   top_level := first;
-  anchor_counted := !none_counted;
-  none_counted := !any_counted;
+  anchor_counted := !nothing_counted;
 
   -- The next edge rewrites every kept difference without reading it, so the
   -- old ones are dropped here to keep equal states equal.
@@ -1036,14 +1112,20 @@ begin
     end;
   end;
 
-  -- Pauses end once the paused lane has left the mask. Kind 3 keeps the
-  -- paused lane named until the stop or its first rejoin.
+  -- Pauses end once the paused lane has left the mask. Kinds 3 and 5 keep
+  -- the paused lane named until the stop or its first rejoin.
   if phase = PAUSING & !isundefined(pauser) then
     if !lane[pauser].active & lane[pauser].running then
       phase := CLEAN;
     end;
   end;
-  if phase = CLEAN & (faults = 0 | RUN_KIND != 3 | isundefined(pauser) | lane[pauser].active) then
+  if phase = CLEAN & faults > 0
+     & (RUN_KIND = 2
+        | (RUN_KIND = 3 | RUN_KIND = 5) & (isundefined(pauser) | lane[pauser].active)) then
+    faults := 0;
+  end;
+  if phase = CLEAN
+     & (faults = 0 | RUN_KIND < 3 | RUN_KIND = 4 | isundefined(pauser) | lane[pauser].active) then
     undefine pauser;
   end;
 
@@ -1217,8 +1299,10 @@ end;
 -- ----------------------------------------------------------------------------
 -- Faults, pauses and recovery between edges
 -- ----------------------------------------------------------------------------
+-- A pause run without the stop is a run of kind 1, so kinds 2, 3 and 5 spend
+-- the fault at the edge after which the stop can no longer come.
 rule "faults end"
-  faults > 0
+  faults > 0 & RUN_KIND = 0
 ==>
 begin
   faults := 0;
@@ -1230,7 +1314,7 @@ rule "pauses end"
 ==>
 begin
   phase := CLEAN;
-  if RUN_KIND != 3 | faults = 0 then undefine pauser; end;
+  if RUN_KIND < 3 | RUN_KIND = 4 | faults = 0 then undefine pauser; end;
 end;
 
 ruleset l : Lane do
@@ -1238,7 +1322,7 @@ ruleset l : Lane do
   -- own skew.
   rule "input stops"
     faults > 0 & lane[l].running
-    & (RUN_KIND = 0 | stop_open(l))
+    & (RUN_KIND = 0 | RUN_KIND != 3 & stop_open(l))
   ==>
   begin
     if RUN_KIND >= 2 & !lane[pauser].running then resume_input(pauser); end;
@@ -1259,6 +1343,7 @@ ruleset l : Lane do
     pauser := l;
     lane[l].running := false;
     lane[l].clean := false;
+    lane[l].stale := 0;
     lane[l].steady := false;
   end;
 
@@ -1288,8 +1373,14 @@ ruleset l : Lane do
 
   -- The reset lasts many core cycles with lane_ready low, so the controller
   -- has taken the lane out of the mask before the buffer empties.
+  -- In kind 3 a stopped input returns only while the other stopped input is
+  -- still out or another healthy lane is counted, to stay within the time
+  -- limit.
   rule "group reset while the clock is absent"
     !lane[l].running & !lane[l].ready & !lane[l].active
+    & (RUN_KIND != 3
+       | exists m : Lane do m != l & !lane[m].running end
+       | exists m : Lane do m != l & lane[m].steady & lane[m].counted_q end)
   ==>
   begin
     empty_lane(lane[l]);

@@ -123,7 +123,7 @@ if [ "${1:-}" = faults ]; then
         's/^  LAG_BOUND     : [0-9]*;/  LAG_BOUND     : 120;/' &&
         expect dp_no_lateness "healthy lane fill past its bound"
     variant dp_anchor_highest deletion_pipeline "$(kind 1)" \
-        's/^    anchor := (groups = 3 ? second : first);$/    anchor := first;/' &&
+        's/^    anchor := (groups = 2 & pair_only ? first : second);$/    anchor := first;/' &&
         check dp_anchor_highest
     variant dp_late_limit_small deletion_pipeline "$(kind 1)" \
         's/^  LATE_LIMIT    : [0-9]*;/  LATE_LIMIT    : 2;/' &&
@@ -132,11 +132,24 @@ if [ "${1:-}" = faults ]; then
         's/^    target := anchor > WINDOW ? anchor - WINDOW : 0;$/    target := emptiest_receiving();/' &&
         expect dp_join_emptiest "returning lane outside the window"
     variant dp_pair_lower deletion_pipeline "$(kind 2)" \
-        's/^    anchor := (groups = 3 ? second : first);$/    anchor := second;/' &&
+        's/^    anchor := (groups = 2 & pair_only ? first : second);$/    anchor := second;/' &&
         expect dp_pair_lower "returning lane outside the window"
     variant dp_accept_drops deletion_pipeline \
         '/^    if offset >= -WINDOW & offset <= WINDOW then$/{n;s/^      lane\[n\]\.align := ALIGNED;$/      lane[n].align := DROP;/}' &&
         expect dp_accept_drops "agreeing lane not aligned in time"
+    # The vote and lone-group rules of the rule text in which DP8 was found,
+    # which compared votes and places without the reduction modulo L
+    variant dp_vote_refusal_anchor deletion_pipeline "$(kind 3)" \
+        's/^        elsif !isundefined(s\.refusal_level) then$/        elsif !isundefined(s.refusal) \& !group_counted[l] \& anchor_counted then/' \
+        's/^          n\.vote := s\.refusal_level - anchor;$/          n.vote := s.refusal - anchor;/' \
+        's/^          n\.member := distance(s\.place, 0) <= AGREE_BAND | !several;$/          n.member := distance(s.place, 0) <= AGREE_BAND;/' \
+        's/^          n\.vote := wrap_step(s\.vote, PERIOD);$/          n.vote := s.vote;/' \
+        '/^        if n\.voter then n\.voter := vote_wrapped(s\.vote); end;$/d' \
+        's/^              n\.agree_vote\[g\] := vote_wrapped(lane\[g\]\.vote)$/              n.agree_vote[g] := distance(s.vote, lane[g].vote) <= AGREE_BAND;/' \
+        '/^                                 & agree_wrapped(s\.vote, lane\[g\]\.vote);$/d' \
+        's/^            n\.agree_count\[g\] := !isundefined(lane\[g\]\.place_wrapped);$/            n.agree_count[g] := !isundefined(lane[g].place);/' \
+        's/^              n\.agree_count\[g\] := agree_wrapped(s\.vote, lane\[g\]\.place_wrapped);$/              n.agree_count[g] := distance(s.vote, lane[g].place) <= AGREE_BAND;/' &&
+        expect dp_vote_refusal_anchor "healthy lane taken out by the lateness rule"
     variant dp_no_vote deletion_pipeline "$(kind 4)" \
         's/^         & (cluster > anchor_size | cluster = anchor_size & lane\[c\]\.above & with_counted) then$/         \& false then/' &&
         expect dp_no_vote "agreeing lane not aligned in time"
@@ -145,7 +158,7 @@ fi
 
 # The committed model is kind 0.
 variant deletion_pipeline_0 deletion_pipeline && check deletion_pipeline_0
-for run_kind in 1 2 3 4; do
+for run_kind in 1 2 3 4 5; do
     variant deletion_pipeline_$run_kind deletion_pipeline "$(kind $run_kind)" &&
         check deletion_pipeline_$run_kind
 done
