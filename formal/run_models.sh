@@ -147,7 +147,7 @@ if [ "${1:-}" = faults ]; then
         '/^        if n\.voter then n\.voter := vote_wrapped(s\.vote); end;$/d' \
         's/^              n\.agree_vote\[g\] := vote_wrapped(lane\[g\]\.vote)$/              n.agree_vote[g] := distance(s.vote, lane[g].vote) <= AGREE_BAND;/' \
         '/^                                 & agree_wrapped(s\.vote, lane\[g\]\.vote);$/d' \
-        's/^            n\.agree_count\[g\] := !isundefined(lane\[g\]\.place_wrapped);$/            n.agree_count[g] := !isundefined(lane[g].place);/' \
+        's/^            n\.agree_count\[g\] := !isundefined(lane\[g\]\.place_wrapped) \& !isundefined(lane\[g\]\.place);$/            n.agree_count[g] := !isundefined(lane[g].place);/' \
         's/^              n\.agree_count\[g\] := agree_wrapped(s\.vote, lane\[g\]\.place_wrapped);$/              n.agree_count[g] := distance(s.vote, lane[g].place) <= AGREE_BAND;/' &&
         expect dp_vote_refusal_anchor "healthy lane taken out by the lateness rule"
     variant dp_no_vote deletion_pipeline "$(kind 4)" \

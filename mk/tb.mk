@@ -224,7 +224,7 @@ FOURSTATE_SCENARIO := tests/cases/fourstate_traffic.json
 FOURSTATE_NS       := 226000
 FOURSTATE_SIGNALS  := usb_rd_n usb_wr_n usb_oe_n usb_wakeup_n usb_data_oe sdram_clk sdram_cke \
                       sdram_cs_n sdram_ras_n sdram_cas_n sdram_we_n sdram_dqm sdram_ba sdram_a \
-                      sdram_dq_tristate tts
+                      sdram_dq_oe tts
 four-state:
 	@rm -rf $(FOURSTATE_DIR) && mkdir -p $(FOURSTATE_DIR)
 	$(PYTHON) -m manresa_model.gen --scenario $(FOURSTATE_SCENARIO) --out $(FOURSTATE_DIR)/case

@@ -535,12 +535,14 @@ module bridge_adapter
 
   always_comb begin
     redo_count  = replay_count;
-    redo_word   = replay_word;
+    redo_word[0] = replay_word[0];
+    redo_word[1] = replay_word[1];
     redo_end    = replay_end;
     redo_header = replay_header;
     if (last_refused && pins_doomed) begin
       redo_count  = 2'd2;
-      redo_word   = '{last_word, usb_data_out};
+      redo_word[0] = last_word;
+      redo_word[1] = usb_data_out;
       redo_end    = {pins_end, last_end};
       redo_header = {pins_header, last_header};
     end else if (last_refused || pins_doomed) begin
@@ -676,7 +678,8 @@ module bridge_adapter
         replay_header[0] <= redo_header[1];
       end else begin
         replay_count  <= redo_count;
-        replay_word   <= redo_word;
+        replay_word[0] <= redo_word[0];
+        replay_word[1] <= redo_word[1];
         replay_end    <= redo_end;
         replay_header <= redo_header;
       end

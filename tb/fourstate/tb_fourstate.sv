@@ -250,7 +250,7 @@ module tb_fourstate;
   `WATCH("usb_wr_n",          usb_wr_n)
   `WATCH("usb_oe_n",          usb_oe_n)
   `WATCH("usb_wakeup_n",      usb_wakeup_n)
-  `WATCH("usb_data_oe",       dut.usb_data_oe)
+  `WATCH("usb_data_oe",       dut.u_usb_data.drive_q)
   `WATCH("sdram_clk",         sdram_clk)
   `WATCH("sdram_cke",         sdram_cke)
   `WATCH("sdram_cs_n",        sdram_cs_n)
@@ -260,7 +260,7 @@ module tb_fourstate;
   `WATCH("sdram_dqm",         sdram_dqm)
   `WATCH("sdram_ba",          sdram_ba)
   `WATCH("sdram_a",           sdram_a)
-  `WATCH("sdram_dq_tristate", dut.sdram_dq_tristate)
+  `WATCH("sdram_dq_oe",       dut.u_sdram_dq.drive_q)
   `WATCH("tts",               tts)
 
   task automatic dump_all;
@@ -268,7 +268,7 @@ module tb_fourstate;
     $fdisplay(values, "%0.3f usb_wr_n %b", $realtime, usb_wr_n);
     $fdisplay(values, "%0.3f usb_oe_n %b", $realtime, usb_oe_n);
     $fdisplay(values, "%0.3f usb_wakeup_n %b", $realtime, usb_wakeup_n);
-    $fdisplay(values, "%0.3f usb_data_oe %b", $realtime, dut.usb_data_oe);
+    $fdisplay(values, "%0.3f usb_data_oe %b", $realtime, dut.u_usb_data.drive_q);
     $fdisplay(values, "%0.3f sdram_clk %b", $realtime, sdram_clk);
     $fdisplay(values, "%0.3f sdram_cke %b", $realtime, sdram_cke);
     $fdisplay(values, "%0.3f sdram_cs_n %b", $realtime, sdram_cs_n);
@@ -278,7 +278,7 @@ module tb_fourstate;
     $fdisplay(values, "%0.3f sdram_dqm %b", $realtime, sdram_dqm);
     $fdisplay(values, "%0.3f sdram_ba %b", $realtime, sdram_ba);
     $fdisplay(values, "%0.3f sdram_a %b", $realtime, sdram_a);
-    $fdisplay(values, "%0.3f sdram_dq_tristate %b", $realtime, dut.sdram_dq_tristate);
+    $fdisplay(values, "%0.3f sdram_dq_oe %b", $realtime, dut.u_sdram_dq.drive_q);
     $fdisplay(values, "%0.3f tts %b", $realtime, tts);
   endtask
 
