@@ -34,6 +34,8 @@
                         {"from_us", "to_us", "high": [min, max], "low": [min, max]} in edges
   host_timeout_us       the bridge model's answer time-out [20]
   hammer_timeout_us     the bridge model's time-out of a hammered read [8]
+  host_stall_per_mille  chance per cycle that the bridge model starts a random
+                        usb_rxf_n or usb_txe_n stall [30]
   expect                {"latency_us", "latency_run_us", "eb_max_fill", "relock_us", "initial_us",
                         "realign_us", "error_flags", "records", "raw_records",
                         "truncated_records", "closed_records", "rejected_triggers",
@@ -87,6 +89,8 @@ def case_json(case):
         result["host_timeout_ns"] = int(round(case.scenario["host_timeout_us"] * 1000))
     if "hammer_timeout_us" in case.scenario:
         result["hammer_timeout_ns"] = int(round(case.scenario["hammer_timeout_us"] * 1000))
+    if "host_stall_per_mille" in case.scenario:
+        result["host_stall_per_mille"] = int(case.scenario["host_stall_per_mille"])
     return result
 
 

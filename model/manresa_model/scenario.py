@@ -71,7 +71,7 @@ EXPECT_DEFAULTS = {
 PULSE_MIN_NS = 60
 KNOWN_KEYS = set(DEFAULTS) | {"name", "seed", "pattern_length", "lanes", "sim_end_us",
                               "groups", "start_block", "description", "host_timeout_us",
-                              "hammer_timeout_us"}
+                              "hammer_timeout_us", "host_stall_per_mille"}
 REJOIN_SETTLE_US = 20.0
 CORE_CYCLE_NS = 20
 # A lane's arrival gap is longer than its pause by about a word and the
@@ -512,6 +512,7 @@ def _compile_host(case):
                                mask=int(str(step.get("mask", "ffffffff")), 16))
         elif op == "raw_words":
             words = [(int(str(item["word"]), 16), int(item.get("be", 3))) for item in step["words"]]
+            words *= int(step.get("repeat", 1))
             program.raw(words, int(str(step["answer_addr"]), 16) if "answer_addr" in step else None)
         elif op == "wait":
             program.wait(step["us"] * 1000)
