@@ -23,7 +23,9 @@ to X9. The vote rule that answers the open ones among them (row Y1) was reviewed
 same way, which added Y2 to Y9, and a reading of its relock budget added Y10. Five
 later changes of the rule (the incumbent term of the tie from above, the compare modulo
 L, the pair rule's third group, none_counted from counted_q and the arming of an initial
-alignment) were reviewed by concrete cases, which added Z1 to Z3.
+alignment) were reviewed by concrete cases, which added Z1 to Z3. The input register of
+``usb_txe_n`` at its pad and the replay of the words in flight were reviewed in the same
+way, which added B1 and B2.
 The following table gives each
 finding with its failing case, its severity, the fix, and the test or run that covers
 it. The result column names the run that produced it.
@@ -691,9 +693,77 @@ it. The result column names the run that produced it.
        miss. The same traffic 45 words behind (``tb_rz1_incumbent_no_younger``)
        passes. The late pair's backlog also passes the checker's cross-lane spread
        (1,952 ns against 1,950 ns).
+   * - B1
+     - ``usb_txe_n`` is high for three edges and low for three while a chunk is sent and
+       host words wait at the bridge after the chunk's 16 read cycles are used. In each
+       stall ``can_send`` is low and the captured ``usb_rxf_n`` is low, so
+       ``leave_write`` turns the bus to read. The turn and the turn back fill the three
+       low edges, and the oldest word is driven again only at the high edges. The bus
+       reads one host word in twelve edges, and no record word is taken until the host
+       words are gone.
+     - major
+     - None in the RTL yet. A turn in a stall can be limited to the cycles in which a
+       read is allowed by taking ``host_ready``, which holds the dwell limit, in place of
+       ``!usb_rxf_n_q && rx_room`` in the second term of ``leave_write``. The dwell
+       compare is of registers, so a registered copy keeps it off the 13-level path
+       into the data pins.
+     - ``tb_bq1_txe_three_high_host_words``
+     - Fails at its base seed and seed offset 1000 with a longest build-to-receipt time
+       of 682.1 and 683.2 µs against the trigger spacing of 150 µs
+       (``scripts/run_case.sh`` at commit 22caede), listed miss. A copy of that commit
+       with the fix above, which is not committed, passes at its base seed with 74.9 µs.
+   * - B2
+     - The worst case of the bridge budget, two-edge stalls at 10 % of the edges (the
+       assumed 180 MB/s) with host words waiting. Once the read dwell is used, every
+       stall turns the bus to read and back as in B1, so a stall of two edges stops the
+       words for five edges instead of three. The bridge bus rule that a stall of n
+       edges stops the words for n + 1 edges holds only while no host word waits. The
+       17 stalls of a chunk add 34 cycles to the budget's 330, which gives 140.7 MB/s
+       instead of 155.2 MB/s, and a second single-register answer per chunk takes the
+       stream to 139.1 MB/s, below the 140 MB/s of the records.
+     - major
+     - The fix of B1, after which a turn in a stall reads host words within the dwell,
+       so the rows of the budget's bus-time table hold.
+     - ``tb_bq2_two_edge_stalls_host_words``, records offered at 150.2 MB/s with a rate
+       target of 150 MB/s and the bridge model's random stalls off
+     - Fails at its base seed and seed offset 1000, the host reading 141.4 MB/s with a
+       longest build-to-receipt time of 296.6 and 296.7 µs against 216 µs
+       (``scripts/run_case.sh`` at commit 22caede), listed miss. The uncommitted copy
+       with the fix of B1 passes at its base seed with 152.4 MB/s and 206.3 µs.
 
 With the scenarios of rows Z1 to Z3, ``make tb-all`` at commit e097f9b passes 95 of 101
 scenarios, and every failure is a listed miss. ``make lint`` passes at the same commit.
+
+The following table gives six edges of case B1 at the pins, in the period at which the
+early offer is made. The registered flag is the one that the adapter holds before the
+edge, and a word is taken at an edge where ``usb_wr_n`` and ``usb_txe_n`` are both low.
+In the next period the turn begins at the third high edge and reads one host word.
+
+==== =============== =============== ============ ================ =====
+Edge TXE# at the pad Registered flag Bus phase    Word on the pins Taken
+==== =============== =============== ============ ================ =====
+0    high            low             write        oldest word      no
+1    high            high            write        next word        no
+2    high            high            write        oldest word      no
+3    low             high            turn to read none             none
+4    low             low             read         none             none
+5    low             low             turn back    none             none
+==== =============== =============== ============ ================ =====
+
+The review of the registered ``usb_txe_n`` also worked these cases through the RTL
+edge by edge and found no fault: a rise of ``usb_txe_n`` at the edge after a chunk
+header, during a flush (a refused header is withdrawn with the words behind it, and a
+chunk whose header was taken is completed), at the last word of a record (record done
+follows only the taken copy), at a register answer between chunks, and at a turn of the
+bus to read, two stalls separated by one low edge, and a host reset or a stream crossing
+reset in the middle of a stall. With no host word waiting, a stall of n edges stops the
+words for n + 1 edges at both phases of the early offer for n = 2 to 10, and isolated
+two-edge stalls lose the most per high edge (1.5 edges), as the bridge budget assumes.
+These cases were also run in a simulation of the adapter alone with a bridge that keeps
+``usb_txe_n`` high for at least two edges, which is not part of the repository, and
+every word was taken once and in order. ``make lint`` passes at commit 22caede, and so
+do the model's unit tests (``make model-test``) with the repeat count of
+``raw_words``. Neither ``make tb-all`` nor ``make tb-seeds`` was run for rows B1 and B2.
 
 The review of the five later changes also worked these cases and found no fault. An
 initial alignment at L = 128 and L = 512 with 16 words of skew, an arc that wraps past
