@@ -529,6 +529,11 @@ class Checker:
         """Header-error and SKP counts that certainly or possibly fall in the window."""
         clock = self.clocks[group_of(lane)]
         ranges = {"header": [0, 0], "skp": [0, 0]}
+        # A full buffer drops words, so any block written after it may be lost.
+        overflow = min([item["start_ns"] for item in self.disturbances
+                        if lane in item["lanes"]
+                        and item["reason"].startswith("elastic buffer overflow")]
+                       + [float("inf")])
         for bit, kind, header_ok in self.contents[lane].blocks:
             kinds = []
             if not header_ok:
@@ -542,6 +547,7 @@ class Checker:
                         and any(track.at(sent + delta) in UNKNOWN_LOCK_STATES
                                 for delta in (-1000.0, 0.0, 1000.0)))
             certain = (sent > clear_time and sent + POP_MAX_NS < snapshot_time
+                       and sent < overflow
                        and track.at(sent - LOCK_EVENT_SLACK_NS) in LOCKED_STATES
                        and all(state in LOCKED_STATES for _, state in
                                track.changes_between(sent - LOCK_EVENT_SLACK_NS,

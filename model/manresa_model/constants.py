@@ -20,6 +20,7 @@ ALIGN_UNIQUE_BITS = 48
 STARVE_CYCLES = 32
 JOIN_MAX_FILL = 4
 EB_FILL_LIMIT = 124
+EB_DEPTH = 512
 
 # ----------------------------------------------------------------------------
 # Clocks (femtoseconds)

@@ -7,7 +7,7 @@ import random
 from bisect import bisect_left
 
 from .constants import (
-    BLOCK_BITS, EB_FILL_LIMIT, FS_PER_NS, FS_PER_US, HANDSHAKE_BUSY, HANDSHAKE_ERROR,
+    BLOCK_BITS, EB_DEPTH, EB_FILL_LIMIT, ERROR_OVERFLOW, FS_PER_NS, FS_PER_US, HANDSHAKE_BUSY, HANDSHAKE_ERROR,
     HANDSHAKE_OUT_OF_SYNC, HANDSHAKE_READY, HANDSHAKE_WARNING, ID_VALUE, LANES_PER_GROUP,
     NUM_GROUPS, NUM_LANES, PATTERN_LENGTH_RESET, REG_ALIGN_STATUS, REG_CONTROL,
     REG_CYCLES_LO, REG_ERROR_FLAGS, REG_GROUP_STATUS, REG_HANDSHAKE, REG_ID,
@@ -177,6 +177,7 @@ def build_case(scenario):
         case.contents.append(content)
 
     case.pulses = {key: _expand_pulses(case, key) for key in ("trig_pulses", "resync_pulses")}
+    case.overflows = _predict_overflows(case)
     case.program = HostProgram()
     _compile_host(case)
     case.expected_patterns = _expected_patterns(case)
@@ -564,7 +565,8 @@ def _compile_host(case):
     command = program.rd(REG_LANE_ENABLE)
     program.expect(command, "LANE_ENABLE at the end", registers["enable"], mask=0xFFFF)
     command = program.rd(REG_ERROR_FLAGS)
-    program.expect(command, "ERROR_FLAGS at the end", scenario["expect"]["error_flags"],
+    program.expect(command, "ERROR_FLAGS at the end",
+                   _overflow_flags(case, scenario["expect"]["error_flags"], "the end"),
                    mask=0xF)
     program.end()
 
@@ -615,7 +617,10 @@ def _status_reads(case, step):
     if step.get("in_sync", True):
         program.expect_other(kind="in_sync", cmd=command, what="LANE_IN_SYNC")
     command = program.rd(REG_ERROR_FLAGS)
-    program.expect(command, "ERROR_FLAGS", step.get("error_flags", 0), mask=0xF)
+    program.expect(command, "ERROR_FLAGS",
+                   _overflow_flags(case, step.get("error_flags", 0),
+                                   "the read at %.1f us" % (program.time_ns / 1000)),
+                   mask=0xF)
     command = program.rd(REG_HANDSHAKE)
     handshake = step.get("handshake")
     if handshake:
@@ -854,6 +859,78 @@ def _cycles(case, step):
 # ----------------------------------------------------------------------------
 # Predictions
 # ----------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
+# Elastic buffer overflow
+# ----------------------------------------------------------------------------
+# Writes start at block lock, which follows the power-on resets and the
+# block-lock budget of 30 us.
+WRITE_START_LATEST_US = 60.0
+# Look-ahead queue, read in flight and pointer crossings
+OVERFLOW_SLACK_WORDS = 8
+
+
+def _predict_overflows(case):
+    """Lane -> (earliest, latest) time in fs at which its elastic buffer first
+    drops a word, for lanes whose words arrive faster than one per core cycle.
+
+    A buffer pops at most one word per core cycle, so such a lane fills up
+    whatever the deletion controller does. The bounds assume that the buffer
+    pops on every cycle while it holds a word, which holds for a lane outside
+    the mask and for one alone in it, so only one enabled lane is allowed.
+    """
+    cycle_fs = CORE_CYCLE_NS * FS_PER_NS
+    overflows = {}
+    for lane in range(NUM_LANES):
+        clock = case.clocks[group_of(lane)]
+        # A word takes 16 slots of its pair at least
+        if 16 * clock.ui_fs >= cycle_fs:
+            continue
+        content = lane_content(case.bits[lane], case.layouts[lane], clock,
+                               case.nbits[lane], keep_skp=True)
+        times = [clock.bit_end_fs(bit) for bit in content.end_bits]
+        if len(times) < 2 or (len(times) - 1) * cycle_fs <= times[-1] - times[0]:
+            continue
+        if clock.gaps or len(case.lanes) > 1:
+            raise ValueError("lane %d fills its elastic buffer faster than the core clock "
+                             "drains it, which the model predicts only for one enabled "
+                             "lane and a group clock without gaps" % lane)
+        earliest = None
+        fill = 0.0
+        for before, time in zip([times[0]] + times, times):
+            fill = max(0.0, fill - (time - before) / cycle_fs) + 1
+            if fill >= EB_DEPTH - OVERFLOW_SLACK_WORDS:
+                earliest = time
+                break
+        start = times[0] + WRITE_START_LATEST_US * FS_PER_US
+        first = bisect_left(times, start)
+        latest = None
+        for index in range(first, len(times)):
+            if index - first + 1 - (times[index] - start) / cycle_fs >= EB_DEPTH + OVERFLOW_SLACK_WORDS:
+                latest = times[index]
+                break
+        if earliest is not None:
+            overflows[lane] = (earliest, latest)
+    return overflows
+
+
+def _overflow_flags(case, flags, where):
+    """ERROR_FLAGS of a read, whose overflow bit must agree with the prediction."""
+    time_fs = case.program.time_ns * FS_PER_NS
+    earliest = [bounds[0] for bounds in case.overflows.values()]
+    latest = [bounds[1] for bounds in case.overflows.values() if bounds[1] is not None]
+    possible = bool(earliest) and min(earliest) <= time_fs
+    certain = bool(latest) and min(latest) <= time_fs
+    if possible and not certain:
+        raise ValueError("an elastic buffer may or may not have overflowed by %s, "
+                         "earliest at %.1f us" % (where, min(earliest) / FS_PER_US))
+    if bool(flags & ERROR_OVERFLOW) != certain:
+        raise ValueError("ERROR_FLAGS bit 1 at %s must be %d, since an elastic buffer "
+                         "overflow is %s" % (where, int(certain),
+                                             "certain by then" if certain else
+                                             "not possible by then"))
+    return flags
+
+
 def _predict(case):
     """Alignment outcome per lane and the disturbance of every gap."""
     length = case.length
@@ -893,6 +970,13 @@ def _predict(case):
                 "end": {"ns": end_ns}, "relock": relock,
                 "reason": "%s gap of group %d" % (gap.kind, group)})
             case.disturbances.append(item)
+
+    for lane, (earliest_fs, _) in sorted(case.overflows.items()):
+        if lane in case.lanes:
+            case.disturbances.append({
+                "lanes": [lane], "start": {"ns": earliest_fs / FS_PER_NS},
+                "end": {"ns": case.sim_end_fs / FS_PER_NS}, "relock": False,
+                "reason": "elastic buffer overflow of lane %d" % lane})
 
     for spec in case.scenario["errors"]:
         if spec["kind"] == "align_block" and spec.get("count", 1) >= 2 and spec.get("bits", 1) > 16:

@@ -407,3 +407,30 @@ def test_reset_access_words_keep_the_alignment_block_rule():
     assert len(case.pattern_writes) == 4
     for write in case.pattern_writes:
         assert write["data"] != case.patterns[write["lane"]].words[write["word"]]
+
+
+# ----------------------------------------------------------------------------
+# Elastic buffer overflow
+# ----------------------------------------------------------------------------
+def test_overflow_predicted_for_a_fast_group():
+    case = build_case(load_scenario(os.path.join(CASES, "tb_eb_overflow.json")))
+    assert sorted(case.overflows) == [0, 1, 2, 3]
+    earliest, latest = case.overflows[0]
+    assert earliest < latest < 260 * 10**9
+    overflow = [item for item in case.disturbances
+                if item["reason"] == "elastic buffer overflow of lane 0"]
+    assert len(overflow) == 1 and overflow[0]["relock"] is False
+
+
+def test_overflow_refused_without_its_flag():
+    with pytest.raises(ValueError, match="ERROR_FLAGS bit 1 at the end must be 1"):
+        build_case(load_scenario(os.path.join(CASES, "gen_bad_eb_overflow_unflagged.json")))
+
+
+def test_overflow_refused_with_two_lanes(tmp_path):
+    scenario = json.loads(open(os.path.join(CASES, "tb_eb_overflow.json")).read())
+    scenario["lanes"] = [0, 1]
+    path = tmp_path / "tb_unit_overflow_two.json"
+    path.write_text(json.dumps(scenario))
+    with pytest.raises(ValueError, match="only for one enabled lane"):
+        build_case(load_scenario(str(path)))
