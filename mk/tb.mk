@@ -27,7 +27,7 @@ endif
 export TB_RTL_FILES
 
 .PHONY: tb-files tb-cases tb-record-cases tb-build tb-case tb-all tb-seeds tb-seeds-full \
-        bridge-monitor-check tb-phase-pair sdram-model-test rates lanes-long coverage coverage-check netlist-smoke \
+        bridge-monitor-check tb-phase-pair sdram-model-test rates lanes-long coverage coverage-case coverage-check netlist-smoke \
         four-state four-state-check
 
 tb-files:
@@ -187,6 +187,18 @@ coverage:
 	@$(PYTHON) scripts/line_coverage.py --bar $(COVERAGE_BAR) --exclusions $(COVERAGE_EXCLUSIONS) \
 	    $(COVERAGE_DIR)/merged.info $(filter rtl/%,$(TB_RTL_FILES)) > $(COVERAGE_DIR)/report.txt; \
 	status=$$?; cat $(COVERAGE_DIR)/report.txt; exit $$status
+
+# Line coverage of chosen files by one scenario, such as a scenario written to reach
+# them. The checker's verdict is printed but does not decide.
+coverage-case:
+	@test -n "$(CASE)" && test -n "$(FILES)" || \
+	    { echo "coverage-case: give CASE=name and FILES=rtl/..."; exit 2; }
+	@rm -rf $(COVERAGE_DIR)/case && mkdir -p $(COVERAGE_DIR)/case
+	TB_COVERAGE=1 TB_BUILD_JOBS=$(TB_JOBS) tb/top/build_sim.sh > /dev/null
+	-TB_COVERAGE=1 TB_OUT_DIR=$(COVERAGE_DIR)/case scripts/run_case.sh -q $(CASE)
+	verilator_coverage --write-info $(COVERAGE_DIR)/case/case.info \
+	    $(COVERAGE_DIR)/case/$(patsubst tb_%,%,$(CASE))/coverage.dat
+	$(PYTHON) scripts/line_coverage.py --bar $(COVERAGE_BAR) $(COVERAGE_DIR)/case/case.info $(FILES)
 
 # The coverage judge must fail a file under the bar and an excluded line that was reached
 coverage-check:
