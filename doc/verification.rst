@@ -117,6 +117,8 @@ t1_drift_lane0                     the drops of t1_drift_rejoin with only the dr
 t2_skew_swing                      lane 0 moves from 0 to 64 symbols by SKP sets of 24 symbols
                                    while lane 15 moves from 64 to 0 by sets of 8, with no exit
                                    from IN_SYNC allowed
+eb_overflow                        group 0 45 % fast with lane 0 alone enabled, so its elastic
+                                   buffer fills and overflows while the lane is in sync
 resets                             soft reset of each domain alone in mid-traffic, with
                                    back-to-back reads across each release
 mc1_stale_rejoin                   group 1 dropped for 18 blocks (1.95 µs), its lanes timed out of
@@ -218,6 +220,39 @@ trace_phase_a/b                    one traffic with group clocks 1 to 10 ns apar
                                    ``make tb-phase-pair``
 rates_short                        140 MB/s of records in and out of the SDRAM
 ================================== ==================================================================
+
+A buffer pops at most one word per core cycle, so a group whose words arrive faster
+fills every buffer of its lanes whatever the deletion controller does. In
+``eb_overflow`` group 0 runs 45 % fast and its words arrive at about 1.07 per core
+cycle. The model predicts such an overflow from every word that reaches the buffer, SKP
+words included. The earliest time of the first dropped word is that at which a buffer
+written from the first word and popped on every core cycle holds 504 words, and the
+latest is that at which one written from 60 µs on (power-on resets and the block-lock
+budget) holds 520. The bounds hold only while the buffer pops on every cycle that it
+holds a word, which is true outside the mask and for a lane alone in it, so the
+generator refuses an overflowing group with more than one enabled lane. From the
+earliest time the lane may leave IN_SYNC, must not return to it, and may lose SKP sets
+to the drop. ERROR_FLAGS bit 1 must be expected at every read after the latest time and
+at none before the earliest, and the generator refuses a read between the two and a
+scenario that leaves the bit out (``tests/cases/gen_bad_eb_overflow_unflagged.json``,
+in ``make model-test``).
+
+The following table gives the run of ``eb_overflow`` at commit b78cd9b
+(``scripts/run_case.sh``, base seed and seed offsets 1000 and 2000 all pass).
+
+=============================  =============================
+Quantity                       Value
+=============================  =============================
+Overflow bounds of the model   142.1 and 206.8 µs
+Lane 0 in sync                 39.7 µs (7.7 µs after RUN)
+Lane 0 leaves IN_SYNC          155.3 µs
+EB_MAX_FILL                    511 words
+ERROR_FLAGS and handshake      2 and ERROR at 260 µs
+=============================  =============================
+
+The check permits the leave anywhere after the earliest bound, so it does not time the
+leave against the first dropped word. Every word that lane 0 delivers in sync matches
+the model, so no word written after a drop reaches the output in sync.
 
 Every record scenario compares each record with the model word for word, and checks the
 handshake pins against the state table (ERROR, OUT-OF-SYNC, BUSY, WARNING-OVERFLOW,
@@ -781,8 +816,9 @@ Release checks
 Three checks belong to a release and run in ``make release``, not in ``make test``.
 The judges of line coverage and of the four-state run are seen to fail on bad inputs in
 ``make test`` (``coverage-check`` and ``four-state-check``). The smoke test on the
-netlist is judged by the checker of the pin-level scenarios. The figures below come from runs at
-commit d1e36ee with ``TB_JOBS=2``, beside other runs on a shared machine.
+netlist is judged by the checker of the pin-level scenarios. The figures of the netlist
+smoke test and the four-state run come from runs at commit d1e36ee with ``TB_JOBS=2``,
+beside other runs on a shared machine.
 
 Line coverage
 ~~~~~~~~~~~~~
@@ -803,38 +839,44 @@ three files of instances and continuous assignments (``capture_core``,
 precede the first event control of its ``initial`` blocks do run, but Verilator 5.046
 gives such statements no count.
 
-The run took 6 min 10 s with 76 of the 77 scenarios (69 passing, the seven others
-listed misses). The following table gives the files of the RTL with their lines.
+The figures of this section come from ``make coverage`` at commit b78cd9b with
+``TB_JOBS=2``, which took 11 min 23 s with all 106 scenarios (100 passing, the six
+others listed misses). The following table gives the files of the RTL with their lines.
 
 ====================================  =====  =======  ========
 File                                  Lines  Reached  Per cent
 ====================================  =====  =======  ========
 lane/lane_receiver.sv                   260      257      98.8
-lane/elastic_buffer.sv                   84       80      95.2
-lane/deletion_controller.sv             110      110     100.0
-lane/align_controller.sv                299      298      99.7
+lane/elastic_buffer.sv                   26       26     100.0
+lane/deletion_controller.sv             271      264      97.4
+lane/align_controller.sv                306      306     100.0
 lane/deskew_lane.sv                     184      179      97.3
-lane/lane_path.sv                       108      108     100.0
-sdram/sdram_controller.sv               362      358      98.9
-sdram, crossings and ring (5 files)     167      167     100.0
+lane/lane_path.sv                       106      106     100.0
+common, both FIFOs                       90       90     100.0
+sdram/sdram_controller.sv               367      363      98.9
+sdram, crossings and ring (5 files)     113      113     100.0
 core/register_file.sv                   166      164      98.8
-core, other 4 files                     218      218     100.0
-trace/trace_window.sv                   171      169      98.8
+core, other 5 files                     222      222     100.0
+trace/trace_window.sv                   171      171     100.0
 trace/trace_packer.sv                    73       72      98.6
 trace, trigger and unit                  50       50     100.0
-fpga/bridge_adapter.sv                  287      287     100.0
-fpga/manresa_top.sv                       7        7     100.0
-cells/behav (7 files)                    64       64     100.0
-Total                                  2610     2588      99.2
+fpga/bridge_adapter.sv                  317      317     100.0
+fpga/manresa_top.sv                       3        3     100.0
+cells/behav (8 files)                    77       77     100.0
+Total                                  2802     2780      99.2
 ====================================  =====  =======  ========
 
-Of the 22 lines not reached, 17 are an elastic buffer overflow, a block lock lost to
-invalid sync headers, the SDRAM controller's discard of words past the reserved slots,
-reads of LANE_LOCKED and CYCLES_HI, an alignment apply step without a lane, a resync
-edge during REFILL, a record abort during the drain and the default branch of the
-packer's unique case. The other five are the branches of the deskew bit-count function,
-which runs 209 million times in the runs. Verilator turns its case into a table, so
-its branches get no count.
+Of the 22 lines not reached, 12 are a block lock lost to invalid sync headers, the
+senior pair taken when the second pair of the split is the senior one, the SDRAM
+controller's discard of words past the reserved slots, reads of LANE_LOCKED and
+CYCLES_HI, and the default branch of the packer's unique case. The other ten are the
+lines of two functions that run on every cycle, the deskew bit-count function, whose
+case Verilator turns into a table, and the deletion controller's ``wrap_step``. Neither
+gets a count.
+
+The overflow lines of the elastic buffer (the set and toggle of its overflow flag) are
+reached by ``eb_overflow`` alone. ``make coverage-case CASE=eb_overflow
+FILES=rtl/lane/elastic_buffer.sv`` at commit b78cd9b reaches all 26 lines of the file.
 
 Smoke test on the netlist
 ~~~~~~~~~~~~~~~~~~~~~~~~~
