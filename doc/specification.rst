@@ -1241,9 +1241,8 @@ buffers,     Y46, first free sites 4      beside the pins of group 2 (bank 2, Y1
 group 2      from the right
 buffers,     Y70, first free sites 4      beside the pins of group 3 (bank 3), left of the
 group 3      left of X87                  trace blocks
-bridge       X96 to X124, Y1 to    logic  under the bridge pins of bank 1 (Y0); the word for
-adapter      Y12                   cells  the data pins' output registers is chosen in the
-                                          cycle before through about 13 LUT levels
+bridge       X96 to X124, Y1 to    logic  under the bridge pins of bank 1 (Y0), close to the
+adapter      Y12                   cells  output registers of the strobes and the data pins
 ============ ===================== ====== =====================================================
 
 Blocks are bound in slice order, so a lane's four 9-bit slices are neighbours. Each

@@ -400,21 +400,23 @@ module bridge_adapter
   logic        host_ready;
   logic        chunk_ready;
   logic        chunk_go;
+  logic        chunk_open;
   logic [7:0]  chunk_left;
   logic        chunk_high;
   logic        chunk_last;
   logic        source_valid;
   logic [15:0] source_word;
+  logic        source_end;
   logic        load;
   logic        load_header;
-  logic        load_data;
   logic        retract;
 
   assign chunk_ready = desc_any && stream_enable && !hold_off && !answer_open && !flush_hold;
   assign chunk_go    = chunk_ready && !chunk_active && !tx_any && !host_ready;
+  assign chunk_open  = chunk_active || load_header;
 
   always_comb
-    if (chunk_active) begin
+    if (chunk_open) begin
       source_valid = ahead_count != '0;
       source_word  = chunk_high ? ahead_head[31:16] : ahead_head[15:0];
     end else if (tx_any) begin
@@ -425,11 +427,48 @@ module bridge_adapter
       source_word  = {OP_RECORD, desc_head[8:7], 2'b00, desc_head[6:0], 1'b1};
     end
 
-  assign load_header = load && !chunk_active && !tx_any;
-  assign load_data   = load && chunk_active;
-  assign tx_load     = load && !chunk_active && tx_any;
+  assign source_end = chunk_high && chunk_left == 8'd1 && chunk_last;
+
+  // Next word, one cycle ahead of the pins. Answer and data words leave
+  // their queues when they are staged. A staged header is only an offer: its
+  // descriptor is taken when the header is loaded, and it is chosen again at
+  // every cycle until then, so that an answer or a flush can still displace it.
+  logic        stage_valid;
+  logic [15:0] stage_word;
+  logic        stage_header;
+  logic        stage_answer;
+  logic        stage_end;
+  logic        stage_take;
+  logic        stage_data;
+  logic        header_hold;
+
+  assign header_hold = flush_hold || hold_off || !stream_enable || tx_any;
+  assign load_header = load && stage_header;
+  assign stage_take  = !stage_valid || load || stage_header;
+  assign stage_data  = stage_take && chunk_open && ahead_count != '0;
+  assign tx_load     = stage_take && !chunk_open && tx_any;
   assign desc_pop    = load_header;
-  assign ahead_pop   = load_data && chunk_high;
+  assign ahead_pop   = stage_data && chunk_high;
+
+  always_ff @(posedge host_clk or negedge host_rst_n)
+    if (!host_rst_n) begin
+      stage_valid  <= 1'b0;
+      stage_word   <= '0;
+      stage_header <= 1'b0;
+      stage_answer <= 1'b0;
+      stage_end    <= 1'b0;
+    end else begin
+      if (stage_take) begin
+        stage_valid  <= source_valid;
+        stage_word   <= source_word;
+        stage_header <= source_valid && !chunk_open && !tx_any;
+        stage_answer <= source_valid && !chunk_open && tx_any;
+        stage_end    <= chunk_open && source_end;
+      end
+
+      if (retract && !stage_answer) stage_valid <= 1'b0;
+      if (flush_req)                stage_end   <= 1'b0;
+    end
 
   always_ff @(posedge host_clk or negedge host_rst_n)
     if (!host_rst_n) begin
@@ -441,9 +480,9 @@ module bridge_adapter
       if (load_header) begin
         chunk_active <= 1'b1;
         chunk_left   <= {1'b0, desc_head[6:0]} + 1'b1;
-        chunk_high   <= 1'b0;
+        chunk_high   <= stage_data;
         chunk_last   <= desc_head[7];
-      end else if (load_data) begin
+      end else if (stage_data) begin
         chunk_high <= !chunk_high;
         if (chunk_high) begin
           chunk_left <= chunk_left - 1'b1;
@@ -523,7 +562,7 @@ module bridge_adapter
   assign last_refused = last_write && usb_txe_n_q && !last_replayed;
   assign pins_doomed  = pins_write && txe_rise;
   assign can_send     = !(pins_write && usb_txe_n_q && (txe_before || !early_offer));
-  assign in_flight    = pins_write || last_write || replay_count != 2'd0;
+  assign in_flight    = pins_write || last_write || replay_count != 2'd0 || stage_valid;
 
   // Words to send again, in order: the word refused at the last edge, the
   // word on the pins when it is sure to be refused, then the replay queue.
@@ -565,30 +604,43 @@ module bridge_adapter
   // is data to send, so a flood of host words cannot stall the stream.
   assign host_ready   = !usb_rxf_n_q && rx_room && read_cycles != DWELL_W'(READ_DWELL);
   assign host_waiting = host_ready && take_ok;
-  assign send_wanted  = redo_count != 2'd0 || tx_any || chunk_active || chunk_ready;
+  assign send_wanted  = redo_count != 2'd0 || stage_valid || tx_any || chunk_active || chunk_ready;
 
   // Word selection, words to send again first
   assign write_phase = bus_phase == BUS_TO_WRITE || bus_phase == BUS_WRITE;
   assign replay_send = write_phase && can_send && redo_count != 2'd0 && !retract;
-  assign load        = write_phase && can_send && redo_count == 2'd0 && source_valid;
+  assign load        = write_phase && can_send && redo_count == 2'd0 && stage_valid &&
+                       !(stage_header && header_hold);
   assign send        = replay_send || load;
-  assign send_end    = replay_send ? redo_end[0]
-                                   : load_data && chunk_high && chunk_left == 8'd1 && chunk_last;
+  assign send_end    = replay_send ? redo_end[0] : stage_end;
   assign send_header = replay_send ? redo_header[0] : load_header;
 
   // take_ok is low only while hold_off is set, and chunk_ready is then low
   // too, so chunk_go and leave_write use host_ready in place of host_waiting.
   // This keeps the word just taken at the pins, through take_ok, off the
   // paths into the output registers at the pins. The bus turns to read in a
-  // stall only while the adapter must wait anyway, so that no word is taken
-  // from the queue or the source in that cycle.
-  assign leave_write = (redo_count == 2'd0 && !tx_any && !chunk_active && (!chunk_ready || host_ready)) ||
+  // stall only while the adapter must wait anyway, so that no word is loaded
+  // in that cycle.
+  assign leave_write = (redo_count == 2'd0 && !stage_valid && !tx_any && !chunk_active &&
+                        (!chunk_ready || host_ready)) ||
                        (!can_send && !usb_rxf_n_q && rx_room);
+
+  // The data pins take the first word to send again, or else the staged
+  // word, at every cycle whether a word is sent or not. This keeps the send
+  // decision out of the data pins' path, and wr_n marks the words sent.
+  logic last_open;
+  logic pins_fresh;
+  logic redo_pick;
+
+  assign last_open  = last_write && !last_replayed;
+  assign pins_fresh = pins_write && !txe_before;
+  assign redo_pick  = usb_txe_n_q && (last_open || pins_fresh);
 
   // Next pin values, registered both at the pins and in the copies below
   always_comb begin
     bus_phase_next   = bus_phase;
-    usb_data_next    = replay_send ? redo_word[0] : load ? source_word : usb_data_out;
+    usb_data_next    = redo_pick ? (last_open ? last_word : usb_data_out)
+                                 : replay_count != 2'd0 ? replay_word[0] : stage_word;
     usb_data_oe_next = usb_data_oe;
     usb_rd_n_next    = usb_rd_n;
     usb_wr_n_next    = usb_wr_n;
