@@ -34,6 +34,7 @@ The following table compares the runs before and after the change.
 | Run                                          | Before (commit ed0bc48)        | After (commit ea7519b)        |
 |----------------------------------------------|--------------------------------|-------------------------------|
 | `make pnr SEED=1`, host clock                | 91.4 MHz, 14 LUT levels to pin | 114.6 MHz, 0 hold violations  |
+| `make pnr SEED=2`, host clock                | 101.2 MHz                      | 112.7 MHz, 0 hold violations  |
 | `make ooc-bridge_adapter`, seed 1            | 155.4 MHz at 133 MHz           | 140.1 MHz at 133 MHz          |
 | `make ooc-bridge_adapter`, seed 2            | not run                        | 140.4 MHz at 133 MHz          |
 | bridge and record scenarios, offsets 0, 1000 | not run                        | 58 of 58 pass                 |
@@ -54,5 +55,5 @@ Out of context, the adapter's critical path on both seeds is the receive side's 
 count (`packet_left`, six LUT levels and a 14-bit carry chain, 7.1 ns), whose logic the
 change did not touch. The data pins' output enables and the strobes `usb_rd_n`,
 `usb_wr_n` and `usb_oe_n` are still decided in their own cycle through the bus-phase
-logic. Seeds 2 to 4 of the whole design were not run, and neither were `make tb-seeds`
+logic. Seed 2 also meets every clock. Seeds 3 and 4 of the whole design were not run, and neither were `make tb-seeds`
 or the four-state, coverage and netlist runs.
