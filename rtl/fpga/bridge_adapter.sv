@@ -517,6 +517,7 @@ module bridge_adapter
   logic               leave_write;
   logic               send_wanted;
   logic [DWELL_W-1:0] read_cycles;
+  logic               dwell_open;
 
   // Words in flight. The bridge writes a word at an edge where wr_n and
   // txe_n are both low, and the flag of that edge reaches the adapter through
@@ -602,7 +603,7 @@ module bridge_adapter
   // The bus turns to read between chunks when the bridge holds host words.
   // Reading for the host takes at most READ_DWELL cycles per chunk while there
   // is data to send, so a flood of host words cannot stall the stream.
-  assign host_ready   = !usb_rxf_n_q && rx_room && read_cycles != DWELL_W'(READ_DWELL);
+  assign host_ready   = !usb_rxf_n_q && rx_room && dwell_open;
   assign host_waiting = host_ready && take_ok;
   assign send_wanted  = redo_count != 2'd0 || stage_valid || tx_any || chunk_active || chunk_ready;
 
@@ -623,7 +624,7 @@ module bridge_adapter
   // in that cycle.
   assign leave_write = (redo_count == 2'd0 && !stage_valid && !tx_any && !chunk_active &&
                         (!chunk_ready || host_ready)) ||
-                       (!can_send && !usb_rxf_n_q && rx_room);
+                       (!can_send && host_ready);
 
   // The data pins take the first word to send again, or else the staged
   // word, at every cycle whether a word is sent or not. This keeps the send
@@ -750,17 +751,35 @@ module bridge_adapter
       txe_before         <= 1'b1;
       early_offer        <= 1'b0;
       read_cycles        <= '0;
+      dwell_open         <= 1'b1;
     end else begin
       bus_phase          <= bus_phase_next;
       txe_before         <= usb_txe_n_q;
       early_offer        <= early_offer ^ txe_rise;
       stream_record_done <= last_taken && last_end;
 
-      if (load_header)
+      // dwell_open is read_cycles != READ_DWELL one cycle early, so that the
+      // compare stays off the paths into the pins.
+      if (load_header) begin
         read_cycles <= '0;
-      else if (bus_phase == BUS_READ && read_cycles != DWELL_W'(READ_DWELL))
+        dwell_open  <= 1'b1;
+      end else if (bus_phase == BUS_READ && dwell_open) begin
         read_cycles <= read_cycles + 1'b1;
+        dwell_open  <= read_cycles + 1'b1 != DWELL_W'(READ_DWELL);
+      end
     end
+
+`ifndef SYNTHESIS
+  logic dwell_checking;
+
+  always_ff @(posedge host_clk or negedge host_rst_n)
+    if (!host_rst_n) dwell_checking <= 1'b0;
+    else             dwell_checking <= 1'b1;
+
+  assert property (@(posedge host_clk) disable iff (!dwell_checking)
+                   dwell_open == (read_cycles != DWELL_W'(READ_DWELL)))
+    else $error("bridge_adapter: dwell_open differs from the read cycle count");
+`endif
 
   // ==========================================================================
   // Packet parser
