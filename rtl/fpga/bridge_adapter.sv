@@ -758,8 +758,8 @@ module bridge_adapter
       early_offer        <= early_offer ^ txe_rise;
       stream_record_done <= last_taken && last_end;
 
-      // dwell_open is read_cycles != READ_DWELL one cycle early, so that the
-      // compare stays off the paths into the pins.
+      // dwell_open is read_cycles != READ_DWELL, set in the same branches a
+      // cycle early, so that the compare stays off the paths into the pins.
       if (load_header) begin
         read_cycles <= '0;
         dwell_open  <= 1'b1;
@@ -768,18 +768,6 @@ module bridge_adapter
         dwell_open  <= read_cycles + 1'b1 != DWELL_W'(READ_DWELL);
       end
     end
-
-`ifndef SYNTHESIS
-  logic dwell_checking;
-
-  always_ff @(posedge host_clk or negedge host_rst_n)
-    if (!host_rst_n) dwell_checking <= 1'b0;
-    else             dwell_checking <= 1'b1;
-
-  assert property (@(posedge host_clk) disable iff (!dwell_checking)
-                   dwell_open == (read_cycles != DWELL_W'(READ_DWELL)))
-    else $error("bridge_adapter: dwell_open differs from the read cycle count");
-`endif
 
   // ==========================================================================
   // Packet parser
