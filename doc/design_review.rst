@@ -702,16 +702,15 @@ it. The result column names the run that produced it.
        reads one host word in twelve edges, and no record word is taken until the host
        words are gone.
      - major
-     - None in the RTL yet. A turn in a stall can be limited to the cycles in which a
-       read is allowed by taking ``host_ready``, which holds the dwell limit, in place of
-       ``!usb_rxf_n_q && rx_room`` in the second term of ``leave_write``. The dwell
-       compare is of registers, so a registered copy keeps it off the 13-level path
-       into the data pins.
+     - A turn in a stall is limited to the cycles in which a read is allowed:
+       ``leave_write`` takes ``host_ready``, which holds the dwell limit, in place of
+       ``!usb_rxf_n_q && rx_room``. The dwell compare is a register of its own
+       (``dwell_open``) to keep it off the paths into the pins (commit 8a1d8a1).
      - ``tb_bq1_txe_three_high_host_words``
      - Fails at its base seed and seed offset 1000 with a longest build-to-receipt time
        of 682.1 and 683.2 µs against the trigger spacing of 150 µs
-       (``scripts/run_case.sh`` at commit 22caede), listed miss. A copy of that commit
-       with the fix above, which is not committed, passes at its base seed with 74.9 µs.
+       (``scripts/run_case.sh`` at commit 22caede). With the fix it passes (``make
+       tb-all`` at commit 8a1d8a1, 102 of 108 scenarios, every failure a listed miss).
    * - B2
      - The worst case of the bridge budget, two-edge stalls at 10 % of the edges (the
        assumed 180 MB/s) with host words waiting. Once the read dwell is used, every
@@ -728,8 +727,8 @@ it. The result column names the run that produced it.
        target of 150 MB/s and the bridge model's random stalls off
      - Fails at its base seed and seed offset 1000, the host reading 141.4 MB/s with a
        longest build-to-receipt time of 296.6 and 296.7 µs against 216 µs
-       (``scripts/run_case.sh`` at commit 22caede), listed miss. The uncommitted copy
-       with the fix of B1 passes at its base seed with 152.4 MB/s and 206.3 µs.
+       (``scripts/run_case.sh`` at commit 22caede). With the fix of B1 it passes
+       (``make tb-all`` at commit 8a1d8a1).
 
 With the scenarios of rows Z1 to Z3, ``make tb-all`` at commit e097f9b passes 95 of 101
 scenarios, and every failure is a listed miss. ``make lint`` passes at the same commit.
