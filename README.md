@@ -33,7 +33,7 @@ other seeds and the record scenarios at one), compares the records of the phase 
 checks the pin plan and pin table against the Trellis package database, requires the
 place-and-route summary, floorplan, coverage and four-state judges to fail their bad
 inputs, synthesizes the whole design with `synth_ecp5`, checks the memory primitives,
-packs the design for the device and checks its I/O registers (and requires five bad
+packs the design for the device and checks its I/O registers (and requires six bad
 netlists to fail), and plants the faults of `tests/mutations.tsv`, each of which a
 check must catch or a proof must show equivalent. The model tests, pin checks,
 synthesis and packing run beside the testbench chain, and each step's output is
@@ -43,9 +43,9 @@ the clean design's results from `make tb-all`, run side by side, and each stops 
 first caught failure. The full seed sweep (20 seeds of the lane scenarios, three of the
 record scenarios) runs in `make release`.
 
-The whole `.ci/run` took 8 min 16 s in a clean clone with an empty HOME at commit
-7581bf3, with `TB_JOBS=12` on an otherwise idle machine (11 min 29 s at commit 150f7b0
-while four place-and-route runs ran beside it).
+The whole `.ci/run` took 11 min 14 s in a clean clone with an empty HOME at commit
+eaaa2d3, with `TB_JOBS` at the number of cores less three on an otherwise idle
+machine.
 
 Other targets:
 
@@ -68,12 +68,14 @@ Other targets:
 | `make coverage` | line coverage of every RTL file over every scenario, at least 90 % per file (outside CI) |
 | `make netlist-smoke` | `tb_smoke` on the synthesized netlist with the ECP5 simulation cells (outside CI) |
 | `make four-state` | the whole RTL in Icarus with unknown registers, every control output checked after reset (outside CI) |
+| `make coverage-case CASE=name FILES=...` | line coverage of chosen RTL files by one scenario |
+| `make bridge-monitor-check` | the bridge model's TXE# monitor must refuse single-edge stalls (in `make tb-all`) |
 | `make coverage-check`, `make four-state-check` | the coverage and four-state judges must fail their bad inputs (in `make test`) |
 | `make floorplan-check` | the trace RAM placement check must fail its bad inputs (in `make test`) |
 | `make mutants` | plants each fault of `tests/mutations.tsv` and runs its check after `tb-all` |
 | `make mutants-check` | the fault runner must fail a wrong equivalence and an incomplete baseline (in `make test`) |
 | `make relock-histogram` | block-lock and relock time distribution from the model |
-| `make release` | every result from a clean checkout: `test`, the full seed sweep, four place-and-route seeds, the models, the histogram, the rates, the long lane run, coverage, the netlist smoke test and the four-state run |
+| `make release` | every result from a clean checkout: `test`, then the models alone, then side by side the full seed sweep, four place-and-route seeds with the routed pin delays, the histogram, the rates, the long lane run, coverage, the netlist smoke test and the four-state run (`RELEASE_JOBS` scenarios at once, 8 unless set) |
 
 Tools: Yosys with `read_slang`, nextpnr-ecp5 and ecppack with the Trellis database,
 Verilator 5, Python 3 with pytest. `.ci/run` installs the Debian packages it needs and
@@ -81,155 +83,137 @@ fails if a tool of the machine image is missing.
 
 ## Status
 
-The figures below name their run. The pin-level figures come from `make tb-all` at
-commit 37fbbca and from the clean-clone run of `.ci/run` at commit 7581bf3, the
-place-and-route figures from `runs/2026-12-23-final-pnr` (commit 8201ef4), the record rates and the long
-lane run from `runs/2026-12-22-full-length`, the release checks from `make coverage`, `make
-netlist-smoke` and `make four-state` at commit d1e36ee, and the out-of-context figures
-from the runs/ records of each unit. Release 1.0 is not made yet: `make release` has not
-been run from a clean checkout.
+Release 1.0 is commit ed0bc48. `make release` ran from a clean checkout of that commit
+with an empty HOME (`runs/2026-12-23-release-1.0`), and the figures below come from that
+run unless a line names another. Eleven of its thirteen steps passed. It missed the host
+clock on the committed seed 1 and on seeds 3 and 4, and line coverage failed on the
+elastic buffer's overflow flag and a stale exclusion, so the release run as a whole
+failed. Three changes followed it: `tb_eb_overflow` with the corrected exclusion
+(`make coverage` passes, commit b78cd9b), the bridge adapter's next word staged a cycle
+ahead of the data pins (`runs/2026-12-23-host-path-stage`), and the bus turned to read
+in a `usb_txe_n` stall only while the read dwell is open (review rows B1 and B2).
+After them `make pnr-seeds` meets every clock on all four seeds, hold included (`runs/2026-12-23-pnr-after-release`, commit 0a5743a, whose synthesized logic is that of 8a1d8a1), and the clean-clone `.ci/run` at commit eaaa2d3 passes in 11 min 14 s: 102 of 108 scenarios and 178 of 191 seeded runs pass, every failure a listed miss, and 13 planted faults are caught and 3 proven equivalent. The whole `make release` has not been run again after these changes.
 
-### Met
+### Targets
 
-- All 16 lanes align and match the model word for word at the pins, with SKP lengths
-  changed independently on every lane, 64 symbols of skew, ±100 ppm drift and random
-  bit errors (`tb_full16`). Counters read over the bridge equal the model's.
-- 20.56 ms of traffic on all 16 lanes at the full lane rate (1.2 Gb/s), with ±100 ppm
-  drift, SKP lengths chosen per lane, errors at 1e-5 and seven targeted errors, and a
-  40 µs loss of group 2: every aligned word and counter equals the model's, group 2 is
-  in sync 12.5 µs after its clock returns, and the convergence check judges the run
-  (`make lanes-long` at commit ae0ad50).
-- A group clock lost mid-block leaves the other twelve lanes aligned, and its lanes
-  relock and rejoin within 100 µs (10.2 to 20.8 µs after the clock returns in the
-  clock-loss scenarios at error rates up to 1e-4, and at most 29.4 µs in the scenarios
-  of the review findings at 20 seed offsets).
-- The lateness rule converges on the cases of review findings V2, X1 to X5 and X7: with
-  two groups counted the higher level is the anchor, a lone group's anchor follows its
-  drain through a kept difference, a refused returning lane's match offset votes for
-  where its group lies, a cluster of agreeing groups that outnumbers the anchor's takes
-  the other groups out, and a senior lower pair keeps the anchor in a split of four.
-  Their scenarios (`tb_v2_*`, `tb_w4_*`, `tb_x1_*` to `tb_x4_*`, `tb_x6_*` to
-  `tb_x8_*`) pass at their base seed and 20 seed offsets, and the variants with the
-  late group a pattern period over (`tb_y1_*` to `tb_y3_*`) pass (commit df60e97 and
-  `make tb-all` at 37fbbca). The short-pause bound holds: the healthy lanes reach 89
-  and 91 words against 243 (`tb_mc4_*`) and 87 and 89 in the initial window
-  (`tb_u2_*`). Every scenario runs the convergence check, which requires the lanes of
-  the largest cluster of groups within the skew limit to be in sync 100 µs after the
-  pins return within the specification, and which fails each of its bad cases.
-- Every record read at the bridge pins equals the model's prediction word for word,
-  CRC included, in aligned and raw mode, with every trigger source, the drain, the ring
-  full and freed, WARNING-OVERFLOW, the state table's priority, resets of each domain
-  alone in mid-record with an access at the first cycle after each, review cases R1 to
-  R4, R9 and S4, and aligned windows closed by RUN cleared or all clocks lost
-  (`tb_trace_*`, `tb_bridge_framing`). Both record-path reset races are swept at the
-  pins, and RECORDS_DROP and RECORDS_READ follow the specified rules at every point
-  reached (`tb_trace_reset_race_core`, `tb_trace_reset_race_sdram`, base seed and seed
-  offsets 1000 and 2000).
-- 140 MB/s of record writes and 140 MB/s of host reads at once: 141.7 and 141.8 MB/s
-  over 20.6 ms, SDRAM busy 74.1 %, 2,571 refreshes, no lost or rejected record and no
-  SDRAM model violation (`make rates` at commit 989eba1). `tb_rates_short` checks the
-  same in CI.
-- 92 of 97 pin-level scenarios and 157 of 169 seeded runs pass, and every failure is a
-  listed miss (below) (clean-clone `.ci/run` at commit 7581bf3). The SDRAM model fails
-  each of its bad command sequences with its own violation. The lint, pin-plan,
-  pin-table, memory-primitive, crossing, hold-summary,
-  floorplan, I/O-register, coverage, four-state, convergence and scenario-summary checks
-  pass, and each is seen to fail on a bad input.
-- Line coverage of the RTL by the testbench is 99.2 % (2,588 of 2,610 lines) and at
-  least 95.2 % in every file, with named exclusions (`make coverage` at commit d1e36ee).
-  `tb_smoke` passes on the synthesized netlist with the ECP5 simulation cells (68 of 68
-  checks, `make netlist-smoke`), and the four-state Icarus run shows no unknown value
-  in 46,457 values of the control outputs over 226 µs after reset (`make four-state`).
-- Every SDRAM pin and the bridge data, byte-enable, strobe and enable pins use their
-  I/O registers (121 SDRAM and 58 bridge I/O flops, 32 IDDRX2F, on seed 1 at commit
-  1adff31), and the check of the
-  routed design fails five bad netlists (`make io-registers-check`,
-  `runs/2026-12-22-io-registers-pnr`). The budgets from the routed connections give
-  695 ps of LVDS margin, 1.9 / 3.2 ns SDRAM write setup and hold, 3.9 / 1.6 ns read, and
-  1.8 / 0.4 ns bridge input and 3.4 ns bridge output setup, with the assumed board
-  figures marked (doc/budgets.rst).
-- Place and route of the whole design at commit 8201ef4 (`runs/2026-12-23-final-pnr`):
-  all four seeds finish routing and meet every clock with no hold violation, so the
-  committed seed 1 and three others meet timing. The core clock reaches 57.2 to 61.2 MHz
-  against 50, the group clocks 197.8 to 215.5 against 150, the host clock 101.0 to
-  112.5 and the SDRAM clock 122.8 to 131.5 against 100, and all 27 crossings of seed 1
-  meet their bounds. The floorplan binds the trace RAMs to the bottom rows, each elastic
-  buffer RAM beside its group's pins and the bridge adapter's logic under its pins
-  (specification, section on the floorplan). Seed 1 uses 46,336 LUTs (55 %), 33,305
-  flip-flops (39 %) and 120 block RAMs (57 %) against the estimates of 53,500 LUTs and
-  124 RAMs; the deletion and deskew controller takes 7,173 LUTs against its estimate of
-  3,000.
-- The protocol models under `make model` at commit 2638000 (3 threads): the deletion
-  pipeline, which follows the deletion controller's RTL register by register, passes run
-  kinds 0, 1, 2 and 4 (10,537,488 states in 240 s, 500,268 in 19 s, 8,025,969 in 238 s,
-  which closes case DP7, and 35,812 in 1 s, in which only a vote's win lets the lanes
-  in), the lane join protocol passes (3,843,260 states, 83 s) and the record ring passes
-  (641,707 states, 3 s). Every planted fault copy of `run_models.sh faults` fails as
-  planted, the no-vote copy among them.
-- Planted faults: 16 rows in `tests/mutations.tsv`. M2, M5 and M10 are proven
-  equivalent, and the other 13 are caught (`.ci/run` at commit 7581bf3).
-- Out of context at commit a709520: the bridge adapter reaches 162.1 and 166.2 MHz on
-  seeds 1 and 2 against 133, the record store 144.3 MHz core, 153.8 SDRAM and 180.7
-  host, and the elastic buffer 284.1 and 184.6 MHz (`runs/2026-12-22-shared-fifo-ooc`).
-  The deletion controller with the vote reaches 74.3 MHz against 67 (`make
-  ooc-deletion_controller` at commit df60e97, seed 1, no run record).
+The following table gives each target of the requirements beside its figure and the run
+that gave it.
 
-### Open (known issues)
+| Target | Figure | Run |
+|---|---|---|
+| 16 lanes block-lock, delete SKP sets of independently changed lengths and stay aligned, compared against per-lane expected streams | every aligned word and counter equals the model's (`tb_full16`, 16 lanes, 64 symbols of skew, ±100 ppm, errors at 1e-5) | `make test` in the release run |
+| At least 64 symbol times of skew between any two lanes | `tb_full16` passes at 64 symbols at its base seed and 20 seed offsets | `make tb-seeds-full` in the release run |
+| Core clock 50 MHz | 58.9, 58.3, 59.5 and 55.5 MHz on seeds 1 to 4 (58.6 to 63.6 in the release run) | `runs/2026-12-23-pnr-after-release` |
+| Group clocks 150 MHz after gearing | 190.6 to 219.3 MHz on every seed | `runs/2026-12-23-pnr-after-release` |
+| SDRAM clock 100 MHz | 119.6 to 128.8 MHz on every seed | `runs/2026-12-23-pnr-after-release` |
+| Bridge clock 100 MHz | 112.6, 118.5, 106.7 and 112.5 MHz on seeds 1 to 4; **missed in the release run** on seeds 1, 3 and 4 (91.4, 98.0, 94.7) | `runs/2026-12-23-pnr-after-release`, `runs/2026-12-23-release-1.0` |
+| Every clock and hold on the committed seed and one other of four | all four seeds meet every clock with no hold violation (in the release run only seed 2 did) | `runs/2026-12-23-pnr-after-release` |
+| Every clock crossing listed, synchronized and bounded in the routed delays | 27 of 27 crossings of seed 1 within their bounds | `runs/2026-12-23-pnr-after-release` |
+| Trace buffer of 2K core cycles | 2,048 entries of 612 bits in 68 DP16KD | `make synth` |
+| 512 records in 64 MB of SDR SDRAM | ring of 512 slots of 128 KiB, ring full and freed at the pins (`tb_trace_ring_full`) | `make test` in the release run |
+| Writes and reads at 140 MB/s each within 70 % of 400 MB/s | 141.6 MB/s written and 141.6 MB/s read over 20.6 ms, SDRAM busy 73.8 %, no record lost | `make rates` |
+| Host reads while capture continues, control over the bridge with no CPU | records read during capture in every record scenario | `make test` in the release run |
+| Board pins: LVDS left and right at 2.5 V with each group and its clock on one side, SDRAM, bridge and handshake at 3.3 V top and bottom, about 170 of 259 pins | 166 pins, every port with its pin and I/O standard, checked against the package database | `make pins-check` |
+| A lost group clock leaves the other twelve lanes aligned | clock-loss scenarios and the review scenarios | `make test` in the release run |
+| A returning group relocks and rejoins within 100 µs without a global reset | every relock after a group clock gap took 1.5 to 49.8 µs (8,285 lane relocks in the scenarios and the seed sweep, the longest on the vote path at L = 512); group 2 of the 20 ms run was in sync 12.6 to 26.6 µs after its loss; the budget is 70.7 µs, and 98.62 µs on paper on the vote path | `make test` in the release run, `make lanes-long`, `make relock-histogram` |
+| WARNING-OVERFLOW at a programmable fill level | `tb_trace_handshake` | `make test` in the release run |
+| About 53,500 LUTs and 124 block RAMs | 49,358 LUTs (59 %), 33,519 flip-flops, 120 block RAMs on seed 1; the deletion and deskew controller is over its estimate | `runs/2026-12-23-pnr-after-release` |
+| No multipliers | 0 MULT18X18D | `make synth` |
+| Later change: per-lane ordered-set timestamp and SKP-length trigger within a tenth of growth | not built | known issues |
+| Mismatch counts and record CRCs equal the model's | every record word for word, CRC included, and every counter | `make test` in the release run |
+| Budgets for LVDS capture, SDRAM and the bridge with their assumed board figures marked | LVDS, SDRAM and bridge budgets with every assumed figure marked; every bridge input reaches its input register 0.050 ns from the pad on seed 1 | `make io-delays`, doc/budgets.rst |
+| Each domain's reset alone in mid-traffic, with an access at the first cycle after it | `tb_resets`, `tb_trace_reset_*`, `tb_bridge_txe_reset_*` | `make test` in the release run |
+| Line coverage of the RTL of at least 90 % | **failed in the release run** (elastic buffer 84.6 %); 99.2 % and at least 97.3 % per file after `tb_eb_overflow` (`make coverage` at b78cd9b) | `make coverage` |
+| Smoke scenario on the synthesized netlist | 68 of 68 checks | `make netlist-smoke` |
+| No unknown control output after reset in a four-state run | no unknown value in 46,521 values of 16 control outputs over 226 µs | `make four-state` |
+| Bitstream packs | the bitstream of every seed packs | `runs/2026-12-23-pnr-after-release` |
+| Protocol models within five minutes each | every run passes within 300 s, the longest 156 s (deletion pipeline, kind 0) | `make model` |
+| At least three planted faults, one in the constraints, each caught | 16 rows, 13 caught and 3 proven equivalent | `make mutants` |
+| CI within about twenty minutes | 11 min 14 s at commit eaaa2d3 in a clean clone with an empty HOME | `.ci/run` |
 
-- The vote rule leaves four review cases open, each a listed miss in
-  `tests/cases/tb_known_misses.txt` (review rows Y2, Y3, Y5 and Y6). Three groups that
-  pause together are counted as only two for a few cycles, so the pair rule makes the
-  fourth group the anchor and the three leave as late (`tb_ry2_*`), and they then stay
-  out of sync because they rejoin marked late and are not counted (`tb_ry3_*`). Votes
-  are compared after wrapping at half a pattern period, so two returning groups 16
-  words apart can vote +60 and -52 and never agree (`tb_ry5_*`). A tie of two groups
-  against two with no counted group on the returning side keeps the late pair's
-  reference, and the on-time pair stays out (`tb_ry6_*`), as the specification states.
-  The pins in each of these cases lie outside the specification's skew limit.
-- The senior-pair fix of review row Y7 holds at the base seeds of its scenarios only:
-  `tb_ry11_alias_pair_after_pause` fails at seed offset 1000 (the pair aligned one
-  period over leaves words the checker cannot place) and `tb_ry12_alias_pair_pause_before`
-  at 2000 (the on-time groups stay out, as in finding X1). Both are listed misses whose
-  cause is not analysed.
-- The relock budget of the vote path is 100.38 µs on paper at L = 512 against the
-  requirement's 100 µs (specification, section on the relock budget). It closes only
-  with block lock within its measured 22.1 µs instead of its 30 µs budget row; the
-  worst relock measured in the scenarios is 29.4 µs.
-- `make model` fails, because the deletion pipeline's run kind 3 (a late lane out, then
-  one or both other groups stop) reaches about 12.1 million states in its 300 s limit
-  without an error and without completing. Case DP8 (review row Y9) is not seen with the
-  rule as built, and an argument from the RTL's pipeline says it cannot occur, but it
-  is not proven. The model takes one of two tied highest groups where the RTL takes the
-  lowest-numbered, cannot show the one-cycle lone anchor of group 0 after a cycle
-  without group levels, and shares one refusal offset between lanes as the RTL does
-  without modelling two refusals in one cycle. The specification's vote text differs
-  from the RTL in five details that the model follows from the RTL (the vote is taken
-  against the next cycle's anchor, a win blocks the next for 3 cycles, a vote is
-  cleared while its group is counted, the lone anchor uses last cycle's highest group,
-  and stand-in levels count as groups) (doc/protocol_models.rst).
+### Known issues
+
+- The later change of the requirements (a per-lane ordered-set timestamp in the trace
+  records and a trigger on a change of a lane's SKP length) is not built, so its growth
+  of the lane and trace units and the closing of the image with it are not shown. The
+  record header keeps words 10 and 11 as an extension area for it.
+- The rule that chooses the deletion reference does not converge in five review cases
+  whose pins lie outside the specification's skew limit, each a listed miss in
+  `tests/cases/tb_known_misses.txt`. Three groups that fall 700 words behind group 0 in
+  70 pauses keep the anchor and stay in sync, but break the checker's cross-lane spread
+  limit (`tb_ry3_*`, review row Y3). A tie of two groups against two with no counted
+  group on the returning side keeps the late pair's reference (`tb_ry6_*`, Y6). A tie
+  from above is refused while an anchor group aligned before the vote's counted group,
+  so a returning group is refused to the end when the late pair holds a group older
+  than the on-time one (`tb_rz1_*`, Z1, stated in the specification). A 0.3 µs pause of
+  an anchor group hides it from the incumbent test (`tb_rz2_*`, Z2), and at L = 128 a
+  pair 72 words behind makes the returning vote look below the anchor (`tb_rz3_*`, Z3).
+  `tb_v4_alias_swing` is refused by the generator, because its paused group lands
+  within 6 words of the rejoin window's edge.
+- Review weaknesses found by reasoning only: a group counted again in the two cycles
+  before a win agrees with no vote, because the reduced places are two cycles older than
+  the counted flags, so it can be taken out as late; while a third group pauses for
+  more than 8 cycles the pair anchor drops to the lower level, and the kept differences
+  can be sampled from it; the pair rule counts a group marked late as not eligible, so
+  a pair aligned one period over leaves the pair rule in force; a vote counts only once
+  it has been reduced into -L/2 to L/2 - 1, one period per cycle.
+- The relock budget of the vote path is 98.62 µs on paper at L = 512 (specification,
+  relock budget), and about 99.0 µs with the refused match's detection and the ten or
+  so cycles of the vote's decision, which the table leaves out. The block-lock row of
+  30 µs is a share, not a bound: at an error rate of 1e-4 block lock took at most
+  22.1 µs in 12,000 trials. The initial alignment's arming has no assertion.
+- `tb_r10_relock_errors` at seed offset 4000 is refused by the generator: two random bit
+  errors 8 bits apart fall in one SKP ordered set of lane 8, past the receiver's
+  tolerance of one error, so the model cannot place the words after it.
+- The protocol model of the deletion pipeline is cut to finish within five minutes:
+  run kind 3 starts every lane at lag 0, stops both other inputs together and returns
+  the second only while the first one's lane is counted, and kind 5 takes single stops
+  without start skew. The incumbent term of the tie from above is checked by an
+  assertion that no tie with a counted group is reached, not by a fault copy; the
+  pattern length, the far band and the arming have no effect in the model; DP9 has no
+  pin-level scenario (doc/protocol_models.rst).
 - The convergence check cannot see an on-time pair refused in a tie of two against
-  two, counts a run as outside the specification when one group's own lanes spread
-  past 16 words or a clock is stopped at the end, and takes t0 after the late group's
-  own pauses. With 64 symbols of skew and SKP lengths changed per lane the content
-  skew passes the check's 16 words, so `tb_full16` and the long lane run at 64 symbols
-  are not judged; `make lanes-long` uses 40 symbols.
+  two, takes t0 after the late group's own pauses, and counts a run as outside the
+  specification when one group's own lanes spread past 16 words or a clock is stopped at
+  the end. With 64 symbols of skew and SKP lengths changed per lane the content skew
+  crosses the check's 16 words from time to time, so `tb_full16` is judged only when a
+  cluster comes within it, and a run that ends before t0 + 100 µs is judged only when
+  every lane is in sync from t0 to the end. `make lanes-long` uses 40 symbols.
 - The join monitor of the testbench accepts a join when the rule held in any of the
   last six cycles within four words, and it takes the vote's win and the senior pair
-  from the controller, so those two decisions are checked by the scenario outcomes
-  only.
-- The host clock's critical path from the bridge adapter's transmit queue through the
-  `usb_txe_n` logic into the data pins' output registers is 13 LUT levels, and it meets
-  100 MHz only with the adapter's logic held under its pins; seed 3 has 1 % of margin
-  there (`runs/2026-12-23-final-pnr`). The bridge region and the elastic buffer sites
-  are not checked on the routed design, only the trace sites.
-- The bridge flags `usb_txe_n` and `usb_rxf_n` miss their input budgets at 100 MHz
-  (-7.0 ns and about -0.24 ns, `runs/2026-12-22-io-registers-pnr`) because the adapter
-  acts on `usb_txe_n` in the cycle in which it samples it and gates `usb_rxf_n` before
-  registering it. `usb_rxf_n` is now captured at its pad, which closes its budget (setup
-  1.79 ns and hold 0.43 ns from the timing database, not from a routed run). Registering
-  `usb_txe_n` as well keeps the word order only if the bridge holds TXE# high for two
-  edges or more once it raises it, or at half rate (100 MB/s against 140), and the
-  testbench's bridge model raises it for single edges.
+  from the controller, so those two decisions are checked by the scenario outcomes only.
+- The registered `usb_txe_n` keeps the word order only because the bridge is assumed to
+  ignore a word driven while TXE# is high and to keep TXE# high for at least two edges
+  once it raises it. Both must be confirmed for the bridge part. A stall of n edges
+  stops the words for n + 1 edges, so under two edges high and one low the adapter uses
+  half of the low edges (15.4 µs per 257-word chunk), and an answer queued behind a
+  chunk waits that long. The replay was checked by the back-pressure scenarios
+  (`tb_bridge_txe_*`) and by a review of concrete cases (rows B1 and B2 of the review
+  table), not by a proof. The idle edges are counted and printed, not checked.
+- The bridge adapter stages its next word a cycle ahead, so the data pins take it
+  through 3 LUT levels, but the output enables and the strobes `usb_rd_n`, `usb_wr_n` and
+  `usb_oe_n` are still decided in their own cycle, 7 to 8 LUT levels deep. The data pins
+  follow the staged word while no word is sent, with `usb_wr_n` high, which the bridge
+  ignores and no check looks at. A chunk header staged one cycle before host words
+  appear still goes out, so the bus turns to read one chunk later. A retract assumes the
+  stage never holds an answer word then, which follows from chunks of two or more data
+  words and has no assertion.
+- `tb_bq1_txe_three_high_host_words` at seed offset 1000 takes 152.0 µs from build to
+  receipt against its trigger spacing of 150 µs (listed miss). The stream no longer stops
+  as in review row B1, and the scenario's margin at this seed was not analysed.
+- After a reset the adapter discards stream words that arrive ahead of a record's first
+  word. Such words came from a read burst that went on after a short stream-crossing
+  reset, which the SDRAM controller now ends at its next boundary, so the adapter's
+  filter may no longer be reached.
+- The SDRAM reset race window of the record counts is derived from the RTL as 260 ns
+  (specification, reset of the record path). In the device each of its four
+  synchronizer stages can add a cycle, up to 320 ns, while the checker uses 260 ns. The
+  longest path was not reached (217 ns at most in 11 seeds). A record already freed in
+  the SDRAM domain is still counted as dropped when the core has not taken the report.
+- The deletion and deskew controller takes 3,621 to 9,621 LUTs by the unit tables of the
+  last three runs against its estimate of 3,000, because the split follows cell names
+  that synthesis moves between the lane path units. The design as a whole stays within
+  the estimate of 53,500.
 - nextpnr gives the global clock network no delay, so the budgets take 0 to 1.0 ns for
   it (assumed), and the bridge's minimum clock-to-output (1.0 ns) and input hold (0 ns)
   are assumed. The PLL feedback is routed from the PLL output, not after the global
@@ -237,6 +221,11 @@ been run from a clean checkout.
 - Hold is checked on every seed from nextpnr's own analysis of same-clock register
   paths. Pin paths, the IDDRX2F inputs and every crossing between clocks are outside
   that analysis (doc/verification.rst).
+- The floorplan check of the routed design runs only on a seed that meets timing, and
+  it compares the bound sites with the record that the same run wrote. Each LUT is
+  grouped with the flip-flop it feeds, which may put a few extra cells in the bridge
+  region, the region was not tuned, and the group 3 elastic buffers sit at X78 to X84
+  of row Y70, not at the die edge, because the trace blocks hold that row from X87 on.
 - The design sustains SKP sets no more often than every 128 blocks per lane; PCIe and
   the replay board send them every 370 to 375 blocks.
 - A core reset, and so a PLL 1 lock loss, clears the lanes' copies of the alignment
@@ -251,15 +240,13 @@ been run from a clean checkout.
   These outcomes are read from the RTL and have no scenario.
 - A host-domain soft reset waits for the host to read its acknowledge, without a time
   limit. A trace in REFILL waits for P output words without a time limit, so while RUN
-  is clear it rejects every trigger and shows BUSY. The SDRAM reset race between 67 and
-  187 ns after a record's last word could not be reached at the pins.
+  is clear it rejects every trigger and shows BUSY.
 - The record checks take the trigger entry index and timestamp from the device, as
   review case R4's fix states; a CRC over the whole record is not phase independent.
 - Release checks: the netlist smoke test runs only `tb_smoke`, on a netlist that keeps
-  the probed nets by name (74 LUTs more than `make synth`), with stand-ins for seven
-  ECP5 primitives that copy the behavioral cells; the four-state run enables four lanes
-  with the assertions compiled out and ends before the record is read back; coverage is
-  line coverage only, and 17 reachable lines are not reached.
-- CI runs the lane scenarios at two extra seeds and the record scenarios at one. The
-  sweep of 20 and three seeds runs only in `make release`, and it was last run at
-  commit 657ff5f (1,140 of 1,163 runs, every failure listed).
+  the probed nets by name, with stand-ins for ECP5 primitives that copy the behavioral
+  cells and a pad stand-in that Verilator prefers to the library model; the four-state
+  run enables four lanes with the assertions compiled out and ends before the record is
+  read back; coverage is line coverage only.
+- CI runs the lane scenarios at two extra seeds and the record scenarios at one; the
+  sweep of 20 and three seeds runs in `make release`.
