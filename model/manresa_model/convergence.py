@@ -253,8 +253,12 @@ def state_at(changes, time):
     return changes[index][1] if index >= 0 else 0
 
 
+def lane_changes(facts, lane):
+    return [tuple(change) for change in facts["states"].get(str(lane), [])]
+
+
 def steady_in_sync(facts, lane, start, end):
-    changes = [tuple(change) for change in facts["states"].get(str(lane), [])]
+    changes = lane_changes(facts, lane)
     return state_at(changes, start) == STATE_IN_SYNC and \
         all(after == STATE_IN_SYNC for time, after in changes if start < time <= end)
 
@@ -284,7 +288,7 @@ def judge_lanes(facts, lanes, conditions, scope=""):
     failed = []
     latest = None
     for lane in lanes:
-        changes = [tuple(change) for change in facts["states"].get(str(lane), [])]
+        changes = lane_changes(facts, lane)
         state = state_at(changes, deadline)
         leaves = [(time, after) for time, after in changes
                   if deadline < time <= end and after != STATE_IN_SYNC]
@@ -315,7 +319,7 @@ def judge_lanes(facts, lanes, conditions, scope=""):
 
 
 def in_sync_at_end(facts, lane):
-    changes = [tuple(change) for change in facts["states"].get(str(lane), [])]
+    changes = lane_changes(facts, lane)
     return state_at(changes, facts["end_ns"]) == STATE_IN_SYNC
 
 
