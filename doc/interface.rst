@@ -65,6 +65,79 @@ at configuration and take them from the controller at the first SDRAM clock edge
 SDRAM-domain reset. While PLL 0 is unlocked and its SDRAM output stopped, they keep
 their last values.
 
+Subsystem ports
+===============
+
+The subsystem top (``capture_core``) is the boundary that goes to tape-out. The PLLs,
+the LVDS front end, the bridge adapter and the pin registers of the device top sit
+outside it. The following table lists its ports. The reset value is the value while
+the domain of the port is in reset, and an input's domain is the clock that samples it.
+
+======================== ===== ====== ========= ======== =====================================================
+Port                     Dir   Width  Domain    In reset Function
+======================== ===== ====== ========= ======== =====================================================
+``ref_clk``              in    1      -         -        25 MHz reference clock
+``por_n``                in    1      ref       -        power-on reset, low for the first eight reference
+                                                         cycles and never again
+``core_pll_locked``      in    1      -         -        PLL 0 lock, synchronized inside
+``host_pll_locked``      in    1      -         -        PLL 1 lock, synchronized inside
+``core_clk``             in    1      -         -        50 MHz core clock
+``sdram_clk``            in    1      -         -        100 MHz SDRAM clock
+``host_clk``             in    1      -         -        100 MHz host clock
+``group_clk``            in    4      -         -        150 MHz group clocks, divided from the forwarded
+                                                         clocks
+``lane_bits``            in    16 x 8 group     ignored  eight bits of lane ``l`` per cycle of group ``l / 4``,
+                                                         bit 0 earliest
+``frontend_stop``        out   4      ref       1111     stops the edge clock of group ``g``
+``frontend_reset``       out   4      ref       1111     resets the divider and gearing of group ``g``
+``pair_delay``           out   32 x 7 core      0        PAIR_DELAY of each pair, taken by the front end on
+                                                         the reference clock
+``host_rst_n``           out   1      host      0        host-domain reset for the bridge adapter and the
+                                                         bridge pin registers
+``host_req``             in    1      host      ignored  register access, held with ``host_we``, ``host_addr``
+                                                         and ``host_wdata`` until ``host_ack`` and dropped in
+                                                         the cycle after it
+``host_we``              in    1      host      ignored  write access
+``host_addr``            in    16     host      ignored  register address
+``host_wdata``           in    32     host      ignored  write data
+``host_ack``             out   1      host      0        one-cycle acknowledge of the access
+``host_rdata``           out   32     host      0        read data, valid with ``host_ack``
+``host_framing_error``   in    1      host      ignored  one-cycle pulse per dropped host word, sets
+                                                         ERROR_FLAGS bit 3
+``host_reset_pending``   out   1      ref       0        a host-domain soft reset waits for the adapter
+``host_reset_ready``     in    1      host      ignored  the adapter has answered every packet it took, held
+                                                         until the host-domain reset
+``stream_host_rst_n``    out   1      host      0        reset of the stream crossing's host half
+``stream_enable``        out   1      host      0        STREAM, synchronized to the host clock
+``stream_valid``         out   1      host      0        a record word is at the head of the stream crossing
+``stream_data``          out   32     host      0        record word
+``stream_first``         out   1      host      0        first word of a record
+``stream_last``          out   1      host      0        last word of a record
+``stream_ready``         in    1      host      ignored  takes the head word, only while ``stream_valid`` is
+                                                         high
+``stream_record_done``   in    1      host      ignored  one-cycle pulse when the last word of a record has
+                                                         been taken at the bridge pins, frees its slots
+``tts``                  out   4      core      0000     buffer-status handshake
+``trig_in``              in    1      core      ignored  external trigger, synchronized inside
+``resync_in``            in    1      core      ignored  resynchronization request, synchronized inside
+``sdram_cke``            out   1      sdram     0        clock enable, to the pin register
+``sdram_cs_n``           out   1      sdram     1        chip select
+``sdram_ras_n``          out   1      sdram     1        row address strobe
+``sdram_cas_n``          out   1      sdram     1        column address strobe
+``sdram_we_n``           out   1      sdram     1        write enable
+``sdram_dqm``            out   4      sdram     1111     byte masks
+``sdram_ba``             out   2      sdram     00       bank address
+``sdram_a``              out   13     sdram     0        address
+``sdram_dq_out``         out   32     sdram     0        write data
+``sdram_dq_oe``          out   1      sdram     0        drive enable of the DQ pins
+``sdram_dq_in``          in    32     sdram     ignored  read data from the DQ input registers
+======================== ===== ====== ========= ======== =====================================================
+
+In the device top every SDRAM output and ``sdram_dq_in`` pass one I/O register, which
+the read capture latency of the specification, section "Read capture", includes. The host
+ports of the register bus and of the stream are reset with their own crossings, which
+the hand-off plans list in section "Reset plan".
+
 Bridge bus
 ==========
 
