@@ -197,13 +197,16 @@ Op   Name        Host sends after the header           Device answers
 ==== =========== ==================================== =====================================
 
 The answer's header and address words repeat the request's header word and its first
-address. WRITE writes every data word to the same address, which suits PATTERN_DATA.
-The ``_INC`` operations step the address by one per register. Only the word 0000 is a
+address. WRITE and READ access the same address for every register, which suits
+PATTERN_DATA. The ``_INC`` operations step the address by one per register, from FFFF
+to 0000 at the top. Only the word 0000 is a
 NOP. Any other header word that is not operation 1 to 4 (operation 0 with a count,
 operation 5 and operations 6 to 15) is dropped word by word, and so is a word with a
 partial byte enable wherever it arrives, a write's data included. Both set ERROR_FLAGS
-bit 3. Packets are processed in order, and the answer to a packet leaves before any
-later packet is started, so the host sees its answers in the order of its requests.
+bit 3. Packets are processed in order, and the answer to a packet is queued before the
+next packet is parsed, so the host sees its answers in the order of its requests. The
+accesses of a later packet can run before the answer to an earlier one has left the
+pins, for example while the bridge holds ``usb_txe_n`` high.
 
 Record stream
 -------------
@@ -216,13 +219,17 @@ words less one. Each 32-bit record word is sent as two data words, low half firs
 a chunk always carries an even number of data words and never spans two records. A
 record is cut into chunks of 256 data words (128 record words), and its last chunk
 carries the rest. The device sends a chunk only once it holds all of the chunk's words,
-so a chunk that has started is never held up by the SDRAM.
+so a chunk that has started is never held up by the SDRAM. The record words (twelve
+header words, the payload and the CRC trailer) are given in the specification, section
+"Record format".
 
 A chunk is never split by an answer. An answer that is ready waits at most for the chunk
 in progress, and the next chunk starts only after every answer ready at its start has
 been sent. An answer is ready once its header word is queued, and a read answer is
 queued when its first register has been read. Between two chunks the device reads the
-words waiting in the bridge, for at most 16 cycles per chunk while it has data to send.
+words waiting in the bridge, for at most 16 cycles per chunk while it has data to send
+and ``usb_txe_n`` is low. A bus turned to read stays there, and the device keeps
+reading past the 16 cycles, while ``usb_txe_n`` is high.
 The device honours ``usb_txe_n`` word by word, so the host can stall the stream at any
 point. Clearing STREAM stops the stream at the next chunk boundary, and setting it again
 continues the same record.
