@@ -291,11 +291,11 @@ Address         Name           Acc   Reset        Fields
                                                   reads 0
 0006            LANE_IN_SYNC   RO    0            [15:0]
 0007            LANE_LOCKED    RO    0            [15:0] receiver block lock
-0008            GROUP_STATUS   RO    -            [3:0] clock present, [7:4] group domain in reset
+0008            GROUP_STATUS   RO    000000F0     [3:0] clock present, [7:4] group domain in reset
 0009            ERROR_FLAGS    RW1C  0            [0] write refused, [1] elastic overflow,
                                                   [2] unmapped address, [3] bridge framing error,
                                                   [4] records dropped by an SDRAM reset
-000A            HANDSHAKE      RO    -            [3:0] code on the pins, [6:4] state (0 READY,
+000A            HANDSHAKE      RO    0            [3:0] code on the pins, [6:4] state (0 READY,
                                                   1 WARNING-OVERFLOW, 2 BUSY, 3 OUT-OF-SYNC, 4 ERROR)
 000B            WARNING_LEVEL  RW    384          [9:0] record slots in use for WARNING-OVERFLOW
 000C            CYCLES_LO      RO    0            64-bit core cycle counter at the last SNAPSHOT,
@@ -331,7 +331,11 @@ Address         Name           Acc   Reset        Fields
 
 The lane registers at ``0100 + 16 l + k`` are listed in the following table. Counters
 read the copy taken by the last SNAPSHOT, so a set of counters read after one
-SNAPSHOT belongs to one core cycle. The lane counters stop at all ones and do not wrap.
+SNAPSHOT belongs to one core cycle. CYCLES_LO and CYCLES_HI hold the cycle counter of
+the cycle in which the CONTROL write is taken, one cycle before the lane counters are
+copied. The lane counters stop at all ones and do not wrap. Every lane register is 0
+after a core reset, so LANE_STATE reads DISABLED. A group reset clears no lane
+counter.
 Their rules and the lane state codes are given in the specification, sections "Compare
 and counters" and "Lane states".
 
@@ -365,14 +369,16 @@ CONTROL         RUN as written. COUNTER_CLEAR restarts the live lane counters, a
                 output words.
 LANE_ENABLE     A cleared lane leaves the mask and reads DISABLED. A set lane joins by the join rule.
 PATTERN_LENGTH  Refused by the rules below.
-SOFT_RESET      Issues the selected resets (below). A read returns 0 and resets nothing.
+SOFT_RESET      Issues the selected resets (below). A read returns 0. A read and a write of zero reset nothing.
 ERROR_FLAGS     Clears the bits written with one.
 WARNING_LEVEL   WARNING-OVERFLOW is shown while SLOTS_IN_USE is at or above the value.
 PATTERN_SELECT  Sets lane, broadcast and word address. A read gives the address that the next PATTERN_DATA write
                 will use.
 PATTERN_DATA    Stores the word and steps the address. A read returns 0.
 TRACE_CONTROL   Setting ARM latches the trace configuration. Clearing ARM stops acceptance at once. STREAM starts
-                or stops the record stream at a chunk boundary. TRIGGER raises a register trigger.
+                or stops the record stream at a chunk boundary. TRIGGER raises a register trigger two cycles
+                after the write. Every write sets ARM and STREAM as written, so a register trigger must repeat
+                their present values.
 0021 to 0027    Taken at the next re-arm.
 PAIR_DELAY      Steps the input delay of the pair towards the value (below).
 =============== ===================================================================================================
