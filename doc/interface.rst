@@ -481,8 +481,12 @@ The following table covers the trace and its triggers.
 Requests                                           Outcome
 ================================================== ======================================================================
 Trigger while ARM is clear                         not counted
-ARM and TRIGGER set in one TRACE_CONTROL write     the trigger is not accepted, because the trace is still in IDLE or
-                                                   REFILL. It is counted as rejected when the register source is enabled
+TRACE_CONTROL write that sets ARM from clear and   the trigger is not accepted, because the trace is still in IDLE or
+TRIGGER                                            REFILL. It is counted as rejected when the register source is enabled
+TRACE_CONTROL write with TRIGGER while ARM stays   a register trigger like any other, accepted in ARMED
+set
+TRACE_CONTROL write that clears ARM and sets       the trigger is not counted, because ARM is clear when it is seen
+TRIGGER
 ARM cleared in the cycle of a trigger              the trigger is not counted. The trace goes to IDLE at once from REFILL
                                                    or ARMED, and after its record from POST or DRAIN
 Trigger while the trace is in REFILL, POST or      rejected, TRIGGER_NUMBER and TRIGGERS_REJ count it
@@ -492,6 +496,12 @@ Trigger while the SDRAM is initializing or the     rejected and counted, because
 record crossing is in reset
 Two trigger sources in one cycle                   one trigger, the lowest source code, counted once
 Trace configuration write while a window is open   applies from the next re-arm
+Trace configuration write just before a re-arm     the window takes the old or the new value (order free). TRIGGER_ENABLE,
+                                                   TRIGGER_LANES and the match registers are taken if written at least
+                                                   one core cycle before the re-arm, PRE_TRIGGER, POST_TRIGGER and
+                                                   RAW_EVERY at least five cycles before, because their bounds pass a
+                                                   four-stage pipeline. Words 8 and 9 of the record give the P and Q'
+                                                   used. Clear ARM to change several of them together
 ARM cleared while a window is in POST or DRAIN     the record completes, the trace goes to IDLE
 RUN cleared or every lane out of the mask during   the window closes 256 core cycles after its last entry, its record
 an aligned POST                                    carries the closed flag
@@ -594,6 +604,8 @@ Two lanes reaching the join rule in one cycle      both join in the same cycle
 A lane starving in the cycle another leaves for a  both leave in that cycle
 drop request
 Group clock lost while its lane is joining         leaving wins, the lane does not join
+LANE_ENABLE cleared for a lane whose group is lost the lane reads DISABLED, which comes before NO_CLOCK, and stays out
+or in reset                                        of the mask
 ================================================== ======================================================================
 
 Pins and banks
