@@ -51,7 +51,7 @@ Banks
 
 The following table gives each bank with its VCCIO, its interfaces and its pin counts.
 The bonded, reserved, used and free counts are those of the bank table printed by
-``make pins-check`` at commit 3720c93. The split of the used pins by interface is
+``make pins-check`` at commit 860a416. The split of the used pins by interface is
 counted from the generated pin table, with an LVDS port counted as two pins.
 
 ==== ====== ===== ====== ======== ==== ==== ===================================================
@@ -76,8 +76,9 @@ The plan uses 161 of the 259 bonded pins for 125 ports: 72 LVDS pins in 36 pairs
 data pairs and four clock pairs) and 89 pins at 3.3 V. The 3.3 V banks bond 99 pins,
 of which five are reserved for the configuration flash, so five 3.3 V pins remain
 free: the two clock complement pads, two pins in bank 1 and DOUT/CSON in bank 8. The
-constraints have not changed since they were first generated, so the routed design of
-the run record 2026-12-22-lateness-pnr (commit fdd6879) uses this plan.
+constraints have not changed since they were first generated, so every routed design in
+runs/ uses this plan, the latest that of the run record 2026-12-23-pnr-after-release
+(commit 0a5743a).
 
 Clock plan
 ==========
@@ -237,9 +238,11 @@ PLL 0 lock lost  Register bus, record stream, LVDS pairs,     The bridge pins ke
                  every group reset.                           RECORDS_DROP and ERROR_FLAGS, cleared with the core,
                                                               do not count them.
 PLL 1 lock lost  Bridge pins, register bus, record stream,    A packet in progress is lost and must be sent again.
-                 LVDS pairs, ``tts``, ``trig_in`` and         The core registers return to their reset state.
-                 ``resync_in``, as for a host, a core and     Stored records are kept and sent again, from the
-                 every group reset.                           oldest unfreed record, once STREAM is set again.
+                 LVDS pairs, ``tts``, ``trig_in`` and         The core registers return to their reset state, and
+                 ``resync_in``, as for a host, a core and     a record in progress is dropped and counted, as for
+                 every group reset.                           a core reset. Stored records are kept and sent
+                                                              again, from the oldest unfreed record, once STREAM
+                                                              is set again.
 ================ ============================================ ====================================================
 
 The value of every port while its domain is in reset is listed in the interface
@@ -254,5 +257,7 @@ trace buffer's RAMs to the bottom rows, each lane's elastic buffer RAM beside it
 group's pins and the bridge adapter's logic to a region under its pins that no other
 logic may use, and leaves everything else to the placer. Every full run checks the
 routed design against it. Its regions and their reasons are in the specification,
-section "Floorplan". The placement of the committed seed at commit 8201ef4 is the
-picture ``runs/2026-12-23-final-pnr/placement-seed1.png``.
+section "Floorplan". The placement of the committed seed (seed 1) at commit 0a5743a,
+whose synthesized logic is that of commit 8a1d8a1, is the picture
+``runs/2026-12-23-pnr-after-release/placement-seed1.png``. The floorplan check passed
+on all four seeds of that run.
