@@ -532,6 +532,10 @@ burst boundary
 Record write and host read waiting together        bursts alternate
 Words of a record past its reserved slots          dropped up to the record's last word, before any write or read burst
 Host read of the slot being written                cannot occur, a record is readable only once its last word is stored
+Slot table lookups for a freed record and for the  the free first. The table takes one lookup at a time, so the read
+next record to read in one cycle                   lookup follows two SDRAM cycles later. A commit writes the table
+                                                   through its own port and never meets a lookup of its slot, because
+                                                   the record is readable only after the commit
 Slot freed by the host in the cycle of a           both are counted. A freed slot reaches SLOTS_IN_USE and the free-slot
 reservation                                        count with the next ring snapshot, so a trigger before it sees the
                                                    slot still in use
