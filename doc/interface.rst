@@ -65,6 +65,79 @@ at configuration and take them from the controller at the first SDRAM clock edge
 SDRAM-domain reset. While PLL 0 is unlocked and its SDRAM output stopped, they keep
 their last values.
 
+Subsystem ports
+===============
+
+The subsystem top (``capture_core``) is the boundary that goes to tape-out. The PLLs,
+the LVDS front end, the bridge adapter and the pin registers of the device top sit
+outside it. The following table lists its ports. The reset value is the value while
+the domain of the port is in reset, and an input's domain is the clock that samples it.
+
+======================== ===== ====== ========= ======== =====================================================
+Port                     Dir   Width  Domain    In reset Function
+======================== ===== ====== ========= ======== =====================================================
+``ref_clk``              in    1      -         -        25 MHz reference clock
+``por_n``                in    1      ref       -        power-on reset, low for the first eight reference
+                                                         cycles and never again
+``core_pll_locked``      in    1      -         -        PLL 0 lock, synchronized inside
+``host_pll_locked``      in    1      -         -        PLL 1 lock, synchronized inside
+``core_clk``             in    1      -         -        50 MHz core clock
+``sdram_clk``            in    1      -         -        100 MHz SDRAM clock
+``host_clk``             in    1      -         -        100 MHz host clock
+``group_clk``            in    4      -         -        150 MHz group clocks, divided from the forwarded
+                                                         clocks
+``lane_bits``            in    16 x 8 group     ignored  eight bits of lane ``l`` per cycle of group ``l / 4``,
+                                                         bit 0 earliest
+``frontend_stop``        out   4      ref       1111     stops the edge clock of group ``g``
+``frontend_reset``       out   4      ref       1111     resets the divider and gearing of group ``g``
+``pair_delay``           out   32 x 7 core      0        PAIR_DELAY of each pair, taken by the front end on
+                                                         the reference clock
+``host_rst_n``           out   1      host      0        host-domain reset for the bridge adapter and the
+                                                         bridge pin registers
+``host_req``             in    1      host      ignored  register access, held with ``host_we``, ``host_addr``
+                                                         and ``host_wdata`` until ``host_ack`` and dropped in
+                                                         the cycle after it
+``host_we``              in    1      host      ignored  write access
+``host_addr``            in    16     host      ignored  register address
+``host_wdata``           in    32     host      ignored  write data
+``host_ack``             out   1      host      0        one-cycle acknowledge of the access
+``host_rdata``           out   32     host      0        read data, valid with ``host_ack``
+``host_framing_error``   in    1      host      ignored  one-cycle pulse per dropped host word, sets
+                                                         ERROR_FLAGS bit 3
+``host_reset_pending``   out   1      ref       0        a host-domain soft reset waits for the adapter
+``host_reset_ready``     in    1      host      ignored  the adapter has answered every packet it took, held
+                                                         until the host-domain reset
+``stream_host_rst_n``    out   1      host      0        reset of the stream crossing's host half
+``stream_enable``        out   1      host      0        STREAM, synchronized to the host clock
+``stream_valid``         out   1      host      0        a record word is at the head of the stream crossing
+``stream_data``          out   32     host      0        record word
+``stream_first``         out   1      host      0        first word of a record
+``stream_last``          out   1      host      0        last word of a record
+``stream_ready``         in    1      host      ignored  takes the head word, only while ``stream_valid`` is
+                                                         high
+``stream_record_done``   in    1      host      ignored  one-cycle pulse when the last word of a record has
+                                                         been taken at the bridge pins, frees its slots
+``tts``                  out   4      core      0000     buffer-status handshake
+``trig_in``              in    1      core      ignored  external trigger, synchronized inside
+``resync_in``            in    1      core      ignored  resynchronization request, synchronized inside
+``sdram_cke``            out   1      sdram     0        clock enable, to the pin register
+``sdram_cs_n``           out   1      sdram     1        chip select
+``sdram_ras_n``          out   1      sdram     1        row address strobe
+``sdram_cas_n``          out   1      sdram     1        column address strobe
+``sdram_we_n``           out   1      sdram     1        write enable
+``sdram_dqm``            out   4      sdram     1111     byte masks
+``sdram_ba``             out   2      sdram     00       bank address
+``sdram_a``              out   13     sdram     0        address
+``sdram_dq_out``         out   32     sdram     0        write data
+``sdram_dq_oe``          out   1      sdram     0        drive enable of the DQ pins
+``sdram_dq_in``          in    32     sdram     ignored  read data from the DQ input registers
+======================== ===== ====== ========= ======== =====================================================
+
+In the device top every SDRAM output and ``sdram_dq_in`` pass one I/O register, which
+the read capture latency of the specification, section "Read capture", includes. The host
+ports of the register bus and of the stream are reset with their own crossings, which
+the hand-off plans list in section "Reset plan".
+
 Bridge bus
 ==========
 
@@ -124,13 +197,16 @@ Op   Name        Host sends after the header           Device answers
 ==== =========== ==================================== =====================================
 
 The answer's header and address words repeat the request's header word and its first
-address. WRITE writes every data word to the same address, which suits PATTERN_DATA.
-The ``_INC`` operations step the address by one per register. Only the word 0000 is a
+address. WRITE and READ access the same address for every register, which suits
+PATTERN_DATA. The ``_INC`` operations step the address by one per register, from FFFF
+to 0000 at the top. Only the word 0000 is a
 NOP. Any other header word that is not operation 1 to 4 (operation 0 with a count,
 operation 5 and operations 6 to 15) is dropped word by word, and so is a word with a
 partial byte enable wherever it arrives, a write's data included. Both set ERROR_FLAGS
-bit 3. Packets are processed in order, and the answer to a packet leaves before any
-later packet is started, so the host sees its answers in the order of its requests.
+bit 3. Packets are processed in order, and the answer to a packet is queued before the
+next packet is parsed, so the host sees its answers in the order of its requests. The
+accesses of a later packet can run before the answer to an earlier one has left the
+pins, for example while the bridge holds ``usb_txe_n`` high.
 
 Record stream
 -------------
@@ -143,13 +219,17 @@ words less one. Each 32-bit record word is sent as two data words, low half firs
 a chunk always carries an even number of data words and never spans two records. A
 record is cut into chunks of 256 data words (128 record words), and its last chunk
 carries the rest. The device sends a chunk only once it holds all of the chunk's words,
-so a chunk that has started is never held up by the SDRAM.
+so a chunk that has started is never held up by the SDRAM. The record words (twelve
+header words, the payload and the CRC trailer) are given in the specification, section
+"Record format".
 
 A chunk is never split by an answer. An answer that is ready waits at most for the chunk
 in progress, and the next chunk starts only after every answer ready at its start has
 been sent. An answer is ready once its header word is queued, and a read answer is
 queued when its first register has been read. Between two chunks the device reads the
-words waiting in the bridge, for at most 16 cycles per chunk while it has data to send.
+words waiting in the bridge, for at most 16 cycles per chunk while it has data to send
+and ``usb_txe_n`` is low. A bus turned to read stays there, and the device keeps
+reading past the 16 cycles, while ``usb_txe_n`` is high.
 The device honours ``usb_txe_n`` word by word, so the host can stall the stream at any
 point. Clearing STREAM stops the stream at the next chunk boundary, and setting it again
 continues the same record.
@@ -211,11 +291,11 @@ Address         Name           Acc   Reset        Fields
                                                   reads 0
 0006            LANE_IN_SYNC   RO    0            [15:0]
 0007            LANE_LOCKED    RO    0            [15:0] receiver block lock
-0008            GROUP_STATUS   RO    -            [3:0] clock present, [7:4] group domain in reset
+0008            GROUP_STATUS   RO    000000F0     [3:0] clock present, [7:4] group domain in reset
 0009            ERROR_FLAGS    RW1C  0            [0] write refused, [1] elastic overflow,
                                                   [2] unmapped address, [3] bridge framing error,
                                                   [4] records dropped by an SDRAM reset
-000A            HANDSHAKE      RO    -            [3:0] code on the pins, [6:4] state (0 READY,
+000A            HANDSHAKE      RO    0            [3:0] code on the pins, [6:4] state (0 READY,
                                                   1 WARNING-OVERFLOW, 2 BUSY, 3 OUT-OF-SYNC, 4 ERROR)
 000B            WARNING_LEVEL  RW    384          [9:0] record slots in use for WARNING-OVERFLOW
 000C            CYCLES_LO      RO    0            64-bit core cycle counter at the last SNAPSHOT,
@@ -251,7 +331,11 @@ Address         Name           Acc   Reset        Fields
 
 The lane registers at ``0100 + 16 l + k`` are listed in the following table. Counters
 read the copy taken by the last SNAPSHOT, so a set of counters read after one
-SNAPSHOT belongs to one core cycle. The lane counters stop at all ones and do not wrap.
+SNAPSHOT belongs to one core cycle. CYCLES_LO and CYCLES_HI hold the cycle counter of
+the cycle in which the CONTROL write is taken, one cycle before the lane counters are
+copied. The lane counters stop at all ones and do not wrap. Every lane register is 0
+after a core reset, so LANE_STATE reads DISABLED. A group reset clears no lane
+counter.
 Their rules and the lane state codes are given in the specification, sections "Compare
 and counters" and "Lane states".
 
@@ -285,14 +369,16 @@ CONTROL         RUN as written. COUNTER_CLEAR restarts the live lane counters, a
                 output words.
 LANE_ENABLE     A cleared lane leaves the mask and reads DISABLED. A set lane joins by the join rule.
 PATTERN_LENGTH  Refused by the rules below.
-SOFT_RESET      Issues the selected resets (below). A read returns 0 and resets nothing.
+SOFT_RESET      Issues the selected resets (below). A read returns 0. A read and a write of zero reset nothing.
 ERROR_FLAGS     Clears the bits written with one.
 WARNING_LEVEL   WARNING-OVERFLOW is shown while SLOTS_IN_USE is at or above the value.
 PATTERN_SELECT  Sets lane, broadcast and word address. A read gives the address that the next PATTERN_DATA write
                 will use.
 PATTERN_DATA    Stores the word and steps the address. A read returns 0.
 TRACE_CONTROL   Setting ARM latches the trace configuration. Clearing ARM stops acceptance at once. STREAM starts
-                or stops the record stream at a chunk boundary. TRIGGER raises a register trigger.
+                or stops the record stream at a chunk boundary. TRIGGER raises a register trigger two cycles
+                after the write. Every write sets ARM and STREAM as written, so a register trigger must repeat
+                their present values.
 0021 to 0027    Taken at the next re-arm.
 PAIR_DELAY      Steps the input delay of the pair towards the value (below).
 =============== ===================================================================================================
@@ -395,8 +481,12 @@ The following table covers the trace and its triggers.
 Requests                                           Outcome
 ================================================== ======================================================================
 Trigger while ARM is clear                         not counted
-ARM and TRIGGER set in one TRACE_CONTROL write     the trigger is not accepted, because the trace is still in IDLE or
-                                                   REFILL. It is counted as rejected when the register source is enabled
+TRACE_CONTROL write that sets ARM from clear and   the trigger is not accepted, because the trace is still in IDLE or
+TRIGGER                                            REFILL. It is counted as rejected when the register source is enabled
+TRACE_CONTROL write with TRIGGER while ARM stays   a register trigger like any other, accepted in ARMED
+set
+TRACE_CONTROL write that clears ARM and sets       the trigger is not counted, because ARM is clear when it is seen
+TRIGGER
 ARM cleared in the cycle of a trigger              the trigger is not counted. The trace goes to IDLE at once from REFILL
                                                    or ARMED, and after its record from POST or DRAIN
 Trigger while the trace is in REFILL, POST or      rejected, TRIGGER_NUMBER and TRIGGERS_REJ count it
@@ -406,6 +496,12 @@ Trigger while the SDRAM is initializing or the     rejected and counted, because
 record crossing is in reset
 Two trigger sources in one cycle                   one trigger, the lowest source code, counted once
 Trace configuration write while a window is open   applies from the next re-arm
+Trace configuration write just before a re-arm     the window takes the old or the new value (order free). TRIGGER_ENABLE,
+                                                   TRIGGER_LANES and the match registers are taken if written at least
+                                                   one core cycle before the re-arm, PRE_TRIGGER, POST_TRIGGER and
+                                                   RAW_EVERY at least five cycles before, because their bounds pass a
+                                                   four-stage pipeline. Words 8 and 9 of the record give the P and Q'
+                                                   used. Clear ARM to change several of them together
 ARM cleared while a window is in POST or DRAIN     the record completes, the trace goes to IDLE
 RUN cleared or every lane out of the mask during   the window closes 256 core cycles after its last entry, its record
 an aligned POST                                    carries the closed flag
@@ -436,6 +532,10 @@ burst boundary
 Record write and host read waiting together        bursts alternate
 Words of a record past its reserved slots          dropped up to the record's last word, before any write or read burst
 Host read of the slot being written                cannot occur, a record is readable only once its last word is stored
+Slot table lookups for a freed record and for the  the free first. The table takes one lookup at a time, so the read
+next record to read in one cycle                   lookup follows two SDRAM cycles later. A commit writes the table
+                                                   through its own port and never meets a lookup of its slot, because
+                                                   the record is readable only after the commit
 Slot freed by the host in the cycle of a           both are counted. A freed slot reaches SLOTS_IN_USE and the free-slot
 reservation                                        count with the next ring snapshot, so a trigger before it sees the
                                                    slot still in use
@@ -508,6 +608,8 @@ Two lanes reaching the join rule in one cycle      both join in the same cycle
 A lane starving in the cycle another leaves for a  both leave in that cycle
 drop request
 Group clock lost while its lane is joining         leaving wins, the lane does not join
+LANE_ENABLE cleared for a lane whose group is lost the lane reads DISABLED, which comes before NO_CLOCK, and stays out
+or in reset                                        of the mask
 ================================================== ======================================================================
 
 Pins and banks
