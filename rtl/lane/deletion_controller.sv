@@ -316,9 +316,7 @@ module deletion_controller
                                          input logic signed [PLACE_BITS-1:0] b);
     logic signed [PLACE_BITS:0] difference;
     difference = $signed({a[PLACE_BITS-1], a}) - $signed({b[PLACE_BITS-1], b});
-    return difference <= $signed((PLACE_BITS+1)'(AGREE_BAND)) &&
-           difference >= -$signed((PLACE_BITS+1)'(AGREE_BAND))
-        || difference >= far_band || difference <= -far_band;
+    return agree(a, b) || difference >= far_band || difference <= -far_band;
   endfunction
 
   // One step of the reduction into -L/2 .. L/2 - 1, by a multiple of L
