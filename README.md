@@ -231,9 +231,13 @@ that gave it.
 - A core reset, and so a PLL 1 lock loss, clears the lanes' copies of the alignment
   block, STREAM and every PAIR_DELAY, so the host must write pattern words 0 to 3 and
   those registers again. A PLL 0 lock loss drops the stored records without counting
-  them, because RECORDS_DROP and ERROR_FLAGS are reset with the SDRAM domain. The
-  SDRAM pins keep their last values while PLL 0's output is stopped. ARM and TRIGGER
-  in one register write never accept the trigger. The parameter STOP_CYCLES of the
+  them, because RECORDS_DROP and ERROR_FLAGS are core registers and the loss also
+  resets the core, whereas an SDRAM soft reset counts them. The SDRAM pins keep their
+  last values while PLL 0's output is stopped. A TRACE_CONTROL write that sets ARM from
+  clear together with TRIGGER never accepts the trigger. PRE_TRIGGER, POST_TRIGGER and
+  RAW_EVERY pass a four-stage pipeline, so a write less than five cycles before a
+  re-arm at the end of a drain gives a window with old and new bounds mixed (the record
+  gives the bounds used), so the host clears ARM to change them together. The parameter STOP_CYCLES of the
   reset controller has no effect in either front-end cell. A lane taken out of the
   mask by its group's reset leaves one cycle after its buffer's read side is reset,
   which stalls the other lanes for that cycle (doc/handoff.rst, doc/interface.rst).
