@@ -1063,7 +1063,9 @@ pulse. The adapter stops reading the bridge at the end of the packet being recei
 answers every packet it has taken, completes a record chunk in progress and then raises
 a ready level. The host-domain pulse starts when the reset controller sees ready, and
 clears pending. Both levels cross through two-flop synchronizers and are held until the
-host-domain reset, which also clears ready. The wait has no time limit. A request that
+host-domain reset, which also clears ready. A PLL 0 lock loss keeps pending, and the
+pulse starts once both PLLs are locked again, because the adapter stays held off until
+its own reset. The wait has no time limit. A request that
 arrives while the host pulse runs is merged into it. The core, SDRAM and group domains
 selected by the same write are reset at once, as before.
 

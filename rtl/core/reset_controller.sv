@@ -153,11 +153,13 @@ module reset_controller #(
       host_active        <= 1'b0;
       host_timer         <= '0;
     end else begin
-      if (!pll_ok) begin
+      // A PLL 0 loss keeps the request, because the host domain runs on
+      // and the adapter stays held off until its own reset.
+      if (!host_pll_ok) begin
         host_reset_pending <= 1'b0;
       end else if (soft_new && soft_mask[SOFT_HOST] && !host_active) begin
         host_reset_pending <= 1'b1;
-      end else if (host_reset_pending && host_ready_sync) begin
+      end else if (host_reset_pending && host_ready_sync && pll_ok) begin
         host_reset_pending <= 1'b0;
       end
 
