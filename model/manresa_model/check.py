@@ -32,7 +32,10 @@ LOCKED_STATES = (3, 4, 5, 6)
 CORE_CYCLE_NS = 20.0
 RESET_SLACK_NS = 1000.0
 FIRST_TAKE_NS = 150.0
-TRACE_KINDS = ("readback", "after_reset", "first_after_reset", "domain_resets")
+# Two reference cycles, for the core side's release synchronizer
+RELOCK_SLACK_NS = 80.0
+TRACE_KINDS = ("readback", "after_reset", "first_after_reset", "domain_resets",
+               "host_reset_locked")
 UNKNOWN_LOCK_STATES = (0, 3, 4, 5, 6)
 MASK_STATES = (STATE_SEARCH, STATE_FILL, STATE_IN_SYNC)
 # Pin to buffer, pointer crossing, the leave itself and the lane state register
@@ -910,6 +913,8 @@ class Checker:
                 self.check_after_reset(expectation, name, entries)
             elif kind == "first_after_reset":
                 self.check_first_after_reset(expectation, name)
+            elif kind == "host_reset_locked":
+                self.check_host_reset_locked(expectation, name)
             elif kind == "cycles":
                 self.check_cycles(expectation, name, reads)
             elif kind == "join_during":
@@ -1047,6 +1052,29 @@ class Checker:
         self.results.record(ok, name, "taken %.0f ns after the release at %.0f ns, limit %.0f ns"
                             % (taken[0] - release, release, FIRST_TAKE_NS) if taken
                             else "nothing taken after the release at %.0f ns" % release)
+
+    def check_host_reset_locked(self, expectation, name):
+        reset_time = self.command_time(expectation["after_cmd"])
+        reset = self.first_reset_after("HOST", reset_time) if reset_time is not None else None
+        if reset is None:
+            self.results.record(False, name, "no host reset after the write")
+            return
+        begin = reset[0]
+        for start, end in expectation["windows"]:
+            core = [interval for interval in self.reset_intervals("CORE")
+                    if start <= interval[0] < end + RESET_SLACK_NS]
+            if not core:
+                self.results.record(False, name, "no core reset for the PLL lock loss at %.0f ns"
+                                    % start)
+                return
+            core_begin, core_end = core[0]
+            if core_begin <= begin < core_end - RELOCK_SLACK_NS:
+                self.results.record(False, name, "host reset at %.0f ns, inside the core reset of "
+                                    "the PLL lock loss, %.0f to %.0f ns"
+                                    % (begin, core_begin, core_end))
+                return
+        self.results.record(True, name, "host reset at %.0f ns, outside the core reset of "
+                            "every PLL lock loss" % begin)
 
     def check_cycles(self, expectation, name, reads):
         second = [entry for entry in self.entries_of(expectation["second_cmd"]) if entry.kind == "rd"]

@@ -451,6 +451,7 @@ def _compile_host(case):
     case.snapshot_commands = []
     case.clear_commands = []
     case.reset_commands = []
+    case.host_reset_commands = []
     open_all = []
 
     program.mark("begin")
@@ -552,6 +553,13 @@ def _compile_host(case):
             program.read_trace_counters(fixed)
         else:
             raise ValueError("unknown host step %r" % op)
+
+    # A PLL 0 loss keeps a pending host reset, whose pulse waits for the relock
+    for command in case.host_reset_commands if case.pll_lock_low else []:
+        program.expect_other(kind="host_reset_locked", after_cmd=command,
+                             windows=case.pll_lock_low,
+                             what="host reset after the SOFT_RESET host write starts with "
+                             "PLL 0 locked")
 
     program.mark("final")
     if program.trace_writes:
@@ -707,6 +715,8 @@ def _soft_reset(case, step, registers):
                 program.expect_other(kind="reset_pulses", group=other, after_cmd=command,
                                      count=0, what="group %d untouched by the %s reset"
                                      % (other, domain))
+        if domain == "host":
+            case.host_reset_commands.append(command)
         read = program.rd(REG_CONTROL)
         program.expect(read, "CONTROL kept across the %s reset" % domain, program.control)
         read = program.rd(REG_LANE_ENABLE)

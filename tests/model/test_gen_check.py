@@ -17,7 +17,7 @@ from judge_summary import read_misses
 from manresa_model import gen, relock_histogram
 from manresa_model.check import Checker
 from manresa_model.constants import TAG_BLOCK_START
-from manresa_model.logs import Events, HostEntry
+from manresa_model.logs import Events, HostEntry, parse_trace_log
 from manresa_model.scenario import build_case, load_scenario
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
@@ -383,6 +383,33 @@ def test_hammer_and_reset_pulse_checks():
                                            "until_cmd": 9, "count": count, "what": "pulses"}]
         checker.check_reads()
         assert (checker.results.failed == 0) == verdict, (pulses, count)
+
+
+def test_host_reset_waits_for_the_pll_relock(tmp_path):
+    def verdict(trace_path):
+        checker = bare_checker([HostEntry(123053.0, 4, "wr", 0x0005)], [])
+        checker.trace = parse_trace_log(str(trace_path))
+        checker.expect["expectations"] = [{"kind": "host_reset_locked", "after_cmd": 4,
+                                           "windows": [[120500, 121000]],
+                                           "what": "host reset with PLL 0 locked"}]
+        checker.check_reads()
+        return checker.results.failed == 0
+
+    # The pulse began at ready, 520 ns before the core reset of the loss ended
+    bad = os.path.join(CASES, "trace_bad_host_reset_in_pll_loss.log")
+    assert not verdict(bad)
+
+    good = tmp_path / "trace.log"
+    with open(bad) as handle:
+        good.write_text(handle.read().replace("123200 HOST reset 1", "123720 HOST reset 1")
+                        .replace("125773 HOST reset 0", "126293 HOST reset 0"))
+    assert verdict(good)
+
+    missing = tmp_path / "no_host_reset.log"
+    with open(bad) as handle:
+        missing.write_text("".join(line for line in handle if not line.startswith("12") or
+                                   "CORE" in line))
+    assert not verdict(missing)
 
 
 def test_checker_fails_on_a_wrong_in_sync_mask(smoke_copy):
