@@ -25,7 +25,8 @@ later changes of the rule (the incumbent term of the tie from above, the compare
 L, the pair rule's third group, none_counted from counted_q and the arming of an initial
 alignment) were reviewed by concrete cases, which added Z1 to Z3. The input register of
 ``usb_txe_n`` at its pad and the replay of the words in flight were reviewed in the same
-way, which added B1 and B2.
+way, which added B1 and B2. The host-domain soft reset was read against a PLL 0 lock
+loss during its wait, which added H1.
 The following table gives each
 finding with its failing case, its severity, the fix, and the test or run that covers
 it. The result column names the run that produced it.
@@ -729,6 +730,31 @@ it. The result column names the run that produced it.
        longest build-to-receipt time of 296.6 and 296.7 µs against 216 µs
        (``scripts/run_case.sh`` at commit 22caede). With the fix of B1 it passes
        (``make tb-all`` at commit 8a1d8a1).
+   * - H1
+     - PLL 0 loses lock while a host soft reset waits for the bridge adapter, with
+       ``usb_txe_n`` high so that the acknowledge of the SOFT_RESET write cannot leave.
+       The reset controller cleared the pending level on any lock loss, but the adapter
+       had already stopped reading the bridge and keeps ``hold_off`` until its own
+       reset. That reset came only with a PLL 1 loss, so no register access was
+       answered and no record chunk was started.
+     - major
+     - The pending level is kept through a PLL 0 loss, and a PLL 1 loss, which resets
+       the adapter, still clears it. The pulse starts when ready is seen with both
+       PLLs locked (commit 5f3f7e3).
+     - ``tb_host_reset_pll0_loss``: ``usb_txe_n`` high for 3 µs from the write and the
+       PLL 0 lock low for 0.5 µs from 0.5 µs into the stall. The host reset must begin
+       outside the core reset of the loss, the hammered ID reads must be answered,
+       and after the configuration is loaded again the handshake must read READY and
+       one record must arrive.
+     - With the reset controller of commit 860a416 it fails 60 of 129 checks. No host
+       reset follows the write, and the first hammered read is never taken and is
+       still open when the run ends at 560 µs. With that of commit 5f3f7e3 it passes
+       all 199 checks at its base seed and seed offsets 1000 to 3000. The acknowledge
+       arrives at 123.05 µs, and the host reset runs from 123.72 µs, the instant the
+       core reset of the loss ends, to 126.29 µs. A reset controller that keeps the
+       level but starts the pulse at ready fails only the start check (host reset at
+       123.20 µs). All runs are ``scripts/run_case.sh`` at commit aeb2930, with
+       ``rtl/core/reset_controller.sv`` replaced in the simulator's source list.
 
 With the scenarios of rows Z1 to Z3, ``make tb-all`` at commit e097f9b passes 95 of 101
 scenarios, and every failure is a listed miss. ``make lint`` passes at the same commit.

@@ -176,6 +176,9 @@ mc7_pll_lock_cut                   PLL lock forced low at five instants across a
 host_reset_stalled                 host soft reset written while the bridge holds ``usb_txe_n``
                                    high for 2 µs, acknowledge delivered once, read taken at the
                                    release
+host_reset_pll0_loss               host soft reset pending behind a 3 µs ``usb_txe_n`` stall while
+                                   PLL 0 loses lock for 0.5 µs, host reset after the relock, then
+                                   reads, handshake READY and one record
 bridge_txe_starve                  ``usb_txe_n`` high for three edges after every single low edge
                                    for 200 µs while a record streams, status reads answered
                                    within 30 µs
@@ -337,6 +340,13 @@ clock phase within one slot and clock pauses are not counted. A scenario that gi
 scenarios give 64 and reach exactly 64 symbols. Scenarios that spread the skew over
 64 symbols and also change SKP lengths per lane or drift their groups reach more
 (``full16`` 80.1 symbols), so they test beyond the requirement.
+
+In a scenario that cuts the PLL lock, every host reset that follows a SOFT_RESET host
+write must begin outside the core reset of each lock loss, less two reference cycles
+for the core side's release synchronizer, because a pending host pulse starts only once
+both PLLs are locked again. ``make model-test`` requires this check to fail on
+``tests/cases/trace_bad_host_reset_in_pll_loss.log``, in which the pulse begins 520 ns
+before that core reset ends.
 
 At commit df60e97, before the scenarios of the convergence clusters and the record-path
 races were merged with it, ``make tb-all`` passed 76 of 77 scenarios and ``make
