@@ -711,6 +711,14 @@ it. The result column names the run that produced it.
        of 682.1 and 683.2 µs against the trigger spacing of 150 µs
        (``scripts/run_case.sh`` at commit 22caede). With the fix it passes (``make
        tb-all`` at commit 8a1d8a1, 102 of 108 scenarios, every failure a listed miss).
+       At seed offset 1000 it fails with 152.0 µs, listed miss (``scripts/run_case.sh``
+       at commit 860a416). The first record's last data word is driven alone at the
+       first high edge of a stall and the bus turns to read at that edge, because
+       nothing else is left to send, so the word comes back at the first high edge of
+       every later stall and is refused 1,288 times over 77.2 µs until the next record's
+       first chunk is buffered. The other seven records of seed offsets 0 and 1000 take
+       72.4 to 75.0 µs, as the bridge budget derives, so the miss is a defect of the
+       turn to read and not a lack of margin.
    * - B2
      - The worst case of the bridge budget, two-edge stalls at 10 % of the edges (the
        assumed 180 MB/s) with host words waiting. Once the read dwell is used, every
