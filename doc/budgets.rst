@@ -271,3 +271,31 @@ one record word per cycle from the stream crossing into a 512-word buffer (one b
 RAM, four chunks), so the SDRAM's alternating bursts never stall a chunk that has
 started. These figures are derived from the adapter's cycle behaviour and are not yet
 measured at the pins.
+
+Under a periodic ``usb_txe_n`` of three edges high and three low, as in
+``tb_bq1_txe_three_high_host_words``, each stall of three edges stops the words for four,
+so two words are taken in every period of six edges (60 ns). Every chunk header opens
+the read dwell, and in the next stall the bus reads the waiting host words for 16
+cycles and turns back at a low flag. With a turn each way and at most one period to
+meet the pattern again, this costs up to 24 edges per chunk. The following table
+derives the time of one record of that scenario (P = 32 and Q' = 31, so 64 entries)
+beside the figures of its first record at seed offset 0 (``scripts/run_case.sh`` at
+commit 860a416, and the pin trace of a ``TB_TRACE=1`` build of the same commit). The
+derived build-to-receipt time takes the measured 2.5 µs to the first chunk header.
+
+=================================================== ============== ==========
+Record of ``tb_bq1_txe_three_high_host_words``      Derived        Measured
+=================================================== ============== ==========
+Record words, 12 + 64 x 18 + 1                      1,165          1,165
+Bus words, 9 chunks of 257 and one of 27            2,340          2,340
+Bus words at two per six edges, µs                  70.2           -
+Read dwell of 10 chunks, µs                         2.4 at most    2.2
+First chunk header to last word, µs                 70.2 to 72.6   72.4
+Build to first chunk header, µs                     -              2.5
+Build to receipt, µs                                72.7 to 75.1   74.9
+=================================================== ============== ==========
+
+The other seven records at seed offsets 0 and 1000 take 72.4 to 75.0 µs from build to
+receipt, half the scenario's trigger spacing of 150 µs. The first record at seed offset
+1000 takes 152.0 µs, because its last data word stops for 77.2 µs, far beyond the n + 1
+edges per stall of the bridge bus rule (review row B1).
