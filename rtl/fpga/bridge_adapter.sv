@@ -621,9 +621,11 @@ module bridge_adapter
   // This keeps the word just taken at the pins, through take_ok, off the
   // paths into the output registers at the pins. The bus turns to read in a
   // stall only while the adapter must wait anyway, so that no word is loaded
-  // in that cycle.
+  // in that cycle. An idle turn waits for the flag of the last word on the
+  // pins, because a word refused there would otherwise come back only after
+  // the turn back, which a periodic TXE# can meet at a high edge every time.
   assign leave_write = (redo_count == 2'd0 && !stage_valid && !tx_any && !chunk_active &&
-                        (!chunk_ready || host_ready)) ||
+                        !pins_write && (!chunk_ready || host_ready)) ||
                        (!can_send && host_ready);
 
   // The data pins take the first word to send again, or else the staged
