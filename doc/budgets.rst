@@ -297,5 +297,6 @@ Build to receipt, µs                                72.7 to 75.1   74.9
 
 The other seven records at seed offsets 0 and 1000 take 72.4 to 75.0 µs from build to
 receipt, half the scenario's trigger spacing of 150 µs. The first record at seed offset
-1000 takes 152.0 µs, because its last data word stops for 77.2 µs, far beyond the n + 1
-edges per stall of the bridge bus rule (review row B1).
+1000 took 152.0 µs at commit 860a416, because its last data word stopped for 77.2 µs, far
+beyond the n + 1 edges per stall of the bridge bus rule (review row B3). With the fix of
+row B3 it takes 74.8 µs (``scripts/run_case.sh`` at commit d857b10).

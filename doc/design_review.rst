@@ -763,6 +763,22 @@ it. The result column names the run that produced it.
        level but starts the pulse at ready fails only the start check (host reset at
        123.20 µs). All runs are ``scripts/run_case.sh`` at commit aeb2930, with
        ``rtl/core/reset_controller.sv`` replaced in the simulator's source list.
+   * - B3
+     - ``usb_txe_n`` three edges high and three low with host words waiting, at the end
+       of a record. The last data word is on the pins at the first high edge of a stall,
+       and with nothing else to send the bus turns to read at that edge, before the
+       word's flag is seen. The refused word is sent again only after the turn back,
+       three edges after the next low edge, which is the first high edge of the next
+       stall, so it is refused at every period until another chunk is ready.
+     - major
+     - An idle turn to read also waits until no word is on the pins, so the flag of the
+       last word is seen and a refused word is sent again before the bus turns. This
+       costs one cycle per idle turn.
+     - ``tb_bq1_txe_three_high_host_words`` at seed offset 1000
+     - Fails with a longest build-to-receipt time of 152.0 µs against 150 µs at commit
+       860a416, the word refused 1,288 times over 77.2 µs (row B1). With the fix it
+       passes at seed offsets 0 and 1000 with 74.9 and 74.8 µs, within the bridge
+       budget's 72.7 to 75.1 µs (``scripts/run_case.sh`` at commit d857b10).
 
 With the scenarios of rows Z1 to Z3, ``make tb-all`` at commit e097f9b passes 95 of 101
 scenarios, and every failure is a listed miss. ``make lint`` passes at the same commit.
