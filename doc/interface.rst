@@ -238,10 +238,9 @@ A record's slot is freed when the last data word of its last chunk has been take
 the pins. The host must discard a record whose last chunk it has not received when the
 next chunk with the first-chunk flag arrives. A chunk without the first-chunk flag and
 without an open record before it is a device fault. After a host-domain reset the device
-sends the cut record again from its first chunk. After a reset or flush of the stream
-crossing, the bridge adapter discards every record word that arrives ahead of the next
-record's first word, because a read burst stopped by the reset may still deliver the rest
-of the cut record.
+sends the cut record again from its first chunk. A reset of the stream crossing empties
+both of its halves, and the SDRAM controller ends a read burst that saw the crossing go
+down, so the first record word after the release is the first word of a record.
 
 An SDRAM-domain reset drops the stored records and counts them in RECORDS_DROP, and it
 resets both halves of the stream crossing. The bridge adapter sees the reset of the

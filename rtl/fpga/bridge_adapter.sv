@@ -249,22 +249,15 @@ module bridge_adapter
   logic [7:0]           open_count;
   logic                 open_first;
   logic                 chunk_room;
-  logic                 record_open;
-  logic                 stray;
   logic                 take;
   logic                 desc_push;
   logic [8:0]           desc_push_word;
   logic                 flush_hold;
   logic                 drop;
 
-  // Words ahead of the first record start after a reset or flush are taken
-  // from the crossing and discarded. A read burst that the stream crossing
-  // reset stopped halfway resumes after the release and delivers the rest of
-  // the cut record before the record is sent again from its first word.
-  assign stray        = !record_open && !stream_first;
   assign record_room  = record_count != (RECORD_AW+1)'(RECORD_DEPTH);
-  assign stream_ready = stream_enable && !flush_hold && (stray || (record_room && chunk_room));
-  assign take         = stream_valid && stream_ready && !stray;
+  assign stream_ready = stream_enable && !flush_hold && record_room && chunk_room;
+  assign take         = stream_valid && stream_ready;
   assign desc_push    = take && (stream_last || open_count == 8'(CHUNK_RECORD_WORDS - 1));
 
   // Descriptor: first, last, record words less one
@@ -280,11 +273,6 @@ module bridge_adapter
       if (open_count == '0) open_first <= stream_first;
       open_count <= open_count + 1'b1;
     end
-
-  always_ff @(posedge host_clk or negedge host_rst_n)
-    if (!host_rst_n)               record_open <= 1'b0;
-    else if (drop)                 record_open <= 1'b0;
-    else if (take && stream_first) record_open <= 1'b1;
 
   cell_ram_sdp #(
     .WIDTH (36),
