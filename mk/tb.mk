@@ -27,7 +27,7 @@ endif
 export TB_RTL_FILES
 
 .PHONY: tb-files tb-cases tb-record-cases tb-build tb-case tb-all tb-seeds tb-seeds-full \
-        bridge-monitor-check tb-phase-pair sdram-model-test rates lanes-long coverage coverage-case coverage-check netlist-smoke \
+        bridge-monitor-check arming-monitor-check tb-phase-pair sdram-model-test rates lanes-long coverage coverage-case coverage-check netlist-smoke \
         four-state four-state-check
 
 tb-files:
@@ -78,6 +78,38 @@ bridge-monitor-check: tb-build
 	    exit 1; \
 	fi; \
 	echo "bridge-monitor-check: $(BRIDGE_BAD_CASE) fails as expected: $$(grep "$$rule" $(BRIDGE_BAD_DIR)/harness.log)"
+
+# The arming monitor must pass tb_smoke with at least one initial alignment checked,
+# and stop it when the expected arming point is moved by one word either way. The
+# checker is not run, so the exit codes and the monitor's lines decide.
+ARMING_CASE       := tests/cases/tb_smoke.json
+ARMING_BAD_SHIFTS := tests/cases/arming_bad_shifts.txt
+ARMING_DIR        := build/tb/arming_check
+arming-monitor-check: tb-build
+	@rm -rf $(ARMING_DIR) && mkdir -p $(ARMING_DIR)
+	$(PYTHON) -m manresa_model.gen --scenario $(ARMING_CASE) --out $(ARMING_DIR)/case
+	@sim=$$(tb/top/build_sim.sh) || exit 1; \
+	$$sim $(ARMING_DIR)/case > $(ARMING_DIR)/good.log 2>&1; status=$$?; \
+	good='^arming_monitor: initial alignments armed as specified [1-9][0-9]*, '; \
+	if [ $$status -ne 0 ] || ! grep -q "$$good" $(ARMING_DIR)/good.log; then \
+	    tail -5 $(ARMING_DIR)/good.log; \
+	    echo "arming-monitor-check: $(ARMING_CASE) did not pass with an arming checked (harness exit $$status)"; \
+	    exit 1; \
+	fi; \
+	echo "arming-monitor-check: $(ARMING_CASE) passes: $$(grep "$$good" $(ARMING_DIR)/good.log)"; \
+	shifts=$$(grep -v '^#' $(ARMING_BAD_SHIFTS)); \
+	test -n "$$shifts" || { echo "arming-monitor-check: no plusargs in $(ARMING_BAD_SHIFTS)"; exit 1; }; \
+	rule='arming_monitor: \(armed\|not armed\) at forward [0-9]*, [0-9]* past the first match'; \
+	for plusarg in $$shifts; do \
+	    log=$(ARMING_DIR)/bad$${plusarg#+arm_shift=}.log; \
+	    $$sim $(ARMING_DIR)/case $$plusarg > $$log 2>&1; status=$$?; \
+	    if [ $$status -ne 2 ] || ! grep -q "$$rule" $$log; then \
+	        tail -5 $$log; \
+	        echo "arming-monitor-check: the monitor did not stop $(ARMING_CASE) with $$plusarg (harness exit $$status)"; \
+	        exit 1; \
+	    fi; \
+	    echo "arming-monitor-check: $$plusarg fails as expected: $$(grep -o "$$rule.*" $$log)"; \
+	done
 
 # One traffic at two sets of group clock phases, both run by tb-all, must give
 # the same record CRCs. The comparison is first seen to fail on a changed bit.

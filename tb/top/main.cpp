@@ -41,15 +41,17 @@ struct Options {
     std::string caseDir;
     std::string wavePath;
     uint64_t waveStartFs = 0;
+    std::vector<std::string> plusArgs;
 };
 
 void usage() {
     std::fprintf(stderr,
-                 "usage: Vtb_top CASE_DIR [--fst FILE [--fst-start NS]]\n"
+                 "usage: Vtb_top CASE_DIR [--fst FILE [--fst-start NS]] [+NAME=VALUE ..]\n"
                  "  CASE_DIR holds case.json, lane_00.bits .. lane_15.bits and host.txt;\n"
                  "  host.log, aligned.log, events.log, trace.log, bridge.log and sdram.log are written there,\n"
                  "  with records.log, trace_probe.log and raw.log for the record path.\n"
-                 "  --fst needs a build with TB_TRACE=1.\n");
+                 "  --fst needs a build with TB_TRACE=1.\n"
+                 "  +NAME=VALUE arguments are plusargs of the testbench monitors.\n");
 }
 
 std::string readFile(const std::string& path) {
@@ -406,6 +408,9 @@ int run(const Options& options) {
     context->randReset(2);
     context->randSeed(static_cast<int>(seed & 0x7FFFFFFF));
     context->fatalOnError(false);
+    std::vector<const char*> plusArgs{"Vtb_top"};
+    for (const std::string& arg : options.plusArgs) plusArgs.push_back(arg.c_str());
+    context->commandArgs(static_cast<int>(plusArgs.size()), plusArgs.data());
     auto top = std::make_unique<Vtb_top>(context.get());
 
     PinClock refClock{refPeriod / 2, static_cast<uint64_t>(scenario.intOr("ref_clk_phase_fs", 0))};
@@ -607,6 +612,8 @@ int main(int argc, char** argv) {
                 usage();
                 return EXIT_HARNESS;
             }
+        } else if (!arg.empty() && arg[0] == '+') {
+            options.plusArgs.push_back(arg);
         } else if (!arg.empty() && arg[0] == '-') {
             usage();
             return EXIT_HARNESS;

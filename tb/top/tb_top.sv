@@ -207,6 +207,35 @@ module tb_top (
     .senior_low   (dut.u_core.u_lane_path.u_deletion.senior_low),
     .senior_group (dut.u_core.u_lane_path.u_deletion.senior_group)
   );
+
+  // --------------------------------------------------------------------------
+  // Initial alignment arming check
+  // --------------------------------------------------------------------------
+  logic [31:0] align_block [16][4];
+
+  for (genvar lane = 0; lane < 16; lane++) begin : g_align_block
+    for (genvar k = 0; k < 4; k++) begin : g_word
+      assign align_block[lane][k] = dut.u_core.u_lane_path.g_deskew[lane].u_deskew.align_block[k];
+    end
+  end
+
+  arming_monitor u_arming_monitor (
+    .clk             (dut.u_core.u_lane_path.core_clk),
+    .rst_n           (dut.u_core.u_lane_path.u_align.rst_n),
+    .run             (dut.u_core.u_lane_path.u_align.run),
+    .pattern_length  (dut.u_core.u_lane_path.u_align.pattern_length),
+    .fwd_valid       (dut.u_core.u_lane_path.u_align.fwd_valid),
+    .fwd_active      (dut.u_core.u_lane_path.u_align.fwd_active),
+    .fwd_word        (dut.u_core.u_lane_path.stage_word),
+    .align_block     (align_block),
+    .match           (dut.u_core.u_lane_path.u_align.match),
+    .searching       (dut.u_core.u_lane_path.u_align.searching),
+    .waiting         (dut.u_core.u_lane_path.u_align.phase == 3'd0),
+    .reference_valid (dut.u_core.u_lane_path.u_align.reference_valid),
+    .sync_armed      (dut.u_core.u_lane_path.u_align.sync_armed),
+    .initial_member  (dut.u_core.u_lane_path.u_align.initial_member),
+    .in_sync         (dut.u_core.u_lane_path.in_sync)
+  );
 `endif
 
 endmodule
