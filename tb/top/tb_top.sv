@@ -236,6 +236,27 @@ module tb_top (
     .initial_member  (dut.u_core.u_lane_path.u_align.initial_member),
     .in_sync         (dut.u_core.u_lane_path.in_sync)
   );
+
+  // --------------------------------------------------------------------------
+  // Vote log
+  // --------------------------------------------------------------------------
+  vote_probe u_vote_probe (
+    .clk            (dut.u_core.u_lane_path.core_clk),
+    .rst_n          (dut.u_core.u_lane_path.u_deletion.rst_n),
+    .pattern_length (dut.u_core.u_lane_path.u_deletion.pattern_length),
+    .vote_valid     (dut.u_core.u_lane_path.u_deletion.vote_valid),
+    .vote           (dut.u_core.u_lane_path.u_deletion.vote),
+    .place_valid    (dut.u_core.u_lane_path.u_deletion.place_valid),
+    .wrapped_valid  (dut.u_core.u_lane_path.u_deletion.wrapped_valid),
+    .place_wrapped  (dut.u_core.u_lane_path.u_deletion.place_wrapped),
+    .group_counted  (dut.u_core.u_lane_path.u_deletion.group_counted),
+    .refusal        (dut.u_core.u_lane_path.u_deletion.refusal),
+    .agree_count    (dut.u_core.u_lane_path.u_deletion.agree_count),
+    .vote_won       (dut.u_core.u_lane_path.u_deletion.vote_won),
+    .late           (dut.u_core.u_lane_path.u_deletion.late),
+    .starved        (dut.u_core.u_lane_path.u_deletion.starved),
+    .phase          (dut.u_core.u_lane_path.u_align.phase)
+  );
 `endif
 
 endmodule
