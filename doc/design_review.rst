@@ -607,7 +607,8 @@ it. The result column names the run that produced it.
        and a lone counted group is the anchor's cluster. The model at commit 2638000
        follows the RTL and finds no DP8 in about 12.1 million states of kind 3, which
        does not complete in 300 s, so the fix is not proven.
-     - ``make model``, deletion pipeline run kinds 3 and 4
+     - ``make model``, deletion pipeline run kinds 3 and 4, and
+       ``tb_dp9_stale_place_own_vote``
      - On the rule before the vote reduction of commit 80cc3b0, kind 3, cut to the
        case's stop of both other groups, passes with 1,324,036 states and kind 4
        passes (``make model`` at commit cf1f726). The copy of kind 3 with the vote and
@@ -618,8 +619,12 @@ it. The result column names the run that produced it.
        vote's cluster, and kind 4 passes (``make model`` at commit 1ac890d). With
        agree_count gated by place_valid (commit b2e89b4, model at the merge of that
        fix) every kind passes, kind 3 with 1,345,509 states. Start skew, four groups and
-       a second group returning before the first is counted are not checked, and DP9
-       has no pin-level scenario.
+       a second group returning before the first is counted are not checked.
+       ``tb_dp9_stale_place_own_vote`` passes at its base seed and seed offsets 1000 to
+       6000, and at its base seed it reaches the state of DP9, the late group's own vote
+       pending while its reduced place is left from its stand-in count, but the vote
+       (54) and the place (0) do not agree, so DP9 itself is not reproduced at the pins
+       (``make tb-case`` and ``scripts/run_case.sh`` at commit 12651c4).
    * - Y10
      - The relock budget of the vote path took 4W + 8 = 136 words (3.73 µs) to arm an
        initial alignment and totalled 100.38 µs at L = 512. Arming only needs every
@@ -631,11 +636,15 @@ it. The result column names the run that produced it.
        reference is applied if that comes later. The budget is 98.62 µs with block
        lock at its 30 µs row (commit c308654).
      - Reading, and every scenario through the word and counter checks of the initial
-       alignments
+       alignments and the testbench's arming monitor
      - At commit c308654 ``make tb-all`` passes 93 of 97 scenarios, and ``make
        tb-seeds`` on the 32 scenarios of V2, W4, X1 to X4, X6 to X8, Y1 to Y3, ry1 to
        ry12, mc4, u2 and case2 at seed offsets 1000 to 20000 passes 580 of 640 runs.
-       Every failure is a listed miss.
+       Every failure is a listed miss. At commit 12651c4 the arming monitor finds 138
+       initial alignments of the 108 scenarios that ``make tb-all`` simulates armed at
+       exactly the specification's point, with 1,955 lane compare starts after it, and
+       ``make arming-monitor-check`` stops ``tb_smoke`` at the expected point moved one
+       forward either way.
    * - Z1
      - Group 2 is aligned before group 0 rejoins after a loss, and group 3 rejoins after
        group 0. While group 1 is lost, groups 2 and 3 fall about 45 words behind by

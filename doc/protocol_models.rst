@@ -179,7 +179,8 @@ Votes and places compared modulo L              as built
 group_eligible and the pair anchor              as built
 none_counted from counted_q                     as built, with no change to a run
 Initial alignment armed at 2W + 8 words         void, the model has no arming (the search
-(arm_reached)                                   for the alignment block is left out)
+(arm_reached)                                   for the alignment block is left out); the
+                                                testbench's arming monitor checks it
 =============================================== ===========================================
 
 Runs, traffic and scaling
@@ -598,7 +599,7 @@ DP8    The paused lane left as late and both other      Rule as built: no vote i
        against it. The anchor's cluster was empty, so
        the single vote won and took out the healthy
        lane (rule text of commit e0f9708).
-DP9    The DP8 sequence on the rule as built at commit  A counted group joins a vote's        none
+DP9    The DP8 sequence on the rule as built at commit  A counted group joins a vote's        tb_dp9_stale_place_own_vote
        fccddc3. The late lane's stand-in place reached  cluster only while its place is
        its own vote's agreement through the two         still valid (agree_count needs
        reduction stages two cycles after it was no      place_valid, commit b2e89b4).
@@ -734,6 +735,47 @@ the pause scenarios took healthy lanes out. The level rule then went through
 corrections after reviews, from outliers and a band hold to the anchor and the join
 target, and then to the pair anchor, the kept difference and the vote that the model
 now follows.
+
+Pin-level scenario of DP9
+-------------------------
+
+``tb_dp9_stale_place_own_vote`` drives the sequence at the pins with three groups. Group
+1 (lanes 4 and 5) is P and group 0 is H. Group 1 falls about 80 words behind by seven
+short pauses and leaves as late, groups 0 and 2 stop, group 1 realigns alone and group 0
+returns and is refused. At the pins P cannot search in the initial window as it does in
+the model, because its match then lies outside H's arc, it is dropped at the apply, and
+a dropped lane is not back in the mask as a stand-in six cycles later, when H is first
+counted. A pause of 1.7 µs of group 1 therefore drops the reference, group 0 opens the
+initial window, and a pause of 1.6 µs keeps group 1 out of the mask when the window
+closes. Group 1 rejoins before group 0 is first
+counted, stands in with fill + 2W, is counted with group 0 in that cycle, and its
+search is refused two cycles later. The seven short pauses are tuned so that this
+refusal falls in the one cycle that gives a vote while the stale reduced place is held.
+
+The testbench's vote probe (pin-level testbench document, section on lane path
+monitors) logs the cycle. The following lines come from ``make tb-case
+CASE=tb_dp9_stale_place_own_vote`` at commit 12651c4.
+
+::
+
+    vote_probe: 132760000000 vote of group 1 (54) pending, reduced place of group 1 (0)
+        left from its last count, differs, agree_count 0
+    vote_probe: cycles of a pending vote with a stale reduced place 3 (agreeing 0), with
+        a place not yet reduced 2
+
+The state of DP9 is reached, a group's own vote pending while its reduced place is left
+from a count that has ended, but the vote and the place do not agree, so the rule without
+the fix would not count the place either, and the scenario does not show the fix at
+work. The place is near zero because P was in the mask, standing in, for the four
+forwards of its match before H was counted, so P's own stand-in level was already the
+anchor that the place is measured from. In the model P's stand-in first appears in the
+cycle that sets H's count, because the model has no match to wait for. A backlog of P
+would move the vote towards the place, but in runs of the scenario with a pause of group
+0 of 0.5 µs added just before the apply (``+vote_trace``, not committed), the backlog that
+P gained took group 0 out as late first, against P's stand-in level, before group 0 was
+counted. The scenario passes at its base seed and at seed
+offsets 1000 to 6000 (``scripts/run_case.sh`` at commit 12651c4). Only the base seed
+reaches the state, because the other seeds move the refusal out of its cycle.
 
 Size of kind 3
 --------------

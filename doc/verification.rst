@@ -35,7 +35,15 @@ IN_SYNC, and checks the scenario's own expectations. A join monitor recomputes t
 rule of the specification from the deletion controller's inputs, the anchor and join
 target included, and stops the run on a join that the rule did not allow in any of the
 last six cycles, within four words. It takes only a vote's win from the controller,
-because a win drops the kept differences. Where a scenario asks for it
+because a win drops the kept differences. An arming monitor takes the first match of
+every initial alignment from the forwarded words and stops the run unless the compare is
+armed at exactly the first forward that is at least p_first + L + 2W + 8 with the
+reference applied, and unless every lane of the alignment enters IN_SYNC on a word read
+after it. ``make arming-monitor-check`` requires it to stop ``tb_smoke`` when the expected
+arming point is moved one forward either way. A vote probe logs, without judging, every
+cycle in which a pending vote meets a group whose reduced place and place disagree on
+being valid, which is the state of protocol model case DP9 (pin-level testbench
+document, section on lane path monitors). Where a scenario asks for it
 (``rejoin_searches``), every lane of a group whose clock stopped must rejoin with that
 number of SEARCH entries, because a clean rejoin finds its match within L forwards. A missing or malformed log fails.
 
@@ -166,6 +174,10 @@ y2_two_left_one_period_*           groups 0 and 2 lost while group 1 falls 130 o
                                    behind group 3, all must rejoin
 y3_late_group_leaves_period_*      group 1 leaves late and falls 130 or 120 words behind before
                                    groups 0, 2 and 3 are lost, all must rejoin
+dp9_stale_place_own_vote           protocol model case DP9 at the pins, group 1 refused two
+                                   cycles after its stand-in count so that its vote meets its
+                                   own stale reduced place (reached at the base seed only, and
+                                   without agreement)
 mc5_reset_twice                    core, host and core soft resets 20 µs apart, each answered by
                                    exactly its own reset, cycle counter read across each
 mc6_reset_access                   pattern writes and a read issued 0 to 400 ns behind a core
