@@ -507,7 +507,7 @@ initial one.
 
 The generator address of output word ``n`` is ``g = (n - W - r) mod L``, common to all
 lanes. A lane's compare starts at the first output word with ``g = 0`` after its delay
-is set, for a lane of an initial alignment once the output has also reached word
+is set, for a lane of an initial alignment once the forward count has also reached
 ``p_first + L + 2W + 8`` (section on the relock budget), for a rejoining lane after its
 first level comparison (section on lateness), and the lane is in sync from then.
 
@@ -1183,8 +1183,8 @@ Total                                               98.62 µs
 =================================================== ==========
 
 The lanes of an initial alignment start comparing at the first generator address 0
-after the reference is applied and the output has reached word ``p_first + L + 2W + 8``
-(arming). A lane reads its delay line ``d + 8 <= 2W + 8`` words back, so from there
+after the reference is applied and the forward count has reached ``p_first + L + 2W + 8``
+(arming). The count is of forwards, not of output words, which trail it by 8. A lane reads its delay line ``d + 8 <= 2W + 8`` words back, so from there
 every lane reads at address 0 the block of its recorded match or a later one, never a
 word written before it joined. The arc search and the apply take 71 core cycles
 (1.42 µs), and arming waits for whichever of the two ends later. The total leaves
