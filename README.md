@@ -31,8 +31,8 @@ good and bad cases, plays the SDRAM model's good and bad command sequences
 under Verilator against the reference model (once, then the lane scenarios at two
 other seeds and the record scenarios at one), compares the records of the phase pair,
 checks the pin plan and pin table against the Trellis package database, requires the
-place-and-route summary, floorplan, coverage and four-state judges to fail their bad
-inputs, synthesizes the whole design with `synth_ecp5`, checks the memory primitives,
+place-and-route summary, floorplan, coverage and four-state judges and the arming
+monitor to fail their bad inputs, synthesizes the whole design with `synth_ecp5`, checks the memory primitives,
 packs the design for the device and checks its I/O registers (and requires six bad
 netlists to fail), and plants the faults of `tests/mutations.tsv`, each of which a
 check must catch or a proof must show equivalent. The model tests, pin checks,
@@ -70,6 +70,7 @@ Other targets:
 | `make four-state` | the whole RTL in Icarus with unknown registers, every control output checked after reset (outside CI) |
 | `make coverage-case CASE=name FILES=...` | line coverage of chosen RTL files by one scenario |
 | `make bridge-monitor-check` | the bridge model's TXE# monitor must refuse single-edge stalls (in `make tb-all`) |
+| `make arming-monitor-check` | the testbench's arming monitor must stop `tb_smoke` when the expected arming point is one forward early or late (in `make test`) |
 | `make coverage-check`, `make four-state-check` | the coverage and four-state judges must fail their bad inputs (in `make test`) |
 | `make floorplan-check` | the trace RAM placement check must fail its bad inputs (in `make test`) |
 | `make mutants` | plants each fault of `tests/mutations.tsv` and runs its check after `tb-all` |
@@ -161,7 +162,14 @@ that gave it.
   relock budget), and about 99.0 µs with the refused match's detection and the ten or
   so cycles of the vote's decision, which the table leaves out. The block-lock row of
   30 µs is a share, not a bound: at an error rate of 1e-4 block lock took at most
-  22.1 µs in 12,000 trials. The initial alignment's arming has no assertion.
+  22.1 µs in 12,000 trials. The testbench's arming monitor checks the arming point of
+  every initial alignment and that its lanes enter IN_SYNC only after it, but not that
+  the first compare falls at generator address 0.
+- A probe run with a 0.5 µs pause of group 0 just before an initial alignment's apply
+  (not a committed scenario) let an unaligned stand-in become the anchor and take group 0
+  out as late before its first count. That costs one more initial alignment, about 7 µs
+  at L = 128 and by estimate about 30 µs at L = 512, which would pass the 100 µs relock
+  limit on the vote path.
 - `tb_r10_relock_errors` at seed offset 4000 is refused by the generator: two random bit
   errors 8 bits apart fall in one SKP ordered set of lane 8, past the receiver's
   tolerance of one error, so the model cannot place the words after it.
@@ -170,8 +178,11 @@ that gave it.
   the second only while the first one's lane is counted, and kind 5 takes single stops
   without start skew. The incumbent term of the tie from above is checked by an
   assertion that no tie with a counted group is reached, not by a fault copy; the
-  pattern length, the far band and the arming have no effect in the model; DP9 has no
-  pin-level scenario (doc/protocol_models.rst).
+  pattern length, the far band and the arming have no effect in the model.
+  `tb_dp9_stale_place_own_vote` reaches the state of DP9 only at its base seed, and
+  there the vote and the stale place do not agree, so the fix of DP9 is shown by the
+  model alone (doc/protocol_models.rst). That scenario's group leaves the mask 762 ns
+  after its last word against the checker's limit of 800 ns.
 - The convergence check cannot see an on-time pair refused in a tie of two against
   two, takes t0 after the late group's own pauses, and counts a run as outside the
   specification when one group's own lanes spread past 16 words or a clock is stopped at
@@ -198,13 +209,12 @@ that gave it.
   appear still goes out, so the bus turns to read one chunk later. A retract assumes the
   stage never holds an answer word then, which follows from chunks of two or more data
   words and has no assertion.
-- `tb_bq1_txe_three_high_host_words` at seed offset 1000 takes 152.0 µs from build to
-  receipt against its trigger spacing of 150 µs (listed miss). The stream no longer stops
-  as in review row B1, and the scenario's margin at this seed was not analysed.
-- After a reset the adapter discards stream words that arrive ahead of a record's first
-  word. Such words came from a read burst that went on after a short stream-crossing
-  reset, which the SDRAM controller now ends at its next boundary, so the adapter's
-  filter may no longer be reached.
+- The testbench cuts only PLL 0's lock, so a PLL 1 lock loss, which clears a pending
+  host reset, is not run at the pins. The check that a soft-reset write resets only
+  the domains it names counts any core reset that starts up to 1 µs before the write's
+  acknowledge, so a PLL 0 loss that close to it would be blamed on the write. The
+  check that a pending host reset starts after the relock allows 80 ns, and the reset
+  starts in the same nanosecond as the core reset ends.
 - The SDRAM reset race window of the record counts is derived from the RTL as 260 ns
   (specification, reset of the record path). In the device each of its four
   synchronizer stages can add a cycle, up to 320 ns, while the checker uses 260 ns. The
