@@ -43,8 +43,8 @@ the clean design's results from `make tb-all`, run side by side, and each stops 
 first caught failure. The full seed sweep (20 seeds of the lane scenarios, three of the
 record scenarios) runs in `make release`.
 
-The whole `.ci/run` took 11 min 14 s in a clean clone with an empty HOME at commit
-eaaa2d3, with `TB_JOBS` at the number of cores less three on an otherwise idle
+The whole `.ci/run` took 8 min 8 s in a clean clone with an empty HOME at commit
+7ee4653, with `TB_JOBS` at the number of cores less three on an otherwise idle
 machine.
 
 Other targets:
@@ -84,16 +84,13 @@ fails if a tool of the machine image is missing.
 
 ## Status
 
-Release 1.0 is commit ed0bc48. `make release` ran from a clean checkout of that commit
-with an empty HOME (`runs/2026-12-23-release-1.0`), and the figures below come from that
-run unless a line names another. Eleven of its thirteen steps passed. It missed the host
-clock on the committed seed 1 and on seeds 3 and 4, and line coverage failed on the
-elastic buffer's overflow flag and a stale exclusion, so the release run as a whole
-failed. Three changes followed it: `tb_eb_overflow` with the corrected exclusion
-(`make coverage` passes, commit b78cd9b), the bridge adapter's next word staged a cycle
-ahead of the data pins (`runs/2026-12-23-host-path-stage`), and the bus turned to read
-in a `usb_txe_n` stall only while the read dwell is open (review rows B1 and B2).
-After them `make pnr-seeds` meets every clock on all four seeds, hold included (`runs/2026-12-23-pnr-after-release`, commit 0a5743a, whose synthesized logic is that of 8a1d8a1), and the clean-clone `.ci/run` at commit eaaa2d3 passes in 11 min 14 s: 102 of 108 scenarios and 178 of 191 seeded runs pass, every failure a listed miss, and 13 planted faults are caught and 3 proven equivalent. The whole `make release` has not been run again after these changes.
+Release 1.0 is commit 991389e. `make release` ran whole from a clean checkout of that
+commit with an empty HOME and passed every step in 54 min 51 s
+(`runs/2026-12-23-release-1.0-final`). The figures below come from that run unless a
+line names another. The earlier release run of commit ed0bc48
+(`runs/2026-12-23-release-1.0`) missed the host clock on three seeds and failed
+coverage, and the fixes that followed it are listed in the new run record. Commits after
+991389e change only documents and run records.
 
 ### Targets
 
@@ -103,34 +100,34 @@ that gave it.
 | Target | Figure | Run |
 |---|---|---|
 | 16 lanes block-lock, delete SKP sets of independently changed lengths and stay aligned, compared against per-lane expected streams | every aligned word and counter equals the model's (`tb_full16`, 16 lanes, 64 symbols of skew, ±100 ppm, errors at 1e-5) | `make test` in the release run |
-| At least 64 symbol times of skew between any two lanes | `tb_full16` passes at 64 symbols at its base seed and 20 seed offsets | `make tb-seeds-full` in the release run |
-| Core clock 50 MHz | 58.9, 58.3, 59.5 and 55.5 MHz on seeds 1 to 4 (58.6 to 63.6 in the release run) | `runs/2026-12-23-pnr-after-release` |
-| Group clocks 150 MHz after gearing | 190.6 to 219.3 MHz on every seed | `runs/2026-12-23-pnr-after-release` |
-| SDRAM clock 100 MHz | 119.6 to 128.8 MHz on every seed | `runs/2026-12-23-pnr-after-release` |
-| Bridge clock 100 MHz | 112.6, 118.5, 106.7 and 112.5 MHz on seeds 1 to 4; **missed in the release run** on seeds 1, 3 and 4 (91.4, 98.0, 94.7) | `runs/2026-12-23-pnr-after-release`, `runs/2026-12-23-release-1.0` |
-| Every clock and hold on the committed seed and one other of four | all four seeds meet every clock with no hold violation (in the release run only seed 2 did) | `runs/2026-12-23-pnr-after-release` |
-| Every clock crossing listed, synchronized and bounded in the routed delays | 27 of 27 crossings of seed 1 within their bounds | `runs/2026-12-23-pnr-after-release` |
+| At least 64 symbol times of skew between any two lanes | `tb_full16` passes at 64 symbols at its base seed and 20 seed offsets (1,667 of 1,789 seeded runs pass, every failure a listed miss) | `make tb-seeds-full` in the release run |
+| Core clock 50 MHz | 59.6, 61.0, 58.1 and 58.4 MHz on seeds 1 to 4 | `runs/2026-12-23-release-1.0-final` |
+| Group clocks 150 MHz after gearing | 188.3 to 223.7 MHz on every seed | `runs/2026-12-23-release-1.0-final` |
+| SDRAM clock 100 MHz | 114.4 to 126.0 MHz on every seed | `runs/2026-12-23-release-1.0-final` |
+| Bridge clock 100 MHz | 118.6, 116.3, 122.7 and 123.4 MHz on seeds 1 to 4 | `runs/2026-12-23-release-1.0-final` |
+| Every clock and hold on the committed seed and one other of four | all four seeds meet every clock with no hold violation | `runs/2026-12-23-release-1.0-final` |
+| Every clock crossing listed, synchronized and bounded in the routed delays | 27 of 27 crossings of seed 1 within their bounds | `runs/2026-12-23-release-1.0-final` |
 | Trace buffer of 2K core cycles | 2,048 entries of 612 bits in 68 DP16KD | `make synth` |
 | 512 records in 64 MB of SDR SDRAM | ring of 512 slots of 128 KiB, ring full and freed at the pins (`tb_trace_ring_full`) | `make test` in the release run |
 | Writes and reads at 140 MB/s each within 70 % of 400 MB/s | 141.6 MB/s written and 141.6 MB/s read over 20.6 ms, SDRAM busy 73.8 %, no record lost | `make rates` |
 | Host reads while capture continues, control over the bridge with no CPU | records read during capture in every record scenario | `make test` in the release run |
 | Board pins: LVDS left and right at 2.5 V with each group and its clock on one side, SDRAM, bridge and handshake at 3.3 V top and bottom, about 170 of 259 pins | 166 pins, every port with its pin and I/O standard, checked against the package database | `make pins-check` |
 | A lost group clock leaves the other twelve lanes aligned | clock-loss scenarios and the review scenarios | `make test` in the release run |
-| A returning group relocks and rejoins within 100 µs without a global reset | every relock after a group clock gap took 1.5 to 49.8 µs (8,285 lane relocks in the scenarios and the seed sweep, the longest on the vote path at L = 512); group 2 of the 20 ms run was in sync 12.6 to 26.6 µs after its loss; the budget is 70.7 µs, and 98.62 µs on paper on the vote path | `make test` in the release run, `make lanes-long`, `make relock-histogram` |
+| A returning group relocks and rejoins within 100 µs without a global reset | every relock after a group clock gap took 1.5 to 49.8 µs (8,285 lane relocks in the scenarios and the seed sweep of the release run of commit ed0bc48, the longest on the vote path at L = 512); group 2 of the 20 ms run was in sync 12.6 to 26.6 µs after its loss; the budget is 70.7 µs, and 98.62 µs on paper on the vote path | `make test` in the release run, `make lanes-long`, `make relock-histogram` |
 | WARNING-OVERFLOW at a programmable fill level | `tb_trace_handshake` | `make test` in the release run |
-| About 53,500 LUTs and 124 block RAMs | 49,358 LUTs (59 %), 33,519 flip-flops, 120 block RAMs on seed 1; the deletion and deskew controller is over its estimate | `runs/2026-12-23-pnr-after-release` |
+| About 53,500 LUTs and 124 block RAMs | 49,416 LUTs (59 %), 33,518 flip-flops, 120 block RAMs on seed 1; the deletion and deskew controller is over its estimate | `runs/2026-12-23-release-1.0-final` |
 | No multipliers | 0 MULT18X18D | `make synth` |
 | Later change: per-lane ordered-set timestamp and SKP-length trigger within a tenth of growth | not built | known issues |
 | Mismatch counts and record CRCs equal the model's | every record word for word, CRC included, and every counter | `make test` in the release run |
 | Budgets for LVDS capture, SDRAM and the bridge with their assumed board figures marked | LVDS, SDRAM and bridge budgets with every assumed figure marked; every bridge input reaches its input register 0.050 ns from the pad on seed 1 | `make io-delays`, doc/budgets.rst |
 | Each domain's reset alone in mid-traffic, with an access at the first cycle after it | `tb_resets`, `tb_trace_reset_*`, `tb_bridge_txe_reset_*` | `make test` in the release run |
-| Line coverage of the RTL of at least 90 % | **failed in the release run** (elastic buffer 84.6 %); 99.2 % and at least 97.3 % per file after `tb_eb_overflow` (`make coverage` at b78cd9b) | `make coverage` |
+| Line coverage of the RTL of at least 90 % | 99.2 % of 2,816 lines, every file at 90 % or more | `make coverage` in the release run |
 | Smoke scenario on the synthesized netlist | 68 of 68 checks | `make netlist-smoke` |
-| No unknown control output after reset in a four-state run | no unknown value in 46,521 values of 16 control outputs over 226 µs | `make four-state` |
-| Bitstream packs | the bitstream of every seed packs | `runs/2026-12-23-pnr-after-release` |
-| Protocol models within five minutes each | every run passes within 300 s, the longest 156 s (deletion pipeline, kind 0) | `make model` |
+| No unknown control output after reset in a four-state run | no unknown value in 46,520 values of 16 control outputs over 226 µs | `make four-state` |
+| Bitstream packs | the bitstream of every seed packs | `runs/2026-12-23-release-1.0-final` |
+| Protocol models within five minutes each | every run passes within 300 s, the longest 144 s (deletion pipeline, kind 0) | `make model` in the release run |
 | At least three planted faults, one in the constraints, each caught | 16 rows, 13 caught and 3 proven equivalent | `make mutants` |
-| CI within about twenty minutes | 11 min 14 s at commit eaaa2d3 in a clean clone with an empty HOME | `.ci/run` |
+| CI within about twenty minutes | 8 min 8 s at commit 7ee4653 in a clean clone with an empty HOME (the RTL of the release) | `.ci/run` |
 
 ### Known issues
 
@@ -203,12 +200,19 @@ that gave it.
   table), not by a proof. The idle edges are counted and printed, not checked.
 - The bridge adapter stages its next word a cycle ahead, so the data pins take it
   through 3 LUT levels, but the output enables and the strobes `usb_rd_n`, `usb_wr_n` and
-  `usb_oe_n` are still decided in their own cycle, 7 to 8 LUT levels deep. The data pins
+  `usb_oe_n` are still decided in their own cycle, 7 to 10 LUT levels deep in the
+  synthesized design (counted at commit f6cafb5 by a script that is not in the
+  repository). Seed 1's host clock path of the release ends at `usb_rd_n`'s output
+  register (8.43 ns against 10 ns). The data pins
   follow the staged word while no word is sent, with `usb_wr_n` high, which the bridge
   ignores and no check looks at. A chunk header staged one cycle before host words
   appear still goes out, so the bus turns to read one chunk later. A retract assumes the
   stage never holds an answer word then, which follows from chunks of two or more data
   words and has no assertion.
+- `tb_bridge_txe_reset_host` at seed offset 10000 fails (listed miss). Under its TXE#
+  pattern the SOFT_RESET write is acknowledged 27 µs after its scheduled time, and the
+  testbench's hammered reads end 20 µs after that time, so none is sent. The hammer
+  window should count from the acknowledge. The same run fails at commit 860a416.
 - The testbench cuts only PLL 0's lock, so a PLL 1 lock loss, which clears a pending
   host reset, is not run at the pins. The check that a soft-reset write resets only
   the domains it names counts any core reset that starts up to 1 µs before the write's
