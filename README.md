@@ -43,8 +43,8 @@ the clean design's results from `make tb-all`, run side by side, and each stops 
 first caught failure. The full seed sweep (20 seeds of the lane scenarios, three of the
 record scenarios) runs in `make release`.
 
-The whole `.ci/run` took 8 min 8 s in a clean clone with an empty HOME at commit
-7ee4653, with `TB_JOBS` at the number of cores less three on an otherwise idle
+The whole `.ci/run` took 7 min 47 s in a clean clone with an empty HOME at commit
+5c3c7a6, with `TB_JOBS` at the number of cores less three on an otherwise idle
 machine.
 
 Other targets:
@@ -127,7 +127,7 @@ that gave it.
 | Bitstream packs | the bitstream of every seed packs | `runs/2026-12-23-release-1.0-final` |
 | Protocol models within five minutes each | every run passes within 300 s, the longest 144 s (deletion pipeline, kind 0) | `make model` in the release run |
 | At least three planted faults, one in the constraints, each caught | 16 rows, 13 caught and 3 proven equivalent | `make mutants` |
-| CI within about twenty minutes | 8 min 8 s at commit 7ee4653 in a clean clone with an empty HOME (the RTL of the release) | `.ci/run` |
+| CI within about twenty minutes | 7 min 47 s at commit 5c3c7a6 in a clean clone with an empty HOME (the RTL of the release) | `.ci/run` |
 
 ### Known issues
 
