@@ -461,8 +461,10 @@ Total                                                           243
 With one or two groups late the spread stays within LATE_LIMIT of the anchor and the
 anchor group's own skew, about 70 words, so the fill stays near 214 words. The
 512-word buffer leaves a margin of 269 words against the larger bound. The fill is
-reported per lane (``EB_MAX_FILL``). A write into a full buffer is dropped, the lane goes out of sync
-and ERROR_FLAGS bit 1 is set.
+reported per lane (``EB_MAX_FILL``). A write into a full buffer is dropped and the lane
+goes out of sync. ERROR_FLAGS bit 1 is set only for a lane enabled in LANE_ENABLE, because a
+disabled lane carries no traffic that the host asked for and must not raise ERROR on the
+handshake.
 
 Deskew, expected stream and compare
 ===================================

@@ -213,7 +213,7 @@ module lane_path
       active_q     <= active;
       raw_pop      <= pop & head_valid;
       overflow_q   <= rd_overflow;
-      eb_overflow  <= |rd_overflow;
+      eb_overflow  <= |(rd_overflow & lane_enable);
       for (int l = 0; l < NUM_LANES; l++) begin
         header_event[l] <= pop[l] && head_valid[l] &&
                            head_word[l][TAG_BLOCK_START] && head_word[l][TAG_HDR_ERR];
