@@ -219,8 +219,8 @@ words less one. Each 32-bit record word is sent as two data words, low half firs
 a chunk always carries an even number of data words and never spans two records. A
 record is cut into chunks of 256 data words (128 record words), and its last chunk
 carries the rest. The device sends a chunk only once it holds all of the chunk's words,
-so a chunk that has started is never held up by the SDRAM. The record words (twelve
-header words, the payload and the CRC trailer) are given in the specification, section
+so a chunk that has started is never held up by the SDRAM. The record words (the
+header, the payload and the CRC trailer) are given in the specification, section
 "Record format".
 
 A chunk is never split by an answer. An answer that is ready waits at most for the chunk
@@ -271,7 +271,7 @@ Register map
 The following table lists the registers. A write to an RO register is refused and sets
 ERROR_FLAGS bit 0. RW1C bits clear when written with one. A write to an address not in
 the table is ignored, a read returns zero, and both set ERROR_FLAGS bit 2. The
-addresses not in the table are 000F, 0013 to 001F, 002F to 003F, 0060 to 00FF, lane
+addresses not in the table are 000F, 0013 to 001F, 0030 to 003F, 0060 to 00FF, lane
 registers ``k`` = 11 to 15, and 0200 to FFFF. Bits not named in the table read zero and
 are ignored when written, except by the PATTERN_LENGTH check. No read has a side
 effect.
@@ -280,7 +280,7 @@ effect.
 Address         Name           Acc   Reset        Fields
 =============== ============== ===== ============ ==================================================
 0000            ID             RO    4D414E52     "MANR"
-0001            VERSION        RO    00010000
+0001            VERSION        RO    00010001
 0002            CONTROL        RW    0            [0] RUN, [1] COUNTER_CLEAR (write one, self-clearing,
                                                   reads 0), [2] SNAPSHOT (write one, self-clearing,
                                                   reads 0)
@@ -308,7 +308,8 @@ Address         Name           Acc   Reset        Fields
 0020            TRACE_CONTROL  RW    0            [0] ARM, [1] STREAM, [2] TRIGGER (write one,
                                                   self-clearing, register trigger, reads 0)
 0021            TRIGGER_ENABLE RW    0            [0] external, [1] register, [2] mismatch,
-                                                  [3] out of sync, [4] ordered-set match
+                                                  [3] out of sync, [4] ordered-set match,
+                                                  [5] SKP length
 0022            TRIGGER_LANES  RW    FFFF         [15:0] lanes watched by the internal sources
 0023            PRE_TRIGGER    RW    64           [10:0] P, output words or entries
 0024            POST_TRIGGER   RW    64           [10:0] Q, output words or entries
@@ -324,6 +325,7 @@ Address         Name           Acc   Reset        Fields
 002D            RECORDS_DROP   RO    0            records dropped by resets
 002E            TRACE_STATUS   RO    0            [2:0] trace state, [3] raw window, [4] busy,
                                                   [5] SDRAM ready
+002F            SKP_LANES      RW    FFFF         [15:0] lanes watched by the SKP-length trigger
 0040 + p        PAIR_DELAY     RW    0            [6:0] input delay taps of pair ``p`` (0 to 127)
 0100 + 16l + k  lane ``l``     RO                 see the lane table
 =============== ============== ===== ============ ==================================================
@@ -494,9 +496,11 @@ Trigger in ARMED with too few free slots           rejected and counted, BUSY sh
 Trigger while the SDRAM is initializing or the     rejected and counted, because no slot is free
 record crossing is in reset
 Two trigger sources in one cycle                   one trigger, the lowest source code, counted once
+SKP length changes of several lanes at one output  one trigger of source 6; the stamp table of the record shows each lane's
+word                                               changed flag
 Trace configuration write while a window is open   applies from the next re-arm
 Trace configuration write just before a re-arm     the window takes the old or the new value (order free). TRIGGER_ENABLE,
-                                                   TRIGGER_LANES and the match registers are taken if written at least
+                                                   TRIGGER_LANES, SKP_LANES and the match registers are taken if written at least
                                                    one core cycle before the re-arm, PRE_TRIGGER, POST_TRIGGER and
                                                    RAW_EVERY at least five cycles before, because their bounds pass a
                                                    four-stage pipeline. Words 8 and 9 of the record give the P and Q'

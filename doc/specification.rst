@@ -523,6 +523,19 @@ so a record's content does not depend on them. The reference is dropped when no 
 is in FILL or IN_SYNC and when RUN is cleared. An elastic-buffer overflow also takes
 the lane out of sync.
 
+SKP flag
+--------
+
+A lane in the mask counts the SKP words that it deletes after its last forward. Its
+next forward carries the SKP tag (bit 34) into the deskew RAM when that count is not
+zero, and the count is then kept as the lane's set length and restarted. The count is
+three bits wide and stops at 7, and it restarts while the lane is outside the mask. No
+forwarded word carries the SKP tag otherwise, because SKP words are deleted, so the tag
+marks exactly the first word of the lane after each deleted SKP set. The compare
+ignores the tag, and the kept length is read when the flagged word leaves the delay
+line, at most ``2W + 8 = 72`` forwards later. The lane's next set is at least 128 blocks
+(512 words) away, so the kept length is still that of the flagged word's set.
+
 Compare and counters
 --------------------
 
@@ -628,8 +641,8 @@ Code State    Behaviour
 4    DRAIN    writes stopped, the window is read out as a record, triggers rejected
 ==== ======== =============================================================================
 
-Setting ARM latches the trace configuration (TRIGGER_ENABLE, TRIGGER_LANES, PRE_TRIGGER,
-POST_TRIGGER, RAW_EVERY, OS_MATCH_VALUE, OS_MATCH_MASK), chooses the source and enters
+Setting ARM latches the trace configuration (TRIGGER_ENABLE, TRIGGER_LANES, SKP_LANES,
+PRE_TRIGGER, POST_TRIGGER, RAW_EVERY, OS_MATCH_VALUE, OS_MATCH_MASK), chooses the source and enters
 REFILL. The end of every drain is a re-arm: the configuration is latched again, the
 source chosen again and REFILL entered, so a window never holds an entry older than the
 previous record. Clearing ARM stops acceptance at once. A window already triggered
@@ -674,8 +687,8 @@ Triggers
 --------
 
 Triggers come from the sources in the following table. A source counts only while its
-TRIGGER_ENABLE bit is set and ARM is set. The internal sources look at the lanes selected
-by TRIGGER_LANES.
+TRIGGER_ENABLE bit is set and ARM is set. The internal sources 3 to 5 look at the lanes
+selected by TRIGGER_LANES, and source 6 at the lanes selected by SKP_LANES.
 
 ==== =============== ==================================================== =================
 Code Source          Condition                                            Trigger entry
@@ -687,6 +700,8 @@ Code Source          Condition                                            Trigge
 5    ordered-set     output word of a selected lane with BLOCK_START and  that word
      match           OS set whose data equals OS_MATCH_VALUE in the bits
                      set in OS_MATCH_MASK
+6    SKP length      output word whose SKP stamp of a lane selected by    that word
+                     SKP_LANES is loaded with the changed flag set
 ==== =============== ==================================================== =================
 
 A trigger whose entry is the next entry marks the first entry written after the cycle in
@@ -710,16 +725,94 @@ The output-word index counts valid output words from the setting of RUN (the fir
 output word is 0), and the entry index counts core cycles from the same point. A record
 gives the output-word index (aligned) or the entry index (raw) of its trigger entry.
 
+SKP stamps
+----------
+
+SKP ordered sets never reach the aligned output, so each lane keeps a stamp of its
+latest SKP set instead. The stamp is taken at the aligned output, in the core clock,
+from the SKP flag of the lane's word (section on the SKP flag) and the set length kept
+with it. Its timebase is the output-word index, so its resolution is one output word of
+four symbols, and it depends only on the traffic and the alignment, not on clock phases.
+
+At every valid output word each lane's stamp is updated as the following table gives.
+Between output words no stamp changes.
+
+================================ ==========================================================
+Lane at the output word          Stamp
+================================ ==========================================================
+not in sync                      cleared (not valid)
+in sync, word without SKP flag   kept
+in sync, word with SKP flag      index of this output word, the kept set length, valid, and
+                                 changed when the stamp was valid before with another length
+================================ ==========================================================
+
+Every stamp is also cleared when the output-word index restarts (RUN set, core reset,
+resynchronization), so a stamp always counts in the current numbering. The first set
+after a lane enters IN_SYNC therefore only sets the reference of its lane, and from the
+second set on each set is compared with the same lane's previous one. A lane outside
+the mask deletes its SKP sets with no count, so a set is measured only when the lane
+deletes it whole in the mask.
+
+The following table gives the outcome of the cases that meet at a stamp.
+
+=============================================== ===========================================
+Case                                            Outcome
+=============================================== ===========================================
+first set after block lock, relock or a join    not stamped while the lane is not in sync;
+                                                the first set flagged in IN_SYNC is the
+                                                reference, with no change
+set with one bit error, taken as SKP            stamped with its true length, because one
+                                                error changes neither the SKP tag nor the
+                                                SKP_END position
+set that the receiver does not take as SKP      forwarded as data and not stamped; the next
+                                                set is compared with the last stamped one,
+                                                while the lane stays in sync
+lane disabled, out of sync or in a group whose  stamp cleared at the first output word, no
+clock is lost                                   trigger
+first set after that group's clock returns      reference only, as after a relock
+changes on several lanes at one output word     one trigger; every lane's changed flag is
+                                                in the record's stamp table
+change while ARM is clear                       stamp updated, no trigger counted
+change while ARM is set and the trace is in     trigger counted and rejected, as for any
+REFILL, POST or DRAIN                           source
+change within a window already triggered        rejected; the window's table is that of its
+                                                trigger entry, and a later record shows the
+                                                set while it is still the lane's latest
+change at the same output word as another       one trigger, the lowest source code, so
+source                                          source 6 yields to every other source
+=============================================== ===========================================
+
+The trigger entry of source 6 is the output word that carries the changed set's flag,
+that is the first word of the lane after the set. In a raw window it is the entry of the
+cycle in which that output word is written, as for sources 3 and 5. The stamp of that
+lane in the record holds the trigger entry's own index.
+
+Each record carries the stamps of the sixteen lanes as a table in header words 12 to 27
+(record format below). The table is taken with the trigger entry and holds every stamp
+loaded up to and including the output words of the trigger entry's cycle. A window that
+closes before its trigger entry has its table from the cycle in which its trigger was
+accepted. No output word is written between that cycle and the close, so the table is
+the same as at the close. A stamp is valid in the table only for a lane in sync at the
+trigger entry (header word 6).
+
+The stamp holds the low 16 bits of the index. Header word 11 gives the full output-word
+count at the table (the index of the next output word), and a stamp's full index is the
+largest value below word 11 with the stamp's low 16 bits, across a wrap of the 16-bit
+value too. The full index is unambiguous while the stamp lies less than 65,536 output
+words before word 11. PCIe sends an SKP set every 370 to 375 blocks (about 1,500 words),
+and a stamp is cleared when its lane leaves IN_SYNC, so an older valid stamp needs a
+sender that stops sending SKP sets while its lane stays in sync.
+
 Record format
 -------------
 
 A record is a header, a payload and a trailer of 32-bit words stored little-endian. The
-header is listed in the following table.
+header of format version 2 has 28 words, listed in the following table.
 
 ===== ================================================================================
 Word  Content
 ===== ================================================================================
-0     [15:0] magic ``4D52``, [23:16] format version (1), [31:24] type (1 aligned, 2 raw)
+0     [15:0] magic ``4D52``, [23:16] format version (2), [31:24] type (1 aligned, 2 raw)
 1     trigger number
 2     [7:0] trigger source (codes above), [8] truncated, [9] closed before its end
 3     trigger entry index (aligned: output-word index, raw: entry index)
@@ -729,8 +822,17 @@ Word  Content
 7     payload length in words
 8     pre-trigger length P of the window (after the limit)
 9     post-trigger length Q' of the window
-10-11 extension area, zero in version 1
+10    [7:0] header length in words (28), [31:8] zero
+11    output-word count at the SKP stamp table (index of the next output word)
+12-27 SKP stamp of lane 0 to 15: [15:0] output-word index, low bits, [18:16] set
+      length in words, [19] changed, [20] valid, [31:21] zero; zero when not valid
 ===== ================================================================================
+
+Format version 1 had a 12-word header with words 10 and 11 zero and the payload from
+word 12. Words 0 to 9 keep their place and meaning in version 2, and the payload starts
+at the word that word 10 gives. A version 1 reader must refuse a record whose version
+field is not 1, since it would take the stamp table as payload. The RECORD chunk flags
+frame records without their length, so the host's framing does not change.
 
 An aligned payload has 18 words per entry: the sixteen lane data words, then a word
 holding BLOCK_START (bits 15:0) and OS (bits 31:16) per lane, then a word holding the
@@ -746,23 +848,24 @@ entry written after them, and the payload length gives their number times 18. Wo
 and 9 still give P and Q'. A window that closes before its trigger entry has no entry
 with the trigger bit. Its word 3 then holds the output-word index that the trigger entry
 would have had, words 4 and 5 the CYCLES value of the cycle in which the trigger was
-accepted, and word 6 no lane in sync. With P = 0 such a record has no payload (13
-words). The truncated and closed flags can both be set.
+accepted, word 6 no lane in sync, so every stamp is zero, and word 11 the output-word
+count of that cycle. With P = 0 such a record has no payload (29 words). The truncated and closed flags can both be set.
 
 The trailer is one word holding the CRC-32 of the header and payload bytes in memory
 order (polynomial 04C11DB7 reflected, initial value FFFFFFFF, final inversion, the same
 as IEEE 802.3). The CRC is computed in the drain, one word per cycle, so it depends only
 on the record's words and not on the clock phases.
 
-An aligned record needs at most 12 + 1,800 x 18 + 1 = 32,413 words, within the
-32,768-word slot. A raw record of e entries needs 13 + 20 e words, one slot up to
-e = 1,637 and two slots above (40,973 words at 2,048 entries).
+An aligned record needs at most 28 + 1,800 x 18 + 1 = 32,429 words, within the
+32,768-word slot (339 words spare). A raw record of e entries needs 29 + 20 e words, one
+slot up to e = 1,636 and two slots above (40,989 words at 2,048 entries, within the
+65,536 words of two slots).
 
 Drain rate
 ----------
 
 The drain emits one word per core cycle while the record crossing takes it, so a record
-leaves at up to 200 MB/s. A full aligned record drains in 32,413 cycles (648 us). Words
+leaves at up to 200 MB/s. A full aligned record drains in 32,429 cycles (649 us). Words
 enter the crossing in order, the header first.
 
 While the record crossing is in reset, the trace offers no word and rejects every
