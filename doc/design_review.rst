@@ -26,7 +26,9 @@ L, the pair rule's third group, none_counted from counted_q and the arming of an
 alignment) were reviewed by concrete cases, which added Z1 to Z3. The input register of
 ``usb_txe_n`` at its pad and the replay of the words in flight were reviewed in the same
 way, which added B1 and B2. The host-domain soft reset was read against a PLL 0 lock
-loss during its wait, which added H1.
+loss during its wait, which added H1. The SKP stamps and the SKP-length trigger were
+reviewed before their RTL, which added K1 to K7 (section on the review of the SKP
+stamps).
 The following table gives each
 finding with its failing case, its severity, the fix, and the test or run that covers
 it. The result column names the run that produced it.
@@ -1107,3 +1109,187 @@ case.
        1000, 2000 and 3000: four closed records (one with no payload) and one whole
        record, each equal to the model's byte for byte, DRAIN 5.10 to 5.14 µs after
        the last entry or the acceptance, and one trigger rejected in REFILL.
+
+Review of the SKP stamps
+========================
+
+The SKP stamps, the SKP-length trigger (source 6, SKP_LANES) and record format version 2
+were reviewed at commit 7c0eef6, before their RTL, by working concrete cases through the
+specification (sections on the SKP flag, triggers, SKP stamps, record format and drain
+rate) and the interface specification. The growth budget was checked by synthesis of
+two sketches of the change, which are not part of the repository. The following table
+gives each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 25 18 14
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - K1
+     - L = 128, and lane 9 carries a 6-word SKP set directly before every alignment
+       block. Group 2 returns, and lane 9 joins in a cycle whose head is word 2 of such
+       a set. Rule 6 drains that word outside the mask, where the count restarts, and
+       words 3 to 6 are deleted in the mask, so the alignment block's first word is
+       forwarded with the SKP tag and a kept length of 4. The lane matches that block,
+       takes delay 32 and enters IN_SYNC at it (table below), so its reference stamp
+       holds length 4. The next set, 6 words again, loads the stamp with changed set
+       and fires source 6 although the lane's SKP length never changed. The length
+       depends on the cycle of the join, which the traffic does not decide, so the
+       model cannot reproduce the stamp or the record CRC. The specification's "a set
+       is measured only when the lane deletes it whole in the mask" does not hold.
+     - major
+     - Start the count only at an SKP word with BLOCK_START that is popped in the mask.
+       SKP words deleted while no count is started leave no flag, so a set whose first
+       word was drained outside the mask is never stamped.
+     - ``tb_skp_stamp_join_mid_set`` (to be written): SKP sets of 6 words before every
+       alignment block of group 2, the group dropped and returned at many seed
+       offsets, no source-6 trigger and every reference length 6.
+     - Open. Found by reading at commit 7c0eef6, not run.
+   * - K2
+     - An in-sync lane deletes a 4-word set, and its next word carries the SKP tag
+       into the compare. The SKP flag section says that the compare ignores the tag,
+       but WORD_ERRORS counts "words in which any of the 36 bits differs", and the
+       compare of ``deskew_lane`` takes all 36 bits. Built as the counter table reads,
+       every set that an in-sync lane deletes adds one word error and one block error
+       and sets the lane's mismatch bit, so source 3 fires at every SKP set of every
+       selected lane.
+     - minor
+     - State in the counter table that bit 34 is left out of the compare, so that
+       WORD_ERRORS and the mismatch bit take the other 35 bits. HDR_ERR stays in,
+       because the compare must count it.
+     - The counter checks of ``tb_full16`` and ``tb_r6_skp_header_error`` once the
+       flag is built, and ``tb_skp_stamp_mismatch_trigger`` (to be written) with
+       TRIGGER_ENABLE bit 2 set and no bit errors.
+     - Open. Found by reading at commit 7c0eef6, not run.
+   * - K3
+     - Lane 5 is in sync with sets of 4 words about every 1,500 output words. A rising
+       edge of ``resync_in`` clears every stamp. The next set has 5 words and is loaded
+       as a reference without the changed flag, and the set after it has 5 words and
+       no change. The change from 4 to 5 words is never triggered and never flagged in
+       a record, although the lane stayed IN_SYNC throughout and a trigger is required
+       on any change of a lane's SKP length. A RUN restart loses nothing, because
+       every lane has left IN_SYNC when RUN was cleared.
+     - major
+     - Keep each lane's last set length and its valid bit apart from the stamp. Only
+       an exit from IN_SYNC clears them, and a restart of the output-word index
+       clears only the stamp, so the first set after a resynchronization is compared.
+       This costs four flip-flops per lane.
+     - ``tb_skp_stamp_resync`` (to be written): a resync between two sets of different
+       lengths on one lane, one source-6 trigger at the second set.
+     - Open. Found by reading at commit 7c0eef6, not run.
+   * - K4
+     - ``tb_trace_phase_a`` and ``tb_trace_phase_b`` as they stand, once the records
+       carry the stamp table. The result of row R4 shows that header word 3 moves by one output word between the
+       two runs, because the words that leave before any lane is in sync come at a
+       rate set by the arrival phase. Word 11 and bits 15:0 of every valid stamp count
+       in the same numbering and move with it, so ``make tb-phase-pair``, which
+       compares the records outside words 3 to 5, fails on words 11 to 27. The
+       specification states that the stamp does not depend on clock phases. In a raw
+       record word 11 is the output-word count at a core cycle, which neither the
+       traffic nor the entry index and timestamp given to the model decide.
+     - minor
+     - Give in bits 15:0 of a stamp the distance in output words from the set's
+       flagged word to the table (word 11 less one less the index, held at FFFF),
+       formed in the drain by one shared 16-bit subtraction. The distance depends only
+       on the traffic, because a valid stamp's lane stayed in sync up to the table.
+       Word 11 is then the only phase-dependent stamp word. The model takes it as
+       word 3 plus one (word 3 for a window closed before its trigger entry) and from
+       the device for a raw record, and ``make tb-phase-pair`` leaves out word 11.
+     - ``make tb-phase-pair`` with source-6 triggers and a raw record, and
+       ``tb_skp_stamp_raw`` (to be written).
+     - Open. Found by reading at commit 7c0eef6, not run.
+   * - K5
+     - The output-word index is 32 bits wide and wraps after about 117 s at 36.5
+       million output words per second. A stamp taken at index FFFFFFF0 (low bits
+       FFF0) and a trigger 32 words later give word 11 = 00000011. No value below 17
+       has the low bits FFF0, so the rule "the largest value below word 11" has no
+       answer, and a host that computes it in wider integers gets -16.
+     - minor
+     - State the rule modulo 2^32: the full index is word 11 less one less ((word 11
+       less one less the stamp) modulo 65,536), taken modulo 2^32, and words 3 and 11
+       wrap at 2^32. The distance of row K4 removes the rule altogether.
+     - ``tb_skp_stamp_wrap`` (to be written) across the 16-bit wrap (65,536 output
+       words, about 1.8 ms), and a model unit test of the rule at word 11 = 17.
+     - Open. Found by reading at commit 7c0eef6, not run.
+   * - K6
+     - The table of 16 stamps must be held from the trigger entry until the header
+       leaves at the start of the drain, up to 1,799 output words later, so a copy of
+       336 bits is forced, and its 16 words must reach the record word path. Built in
+       the trace unit, where the aligned output and the header are, the stamps, the
+       copy, the 28-word header, source 6 and word 11 take 481 LUT-equivalents
+       (14.4 %) against a limit of 332, even with every clear and load on the
+       flip-flops' own inputs (table below).
+     - major
+     - Specify the partition. Each deskew lane holds its kept length, its stamp and its
+       copy of the table, and the copies are read out through a 21-bit chain that
+       shifts once per header word 12 to 27. The trace unit keeps word 11, source 6
+       and the SKP_LANES latch. The sketch of this partition grows ``deskew_lane`` by
+       35 and ``trace_unit`` by 103 LUT-equivalents.
+     - ``make ooc-trace_unit`` and ``make ooc-deskew_lane`` with the unit usage
+       against the limits of the table below, and the full place and route closing
+       again.
+     - Open. Sketch synthesis only, no place and route or timing.
+   * - K7
+     - The record length of the protocol models' scaling table is still 13 to 40,973
+       words, where version 2 gives 29 to 40,989 words, and the README's known issues
+       still say that words 10 and 11 are kept as an extension area.
+     - minor
+     - Update both with the change.
+     - Reading.
+     - Open.
+
+The following table gives case K1 in forwards of the mask, from the join cycle on. The
+lane's delay is 32, so a word leaves its delay line 40 forwards after it was written.
+
+======== =============================== ====== =========== ==============================
+Step     Head of lane 9                  Count  Kept length Effect
+======== =============================== ====== =========== ==============================
+join     SKP word 2 of 6                 0      previous    drained outside the mask
++1 to +4 SKP words 3 to 6                1 to 4 previous    deleted in the mask
+forward  alignment block, word 0         0      4           written with the SKP tag
++3       alignment block, word 3                            match, delay 32 set
++40      word 0 at the aligned output                       IN_SYNC, reference of length 4
++508     word after the next 6-word set  0      6           written with the SKP tag
++548     that word at the aligned output                    changed, source 6 fires
+======== =============================== ====== =========== ==============================
+
+The sizes come from ``scripts/synth.sh`` (``synth_ecp5 -nowidelut``) on copies of the
+trace and deskew RTL of commit 7c0eef6 with the sketches added. A LUT-equivalent is one
+LUT4 or half a CCU2C, which gives the baselines of 2,857 + 2 x 236 = 3,329 for
+``trace_unit`` and 620 + 2 x 168 = 956 for ``deskew_lane``. The following table gives
+the results against the limits of under a tenth.
+
+=============== ======== ============================ ============================ ======
+Unit            Baseline Stamps in the trace unit     Stamps in the deskew lanes   Limit
+=============== ======== ============================ ============================ ======
+``trace_unit``  3,329    3,810 (+481, 14.4 %)         3,432 (+103, 3.1 %)          3,661
+``deskew_lane`` 956      not synthesized              991 (+35, 3.7 %)             1,051
+=============== ======== ============================ ============================ ======
+
+A first sketch in the trace unit, whose stamps had an asynchronous reset and cleared
+through LUTs, reached 4,454. The deskew sketch holds the SKP count that the deletion
+side would own, and the wiring of the 21-bit chain through the lane path is not counted.
+Neither sketch was simulated, placed or timed.
+
+The review also worked these cases and found them sound: a set with one bit error
+(E1 lies four bits from AA, so one error leaves SKP_END in place), a set that the
+receiver does not take as SKP (a boundary shift loses lock within 8 invalid headers,
+and a 16-symbol set is compared with the last stamped one until the periodic check
+takes the lane out), a disabled, out-of-sync or lost lane and the first set after its
+clock returns, changes on several lanes at one output word, a change while ARM is
+clear, in REFILL, POST or DRAIN, or at the word of another source, both record types, a
+stamp across the 16-bit wrap (index 65,530 read back from word 11 = 65,541), a window
+closed before its trigger entry (29 words with P = 0, every stamp zero), a group clock
+lost and returned within a window, a resynchronization inside a triggered window, the
+largest aligned record (28 + 1,800 x 18 + 1 = 32,429 words, 339 spare) and its drain of
+649 µs, the raw threshold (1,636 entries take 32,749 words, 1,637 take 32,769 and two
+slots, 2,048 take 40,989), and the kept length against the delay line, which is read at
+most 2W + 8 = 72 forwards after its flag, while the next flag follows at least 127 data
+blocks (508 forwards) later. Apart from rows K1 and K4 the model can derive every stamp
+from the traffic and word 3, because a valid stamp's lane stayed in sync from the set
+to the table.
