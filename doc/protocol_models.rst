@@ -514,7 +514,7 @@ following table lists the scaling.
 Quantity                    Design                    Model
 =========================== ========================= ==========================
 Record slots                512                       2
-Record length               13 to 40,973 words        2 words, one slot
+Record length               29 to 40,989 words        2 words, one slot
 Records per run             any                       5
 Crossing depth              512 words                 1 word
 Resets per run              any                       2, any domains

@@ -526,14 +526,17 @@ the lane out of sync.
 SKP flag
 --------
 
-A lane in the mask counts the SKP words that it deletes after its last forward. Its
-next forward carries the SKP tag (bit 34) into the deskew RAM when that count is not
-zero, and the count is then kept as the lane's set length and restarted. The count is
-three bits wide and stops at 7, and it restarts while the lane is outside the mask. No
-forwarded word carries the SKP tag otherwise, because SKP words are deleted, so the tag
-marks exactly the first word of the lane after each deleted SKP set. The compare
-ignores the tag, and the kept length is read when the flagged word leaves the delay
-line, at most ``2W + 8 = 72`` forwards later. The lane's next set is at least 128 blocks
+A lane in the mask counts the SKP words of a set that it deletes. The count starts at
+the set's first word (SKP with BLOCK_START) when that word is deleted in the mask, and
+SKP words deleted while no count is started are not counted, so a set whose first word
+was drained outside the mask is never measured. The lane's next forward carries the SKP
+tag (bit 34) into the deskew RAM when a count is started, and the count is then kept as
+the lane's set length and cleared. The count is three bits wide and stops at 7, and it
+is cleared while the lane is outside the mask. No forwarded word carries the SKP tag
+otherwise, because SKP words are deleted, so the tag marks exactly the first word of
+the lane after each set deleted whole. The compare leaves bit 34 out (WORD_ERRORS and
+the mismatch bit take the other 35 bits), and the kept length is read when the flagged
+word leaves the delay line, at most ``2W + 8 = 72`` forwards later. The lane's next set is at least 128 blocks
 (512 words) away, so the kept length is still that of the flagged word's set.
 
 Compare and counters
@@ -547,7 +550,7 @@ WORDS_COMPARED, which is 48 bits wide.
 Counter          Increment
 ================ ============================================================
 BIT_ERRORS       data bits that differ (32 per word at most)
-WORD_ERRORS      words in which any of the 36 bits differs
+WORD_ERRORS      words in which any bit but the SKP tag (bit 34) differs
 BLOCK_ERRORS     blocks (``g / 4``) with a mismatched word, counted at ``g mod 4 = 3``
 WORDS_COMPARED   words compared
 HEADER_ERRORS    blocks popped with HDR_ERR, any lane state after block lock
@@ -731,27 +734,31 @@ SKP stamps
 SKP ordered sets never reach the aligned output, so each lane keeps a stamp of its
 latest SKP set instead. The stamp is taken at the aligned output, in the core clock,
 from the SKP flag of the lane's word (section on the SKP flag) and the set length kept
-with it. Its timebase is the output-word index, so its resolution is one output word of
-four symbols, and it depends only on the traffic and the alignment, not on clock phases.
+with it. Its timebase is the output-word index, and its resolution is one output word
+of four symbols. A record gives each stamp as its age in output words before the
+record's table, which depends only on the traffic and the alignment.
 
-At every valid output word each lane's stamp is updated as the following table gives.
-Between output words no stamp changes.
+Each lane holds a stamp (index, set length, changed, valid) and apart from it a
+reference length with its own valid bit, against which the next set is compared. At
+every valid output word both are updated as the following table gives. Between output
+words neither changes.
 
 ================================ ==========================================================
-Lane at the output word          Stamp
+Lane at the output word          Stamp and reference
 ================================ ==========================================================
-not in sync                      cleared (not valid)
-in sync, word without SKP flag   kept
-in sync, word with SKP flag      index of this output word, the kept set length, valid, and
-                                 changed when the stamp was valid before with another length
+not in sync                      both cleared (not valid)
+in sync, word without SKP flag   both kept
+in sync, word with SKP flag      stamp: index of this output word, the kept set length,
+                                 valid, and changed when the reference is valid and differs
+                                 from the set length; reference: the set length, valid
 ================================ ==========================================================
 
-Every stamp is also cleared when the output-word index restarts (RUN set, core reset,
-resynchronization), so a stamp always counts in the current numbering. The first set
-after a lane enters IN_SYNC therefore only sets the reference of its lane, and from the
-second set on each set is compared with the same lane's previous one. A lane outside
-the mask deletes its SKP sets with no count, so a set is measured only when the lane
-deletes it whole in the mask.
+The stamp is also cleared when the output-word index restarts (RUN set, core reset,
+resynchronization), so a stamp always counts in the current numbering. The reference is
+kept across a resynchronization, so a change of length just after it still fires, and it
+is cleared by a core reset and whenever its lane is not in sync. The first set after a
+lane enters IN_SYNC therefore only sets the reference of its lane, and from the second
+set on each set is compared with the same lane's previous one.
 
 The following table gives the outcome of the cases that meet at a stamp.
 
@@ -761,15 +768,18 @@ Case                                            Outcome
 first set after block lock, relock or a join    not stamped while the lane is not in sync;
                                                 the first set flagged in IN_SYNC is the
                                                 reference, with no change
+set whose first word was drained outside the    not measured and not flagged; the next set
+mask (a join inside a set)                      is the first one stamped
 set with one bit error, taken as SKP            stamped with its true length, because one
                                                 error changes neither the SKP tag nor the
                                                 SKP_END position
 set that the receiver does not take as SKP      forwarded as data and not stamped; the next
                                                 set is compared with the last stamped one,
                                                 while the lane stays in sync
-lane disabled, out of sync or in a group whose  stamp cleared at the first output word, no
-clock is lost                                   trigger
+lane disabled, out of sync or in a group whose  stamp and reference cleared at the first
+clock is lost                                   output word, no trigger
 first set after that group's clock returns      reference only, as after a relock
+resynchronization                               stamps cleared, references kept
 changes on several lanes at one output word     one trigger; every lane's changed flag is
                                                 in the record's stamp table
 change while ARM is clear                       stamp updated, no trigger counted
@@ -784,8 +794,8 @@ source                                          source 6 yields to every other s
 
 The trigger entry of source 6 is the output word that carries the changed set's flag,
 that is the first word of the lane after the set. In a raw window it is the entry of the
-cycle in which that output word is written, as for sources 3 and 5. The stamp of that
-lane in the record holds the trigger entry's own index.
+cycle in which that output word is written, as for sources 3 and 5. In an aligned record
+of source 6 the changed lane's stamp therefore has age 0.
 
 Each record carries the stamps of the sixteen lanes as a table in header words 12 to 27
 (record format below). The table is taken with the trigger entry and holds every stamp
@@ -795,13 +805,16 @@ accepted. No output word is written between that cycle and the close, so the tab
 the same as at the close. A stamp is valid in the table only for a lane in sync at the
 trigger entry (header word 6).
 
-The stamp holds the low 16 bits of the index. Header word 11 gives the full output-word
-count at the table (the index of the next output word), and a stamp's full index is the
-largest value below word 11 with the stamp's low 16 bits, across a wrap of the 16-bit
-value too. The full index is unambiguous while the stamp lies less than 65,536 output
-words before word 11. PCIe sends an SKP set every 370 to 375 blocks (about 1,500 words),
-and a stamp is cleared when its lane leaves IN_SYNC, so an older valid stamp needs a
-sender that stops sending SKP sets while its lane stays in sync.
+Header word 11 gives the output-word count at the table (the index of the next output
+word), which depends on clock phases as word 3 does. The table gives each valid stamp's
+age, the number of output words between the stamped word and the last output word
+before word 11, computed in the drain as ``(word 11 - 1 - index) mod 2^16`` from the
+low 16 bits of the index. The stamped word's own index is word 11 less one less the age,
+modulo 2^32. In an aligned record of a window that did not close early, the last output
+word is the trigger entry, so an age is counted back from word 3. The age is exact while
+it is below 65,536 output words. PCIe sends an SKP set every 370 to 375 blocks (about
+1,500 words), and a stamp is cleared when its lane leaves IN_SYNC, so an older valid
+stamp needs a sender that stops sending SKP sets while its lane stays in sync.
 
 Record format
 -------------
@@ -824,8 +837,8 @@ Word  Content
 9     post-trigger length Q' of the window
 10    [7:0] header length in words (28), [31:8] zero
 11    output-word count at the SKP stamp table (index of the next output word)
-12-27 SKP stamp of lane 0 to 15: [15:0] output-word index, low bits, [18:16] set
-      length in words, [19] changed, [20] valid, [31:21] zero; zero when not valid
+12-27 SKP stamp of lane 0 to 15: [15:0] age in output words, [18:16] set length in
+      words, [19] changed, [20] valid, [31:21] zero; zero when not valid
 ===== ================================================================================
 
 Format version 1 had a 12-word header with words 10 and 11 zero and the payload from
