@@ -70,14 +70,15 @@ model:
 relock-histogram:
 	$(PYTHON) -m manresa_model.relock_histogram
 
-# Every result from a clean checkout. The CI checks come first, then the models on an
-# otherwise idle machine because their limit is in seconds, then the long runs side by
-# side. Each long run's output is printed whole when it ends, and every one runs even
-# when another fails.
+# Every result from a clean checkout. The CI checks come first, then the unit growth
+# since release 1.0, then the models on an otherwise idle machine because their limit
+# is in seconds, then the long runs side by side. Each long run's output is printed
+# whole when it ends, and every one runs even when another fails.
 RELEASE_JOBS ?= 8
 
 release:
 	@$(MAKE) --no-print-directory test
+	@$(MAKE) --no-print-directory unit-growth
 	@$(MAKE) --no-print-directory model
 	@$(MAKE) --no-print-directory -k -j --output-sync=target TB_JOBS=$(RELEASE_JOBS) release-long
 

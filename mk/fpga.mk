@@ -71,7 +71,7 @@ OOC_UNITS := lane_receiver elastic_buffer deletion_controller align_controller d
              lane_path register_file bridge_adapter record_store trace_unit
 
 .PHONY: synth pack pnr pnr-seeds pnr-summary-check floorplan-check io-registers-check io-delays \
-        bitstream pinplan pins-check memories-check ooc-all
+        bitstream pinplan pins-check memories-check ooc-all unit-growth
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -109,6 +109,15 @@ ooc-%: $(RTL_FILES)
 # Every unit out of context, side by side
 ooc-all:
 	$(MAKE) --no-print-directory -k -j4 $(addprefix ooc-,$(OOC_UNITS))
+
+# Growth of each unit, synthesized alone, from release 1.0 (commit 991389e) to the
+# committed HEAD. WORKTREE=1 measures the working tree instead.
+BASE        ?= 991389e
+NEW         ?= HEAD
+GROWTH_JOBS ?= 3
+unit-growth:
+	$(PYTHON) scripts/unit_growth.py --base $(BASE) --jobs $(GROWTH_JOBS) --build build/growth \
+	    $(if $(WORKTREE),--worktree,--new $(NEW))
 
 # ----------------------------------------------------------------------------
 # Pins
