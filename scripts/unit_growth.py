@@ -10,6 +10,7 @@ import json
 import os
 import re
 import shutil
+import signal
 import subprocess
 import sys
 import time
@@ -313,37 +314,51 @@ def synthesize(synth_script, source, files, unit, outdir, timeout):
     outdir.mkdir(parents=True, exist_ok=True)
     (outdir / "stat.txt").unlink(missing_ok=True)
     started = time.monotonic()
+    # synth.sh runs in its own process group, so that a time-out also stops its yosys
     with open(outdir / "run.txt", "w") as output:
+        process = subprocess.Popen(["bash", str(synth_script), unit, str(outdir), *files],
+                                   cwd=source, stdout=output, stderr=subprocess.STDOUT,
+                                   start_new_session=True)
         try:
-            result = subprocess.run(["bash", str(synth_script), unit, str(outdir), *files],
-                                    cwd=source, stdout=output, stderr=subprocess.STDOUT,
-                                    timeout=timeout)
+            returncode = process.wait(timeout=timeout)
         except subprocess.TimeoutExpired:
-            raise GrowthError(f"{outdir}: synthesis of {unit} timed out after {timeout} s") from None
-    if result.returncode != 0:
-        tail = (outdir / "run.txt").read_text(errors="replace").strip().splitlines()[-5:]
-        raise GrowthError(f"{outdir}: synthesis of {unit} failed (exit {result.returncode}): "
-                          + " | ".join(tail))
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            raise GrowthError(f"synthesis of {unit} in {outdir} timed out after {timeout} s") \
+                from None
+    if returncode != 0:
+        lines = (outdir / "run.txt").read_text(errors="replace").strip().splitlines()[-3:]
+        log = outdir / "synth.log"
+        if log.is_file():
+            lines = [line for line in log.read_text(errors="replace").splitlines()
+                     if re.search(r"\berror\b", line, re.IGNORECASE)][:1] + lines
+        raise GrowthError(f"synthesis of {unit} failed (exit {returncode}), see {log}: "
+                          + " | ".join(lines))
     counts = read_stat(outdir / "stat.txt", unit)
     counts["seconds"] = round(time.monotonic() - started, 1)
     return counts
 
 
 def run_synthesis(jobs, job_count, timeout):
-    """Every (side, unit) job side by side; all are run, then any failure is raised."""
+    """Every (side, unit) job side by side; the first failure cancels the jobs not started."""
     results = {side: {} for side in ("base", "new")}
     errors = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=job_count) as pool:
         futures = {pool.submit(synthesize, *job[2:], timeout): job[:2] for job in jobs}
         for future in concurrent.futures.as_completed(futures):
             side, unit = futures[future]
+            if future.cancelled():
+                continue
             try:
                 results[side][unit] = future.result()
                 print(f"unit-growth: {side} {unit} done in {results[side][unit]['seconds']} s",
                       flush=True)
             except (GrowthError, StatError) as error:
-                print(f"unit-growth: {side} {unit} failed", flush=True)
+                print(f"unit-growth: {side} {unit} failed, the jobs not yet started are dropped",
+                      flush=True)
                 errors.append(str(error))
+                for pending in futures:
+                    pending.cancel()
     if errors:
         raise GrowthError("\n".join(sorted(errors)))
     return results["base"], results["new"]
@@ -433,7 +448,11 @@ def main(argv=None):
     if arguments.jobs < 1:
         parser.error("--jobs must be at least 1")
 
+    # A failed run must not leave the report of an earlier one behind
     build = Path(arguments.build).resolve()
+    for name in ("unit_growth.txt", "unit_growth.json"):
+        (build / name).unlink(missing_ok=True)
+
     started = time.monotonic()
     try:
         if arguments.compare:

@@ -135,6 +135,8 @@ def test_reference_unit_does_not_gate(tmp_path, capsys):
 def test_bad_stat_stops_the_script(tmp_path, capsys):
     bad = (CASES / "unit_growth_bad_unparsed.txt").read_text() \
         .replace("=== deskew_lane ===", "=== elastic_buffer ===")
+    (tmp_path / "out").mkdir()
+    (tmp_path / "out" / "unit_growth.json").write_text('{"pass": true}')
     status, output = run(tmp_path, {"elastic_buffer": bad}, capsys)
     assert status == 2
     assert "elastic_buffer/stat.txt:6: unparsed line" in output
