@@ -835,9 +835,10 @@ rule, and caught 13 faults in all with M2, M5 and M10 proven equivalent.
 Release checks
 --------------
 
-Three checks belong to a release and run in ``make release``, not in ``make test``.
-The judges of line coverage and of the four-state run are seen to fail on bad inputs in
-``make test`` (``coverage-check`` and ``four-state-check``). The smoke test on the
+Four checks belong to a release and run in ``make release``, not in ``make test``.
+The judges of line coverage, of the four-state run and of the unit growth are seen to
+fail on bad inputs in ``make test`` (``coverage-check``, ``four-state-check`` and the
+model tests). The smoke test on the
 netlist is judged by the checker of the pin-level scenarios. The figures of the netlist
 smoke test and the four-state run come from runs at commit d1e36ee with ``TB_JOBS=2``,
 beside other runs on a shared machine.
@@ -976,6 +977,92 @@ control output was unknown in 46,457 values. The host's 394 words were all taken
 SDRAM initialised and 106 write bursts of the triggered record left the device. The
 record was not read back before the run ended, so the read bursts and the stream to the
 host are not part of the check.
+
+Unit growth
+~~~~~~~~~~~
+
+The later change of the requirements must grow the lane and trace units by less than a
+tenth. The unit table of a routed netlist (``scripts/unit_usage.py``) sorts packed cells
+by instance name, and its units move by thousands of LUTs from one run to the next, so
+it cannot resolve a tenth. ``make unit-growth`` synthesizes each unit alone at two
+commits instead and compares the cell counts of Yosys's ``stat`` report. The base is
+release 1.0 (commit 991389e) and the new side the committed ``HEAD``, unless ``BASE``
+or ``NEW`` names another commit. The target refuses to run while ``rtl/``,
+``mk/fpga.mk`` or ``scripts/synth.sh`` has uncommitted changes, and ``WORKTREE=1``
+measures the working tree in place of ``NEW``. Each side is exported with ``git
+archive`` into ``build/growth``, its file list is the ``RTL_FILES`` of its own
+``mk/fpga.mk``, and both sides run the new side's ``scripts/synth.sh``
+(``synth_ecp5 -nowidelut`` through ``read_slang`` with the ECP5 cells), three
+synthesis jobs at a time. The table is printed and written to
+``build/growth/unit_growth.txt`` and ``unit_growth.json``.
+
+The following table lists the units. A lane unit is one instance of sixteen.
+
+=====================  ===========================================================  ==========
+Module                 Content                                                      Limit
+=====================  ===========================================================  ==========
+lane_receiver          lane receiver and block lock                                 under 10 %
+elastic_buffer         elastic buffer with SKP removal                              under 10 %
+deskew_lane            deskew FIFO, compare and counters, and the expected-stream   under 10 %
+                       generator, whose RAM is instantiated in this module
+deletion_controller    deletion part of the deletion and deskew controller          under 10 %
+align_controller       deskew part of the deletion and deskew controller            under 10 %
+trace_unit             trace, trigger and record builder                            under 10 %
+lane_path              whole 16-lane path                                           reference
+capture_core           whole subsystem, for the totals                              reference
+=====================  ===========================================================  ==========
+
+LUTs are counted as LUT4 plus two per CCU2C, because a carry cell takes both LUT4 of
+its slice, plus six per ``TRELLIS_DPR16X4``, because a distributed RAM takes the four
+LUT4 of two slices and its write port blocks the two LUT4 of a third. Flip-flops are
+``TRELLIS_FF`` plus any ``IFS1P3``/``OFS1P3`` I/O register. The project's I/O registers
+are ``TRELLIS_FF`` cells in ``manresa_top``, which no unit contains, and none appears.
+Block RAMs are DP16KD plus PDPW16KD. A unit passes when its LUTs and its block RAMs each
+grow by less than 10 %, and a count of zero that grows fails. The target exits non-zero
+when any limited unit fails. The two reference rows get no verdict.
+
+A failed synthesis, or one still running after an hour, stops the target with the first
+error of its log. The jobs not yet started are dropped. The target also stops on a
+missing or truncated report, a second module section, an unmapped or uncounted cell
+type, any line the parser does not know, and cell types that do not add up to the
+section's cell count. The model tests feed the parser the bad reports
+``tests/cases/unit_growth_bad_*.txt`` and require each to fail for its own reason. They
+also run the script on reports without synthesis and require a trace_unit growth of
+10.04 % to fail and one of 9.83 % to pass.
+
+The following table gives the run of ``make unit-growth`` at commit 9b3dc51 against
+991389e, whose RTL differs in one line of ``rtl/lane/lane_path.sv``. It took 310 s with
+three jobs on a shared machine, most of it in the two ``capture_core`` runs.
+
+====================  =========  =========  ======  =======  ========  ======
+Module                LUT base   LUT new    LUT %   FF new   RAM new   Result
+====================  =========  =========  ======  =======  ========  ======
+lane_receiver         419        419        0.00    271      0         pass
+elastic_buffer        183        183        0.00    208      1         pass
+deskew_lane           956        956        0.00    898      2         pass
+deletion_controller   8,651      8,651      0.00    2,266    0         pass
+align_controller      1,699      1,699      0.00    1,200    0         pass
+trace_unit            3,329      3,329      0.00    2,123    68        pass
+lane_path             36,143     36,184     +0.11   27,175   48        reference
+capture_core          42,686     42,615     -0.17   31,824   119       reference
+====================  =========  =========  ======  =======  ========  ======
+
+Flip-flops and block RAMs are equal on both sides. The six limited units contain no
+changed line, and their counts are equal on both sides of this run. The changed line
+moves the two assemblies by 0.11 % and 0.17 %. A unit synthesized alone keeps every
+port, so its counts are not its share of the routed device (the deletion controller
+alone has 8,651 LUTs). The check compares like with like and says nothing about
+placement, routing or timing, so the grown image must still close in
+``make pnr-seeds``.
+
+Two further runs measured uncommitted edits of the working tree (``WORKTREE=1``). On
+commit 9b3dc51 a 48-bit counter was added to the lane receiver. lane_receiver grew from
+419 to 522 LUTs (+24.58 %) and the target failed, while lane_path grew by 3.97 % and
+capture_core by 3.36 %. The base counts of that run equalled those of the table above.
+On commit 550208b a syntax error was placed in ``align_controller``. The synthesis of
+capture_core and lane_path failed, the target named the first error of their logs and
+wrote no report, and it ended after 150 s because the two base runs already started
+were allowed to finish.
 
 Full-length runs
 ----------------

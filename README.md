@@ -59,6 +59,7 @@ Other targets:
 | `make pnr-summary-check` | the seed summary must fail each bad log in `tests/cases` (in `make test`) |
 | `make bitstream` | packs the routed design into a bitstream |
 | `make ooc-UNIT`, `make ooc-all` | out-of-context timing of one unit, or of every unit |
+| `make unit-growth` | LUTs, flip-flops and block RAMs of each lane and trace unit synthesized alone at release 1.0 and at `HEAD`, failing at 10 % growth (`BASE`, `NEW`, `WORKTREE=1`; outside CI, in `make release`) |
 | `make tb-all`, `make tb-seeds` | every scenario, and every scenario at two other seeds (one for the record scenarios) |
 | `make tb-seeds-full` | every scenario at 20 other seeds, the record scenarios at three (in `make release`) |
 | `make tb-phase-pair` | the records of one traffic at two sets of clock phases must agree |
@@ -76,7 +77,7 @@ Other targets:
 | `make mutants` | plants each fault of `tests/mutations.tsv` and runs its check after `tb-all` |
 | `make mutants-check` | the fault runner must fail a wrong equivalence and an incomplete baseline (in `make test`) |
 | `make relock-histogram` | block-lock and relock time distribution from the model |
-| `make release` | every result from a clean checkout: `test`, then the models alone, then side by side the full seed sweep, four place-and-route seeds with the routed pin delays, the histogram, the rates, the long lane run, coverage, the netlist smoke test and the four-state run (`RELEASE_JOBS` scenarios at once, 8 unless set) |
+| `make release` | every result from a clean checkout: `test`, then the unit growth, then the models alone, then side by side the full seed sweep, four place-and-route seeds with the routed pin delays, the histogram, the rates, the long lane run, coverage, the netlist smoke test and the four-state run (`RELEASE_JOBS` scenarios at once, 8 unless set) |
 
 Tools: Yosys with `read_slang`, nextpnr-ecp5 and ecppack with the Trellis database,
 Verilator 5, Python 3 with pytest. `.ci/run` installs the Debian packages it needs and
@@ -134,7 +135,8 @@ that gave it.
 - The later change of the requirements (a per-lane ordered-set timestamp in the trace
   records and a trigger on a change of a lane's SKP length) is not built, so its growth
   of the lane and trace units and the closing of the image with it are not shown. The
-  record header keeps words 10 and 11 as an extension area for it.
+  record header keeps words 10 and 11 as an extension area for it. `make unit-growth`
+  measures the growth of each unit against release 1.0 once the change is committed.
 - The rule that chooses the deletion reference does not converge in five review cases
   whose pins lie outside the specification's skew limit, each a listed miss in
   `tests/cases/tb_known_misses.txt`. Three groups that fall 700 words behind group 0 in
