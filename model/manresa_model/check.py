@@ -671,10 +671,14 @@ class Checker:
                 track = StateTrack(self.events.lane[lane])
                 name = "lane %d relock after %s" % (lane, item["reason"])
                 check_time = min(deadline, end)
-                # A later disturbance of the lane cuts the window short.
+                # A later disturbance of the lane cuts the window short. A pause short
+                # enough to keep the lane in the mask does not, while the lane has not yet
+                # returned to IN_SYNC, because the deadline from the clock's return holds.
                 later = [other["start_ns"] for other in self.disturbances
                          if lane in other["lanes"] and other is not item
-                         and item["end_ns"] < other["start_ns"] <= check_time]
+                         and item["end_ns"] < other["start_ns"] <= check_time
+                         and not (other.get("short")
+                                  and track.at(other["start_ns"]) != STATE_IN_SYNC)]
                 if later:
                     check_time = min(later) - 1.0
                 leaves = [time for time in track.leaves()

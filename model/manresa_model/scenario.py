@@ -976,6 +976,8 @@ def _predict(case):
                 item["deadline_us"] = (case.sim_end_fs - gap.end_fs) / FS_PER_US
             elif gap.kind == "pause" and gap.end_fs - gap.start_fs > SHORT_PAUSE_FS:
                 relock = _predict_rejoin(case, group_lanes, gap, positions, outcome)
+            if gap.kind == "pause" and gap.end_fs - gap.start_fs <= SHORT_PAUSE_FS:
+                item["short"] = True
             item.update({
                 "lanes": group_lanes, "start": {"ns": gap.start_fs / FS_PER_NS},
                 "end": {"ns": end_ns}, "relock": relock,
