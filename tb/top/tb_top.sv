@@ -255,7 +255,17 @@ module tb_top (
     .vote_won       (dut.u_core.u_lane_path.u_deletion.vote_won),
     .late           (dut.u_core.u_lane_path.u_deletion.late),
     .starved        (dut.u_core.u_lane_path.u_deletion.starved),
-    .phase          (dut.u_core.u_lane_path.u_align.phase)
+    .phase          (dut.u_core.u_lane_path.u_align.phase),
+    .anchor_counted (dut.u_core.u_lane_path.u_deletion.anchor_counted),
+    .pair_age       (dut.u_core.u_lane_path.u_deletion.pair_age),
+    .pair_only      (dut.u_core.u_lane_path.u_deletion.pair_only),
+    .groups_counted (dut.u_core.u_lane_path.u_deletion.groups_counted),
+    .group_eligible (dut.u_core.u_lane_path.u_deletion.group_eligible),
+    .group_aligned  (dut.u_core.u_lane_path.u_deletion.group_aligned),
+    .group_level    (dut.u_core.u_lane_path.u_deletion.group_level),
+    .kept_valid     (dut.u_core.u_lane_path.u_deletion.kept_valid),
+    .kept_diff      (dut.u_core.u_lane_path.u_deletion.kept_diff),
+    .vote_wrapped   (dut.u_core.u_lane_path.u_deletion.vote_wrapped)
   );
 `endif
 

@@ -24,7 +24,17 @@ module vote_probe #(
   input  logic                         vote_won,
   input  logic [15:0]                  late,
   input  logic [15:0]                  starved,
-  input  logic [2:0]                   phase
+  input  logic [2:0]                   phase,
+  input  logic                         anchor_counted,
+  input  logic [5:0]                   pair_age,
+  input  logic                         pair_only,
+  input  logic [2:0]                   groups_counted,
+  input  logic [GROUPS-1:0]            group_eligible,
+  input  logic [GROUPS-1:0]            group_aligned,
+  input  logic [10:0]                  group_level [GROUPS],
+  input  logic [GROUPS-1:0]            kept_valid,
+  input  logic signed [PLACE_BITS-1:0] kept_diff [GROUPS],
+  input  logic [GROUPS-1:0]            vote_wrapped
 );
 
   // Lines are written for a pending vote in every cycle in which a group's
@@ -46,6 +56,27 @@ module vote_probe #(
   logic [2:0]        phase_q;
   logic              reset_seen = 1'b0;
 
+  // Pair anchor and vote reduction, for +vote_trace
+  logic              lower_pair_q;
+  logic              marked_pair_q;
+  logic [2:0]        groups_counted_q;
+  int                reduce_cycles [GROUPS];
+  int                raw_vote      [GROUPS];
+  logic              lower_pair;
+  logic              marked_pair;
+
+  assign lower_pair  = anchor_counted && pair_age == 6'd63 && groups_counted == 3'd2 && !pair_only;
+  assign marked_pair = anchor_counted && groups_counted == 3'd2 && pair_only
+                     && (group_aligned & ~group_eligible) != '0;
+
+  function automatic string levels_text();
+    string text;
+    text = "";
+    for (int g = 0; g < GROUPS; g++)
+      text = {text, $sformatf(" %0d", group_level[g])};
+    return text;
+  endfunction
+
   function automatic logic agree_modulo(input int a, input int b, input int length);
     int difference;
     difference = a - b;
@@ -64,6 +95,9 @@ module vote_probe #(
       counted_q    <= '0;
       refusal_q    <= '0;
       phase_q      <= '0;
+      lower_pair_q     <= 1'b0;
+      marked_pair_q    <= 1'b0;
+      groups_counted_q <= '0;
     end else if (reset_seen) begin
       for (int c = 0; c < GROUPS; c++) begin
         if (!vote_valid[c] || !in_range(int'(vote[c]), int'(pattern_length)))
@@ -106,7 +140,42 @@ module vote_probe #(
           $display("vote_probe: %0t lanes starved %04h", $realtime, starved);
         if (phase != phase_q)
           $display("vote_probe: %0t window phase %0d", $realtime, phase);
+
+        // Kept differences taken while a third group is aligned but not counted
+        if (lower_pair && !lower_pair_q)
+          $display("vote_probe: %0t kept differences from the lower pair level, eligible %04b, counted levels%s",
+                   $realtime, group_eligible, levels_text());
+        if (groups_counted == 3'd1 && groups_counted_q > 3'd1)
+          for (int g = 0; g < GROUPS; g++)
+            if (group_level[g] != '0)
+              $display("vote_probe: %0t group %0d counted alone at level %0d, kept difference %0d (valid %0d)",
+                       $realtime, g, group_level[g], kept_diff[g], kept_valid[g]);
+
+        // Pair rule while an aligned group is marked late
+        if (marked_pair && !marked_pair_q)
+          $display("vote_probe: %0t pair rule with aligned groups marked late, aligned %04b, eligible %04b, counted levels%s",
+                   $realtime, group_aligned, group_eligible, levels_text());
+
+        // Reduction of a vote into -L/2 .. L/2 - 1
+        for (int g = 0; g < GROUPS; g++) begin
+          if (!vote_valid[g])
+            reduce_cycles[g] = 0;
+          if (vote_valid[g] && !vote_wrapped[g]) begin
+            if (reduce_cycles[g] == 0)
+              raw_vote[g] = int'(vote[g]);
+            reduce_cycles[g]++;
+          end
+          if (vote_valid[g] && vote_wrapped[g] && reduce_cycles[g] > 0) begin
+            $display("vote_probe: %0t vote of group %0d counts after %0d reduction cycles (raw %0d, reduced %0d)",
+                     $realtime, g, reduce_cycles[g], raw_vote[g], vote[g]);
+            reduce_cycles[g] = 0;
+          end
+        end
       end
+
+      lower_pair_q     <= lower_pair;
+      marked_pair_q    <= marked_pair;
+      groups_counted_q <= groups_counted;
 
       vote_valid_q <= vote_valid;
       counted_q    <= group_counted;
