@@ -26,7 +26,9 @@ L, the pair rule's third group, none_counted from counted_q and the arming of an
 alignment) were reviewed by concrete cases, which added Z1 to Z3. The input register of
 ``usb_txe_n`` at its pad and the replay of the words in flight were reviewed in the same
 way, which added B1 and B2. The host-domain soft reset was read against a PLL 0 lock
-loss during its wait, which added H1.
+loss during its wait, which added H1. Four weaknesses of the vote rule first found by
+reading were driven at the pins, which added Q1 to Q4, and the scenarios that reached
+them found Q5 and Q6.
 The following table gives each
 finding with its failing case, its severity, the fix, and the test or run that covers
 it. The result column names the run that produced it.
@@ -788,6 +790,114 @@ it. The result column names the run that produced it.
        860a416, the word refused 1,288 times over 77.2 µs (row B1). With the fix it
        passes at seed offsets 0 and 1000 with 74.9 and 74.8 µs, within the bridge
        budget's 72.7 to 75.1 µs (``scripts/run_case.sh`` at commit d857b10).
+   * - Q1
+     - A vote's cluster takes a counted group's reduced place, which is two cycles older
+       than its place_valid, so a group counted again in the two cycles before a win
+       agrees with no vote and, being counted, is taken out as late. In
+       ``tb_qa_counted_again_before_win`` group 1, 28 words behind group 0 and agreeing
+       with the refused votes of groups 2 and 3, ends a 0.26 µs pause in the cycles of the
+       refusals.
+     - minor
+     - None. The take-out needs a win that does not depend on the group counted again,
+       with that group 28 to 40 words below the anchor, and a pause of it stalls every
+       forward, so the refusals follow its return. Within the skew limit a counted
+       in-spec group lies in the anchor's cluster whenever the anchor is in spec, and
+       where it helps a vote, its loss turns the path of the relock budget that keeps a
+       counted group into the shorter one that drops the reference, so the 100 µs are
+       kept. agree_count could take its valid flag from the same stage as the reduced
+       place, so that a group counted again counts for neither side until it is reduced.
+     - ``tb_qa_counted_again_before_win``
+     - The vote probe logs group 1 counted again with its reduced place not yet valid
+       while group 3's vote is pending for 2 cycles at the base seed and 1 at seed offset
+       1000. In both the win came only once the place was valid, because it needed group
+       1, and only group 0 was taken out. Passes at the base seed and seed offsets 1000
+       to 3000, groups 2 and 3 in sync 16.0 to 26.4 µs after their clocks' return
+       (``scripts/run_case.sh`` at commit e7e7d36 with the RTL of commit 72bd0ca, and
+       the same with the RTL of commit 0fd9e92). A sweep of the pause in 20 ns and
+       2.5 ns steps did not reach the take-out.
+   * - Q2
+     - While a third group is aligned but not counted (no arrival for 8 cycles), the
+       anchor of two counted groups is the lower level, and the kept differences are
+       taken from it. When the count then falls to one group, that group keeps a
+       difference to the lower level. In ``tb_qb_kept_lower_pair_level`` group 2 is
+       lost 0.1 µs before group 1, which lies 36 words behind group 0.
+     - minor
+     - None. The lone anchor cannot fall below zero, and a lone group drains its backlog
+       at 13 words per µs, so by the return of a group after a clock loss (at least
+       3.1 µs and block lock) the target lies at the drained fill. Within the skew limit
+       the lower level lies within 27 words of every in-spec group, so a returning lane
+       lands inside W. Outside it (a counted group 17 to 40 words late) a group that
+       returns within about 3 µs of the loss, before the backlog is drained, can join up
+       to 40 words early and be refused once more (L + W words). That case was not run.
+     - ``tb_qb_kept_lower_pair_level``
+     - The vote probe logs group 0 counted alone with a kept difference of -41 or -42
+       (counted levels 71 and 32 when it was taken) at the base seed and seed offsets
+       1000 to 3000, where the other order of the losses keeps -5 (probe run, not
+       committed). Group 2 relocks at its first search, 10.4 to 10.5 µs after its
+       clock's return, with the RTL of commits 72bd0ca and 0fd9e92 (commit e7e7d36).
+   * - Q3
+     - A group marked late is not eligible, so two counted groups are under the pair
+       rule (the higher level is the anchor) while it is aligned in the mask. If a pair
+       aligned one period over and marked late paused together with a third group while
+       the fourth ran on, the running group would be the anchor and the third group,
+       which agrees with the pair modulo L, would leave as late after 40 words of
+       pauses, as in row Y2.
+     - minor
+     - None. Two counted in-spec groups lie within 27 words of each other, so the pair
+       rule takes no in-spec group out, and the majority that leaves in the case above
+       rejoins by the vote. The case with the marked pair was not run.
+     - ``tb_qc_pair_rule_marked_late``
+     - The vote probe logs the pair rule with group 1 aligned and marked late at 185.64
+       to 185.72 µs at the base seed and seed offsets 1000 to 3000. No group is taken
+       out by it and group 2 relocks 2.8 µs after its 18-block loss (commit e7e7d36, RTL
+       of commits 72bd0ca and 0fd9e92).
+   * - Q4
+     - A vote counts only once it has been reduced into -L/2 to L/2 - 1, one period per
+       cycle, and a refusal of the group's next lane starts the reduction again.
+     - minor
+     - None. The reduction takes at most 2 cycles at L = 512 and 7 at L = 128 from the
+       largest vote, and a group's lanes are refused within a few cycles of each other,
+       so the delay stays within the decision cycles of the relock budget.
+     - ``tb_qd_vote_reduced_L128``
+     - Raw votes of 65 and 69 at L = 128 count after 1 reduction cycle, and after 2 where
+       the second lane's refusal replaced the vote, at the base seed and seed offsets 1000
+       to 3000. Groups 0 and 2 relock 20.4 to 23.9 µs after their clocks' return with
+       the RTL of commit 72bd0ca and 19.6 to 23.1 µs with that of commit 0fd9e92
+       (commit e7e7d36).
+   * - Q5
+     - After a win, the anchor and the join target follow the registered group levels,
+       which still hold the groups taken out for two to four cycles, and a lane outside
+       the mask joins at that target. In ``tb_lp_vote_kept_group_L512`` the refused lanes
+       of group 1 rejoin one cycle after the win at the target of the late pair that it
+       took out, about 45 words low, and are refused a second time, so the path that
+       keeps a counted group has two refused searches where the relock budget has one.
+       That adds up to L + W words (14.9 µs at L = 512) to the bound of 92.58 µs, about
+       107 µs on paper. In ``tb_qe_evicted_group_stale_target`` group 0, taken out as late,
+       rejoins two cycles after the win at a target of 35 words taken from its own level.
+     - major
+     - None yet. Joins could be held from a win until the anchor is taken from the
+       counted groups that remain, or the leaves of the lanes taken out could be cleared
+       in the cycle of the win.
+     - ``tb_lp_vote_kept_group_L512`` (one refused search required, bound 92.58 µs) and
+       ``tb_qe_evicted_group_stale_target``
+     - ``tb_lp_vote_kept_group_L512`` fails at the base seed and seed offsets 1000 to 3000
+       with three SEARCH entries of group 1 against two, in sync 52.9 µs after the
+       clock's return (block lock took about 12 µs). ``tb_qe_evicted_group_stale_target``
+       is stopped at its base seed by the join monitor at 197.94 µs and passes at seed
+       offsets 1000 to 3000. Both are listed misses, with the RTL of commits 72bd0ca and
+       0fd9e92 alike (commit e7e7d36).
+   * - Q6
+     - After a win that leaves no group counted, the refused groups that search in the
+       mask stand in with fill + 2W, and a group that is aligned and paused more than 8
+       cycles is taken out as late against them, as in row Z4 but outside an initial
+       window. In ``tb_sa_stand_in_after_win`` group 1 is taken out 0.10 µs after the win.
+     - minor
+     - The stand-in at its fill alone while a lane of the mask is aligned (row Z4).
+     - ``tb_sa_stand_in_after_win``
+     - With the RTL of commit 72bd0ca group 1 leaves at the base seed and is in sync
+       10.6 µs after its pause, and the other seeds do not reach the case. With that of
+       commit 0fd9e92 group 1 never leaves. Every run passes at the base seed and seed
+       offsets 1000 to 3000 (commit e7e7d36).
 
 With the scenarios of rows Z1 to Z3, ``make tb-all`` at commit e097f9b passes 95 of 101
 scenarios, and every failure is a listed miss. ``make lint`` passes at the same commit.

@@ -31,7 +31,10 @@ stand in for the ECP5 primitives. The checker compares every aligned word of eve
 in-sync lane with the model, checks that all in-sync lanes of one output word come from
 the same pattern address, compares every counter read over the bridge with the model,
 checks relock times against 100 µs, checks that lanes of undisturbed groups never leave
-IN_SYNC, and checks the scenario's own expectations. A join monitor recomputes the join
+IN_SYNC, and checks the scenario's own expectations. A relock is timed from the end of
+the gap, and a later pause of at most 28 core cycles, which keeps the lane in the mask,
+does not close that window while the lane is not yet back in IN_SYNC, because the 100 µs
+from the clock's return still hold. A join monitor recomputes the join
 rule of the specification from the deletion controller's inputs, the anchor and join
 target included, and stops the run on a join that the rule did not allow in any of the
 last six cycles, within four words. It takes only a vote's win from the controller,
@@ -178,6 +181,28 @@ dp9_stale_place_own_vote           protocol model case DP9 at the pins, group 1 
                                    cycles after its stand-in count so that its vote meets its
                                    own stale reduced place (reached at the base seed only, and
                                    without agreement)
+sa_stand_in_anchor_L128            groups 0 and 2 vote late group 1 out and realign in an
+                                   initial window, group 1 rejoins between the window's close
+                                   and the apply and stands in, and groups 0 and 2 pause for
+                                   0.5 µs across the apply, relock measured
+sa_stand_in_anchor_L512            the same with a 512-word pattern
+sa_stand_in_after_win              a vote wins while the aligned group 1 pauses, so no group
+                                   is counted and the refused groups stand in while they search
+qa_counted_again_before_win        a pause of group 1, which agrees with the refused votes,
+                                   ends in the cycles of the refusals, so it is counted again
+                                   while its reduced place is not yet valid
+qb_kept_lower_pair_level           group 2 is lost 0.1 µs before group 1, which lies 36 words
+                                   behind group 0, so group 0 keeps a difference taken from
+                                   the lower level of the pair
+qc_pair_rule_marked_late           groups 0 and 2 counted under the pair rule while group 1
+                                   is aligned and marked late
+qd_vote_reduced_L128               refused votes beyond L/2 at L = 128, reduced by one period
+                                   before they count
+qe_evicted_group_stale_target      a vote wins while the helping group pauses, and the group
+                                   taken out rejoins at a target taken from its own level
+lp_vote_kept_group_L512            the longest path of the vote path's relock bound at
+                                   L = 512, a win that keeps a counted group, with one refused
+                                   search required and the bound of 92.58 µs
 mc5_reset_twice                    core, host and core soft resets 20 µs apart, each answered by
                                    exactly its own reset, cycle counter read across each
 mc6_reset_access                   pattern writes and a read issued 0 to 400 ns behind a core
@@ -235,6 +260,30 @@ trace_phase_a/b                    one traffic with group clocks 1 to 10 ns apar
                                    ``make tb-phase-pair``
 rates_short                        140 MB/s of records in and out of the SDRAM
 ================================== ==================================================================
+
+The following table gives the relock times, from a clock's return to IN_SYNC, of the
+scenarios of the stand-in case and of the longest path of the vote path's relock, at the
+base seed and seed offsets 1000, 2000 and 3000 (``scripts/run_case.sh`` at commit
+e7e7d36). They ran with the RTL of commit 72bd0ca and with that of commit 0fd9e92, whose
+stand-in takes its fill alone while a lane of the mask is aligned (review row Z4). The
+vote probe with ``+vote_trace`` showed the state of each case in the runs of commit
+72bd0ca.
+
+======================== =================================== ======================== ========================
+Scenario                 State reached (RTL of 72bd0ca)      Relock, 72bd0ca (µs)     Relock, 0fd9e92 (µs)
+======================== =================================== ======================== ========================
+sa_stand_in_anchor_L128  groups 0 and 2 taken out 4 cycles   30.7, 27.5, 30.8, 27.5   20.5, 25.3, 20.6, 25.3
+                         after the apply, base seed and
+                         offset 2000
+sa_stand_in_anchor_L512  the same, at every seed             73.4, 73.4, 73.4, 73.3   34.5 at every seed
+lp_vote_kept_group_L512  a second refused search of group    52.9 at every seed       52.9 at every seed
+                         1 after the win, every seed
+======================== =================================== ======================== ========================
+
+At seed offsets 1000 and 3000 of the 128-word scenario the returning groups lock one
+pattern period later, so the pauses fall outside the window. Block lock took about 12 µs
+of its 30 µs share in these runs, so the figures do not reach the bounds of the relock
+budget. ``lp_vote_kept_group_L512`` fails on its second refused search (review row Q5).
 
 A buffer pops at most one word per core cycle, so a group whose words arrive faster
 fills every buffer of its lanes whatever the deletion controller does. In
