@@ -901,6 +901,9 @@ it. The result column names the run that produced it.
 
 With the scenarios of rows Z1 to Z3, ``make tb-all`` at commit e097f9b passes 95 of 101
 scenarios, and every failure is a listed miss. ``make lint`` passes at the same commit.
+With the scenarios of rows Q1 to Q6, ``make tb-all`` (``TB_JOBS=4``) at commit 7640376
+passes 111 of 119 scenarios, and every failure is a listed miss. ``make model-test``
+passes at the same commit.
 
 The following table gives six edges of case B1 at the pins, in the period at which the
 early offer is made. The registered flag is the one that the adapter holds before the
