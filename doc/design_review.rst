@@ -23,7 +23,9 @@ to X9. The vote rule that answers the open ones among them (row Y1) was reviewed
 same way, which added Y2 to Y9, and a reading of its relock budget added Y10. Five
 later changes of the rule (the incumbent term of the tie from above, the compare modulo
 L, the pair rule's third group, none_counted from counted_q and the arming of an initial
-alignment) were reviewed by concrete cases, which added Z1 to Z3. The input register of
+alignment) were reviewed by concrete cases, which added Z1 to Z3. The stand-in of an
+unaligned lane and the relock budget of the vote path were reviewed the same way, which
+added Z4 to Z7. The input register of
 ``usb_txe_n`` at its pad and the replay of the words in flight were reviewed in the same
 way, which added B1 and B2. The host-domain soft reset was read against a PLL 0 lock
 loss during its wait, which added H1.
@@ -703,6 +705,74 @@ it. The result column names the run that produced it.
        miss. The same traffic 45 words behind (``tb_rz1_incumbent_no_younger``)
        passes. The late pair's backlog also passes the checker's cross-lane spread
        (1,952 ns against 1,950 ns).
+   * - Z4
+     - ``tb_dp9_stale_place_own_vote`` with a pause of group 0 of 0.5 µs just before the
+       apply of the initial alignment that group 0 makes alone. Group 1, dropped at the
+       apply, rejoins and searches without a delay while group 0 is aligned but not yet
+       counted, so no lane is counted and group 1 stands in with its fill plus 2W.
+       Group 0's own level is its fill plus a delay of 16 to 32 words, and group 1 gained
+       about 18 words of backlog in the pause, so group 1's stand-in level lay more than
+       LATE_LIMIT above group 0's. Group 0 left as late before its first count, the
+       reference was dropped and one more initial alignment followed (about 7 µs at
+       L = 128, about 30 µs by estimate at L = 512, past the 100 µs of the relock limit on
+       the vote path).
+     - major
+     - While a lane of the mask is aligned, a lane without a delay stands in with its
+       fill alone, the level of the smallest delay it can receive, and with the common
+       term of 2W only while no lane of the mask is aligned. An unaligned group then sets
+       the anchor over an aligned one only when the aligned one is late whatever delay
+       the unaligned lanes receive. The stand-in is kept because it is the only bound on
+       the backlog of the searching lanes while every aligned lane pauses (row Z6).
+     - The runs of the pause (``+vote_trace`` probe, not committed). Pin-level scenario
+       from the specification on the test branch, not yet run here.
+     - Found by the probe run before the fix. Worked through the changed rule: group 1's
+       stand-in level is its fill, about 18 words above group 0's fill, against group
+       0's fill plus 16 to 32, so group 0 stays and is counted when it resumes, and
+       group 1 is refused or accepted against group 0's reference as at any rejoin.
+   * - Z5
+     - The same mechanism at a rejoin under a lone aligned group, found while working
+       the cases of this review. A returning group holds to the join target, the anchor
+       less W, and searches. Its level with the term of 2W is then W above the anchor.
+       A pause of the lone group longer than the receive window of 8 cycles leaves no
+       lane counted, the searching lanes stand in, and their backlog grows by the words
+       of the stall. About 9 words (a pause of about 0.4 µs) put the stand-in more than
+       LATE_LIMIT above an on-time lone group, which then leaves as late, drops the
+       reference and costs an initial alignment.
+     - major
+     - The fix of row Z4. The stand-in level is the searching lane's fill, W below the
+       anchor at the join target, so the lone group leaves only when its stalls have
+       added more than LATE_LIMIT + W = 72 words, which one pause within the starvation
+       limit (about 24 words) never reaches.
+     - Reasoning on the RTL of commit 72bd0ca. No scenario.
+     - Not run. The scenarios of rows X2 and X6 pause their lone group while the other
+       groups are lost, before any group returns, and do not reach the case.
+   * - Z6
+     - Weakness of the fix of row Z4. While every aligned lane of the mask pauses and a
+       lane searches, the searching lane takes an aligned lane out only when its fill
+       lies more than LATE_LIMIT above that lane's level, 2W later than with the common
+       term. Short pauses of a lone aligned group can therefore grow the searching
+       lanes' backlog by up to 104 words before the group leaves, against 40 before.
+     - minor
+     - None. TOP_LIMIT still acts on the highest level, which is then the searching
+       lane's fill, so the fill bound of 243 words of the specification holds (delay
+       difference 2W, level spread TOP_LIMIT).
+     - Reasoning only.
+     - Not run.
+   * - Z7
+     - The relock budget of the vote path left out the detection of the refused match,
+       the vote's decision cycles and the rejoin after the win, and its total of
+       98.62 µs (about 99.0 µs with them) left about 1 µs against the 100 µs. An
+       initial alignment compared from the first generator address 0 after its arming,
+       which is one pattern period after the arming in the worst case.
+     - major
+     - Every step is counted (specification, section on the relock budget). The lanes
+       of an initial alignment start comparing at the first block boundary (generator
+       address a multiple of 4) after the arming, because from the arming every lane
+       reads words after its own recorded match. The worst case is then the win that
+       keeps a counted group, 92.58 µs at L = 512, a margin of 7.42 µs.
+     - Reading, the testbench's arming monitor, and the word and counter checks of every
+       initial alignment
+     - See section 2.
    * - B1
      - ``usb_txe_n`` is high for three edges and low for three while a chunk is sent and
        host words wait at the bridge after the chunk's 16 read cycles are used. In each
@@ -838,6 +908,55 @@ in the mask, so the higher level of the pair stays the anchor, as the specificat
 states, and a third group that pauses only lowers the anchor to the lower level of the
 pair for the length of its pause. Taking none_counted from counted_q gives the value of
 the register that it replaces.
+
+The change of the stand-in (row Z4) acts only in a cycle in which no lane is counted,
+a lane of the mask is aligned and an unaligned lane of the mask receives. The rejoin
+cases of this table were worked through the changed rule step by step, and the
+following table gives where each case meets such a cycle and its outcome.
+
+============ ====================================================== ========================
+Case         Cycles with no lane counted and a lane aligned          Outcome
+============ ====================================================== ========================
+V2           group 1's pauses come while the other groups are lost, unchanged, group 1 is
+             so no unaligned lane is in the mask; during the         outvoted at the second
+             returning groups' searches group 1 receives and is      refusal and the twelve
+             counted                                                 lanes remake the
+                                                                     reference
+X1           none, groups 0 and 3 stay counted                       unchanged, the senior
+                                                                     pair keeps the anchor
+X2, X5       none, the lone group is counted while it receives and   unchanged, the kept
+             the stopped groups are out of the mask                  difference follows it
+X3, X4       none, two or three groups stay counted                  unchanged
+X6           the lone group's 0.25 µs pause, but the other groups    unchanged, the kept
+             are lost and no unaligned lane receives                 anchor is kept
+X7           the three settling cycles after group 1 aligns alone,   unchanged, the vote
+             before any returning lane is in the mask; the window    wins and the twelve
+             after the win has no aligned lane                       lanes remake the
+                                                                     reference
+Y1           as V2, X1 to X5 and X7                                  unchanged
+Y2, Y3       none, group 0 stays counted and the three groups are    unchanged, Y3 stays a
+             aligned (no stand-in)                                   listed miss on the
+                                                                     checker's spread
+Y4 to Y7     none, counted groups remain in every search and pause   unchanged, Y6 stays a
+                                                                     listed miss
+Y8           none, the join monitor computes no stand-in             unchanged
+Y9, DP8      the cycle in which H is first counted; P's stand-in     the pair anchor is H's
+             level is its fill (1 in the model) where it was fill    level from the start;
+             + 2W (33)                                               the vote's guards are
+                                                                     unchanged
+DP9          as DP8; P's stale reduced place is 32 lower             held by the place_valid
+                                                                     gate, as before
+DP1 to DP4,  none, the join rule and the lateness of a paused lane   unchanged
+DP7          among counted lanes
+Y10          the budget is replaced by that of row Z7                see Z7
+Z1 to Z3     none, groups 1 and 3 (Z2) or the late pair (Z1, Z3)    unchanged, all three
+             stay counted                                            stay listed misses
+Z4, Z5       the pause of the aligned group while an unaligned       fixed, the aligned
+             group searches                                          group stays
+============ ====================================================== ========================
+
+In the initial window no lane is aligned, so the stand-ins keep the common term there
+and the cases of rows U2 (pauses in the initial window) are unchanged.
 
 The relock budget of the vote path was recomputed at 36.49 words per µs (the lane rate
 less SKP sets of 6 words every 128 blocks). Its rows give 98.62 µs as stated. They
