@@ -229,8 +229,11 @@ module deletion_controller
   end
 
   // Highest level of each group, from registered leaves. While no lane is
-  // counted, as in the initial window, the lanes without a delay stand in
-  // with their common term, so short pauses are bounded there too.
+  // counted, the lanes without a delay stand in, so short pauses are bounded
+  // there too. With no lane of the mask aligned, as in the initial window,
+  // they take their common term. Once a lane is aligned they take their fill
+  // alone, the smallest level they can get, because with the term of 2W a
+  // searching group took an aligned group out while it paused uncounted.
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     always_comb begin
       group_top[g] = '0;
@@ -548,8 +551,12 @@ module deletion_controller
           age[l] <= '0;
         else if (!settled[l])
           age[l] <= age[l] + 1'b1;
-        leaf[l] <= counted[l] || none_counted && effective[l] && !referred[l] && recent[l]
-                   ? level_next[l] : '0;
+        if (counted[l])
+          leaf[l] <= level_next[l];
+        else if (none_counted && effective[l] && !referred[l] && recent[l])
+          leaf[l] <= none_aligned ? level_next[l] : LEVEL_BITS'(rd_fill[l]);
+        else
+          leaf[l] <= '0;
         level_sample[l]  <= level_next[l];
         level_delayed[l] <= level_sample[l];
         level_aged[l]    <= level_delayed[l];
