@@ -312,6 +312,19 @@ class Checker:
                       else "; ".join(problems[:3]))
             self.results.record(not problems, "lane %d aligned words" % lane, detail)
 
+    def initial_fill(self, lane, time):
+        """Whether the lane's last entry into FILL before time came from an initial
+        alignment, that is with no other lane in FILL or IN_SYNC just before it. Such a
+        lane may start comparing at any block boundary after the arming."""
+        entries = [when for when, state in self.events.lane[lane]
+                   if state == STATE_FILL and when <= time]
+        if not entries:
+            return False
+        before = entries[-1] - 1.0
+        return all(StateTrack(self.events.lane[other]).at(before)
+                   not in (STATE_FILL, STATE_IN_SYNC)
+                   for other in range(NUM_LANES) if other != lane)
+
     def guide_time(self, lane, line_index):
         """Median send time of the other lanes' matched words on one output line."""
         times = sorted(self.word_times[other][self.matched[other][line_index]]
@@ -331,7 +344,8 @@ class Checker:
         times = self.word_times[lane]
         count = last - first + 1
         start = lines[first]
-        if start.gen != 0:
+        if start.gen != 0 and not (start.gen % WORDS_PER_BLOCK == 0
+                                   and self.initial_fill(lane, start.time)):
             return "in sync from generator address %d at %.0f ns" % (start.gen, start.time)
 
         candidates = []

@@ -254,8 +254,12 @@ module deskew_lane
 
   // A rejoining lane's compare waits until the deletion controller has
   // checked its level, so a lane taken out as early never shows IN_SYNC.
-  assign enter_sync   = diff_valid && aligned && !in_sync && !sync_failed && diff_gen == '0 &&
-                        (initial_member ? diff_armed : level_checked);
+  // Lanes of an initial alignment start at the first block boundary after
+  // the arming, not at address 0, which saves up to a pattern period of the
+  // relock. From the arming every lane reads words after its own match.
+  assign enter_sync   = diff_valid && aligned && !in_sync && !sync_failed &&
+                        (initial_member ? diff_armed && diff_gen[1:0] == 2'd0
+                                        : diff_gen == '0 && level_checked);
   assign word_in_sync = diff_valid && aligned && (in_sync || enter_sync);
 
   assign check_miss   = check_total > 8'(ALIGN_THRESHOLD) ||

@@ -461,3 +461,17 @@ def test_overflow_refused_with_two_lanes(tmp_path):
     path.write_text(json.dumps(scenario))
     with pytest.raises(ValueError, match="only for one enabled lane"):
         build_case(load_scenario(str(path)))
+
+
+def test_block_boundary_start_only_after_an_initial_alignment():
+    # Lanes 0 and 1 enter FILL together with no lane in sync (initial alignment),
+    # lane 2 enters FILL while they are in sync (rejoin).
+    checker = Checker(".")
+    checker.events = Events()
+    checker.events.lane[0] = [(100.0, 4), (500.0, 5), (900.0, 6)]
+    checker.events.lane[1] = [(100.0, 4), (500.0, 5), (920.0, 6)]
+    checker.events.lane[2] = [(100.0, 4), (1500.0, 5), (1800.0, 6)]
+    assert checker.initial_fill(0, 900.0)
+    assert checker.initial_fill(1, 920.0)
+    assert not checker.initial_fill(2, 1800.0)
+    assert not checker.initial_fill(3, 1800.0)
