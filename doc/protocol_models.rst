@@ -48,8 +48,9 @@ Left late                set when the lane leaves as late, cleared with lane_rea
 referred, term, age      aligned flag, delay term (2W without a delay), cycles since the
                          delay was set
 Level samples            three stages (sample, delayed, aged) of fill + term
-Leaf, group level        leaf of a counted lane (or of a stand-in lane), group level one
-                         cycle later
+Leaf, group level        leaf of a counted lane (or of a stand-in lane, its fill alone
+                         while a lane of the mask is aligned), group level one cycle
+                         later
 Counted, registered      the lane's counted flag of the previous cycle (counted_q)
 Kept difference          anchor less the group level, signed, and its valid flag
 Refusal level            fill + W - o of the refusal cycle, and refusal_q
@@ -99,7 +100,7 @@ Rule
 ----
 
 The model follows the lateness rule and the vote as built in the deletion controller
-(``rtl/lane/deletion_controller.sv``) of commit fccddc3, at the scale below. Where the
+(``rtl/lane/deletion_controller.sv``) of commit dcc9db7, at the scale below. Where the
 specification's text and the RTL differ, the model takes the RTL. The anchor is taken
 from the group levels that are nonzero, stand-in levels included, as the controller
 counts them. The following table gives the anchor by their number.
@@ -181,6 +182,10 @@ none_counted from counted_q                     as built, with no change to a ru
 Initial alignment armed at 2W + 8 words         void, the model has no arming (the search
 (arm_reached)                                   for the alignment block is left out); the
                                                 testbench's arming monitor checks it
+Compare of an initial alignment from the first  void, the model has no compare
+block boundary after the arming
+Stand-in at its fill alone while a lane of the  as built
+mask is aligned
 =============================================== ===========================================
 
 Runs, traffic and scaling
@@ -723,6 +728,15 @@ same states as the model. A vote and a valid place of its own group never meet i
 form, because the vote is dropped in the cycle in which the place is set. The RTL is
 unchanged, so ``make model`` fails on kind 3 until the controller takes a fix and the
 model follows it.
+
+Since commit dcc9db7 a lane without a delay stands in with its fill alone while a lane
+of the mask is aligned (review row Z4). In the DP8 and DP9 sequences P's leaf in the
+cycle that sets H's count is then its fill (1 where it was 33), below H's level, so the
+pair anchor is H's level from the start, and the guards above are unchanged. The
+model has no check that a paused lane leaves only once it is late, and it has no search
+for the alignment block, so it does not reach the case of row Z4. The model with the
+stand-in at fill + 2W passed every kind (``make model`` of release 1.0), so no copy of
+it with a planted fault is run for that rule.
 
 The vote still acts where it must. In kind 4 a late lane aligns alone and two healthy
 lanes are refused against it, and kind 4 passes, so their votes win and both align

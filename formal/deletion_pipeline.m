@@ -850,8 +850,11 @@ begin
   for l : Lane do
     alias s : lane[l] do
       s.group_level := s.leaf;
-      if counted[l] | nothing_counted & eff[l] & !s.referred & recent[l] then
+      -- A stand-in takes its fill alone while a lane of the mask is aligned.
+      if counted[l] then
         s.leaf := level_next[l];
+      elsif nothing_counted & eff[l] & !s.referred & recent[l] then
+        s.leaf := any_referred ? level_next[l] - s.term : level_next[l];
       else
         s.leaf := 0;
       end;
