@@ -267,9 +267,16 @@ late and realigned one pattern period over, are still tested, so their pauses ca
 grow the lone group's backlog. The kept differences are dropped when no lane of the mask
 is aligned and when a vote wins.
 
-While no lane is counted, as in the initial window, the lanes without a delay stand in
-with their common term, so the rule compares their raw fills. At RUN every lane joins on
-fresh data, so their fills differ only by the change of their time skew since. Levels
+While no lane is counted, the lanes of the mask without a delay that receive stand in
+for the counted lanes. While no lane of the mask is aligned, as in the initial window,
+they take their common term, so the rule compares their raw fills. At RUN every lane
+joins on fresh data, so their fills differ only by the change of their time skew since.
+While a lane of the mask is aligned, as when a group paused just before the apply or
+pauses while it alone is aligned, a stand-in takes its fill alone, the level of the
+smallest delay that it can receive. An unaligned group then sets the anchor over an
+aligned one only when the aligned one is late whatever delay the unaligned lanes
+receive (review row Z4). The stand-in is kept there, because while every aligned lane
+pauses it is the only bound on the backlog of the searching lanes. Levels
 are sampled and reduced through registers, so a test acts on fills three cycles old, and
 a rejoining lane's compare starts only after its first test, so a lane that is late at
 once never shows IN_SYNC.
@@ -508,10 +515,11 @@ no lane is aligned any more, the reference is dropped and the next alignment is 
 initial one.
 
 The generator address of output word ``n`` is ``g = (n - W - r) mod L``, common to all
-lanes. A lane's compare starts at the first output word with ``g = 0`` after its delay
-is set, for a lane of an initial alignment once the forward count has also reached
-``p_first + L + 2W + 8`` (section on the relock budget), for a rejoining lane after its
-first level comparison (section on lateness), and the lane is in sync from then.
+lanes. A rejoining lane's compare starts at the first output word with ``g = 0`` after
+its delay is set and its first level comparison is done (section on lateness). The
+lanes of an initial alignment start at the first output word with ``g mod 4 = 0`` once
+the forward count has reached ``p_first + L + 2W + 8`` (arming, section on the relock
+budget). A lane is in sync from its first compared word.
 
 Forwards are counted modulo L from the first forward after RUN is set, and r in
 ALIGN_STATUS uses this count. The arc is ``[p, p + W]`` inclusive with candidate starts
@@ -570,7 +578,7 @@ Code  State      Condition
 2     HUNT       receiver not locked
 3     WAIT_JOIN  locked, outside the active mask
 4     SEARCH     in the mask, looking for the alignment block
-5     FILL       delay set, waiting for generator address 0
+5     FILL       delay set, waiting for the first compared word
 6     IN_SYNC    comparing
 ===== ========== ==============================================================
 
@@ -1167,33 +1175,65 @@ fill bound plus the largest delay, less W and the join threshold (243 + 64 - 32 
 271 words).
 
 When the anchor lies outside the in-spec cluster, the last in-spec group to vote is
-refused once and then realigns. The following table gives the worst case at L = 512, in
-which the win drops the reference and the lanes align in an initial window. Words are
-forwarded at 36.5 per µs, the lane rate less SKP sets of 6 words every 128 blocks.
+refused once and then realigns. The win either keeps a counted group of the winning
+cluster, and the refused lanes rejoin at its target, or it drops the reference, and the
+lanes align in an initial window. The following table gives both at L = 512, the
+longest pattern. Words arrive at 36.5 per µs (the lane rate less SKP sets of 6 words
+every 128 blocks) and a core cycle takes 20 ns.
 
-=================================================== ==========
-Step                                                Worst case
-=================================================== ==========
-Clock seen present, restart, block lock             33.10 µs
-Hold to the join target, 271 words                  7.43 µs
-Refused search, match within L = 512 words          14.03 µs
-First match of any lane after the rejoin, L words   14.03 µs
-Initial window, L forwards                          14.03 µs
-Arming, 2W + 8 = 72 words                           1.97 µs
-Wait for generator address 0, one period            14.03 µs
-Total                                               98.62 µs
-=================================================== ==========
+========================================================= ========== ==========
+Step                                                      Counted    Reference
+                                                          group kept dropped
+========================================================= ========== ==========
+Clock seen present, restart, block lock at its 30 µs row  33.10 µs   33.10 µs
+Hold to the join target, 271 words                        7.43 µs    7.43 µs
+Refused search, alignment block within L = 512 words      14.03 µs   14.03 µs
+Refused match seen, the block's last 3 words and 3 cycles 0.14 µs    0.14 µs
+Vote kept and reduced modulo L (4 cycles at L = 512),     0.14 µs    0.14 µs
+cluster flags, win and eviction (3 cycles)
+Anchor and target of the counted groups left (4 cycles)   0.08 µs
+Reference dropped, target released, lanes join (6 cycles)            0.12 µs
+Hold to the new target, 271 words                         7.43 µs
+Search and match seen, L words, 3 words and 2 cycles      14.15 µs
+Level check (4 cycles)                                    0.08 µs
+First g = 0, at most L + 2W + 8 = 584 words after the     16.00 µs
+match
+First match of any lane after the join, as above                     14.15 µs
+Initial window, L forwards                                           14.03 µs
+Arming, 2W + 8 = 72 words after the window                           1.97 µs
+First block boundary after the arming, 3 words and        0 µs       0.14 µs
+3 cycles
+Stand-in case, an aligned group taken out before its      0 µs       0 µs
+first count (review row Z4)
+Total                                                     92.58 µs   85.25 µs
+========================================================= ========== ==========
 
-The lanes of an initial alignment start comparing at the first generator address 0
-after the reference is applied and the forward count has reached ``p_first + L + 2W + 8``
-(arming). The count is of forwards, not of output words, which trail it by 8. A lane reads its delay line ``d + 8 <= 2W + 8`` words back, so from there
-every lane reads at address 0 the block of its recorded match or a later one, never a
-word written before it joined. The arc search and the apply take 71 core cycles
-(1.42 µs), and arming waits for whichever of the two ends later. The total leaves
-1.38 µs against the 100 µs with block lock at its 30 µs budget row. When the winning
-cluster holds a counted group, the last four rows are replaced by a rejoin at the new
-target (7.43, 14.91, 14.03 and 1.75 µs), and the total is 92.7 µs. The vote's own
-decision, its reduction modulo L included, takes a few core cycles.
+The bound of the vote path is 92.58 µs, a margin of 7.42 µs against the 100 µs, with
+block lock at its 30 µs row and every other step at its worst case. The win that keeps
+a counted group sets it. The vote is reduced by one period per cycle from at most about
+800 words either way (a fill of 511 words, W and an offset of L/2 against an anchor of
+up to 575), which takes 2 cycles at L = 512 and 7 at L = 128. At L = 128 every row of L
+words is 384 words shorter, so the bound is far lower. A drain to a lower new target
+is at most LATE_LIMIT and the jitter of a level (51 words at 13.1 words per µs), which
+ends before the hold of the table.
+
+The lanes of an initial alignment start comparing at the first output word with
+``g mod 4 = 0`` after the reference is applied and the forward count has reached
+``p_first + L + 2W + 8`` (arming). The count is of forwards, not of output words,
+which trail it by 8. Every lane's recorded match lies within L forwards of the first
+match, and a lane reads its delay line ``d + 8 <= 2W + 8`` words back, so from the
+arming every lane reads words forwarded after its own match, never a word written
+before it joined. The arc search and the apply take 71 core cycles (1.42 µs), and
+arming waits for whichever of the two ends later. Starting at a block boundary instead
+of at ``g = 0`` saves up to one pattern period (14.03 µs at L = 512). A rejoining lane
+still starts at ``g = 0``, which is the readout of its own match when its level check
+comes first, and one period later otherwise.
+
+The stand-in case costs nothing in the bound. With the stand-in at its fill while a lane
+of the mask is aligned (section on lateness), a searching group cannot take an aligned
+group out as late before its first count, so the aligned lanes of an initial alignment
+stay and no second initial alignment follows. Without that rule a pause of about 0.5 µs
+just before the apply costs one more initial alignment, about 30 µs at L = 512.
 
 Pins and banks
 ==============
