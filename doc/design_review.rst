@@ -723,12 +723,16 @@ it. The result column names the run that produced it.
        the anchor over an aligned one only when the aligned one is late whatever delay
        the unaligned lanes receive. The stand-in is kept because it is the only bound on
        the backlog of the searching lanes while every aligned lane pauses (row Z6).
-     - The runs of the pause (``+vote_trace`` probe, not committed). Pin-level scenario
-       from the specification on the test branch, not yet run here.
-     - Found by the probe run before the fix. Worked through the changed rule: group 1's
-       stand-in level is its fill, about 18 words above group 0's fill, against group
-       0's fill plus 16 to 32, so group 0 stays and is counted when it resumes, and
-       group 1 is refused or accepted against group 0's reference as at any rejoin.
+     - ``tb_sa_stand_in_anchor_L128`` and ``tb_sa_stand_in_anchor_L512``, in which groups
+       0 and 2 vote group 1 out and realign, group 1 rejoins between the window's close
+       and the apply, and groups 0 and 2 pause for 0.5 µs across the apply.
+     - Worked through the changed rule: group 1's stand-in level is its fill, about 18
+       words above group 0's fill, against group 0's fill plus 16 to 32, so group 0
+       stays and is counted when it resumes. With the RTL of commit 72bd0ca both
+       scenarios pass at their base seed, but lanes 0 and 8 leave 140 ns after the apply
+       and the L = 512 case relocks 73.4 µs after the clock's return. At commit f68a679
+       they stay and are in sync 0.5 µs after the apply, and the relock takes 34.5 µs.
+       Both pass at seed offsets 0, 1000 and 2000 (``scripts/run_case.sh``).
    * - Z5
      - The same mechanism at a rejoin under a lone aligned group, found while working
        the cases of this review. A returning group holds to the join target, the anchor

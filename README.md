@@ -113,7 +113,7 @@ that gave it.
 | Host reads while capture continues, control over the bridge with no CPU | records read during capture in every record scenario | `make test` in the release run |
 | Board pins: LVDS left and right at 2.5 V with each group and its clock on one side, SDRAM, bridge and handshake at 3.3 V top and bottom, about 170 of 259 pins | 166 pins, every port with its pin and I/O standard, checked against the package database | `make pins-check` |
 | A lost group clock leaves the other twelve lanes aligned | clock-loss scenarios and the review scenarios | `make test` in the release run |
-| A returning group relocks and rejoins within 100 µs without a global reset | every relock after a group clock gap took 1.5 to 49.8 µs (8,285 lane relocks in the scenarios and the seed sweep of the release run of commit ed0bc48, the longest on the vote path at L = 512); group 2 of the 20 ms run was in sync 12.6 to 26.6 µs after its loss; the budget is 70.7 µs, and 98.62 µs on paper on the vote path | `make test` in the release run, `make lanes-long`, `make relock-histogram` |
+| A returning group relocks and rejoins within 100 µs without a global reset | every relock after a group clock gap took 1.5 to 49.8 µs (8,285 lane relocks in the scenarios and the seed sweep of the release run of commit ed0bc48, the longest on the vote path at L = 512); group 2 of the 20 ms run was in sync 12.6 to 26.6 µs after its loss; the budget is 70.7 µs, and 92.58 µs on the vote path | `make test` in the release run, `make lanes-long`, `make relock-histogram` |
 | WARNING-OVERFLOW at a programmable fill level | `tb_trace_handshake` | `make test` in the release run |
 | About 53,500 LUTs and 124 block RAMs | 49,416 LUTs (59 %), 33,518 flip-flops, 120 block RAMs on seed 1; the deletion and deskew controller is over its estimate | `runs/2026-12-23-release-1.0-final` |
 | No multipliers | 0 MULT18X18D | `make synth` |
@@ -155,18 +155,26 @@ that gave it.
   can be sampled from it; the pair rule counts a group marked late as not eligible, so
   a pair aligned one period over leaves the pair rule in force; a vote counts only once
   it has been reduced into -L/2 to L/2 - 1, one period per cycle.
-- The relock budget of the vote path is 98.62 µs on paper at L = 512 (specification,
-  relock budget), and about 99.0 µs with the refused match's detection and the ten or
-  so cycles of the vote's decision, which the table leaves out. The block-lock row of
-  30 µs is a share, not a bound: at an error rate of 1e-4 block lock took at most
-  22.1 µs in 12,000 trials. The testbench's arming monitor checks the arming point of
-  every initial alignment and that its lanes enter IN_SYNC only after it, but not that
-  the first compare falls at generator address 0.
-- A probe run with a 0.5 µs pause of group 0 just before an initial alignment's apply
-  (not a committed scenario) let an unaligned stand-in become the anchor and take group 0
-  out as late before its first count. That costs one more initial alignment, about 7 µs
-  at L = 128 and by estimate about 30 µs at L = 512, which would pass the 100 µs relock
-  limit on the vote path.
+- The relock bound of the vote path is 92.58 µs at L = 512, a margin of 7.42 µs, with
+  every step counted and block lock at its 30 µs row (specification, relock budget). The
+  block-lock row of 30 µs is a share, not a bound: at an error rate of 1e-4 block lock
+  took at most 22.1 µs in 12,000 trials. No scenario drives the longest path of the
+  bound, a win that keeps a counted group at L = 512. The testbench's arming monitor
+  checks the arming point of every initial alignment and that its lanes enter IN_SYNC
+  only after it, and the checker requires a lane's first compared word at generator
+  address 0, or at a block boundary when the lane entered FILL with no other lane in
+  FILL or IN_SYNC (an initial alignment).
+- A lane without a delay stands in with its fill alone while a lane of the mask is
+  aligned (review row Z4). With the common term of 2W it took group 0 out as late
+  before its first count after a 0.5 µs pause across an initial alignment's apply,
+  which cost one more initial alignment (`tb_sa_stand_in_anchor_L512` at its base seed
+  relocks 73.4 µs after the clock's return with the RTL of commit 72bd0ca and 34.5 µs
+  at commit f68a679). While every aligned lane pauses, a searching lane now takes an
+  aligned lane out only when it lies LATE_LIMIT above its level, 2W later than before,
+  so its backlog can grow by up to 104 words first (row Z6, found by reasoning). The
+  deletion pipeline model follows the rule but does not reach the case, because it has
+  no search for the alignment block and no check that a paused lane leaves only once
+  late.
 - `tb_r10_relock_errors` at seed offset 4000 is refused by the generator: two random bit
   errors 8 bits apart fall in one SKP ordered set of lane 8, past the receiver's
   tolerance of one error, so the model cannot place the words after it.
