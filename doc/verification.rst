@@ -47,8 +47,9 @@ document, section on lane path monitors). Where a scenario asks for it
 (``rejoin_searches``), every lane of a group whose clock stopped must rejoin with that
 number of SEARCH entries, because a clean rejoin finds its match within L forwards. A missing or malformed log fails.
 
-The first word of every in-sync stretch must leave the device within 0 to 3.3 µs of the
-model's word, which is shorter than one period of the shortest pattern and so fixes the
+Every in-sync stretch must start at generator address 0, or at a block boundary when the
+lane entered FILL with no other lane in FILL or IN_SYNC (an initial alignment). Its
+first word must leave the device within 0 to 3.3 µs of the model's word, which is shorter than one period of the shortest pattern and so fixes the
 pattern period that the stretch belongs to. The later words of the stretch must follow
 the model word by word. In the scenarios where a late group holds the other lanes back
 (``latency_run_us``), those later words may wait up to 8.2 µs, the time of the
