@@ -938,4 +938,5 @@ rules fired, time and memory of each run are given in the verification document,
 section on protocol models. Kind 2 passes, so DP7 stays closed. Kind 3 failed on DP9
 with the rule of commit fccddc3 and passes with the fix of commit b2e89b4 (1,345,509
 states in 29 s on 4 threads), which closes DP8 and DP9 for the model's size and kind
-3's inputs.
+3's inputs. With the stand-in at its fill (commit dcc9db7) every kind passes, kind 3
+with 1,051,225 states in 22 s (``MODEL_THREADS=4 make model`` at commit 0fd9e92).

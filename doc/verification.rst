@@ -613,32 +613,29 @@ copies in which an accepted lane is dropped at once (kind 0) and in which no vot
 (kind 4).
 
 The following table gives the figures of ``MODEL_THREADS=4 make model`` at commit
-1ac890d (Rumur 2025.02.02) with the 300 s limit, on a machine shared with other jobs,
-against those of ``MODEL_THREADS=3 make model`` at commit cf1f726. Commit 1ac890d
-holds the rule as built at commit fccddc3. Memory is the verifier's peak resident size.
+0fd9e92 (Rumur 2025.02.02) with the 300 s limit, on a machine shared with other jobs,
+against those of the same command at commit 1ac890d. Commit 0fd9e92 holds the stand-in
+at its fill while a lane of the mask is aligned (review row Z4), and commit 1ac890d the
+rule as built at commit fccddc3. Memory is the verifier's peak resident size.
 
 =================== ============ ============= ======= ======== ===========================
-Run                 States       Rules fired   Seconds Memory   Commit cf1f726
+Run                 States       Rules fired   Seconds Memory   Commit 1ac890d
 =================== ============ ============= ======= ======== ===========================
-deletion_pipeline_0 10,646,662   20,452,879    183     2.1 GB   10,537,488 states, 252 s
-deletion_pipeline_1 448,776      760,696       13      0.09 GB  431,969 states, 17 s
-deletion_pipeline_2 7,405,344    10,542,364    168     1.5 GB   7,350,457 states, 224 s
-deletion_pipeline_3 217,681      326,611       5       0.05 GB  1,324,036 states, 34 s
-                    (fails)
-deletion_pipeline_4 35,812       56,205        1       0.01 GB  35,812 states, 1 s
+deletion_pipeline_0 10,087,599   19,603,050    174     2.0 GB   10,646,662 states, 183 s
+deletion_pipeline_1 448,776      760,696       12      0.09 GB  448,776 states, 13 s
+deletion_pipeline_2 7,405,344    10,542,364    169     1.5 GB   7,405,344 states, 168 s
+deletion_pipeline_3 1,051,225    1,495,792     22      0.21 GB  217,681 states, 5 s
+                                                                (fails, DP9)
+deletion_pipeline_4 34,780       54,685        0       0.01 GB  35,812 states, 1 s
 deletion_pipeline_5 3,111,675    4,718,698     61      0.61 GB  3,116,776 states, 82 s
-lane_join           3,843,260    40,256,403    69      0.22 GB  3,843,260 states, 92 s
-record_ring         641,707      2,502,334     3       0.03 GB  641,707 states, 4 s
+lane_join           3,843,260    40,256,403    74      0.22 GB  3,843,260 states, 69 s
+record_ring         641,707      2,502,334     2       0.03 GB  641,707 states, 3 s
 =================== ============ ============= ======= ======== ===========================
 
-Kind 3 failed "healthy lane taken out by the lateness rule" on protocol model case
-DP9. With the fix of commit b2e89b4 (agree_count needs place_valid) every run passes,
-kind 3 with 1,345,509 states in 29 s and kinds 0, 2 and 5 with the states above
-(199, 175 and 62 s, 4 threads). The reduced places and the eligible
-groups add about 1 % to the states of kinds 0 and 2 and 4 % to those of kind 1, and
-kind 5 has 0.2 % fewer. Kind 0 takes 61 % of the
-limit on 4 threads, and a more heavily loaded machine can push it past the limit,
-which fails the run.
+With the fix of commit b2e89b4 (agree_count needs place_valid) kind 3 passed with
+1,345,509 states in 29 s. With the stand-in at its fill kind 0 has 5 % fewer states and
+kind 3 22 % fewer, which was not traced to its cause. Kind 0 takes 58 % of the limit on 4 threads, and a more
+heavily loaded machine can push it past the limit, which fails the run.
 
 Place-and-route timing
 ----------------------
