@@ -1145,6 +1145,33 @@ U2
 U4
    ``tb_u4_realign_past_late_group`` passes at commits c105d5f, c98e40e, cb1bfdb and
    4867489.
+Z7
+   The 73 lane scenarios of the rejoin and vote rows (``tb_r*`` without
+   ``tb_rates_long``, ``tb_v*``, ``tb_x*``, ``tb_y*``, ``tb_dp*``, ``tb_u*``, ``tb_w*``,
+   ``tb_t1*``, ``tb_t2*``, ``tb_case*``, ``tb_mc1`` to ``tb_mc4``, ``tb_clock_loss`` and
+   ``tb_full16``) were run at seed offsets 0, 1000 and 2000 with ``scripts/run_case.sh``
+   on the RTL of commit 72bd0ca and at commit 0fd9e92. Both give 201 passes of 219 runs,
+   and the 18 failures are the same listed misses (``tb_ry3``, ``tb_ry6``, ``tb_rz1`` to
+   ``tb_rz3`` and ``tb_v4_alias_swing``). The following table gives the runs whose
+   convergence time changed, in µs after t0 at the base seed.
+
+   ====================================== ========= =========
+   Scenario                               72bd0ca   0fd9e92
+   ====================================== ========= =========
+   ``tb_ry1_lone_late_vote_L512``         44.19     33.29
+   ``tb_r5_short_L_refused``              10.10     7.50
+   ``tb_rates_short``                     16.18     10.10
+   ``tb_t2_skew_swing``                   8.28      5.68
+   ``tb_x8_late_group_remakes_reference`` 13.45     11.93
+   ``tb_mc3_stopped_alone``               3.22      0.48
+   ====================================== ========= =========
+
+   In all 37 runs whose convergence time changed it came earlier, and no lane's relock
+   after a gap took longer. ``tb_ry3`` fails fewer checks at commit 0fd9e92 (306, 174 and
+   330 against 722, 714 and 718) because of the checker's relock window of commit
+   0b344a3, and the RTL of commit 72bd0ca gives the same counts with that checker.
+   ``make ooc-deletion_controller`` (seed 1) gives 69.36 MHz at commit 72bd0ca and
+   68.41 MHz at commit 28dc760 against the target of 67 MHz, with 3,383 and 3,569 LUT4.
 
 Findings of the project's own checks
 ====================================
