@@ -77,11 +77,9 @@ class HostProgram:
         return self._add("rd %04x %x" % (address, count),
                          COST_READ_NS + COST_READ_WORD_NS * count)
 
-    def hammer_rd(self, address, until_ns):
-        until_ns = int(round(until_ns))
-        index = self._add("hammer_rd %04x %x" % (address, until_ns))
-        self.time_ns = max(self.time_ns, float(until_ns)) + COST_READ_NS
-        return index
+    def hammer_rd(self, address, window_ns):
+        window_ns = int(round(window_ns))
+        return self._add("hammer_rd %04x %x" % (address, window_ns), window_ns + COST_READ_NS)
 
     def raw(self, words, answer_address=None):
         """Bridge words with their byte enables, sent as listed. With an answer address

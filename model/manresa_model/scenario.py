@@ -658,7 +658,7 @@ def _soft_reset(case, step, registers):
     if domain == "core":
         command = program.wr(REG_SOFT_RESET, SOFT_RESET_CORE)
         _reset_write_checks(case, command, "core")
-        hammer = program.hammer_rd(REG_LANE_ENABLE, program.time_ns + hammer_ns)
+        hammer = program.hammer_rd(REG_LANE_ENABLE, hammer_ns)
         program.expect_other(kind="hammer", cmd=hammer, mode="old_then_default",
                              old=registers["enable"], default=0, mask=0xFFFF,
                              what="LANE_ENABLE across the core reset")
@@ -691,7 +691,7 @@ def _soft_reset(case, step, registers):
         command = program.wr(REG_SOFT_RESET, bits)
         _reset_write_checks(case, command, domain)
         if domain == "group":
-            hammer = program.hammer_rd(REG_GROUP_STATUS, program.time_ns + hammer_ns)
+            hammer = program.hammer_rd(REG_GROUP_STATUS, hammer_ns)
             program.expect_other(kind="hammer", cmd=hammer, mode="pulse", bit=4 + group,
                                  what="GROUP_STATUS in-reset bit of group %d" % group)
             group_lanes = [lane for lane in lanes if group_of(lane) == group]
@@ -704,7 +704,7 @@ def _soft_reset(case, step, registers):
                                      what="group %d resets after the group %d reset"
                                      % (other, group))
         else:
-            hammer = program.hammer_rd(REG_ID, program.time_ns + hammer_ns)
+            hammer = program.hammer_rd(REG_ID, hammer_ns)
             program.expect_other(kind="hammer", cmd=hammer, mode="constant", value=ID_VALUE,
                                  lost_allowed=2 if domain == "host" else 0,
                                  what="ID across the %s reset" % domain)

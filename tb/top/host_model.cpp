@@ -325,8 +325,10 @@ void HostModel::startCommand(uint64_t nowFs) {
         issue("rd", 3, static_cast<uint16_t>(command.args[0]), {}, count);
         m_phase = Phase::Single;
     } else if (command.op == "hammer_rd") {
+        // The window counts from the previous command's outcome, the acknowledge of a
+        // SOFT_RESET write, which the bridge may delay behind record chunks.
         m_hammerAddress = static_cast<uint16_t>(command.args[0]);
-        m_hammerUntilFs = command.args[1] * FS_PER_NS;
+        m_hammerUntilFs = nowFs + command.args[1] * FS_PER_NS;
         m_phase = Phase::Hammer;
     } else if (command.op == "raw") {
         issueRaw(command, false);

@@ -209,10 +209,6 @@ that gave it.
   appear still goes out, so the bus turns to read one chunk later. A retract assumes the
   stage never holds an answer word then, which follows from chunks of two or more data
   words and has no assertion.
-- `tb_bridge_txe_reset_host` at seed offset 10000 fails (listed miss). Under its TXE#
-  pattern the SOFT_RESET write is acknowledged 27 µs after its scheduled time, and the
-  testbench's hammered reads end 20 µs after that time, so none is sent. The hammer
-  window should count from the acknowledge. The same run fails at commit 860a416.
 - The testbench cuts only PLL 0's lock, so a PLL 1 lock loss, which clears a pending
   host reset, is not run at the pins. The check that a soft-reset write resets only
   the domains it names counts any core reset that starts up to 1 µs before the write's
