@@ -18,6 +18,7 @@ from .constants import (
 )
 from .lanepath import compare, lane_content, periodic_miss
 from .logs import LogError, parse_aligned_log, parse_events_log, parse_host_log, parse_trace_log
+from .record_logs import parse_probe_log
 from .patterns import Pattern
 from .trace_check import check_records
 from .rates import check_rates
@@ -35,7 +36,9 @@ FIRST_TAKE_NS = 150.0
 # Two reference cycles, for the core side's release synchronizer
 RELOCK_SLACK_NS = 80.0
 TRACE_KINDS = ("readback", "after_reset", "first_after_reset", "domain_resets",
-               "host_reset_locked")
+               "host_reset_locked", "pll1_loss", "host_reset_after_pll1")
+# Lock synchronizer, its qualification flop and the request flop, with margin
+LOCK_LOSS_REACT_NS = 400.0
 UNKNOWN_LOCK_STATES = (0, 3, 4, 5, 6)
 MASK_STATES = (STATE_SEARCH, STATE_FILL, STATE_IN_SYNC)
 # Pin to buffer, pointer crossing, the leave itself and the lane state register
@@ -244,6 +247,10 @@ class Checker:
         allowed = {expectation["cmd"]: expectation.get("lost_allowed", 0)
                    for expectation in self.expect["expectations"]
                    if expectation["kind"] == "hammer"}
+        # A SOFT_RESET write whose answer a PLL 1 loss may cut
+        allowed.update({expectation["cmd"]: 1 for expectation in self.expect["expectations"]
+                        if expectation["kind"] == "acknowledged"
+                        and expectation.get("lost_allowed")})
         lost = {}
         for entry in self.host:
             if entry.kind == "lost":
@@ -252,7 +259,8 @@ class Checker:
         self.results.record(not excess, "requests lost only in a host-domain reset",
                             "commands %s" % excess if excess else "%d lost" % sum(lost.values()))
         logged = {entry.index - self.base for entry in self.host
-                  if entry.kind in ("rd", "wr", "raw")}
+                  if entry.kind in ("rd", "wr", "raw")
+                  or (entry.kind == "lost" and allowed.get(entry.index - self.base))}
         missing = [index for index, line in enumerate(self.host_lines)
                    if line.split()[0] in ("rd", "wr", "wrfix", "hammer_rd", "raw_packet")
                    and index not in logged]
@@ -897,14 +905,17 @@ class Checker:
                 if start is None or until is None:
                     self.results.record(False, name, "reset write not in host.log")
                     continue
+                windows = expectation.get("windows", [])
                 pulses = sum(1 for time, value in self.events.group_reset[expectation["group"]]
-                             if value == 1 and start - 1000.0 < time <= until)
+                             if value == 1 and start - 1000.0 < time <= until
+                             and not any(low <= time <= high + LOCK_LOSS_REACT_NS
+                                         for low, high in windows))
                 self.results.record(pulses == expectation["count"], name,
                                     "%d pulses, expected %d" % (pulses, expectation["count"]))
             elif kind in TRACE_KINDS and self.trace is None:
                 self.results.record(False, name, "no reset record from trace.log")
             elif kind == "acknowledged":
-                self.check_acknowledged(name, entries)
+                self.check_acknowledged(name, entries, expectation.get("lost_allowed", False))
             elif kind == "domain_resets":
                 self.check_domain_resets(expectation, name)
             elif kind == "readback":
@@ -915,6 +926,10 @@ class Checker:
                 self.check_first_after_reset(expectation, name)
             elif kind == "host_reset_locked":
                 self.check_host_reset_locked(expectation, name)
+            elif kind == "pll1_loss":
+                self.check_pll1_loss(expectation, name)
+            elif kind == "host_reset_after_pll1":
+                self.check_host_reset_after_pll1(expectation, name)
             elif kind == "cycles":
                 self.check_cycles(expectation, name, reads)
             elif kind == "join_during":
@@ -969,10 +984,13 @@ class Checker:
                 return start, end
         return None
 
-    def check_acknowledged(self, name, entries):
+    def check_acknowledged(self, name, entries, lost_allowed=False):
         outcomes = [entry for entry in entries if entry.kind in ("wr", "rd", "lost", "timeout")]
-        ok = len(outcomes) == 1 and outcomes[0].kind == "wr"
-        if ok:
+        kinds = ("wr", "lost") if lost_allowed else ("wr",)
+        ok = len(outcomes) == 1 and outcomes[0].kind in kinds
+        if ok and outcomes[0].kind == "lost":
+            detail = "answer lost in the host reset of a PLL 1 loss at %.0f ns" % outcomes[0].time
+        elif ok:
             detail = "acknowledged at %.0f ns" % outcomes[0].time
         elif outcomes:
             detail = ", ".join("%s at %.0f ns" % ("no acknowledge, lost in the host reset"
@@ -989,14 +1007,19 @@ class Checker:
         if start is None or until is None:
             self.results.record(False, name, "reset write not in host.log")
             return
+        windows = expectation.get("windows", [])
         counts = {}
         for domain in ("core", "host"):
             counts[domain] = sum(1 for begin, _ in self.reset_intervals(domain.upper())
-                                 if start - RESET_SLACK_NS < begin <= until)
-        ok = all(counts[domain] == expectation[domain] for domain in counts)
-        self.results.record(ok, name, "%d core and %d host, expected %d and %d"
-                            % (counts["core"], counts["host"], expectation["core"],
-                               expectation["host"]))
+                                 if start - RESET_SLACK_NS < begin <= until
+                                 and not any(low <= begin <= high + LOCK_LOSS_REACT_NS
+                                             for low, high in windows))
+        judged = [domain for domain in counts if expectation[domain] is not None]
+        ok = all(counts[domain] == expectation[domain] for domain in judged)
+        expected = ["%d" % expectation[domain] if domain in judged else "any"
+                    for domain in ("core", "host")]
+        self.results.record(ok, name, "%d core and %d host outside lock losses, expected %s "
+                            "and %s" % (counts["core"], counts["host"], expected[0], expected[1]))
 
     def check_readback(self, expectation, name, reads):
         writes = [entry for entry in self.entries_of(expectation["write_cmd"]) if entry.kind == "wr"]
@@ -1075,6 +1098,70 @@ class Checker:
                 return
         self.results.record(True, name, "host reset at %.0f ns, outside the core reset of "
                             "every PLL lock loss" % begin)
+
+    def sdram_reset_starts(self):
+        if not hasattr(self, "_sdram_starts"):
+            try:
+                probe = parse_probe_log(self.path("trace_probe.log"))
+                self._sdram_starts = [time for time, value in probe.resets["sdram"] if value]
+            except LogError as error:
+                self.results.record(False, "trace_probe.log readable for the SDRAM resets", str(error))
+                self._sdram_starts = None
+        return self._sdram_starts
+
+    def check_pll1_loss(self, expectation, name):
+        """Host and core resets begin at the lock loss and end after the lock returns,
+        and the SDRAM domain is not reset."""
+        low, high = expectation["window"]
+        problems = []
+        spans = {}
+        for domain in ("HOST", "CORE"):
+            hits = [(begin, end) for begin, end in self.reset_intervals(domain)
+                    if low <= begin <= low + LOCK_LOSS_REACT_NS]
+            if not hits:
+                problems.append("no %s reset within %.0f ns of the loss" % (domain.lower(),
+                                                                          LOCK_LOSS_REACT_NS))
+                continue
+            begin, end = hits[0]
+            spans[domain] = (begin, end)
+            if end <= high:
+                problems.append("%s reset ends at %.0f ns, before the lock returns at %d ns"
+                                % (domain.lower(), end, high))
+        starts = self.sdram_reset_starts()
+        if starts is None:
+            problems.append("SDRAM resets unknown")
+        else:
+            cut = [time for time in starts if low <= time <= high + LOCK_LOSS_REACT_NS]
+            if cut:
+                problems.append("SDRAM reset at %.0f ns" % cut[0])
+        detail = ", ".join("%s %.0f to %.0f ns" % (domain.lower(), begin, end)
+                           for domain, (begin, end) in sorted(spans.items()))
+        self.results.record(not problems, name, "; ".join(problems) if problems else
+                            "lock low %d to %d ns, %s" % (low, high, detail))
+
+    def check_host_reset_after_pll1(self, expectation, name):
+        """Every host reset after the write other than the loss's own starts once the core
+        reset of the loss has ended, with both PLLs locked."""
+        written = self.command_time(expectation["after_cmd"])
+        low, high = expectation["window"]
+        if written is None:
+            self.results.record(False, name, "no outcome of the write in host.log")
+            return
+        core = [interval for interval in self.reset_intervals("CORE")
+                if low <= interval[0] <= low + LOCK_LOSS_REACT_NS]
+        if not core:
+            self.results.record(False, name, "no core reset for the PLL 1 loss at %d ns" % low)
+            return
+        core_end = core[0][1]
+        later = [begin for begin, _ in self.reset_intervals("HOST")
+                 if begin > written - RESET_SLACK_NS
+                 and not low <= begin <= low + LOCK_LOSS_REACT_NS]
+        early = [begin for begin in later if begin < core_end - RELOCK_SLACK_NS]
+        self.results.record(not early, name,
+                            "host reset at %.0f ns, inside the core reset of the loss up to "
+                            "%.0f ns" % (early[0], core_end) if early else
+                            "%d host resets after the loss's own, core reset of the loss "
+                            "ends at %.0f ns" % (len(later), core_end))
 
     def check_cycles(self, expectation, name, reads):
         second = [entry for entry in self.entries_of(expectation["second_cmd"]) if entry.kind == "rd"]

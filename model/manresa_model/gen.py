@@ -26,7 +26,8 @@
   host                  steps {"op", "at_us"}: configure, run, stop, snapshot, clear,
                         status, pattern_length, write, read, wait, soft_reset,
                         reset_access, pll_lock_low, warning_burst, cycles, expect_join,
-                        trace, trace_control, trigger, trace_status
+                        trace, trace_control, trigger, trace_status; pll_lock_low
+                        takes "start_us", "length_us" and "pll" (0 or 1) [0]
   trig_pulses           pulses on trig_in [none]: {"at_us", "width_ns", "count",
                         "period_us"} or {"poisson_khz", "from_us", "to_us", "width_ns"}
   resync_pulses         pulses on resync_in, the same forms [none]
@@ -78,6 +79,8 @@ def case_json(case):
     }
     if case.pll_lock_low:
         result["pll_lock_low"] = case.pll_lock_low
+    if case.pll1_lock_low:
+        result["pll1_lock_low"] = case.pll1_lock_low
     if case.txe_stall:
         result["txe_stall"] = case.txe_stall
     if case.scenario["txe_patterns"]:

@@ -73,6 +73,8 @@ KNOWN_KEYS = set(DEFAULTS) | {"name", "seed", "pattern_length", "lanes", "sim_en
                               "groups", "start_block", "description", "host_timeout_us",
                               "hammer_timeout_us", "host_stall_per_mille"}
 REJOIN_SETTLE_US = 20.0
+# A PLL 1 loss this soon after a host soft-reset write can meet the pending reset
+PENDING_CUT_US = 20.0
 CORE_CYCLE_NS = 20
 # A lane's arrival gap is longer than its pause by about a word and the
 # crossing, so only pauses this far below the starvation limit keep it in the mask.
@@ -121,6 +123,7 @@ class Case:
         self.predictions = {}
         self.problems = []
         self.pll_lock_low = []
+        self.pll1_lock_low = []
         self.txe_stall = []
         self.pattern_writes = []
 
@@ -452,6 +455,7 @@ def _compile_host(case):
     case.clear_commands = []
     case.reset_commands = []
     case.host_reset_commands = []
+    case.host_reset_times = []
     open_all = []
 
     program.mark("begin")
@@ -560,6 +564,12 @@ def _compile_host(case):
                              windows=case.pll_lock_low,
                              what="host reset after the SOFT_RESET host write starts with "
                              "PLL 0 locked")
+
+    # Resets of a lock loss belong to the loss, not to a soft-reset write
+    for expectation in program.expectations:
+        if expectation.get("kind") in ("domain_resets", "reset_pulses"):
+            expectation["windows"] = case.pll_lock_low + case.pll1_lock_low
+    _pll1_pending_host_reset(case)
 
     program.mark("final")
     if program.trace_writes:
@@ -688,6 +698,7 @@ def _soft_reset(case, step, registers):
             bits = SOFT_RESET_GROUP0 << group
         else:
             bits = SOFT_RESET_SDRAM if domain == "sdram" else SOFT_RESET_HOST
+        scheduled_ns = program.time_ns
         command = program.wr(REG_SOFT_RESET, bits)
         _reset_write_checks(case, command, domain)
         if domain == "group":
@@ -717,6 +728,7 @@ def _soft_reset(case, step, registers):
                                      % (other, domain))
         if domain == "host":
             case.host_reset_commands.append(command)
+            case.host_reset_times.append((command, scheduled_ns))
         read = program.rd(REG_CONTROL)
         program.expect(read, "CONTROL kept across the %s reset" % domain, program.control)
         read = program.rd(REG_LANE_ENABLE)
@@ -727,6 +739,29 @@ def _soft_reset(case, step, registers):
                        registers["warning"], mask=0x3FF)
     case.reset_commands.append(command)
     return opened
+
+
+def _pll1_pending_host_reset(case):
+    """A PLL 1 loss while a host soft reset waits resets the host domain itself and may
+    cut the write's answer. Whether the pending pulse still follows after the relock is
+    not stated, so the host count after such a write is not judged."""
+    program = case.program
+    for command, scheduled_ns in case.host_reset_times:
+        cut = [window for window in case.pll1_lock_low
+               if scheduled_ns <= window[0] <= scheduled_ns + PENDING_CUT_US * 1000]
+        if not cut:
+            continue
+        for expectation in program.expectations:
+            if expectation.get("cmd") == command and expectation["kind"] == "acknowledged":
+                expectation["lost_allowed"] = True
+            elif expectation.get("after_cmd") == command and expectation["kind"] == "domain_resets":
+                expectation["host"] = None
+        for expectation in program.expectations:
+            if expectation.get("kind") == "hammer" and expectation["cmd"] == command + 1:
+                expectation["lost_allowed"] = 4
+        program.expect_other(kind="host_reset_after_pll1", after_cmd=command, window=cut[0],
+                             what="host reset after the SOFT_RESET host write starts with "
+                             "both PLLs locked, apart from the PLL 1 loss itself")
 
 
 def _reset_write_checks(case, command, domain):
@@ -819,16 +854,26 @@ def _legal_pattern_word(case, lane, word):
 
 
 def _pll_lock_low(case, step, registers):
-    """PLL lock forced low from outside, which resets the core with no register write."""
+    """PLL lock forced low from outside, which resets the core with no register write.
+    A PLL 1 loss also resets the host domain."""
+    pll = int(step.get("pll", 0))
+    if pll not in (0, 1):
+        raise ValueError("pll_lock_low takes PLL 0 or 1")
+    windows = case.pll1_lock_low if pll else case.pll_lock_low
     start_ns = int(round(step["start_us"] * 1000))
     end_ns = start_ns + int(round(step["length_us"] * 1000))
-    if case.pll_lock_low and start_ns <= case.pll_lock_low[-1][1]:
+    if windows and start_ns <= windows[-1][1]:
         raise ValueError("PLL lock windows must come in order and apart")
-    case.pll_lock_low.append([start_ns, end_ns])
+    windows.append([start_ns, end_ns])
     case.program.control = 0
+    case.program.trace_control = 0
     registers.update(length=PATTERN_LENGTH_RESET, warning=WARNING_LEVEL_RESET, enable=0)
+    if pll:
+        case.program.expect_other(kind="pll1_loss", window=[start_ns, end_ns],
+                                  what="PLL 1 lock loss at %d ns resets the host and core "
+                                  "domains and leaves the SDRAM domain" % start_ns)
     disturbance = {"lanes": case.lanes, "start": {"ns": start_ns}, "end": None,
-                   "relock": True, "reason": "PLL lock loss at %d ns" % start_ns}
+                   "relock": True, "reason": "PLL %d lock loss at %d ns" % (pll, start_ns)}
     case.disturbances.append(disturbance)
     return [disturbance]
 

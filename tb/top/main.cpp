@@ -13,6 +13,7 @@
 #include <memory>
 #include <stdexcept>
 #include <string>
+#include <tuple>
 #include <vector>
 
 #include "Vtb_top.h"
@@ -373,12 +374,21 @@ int run(const Options& options) {
     settings.txe_stalls = readWindows(scenario, "txe_stall");
     settings.txe_patterns = readTxePatterns(scenario);
 
-    // PLL lock forced low, as level changes in time order
-    std::vector<std::pair<uint64_t, bool>> lockChanges;
-    for (const TimeWindow& window : readWindows(scenario, "pll_lock_low")) {
-        lockChanges.emplace_back(window.start_fs, true);
-        lockChanges.emplace_back(window.end_fs, false);
-    }
+    // PLL lock forced low, as level changes of PLL 0 and PLL 1 in time order
+    struct LockChange {
+        uint64_t time_fs;
+        int pll;
+        bool low;
+        bool operator<(const LockChange& other) const {
+            return std::tie(time_fs, pll, low) < std::tie(other.time_fs, other.pll, other.low);
+        }
+    };
+    std::vector<LockChange> lockChanges;
+    for (int pll = 0; pll < 2; ++pll)
+        for (const TimeWindow& window : readWindows(scenario, pll ? "pll1_lock_low" : "pll_lock_low")) {
+            lockChanges.push_back({window.start_fs, pll, true});
+            lockChanges.push_back({window.end_fs, pll, false});
+        }
     std::sort(lockChanges.begin(), lockChanges.end());
     size_t nextLockChange = 0;
 
@@ -430,6 +440,7 @@ int run(const Options& options) {
     top->trig_in = 0;
     top->resync_in = 0;
     top->pll_lock_low = 0;
+    top->pll1_lock_low = 0;
     top->sdram_dq = sdram.dq();
 
 #ifdef TB_TRACE
@@ -461,7 +472,7 @@ int run(const Options& options) {
         uint64_t next = std::min(refClock.nextTime, usbClock.nextTime);
         for (const GroupDriver& driver : drivers) next = std::min(next, driver.nextTime());
         if (top->eventsPending()) next = std::min(next, top->nextTimeSlot());
-        if (nextLockChange < lockChanges.size()) next = std::min(next, lockChanges[nextLockChange].first);
+        if (nextLockChange < lockChanges.size()) next = std::min(next, lockChanges[nextLockChange].time_fs);
         next = std::min({next, trigPin.nextTime(), resyncPin.nextTime()});
         next = std::min(next, sdram.nextTime());
         if (next > endFs) break;
@@ -473,8 +484,13 @@ int run(const Options& options) {
         top->grp_data_p = dataPins;
         top->grp_clk_p = clockPins;
 
-        while (nextLockChange < lockChanges.size() && lockChanges[nextLockChange].first == now)
-            top->pll_lock_low = lockChanges[nextLockChange++].second;
+        while (nextLockChange < lockChanges.size() && lockChanges[nextLockChange].time_fs == now) {
+            const LockChange& change = lockChanges[nextLockChange++];
+            if (change.pll)
+                top->pll1_lock_low = change.low;
+            else
+                top->pll_lock_low = change.low;
+        }
         if (trigPin.nextTime() == now) top->trig_in = trigPin.fire(now);
         if (resyncPin.nextTime() == now) top->resync_in = resyncPin.fire(now);
         if (sdram.nextTime() == now) {

@@ -35,6 +35,7 @@ module tb_top (
   input  logic              resync_in,
 
   input  logic              pll_lock_low,
+  input  logic              pll1_lock_low,
 
   output logic              probe_core_clk,
   output logic              probe_aligned_valid,
@@ -93,6 +94,12 @@ module tb_top (
       @(negedge pll_lock_low) release dut.u_core.core_pll_locked;
     end
 
+  initial
+    forever begin
+      @(posedge pll1_lock_low) force dut.u_core.host_pll_locked = 1'b0;
+      @(negedge pll1_lock_low) release dut.u_core.host_pll_locked;
+    end
+
   // --------------------------------------------------------------------------
   // Lane path probes
   // --------------------------------------------------------------------------
@@ -120,7 +127,7 @@ module tb_top (
   // stops the run instead of passing without the cut.
   // The first evaluation can see an edge on the input's initial value, so only
   // an edge after time zero counts.
-  always @(posedge pll_lock_low)
+  always @(posedge pll_lock_low or posedge pll1_lock_low)
     if ($realtime > 0) $error("tb_top: the netlist run cannot cut the PLL lock");
 
   // --------------------------------------------------------------------------

@@ -412,6 +412,38 @@ def test_host_reset_waits_for_the_pll_relock(tmp_path):
     assert not verdict(missing)
 
 
+def test_pll1_loss_resets_host_and_core(tmp_path):
+    def verdict(text, sdram=(), lost_allowed=True, second_host=None):
+        trace = tmp_path / "trace.log"
+        lines = text
+        if second_host is not None:
+            lines += "%d HOST reset 1\n%d HOST reset 0\n" % (second_host, second_host + 2560)
+        trace.write_text(lines)
+        checker = bare_checker([HostEntry(340640.0, 4, "lost", 0x0005)], [])
+        checker.trace = parse_trace_log(str(trace))
+        checker._sdram_starts = list(sdram)
+        checker.expect["expectations"] = [
+            {"kind": "pll1_loss", "window": [340500, 341500], "what": "PLL 1 loss"},
+            {"kind": "acknowledged", "cmd": 4, "lost_allowed": lost_allowed, "what": "ack"},
+            {"kind": "host_reset_after_pll1", "after_cmd": 4, "window": [340500, 341500],
+             "what": "host reset with both PLLs locked"}]
+        checker.check_reads()
+        return checker.results.failed == 0
+
+    # The host reset of the loss alone, as a controller whose core ignores PLL 1 gives
+    bad = open(os.path.join(CASES, "trace_bad_pll1_loss_no_core_reset.log")).read()
+    assert not verdict(bad)
+
+    good = bad.replace("344173 HOST reset 0\n", "340640 CORE reset 1\n344173 HOST reset 0\n"
+                       "344200 CORE reset 0\n")
+    assert verdict(good)
+    assert verdict(good, second_host=344300)
+    assert not verdict(good, second_host=342000)
+    assert not verdict(good, sdram=[340660.0])
+    assert not verdict(good, lost_allowed=False)
+    assert not verdict(good.replace("344173 HOST reset 0", "341400 HOST reset 0"))
+
+
 def test_checker_fails_on_a_wrong_in_sync_mask(smoke_copy):
     def clear_mask(lines):
         for index, line in enumerate(lines):
