@@ -291,8 +291,9 @@ Address         Name           Acc   Reset        Fields
 0006            LANE_IN_SYNC   RO    0            [15:0]
 0007            LANE_LOCKED    RO    0            [15:0] receiver block lock
 0008            GROUP_STATUS   RO    000000F0     [3:0] clock present, [7:4] group domain in reset
-0009            ERROR_FLAGS    RW1C  0            [0] write refused, [1] elastic overflow,
-                                                  [2] unmapped address, [3] bridge framing error,
+0009            ERROR_FLAGS    RW1C  0            [0] write refused, [1] elastic overflow of an
+                                                  enabled lane, [2] unmapped address, [3] bridge
+                                                  framing error,
                                                   [4] records dropped by an SDRAM reset
 000A            HANDSHAKE      RO    0            [3:0] code on the pins, [6:4] state (0 READY,
                                                   1 WARNING-OVERFLOW, 2 BUSY, 3 OUT-OF-SYNC, 4 ERROR)

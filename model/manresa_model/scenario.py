@@ -946,7 +946,7 @@ def _predict_overflows(case):
         times = [clock.bit_end_fs(bit) for bit in content.end_bits]
         if len(times) < 2 or (len(times) - 1) * cycle_fs <= times[-1] - times[0]:
             continue
-        if clock.gaps or len(case.lanes) > 1:
+        if lane in case.lanes and (clock.gaps or len(case.lanes) > 1):
             raise ValueError("lane %d fills its elastic buffer faster than the core clock "
                              "drains it, which the model predicts only for one enabled "
                              "lane and a group clock without gaps" % lane)
@@ -970,10 +970,12 @@ def _predict_overflows(case):
 
 
 def _overflow_flags(case, flags, where):
-    """ERROR_FLAGS of a read, whose overflow bit must agree with the prediction."""
+    """ERROR_FLAGS of a read, whose overflow bit must agree with the prediction. Only a
+    lane enabled in LANE_ENABLE sets the bit."""
     time_fs = case.program.time_ns * FS_PER_NS
-    earliest = [bounds[0] for bounds in case.overflows.values()]
-    latest = [bounds[1] for bounds in case.overflows.values() if bounds[1] is not None]
+    enabled = [bounds for lane, bounds in case.overflows.items() if lane in case.lanes]
+    earliest = [bounds[0] for bounds in enabled]
+    latest = [bounds[1] for bounds in enabled if bounds[1] is not None]
     possible = bool(earliest) and min(earliest) <= time_fs
     certain = bool(latest) and min(latest) <= time_fs
     if possible and not certain:
