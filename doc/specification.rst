@@ -936,9 +936,9 @@ record, and after the release it sends every unfreed record again in order.
 
 Two races are left open. A reservation made within about three core cycles of a core
 reset may not reach the SDRAM domain and is then not counted. A record whose last word
-was taken at the bridge pins less than 260 ns before an SDRAM reset, or whose last
-chunk the adapter completes after the reset, may be counted as dropped although the
-host received it. It is then left out of RECORDS_READ, so that no record is counted
+was taken at the bridge pins within the SDRAM race window before an SDRAM reset, or
+whose last chunk the adapter completes after the reset, may be counted as dropped
+although the host received it. It is then left out of RECORDS_READ, so that no record is counted
 both read and dropped. The record ring model (see the protocol models) checks these
 rules with every order of arrival across the three clocks.
 
@@ -947,27 +947,29 @@ domain's counts. The SDRAM reset clears the SDRAM half of the ring status and th
 half's request synchronizer in the same core cycle. A free that the core has not
 captured by then is lost with the snapshot that carries it, and the core counts the
 record as stored. The following table gives the longest path from the host clock edge at
-which the last word is taken at the pins to the core's capture of the free. Every
-synchronizer is taken to sample one cycle late for phase and none to settle late.
+which the last word is taken at the pins to the core's capture of the free, which is
+the SDRAM race window. Every synchronizer is taken to sample one cycle late for phase,
+and the first stage of each of the four synchronizer passes to settle one cycle late,
+as it can in the device.
 
-======================================================== ====== ====== ====
-Step                                                     Clock  Cycles ns
-======================================================== ====== ====== ====
-Record-done pulse to the Gray count                      host   1      10
-Gray count synchronizer                                  SDRAM  2      20
-Event, pending free, slot table read, freed count        SDRAM  6      60
-Slot table busy with a read lookup                       SDRAM  2      20
-Snapshot just ahead of the free, request and acknowledge core   3      60
-Acknowledge synchronizer and next snapshot               SDRAM  3      30
-Request synchronizer and capture of the next snapshot    core   3      60
-Total                                                                  260
-======================================================== ====== ====== ====
+======================================================== ====== ====== ==== ====
+Step                                                     Clock  Cycles Late ns
+======================================================== ====== ====== ==== ====
+Record-done pulse to the Gray count                      host   1      0    10
+Gray count synchronizer                                  SDRAM  2      1    30
+Event, pending free, slot table read, freed count        SDRAM  6      0    60
+Slot table busy with a read lookup                       SDRAM  2      0    20
+Snapshot just ahead of the free, request and acknowledge core   3      1    80
+Acknowledge synchronizer and next snapshot               SDRAM  3      1    40
+Request synchronizer and capture of the next snapshot    core   3      1    80
+Total                                                                       320
+======================================================== ====== ====== ==== ====
 
-A synchronizer whose first stage settles late adds one cycle of its clock at each of
-the four synchronizer passes, so the window is up to 60 ns longer in the device. The
-testbench's synchronizers never settle late, and its checker uses 260 ns. The shortest
-path, with the next snapshot taken in the cycle after the free, is about 130 ns, so a
-record taken less than that before the reset is always counted as dropped.
+The testbench's synchronizers never settle late, so a simulation reaches at most the
+path without the four late cycles (60 ns shorter), while the checker takes the whole
+window. The shortest path, with the next snapshot taken in the cycle after the free, is
+about 130 ns, so a record taken less than that before the reset is always counted as
+dropped.
 
 Buffer-status handshake
 =======================

@@ -291,9 +291,9 @@ Record built within 10 µs before a core       0 or 1, because the probe does no
 reset and never received                      whether it committed
 Read within 5 µs of a core reset's release    from 0 up, the SDRAM domain's count may not
                                               have arrived
-Last word taken within 260 ns before an       0 or 1
-SDRAM reset, or completed by the adapter
-within 2 µs after it
+Last word taken within the SDRAM race window  0 or 1
+before an SDRAM reset, or completed by the
+adapter within 2 µs after it
 ============================================= ===============================================
 
 The two race scenarios sweep the instant across each window. The following table gives

@@ -51,14 +51,27 @@ QUIET_MARGIN_NS = 8 * CORE_NS
 # Record-path races of the specification: a reservation this close before a core
 # reset may go uncounted, and a record whose last word was taken this close before
 # an SDRAM reset, or that the adapter completes after it, may be counted as dropped.
-# The SDRAM race is the path from the pins to the core's snapshot capture: one host
-# cycle, ten SDRAM cycles to the freed count, a snapshot just missed (three core and
-# three SDRAM cycles) and the next one's three core cycles. The testbench's
-# synchronizers never settle late, so the silicon's further 60 ns are left out.
+# The SDRAM race is the path from the pins to the core's snapshot capture, taken as in
+# the device, where the first stage of each of the four synchronizer passes can settle
+# a cycle late. The testbench reaches at most the path without the four late cycles.
 CORE_RACE_NS = 3 * CORE_NS
 HOST_NS = 10.0
 SDRAM_NS = 10.0
-SDRAM_RACE_NS = HOST_NS + 10 * SDRAM_NS + (3 * CORE_NS + 3 * SDRAM_NS) + 3 * CORE_NS
+SDRAM_RACE_NS = (
+    # record-done pulse to the Gray count
+    HOST_NS
+    # Gray count synchronizer, late settle
+    + 2 * SDRAM_NS + SDRAM_NS
+    # event, pending free, slot table read, freed count
+    + 6 * SDRAM_NS
+    # slot table busy with a read lookup
+    + 2 * SDRAM_NS
+    # snapshot just ahead, its request synchronizer with late settle and acknowledge
+    + 3 * CORE_NS + CORE_NS
+    # acknowledge synchronizer with late settle and next snapshot
+    + 3 * SDRAM_NS + SDRAM_NS
+    # request synchronizer with late settle and capture
+    + 3 * CORE_NS + CORE_NS)
 ADAPTER_FINISH_NS = 2000.0
 # A record built this shortly before a core reset may still be in the record
 # crossing, so whether it committed is not known from the probe.
