@@ -26,7 +26,8 @@ L, the pair rule's third group, none_counted from counted_q and the arming of an
 alignment) were reviewed by concrete cases, which added Z1 to Z3. The input register of
 ``usb_txe_n`` at its pad and the replay of the words in flight were reviewed in the same
 way, which added B1 and B2. The host-domain soft reset was read against a PLL 0 lock
-loss during its wait, which added H1.
+loss during its wait, which added H1, and against a PLL 1 lock loss, which added H2.
+The SDRAM race window and the elastic overflow flag of a disabled lane added H3 and E1.
 The following table gives each
 finding with its failing case, its severity, the fix, and the test or run that covers
 it. The result column names the run that produced it.
@@ -788,6 +789,45 @@ it. The result column names the run that produced it.
        860a416, the word refused 1,288 times over 77.2 µs (row B1). With the fix it
        passes at seed offsets 0 and 1000 with 74.9 and 74.8 µs, within the bridge
        budget's 72.7 to 75.1 µs (``scripts/run_case.sh`` at commit d857b10).
+   * - H2
+     - PLL 1 loses lock while a host soft reset waits for the bridge adapter, with
+       ``usb_txe_n`` high, a stored record streaming and the next one draining. The loss
+       resets the host and core domains and cuts the answer of the SOFT_RESET write. The
+       specification states the resets of the loss but not whether the pending host
+       pulse still follows the relock.
+     - minor
+     - None in the RTL. The reset controller clears the pending level on a PLL 1 loss,
+       so no host pulse follows, and the host cannot tell from the lost answer whether
+       its reset was taken. The outcome is left open and reported.
+     - ``tb_host_reset_pll1_loss``: host and core resets of the loss, no SDRAM reset,
+       any later host reset only with both PLLs locked, the stored record sent again in
+       full and the draining one counted in RECORDS_DROP
+     - Passes at its base seed and seed offsets 1000 to 3000, with no host reset after
+       the loss's own. With a core reset that ignores PLL 1 it fails the loss check
+       (``scripts/run_case.sh`` with the scenario of commit 1204e15).
+   * - H3
+     - An SDRAM reset 260 to 320 ns after the last word of a record at the pins. The
+       checker took the race window of the specification's path without late settling,
+       260 ns, so a record that the device counts as dropped there would have failed
+       the RECORDS_DROP and RECORDS_READ checks.
+     - minor
+     - The window now adds one late cycle at each of the four synchronizer passes,
+       320 ns, in the specification's table and the checker.
+     - Unit test ``test_sdram_race_window_takes_the_device_path``. No directed pin-level
+       scenario reaches the longest path.
+     - The unit test passes with 320 ns and fails with 260 ns. The pin-level figure
+       stays at 217 ns (``tb_trace_reset_race_sdram``, 11 seeds).
+   * - E1
+     - A group runs faster than the core drains its buffers while its lanes are
+       disabled. Before commit 72bd0ca the overflow of a disabled lane set ERROR_FLAGS
+       bit 1 and the handshake showed ERROR for traffic that the host did not enable.
+     - minor
+     - Commit 72bd0ca masks the flag with LANE_ENABLE. The generator now predicts the
+       bit from enabled lanes only.
+     - ``tb_eb_overflow_disabled``, with ``tb_eb_overflow`` for an enabled lane
+     - Passes at its base seed and seed offsets 1000 to 3000, the disabled lane 0
+       holding 505 words. With the lane path of the parent of 72bd0ca it fails with
+       ERROR_FLAGS 2 and ERROR (``scripts/run_case.sh`` at commit c9d1748).
 
 With the scenarios of rows Z1 to Z3, ``make tb-all`` at commit e097f9b passes 95 of 101
 scenarios, and every failure is a listed miss. ``make lint`` passes at the same commit.

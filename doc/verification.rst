@@ -127,6 +127,8 @@ t2_skew_swing                      lane 0 moves from 0 to 64 symbols by SKP sets
                                    from IN_SYNC allowed
 eb_overflow                        group 0 45 % fast with lane 0 alone enabled, so its elastic
                                    buffer fills and overflows while the lane is in sync
+eb_overflow_disabled               group 0 45 % fast with its lanes disabled and group 1's lanes
+                                   enabled, ERROR_FLAGS bit 1 clear and READY throughout
 resets                             soft reset of each domain alone in mid-traffic, with
                                    back-to-back reads across each release
 mc1_stale_rejoin                   group 1 dropped for 18 blocks (1.95 µs), its lanes timed out of
@@ -191,6 +193,9 @@ host_reset_stalled                 host soft reset written while the bridge hold
 host_reset_pll0_loss               host soft reset pending behind a 3 µs ``usb_txe_n`` stall while
                                    PLL 0 loses lock for 0.5 µs, host reset after the relock, then
                                    reads, handshake READY and one record
+host_reset_pll1_loss               host soft reset pending behind a 3 µs ``usb_txe_n`` stall while
+                                   a stored record streams and the next drains, PLL 1 loses lock
+                                   for 1 µs, then the stored record is read in full with a third
 bridge_txe_starve                  ``usb_txe_n`` high for three edges after every single low edge
                                    for 200 µs while a record streams, status reads answered
                                    within 30 µs
@@ -269,6 +274,60 @@ The check permits the leave anywhere after the earliest bound, so it does not ti
 leave against the first dropped word. Every word that lane 0 delivers in sync matches
 the model, so no word written after a drop reaches the output in sync.
 
+Only a lane enabled in LANE_ENABLE sets ERROR_FLAGS bit 1, so the generator predicts the
+bit from the enabled lanes alone. A disabled lane stays outside the mask and pops on
+every core cycle that it holds a word, so its buffer fills only when its group runs
+faster than the core drains it, and then the model's bounds hold for it beside any
+number of enabled lanes. In ``eb_overflow_disabled`` the disabled lane 0 reads
+LANE_STATE 01F90000 at 150 µs (DISABLED with 505 words in its buffer), and ERROR_FLAGS
+reads 0 with HANDSHAKE READY at 100, 200 and 260 µs. It passes at its base seed and
+seed offsets 1000 to 3000 (``scripts/run_case.sh`` at commit c9d1748). With the
+``rtl/lane/lane_path.sv`` of commit 72bd0ca's parent in the simulator's source list it
+fails, with ERROR_FLAGS 2 and HANDSHAKE 4C (ERROR) at every read. ``eb_overflow`` covers
+the converse, an enabled lane whose overflow sets the bit.
+
+The bridge model starts the hammered reads of a soft-reset scenario when the
+SOFT_RESET write has its outcome, and keeps them up for the step's ``hammer_us``, so
+the reads land around the reset however long the bridge holds the acknowledge. Under
+the ``usb_txe_n`` pattern of ``bridge_txe_reset_host`` the acknowledge came 11.5 µs
+after the write's scheduled time at most seed offsets and 27.1 µs after it at offset
+10000. With the window counted from the acknowledge the scenario passes at its base
+seed and every offset of the release sweep (1000 to 20000), with 8 to 11 hammered reads
+answered and the first taken 40 to 60 ns after the host reset's release. Its second
+trigger moved from 350 to 360 µs, because the status read after the longer hammer came
+at 352.9 µs at offset 10000. The status read came 336.8 to 354.8 µs over these runs,
+which leaves 5.2 µs before the trigger (``scripts/run_case.sh`` with the changes of
+commit 0a13bb9).
+
+In ``host_reset_pll1_loss`` the SOFT_RESET write of the host waits behind a 3 µs
+``usb_txe_n`` stall while a stored record streams and the next one drains, and PLL 1's
+lock is forced low for 1 µs from 0.5 µs into the stall. The checker requires that the
+loss resets the host and core domains within 400 ns, that both resets end after the
+lock returns, that the SDRAM domain is not reset, and that any other host reset after
+the write starts only after the core reset of the loss. The write's answer may be lost
+with the host domain, and the count of host resets after the write is not judged,
+because the specification does not say whether the pending pulse still follows the
+relock. The following table gives the runs at the base seed and seed offsets 1000 to
+3000, all of which pass (``scripts/run_case.sh`` with the scenario of commit 1204e15).
+
+=================================== ==============================================
+Quantity                            Value
+=================================== ==============================================
+Core and host reset of the loss     340.64 to 344.20 and 340.64 to 344.17 µs
+Answer of the SOFT_RESET write      lost at 340.64 µs
+Host resets after the loss's own    none
+First hammered read after release   40 to 50 ns
+Records                             the streaming record cut after 1,152 words and
+                                    sent again in full, the draining one dropped
+                                    and counted (RECORDS_DROP 1), the third received
+=================================== ==============================================
+
+With a reset controller whose core reset ignores PLL 1 the scenario fails the loss
+check (no core reset within 400 ns) and the register reads after the loss. The unit
+test ``test_pll1_loss_resets_host_and_core`` makes the checks fail a trace without the
+core reset, with an SDRAM reset in the loss, with a host reset inside the loss's core
+reset and with a host reset that ends before the lock returns.
+
 Every record scenario compares each record with the model word for word, and checks the
 handshake pins against the state table (ERROR, OUT-OF-SYNC, BUSY, WARNING-OVERFLOW,
 READY) outside 200 ns after each change of its inputs.
@@ -334,7 +393,10 @@ is left out of RECORDS_READ, as the specification states, and the checker allows
 RECORDS_READ to fall short of the records received by exactly the records whose last
 word lies in the race window. No run reached a latency above 217 ns, so the longest
 path of the specification's table, with a read lookup and a snapshot in flight at the
-free, was not exercised.
+free, was not exercised. No directed scenario for that path exists yet. The checker
+takes the race window with the late cycles of the device, and the unit test
+``test_sdram_race_window_takes_the_device_path`` shows that the window without them
+refuses a drop count for a record taken 300 ns before the reset.
 
 The model closes an aligned window where the output words of ``aligned.log`` leave a
 gap of more than 256 core cycles after the acceptance or an entry, and predicts the

@@ -209,17 +209,17 @@ that gave it.
   appear still goes out, so the bus turns to read one chunk later. A retract assumes the
   stage never holds an answer word then, which follows from chunks of two or more data
   words and has no assertion.
-- The testbench cuts only PLL 0's lock, so a PLL 1 lock loss, which clears a pending
-  host reset, is not run at the pins. The check that a soft-reset write resets only
-  the domains it names counts any core reset that starts up to 1 µs before the write's
-  acknowledge, so a PLL 0 loss that close to it would be blamed on the write. The
-  check that a pending host reset starts after the relock allows 80 ns, and the reset
-  starts in the same nanosecond as the core reset ends.
-- The SDRAM reset race window of the record counts is derived from the RTL as 260 ns
-  (specification, reset of the record path). In the device each of its four
-  synchronizer stages can add a cycle, up to 320 ns, while the checker uses 260 ns. The
-  longest path was not reached (217 ns at most in 11 seeds). A record already freed in
-  the SDRAM domain is still counted as dropped when the core has not taken the report.
+- A PLL 1 lock loss while a host soft reset is pending resets the host and core
+  domains and may cut the answer of the SOFT_RESET write. The specification does not
+  say whether the pending pulse follows the relock. The RTL clears it, so no further
+  host reset follows, and `tb_host_reset_pll1_loss` leaves that count unjudged (review
+  row H2). The check that a pending host reset starts after the relock allows 80 ns,
+  and the reset starts in the same nanosecond as the core reset ends.
+- The SDRAM reset race window of the record counts takes a late settle at
+  each of its four synchronizer passes (specification, reset of the record path). The
+  testbench's synchronizers never settle late, and no directed scenario reaches the
+  longest path (217 ns at most in 11 seeds). A record already freed in the SDRAM domain
+  is still counted as dropped when the core has not taken the report.
 - The deletion and deskew controller takes 3,621 to 9,621 LUTs by the unit tables of the
   last three runs against its estimate of 3,000, because the split follows cell names
   that synthesis moves between the lane path units. The design as a whole stays within
