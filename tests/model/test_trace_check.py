@@ -499,13 +499,13 @@ def test_an_sdram_reset_counts_every_record_not_taken_before_it():
     assert drop_bounds(windows, [(0.0, 3000.0)], [50_000.0], 49_000.0) == (0, 0)
 
 
-def test_a_record_taken_more_than_260_ns_before_an_sdram_reset_is_not_counted():
-    windows = [(10_000.0, 11_000.0, 49_739.0)]
+def test_a_record_taken_more_than_320_ns_before_an_sdram_reset_is_not_counted():
+    windows = [(10_000.0, 11_000.0, 49_679.0)]
     assert drop_bounds(windows, [(0.0, 3000.0)], [50_000.0], 60_000.0) == (0, 0)
 
 
-def test_a_record_taken_within_260_ns_before_an_sdram_reset_may_be_counted():
-    for received in (49_741.0, 49_893.0):
+def test_a_record_taken_within_320_ns_before_an_sdram_reset_may_be_counted():
+    for received in (49_681.0, 49_720.0, 49_893.0):
         windows = [(10_000.0, 11_000.0, received)]
         assert drop_bounds(windows, [(0.0, 3000.0)], [50_000.0], 60_000.0) == (0, 1)
 
