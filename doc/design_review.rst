@@ -28,7 +28,9 @@ unaligned lane and the relock budget of the vote path were reviewed the same way
 added Z4 to Z7. The input register of
 ``usb_txe_n`` at its pad and the replay of the words in flight were reviewed in the same
 way, which added B1 and B2. The host-domain soft reset was read against a PLL 0 lock
-loss during its wait, which added H1. Four weaknesses of the vote rule first found by
+loss during its wait, which added H1, and against a PLL 1 lock loss, which added H2.
+The SDRAM race window and the elastic overflow flag of a disabled lane added H3 and E1.
+Four weaknesses of the vote rule first found by
 reading were driven at the pins, which added Q1 to Q4, and the scenarios that reached
 them found Q5 and Q6. The SKP stamps and the SKP-length trigger were reviewed before
 their RTL, which added K1 to K7 (section on the review of the SKP stamps).
@@ -973,6 +975,45 @@ it. The result column names the run that produced it.
        10.6 µs after its pause, and the other seeds do not reach the case. With that of
        commit 0fd9e92 group 1 never leaves. Every run passes at the base seed and seed
        offsets 1000 to 3000 (commit e7e7d36).
+   * - H2
+     - PLL 1 loses lock while a host soft reset waits for the bridge adapter, with
+       ``usb_txe_n`` high, a stored record streaming and the next one draining. The loss
+       resets the host and core domains and cuts the answer of the SOFT_RESET write. The
+       specification states the resets of the loss but not whether the pending host
+       pulse still follows the relock.
+     - minor
+     - None in the RTL. The reset controller clears the pending level on a PLL 1 loss,
+       so no host pulse follows, and the host cannot tell from the lost answer whether
+       its reset was taken. The outcome is left open and reported.
+     - ``tb_host_reset_pll1_loss``: host and core resets of the loss, no SDRAM reset,
+       any later host reset only with both PLLs locked, the stored record sent again in
+       full and the draining one counted in RECORDS_DROP
+     - Passes at its base seed and seed offsets 1000 to 3000, with no host reset after
+       the loss's own. With a core reset that ignores PLL 1 it fails the loss check
+       (``scripts/run_case.sh`` with the scenario of commit 1204e15).
+   * - H3
+     - An SDRAM reset 260 to 320 ns after the last word of a record at the pins. The
+       checker took the race window of the specification's path without late settling,
+       260 ns, so a record that the device counts as dropped there would have failed
+       the RECORDS_DROP and RECORDS_READ checks.
+     - minor
+     - The window now adds one late cycle at each of the four synchronizer passes,
+       320 ns, in the specification's table and the checker.
+     - Unit test ``test_sdram_race_window_takes_the_device_path``. No directed pin-level
+       scenario reaches the longest path.
+     - The unit test passes with 320 ns and fails with 260 ns. The pin-level figure
+       stays at 217 ns (``tb_trace_reset_race_sdram``, 11 seeds).
+   * - E1
+     - A group runs faster than the core drains its buffers while its lanes are
+       disabled. Before commit 72bd0ca the overflow of a disabled lane set ERROR_FLAGS
+       bit 1 and the handshake showed ERROR for traffic that the host did not enable.
+     - minor
+     - Commit 72bd0ca masks the flag with LANE_ENABLE. The generator now predicts the
+       bit from enabled lanes only.
+     - ``tb_eb_overflow_disabled``, with ``tb_eb_overflow`` for an enabled lane
+     - Passes at its base seed and seed offsets 1000 to 3000, the disabled lane 0
+       holding 505 words. With the lane path of the parent of 72bd0ca it fails with
+       ERROR_FLAGS 2 and ERROR (``scripts/run_case.sh`` at commit c9d1748).
 
 With the scenarios of rows Z1 to Z3, ``make tb-all`` at commit e097f9b passes 95 of 101
 scenarios, and every failure is a listed miss. ``make lint`` passes at the same commit.
