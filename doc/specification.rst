@@ -544,7 +544,9 @@ is cleared while the lane is outside the mask. No forwarded word carries the SKP
 otherwise, because SKP words are deleted, so the tag marks exactly the first word of
 the lane after each set deleted whole. The compare leaves bit 34 out (WORD_ERRORS and
 the mismatch bit take the other 35 bits), and the kept length is read when the flagged
-word leaves the delay line, at most ``2W + 8 = 72`` forwards later. The lane's next set is at least 128 blocks
+word leaves the delay line, at most ``2W + 8 = 72`` forwards later. The aligned output
+word carries the tag cleared, as every forwarded word did before, so the flag reaches
+only the stamps. The lane's next set is at least 128 blocks
 (512 words) away, so the kept length is still that of the flagged word's set.
 
 Compare and counters
@@ -1193,7 +1195,9 @@ a ready level. The host-domain pulse starts when the reset controller sees ready
 clears pending. Both levels cross through two-flop synchronizers and are held until the
 host-domain reset, which also clears ready. A PLL 0 lock loss keeps pending, and the
 pulse starts once both PLLs are locked again, because the adapter stays held off until
-its own reset. The wait has no time limit. A request that
+its own reset. A PLL 1 lock loss resets the host domain itself, which is the reset that
+was pending, so it clears pending and no further host pulse follows the relock. The
+answer to the SOFT_RESET write may then be lost. The wait has no time limit. A request that
 arrives while the host pulse runs is merged into it. The core, SDRAM and group domains
 selected by the same write are reset at once, as before.
 
