@@ -40,6 +40,9 @@ module deletion_controller
   localparam int PLACE_BITS    = LEVEL_BITS + 2;
   localparam int GROUP_BITS    = $clog2(GROUPS);
   localparam int WRAP_BITS     = PLACE_BITS + 2;
+  // Refusal to win at the latest: vote kept (2), reduced at L = 128 (7), flags (1)
+  localparam int DECIDE_CYCLES = 10;
+  localparam int SETTLE_CYCLES = 5;
 
   logic [LANES-1:0] effective;
   logic [LANES-1:0] head_data;
@@ -128,6 +131,9 @@ module deletion_controller
   logic [GROUPS-1:0]            evict;
   logic                         vote_won;
   logic [1:0]                   vote_quiet;
+  logic [2:0]                   join_wait;
+  logic [3:0]                   decide_wait   [GROUPS];
+  logic [GROUPS-1:0]            join_barred;
   logic signed [WRAP_BITS-1:0]  period;
   logic signed [PLACE_BITS:0]   far_band;
   logic [GROUPS-1:0]            vote_wrapped;
@@ -464,8 +470,16 @@ module deletion_controller
     assign long_fill[l]  = target_valid & (LEVEL_BITS'(rd_fill[l]) > target + LEVEL_BITS'(JOIN_MAX_FILL));
   end
 
-  assign joining     = ~active & lane_ready & head_valid & recent & ~short_fill & ~long_fill
-                     & ({LANES{target_valid}} | {LANES{join_open}});
+  // No lane joins in the five cycles after a win, and a refused group's lanes
+  // not before its vote is decided. The target reaches the counted groups
+  // that remain only through the leaves, group levels and anchor, and a lane
+  // that joined at the old target would search at an offset the win has
+  // just rejected.
+  for (genvar l = 0; l < LANES; l++) begin : g_join
+    assign joining[l] = ~active[l] & lane_ready[l] & head_valid[l] & recent[l]
+                      & ~short_fill[l] & ~long_fill[l] & (target_valid | join_open)
+                      & ~join_barred[l / LANES_PER_GROUP];
+  end
   assign active_next = (effective & ~starved & ~late) | joining;
 
   // ==========================================================================
@@ -502,6 +516,8 @@ module deletion_controller
       evict          <= '0;
       vote_won       <= 1'b0;
       vote_quiet     <= '0;
+      join_wait      <= '0;
+      join_barred    <= '0;
       period         <= WRAP_BITS'(PATTERN_MIN);
       far_band       <= (PLACE_BITS+1)'(PATTERN_MIN - AGREE_BAND);
       coarse_valid   <= '0;
@@ -512,6 +528,7 @@ module deletion_controller
         vote[g]          <= '0;
         place[g]         <= '0;
         place_coarse[g]  <= '0;
+        decide_wait[g]   <= '0;
         place_wrapped[g] <= '0;
         agree_vote[g]    <= '0;
         agree_count[g]   <= '0;
@@ -671,6 +688,13 @@ module deletion_controller
       vote_won   <= win_next;
       evict      <= win_next ? evict_next : '0;
       vote_quiet <= win_next ? 2'd3 : vote_quiet - 2'(vote_quiet != '0);
+
+      // Join bars after a win and after a refusal
+      join_wait <= win_next ? 3'(SETTLE_CYCLES) : join_wait - 3'(join_wait != '0);
+      for (int g = 0; g < GROUPS; g++) begin
+        decide_wait[g] <= refusal[g] ? 4'(DECIDE_CYCLES) : decide_wait[g] - 4'(decide_wait[g] != '0);
+        join_barred[g] <= win_next || join_wait > 3'd1 || refusal[g] || decide_wait[g] > 4'd1;
+      end
 
       for (int l = 0; l < LANES; l++) begin
         idle[l] <= idle_next[l];
