@@ -155,7 +155,9 @@ module join_monitor #(
               int'(rd_fill[l]) <= target_seen[h] + JOIN_MAX_FILL + SLACK)
             ok = 1'b1;
         end
-        if (open && !target_valid)
+        // The controller's target valid trails the counts by up to three
+        // cycles, while its open test takes the fills of the join cycle.
+        if (open && !(&{target_history, target_valid}))
           ok = 1'b1;
         allowed[l] <= ok && idle[l] < RECENT_CYCLES;
       end
