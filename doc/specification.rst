@@ -205,7 +205,8 @@ The following rules apply in this order.
    while its fill lies more than four words below the join target (the anchor less W),
    drains while it lies more than four above, and joins in between. The hold acts on
    the fill of the cycle before. Its head word is
-   drained in the join cycle like any word outside the mask.
+   drained in the join cycle like any word outside the mask. Joins are barred for a
+   few cycles after a refusal and after a win of the vote (below).
 #. A lane in the mask whose level lies more than LATE_LIMIT (40 words) below the anchor,
    or more than TOP_LIMIT (96 words) below the highest level, leaves the mask (it is
    late), unless it is counted and fewer than two groups are counted. A lane also
@@ -364,6 +365,15 @@ dropped, and the next alignment is an initial one, whose largest arc holds the l
 the winning cluster. A win also restarts the 63 cycles after which differences are
 kept, so none is taken from the groups that it takes out. The vote compares places up
 to eight cycles old, and a win takes its lanes out in one cycle.
+
+The anchor and the join target follow the counted groups that remain five cycles after
+the win, through the leaves, the group levels and the anchor. No lane joins the mask in
+those five cycles. The lanes of a refused group do not join in the ten cycles after the
+group's latest refusal either, which is the longest time from a refusal to its win (the
+vote kept in 2 cycles, reduced in up to 7 at L = 128, and the cluster flags in 1).
+Without the two bars the refused lanes rejoined at the old target before the win acted,
+so they searched once more at the offset that the win rejected, and a group taken out
+rejoined at a target taken from its own level (review row Q5).
 
 Convergence
 ~~~~~~~~~~~
@@ -1326,7 +1336,9 @@ Total                                                     92.58 µs   85.25 µs
 
 The bound of the vote path is 92.58 µs, a margin of 7.42 µs against the 100 µs, with
 block lock at its 30 µs row and every other step at its worst case. The win that keeps
-a counted group sets it. The vote is reduced by one period per cycle from at most about
+a counted group sets it. The join bars of the vote add no row. A refused lane can join
+11 cycles after its refusal at the earliest, and the rows of the vote (7 cycles at
+L = 512) and of the anchor and target (4 cycles) already count them. The vote is reduced by one period per cycle from at most about
 800 words either way (a fill of 511 words, W and an offset of L/2 against an anchor of
 up to 575), which takes 2 cycles at L = 512 and 7 at L = 128. At L = 128 every row of L
 words is 384 words shorter, so the bound is far lower. A drain to a lower new target
