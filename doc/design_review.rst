@@ -30,8 +30,8 @@ added Z4 to Z7. The input register of
 way, which added B1 and B2. The host-domain soft reset was read against a PLL 0 lock
 loss during its wait, which added H1. Four weaknesses of the vote rule first found by
 reading were driven at the pins, which added Q1 to Q4, and the scenarios that reached
-them found Q5 and Q6. The SKP stamps and the SKP-length trigger were reviewed before
-their RTL, which added K1 to K7 (section on the review of the SKP stamps).
+them found Q5 and Q6. The fix of Q5 was reviewed in the same way, which added Q7.
+The SKP stamps and the SKP-length trigger were reviewed before their RTL, which added K1 to K7 (section on the review of the SKP stamps).
 The following table gives each
 finding with its failing case, its severity, the fix, and the test or run that covers
 it. The result column names the run that produced it.
@@ -950,9 +950,16 @@ it. The result column names the run that produced it.
        107 µs on paper. In ``tb_qe_evicted_group_stale_target`` group 0, taken out as late,
        rejoins two cycles after the win at a target of 35 words taken from its own level.
      - major
-     - None yet. Joins could be held from a win until the anchor is taken from the
-       counted groups that remain, or the leaves of the lanes taken out could be cleared
-       in the cycle of the win.
+     - No lane joins in the five cycles after a win, which the anchor and the target take
+       to follow the groups that remain, and the lanes of a refused group do not join in
+       the ten cycles after its latest refusal, the longest time from a refusal to its
+       win (commit 619e8f0). A trace of the controller showed that a bar from the win
+       alone does not cover ``tb_lp_vote_kept_group_L512``: group 1's lanes join two
+       cycles after their refusal at 251.82 µs, one cycle before the win is registered.
+       The bars add no row to the relock budget (specification, section on the relock
+       budget). The join monitor now accepts an open join while the target was invalid
+       in any of its last six cycles, because the controller's target valid trails the
+       counts while its open test takes the fills of the join cycle (commit ec59b6a).
      - ``tb_lp_vote_kept_group_L512`` (one refused search required, bound 92.58 µs) and
        ``tb_qe_evicted_group_stale_target``
      - ``tb_lp_vote_kept_group_L512`` fails at the base seed and seed offsets 1000 to 3000
@@ -960,7 +967,16 @@ it. The result column names the run that produced it.
        clock's return (block lock took about 12 µs). ``tb_qe_evicted_group_stale_target``
        is stopped at its base seed by the join monitor at 197.94 µs and passes at seed
        offsets 1000 to 3000. Both are listed misses, with the RTL of commits 72bd0ca and
-       0fd9e92 alike (commit e7e7d36).
+       0fd9e92 alike (commit e7e7d36). With the bars both pass at the base seed and seed
+       offsets 1000 to 3000 (``scripts/run_case.sh`` at commit ec59b6a). Group 1 enters
+       SEARCH twice and is in sync 38.9 µs after its clock's return at every seed. The
+       bar after the refusal moved group 3's join at seed offset 1000 of
+       ``tb_qe_evicted_group_stale_target`` into the cycle in which group 1 resumed from
+       a pause, and the join monitor of commit 619e8f0 stopped that run on the open join
+       described in the fix. With the monitor of commit ec59b6a it passes, group 3 in
+       sync 19.5 µs after its clock's return against 15.8 µs before. The changed
+       monitor still stops the base seed with the controller of commit f266c5a at
+       197.94 µs.
    * - Q6
      - After a win that leaves no group counted, the refused groups that search in the
        mask stand in with fill + 2W, and a group that is aligned and paused more than 8
@@ -973,6 +989,21 @@ it. The result column names the run that produced it.
        10.6 µs after its pause, and the other seeds do not reach the case. With that of
        commit 0fd9e92 group 1 never leaves. Every run passes at the base seed and seed
        offsets 1000 to 3000 (commit e7e7d36).
+   * - Q7
+     - Weakness of the fix of row Q5. The bar after a refusal covers only the vote of
+       that refusal. A group that voted earlier without a win has rejoined at the old
+       target and searches at the offset that a later win rejects, so it is refused once
+       more, votes about zero against the new anchor, and relocks only at its third
+       search. The same holds when a win waits past the ten cycles for a helping group's
+       reduced place (row Q1). Two groups that return together at L = 512 and win with a
+       counted group can therefore take one refused search more than the relock budget,
+       up to L + W words (14.9 µs), about 107 µs on paper.
+     - major
+     - None yet. A win could also take out of the mask, not as late, the lanes without
+       a delay of the voting groups in its cluster, so that they join at the new target
+       after the bar.
+     - Reasoning on the RTL of commit 619e8f0. No scenario.
+     - Not run.
 
 With the scenarios of rows Z1 to Z3, ``make tb-all`` at commit e097f9b passes 95 of 101
 scenarios, and every failure is a listed miss. ``make lint`` passes at the same commit.
@@ -1026,6 +1057,48 @@ in the mask, so the higher level of the pair stays the anchor, as the specificat
 states, and a third group that pauses only lowers the anchor to the lower level of the
 pair for the length of its pause. Taking none_counted from counted_q gives the value of
 the register that it replaces.
+
+The join bars of row Q5 act only where a lane of a refused group would join within ten
+cycles of the group's latest refusal, or any lane would join within five cycles of a
+win. The cases of this table that involve a vote were sorted by where the two bars act,
+and the scenario of each was run at seed offsets 0 and 1000 with the bars (commit
+ec59b6a) and with the RTL of commit f266c5a. The following table gives the outcome.
+
+============ ====================================================== ========================
+Case         Joins that the bars move                               Outcome
+============ ====================================================== ========================
+V2, X7, Q6   the win drops the reference, and the refused lanes     same verdicts
+             join up to 8 cycles later by the open join and enter
+             the initial window
+Y8, Z2       the win keeps a counted group, and the refused lanes   same verdicts, Z2 stays
+             of the last vote join at the target of the groups      a listed miss
+             that remain
+Y6, Z1, Z3   no win, so the refused lanes rejoin at the same        same verdicts, all
+             target up to 8 cycles later                            three listed misses
+Q1           the win waits for the helper's reduced place, which    weakness, row Q7
+             can come after the bar
+Q4           a vote reduced in up to 7 cycles at L = 128 wins       same verdicts
+             within the bar
+Q5           the refused lanes of ``tb_lp_vote_kept_group_L512``    fixed, both pass
+             and the group taken out in
+             ``tb_qe_evicted_group_stale_target``
+============ ====================================================== ========================
+
+Runs whose relock time changed by more than 0.2 µs at those offsets are given in the
+following table, in µs after the group clock's return.
+
+======================================== ============ ============ ============
+Scenario, seed offset                    Group        Commit       Commit
+                                                      f266c5a      ec59b6a
+======================================== ============ ============ ============
+lp_vote_kept_group_L512, 0 and 1000      1            52.9         38.9
+qa_counted_again_before_win, 0           2            23.0         19.5
+qa_counted_again_before_win, 1000        3            19.5         16.0
+qe_evicted_group_stale_target, 1000      3            15.8         19.5
+rz1_incumbent_no_younger, 0 and 1000     1            20.5, 20.4   17.0, 16.9
+sa_stand_in_after_win, 1000              3            19.5         15.7
+x4_two_late_one_lost, 0                  0            23.8         19.4
+======================================== ============ ============ ============
 
 The change of the stand-in (row Z4) acts only in a cycle in which no lane is counted,
 a lane of the mask is aligned and an unaligned lane of the mask receives. The rejoin

@@ -37,8 +37,10 @@ does not close that window while the lane is not yet back in IN_SYNC, because th
 from the clock's return still hold. A join monitor recomputes the join
 rule of the specification from the deletion controller's inputs, the anchor and join
 target included, and stops the run on a join that the rule did not allow in any of the
-last six cycles, within four words. It takes only a vote's win from the controller,
-because a win drops the kept differences. An arming monitor takes the first match of
+last six cycles, within four words. An open join is accepted while the target was
+invalid in any of those cycles, because the controller's target valid trails the counts
+while its open test takes the fills of the join cycle. It takes only a vote's win from
+the controller, because a win drops the kept differences. An arming monitor takes the first match of
 every initial alignment from the forwarded words and stops the run unless the compare is
 armed at exactly the first forward that is at least p_first + L + 2W + 8 with the
 reference applied, and unless every lane of the alignment enters IN_SYNC on a word read
@@ -284,7 +286,9 @@ lp_vote_kept_group_L512  a second refused search of group    52.9 at every seed 
 At seed offsets 1000 and 3000 of the 128-word scenario the returning groups lock one
 pattern period later, so the pauses fall outside the window. Block lock took about 12 µs
 of its 30 µs share in these runs, so the figures do not reach the bounds of the relock
-budget. ``lp_vote_kept_group_L512`` fails on its second refused search (review row Q5).
+budget. ``lp_vote_kept_group_L512`` failed on its second refused search (review row
+Q5). With the join bars of commit 619e8f0 it passes at seed offsets 0 to 3000, in sync
+38.9 µs after the clock's return at each.
 
 A buffer pops at most one word per core cycle, so a group whose words arrive faster
 fills every buffer of its lanes whatever the deletion controller does. In

@@ -160,9 +160,12 @@ that gave it.
 - The relock bound of the vote path is 92.58 µs at L = 512, a margin of 7.42 µs, with
   every step counted and block lock at its 30 µs row (specification, relock budget). The
   block-lock row of 30 µs is a share, not a bound: at an error rate of 1e-4 block lock
-  took at most 22.1 µs in 12,000 trials. No scenario drives the longest path of the
-  bound, a win that keeps a counted group at L = 512. The testbench's arming monitor
-  checks the arming point of every initial alignment and that its lanes enter IN_SYNC
+  took at most 22.1 µs in 12,000 trials. `tb_lp_vote_kept_group_L512` drives the
+  longest path, a win that keeps a counted group at L = 512, and relocks 38.9 µs after
+  the clock's return with the join bars after a refusal and a win (review row Q5).
+  A group that voted earlier without a win still searches at the old target when a
+  later vote wins, and is refused once more (row Q7, open, reasoning only). The
+  testbench's arming monitor checks the arming point of every initial alignment and that its lanes enter IN_SYNC
   only after it, and the checker requires a lane's first compared word at generator
   address 0, or at a block boundary when the lane entered FILL with no other lane in
   FILL or IN_SYNC (an initial alignment).
