@@ -36,6 +36,8 @@ const
   FAR_BAND      : PERIOD - AGREE_BAND;  -- far_band, agreement across a period (L - 27)
   SKEW_BAND     : 4;    -- content skew between lanes at power-on (16)
   SEARCH_LIMIT  : 4;    -- cycles of search before the alignment decides (L + W forwards)
+  DECIDE_CYCLES : 5;    -- refusal to win: vote kept 2, reduced up to 2, flags 1 (10)
+  SETTLE_CYCLES : 5;    -- win to a target of the groups that remain (5)
   SKP_GATE      : 2;    -- emptiest receiving lane at most this when SKP is sent
   SEQ_MOD       : 128;
   LAG_TOP       : 2 * PERIOD;
@@ -142,6 +144,8 @@ type
     agree_count : array [Lane] of boolean;
     evict       : boolean;
     group_eligible : boolean;
+    decide_wait : 0..DECIDE_CYCLES;
+    join_barred : boolean;
     -- observers
     expect      : Seq;
     clean       : boolean;
@@ -162,6 +166,7 @@ var
   top_group      : Lane;
   vote_won       : boolean;
   vote_quiet     : 0..3;
+  join_wait      : 0..SETTLE_CYCLES;
   target         : Level;
   target_valid   : boolean;
   late_half      : boolean;
@@ -499,6 +504,8 @@ ruleset second : boolean; third : boolean do
         undefine s.agree_count;
         s.evict := false;
         s.group_eligible := false;
+        s.decide_wait := 0;
+        s.join_barred := false;
         undefine s.waiting;
       end;
     end;
@@ -511,6 +518,7 @@ ruleset second : boolean; third : boolean do
     undefine top_group;
     vote_won := false;
     vote_quiet := 0;
+    join_wait := 0;
     undefine target;
     target_valid := false;
     late_half := false;
@@ -582,6 +590,7 @@ var
   next        : array [Lane] of LaneState;
   any_vote    : boolean;
   any_voter   : boolean;
+  refused     : array [Lane] of boolean;
   pending     : 0..3;
   issue       : boolean;
   data_after  : 0..DEPTH;
@@ -784,7 +793,8 @@ begin
     short_fill[l] := target_valid & fill(l) + JOIN_MAX_FILL < target;
     long_fill[l] := target_valid & fill(l) > target + JOIN_MAX_FILL;
     joining[l] := !lane[l].active & lane[l].ready & lane[l].queued > 0 & recent[l]
-                  & !short_fill[l] & !long_fill[l] & (target_valid | join_open);
+                  & !short_fill[l] & !long_fill[l] & (target_valid | join_open)
+                  & !lane[l].join_barred;
     active_next[l] := eff[l] & !starved[l] & !late[l] | joining[l];
   end;
 
@@ -937,6 +947,9 @@ begin
 
   -- vote pipeline, kept only while it is in use
   for l : Lane do
+    refused[l] := !isundefined(lane[l].refusal);
+  end;
+  for l : Lane do
     alias s : lane[l] do
       copy_place(s.refusal_level, next[l].refusal_level);
       undefine s.refusal;
@@ -979,6 +992,23 @@ begin
     vote_quiet := 3;
   elsif vote_quiet > 0 then
     vote_quiet := vote_quiet - 1;
+  end;
+
+  -- join bars after a win and after a refusal
+  for l : Lane do
+    alias s : lane[l] do
+      s.join_barred := won | join_wait > 1 | refused[l] | s.decide_wait > 1;
+      if refused[l] then
+        s.decide_wait := DECIDE_CYCLES;
+      elsif s.decide_wait > 0 then
+        s.decide_wait := s.decide_wait - 1;
+      end;
+    end;
+  end;
+  if won then
+    join_wait := SETTLE_CYCLES;
+  elsif join_wait > 0 then
+    join_wait := join_wait - 1;
   end;
   anchor_valid := first != 0;
   several := second != 0;
