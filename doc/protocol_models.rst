@@ -186,6 +186,9 @@ Compare of an initial alignment from the first  void, the model has no compare
 block boundary after the arming
 Stand-in at its fill alone while a lane of the  as built
 mask is aligned
+Joins barred for 5 cycles after a win and for   as built, with the bar after a refusal
+10 cycles after a group's refusal               scaled to 5 cycles (2 for the kept vote,
+                                                up to 2 reductions and 1 for the flags)
 =============================================== ===========================================
 
 Runs, traffic and scaling
@@ -738,6 +741,12 @@ for the alignment block, so it does not reach the case of row Z4. The model with
 stand-in at fill + 2W passed every kind (``make model`` of release 1.0), so no copy of
 it with a planted fault is run for that rule.
 
+The model follows the join bars of review row Q5 in every kind. It has no check that a
+lane joins at a target free of the groups that a win took out, and in kind 4 the late
+lane's lane_ready stays low after the win, so it does not reach either case of row Q5.
+The bars only delay joins, and every kind still passes its bounded alignment and join
+checks with them.
+
 The vote still acts where it must. In kind 4 a late lane aligns alone and two healthy
 lanes are refused against it, and kind 4 passes, so their votes win and both align
 within ALIGN_WAIT. The copy of kind 4 in which no vote wins fails the bounded alignment
@@ -939,4 +948,6 @@ section on protocol models. Kind 2 passes, so DP7 stays closed. Kind 3 failed on
 with the rule of commit fccddc3 and passes with the fix of commit b2e89b4 (1,345,509
 states in 29 s on 4 threads), which closes DP8 and DP9 for the model's size and kind
 3's inputs. With the stand-in at its fill (commit dcc9db7) every kind passes, kind 3
-with 1,051,225 states in 22 s (``MODEL_THREADS=4 make model`` at commit 0fd9e92).
+with 1,051,225 states in 22 s (``MODEL_THREADS=4 make model`` at commit 0fd9e92). With
+the join bars (commit c84c228) every kind passes again, kind 0 with 10,087,599 states in
+180 s and kind 3 with 1,089,244 states in 23 s, on 4 threads.

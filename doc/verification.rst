@@ -666,28 +666,31 @@ copies in which an accepted lane is dropped at once (kind 0) and in which no vot
 (kind 4).
 
 The following table gives the figures of ``MODEL_THREADS=4 make model`` at commit
-0fd9e92 (Rumur 2025.02.02) with the 300 s limit, on a machine shared with other jobs,
-against those of the same command at commit 1ac890d. Commit 0fd9e92 holds the stand-in
-at its fill while a lane of the mask is aligned (review row Z4), and commit 1ac890d the
-rule as built at commit fccddc3. Memory is the verifier's peak resident size.
+c84c228 (Rumur 2025.02.02) with the 300 s limit, on a machine shared with other jobs,
+against those of the same command at commit 0fd9e92. Commit c84c228 holds the join bars
+after a refusal and a win (review row Q5), and commit 0fd9e92 the stand-in at its fill
+while a lane of the mask is aligned (review row Z4). Memory is the verifier's peak
+resident size.
 
 =================== ============ ============= ======= ======== ===========================
-Run                 States       Rules fired   Seconds Memory   Commit 1ac890d
+Run                 States       Rules fired   Seconds Memory   Commit 0fd9e92
 =================== ============ ============= ======= ======== ===========================
-deletion_pipeline_0 10,087,599   19,603,050    174     2.0 GB   10,646,662 states, 183 s
-deletion_pipeline_1 448,776      760,696       12      0.09 GB  448,776 states, 13 s
-deletion_pipeline_2 7,405,344    10,542,364    169     1.5 GB   7,405,344 states, 168 s
-deletion_pipeline_3 1,051,225    1,495,792     22      0.21 GB  217,681 states, 5 s
-                                                                (fails, DP9)
-deletion_pipeline_4 34,780       54,685        0       0.01 GB  35,812 states, 1 s
-deletion_pipeline_5 3,111,675    4,718,698     61      0.61 GB  3,116,776 states, 82 s
-lane_join           3,843,260    40,256,403    74      0.22 GB  3,843,260 states, 69 s
-record_ring         641,707      2,502,334     2       0.03 GB  641,707 states, 3 s
+deletion_pipeline_0 10,087,599   19,603,050    180     2.0 GB   10,087,599 states, 174 s
+deletion_pipeline_1 448,776      760,696       13      0.09 GB  448,776 states, 12 s
+deletion_pipeline_2 7,405,344    10,542,364    171     1.5 GB   7,405,344 states, 169 s
+deletion_pipeline_3 1,089,244    1,546,390     23      0.22 GB  1,051,225 states, 22 s
+deletion_pipeline_4 32,626       48,115        0       0.01 GB  34,780 states, 0 s
+deletion_pipeline_5 3,111,675    4,718,698     62      0.62 GB  3,111,675 states, 61 s
+lane_join           3,843,260    40,256,403    78      0.22 GB  3,843,260 states, 74 s
+record_ring         641,707      2,502,334     2       0.03 GB  641,707 states, 2 s
 =================== ============ ============= ======= ======== ===========================
 
+The join bars change only kinds 3 and 4. The state counts of kinds 0, 1, 2 and 5 are
+unchanged, so those kinds reach no win and no refusal that gives a vote. At commit 1ac890d,
+with the rule as built at commit fccddc3, kind 3 failed on DP9 after 217,681 states.
 With the fix of commit b2e89b4 (agree_count needs place_valid) kind 3 passed with
 1,345,509 states in 29 s. With the stand-in at its fill kind 0 has 5 % fewer states and
-kind 3 22 % fewer, which was not traced to its cause. Kind 0 takes 58 % of the limit on 4 threads, and a more
+kind 3 22 % fewer, which was not traced to its cause. Kind 0 takes 60 % of the limit on 4 threads, and a more
 heavily loaded machine can push it past the limit, which fails the run.
 
 Place-and-route timing
