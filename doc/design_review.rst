@@ -976,7 +976,10 @@ it. The result column names the run that produced it.
        described in the fix. With the monitor of commit ec59b6a it passes, group 3 in
        sync 19.5 µs after its clock's return against 15.8 µs before. The changed
        monitor still stops the base seed with the controller of commit f266c5a at
-       197.94 µs.
+       197.94 µs. Out of context the deletion controller reaches 73.68 MHz against its
+       67 MHz target with 45 LUT4 and 23 flip-flops more than before (``make
+       ooc-deletion_controller``, seed 1, commit 9fc8a0f), against 68.41 MHz at the
+       last change.
    * - Q6
      - After a win that leaves no group counted, the refused groups that search in the
        mask stand in with fill + 2W, and a group that is aligned and paused more than 8
