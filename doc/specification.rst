@@ -371,9 +371,9 @@ the win, through the leaves, the group levels and the anchor. No lane joins the 
 those five cycles. The lanes of a refused group do not join in the ten cycles after the
 group's latest refusal either, which is the longest time from a refusal to its win (the
 vote kept in 2 cycles, reduced in up to 7 at L = 128, and the cluster flags in 1).
-Without the two bars the refused lanes rejoined at the old target before the win acted,
-so they searched once more at the offset that the win rejected, and a group taken out
-rejoined at a target taken from its own level (review row Q5).
+Without the two bars the refused lanes would rejoin at the old target before the win
+acts and search once more at the offset that the win rejects, and a group taken out
+would rejoin at a target taken from its own level (review row Q5).
 
 Convergence
 ~~~~~~~~~~~
@@ -1338,9 +1338,11 @@ The bound of the vote path is 92.58 µs, a margin of 7.42 µs against the 100 µ
 block lock at its 30 µs row and every other step at its worst case. The win that keeps
 a counted group sets it. The join bars of the vote add no row. A refused lane can join
 11 cycles after its refusal at the earliest, and the rows of the vote (7 cycles at
-L = 512) and of the anchor and target (4 cycles) already count them. The vote is reduced by one period per cycle from at most about
-800 words either way (a fill of 511 words, W and an offset of L/2 against an anchor of
-up to 575), which takes 2 cycles at L = 512 and 7 at L = 128. At L = 128 every row of L
+L = 512) and of the anchor and target (4 cycles) already count them. The bound does not
+cover an in-spec group that voted earlier without a win and searches at the old target
+when the last vote wins, because it is refused once more (review row Q7). The vote is
+reduced by one period per cycle from at most about 800 words either way (a fill of 511
+words, W and an offset of L/2 against an anchor of up to 575), which takes 2 cycles at L = 512 and 7 at L = 128. At L = 128 every row of L
 words is 384 words shorter, so the bound is far lower. A drain to a lower new target
 is at most LATE_LIMIT and the jitter of a level (51 words at 13.1 words per µs), which
 ends before the hold of the table.
