@@ -979,7 +979,12 @@ it. The result column names the run that produced it.
        197.94 µs. Out of context the deletion controller reaches 73.68 MHz against its
        67 MHz target with 45 LUT4 and 23 flip-flops more than before (``make
        ooc-deletion_controller``, seed 1, commit 9fc8a0f), against 68.41 MHz at the
-       last change.
+       last change. ``make test`` (``TB_JOBS=4``) at commit 312cd00 passed ``tb-all`` (113 of 119
+       scenarios, every failure a listed miss) and the design checks, and stopped in
+       ``tb-seeds`` on ``tb_ry8_lone_late_vote_swing`` at seed offset 2000, which passes
+       with the RTL of commit f266c5a. The join monitor stops it at 141.50 µs on a join
+       at the controller's target while the monitor still counts group 1 as left late
+       after a win. The cause was not found, and the run is a listed miss.
    * - Q6
      - After a win that leaves no group counted, the refused groups that search in the
        mask stand in with fill + 2W, and a group that is aligned and paused more than 8
