@@ -6,9 +6,9 @@ from .constants import (
     CONTROL_CLEAR, CONTROL_RUN, CONTROL_SNAPSHOT, ERROR_REFUSED, LANE_REG_COUNT,
     REG_CONTROL, REG_ERROR_FLAGS, REG_LANE_ENABLE, REG_OS_MATCH_MASK, REG_OS_MATCH_VALUE,
     REG_PATTERN_DATA, REG_PATTERN_LENGTH, REG_PATTERN_SELECT, REG_PATTERN_TAGS,
-    REG_POST_TRIGGER, REG_PRE_TRIGGER, REG_RAW_EVERY, REG_TRACE_CONTROL, REG_TRIGGER_ENABLE,
-    REG_TRIGGER_LANES, REG_TRIGGER_NUMBER, REG_WARNING_LEVEL, TRACE_ARM, TRACE_STREAM, TRACE_TRIGGER,
-    TRIGGER_SOURCES, WORDS_PER_BLOCK, lane_register,
+    REG_POST_TRIGGER, REG_PRE_TRIGGER, REG_RAW_EVERY, REG_SKP_LANES, REG_TRACE_CONTROL,
+    REG_TRIGGER_ENABLE, REG_TRIGGER_LANES, REG_TRIGGER_NUMBER, REG_WARNING_LEVEL, TRACE_ARM,
+    TRACE_STREAM, TRACE_TRIGGER, TRIGGER_SOURCES, WORDS_PER_BLOCK, lane_register,
 )
 
 # Estimated bridge and crossing costs, used only to place timed steps.
@@ -182,7 +182,8 @@ class HostProgram:
         self.trace_writes.append({"cmd": command, "addr": address, "value": value & 0xFFFFFFFF})
         return command
 
-    def trace_configure(self, sources, lanes, pre, post, raw_every, os_value, os_mask):
+    def trace_configure(self, sources, lanes, pre, post, raw_every, os_value, os_mask,
+                        skp_lanes=None):
         enable = 0
         for source in sources:
             if source not in TRIGGER_SOURCES:
@@ -196,6 +197,8 @@ class HostProgram:
                                (REG_RAW_EVERY, raw_every), (REG_OS_MATCH_VALUE, os_value),
                                (REG_OS_MATCH_MASK, os_mask)):
             self.trace_write(address, value)
+        if skp_lanes is not None:
+            self.trace_write(REG_SKP_LANES, skp_lanes)
 
     def write_trace_control(self, arm=None, stream=None, trigger=False):
         if arm is not None:

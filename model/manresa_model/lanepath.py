@@ -8,9 +8,11 @@ from bisect import bisect_right
 
 from .bitstream import BitWriter
 from .constants import (
-    ALIGN_THRESHOLD, ALIGN_WINDOW, BLOCK_BITS, DATA_MASK, TAG_BLOCK_START,
+    ALIGN_THRESHOLD, ALIGN_WINDOW, BLOCK_BITS, DATA_MASK, TAG_BLOCK_START, TAG_SKP,
     WORD36_MASK, WORDS_PER_BLOCK,
 )
+
+SKP_COUNT_LIMIT = 7
 from .receiver import KIND_SKP, track
 from .traffic import skp_bits
 
@@ -22,13 +24,16 @@ class LaneContent:
     """Words a locked receiver delivers after SKP deletion.
 
     content holds the transmitted content index of each word, or -1 for a
-    word spliced across an undetected clock drop.
+    word spliced across an undetected clock drop. skp_length holds the SKP
+    words deleted just before each word, which the lane forwards with the SKP
+    tag set.
     """
 
     def __init__(self):
         self.words = []
         self.end_bits = array("q")
         self.content = array("q")
+        self.skp_length = array("b")
         self.blocks = []
         self.problems = []
 
@@ -110,6 +115,7 @@ def _parse_segment(bits, layout, pieces, result, keep_skp=False):
         return buffer is bits or piece_map.piece_of(first) == piece_map.piece_of(last)
 
     lead = layout.lead
+    deleted = 0
     start_tx = layout.next_boundary(pieces[0][0] + lead) - lead
     start = start_tx if buffer is bits else piece_map.to_rx(start_tx)
     blocks, drop = track(buffer, start, limit)
@@ -134,13 +140,17 @@ def _parse_segment(bits, layout, pieces, result, keep_skp=False):
             if kind == "block":
                 block_index = index
         if block.kind == KIND_SKP and not keep_skp:
+            deleted = min(deleted + len(block.words), SKP_COUNT_LIMIT)
             continue
         for word_index, word in enumerate(block.words):
             if block.kind == KIND_SKP:
                 result.words.append(word)
                 result.end_bits.append(to_tx(position + 2 + 32 * word_index + 31))
                 result.content.append(-1)
+                result.skp_length.append(0)
                 continue
+            if deleted:
+                word |= TAG_SKP
             first = position + 2 + 32 * word_index
             last = first + 31
             content = -1
@@ -153,14 +163,16 @@ def _parse_segment(bits, layout, pieces, result, keep_skp=False):
             result.words.append(word)
             result.end_bits.append(to_tx(last))
             result.content.append(content)
+            result.skp_length.append(deleted)
+            deleted = 0
 
 
 # ----------------------------------------------------------------------------
 # Expected words and compare
 # ----------------------------------------------------------------------------
 def compare(word, expected):
-    """Data bits that differ and whether any of the 36 bits differs."""
-    difference = (word ^ expected) & WORD36_MASK
+    """Data bits that differ and whether any of the 36 bits but the SKP tag differs."""
+    difference = (word ^ expected) & WORD36_MASK & ~TAG_SKP
     return (difference & DATA_MASK).bit_count(), difference != 0
 
 

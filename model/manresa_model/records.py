@@ -7,7 +7,7 @@ import struct
 from .constants import NUM_LANES, TAG_BLOCK_START, TAG_OS, TAG_SKP, TAG_HDR_ERR
 
 MAGIC = 0x4D52
-FORMAT_VERSION = 1
+FORMAT_VERSION = 2
 TYPE_ALIGNED = 1
 TYPE_RAW = 2
 
@@ -16,8 +16,10 @@ SOURCE_REGISTER = 2
 SOURCE_MISMATCH = 3
 SOURCE_OUT_OF_SYNC = 4
 SOURCE_ORDERED_SET = 5
+SOURCE_SKP_LENGTH = 6
 
-HEADER_WORDS = 12
+HEADER_WORDS = 28
+STAMP_TABLE_WORD = 12
 TRAILER_WORDS = 1
 ALIGNED_WORDS_PER_OUTPUT = 18
 RAW_WORDS_PER_ENTRY = 20
@@ -90,7 +92,11 @@ def _tag_mask(words, tag):
 
 def header_words(record_type, trigger_number, trigger_source, truncated,
                  trigger_index, timestamp, in_sync, enabled, payload_words,
-                 pre_trigger, post_trigger, closed=False):
+                 pre_trigger, post_trigger, closed=False, table_count=0, stamps=None):
+    if stamps is None:
+        stamps = [0] * NUM_LANES
+    if len(stamps) != NUM_LANES:
+        raise ValueError("the SKP stamp table has 16 words")
     return [
         MAGIC | FORMAT_VERSION << 16 | record_type << 24,
         trigger_number & 0xFFFFFFFF,
@@ -103,9 +109,9 @@ def header_words(record_type, trigger_number, trigger_source, truncated,
         payload_words,
         pre_trigger,
         post_trigger,
-        0,
-        0,
-    ]
+        HEADER_WORDS,
+        table_count & 0xFFFFFFFF,
+    ] + [stamp & 0xFFFFFFFF for stamp in stamps]
 
 
 def aligned_payload(outputs):
@@ -140,12 +146,13 @@ def pack(words):
 
 def aligned_record(outputs, trigger_number, trigger_source, trigger_index,
                    timestamp, in_sync, enabled, pre_trigger, post_trigger, truncated=None,
-                   closed=False):
+                   closed=False, table_count=0, stamps=None):
     """Words of an aligned record, payload capped at 1,800 output words.
 
     truncated defaults to the payload cap being reached; a window carries the
     flag when its post-trigger length was cut. closed marks a window that ran
     out of output words before its end, whose outputs stop where the words did.
+    table_count and stamps fill header words 11 to 27.
     """
     if truncated is None:
         truncated = len(outputs) > ALIGNED_PAYLOAD_CAP
@@ -153,19 +160,20 @@ def aligned_record(outputs, trigger_number, trigger_source, trigger_index,
     payload = aligned_payload(outputs)
     header = header_words(TYPE_ALIGNED, trigger_number, trigger_source, truncated,
                           trigger_index, timestamp, in_sync, enabled, len(payload),
-                          pre_trigger, post_trigger, closed)
+                          pre_trigger, post_trigger, closed, table_count, stamps)
     body = header + payload
     return body + [crc32(pack(body))]
 
 
 def raw_record(entries, trigger_number, trigger_source, trigger_index,
-               timestamp, in_sync, enabled, pre_trigger, post_trigger, truncated=False):
+               timestamp, in_sync, enabled, pre_trigger, post_trigger, truncated=False,
+               table_count=0, stamps=None):
     if len(entries) > RAW_ENTRY_CAP:
         raise ValueError("a raw window holds at most 2,048 entries")
     payload = raw_payload(entries)
     header = header_words(TYPE_RAW, trigger_number, trigger_source, truncated,
                           trigger_index, timestamp, in_sync, enabled, len(payload),
-                          pre_trigger, post_trigger)
+                          pre_trigger, post_trigger, False, table_count, stamps)
     body = header + payload
     return body + [crc32(pack(body))]
 
@@ -181,6 +189,13 @@ def parse_record(data):
     words = list(struct.unpack("<%dI" % (len(data) // 4), data))
     if words[0] & 0xFFFF != MAGIC:
         raise ValueError("bad record magic")
+    # The payload starts where word 10 says, so a record of another version is
+    # refused rather than read with its header taken as payload.
+    version = (words[0] >> 16) & 0xFF
+    if version != FORMAT_VERSION:
+        raise ValueError("format version %d, this reader takes %d" % (version, FORMAT_VERSION))
+    if words[10] != HEADER_WORDS:
+        raise ValueError("header length word %08x, expected %d" % (words[10], HEADER_WORDS))
     payload_words = words[7]
     if len(words) != HEADER_WORDS + payload_words + TRAILER_WORDS:
         raise ValueError("payload length does not match the record size")
@@ -200,5 +215,7 @@ def parse_record(data):
         "payload_words": payload_words,
         "pre_trigger": words[8],
         "post_trigger": words[9],
+        "table_count": words[11],
+        "stamps": words[STAMP_TABLE_WORD:HEADER_WORDS],
         "payload": words[HEADER_WORDS:-1],
     }

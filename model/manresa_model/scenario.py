@@ -541,7 +541,9 @@ def _compile_host(case):
                                     step.get("pre", 64), step.get("post", 64),
                                     step.get("raw_every", 0),
                                     _os_value(case, step.get("os_value", "0"), trigger_lanes),
-                                    int(str(step.get("os_mask", "0")), 16))
+                                    int(str(step.get("os_mask", "0")), 16),
+                                    _lane_mask(step["skp_lanes"], 0xFFFF)
+                                    if "skp_lanes" in step else None)
             if "arm" in step or "stream" in step:
                 program.write_trace_control(arm=step.get("arm"), stream=step.get("stream"))
         elif op == "trace_control":

@@ -7,13 +7,15 @@ from bisect import bisect_left, bisect_right
 from .constants import (
     DATA_MASK, NUM_LANES, REG_OS_MATCH_MASK, REG_OS_MATCH_VALUE, REG_POST_TRIGGER,
     REG_PRE_TRIGGER, REG_RAW_EVERY, REG_TRACE_CONTROL, REG_TRIGGER_ENABLE, REG_TRIGGER_LANES,
-    REG_ERROR_FLAGS, REG_LANE_ENABLE, REG_WARNING_LEVEL, ERROR_RECORDS_DROPPED, WARNING_LEVEL_RESET,
-    TAG_BLOCK_START, TAG_OS, TAG_SKP, TRACE_TRIGGER, TRIGGER_LANES_RESET, TRIGGER_SOURCES, PRE_TRIGGER_RESET,
-    POST_TRIGGER_RESET, group_of,
+    REG_ERROR_FLAGS, REG_LANE_ENABLE, REG_SKP_LANES, REG_WARNING_LEVEL, ERROR_RECORDS_DROPPED,
+    WARNING_LEVEL_RESET, SKP_LANES_RESET, TAG_BLOCK_START, TAG_OS, TAG_SKP, TRACE_ARM,
+    TRACE_TRIGGER, TRIGGER_LANES_RESET, TRIGGER_SOURCES, PRE_TRIGGER_RESET, POST_TRIGGER_RESET,
+    group_of,
 )
 from .lanepath import compare, lane_content
 from .logs import LogError, parse_trace_log
 from .record_logs import parse_probe_log, parse_raw_log, parse_records_log
+from .stamps import StampTable, full_index, stamp_fields
 from . import records as rec
 
 CORE_NS = 20.0
@@ -21,7 +23,9 @@ STATE_IDLE, STATE_REFILL, STATE_ARMED, STATE_POST, STATE_DRAIN = range(5)
 BUSY_STATES = (STATE_REFILL, STATE_POST, STATE_DRAIN)
 ALIGNED_PRE_LIMIT = rec.ALIGNED_PAYLOAD_CAP - 1
 RAW_PRE_LIMIT = rec.RAW_ENTRY_CAP - 1
-WORD_SOURCES = (rec.SOURCE_MISMATCH, rec.SOURCE_ORDERED_SET)
+WORD_SOURCES = (rec.SOURCE_MISMATCH, rec.SOURCE_ORDERED_SET, rec.SOURCE_SKP_LENGTH)
+ENABLE_SKP_LENGTH = 1 << (rec.SOURCE_SKP_LENGTH - 1)
+ASYNC_ENABLES = 0b01011
 SOURCE_NAMES = {index + 1: name for index, name in enumerate(TRIGGER_SOURCES)}
 
 # Bounds on what the RTL pipeline may add; none of them is set by the traffic.
@@ -76,14 +80,17 @@ TTS_NAMES = {"READY": TTS_READY, "WARNING": TTS_WARNING, "BUSY": TTS_BUSY,
 
 CONFIG_REGISTERS = {REG_TRIGGER_ENABLE: "enable", REG_TRIGGER_LANES: "lanes",
                     REG_PRE_TRIGGER: "pre", REG_POST_TRIGGER: "post", REG_RAW_EVERY: "raw_every",
-                    REG_OS_MATCH_VALUE: "os_value", REG_OS_MATCH_MASK: "os_mask"}
+                    REG_OS_MATCH_VALUE: "os_value", REG_OS_MATCH_MASK: "os_mask",
+                    REG_SKP_LANES: "skp_lanes"}
 CONFIG_DEFAULTS = {"enable": 0, "lanes": TRIGGER_LANES_RESET, "pre": PRE_TRIGGER_RESET,
-                   "post": POST_TRIGGER_RESET, "raw_every": 0, "os_value": 0, "os_mask": 0}
-CONFIG_MASKS = {"enable": 0x1F, "lanes": 0xFFFF, "pre": 0x7FF, "post": 0x7FF, "raw_every": 0xFF,
-                "os_value": 0xFFFFFFFF, "os_mask": 0xFFFFFFFF}
-HEADER_FIELDS = ("type word", "trigger number", "source and truncation", "trigger entry index",
-                 "timestamp low", "timestamp high", "lanes", "payload length", "P", "Q'",
-                 "extension", "extension")
+                   "post": POST_TRIGGER_RESET, "raw_every": 0, "os_value": 0, "os_mask": 0,
+                   "skp_lanes": SKP_LANES_RESET}
+CONFIG_MASKS = {"enable": 0x3F, "lanes": 0xFFFF, "pre": 0x7FF, "post": 0x7FF, "raw_every": 0xFF,
+                "os_value": 0xFFFFFFFF, "os_mask": 0xFFFFFFFF, "skp_lanes": 0xFFFF}
+HEADER_FIELDS = (("type word", "trigger number", "source and truncation", "trigger entry index",
+                  "timestamp low", "timestamp high", "lanes", "payload length", "P", "Q'",
+                  "header length", "output-word count at the stamp table")
+                 + tuple("SKP stamp of lane %d" % lane for lane in range(NUM_LANES)))
 COUNTER_NAMES = ("TRIGGER_NUMBER", "TRIGGERS_REJ", "RECORDS_BUILT", "RECORDS_READ",
                  "SLOTS_IN_USE", "RECORDS_DROP", "TRACE_STATUS")
 
@@ -178,6 +185,9 @@ class RecordCheck:
         self.writes = self.expect.get("trace_writes", [])
         self.timestamp_offsets = {}
         self.skp_seen = {}
+        self.stamp_changes = []
+        self.stamp_unknown = []
+        self.stamp_cache = {}
         self.drop_windows = None
         self.takes = None
 
@@ -227,6 +237,7 @@ class RecordCheck:
         self.record(self.probe.present, "trace unit probed in this build",
                     "" if self.probe.present else "the simulator was built without the trace unit")
         self.prepare()
+        self.walk_stamps()
         self.build_windows()
         self.match_records()
         for index, window in enumerate(self.windows):
@@ -236,6 +247,7 @@ class RecordCheck:
         self.check_backlog_records()
         self.check_counts()
         self.check_raw_skp_sets()
+        self.check_skp_triggers()
         self.check_stream()
         if self.params.get("tts_follows_trace", True):
             self.check_tts()
@@ -502,7 +514,7 @@ class RecordCheck:
                                                                 window.number))
         source = parsed["trigger_source"]
         enabled = window.config["enable"]
-        if not 1 <= source <= 5 or not enabled >> (source - 1) & 1:
+        if not 1 <= source <= rec.SOURCE_SKP_LENGTH or not enabled >> (source - 1) & 1:
             problems.append("source %d not enabled (TRIGGER_ENABLE %02x)" % (source, enabled))
         pre, post, truncated = self.window_lengths(window.raw, window.config)
         if (parsed["pre_trigger"], parsed["post_trigger"]) != (pre, post):
@@ -542,6 +554,16 @@ class RecordCheck:
             return "%d words, model %d" % (len(words), len(predicted))
         differ = [index for index, (a, b) in enumerate(zip(predicted, words)) if a != b]
         first = differ[0]
+        if rec.STAMP_TABLE_WORD <= first < rec.HEADER_WORDS:
+            where = "header word %d (%s)" % (first, HEADER_FIELDS[first])
+            fields = []
+            for value in (words[first], predicted[first]):
+                low, length, changed, valid = stamp_fields(value)
+                fields.append("output word %d, %d words%s" % (full_index(low, words[11]), length,
+                                                              ", changed" if changed else "")
+                              if valid else "not valid")
+            return "%d words differ, first %s: %08x (%s), model %08x (%s)" % (
+                len(differ), where, words[first], fields[0], predicted[first], fields[1])
         if first < rec.HEADER_WORDS:
             where = "header word %d (%s)" % (first, HEADER_FIELDS[first])
         elif first == len(words) - 1:
@@ -584,24 +606,27 @@ class RecordCheck:
     def qualifies(self, index, config):
         """Word-trigger source that the output word fires, lowest code first."""
         line = self.checker.aligned[index]
+        enable = config["enable"]
         selected = line.mask & config["lanes"]
-        if not selected:
-            return None
-        words, mismatch, _ = self.line_lanes(index)
-        if config["enable"] >> 2 & 1 and mismatch & selected:
-            return rec.SOURCE_MISMATCH
-        if config["enable"] >> 4 & 1:
-            for lane in range(NUM_LANES):
-                word = words[lane]
-                if (selected >> lane & 1 and word & TAG_BLOCK_START and word & TAG_OS
-                        and not (word ^ config["os_value"]) & config["os_mask"] & DATA_MASK):
-                    return rec.SOURCE_ORDERED_SET
+        if selected and enable & 0b10100:
+            words, mismatch, _ = self.line_lanes(index)
+            if enable >> 2 & 1 and mismatch & selected:
+                return rec.SOURCE_MISMATCH
+            if enable >> 4 & 1:
+                for lane in range(NUM_LANES):
+                    word = words[lane]
+                    if (selected >> lane & 1 and word & TAG_BLOCK_START and word & TAG_OS
+                            and not (word ^ config["os_value"]) & config["os_mask"] & DATA_MASK):
+                        return rec.SOURCE_ORDERED_SET
+        if (enable & ENABLE_SKP_LENGTH and index < len(self.stamp_changes)
+                and self.stamp_changes[index] & config["skp_lanes"]):
+            return rec.SOURCE_SKP_LENGTH
         return None
 
     def first_word_trigger(self, window):
         """Output word of the first word trigger after the window was armed."""
         config = window.config
-        if not config["enable"] & 0b10100 or window.armed is None:
+        if not config["enable"] & (0b10100 | ENABLE_SKP_LENGTH) or window.armed is None:
             return None
         skip = window.rejected_armed
         for index in range(bisect_right(self.line_times, window.armed), len(self.line_times)):
@@ -684,14 +709,27 @@ class RecordCheck:
         if written:
             self.check_timestamp("aligned", timestamp, lines[trigger_line].time, name)
             in_sync = lines[trigger_line].mask
+            # The stamps count from the restart that word 3 counts from, which the
+            # device's output words fix as they do for word 3.
+            restart = trigger_line - index
+            if restart < 0:
+                return None, "trigger entry index %d before the first output word" % index
+            stamps, unknown = self.table_at(restart, trigger_line, in_sync)
+            if stamps is None:
+                return None, ("SKP stamps of lanes %s not known, their words are not matched "
+                              "to the model" % unknown)
+            table_count = index + 1
         else:
             # Without a trigger entry the header holds the cycle of the acceptance.
             self.check_timestamp("aligned, closed before the trigger entry", timestamp,
                                  event.time, name)
             in_sync = 0
+            stamps = None
+            table_count = index
         lanes = sum(1 << lane for lane in checker.lanes)
         words = rec.aligned_record(outputs, window.number, source, index, timestamp,
-                                   in_sync, lanes, pre, post, truncated, window.closed)
+                                   in_sync, lanes, pre, post, truncated, window.closed,
+                                   table_count, stamps)
         notes = []
         if window.closed:
             notes.append("closed after %d of %d entries from the trigger entry"
@@ -857,12 +895,19 @@ class RecordCheck:
         self.check_timestamp("raw", parsed["timestamp"], entry_time, name)
         self.check_raw_in_sync(parsed["in_sync"], entry_time, name)
 
+        if source == rec.SOURCE_SKP_LENGTH:
+            self.check_raw_skp_entry(window, entry_time, name)
+        table = self.raw_table(entry_time, parsed)
+        if table[0] is None:
+            return None, table[1]
+        table_count, stamps = table
+
         entries = [self.raw_entry(line, index == trigger_index)
                    for index, line in enumerate(raw[first:last + 1], first)]
         lanes = sum(1 << lane for lane in self.checker.lanes)
         words = rec.raw_record(entries, window.number, source, parsed["trigger_index"],
                                parsed["timestamp"], parsed["in_sync"], lanes, pre, post,
-                               truncated)
+                               truncated, table_count, stamps)
         self.check_raw_streams(payload, pre + 1 + post, raw[first:last + 1], name)
         return words, ""
 
@@ -996,6 +1041,191 @@ class RecordCheck:
             missing = [length for length in lengths if length not in seen]
             self.record(not missing, "lane %s SKP sets in raw records" % lane,
                         "%s words seen, %s expected" % (seen, lengths))
+
+    # ------------------------------------------------------------------------
+    # SKP stamps and the SKP-length trigger
+    # ------------------------------------------------------------------------
+    def line_flags(self, index):
+        """Kept set length of each in-sync lane whose model word at the output word
+        carries the SKP flag. A lane word that the model did not match takes the
+        flag from the device's word, and its length is not known."""
+        checker = self.checker
+        line = checker.aligned[index]
+        flags = {}
+        for lane in range(NUM_LANES):
+            if not line.mask >> lane & 1:
+                continue
+            matched = checker.matched[lane][index]
+            if matched >= 0:
+                length = checker.contents[lane].skp_length[matched]
+                if length:
+                    flags[lane] = length
+            elif line.words[lane] & TAG_SKP:
+                flags[lane] = None
+        return flags
+
+    def restart_lines(self):
+        """First output word of every numbering, as output_base takes it."""
+        points = self.run_rises + self.core_resets + self.resync_rises
+        return sorted({bisect_right(self.line_times, point) for point in points})
+
+    def walk_stamps(self):
+        """Lanes whose stamp each output word loads with the changed flag."""
+        checker = self.checker
+        if checker.aligned is None or not hasattr(checker, "matched"):
+            return
+        restarts = set(self.restart_lines())
+        table = StampTable()
+        base = 0
+        for index, line in enumerate(checker.aligned):
+            if index in restarts:
+                table.clear()
+                base = index
+            changed, unknown = table.step(index - base, line.mask, self.line_flags(index))
+            self.stamp_changes.append(changed)
+            self.stamp_unknown.append(unknown)
+
+    def table_at(self, restart, last, in_sync):
+        """Stamp words after output words restart to last, the first numbered 0."""
+        lines = self.checker.aligned
+        cached = self.stamp_cache.get(restart)
+        if cached is None or cached[0] > last:
+            cached = (restart, StampTable())
+        position, table = cached
+        for index in range(position, last + 1):
+            table.step(index - restart, lines[index].mask, self.line_flags(index))
+        self.stamp_cache[restart] = (last + 1, table)
+        return table.words(in_sync)
+
+    def raw_table(self, entry_time, parsed):
+        """Word 11 and the stamp table of a raw record: every output word written up
+        to the trigger entry's cycle, valid for the lanes of word 6."""
+        upto = bisect_right(self.line_times, entry_time)
+        base, after_resync = self.output_base(entry_time)
+        count = upto - base
+        # Word 6 comes from the device here, and is judged against the lane states
+        # on its own line. After a resync the device's own count fixes the restart.
+        if after_resync and abs(parsed["table_count"] - count) <= RESYNC_INDEX_LIMIT:
+            count = parsed["table_count"]
+            base = upto - count
+        if base < 0:
+            return None, "output-word count %d before the first output word" % count
+        if not count:
+            return 0, [0] * NUM_LANES
+        stamps, unknown = self.table_at(base, upto - 1, parsed["in_sync"])
+        if stamps is None:
+            return None, ("SKP stamps of lanes %s not known, their words are not matched to "
+                          "the model" % unknown)
+        return count, stamps
+
+    def check_raw_skp_entry(self, window, entry_time, name):
+        """A raw SKP-length trigger entry is the cycle of a changed output word."""
+        position = bisect_left(self.line_times, entry_time)
+        at_entry = position < len(self.line_times) and self.line_times[position] == entry_time
+        source = self.qualifies(position, window.config) if at_entry else None
+        self.record(source == rec.SOURCE_SKP_LENGTH, "%s trigger entry" % name,
+                    "entry at %.0f ns %s" % (entry_time,
+                                             "has no output word" if not at_entry else
+                                             "fires source %s in the model"
+                                             % SOURCE_NAMES.get(source, source)))
+
+    def arm_steps(self):
+        steps = [(time, 0) for time in self.core_resets]
+        steps += [(time, value & TRACE_ARM) for time, address, value in self.config_writes
+                  if address == REG_TRACE_CONTROL]
+        return sorted(steps)
+
+    def refill_config(self, time):
+        """Trace configuration latched at the last re-arm before time."""
+        refill = None
+        for change_time, state, _, _ in self.probe.trace:
+            if change_time >= time:
+                break
+            if state == STATE_REFILL:
+                refill = change_time
+        return self.config_at(refill if refill is not None else time)
+
+    def check_skp_triggers(self):
+        """Every SKP-length change of a watched lane while ARM is set gives one trigger
+        at its output word, and no trigger comes without an output word that fires
+        an enabled word source where no asynchronous source is enabled."""
+        lines = self.checker.aligned
+        if not self.stamp_changes:
+            if any(config_value & ENABLE_SKP_LENGTH for _, address, config_value
+                   in self.config_writes if address == REG_TRIGGER_ENABLE):
+                self.record(False, "SKP-length triggers at the model's changes",
+                            "no output words matched to the model")
+            return
+        enabled = [time for time, address, value in self.config_writes
+                   if address == REG_TRIGGER_ENABLE and value & ENABLE_SKP_LENGTH]
+        changes = sum(1 for mask in self.stamp_changes if mask)
+        if not enabled:
+            return
+        arm = self.arm_steps()
+        events = sorted(trigger.time for trigger in self.probe.triggers if trigger.event)
+        low, high = WORD_TO_EVENT_NS
+
+        # Expected triggers, leaving out words whose ARM or IDLE state is not settled
+        expected = []
+        unsettled = 0
+        for index, mask in enumerate(self.stamp_changes):
+            if not mask:
+                continue
+            time = lines[index].time
+            config = self.refill_config(time)
+            if not config["enable"] & ENABLE_SKP_LENGTH or not mask & config["skp_lanes"]:
+                continue
+            states = {self.trace_at(time + offset)[0] == STATE_IDLE for offset in (low, high)}
+            # A TRACE_CONTROL write acts before its acknowledge, by less than a read window.
+            arms = {self.value_at(arm, time + offset, 0) for offset in (low, READ_WINDOW_NS)}
+            if len(states) > 1 or len(arms) > 1:
+                unsettled += 1
+                continue
+            if states == {False} and arms == {TRACE_ARM}:
+                expected.append(index)
+
+        # The pipeline from output word to trigger pulse is fixed, so one delay holds.
+        delays = {}
+        for index in expected:
+            time = lines[index].time
+            for event in events[bisect_left(events, time + low):bisect_right(events, time + high)]:
+                delays[event - time] = delays.get(event - time, 0) + 1
+        delay = max(delays, key=lambda value: (delays[value], -value)) if delays else None
+        event_set = set(events)
+        missing = [index for index in expected
+                   if delay is None or lines[index].time + delay not in event_set]
+        self.record(not missing, "SKP-length changes of watched lanes while armed give a trigger",
+                    "%d of %d without a trigger %s ns after the output word, first output word "
+                    "at %.0f ns, lanes %04x" % (len(missing), len(expected),
+                                                "%.0f" % delay if delay is not None else "?",
+                                                lines[missing[0]].time,
+                                                self.stamp_changes[missing[0]])
+                    if missing else
+                    "%d changes in the model, %d while armed, triggers %s ns after the output "
+                    "word, %d near an ARM or IDLE change not judged"
+                    % (changes, len(expected), "%.0f" % delay if delay is not None else "-",
+                       unsettled))
+
+        # Triggers with only word sources enabled must sit on a firing output word
+        unexplained = []
+        judged = 0
+        for event in events:
+            config = self.refill_config(event)
+            if not config["enable"] & ENABLE_SKP_LENGTH or config["enable"] & ASYNC_ENABLES:
+                continue
+            judged += 1
+            time = event - (delay if delay is not None else 0)
+            position = bisect_left(self.line_times, time)
+            if (delay is None or position >= len(lines) or self.line_times[position] != time
+                    or self.qualifies(position, config) is None):
+                unexplained.append(event)
+        unknown = sum(1 for mask in self.stamp_unknown if mask)
+        self.record(not unexplained and not unknown,
+                    "no trigger without a model change where only word sources are enabled",
+                    "%d of %d triggers without a firing output word, first at %.0f ns"
+                    % (len(unexplained), judged, unexplained[0]) if unexplained else
+                    "%d output words with a change not known to the model" % unknown if unknown
+                    else "%d triggers judged" % judged)
 
     # ------------------------------------------------------------------------
     # Totals and stream

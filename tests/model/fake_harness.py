@@ -2,6 +2,7 @@
 # fake_harness.py : word-level stand-in for the pin-level harness
 # ============================================================================
 
+import json
 import os
 from bisect import bisect_right
 
@@ -139,6 +140,7 @@ class FakeHarness:
         collect = None
         forward = 0
         self.lines = []
+        self.skp_lengths = {}
         clear_times = [time for time, value in self.control if value & CONTROL_CLEAR]
         time = CORE_NS
         end = self.checker.case["sim_end_ns"]
@@ -238,6 +240,7 @@ class FakeHarness:
                     gen = (forward - ALIGN_WINDOW - reference) % length
                     mask = 0
                     out = [0] * NUM_LANES
+                    skp = {}
                     for lane in lanes:
                         if not lane.active:
                             continue
@@ -248,7 +251,11 @@ class FakeHarness:
                             lane.history = []
                         if lane.mode == STATE_IN_SYNC:
                             mask |= 1 << lane.lane
-                            out[lane.lane] = words[lane.lane][lane.forwarded[forward - lane.delay]]
+                            matched = lane.forwarded[forward - lane.delay]
+                            out[lane.lane] = words[lane.lane][matched]
+                            deleted = self.checker.contents[lane.lane].skp_length[matched]
+                            if deleted:
+                                skp[lane.lane] = deleted
                             lane.history = (lane.history + [out[lane.lane]])[-4:]
                             if gen == 3 and len(lane.history) == 4:
                                 if periodic_miss(lane.history, blocks[lane.lane]):
@@ -258,6 +265,8 @@ class FakeHarness:
                                 else:
                                     lane.misses = 0
                     self.lines.append((time + OUTPUT_NS, gen, mask, out))
+                    if skp:
+                        self.skp_lengths["%.0f" % (time + OUTPUT_NS)] = skp
                     if not any(lane.active and lane.mode in (STATE_FILL, STATE_IN_SYNC)
                                for lane in lanes):
                         reference = None
@@ -393,6 +402,9 @@ class FakeHarness:
                 handle.write("%d STAT %s 0\n" % (end_ns, name))
         with open(os.path.join(self.directory, "aligned.log"), "w") as handle:
             handle.write("\n".join(aligned) + "\n")
+        # The deletion counts behind the SKP tags, which only the fake trace reads
+        with open(os.path.join(self.directory, "fake_skp_lengths.json"), "w") as handle:
+            json.dump(self.skp_lengths, handle)
         with open(os.path.join(self.directory, "host.log"), "w") as handle:
             handle.write("\n".join(host) + "\n")
         with open(os.path.join(self.directory, "events.log"), "w") as handle:

@@ -14,6 +14,7 @@ from manresa_model.constants import (
 from manresa_model.lanepath import compare, lane_content
 from manresa_model.logs import parse_aligned_log, parse_events_log, parse_host_log
 from manresa_model.patterns import Pattern
+from manresa_model.stamps import StampTable
 from manresa_model.traffic import GroupClock, LaneLayout
 
 CORE_NS = 20
@@ -44,6 +45,17 @@ class FakeTrace:
         self.patterns = [Pattern.from_json(pattern) for pattern in self.expect["patterns"]]
         self.lines = parse_aligned_log(self.path("aligned.log"), self.case["pattern_length"])
         self.host = parse_host_log(self.path("host.log"))
+        with open(self.path("fake_skp_lengths.json")) as handle:
+            self.skp_lengths = {float(time): {int(lane): length for lane, length in flags.items()}
+                                for time, flags in json.load(handle).items()}
+
+    def stamps(self, last, in_sync):
+        """Stamp table after output word last, numbered from the first line."""
+        table = StampTable()
+        for index in range(last + 1):
+            line = self.lines[index]
+            table.step(index, line.mask, self.skp_lengths.get(line.time, {}))
+        return table.words(in_sync)[0]
 
     def path(self, name):
         return os.path.join(self.directory, name)
@@ -113,10 +125,12 @@ class FakeTrace:
                 outputs = [self.output(index, index == trigger_index)
                            for index in range(trigger_index - self.pre, last + 1)]
                 timestamp = CYCLE_BASE + (times[trigger_index] - run_time) // CORE_NS
+                in_sync = self.lines[trigger_index].mask
                 words = rec.aligned_record(outputs, number, rec.SOURCE_EXTERNAL,
-                                           trigger_index, timestamp,
-                                           self.lines[trigger_index].mask, lanes, self.pre,
-                                           self.post, truncated=False, closed=closed)
+                                           trigger_index, timestamp, in_sync, lanes, self.pre,
+                                           self.post, truncated=False, closed=closed,
+                                           table_count=trigger_index + 1,
+                                           stamps=self.stamps(trigger_index, in_sync))
                 post_end = times[last] + (self.close_delay_ns if closed else 0)
             probe.append("%d TRACE 4 %d 1" % (post_end, self.raw))
             drained = post_end + DRAIN_NS_PER_WORD * len(words)
@@ -218,9 +232,12 @@ class FakeTrace:
             time += CORE_NS
         entries = entries[len(entries) - (self.pre + 1 + self.post):]
         index = (trigger_time - run_time) // CORE_NS
+        in_sync = self.in_sync_at(trigger_time)
+        count = sum(1 for line in self.lines if line.time <= trigger_time)
+        stamps = self.stamps(count - 1, in_sync) if count else None
         words = rec.raw_record(entries, number, rec.SOURCE_EXTERNAL, index,
-                               CYCLE_BASE + index, self.in_sync_at(trigger_time), lanes,
-                               self.pre, self.post)
+                               CYCLE_BASE + index, in_sync, lanes, self.pre, self.post,
+                               table_count=count, stamps=stamps)
         return words, trigger_time + CORE_NS * self.post
 
     def answer_counter_reads(self, triggers, records):
