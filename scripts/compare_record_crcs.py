@@ -4,8 +4,10 @@
 # ============================================================================
 """Records of two runs must agree word for word except the trigger entry index and
 the timestamp (header words 3 to 5), which depend on the clock phase and which the
-testbench passes to the model. Each run's own check has already compared every
-record, CRC included, with the model's prediction from those two values."""
+testbench passes to the model. The output-word count at the stamp table (word 11)
+moves with the index, and each SKP stamp must keep its distance from that count.
+Each run's own check has already compared every record, CRC included, with the
+model's prediction from those values."""
 
 import argparse
 import os
@@ -35,7 +37,16 @@ def where(index, length):
     return "payload word %d" % (index - rec.HEADER_WORDS)
 
 
-PASSED_WORDS = (3, 4, 5)
+PASSED_WORDS = (3, 4, 5, 11)
+STAMP_WORDS = range(rec.STAMP_TABLE_WORD, rec.HEADER_WORDS)
+
+
+def relative(words, index):
+    """A header word with a stamp's index taken from the count in word 11."""
+    value = words[index]
+    if index in STAMP_WORDS and value:
+        return value & ~0xFFFF, (words[11] - value) & 0xFFFF
+    return value
 
 
 def compare(first, second):
@@ -50,7 +61,8 @@ def compare(first, second):
             problems.append("record %d: %d words against %d" % (number, len(a), len(b)))
             continue
         differ = [index for index, (x, y) in enumerate(zip(a, b))
-                  if x != y and index not in PASSED_WORDS and index != len(a) - 1]
+                  if x != y and index not in PASSED_WORDS and index != len(a) - 1
+                  and relative(a, index) != relative(b, index)]
         if not differ:
             continue
         problems.append("record %d: CRC %08x against %08x, %s differ"
@@ -73,9 +85,18 @@ def self_test(directory):
     moved = [list(words) for words in records]
     moved[-1][3] += 1
     moved[-1][4] += 2
+    moved[-1][11] += 1
+    for index in STAMP_WORDS:
+        if moved[-1][index]:
+            moved[-1][index] = moved[-1][index] & ~0xFFFF | (moved[-1][index] + 1) & 0xFFFF
     moved[-1][-1] = rec.crc32(rec.pack(moved[-1][:-1]))
     if compare(records, moved):
         return "a moved trigger index and timestamp were taken as a difference"
+    stamped = [list(words) for words in records]
+    stamped[-1][rec.STAMP_TABLE_WORD] ^= 1
+    stamped[-1][-1] = rec.crc32(rec.pack(stamped[-1][:-1]))
+    if not compare(records, stamped):
+        return "a stamp moved against word 11 was not seen"
     return None
 
 

@@ -14,7 +14,7 @@ from .constants import (
     LREG_COMPARED_HI, LREG_COMPARED_LO, LREG_EB_MAX_FILL, LREG_HEADER_ERRORS,
     LREG_SKP_DELETED, LREG_SYNC_LOSSES, LREG_WORD_ERRORS, NUM_LANES, STARVE_CYCLES,
     REG_LANE_ENABLE, STATE_FILL, STATE_IN_SYNC, STATE_NAMES, STATE_NO_CLOCK, STATE_SEARCH,
-    WORDS_PER_BLOCK, group_of,
+    TAG_SKP, WORDS_PER_BLOCK, group_of,
 )
 from .lanepath import compare, lane_content, periodic_miss
 from .logs import LogError, parse_aligned_log, parse_events_log, parse_host_log, parse_trace_log
@@ -361,7 +361,9 @@ class Checker:
             index = origin + step
             line = lines[first + step]
             model = content.words[index]
-            if line.words[lane] != model:
+            # Whether the SKP tag leaves the lane path with the aligned word is left
+            # open, so bit 34 is judged through the stamps of the records instead.
+            if (line.words[lane] ^ model) & ~TAG_SKP:
                 return ("word at %.0f ns is %09x, model %09x (content %d)"
                         % (line.time, line.words[lane], model, content.content[index]))
             self.matched[lane][first + step] = index

@@ -25,8 +25,8 @@ class LaneContent:
 
     content holds the transmitted content index of each word, or -1 for a
     word spliced across an undetected clock drop. skp_length holds the SKP
-    words deleted just before each word, which the lane forwards with the SKP
-    tag set.
+    words deleted just before each word, the set length that the lane keeps
+    with the SKP flag of its next forward.
     """
 
     def __init__(self):
@@ -149,8 +149,6 @@ def _parse_segment(bits, layout, pieces, result, keep_skp=False):
                 result.content.append(-1)
                 result.skp_length.append(0)
                 continue
-            if deleted:
-                word |= TAG_SKP
             first = position + 2 + 32 * word_index
             last = first + 31
             content = -1

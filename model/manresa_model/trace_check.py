@@ -1047,8 +1047,8 @@ class RecordCheck:
     # ------------------------------------------------------------------------
     def line_flags(self, index):
         """Kept set length of each in-sync lane whose model word at the output word
-        carries the SKP flag. A lane word that the model did not match takes the
-        flag from the device's word, and its length is not known."""
+        carries the SKP flag. The stamp of a lane word that the model did not match
+        is not known."""
         checker = self.checker
         line = checker.aligned[index]
         flags = {}
@@ -1060,7 +1060,7 @@ class RecordCheck:
                 length = checker.contents[lane].skp_length[matched]
                 if length:
                     flags[lane] = length
-            elif line.words[lane] & TAG_SKP:
+            else:
                 flags[lane] = None
         return flags
 

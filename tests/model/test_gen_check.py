@@ -16,7 +16,7 @@ from fake_harness import FakeHarness
 from judge_summary import read_misses
 from manresa_model import gen, relock_histogram
 from manresa_model.check import Checker
-from manresa_model.constants import TAG_BLOCK_START, TAG_SKP
+from manresa_model.constants import TAG_BLOCK_START
 from manresa_model.logs import Events, HostEntry, parse_trace_log
 from manresa_model.scenario import build_case, load_scenario
 
@@ -116,9 +116,9 @@ def test_content_follows_the_pattern():
         assert len(content.words) > 4000
         for index in range(1, len(content.words)):
             assert content.content[index] == content.content[index - 1] + 1
-        # The word after each deleted SKP set carries the SKP tag
-        for word, position, skp in zip(content.words, content.content, content.skp_length):
-            assert word == pattern.word36(position % case.length) | (TAG_SKP if skp else 0)
+        for word, position in zip(content.words, content.content):
+            assert word == pattern.word36(position % case.length)
+        # The word after each deleted SKP set keeps the set's length
         flagged = [position for position, skp in zip(content.content, content.skp_length) if skp]
         assert flagged and all(after - before == 4 * 128
                                for before, after in zip(flagged, flagged[1:]))

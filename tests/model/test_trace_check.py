@@ -564,3 +564,66 @@ def test_a_register_trigger_far_from_every_write_take_fails():
     assert trigger_write_take(300401.0, [300000.0]) is None
     assert trigger_write_take(300167.0, [None]) is None
     assert trigger_write_take(300167.0, []) is None
+
+
+def test_records_carry_the_model_stamps(trace_copy):
+    records = parse_records_log(str(trace_copy / "records.log")).records
+    for record in records:
+        parsed = rec.parse_record(rec.pack(record.words))
+        assert parsed["table_count"] == parsed["trigger_index"] + 1
+        valid = [lane for lane in (0, 5, 10, 15) if parsed["stamps"][lane] >> 20 & 1]
+        assert valid == [lane for lane in (0, 5, 10, 15) if parsed["in_sync"] >> lane & 1]
+
+
+def test_a_wrong_stamp_fails(trace_copy):
+    def change(records):
+        time, words = records[1]
+        words[rec.STAMP_TABLE_WORD + 10] ^= 1 << 19
+        records[1] = (time, reseal(words))
+        return records
+    edit_records(trace_copy, change)
+    code, text = run_check(trace_copy)
+    assert code == 1
+    assert any("record 1" in line and "SKP stamp of lane 10" in line and "changed" in line
+               for line in failures(text)), failures(text)
+
+
+def test_a_wrong_stamp_count_fails(trace_copy):
+    def change(records):
+        time, words = records[0]
+        words[11] += 1
+        records[0] = (time, reseal(words))
+        return records
+    edit_records(trace_copy, change)
+    code, text = run_check(trace_copy)
+    assert code == 1
+    assert any("record 0" in line and "output-word count at the stamp table" in line
+               for line in failures(text)), failures(text)
+
+
+def test_a_wrong_raw_stamp_fails(raw_copy):
+    def change(records):
+        time, words = records[0]
+        words[rec.STAMP_TABLE_WORD + 5] = 0
+        records[0] = (time, reseal(words))
+        return records
+    edit_records(raw_copy, change)
+    code, text = run_check(raw_copy)
+    assert code == 1
+    assert any("record 0" in line and "SKP stamp of lane 5" in line for line in failures(text))
+
+
+def test_phase_pair_comparison_takes_stamps_relative_to_word_11(trace_copy):
+    import compare_record_crcs
+
+    assert compare_record_crcs.self_test(str(trace_copy)) is None
+    records = compare_record_crcs.load(str(trace_copy))
+    lane = next(lane for lane in range(16) if records[0][rec.STAMP_TABLE_WORD + lane])
+    shifted = [list(words) for words in records]
+    shifted[0][3] += 7
+    shifted[0][11] += 7
+    shifted[0][rec.STAMP_TABLE_WORD + lane] += 7
+    assert compare_record_crcs.compare(records, [reseal(words) for words in shifted]) == []
+    shifted[0][rec.STAMP_TABLE_WORD + lane] += 1
+    problems = compare_record_crcs.compare(records, [reseal(words) for words in shifted])
+    assert len(problems) == 1 and "SKP stamp of lane %d" % lane in problems[0]
