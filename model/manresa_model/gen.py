@@ -21,12 +21,16 @@
                         unjudged}
   bit_error_rate        random errors per bit [0]
   errors                [{"kind": header|skp_header|skp_symbol|skp_end|align_block|data,
-                        "lane", "at_us", "bit", "symbol", "bits", "count"}]
+                        "lane", "at_us", "bit", "symbol", "bits", "count", "word",
+                        "skp_offset_blocks"}]; a data error's bits lie in "word"
+                        of the block, which "skp_offset_blocks" counts from the
+                        first block after the next SKP set
   skp_force             [{"lane", "at_us", "count", "symbols"}]
   host                  steps {"op", "at_us"}: configure, run, stop, snapshot, clear,
                         status, pattern_length, write, read, wait, soft_reset,
                         reset_access, pll_lock_low, warning_burst, cycles, expect_join,
-                        trace, trace_control, trigger, trace_status
+                        trace (its "skp_lanes" writes SKP_LANES), trace_control,
+                        trigger, trace_status
   trig_pulses           pulses on trig_in [none]: {"at_us", "width_ns", "count",
                         "period_us"} or {"poisson_khz", "from_us", "to_us", "width_ns"}
   resync_pulses         pulses on resync_in, the same forms [none]

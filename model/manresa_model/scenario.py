@@ -405,7 +405,12 @@ def _inject_errors(case):
             else:
                 positions.append(start + 2 + 8 * (symbols - 4) + spec.get("bit", 0))
         else:
-            block = _first_block_at(layout, virtual)
+            if "skp_offset_blocks" in spec:
+                # Counted from the first block after the lane's next SKP set
+                index = bisect_left(layout.skp_starts, virtual)
+                block = (index + 1) * layout.interval + spec["skp_offset_blocks"]
+            else:
+                block = _first_block_at(layout, virtual)
             count = spec.get("count", 1)
             done = 0
             while done < count:
@@ -417,7 +422,9 @@ def _inject_errors(case):
                     if kind == "header":
                         positions.append(start + spec.get("bit", 0))
                     else:
-                        for bit in targeted_rng.sample(range(128), spec.get("bits", 1)):
+                        word = spec.get("word")
+                        bits = range(128) if word is None else range(32 * word, 32 * word + 32)
+                        for bit in targeted_rng.sample(bits, spec.get("bits", 1)):
                             positions.append(start + 2 + bit)
                     done += 1
                 block += 1
