@@ -1207,13 +1207,23 @@ class RecordCheck:
                        unsettled))
 
         # Triggers with only word sources enabled must sit on a firing output word
-        unexplained = []
-        judged = 0
+        judged_events = []
         for event in events:
             config = self.refill_config(event)
-            if not config["enable"] & ENABLE_SKP_LENGTH or config["enable"] & ASYNC_ENABLES:
-                continue
-            judged += 1
+            if config["enable"] & ENABLE_SKP_LENGTH and not config["enable"] & ASYNC_ENABLES:
+                judged_events.append((event, config))
+        if delay is None:
+            # Without a change to time it, the delay is taken from the other word sources.
+            for event, config in judged_events:
+                first = bisect_left(self.line_times, event - high)
+                for index in range(first, bisect_right(self.line_times, event - low)):
+                    if self.qualifies(index, config) is not None:
+                        delays[event - lines[index].time] = delays.get(
+                            event - lines[index].time, 0) + 1
+            delay = max(delays, key=lambda value: (delays[value], -value)) if delays else None
+        unexplained = []
+        judged = len(judged_events)
+        for event, config in judged_events:
             time = event - (delay if delay is not None else 0)
             position = bisect_left(self.line_times, time)
             if (delay is None or position >= len(lines) or self.line_times[position] != time
