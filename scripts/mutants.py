@@ -4,13 +4,17 @@
 # ============================================================================
 """Planted faults.
 
-  mutants.py draw --count N [--seed S] [--pool rtl|record|trace|lpf]   add rows to the table
+  mutants.py draw --count N [--seed S] [--pool rtl|record|trace|stamp|lpf] [--since REV]
+                                                                       add rows to the table
   mutants.py run [--jobs J] [--only ID ...] [--table T] [--baseline S]  plant and check
 
 Table columns (tab separated): id, file, anchor, operator, check, and an optional
 status. The anchor is the stripped text of the line before the fault. When the line is
 renamed, moved or rewritten, the anchor is updated by hand so that the same fault
 follows it. Rows are never removed by this script.
+
+With --since, only lines that the change since REV added are drawn, so that new
+logic gets its own rows.
 
 The run takes the clean design's results from the summary of tb-all (build/tb/summary.txt
 unless --baseline is given), which must hold every scenario and be newer than the
@@ -59,6 +63,12 @@ RECORD_POOL = TRACE_POOL + [
     "rtl/sdram/crossing_fifo.sv",
     "rtl/common/small_fifo.sv",
     "rtl/fpga/bridge_adapter.sv",
+]
+STAMP_POOL = [
+    "rtl/lane/lane_path.sv",
+    "rtl/lane/deskew_lane.sv",
+    "rtl/trace/trace_trigger.sv",
+    "rtl/trace/trace_window.sv",
 ]
 LPF_POOL = ["constraints/manresa.lpf"]
 
@@ -159,7 +169,17 @@ def drawable(path, text):
     return path.endswith(".lpf") or not DECLARATION.match(text)
 
 
-def draw(count, seed, pool_name):
+def added_lines(path, since):
+    """Stripped lines that the change since a revision added to a file."""
+    result = subprocess.run(["git", "diff", "-U0", since, "--", path], cwd=ROOT,
+                            capture_output=True, text=True)
+    if result.returncode != 0:
+        sys.exit(f"mutants: git diff {since} -- {path} failed: {result.stderr.strip()}")
+    return {text[1:].strip() for text in result.stdout.splitlines()
+            if text.startswith("+") and not text.startswith("+++")}
+
+
+def draw(count, seed, pool_name, since=None):
     rows = read_table()
     used = {(row["file"], row["anchor"]) for row in rows}
     rng = random.Random(f"{seed}:{len(rows)}")
@@ -167,12 +187,15 @@ def draw(count, seed, pool_name):
         "rtl": (RTL_POOL, RTL_OPERATORS, RTL_CHECK),
         "record": (RECORD_POOL, RTL_OPERATORS, RECORD_CHECK),
         "trace": (TRACE_POOL, RTL_OPERATORS, RECORD_CHECK),
+        "stamp": (STAMP_POOL, RTL_OPERATORS, RECORD_CHECK),
         "lpf": (LPF_POOL, LPF_OPERATORS, LPF_CHECK),
     }[pool_name]
     candidates = []
     for path in pool:
         lines = list(code_lines(path))
         unique = {text for text in lines if lines.count(text) == 1}
+        if since is not None:
+            unique &= added_lines(path, since)
         for text in sorted(unique):
             applicable = [name for name in operators if OPERATORS[name](text) not in (None, text)]
             if applicable and (path, text) not in used and drawable(path, text):
@@ -548,7 +571,9 @@ def main():
     draw_parser = sub.add_parser("draw")
     draw_parser.add_argument("--count", type=int, required=True)
     draw_parser.add_argument("--seed", default="manresa")
-    draw_parser.add_argument("--pool", choices=("rtl", "record", "trace", "lpf"), default="rtl")
+    draw_parser.add_argument("--pool", choices=("rtl", "record", "trace", "stamp", "lpf"),
+                             default="rtl")
+    draw_parser.add_argument("--since", help="draw only lines added since this revision")
     run_parser = sub.add_parser("run")
     run_parser.add_argument("--jobs", type=int, default=4)
     run_parser.add_argument("--only", nargs="*")
@@ -556,7 +581,7 @@ def main():
     run_parser.add_argument("--baseline", default=SUMMARY)
     args = parser.parse_args()
     if args.command == "draw":
-        draw(args.count, args.seed, args.pool)
+        draw(args.count, args.seed, args.pool, args.since)
         return 0
     return run(args.jobs, args.only, args.table, args.baseline)
 
