@@ -21,6 +21,12 @@ they depend on clock phases, so the checker takes the span of words that each la
 compared from the device's aligned output and counts the model's errors over exactly
 that span. The record format and its CRC are implemented for the trace testbench.
 
+The model also keeps, for every word of a lane's content, the number of SKP words that
+the lane deleted just before it (three bits, stopping at 7). That count is the set
+length which the lane keeps with the SKP flag of its next forward. The checker builds
+the SKP stamp table of format version 2 from it and predicts each record's header words
+10 to 27 and the SKP-length trigger (source 6).
+
 Pin-level scenarios
 -------------------
 
@@ -232,7 +238,18 @@ trace_clocks_lost                  every group clock lost for 10 µs inside an a
                                    which closes, then a whole window after the relock
 trace_phase_a/b                    one traffic with group clocks 1 to 10 ns apart, records
                                    compared outside the trigger index and timestamp by
-                                   ``make tb-phase-pair``
+                                   ``make tb-phase-pair``, the SKP stamps against word 11
+trace_skp_cases                    lengths fixed at 16 symbols except forced sets: changes while
+                                   ARM is clear, two lanes changing at one output word with
+                                   corrected SKP and SKP_END bit errors, changes rejected in
+                                   DRAIN and inside a raw window, a change at the word of a
+                                   mismatch (source 3 wins), raw and aligned records
+trace_skp_clock_loss               independent lane lengths, 64 symbols of skew, 100 ppm drift,
+                                   errors at 1e-5, lanes 5 and 13 disabled, lane 15 not in
+                                   SKP_LANES, group 2 lost for 20 µs, every second record raw
+trace_skp_fixed_1ms                1 ms of fixed SKP lengths with no drift and 64 symbols of
+                                   skew, SKP-length trigger armed on every lane, one mismatch
+                                   record near the end
 rates_short                        140 MB/s of records in and out of the SDRAM
 ================================== ==================================================================
 
@@ -272,6 +289,52 @@ the model, so no word written after a drop reaches the output in sync.
 Every record scenario compares each record with the model word for word, and checks the
 handshake pins against the state table (ERROR, OUT-OF-SYNC, BUSY, WARNING-OVERFLOW,
 READY) outside 200 ns after each change of its inputs.
+
+SKP stamps and the SKP-length trigger
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stamp table of a record is predicted from the model. At every output word each
+in-sync lane whose matched model word follows a deleted SKP set loads its stamp with the
+word's index and the set length, with the changed flag when its previous stamp was
+valid with another length. A lane not in sync at an output word loses its stamp, and
+every stamp is cleared where the output-word index restarts (RUN set, core reset,
+resynchronization). A lane word that the model could not match leaves that lane's stamp
+unknown, and a record that needs it fails.
+
+The checker takes the following from the device, as it already does for header word 3:
+
+* The numbering of output words, which is the order of the lines of the aligned output
+  log from the restart of the index. Word 11 of an aligned record is the trigger entry
+  index plus one, or the index itself for a window that closes before its trigger
+  entry, whose stamps are all zero.
+* The in-sync lanes of each output word, from the same log.
+* For a raw record, word 6 (lanes in sync at the trigger entry), which is judged against
+  the lane states on its own line, and after a resynchronization the restart point that
+  word 11 gives within three output words.
+
+A raw record's word 11 counts the aligned log lines up to the core cycle of its trigger
+entry, because the raw and aligned logs sample the same edge. The aligned log's bit 34
+is not compared, since the specification does not say whether the SKP tag leaves the
+lane path with the aligned word, so the flag positions are judged only through the
+stamps and triggers.
+
+The trigger check runs in every scenario that enables source 6 and works in both
+directions. Every model change of a lane in SKP_LANES while ARM is set and the trace is
+not IDLE must give a trigger pulse at one fixed delay after its output word. A change
+whose ARM or IDLE state changes within 60 ns before or 2.5 µs after it is not judged and
+is counted in the check's line. Where TRIGGER_ENABLE holds no asynchronous source
+(external, register, out of sync), every trigger pulse must sit on an output word that
+fires an enabled word source in the model. Where an asynchronous source is enabled as
+well, a trigger without a change is found only through the record's source and trigger
+entry. A raw record of source 6 must have its trigger entry in the cycle of a changed
+output word. The model tests (``tests/model/test_stamps.py``) fail the check on a
+missing trigger and on a trigger without a change, and fail a record with one wrong
+stamp bit or a wrong word 11.
+
+The model takes a set as measured whole whenever the word after it is in sync. A lane
+that joins the mask in the middle of a set restarts its count, so a first in-sync word
+right after such a set would carry a shorter length than the model's. Such a lane is
+still searching for its alignment block there, so no scenario reaches the case.
 
 Every RECORDS_DROP read that a scenario does not fix is judged by the reset rules of
 the specification, with the exact bounds of the following table. A core reset clears
