@@ -23,10 +23,17 @@ to X9. The vote rule that answers the open ones among them (row Y1) was reviewed
 same way, which added Y2 to Y9, and a reading of its relock budget added Y10. Five
 later changes of the rule (the incumbent term of the tie from above, the compare modulo
 L, the pair rule's third group, none_counted from counted_q and the arming of an initial
-alignment) were reviewed by concrete cases, which added Z1 to Z3. The input register of
+alignment) were reviewed by concrete cases, which added Z1 to Z3. The stand-in of an
+unaligned lane and the relock budget of the vote path were reviewed the same way, which
+added Z4 to Z7. The input register of
 ``usb_txe_n`` at its pad and the replay of the words in flight were reviewed in the same
 way, which added B1 and B2. The host-domain soft reset was read against a PLL 0 lock
-loss during its wait, which added H1.
+loss during its wait, which added H1, and against a PLL 1 lock loss, which added H2.
+The SDRAM race window and the elastic overflow flag of a disabled lane added H3 and E1.
+Four weaknesses of the vote rule first found by
+reading were driven at the pins, which added Q1 to Q4, and the scenarios that reached
+them found Q5 and Q6. The SKP stamps and the SKP-length trigger were reviewed before
+their RTL, which added K1 to K7 (section on the review of the SKP stamps).
 The following table gives each
 finding with its failing case, its severity, the fix, and the test or run that covers
 it. The result column names the run that produced it.
@@ -703,6 +710,78 @@ it. The result column names the run that produced it.
        miss. The same traffic 45 words behind (``tb_rz1_incumbent_no_younger``)
        passes. The late pair's backlog also passes the checker's cross-lane spread
        (1,952 ns against 1,950 ns).
+   * - Z4
+     - ``tb_dp9_stale_place_own_vote`` with a pause of group 0 of 0.5 µs just before the
+       apply of the initial alignment that group 0 makes alone. Group 1, dropped at the
+       apply, rejoins and searches without a delay while group 0 is aligned but not yet
+       counted, so no lane is counted and group 1 stands in with its fill plus 2W.
+       Group 0's own level is its fill plus a delay of 16 to 32 words, and group 1 gained
+       about 18 words of backlog in the pause, so group 1's stand-in level lay more than
+       LATE_LIMIT above group 0's. Group 0 left as late before its first count, the
+       reference was dropped and one more initial alignment followed (about 7 µs at
+       L = 128, about 30 µs by estimate at L = 512, past the 100 µs of the relock limit on
+       the vote path).
+     - major
+     - While a lane of the mask is aligned, a lane without a delay stands in with its
+       fill alone, the level of the smallest delay it can receive, and with the common
+       term of 2W only while no lane of the mask is aligned. An unaligned group then sets
+       the anchor over an aligned one only when the aligned one is late whatever delay
+       the unaligned lanes receive. The stand-in is kept because it is the only bound on
+       the backlog of the searching lanes while every aligned lane pauses (row Z6).
+     - ``tb_sa_stand_in_anchor_L128`` and ``tb_sa_stand_in_anchor_L512``, in which groups
+       0 and 2 vote group 1 out and realign, group 1 rejoins between the window's close
+       and the apply, and groups 0 and 2 pause for 0.5 µs across the apply.
+     - Worked through the changed rule: group 1's stand-in level is its fill, about 18
+       words above group 0's fill, against group 0's fill plus 16 to 32, so group 0
+       stays and is counted when it resumes. With the RTL of commit 72bd0ca both
+       scenarios pass at their base seed, but lanes 0 and 8 leave 140 ns after the apply
+       and the L = 512 case relocks 73.4 µs after the clock's return. At commit f68a679
+       they stay and are in sync 0.5 µs after the apply, and the relock takes 34.5 µs.
+       Both pass at seed offsets 0, 1000 and 2000 (``scripts/run_case.sh``).
+   * - Z5
+     - The same mechanism at a rejoin under a lone aligned group, found while working
+       the cases of this review. A returning group holds to the join target, the anchor
+       less W, and searches. Its level with the term of 2W is then W above the anchor.
+       A pause of the lone group longer than the receive window of 8 cycles leaves no
+       lane counted, the searching lanes stand in, and their backlog grows by the words
+       of the stall. About 9 words (a pause of about 0.4 µs) put the stand-in more than
+       LATE_LIMIT above an on-time lone group, which then leaves as late, drops the
+       reference and costs an initial alignment.
+     - major
+     - The fix of row Z4. The stand-in level is the searching lane's fill, W below the
+       anchor at the join target, so the lone group leaves only when its stalls have
+       added more than LATE_LIMIT + W = 72 words, which one pause within the starvation
+       limit (about 24 words) never reaches.
+     - Reasoning on the RTL of commit 72bd0ca. No scenario.
+     - Not run. The scenarios of rows X2 and X6 pause their lone group while the other
+       groups are lost, before any group returns, and do not reach the case.
+   * - Z6
+     - Weakness of the fix of row Z4. While every aligned lane of the mask pauses and a
+       lane searches, the searching lane takes an aligned lane out only when its fill
+       lies more than LATE_LIMIT above that lane's level, 2W later than with the common
+       term. Short pauses of a lone aligned group can therefore grow the searching
+       lanes' backlog by up to 104 words before the group leaves, against 40 before.
+     - minor
+     - None. TOP_LIMIT still acts on the highest level, which is then the searching
+       lane's fill, so the fill bound of 243 words of the specification holds (delay
+       difference 2W, level spread TOP_LIMIT).
+     - Reasoning only.
+     - Not run.
+   * - Z7
+     - The relock budget of the vote path left out the detection of the refused match,
+       the vote's decision cycles and the rejoin after the win, and its total of
+       98.62 µs (about 99.0 µs with them) left about 1 µs against the 100 µs. An
+       initial alignment compared from the first generator address 0 after its arming,
+       which is one pattern period after the arming in the worst case.
+     - major
+     - Every step is counted (specification, section on the relock budget). The lanes
+       of an initial alignment start comparing at the first block boundary (generator
+       address a multiple of 4) after the arming, because from the arming every lane
+       reads words after its own recorded match. The worst case is then the win that
+       keeps a counted group, 92.58 µs at L = 512, a margin of 7.42 µs.
+     - Reading, the testbench's arming monitor, and the word and counter checks of every
+       initial alignment
+     - See section 2.
    * - B1
      - ``usb_txe_n`` is high for three edges and low for three while a chunk is sent and
        host words wait at the bridge after the chunk's 16 read cycles are used. In each
@@ -788,9 +867,159 @@ it. The result column names the run that produced it.
        860a416, the word refused 1,288 times over 77.2 µs (row B1). With the fix it
        passes at seed offsets 0 and 1000 with 74.9 and 74.8 µs, within the bridge
        budget's 72.7 to 75.1 µs (``scripts/run_case.sh`` at commit d857b10).
+   * - Q1
+     - A vote's cluster takes a counted group's reduced place, which is two cycles older
+       than its place_valid, so a group counted again in the two cycles before a win
+       agrees with no vote and, being counted, is taken out as late. In
+       ``tb_qa_counted_again_before_win`` group 1, 28 words behind group 0 and agreeing
+       with the refused votes of groups 2 and 3, ends a 0.26 µs pause in the cycles of the
+       refusals.
+     - minor
+     - None. The take-out needs a win that does not depend on the group counted again,
+       with that group 28 to 40 words below the anchor, and a pause of it stalls every
+       forward, so the refusals follow its return. Within the skew limit a counted
+       in-spec group lies in the anchor's cluster whenever the anchor is in spec, and
+       where it helps a vote, its loss turns the path of the relock budget that keeps a
+       counted group into the shorter one that drops the reference, so the 100 µs are
+       kept. agree_count could take its valid flag from the same stage as the reduced
+       place, so that a group counted again counts for neither side until it is reduced.
+     - ``tb_qa_counted_again_before_win``
+     - The vote probe logs group 1 counted again with its reduced place not yet valid
+       while group 3's vote is pending for 2 cycles at the base seed and 1 at seed offset
+       1000. In both the win came only once the place was valid, because it needed group
+       1, and only group 0 was taken out. Passes at the base seed and seed offsets 1000
+       to 3000, groups 2 and 3 in sync 16.0 to 26.4 µs after their clocks' return
+       (``scripts/run_case.sh`` at commit e7e7d36 with the RTL of commit 72bd0ca, and
+       the same with the RTL of commit 0fd9e92). A sweep of the pause in 20 ns and
+       2.5 ns steps did not reach the take-out.
+   * - Q2
+     - While a third group is aligned but not counted (no arrival for 8 cycles), the
+       anchor of two counted groups is the lower level, and the kept differences are
+       taken from it. When the count then falls to one group, that group keeps a
+       difference to the lower level. In ``tb_qb_kept_lower_pair_level`` group 2 is
+       lost 0.1 µs before group 1, which lies 36 words behind group 0.
+     - minor
+     - None. The lone anchor cannot fall below zero, and a lone group drains its backlog
+       at 13 words per µs, so by the return of a group after a clock loss (at least
+       3.1 µs and block lock) the target lies at the drained fill. Within the skew limit
+       the lower level lies within 27 words of every in-spec group, so a returning lane
+       lands inside W. Outside it (a counted group 17 to 40 words late) a group that
+       returns within about 3 µs of the loss, before the backlog is drained, can join up
+       to 40 words early and be refused once more (L + W words). That case was not run.
+     - ``tb_qb_kept_lower_pair_level``
+     - The vote probe logs group 0 counted alone with a kept difference of -41 or -42
+       (counted levels 71 and 32 when it was taken) at the base seed and seed offsets
+       1000 to 3000, where the other order of the losses keeps -5 (probe run, not
+       committed). Group 2 relocks at its first search, 10.4 to 10.5 µs after its
+       clock's return, with the RTL of commits 72bd0ca and 0fd9e92 (commit e7e7d36).
+   * - Q3
+     - A group marked late is not eligible, so two counted groups are under the pair
+       rule (the higher level is the anchor) while it is aligned in the mask. If a pair
+       aligned one period over and marked late paused together with a third group while
+       the fourth ran on, the running group would be the anchor and the third group,
+       which agrees with the pair modulo L, would leave as late after 40 words of
+       pauses, as in row Y2.
+     - minor
+     - None. Two counted in-spec groups lie within 27 words of each other, so the pair
+       rule takes no in-spec group out, and the majority that leaves in the case above
+       rejoins by the vote. The case with the marked pair was not run.
+     - ``tb_qc_pair_rule_marked_late``
+     - The vote probe logs the pair rule with group 1 aligned and marked late at 185.64
+       to 185.72 µs at the base seed and seed offsets 1000 to 3000. No group is taken
+       out by it and group 2 relocks 2.8 µs after its 18-block loss (commit e7e7d36, RTL
+       of commits 72bd0ca and 0fd9e92).
+   * - Q4
+     - A vote counts only once it has been reduced into -L/2 to L/2 - 1, one period per
+       cycle, and a refusal of the group's next lane starts the reduction again.
+     - minor
+     - None. The reduction takes at most 2 cycles at L = 512 and 7 at L = 128 from the
+       largest vote, and a group's lanes are refused within a few cycles of each other,
+       so the delay stays within the decision cycles of the relock budget.
+     - ``tb_qd_vote_reduced_L128``
+     - Raw votes of 65 and 69 at L = 128 count after 1 reduction cycle, and after 2 where
+       the second lane's refusal replaced the vote, at the base seed and seed offsets 1000
+       to 3000. Groups 0 and 2 relock 20.4 to 23.9 µs after their clocks' return with
+       the RTL of commit 72bd0ca and 19.6 to 23.1 µs with that of commit 0fd9e92
+       (commit e7e7d36).
+   * - Q5
+     - After a win, the anchor and the join target follow the registered group levels,
+       which still hold the groups taken out for two to four cycles, and a lane outside
+       the mask joins at that target. In ``tb_lp_vote_kept_group_L512`` the refused lanes
+       of group 1 rejoin one cycle after the win at the target of the late pair that it
+       took out, about 45 words low, and are refused a second time, so the path that
+       keeps a counted group has two refused searches where the relock budget has one.
+       That adds up to L + W words (14.9 µs at L = 512) to the bound of 92.58 µs, about
+       107 µs on paper. In ``tb_qe_evicted_group_stale_target`` group 0, taken out as late,
+       rejoins two cycles after the win at a target of 35 words taken from its own level.
+     - major
+     - None yet. Joins could be held from a win until the anchor is taken from the
+       counted groups that remain, or the leaves of the lanes taken out could be cleared
+       in the cycle of the win.
+     - ``tb_lp_vote_kept_group_L512`` (one refused search required, bound 92.58 µs) and
+       ``tb_qe_evicted_group_stale_target``
+     - ``tb_lp_vote_kept_group_L512`` fails at the base seed and seed offsets 1000 to 3000
+       with three SEARCH entries of group 1 against two, in sync 52.9 µs after the
+       clock's return (block lock took about 12 µs). ``tb_qe_evicted_group_stale_target``
+       is stopped at its base seed by the join monitor at 197.94 µs and passes at seed
+       offsets 1000 to 3000. Both are listed misses, with the RTL of commits 72bd0ca and
+       0fd9e92 alike (commit e7e7d36).
+   * - Q6
+     - After a win that leaves no group counted, the refused groups that search in the
+       mask stand in with fill + 2W, and a group that is aligned and paused more than 8
+       cycles is taken out as late against them, as in row Z4 but outside an initial
+       window. In ``tb_sa_stand_in_after_win`` group 1 is taken out 0.10 µs after the win.
+     - minor
+     - The stand-in at its fill alone while a lane of the mask is aligned (row Z4).
+     - ``tb_sa_stand_in_after_win``
+     - With the RTL of commit 72bd0ca group 1 leaves at the base seed and is in sync
+       10.6 µs after its pause, and the other seeds do not reach the case. With that of
+       commit 0fd9e92 group 1 never leaves. Every run passes at the base seed and seed
+       offsets 1000 to 3000 (commit e7e7d36).
+   * - H2
+     - PLL 1 loses lock while a host soft reset waits for the bridge adapter, with
+       ``usb_txe_n`` high, a stored record streaming and the next one draining. The loss
+       resets the host and core domains and cuts the answer of the SOFT_RESET write. The
+       specification states the resets of the loss but not whether the pending host
+       pulse still follows the relock.
+     - minor
+     - None in the RTL. The reset controller clears the pending level on a PLL 1 loss,
+       so no host pulse follows, and the host cannot tell from the lost answer whether
+       its reset was taken. The outcome is left open and reported.
+     - ``tb_host_reset_pll1_loss``: host and core resets of the loss, no SDRAM reset,
+       any later host reset only with both PLLs locked, the stored record sent again in
+       full and the draining one counted in RECORDS_DROP
+     - Passes at its base seed and seed offsets 1000 to 3000, with no host reset after
+       the loss's own. With a core reset that ignores PLL 1 it fails the loss check
+       (``scripts/run_case.sh`` with the scenario of commit 1204e15).
+   * - H3
+     - An SDRAM reset 260 to 320 ns after the last word of a record at the pins. The
+       checker took the race window of the specification's path without late settling,
+       260 ns, so a record that the device counts as dropped there would have failed
+       the RECORDS_DROP and RECORDS_READ checks.
+     - minor
+     - The window now adds one late cycle at each of the four synchronizer passes,
+       320 ns, in the specification's table and the checker.
+     - Unit test ``test_sdram_race_window_takes_the_device_path``. No directed pin-level
+       scenario reaches the longest path.
+     - The unit test passes with 320 ns and fails with 260 ns. The pin-level figure
+       stays at 217 ns (``tb_trace_reset_race_sdram``, 11 seeds).
+   * - E1
+     - A group runs faster than the core drains its buffers while its lanes are
+       disabled. Before commit 72bd0ca the overflow of a disabled lane set ERROR_FLAGS
+       bit 1 and the handshake showed ERROR for traffic that the host did not enable.
+     - minor
+     - Commit 72bd0ca masks the flag with LANE_ENABLE. The generator now predicts the
+       bit from enabled lanes only.
+     - ``tb_eb_overflow_disabled``, with ``tb_eb_overflow`` for an enabled lane
+     - Passes at its base seed and seed offsets 1000 to 3000, the disabled lane 0
+       holding 505 words. With the lane path of the parent of 72bd0ca it fails with
+       ERROR_FLAGS 2 and ERROR (``scripts/run_case.sh`` at commit c9d1748).
 
 With the scenarios of rows Z1 to Z3, ``make tb-all`` at commit e097f9b passes 95 of 101
 scenarios, and every failure is a listed miss. ``make lint`` passes at the same commit.
+With the scenarios of rows Q1 to Q6, ``make tb-all`` (``TB_JOBS=4``) at commit 7640376
+passes 111 of 119 scenarios, and every failure is a listed miss. ``make model-test``
+passes at the same commit.
 
 The following table gives six edges of case B1 at the pins, in the period at which the
 early offer is made. The registered flag is the one that the adapter holds before the
@@ -838,6 +1067,55 @@ in the mask, so the higher level of the pair stays the anchor, as the specificat
 states, and a third group that pauses only lowers the anchor to the lower level of the
 pair for the length of its pause. Taking none_counted from counted_q gives the value of
 the register that it replaces.
+
+The change of the stand-in (row Z4) acts only in a cycle in which no lane is counted,
+a lane of the mask is aligned and an unaligned lane of the mask receives. The rejoin
+cases of this table were worked through the changed rule step by step, and the
+following table gives where each case meets such a cycle and its outcome.
+
+============ ====================================================== ========================
+Case         Cycles with no lane counted and a lane aligned          Outcome
+============ ====================================================== ========================
+V2           group 1's pauses come while the other groups are lost, unchanged, group 1 is
+             so no unaligned lane is in the mask; during the         outvoted at the second
+             returning groups' searches group 1 receives and is      refusal and the twelve
+             counted                                                 lanes remake the
+                                                                     reference
+X1           none, groups 0 and 3 stay counted                       unchanged, the senior
+                                                                     pair keeps the anchor
+X2, X5       none, the lone group is counted while it receives and   unchanged, the kept
+             the stopped groups are out of the mask                  difference follows it
+X3, X4       none, two or three groups stay counted                  unchanged
+X6           the lone group's 0.25 µs pause, but the other groups    unchanged, the kept
+             are lost and no unaligned lane receives                 anchor is kept
+X7           the three settling cycles after group 1 aligns alone,   unchanged, the vote
+             before any returning lane is in the mask; the window    wins and the twelve
+             after the win has no aligned lane                       lanes remake the
+                                                                     reference
+Y1           as V2, X1 to X5 and X7                                  unchanged
+Y2, Y3       none, group 0 stays counted and the three groups are    unchanged, Y3 stays a
+             aligned (no stand-in)                                   listed miss on the
+                                                                     checker's spread
+Y4 to Y7     none, counted groups remain in every search and pause   unchanged, Y6 stays a
+                                                                     listed miss
+Y8           none, the join monitor computes no stand-in             unchanged
+Y9, DP8      the cycle in which H is first counted; P's stand-in     the pair anchor is H's
+             level is its fill (1 in the model) where it was fill    level from the start;
+             + 2W (33)                                               the vote's guards are
+                                                                     unchanged
+DP9          as DP8; P's stale reduced place is 32 lower             held by the place_valid
+                                                                     gate, as before
+DP1 to DP4,  none, the join rule and the lateness of a paused lane   unchanged
+DP7          among counted lanes
+Y10          the budget is replaced by that of row Z7                see Z7
+Z1 to Z3     none, groups 1 and 3 (Z2) or the late pair (Z1, Z3)    unchanged, all three
+             stay counted                                            stay listed misses
+Z4, Z5       the pause of the aligned group while an unaligned       fixed, the aligned
+             group searches                                          group stays
+============ ====================================================== ========================
+
+In the initial window no lane is aligned, so the stand-ins keep the common term there
+and the cases of rows U2 (pauses in the initial window) are unchanged.
 
 The relock budget of the vote path was recomputed at 36.49 words per µs (the lane rate
 less SKP sets of 6 words every 128 blocks). Its rows give 98.62 µs as stated. They
@@ -1022,6 +1300,33 @@ U2
 U4
    ``tb_u4_realign_past_late_group`` passes at commits c105d5f, c98e40e, cb1bfdb and
    4867489.
+Z7
+   The 73 lane scenarios of the rejoin and vote rows (``tb_r*`` without
+   ``tb_rates_long``, ``tb_v*``, ``tb_x*``, ``tb_y*``, ``tb_dp*``, ``tb_u*``, ``tb_w*``,
+   ``tb_t1*``, ``tb_t2*``, ``tb_case*``, ``tb_mc1`` to ``tb_mc4``, ``tb_clock_loss`` and
+   ``tb_full16``) were run at seed offsets 0, 1000 and 2000 with ``scripts/run_case.sh``
+   on the RTL of commit 72bd0ca and at commit 0fd9e92. Both give 201 passes of 219 runs,
+   and the 18 failures are the same listed misses (``tb_ry3``, ``tb_ry6``, ``tb_rz1`` to
+   ``tb_rz3`` and ``tb_v4_alias_swing``). The following table gives the runs whose
+   convergence time changed, in µs after t0 at the base seed.
+
+   ====================================== ========= =========
+   Scenario                               72bd0ca   0fd9e92
+   ====================================== ========= =========
+   ``tb_ry1_lone_late_vote_L512``         44.19     33.29
+   ``tb_r5_short_L_refused``              10.10     7.50
+   ``tb_rates_short``                     16.18     10.10
+   ``tb_t2_skew_swing``                   8.28      5.68
+   ``tb_x8_late_group_remakes_reference`` 13.45     11.93
+   ``tb_mc3_stopped_alone``               3.22      0.48
+   ====================================== ========= =========
+
+   In all 37 runs whose convergence time changed it came earlier, and no lane's relock
+   after a gap took longer. ``tb_ry3`` fails fewer checks at commit 0fd9e92 (306, 174 and
+   330 against 722, 714 and 718) because of the checker's relock window of commit
+   0b344a3, and the RTL of commit 72bd0ca gives the same counts with that checker.
+   ``make ooc-deletion_controller`` (seed 1) gives 69.36 MHz at commit 72bd0ca and
+   68.41 MHz at commit 28dc760 against the target of 67 MHz, with 3,383 and 3,569 LUT4.
 
 Findings of the project's own checks
 ====================================
@@ -1107,3 +1412,187 @@ case.
        1000, 2000 and 3000: four closed records (one with no payload) and one whole
        record, each equal to the model's byte for byte, DRAIN 5.10 to 5.14 µs after
        the last entry or the acceptance, and one trigger rejected in REFILL.
+
+Review of the SKP stamps
+========================
+
+The SKP stamps, the SKP-length trigger (source 6, SKP_LANES) and record format version 2
+were reviewed at commit 7c0eef6, before their RTL, by working concrete cases through the
+specification (sections on the SKP flag, triggers, SKP stamps, record format and drain
+rate) and the interface specification. The growth budget was checked by synthesis of
+two sketches of the change, which are not part of the repository. The following table
+gives each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 25 18 14
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - K1
+     - L = 128, and lane 9 carries a 6-word SKP set directly before every alignment
+       block. Group 2 returns, and lane 9 joins in a cycle whose head is word 2 of such
+       a set. Rule 6 drains that word outside the mask, where the count restarts, and
+       words 3 to 6 are deleted in the mask, so the alignment block's first word is
+       forwarded with the SKP tag and a kept length of 4. The lane matches that block,
+       takes delay 32 and enters IN_SYNC at it (table below), so its reference stamp
+       holds length 4. The next set, 6 words again, loads the stamp with changed set
+       and fires source 6 although the lane's SKP length never changed. The length
+       depends on the cycle of the join, which the traffic does not decide, so the
+       model cannot reproduce the stamp or the record CRC. The specification's "a set
+       is measured only when the lane deletes it whole in the mask" does not hold.
+     - major
+     - Start the count only at an SKP word with BLOCK_START that is popped in the mask.
+       SKP words deleted while no count is started leave no flag, so a set whose first
+       word was drained outside the mask is never stamped.
+     - ``tb_skp_stamp_join_mid_set`` (to be written): SKP sets of 6 words before every
+       alignment block of group 2, the group dropped and returned at many seed
+       offsets, no source-6 trigger and every reference length 6.
+     - Open. Found by reading at commit 7c0eef6, not run.
+   * - K2
+     - An in-sync lane deletes a 4-word set, and its next word carries the SKP tag
+       into the compare. The SKP flag section says that the compare ignores the tag,
+       but WORD_ERRORS counts "words in which any of the 36 bits differs", and the
+       compare of ``deskew_lane`` takes all 36 bits. Built as the counter table reads,
+       every set that an in-sync lane deletes adds one word error and one block error
+       and sets the lane's mismatch bit, so source 3 fires at every SKP set of every
+       selected lane.
+     - minor
+     - State in the counter table that bit 34 is left out of the compare, so that
+       WORD_ERRORS and the mismatch bit take the other 35 bits. HDR_ERR stays in,
+       because the compare must count it.
+     - The counter checks of ``tb_full16`` and ``tb_r6_skp_header_error`` once the
+       flag is built, and ``tb_skp_stamp_mismatch_trigger`` (to be written) with
+       TRIGGER_ENABLE bit 2 set and no bit errors.
+     - Open. Found by reading at commit 7c0eef6, not run.
+   * - K3
+     - Lane 5 is in sync with sets of 4 words about every 1,500 output words. A rising
+       edge of ``resync_in`` clears every stamp. The next set has 5 words and is loaded
+       as a reference without the changed flag, and the set after it has 5 words and
+       no change. The change from 4 to 5 words is never triggered and never flagged in
+       a record, although the lane stayed IN_SYNC throughout and a trigger is required
+       on any change of a lane's SKP length. A RUN restart loses nothing, because
+       every lane has left IN_SYNC when RUN was cleared.
+     - major
+     - Keep each lane's last set length and its valid bit apart from the stamp. Only
+       an exit from IN_SYNC clears them, and a restart of the output-word index
+       clears only the stamp, so the first set after a resynchronization is compared.
+       This costs four flip-flops per lane.
+     - ``tb_skp_stamp_resync`` (to be written): a resync between two sets of different
+       lengths on one lane, one source-6 trigger at the second set.
+     - Open. Found by reading at commit 7c0eef6, not run.
+   * - K4
+     - ``tb_trace_phase_a`` and ``tb_trace_phase_b`` as they stand, once the records
+       carry the stamp table. The result of row R4 shows that header word 3 moves by one output word between the
+       two runs, because the words that leave before any lane is in sync come at a
+       rate set by the arrival phase. Word 11 and bits 15:0 of every valid stamp count
+       in the same numbering and move with it, so ``make tb-phase-pair``, which
+       compares the records outside words 3 to 5, fails on words 11 to 27. The
+       specification states that the stamp does not depend on clock phases. In a raw
+       record word 11 is the output-word count at a core cycle, which neither the
+       traffic nor the entry index and timestamp given to the model decide.
+     - minor
+     - Give in bits 15:0 of a stamp the distance in output words from the set's
+       flagged word to the table (word 11 less one less the index, held at FFFF),
+       formed in the drain by one shared 16-bit subtraction. The distance depends only
+       on the traffic, because a valid stamp's lane stayed in sync up to the table.
+       Word 11 is then the only phase-dependent stamp word. The model takes it as
+       word 3 plus one (word 3 for a window closed before its trigger entry) and from
+       the device for a raw record, and ``make tb-phase-pair`` leaves out word 11.
+     - ``make tb-phase-pair`` with source-6 triggers and a raw record, and
+       ``tb_skp_stamp_raw`` (to be written).
+     - Open. Found by reading at commit 7c0eef6, not run.
+   * - K5
+     - The output-word index is 32 bits wide and wraps after about 117 s at 36.5
+       million output words per second. A stamp taken at index FFFFFFF0 (low bits
+       FFF0) and a trigger 32 words later give word 11 = 00000011. No value below 17
+       has the low bits FFF0, so the rule "the largest value below word 11" has no
+       answer, and a host that computes it in wider integers gets -16.
+     - minor
+     - State the rule modulo 2^32: the full index is word 11 less one less ((word 11
+       less one less the stamp) modulo 65,536), taken modulo 2^32, and words 3 and 11
+       wrap at 2^32. The distance of row K4 removes the rule altogether.
+     - ``tb_skp_stamp_wrap`` (to be written) across the 16-bit wrap (65,536 output
+       words, about 1.8 ms), and a model unit test of the rule at word 11 = 17.
+     - Open. Found by reading at commit 7c0eef6, not run.
+   * - K6
+     - The table of 16 stamps must be held from the trigger entry until the header
+       leaves at the start of the drain, up to 1,799 output words later, so a copy of
+       336 bits is forced, and its 16 words must reach the record word path. Built in
+       the trace unit, where the aligned output and the header are, the stamps, the
+       copy, the 28-word header, source 6 and word 11 take 481 LUT-equivalents
+       (14.4 %) against a limit of 332, even with every clear and load on the
+       flip-flops' own inputs (table below).
+     - major
+     - Specify the partition. Each deskew lane holds its kept length, its stamp and its
+       copy of the table, and the copies are read out through a 21-bit chain that
+       shifts once per header word 12 to 27. The trace unit keeps word 11, source 6
+       and the SKP_LANES latch. The sketch of this partition grows ``deskew_lane`` by
+       35 and ``trace_unit`` by 103 LUT-equivalents.
+     - ``make ooc-trace_unit`` and ``make ooc-deskew_lane`` with the unit usage
+       against the limits of the table below, and the full place and route closing
+       again.
+     - Open. Sketch synthesis only, no place and route or timing.
+   * - K7
+     - The record length of the protocol models' scaling table is still 13 to 40,973
+       words, where version 2 gives 29 to 40,989 words, and the README's known issues
+       still say that words 10 and 11 are kept as an extension area.
+     - minor
+     - Update both with the change.
+     - Reading.
+     - Open.
+
+The following table gives case K1 in forwards of the mask, from the join cycle on. The
+lane's delay is 32, so a word leaves its delay line 40 forwards after it was written.
+
+======== =============================== ====== =========== ==============================
+Step     Head of lane 9                  Count  Kept length Effect
+======== =============================== ====== =========== ==============================
+join     SKP word 2 of 6                 0      previous    drained outside the mask
++1 to +4 SKP words 3 to 6                1 to 4 previous    deleted in the mask
+forward  alignment block, word 0         0      4           written with the SKP tag
++3       alignment block, word 3                            match, delay 32 set
++40      word 0 at the aligned output                       IN_SYNC, reference of length 4
++508     word after the next 6-word set  0      6           written with the SKP tag
++548     that word at the aligned output                    changed, source 6 fires
+======== =============================== ====== =========== ==============================
+
+The sizes come from ``scripts/synth.sh`` (``synth_ecp5 -nowidelut``) on copies of the
+trace and deskew RTL of commit 7c0eef6 with the sketches added. A LUT-equivalent is one
+LUT4 or half a CCU2C, which gives the baselines of 2,857 + 2 x 236 = 3,329 for
+``trace_unit`` and 620 + 2 x 168 = 956 for ``deskew_lane``. The following table gives
+the results against the limits of under a tenth.
+
+=============== ======== ============================ ============================ ======
+Unit            Baseline Stamps in the trace unit     Stamps in the deskew lanes   Limit
+=============== ======== ============================ ============================ ======
+``trace_unit``  3,329    3,810 (+481, 14.4 %)         3,432 (+103, 3.1 %)          3,661
+``deskew_lane`` 956      not synthesized              991 (+35, 3.7 %)             1,051
+=============== ======== ============================ ============================ ======
+
+A first sketch in the trace unit, whose stamps had an asynchronous reset and cleared
+through LUTs, reached 4,454. The deskew sketch holds the SKP count that the deletion
+side would own, and the wiring of the 21-bit chain through the lane path is not counted.
+Neither sketch was simulated, placed or timed.
+
+The review also worked these cases and found them sound: a set with one bit error
+(E1 lies four bits from AA, so one error leaves SKP_END in place), a set that the
+receiver does not take as SKP (a boundary shift loses lock within 8 invalid headers,
+and a 16-symbol set is compared with the last stamped one until the periodic check
+takes the lane out), a disabled, out-of-sync or lost lane and the first set after its
+clock returns, changes on several lanes at one output word, a change while ARM is
+clear, in REFILL, POST or DRAIN, or at the word of another source, both record types, a
+stamp across the 16-bit wrap (index 65,530 read back from word 11 = 65,541), a window
+closed before its trigger entry (29 words with P = 0, every stamp zero), a group clock
+lost and returned within a window, a resynchronization inside a triggered window, the
+largest aligned record (28 + 1,800 x 18 + 1 = 32,429 words, 339 spare) and its drain of
+649 µs, the raw threshold (1,636 entries take 32,749 words, 1,637 take 32,769 and two
+slots, 2,048 take 40,989), and the kept length against the delay line, which is read at
+most 2W + 8 = 72 forwards after its flag, while the next flag follows at least 127 data
+blocks (508 forwards) later. Apart from rows K1 and K4 the model can derive every stamp
+from the traffic and word 3, because a valid stamp's lane stayed in sync from the set
+to the table.

@@ -267,9 +267,16 @@ late and realigned one pattern period over, are still tested, so their pauses ca
 grow the lone group's backlog. The kept differences are dropped when no lane of the mask
 is aligned and when a vote wins.
 
-While no lane is counted, as in the initial window, the lanes without a delay stand in
-with their common term, so the rule compares their raw fills. At RUN every lane joins on
-fresh data, so their fills differ only by the change of their time skew since. Levels
+While no lane is counted, the lanes of the mask without a delay that receive stand in
+for the counted lanes. While no lane of the mask is aligned, as in the initial window,
+they take their common term, so the rule compares their raw fills. At RUN every lane
+joins on fresh data, so their fills differ only by the change of their time skew since.
+While a lane of the mask is aligned, as when a group paused just before the apply or
+pauses while it alone is aligned, a stand-in takes its fill alone, the level of the
+smallest delay that it can receive. An unaligned group then sets the anchor over an
+aligned one only when the aligned one is late whatever delay the unaligned lanes
+receive (review row Z4). The stand-in is kept there, because while every aligned lane
+pauses it is the only bound on the backlog of the searching lanes. Levels
 are sampled and reduced through registers, so a test acts on fills three cycles old, and
 a rejoining lane's compare starts only after its first test, so a lane that is late at
 once never shows IN_SYNC.
@@ -508,10 +515,11 @@ no lane is aligned any more, the reference is dropped and the next alignment is 
 initial one.
 
 The generator address of output word ``n`` is ``g = (n - W - r) mod L``, common to all
-lanes. A lane's compare starts at the first output word with ``g = 0`` after its delay
-is set, for a lane of an initial alignment once the forward count has also reached
-``p_first + L + 2W + 8`` (section on the relock budget), for a rejoining lane after its
-first level comparison (section on lateness), and the lane is in sync from then.
+lanes. A rejoining lane's compare starts at the first output word with ``g = 0`` after
+its delay is set and its first level comparison is done (section on lateness). The
+lanes of an initial alignment start at the first output word with ``g mod 4 = 0`` once
+the forward count has reached ``p_first + L + 2W + 8`` (arming, section on the relock
+budget). A lane is in sync from its first compared word.
 
 Forwards are counted modulo L from the first forward after RUN is set, and r in
 ALIGN_STATUS uses this count. The arc is ``[p, p + W]`` inclusive with candidate starts
@@ -526,14 +534,17 @@ the lane out of sync.
 SKP flag
 --------
 
-A lane in the mask counts the SKP words that it deletes after its last forward. Its
-next forward carries the SKP tag (bit 34) into the deskew RAM when that count is not
-zero, and the count is then kept as the lane's set length and restarted. The count is
-three bits wide and stops at 7, and it restarts while the lane is outside the mask. No
-forwarded word carries the SKP tag otherwise, because SKP words are deleted, so the tag
-marks exactly the first word of the lane after each deleted SKP set. The compare
-ignores the tag, and the kept length is read when the flagged word leaves the delay
-line, at most ``2W + 8 = 72`` forwards later. The lane's next set is at least 128 blocks
+A lane in the mask counts the SKP words of a set that it deletes. The count starts at
+the set's first word (SKP with BLOCK_START) when that word is deleted in the mask, and
+SKP words deleted while no count is started are not counted, so a set whose first word
+was drained outside the mask is never measured. The lane's next forward carries the SKP
+tag (bit 34) into the deskew RAM when a count is started, and the count is then kept as
+the lane's set length and cleared. The count is three bits wide and stops at 7, and it
+is cleared while the lane is outside the mask. No forwarded word carries the SKP tag
+otherwise, because SKP words are deleted, so the tag marks exactly the first word of
+the lane after each set deleted whole. The compare leaves bit 34 out (WORD_ERRORS and
+the mismatch bit take the other 35 bits), and the kept length is read when the flagged
+word leaves the delay line, at most ``2W + 8 = 72`` forwards later. The lane's next set is at least 128 blocks
 (512 words) away, so the kept length is still that of the flagged word's set.
 
 Compare and counters
@@ -547,7 +558,7 @@ WORDS_COMPARED, which is 48 bits wide.
 Counter          Increment
 ================ ============================================================
 BIT_ERRORS       data bits that differ (32 per word at most)
-WORD_ERRORS      words in which any of the 36 bits differs
+WORD_ERRORS      words in which any bit but the SKP tag (bit 34) differs
 BLOCK_ERRORS     blocks (``g / 4``) with a mismatched word, counted at ``g mod 4 = 3``
 WORDS_COMPARED   words compared
 HEADER_ERRORS    blocks popped with HDR_ERR, any lane state after block lock
@@ -583,7 +594,7 @@ Code  State      Condition
 2     HUNT       receiver not locked
 3     WAIT_JOIN  locked, outside the active mask
 4     SEARCH     in the mask, looking for the alignment block
-5     FILL       delay set, waiting for generator address 0
+5     FILL       delay set, waiting for the first compared word
 6     IN_SYNC    comparing
 ===== ========== ==============================================================
 
@@ -731,27 +742,31 @@ SKP stamps
 SKP ordered sets never reach the aligned output, so each lane keeps a stamp of its
 latest SKP set instead. The stamp is taken at the aligned output, in the core clock,
 from the SKP flag of the lane's word (section on the SKP flag) and the set length kept
-with it. Its timebase is the output-word index, so its resolution is one output word of
-four symbols, and it depends only on the traffic and the alignment, not on clock phases.
+with it. Its timebase is the output-word index, and its resolution is one output word
+of four symbols. A record gives each stamp as its age in output words before the
+record's table, which depends only on the traffic and the alignment.
 
-At every valid output word each lane's stamp is updated as the following table gives.
-Between output words no stamp changes.
+Each lane holds a stamp (index, set length, changed, valid) and apart from it a
+reference length with its own valid bit, against which the next set is compared. At
+every valid output word both are updated as the following table gives. Between output
+words neither changes.
 
 ================================ ==========================================================
-Lane at the output word          Stamp
+Lane at the output word          Stamp and reference
 ================================ ==========================================================
-not in sync                      cleared (not valid)
-in sync, word without SKP flag   kept
-in sync, word with SKP flag      index of this output word, the kept set length, valid, and
-                                 changed when the stamp was valid before with another length
+not in sync                      both cleared (not valid)
+in sync, word without SKP flag   both kept
+in sync, word with SKP flag      stamp: index of this output word, the kept set length,
+                                 valid, and changed when the reference is valid and differs
+                                 from the set length; reference: the set length, valid
 ================================ ==========================================================
 
-Every stamp is also cleared when the output-word index restarts (RUN set, core reset,
-resynchronization), so a stamp always counts in the current numbering. The first set
-after a lane enters IN_SYNC therefore only sets the reference of its lane, and from the
-second set on each set is compared with the same lane's previous one. A lane outside
-the mask deletes its SKP sets with no count, so a set is measured only when the lane
-deletes it whole in the mask.
+The stamp is also cleared when the output-word index restarts (RUN set, core reset,
+resynchronization), so a stamp always counts in the current numbering. The reference is
+kept across a resynchronization, so a change of length just after it still fires, and it
+is cleared by a core reset and whenever its lane is not in sync. The first set after a
+lane enters IN_SYNC therefore only sets the reference of its lane, and from the second
+set on each set is compared with the same lane's previous one.
 
 The following table gives the outcome of the cases that meet at a stamp.
 
@@ -761,15 +776,18 @@ Case                                            Outcome
 first set after block lock, relock or a join    not stamped while the lane is not in sync;
                                                 the first set flagged in IN_SYNC is the
                                                 reference, with no change
+set whose first word was drained outside the    not measured and not flagged; the next set
+mask (a join inside a set)                      is the first one stamped
 set with one bit error, taken as SKP            stamped with its true length, because one
                                                 error changes neither the SKP tag nor the
                                                 SKP_END position
 set that the receiver does not take as SKP      forwarded as data and not stamped; the next
                                                 set is compared with the last stamped one,
                                                 while the lane stays in sync
-lane disabled, out of sync or in a group whose  stamp cleared at the first output word, no
-clock is lost                                   trigger
+lane disabled, out of sync or in a group whose  stamp and reference cleared at the first
+clock is lost                                   output word, no trigger
 first set after that group's clock returns      reference only, as after a relock
+resynchronization                               stamps cleared, references kept
 changes on several lanes at one output word     one trigger; every lane's changed flag is
                                                 in the record's stamp table
 change while ARM is clear                       stamp updated, no trigger counted
@@ -784,8 +802,8 @@ source                                          source 6 yields to every other s
 
 The trigger entry of source 6 is the output word that carries the changed set's flag,
 that is the first word of the lane after the set. In a raw window it is the entry of the
-cycle in which that output word is written, as for sources 3 and 5. The stamp of that
-lane in the record holds the trigger entry's own index.
+cycle in which that output word is written, as for sources 3 and 5. In an aligned record
+of source 6 the changed lane's stamp therefore has age 0.
 
 Each record carries the stamps of the sixteen lanes as a table in header words 12 to 27
 (record format below). The table is taken with the trigger entry and holds every stamp
@@ -795,13 +813,16 @@ accepted. No output word is written between that cycle and the close, so the tab
 the same as at the close. A stamp is valid in the table only for a lane in sync at the
 trigger entry (header word 6).
 
-The stamp holds the low 16 bits of the index. Header word 11 gives the full output-word
-count at the table (the index of the next output word), and a stamp's full index is the
-largest value below word 11 with the stamp's low 16 bits, across a wrap of the 16-bit
-value too. The full index is unambiguous while the stamp lies less than 65,536 output
-words before word 11. PCIe sends an SKP set every 370 to 375 blocks (about 1,500 words),
-and a stamp is cleared when its lane leaves IN_SYNC, so an older valid stamp needs a
-sender that stops sending SKP sets while its lane stays in sync.
+Header word 11 gives the output-word count at the table (the index of the next output
+word), which depends on clock phases as word 3 does. The table gives each valid stamp's
+age, the number of output words between the stamped word and the last output word
+before word 11, computed in the drain as ``(word 11 - 1 - index) mod 2^16`` from the
+low 16 bits of the index. The stamped word's own index is word 11 less one less the age,
+modulo 2^32. In an aligned record of a window that did not close early, the last output
+word is the trigger entry, so an age is counted back from word 3. The age is exact while
+it is below 65,536 output words. PCIe sends an SKP set every 370 to 375 blocks (about
+1,500 words), and a stamp is cleared when its lane leaves IN_SYNC, so an older valid
+stamp needs a sender that stops sending SKP sets while its lane stays in sync.
 
 Record format
 -------------
@@ -824,8 +845,8 @@ Word  Content
 9     post-trigger length Q' of the window
 10    [7:0] header length in words (28), [31:8] zero
 11    output-word count at the SKP stamp table (index of the next output word)
-12-27 SKP stamp of lane 0 to 15: [15:0] output-word index, low bits, [18:16] set
-      length in words, [19] changed, [20] valid, [31:21] zero; zero when not valid
+12-27 SKP stamp of lane 0 to 15: [15:0] age in output words, [18:16] set length in
+      words, [19] changed, [20] valid, [31:21] zero; zero when not valid
 ===== ================================================================================
 
 Format version 1 had a 12-word header with words 10 and 11 zero and the payload from
@@ -1039,9 +1060,9 @@ record, and after the release it sends every unfreed record again in order.
 
 Two races are left open. A reservation made within about three core cycles of a core
 reset may not reach the SDRAM domain and is then not counted. A record whose last word
-was taken at the bridge pins less than 260 ns before an SDRAM reset, or whose last
-chunk the adapter completes after the reset, may be counted as dropped although the
-host received it. It is then left out of RECORDS_READ, so that no record is counted
+was taken at the bridge pins within the SDRAM race window before an SDRAM reset, or
+whose last chunk the adapter completes after the reset, may be counted as dropped
+although the host received it. It is then left out of RECORDS_READ, so that no record is counted
 both read and dropped. The record ring model (see the protocol models) checks these
 rules with every order of arrival across the three clocks.
 
@@ -1050,27 +1071,29 @@ domain's counts. The SDRAM reset clears the SDRAM half of the ring status and th
 half's request synchronizer in the same core cycle. A free that the core has not
 captured by then is lost with the snapshot that carries it, and the core counts the
 record as stored. The following table gives the longest path from the host clock edge at
-which the last word is taken at the pins to the core's capture of the free. Every
-synchronizer is taken to sample one cycle late for phase and none to settle late.
+which the last word is taken at the pins to the core's capture of the free, which is
+the SDRAM race window. Every synchronizer is taken to sample one cycle late for phase,
+and the first stage of each of the four synchronizer passes to settle one cycle late,
+as it can in the device.
 
-======================================================== ====== ====== ====
-Step                                                     Clock  Cycles ns
-======================================================== ====== ====== ====
-Record-done pulse to the Gray count                      host   1      10
-Gray count synchronizer                                  SDRAM  2      20
-Event, pending free, slot table read, freed count        SDRAM  6      60
-Slot table busy with a read lookup                       SDRAM  2      20
-Snapshot just ahead of the free, request and acknowledge core   3      60
-Acknowledge synchronizer and next snapshot               SDRAM  3      30
-Request synchronizer and capture of the next snapshot    core   3      60
-Total                                                                  260
-======================================================== ====== ====== ====
+======================================================== ====== ====== ==== ====
+Step                                                     Clock  Cycles Late ns
+======================================================== ====== ====== ==== ====
+Record-done pulse to the Gray count                      host   1      0    10
+Gray count synchronizer                                  SDRAM  2      1    30
+Event, pending free, slot table read, freed count        SDRAM  6      0    60
+Slot table busy with a read lookup                       SDRAM  2      0    20
+Snapshot just ahead of the free, request and acknowledge core   3      1    80
+Acknowledge synchronizer and next snapshot               SDRAM  3      1    40
+Request synchronizer and capture of the next snapshot    core   3      1    80
+Total                                                                       320
+======================================================== ====== ====== ==== ====
 
-A synchronizer whose first stage settles late adds one cycle of its clock at each of
-the four synchronizer passes, so the window is up to 60 ns longer in the device. The
-testbench's synchronizers never settle late, and its checker uses 260 ns. The shortest
-path, with the next snapshot taken in the cycle after the free, is about 130 ns, so a
-record taken less than that before the reset is always counted as dropped.
+The testbench's synchronizers never settle late, so a simulation reaches at most the
+path without the four late cycles (60 ns shorter), while the checker takes the whole
+window. The shortest path, with the next snapshot taken in the cycle after the free, is
+about 130 ns, so a record taken less than that before the reset is always counted as
+dropped.
 
 Buffer-status handshake
 =======================
@@ -1270,33 +1293,65 @@ fill bound plus the largest delay, less W and the join threshold (243 + 64 - 32 
 271 words).
 
 When the anchor lies outside the in-spec cluster, the last in-spec group to vote is
-refused once and then realigns. The following table gives the worst case at L = 512, in
-which the win drops the reference and the lanes align in an initial window. Words are
-forwarded at 36.5 per µs, the lane rate less SKP sets of 6 words every 128 blocks.
+refused once and then realigns. The win either keeps a counted group of the winning
+cluster, and the refused lanes rejoin at its target, or it drops the reference, and the
+lanes align in an initial window. The following table gives both at L = 512, the
+longest pattern. Words arrive at 36.5 per µs (the lane rate less SKP sets of 6 words
+every 128 blocks) and a core cycle takes 20 ns.
 
-=================================================== ==========
-Step                                                Worst case
-=================================================== ==========
-Clock seen present, restart, block lock             33.10 µs
-Hold to the join target, 271 words                  7.43 µs
-Refused search, match within L = 512 words          14.03 µs
-First match of any lane after the rejoin, L words   14.03 µs
-Initial window, L forwards                          14.03 µs
-Arming, 2W + 8 = 72 words                           1.97 µs
-Wait for generator address 0, one period            14.03 µs
-Total                                               98.62 µs
-=================================================== ==========
+========================================================= ========== ==========
+Step                                                      Counted    Reference
+                                                          group kept dropped
+========================================================= ========== ==========
+Clock seen present, restart, block lock at its 30 µs row  33.10 µs   33.10 µs
+Hold to the join target, 271 words                        7.43 µs    7.43 µs
+Refused search, alignment block within L = 512 words      14.03 µs   14.03 µs
+Refused match seen, the block's last 3 words and 3 cycles 0.14 µs    0.14 µs
+Vote kept and reduced modulo L (4 cycles at L = 512),     0.14 µs    0.14 µs
+cluster flags, win and eviction (3 cycles)
+Anchor and target of the counted groups left (4 cycles)   0.08 µs
+Reference dropped, target released, lanes join (6 cycles)            0.12 µs
+Hold to the new target, 271 words                         7.43 µs
+Search and match seen, L words, 3 words and 2 cycles      14.15 µs
+Level check (4 cycles)                                    0.08 µs
+First g = 0, at most L + 2W + 8 = 584 words after the     16.00 µs
+match
+First match of any lane after the join, as above                     14.15 µs
+Initial window, L forwards                                           14.03 µs
+Arming, 2W + 8 = 72 words after the window                           1.97 µs
+First block boundary after the arming, 3 words and        0 µs       0.14 µs
+3 cycles
+Stand-in case, an aligned group taken out before its      0 µs       0 µs
+first count (review row Z4)
+Total                                                     92.58 µs   85.25 µs
+========================================================= ========== ==========
 
-The lanes of an initial alignment start comparing at the first generator address 0
-after the reference is applied and the forward count has reached ``p_first + L + 2W + 8``
-(arming). The count is of forwards, not of output words, which trail it by 8. A lane reads its delay line ``d + 8 <= 2W + 8`` words back, so from there
-every lane reads at address 0 the block of its recorded match or a later one, never a
-word written before it joined. The arc search and the apply take 71 core cycles
-(1.42 µs), and arming waits for whichever of the two ends later. The total leaves
-1.38 µs against the 100 µs with block lock at its 30 µs budget row. When the winning
-cluster holds a counted group, the last four rows are replaced by a rejoin at the new
-target (7.43, 14.91, 14.03 and 1.75 µs), and the total is 92.7 µs. The vote's own
-decision, its reduction modulo L included, takes a few core cycles.
+The bound of the vote path is 92.58 µs, a margin of 7.42 µs against the 100 µs, with
+block lock at its 30 µs row and every other step at its worst case. The win that keeps
+a counted group sets it. The vote is reduced by one period per cycle from at most about
+800 words either way (a fill of 511 words, W and an offset of L/2 against an anchor of
+up to 575), which takes 2 cycles at L = 512 and 7 at L = 128. At L = 128 every row of L
+words is 384 words shorter, so the bound is far lower. A drain to a lower new target
+is at most LATE_LIMIT and the jitter of a level (51 words at 13.1 words per µs), which
+ends before the hold of the table.
+
+The lanes of an initial alignment start comparing at the first output word with
+``g mod 4 = 0`` after the reference is applied and the forward count has reached
+``p_first + L + 2W + 8`` (arming). The count is of forwards, not of output words,
+which trail it by 8. Every lane's recorded match lies within L forwards of the first
+match, and a lane reads its delay line ``d + 8 <= 2W + 8`` words back, so from the
+arming every lane reads words forwarded after its own match, never a word written
+before it joined. The arc search and the apply take 71 core cycles (1.42 µs), and
+arming waits for whichever of the two ends later. Starting at a block boundary instead
+of at ``g = 0`` saves up to one pattern period (14.03 µs at L = 512). A rejoining lane
+still starts at ``g = 0``, which is the readout of its own match when its level check
+comes first, and one period later otherwise.
+
+The stand-in case costs nothing in the bound. With the stand-in at its fill while a lane
+of the mask is aligned (section on lateness), a searching group cannot take an aligned
+group out as late before its first count, so the aligned lanes of an initial alignment
+stay and no second initial alignment follows. Without that rule a pause of about 0.5 µs
+just before the apply costs one more initial alignment, about 30 µs at L = 512.
 
 Pins and banks
 ==============

@@ -37,7 +37,10 @@ stand in for the ECP5 primitives. The checker compares every aligned word of eve
 in-sync lane with the model, checks that all in-sync lanes of one output word come from
 the same pattern address, compares every counter read over the bridge with the model,
 checks relock times against 100 µs, checks that lanes of undisturbed groups never leave
-IN_SYNC, and checks the scenario's own expectations. A join monitor recomputes the join
+IN_SYNC, and checks the scenario's own expectations. A relock is timed from the end of
+the gap, and a later pause of at most 28 core cycles, which keeps the lane in the mask,
+does not close that window while the lane is not yet back in IN_SYNC, because the 100 µs
+from the clock's return still hold. A join monitor recomputes the join
 rule of the specification from the deletion controller's inputs, the anchor and join
 target included, and stops the run on a join that the rule did not allow in any of the
 last six cycles, within four words. It takes only a vote's win from the controller,
@@ -53,8 +56,9 @@ document, section on lane path monitors). Where a scenario asks for it
 (``rejoin_searches``), every lane of a group whose clock stopped must rejoin with that
 number of SEARCH entries, because a clean rejoin finds its match within L forwards. A missing or malformed log fails.
 
-The first word of every in-sync stretch must leave the device within 0 to 3.3 µs of the
-model's word, which is shorter than one period of the shortest pattern and so fixes the
+Every in-sync stretch must start at generator address 0, or at a block boundary when the
+lane entered FILL with no other lane in FILL or IN_SYNC (an initial alignment). Its
+first word must leave the device within 0 to 3.3 µs of the model's word, which is shorter than one period of the shortest pattern and so fixes the
 pattern period that the stretch belongs to. The later words of the stretch must follow
 the model word by word. In the scenarios where a late group holds the other lanes back
 (``latency_run_us``), those later words may wait up to 8.2 µs, the time of the
@@ -133,6 +137,8 @@ t2_skew_swing                      lane 0 moves from 0 to 64 symbols by SKP sets
                                    from IN_SYNC allowed
 eb_overflow                        group 0 45 % fast with lane 0 alone enabled, so its elastic
                                    buffer fills and overflows while the lane is in sync
+eb_overflow_disabled               group 0 45 % fast with its lanes disabled and group 1's lanes
+                                   enabled, ERROR_FLAGS bit 1 clear and READY throughout
 resets                             soft reset of each domain alone in mid-traffic, with
                                    back-to-back reads across each release
 mc1_stale_rejoin                   group 1 dropped for 18 blocks (1.95 µs), its lanes timed out of
@@ -184,6 +190,28 @@ dp9_stale_place_own_vote           protocol model case DP9 at the pins, group 1 
                                    cycles after its stand-in count so that its vote meets its
                                    own stale reduced place (reached at the base seed only, and
                                    without agreement)
+sa_stand_in_anchor_L128            groups 0 and 2 vote late group 1 out and realign in an
+                                   initial window, group 1 rejoins between the window's close
+                                   and the apply and stands in, and groups 0 and 2 pause for
+                                   0.5 µs across the apply, relock measured
+sa_stand_in_anchor_L512            the same with a 512-word pattern
+sa_stand_in_after_win              a vote wins while the aligned group 1 pauses, so no group
+                                   is counted and the refused groups stand in while they search
+qa_counted_again_before_win        a pause of group 1, which agrees with the refused votes,
+                                   ends in the cycles of the refusals, so it is counted again
+                                   while its reduced place is not yet valid
+qb_kept_lower_pair_level           group 2 is lost 0.1 µs before group 1, which lies 36 words
+                                   behind group 0, so group 0 keeps a difference taken from
+                                   the lower level of the pair
+qc_pair_rule_marked_late           groups 0 and 2 counted under the pair rule while group 1
+                                   is aligned and marked late
+qd_vote_reduced_L128               refused votes beyond L/2 at L = 128, reduced by one period
+                                   before they count
+qe_evicted_group_stale_target      a vote wins while the helping group pauses, and the group
+                                   taken out rejoins at a target taken from its own level
+lp_vote_kept_group_L512            the longest path of the vote path's relock bound at
+                                   L = 512, a win that keeps a counted group, with one refused
+                                   search required and the bound of 92.58 µs
 mc5_reset_twice                    core, host and core soft resets 20 µs apart, each answered by
                                    exactly its own reset, cycle counter read across each
 mc6_reset_access                   pattern writes and a read issued 0 to 400 ns behind a core
@@ -197,6 +225,9 @@ host_reset_stalled                 host soft reset written while the bridge hold
 host_reset_pll0_loss               host soft reset pending behind a 3 µs ``usb_txe_n`` stall while
                                    PLL 0 loses lock for 0.5 µs, host reset after the relock, then
                                    reads, handshake READY and one record
+host_reset_pll1_loss               host soft reset pending behind a 3 µs ``usb_txe_n`` stall while
+                                   a stored record streams and the next drains, PLL 1 loses lock
+                                   for 1 µs, then the stored record is read in full with a third
 bridge_txe_starve                  ``usb_txe_n`` high for three edges after every single low edge
                                    for 200 µs while a record streams, status reads answered
                                    within 30 µs
@@ -253,6 +284,30 @@ trace_skp_fixed_1ms                1 ms of fixed SKP lengths with no drift and 6
 rates_short                        140 MB/s of records in and out of the SDRAM
 ================================== ==================================================================
 
+The following table gives the relock times, from a clock's return to IN_SYNC, of the
+scenarios of the stand-in case and of the longest path of the vote path's relock, at the
+base seed and seed offsets 1000, 2000 and 3000 (``scripts/run_case.sh`` at commit
+e7e7d36). They ran with the RTL of commit 72bd0ca and with that of commit 0fd9e92, whose
+stand-in takes its fill alone while a lane of the mask is aligned (review row Z4). The
+vote probe with ``+vote_trace`` showed the state of each case in the runs of commit
+72bd0ca.
+
+======================== =================================== ======================== ========================
+Scenario                 State reached (RTL of 72bd0ca)      Relock, 72bd0ca (µs)     Relock, 0fd9e92 (µs)
+======================== =================================== ======================== ========================
+sa_stand_in_anchor_L128  groups 0 and 2 taken out 4 cycles   30.7, 27.5, 30.8, 27.5   20.5, 25.3, 20.6, 25.3
+                         after the apply, base seed and
+                         offset 2000
+sa_stand_in_anchor_L512  the same, at every seed             73.4, 73.4, 73.4, 73.3   34.5 at every seed
+lp_vote_kept_group_L512  a second refused search of group    52.9 at every seed       52.9 at every seed
+                         1 after the win, every seed
+======================== =================================== ======================== ========================
+
+At seed offsets 1000 and 3000 of the 128-word scenario the returning groups lock one
+pattern period later, so the pauses fall outside the window. Block lock took about 12 µs
+of its 30 µs share in these runs, so the figures do not reach the bounds of the relock
+budget. ``lp_vote_kept_group_L512`` fails on its second refused search (review row Q5).
+
 A buffer pops at most one word per core cycle, so a group whose words arrive faster
 fills every buffer of its lanes whatever the deletion controller does. In
 ``eb_overflow`` group 0 runs 45 % fast and its words arrive at about 1.07 per core
@@ -285,6 +340,60 @@ ERROR_FLAGS and handshake      2 and ERROR at 260 µs
 The check permits the leave anywhere after the earliest bound, so it does not time the
 leave against the first dropped word. Every word that lane 0 delivers in sync matches
 the model, so no word written after a drop reaches the output in sync.
+
+Only a lane enabled in LANE_ENABLE sets ERROR_FLAGS bit 1, so the generator predicts the
+bit from the enabled lanes alone. A disabled lane stays outside the mask and pops on
+every core cycle that it holds a word, so its buffer fills only when its group runs
+faster than the core drains it, and then the model's bounds hold for it beside any
+number of enabled lanes. In ``eb_overflow_disabled`` the disabled lane 0 reads
+LANE_STATE 01F90000 at 150 µs (DISABLED with 505 words in its buffer), and ERROR_FLAGS
+reads 0 with HANDSHAKE READY at 100, 200 and 260 µs. It passes at its base seed and
+seed offsets 1000 to 3000 (``scripts/run_case.sh`` at commit c9d1748). With the
+``rtl/lane/lane_path.sv`` of commit 72bd0ca's parent in the simulator's source list it
+fails, with ERROR_FLAGS 2 and HANDSHAKE 4C (ERROR) at every read. ``eb_overflow`` covers
+the converse, an enabled lane whose overflow sets the bit.
+
+The bridge model starts the hammered reads of a soft-reset scenario when the
+SOFT_RESET write has its outcome, and keeps them up for the step's ``hammer_us``, so
+the reads land around the reset however long the bridge holds the acknowledge. Under
+the ``usb_txe_n`` pattern of ``bridge_txe_reset_host`` the acknowledge came 11.5 µs
+after the write's scheduled time at most seed offsets and 27.1 µs after it at offset
+10000. With the window counted from the acknowledge the scenario passes at its base
+seed and every offset of the release sweep (1000 to 20000), with 8 to 11 hammered reads
+answered and the first taken 40 to 60 ns after the host reset's release. Its second
+trigger moved from 350 to 360 µs, because the status read after the longer hammer came
+at 352.9 µs at offset 10000. The status read came 336.8 to 354.8 µs over these runs,
+which leaves 5.2 µs before the trigger (``scripts/run_case.sh`` with the changes of
+commit 0a13bb9).
+
+In ``host_reset_pll1_loss`` the SOFT_RESET write of the host waits behind a 3 µs
+``usb_txe_n`` stall while a stored record streams and the next one drains, and PLL 1's
+lock is forced low for 1 µs from 0.5 µs into the stall. The checker requires that the
+loss resets the host and core domains within 400 ns, that both resets end after the
+lock returns, that the SDRAM domain is not reset, and that any other host reset after
+the write starts only after the core reset of the loss. The write's answer may be lost
+with the host domain, and the count of host resets after the write is not judged,
+because the specification does not say whether the pending pulse still follows the
+relock. The following table gives the runs at the base seed and seed offsets 1000 to
+3000, all of which pass (``scripts/run_case.sh`` with the scenario of commit 1204e15).
+
+=================================== ==============================================
+Quantity                            Value
+=================================== ==============================================
+Core and host reset of the loss     340.64 to 344.20 and 340.64 to 344.17 µs
+Answer of the SOFT_RESET write      lost at 340.64 µs
+Host resets after the loss's own    none
+First hammered read after release   40 to 50 ns
+Records                             the streaming record cut after 1,152 words and
+                                    sent again in full, the draining one dropped
+                                    and counted (RECORDS_DROP 1), the third received
+=================================== ==============================================
+
+With a reset controller whose core reset ignores PLL 1 the scenario fails the loss
+check (no core reset within 400 ns) and the register reads after the loss. The unit
+test ``test_pll1_loss_resets_host_and_core`` makes the checks fail a trace without the
+core reset, with an SDRAM reset in the loss, with a host reset inside the loss's core
+reset and with a host reset that ends before the lock returns.
 
 Every record scenario compares each record with the model word for word, and checks the
 handshake pins against the state table (ERROR, OUT-OF-SYNC, BUSY, WARNING-OVERFLOW,
@@ -354,9 +463,9 @@ Record built within 10 µs before a core       0 or 1, because the probe does no
 reset and never received                      whether it committed
 Read within 5 µs of a core reset's release    from 0 up, the SDRAM domain's count may not
                                               have arrived
-Last word taken within 260 ns before an       0 or 1
-SDRAM reset, or completed by the adapter
-within 2 µs after it
+Last word taken within the SDRAM race window  0 or 1
+before an SDRAM reset, or completed by the
+adapter within 2 µs after it
 ============================================= ===============================================
 
 The two race scenarios sweep the instant across each window. The following table gives
@@ -397,7 +506,10 @@ is left out of RECORDS_READ, as the specification states, and the checker allows
 RECORDS_READ to fall short of the records received by exactly the records whose last
 word lies in the race window. No run reached a latency above 217 ns, so the longest
 path of the specification's table, with a read lookup and a snapshot in flight at the
-free, was not exercised.
+free, was not exercised. No directed scenario for that path exists yet. The checker
+takes the race window with the late cycles of the device, and the unit test
+``test_sdram_race_window_takes_the_device_path`` shows that the window without them
+refuses a drop count for a record taken 300 ns before the reset.
 
 The model closes an aligned window where the output words of ``aligned.log`` leave a
 gap of more than 256 core cycles after the acceptance or an entry, and predicts the
@@ -675,32 +787,29 @@ copies in which an accepted lane is dropped at once (kind 0) and in which no vot
 (kind 4).
 
 The following table gives the figures of ``MODEL_THREADS=4 make model`` at commit
-1ac890d (Rumur 2025.02.02) with the 300 s limit, on a machine shared with other jobs,
-against those of ``MODEL_THREADS=3 make model`` at commit cf1f726. Commit 1ac890d
-holds the rule as built at commit fccddc3. Memory is the verifier's peak resident size.
+0fd9e92 (Rumur 2025.02.02) with the 300 s limit, on a machine shared with other jobs,
+against those of the same command at commit 1ac890d. Commit 0fd9e92 holds the stand-in
+at its fill while a lane of the mask is aligned (review row Z4), and commit 1ac890d the
+rule as built at commit fccddc3. Memory is the verifier's peak resident size.
 
 =================== ============ ============= ======= ======== ===========================
-Run                 States       Rules fired   Seconds Memory   Commit cf1f726
+Run                 States       Rules fired   Seconds Memory   Commit 1ac890d
 =================== ============ ============= ======= ======== ===========================
-deletion_pipeline_0 10,646,662   20,452,879    183     2.1 GB   10,537,488 states, 252 s
-deletion_pipeline_1 448,776      760,696       13      0.09 GB  431,969 states, 17 s
-deletion_pipeline_2 7,405,344    10,542,364    168     1.5 GB   7,350,457 states, 224 s
-deletion_pipeline_3 217,681      326,611       5       0.05 GB  1,324,036 states, 34 s
-                    (fails)
-deletion_pipeline_4 35,812       56,205        1       0.01 GB  35,812 states, 1 s
+deletion_pipeline_0 10,087,599   19,603,050    174     2.0 GB   10,646,662 states, 183 s
+deletion_pipeline_1 448,776      760,696       12      0.09 GB  448,776 states, 13 s
+deletion_pipeline_2 7,405,344    10,542,364    169     1.5 GB   7,405,344 states, 168 s
+deletion_pipeline_3 1,051,225    1,495,792     22      0.21 GB  217,681 states, 5 s
+                                                                (fails, DP9)
+deletion_pipeline_4 34,780       54,685        0       0.01 GB  35,812 states, 1 s
 deletion_pipeline_5 3,111,675    4,718,698     61      0.61 GB  3,116,776 states, 82 s
-lane_join           3,843,260    40,256,403    69      0.22 GB  3,843,260 states, 92 s
-record_ring         641,707      2,502,334     3       0.03 GB  641,707 states, 4 s
+lane_join           3,843,260    40,256,403    74      0.22 GB  3,843,260 states, 69 s
+record_ring         641,707      2,502,334     2       0.03 GB  641,707 states, 3 s
 =================== ============ ============= ======= ======== ===========================
 
-Kind 3 failed "healthy lane taken out by the lateness rule" on protocol model case
-DP9. With the fix of commit b2e89b4 (agree_count needs place_valid) every run passes,
-kind 3 with 1,345,509 states in 29 s and kinds 0, 2 and 5 with the states above
-(199, 175 and 62 s, 4 threads). The reduced places and the eligible
-groups add about 1 % to the states of kinds 0 and 2 and 4 % to those of kind 1, and
-kind 5 has 0.2 % fewer. Kind 0 takes 61 % of the
-limit on 4 threads, and a more heavily loaded machine can push it past the limit,
-which fails the run.
+With the fix of commit b2e89b4 (agree_count needs place_valid) kind 3 passed with
+1,345,509 states in 29 s. With the stand-in at its fill kind 0 has 5 % fewer states and
+kind 3 22 % fewer, which was not traced to its cause. Kind 0 takes 58 % of the limit on 4 threads, and a more
+heavily loaded machine can push it past the limit, which fails the run.
 
 Place-and-route timing
 ----------------------
@@ -898,9 +1007,10 @@ rule, and caught 13 faults in all with M2, M5 and M10 proven equivalent.
 Release checks
 --------------
 
-Three checks belong to a release and run in ``make release``, not in ``make test``.
-The judges of line coverage and of the four-state run are seen to fail on bad inputs in
-``make test`` (``coverage-check`` and ``four-state-check``). The smoke test on the
+Four checks belong to a release and run in ``make release``, not in ``make test``.
+The judges of line coverage, of the four-state run and of the unit growth are seen to
+fail on bad inputs in ``make test`` (``coverage-check``, ``four-state-check`` and the
+model tests). The smoke test on the
 netlist is judged by the checker of the pin-level scenarios. The figures of the netlist
 smoke test and the four-state run come from runs at commit d1e36ee with ``TB_JOBS=2``,
 beside other runs on a shared machine.
@@ -1039,6 +1149,92 @@ control output was unknown in 46,457 values. The host's 394 words were all taken
 SDRAM initialised and 106 write bursts of the triggered record left the device. The
 record was not read back before the run ended, so the read bursts and the stream to the
 host are not part of the check.
+
+Unit growth
+~~~~~~~~~~~
+
+The later change of the requirements must grow the lane and trace units by less than a
+tenth. The unit table of a routed netlist (``scripts/unit_usage.py``) sorts packed cells
+by instance name, and its units move by thousands of LUTs from one run to the next, so
+it cannot resolve a tenth. ``make unit-growth`` synthesizes each unit alone at two
+commits instead and compares the cell counts of Yosys's ``stat`` report. The base is
+release 1.0 (commit 991389e) and the new side the committed ``HEAD``, unless ``BASE``
+or ``NEW`` names another commit. The target refuses to run while ``rtl/``,
+``mk/fpga.mk`` or ``scripts/synth.sh`` has uncommitted changes, and ``WORKTREE=1``
+measures the working tree in place of ``NEW``. Each side is exported with ``git
+archive`` into ``build/growth``, its file list is the ``RTL_FILES`` of its own
+``mk/fpga.mk``, and both sides run the new side's ``scripts/synth.sh``
+(``synth_ecp5 -nowidelut`` through ``read_slang`` with the ECP5 cells), three
+synthesis jobs at a time. The table is printed and written to
+``build/growth/unit_growth.txt`` and ``unit_growth.json``.
+
+The following table lists the units. A lane unit is one instance of sixteen.
+
+=====================  ===========================================================  ==========
+Module                 Content                                                      Limit
+=====================  ===========================================================  ==========
+lane_receiver          lane receiver and block lock                                 under 10 %
+elastic_buffer         elastic buffer with SKP removal                              under 10 %
+deskew_lane            deskew FIFO, compare and counters, and the expected-stream   under 10 %
+                       generator, whose RAM is instantiated in this module
+deletion_controller    deletion part of the deletion and deskew controller          under 10 %
+align_controller       deskew part of the deletion and deskew controller            under 10 %
+trace_unit             trace, trigger and record builder                            under 10 %
+lane_path              whole 16-lane path                                           reference
+capture_core           whole subsystem, for the totals                              reference
+=====================  ===========================================================  ==========
+
+LUTs are counted as LUT4 plus two per CCU2C, because a carry cell takes both LUT4 of
+its slice, plus six per ``TRELLIS_DPR16X4``, because a distributed RAM takes the four
+LUT4 of two slices and its write port blocks the two LUT4 of a third. Flip-flops are
+``TRELLIS_FF`` plus any ``IFS1P3``/``OFS1P3`` I/O register. The project's I/O registers
+are ``TRELLIS_FF`` cells in ``manresa_top``, which no unit contains, and none appears.
+Block RAMs are DP16KD plus PDPW16KD. A unit passes when its LUTs and its block RAMs each
+grow by less than 10 %, and a count of zero that grows fails. The target exits non-zero
+when any limited unit fails. The two reference rows get no verdict.
+
+A failed synthesis, or one still running after an hour, stops the target with the first
+error of its log. The jobs not yet started are dropped. The target also stops on a
+missing or truncated report, a second module section, an unmapped or uncounted cell
+type, any line the parser does not know, and cell types that do not add up to the
+section's cell count. The model tests feed the parser the bad reports
+``tests/cases/unit_growth_bad_*.txt`` and require each to fail for its own reason. They
+also run the script on reports without synthesis and require a trace_unit growth of
+10.04 % to fail and one of 9.83 % to pass.
+
+The following table gives the run of ``make unit-growth`` at commit 9b3dc51 against
+991389e, whose RTL differs in one line of ``rtl/lane/lane_path.sv``. It took 310 s with
+three jobs on a shared machine, most of it in the two ``capture_core`` runs.
+
+====================  =========  =========  ======  =======  ========  ======
+Module                LUT base   LUT new    LUT %   FF new   RAM new   Result
+====================  =========  =========  ======  =======  ========  ======
+lane_receiver         419        419        0.00    271      0         pass
+elastic_buffer        183        183        0.00    208      1         pass
+deskew_lane           956        956        0.00    898      2         pass
+deletion_controller   8,651      8,651      0.00    2,266    0         pass
+align_controller      1,699      1,699      0.00    1,200    0         pass
+trace_unit            3,329      3,329      0.00    2,123    68        pass
+lane_path             36,143     36,184     +0.11   27,175   48        reference
+capture_core          42,686     42,615     -0.17   31,824   119       reference
+====================  =========  =========  ======  =======  ========  ======
+
+Flip-flops and block RAMs are equal on both sides. The six limited units contain no
+changed line, and their counts are equal on both sides of this run. The changed line
+moves the two assemblies by 0.11 % and 0.17 %. A unit synthesized alone keeps every
+port, so its counts are not its share of the routed device (the deletion controller
+alone has 8,651 LUTs). The check compares like with like and says nothing about
+placement, routing or timing, so the grown image must still close in
+``make pnr-seeds``.
+
+Two further runs measured uncommitted edits of the working tree (``WORKTREE=1``). On
+commit 9b3dc51 a 48-bit counter was added to the lane receiver. lane_receiver grew from
+419 to 522 LUTs (+24.58 %) and the target failed, while lane_path grew by 3.97 % and
+capture_core by 3.36 %. The base counts of that run equalled those of the table above.
+On commit 550208b a syntax error was placed in ``align_controller``. The synthesis of
+capture_core and lane_path failed, the target named the first error of their logs and
+wrote no report, and it ended after 150 s because the two base runs already started
+were allowed to finish.
 
 Full-length runs
 ----------------

@@ -35,6 +35,7 @@ module tb_top (
   input  logic              resync_in,
 
   input  logic              pll_lock_low,
+  input  logic              pll1_lock_low,
 
   output logic              probe_core_clk,
   output logic              probe_aligned_valid,
@@ -93,6 +94,12 @@ module tb_top (
       @(negedge pll_lock_low) release dut.u_core.core_pll_locked;
     end
 
+  initial
+    forever begin
+      @(posedge pll1_lock_low) force dut.u_core.host_pll_locked = 1'b0;
+      @(negedge pll1_lock_low) release dut.u_core.host_pll_locked;
+    end
+
   // --------------------------------------------------------------------------
   // Lane path probes
   // --------------------------------------------------------------------------
@@ -120,7 +127,7 @@ module tb_top (
   // stops the run instead of passing without the cut.
   // The first evaluation can see an edge on the input's initial value, so only
   // an edge after time zero counts.
-  always @(posedge pll_lock_low)
+  always @(posedge pll_lock_low or posedge pll1_lock_low)
     if ($realtime > 0) $error("tb_top: the netlist run cannot cut the PLL lock");
 
   // --------------------------------------------------------------------------
@@ -255,7 +262,17 @@ module tb_top (
     .vote_won       (dut.u_core.u_lane_path.u_deletion.vote_won),
     .late           (dut.u_core.u_lane_path.u_deletion.late),
     .starved        (dut.u_core.u_lane_path.u_deletion.starved),
-    .phase          (dut.u_core.u_lane_path.u_align.phase)
+    .phase          (dut.u_core.u_lane_path.u_align.phase),
+    .anchor_counted (dut.u_core.u_lane_path.u_deletion.anchor_counted),
+    .pair_age       (dut.u_core.u_lane_path.u_deletion.pair_age),
+    .pair_only      (dut.u_core.u_lane_path.u_deletion.pair_only),
+    .groups_counted (dut.u_core.u_lane_path.u_deletion.groups_counted),
+    .group_eligible (dut.u_core.u_lane_path.u_deletion.group_eligible),
+    .group_aligned  (dut.u_core.u_lane_path.u_deletion.group_aligned),
+    .group_level    (dut.u_core.u_lane_path.u_deletion.group_level),
+    .kept_valid     (dut.u_core.u_lane_path.u_deletion.kept_valid),
+    .kept_diff      (dut.u_core.u_lane_path.u_deletion.kept_diff),
+    .vote_wrapped   (dut.u_core.u_lane_path.u_deletion.vote_wrapped)
   );
 `endif
 

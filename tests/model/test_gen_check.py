@@ -416,6 +416,38 @@ def test_host_reset_waits_for_the_pll_relock(tmp_path):
     assert not verdict(missing)
 
 
+def test_pll1_loss_resets_host_and_core(tmp_path):
+    def verdict(text, sdram=(), lost_allowed=True, second_host=None):
+        trace = tmp_path / "trace.log"
+        lines = text
+        if second_host is not None:
+            lines += "%d HOST reset 1\n%d HOST reset 0\n" % (second_host, second_host + 2560)
+        trace.write_text(lines)
+        checker = bare_checker([HostEntry(340640.0, 4, "lost", 0x0005)], [])
+        checker.trace = parse_trace_log(str(trace))
+        checker._sdram_starts = list(sdram)
+        checker.expect["expectations"] = [
+            {"kind": "pll1_loss", "window": [340500, 341500], "what": "PLL 1 loss"},
+            {"kind": "acknowledged", "cmd": 4, "lost_allowed": lost_allowed, "what": "ack"},
+            {"kind": "host_reset_after_pll1", "after_cmd": 4, "window": [340500, 341500],
+             "what": "host reset with both PLLs locked"}]
+        checker.check_reads()
+        return checker.results.failed == 0
+
+    # The host reset of the loss alone, as a controller whose core ignores PLL 1 gives
+    bad = open(os.path.join(CASES, "trace_bad_pll1_loss_no_core_reset.log")).read()
+    assert not verdict(bad)
+
+    good = bad.replace("344173 HOST reset 0\n", "340640 CORE reset 1\n344173 HOST reset 0\n"
+                       "344200 CORE reset 0\n")
+    assert verdict(good)
+    assert verdict(good, second_host=344300)
+    assert not verdict(good, second_host=342000)
+    assert not verdict(good, sdram=[340660.0])
+    assert not verdict(good, lost_allowed=False)
+    assert not verdict(good.replace("344173 HOST reset 0", "341400 HOST reset 0"))
+
+
 def test_checker_fails_on_a_wrong_in_sync_mask(smoke_copy):
     def clear_mask(lines):
         for index, line in enumerate(lines):
@@ -465,3 +497,32 @@ def test_overflow_refused_with_two_lanes(tmp_path):
     path.write_text(json.dumps(scenario))
     with pytest.raises(ValueError, match="only for one enabled lane"):
         build_case(load_scenario(str(path)))
+
+
+def test_block_boundary_start_only_after_an_initial_alignment():
+    # Lanes 0 and 1 enter FILL together with no lane in sync (initial alignment),
+    # lane 2 enters FILL while they are in sync (rejoin).
+    checker = Checker(".")
+    checker.events = Events()
+    checker.events.lane[0] = [(100.0, 4), (500.0, 5), (900.0, 6)]
+    checker.events.lane[1] = [(100.0, 4), (500.0, 5), (920.0, 6)]
+    checker.events.lane[2] = [(100.0, 4), (1500.0, 5), (1800.0, 6)]
+    assert checker.initial_fill(0, 900.0)
+    assert checker.initial_fill(1, 920.0)
+    assert not checker.initial_fill(2, 1800.0)
+    assert not checker.initial_fill(3, 1800.0)
+
+
+def test_sdram_race_window_takes_the_device_path(monkeypatch):
+    from manresa_model import trace_check
+
+    # A record whose last word left the pins 300 ns before an SDRAM reset, which the
+    # device may count as dropped because its synchronizers can settle late
+    windows = [(1000.0, 50000.0, 100000.0)]
+    reset = 100300.0
+    assert trace_check.SDRAM_RACE_NS == 320.0
+    assert trace_check.drop_bounds(windows, [], [reset], 110000.0) == (0, 1)
+
+    # The window without the late cycles refuses that count
+    monkeypatch.setattr(trace_check, "SDRAM_RACE_NS", 260.0)
+    assert trace_check.drop_bounds(windows, [], [reset], 110000.0) == (0, 0)
