@@ -326,8 +326,9 @@ module capture_core
   logic [63:0] cycles;
   logic        trace_arm;
   logic        soft_trigger;
-  logic [4:0]  trigger_enable;
+  logic [TRIGGER_SOURCES-1:0] trigger_enable;
   logic [15:0] trigger_lanes;
+  logic [15:0] skp_lanes;
   logic [10:0] pre_trigger;
   logic [10:0] post_trigger;
   logic [7:0]  raw_every;
@@ -395,6 +396,7 @@ module capture_core
     .soft_trigger          (soft_trigger),
     .trigger_enable        (trigger_enable),
     .trigger_lanes         (trigger_lanes),
+    .skp_lanes             (skp_lanes),
     .pre_trigger           (pre_trigger),
     .post_trigger          (post_trigger),
     .raw_every             (raw_every),
@@ -417,6 +419,20 @@ module capture_core
   );
 
   // ==========================================================================
+  // Trigger and resync inputs
+  // ==========================================================================
+
+  logic trig_sync;
+  logic resync_sync;
+
+  cell_sync #(.WIDTH(2)) u_trigger_sync (
+    .clk   (core_clk),
+    .rst_n (unit_rst_n[LEAF_STATUS]),
+    .d     ({resync_in, trig_in}),
+    .q     ({resync_sync, trig_sync})
+  );
+
+  // ==========================================================================
   // Lane path
   // ==========================================================================
 
@@ -431,6 +447,11 @@ module capture_core
   logic [15:0] aligned_mismatch;
   logic [15:0] raw_pop;
   lane_word_t  raw_word [NUM_LANES];
+  logic [15:0] aligned_skp_changed;
+  logic        stamp_table_hold;
+  logic [15:0] stamp_table_in_sync;
+  logic        stamp_table_shift;
+  logic [STAMP_BITS-1:0] stamp_table_word;
 
   lane_path u_lane_path (
     .core_clk              (core_clk),
@@ -441,6 +462,7 @@ module capture_core
     .lane_bits             (lane_bits),
     .group_present         (group_present),
     .run                   (run),
+    .resync                (resync_sync),
     .lane_enable           (lane_enable),
     .pattern_length        (pattern_length),
     .counter_clear         (counter_clear),
@@ -462,22 +484,17 @@ module capture_core
     .aligned_mismatch      (aligned_mismatch),
     .raw_pop               (raw_pop),
     .raw_word              (raw_word),
-    .lane_state            (lane_state)
+    .lane_state            (lane_state),
+    .aligned_skp_changed   (aligned_skp_changed),
+    .stamp_table_hold      (stamp_table_hold),
+    .stamp_table_in_sync   (stamp_table_in_sync),
+    .stamp_table_shift     (stamp_table_shift),
+    .stamp_table_word      (stamp_table_word)
   );
 
   // ==========================================================================
   // Trace, triggers and record builder
   // ==========================================================================
-
-  logic trig_sync;
-  logic resync_sync;
-
-  cell_sync #(.WIDTH(2)) u_trigger_sync (
-    .clk   (core_clk),
-    .rst_n (unit_rst_n[LEAF_STATUS]),
-    .d     ({resync_in, trig_in}),
-    .q     ({resync_sync, trig_sync})
-  );
 
   logic        slot_reserve;
   logic [1:0]  slot_reserve_count;
@@ -498,6 +515,7 @@ module capture_core
     .aligned_in_sync    (aligned_in_sync),
     .aligned_word       (aligned_word),
     .aligned_mismatch   (aligned_mismatch),
+    .aligned_skp_changed (aligned_skp_changed),
     .raw_pop            (raw_pop),
     .raw_word           (raw_word),
     .lane_in_sync       (lane_in_sync),
@@ -510,11 +528,16 @@ module capture_core
     .soft_trigger       (soft_trigger),
     .trigger_enable     (trigger_enable),
     .trigger_lanes      (trigger_lanes),
+    .skp_lanes          (skp_lanes),
     .pre_trigger        (pre_trigger),
     .post_trigger       (post_trigger),
     .raw_every          (raw_every),
     .os_match_value     (os_match_value),
     .os_match_mask      (os_match_mask),
+    .stamp_table_hold   (stamp_table_hold),
+    .stamp_table_in_sync (stamp_table_in_sync),
+    .stamp_table_shift  (stamp_table_shift),
+    .stamp_table_word   (stamp_table_word),
     .slots_free         (slots_free),
     .slot_reserve       (slot_reserve),
     .slot_reserve_count (slot_reserve_count),
@@ -609,5 +632,35 @@ module capture_core
   );
 
   assign handshake_code = tts;
+
+`ifndef SYNTHESIS
+  // ==========================================================================
+  // Stamp index check
+  // ==========================================================================
+
+  // The lane path numbers the word at its aligned output one cycle before
+  // the trace unit numbers the same word at its entry stage.
+  logic        index_checking;
+  logic        index_due;
+  logic [15:0] index_stamped;
+
+  initial index_checking = 1'b0;
+
+  always_ff @(posedge core_clk or negedge unit_rst_n[LEAF_TRACE])
+    if (!unit_rst_n[LEAF_TRACE]) begin
+      index_checking <= 1'b0;
+      index_due      <= 1'b0;
+      index_stamped  <= '0;
+    end else begin
+      index_checking <= 1'b1;
+      index_due      <= aligned_valid;
+      index_stamped  <= u_lane_path.output_index;
+    end
+
+  assert property (@(posedge core_clk) disable iff (!index_checking)
+                   index_due |-> index_stamped == u_trace.u_window.word_index[15:0])
+    else $error("capture_core: stamp index %0d, trace index %0d", index_stamped,
+                u_trace.u_window.word_index[15:0]);
+`endif
 
 endmodule

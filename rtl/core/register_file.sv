@@ -39,8 +39,9 @@ module register_file
   output logic             trace_arm,
   output logic             stream_enable,
   output logic             soft_trigger,
-  output logic [4:0]       trigger_enable,
+  output logic [TRIGGER_SOURCES-1:0] trigger_enable,
   output logic [15:0]      trigger_lanes,
+  output logic [15:0]      skp_lanes,
   output logic [10:0]      pre_trigger,
   output logic [10:0]      post_trigger,
   output logic [7:0]       raw_every,
@@ -129,7 +130,7 @@ module register_file
         REG_CYCLES_HI:      read_value = cycles_snapshot[63:32];
         REG_ALIGN_STATUS:   read_value = {15'b0, align_reference_valid, 7'b0, align_reference};
         REG_TRACE_CONTROL:  begin read_value = {30'b0, stream_enable, trace_arm}; writable = 1'b1; end
-        REG_TRIGGER_ENABLE: begin read_value = {27'b0, trigger_enable};  writable = 1'b1; end
+        REG_TRIGGER_ENABLE: begin read_value = 32'(trigger_enable);      writable = 1'b1; end
         REG_TRIGGER_LANES:  begin read_value = {16'b0, trigger_lanes};   writable = 1'b1; end
         REG_PRE_TRIGGER:    begin read_value = {21'b0, pre_trigger};     writable = 1'b1; end
         REG_POST_TRIGGER:   begin read_value = {21'b0, post_trigger};    writable = 1'b1; end
@@ -143,6 +144,7 @@ module register_file
         REG_SLOTS_IN_USE:   read_value = {22'b0, slots_in_use};
         REG_RECORDS_DROP:   read_value = records_dropped;
         REG_TRACE_STATUS:   read_value = {26'b0, sdram_ready, trace_busy, trace_raw, trace_state};
+        REG_SKP_LANES:      begin read_value = {16'b0, skp_lanes};       writable = 1'b1; end
         default:            mapped = 1'b0;
       endcase
     end
@@ -237,6 +239,7 @@ module register_file
       soft_trigger   <= 1'b0;
       trigger_enable <= '0;
       trigger_lanes  <= TRIGGER_LANES_RESET;
+      skp_lanes      <= SKP_LANES_RESET;
       pre_trigger    <= PRE_TRIGGER_RESET;
       post_trigger   <= POST_TRIGGER_RESET;
       raw_every      <= '0;
@@ -259,8 +262,9 @@ module register_file
             stream_enable <= access_wdata[1];
             soft_trigger  <= access_wdata[2];
           end
-          REG_TRIGGER_ENABLE: trigger_enable <= access_wdata[4:0];
+          REG_TRIGGER_ENABLE: trigger_enable <= access_wdata[TRIGGER_SOURCES-1:0];
           REG_TRIGGER_LANES:  trigger_lanes  <= access_wdata[15:0];
+          REG_SKP_LANES:      skp_lanes      <= access_wdata[15:0];
           REG_PRE_TRIGGER:    pre_trigger    <= access_wdata[10:0];
           REG_POST_TRIGGER:   post_trigger   <= access_wdata[10:0];
           REG_RAW_EVERY:      raw_every      <= access_wdata[7:0];

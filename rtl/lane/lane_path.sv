@@ -12,6 +12,7 @@ module lane_path
   input  logic [15:0][7:0]     lane_bits,
   input  logic [3:0]           group_present,
   input  logic                 run,
+  input  logic                 resync,
   input  logic [15:0]          lane_enable,
   input  logic [9:0]           pattern_length,
   input  logic [15:0]          counter_clear, snapshot,
@@ -31,7 +32,13 @@ module lane_path
   output logic [15:0]          aligned_mismatch,
   output logic [15:0]          raw_pop,
   output manresa_pkg::lane_word_t raw_word [16],
-  output manresa_pkg::lane_state_t lane_state [16]
+  output manresa_pkg::lane_state_t lane_state [16],
+
+  output logic [15:0]          aligned_skp_changed,
+  input  logic                 stamp_table_hold,
+  input  logic [15:0]          stamp_table_in_sync,
+  input  logic                 stamp_table_shift,
+  output logic [manresa_pkg::STAMP_BITS-1:0] stamp_table_word
 );
 
   // ==========================================================================
@@ -194,6 +201,7 @@ module lane_path
   logic [NUM_LANES-1:0] active_q;
   logic [NUM_LANES-1:0] header_event;
   logic [NUM_LANES-1:0] skp_event;
+  logic [NUM_LANES-1:0] skp_in_mask;
   logic [NUM_LANES-1:0] overflow_q;
   logic [FILL_BITS-1:0] fill_q [NUM_LANES];
 
@@ -205,6 +213,7 @@ module lane_path
       raw_pop      <= '0;
       header_event <= '0;
       skp_event    <= '0;
+      skp_in_mask  <= '0;
       overflow_q   <= '0;
       eb_overflow  <= 1'b0;
     end else begin
@@ -219,17 +228,45 @@ module lane_path
                            head_word[l][TAG_BLOCK_START] && head_word[l][TAG_HDR_ERR];
         skp_event[l]    <= pop[l] && head_valid[l] &&
                            head_word[l][TAG_BLOCK_START] && head_word[l][TAG_SKP];
+        skp_in_mask[l]  <= active[l] && pop[l] && head_valid[l] && head_word[l][TAG_SKP];
+      end
+    end
+
+  // SKP words deleted in the mask since the lane's last forward
+  // The count runs one cycle behind the deletion decision, as fwd_word does,
+  // so it holds every deletion before the forward that fwd_word carries.
+  logic [SKP_COUNT_BITS-1:0] skp_count  [NUM_LANES];
+  logic [SKP_COUNT_BITS-1:0] skp_length [NUM_LANES];
+
+  always_ff @(posedge core_clk or negedge glue_rst_n)
+    if (!glue_rst_n) begin
+      for (int l = 0; l < NUM_LANES; l++) begin
+        skp_count[l]  <= '0;
+        skp_length[l] <= '0;
+      end
+    end else begin
+      for (int l = 0; l < NUM_LANES; l++) begin
+        if (!active_q[l] || (fwd_valid && fwd_active[l]))
+          skp_count[l] <= '0;
+        else if (skp_in_mask[l] && skp_count[l] != '1)
+          skp_count[l] <= skp_count[l] + 1'b1;
+
+        if (fwd_valid && fwd_active[l] && skp_count[l] != '0)
+          skp_length[l] <= skp_count[l];
       end
     end
 
   // Words without reset or enable
   // Every reader qualifies these words with stage_valid, raw_pop or a later
   // valid, so they load each cycle and keep the forward strobe off 576 flops.
+  // A forwarded word never carries its own SKP tag, so the tag bit is free
+  // to flag the first word after a deleted set.
   always_ff @(posedge core_clk)
     for (int l = 0; l < NUM_LANES; l++) begin
-      stage_word[l] <= fwd_word[l];
-      raw_word[l]   <= head_word[l];
-      fill_q[l]     <= rd_fill[l];
+      stage_word[l]          <= fwd_word[l];
+      stage_word[l][TAG_SKP] <= skp_count[l] != '0;
+      raw_word[l]            <= head_word[l];
+      fill_q[l]              <= rd_fill[l];
     end
 
   // ==========================================================================
@@ -322,6 +359,7 @@ module lane_path
   // ==========================================================================
 
   logic [31:0] lane_rdata [NUM_LANES];
+  logic [15:0] aligned_skp;
   logic [7:0]  read_page;
   logic [3:0]  read_lane;
   logic [3:0]  read_index;
@@ -361,6 +399,7 @@ module lane_path
       .out_word       (aligned_word[l]),
       .out_in_sync    (aligned_in_sync[l]),
       .out_mismatch   (aligned_mismatch[l]),
+      .out_skp        (aligned_skp[l]),
       .reg_index      (read_index),
       .reg_rdata      (lane_rdata[l])
     );
@@ -389,6 +428,92 @@ module lane_path
 
   assign aligned_valid    = output_valid_pipe[COMPARE_STAGES-1];
   assign aligned_gen_addr = output_gen_pipe[COMPARE_STAGES-1];
+
+  // ==========================================================================
+  // SKP stamps
+  // ==========================================================================
+
+  // Output-word index
+  // The trace unit numbers a word one cycle later, at its entry stage, so
+  // this copy takes the RUN and resync edges one cycle early and gives the
+  // word at the aligned output the index that the trace will give it.
+  logic                        run_last;
+  logic                        resync_last;
+  logic                        index_restart;
+  logic [STAMP_INDEX_BITS-1:0] index_count;
+  logic [STAMP_INDEX_BITS-1:0] output_index;
+
+  assign index_restart = (run && !run_last) || (resync && !resync_last);
+  assign output_index  = index_restart ? '0 : index_count;
+
+  always_ff @(posedge core_clk or negedge glue_rst_n)
+    if (!glue_rst_n) begin
+      run_last    <= 1'b0;
+      resync_last <= 1'b0;
+      index_count <= '0;
+    end else begin
+      run_last    <= run;
+      resync_last <= resync;
+      index_count <= output_index + STAMP_INDEX_BITS'(aligned_valid);
+    end
+
+  // Live stamps
+  logic [NUM_LANES-1:0]        stamp_load;
+  logic [NUM_LANES-1:0]        stamp_valid;
+  logic [NUM_LANES-1:0]        stamp_changed;
+  logic [SKP_COUNT_BITS-1:0]   stamp_length [NUM_LANES];
+  logic [STAMP_INDEX_BITS-1:0] stamp_index  [NUM_LANES];
+
+  for (genvar l = 0; l < NUM_LANES; l++) begin : g_stamp_load
+    assign stamp_load[l]          = aligned_valid && aligned_skp[l];
+    assign aligned_skp_changed[l] = stamp_load[l] && stamp_valid[l] && !index_restart &&
+                                    stamp_length[l] != skp_length[l];
+  end
+
+  always_ff @(posedge core_clk or negedge glue_rst_n)
+    if (!glue_rst_n) begin
+      stamp_valid <= '0;
+    end else begin
+      for (int l = 0; l < NUM_LANES; l++)
+        if (stamp_load[l])
+          stamp_valid[l] <= 1'b1;
+        else if (index_restart || (aligned_valid && !aligned_in_sync[l]))
+          stamp_valid[l] <= 1'b0;
+    end
+
+  // Fields are read only under stamp_valid
+  always_ff @(posedge core_clk)
+    for (int l = 0; l < NUM_LANES; l++)
+      if (stamp_load[l]) begin
+        stamp_index[l]   <= output_index;
+        stamp_length[l]  <= skp_length[l];
+        stamp_changed[l] <= aligned_skp_changed[l];
+      end
+
+  // Stamp table
+  // The table follows the live stamps until the trace holds it in the cycle
+  // after its trigger entry, and is then shifted out lane 0 first. A stamp
+  // is kept only for a lane in sync at the trigger entry, which in a raw
+  // window can differ from the lane's state at its last output word.
+  logic [NUM_LANES-1:0]  table_valid;
+  logic [STAMP_BITS-1:0] live_stamp  [NUM_LANES];
+  logic [STAMP_BITS-1:0] table_stamp [NUM_LANES];
+
+  assign table_valid = stamp_valid & stamp_table_in_sync;
+
+  for (genvar l = 0; l < NUM_LANES; l++) begin : g_live_stamp
+    assign live_stamp[l] = {1'b1, stamp_changed[l], stamp_length[l], stamp_index[l]} &
+                           {STAMP_BITS{table_valid[l]}};
+  end
+
+  always_ff @(posedge core_clk)
+    if (!stamp_table_hold || stamp_table_shift) begin
+      for (int l = 0; l < NUM_LANES - 1; l++)
+        table_stamp[l] <= stamp_table_hold ? table_stamp[l + 1] : live_stamp[l];
+      table_stamp[NUM_LANES - 1] <= stamp_table_hold ? '0 : live_stamp[NUM_LANES - 1];
+    end
+
+  assign stamp_table_word = table_stamp[0];
 
   // ==========================================================================
   // Lane state

@@ -30,6 +30,7 @@ package manresa_pkg;
   localparam int TOP_LIMIT       = 96;
   localparam int AGREE_BAND      = 27;
   localparam int DELAY_BITS      = 7;
+  localparam int TRIGGER_SOURCES = 6;
 
   // ---------------------------------------------------------------------------
   // Sync headers and symbols, header bit 0 first on the wire
@@ -48,6 +49,16 @@ package manresa_pkg;
   localparam int TAG_HDR_ERR     = 35;
 
   typedef logic [LANE_WORD_BITS-1:0] lane_word_t;
+
+  // ---------------------------------------------------------------------------
+  // SKP stamp
+  // ---------------------------------------------------------------------------
+  localparam int SKP_COUNT_BITS   = 3;
+  localparam int STAMP_INDEX_BITS = 16;
+  localparam int STAMP_LENGTH     = 16;
+  localparam int STAMP_CHANGED    = 19;
+  localparam int STAMP_VALID      = 20;
+  localparam int STAMP_BITS       = 21;
 
   // ---------------------------------------------------------------------------
   // Lane states
@@ -108,6 +119,7 @@ package manresa_pkg;
   localparam logic [15:0] REG_SLOTS_IN_USE   = 16'h002C;
   localparam logic [15:0] REG_RECORDS_DROP   = 16'h002D;
   localparam logic [15:0] REG_TRACE_STATUS   = 16'h002E;
+  localparam logic [15:0] REG_SKP_LANES      = 16'h002F;
   localparam logic [15:0] REG_PAIR_DELAY     = 16'h0040;
   localparam logic [15:0] REG_LANE_BASE      = 16'h0100;
 
@@ -124,13 +136,14 @@ package manresa_pkg;
   localparam int LREG_EB_MAX_FILL    = 10;
 
   localparam logic [31:0] ID_VALUE      = 32'h4D41_4E52;
-  localparam logic [31:0] VERSION_VALUE = 32'h0001_0000;
+  localparam logic [31:0] VERSION_VALUE = 32'h0001_0001;
 
   // ---------------------------------------------------------------------------
   // Register reset values
   // ---------------------------------------------------------------------------
   localparam logic [9:0]  WARNING_LEVEL_RESET = 10'd384;
   localparam logic [15:0] TRIGGER_LANES_RESET = 16'hFFFF;
+  localparam logic [15:0] SKP_LANES_RESET     = 16'hFFFF;
   localparam logic [10:0] PRE_TRIGGER_RESET   = 11'd64;
   localparam logic [10:0] POST_TRIGGER_RESET  = 11'd64;
 
@@ -145,5 +158,12 @@ package manresa_pkg;
   localparam logic [3:0] OP_RECORD    = 4'd5;
 
   localparam int CHUNK_RECORD_WORDS = 128;
+
+  // ---------------------------------------------------------------------------
+  // Record
+  // ---------------------------------------------------------------------------
+  localparam logic [7:0] RECORD_VERSION      = 8'd2;
+  localparam int         RECORD_HEADER_WORDS = 28;
+  localparam int         RECORD_TABLE_FIRST  = 12;
 
 endpackage

@@ -15,6 +15,10 @@ module trace_packer
   input  logic              raw,
   input  logic [31:0]       header [12],
 
+  // SKP stamp table, lane 0 first, one lane per shift
+  input  logic [STAMP_BITS-1:0] stamp_word,
+  output logic              stamp_shift,
+
   // Trace buffer read, data one cycle after the address
   output logic              rd_en,
   output logic [10:0]       rd_addr,
@@ -42,7 +46,7 @@ module trace_packer
   } phase_t;
 
   phase_t      phase;
-  logic [3:0]  header_count;
+  logic [4:0]  header_count;
   logic [4:0]  word_count;
   logic [11:0] entries_left;
   logic [11:0] reads_left;
@@ -92,6 +96,7 @@ module trace_packer
   logic        entry_end;
   logic [31:0] crc_stepped;
   logic [31:0] word;
+  logic        table_word;
 
   trace_crc u_crc (
     .crc      (crc),
@@ -106,11 +111,14 @@ module trace_packer
   assign accepted  = rec_valid && rec_ready && !rec_abort;
   assign entry_end = advance && phase == PHASE_PAYLOAD && word_count == (raw ? 5'd19 : 5'd17);
 
+  assign table_word  = header_count >= 5'(RECORD_TABLE_FIRST);
+  assign stamp_shift = advance && phase == PHASE_HEADER && table_word;
+
   // The CRC word leaves as the last payload word is taken, so it includes
   // that word straight from the output register.
   always_comb begin
     unique case (phase)
-      PHASE_HEADER:  word = header[header_count];
+      PHASE_HEADER:  word = table_word ? 32'(stamp_word) : header[header_count[3:0]];
       PHASE_PAYLOAD: word = payload_word[word_count];
       PHASE_CRC:     word = ~(rec_valid ? crc_stepped : crc);
       default:       word = '0;
@@ -183,8 +191,9 @@ module trace_packer
       end else if (advance) begin
         unique case (phase)
           PHASE_HEADER: begin
-            header_count <= header_count + 4'd1;
-            if (header_count == 4'd11) phase <= phase_t'(entries_left == '0 ? PHASE_CRC : PHASE_PAYLOAD);
+            header_count <= header_count + 5'd1;
+            if (header_count == 5'(RECORD_HEADER_WORDS - 1))
+              phase <= phase_t'(entries_left == '0 ? PHASE_CRC : PHASE_PAYLOAD);
           end
           PHASE_PAYLOAD:
             if (entry_end) begin

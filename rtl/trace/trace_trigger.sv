@@ -12,6 +12,7 @@ module trace_trigger
   input  lane_word_t       aligned_word [NUM_LANES],
   input  logic [15:0]      aligned_in_sync,
   input  logic [15:0]      aligned_mismatch,
+  input  logic [15:0]      aligned_skp_changed,
   input  logic [15:0]      lane_in_sync,
   input  logic             trig_sync,
   input  logic             resync_sync,
@@ -21,9 +22,10 @@ module trace_trigger
   input  logic [15:0]      trigger_lanes,
   input  logic [31:0]      os_match_value,
   input  logic [31:0]      os_match_mask,
+  input  logic [15:0]      skp_lanes,
 
   // Source n on bit n-1, one cycle after the inputs
-  output logic [4:0]       hit,
+  output logic [TRIGGER_SOURCES-1:0] hit,
   output logic             resync_rise,
   output logic             run_rise
 );
@@ -69,6 +71,7 @@ module trace_trigger
       hit[2] <= aligned_valid && |(aligned_mismatch & trigger_lanes);
       hit[3] <= |(in_sync_last & ~lane_in_sync & trigger_lanes);
       hit[4] <= aligned_valid && |(os_hit & trigger_lanes);
+      hit[5] <= aligned_valid && |(aligned_skp_changed & skp_lanes);
 
       resync_rise <= resync_sync && !resync_last;
       run_rise    <= run && !run_last;

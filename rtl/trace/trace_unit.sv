@@ -10,6 +10,7 @@ module trace_unit import manresa_pkg::*; (
   input  logic [15:0]       aligned_in_sync,
   input  lane_word_t        aligned_word [16],
   input  logic [15:0]       aligned_mismatch,
+  input  logic [15:0]       aligned_skp_changed,
 
   input  logic [15:0]       raw_pop,
   input  lane_word_t        raw_word [16],
@@ -24,13 +25,19 @@ module trace_unit import manresa_pkg::*; (
 
   input  logic              trace_arm,
   input  logic              soft_trigger,
-  input  logic [4:0]        trigger_enable,
+  input  logic [TRIGGER_SOURCES-1:0] trigger_enable,
   input  logic [15:0]       trigger_lanes,
+  input  logic [15:0]       skp_lanes,
   input  logic [10:0]       pre_trigger,
   input  logic [10:0]       post_trigger,
   input  logic [7:0]        raw_every,
   input  logic [31:0]       os_match_value,
   input  logic [31:0]       os_match_mask,
+
+  output logic              stamp_table_hold,
+  output logic [15:0]       stamp_table_in_sync,
+  output logic              stamp_table_shift,
+  input  logic [STAMP_BITS-1:0] stamp_table_word,
 
   input  logic [9:0]        slots_free,
   output logic              slot_reserve,
@@ -115,12 +122,13 @@ module trace_unit import manresa_pkg::*; (
   // Triggers
   // ==========================================================================
 
-  logic [4:0]  hit;
+  logic [TRIGGER_SOURCES-1:0] hit;
   logic        resync_rise;
   logic        run_rise;
   logic [15:0] window_lanes;
   logic [31:0] window_match_value;
   logic [31:0] window_match_mask;
+  logic [15:0] window_skp_lanes;
 
   trace_trigger u_trigger (
     .clk              (core_clk),
@@ -129,6 +137,7 @@ module trace_unit import manresa_pkg::*; (
     .aligned_word     (aligned_word),
     .aligned_in_sync  (aligned_in_sync),
     .aligned_mismatch (aligned_mismatch),
+    .aligned_skp_changed (aligned_skp_changed),
     .lane_in_sync     (lane_in_sync),
     .trig_sync        (trig_sync),
     .resync_sync      (resync_sync),
@@ -137,6 +146,7 @@ module trace_unit import manresa_pkg::*; (
     .trigger_lanes    (window_lanes),
     .os_match_value   (window_match_value),
     .os_match_mask    (window_match_mask),
+    .skp_lanes        (window_skp_lanes),
     .hit              (hit),
     .resync_rise      (resync_rise),
     .run_rise         (run_rise)
@@ -165,6 +175,7 @@ module trace_unit import manresa_pkg::*; (
   logic [15:0] header_payload;
   logic [10:0] header_pre;
   logic [10:0] header_post;
+  logic [31:0] header_table_count;
 
   trace_window u_window (
     .clk                (core_clk),
@@ -181,6 +192,7 @@ module trace_unit import manresa_pkg::*; (
     .arm                (trace_arm),
     .trigger_enable     (trigger_enable),
     .trigger_lanes      (trigger_lanes),
+    .skp_lanes          (skp_lanes),
     .pre_trigger        (pre_trigger),
     .post_trigger       (post_trigger),
     .raw_every          (raw_every),
@@ -190,6 +202,7 @@ module trace_unit import manresa_pkg::*; (
     .window_lanes       (window_lanes),
     .window_match_value (window_match_value),
     .window_match_mask  (window_match_mask),
+    .window_skp_lanes   (window_skp_lanes),
     .write_enable       (write_enable),
     .write_address      (write_address),
     .write_mark         (write_mark),
@@ -212,6 +225,8 @@ module trace_unit import manresa_pkg::*; (
     .header_payload     (header_payload),
     .header_pre         (header_pre),
     .header_post        (header_post),
+    .header_table_count (header_table_count),
+    .table_hold         (stamp_table_hold),
     .state              (trace_state),
     .busy               (trace_busy),
     .trigger_number     (trigger_number),
@@ -253,12 +268,11 @@ module trace_unit import manresa_pkg::*; (
   // Record
   // ==========================================================================
 
-  localparam logic [15:0] MAGIC   = 16'h4D52;
-  localparam logic [7:0]  VERSION = 8'd1;
+  localparam logic [15:0] MAGIC = 16'h4D52;
 
   logic [31:0] header [12];
 
-  assign header[0]  = {raw_mode ? 8'd2 : 8'd1, VERSION, MAGIC};
+  assign header[0]  = {raw_mode ? 8'd2 : 8'd1, RECORD_VERSION, MAGIC};
   assign header[1]  = header_number;
   assign header[2]  = {22'd0, header_closed, header_truncated, 5'd0, header_source};
   assign header[3]  = header_index;
@@ -268,8 +282,17 @@ module trace_unit import manresa_pkg::*; (
   assign header[7]  = {16'd0, header_payload};
   assign header[8]  = {21'd0, header_pre};
   assign header[9]  = {21'd0, header_post};
-  assign header[10] = '0;
-  assign header[11] = '0;
+  assign header[10] = 32'(RECORD_HEADER_WORDS);
+  assign header[11] = header_table_count;
+
+  // SKP stamp table
+  // The lane path keeps a stamp in the table only for a lane in sync at the
+  // trigger entry. A window that closed before its trigger entry never held
+  // a table, and its stamps are zero as its lanes in sync are.
+  logic [STAMP_BITS-1:0] table_word;
+
+  assign stamp_table_in_sync = entry_in_sync;
+  assign table_word          = stamp_table_hold ? stamp_table_word : '0;
 
   trace_packer u_packer (
     .clk           (core_clk),
@@ -279,6 +302,8 @@ module trace_unit import manresa_pkg::*; (
     .entries       (drain_entries),
     .raw           (raw_mode),
     .header        (header),
+    .stamp_word    (table_word),
+    .stamp_shift   (stamp_table_shift),
     .rd_en         (read_enable),
     .rd_addr       (read_address),
     .rd_data       (read_data),

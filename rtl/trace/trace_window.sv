@@ -16,14 +16,15 @@ module trace_window
   input  logic [15:0]      entry_in_sync,
   input  logic [15:0]      entry_enabled,
 
-  input  logic [4:0]       hit,
+  input  logic [TRIGGER_SOURCES-1:0] hit,
   input  logic             resync_rise,
   input  logic             run_rise,
 
   // Configuration registers
   input  logic             arm,
-  input  logic [4:0]       trigger_enable,
+  input  logic [TRIGGER_SOURCES-1:0] trigger_enable,
   input  logic [15:0]      trigger_lanes,
+  input  logic [15:0]      skp_lanes,
   input  logic [10:0]      pre_trigger,
   input  logic [10:0]      post_trigger,
   input  logic [7:0]       raw_every,
@@ -35,6 +36,7 @@ module trace_window
   output logic [15:0]      window_lanes,
   output logic [31:0]      window_match_value,
   output logic [31:0]      window_match_mask,
+  output logic [15:0]      window_skp_lanes,
 
   // Trace buffer write
   output logic             write_enable,
@@ -65,6 +67,8 @@ module trace_window
   output logic [15:0]      header_payload,
   output logic [10:0]      header_pre,
   output logic [10:0]      header_post,
+  output logic [31:0]      header_table_count,
+  output logic             table_hold,
 
   // Status
   output logic [2:0]       state,
@@ -84,7 +88,7 @@ module trace_window
   localparam logic [10:0] PRE_LIMIT_RAW     = 11'd2047;
   localparam logic [11:0] CAP_ALIGNED       = 12'd1800;
   localparam logic [11:0] CAP_RAW           = 12'd2048;
-  localparam logic [11:0] RAW_ONE_SLOT      = 12'd1637;
+  localparam logic [11:0] RAW_ONE_SLOT      = 12'd1636;
   localparam logic [7:0]  QUIET_LAST        = 8'd255;
 
   // ==========================================================================
@@ -162,12 +166,12 @@ module trace_window
   // Triggers
   // ==========================================================================
 
-  logic [4:0]  window_enable;
+  logic [TRIGGER_SOURCES-1:0] window_enable;
   logic [1:0]  window_slots;
   logic [10:0] window_pre;
   logic [10:0] window_post;
 
-  logic [4:0]  live_hit;
+  logic [TRIGGER_SOURCES-1:0] live_hit;
   logic        any_trigger;
   logic [2:0]  source;
   logic        this_entry;
@@ -175,18 +179,18 @@ module trace_window
   logic        accept;
   logic        reject;
 
-  assign live_hit    = hit & window_enable & {5{arm}};
+  assign live_hit    = hit & window_enable & {TRIGGER_SOURCES{arm}};
   assign any_trigger = |live_hit;
 
   always_comb begin
     source = 3'd0;
-    for (int s = 4; s >= 0; s--)
+    for (int s = TRIGGER_SOURCES - 1; s >= 0; s--)
       if (live_hit[s]) source = 3'(s + 1);
   end
 
-  // Mismatch and ordered-set triggers mark the word that raised them, and the
-  // others mark the next entry written.
-  assign this_entry = source == 3'd3 || source == 3'd5;
+  // Mismatch, ordered-set and SKP-length triggers mark the word that raised
+  // them, and the others mark the next entry written.
+  assign this_entry = source == 3'd3 || source == 3'd5 || source == 3'd6;
 
   assign slots_ok = slots_free >= 10'(window_slots) && !rec_abort;
   assign accept   = any_trigger && state == S_ARMED && slots_ok && !resync_rise;
@@ -202,10 +206,12 @@ module trace_window
   logic [31:0] word_count;
   logic [31:0] entry_count;
   logic [31:0] word_index;
+  logic [31:0] word_next;
   logic [31:0] entry_index;
 
   assign restart     = resync_rise || run_rise;
   assign word_index  = restart ? '0 : word_count;
+  assign word_next   = word_index + 32'(entry_output_valid);
   assign entry_index = restart ? '0 : entry_count;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -213,7 +219,7 @@ module trace_window
       word_count  <= '0;
       entry_count <= '0;
     end else begin
-      word_count  <= word_index + 32'(entry_output_valid);
+      word_count  <= word_next;
       entry_count <= entry_index + 32'd1;
     end
 
@@ -255,6 +261,7 @@ module trace_window
       window_lanes       <= '0;
       window_match_value <= '0;
       window_match_mask  <= '0;
+      window_skp_lanes   <= '0;
       window_slots       <= 2'd1;
       window_pre         <= '0;
       window_post        <= '0;
@@ -278,6 +285,8 @@ module trace_window
       header_timestamp   <= '0;
       header_in_sync     <= '0;
       header_enabled     <= '0;
+      header_table_count <= '0;
+      table_hold         <= 1'b0;
       slot_reserve       <= 1'b0;
       trigger_number     <= '0;
       triggers_rejected  <= '0;
@@ -297,14 +306,15 @@ module trace_window
       // Accepted trigger, with the header of a window that closes before its
       // trigger entry
       if (accept) begin
-        header_number    <= trigger_number + 32'd1;
-        header_source    <= source;
-        pending          <= !write_mark;
-        raw_count        <= raw_mode ? '0 : raw_count + 8'(raw_count != '1);
-        header_index     <= word_index + 32'(entry_output_valid);
-        header_timestamp <= entry_cycles;
-        header_in_sync   <= '0;
-        header_enabled   <= entry_enabled;
+        header_number      <= trigger_number + 32'd1;
+        header_source      <= source;
+        pending            <= !write_mark;
+        raw_count          <= raw_mode ? '0 : raw_count + 8'(raw_count != '1);
+        header_index       <= word_next;
+        header_timestamp   <= entry_cycles;
+        header_in_sync     <= '0;
+        header_enabled     <= entry_enabled;
+        header_table_count <= word_next;
       end
 
       // Entries kept if the window closes early
@@ -325,16 +335,24 @@ module trace_window
 
       // Trigger entry
       if (write_mark) begin
-        pending          <= 1'b0;
-        post_count       <= '0;
-        drain_address    <= write_address - window_pre;
-        header_index     <= raw_mode ? entry_index : word_index;
-        header_timestamp <= entry_cycles;
-        header_in_sync   <= entry_in_sync;
-        header_enabled   <= entry_enabled;
+        pending            <= 1'b0;
+        post_count         <= '0;
+        drain_address      <= write_address - window_pre;
+        header_index       <= raw_mode ? entry_index : word_index;
+        header_timestamp   <= entry_cycles;
+        header_in_sync     <= entry_in_sync;
+        header_enabled     <= entry_enabled;
+        header_table_count <= word_next;
       end else if (state == S_POST && write_enable) begin
         post_count <= post_count + 11'd1;
       end
+
+      // The lane path's stamp table follows the live stamps until the cycle
+      // after the trigger entry, and holds until the next window opens.
+      if (write_mark)
+        table_hold <= 1'b1;
+      else if (state == S_IDLE || state == S_REFILL || state == S_ARMED)
+        table_hold <= 1'b0;
 
       unique case (state)
         S_IDLE:
@@ -395,6 +413,7 @@ module trace_window
         window_lanes       <= trigger_lanes;
         window_match_value <= os_match_value;
         window_match_mask  <= os_match_mask;
+        window_skp_lanes   <= skp_lanes;
         refill_count       <= '0;
         pending            <= 1'b0;
         aborted            <= 1'b0;
