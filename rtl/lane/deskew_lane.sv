@@ -46,6 +46,7 @@ module deskew_lane
   output lane_word_t            out_word,
   output logic                  out_in_sync,
   output logic                  out_mismatch,
+  output logic                  out_skp,
 
   // Register read
   input  logic [3:0]            reg_index,
@@ -54,9 +55,9 @@ module deskew_lane
 
   localparam int MATCH_IDLE = 4;
 
-  // The compare leaves out the SKP flag, which only marks the first word
-  // after a deleted set
-  localparam lane_word_t COMPARE_MASK = ~(lane_word_t'(1) << TAG_SKP);
+  // The compare and the aligned output leave out the SKP flag, which only
+  // marks the first word after a deleted set
+  localparam lane_word_t CONTENT_MASK = ~(lane_word_t'(1) << TAG_SKP);
 
   function automatic logic [2:0] count_nibble(input logic [3:0] bits);
     case (bits)
@@ -205,6 +206,7 @@ module deskew_lane
   logic                      diff_armed;
   lane_word_t                diff_word;
   logic [LANE_WORD_BITS-1:0] diff_bits;
+  logic                      diff_skp;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -213,13 +215,15 @@ module deskew_lane
       diff_armed <= 1'b0;
       diff_word  <= '0;
       diff_bits  <= '0;
+      diff_skp   <= 1'b0;
     end else begin
       diff_valid <= read_valid;
       if (read_valid) begin
         diff_gen   <= read_gen;
         diff_armed <= read_armed;
-        diff_word  <= delayed_word;
-        diff_bits  <= (delayed_word ^ expected_word) & COMPARE_MASK;
+        diff_word  <= delayed_word & CONTENT_MASK;
+        diff_bits  <= (delayed_word ^ expected_word) & CONTENT_MASK;
+        diff_skp   <= delayed_word[TAG_SKP];
       end
     end
 
@@ -332,9 +336,11 @@ module deskew_lane
     if (!rst_n) begin
       out_in_sync  <= 1'b0;
       out_mismatch <= 1'b0;
+      out_skp      <= 1'b0;
     end else if (diff_valid) begin
       out_in_sync  <= word_in_sync;
       out_mismatch <= word_in_sync && word_differs;
+      out_skp      <= word_in_sync && diff_skp;
     end
 
   // Wide registers are cleared through the flip-flops' synchronous reset

@@ -359,6 +359,7 @@ module lane_path
   // ==========================================================================
 
   logic [31:0] lane_rdata [NUM_LANES];
+  logic [15:0] aligned_skp;
   logic [7:0]  read_page;
   logic [3:0]  read_lane;
   logic [3:0]  read_index;
@@ -398,6 +399,7 @@ module lane_path
       .out_word       (aligned_word[l]),
       .out_in_sync    (aligned_in_sync[l]),
       .out_mismatch   (aligned_mismatch[l]),
+      .out_skp        (aligned_skp[l]),
       .reg_index      (read_index),
       .reg_rdata      (lane_rdata[l])
     );
@@ -456,8 +458,6 @@ module lane_path
     end
 
   // Live stamps
-  // The SKP tag of an aligned word is set only for a lane in sync, because
-  // the words of the other lanes are zero at the output.
   logic [NUM_LANES-1:0]        stamp_load;
   logic [NUM_LANES-1:0]        stamp_valid;
   logic [NUM_LANES-1:0]        stamp_changed;
@@ -465,7 +465,7 @@ module lane_path
   logic [STAMP_INDEX_BITS-1:0] stamp_index  [NUM_LANES];
 
   for (genvar l = 0; l < NUM_LANES; l++) begin : g_stamp_load
-    assign stamp_load[l]          = aligned_valid && aligned_word[l][TAG_SKP];
+    assign stamp_load[l]          = aligned_valid && aligned_skp[l];
     assign aligned_skp_changed[l] = stamp_load[l] && stamp_valid[l] && !index_restart &&
                                     stamp_length[l] != skp_length[l];
   end
