@@ -202,6 +202,7 @@ module lane_path
   logic [NUM_LANES-1:0] header_event;
   logic [NUM_LANES-1:0] skp_event;
   logic [NUM_LANES-1:0] skp_in_mask;
+  logic [NUM_LANES-1:0] skp_first;
   logic [NUM_LANES-1:0] overflow_q;
   logic [FILL_BITS-1:0] fill_q [NUM_LANES];
 
@@ -214,6 +215,7 @@ module lane_path
       header_event <= '0;
       skp_event    <= '0;
       skp_in_mask  <= '0;
+      skp_first    <= '0;
       overflow_q   <= '0;
       eb_overflow  <= 1'b0;
     end else begin
@@ -229,12 +231,15 @@ module lane_path
         skp_event[l]    <= pop[l] && head_valid[l] &&
                            head_word[l][TAG_BLOCK_START] && head_word[l][TAG_SKP];
         skp_in_mask[l]  <= active[l] && pop[l] && head_valid[l] && head_word[l][TAG_SKP];
+        skp_first[l]    <= head_word[l][TAG_BLOCK_START];
       end
     end
 
   // SKP words deleted in the mask since the lane's last forward
   // The count runs one cycle behind the deletion decision, as fwd_word does,
-  // so it holds every deletion before the forward that fwd_word carries.
+  // so it holds every deletion before the forward that fwd_word carries. It
+  // starts only at a set's first word, because a lane that joins inside a set
+  // would otherwise keep a length that depends on the cycle of its join.
   logic [SKP_COUNT_BITS-1:0] skp_count  [NUM_LANES];
   logic [SKP_COUNT_BITS-1:0] skp_length [NUM_LANES];
 
@@ -248,7 +253,9 @@ module lane_path
       for (int l = 0; l < NUM_LANES; l++) begin
         if (!active_q[l] || (fwd_valid && fwd_active[l]))
           skp_count[l] <= '0;
-        else if (skp_in_mask[l] && skp_count[l] != '1)
+        else if (skp_in_mask[l] && skp_first[l])
+          skp_count[l] <= SKP_COUNT_BITS'(1);
+        else if (skp_in_mask[l] && skp_count[l] != '0 && skp_count[l] != '1)
           skp_count[l] <= skp_count[l] + 1'b1;
 
         if (fwd_valid && fwd_active[l] && skp_count[l] != '0)
@@ -460,28 +467,38 @@ module lane_path
   // Live stamps
   logic [NUM_LANES-1:0]        stamp_load;
   logic [NUM_LANES-1:0]        stamp_valid;
+  logic [NUM_LANES-1:0]        reference_valid;
   logic [NUM_LANES-1:0]        stamp_changed;
   logic [SKP_COUNT_BITS-1:0]   stamp_length [NUM_LANES];
   logic [STAMP_INDEX_BITS-1:0] stamp_index  [NUM_LANES];
 
   for (genvar l = 0; l < NUM_LANES; l++) begin : g_stamp_load
     assign stamp_load[l]          = aligned_valid && aligned_skp[l];
-    assign aligned_skp_changed[l] = stamp_load[l] && stamp_valid[l] && !index_restart &&
+    assign aligned_skp_changed[l] = stamp_load[l] && reference_valid[l] &&
                                     stamp_length[l] != skp_length[l];
   end
 
+  // The reference length is stamp_length, kept across an index restart so
+  // that a change just after a resynchronization still fires.
   always_ff @(posedge core_clk or negedge glue_rst_n)
     if (!glue_rst_n) begin
-      stamp_valid <= '0;
+      stamp_valid     <= '0;
+      reference_valid <= '0;
     end else begin
-      for (int l = 0; l < NUM_LANES; l++)
+      for (int l = 0; l < NUM_LANES; l++) begin
         if (stamp_load[l])
           stamp_valid[l] <= 1'b1;
         else if (index_restart || (aligned_valid && !aligned_in_sync[l]))
           stamp_valid[l] <= 1'b0;
+
+        if (stamp_load[l])
+          reference_valid[l] <= 1'b1;
+        else if (aligned_valid && !aligned_in_sync[l])
+          reference_valid[l] <= 1'b0;
+      end
     end
 
-  // Fields are read only under stamp_valid
+  // Fields are read only under stamp_valid or reference_valid
   always_ff @(posedge core_clk)
     for (int l = 0; l < NUM_LANES; l++)
       if (stamp_load[l]) begin

@@ -97,6 +97,8 @@ module trace_packer
   logic [31:0] crc_stepped;
   logic [31:0] word;
   logic        table_word;
+  logic [15:0] stamp_age;
+  logic [31:0] table_entry;
 
   trace_crc u_crc (
     .crc      (crc),
@@ -112,13 +114,19 @@ module trace_packer
   assign entry_end = advance && phase == PHASE_PAYLOAD && word_count == (raw ? 5'd19 : 5'd17);
 
   assign table_word  = header_count >= 5'(RECORD_TABLE_FIRST);
+
+  // A stamp leaves as its age before the last output word of the table, which
+  // unlike its index does not depend on the clock phases at RUN.
+  assign stamp_age   = header[11][15:0] - 16'd1 - stamp_word[STAMP_INDEX_BITS-1:0];
+  assign table_entry = stamp_word[STAMP_VALID] ?
+                       {11'd0, stamp_word[STAMP_BITS-1:STAMP_INDEX_BITS], stamp_age} : '0;
   assign stamp_shift = advance && phase == PHASE_HEADER && table_word;
 
   // The CRC word leaves as the last payload word is taken, so it includes
   // that word straight from the output register.
   always_comb begin
     unique case (phase)
-      PHASE_HEADER:  word = table_word ? 32'(stamp_word) : header[header_count[3:0]];
+      PHASE_HEADER:  word = table_word ? table_entry : header[header_count[3:0]];
       PHASE_PAYLOAD: word = payload_word[word_count];
       PHASE_CRC:     word = ~(rec_valid ? crc_stepped : crc);
       default:       word = '0;
