@@ -4,9 +4,11 @@
 # ============================================================================
 """Records of two runs must agree word for word except the trigger entry index and
 the timestamp (header words 3 to 5), which depend on the clock phase and which the
-testbench passes to the model. The output-word count at the stamp table (word 11)
-moves with the index, and each SKP stamp must keep its distance from that count.
-Each run's own check has already compared every record, CRC included, with the
+testbench passes to the model, and the output-word count at the stamp table (word 11),
+which moves with the index. The SKP stamps are ages, which in an aligned record count
+back from the trigger entry and must agree exactly. In a raw record they count back
+from the last output word before the entry's cycle, so their ages may differ by one
+offset common to the record. Each run's own check has already compared every record, CRC included, with the
 model's prediction from those values."""
 
 import argparse
@@ -41,12 +43,16 @@ PASSED_WORDS = (3, 4, 5, 11)
 STAMP_WORDS = range(rec.STAMP_TABLE_WORD, rec.HEADER_WORDS)
 
 
-def relative(words, index):
-    """A header word with a stamp's index taken from the count in word 11."""
-    value = words[index]
-    if index in STAMP_WORDS and value:
-        return value & ~0xFFFF, (words[11] - value) & 0xFFFF
-    return value
+def age_offsets(a, b):
+    """Offsets between the ages of the valid stamps of two raw records, None where
+    the stamp words differ outside the age."""
+    offsets = set()
+    for index in STAMP_WORDS:
+        if a[index] & ~0xFFFF != b[index] & ~0xFFFF:
+            return None
+        if a[index]:
+            offsets.add((b[index] - a[index]) & 0xFFFF)
+    return offsets
 
 
 def compare(first, second):
@@ -60,9 +66,13 @@ def compare(first, second):
         if len(a) != len(b):
             problems.append("record %d: %d words against %d" % (number, len(a), len(b)))
             continue
+        passed = set(PASSED_WORDS)
+        if a[0] >> 24 == rec.TYPE_RAW:
+            offsets = age_offsets(a, b)
+            if offsets is not None and len(offsets) <= 1:
+                passed.update(STAMP_WORDS)
         differ = [index for index, (x, y) in enumerate(zip(a, b))
-                  if x != y and index not in PASSED_WORDS and index != len(a) - 1
-                  and relative(a, index) != relative(b, index)]
+                  if x != y and index not in passed and index != len(a) - 1]
         if not differ:
             continue
         problems.append("record %d: CRC %08x against %08x, %s differ"
@@ -86,17 +96,18 @@ def self_test(directory):
     moved[-1][3] += 1
     moved[-1][4] += 2
     moved[-1][11] += 1
-    for index in STAMP_WORDS:
-        if moved[-1][index]:
-            moved[-1][index] = moved[-1][index] & ~0xFFFF | (moved[-1][index] + 1) & 0xFFFF
     moved[-1][-1] = rec.crc32(rec.pack(moved[-1][:-1]))
     if compare(records, moved):
         return "a moved trigger index and timestamp were taken as a difference"
-    stamped = [list(words) for words in records]
-    stamped[-1][rec.STAMP_TABLE_WORD] ^= 1
-    stamped[-1][-1] = rec.crc32(rec.pack(stamped[-1][:-1]))
-    if not compare(records, stamped):
-        return "a stamp moved against word 11 was not seen"
+    aged = [list(words) for words in records]
+    aged[-1][0] = aged[-1][0] & 0x00FFFFFF | rec.TYPE_ALIGNED << 24
+    aged[-1][rec.STAMP_TABLE_WORD] = aged[-1][rec.STAMP_TABLE_WORD] & ~0xFFFF | 1 << 20 | 5
+    older = [list(words) for words in aged]
+    older[-1][rec.STAMP_TABLE_WORD] += 1
+    for pair in (aged, older):
+        pair[-1][-1] = rec.crc32(rec.pack(pair[-1][:-1]))
+    if not compare(aged, older):
+        return "an aligned stamp one output word older was not seen"
     return None
 
 

@@ -24,9 +24,10 @@ class LaneContent:
     """Words a locked receiver delivers after SKP deletion.
 
     content holds the transmitted content index of each word, or -1 for a
-    word spliced across an undetected clock drop. skp_length holds the SKP
-    words deleted just before each word, the set length that the lane keeps
-    with the SKP flag of its next forward.
+    word spliced across an undetected clock drop. skp_length holds the length
+    of the SKP set deleted just before each word, which the lane keeps with the
+    SKP flag of its next forward when the set's first word was deleted in the
+    mask.
     """
 
     def __init__(self):
@@ -139,8 +140,10 @@ def _parse_segment(bits, layout, pieces, result, keep_skp=False):
                                        % (layout.lane, tx, block.kind, block.length))
             if kind == "block":
                 block_index = index
+        # A set's first word starts the count afresh, so of two sets without a
+        # forward between them only the second is measured.
         if block.kind == KIND_SKP and not keep_skp:
-            deleted = min(deleted + len(block.words), SKP_COUNT_LIMIT)
+            deleted = min(len(block.words), SKP_COUNT_LIMIT)
             continue
         for word_index, word in enumerate(block.words):
             if block.kind == KIND_SKP:

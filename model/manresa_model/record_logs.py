@@ -82,6 +82,7 @@ class Probe:
         self.slots = []
         self.pins = {"trig": [], "resync": []}
         self.tts = []
+        self.skp_first = [[] for _ in range(NUM_LANES)]
         self.last_time = 0.0
 
 
@@ -124,6 +125,12 @@ def parse_probe_log(path):
                                                _hex(fields[4], where)))
         elif key == "BUILT" and not fields:
             probe.built.append(time)
+        elif key == "SKPFIRST" and len(fields) == 2:
+            popped = _hex(fields[0], where)
+            in_mask = _hex(fields[1], where)
+            for lane in range(NUM_LANES):
+                if popped >> lane & 1:
+                    probe.skp_first[lane].append((time, in_mask >> lane & 1))
         else:
             raise LogError("%s: unrecognised probe line %r" % (where, " ".join(tokens)))
     if probe.present is None:

@@ -15,7 +15,7 @@ from .constants import (
 from .lanepath import compare, lane_content
 from .logs import LogError, parse_trace_log
 from .record_logs import parse_probe_log, parse_raw_log, parse_records_log
-from .stamps import StampTable, full_index, stamp_fields
+from .stamps import StampHistory, stamp_fields, stamped_index
 from . import records as rec
 
 CORE_NS = 20.0
@@ -200,7 +200,7 @@ class RecordCheck:
         self.skp_seen = {}
         self.stamp_changes = []
         self.stamp_unknown = []
-        self.stamp_cache = {}
+        self.stamp_history = None
         self.drop_windows = None
         self.takes = None
 
@@ -572,7 +572,8 @@ class RecordCheck:
             fields = []
             for value in (words[first], predicted[first]):
                 low, length, changed, valid = stamp_fields(value)
-                fields.append("output word %d, %d words%s" % (full_index(low, words[11]), length,
+                fields.append("age %d (output word %d), %d words%s" % (low, stamped_index(low, words[11]),
+                                                                        length,
                                                               ", changed" if changed else "")
                               if valid else "not valid")
             return "%d words differ, first %s: %08x (%s), model %08x (%s)" % (
@@ -1060,8 +1061,10 @@ class RecordCheck:
     # ------------------------------------------------------------------------
     def line_flags(self, index):
         """Kept set length of each in-sync lane whose model word at the output word
-        carries the SKP flag. The stamp of a lane word that the model did not match
-        is not known."""
+        carries the SKP flag. A set counts only when the pop of its first word found
+        the lane in the mask, and the latest such pop of the lane before the output
+        word is that set's, because the next set is at least 512 words later. The
+        stamp of a lane word that the model did not match is not known."""
         checker = self.checker
         line = checker.aligned[index]
         flags = {}
@@ -1069,46 +1072,39 @@ class RecordCheck:
             if not line.mask >> lane & 1:
                 continue
             matched = checker.matched[lane][index]
-            if matched >= 0:
-                length = checker.contents[lane].skp_length[matched]
-                if length:
-                    flags[lane] = length
-            else:
+            if matched < 0:
                 flags[lane] = None
+                continue
+            length = checker.contents[lane].skp_length[matched]
+            if not length:
+                continue
+            pops = self.skp_first_times[lane]
+            position = bisect_left(pops, line.time) - 1
+            if position < 0:
+                flags[lane] = None
+            elif self.probe.skp_first[lane][position][1]:
+                flags[lane] = length
         return flags
 
-    def restart_lines(self):
-        """First output word of every numbering, as output_base takes it."""
-        points = self.run_rises + self.core_resets + self.resync_rises
-        return sorted({bisect_right(self.line_times, point) for point in points})
-
     def walk_stamps(self):
-        """Lanes whose stamp each output word loads with the changed flag."""
+        """Flags and changes of every output word. The references carry across an
+        index restart, and a core reset clears them through the lanes leaving sync."""
         checker = self.checker
-        if checker.aligned is None or not hasattr(checker, "matched"):
+        if checker.aligned is None or not hasattr(checker, "matched") or self.probe is None:
             return
-        restarts = set(self.restart_lines())
-        table = StampTable()
-        base = 0
+        self.skp_first_times = [[time for time, _ in pops] for pops in self.probe.skp_first]
+        history = StampHistory()
         for index, line in enumerate(checker.aligned):
-            if index in restarts:
-                table.clear()
-                base = index
-            changed, unknown = table.step(index - base, line.mask, self.line_flags(index))
-            self.stamp_changes.append(changed)
-            self.stamp_unknown.append(unknown)
+            history.step(line.mask, self.line_flags(index))
+        self.stamp_history = history
+        self.stamp_changes = history.changes
+        self.stamp_unknown = history.unknown
 
     def table_at(self, restart, last, in_sync):
-        """Stamp words after output words restart to last, the first numbered 0."""
-        lines = self.checker.aligned
-        cached = self.stamp_cache.get(restart)
-        if cached is None or cached[0] > last:
-            cached = (restart, StampTable())
-        position, table = cached
-        for index in range(position, last + 1):
-            table.step(index - restart, lines[index].mask, self.line_flags(index))
-        self.stamp_cache[restart] = (last + 1, table)
-        return table.words(in_sync)
+        """Stamp words at output word last, the index restarting at output word restart."""
+        if self.stamp_history is None:
+            return None, "no SKP stamp history"
+        return self.stamp_history.table_at(restart, last, in_sync)
 
     def raw_table(self, entry_time, parsed):
         """Word 11 and the stamp table of a raw record: every output word written up

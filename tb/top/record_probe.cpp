@@ -64,6 +64,8 @@ RecordProbe::Sampled RecordProbe::sample(const Vtb_top& top) {
     value.outputValid = top.probe_trace_valid;
     value.rawPop = top.probe_raw_pop;
     std::memcpy(value.rawWords.data(), top.probe_raw_word.data(), sizeof(uint32_t) * 18);
+    value.skpFirstPop = top.probe_skp_first_pop;
+    value.skpFirstInMask = top.probe_skp_first_in_mask;
     return value;
 }
 
@@ -100,6 +102,9 @@ void RecordProbe::coreEdge(uint64_t nowFs) {
                      static_cast<unsigned long long>(edge.cycles));
     }
     if (edge.recordBuilt) std::fprintf(m_probe, "%llu BUILT\n", ns(nowFs));
+    if (edge.skpFirstPop)
+        std::fprintf(m_probe, "%llu SKPFIRST %04x %04x\n", ns(nowFs), edge.skpFirstPop & 0xFFFFu,
+                     edge.skpFirstInMask & edge.skpFirstPop & 0xFFFFu);
     if (edge.present && edge.raw &&
         (edge.state == STATE_REFILL || edge.state == STATE_ARMED || edge.state == STATE_POST))
         rawEntry(nowFs);

@@ -47,6 +47,8 @@ class RecordProbe {
         bool outputValid = false;
         unsigned rawPop = 0;
         VlWide<18> rawWords{};
+        unsigned skpFirstPop = 0;
+        unsigned skpFirstInMask = 0;
     };
 
     static Sampled sample(const Vtb_top& top);

@@ -66,7 +66,9 @@ module tb_top (
   output logic              probe_resync_sync,
   output logic              probe_trace_valid,
   output logic [15:0]       probe_raw_pop,
-  output logic [15:0][35:0] probe_raw_word
+  output logic [15:0][35:0] probe_raw_word,
+  output logic [15:0]       probe_skp_first_pop,
+  output logic [15:0]       probe_skp_first_in_mask
 );
 
   // --------------------------------------------------------------------------
@@ -178,6 +180,15 @@ module tb_top (
   for (genvar lane = 0; lane < 16; lane++) begin : g_raw
     assign probe_raw_word[lane] = dut.u_core.u_trace.raw_word[lane];
   end
+
+  // The pop of each SKP set's first word with the lane's mask membership, from
+  // the lane path's generic pop outputs rather than its SKP count
+  for (genvar lane = 0; lane < 16; lane++) begin : g_skp_first
+    assign probe_skp_first_pop[lane] = dut.u_core.u_lane_path.raw_pop[lane] &&
+                                       dut.u_core.u_lane_path.raw_word[lane][32] &&
+                                       dut.u_core.u_lane_path.raw_word[lane][34];
+  end
+  assign probe_skp_first_in_mask  = dut.u_core.u_lane_path.active_q;
 `else
   assign probe_trace_present      = 1'b0;
   assign probe_trace_state        = '0;
@@ -194,6 +205,8 @@ module tb_top (
   assign probe_trace_valid        = 1'b0;
   assign probe_raw_pop            = '0;
   assign probe_raw_word           = '0;
+  assign probe_skp_first_pop      = '0;
+  assign probe_skp_first_in_mask  = '0;
 `endif
 
 `ifndef TB_NETLIST

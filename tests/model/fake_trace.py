@@ -25,6 +25,7 @@ CYCLE_BASE = 1000
 POP_DELAY_NS = 400
 POP_CHANCE = 0.9
 QUIET_NS = 256 * CORE_NS
+SKP_POP_LEAD_NS = 400
 
 
 class FakeTrace:
@@ -55,7 +56,7 @@ class FakeTrace:
         for index in range(last + 1):
             line = self.lines[index]
             table.step(index, line.mask, self.skp_lengths.get(line.time, {}))
-        return table.words(in_sync)[0]
+        return table.words(last + 1, in_sync)[0]
 
     def path(self, name):
         return os.path.join(self.directory, name)
@@ -152,6 +153,11 @@ class FakeTrace:
             probe.append("%d TTS 1000" % (armed_time + CORE_NS))
         else:
             self.final_state = 1
+        # Each flagged word's set was popped whole in the mask well before its output
+        for time, flags in self.skp_lengths.items():
+            lanes_popped = sum(1 << lane for lane in flags)
+            probe.append("%d SKPFIRST %04x %04x" % (int(time) - SKP_POP_LEAD_NS, lanes_popped,
+                                                    lanes_popped))
         probe.sort(key=lambda line: int(line.split()[0]))
 
         with open(self.path("trace_probe.log"), "w") as handle:

@@ -12,7 +12,9 @@ from manresa_model.constants import (
 )
 from manresa_model.lanepath import compare
 from manresa_model.scenario import build_case, load_scenario
-from manresa_model.stamps import StampTable, full_index, stamp_fields
+from manresa_model.stamps import (
+    StampHistory, StampTable, stamp_age, stamp_fields, stamped_index,
+)
 from manresa_model.trace_check import RecordCheck
 
 ALL = 0xFFFF
@@ -21,65 +23,119 @@ ALL = 0xFFFF
 # ----------------------------------------------------------------------------
 # Stamp rules
 # ----------------------------------------------------------------------------
+def step(table, index, in_sync, flags):
+    return table.step(index, in_sync, flags)[:2]
+
+
 def test_first_set_is_the_reference_and_a_new_length_changes():
     table = StampTable()
-    assert table.step(0, ALL, {2: 4}) == (0, 0)
-    assert table.words(ALL)[0][2] == 0 | 4 << 16 | 1 << 20
-    assert table.step(1, ALL, {}) == (0, 0)
-    assert table.step(600, ALL, {2: 4}) == (0, 0)
-    assert table.step(1200, ALL, {2: 5}) == (1 << 2, 0)
-    assert stamp_fields(table.words(ALL)[0][2]) == (1200, 5, True, True)
+    assert step(table, 0, ALL, {2: 4}) == (0, 0)
+    assert table.words(1, ALL)[0][2] == 0 | 4 << 16 | 1 << 20
+    assert step(table, 1, ALL, {}) == (0, 0)
+    assert step(table, 600, ALL, {2: 4}) == (0, 0)
+    assert step(table, 1200, ALL, {2: 5}) == (1 << 2, 0)
+    assert stamp_fields(table.words(1201, ALL)[0][2]) == (0, 5, True, True)
 
     # The changed flag stays with the stamp until the next set reloads it
-    table.step(1201, ALL, {})
-    assert stamp_fields(table.words(ALL)[0][2]) == (1200, 5, True, True)
-    table.step(1800, ALL, {2: 5})
-    assert stamp_fields(table.words(ALL)[0][2]) == (1800, 5, False, True)
+    step(table, 1201, ALL, {})
+    assert stamp_fields(table.words(1202, ALL)[0][2]) == (1, 5, True, True)
+    step(table, 1800, ALL, {2: 5})
+    assert stamp_fields(table.words(1801, ALL)[0][2]) == (0, 5, False, True)
 
 
-def test_leaving_sync_or_a_restart_clears_the_stamp():
+def test_leaving_sync_clears_stamp_and_reference():
     table = StampTable()
     table.step(0, ALL, {0: 4, 1: 4})
     table.step(1, ALL & ~1, {})
-    words, _ = table.words(ALL)
+    words, _ = table.words(2, ALL)
     assert words[0] == 0 and words[1] != 0
 
     # After the clear the next set of lane 0 is a reference again
-    assert table.step(700, ALL, {0: 6}) == (0, 0)
-    table.clear()
-    assert table.step(0, ALL, {1: 6}) == (0, 0)
-    assert table.words(ALL)[0][0] == 0
+    assert step(table, 700, ALL, {0: 6}) == (0, 0)
+
+
+def test_change_after_resync_fires():
+    table = StampTable()
+    table.step(0, ALL, {1: 4})
+    table.restart()
+    assert table.words(1, ALL)[0][1] == 0
+    assert step(table, 600, ALL, {1: 6}) == (1 << 1, 0)
+    assert stamp_fields(table.words(601, ALL)[0][1]) == (0, 6, True, True)
+
+
+def test_core_reset_clears_the_reference():
+    table = StampTable()
+    table.step(0, ALL, {1: 4})
+    table.reset()
+    assert step(table, 600, ALL, {1: 6}) == (0, 0)
 
 
 def test_several_lanes_change_at_one_word():
     table = StampTable()
     table.step(10, ALL, {3: 4, 7: 4, 9: 4})
-    changed, _ = table.step(600, ALL, {3: 5, 7: 3, 9: 4})
+    changed, _ = step(table, 600, ALL, {3: 5, 7: 3, 9: 4})
     assert changed == 1 << 3 | 1 << 7
-    words, _ = table.words(ALL)
+    words, _ = table.words(601, ALL)
     assert [stamp_fields(words[lane])[2] for lane in (3, 7, 9)] == [True, True, False]
 
 
 def test_table_is_valid_only_for_lanes_in_sync_at_the_entry():
     table = StampTable()
     table.step(10, ALL, {3: 4, 7: 4})
-    words, _ = table.words(1 << 7)
+    words, _ = table.words(11, 1 << 7)
     assert words[3] == 0 and words[7] != 0
 
 
 def test_an_unknown_length_leaves_the_table_unknown():
     table = StampTable()
     table.step(10, ALL, {3: 4})
-    assert table.step(600, ALL, {3: None}) == (0, 1 << 3)
-    assert table.words(ALL) == (None, [3])
-    assert table.words(ALL & ~(1 << 3))[0] is not None
+    assert step(table, 600, ALL, {3: None}) == (0, 1 << 3)
+    assert table.words(601, ALL) == (None, [3])
+    assert table.words(601, ALL & ~(1 << 3))[0] is not None
 
 
-def test_full_index_across_a_wrap():
-    assert full_index(0xFFF0, 0x10005) == 0xFFF0
-    assert full_index(0x0003, 0x10005) == 0x10003
-    assert full_index(0x0004, 0x10005) == 0x10004
-    assert full_index(0x0005, 0x10005) == 0x0005
+def test_ages_and_the_16_bit_wrap():
+    assert stamp_age(0x10005, 0x10004) == 0
+    assert stamp_age(0x10005, 0x0FFF0) == 0x14
+    assert stamp_age(0x10005, 0x0005) == 0xFFFF
+    assert stamp_age(0x10005, 0x0004) == 0
+    assert stamp_age(0x00002, 0xFFFFFFFE) == 3
+    assert stamped_index(0x14, 0x10005) == 0xFFF0
+    assert stamped_index(3, 0x00002) == 0xFFFFFFFE
+
+
+def test_history_reads_the_table_at_any_restart():
+    history = StampHistory()
+    for index in range(1000):
+        flags = {5: 4} if index in (100, 700) else {6: 3} if index == 300 else {}
+        history.step(ALL, flags)
+    words, _ = history.table_at(0, 999, ALL)
+    assert stamp_fields(words[5]) == (299, 4, False, True)
+    assert stamp_fields(words[6]) == (699, 3, False, True)
+
+    # A restart after the stamped word keeps the stamp out of the table
+    words, _ = history.table_at(400, 999, ALL)
+    assert words[6] == 0 and stamp_fields(words[5])[0] == 299
+
+    # The table at the changed word itself has age 0, whatever the restart
+    for restart in (0, 50, 700):
+        assert stamp_fields(history.table_at(restart, 700, ALL)[0][5])[0] == 0
+
+
+def test_stamp_words_do_not_depend_on_the_restart():
+    history = StampHistory()
+    for index in range(3000):
+        history.step(ALL, {2: 4 if index < 1500 else 5} if index % 600 == 17 else {})
+    tables = {restart: history.table_at(restart, 1817, ALL)[0] for restart in (0, 3, 9, 1000)}
+    assert len({tuple(words) for words in tables.values()}) == 1
+    assert stamp_fields(tables[0][2]) == (0, 5, True, True)
+
+
+def test_history_ages_wrap_at_16_bits():
+    history = StampHistory()
+    for index in range(70000):
+        history.step(1 << 4, {4: 4} if index == 10 else {})
+    assert stamp_fields(history.table_at(0, 69999, 1 << 4)[0][4])[0] == (69999 - 10) & 0xFFFF
 
 
 def test_compare_ignores_the_skp_tag():
@@ -200,3 +256,46 @@ def test_no_check_without_source_6():
     results, text = trigger_check({700: 0b01}, [], enable=0x04)
     assert results.failed == 0 and results.passed == 0
     assert rec.SOURCE_SKP_LENGTH == 6
+
+
+# ----------------------------------------------------------------------------
+# Sets counted only from a first word deleted in the mask
+# ----------------------------------------------------------------------------
+def flag_check(pops):
+    """Lane 2 in sync on output words 2 to 39 from 1040 ns, its content word 10
+    (output word 12) the first after a six-word set, with the given first-word pops."""
+    lines = [SimpleNamespace(time=1000.0 + 20.0 * index, mask=1 << 2 if index >= 2 else 0)
+             for index in range(40)]
+    matched = {lane: [-1] * len(lines) for lane in range(16)}
+    matched[2] = list(range(-2, 38))
+    skp_length = [0] * 40
+    skp_length[10] = 6
+    check = RecordCheck.__new__(RecordCheck)
+    check.checker = SimpleNamespace(aligned=lines, matched=matched,
+                                    contents={2: SimpleNamespace(skp_length=skp_length)})
+    check.probe = SimpleNamespace(skp_first=[pops if lane == 2 else [] for lane in range(16)])
+    check.walk_stamps()
+    return check
+
+
+def test_a_set_whose_first_word_was_in_the_mask_is_flagged():
+    check = flag_check([(900.0, 1)])
+    assert check.line_flags(12) == {2: 6}
+    assert stamp_fields(check.table_at(0, 20, 1 << 2)[0][2]) == (8, 6, False, True)
+
+
+def test_partial_set_at_a_join_is_not_stamped():
+    check = flag_check([(900.0, 0)])
+    assert check.line_flags(12) == {}
+    assert check.table_at(0, 20, 1 << 2)[0][2] == 0
+
+
+def test_the_latest_first_word_before_the_output_word_decides():
+    assert flag_check([(500.0, 0), (900.0, 1), (1300.0, 0)]).line_flags(12) == {2: 6}
+    assert flag_check([(500.0, 1), (900.0, 0)]).line_flags(12) == {}
+
+
+def test_a_flag_without_a_probed_first_word_is_not_known():
+    check = flag_check([])
+    assert check.line_flags(12) == {2: None}
+    assert check.table_at(0, 20, 1 << 2) == (None, [2])
