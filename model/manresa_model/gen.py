@@ -44,7 +44,7 @@
   expect                {"latency_us", "latency_run_us", "eb_max_fill", "relock_us", "initial_us",
                         "realign_us", "error_flags", "records", "raw_records",
                         "truncated_records", "closed_records", "rejected_triggers",
-                        "record_sources",
+                        "record_sources", "stamps_across_wrap",
                         "records_dropped", "records_drop_by_rule", "tts_follows_trace",
                         "tts_at", "raw_skp_sets"}
 """

@@ -58,6 +58,7 @@ EXPECT_DEFAULTS = {
     "closed_records": None,
     "rejected_triggers": None,
     "record_sources": None,
+    "stamps_across_wrap": None,
     "records_dropped": 0,
     "records_drop_by_rule": False,
     "tts_follows_trace": True,

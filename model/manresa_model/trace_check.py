@@ -189,6 +189,19 @@ def trigger_write_take(event_time, take_times):
     return max(near) if near else None
 
 
+def stamps_across_wrap(words):
+    """Whether a valid stamp of the record lies before a wrap of the 16-bit index
+    that the table's last output word has passed."""
+    if len(words) < rec.HEADER_WORDS:
+        return False
+    last = (words[11] - 1) & 0xFFFFFFFF
+    for word in words[rec.STAMP_TABLE_WORD:rec.HEADER_WORDS]:
+        age, _, _, valid = stamp_fields(word)
+        if valid and stamped_index(age, words[11]) >> 16 != last >> 16:
+            return True
+    return False
+
+
 class RecordCheck:
     def __init__(self, checker):
         self.checker = checker
@@ -1059,7 +1072,7 @@ class RecordCheck:
     # ------------------------------------------------------------------------
     # SKP stamps and the SKP-length trigger
     # ------------------------------------------------------------------------
-    def line_flags(self, index):
+    def line_flags(self, index, cuts=None):
         """Kept set length of each in-sync lane whose model word at the output word
         carries the SKP flag. A set counts only when the pop of its first word found
         the lane in the mask, and the latest such pop of the lane before the output
@@ -1084,6 +1097,8 @@ class RecordCheck:
                 flags[lane] = None
             elif self.probe.skp_first[lane][position][1]:
                 flags[lane] = length
+            elif cuts is not None:
+                cuts.append((line.time, lane))
         return flags
 
     def walk_stamps(self):
@@ -1094,8 +1109,14 @@ class RecordCheck:
             return
         self.skp_first_times = [[time for time, _ in pops] for pops in self.probe.skp_first]
         history = StampHistory()
+        cuts = []
         for index, line in enumerate(checker.aligned):
-            history.step(line.mask, self.line_flags(index))
+            history.step(line.mask, self.line_flags(index, cuts))
+        # Sets whose first word was drained before a join, at an in-sync lane word
+        self.record(True, "SKP sets cut at a join and not stamped",
+                    "%d, %s" % (len(cuts), ", ".join("lane %d at %.0f ns" % (lane, time)
+                                                     for time, lane in cuts[:6]))
+                    if cuts else "none reached")
         self.stamp_history = history
         self.stamp_changes = history.changes
         self.stamp_unknown = history.unknown
@@ -1279,7 +1300,10 @@ class RecordCheck:
                                           for window in received), "truncated records received"),
                 ("closed_records", sum(window.closed for window in received),
                  "records closed before their end"),
-                ("rejected_triggers", len(self.rejected), "triggers rejected")):
+                ("rejected_triggers", len(self.rejected), "triggers rejected"),
+                ("stamps_across_wrap", sum(stamps_across_wrap(window.record.words)
+                                           for window in received),
+                 "records with a stamp before the 16-bit wrap of word 11")):
             if params.get(key) is not None:
                 self.record(value == params[key], what, "%d, expected %d" % (value, params[key]))
         if params.get("record_sources") is not None:

@@ -15,7 +15,7 @@ from manresa_model.scenario import build_case, load_scenario
 from manresa_model.stamps import (
     StampHistory, StampTable, stamp_age, stamp_fields, stamped_index,
 )
-from manresa_model.trace_check import RecordCheck
+from manresa_model.trace_check import RecordCheck, stamps_across_wrap
 
 ALL = 0xFFFF
 
@@ -271,6 +271,7 @@ def flag_check(pops):
     skp_length = [0] * 40
     skp_length[10] = 6
     check = RecordCheck.__new__(RecordCheck)
+    check.results = Results(io.StringIO())
     check.checker = SimpleNamespace(aligned=lines, matched=matched,
                                     contents={2: SimpleNamespace(skp_length=skp_length)})
     check.probe = SimpleNamespace(skp_first=[pops if lane == 2 else [] for lane in range(16)])
@@ -288,6 +289,8 @@ def test_partial_set_at_a_join_is_not_stamped():
     check = flag_check([(900.0, 0)])
     assert check.line_flags(12) == {}
     assert check.table_at(0, 20, 1 << 2)[0][2] == 0
+    assert "SKP sets cut at a join and not stamped: 1, lane 2 at 1240 ns" in \
+        check.results.stream.getvalue()
 
 
 def test_the_latest_first_word_before_the_output_word_decides():
@@ -299,3 +302,15 @@ def test_a_flag_without_a_probed_first_word_is_not_known():
     check = flag_check([])
     assert check.line_flags(12) == {2: None}
     assert check.table_at(0, 20, 1 << 2) == (None, [2])
+
+
+def test_a_record_with_a_stamp_across_the_wrap_is_counted():
+    words = [0] * rec.HEADER_WORDS
+    words[11] = 65584
+    words[rec.STAMP_TABLE_WORD + 4] = 1 << 20 | 4 << 16 | 470
+    assert stamps_across_wrap(words)
+    words[rec.STAMP_TABLE_WORD + 4] = 1 << 20 | 4 << 16 | 40
+    assert not stamps_across_wrap(words)
+    words[11] = 2
+    words[rec.STAMP_TABLE_WORD + 4] = 1 << 20 | 4 << 16 | 3
+    assert stamps_across_wrap(words)

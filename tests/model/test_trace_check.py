@@ -613,7 +613,7 @@ def test_a_wrong_raw_stamp_fails(raw_copy):
     assert any("record 0" in line and "SKP stamp of lane 5" in line for line in failures(text))
 
 
-def test_phase_pair_comparison_takes_stamps_relative_to_word_11(trace_copy):
+def test_phase_pair_comparison_takes_aligned_stamps_exactly(trace_copy):
     import compare_record_crcs
 
     assert compare_record_crcs.self_test(str(trace_copy)) is None
@@ -622,8 +622,26 @@ def test_phase_pair_comparison_takes_stamps_relative_to_word_11(trace_copy):
     shifted = [list(words) for words in records]
     shifted[0][3] += 7
     shifted[0][11] += 7
-    shifted[0][rec.STAMP_TABLE_WORD + lane] += 7
     assert compare_record_crcs.compare(records, [reseal(words) for words in shifted]) == []
     shifted[0][rec.STAMP_TABLE_WORD + lane] += 1
     problems = compare_record_crcs.compare(records, [reseal(words) for words in shifted])
     assert len(problems) == 1 and "SKP stamp of lane %d" % lane in problems[0]
+
+
+def test_phase_pair_comparison_lets_raw_ages_move_together(trace_copy):
+    import compare_record_crcs
+
+    records = [list(words) for words in compare_record_crcs.load(str(trace_copy))]
+    records[0][0] = records[0][0] & 0x00FFFFFF | rec.TYPE_RAW << 24
+    records[0][rec.STAMP_TABLE_WORD:rec.HEADER_WORDS] = [0] * 16
+    for lane in (3, 9):
+        records[0][rec.STAMP_TABLE_WORD + lane] = 1 << 20 | 4 << 16 | 100 * lane
+    records = [reseal(words) for words in records]
+    together = [list(words) for words in records]
+    for lane in (3, 9):
+        together[0][rec.STAMP_TABLE_WORD + lane] += 2
+    assert compare_record_crcs.compare(records, [reseal(words) for words in together]) == []
+    apart = [list(words) for words in together]
+    apart[0][rec.STAMP_TABLE_WORD + 9] += 1
+    problems = compare_record_crcs.compare(records, [reseal(words) for words in apart])
+    assert len(problems) == 1 and "SKP stamp of lane 3" in problems[0]
