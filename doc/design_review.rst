@@ -1449,10 +1449,14 @@ gives each finding.
      - Start the count only at an SKP word with BLOCK_START that is popped in the mask.
        SKP words deleted while no count is started leave no flag, so a set whose first
        word was drained outside the mask is never stamped.
-     - ``tb_skp_stamp_join_mid_set`` (to be written): SKP sets of 6 words before every
-       alignment block of group 2, the group dropped and returned at many seed
-       offsets, no source-6 trigger and every reference length 6.
-     - Open. Found by reading at commit 7c0eef6, not run.
+     - ``tb_skp_stamp_join_mid_set``: SKP sets of 6 words before every fourth
+       alignment block, group 2 dropped nine times with its return stepped by one
+       block, an external record after each return and source 6 armed.
+     - Fixed in the RTL of commit 1b58b22. The scenario passes at commit 7ac951a at
+       the base seed and offsets 1000 and 2000, every record equal to the model's.
+       A set was cut at a join and its lane in sync at the next word at the base
+       seed (lane 10, 324.1 µs) and offset 1000 (lane 11, 366.3 µs), with no stamp
+       and no source-6 trigger. Offset 2000 did not reach the case.
    * - K2
      - An in-sync lane deletes a 4-word set, and its next word carries the SKP tag
        into the compare. The SKP flag section says that the compare ignores the tag,
@@ -1465,10 +1469,12 @@ gives each finding.
      - State in the counter table that bit 34 is left out of the compare, so that
        WORD_ERRORS and the mismatch bit take the other 35 bits. HDR_ERR stays in,
        because the compare must count it.
-     - The counter checks of ``tb_full16`` and ``tb_r6_skp_header_error`` once the
-       flag is built, and ``tb_skp_stamp_mismatch_trigger`` (to be written) with
-       TRIGGER_ENABLE bit 2 set and no bit errors.
-     - Open. Found by reading at commit 7c0eef6, not run.
+     - The counter checks of ``tb_full16`` and ``tb_r6_skp_header_error``, and
+       ``tb_skp_stamp_mismatch_trigger`` with TRIGGER_ENABLE bits 2 and 5 set on
+       every lane and no bit errors.
+     - Fixed in the specification (commit c65e2f7) and the RTL of commit 1b58b22.
+       All three pass at commit fb4dbe2 at the base seed and offsets 1000 and 2000.
+       The mismatch scenario gives its two source-6 records and no mismatch trigger.
    * - K3
      - Lane 5 is in sync with sets of 4 words about every 1,500 output words. A rising
        edge of ``resync_in`` clears every stamp. The next set has 5 words and is loaded
@@ -1482,9 +1488,11 @@ gives each finding.
        an exit from IN_SYNC clears them, and a restart of the output-word index
        clears only the stamp, so the first set after a resynchronization is compared.
        This costs four flip-flops per lane.
-     - ``tb_skp_stamp_resync`` (to be written): a resync between two sets of different
-       lengths on one lane, one source-6 trigger at the second set.
-     - Open. Found by reading at commit 7c0eef6, not run.
+     - ``tb_skp_stamp_resync``: a resync between two sets of different lengths on
+       one lane, one source-6 trigger at the second set.
+     - Fixed in the RTL of commit 1b58b22. The scenario passes at commit fb4dbe2 at
+       the base seed and offsets 1000 and 2000. The first set after the resync gives
+       a source-6 record whose stamp of lane 5 is changed, 5 words, age 0.
    * - K4
      - ``tb_trace_phase_a`` and ``tb_trace_phase_b`` as they stand, once the records
        carry the stamp table. The result of row R4 shows that header word 3 moves by one output word between the
@@ -1504,8 +1512,11 @@ gives each finding.
        word 3 plus one (word 3 for a window closed before its trigger entry) and from
        the device for a raw record, and ``make tb-phase-pair`` leaves out word 11.
      - ``make tb-phase-pair`` with source-6 triggers and a raw record, and
-       ``tb_skp_stamp_raw`` (to be written).
-     - Open. Found by reading at commit 7c0eef6, not run.
+       ``tb_skp_stamp_raw`` (not written).
+     - Fixed in the specification (commit c65e2f7) and the RTL of commit 1b58b22.
+       ``make tb-phase-pair`` passes at commit fb4dbe2 with the stamp words of
+       aligned records compared exactly, but its two records are of source 3 and
+       aligned. The pair with source 6 and a raw record is not written.
    * - K5
      - The output-word index is 32 bits wide and wraps after about 117 s at 36.5
        million output words per second. A stamp taken at index FFFFFFF0 (low bits
@@ -1516,9 +1527,11 @@ gives each finding.
      - State the rule modulo 2^32: the full index is word 11 less one less ((word 11
        less one less the stamp) modulo 65,536), taken modulo 2^32, and words 3 and 11
        wrap at 2^32. The distance of row K4 removes the rule altogether.
-     - ``tb_skp_stamp_wrap`` (to be written) across the 16-bit wrap (65,536 output
-       words, about 1.8 ms), and a model unit test of the rule at word 11 = 17.
-     - Open. Found by reading at commit 7c0eef6, not run.
+     - ``tb_skp_stamp_wrap`` across the 16-bit wrap (65,536 output words, about
+       1.8 ms), and model unit tests of the age at and across the wrap.
+     - Fixed by the ages of row K4. The scenario passes at commit fb4dbe2 at the base
+       seed and offsets 1000 and 2000. At the base seed its second record has word
+       11 = 65,584 and every stamp of age 470 (index 65,113).
    * - K6
      - The table of 16 stamps must be held from the trigger entry until the header
        leaves at the start of the drain, up to 1,799 output words later, so a copy of
@@ -1544,7 +1557,8 @@ gives each finding.
      - minor
      - Update both with the change.
      - Reading.
-     - Open.
+     - The scaling table was corrected in commit c65e2f7. The README's known issues
+       still describe the extension area.
 
 The following table gives case K1 in forwards of the mask, from the join cycle on. The
 lane's delay is 32, so a word leaves its delay line 40 forwards after it was written.

@@ -21,11 +21,11 @@ they depend on clock phases, so the checker takes the span of words that each la
 compared from the device's aligned output and counts the model's errors over exactly
 that span. The record format and its CRC are implemented for the trace testbench.
 
-The model also keeps, for every word of a lane's content, the number of SKP words that
-the lane deleted just before it (three bits, stopping at 7). That count is the set
-length which the lane keeps with the SKP flag of its next forward. The checker builds
-the SKP stamp table of format version 2 from it and predicts each record's header words
-10 to 27 and the SKP-length trigger (source 6).
+The model also keeps, for every word of a lane's content, the length of the SKP set
+deleted just before it (three bits, stopping at 7). That length is kept with the SKP
+flag of the lane's next forward when the set's first word was deleted in the mask. The
+checker builds the SKP stamp table of format version 2 from it and predicts each
+record's header words 10 to 27 and the SKP-length trigger (source 6).
 
 Pin-level scenarios
 -------------------
@@ -268,8 +268,8 @@ trace_run_cleared                  RUN cleared inside an aligned window, a trigg
 trace_clocks_lost                  every group clock lost for 10 µs inside an aligned window,
                                    which closes, then a whole window after the relock
 trace_phase_a/b                    one traffic with group clocks 1 to 10 ns apart, records
-                                   compared outside the trigger index and timestamp by
-                                   ``make tb-phase-pair``, the SKP stamps against word 11
+                                   compared outside the trigger index, the timestamp and
+                                   word 11 by ``make tb-phase-pair``, aligned stamps exactly
 trace_skp_cases                    lengths fixed at 16 symbols except forced sets: changes while
                                    ARM is clear, two lanes changing at one output word with
                                    corrected SKP and SKP_END bit errors, changes rejected in
@@ -281,6 +281,15 @@ trace_skp_clock_loss               independent lane lengths, 64 symbols of skew,
 trace_skp_fixed_1ms                1 ms of fixed SKP lengths with no drift and 64 symbols of
                                    skew, SKP-length trigger armed on every lane, one mismatch
                                    record near the end
+skp_stamp_join_mid_set             SKP sets of 6 words directly before every fourth alignment
+                                   block, group 2 dropped nine times with its return stepped by
+                                   one block, an external record 15 µs after each return
+skp_stamp_resync                   a ``resync_in`` pulse just before lane 5 changes from sets of
+                                   4 words to 5, source 6 on lane 5 alone
+skp_stamp_mismatch_trigger         sources 3 and 6 on every lane without bit errors, lane 3
+                                   changing from sets of 4 words to 6 and back
+skp_stamp_wrap                     1.9 ms of fixed lengths, a record whose table lies past output
+                                   word 65,536 with its stamps before it
 rates_short                        140 MB/s of records in and out of the SDRAM
 ================================== ==================================================================
 
@@ -403,19 +412,32 @@ SKP stamps and the SKP-length trigger
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The stamp table of a record is predicted from the model. At every output word each
-in-sync lane whose matched model word follows a deleted SKP set loads its stamp with the
-word's index and the set length, with the changed flag when its previous stamp was
-valid with another length. A lane not in sync at an output word loses its stamp, and
-every stamp is cleared where the output-word index restarts (RUN set, core reset,
-resynchronization). A lane word that the model could not match leaves that lane's stamp
-unknown, and a record that needs it fails.
+in-sync lane whose matched model word follows a set counted in the mask loads its stamp
+with the word's position and the set length, with the changed flag when the lane's
+reference length is valid and differs. A lane not in sync at an output word loses its
+stamp and its reference. Where the output-word index restarts (RUN set, core reset,
+resynchronization) the stamps are cleared and the references kept, so a change just
+after a resynchronization fires. Each table word gives the stamp's age, the number of
+output words from the stamped word to the table's last output word. A lane word that the
+model could not match leaves that lane's stamp unknown, and a record that needs it
+fails.
+
+Whether a set is counted depends on where the lane stood when the set's first word left
+its elastic buffer, which the traffic does not decide. The testbench therefore logs
+each such pop with the lane's mask membership (``SKPFIRST`` in ``trace_probe.log``),
+taken from the lane path's generic pop outputs rather than its SKP count. The latest pop
+of a lane before a flagged output word belongs to that word's set, because the next set
+is at least 512 words later. A set whose first word was popped outside the mask leaves
+no flag, and the checker reports how many such sets reached an in-sync word.
 
 The checker takes the following from the device, as it already does for header word 3:
 
 * The numbering of output words, which is the order of the lines of the aligned output
   log from the restart of the index. Word 11 of an aligned record is the trigger entry
   index plus one, or the index itself for a window that closes before its trigger
-  entry, whose stamps are all zero.
+  entry, whose stamps are all zero. The ages do not depend on the numbering, only on
+  which stamps the restart cleared.
+* The mask membership of every lane at the pop of each SKP set's first word.
 * The in-sync lanes of each output word, from the same log.
 * For a raw record, word 6 (lanes in sync at the trigger entry), which is judged against
   the lane states on its own line, and after a resynchronization the restart point that
@@ -425,7 +447,8 @@ A raw record's word 11 counts the aligned log lines up to the core cycle of its 
 entry, because the raw and aligned logs sample the same edge. The aligned log's bit 34
 is not compared, since the specification does not say whether the SKP tag leaves the
 lane path with the aligned word, so the flag positions are judged only through the
-stamps and triggers.
+stamps and triggers. The compare leaves bit 34 out, so the model's WORD_ERRORS,
+BLOCK_ERRORS and mismatch bits never count a flagged word.
 
 The trigger check runs in every scenario that enables source 6 and works in both
 directions. Every model change of a lane in SKP_LANES while ARM is set and the trace is
@@ -440,10 +463,29 @@ output word. The model tests (``tests/model/test_stamps.py``) fail the check on 
 missing trigger and on a trigger without a change, and fail a record with one wrong
 stamp bit or a wrong word 11.
 
-The model takes a set as measured whole whenever the word after it is in sync. A lane
-that joins the mask in the middle of a set restarts its count, so a first in-sync word
-right after such a set would carry a shorter length than the model's. Such a lane is
-still searching for its alignment block there, so no scenario reaches the case.
+A lane that joins the mask in the middle of a set does reach IN_SYNC at the word after
+it when the set lies directly before an alignment block. ``tb_skp_stamp_join_mid_set``
+steps group 2's return by one block from drop to drop to reach that case, and at its
+base seed lane 8 joined inside the set after the fifth drop and was in sync at the
+following word (268.0 µs). Whether a seed reaches the case depends on the lane's hunt
+time, so the count is reported and not required. ``tb_skp_stamp_wrap`` requires one
+record with a stamp before the 16-bit wrap of word 11 (``stamps_across_wrap``), which
+was first seen to fail with a requirement of two.
+
+``make tb-phase-pair`` compares the stamp words of aligned records exactly, since the
+ages count back from the trigger entry. In a raw record they count back from the last
+output word before the entry's cycle, so the ages of one record may move together by
+one offset. The comparison was first seen to fail on an aligned stamp one output word
+older (its self-test) and on raw ages that move apart (``tests/model``).
+
+``make test`` at commit fb4dbe2, with the RTL of commit 1b58b22 merged, passed every
+SKP, trace and record scenario at the base seed and the seeded runs of CI, and
+``make tb-phase-pair`` found both records equal. ``make tb-all`` gave 120 of 128 and
+``make tb-seeds`` 213 of 228, every failure a listed miss but
+``tb_skp_stamp_join_mid_set`` at offset 1000, whose lane 10 hunted for 16 µs and was in
+sync 0.3 µs after the next drop began. Commit 7ac951a spaces its drops three SKP periods
+apart, and the scenario then passed at the base seed and offsets 1000 and 2000. The
+mutants did not run, because ``make test`` stops at the first failure of its chain.
 
 Every RECORDS_DROP read that a scenario does not fix is judged by the reset rules of
 the specification, with the exact bounds of the following table. A core reset clears
