@@ -21,13 +21,17 @@
                         unjudged}
   bit_error_rate        random errors per bit [0]
   errors                [{"kind": header|skp_header|skp_symbol|skp_end|align_block|data,
-                        "lane", "at_us", "bit", "symbol", "bits", "count"}]
+                        "lane", "at_us", "bit", "symbol", "bits", "count", "word",
+                        "skp_offset_blocks"}]; a data error's bits lie in "word"
+                        of the block, which "skp_offset_blocks" counts from the
+                        first block after the next SKP set
   skp_force             [{"lane", "at_us", "count", "symbols"}]
   host                  steps {"op", "at_us"}: configure, run, stop, snapshot, clear,
                         status, pattern_length, write, read, wait, soft_reset,
                         reset_access, pll_lock_low, warning_burst, cycles, expect_join,
-                        trace, trace_control, trigger, trace_status; pll_lock_low
-                        takes "start_us", "length_us" and "pll" (0 or 1) [0]
+                        trace (its "skp_lanes" writes SKP_LANES), trace_control,
+                        trigger, trace_status; pll_lock_low takes "start_us",
+                        "length_us" and "pll" (0 or 1) [0]
   trig_pulses           pulses on trig_in [none]: {"at_us", "width_ns", "count",
                         "period_us"} or {"poisson_khz", "from_us", "to_us", "width_ns"}
   resync_pulses         pulses on resync_in, the same forms [none]
@@ -40,7 +44,7 @@
   expect                {"latency_us", "latency_run_us", "eb_max_fill", "relock_us", "initial_us",
                         "realign_us", "error_flags", "records", "raw_records",
                         "truncated_records", "closed_records", "rejected_triggers",
-                        "record_sources",
+                        "record_sources", "stamps_across_wrap",
                         "records_dropped", "records_drop_by_rule", "tts_follows_trace",
                         "tts_at", "raw_skp_sets"}
 """

@@ -58,6 +58,7 @@ EXPECT_DEFAULTS = {
     "closed_records": None,
     "rejected_triggers": None,
     "record_sources": None,
+    "stamps_across_wrap": None,
     "records_dropped": 0,
     "records_drop_by_rule": False,
     "tts_follows_trace": True,
@@ -408,7 +409,12 @@ def _inject_errors(case):
             else:
                 positions.append(start + 2 + 8 * (symbols - 4) + spec.get("bit", 0))
         else:
-            block = _first_block_at(layout, virtual)
+            if "skp_offset_blocks" in spec:
+                # Counted from the first block after the lane's next SKP set
+                index = bisect_left(layout.skp_starts, virtual)
+                block = (index + 1) * layout.interval + spec["skp_offset_blocks"]
+            else:
+                block = _first_block_at(layout, virtual)
             count = spec.get("count", 1)
             done = 0
             while done < count:
@@ -420,7 +426,9 @@ def _inject_errors(case):
                     if kind == "header":
                         positions.append(start + spec.get("bit", 0))
                     else:
-                        for bit in targeted_rng.sample(range(128), spec.get("bits", 1)):
+                        word = spec.get("word")
+                        bits = range(128) if word is None else range(32 * word, 32 * word + 32)
+                        for bit in targeted_rng.sample(bits, spec.get("bits", 1)):
                             positions.append(start + 2 + bit)
                     done += 1
                 block += 1
@@ -545,7 +553,9 @@ def _compile_host(case):
                                     step.get("pre", 64), step.get("post", 64),
                                     step.get("raw_every", 0),
                                     _os_value(case, step.get("os_value", "0"), trigger_lanes),
-                                    int(str(step.get("os_mask", "0")), 16))
+                                    int(str(step.get("os_mask", "0")), 16),
+                                    _lane_mask(step["skp_lanes"], 0xFFFF)
+                                    if "skp_lanes" in step else None)
             if "arm" in step or "stream" in step:
                 program.write_trace_control(arm=step.get("arm"), stream=step.get("stream"))
         elif op == "trace_control":

@@ -118,6 +118,10 @@ def test_content_follows_the_pattern():
             assert content.content[index] == content.content[index - 1] + 1
         for word, position in zip(content.words, content.content):
             assert word == pattern.word36(position % case.length)
+        # The word after each deleted SKP set keeps the set's length
+        flagged = [position for position, skp in zip(content.content, content.skp_length) if skp]
+        assert flagged and all(after - before == 4 * 128
+                               for before, after in zip(flagged, flagged[1:]))
         starts = [index for index, word in enumerate(content.words) if word & TAG_BLOCK_START]
         assert all(content.content[index] % 4 == 0 for index in starts)
 
