@@ -107,10 +107,23 @@ bad table and baseline. `make mutants` needs a passing `tb-all`, so
 `scripts/mutants.py run --jobs 3` was run on the same results: 13 faults caught and 3
 proven equivalent, M5 of the deskew lane among them.
 
+A second `make test` with `TB_JOBS=3`, merged with the model of commit 60f174f (the
+register map scenario brought to version 2, three SKP scenarios and fault M17 added),
+passed as a whole:
+
+```
+tb-all: 107 of 113 scenarios passed
+tb-seeds: 186 of 198 seeded runs passed
+mutants: 14 caught, 0 failed, 3 proven equivalent
+```
+
+Every failing run is a listed miss. `tb_trace_skp_cases`, `tb_trace_skp_clock_loss`
+and `tb_trace_skp_fixed_1ms` take records of trigger source 6 in aligned and raw
+windows. `tb_trace_ring_full` passes again, since that commit checks the drained ring
+at 1,540 us instead of 1,290 us.
+
 ## Not run
 
-No scenario sets TRIGGER_ENABLE bit 5 or writes SKP_LANES, so trigger source 6 is
-checked only by the model's unit tests, not at the pins. No scenario drives
-`resync_in`, so the resynchronization restart of the stamps and of the index is not
-run at the pins either. Seeds 3 and 4, the routed pin delays and the
+No scenario drives `resync_in`, so the resynchronization restart of the stamps and of
+the index is not run at the pins. Seeds 3 and 4, the routed pin delays and the
 rest of `make release` were not run.
