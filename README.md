@@ -132,11 +132,19 @@ that gave it.
 
 ### Known issues
 
-- The later change of the requirements (a per-lane ordered-set timestamp in the trace
-  records and a trigger on a change of a lane's SKP length) is not built, so its growth
-  of the lane and trace units and the closing of the image with it are not shown. The
-  record header keeps words 10 and 11 as an extension area for it. `make unit-growth`
-  measures the growth of each unit against release 1.0 once the change is committed.
+- SKP stamps: the record check takes from the device the output-word numbering and,
+  for each first word of an SKP set, whether it was popped in the mask (`SKPFIRST`
+  lines of the trace probe), because a join inside a set depends on the clock phases.
+  A netlist run has no such lines. Whether `tb_skp_stamp_join_mid_set` reaches a set
+  cut at a join depends on the lane's hunt time (reached at its base seed and seed
+  offset 1000, not at 2000), so the scenario reports the count without requiring it.
+  The kept set length is one register per lane, so it is right only while a lane's SKP
+  sets are more than 72 forwards apart (the specification's 128-block minimum keeps
+  them 508 forwards apart). Two SKP sets with no forward between them are measured as
+  the second one alone, which the specification does not state. No scenario compares
+  raw records with stamps at two sets of clock phases, and `tb_skp_stamp_wrap` reaches
+  a table after the 16-bit wrap (word 11 of 65,584) whose stamp lies before it, not a
+  stamp whose own index has wrapped.
 - The rule that chooses the deletion reference does not converge in five review cases
   whose pins lie outside the specification's skew limit, each a listed miss in
   `tests/cases/tb_known_misses.txt`. Three groups that fall 700 words behind group 0 in
@@ -150,13 +158,17 @@ that gave it.
   pair 72 words behind makes the returning vote look below the anchor (`tb_rz3_*`, Z3).
   `tb_v4_alias_swing` is refused by the generator, because its paused group lands
   within 6 words of the rejoin window's edge.
-- Review weaknesses found by reasoning only: a group counted again in the two cycles
-  before a win agrees with no vote, because the reduced places are two cycles older than
-  the counted flags, so it can be taken out as late; while a third group pauses for
-  more than 8 cycles the pair anchor drops to the lower level, and the kept differences
-  can be sampled from it; the pair rule counts a group marked late as not eligible, so
-  a pair aligned one period over leaves the pair rule in force; a vote counts only once
-  it has been reduced into -L/2 to L/2 - 1, one period per cycle.
+- The four weaknesses of the vote rule first found by reasoning are reached at the
+  pins (review rows Q1 to Q4, `tb_qa_*` to `tb_qd_*`), and none broke the 100 µs. A
+  group counted again in the two cycles before a win was reached, but its take-out was
+  not, because every win waited for that group's place (Q1). The harmful variants of
+  Q2 and Q3 lie outside the skew limit and were not run.
+- `tb_ry8_lone_late_vote_swing` at seed offset 2000 fails since the join bars of row
+  Q5: the testbench's join monitor still treats group 1 as left late after a win and
+  rejects a join that the controller makes, and whether the monitor or the controller
+  is wrong was not traced. `tb_ry12_alias_pair_pause_before` at seed offset 10000 fails
+  the first-compared-word check of lanes 4 to 7 since the block-boundary compare start
+  of an initial alignment; the cause was not traced either. Both are listed misses.
 - The relock bound of the vote path is 92.58 µs at L = 512, a margin of 7.42 µs, with
   every step counted and block lock at its 30 µs row (specification, relock budget). The
   block-lock row of 30 µs is a share, not a bound: at an error rate of 1e-4 block lock
@@ -223,10 +235,9 @@ that gave it.
   stage never holds an answer word then, which follows from chunks of two or more data
   words and has no assertion.
 - A PLL 1 lock loss while a host soft reset is pending resets the host and core
-  domains and may cut the answer of the SOFT_RESET write. The specification does not
-  say whether the pending pulse follows the relock. The RTL clears it, so no further
-  host reset follows, and `tb_host_reset_pll1_loss` leaves that count unjudged (review
-  row H2). The check that a pending host reset starts after the relock allows 80 ns,
+  domains, clears the pending reset and may cut the answer of the SOFT_RESET write, as
+  the specification now states. `tb_host_reset_pll1_loss` sees no host reset after the
+  loss's own but does not judge that count (review row H2). The check that a pending host reset starts after the relock allows 80 ns,
   and the reset starts in the same nanosecond as the core reset ends.
 - The SDRAM reset race window of the record counts takes a late settle at
   each of its four synchronizer passes (specification, reset of the record path). The
