@@ -231,7 +231,7 @@ that gave it.
   through 3 LUT levels, but the output enables and the strobes `usb_rd_n`, `usb_wr_n` and
   `usb_oe_n` are still decided in their own cycle, 7 to 10 LUT levels deep in the
   synthesized design (counted at commit f6cafb5 by a script that is not in the
-  repository). Seed 1's host clock path of the release ends at `usb_rd_n`'s output
+  repository). Seed 1's host clock path of release 1.0 ends at `usb_rd_n`'s output
   register (8.43 ns against 10 ns). The data pins
   follow the staged word while no word is sent, with `usb_wr_n` high, which the bridge
   ignores and no check looks at. A chunk header staged one cycle before host words
