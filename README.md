@@ -43,8 +43,8 @@ the clean design's results from `make tb-all`, run side by side, and each stops 
 first caught failure. The full seed sweep (20 seeds of the lane scenarios, three of the
 record scenarios) runs in `make release`.
 
-The whole `.ci/run` took 7 min 47 s in a clean clone with an empty HOME at commit
-5c3c7a6, with `TB_JOBS` at the number of cores less three on an otherwise idle
+The whole `.ci/run` took 12 min 4 s in a clean clone with an empty HOME at commit
+095d7cd, with `TB_JOBS` at the number of cores less three on an otherwise idle
 machine.
 
 Other targets:
@@ -132,7 +132,7 @@ that gave it.
 | Bitstream packs | the bitstream of every seed packs | `runs/2026-12-23-release-1.1` |
 | Protocol models within five minutes each | every run passes within 300 s, the longest 140 s (deletion pipeline, kind 0) | `make model` in the release run |
 | At least three planted faults, one in the constraints, each caught | 17 rows, 14 caught (M17 in the SKP-length trigger) and 3 proven equivalent | `make mutants` in the release run |
-| CI within about twenty minutes | 7 min 47 s at commit 5c3c7a6 in a clean clone with an empty HOME (the RTL of the release) | `.ci/run` |
+| CI within about twenty minutes | 12 min 4 s at commit 095d7cd (the release) in a clean clone with an empty HOME, on an otherwise idle machine | `.ci/run` |
 
 ### Known issues
 
