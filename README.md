@@ -167,6 +167,11 @@ that gave it.
   group counted again in the two cycles before a win was reached, but its take-out was
   not, because every win waited for that group's place (Q1). The harmful variants of
   Q2 and Q3 lie outside the skew limit and were not run.
+- The lane path counts its own copy of the output-word index, with its own RUN and
+  resync edges, one cycle ahead of the trace unit's count, and only a simulation
+  assertion in `capture_core` holds the two equal. Loading the stamps one cycle later
+  from the trace unit's index would remove the copy; that RTL change was left for after
+  release 1.1.
 - `tb_ry8_lone_late_vote_swing` at seed offset 2000 fails since the join bars of row
   Q5: the testbench's join monitor still treats group 1 as left late after a win and
   rejects a join that the controller makes, and whether the monitor or the controller
