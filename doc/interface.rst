@@ -167,10 +167,10 @@ refused word or by an idle edge, and during a stall the oldest word is driven at
 other edge. Refused words are driven again, oldest first, before any new word, so the
 bridge takes every word exactly once and in order. While ``usb_txe_n`` stays low the
 device writes one word per edge, and a stall of n edges in a stream of words stops the
-words for n + 1 edges. A bridge that raises ``usb_txe_n`` for two edges after every
-single low edge therefore takes a word at every other low edge, one word per six edges,
-and a full chunk of 257 words then takes 15.4 µs. An answer queued behind such a chunk
-waits as long.
+words for n + 1 edges while no host word waits (section "Record stream"). A bridge that
+raises ``usb_txe_n`` for two edges after every single low edge therefore takes a word at
+every other low edge, one word per six edges, and a full chunk of 257 words then takes
+15.4 µs. An answer queued behind such a chunk waits as long.
 
 The early offer alternates because a fixed rule lets some periodic ``usb_txe_n``
 patterns place every low edge on an idle edge of the device, which stops the stream.
@@ -228,11 +228,13 @@ in progress, and the next chunk starts only after every answer ready at its star
 been sent. An answer is ready once its header word is queued, and a read answer is
 queued when its first register has been read. Between two chunks the device reads the
 words waiting in the bridge, for at most 16 cycles per chunk while it has data to send
-and ``usb_txe_n`` is low. A bus turned to read stays there, and the device keeps
-reading past the 16 cycles, while ``usb_txe_n`` is high.
-The device honours ``usb_txe_n`` word by word, so the host can stall the stream at any
-point. Clearing STREAM stops the stream at the next chunk boundary, and setting it again
-continues the same record.
+and ``usb_txe_n`` is low. A bus turned to read stays there, and the device keeps reading
+past the 16 cycles, while ``usb_txe_n`` is high. While ``usb_txe_n`` is high inside a
+chunk, the device also reads waiting host words within the same 16 cycles, and the
+chunk's words then stop for the read cycles and two turns of the bus besides the n + 1
+edges. The device honours ``usb_txe_n`` word by word, so the host can stall the stream
+at any point. Clearing STREAM stops the stream at the next chunk boundary, and setting
+it again continues the same record.
 
 A record's slot is freed when the last data word of its last chunk has been taken at
 the pins. The host must discard a record whose last chunk it has not received when the
@@ -332,14 +334,13 @@ Address         Name           Acc   Reset        Fields
 =============== ============== ===== ============ ==================================================
 
 The lane registers at ``0100 + 16 l + k`` are listed in the following table. Counters
-read the copy taken by the last SNAPSHOT, so a set of counters read after one
-SNAPSHOT belongs to one core cycle. CYCLES_LO and CYCLES_HI hold the cycle counter of
-the cycle in which the CONTROL write is taken, one cycle before the lane counters are
-copied. The lane counters stop at all ones and do not wrap. Every lane register is 0
-after a core reset, so LANE_STATE reads DISABLED. A group reset clears no lane
-counter.
-Their rules and the lane state codes are given in the specification, sections "Compare
-and counters" and "Lane states".
+read the copy taken by the last SNAPSHOT, so a set of counters read after one SNAPSHOT
+belongs to one core cycle. CYCLES_LO and CYCLES_HI hold the cycle counter of the cycle
+in which the CONTROL write is taken, one cycle before the lane counters are copied. The
+lane counters stop at all ones and do not wrap. Every lane register except the live
+elastic fill of LANE_STATE is 0 after a core reset, so LANE_STATE reads DISABLED. A
+group reset clears no lane counter. Their rules and the lane state codes are given in
+the specification, sections "Compare and counters" and "Lane states".
 
 === ================= ==============================================================
 k   Name              Content
@@ -555,7 +556,8 @@ Requests                                           Outcome
 ================================================== ======================================================================
 Answer ready during a record chunk                 the chunk completes first, then the answer
 Chunk and answer both ready between chunks         the answer first
-Host words waiting while chunks are ready          read between chunks, for at most 16 cycles per chunk
+Host words waiting while chunks are ready          read between chunks and during stalls inside a chunk, for at most 16
+                                                   cycles per chunk
 STREAM cleared during a chunk                      the chunk completes, the stream stops at the chunk boundary
 Bridge holds ``usb_txe_n`` high during a chunk     the chunk waits word by word and completes when the bridge takes words
                                                    again

@@ -118,9 +118,9 @@ VERIFY
 
 LOCKED
    Blocks are parsed and words are emitted. Lock is dropped when 8 invalid headers
-   occur within one window of 64 consecutive headers, and the block with the eighth
-   invalid header is not emitted. The receiver then hunts again from one offset past
-   the locked one.
+   occur within one of the consecutive windows of 64 headers counted from the lock, and
+   the block with the eighth invalid header is not emitted. The receiver then hunts
+   again from one offset past the locked one.
 
 After a return to HUNT, the window test and the signature scan act only on headers
 at least 64 and 15 bits respectively past the failing header's byte, which is the
@@ -524,9 +524,9 @@ A lane that joins while a reference exists searches for its match. With the offs
 no lane is aligned any more, the reference is dropped and the next alignment is an
 initial one.
 
-The generator address of output word ``n`` is ``g = (n - W - r) mod L``, common to all
-lanes. A rejoining lane's compare starts at the first output word with ``g = 0`` after
-its delay is set and its first level comparison is done (section on lateness). The
+The generator address of output word ``n`` is ``g = (n - 8 - W - r) mod L``, common to
+all lanes. A rejoining lane's compare starts at the first output word with ``g = 0``
+after its delay is set and its first level comparison is done (section on lateness). The
 lanes of an initial alignment start at the first output word with ``g mod 4 = 0`` once
 the forward count has reached ``p_first + L + 2W + 8`` (arming, section on the relock
 budget). A lane is in sync from its first compared word.
@@ -738,6 +738,10 @@ record has drained and then P fresh entries have been written. While ARM is clea
 trigger is counted, so the trace is not busy in IDLE. ``trig_in`` must stay high and low
 for at least 60 ns each.
 
+Source 4 is taken from the lane state ahead of the compare pipeline, so the lane's last
+compared words can still appear in the trigger entry and the two entries after it, and
+header word 6 then counts the lane in sync.
+
 A rising edge of ``resync_in`` (synchronized, at least 60 ns high and low) restarts the
 trigger number, the rejected-trigger count, the output-word index and the entry index at
 zero. A window in REFILL or ARMED restarts its refill. A window already triggered
@@ -870,11 +874,13 @@ frame records without their length, so the host's framing does not change.
 An aligned payload has 18 words per entry: the sixteen lane data words, then a word
 holding BLOCK_START (bits 15:0) and OS (bits 31:16) per lane, then a word holding the
 mismatch bit per lane (bits 15:0) and the cycle data (bit 16 trigger entry, bit 17
-output valid). A raw payload has 20 words per entry: the sixteen data words,
-``{OS, BLOCK_START}``, ``{HDR_ERR, SKP}``, ``{cycle flags, pop}`` (bit 16 trigger entry,
-bit 17 output valid) and a zero word. In aligned records the lanes in sync at an entry
-are those with a nonzero slice or mismatch bit. HDR_ERR and SKP are not kept in aligned
-records, because SKP words are never forwarded and the compare counts header errors.
+output valid). A raw payload has 20 words per entry: the sixteen data words, ``{OS,
+BLOCK_START}``, ``{HDR_ERR, SKP}``, ``{cycle flags, pop}`` (bit 16 trigger entry, bit 17
+output valid) and a zero word. In aligned records a lane with a nonzero slice or
+mismatch bit is in sync at that entry. A lane in sync whose word is zero without
+BLOCK_START or OS and matches shows as a lane out of sync does, and header word 6 gives
+the lanes in sync at the trigger entry. HDR_ERR and SKP are not kept in aligned records,
+because SKP words are never forwarded and the compare counts header errors.
 
 The record of a closed window holds the P entries before the trigger entry and every
 entry written after them, and the payload length gives their number times 18. Words 8
