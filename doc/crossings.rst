@@ -22,7 +22,7 @@ No. Signal                        From, to       Method                     What
 14  front-end stop and reset      ref, front end asynchronous control       ECLKSYNCB and CLKDIVF sequence              none needed
 15  pair input delays             core, ref      two equal samples          a value is taken after two equal samples    none needed
 16  record words                  core, sdram    Gray-coded FIFO pointers   one bit changes per word                    bit skew 10 ns
-17  record FIFO read pointer      sdram, core    Gray-coded FIFO pointers   one bit changes per word                    bit skew 20 ns
+17  record FIFO read pointer      sdram, core    Gray-coded FIFO pointers   one word popped per SDRAM cycle             bit skew 10 ns
 18  reservations, record ends     core, sdram    Gray-coded event count     events two SDRAM cycles apart or more       bit skew 10 ns
 19  ring snapshot                 sdram, core    request and acknowledge    snapshot held until acknowledged            payload 20 ns
 20  stream words                  sdram, host    Gray-coded FIFO pointers   one bit changes per word                    bit skew 10 ns

@@ -1263,7 +1263,9 @@ Clock crossings
 ---------------
 
 Every crossing is listed in the following table with its method and the bound that the
-routed design must meet.
+routed design must meet. The routed check reads the worst path of each pair of clocks
+that nextpnr reports and holds it to the tightest bound of the pair's crossings, so it
+judges pairs of clocks, and each crossing of a pair through the pair's worst path.
 
 .. include:: crossings.rst
 

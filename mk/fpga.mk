@@ -155,12 +155,19 @@ $(FPGA_BUILD)/seed%/$(FPGA_TOP).bit: $(FPGA_NETLIST) $$(PNR_STAMP)
 
 # The hold parser must fail each bad log, each for its own reason
 PNR_BAD_LOGS := violation:'2 violations' unfinished:'no finished routing' unparsed:'hold paths without'
+CROSSINGS_BAD_REPORTS := tests/cases/crossings_bad_report.json tests/cases/crossings_bad_sdram_core.json
+
 pnr-summary-check:
 	@for entry in $(PNR_BAD_LOGS); do \
 	    log=tests/cases/pnr_bad_hold_$${entry%%:*}.txt; reason=$${entry#*:}; \
 	    out=$$($(PYTHON) scripts/pnr_summary.py --bad $$log) || { echo "$$out"; exit 1; }; \
 	    echo "$$out" | grep -q "$$reason" || { echo "$$out"; echo "pnr-summary-check: $$log failed for another reason"; exit 1; }; \
 	    echo "pnr-summary-check: $$log fails as expected ($$reason)"; \
+	done
+	@for report in $(CROSSINGS_BAD_REPORTS); do \
+	    $(PYTHON) scripts/check_crossings.py --bad $$report > /dev/null || \
+	        { echo "pnr-summary-check: bad crossing report $$report passed"; exit 1; }; \
+	    echo "pnr-summary-check: $$report fails as expected"; \
 	done
 
 # The floorplan must refuse a netlist without the trace buffer, and its routed
@@ -234,7 +241,12 @@ pnr-seeds: $(FPGA_NETLIST) $(FPGA_LPF)
 	    > $(FPGA_BUILD)/pnr_seeds.txt; status=$$?; cat $(FPGA_BUILD)/pnr_seeds.txt; \
 	$(PYTHON) scripts/check_crossings.py $(FPGA_BUILD)/seed$(SEED)/report.json \
 	    > $(FPGA_BUILD)/crossings.txt || status=1; cat $(FPGA_BUILD)/crossings.txt; \
-	$(PYTHON) scripts/check_crossings.py --bad tests/cases/crossings_bad_report.json > /dev/null || status=1; \
+	$(PYTHON) scripts/check_crossings.py --bad $(CROSSINGS_BAD_REPORTS) > /dev/null || status=1; \
+	for seed in $(PNR_SEEDS); do \
+	    $(PYTHON) scripts/check_crossings.py $(FPGA_BUILD)/seed$$seed/report.json \
+	        > $(FPGA_BUILD)/crossings-seed$$seed.txt; \
+	    tail -n 1 $(FPGA_BUILD)/crossings-seed$$seed.txt; \
+	done; \
 	$(PYTHON) scripts/check_io_registers.py $(FPGA_BUILD)/seed$(SEED)/routed.json \
 	    > $(FPGA_BUILD)/io_registers.txt || status=1; cat $(FPGA_BUILD)/io_registers.txt; \
 	$(PYTHON) scripts/placement_png.py $(FPGA_BUILD)/seed$(SEED)/routed.json $(FPGA_BUILD)/placement.png || status=1; \

@@ -4,11 +4,13 @@
 # ============================================================================
 """Usage: check_crossings.py REPORT_JSON [--bad REPORT_JSON ...]
 
-Reads nextpnr's timing report, which holds the worst routed path of every pair of
-clock domains, and checks each cross-domain pair against the tightest bound of the
-crossings in the specification's crossing list. A pair that is not in the list fails,
-so a new crossing cannot pass unnoticed. Pairs whose crossings are all reset
-synchronizers or asynchronous controls have no bound and are listed as such.
+Reads nextpnr's timing report, which holds only the worst routed path of every pair of
+clock domains, and checks that path against the tightest bound of the crossings that
+the crossing list gives for the pair. It therefore judges clock pairs, not the
+crossings of the list one by one: every crossing of a pair is within the pair's
+tightest bound when the worst path is. A pair that is not in the list fails, so a new
+crossing cannot pass unnoticed. Pairs whose crossings are all reset synchronizers or
+asynchronous controls have no bound and are listed as such.
 """
 
 import json
@@ -24,7 +26,7 @@ BOUNDS = (
     (r"core_clk", r"ref_clk_25", 40.0, "soft-reset mask held by the handshake"),
     (r"group_clk\[\d\]", r"ref_clk_25", 40.0, "clock-monitor toggle, single bit"),
     (r"core_clk", r"sdram_clk(_int)?", 10.0, "record FIFO write pointer and event counts, Gray bit skew"),
-    (r"sdram_clk(_int)?", r"core_clk", 20.0, "ring snapshot held by the handshake"),
+    (r"sdram_clk(_int)?", r"core_clk", 10.0, "record FIFO read pointer, Gray bit skew"),
     (r"sdram_clk(_int)?", r"host_clk", 10.0, "stream FIFO write pointer, Gray bit skew"),
     (r"host_clk", r"sdram_clk(_int)?", 10.0, "stream FIFO read pointer and record-done count, Gray bit skew"),
     (r"ref_clk_25", r"core_clk", None, "reset and status synchronizers"),
@@ -81,7 +83,7 @@ def check(path):
     if pairs == 0:
         print(f"check_crossings: no cross-domain path in {path}")
         return 1
-    print(f"check_crossings: {pairs} pairs, {failures} failed in {path}")
+    print(f"check_crossings: {pairs} clock pairs judged by their worst path, {failures} failed in {path}")
     return 1 if failures else 0
 
 
