@@ -34,7 +34,7 @@ module capture_core
   input  logic                 host_reset_ready,
 
   // Record stream to the bridge
-  output logic                 stream_host_rst_n,
+  output logic                 stream_stop,
   output logic                 stream_enable,
   output logic                 stream_valid,
   output logic [31:0]          stream_data,
@@ -80,6 +80,8 @@ module capture_core
   logic       rst_record;
   logic       rst_stream;
   logic [3:0] rst_group;
+  logic       record_stop;
+  logic [3:0] group_stop;
 
   logic [3:0] group_present_ref;
   logic [3:0] monitor_hold;
@@ -113,6 +115,9 @@ module capture_core
     .rst_record     (rst_record),
     .rst_stream     (rst_stream),
     .rst_group      (rst_group),
+    .record_stop    (record_stop),
+    .stream_stop    (stream_stop),
+    .group_stop     (group_stop),
     .frontend_stop  (frontend_stop),
     .frontend_reset (frontend_reset)
   );
@@ -154,6 +159,7 @@ module capture_core
   logic rec_core_rst_n;
   logic rec_sdram_rst_n;
   logic stream_sdram_rst_n;
+  logic stream_host_rst_n;
 
   cell_reset_sync u_record_core_reset (
     .clk     (core_clk),
@@ -254,12 +260,20 @@ module capture_core
 
   logic [3:0] group_present;
   logic [3:0] group_in_reset;
+  logic [3:0] group_stop_core;
 
   cell_sync #(.WIDTH(4)) u_present_sync (
     .clk   (core_clk),
     .rst_n (unit_rst_n[LEAF_STATUS]),
     .d     (group_present_ref),
     .q     (group_present)
+  );
+
+  cell_sync #(.WIDTH(4), .RESET_VALUE(4'hF)) u_group_stop_sync (
+    .clk   (core_clk),
+    .rst_n (unit_rst_n[LEAF_STATUS]),
+    .d     (group_stop),
+    .q     (group_stop_core)
   );
 
   cell_sync #(.WIDTH(4), .RESET_VALUE(4'hF)) u_group_reset_sync (
@@ -461,6 +475,7 @@ module capture_core
     .eb_rd_rst_n           (eb_rd_rst_n),
     .lane_bits             (lane_bits),
     .group_present         (group_present),
+    .group_stop            (group_stop_core),
     .run                   (run),
     .resync                (resync_sync),
     .lane_enable           (lane_enable),
@@ -578,6 +593,8 @@ module capture_core
     .records_dropped       (records_dropped),
     .records_dropped_event (records_dropped_event),
     .sdram_ready           (sdram_ready),
+    .record_stop           (record_stop),
+    .stream_stop           (stream_stop),
     .sdram_clk             (sdram_clk),
     .sdram_rst_n           (sdram_rst_n),
     .rec_sdram_rst_n       (rec_sdram_rst_n),

@@ -36,8 +36,8 @@ module bridge_adapter
   input  logic [31:0] host_rdata,
   output logic        framing_error,
 
-  // Record stream, with the host-half reset of the stream crossing
-  input  logic        stream_rst_n,
+  // Record stream, with the stop of the stream crossing
+  input  logic        stream_stop,
   input  logic        stream_enable,
   input  logic        stream_valid,
   input  logic [31:0] stream_data,
@@ -354,11 +354,12 @@ module bridge_adapter
   // Flush on a stream crossing reset
   // ==========================================================================
 
-  // A reset of the stream crossing ends the record being received. The chunk
+  // A stop of the stream crossing ends the record being received. The chunk
   // on the pins is completed as its header announced, then every buffered word
-  // and chunk is dropped. No word is taken until two cycles after the
-  // crossing's release, and the cut record's last chunk raises no record done
-  // because the SDRAM domain has already counted it as dropped.
+  // and chunk is dropped. The stop leads the crossing's reset, so the flush
+  // already masks every stream input when the reset clears them, and it is
+  // released with the reset. The cut record's last chunk raises no record
+  // done because the SDRAM domain has already counted it as dropped.
   logic flush_req;
   logic flush_wait;
   logic chunk_active;
@@ -366,7 +367,7 @@ module bridge_adapter
   cell_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) u_flush_sync (
     .clk   (host_clk),
     .rst_n (host_rst_n),
-    .d     (!stream_rst_n),
+    .d     (stream_stop),
     .q     (flush_req)
   );
 

@@ -133,7 +133,7 @@ module manresa_top
   logic        host_reset_pending;
   logic        host_reset_ready;
 
-  logic        stream_host_rst_n;
+  logic        stream_stop;
   logic        stream_enable;
   logic        stream_valid;
   logic [31:0] stream_data;
@@ -177,7 +177,7 @@ module manresa_top
     .host_framing_error (host_framing_error),
     .host_reset_pending (host_reset_pending),
     .host_reset_ready   (host_reset_ready),
-    .stream_host_rst_n  (stream_host_rst_n),
+    .stream_stop        (stream_stop),
     .stream_enable      (stream_enable),
     .stream_valid       (stream_valid),
     .stream_data        (stream_data),
@@ -266,7 +266,7 @@ module manresa_top
     .host_ack         (host_ack),
     .host_rdata       (host_rdata),
     .framing_error      (host_framing_error),
-    .stream_rst_n       (stream_host_rst_n),
+    .stream_stop        (stream_stop),
     .stream_enable      (stream_enable),
     .stream_valid       (stream_valid),
     .stream_data        (stream_data),

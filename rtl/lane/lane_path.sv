@@ -11,6 +11,7 @@ module lane_path
   input  logic [3:0]           eb_rd_rst_n,
   input  logic [15:0][7:0]     lane_bits,
   input  logic [3:0]           group_present,
+  input  logic [3:0]           group_stop,
   input  logic                 run,
   input  logic                 resync,
   input  logic [15:0]          lane_enable,
@@ -158,13 +159,17 @@ module lane_path
   logic [NUM_LANES-1:0] lane_left;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // A group stop leads the reset of the group's buffer read sides, so its
+  // lanes are out of the mask before the reset clears their heads and fills,
+  // which forward and every lane's pop take in the same cycle.
   always_ff @(posedge core_clk or negedge glue_rst_n)
     if (!glue_rst_n) begin
       lane_ready <= '0;
     end else begin
       for (int l = 0; l < NUM_LANES; l++)
         lane_ready[l] <= lane_enable[l] && run && group_present[l / LANES_PER_GROUP] &&
-                         lane_locked[l] && lane_read_rst_n[l];
+                         !group_stop[l / LANES_PER_GROUP] && lane_locked[l] &&
+                         lane_read_rst_n[l];
     end
 
   deletion_controller u_deletion (

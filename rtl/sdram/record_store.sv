@@ -26,6 +26,10 @@ module record_store
   output logic        records_dropped_event,
   output logic        sdram_ready,
 
+  // Stop flags on the reference clock, ahead of the crossing resets
+  input  logic        record_stop,
+  input  logic        stream_stop,
+
   // SDRAM side
   input  logic        sdram_clk,
   input  logic        sdram_rst_n,
@@ -67,6 +71,8 @@ module record_store
   logic        record_core_up;
   logic        record_sdram_up;
   logic        stream_sdram_up;
+  logic        crossing_ready;
+  logic        crossing_abort;
 
   logic        stream_push;
   logic [35:0] stream_word;
@@ -83,6 +89,36 @@ module record_store
   logic        snapshot_take;
 
   // ==========================================================================
+  // Stop flags
+  // ==========================================================================
+
+  // A crossing reset clears its halves between the clock edges of the logic
+  // that reads them. Each reader therefore stops on its own synchronized copy
+  // of the stop flag, which leads the reset by more than a synchronizer and a
+  // cycle, and sees the crossing as down from then on. The copies live on the
+  // readers' own resets, not the crossings'.
+  logic record_stop_core;
+  logic record_stop_sdram;
+  logic stream_stop_sdram;
+
+  cell_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) u_record_stop_core_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (record_stop),
+    .q     (record_stop_core)
+  );
+
+  cell_sync #(.WIDTH(2), .RESET_VALUE(2'b11)) u_stop_sdram_sync (
+    .clk   (sdram_clk),
+    .rst_n (sdram_rst_n),
+    .d     ({record_stop, stream_stop}),
+    .q     ({record_stop_sdram, stream_stop_sdram})
+  );
+
+  assign rec_ready = crossing_ready & ~record_stop_core;
+  assign rec_abort = crossing_abort | record_stop_core;
+
+  // ==========================================================================
   // Record crossing
   // ==========================================================================
 
@@ -93,8 +129,8 @@ module record_store
     .rec_data           (rec_data),
     .rec_first          (rec_first),
     .rec_last           (rec_last),
-    .rec_ready          (rec_ready),
-    .rec_abort          (rec_abort),
+    .rec_ready          (crossing_ready),
+    .rec_abort          (crossing_abort),
     .core_up            (record_core_up),
     .slot_reserve       (slot_reserve),
     .slot_reserve_count (slot_reserve_count),
@@ -121,10 +157,12 @@ module record_store
     .dropped_records       (dropped_records),
     .ready                 (ring_ready),
     .snapshot_take         (snapshot_take),
+    .sdram_stop            (record_stop_sdram),
     .core_clk              (core_clk),
     .core_rst_n            (core_rst_n),
     .rec_core_rst_n        (rec_core_rst_n),
     .crossing_core_up      (record_core_up),
+    .core_stop             (record_stop_core),
     .slot_reserve          (slot_reserve),
     .slot_reserve_count    (slot_reserve_count),
     .slots_free            (slots_free),
@@ -144,15 +182,15 @@ module record_store
   ) u_controller (
     .clk                    (sdram_clk),
     .rst_n                  (sdram_rst_n),
-    .rec_half_up            (record_sdram_up),
-    .stream_half_up         (stream_sdram_up),
-    .record_valid           (record_valid),
-    .record_word            (record_word),
-    .record_next_valid      (record_next_valid),
+    .rec_half_up            (record_sdram_up & ~record_stop_sdram),
+    .stream_half_up         (stream_sdram_up & ~stream_stop_sdram),
+    .record_valid           (record_valid & ~record_stop_sdram),
+    .record_word            (record_word & {36{~record_stop_sdram}}),
+    .record_next_valid      (record_next_valid & ~record_stop_sdram),
     .record_pop             (record_pop),
-    .record_words_available (record_words_available),
+    .record_words_available (record_words_available & {10{~record_stop_sdram}}),
     .reserve_event          (reserve_event),
-    .record_end_event       (record_end_event),
+    .record_end_event       (record_end_event & ~record_stop_sdram),
     .stream_push            (stream_push),
     .stream_word            (stream_word),
     .stream_used            (stream_used),

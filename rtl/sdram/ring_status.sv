@@ -14,12 +14,14 @@ module ring_status (
   input  logic [10:0] dropped_records,
   input  logic        ready,
   output logic        snapshot_take,
+  input  logic        sdram_stop,
 
   // Core side
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        rec_core_rst_n,
   input  logic        crossing_core_up,
+  input  logic        core_stop,
   input  logic        slot_reserve,
   input  logic [1:0]  slot_reserve_count,
   output logic [9:0]  slots_free,
@@ -66,7 +68,9 @@ module ring_status (
     .q     (acknowledge_at_sdram)
   );
 
-  assign snapshot_take = sdram_up & (request == acknowledge_at_sdram);
+  // The controller clears its freed and dropped counts on snapshot_take, so
+  // it stops with the stop flag before the crossing reset can clear sdram_up.
+  assign snapshot_take = sdram_up & ~sdram_stop & (request == acknowledge_at_sdram);
 
   always_ff @(posedge sdram_clk or negedge rec_sdram_rst_n)
     if (!rec_sdram_rst_n) begin
@@ -93,13 +97,17 @@ module ring_status (
     .q     (request_at_core)
   );
 
+  // The counts below stay out of the crossing reset and add whatever the
+  // snapshot holds at a capture. Captures therefore stop with the stop flag,
+  // before the reset clears snapshot_hold and the handshake, and a snapshot
+  // not captured by then is left unacknowledged.
   always_ff @(posedge core_clk or negedge rec_core_rst_n)
     if (!rec_core_rst_n)
       acknowledge <= 1'b0;
-    else
+    else if (capture)
       acknowledge <= request_at_core;
 
-  assign capture = request_at_core != acknowledge;
+  assign capture = request_at_core != acknowledge && !core_stop;
 
   // ==========================================================================
   // Core-domain counts
