@@ -381,7 +381,17 @@ module reset_controller #(
   // Each crossing reset rises only after its stop flag has been high for
   // LEAD_CYCLES cycles. The check looks at the flops' inputs, which lead both
   // outputs by the same cycle. group_halted, one flop ahead of rst_group,
-  // must rise LEAD_CYCLES - 1 cycles after group_stop.
+  // must rise LEAD_CYCLES - 1 cycles after group_stop. Registers start at
+  // random values in two-state simulation, so the check waits for a reset.
+  bit checking;
+
+  initial begin
+    checking = 1'b0;
+    wait (ref_rst_n === 1'b0);
+    wait (ref_rst_n === 1'b1);
+    checking = 1'b1;
+  end
+
   int         record_stop_age;
   int         stream_stop_age;
   int         group_stop_age [4];
@@ -406,14 +416,17 @@ module reset_controller #(
       stream_reset_last <= stream_reset_next;
       group_halted_last <= group_halted;
 
-      if (record_reset_next && !record_reset_last && record_stop_age < LEAD_CYCLES)
+      if (checking && record_reset_next && !record_reset_last &&
+          record_stop_age < LEAD_CYCLES)
         $error("reset_controller: record crossing reset %0d cycles after its stop",
                record_stop_age);
-      if (stream_reset_next && !stream_reset_last && stream_stop_age < LEAD_CYCLES)
+      if (checking && stream_reset_next && !stream_reset_last &&
+          stream_stop_age < LEAD_CYCLES)
         $error("reset_controller: stream crossing reset %0d cycles after its stop",
                stream_stop_age);
       for (int g = 0; g < 4; g++)
-        if (group_halted[g] && !group_halted_last[g] && group_stop_age[g] < LEAD_CYCLES - 1)
+        if (checking && group_halted[g] && !group_halted_last[g] &&
+            group_stop_age[g] < LEAD_CYCLES - 1)
           $error("reset_controller: group %0d halted %0d cycles after its stop", g,
                  group_stop_age[g]);
     end
