@@ -55,10 +55,14 @@ QUIET_MARGIN_NS = 8 * CORE_NS
 # Record-path races of the specification: a reservation this close before a core
 # reset may go uncounted, and a record whose last word was taken this close before
 # an SDRAM reset, or that the adapter completes after it, may be counted as dropped.
-# The SDRAM race is the path from the pins to the core's snapshot capture, taken as in
-# the device, where the first stage of each of the four synchronizer passes can settle
-# a cycle late. The testbench reaches at most the path without the four late cycles.
-CORE_RACE_NS = 3 * CORE_NS
+# Both domains stop using the record crossing at its stop flag, which leads the
+# crossing reset by the stop lead, so both windows include it. The SDRAM race is the
+# path from the pins to the core's snapshot capture, taken as in the device, where
+# the first stage of each of the four synchronizer passes can settle a cycle late.
+# The testbench reaches at most the path without the four late cycles.
+REF_NS = 40.0
+STOP_LEAD_NS = 4 * REF_NS
+CORE_RACE_NS = 3 * CORE_NS + STOP_LEAD_NS
 HOST_NS = 10.0
 SDRAM_NS = 10.0
 SDRAM_RACE_NS = (
@@ -75,7 +79,9 @@ SDRAM_RACE_NS = (
     # acknowledge synchronizer with late settle and next snapshot
     + 3 * SDRAM_NS + SDRAM_NS
     # request synchronizer with late settle and capture
-    + 3 * CORE_NS + CORE_NS)
+    + 3 * CORE_NS + CORE_NS
+    # no capture after the core's copy of the record stop rises
+    + STOP_LEAD_NS)
 ADAPTER_FINISH_NS = 2000.0
 # A record built this shortly before a core reset may still be in the record
 # crossing, so whether it committed is not known from the probe.

@@ -516,13 +516,13 @@ def test_block_boundary_start_only_after_an_initial_alignment():
 def test_sdram_race_window_takes_the_device_path(monkeypatch):
     from manresa_model import trace_check
 
-    # A record whose last word left the pins 300 ns before an SDRAM reset, which the
+    # A record whose last word left the pins 460 ns before an SDRAM reset, which the
     # device may count as dropped because its synchronizers can settle late
     windows = [(1000.0, 50000.0, 100000.0)]
-    reset = 100300.0
-    assert trace_check.SDRAM_RACE_NS == 320.0
+    reset = 100460.0
+    assert trace_check.SDRAM_RACE_NS == 480.0
     assert trace_check.drop_bounds(windows, [], [reset], 110000.0) == (0, 1)
 
     # The window without the late cycles refuses that count
-    monkeypatch.setattr(trace_check, "SDRAM_RACE_NS", 260.0)
+    monkeypatch.setattr(trace_check, "SDRAM_RACE_NS", 420.0)
     assert trace_check.drop_bounds(windows, [], [reset], 110000.0) == (0, 0)

@@ -474,15 +474,15 @@ CORE_RESET = [(0.0, 3000.0), (100_000.0, 102_600.0)]
 
 
 def test_a_reservation_long_before_a_core_reset_is_counted():
-    windows = [(99_900.0, None, None)]
+    windows = [(99_700.0, None, None)]
     assert drop_bounds(windows, CORE_RESET, [], 110_000.0) == (1, 1)
     # The SDRAM domain's count arrives only after the crossing's release.
     assert drop_bounds(windows, CORE_RESET, [], 101_000.0) == (0, 1)
 
 
-def test_a_reservation_within_three_cycles_of_a_core_reset_may_go_uncounted():
-    assert drop_bounds([(99_940.0, None, None)], CORE_RESET, [], 110_000.0) == (0, 1)
-    assert drop_bounds([(99_920.0, None, None)], CORE_RESET, [], 110_000.0) == (1, 1)
+def test_a_reservation_within_the_stop_lead_of_a_core_reset_may_go_uncounted():
+    assert drop_bounds([(99_790.0, None, None)], CORE_RESET, [], 110_000.0) == (0, 1)
+    assert drop_bounds([(99_770.0, None, None)], CORE_RESET, [], 110_000.0) == (1, 1)
 
 
 def test_a_committed_record_survives_a_core_reset():
@@ -499,13 +499,13 @@ def test_an_sdram_reset_counts_every_record_not_taken_before_it():
     assert drop_bounds(windows, [(0.0, 3000.0)], [50_000.0], 49_000.0) == (0, 0)
 
 
-def test_a_record_taken_more_than_320_ns_before_an_sdram_reset_is_not_counted():
-    windows = [(10_000.0, 11_000.0, 49_679.0)]
+def test_a_record_taken_more_than_480_ns_before_an_sdram_reset_is_not_counted():
+    windows = [(10_000.0, 11_000.0, 49_519.0)]
     assert drop_bounds(windows, [(0.0, 3000.0)], [50_000.0], 60_000.0) == (0, 0)
 
 
-def test_a_record_taken_within_320_ns_before_an_sdram_reset_may_be_counted():
-    for received in (49_681.0, 49_720.0, 49_893.0):
+def test_a_record_taken_within_480_ns_before_an_sdram_reset_may_be_counted():
+    for received in (49_521.0, 49_720.0, 49_893.0):
         windows = [(10_000.0, 11_000.0, received)]
         assert drop_bounds(windows, [(0.0, 3000.0)], [50_000.0], 60_000.0) == (0, 1)
 
