@@ -183,13 +183,15 @@ group ``g``     once the front end of group ``g`` has restarted (below), and nev
                 the core request
 =============== ===========================================================================
 
-A soft pulse lasts 64 reference cycles (2.56 µs). A SOFT_RESET write that arrives
-during a pulse adds its domains to it and restarts the 64 cycles. The host pulse starts
-only when the bridge adapter reports that it is idle, as described in the interface
-specification, section "Register rules".
+A soft pulse lasts 64 reference cycles (2.56 µs) and starts 4 cycles after the stop
+flags of its crossings rise (specification, section "Stop flags"). A SOFT_RESET write
+that arrives during a pulse adds its domains to it and restarts the 64 cycles. The host
+pulse starts only when the bridge adapter reports that it is idle, as described in the
+interface specification, section "Register rules".
 
-The front end of a group restarts in this order. The group is halted for the soft pulse
-and 8 more cycles, or for 8 cycles after its clock is declared lost. The controller
+The front end of a group restarts in this order. The group's stop flag is raised for 3
+cycles with the front end running. The group is then halted for the soft pulse and 8
+more cycles, or for 8 cycles after its clock is declared lost. The controller
 then waits until the clock monitor reports the clock present, which it does at once
 after a soft reset, because the verdict is held through the halt, and after 32 toggle
 edges without a 64-cycle gap after a loss. From that cycle, the CLKDIVF and IDDRX2F

@@ -107,7 +107,8 @@ Port                     Dir   Width  Domain    In reset Function
 ``host_reset_pending``   out   1      ref       0        a host-domain soft reset waits for the adapter
 ``host_reset_ready``     in    1      host      ignored  the adapter has answered every packet it took, held
                                                          until the host-domain reset
-``stream_host_rst_n``    out   1      host      0        reset of the stream crossing's host half
+``stream_stop``          out   1      ref       1        the stream crossing is about to be reset, raised 4
+                                                         reference cycles before its reset and released with it
 ``stream_enable``        out   1      host      0        STREAM, synchronized to the host clock
 ``stream_valid``         out   1      host      0        a record word is at the head of the stream crossing
 ``stream_data``          out   32     host      0        record word

@@ -487,8 +487,8 @@ The models forced the following decisions. The specification states decisions 1,
 #. lane_ready is taken in the decision cycle itself. A lane whose lane_ready is low
    takes no part in that cycle's forward.
 #. A group's buffers are emptied by reset only while lane_ready is low and the lane is
-   already out of the mask. lane_ready includes "buffer not in reset", and the reset
-   lasts many core cycles.
+   already out of the mask. lane_ready includes the group's stop flag, which leads the
+   reset of the buffer read sides by 4 reference cycles.
 #. The synchronized lock and write pointer on the read side are reset with the read
    side.
 #. The reset controller releases a group reset only after it has seen both sides of
@@ -554,7 +554,8 @@ in the SDRAM domain and sends them to the core as a held snapshot, of which the 
 separate committed and freed counts are an abstraction.
 
 #. The trace abandons its record in the first core cycle of the record crossing's
-   reset, and the crossing's core half leaves reset only after that (RR1).
+   stop, which leads its reset, and the crossing's core half leaves reset only after
+   that (RR1).
 #. While the record crossing is in reset, the trace's reservation follows the stored
    slot count, and the core half leaves reset only once the synchronized committed and
    freed counts have settled. The reset lasts 64 reference cycles, which covers the

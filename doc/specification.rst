@@ -1060,9 +1060,9 @@ an SDRAM reset the core domain counts the dropped records from its last snapshot
 ring: records stored plus records reserved and not yet committed. On a core reset the
 SDRAM domain counts the records whose reservation it has seen and that have not
 committed, abandons the record it is writing, and reports the count once the crossing
-has left reset, so RECORDS_DROP reads that count after the core reset. While the record
-crossing is in reset the trace accepts no trigger, and it abandons its record in the
-first cycle of the reset.
+has left reset, so RECORDS_DROP reads that count after the core reset. From the record
+stop until the record crossing has left reset the trace accepts no trigger, and it
+abandons its record in the first cycle of the stop.
 
 The count of records taken at the bridge pins crosses to the SDRAM domain through its
 own event crossing, which only an SDRAM-domain reset resets. A record completed just
@@ -1070,8 +1070,9 @@ before a host-domain reset is therefore freed and not sent again. While the stre
 crossing is in reset the controller keeps its read position at the oldest unfreed
 record, and after the release it sends every unfreed record again in order.
 
-Two races are left open. A reservation made within about three core cycles of a core
-reset may not reach the SDRAM domain and is then not counted. A record whose last word
+Two races are left open. A reservation made within 220 ns of a core reset (the stop
+lead and three core cycles) may not reach the SDRAM domain before it stops on the record
+stop, and is then not counted. A record whose last word
 was taken at the bridge pins within the SDRAM race window before an SDRAM reset, or
 whose last chunk the adapter completes after the reset, may be counted as dropped
 although the host received it. It is then left out of RECORDS_READ, so that no record is counted
@@ -1079,10 +1080,10 @@ both read and dropped. The record ring model (see the protocol models) checks th
 rules with every order of arrival across the three clocks.
 
 The SDRAM race lasts as long as the freeing of a taken record takes to reach the core
-domain's counts. The SDRAM reset clears the SDRAM half of the ring status and the core
-half's request synchronizer in the same core cycle. A free that the core has not
-captured by then is lost with the snapshot that carries it, and the core counts the
-record as stored. The following table gives the longest path from the host clock edge at
+domain's counts. The core captures no snapshot once its copy of the record stop has
+risen, which is at most the stop lead before the SDRAM reset clears the ring status and
+its handshake. A free that the core has not captured by then is lost with the snapshot
+that carries it, and the core counts the record as stored. The following table gives the longest path from the host clock edge at
 which the last word is taken at the pins to the core's capture of the free, which is
 the SDRAM race window. Every synchronizer is taken to sample one cycle late for phase,
 and the first stage of each of the four synchronizer passes to settle one cycle late,
@@ -1098,14 +1099,15 @@ Slot table busy with a read lookup                       SDRAM  2      0    20
 Snapshot just ahead of the free, request and acknowledge core   3      1    80
 Acknowledge synchronizer and next snapshot               SDRAM  3      1    40
 Request synchronizer and capture of the next snapshot    core   3      1    80
-Total                                                                       320
+Stop lead, no capture after the core's stop copy rises   ref    4      0    160
+Total                                                                       480
 ======================================================== ====== ====== ==== ====
 
 The testbench's synchronizers never settle late, so a simulation reaches at most the
 path without the four late cycles (60 ns shorter), while the checker takes the whole
 window. The shortest path, with the next snapshot taken in the cycle after the free, is
-about 130 ns, so a record taken less than that before the reset is always counted as
-dropped.
+about 130 ns, and the core's stop copy rises at least 100 ns before the reset, so a
+record taken less than about 230 ns before the reset is always counted as dropped.
 
 Buffer-status handshake
 =======================
@@ -1189,7 +1191,8 @@ the first cycle after release. Registers whose every reader is qualified by a va
 
 A soft reset is requested by a write to SOFT_RESET. The request is issued only after the
 write's four-phase handshake has closed, so the write is never replayed, and the reset
-is a self-timed pulse of 64 reference cycles. The request is a level held until the
+is a self-timed pulse of 64 reference cycles that starts after the stop lead (section
+"Stop flags"). The request is a level held until the
 reset controller acknowledges it. After a core soft-reset write the register file takes
 no access until the reset, so an access cannot run both before and after it. An access
 whose acknowledge is cut by a core reset from another source (PLL 0 lock lost) runs again
@@ -1201,22 +1204,22 @@ in the bridge adapter for as long as the bridge holds ``usb_txe_n`` high. The re
 controller therefore raises a pending level towards the adapter instead of starting the
 pulse. The adapter stops reading the bridge at the end of the packet being received,
 answers every packet it has taken, completes a record chunk in progress and then raises
-a ready level. The host-domain pulse starts when the reset controller sees ready, and
-clears pending. Both levels cross through two-flop synchronizers and are held until the
+a ready level. When the reset controller sees ready it clears pending, and the
+host-domain pulse starts after the stop lead. Both levels cross through two-flop synchronizers and are held until the
 host-domain reset, which also clears ready. A PLL 0 lock loss keeps pending, and the
 pulse starts once both PLLs are locked again, because the adapter stays held off until
 its own reset. A PLL 1 lock loss resets the host domain itself, which is the reset that
 was pending, so it clears pending and no further host pulse follows the relock. The
 answer to the SOFT_RESET write may then be lost. The wait has no time limit. A request that
-arrives while the host pulse runs is merged into it. The core, SDRAM and group domains
-selected by the same write are reset at once, as before.
+arrives during that lead or while the host pulse runs is merged into it. The core, SDRAM
+and group domains selected by the same write do not wait for the adapter.
 
-A group's elastic buffers are emptied by its reset only while the lane is out of the
-mask. The lane's readiness includes "buffer not in reset" and the reset lasts many core
-cycles, so the controller has taken the lane out before the buffer empties. The
-synchronized write pointer and lock on the read side are reset with the read side. Every crossing is reset as a unit: both
-halves are held until both domains have seen the reset. No port accepts a transfer while
-the logic behind it is in reset.
+A group's elastic buffers are emptied by its reset only while its lanes are out of the
+mask. The group's stop flag, which a lane's readiness includes, leads the reset of the
+buffer read sides (section "Stop flags"). The synchronized write pointer and lock on the
+read side are reset with the read side. Every crossing is reset as a unit: both halves
+are held until both domains have seen the reset. No port accepts a transfer while the
+logic behind it is in reset.
 
 The following table states what a reset of each domain alone does.
 
@@ -1244,14 +1247,79 @@ sdram    Both halves of the record crossing and the stream crossing are reset, t
 
 A clock monitor per group watches a divide-by-16 toggle of the group clock from the
 reference clock. The group is lost after 64 reference cycles (2.56 µs) without a toggle
-edge and present again after 32 toggle edges without such a gap. A lost group's
-ECLKSYNCB is stopped and its CLKDIVF held in reset for 8 reference cycles and then let
+edge and present again after 32 toggle edges without such a gap. A group that is lost
+or soft reset first raises its stop flag for 3 reference cycles with its front end
+running, and is then halted. A lost group's ECLKSYNCB is stopped and its CLKDIVF held in reset for 8 reference cycles and then let
 go, so that the monitor can see the clock return, while the group domain stays in
 reset. When the clock is present again the
 controller releases the CLKDIVF and IDDRX2F resets after 16 reference cycles and the
 group domain after 32. The edge clock starts only after the divider and the gearing
 have left reset (4 reference cycles later in the ECP5 front end), so that they all
 start on the same edge.
+
+Stop flags
+----------
+
+A reset request clears the registers of a crossing half asynchronously, at a moment that
+only routed delay places against the clock of the logic that reads them. A register of a
+running domain that took such outputs, directly or through logic, could load a mix of
+old and cleared bits. The reset controller therefore raises a stop flag 4 reference
+cycles (160 ns) before each such reset and releases both in the same cycle. Every reader
+synchronizes the flag in its own clock, on its own domain's reset, and treats the
+crossing as down from then on, so the clear changes nothing that it takes.
+
+A two-flop synchronizer presents the flag at most three of its cycles after the
+reference edge, one of them for a first stage that settles late. The core clock is the
+slowest reader (20 ns), so the flag acts within 60 ns, and its registered consequences
+(``lane_ready``, then the active mask) within 100 ns. The reset must come at least one
+reader cycle later, at 120 ns. The lead of 160 ns leaves one more core cycle for the
+routed delay of the reset net. A simulation check in the reset controller stops a run in
+which a crossing reset, or a group halt, follows its stop flag by fewer cycles.
+
+The following table lists the resets with their flags and readers. The names are those
+of ``capture_core`` and its units.
+
+============================== =============== ======================== ==============================================
+Reset                          Stop flag       Reader's copy, clock     The reader from the stop on
+============================== =============== ======================== ==============================================
+buffer read sides of group     ``group_stop``  ``group_stop_core``,     the four lanes' ``lane_ready`` is low, so they
+``g`` (``eb_rd_rst_n``,                        core                     are out of the mask
+``lane_read_rst_n``)
+record crossing                ``record_stop`` ``record_stop_core``,    the trace sees ``rec_abort`` and no
+(``rst_record``)                               core                     ``rec_ready``, and the ring status captures
+                                                                        and acknowledges no snapshot
+record crossing                ``record_stop`` ``record_stop_sdram``,   the controller sees the record crossing down
+(``rst_record``)                               SDRAM                    and idle, and the ring status raises no
+                                                                        ``snapshot_take``
+stream crossing and STREAM     ``stream_stop`` ``stream_stop_sdram``,   the controller sees the stream crossing down
+synchronizer (``rst_stream``)                  SDRAM
+stream crossing and STREAM     ``stream_stop`` ``flush_req``, host      the adapter takes no stream word, starts no
+synchronizer (``rst_stream``)                  (bridge adapter)         chunk and ignores STREAM
+============================== =============== ======================== ==============================================
+
+A group reset comes from a SOFT_RESET group bit, from the loss of the group clock, from a
+core soft reset or from a PLL loss. The first two raise ``group_stop`` and reset the
+group 4 cycles later. A lost clock also takes the lanes out through the group's present
+level, which falls 6 cycles before the reset. A core soft reset or a PLL loss resets the
+core domain at the same reference edge as the read sides, so every register that reads
+the buffers (the lane-path glue, the deletion and alignment controllers, the deskew
+lanes) is cleared with them and keeps no partial update.
+
+A soft reset of the core, SDRAM or host domain starts its pulse after the lead, so the
+domain is reset together with its crossings. A PLL loss resets the domains of that PLL
+at once and the record and stream crossings after the lead, because the other PLL's
+domain still reads them (the SDRAM domain after a PLL 1 loss, the host domain after a
+PLL 0 loss). During that lead a crossing half may take a partial update from its own
+domain's reset, but no running reader looks at it, and its own reset then clears it.
+
+The remaining registers that read a half under reset take one bit each into one flop:
+the SDRAM controller's reservation event, the crossings' out-of-reset levels through
+their synchronizers and a buffer overflow pulse into ERROR_FLAGS. A clear near a clock
+edge only decides whether that single event is seen. The register-bus crossing has no
+stop flag. Its host half is reset at once by a PLL 0 loss under the running bridge
+adapter, which can then take ``host_ack`` and ``host_rdata`` partly cleared. A core soft
+reset leaves no acknowledge in flight there, because the SOFT_RESET write's handshake
+has closed and the register file takes no access until the reset.
 
 Clock crossings
 ---------------

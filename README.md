@@ -297,3 +297,11 @@ that gave it.
   read back; coverage is line coverage only.
 - CI runs the lane scenarios at two extra seeds and the record scenarios at one; the
   sweep of 20 and three seeds runs in `make release`.
+- Every crossing reset and group read-side reset follows a stop flag by 4 reference
+  cycles, so the reader has stopped taking the crossing's outputs first (specification,
+  section "Stop flags"). The reset controller's simulation check holds the 4 cycles, but
+  the margin of the synchronizers and the reset net's routed delay against one core
+  cycle is argued, not checked in the routed design. The register-bus crossing has no
+  stop flag: a PLL 0 lock loss resets its host half at once under the running bridge
+  adapter, which can take `host_ack` and `host_rdata` partly cleared. The protocol
+  models still take a group reset and the record crossing reset as single steps.
