@@ -258,6 +258,16 @@ module tb_top (
   );
 
   // --------------------------------------------------------------------------
+  // Buffer read-side resets outside the mask
+  // --------------------------------------------------------------------------
+  buffer_reset_monitor u_buffer_reset_monitor (
+    .clk        (dut.u_core.u_lane_path.core_clk),
+    .rst_n      (dut.u_core.u_lane_path.u_deletion.rst_n),
+    .active     (dut.u_core.u_lane_path.u_deletion.active),
+    .read_rst_n (dut.u_core.u_lane_path.lane_read_rst_n)
+  );
+
+  // --------------------------------------------------------------------------
   // Vote log
   // --------------------------------------------------------------------------
   vote_probe u_vote_probe (
