@@ -12,7 +12,7 @@ cd "$root"
 if [ -z "${TB_RTL_FILES:-}" ]; then
     TB_RTL_FILES=$(make -s --no-print-directory tb-files)
 fi
-harness="tb/top/join_monitor.sv tb/top/arming_monitor.sv tb/top/buffer_reset_monitor.sv tb/top/vote_probe.sv tb/top/tb_top.sv tb/top/main.cpp tb/top/host_model.cpp tb/top/lvds_driver.cpp
+harness="tb/top/join_monitor.sv tb/top/arming_monitor.sv tb/top/buffer_reset_monitor.sv tb/top/crossing_reset_monitor.sv tb/top/vote_probe.sv tb/top/tb_top.sv tb/top/main.cpp tb/top/host_model.cpp tb/top/lvds_driver.cpp
  tb/top/record_probe.cpp tb/top/sdram_model.cpp"
 headers="tb/top/host_model.h tb/top/lvds_driver.h tb/top/json_value.h tb/top/record_probe.h tb/top/sdram_model.h"
 for file in $TB_RTL_FILES $harness $headers; do

@@ -268,6 +268,62 @@ module tb_top (
   );
 
   // --------------------------------------------------------------------------
+  // Crossing resets under pending updates
+  // --------------------------------------------------------------------------
+  // Each check names the clock and reset of the logic that takes the
+  // crossing's outputs, the resets of the crossing's halves, and the update
+  // that the next edge of that clock makes from those outputs.
+
+  // Ring status snapshot into the core-domain counts
+  crossing_reset_monitor #(.NAME("ring status")) u_ring_status_reset_monitor (
+    .clk             (dut.u_core.core_clk),
+    .dependent_rst_n (dut.u_core.u_record_store.u_ring_status.core_rst_n),
+    .crossing_rst_n  ({dut.u_core.u_record_store.u_ring_status.rec_core_rst_n,
+                       dut.u_core.u_record_store.u_ring_status.rec_sdram_rst_n}),
+    .pending         (dut.u_core.u_record_store.u_ring_status.capture)
+  );
+
+  // STREAM synchronizer into the bridge adapter's chunk start and staged header
+  crossing_reset_monitor #(.NAME("STREAM synchronizer"), .RESETS(1)) u_stream_enable_reset_monitor (
+    .clk             (dut.u_bridge.host_clk),
+    .dependent_rst_n (dut.u_bridge.host_rst_n),
+    .crossing_rst_n  (dut.u_core.u_stream_enable_sync.rst_n),
+    .pending         (dut.u_bridge.stream_enable && !dut.u_bridge.flush_hold && !dut.u_bridge.hold_off &&
+                      ((dut.u_bridge.desc_any && !dut.u_bridge.answer_open) ||
+                       (dut.u_bridge.stage_valid && dut.u_bridge.stage_header && !dut.u_bridge.tx_any)))
+  );
+
+  // Stream crossing host half into the adapter's record and descriptor queues
+  crossing_reset_monitor #(.NAME("stream crossing host half")) u_stream_host_reset_monitor (
+    .clk             (dut.u_bridge.host_clk),
+    .dependent_rst_n (dut.u_bridge.host_rst_n),
+    .crossing_rst_n  ({dut.u_core.u_record_store.u_stream_crossing.sdram_rst_n,
+                       dut.u_core.u_record_store.u_stream_crossing.host_rst_n}),
+    .pending         (dut.u_bridge.take)
+  );
+
+  // Record crossing SDRAM half into the SDRAM controller's writes and ends
+  crossing_reset_monitor #(.NAME("record crossing SDRAM half")) u_record_sdram_reset_monitor (
+    .clk             (dut.u_core.u_record_store.u_controller.clk),
+    .dependent_rst_n (dut.u_core.u_record_store.u_controller.rst_n),
+    .crossing_rst_n  ({dut.u_core.u_record_store.u_record_crossing.core_rst_n,
+                       dut.u_core.u_record_store.u_record_crossing.sdram_rst_n}),
+    .pending         ((dut.u_core.u_record_store.u_controller.record_pop &&
+                       dut.u_core.u_record_store.u_controller.record_valid) ||
+                      dut.u_core.u_record_store.u_controller.record_end_event)
+  );
+
+  // Record crossing core half into the trace packer and window
+  crossing_reset_monitor #(.NAME("record crossing core half")) u_record_core_reset_monitor (
+    .clk             (dut.u_core.core_clk),
+    .dependent_rst_n (dut.u_core.u_trace.core_rst_n),
+    .crossing_rst_n  ({dut.u_core.u_record_store.u_record_crossing.core_rst_n,
+                       dut.u_core.u_record_store.u_record_crossing.sdram_rst_n}),
+    .pending         ((dut.u_core.u_trace.u_packer.rec_valid && dut.u_core.u_trace.u_packer.rec_ready) ||
+                      dut.u_core.u_trace.u_window.accept)
+  );
+
+  // --------------------------------------------------------------------------
   // Vote log
   // --------------------------------------------------------------------------
   vote_probe u_vote_probe (
