@@ -74,7 +74,8 @@ case $harness in
 0) ;;
 3) echo "run_case: harness reported bad stimulus or bus errors" ;;
 124) result FAIL "harness timed out after ${timeout_s} s (log $log)" 1 ;;
-*) result FAIL "harness exited with $harness (log $log)" 1 ;;
+*) stop=$(grep -m1 -o '[a-z_]*_monitor: FAIL .*' "$log")
+   result FAIL "harness exited with $harness${stop:+, $stop} (log $log)" 1 ;;
 esac
 
 # Checker
