@@ -60,13 +60,20 @@ module crossing_reset_monitor #(
 
   // The run stops STOP_NS after the first failure, so that the checks of the
   // other crossings judge the same reset first.
+  logic stopped = 1'b0;
+
   initial begin
     wait (failed);
     #(STOP_NS * 1ns);
+    stopped = 1'b1;
     $error("crossing_reset_monitor: %s reset under a pending update", NAME);
   end
 
-  final
+  // A failure less than STOP_NS before the end of the run still fails it
+  final begin
+    if (failed && !stopped)
+      $error("crossing_reset_monitor: %s reset under a pending update at the end of the run", NAME);
     $display("crossing_reset_monitor: %s resets judged %0d", NAME, resets_judged);
+  end
 
 endmodule

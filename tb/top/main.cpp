@@ -546,6 +546,12 @@ int run(const Options& options) {
     recordProbe.finish(now);
     sdram.finish(now);
     top->final();
+    // A monitor whose failure comes too close to the end to stop the run reports it in
+    // its final block
+    if (status == EXIT_DONE && context->gotError()) {
+        std::fprintf(stderr, "harness: design reported an error at the end of the simulation\n");
+        status = EXIT_DESIGN_STOPPED;
+    }
 #ifdef TB_TRACE
     if (wave) wave->close();
 #endif
