@@ -54,8 +54,14 @@ after it. ``make arming-monitor-check`` requires it to stop ``tb_smoke`` when th
 arming point is moved one forward either way. A vote probe logs, without judging, every
 cycle in which a pending vote meets a group whose reduced place and place disagree on
 being valid, which is the state of protocol model case DP9 (pin-level testbench
-document, section on lane path monitors). Where a scenario asks for it
-(``rejoin_searches``), every lane of a group whose clock stopped must rejoin with that
+document, section on lane path monitors). Two reset monitors stop every run in which a
+reset changes running logic between its clock edges. One requires that no lane of the
+mask has its elastic buffer's read side in reset at a core edge. The other is
+instantiated for the ring status, the STREAM synchronizer, the stream crossing's host
+half and both halves of the record crossing, and requires that no reset of the crossing
+falls in a cycle that began or ended with an update of the logic behind it pending from
+the crossing's outputs (pin-level testbench document, section on reset monitors).
+Where a scenario asks for it (``rejoin_searches``), every lane of a group whose clock stopped must rejoin with that
 number of SEARCH entries, because a clean rejoin finds its match within L forwards. A missing or malformed log fails.
 
 Every in-sync stretch must start at generator address 0, or at a block boundary when the
@@ -259,6 +265,10 @@ trace_reset_race_core              a trigger reserved 0 to 7 core cycles before 
                                    core soft resets
 trace_reset_race_sdram             eight SDRAM soft resets from before a record's last word at the
                                    pins to 497 ns after it
+trace_reset_sdram_sweep            nine SDRAM soft resets with STREAM clear, each 10 ns later in its
+                                   20 µs slot, across every phase of the ring status handshake
+trace_reset_core_sweep             nine core soft resets while a record is written into the SDRAM,
+                                   each 10 ns later in its 70 µs slot
 trace_rearm                        pulses every 0.4 µs, each record triggered just after re-arm
 trace_poisson                      Poisson triggers at 100 kHz, every fourth accepted one raw
 trace_backlog                      the largest record taken while the elastic buffers drain a
