@@ -269,6 +269,8 @@ trace_reset_sdram_sweep            nine SDRAM soft resets with STREAM clear, eac
                                    20 µs slot, across every phase of the ring status handshake
 trace_reset_core_sweep             nine core soft resets while a record is written into the SDRAM,
                                    each 10 ns later in its 70 µs slot
+trace_reset_sdram_packing          SDRAM soft reset while the trace packer hands a record's words
+                                   to the record crossing, STREAM clear
 trace_rearm                        pulses every 0.4 µs, each record triggered just after re-arm
 trace_poisson                      Poisson triggers at 100 kHz, every fourth accepted one raw
 trace_backlog                      the largest record taken while the elastic buffers drain a
