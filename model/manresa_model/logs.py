@@ -186,11 +186,13 @@ def _add_lane(events, lane_token, state_token, time, where):
 
 
 class Trace:
-    """Domain reset intervals and request take times from trace.log."""
+    """Domain reset intervals, request take times and usb_txe_n pattern starts from trace.log."""
 
     def __init__(self):
         self.resets = {"CORE": [], "HOST": []}
         self.taken = []
+        self.pattern_starts = []
+        self.last_chunks = []
 
 
 def parse_trace_log(path):
@@ -209,6 +211,10 @@ def parse_trace_log(path):
                 intervals[-1][1] = time
         elif key == "TAKEN" and len(tokens) >= 4 and tokens[2].isdigit():
             trace.taken.append((time, int(tokens[2])))
+        elif key == "PATTERN" and len(tokens) == 7 and all(token.isdigit() for token in tokens[2:]):
+            trace.pattern_starts.append((time, int(tokens[2]), [int(token) for token in tokens[3:]]))
+        elif key == "LAST_CHUNK" and len(tokens) == 4 and tokens[2].isdigit():
+            trace.last_chunks.append((time, int(tokens[2]), _hex(tokens[3], where)))
         elif key not in ("TAKEN", "PARTIAL", "OPEN", "NOT_STARTED"):
             raise LogError("%s: unrecognised trace line %r" % (where, " ".join(tokens)))
     return trace

@@ -152,6 +152,15 @@ void HostModel::busError(uint64_t nowFs, const char* what) {
 }
 
 void HostModel::risingEdge(uint64_t nowFs, const DevicePins& device) {
+    ++m_edges;
+    if (m_patternStarted) {
+        const TxePattern& pattern = m_settings.txe_patterns[static_cast<size_t>(m_patternActive)];
+        traceLine(nowFs, "PATTERN " + std::to_string(m_patternActive) + " " + std::to_string(pattern.high_min) + " " +
+                             std::to_string(pattern.high_max) + " " + std::to_string(pattern.low_min) + " " +
+                             std::to_string(pattern.low_max));
+        m_patternStarted = false;
+    }
+
     // bus rules
     if (!device.oe_n && (device.data_en || device.be_en))
         busError(nowFs, "device drives usb_data while usb_oe_n is low");
@@ -264,11 +273,24 @@ bool HostModel::chunkOpen() const { return !m_packet.empty() && (m_packet[0] >> 
 bool HostModel::txePattern(uint64_t nowFs, bool& level) {
     if (m_patternLeft == 0) {
         const TxePattern* active = nullptr;
-        for (const TxePattern& pattern : m_settings.txe_patterns)
-            if (nowFs >= pattern.window.start_fs && nowFs < pattern.window.end_fs) active = &pattern;
+        int index = -1;
+        for (size_t i = 0; i < m_settings.txe_patterns.size(); ++i) {
+            const TxePattern& pattern = m_settings.txe_patterns[i];
+            if (nowFs < pattern.window.start_fs || nowFs >= pattern.window.end_fs) continue;
+            if (pattern.last_word_at >= 0 &&
+                (m_chunkWindow != static_cast<int>(i) || m_edges + 1 < m_chunkStartEdge))
+                continue;
+            active = &pattern;
+            index = static_cast<int>(i);
+        }
         if (!active) {
             m_patternHigh = false;
+            m_patternActive = -1;
             return false;
+        }
+        if (index != m_patternActive) {
+            m_patternActive = index;
+            m_patternStarted = true;
         }
         m_patternHigh = !m_patternHigh;
         uint32_t low = m_patternHigh ? active->high_min : active->low_min;
@@ -407,9 +429,10 @@ void HostModel::receiveWord(uint64_t nowFs, uint16_t word) {
             m_packetLength = 2;
         else if (op == 3 || op == 4)
             m_packetLength = 2 + 2 * count;
-        else if (op == OP_RECORD)
+        else if (op == OP_RECORD) {
             m_packetLength = 1 + (count & 0x3FFu);
-        else {
+            if (word & CHUNK_LAST) lastChunkTaken(nowFs, word);
+        } else {
             ++m_packetErrors;
             logLine(nowFs, m_current, "unexpected_word " + hex(word, 4));
             return;
@@ -417,6 +440,22 @@ void HostModel::receiveWord(uint64_t nowFs, uint16_t word) {
     }
     m_packet.push_back(word);
     if (m_packet.size() == m_packetLength) packetDone(nowFs);
+}
+
+// The first last-chunk header in a window that waits for one places that window's pattern
+void HostModel::lastChunkTaken(uint64_t nowFs, uint16_t header) {
+    for (size_t i = 0; i < m_settings.txe_patterns.size(); ++i) {
+        const TxePattern& pattern = m_settings.txe_patterns[i];
+        if (pattern.last_word_at < 0 || nowFs < pattern.window.start_fs || nowFs >= pattern.window.end_fs ||
+            m_chunkWindow == static_cast<int>(i))
+            continue;
+        uint64_t words = (header & 0x3FFu) + 1;
+        uint64_t lead = words > static_cast<uint64_t>(pattern.last_word_at) ? words - pattern.last_word_at : 1;
+        m_chunkWindow = static_cast<int>(i);
+        m_chunkStartEdge = m_edges + lead;
+        traceLine(nowFs, "LAST_CHUNK " + std::to_string(i) + " " + hex(header, 4));
+        break;
+    }
 }
 
 void HostModel::packetDone(uint64_t nowFs) {

@@ -51,13 +51,18 @@ bool inWindow(const std::vector<TimeWindow>& windows, uint64_t nowFs);
 // The assumed bridge holds usb_txe_n high for at least this many edges once it raises it.
 constexpr uint32_t TXE_MIN_HIGH_EDGES = 2;
 
-// usb_txe_n high and low runs, in edges, drawn within [min, max] while the window is open
+// usb_txe_n high and low runs, in edges, drawn within [min, max] while the window is open.
+// With last_word_at set, the runs wait inside the window for the first header of a record's
+// last chunk that the bridge takes. They then start so that the chunk's last data word, sent
+// at one word per edge, would meet edge last_word_at of the pattern, where edge 0 is the first
+// high edge.
 struct TxePattern {
     TimeWindow window;
     uint32_t high_min;
     uint32_t high_max;
     uint32_t low_min;
     uint32_t low_max;
+    int32_t last_word_at = -1;
 };
 
 struct HostSettings {
@@ -133,6 +138,7 @@ class HostModel {
     void traceLine(uint64_t nowFs, const std::string& text);
     bool chance();
     bool txePattern(uint64_t nowFs, bool& level);
+    void lastChunkTaken(uint64_t nowFs, uint16_t header);
     void recordChunk(uint64_t nowFs, const std::vector<uint16_t>& packet);
     void discardRecord(uint64_t nowFs, const char* reason);
     void recordFault(uint64_t nowFs, const std::string& what);
@@ -165,6 +171,11 @@ class HostModel {
     std::mt19937_64 m_patternRandom;
     bool m_patternHigh = false;
     uint32_t m_patternLeft = 0;
+    int m_patternActive = -1;
+    bool m_patternStarted = false;
+    uint64_t m_edges = 0;
+    int m_chunkWindow = -1;
+    uint64_t m_chunkStartEdge = 0;
 
     uint64_t m_busErrors = 0;
     uint64_t m_packetErrors = 0;

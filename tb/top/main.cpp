@@ -214,9 +214,9 @@ std::vector<TimeWindow> readWindows(const JsonValue& scenario, const std::string
     }
     return windows;
 }
-// Optional case.json list of {"start_ns", "end_ns", "high": [min, max], "low": [min, max]}.
-// A high run shorter than the bridge allows is accepted here, so that the monitor can be
-// seen to reject it.
+// Optional case.json list of {"start_ns", "end_ns", "high": [min, max], "low": [min, max]},
+// each with an optional "last_word_at" edge. A high run shorter than the bridge allows is
+// accepted here, so that the monitor can be seen to reject it.
 std::vector<TxePattern> readTxePatterns(const JsonValue& scenario) {
     std::vector<TxePattern> patterns;
     if (!scenario.has("txe_pattern")) return patterns;
@@ -236,6 +236,12 @@ std::vector<TxePattern> readTxePatterns(const JsonValue& scenario) {
         patterns.push_back(TxePattern{{static_cast<uint64_t>(start) * FS_PER_NS, static_cast<uint64_t>(end) * FS_PER_NS},
                                       static_cast<uint32_t>(runs[0]), static_cast<uint32_t>(runs[1]),
                                       static_cast<uint32_t>(runs[2]), static_cast<uint32_t>(runs[3])});
+        if (entry.has("last_word_at")) {
+            int64_t edge = entry["last_word_at"].asInt();
+            if (edge < 0 || edge >= runs[1] + runs[3])
+                throw std::runtime_error("case.json: txe_pattern last_word_at must be an edge of one period");
+            patterns.back().last_word_at = static_cast<int32_t>(edge);
+        }
     }
     return patterns;
 }
