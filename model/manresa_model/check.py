@@ -21,6 +21,7 @@ from .logs import LogError, parse_aligned_log, parse_events_log, parse_host_log,
 from .record_logs import parse_probe_log
 from .patterns import Pattern
 from .trace_check import check_records
+from .txe_check import TXE_KINDS, check_txe
 from .rates import check_rates
 from .traffic import GroupClock, LaneLayout
 
@@ -896,7 +897,7 @@ class Checker:
     def check_reads(self):
         for expectation in self.expect["expectations"]:
             kind = expectation["kind"]
-            if kind in ("counters", "trace_counters"):
+            if kind in ("counters", "trace_counters") or kind in TXE_KINDS:
                 continue
             entries = self.entries_of(expectation["cmd"]) if "cmd" in expectation else []
             reads = [entry for entry in entries if entry.kind == "rd"]
@@ -1249,6 +1250,7 @@ class Checker:
                 if self.aligned is not None:
                     self.check_counters()
                 check_records(self)
+                check_txe(self)
             check_rates(self)
         except Exception as error:  # a crash is reported as a failed check
             self.results.record(False, "checker completed", "%s: %s" % (type(error).__name__, error))

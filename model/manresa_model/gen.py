@@ -37,6 +37,9 @@
   resync_pulses         pulses on resync_in, the same forms [none]
   txe_patterns          usb_txe_n runs in place of the bridge's random stalls [none]:
                         {"from_us", "to_us", "high": [min, max], "low": [min, max]} in edges
+  host step txe_sweep   {"at_us", "answer": write|read|last_chunk, "high", "spacing_us"}:
+                        one low edge and "high" high edges met at every phase by a lone
+                        OS_MATCH_MASK write, a read of it, or a register trigger's last chunk
   host_timeout_us       the bridge model's answer time-out [20]
   hammer_timeout_us     the bridge model's time-out of a hammered read [8]
   host_stall_per_mille  chance per cycle that the bridge model starts a random
@@ -66,6 +69,17 @@ LENGTHEN_TRIES = 4
 LENGTHEN_STEP_US = 5
 
 
+def txe_windows(case):
+    windows = [{"start_ns": int(round(item["from_us"] * 1000)), "end_ns": int(round(item["to_us"] * 1000)),
+                "high": item["high"], "low": item["low"]}
+               for item in case.scenario["txe_patterns"]]
+    windows = sorted(windows + case.txe_windows, key=lambda window: window["start_ns"])
+    for earlier, later in zip(windows, windows[1:]):
+        if later["start_ns"] < earlier["end_ns"]:
+            raise ValueError("usb_txe_n pattern windows overlap at %d ns" % later["start_ns"])
+    return windows
+
+
 def case_json(case):
     result = {
         "name": case.scenario["name"],
@@ -87,11 +101,9 @@ def case_json(case):
         result["pll1_lock_low"] = case.pll1_lock_low
     if case.txe_stall:
         result["txe_stall"] = case.txe_stall
-    if case.scenario["txe_patterns"]:
-        result["txe_pattern"] = [
-            {"start_ns": int(round(item["from_us"] * 1000)), "end_ns": int(round(item["to_us"] * 1000)),
-             "high": item["high"], "low": item["low"]}
-            for item in case.scenario["txe_patterns"]]
+    windows = txe_windows(case)
+    if windows:
+        result["txe_pattern"] = windows
     if "host_timeout_us" in case.scenario:
         result["host_timeout_ns"] = int(round(case.scenario["host_timeout_us"] * 1000))
     if "hammer_timeout_us" in case.scenario:
@@ -166,6 +178,7 @@ def main(argv=None):
             print("gen: run lengthened from %s to %d us, so that the lanes are judged 100 us "
                   "after the pins meet the specification" % (written, scenario["sim_end_us"]))
             case = build_case(scenario)
+        txe_windows(case)
     except (ValueError, KeyError) as error:
         print("gen: %s: %s" % (arguments.scenario, error), file=sys.stderr)
         return 1

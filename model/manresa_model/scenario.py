@@ -11,10 +11,11 @@ from .constants import (
     HANDSHAKE_OUT_OF_SYNC, HANDSHAKE_READY, HANDSHAKE_WARNING, ID_VALUE, LANES_PER_GROUP,
     NUM_GROUPS, NUM_LANES, PATTERN_LENGTH_RESET, REG_ALIGN_STATUS, REG_CONTROL,
     REG_CYCLES_LO, REG_ERROR_FLAGS, REG_GROUP_STATUS, REG_HANDSHAKE, REG_ID,
-    REG_LANE_ENABLE, REG_LANE_IN_SYNC, REG_PATTERN_DATA, REG_PATTERN_LENGTH,
+    REG_LANE_ENABLE, REG_LANE_IN_SYNC, REG_OS_MATCH_MASK, REG_PATTERN_DATA, REG_PATTERN_LENGTH,
     REG_PATTERN_SELECT, REG_PATTERN_TAGS, REG_SOFT_RESET, REG_VERSION, STARVE_CYCLES,
     REG_WARNING_LEVEL, SOFT_RESET_CORE, SOFT_RESET_GROUP0, SOFT_RESET_HOST,
-    SOFT_RESET_SDRAM, UI_NOMINAL_X3_FS, VERSION_VALUE, WARNING_LEVEL_RESET, WORDS_PER_BLOCK,
+    SOFT_RESET_SDRAM, UI_NOMINAL_X3_FS, USB_CLK_PERIOD_FS, VERSION_VALUE, WARNING_LEVEL_RESET,
+    WORDS_PER_BLOCK,
     group_of,
 )
 from .hostcmd import HostProgram
@@ -26,6 +27,7 @@ from .traffic import (
     Gap, GroupClock, apply_errors, generate_lane, group_skp_lengths,
     random_error_positions, skp_bits, ui_for_ppm,
 )
+from .txe_check import answer_bound_ns
 
 DEFAULTS = {
     "pattern_mode": "shared",
@@ -126,6 +128,7 @@ class Case:
         self.pll_lock_low = []
         self.pll1_lock_low = []
         self.txe_stall = []
+        self.txe_windows = []
         self.pattern_writes = []
 
 
@@ -562,6 +565,8 @@ def _compile_host(case):
             program.write_trace_control(arm=step.get("arm"), stream=step.get("stream"))
         elif op == "trigger":
             program.write_trace_control(trigger=True)
+        elif op == "txe_sweep":
+            _txe_sweep(case, step, registers)
         elif op == "trace_status":
             fixed = {name: int(str(value), 16) for name, value in step.get("expect", {}).items()}
             program.read_trace_counters(fixed)
@@ -617,6 +622,73 @@ def _compile_host(case):
     if program.time_ns > case.sim_end_fs / FS_PER_NS:
         raise ValueError("host steps need about %.0f us, past the end of the run"
                          % (program.time_ns / 1000))
+
+
+# ----------------------------------------------------------------------------
+# Periodic usb_txe_n against lone answers and a record's last chunk
+# ----------------------------------------------------------------------------
+# An answer's pattern starts this long before its request, one edge later per phase, and
+# usb_txe_n stays low for the gap before the next window, so that an answer or a record
+# held past its bound still leaves before the next request.
+TXE_LEAD_NS = 1000
+TXE_GAP_NS = 1000
+TXE_ANSWER_WORDS = {"write": 2, "read": 4}
+
+
+def _txe_sweep(case, step, registers):
+    program = case.program
+    kind = step["answer"]
+    high = int(step["high"])
+    if high < 2:
+        raise ValueError("the bridge holds usb_txe_n high for at least two edges")
+    if kind not in ("write", "read", "last_chunk") or "at_us" not in step:
+        raise ValueError("a txe_sweep needs at_us and an answer of write, read or last_chunk")
+    period = high + 1
+    spacing_ns = int(round(step["spacing_us"] * 1000))
+    first_ns = int(round(step["at_us"] * 1000))
+    edge_ns = USB_CLK_PERIOD_FS // FS_PER_NS
+    sweep = "%s, %d high" % (kind, high)
+    label = {"write": "WRITE answer", "read": "READ answer",
+             "last_chunk": "record's last chunk"}[kind]
+
+    if kind in TXE_ANSWER_WORDS:
+        bound_ns = answer_bound_ns(period, TXE_ANSWER_WORDS[kind])
+        if spacing_ns - TXE_LEAD_NS - TXE_GAP_NS < bound_ns + 1000:
+            raise ValueError("txe_sweep spacing leaves less than 1 us past the bound of %.0f ns"
+                             % bound_ns)
+    program.mark("txe_sweep_%s_%d" % (kind, high))
+    for offset in range(period):
+        base_ns = first_ns + offset * spacing_ns
+        program.at(base_ns)
+        what = "%s under 1 low and %d high edges, pattern start %d" % (label, high, offset)
+        if kind == "last_chunk":
+            start_ns = base_ns
+            case.txe_windows.append({"start_ns": start_ns, "end_ns": base_ns + spacing_ns - TXE_GAP_NS,
+                                     "high": [high, high], "low": [1, 1],
+                                     "last_word_at": offset})
+            program.write_trace_control(trigger=True)
+            program.expect_other(kind="txe_last_chunk", window_start_ns=start_ns, high=high,
+                                 phase=offset, sweep=sweep, what=what)
+            continue
+
+        start_ns = base_ns - TXE_LEAD_NS + offset * edge_ns
+        case.txe_windows.append({"start_ns": start_ns,
+                                 "end_ns": base_ns + spacing_ns - TXE_LEAD_NS - TXE_GAP_NS,
+                                 "high": [high, high], "low": [1, 1]})
+        if kind == "write":
+            registers["os_mask"] = 0x5A000000 | high << 8 | offset
+            command = program.trace_write(REG_OS_MATCH_MASK, registers["os_mask"])
+        else:
+            if "os_mask" not in registers:
+                raise ValueError("a read sweep reads back the last value of a write sweep")
+            command = program.rd(REG_OS_MATCH_MASK)
+            program.expect(command, "OS_MATCH_MASK read under 1 low and %d high edges" % high,
+                           registers["os_mask"])
+        program.expect_other(kind="txe_answer", cmd=command, window_start_ns=start_ns,
+                             high=high, words=TXE_ANSWER_WORDS[kind], sweep=sweep, what=what)
+    program.expect_other(kind="txe_phases", sweep=sweep, period=period,
+                         what="every phase of 1 low and %d high edges reached by the %s"
+                         % (high, label))
 
 
 def _os_value(case, value, trigger_lanes):
