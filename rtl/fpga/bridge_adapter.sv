@@ -522,6 +522,13 @@ module bridge_adapter
   // edges after each single low edge meets only the adapter's idle edges, and
   // without it one that stays high for an even number does, so the stream
   // would stop. Alternating breaks both patterns.
+  //
+  // A word refused at the rise itself holds the next send at the same rises
+  // when no word stands behind it, as if one did. Without that, a word alone
+  // in flight (the last of an answer or of a chunk) comes back at every other
+  // edge on a fixed parity, which a periodic TXE# can meet at high edges only.
+  // Both holds are registered a cycle ahead, so that can_send stays a single
+  // LUT behind the flag on the path into the pins.
   logic        pins_write;
   logic        pins_end;
   logic        pins_header;
@@ -535,6 +542,8 @@ module bridge_adapter
   logic        last_refused;
   logic        txe_rise;
   logic        early_offer;
+  logic        pins_hold;
+  logic        last_hold;
   logic        can_send;
   logic        in_flight;
 
@@ -550,7 +559,7 @@ module bridge_adapter
   assign last_taken   = last_write && !usb_txe_n_q;
   assign last_refused = last_write && usb_txe_n_q && !last_replayed;
   assign pins_doomed  = pins_write && txe_rise;
-  assign can_send     = !(pins_write && usb_txe_n_q && (txe_before || !early_offer));
+  assign can_send     = !(usb_txe_n_q && ((pins_write && pins_hold) || last_hold));
   assign in_flight    = pins_write || last_write || replay_count != 2'd0 || stage_valid;
 
   // Words to send again, in order: the word refused at the last edge, the
@@ -740,6 +749,8 @@ module bridge_adapter
       stream_record_done <= 1'b0;
       txe_before         <= 1'b1;
       early_offer        <= 1'b0;
+      pins_hold          <= 1'b1;
+      last_hold          <= 1'b0;
       read_cycles        <= '0;
       dwell_open         <= 1'b1;
     end else begin
@@ -747,6 +758,10 @@ module bridge_adapter
       txe_before         <= usb_txe_n_q;
       early_offer        <= early_offer ^ txe_rise;
       stream_record_done <= last_taken && last_end;
+
+      // Next txe_before || !early_offer, and next last_write && !txe_before && !early_offer
+      pins_hold          <= usb_txe_n_q || early_offer == txe_rise;
+      last_hold          <= pins_write && !usb_txe_n_q && early_offer == txe_rise;
 
       // dwell_open is read_cycles != READ_DWELL, set in the same branches a
       // cycle early, so that the compare stays off the paths into the pins.
