@@ -27,7 +27,7 @@ endif
 export TB_RTL_FILES
 
 .PHONY: tb-files tb-cases tb-record-cases tb-build tb-case tb-all tb-seeds tb-seeds-full \
-        bridge-monitor-check arming-monitor-check tb-phase-pair sdram-model-test rates lanes-long coverage coverage-case coverage-check netlist-smoke \
+        bridge-monitor-check txe-sweep arming-monitor-check tb-phase-pair sdram-model-test rates lanes-long coverage coverage-case coverage-check netlist-smoke \
         four-state four-state-check
 
 tb-files:
@@ -78,6 +78,40 @@ bridge-monitor-check: tb-build
 	    exit 1; \
 	fi; \
 	echo "bridge-monitor-check: $(BRIDGE_BAD_CASE) fails as expected: $$(grep "$$rule" $(BRIDGE_BAD_DIR)/harness.log)"
+
+# The bridge adapter alone under every periodic usb_txe_n pattern of up to TXE_SWEEP_PERIOD
+# edges, outside CI. A pattern whose words stop in any run must be listed in TXE_SWEEP_MISSES,
+# and every listed pattern of that length must stop. A wrong word fails at once. The
+# comparison is first seen to refuse a wrong list.
+TXE_SWEEP_DIR    := build/txe_sweep
+TXE_SWEEP_PERIOD ?= 9
+TXE_SWEEP_MISSES := tests/cases/txe_sweep_misses.txt
+TXE_SWEEP_BAD    := tests/cases/txe_sweep_bad_misses.txt
+TXE_SWEEP_RTL    := rtl/pkg/manresa_pkg.sv rtl/cells/behav/cell_sync.sv rtl/cells/behav/cell_ram_sdp.sv \
+                    rtl/common/small_fifo.sv rtl/fpga/bridge_adapter.sv
+txe-sweep:
+	@rm -rf $(TXE_SWEEP_DIR) && mkdir -p $(TXE_SWEEP_DIR)
+	verilator --cc --exe --build --x-assign unique --top-module bridge_adapter -Mdir $(TXE_SWEEP_DIR)/obj \
+	    -CFLAGS -O2 -o txe_sweep $(TXE_SWEEP_RTL) tb/bridge/txe_sweep.cpp > $(TXE_SWEEP_DIR)/build.log 2>&1 \
+	    || { tail -20 $(TXE_SWEEP_DIR)/build.log; echo "txe-sweep: build failed"; exit 1; }
+	@$(TXE_SWEEP_DIR)/obj/txe_sweep $(TXE_SWEEP_PERIOD) > $(TXE_SWEEP_DIR)/runs.txt; status=$$?; \
+	grep '^ERROR' $(TXE_SWEEP_DIR)/runs.txt | head -5; \
+	grep '^txe_sweep: ' $(TXE_SWEEP_DIR)/runs.txt || { echo "txe-sweep: no summary, exit $$status"; exit 1; }; \
+	[ $$status -eq 0 ] || { echo "txe-sweep: wrong words, exit $$status"; exit 1; }
+	@awk '/^STOP / {print $$2}' $(TXE_SWEEP_DIR)/runs.txt | sort -u > $(TXE_SWEEP_DIR)/stopped.txt
+	@for list in $(TXE_SWEEP_BAD) $(TXE_SWEEP_MISSES); do \
+	    test -s $$list || { echo "txe-sweep: no list $$list"; exit 1; }; \
+	    grep -v '^#' $$list | awk -v longest=$(TXE_SWEEP_PERIOD) 'length($$1) <= longest {print $$1}' | sort -u \
+	        > $(TXE_SWEEP_DIR)/listed.txt; \
+	    if diff $(TXE_SWEEP_DIR)/listed.txt $(TXE_SWEEP_DIR)/stopped.txt > $(TXE_SWEEP_DIR)/diff.txt; then \
+	        [ $$list = $(TXE_SWEEP_MISSES) ] || { echo "txe-sweep: $$list was accepted"; exit 1; }; \
+	        echo "txe-sweep: the patterns that stop are those of $$list"; \
+	    else \
+	        [ $$list = $(TXE_SWEEP_BAD) ] && { echo "txe-sweep: $$list is refused as expected"; continue; }; \
+	        sed 's/^</listed, did not stop:/; s/^>/stopped, not listed:/' $(TXE_SWEEP_DIR)/diff.txt | grep ':'; \
+	        exit 1; \
+	    fi; \
+	done
 
 # The arming monitor must pass tb_smoke with at least one initial alignment checked,
 # and stop it when the expected arming point is moved by one word either way. The
