@@ -231,8 +231,14 @@ that gave it.
   stops the words for n + 1 edges, so under two edges high and one low the adapter uses
   half of the low edges (15.4 µs per 257-word chunk), and an answer queued behind a
   chunk waits that long. The replay was checked by the back-pressure scenarios
-  (`tb_bridge_txe_*`) and by a review of concrete cases (rows B1 and B2 of the review
-  table), not by a proof. The idle edges are counted and printed, not checked.
+  (`tb_bridge_txe_*`), by a review of concrete cases (rows B1 and B2 of the review
+  table) and by `make txe-sweep`, not by a proof. The idle edges are counted and
+  printed, not checked. In the sweep, words stop only in three periodic patterns of
+  single low edges between high runs that alternate between even and odd length (L HH L
+  HHH and two more, listed in `tests/cases/txe_sweep_misses.txt`), where the early
+  offer can alternate in step with the runs. A stream stops there as well as a lone
+  word. A bridge that sets each single low edge on the adapter's next idle edge can stop
+  any offer rule of finite state in this way, and these patterns are not mended.
 - The bridge adapter stages its next word a cycle ahead, so the data pins take it
   through 3 LUT levels, but the output enables and the strobes `usb_rd_n`, `usb_wr_n` and
   `usb_oe_n` are still decided in their own cycle, 7 to 10 LUT levels deep in the
