@@ -71,6 +71,7 @@ Other targets:
 | `make four-state` | the whole RTL in Icarus with unknown registers, every control output checked after reset (outside CI) |
 | `make coverage-case CASE=name FILES=...` | line coverage of chosen RTL files by one scenario |
 | `make bridge-monitor-check` | the bridge model's TXE# monitor must refuse single-edge stalls (in `make tb-all`) |
+| `make txe-sweep` | the bridge adapter alone under every periodic `usb_txe_n` pattern of up to 9 edges (`TXE_SWEEP_PERIOD`), stopping only in the patterns of `tests/cases/txe_sweep_misses.txt` (outside CI) |
 | `make arming-monitor-check` | the testbench's arming monitor must stop `tb_smoke` when the expected arming point is one forward early or late (in `make test`) |
 | `make coverage-check`, `make four-state-check` | the coverage and four-state judges must fail their bad inputs (in `make test`) |
 | `make floorplan-check` | the trace RAM placement check must fail its bad inputs (in `make test`) |
@@ -230,8 +231,14 @@ that gave it.
   stops the words for n + 1 edges, so under two edges high and one low the adapter uses
   half of the low edges (15.4 µs per 257-word chunk), and an answer queued behind a
   chunk waits that long. The replay was checked by the back-pressure scenarios
-  (`tb_bridge_txe_*`) and by a review of concrete cases (rows B1 and B2 of the review
-  table), not by a proof. The idle edges are counted and printed, not checked.
+  (`tb_bridge_txe_*`), by a review of concrete cases (rows B1 and B2 of the review
+  table) and by `make txe-sweep`, not by a proof. The idle edges are counted and
+  printed, not checked. In the sweep, words stop only in three periodic patterns of
+  single low edges between high runs that alternate between even and odd length (L HH L
+  HHH and two more, listed in `tests/cases/txe_sweep_misses.txt`), where the early
+  offer can alternate in step with the runs. A stream stops there as well as a lone
+  word. A bridge that sets each single low edge on the adapter's next idle edge can stop
+  any offer rule of finite state in this way, and these patterns are not mended.
 - The bridge adapter stages its next word a cycle ahead, so the data pins take it
   through 3 LUT levels, but the output enables and the strobes `usb_rd_n`, `usb_wr_n` and
   `usb_oe_n` are still decided in their own cycle, 7 to 10 LUT levels deep in the
