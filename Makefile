@@ -31,7 +31,7 @@ test:
 
 .NOTPARALLEL: test-testbench test-design
 test-testbench: lint sdram-model-test tb-all tb-phase-pair tb-seeds mutants-check mutants
-test-design: model-test convergence-check arming-monitor-check coverage-check four-state-check pins-check \
+test-design: model-test convergence-check arming-monitor-check txe-sweep coverage-check four-state-check pins-check \
              pnr-summary-check floorplan-check synth memories-check pack io-registers-check
 
 lint:

@@ -178,6 +178,18 @@ patterns place every low edge on an idle edge of the device, which stops the str
 With the offer at every rise this happens for three edges high after every single low
 edge, and without it for two edges high. Both patterns are run by
 ``tb_bridge_txe_starve`` and ``tb_bridge_txe_pulses``, and the stream keeps moving.
+A word alone in flight, the last of an answer or of a chunk, is held at every other
+rise as a word with a follower is, so every periodic pattern of one low run and one
+high run per period moves every word.
+
+No rule of the device moves every word under every periodic pattern that the bridge
+figure allows. The device learns whether a word was taken only after its next word is
+on the bus, so a refused word is driven again at most at every other edge outside the
+known high edges. A bridge that places each single low edge on the device's next idle
+edge, after two or three edges high, therefore stops any rule of finite state, and with
+a pattern that repeats. Of the patterns of up to 9 edges, words stop in three with
+single low edges between high runs of alternating parity (L HH L HHH, L HHH L HHHH and
+L HH L HHHHH).
 
 Packets
 -------

@@ -154,7 +154,7 @@ int run(VerilatedContext* context, const std::vector<int>& pattern, int mix, int
     device.usb_be_q = 3;
     device.usb_rxf_n_q = 1;
     device.usb_txe_n_q = 1;
-    device.stream_rst_n = 1;
+    device.stream_stop = 0;
     device.stream_enable = mix != LONE_ANSWERS && mix != WRITE_THEN_READ;
     device.eval();
     device.host_clk = 1;
