@@ -33,7 +33,9 @@ The SDRAM race window and the elastic overflow flag of a disabled lane added H3 
 Four weaknesses of the vote rule first found by
 reading were driven at the pins, which added Q1 to Q4, and the scenarios that reached
 them found Q5 and Q6. The fix of Q5 was reviewed in the same way, which added Q7.
-The SKP stamps and the SKP-length trigger were reviewed before their RTL, which added K1 to K7 (section on the review of the SKP stamps).
+The SKP stamps and the SKP-length trigger were reviewed before their RTL, which added K1 to K7 (section on the review of the SKP stamps). The bridge adapter's words in flight under a periodic ``usb_txe_n``, the resets that
+clear a crossing or a buffer read side under running logic, and the routed bound of the
+record FIFO read pointer were read against the RTL, which added B4, H4, H5 and C1.
 The following table gives each
 finding with its failing case, its severity, the fix, and the test or run that covers
 it. The result column names the run that produced it.
@@ -1054,6 +1056,76 @@ it. The result column names the run that produced it.
        after the bar.
      - Reasoning on the RTL of commit 619e8f0. No scenario.
      - Not run.
+   * - B4
+     - ``usb_txe_n`` low for one edge and high for three, five or seven. A word alone in
+       flight, the last of an answer or of a chunk, was driven again two edges after
+       each refusal whatever the early offer held, so its parity never changed and a
+       pattern whose low edges all fall on the other parity never took it. A WRITE
+       answer stopped at its address word and the host could not reach SOFT_RESET.
+     - major
+     - A word refused at the edge where ``usb_txe_n`` rose is held at every other rise
+       whether or not a word stands behind it, as a word with a follower already was.
+       The hold terms are registered, so ``can_send`` stays one LUT. No rule of finite
+       state can move every word under every periodic pattern that the bridge figure
+       allows (interface specification, section "Bridge bus"), and three patterns of up
+       to 9 edges still stop the adapter.
+     - ``tb_bridge_txe_lone_2high``, ``_3high``, ``_5high`` and ``_7high``: a lone WRITE
+       answer, a lone read answer and a record's last chunk at every phase of the
+       pattern. ``make txe-sweep``: the adapter alone under every periodic pattern of up
+       to 9 edges.
+     - At commit 2f2f6c1 the three, five and seven edge scenarios fail 12 of 114, 18 of
+       134 and 24 of 154 checks, each answer about 3 µs late and each last word about
+       9.5 µs late, and the sweep stops in 7 patterns. With the fix all four pass and the
+       sweep stops only in the 3 listed patterns (``make test`` of the release run,
+       ``runs/2026-12-24-release-1.2``).
+   * - H4
+     - A group soft reset. ``rst_group`` cleared the read side of the group's four
+       elastic buffers straight from its reference-clock flop, while ``lane_ready``
+       took the lanes out of the mask only at the next core edge. The forward and every
+       lane's pop, combinational over the sixteen heads, then changed between core
+       edges, at a moment that only routed delay placed, so the other twelve lanes could
+       slip by a word against each other.
+     - major
+     - Every group reset that leaves the core running first raises the group's stop
+       flag, which the core synchronizes into ``lane_ready``, and resets the read sides
+       4 reference cycles later (specification, section "Stop flags"). A core soft reset
+       or a PLL loss resets the core domain with the read sides.
+     - Buffer reset monitor of the testbench at every core edge of every scenario, with
+       the group soft resets of ``tb_resets`` and ``tb_trace_reset_group``.
+     - At commit 2f2f6c1 the monitor stops ``tb_resets`` at 200.58 µs and
+       ``tb_trace_reset_group`` at 217.54 µs. With the stop flags both pass, and the
+       monitor holds in every scenario (``make test`` of the release run).
+   * - H5
+     - An SDRAM soft reset cleared the ring status snapshot and its handshake between
+       core edges, under the core-domain counts that add the snapshot at every capture,
+       so RECORDS_READ and RECORDS_DROP could load a mix of old and new bits. The same
+       cause held for the STREAM synchronizer and the stream crossing's host half under
+       the bridge adapter, the record crossing's SDRAM half under the SDRAM controller
+       at a core reset, and its core half under the trace packer and window.
+     - major
+     - The record and stream crossings are reset 4 reference cycles after their stop
+       flags. Each reader synchronizes the flag in its own clock and treats the
+       crossing as down from then on: the ring status captures and acknowledges no
+       snapshot, the trace sees the record crossing abandoned, the SDRAM controller
+       sees both crossings idle, and the adapter flushes the stream.
+     - Crossing reset monitor of the testbench for each of the five crossings, with
+       ``tb_trace_reset_sdram_sweep``, ``tb_trace_reset_core_sweep`` and
+       ``tb_trace_reset_sdram_packing`` besides the existing reset scenarios.
+     - At commit 2f2f6c1 the monitors stop seven scenarios: the three new ones,
+       ``tb_trace_reset_sdram``, ``tb_bridge_txe_reset_sdram``,
+       ``tb_trace_reset_race_sdram`` and ``tb_host_reset_pll1_loss``. With the stop
+       flags every one passes (``make test`` of the release run). No scenario reaches
+       the check of the stream crossing's host half.
+   * - C1
+     - The SDRAM controller pops a record word at every beat of a write burst, so the
+       read pointer of the record crossing changes every 10 ns, but the crossing list
+       allowed a bit skew of 20 ns and the routed check held the SDRAM-to-core pair to
+       20 ns.
+     - major
+     - Row 17 of the crossing list and the check take 10 ns.
+     - ``scripts/check_crossings.py`` on the routed design of every seed, and a bad
+       report with a 12 ns SDRAM-to-core path in ``make test``.
+     - The bad report fails. The routed figures are in ``runs/2026-12-24-release-1.2``.
 
 With the scenarios of rows Z1 to Z3, ``make tb-all`` at commit e097f9b passes 95 of 101
 scenarios, and every failure is a listed miss. ``make lint`` passes at the same commit.

@@ -1274,13 +1274,15 @@ cycles (160 ns) before each such reset and releases both in the same cycle. Ever
 synchronizes the flag in its own clock, on its own domain's reset, and treats the
 crossing as down from then on, so the clear changes nothing that it takes.
 
-A two-flop synchronizer presents the flag at most three of its cycles after the
-reference edge, one of them for a first stage that settles late. The core clock is the
-slowest reader (20 ns), so the flag acts within 60 ns, and its registered consequences
-(``lane_ready``, then the active mask) within 100 ns. The reset must come at least one
-reader cycle later, at 120 ns. The lead of 160 ns leaves one more core cycle for the
-routed delay of the reset net. A simulation check in the reset controller stops a run in
-which a crossing reset, or a group halt, follows its stop flag by fewer cycles.
+A two-flop synchronizer presents the flag at most three of its cycles after the flag
+reaches its first stage, one of them for a first stage that settles late. The core clock
+is the slowest reader (20 ns), so the flag acts within 60 ns, and its registered
+consequences (``lane_ready``, then the active mask) within 100 ns. The reset must come at
+least one reader cycle later, at 120 ns. The lead of 160 ns leaves 40 ns for the routed
+delay of the flag from its reference-clock flop to the synchronizer, which the crossing
+list bounds at 20 ns. The routed delay of the reset net only makes the reset later. A
+simulation check in the reset controller stops a run in which a crossing reset, or a
+group halt, follows its stop flag by fewer cycles.
 
 The following table lists the resets with their flags and readers. The names are those
 of ``capture_core`` and its units.

@@ -654,44 +654,6 @@ t2_skew_swing               lane 0 leaves IN_SYNC at 167.92 µs and is back at
                             174.46 µs (1 of 210 checks fails)
 =========================== ============================================================
 
-The ``bridge_txe_lone`` scenarios meet a lone OS_MATCH_MASK write, a lone read of it and
-the last data word of a record's last chunk at every phase of a ``usb_txe_n`` held low
-for one edge and high for two, three, five or seven, with the bounds and the phase rules
-of the pin-level testbench document, section "Record scenarios". Under three, five and
-seven edges high, the bridge adapter of commit 2f2f6c1 lets the bridge take every word
-but the last of an answer or of the record's last chunk, and then drives the last word
-at every other edge, always at a high edge. That word leaves only in the 1 µs of
-``usb_txe_n`` low after the window. Every answer still equals the model and every record
-arrives with its CRC and matches the model, so only the time checks fail. The following
-table gives the runs of ``scripts/run_case.sh`` at commit 305cc31. The wall times were
-taken on a shared machine.
-
-===================== ====== =============================================== ============
-Scenario              Phases Result                                          Run
-===================== ====== =============================================== ============
-bridge_txe_lone_2high 3      passes, answers 220 to 370 ns after the         370 µs,
-                             request, last words 20 to 170 ns after the      15 to 39 s
-                             pattern's first edge (104 checks)
-bridge_txe_lone_3high 4      8 answers 2,970 to 3,020 ns after the request   415 µs,
-                             (bounds 820 and 980 ns), 4 last words 9.4 to    13 to 34 s
-                             9.6 µs after the pattern's first edge (bounds
-                             240 to 480 ns), 12 of 114 checks fail
-bridge_txe_lone_5high 6      12 answers 2,970 to 3,040 ns (bounds 980 and    505 µs,
-                             1,220 ns), 6 last words 9.4 to 9.6 µs (bounds   17 to 51 s
-                             360 to 960 ns), 18 of 134 checks fail
-bridge_txe_lone_7high 8      16 answers 2,970 to 3,060 ns (bounds 1,140 and  595 µs,
-                             1,460 ns), 8 last words 9.4 to 9.6 µs (bounds   18 to 43 s
-                             480 to 1,600 ns), 24 of 154 checks fail
-===================== ====== =============================================== ============
-
-The ``PATTERN`` lines that these scenarios need are the only change to the logs of
-``bq1_txe_three_high_host_words``, ``bq2_two_edge_stalls_host_words``,
-``bridge_txe_pulses``, ``bridge_txe_starve``, ``bridge_txe_reset_host`` and
-``bridge_txe_reset_sdram``. Their ``host.log``, ``bridge.log`` and
-``records.log`` at the base seed are byte for byte those of commit 2f2f6c1, with the same
-stall counts, and ``make bridge-monitor-check`` still rejects its case with 699 high runs
-of one edge.
-
 Convergence check
 -----------------
 

@@ -290,20 +290,6 @@ that gave it.
   gives the bounds used), so the host clears ARM to change them together. The parameter STOP_CYCLES of the
   reset controller has no effect in either front-end cell. These outcomes are read from
   the RTL and have no scenario.
-- The reset monitors of the testbench stop nine scenarios, each a listed miss. A group
-  soft reset resets its buffers' read side while its lanes are still in the mask, which
-  they leave one core cycle later (`tb_resets`, `tb_trace_reset_group`). An SDRAM soft
-  reset clears the STREAM synchronizer under the bridge adapter's chunk start
-  (`tb_trace_reset_sdram`, `tb_bridge_txe_reset_sdram`) and the ring status snapshot
-  and handshake at a core edge of a capture (`tb_trace_reset_race_sdram`,
-  `tb_trace_reset_sdram_sweep`). A core reset, and so a PLL 1 lock loss, clears the
-  record crossing's SDRAM half under the SDRAM controller's pop of a record word
-  (`tb_trace_reset_core_sweep`, `tb_host_reset_pll1_loss`). An SDRAM soft reset also
-  clears the record crossing's core half while the trace packer hands it a word
-  (`tb_trace_reset_sdram_packing`). In simulation every reference edge falls on a core
-  edge and the ring status capture cycle begins between two reference edges, so the
-  checks judge a reset in the same step as an edge against the cycles on both sides of
-  it. No scenario reaches the check of the stream crossing's host half.
 - A host-domain soft reset waits for the host to read its acknowledge, without a time
   limit. A trace in REFILL waits for P output words without a time limit, so while RUN
   is clear it rejects every trigger and shows BUSY.
