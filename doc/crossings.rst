@@ -10,7 +10,7 @@ No. Signal                        From, to       Method                     What
 2   PLL lock                      PLL, ref       two-flop synchronizer      64 reference cycles of steady lock          none needed
 3   domain reset requests         ref, each      reset synchronizer         request held 64 reference cycles            none needed
 4   clock-monitor toggle          group, ref     two-flop synchronizer      each level lasts 53 ns, above 40 ns         none needed
-5   group present, stop, reset    ref, core      two-flop synchronizer      independent bits, levels                    none needed
+5   group present, group in reset ref, core      two-flop synchronizer      independent bits, levels                    none needed
 6   soft-reset request, mask      core, ref      request and acknowledge    mask held until acknowledged                mask 40 ns
 7   register request, payload     host, core     four-phase handshake       payload held until acknowledged             payload 20 ns
 8   register acknowledge, data    core, host     four-phase handshake       read data held until the next request       read data 10 ns
@@ -33,7 +33,8 @@ No. Signal                        From, to       Method                     What
 25  STREAM enable                 core, host     two-flop synchronizer      level, acted on at chunk boundaries         none needed
 26  host reset pending            ref, host      two-flop synchronizer      level, latched by the adapter until reset   none needed
 27  host reset ready              host, ref      two-flop synchronizer      level held until the host reset             none needed
-28  stream crossing stop          ref, host      two-flop synchronizer      level, 4 reference cycles ahead of reset    none needed
-29  record crossing stop          ref, core      two-flop synchronizer      level, 4 reference cycles ahead of reset    none needed
-30  record and stream stops       ref, sdram     two-flop synchronizer      level, 4 reference cycles ahead of reset    none needed
+28  stream crossing stop          ref, host      two-flop synchronizer      level, 4 reference cycles ahead of reset    flag 20 ns
+29  record crossing stop          ref, core      two-flop synchronizer      level, 4 reference cycles ahead of reset    flag 20 ns
+30  record and stream stops       ref, sdram     two-flop synchronizer      level, 4 reference cycles ahead of reset    flag 20 ns
+31  group stops                   ref, core      two-flop synchronizer      level, 4 reference cycles ahead of reset    flag 20 ns
 === ============================= ============== ========================== =========================================== ==========================

@@ -155,7 +155,8 @@ $(FPGA_BUILD)/seed%/$(FPGA_TOP).bit: $(FPGA_NETLIST) $$(PNR_STAMP)
 
 # The hold parser must fail each bad log, each for its own reason
 PNR_BAD_LOGS := violation:'2 violations' unfinished:'no finished routing' unparsed:'hold paths without'
-CROSSINGS_BAD_REPORTS := tests/cases/crossings_bad_report.json tests/cases/crossings_bad_sdram_core.json
+CROSSINGS_BAD_REPORTS := tests/cases/crossings_bad_report.json tests/cases/crossings_bad_sdram_core.json \
+                         tests/cases/crossings_bad_stop_flag.json
 
 pnr-summary-check:
 	@for entry in $(PNR_BAD_LOGS); do \

@@ -29,10 +29,10 @@ BOUNDS = (
     (r"sdram_clk(_int)?", r"core_clk", 10.0, "record FIFO read pointer, Gray bit skew"),
     (r"sdram_clk(_int)?", r"host_clk", 10.0, "stream FIFO write pointer, Gray bit skew"),
     (r"host_clk", r"sdram_clk(_int)?", 10.0, "stream FIFO read pointer and record-done count, Gray bit skew"),
-    (r"ref_clk_25", r"core_clk", None, "reset and status synchronizers"),
-    (r"ref_clk_25", r"host_clk", None, "reset synchronizers, host reset pending, stream stop"),
+    (r"ref_clk_25", r"core_clk", 20.0, "record and group stop flags"),
+    (r"ref_clk_25", r"host_clk", 20.0, "stream stop flag"),
     (r"host_clk", r"ref_clk_25", None, "host reset ready, single-bit level"),
-    (r"ref_clk_25", r"sdram_clk(_int)?", None, "reset synchronizer, crossing stops"),
+    (r"ref_clk_25", r"sdram_clk(_int)?", 20.0, "record and stream stop flags"),
     (r"ref_clk_25", r"group_clk\[\d\]", None, "reset synchronizers, front-end gearing reset"),
 )
 CLOCK = re.compile(r"posedge \$glbnet\$(\S+?)(\$TRELLIS_IO_IN)?$|posedge (\S+?)\$TRELLIS_IO_OUT$")
