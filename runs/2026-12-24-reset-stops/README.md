@@ -16,9 +16,12 @@ after the lead while its own domains are reset at once. The checker's SDRAM race
 grew from 320 ns to 480 ns and the core reservation race from 60 ns to 220 ns, because
 captures and reservations now stop at the flag.
 
-The testbench's resets land on fixed simulation times, so no scenario reached the
-partial update before the change either. The runs show that the sequence breaks no
-count, record or relock. The lead itself is held by a simulation check in the reset
+The testbench's reset monitors, written apart from the change, judge the partial
+update itself: one requires that no lane of the mask has its buffer's read side in
+reset at a core edge, and one per crossing requires that no crossing reset falls in a
+cycle that began or ended with an update of its reader pending. On the RTL of commit
+2f2f6c1 they stop nine scenarios (table below). With the stop flags merged, every one
+passes, and the reset scenarios pass at their base seed (20 of 20, commit b9f87de). The lead itself is held by a simulation check in the reset
 controller, which stopped `tb_resets` with the soft pulse one cycle early:
 
 ```
@@ -46,3 +49,17 @@ and `tb_trace_reset_group` with the LEAVE phase one cycle short:
 Place and route, the routed crossing check, coverage, the four-state and netlist runs,
 the mutants and the full seed sweep were not run. The Murphi models were not changed
 or run.
+
+## Reset monitors on the RTL of commit 2f2f6c1
+
+| Monitor | Scenario and stop |
+|---|---|
+| buffer read side in the mask | `tb_resets` at 200.58 µs (lanes 0 to 3), `tb_trace_reset_group` at 217.54 µs (lanes 4 to 7) |
+| ring status, capture pending | `tb_trace_reset_race_sdram` at 229.30 µs, `tb_trace_reset_sdram_sweep` at 360.50 µs, `tb_bridge_txe_reset_sdram` at 465.54 µs |
+| STREAM synchronizer under the adapter | `tb_trace_reset_sdram` at 465.56 µs, `tb_bridge_txe_reset_sdram` at 465.52 µs |
+| record crossing, SDRAM half | `tb_trace_reset_core_sweep` at 220.45 µs, `tb_host_reset_pll1_loss` at 340.65 µs |
+| record crossing, core half | `tb_trace_reset_sdram_packing` at 240.46 µs |
+| stream crossing, host half | no scenario reaches it |
+
+In simulation every reference edge falls on a core edge, so the monitors judge a reset
+in the same time step as an edge against the cycles on both sides of it.
