@@ -21,7 +21,7 @@ update itself: one requires that no lane of the mask has its buffer's read side 
 reset at a core edge, and one per crossing requires that no crossing reset falls in a
 cycle that began or ended with an update of its reader pending. On the RTL of commit
 2f2f6c1 they stop nine scenarios (table below). With the stop flags merged, every one
-passes, and the reset scenarios pass at their base seed (20 of 20, commit b9f87de). The lead itself is held by a simulation check in the reset
+passes, and the 20 reset scenarios pass at their base seed (merge commit 81b4e46). The lead itself is held by a simulation check in the reset
 controller, which stopped `tb_resets` with the soft pulse one cycle early:
 
 ```
