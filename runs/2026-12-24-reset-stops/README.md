@@ -16,13 +16,14 @@ after the lead while its own domains are reset at once. The checker's SDRAM race
 grew from 320 ns to 480 ns and the core reservation race from 60 ns to 220 ns, because
 captures and reservations now stop at the flag.
 
-The testbench's reset monitors, written apart from the change, judge the partial
-update itself: one requires that no lane of the mask has its buffer's read side in
-reset at a core edge, and one per crossing requires that no crossing reset falls in a
-cycle that began or ended with an update of its reader pending. On the RTL of commit
-2f2f6c1 they stop nine scenarios (table below). With the stop flags merged, every one
-passes, and the 20 reset scenarios pass at their base seed (merge commit 81b4e46). The lead itself is held by a simulation check in the reset
-controller, which stopped `tb_resets` with the soft pulse one cycle early:
+The testbench's reset monitors, written apart from the change, judge the partial update
+itself: one requires that no lane of the mask has its buffer's read side in reset at a
+core edge, and one per crossing requires that no crossing reset falls in a cycle that
+began or ended with an update of its reader pending. On the RTL of commit 2f2f6c1 they
+stop nine scenarios (table below). With the stop flags merged, every one passes, and the
+20 reset scenarios pass at their base seed (merge commit 81b4e46). The lead itself is
+held by a simulation check in the reset controller, which stopped `tb_resets` with the
+soft pulse one cycle early:
 
 ```
 %Error: reset_controller.sv:421: ... record crossing reset 3 cycles after its stop
