@@ -1324,10 +1324,13 @@ The remaining registers that read a half under reset take one bit each into one 
 the SDRAM controller's reservation event, the crossings' out-of-reset levels through
 their synchronizers and a buffer overflow pulse into ERROR_FLAGS. A clear near a clock
 edge only decides whether that single event is seen. The register-bus crossing has no
-stop flag. Its host half is reset at once by a PLL 0 loss under the running bridge
-adapter, which can then take ``host_ack`` and ``host_rdata`` partly cleared. A core soft
-reset leaves no acknowledge in flight there, because the SOFT_RESET write's handshake
-has closed and the register file takes no access until the reset.
+stop flag. A core soft reset leaves no acknowledge in flight there, because the
+SOFT_RESET write's handshake has closed and the register file takes no access until the
+reset, and a host reset or a PLL 1 loss resets the bridge adapter with it. A PLL 0 loss
+resets its host half at once under the running adapter, which can then take ``host_ack``
+and ``host_rdata`` partly cleared. The core clock is already out of lock before the loss
+is seen, so the answer to an access in flight at a PLL 0 loss is not defined in any
+case.
 
 Clock crossings
 ---------------
