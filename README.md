@@ -230,15 +230,20 @@ that gave it.
   once it raises it. Both must be confirmed for the bridge part. A stall of n edges
   stops the words for n + 1 edges, so under two edges high and one low the adapter uses
   half of the low edges (15.4 µs per 257-word chunk), and an answer queued behind a
-  chunk waits that long. The replay was checked by the back-pressure scenarios
-  (`tb_bridge_txe_*`), by a review of concrete cases (rows B1 and B2 of the review
-  table) and by `make txe-sweep`, not by a proof. The idle edges are counted and
-  printed, not checked. In the sweep, words stop only in three periodic patterns of
-  single low edges between high runs that alternate between even and odd length (L HH L
-  HHH and two more, listed in `tests/cases/txe_sweep_misses.txt`), where the early
-  offer can alternate in step with the runs. A stream stops there as well as a lone
-  word. A bridge that sets each single low edge on the adapter's next idle edge can stop
-  any offer rule of finite state in this way, and these patterns are not mended.
+  chunk waits that long. The idle edges are counted and printed, not checked.
+- Not every periodic `usb_txe_n` pattern that the bridge figure allows moves every word,
+  and none can. The device learns whether a word was taken only after its next word is
+  on the bus, so a bridge that places each single low edge on the adapter's next idle
+  edge, after two or three edges high, stops any offer rule of finite state with a
+  pattern that repeats (interface specification, section "Bridge bus"). Every pattern of
+  one low run and one high run per period moves every word, lone words included
+  (`tb_bridge_txe_lone_*`, `make txe-sweep`). Of the patterns of up to 9 edges, words
+  still stop in three with single low edges between high runs of alternating parity
+  (L HH L HHH, L HHH L HHHH and L HH L HHHHH, `tests/cases/txe_sweep_misses.txt`), for
+  a stream as for a lone word. A bridge part that keeps `usb_txe_n` low for two edges
+  or more would need no such rule. The replay was checked by the back-pressure
+  scenarios, by a review of concrete cases (rows B1, B2 and B4) and by the sweep, not
+  by a proof.
 - The bridge adapter stages its next word a cycle ahead, so the data pins take it
   through 3 LUT levels, but the output enables and the strobes `usb_rd_n`, `usb_wr_n` and
   `usb_oe_n` are still decided in their own cycle, 7 to 10 LUT levels deep in the
@@ -255,11 +260,12 @@ that gave it.
   the specification now states. `tb_host_reset_pll1_loss` sees no host reset after the
   loss's own but does not judge that count (review row H2). The check that a pending host reset starts after the relock allows 80 ns,
   and the reset starts in the same nanosecond as the core reset ends.
-- The SDRAM reset race window of the record counts takes a late settle at
-  each of its four synchronizer passes (specification, reset of the record path). The
-  testbench's synchronizers never settle late, and no directed scenario reaches the
-  longest path (217 ns at most in 11 seeds). A record already freed in the SDRAM domain
-  is still counted as dropped when the core has not taken the report.
+- The SDRAM reset race window of the record counts is 480 ns: a late settle at each of
+  its four synchronizer passes and the stop lead, during which the core takes no
+  snapshot (specification, reset of the record path). The testbench's synchronizers
+  never settle late, and no directed scenario reaches the longest path. A record already
+  freed in the SDRAM domain is still counted as dropped when the core has not taken the
+  report.
 - The deletion and deskew controller takes 3,621 to 9,621 LUTs by the unit tables of the
   last three runs against its estimate of 3,000, because the split follows cell names
   that synthesis moves between the lane path units. The design as a whole stays within
@@ -304,9 +310,14 @@ that gave it.
   sweep of 20 and three seeds runs in `make release`.
 - Every crossing reset and group read-side reset follows a stop flag by 4 reference
   cycles, so the reader has stopped taking the crossing's outputs first (specification,
-  section "Stop flags"). The reset controller's simulation check holds the 4 cycles, but
-  the margin of the synchronizers and the reset net's routed delay against one core
-  cycle is argued, not checked in the routed design. The register-bus crossing has no
-  stop flag: a PLL 0 lock loss resets its host half at once under the running bridge
-  adapter, which can take `host_ack` and `host_rdata` partly cleared. The protocol
-  models still take a group reset and the record crossing reset as single steps.
+  section "Stop flags"). A simulation check in the reset controller holds the 4 cycles,
+  the testbench's reset monitors hold the order at the readers, and the crossing check
+  bounds the flags' routed delay. In simulation every reference edge falls on a core
+  edge, so the monitors judge a reset in the same step as an edge against the cycles on
+  both sides of it, and no scenario reaches the monitor of the stream crossing's host
+  half. The register-bus crossing has no stop flag: a PLL 0 lock loss resets its host
+  half at once under the running bridge adapter, which is safe only because the answer
+  to an access in flight at that loss is undefined anyway. The controller's reservation
+  event, the crossings' out-of-reset levels and the overflow pulse remain single-bit
+  races whose only effect is whether one event is seen. The protocol models still take
+  a group reset and the record crossing reset as single steps.
