@@ -1025,7 +1025,8 @@ it. The result column names the run that produced it.
        the RECORDS_DROP and RECORDS_READ checks.
      - minor
      - The window now adds one late cycle at each of the four synchronizer passes,
-       320 ns, in the specification's table and the checker.
+       320 ns, in the specification's table and the checker. The stop lead of row H5
+       adds 160 ns, so the window is 480 ns.
      - Unit test ``test_sdram_race_window_takes_the_device_path``. No directed pin-level
        scenario reaches the longest path.
      - The unit test passes with 320 ns and fails with 260 ns. The pin-level figure
