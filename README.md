@@ -81,8 +81,9 @@ Other targets:
 | `make release` | every result from a clean checkout: `test`, then the unit growth, then the models alone, then side by side the full seed sweep, four place-and-route seeds with the routed pin delays, the histogram, the rates, the long lane run, coverage, the netlist smoke test and the four-state run (`RELEASE_JOBS` scenarios at once, 8 unless set) |
 
 Tools: Yosys with `read_slang`, nextpnr-ecp5 and ecppack with the Trellis database,
-Verilator 5, Python 3 with pytest. `.ci/run` installs the Debian packages it needs and
-fails if a tool of the machine image is missing.
+Verilator 5, Python 3 with pytest, and Rumur (Debian package `rumur`) for `make model`
+and so for `make release`. `.ci/run` installs the Debian packages it needs and fails if
+a tool of the machine image is missing.
 
 ## Status
 
