@@ -87,17 +87,15 @@ a tool of the machine image is missing.
 
 ## Status
 
-Release 1.1 is commit 095d7cd. It adds the later change of the requirements (SKP
-stamps in the trace records and a trigger on a change of a lane's SKP length, record
-format version 2), the stand-in rule and the join bars of the vote path, and the reset
-and overflow scenarios of review rows H2, H3 and E1. `make release` ran from a clean
-checkout of commit fe03be6 with an empty HOME and passed every step but the judge of
-`make coverage`, whose exclusion list still excluded `capture_core.sv` whole. Commit
-095d7cd changes only that line, and `make coverage` then passed alone from a clean
-checkout of it (`runs/2026-12-23-release-1.1`). `make release` was not run whole at
-095d7cd. The figures below come from those runs unless a line names another. Commits
-after 095d7cd change only documents. Release 1.0 is commit 991389e
-(`runs/2026-12-23-release-1.0-final`).
+Release 1.2 is commit 603fca7. It mends the bridge adapter's resend of a word alone in
+flight under a periodic `usb_txe_n`, leads every group read-side and crossing reset
+with a stop flag so that no reset clears logic under a running reader between its
+clock edges, and bounds the SDRAM-to-core crossing pair at 10 ns and the stop flags at
+20 ns (review rows B4, H4, H5 and C1). `make release` ran whole from a clean checkout
+of commit 603fca7 with an empty HOME and passed every step
+(`runs/2026-12-24-release-1.2`). The figures below come from that run unless a line
+names another. Commits after 603fca7 change only documents. Release 1.1 is commit
+095d7cd (`runs/2026-12-23-release-1.1`).
 
 ### Targets
 
@@ -107,13 +105,13 @@ that gave it.
 | Target | Figure | Run |
 |---|---|---|
 | 16 lanes block-lock, delete SKP sets of independently changed lengths and stay aligned, compared against per-lane expected streams | every aligned word and counter equals the model's (`tb_full16`, 16 lanes, 64 symbols of skew, ±100 ppm, errors at 1e-5) | `make test` in the release run |
-| At least 64 symbol times of skew between any two lanes | `tb_full16` passes at 64 symbols at its base seed and 20 seed offsets (1,976 of 2,098 seeded runs pass, every failure a listed miss) | `make tb-seeds-full` in the release run |
-| Core clock 50 MHz | 61.5, 60.3, 62.7 and 60.8 MHz on seeds 1 to 4 | `runs/2026-12-23-release-1.1` |
-| Group clocks 150 MHz after gearing | 191.6 to 221.8 MHz on every seed | `runs/2026-12-23-release-1.1` |
-| SDRAM clock 100 MHz | 111.9 to 135.0 MHz on every seed | `runs/2026-12-23-release-1.1` |
-| Bridge clock 100 MHz | 120.4, 112.6, 120.3 and 118.4 MHz on seeds 1 to 4 | `runs/2026-12-23-release-1.1` |
-| Every clock and hold on the committed seed and one other of four | all four seeds meet every clock with no hold violation | `runs/2026-12-23-release-1.1` |
-| Every clock crossing listed, synchronized and bounded in the routed delays | 27 of 27 crossings of seed 1 within their bounds (the stamps add none) | `runs/2026-12-23-release-1.1` |
+| At least 64 symbol times of skew between any two lanes | `tb_full16` passes at 64 symbols at its base seed and 20 seed offsets (2,065 of 2,187 seeded runs pass, every failure a listed miss) | `make tb-seeds-full` in the release run |
+| Core clock 50 MHz | 58.8, 59.3, 57.8 and 57.2 MHz on seeds 1 to 4 | `runs/2026-12-24-release-1.2` |
+| Group clocks 150 MHz after gearing | 194.1 to 222.5 MHz on every seed | `runs/2026-12-24-release-1.2` |
+| SDRAM clock 100 MHz | 120.0 to 127.9 MHz on every seed | `runs/2026-12-24-release-1.2` |
+| Bridge clock 100 MHz | 115.2, 120.1, 108.3 and 108.3 MHz on seeds 1 to 4 | `runs/2026-12-24-release-1.2` |
+| Every clock and hold on the committed seed and one other of four | all four seeds meet every clock with no hold violation | `runs/2026-12-24-release-1.2` |
+| Every clock crossing listed, synchronized and bounded in the routed delays | the 27 clock pairs of every seed within the tightest bound of their crossings (31 listed), each pair judged by nextpnr's worst path; SDRAM to core 6.15 ns against 10 ns, the stop flags at most 2.93 ns against 20 ns on seed 1 | `runs/2026-12-24-release-1.2` |
 | Trace buffer of 2K core cycles | 2,048 entries of 612 bits in 68 DP16KD | `make synth` |
 | 512 records in 64 MB of SDR SDRAM | ring of 512 slots of 128 KiB, ring full and freed at the pins (`tb_trace_ring_full`) | `make test` in the release run |
 | Writes and reads at 140 MB/s each within 70 % of 400 MB/s | 141.7 MB/s read by the host over records 3 to 21, SDRAM busy 73.9 %, no record lost | `make rates` in the release run |
@@ -122,17 +120,17 @@ that gave it.
 | A lost group clock leaves the other twelve lanes aligned | clock-loss scenarios and the review scenarios | `make test` in the release run |
 | A returning group relocks and rejoins within 100 µs without a global reset | every relock after a group clock gap took 1.5 to 49.8 µs (8,285 lane relocks in the scenarios and the seed sweep of the release run of commit ed0bc48, the longest on the vote path at L = 512); group 2 of the 20 ms run was in sync 12.6 to 26.6 µs after its loss; the budget is 70.7 µs, and 92.58 µs on the vote path with every step counted (margin 7.42 µs), which does not cover review row Q7 (known issues); `tb_lp_vote_kept_group_L512` drives the longest path and relocks 38.9 µs after the clock's return | `make test` in the release run, `make lanes-long`, `make relock-histogram` |
 | WARNING-OVERFLOW at a programmable fill level | `tb_trace_handshake` | `make test` in the release run |
-| About 53,500 LUTs and 124 block RAMs | 50,518 LUTs (60 %), 34,412 flip-flops, 120 block RAMs on seed 1; the deletion and deskew controller is over its estimate | `runs/2026-12-23-release-1.1` |
+| About 53,500 LUTs and 124 block RAMs | 50,496 LUTs, 34,445 flip-flops, 120 block RAMs on seed 1; the deletion and deskew controller is over its estimate | `runs/2026-12-24-release-1.2` |
 | No multipliers | 0 MULT18X18D | `make synth` |
 | Later change: per-lane ordered-set timestamp and SKP-length trigger within a tenth of growth, on the same pins and clocks, image closed | built: SKP stamps in header words 12 to 27 of record format version 2 and trigger source 6; every record equals the model's with its CRC and the trigger fires on the model's changes in the `tb_trace_skp_*` and `tb_skp_stamp_*` scenarios, never in the 1.15 ms run of fixed lengths; growth of each unit alone against release 1.0 at most 3.15 % of LUTs (trace unit) and no block RAM; no new pin, clock or crossing; all four seeds meet every clock | `make unit-growth`, `make test` and `make pnr-seeds` in the release run |
 | Mismatch counts and record CRCs equal the model's | every record word for word, CRC included, and every counter | `make test` in the release run |
 | Budgets for LVDS capture, SDRAM and the bridge with their assumed board figures marked | LVDS, SDRAM and bridge budgets with every assumed figure marked; every bridge input reaches its input register 0.050 ns from the pad on seed 1 | `make io-delays`, doc/budgets.rst |
 | Each domain's reset alone in mid-traffic, with an access at the first cycle after it | `tb_resets`, `tb_trace_reset_*`, `tb_bridge_txe_reset_*` | `make test` in the release run |
-| Line coverage of the RTL of at least 90 % | 99.3 % of 2,913 lines, every file at 90 % or more | `make coverage` at commit 095d7cd |
+| Line coverage of the RTL of at least 90 % | 99.3 % of 2,982 lines, every file at 90 % or more | `make coverage` in the release run |
 | Smoke scenario on the synthesized netlist | 68 of 68 checks | `make netlist-smoke` |
 | No unknown control output after reset in a four-state run | no unknown value in 46,520 values of 16 control outputs over 226 µs | `make four-state` |
-| Bitstream packs | the bitstream of every seed packs | `runs/2026-12-23-release-1.1` |
-| Protocol models within five minutes each | every run passes within 300 s, the longest 140 s (deletion pipeline, kind 0) | `make model` in the release run |
+| Bitstream packs | the bitstream of every seed packs | `runs/2026-12-24-release-1.2` |
+| Protocol models within five minutes each | every run passes within 300 s, the longest 209 s (deletion pipeline, kind 0) | `make model` in the release run |
 | At least three planted faults, one in the constraints, each caught | 17 rows, 14 caught (M17 in the SKP-length trigger) and 3 proven equivalent | `make mutants` in the release run |
 | CI within about twenty minutes | 12 min 4 s at commit 095d7cd (the release) in a clean clone with an empty HOME, on an otherwise idle machine | `.ci/run` |
 
