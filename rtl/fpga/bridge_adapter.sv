@@ -14,16 +14,19 @@ module bridge_adapter
   input  logic        host_clk,
   input  logic        host_rst_n,
 
-  // FIFO bridge pins, through the pin registers outside
+  // FIFO bridge pins. Inputs come from the input registers at the pads, and
+  // the _next outputs go to registers at the pads. The data and wr_n outputs
+  // drive their pads directly, each one LUT behind usb_txe_n_q and registers
+  // of this module.
   input  logic [15:0] usb_data_q,
-  output logic [15:0] usb_data_next,
+  output logic [15:0] usb_data_pin,
   input  logic [1:0]  usb_be_q,
   output logic [1:0]  usb_be_out,
   output logic        usb_data_oe_next,
   input  logic        usb_rxf_n_q,
   input  logic        usb_txe_n_q,
   output logic        usb_rd_n_next,
-  output logic        usb_wr_n_next,
+  output logic        usb_wr_n_pin,
   output logic        usb_oe_n_next,
   output logic        usb_wakeup_n,
 
@@ -60,10 +63,8 @@ module bridge_adapter
   assign usb_wakeup_n = 1'b1;
 
   // Copies of the pin registers, set in the pin control below
-  logic [15:0] usb_data_out;
   logic        usb_data_oe;
   logic        usb_rd_n;
-  logic        usb_wr_n;
   logic        usb_oe_n;
 
   // ==========================================================================
@@ -418,10 +419,11 @@ module bridge_adapter
 
   assign source_end = chunk_high && chunk_left == 8'd1 && chunk_last;
 
-  // Next word, one cycle ahead of the pins. Answer and data words leave
-  // their queues when they are staged. A staged header is only an offer: its
-  // descriptor is taken when the header is loaded, and it is chosen again at
-  // every cycle until then, so that an answer or a flush can still displace it.
+  // Next word, one cycle ahead of the word slots below. Answer and data words
+  // leave their queues when they are staged. A staged header is only an
+  // offer: its descriptor is taken when the header enters slot B, and it is
+  // chosen again at every cycle until then, so that an answer or a flush can
+  // still displace it.
   logic        stage_valid;
   logic [15:0] stage_word;
   logic        stage_header;
@@ -500,151 +502,124 @@ module bridge_adapter
   bus_phase_t         bus_phase;
   bus_phase_t         bus_phase_next;
   logic               write_phase;
-  logic               send;
-  logic               replay_send;
-  logic               txe_before;
   logic               leave_write;
   logic               send_wanted;
   logic [DWELL_W-1:0] read_cycles;
   logic               dwell_open;
 
-  // Words in flight. The bridge writes a word at an edge where wr_n and
-  // txe_n are both low, and the flag of that edge reaches the adapter through
-  // its input register while the next word is already on the pins. A word is
-  // sent behind a word still on the pins only when a refusal of the one would
-  // also refuse the other, that is after a low flag (TXE# stays high for at
-  // least two edges once raised) or when the word on the pins is already
-  // known to be refused. Otherwise the adapter waits one edge, so during a
-  // stall it offers the oldest word at every other edge. Refused words are
-  // sent again, oldest first, before any new word.
+  // Words at the pins. The bridge takes a word at an edge where wr_n and
+  // txe_n are both low. txe_n is captured at its pad at that edge, and the
+  // captured flag chooses, within the same cycle, what the data and wr_n pins
+  // show at the next edge: the word they showed at this edge again if it was
+  // refused, or else the next word. The fate of every word is thus known
+  // before the word behind it is chosen, a refused word is driven again at
+  // the next edge, and no pattern of txe_n can repeat, reorder or stop the
+  // words. A stall of n edges stops the words for n edges.
   //
-  // The early offer after a refused word is made only at every other rise of
-  // TXE#. With it at every rise, a bridge that stays high for an odd number of
-  // edges after each single low edge meets only the adapter's idle edges, and
-  // without it one that stays high for an even number does, so the stream
-  // would stop. Alternating breaks both patterns.
+  // Slot A holds the word shown at the last edge, with a_valid when wr_n was
+  // low, and a_repeat allows it to be shown again. Slot B holds the next word
+  // and b_go allows it to be shown. Both are registers, so the data and wr_n
+  // pins are a single LUT behind them and the flag's input register:
   //
-  // A word refused at the rise itself holds the next send at the same rises
-  // when no word stands behind it, as if one did. Without that, a word alone
-  // in flight (the last of an answer or of a chunk) comes back at every other
-  // edge on a fixed parity, which a periodic TXE# can meet at high edges only.
-  // Both holds are registered a cycle ahead, so that can_send stays a single
-  // LUT behind the flag on the path into the pins.
-  logic        pins_write;
-  logic        pins_end;
-  logic        pins_header;
-  logic        pins_doomed;
-  logic        last_write;
-  logic [15:0] last_word;
-  logic        last_end;
-  logic        last_header;
-  logic        last_replayed;
-  logic        last_taken;
-  logic        last_refused;
-  logic        txe_rise;
-  logic        early_offer;
-  logic        pins_hold;
-  logic        last_hold;
-  logic        can_send;
+  //   data = (txe_n_q && a_repeat) ? A : B
+  //   wr_n = !((txe_n_q && a_repeat) || b_go)
+  //
+  // b_go is never set while A is valid and not allowed again, so B cannot
+  // pass a refused A. A is not allowed again when the bus is to turn to read
+  // in a stall, and when it is a chunk header shown while a flush is pending.
+  // If it is refused then, the header is withdrawn with its chunk, and any
+  // other word goes back into slot B, the word that was in B into slot C, and
+  // both are shown again, in order, before any other word.
+  logic        a_valid;
+  logic        a_repeat;
+  logic        a_withdraw;
+  logic [15:0] a_word;
+  logic        a_end;
+  logic        a_header;
+  logic        b_valid;
+  logic        b_go;
+  logic [15:0] b_word;
+  logic        b_end;
+  logic        b_header;
+  logic        c_valid;
+  logic [15:0] c_word;
+  logic        c_end;
+  logic        c_header;
+
+  logic        a_again;
+  logic        b_shown;
+  logic        a_taken;
+  logic        a_dropped;
+  logic        a_back;
+  logic        b_free;
+  logic        b_from_c;
+  logic        b_valid_next;
+  logic        a_valid_next;
+  logic        a_header_next;
+  logic        a_end_next;
+  logic        a_withdraw_next;
+  logic        a_repeat_next;
+  logic        turn_plan;
   logic        in_flight;
 
-  logic [1:0]  replay_count;
-  logic [15:0] replay_word [2];
-  logic [1:0]  replay_end;
-  logic [1:0]  replay_header;
-  logic        send_end;
-  logic        send_header;
+  // The pins
+  assign a_again      = usb_txe_n_q && a_repeat;
+  assign usb_data_pin = a_again ? a_word : b_word;
+  assign usb_wr_n_pin = !(a_again || b_go);
+  assign b_shown      = !a_again && b_go;
 
-  assign pins_write   = !usb_wr_n;
-  assign txe_rise     = usb_txe_n_q && !txe_before;
-  assign last_taken   = last_write && !usb_txe_n_q;
-  assign last_refused = last_write && usb_txe_n_q && !last_replayed;
-  assign pins_doomed  = pins_write && txe_rise;
-  assign can_send     = !(usb_txe_n_q && ((pins_write && pins_hold) || last_hold));
-  assign in_flight    = pins_write || last_write || replay_count != 2'd0 || stage_valid;
+  // The fate of the word in slot A, from the flag of the edge that showed it
+  assign a_taken   = a_valid && !usb_txe_n_q;
+  assign a_dropped = a_valid && usb_txe_n_q && !a_repeat;
+  assign retract   = a_dropped && a_withdraw;
+  assign a_back    = a_dropped && !a_withdraw;
 
-  // Words to send again, in order: the word refused at the last edge, the
-  // word on the pins when it is sure to be refused, then the replay queue.
-  // At most two are waiting at any time.
-  logic [1:0]  redo_count;
-  logic [15:0] redo_word [2];
-  logic [1:0]  redo_end;
-  logic [1:0]  redo_header;
+  // Slot B is free when its word is shown now or when it is empty. It takes
+  // the word of slot C first, then the stage.
+  assign b_free   = !b_valid || b_shown;
+  assign b_from_c = b_free && c_valid && !a_back && !retract;
+  assign load     = write_phase && b_free && !c_valid && !a_back && !retract && stage_valid &&
+                    !(stage_header && header_hold);
 
-  always_comb begin
-    redo_count  = replay_count;
-    redo_word[0] = replay_word[0];
-    redo_word[1] = replay_word[1];
-    redo_end    = replay_end;
-    redo_header = replay_header;
-    if (last_refused && pins_doomed) begin
-      redo_count  = 2'd2;
-      redo_word[0] = last_word;
-      redo_word[1] = usb_data_out;
-      redo_end    = {pins_end, last_end};
-      redo_header = {pins_header, last_header};
-    end else if (last_refused || pins_doomed) begin
-      redo_count     = replay_count + 1'b1;
-      redo_word[1]   = replay_word[0];
-      redo_end[1]    = replay_end[0];
-      redo_header[1] = replay_header[0];
-      redo_word[0]   = last_refused ? last_word   : usb_data_out;
-      redo_end[0]    = last_refused ? last_end    : pins_end;
-      redo_header[0] = last_refused ? last_header : pins_header;
-    end
-  end
+  assign b_valid_next = retract ? 1'b0 :
+                        a_back  ? 1'b1 :
+                        b_free  ? c_valid || load : b_valid;
 
-  // A flush withdraws a chunk header that the bridge refused, together with
-  // the data words behind it, which are then refused or not yet sent.
-  assign retract = flush_hold && redo_count != 2'd0 && redo_header[0];
+  // Slot A next holds the word on the pins now
+  assign a_valid_next    = a_again || b_shown;
+  assign a_header_next   = a_again ? a_header : b_header;
+  assign a_end_next      = a_again ? a_end : b_end;
+  assign a_withdraw_next = a_valid_next && a_header_next && flush_hold;
+  assign a_repeat_next   = a_valid_next && !a_withdraw_next && !turn_plan;
+
+  assign in_flight = a_valid || b_valid || c_valid || stage_valid;
 
   // The bus turns to read between chunks when the bridge holds host words.
   // Reading for the host takes at most READ_DWELL cycles per chunk while there
   // is data to send, so a flood of host words cannot stall the stream.
   assign host_ready   = !usb_rxf_n_q && rx_room && dwell_open;
   assign host_waiting = host_ready && take_ok;
-  assign send_wanted  = redo_count != 2'd0 || stage_valid || tx_any || chunk_active || chunk_ready;
-
-  // Word selection, words to send again first
-  assign write_phase = bus_phase == BUS_TO_WRITE || bus_phase == BUS_WRITE;
-  assign replay_send = write_phase && can_send && redo_count != 2'd0 && !retract;
-  assign load        = write_phase && can_send && redo_count == 2'd0 && stage_valid &&
-                       !(stage_header && header_hold);
-  assign send        = replay_send || load;
-  assign send_end    = replay_send ? redo_end[0] : stage_end;
-  assign send_header = replay_send ? redo_header[0] : load_header;
+  assign send_wanted  = b_valid || c_valid || stage_valid || tx_any || chunk_active || chunk_ready;
+  assign write_phase  = bus_phase == BUS_TO_WRITE || bus_phase == BUS_WRITE;
 
   // take_ok is low only while hold_off is set, and chunk_ready is then low
-  // too, so chunk_go and leave_write use host_ready in place of host_waiting.
+  // too, so chunk_go and the turn use host_ready in place of host_waiting.
   // This keeps the word just taken at the pins, through take_ok, off the
-  // paths into the output registers at the pins. The bus turns to read in a
-  // stall only while the adapter must wait anyway, so that no word is loaded
-  // in that cycle. An idle turn waits for the flag of the last word on the
-  // pins, because a word refused there would otherwise come back only after
-  // the turn back, which a periodic TXE# can meet at a high edge every time.
-  assign leave_write = (redo_count == 2'd0 && !stage_valid && !tx_any && !chunk_active &&
-                        !pins_write && (!chunk_ready || host_ready)) ||
-                       (!can_send && host_ready);
+  // paths into the word slots. The bus turns to read once the word on the
+  // pins is known to be taken or is idle and nothing is left to send, or in a
+  // stall while host words wait. For the latter the turn is planned a cycle
+  // ahead, so that the pins leave an edge idle and the last word shown is
+  // taken or comes back into slot B before the bus is released.
+  assign turn_plan   = bus_phase == BUS_WRITE && host_ready && usb_txe_n_q && !c_valid;
+  assign leave_write = (!(a_valid && usb_txe_n_q) && !b_go && !b_valid && !c_valid && !stage_valid &&
+                        !tx_any && !chunk_active && (!chunk_ready || host_ready)) ||
+                       (host_ready && usb_txe_n_q && !a_repeat && !b_go);
 
-  // The data pins take the first word to send again, or else the staged
-  // word, at every cycle whether a word is sent or not. This keeps the send
-  // decision out of the data pins' path, and wr_n marks the words sent.
-  logic last_open;
-  logic pins_fresh;
-  logic redo_pick;
-
-  assign last_open  = last_write && !last_replayed;
-  assign pins_fresh = pins_write && !txe_before;
-  assign redo_pick  = usb_txe_n_q && (last_open || pins_fresh);
-
-  // Next pin values, registered both at the pins and in the copies below
+  // Next registered pin values, at the pins and in the copies below
   always_comb begin
     bus_phase_next   = bus_phase;
-    usb_data_next    = redo_pick ? (last_open ? last_word : usb_data_out)
-                                 : replay_count != 2'd0 ? replay_word[0] : stage_word;
     usb_data_oe_next = usb_data_oe;
     usb_rd_n_next    = usb_rd_n;
-    usb_wr_n_next    = usb_wr_n;
     usb_oe_n_next    = usb_oe_n;
 
     case (bus_phase)
@@ -664,17 +639,13 @@ module bridge_adapter
 
       BUS_TO_WRITE: begin
         usb_data_oe_next = 1'b1;
-        usb_wr_n_next    = !send;
         bus_phase_next   = BUS_WRITE;
       end
 
       default:
         if (leave_write) begin
-          usb_wr_n_next    = 1'b1;
           usb_data_oe_next = 1'b0;
           bus_phase_next   = BUS_TO_READ;
-        end else begin
-          usb_wr_n_next    = !send;
         end
     endcase
   end
@@ -685,62 +656,71 @@ module bridge_adapter
   (* keep *)
   always_ff @(posedge host_clk or negedge host_rst_n)
     if (!host_rst_n) begin
-      usb_oe_n     <= 1'b1;
-      usb_rd_n     <= 1'b1;
-      usb_wr_n     <= 1'b1;
-      usb_data_oe  <= 1'b0;
-      usb_data_out <= '0;
+      usb_oe_n    <= 1'b1;
+      usb_rd_n    <= 1'b1;
+      usb_data_oe <= 1'b0;
     end else begin
-      usb_oe_n     <= usb_oe_n_next;
-      usb_rd_n     <= usb_rd_n_next;
-      usb_wr_n     <= usb_wr_n_next;
-      usb_data_oe  <= usb_data_oe_next;
-      usb_data_out <= usb_data_next;
+      usb_oe_n    <= usb_oe_n_next;
+      usb_rd_n    <= usb_rd_n_next;
+      usb_data_oe <= usb_data_oe_next;
     end
 
-  // Flight and replay
+  // Word slots. B may be shown at the next edge only while the bus stays in
+  // the write phase and A is idle or allowed again.
   always_ff @(posedge host_clk or negedge host_rst_n)
     if (!host_rst_n) begin
-      pins_end       <= 1'b0;
-      pins_header    <= 1'b0;
-      last_write     <= 1'b0;
-      last_word      <= '0;
-      last_end       <= 1'b0;
-      last_header    <= 1'b0;
-      last_replayed  <= 1'b0;
-      replay_count   <= 2'd0;
-      replay_word[0] <= '0;
-      replay_word[1] <= '0;
-      replay_end     <= '0;
-      replay_header  <= '0;
+      a_valid    <= 1'b0;
+      a_repeat   <= 1'b0;
+      a_withdraw <= 1'b0;
+      a_word     <= '0;
+      a_end      <= 1'b0;
+      a_header   <= 1'b0;
+      b_valid    <= 1'b0;
+      b_go       <= 1'b0;
+      b_word     <= '0;
+      b_end      <= 1'b0;
+      b_header   <= 1'b0;
+      c_valid    <= 1'b0;
+      c_word     <= '0;
+      c_end      <= 1'b0;
+      c_header   <= 1'b0;
     end else begin
-      pins_end      <= send && send_end;
-      pins_header   <= send && send_header;
-      last_write    <= pins_write;
-      last_word     <= usb_data_out;
-      last_end      <= pins_end;
-      last_header   <= pins_header;
-      last_replayed <= pins_doomed;
+      a_valid    <= a_valid_next;
+      a_repeat   <= a_repeat_next;
+      a_withdraw <= a_withdraw_next;
+      a_word     <= usb_data_pin;
+      a_end      <= a_end_next;
+      a_header   <= a_header_next;
 
-      if (retract) begin
-        replay_count <= 2'd0;
-      end else if (replay_send) begin
-        replay_count     <= redo_count - 1'b1;
-        replay_word[0]   <= redo_word[1];
-        replay_end[0]    <= redo_end[1];
-        replay_header[0] <= redo_header[1];
-      end else begin
-        replay_count  <= redo_count;
-        replay_word[0] <= redo_word[0];
-        replay_word[1] <= redo_word[1];
-        replay_end    <= redo_end;
-        replay_header <= redo_header;
+      b_valid <= b_valid_next;
+      b_go    <= b_valid_next && bus_phase_next == BUS_WRITE && !(a_valid_next && !a_repeat_next);
+      if (a_back) begin
+        b_word   <= a_word;
+        b_end    <= a_end;
+        b_header <= a_header;
+      end else if (b_from_c) begin
+        b_word   <= c_word;
+        b_end    <= c_end;
+        b_header <= c_header;
+      end else if (load) begin
+        b_word   <= stage_word;
+        b_end    <= stage_end;
+        b_header <= stage_header;
+      end
+
+      if (retract || b_from_c) begin
+        c_valid <= 1'b0;
+      end else if (a_back) begin
+        c_valid  <= b_valid;
+        c_word   <= b_word;
+        c_end    <= b_end;
+        c_header <= b_header;
       end
 
       if (flush_req) begin
-        pins_end   <= 1'b0;
-        last_end   <= 1'b0;
-        replay_end <= '0;
+        a_end <= 1'b0;
+        b_end <= 1'b0;
+        c_end <= 1'b0;
       end
     end
 
@@ -748,21 +728,11 @@ module bridge_adapter
     if (!host_rst_n) begin
       bus_phase          <= BUS_TO_READ;
       stream_record_done <= 1'b0;
-      txe_before         <= 1'b1;
-      early_offer        <= 1'b0;
-      pins_hold          <= 1'b1;
-      last_hold          <= 1'b0;
       read_cycles        <= '0;
       dwell_open         <= 1'b1;
     end else begin
       bus_phase          <= bus_phase_next;
-      txe_before         <= usb_txe_n_q;
-      early_offer        <= early_offer ^ txe_rise;
-      stream_record_done <= last_taken && last_end;
-
-      // Next txe_before || !early_offer, and next last_write && !txe_before && !early_offer
-      pins_hold          <= usb_txe_n_q || early_offer == txe_rise;
-      last_hold          <= pins_write && !usb_txe_n_q && early_offer == txe_rise;
+      stream_record_done <= a_taken && a_end;
 
       // dwell_open is read_cycles != READ_DWELL, set in the same branches a
       // cycle early, so that the compare stays off the paths into the pins.

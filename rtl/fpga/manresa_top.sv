@@ -234,13 +234,13 @@ module manresa_top
   // Host bridge
   // ==========================================================================
 
-  logic [15:0] usb_data_next;
+  logic [15:0] usb_data_pin;
   logic [15:0] usb_data_q;
   logic [1:0]  usb_be_out;
   logic [1:0]  usb_be_q;
   logic        usb_data_oe_next;
   logic        usb_rd_n_next;
-  logic        usb_wr_n_next;
+  logic        usb_wr_n_pin;
   logic        usb_oe_n_next;
   logic        usb_rxf_n_q;
   logic        usb_txe_n_q;
@@ -249,14 +249,14 @@ module manresa_top
     .host_clk         (host_clk),
     .host_rst_n       (host_rst_n),
     .usb_data_q       (usb_data_q),
-    .usb_data_next    (usb_data_next),
+    .usb_data_pin     (usb_data_pin),
     .usb_be_q         (usb_be_q),
     .usb_be_out       (usb_be_out),
     .usb_data_oe_next (usb_data_oe_next),
     .usb_rxf_n_q      (usb_rxf_n_q),
     .usb_txe_n_q      (usb_txe_n_q),
     .usb_rd_n_next    (usb_rd_n_next),
-    .usb_wr_n_next    (usb_wr_n_next),
+    .usb_wr_n_pin     (usb_wr_n_pin),
     .usb_oe_n_next    (usb_oe_n_next),
     .usb_wakeup_n     (usb_wakeup_n),
     .host_req         (host_req),
@@ -279,11 +279,14 @@ module manresa_top
   );
 
   // The pin registers take the same next values and reset as the adapter's
-  // own copies of them, so the pins keep the adapter's cycle timing
-  cell_io_bidir #(.WIDTH(16)) u_usb_data (
+  // own copies of them, so the pins keep the adapter's cycle timing. The data
+  // and usb_wr_n pins are driven directly by the adapter, one LUT behind the
+  // usb_txe_n input register, so that the flag of an edge chooses the word of
+  // the next edge.
+  cell_io_bidir #(.WIDTH(16), .OUT_REG(1'b0)) u_usb_data (
     .clk     (host_clk),
     .rst_n   (host_rst_n),
-    .out_d   (usb_data_next),
+    .out_d   (usb_data_pin),
     .drive_d ({16{usb_data_oe_next}}),
     .in_q    (usb_data_q),
     .pad     (usb_data)
@@ -298,12 +301,14 @@ module manresa_top
     .pad     (usb_be)
   );
 
-  cell_out_reg #(.WIDTH(3), .RESET_VALUE(3'b111)) u_usb_control (
+  cell_out_reg #(.WIDTH(2), .RESET_VALUE(2'b11)) u_usb_control (
     .clk   (host_clk),
     .rst_n (host_rst_n),
-    .d     ({usb_rd_n_next, usb_wr_n_next, usb_oe_n_next}),
-    .q     ({usb_rd_n, usb_wr_n, usb_oe_n})
+    .d     ({usb_rd_n_next, usb_oe_n_next}),
+    .q     ({usb_rd_n, usb_oe_n})
   );
+
+  assign usb_wr_n = usb_wr_n_pin;
 
   cell_in_reg #(.WIDTH(2), .RESET_VALUE(2'b11)) u_usb_flags (
     .clk   (host_clk),

@@ -32,7 +32,7 @@ uint32_t readData(uint16_t address) { return address * 0x9E3779B1u ^ 0x5A5A0000u
 struct Bench {
     Vbridge_adapter* device;
 
-    // Pin registers and bridge
+    // Pins and bridge
     int wr_n = 1, rd_n = 1, oe_n = 1;
     uint16_t data = 0;
     std::deque<uint16_t> hostWords;
@@ -205,7 +205,11 @@ int run(VerilatedContext* context, const std::vector<int>& pattern, int mix, int
             break;
         }
 
-        // Bridge at this edge
+        // Bridge at this edge. The data and wr_n pins are driven directly by the
+        // adapter, so they are read before the edge; the other pins come from
+        // registers loaded at the edge before.
+        bench.wr_n = device.usb_wr_n_pin;
+        bench.data = device.usb_data_pin;
         int rxf_n = bench.hostWords.empty();
         uint16_t bus = rxf_n ? 0xDEAD : bench.hostWords.front();
         if (!bench.wr_n && !txe_n) bench.take(bench.data, edge);
@@ -214,18 +218,15 @@ int run(VerilatedContext* context, const std::vector<int>& pattern, int mix, int
 
         // Device at this edge, register bus answered one cycle after the request
         device.host_rdata = readData(device.host_addr);
-        int wr_n = device.usb_wr_n_next, rd_n = device.usb_rd_n_next, oe_n = device.usb_oe_n_next;
-        uint16_t data = device.usb_data_next;
+        int rd_n = device.usb_rd_n_next, oe_n = device.usb_oe_n_next;
         int ack = device.host_req && !bench.ack;
         bool streamTake = device.stream_valid && device.stream_ready;
         bench.recordsDone += device.stream_record_done;
         device.host_clk = 1;
         device.eval();
 
-        bench.wr_n = wr_n;
         bench.rd_n = rd_n;
         bench.oe_n = oe_n;
-        bench.data = data;
         bench.ack = ack;
         device.host_ack = ack;
         if (streamTake) bench.streamWords.pop_front();
