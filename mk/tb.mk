@@ -80,9 +80,11 @@ bridge-monitor-check: tb-build
 	echo "bridge-monitor-check: $(BRIDGE_BAD_CASE) fails as expected: $$(grep "$$rule" $(BRIDGE_BAD_DIR)/harness.log)"
 
 # The bridge adapter alone under every periodic usb_txe_n pattern of up to TXE_SWEEP_PERIOD
-# edges, outside CI. A pattern whose words stop in any run must be listed in TXE_SWEEP_MISSES,
-# and every listed pattern of that length must stop. A wrong word fails at once. The
-# comparison is first seen to refuse a wrong list.
+# edges with a low edge, single high edges included, outside CI. A pattern whose words stop
+# in any run must be listed in TXE_SWEEP_MISSES, and every listed pattern of that length must
+# stop, so a list of comment lines alone requires that no pattern stops. A wrong word fails
+# at once, and so does a list line that names no pattern. The comparison is first seen to
+# refuse a wrong list.
 TXE_SWEEP_DIR    := build/txe_sweep
 TXE_SWEEP_PERIOD ?= 9
 TXE_SWEEP_MISSES := tests/cases/txe_sweep_misses.txt
@@ -101,11 +103,18 @@ txe-sweep:
 	@awk '/^STOP / {print $$2}' $(TXE_SWEEP_DIR)/runs.txt | sort -u > $(TXE_SWEEP_DIR)/stopped.txt
 	@for list in $(TXE_SWEEP_BAD) $(TXE_SWEEP_MISSES); do \
 	    test -s $$list || { echo "txe-sweep: no list $$list"; exit 1; }; \
-	    grep -v '^#' $$list | awk -v longest=$(TXE_SWEEP_PERIOD) 'length($$1) <= longest {print $$1}' | sort -u \
+	    if grep -v -E '^(#|[HL]+( |$$)|[[:space:]]*$$)' $$list | grep -q .; then \
+	        echo "txe-sweep: $$list has a line that names no pattern"; exit 1; \
+	    fi; \
+	    grep -v '^#' $$list | awk -v longest=$(TXE_SWEEP_PERIOD) 'NF && length($$1) <= longest {print $$1}' | sort -u \
 	        > $(TXE_SWEEP_DIR)/listed.txt; \
 	    if diff $(TXE_SWEEP_DIR)/listed.txt $(TXE_SWEEP_DIR)/stopped.txt > $(TXE_SWEEP_DIR)/diff.txt; then \
 	        [ $$list = $(TXE_SWEEP_MISSES) ] || { echo "txe-sweep: $$list was accepted"; exit 1; }; \
-	        echo "txe-sweep: the patterns that stop are those of $$list"; \
+	        if [ -s $(TXE_SWEEP_DIR)/listed.txt ]; then \
+	            echo "txe-sweep: the patterns that stop are those of $$list"; \
+	        else \
+	            echo "txe-sweep: no pattern stops, and $$list lists none"; \
+	        fi; \
 	    else \
 	        [ $$list = $(TXE_SWEEP_BAD) ] && { echo "txe-sweep: $$list is refused as expected"; continue; }; \
 	        sed 's/^</listed, did not stop:/; s/^>/stopped, not listed:/' $(TXE_SWEEP_DIR)/diff.txt | grep ':'; \

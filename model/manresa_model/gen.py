@@ -36,10 +36,15 @@
                         "period_us"} or {"poisson_khz", "from_us", "to_us", "width_ns"}
   resync_pulses         pulses on resync_in, the same forms [none]
   txe_patterns          usb_txe_n runs in place of the bridge's random stalls [none]:
-                        {"from_us", "to_us", "high": [min, max], "low": [min, max]} in edges
+                        {"from_us", "to_us", "high": [min, max], "low": [min, max]} in edges,
+                        or {"from_us", "to_us", "levels": "LHHLHHH"}, one period of levels
+                        repeated edge by edge
   host step txe_sweep   {"at_us", "answer": write|read|last_chunk, "high", "spacing_us"}:
                         one low edge and "high" high edges met at every phase by a lone
-                        OS_MATCH_MASK write, a read of it, or a register trigger's last chunk
+                        OS_MATCH_MASK write, a read of it, or a register trigger's last chunk;
+                        "levels" in place of "high" gives the period's levels, and with
+                        levels an answer of stream sends "records" register triggers
+                        [1], each record met whole by the levels from a random phase
   host_timeout_us       the bridge model's answer time-out [20]
   hammer_timeout_us     the bridge model's time-out of a hammered read [8]
   host_stall_per_mille  chance per cycle that the bridge model starts a random
@@ -63,16 +68,27 @@ from .constants import (
 )
 from .convergence import needed_end_ns
 from .scenario import build_case, load_scenario
+from .txe_check import check_levels
 
 MODEL_VERSION = 1
 LENGTHEN_TRIES = 4
 LENGTHEN_STEP_US = 5
 
 
+def txe_window(item):
+    window = {"start_ns": int(round(item["from_us"] * 1000)), "end_ns": int(round(item["to_us"] * 1000))}
+    if "levels" in item:
+        if "high" in item or "low" in item:
+            raise ValueError("a usb_txe_n window gives either levels or high and low runs")
+        window["levels"] = check_levels(item["levels"])
+    else:
+        window["high"] = item["high"]
+        window["low"] = item["low"]
+    return window
+
+
 def txe_windows(case):
-    windows = [{"start_ns": int(round(item["from_us"] * 1000)), "end_ns": int(round(item["to_us"] * 1000)),
-                "high": item["high"], "low": item["low"]}
-               for item in case.scenario["txe_patterns"]]
+    windows = [txe_window(item) for item in case.scenario["txe_patterns"]]
     windows = sorted(windows + case.txe_windows, key=lambda window: window["start_ns"])
     for earlier, later in zip(windows, windows[1:]):
         if later["start_ns"] < earlier["end_ns"]:

@@ -7,6 +7,7 @@ import re
 from .constants import NUM_LANES, STATE_NAMES
 
 HEX_DIGITS = re.compile(r"^[0-9a-fA-F]+$")
+LEVELS = re.compile(r"^[HL]+$")
 READ_KINDS = ("rd", "hammer_rd")
 WRITE_KINDS = ("wr", "wrfix")
 RAW_KINDS = ("raw_packet",)
@@ -213,8 +214,31 @@ def parse_trace_log(path):
             trace.taken.append((time, int(tokens[2])))
         elif key == "PATTERN" and len(tokens) == 7 and all(token.isdigit() for token in tokens[2:]):
             trace.pattern_starts.append((time, int(tokens[2]), [int(token) for token in tokens[3:]]))
+        elif key == "PATTERN" and len(tokens) == 4 and tokens[2].isdigit() and LEVELS.match(tokens[3]):
+            trace.pattern_starts.append((time, int(tokens[2]), tokens[3]))
         elif key == "LAST_CHUNK" and len(tokens) == 4 and tokens[2].isdigit():
             trace.last_chunks.append((time, int(tokens[2]), _hex(tokens[3], where)))
         elif key not in ("TAKEN", "PARTIAL", "OPEN", "NOT_STARTED"):
             raise LogError("%s: unrecognised trace line %r" % (where, " ".join(tokens)))
     return trace
+
+
+def parse_bridge_log(path):
+    """Words taken by the bridge, as (time, word), from bridge.log."""
+    taken = []
+    ended = False
+    for number, tokens in _lines(path):
+        where = "%s:%d" % (path, number)
+        time = _time(tokens[0], where)
+        key = tokens[1] if len(tokens) > 1 else ""
+        if key == "T" and len(tokens) == 3:
+            taken.append((time, _hex(tokens[2], where)))
+        elif key in ("R", "H", "I") and len(tokens) == 3:
+            continue
+        elif key in ("VIOLATION", "END"):
+            ended |= key == "END"
+        else:
+            raise LogError("%s: unrecognised bridge line %r" % (where, " ".join(tokens)))
+    if not ended:
+        raise LogError("%s has no END line" % path)
+    return taken

@@ -27,7 +27,7 @@ from .traffic import (
     Gap, GroupClock, apply_errors, generate_lane, group_skp_lengths,
     random_error_positions, skp_bits, ui_for_ppm,
 )
-from .txe_check import answer_bound_ns
+from .txe_check import answer_bound_ns, check_levels
 
 DEFAULTS = {
     "pattern_mode": "shared",
@@ -633,62 +633,112 @@ def _compile_host(case):
 TXE_LEAD_NS = 1000
 TXE_GAP_NS = 1000
 TXE_ANSWER_WORDS = {"write": 2, "read": 4}
+# A streamed record's pattern starts this long after its trigger request, so that the
+# trigger's answer has left with usb_txe_n low and the record's first chunk is still about
+# 18 us away.
+TXE_STREAM_DELAY_NS = 1000
 
 
 def _txe_sweep(case, step, registers):
     program = case.program
     kind = step["answer"]
-    high = int(step["high"])
-    if high < 2:
-        raise ValueError("the bridge holds usb_txe_n high for at least two edges")
-    if kind not in ("write", "read", "last_chunk") or "at_us" not in step:
-        raise ValueError("a txe_sweep needs at_us and an answer of write, read or last_chunk")
-    period = high + 1
+    levels = check_levels(step["levels"]) if "levels" in step else None
+    if levels is None:
+        high = int(step["high"])
+        if high < 2:
+            raise ValueError("the bridge holds usb_txe_n high for at least two edges")
+        period = high + 1
+        runs = {"high": [high, high], "low": [1, 1]}
+        shape = {"high": high}
+        name = "%d" % high
+        under = "1 low and %d high edges" % high
+        sweep = "%s, %d high" % (kind, high)
+    else:
+        if "high" in step:
+            raise ValueError("a txe_sweep gives either high or levels")
+        period = len(levels)
+        runs = {"levels": levels}
+        shape = {"levels": levels}
+        name = levels
+        under = levels
+        sweep = "%s, %s" % (kind, levels)
+    kinds = ("write", "read", "last_chunk") + (("stream",) if levels else ())
+    if kind not in kinds or "at_us" not in step:
+        raise ValueError("a txe_sweep needs at_us and an answer of %s" % ", ".join(kinds))
     spacing_ns = int(round(step["spacing_us"] * 1000))
     first_ns = int(round(step["at_us"] * 1000))
     edge_ns = USB_CLK_PERIOD_FS // FS_PER_NS
-    sweep = "%s, %d high" % (kind, high)
     label = {"write": "WRITE answer", "read": "READ answer",
-             "last_chunk": "record's last chunk"}[kind]
+             "last_chunk": "record's last chunk", "stream": "streamed record"}[kind]
 
     if kind in TXE_ANSWER_WORDS:
-        bound_ns = answer_bound_ns(period, TXE_ANSWER_WORDS[kind])
+        bound_ns = answer_bound_ns(period, TXE_ANSWER_WORDS[kind], levels)
         if spacing_ns - TXE_LEAD_NS - TXE_GAP_NS < bound_ns + 1000:
             raise ValueError("txe_sweep spacing leaves less than 1 us past the bound of %.0f ns"
                              % bound_ns)
-    program.mark("txe_sweep_%s_%d" % (kind, high))
+    program.mark("txe_sweep_%s_%s" % (kind, name))
+    if kind == "stream":
+        _txe_stream(case, step, levels, first_ns, spacing_ns, label)
+        return
     for offset in range(period):
         base_ns = first_ns + offset * spacing_ns
         program.at(base_ns)
-        what = "%s under 1 low and %d high edges, pattern start %d" % (label, high, offset)
+        what = "%s under %s, pattern start %d" % (label, under, offset)
         if kind == "last_chunk":
             start_ns = base_ns
-            case.txe_windows.append({"start_ns": start_ns, "end_ns": base_ns + spacing_ns - TXE_GAP_NS,
-                                     "high": [high, high], "low": [1, 1],
-                                     "last_word_at": offset})
+            window = {"start_ns": start_ns, "end_ns": base_ns + spacing_ns - TXE_GAP_NS}
+            window.update(runs)
+            window["last_word_at"] = offset
+            case.txe_windows.append(window)
             program.write_trace_control(trigger=True)
-            program.expect_other(kind="txe_last_chunk", window_start_ns=start_ns, high=high,
+            program.expect_other(kind="txe_last_chunk", window_start_ns=start_ns, **shape,
                                  phase=offset, sweep=sweep, what=what)
             continue
 
         start_ns = base_ns - TXE_LEAD_NS + offset * edge_ns
-        case.txe_windows.append({"start_ns": start_ns,
-                                 "end_ns": base_ns + spacing_ns - TXE_LEAD_NS - TXE_GAP_NS,
-                                 "high": [high, high], "low": [1, 1]})
+        window = {"start_ns": start_ns, "end_ns": base_ns + spacing_ns - TXE_LEAD_NS - TXE_GAP_NS}
+        window.update(runs)
+        case.txe_windows.append(window)
         if kind == "write":
-            registers["os_mask"] = 0x5A000000 | high << 8 | offset
+            registers["os_mask"] = 0x5A000000 | (period - 1) << 8 | offset
             command = program.trace_write(REG_OS_MATCH_MASK, registers["os_mask"])
         else:
             if "os_mask" not in registers:
                 raise ValueError("a read sweep reads back the last value of a write sweep")
             command = program.rd(REG_OS_MATCH_MASK)
-            program.expect(command, "OS_MATCH_MASK read under 1 low and %d high edges" % high,
-                           registers["os_mask"])
-        program.expect_other(kind="txe_answer", cmd=command, window_start_ns=start_ns,
-                             high=high, words=TXE_ANSWER_WORDS[kind], sweep=sweep, what=what)
+            program.expect(command, "OS_MATCH_MASK read under %s" % under, registers["os_mask"])
+        program.expect_other(kind="txe_answer", cmd=command, window_start_ns=start_ns, **shape,
+                             words=TXE_ANSWER_WORDS[kind], sweep=sweep, what=what)
     program.expect_other(kind="txe_phases", sweep=sweep, period=period,
-                         what="every phase of 1 low and %d high edges reached by the %s"
-                         % (high, label))
+                         what="every phase of %s reached by the %s" % (under, label))
+
+
+def _txe_stream(case, step, levels, first_ns, spacing_ns, label):
+    """Register triggers whose records stream under the levels from a random phase.
+
+    Each pattern starts at a random low edge of the period, which decides the order of
+    its high runs, and a random number of edges below the period after the delay."""
+    program = case.program
+    period = len(levels)
+    edge_ns = USB_CLK_PERIOD_FS // FS_PER_NS
+    lows = [edge for edge, level in enumerate(levels) if level == "L"]
+    records = step.get("records", 1)
+    if not isinstance(records, int) or records < 1:
+        raise ValueError("a stream sweep sends at least one record")
+    rng = sub_rng(case.seed, "txe_stream_%d" % first_ns)
+    for index in range(records):
+        base_ns = first_ns + index * spacing_ns
+        first_low = rng.choice(lows)
+        delay = rng.randrange(period)
+        rotated = levels[first_low:] + levels[:first_low]
+        start_ns = base_ns + TXE_STREAM_DELAY_NS + delay * edge_ns
+        case.txe_windows.append({"start_ns": start_ns, "end_ns": base_ns + spacing_ns - TXE_GAP_NS,
+                                 "levels": rotated})
+        program.at(base_ns)
+        program.write_trace_control(trigger=True)
+        program.expect_other(kind="txe_stream", window_start_ns=start_ns, levels=rotated,
+                             what="%s %d under %s, from edge %d, %d edges late"
+                             % (label, index, levels, first_low, delay))
 
 
 def _os_value(case, value, trigger_lanes):

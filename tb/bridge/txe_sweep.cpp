@@ -272,18 +272,13 @@ int run(VerilatedContext* context, const std::vector<int>& pattern, int mix, int
 // ----------------------------------------------------------------------------
 // Patterns
 // ----------------------------------------------------------------------------
-// One period at a time, with at least one low edge and every high run of two or
-// more edges, counted across the period's end.
-bool allowed(const std::vector<int>& pattern) {
-    const int period = static_cast<int>(pattern.size());
-    bool low = false;
-    for (int level : pattern) low |= !level;
-    if (!low) return false;
-    for (int i = 0; i < period; ++i) {
-        if (!pattern[i] || pattern[(i + period - 1) % period]) continue;
-        if (!pattern[(i + 1) % period]) return false;
-    }
-    return true;
+// One period at a time, with at least one low edge. Single high edges are swept too,
+// although the bridge is assumed to hold usb_txe_n high for two, so that no word
+// depends on that figure.
+bool hasLow(const std::vector<int>& pattern) {
+    for (int level : pattern)
+        if (!level) return true;
+    return false;
 }
 
 std::string text(const std::vector<int>& pattern) {
@@ -321,7 +316,7 @@ int main(int argc, char** argv) {
         for (uint32_t bits = 0; bits < (1u << period); ++bits) {
             std::vector<int> pattern(period);
             for (int i = 0; i < period; ++i) pattern[i] = (bits >> i) & 1;
-            if (!allowed(pattern)) continue;
+            if (!hasLow(pattern)) continue;
             for (int mix = 0; mix < MIX_COUNT; ++mix) {
                 for (int offset = 0; offset < START_OFFSETS; ++offset) {
                     std::string detail;

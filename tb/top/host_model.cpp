@@ -155,9 +155,12 @@ void HostModel::risingEdge(uint64_t nowFs, const DevicePins& device) {
     ++m_edges;
     if (m_patternStarted) {
         const TxePattern& pattern = m_settings.txe_patterns[static_cast<size_t>(m_patternActive)];
-        traceLine(nowFs, "PATTERN " + std::to_string(m_patternActive) + " " + std::to_string(pattern.high_min) + " " +
-                             std::to_string(pattern.high_max) + " " + std::to_string(pattern.low_min) + " " +
-                             std::to_string(pattern.low_max));
+        if (!pattern.levels.empty())
+            traceLine(nowFs, "PATTERN " + std::to_string(m_patternActive) + " " + pattern.levels);
+        else
+            traceLine(nowFs, "PATTERN " + std::to_string(m_patternActive) + " " + std::to_string(pattern.high_min) +
+                                 " " + std::to_string(pattern.high_max) + " " + std::to_string(pattern.low_min) +
+                                 " " + std::to_string(pattern.low_max));
         m_patternStarted = false;
     }
 
@@ -269,9 +272,9 @@ void HostModel::fallingEdge(uint64_t nowFs, const DevicePins& device, BridgePins
 bool HostModel::chunkOpen() const { return !m_packet.empty() && (m_packet[0] >> 12) == OP_RECORD; }
 
 // A run that has begun is finished after its window closes, so the window's end never cuts a
-// high run short.
+// high run short. Levels are finished to the end of their period for the same reason.
 bool HostModel::txePattern(uint64_t nowFs, bool& level) {
-    if (m_patternLeft == 0) {
+    if (m_patternLeft == 0 && m_levelAt == 0) {
         const TxePattern* active = nullptr;
         int index = -1;
         for (size_t i = 0; i < m_settings.txe_patterns.size(); ++i) {
@@ -292,11 +295,24 @@ bool HostModel::txePattern(uint64_t nowFs, bool& level) {
             m_patternActive = index;
             m_patternStarted = true;
         }
-        m_patternHigh = !m_patternHigh;
-        uint32_t low = m_patternHigh ? active->high_min : active->low_min;
-        uint32_t high = m_patternHigh ? active->high_max : active->low_max;
-        m_patternLeft = low + static_cast<uint32_t>(m_patternRandom() % (high - low + 1));
+        if (active->levels.empty()) {
+            m_patternHigh = !m_patternHigh;
+            uint32_t low = m_patternHigh ? active->high_min : active->low_min;
+            uint32_t high = m_patternHigh ? active->high_max : active->low_max;
+            m_patternLeft = low + static_cast<uint32_t>(m_patternRandom() % (high - low + 1));
+        } else {
+            m_patternHigh = false;
+        }
     }
+
+    // Levels of the period in progress
+    const std::string& levels = m_settings.txe_patterns[static_cast<size_t>(m_patternActive)].levels;
+    if (!levels.empty()) {
+        level = levels[m_levelAt] == 'H';
+        m_levelAt = (m_levelAt + 1) % levels.size();
+        return true;
+    }
+
     --m_patternLeft;
     level = m_patternHigh;
     return true;

@@ -51,11 +51,12 @@ bool inWindow(const std::vector<TimeWindow>& windows, uint64_t nowFs);
 // The assumed bridge holds usb_txe_n high for at least this many edges once it raises it.
 constexpr uint32_t TXE_MIN_HIGH_EDGES = 2;
 
-// usb_txe_n high and low runs, in edges, drawn within [min, max] while the window is open.
+// usb_txe_n high and low runs, in edges, drawn within [min, max] while the window is open,
+// or with levels set, those levels repeated edge by edge (H high, L low) in place of the runs.
 // With last_word_at set, the runs wait inside the window for the first header of a record's
 // last chunk that the bridge takes. They then start so that the chunk's last data word, sent
 // at one word per edge, would meet edge last_word_at of the pattern, where edge 0 is the first
-// high edge.
+// high edge, or the first of the levels.
 struct TxePattern {
     TimeWindow window;
     uint32_t high_min;
@@ -63,6 +64,7 @@ struct TxePattern {
     uint32_t low_min;
     uint32_t low_max;
     int32_t last_word_at = -1;
+    std::string levels;
 };
 
 struct HostSettings {
@@ -171,6 +173,7 @@ class HostModel {
     std::mt19937_64 m_patternRandom;
     bool m_patternHigh = false;
     uint32_t m_patternLeft = 0;
+    size_t m_levelAt = 0;  // next of the levels, 0 between periods
     int m_patternActive = -1;
     bool m_patternStarted = false;
     uint64_t m_edges = 0;

@@ -214,31 +214,48 @@ std::vector<TimeWindow> readWindows(const JsonValue& scenario, const std::string
     }
     return windows;
 }
-// Optional case.json list of {"start_ns", "end_ns", "high": [min, max], "low": [min, max]},
-// each with an optional "last_word_at" edge. A high run shorter than the bridge allows is
-// accepted here, so that the monitor can be seen to reject it.
+// Optional case.json list of {"start_ns", "end_ns", "high": [min, max], "low": [min, max]}
+// or {"start_ns", "end_ns", "levels": "LHHLHHH"}, each with an optional "last_word_at" edge.
+// A high run shorter than the bridge allows is accepted here, so that the monitor can be seen
+// to reject it.
 std::vector<TxePattern> readTxePatterns(const JsonValue& scenario) {
     std::vector<TxePattern> patterns;
     if (!scenario.has("txe_pattern")) return patterns;
     const char* rule = "case.json: txe_pattern needs start_ns < end_ns and runs of 1 <= min <= max edges";
+    const char* levelRule = "case.json: txe_pattern levels must be 1 to 1000 of H and L";
     for (const JsonValue& entry : scenario["txe_pattern"].items) {
         int64_t start = entry["start_ns"].asInt();
         int64_t end = entry["end_ns"].asInt();
-        const JsonValue& high = entry["high"];
-        const JsonValue& low = entry["low"];
-        if (start < 0 || end <= start || high.size() != 2 || low.size() != 2) throw std::runtime_error(rule);
-        int64_t runs[4] = {high[0].asInt(), high[1].asInt(), low[0].asInt(), low[1].asInt()};
-        if (runs[0] < 1 || runs[1] < runs[0] || runs[2] < 1 || runs[3] < runs[2] || runs[1] > 1000000 ||
-            runs[3] > 1000000)
-            throw std::runtime_error(rule);
+        if (start < 0 || end <= start) throw std::runtime_error(rule);
+        int64_t runs[4] = {0, 0, 0, 0};
+        std::string levels;
+        if (entry.has("levels")) {
+            levels = entry["levels"].asString();
+            if (levels.empty() || levels.size() > 1000 || entry.has("high") || entry.has("low") ||
+                levels.find_first_not_of("HL") != std::string::npos)
+                throw std::runtime_error(levelRule);
+        } else {
+            const JsonValue& high = entry["high"];
+            const JsonValue& low = entry["low"];
+            if (high.size() != 2 || low.size() != 2) throw std::runtime_error(rule);
+            for (int i = 0; i < 2; ++i) {
+                runs[i] = high[i].asInt();
+                runs[2 + i] = low[i].asInt();
+            }
+            if (runs[0] < 1 || runs[1] < runs[0] || runs[2] < 1 || runs[3] < runs[2] || runs[1] > 1000000 ||
+                runs[3] > 1000000)
+                throw std::runtime_error(rule);
+        }
         if (!patterns.empty() && static_cast<uint64_t>(start) * FS_PER_NS < patterns.back().window.end_fs)
             throw std::runtime_error("case.json: txe_pattern windows must be in order and apart");
         patterns.push_back(TxePattern{{static_cast<uint64_t>(start) * FS_PER_NS, static_cast<uint64_t>(end) * FS_PER_NS},
                                       static_cast<uint32_t>(runs[0]), static_cast<uint32_t>(runs[1]),
                                       static_cast<uint32_t>(runs[2]), static_cast<uint32_t>(runs[3])});
+        patterns.back().levels = levels;
         if (entry.has("last_word_at")) {
             int64_t edge = entry["last_word_at"].asInt();
-            if (edge < 0 || edge >= runs[1] + runs[3])
+            int64_t period = levels.empty() ? runs[1] + runs[3] : static_cast<int64_t>(levels.size());
+            if (edge < 0 || edge >= period)
                 throw std::runtime_error("case.json: txe_pattern last_word_at must be an edge of one period");
             patterns.back().last_word_at = static_cast<int32_t>(edge);
         }

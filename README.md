@@ -72,7 +72,7 @@ Other targets:
 | `make four-state` | the whole RTL in Icarus with unknown registers, every control output checked after reset (outside CI) |
 | `make coverage-case CASE=name FILES=...` | line coverage of chosen RTL files by one scenario |
 | `make bridge-monitor-check` | the bridge model's TXE# monitor must refuse single-edge stalls (in `make tb-all`) |
-| `make txe-sweep` | the bridge adapter alone under every periodic `usb_txe_n` pattern of up to 9 edges (`TXE_SWEEP_PERIOD`), stopping only in the patterns of `tests/cases/txe_sweep_misses.txt` (in `make test`) |
+| `make txe-sweep` | the bridge adapter alone under every periodic `usb_txe_n` pattern of up to 9 edges (`TXE_SWEEP_PERIOD`) with a low edge, single high edges included, where no word may stop or be wrong, since `tests/cases/txe_sweep_misses.txt` lists no pattern (in `make test`) |
 | `make arming-monitor-check` | the testbench's arming monitor must stop `tb_smoke` when the expected arming point is one forward early or late (in `make test`) |
 | `make coverage-check`, `make four-state-check` | the coverage and four-state judges must fail their bad inputs (in `make test`) |
 | `make floorplan-check` | the trace RAM placement check must fail its bad inputs (in `make test`) |
