@@ -783,10 +783,11 @@ module bridge_adapter
 
   // A read answer starts once its first register has been read, so a chunk
   // is not held back by the register-bus crossing. An answer is open from its
-  // header word to its last word.
+  // header word to its last word. first_read stands for remaining equal to the
+  // header's count, and is a flag of its own to keep that compare off the
+  // paths into the pins.
   logic first_read;
 
-  assign first_read  = remaining == header[11:0];
   assign answer_open = (parse_phase == PARSE_BUS && !write_op && !first_read) ||
                        parse_phase == PARSE_REPLY_ADDRESS || parse_phase == PARSE_REPLY_LOW ||
                        parse_phase == PARSE_REPLY_HIGH;
@@ -811,6 +812,7 @@ module bridge_adapter
       header      <= '0;
       start_addr  <= '0;
       remaining   <= '0;
+      first_read  <= 1'b1;
       write_op    <= 1'b0;
       increment   <= 1'b0;
       read_data   <= '0;
@@ -824,6 +826,7 @@ module bridge_adapter
           if (rx_valid && rx_op_known) begin
             header      <= rx_word;
             remaining   <= rx_word[11:0];
+            first_read  <= 1'b1;
             write_op    <= rx_op == OP_WRITE || rx_op == OP_WRITE_INC;
             increment   <= rx_op == OP_WRITE_INC || rx_op == OP_READ_INC;
             parse_phase <= PARSE_ADDRESS;
@@ -866,6 +869,7 @@ module bridge_adapter
               parse_phase <= PARSE_REPLY_HEADER;
             end else begin
               remaining   <= remaining - 1'b1;
+              first_read  <= 1'b0;
               host_addr   <= host_addr + 16'(increment);
               parse_phase <= PARSE_DATA_LOW;
             end
@@ -886,6 +890,7 @@ module bridge_adapter
               parse_phase <= PARSE_HEADER;
             end else begin
               remaining   <= remaining - 1'b1;
+              first_read  <= 1'b0;
               host_addr   <= host_addr + 16'(increment);
               host_req    <= 1'b1;
               host_we     <= 1'b0;
@@ -925,5 +930,24 @@ module bridge_adapter
       soft_reset_ready <= hold_off && usb_rd_n && !in_valid && !left_1 && !rx_valid &&
                           parse_phase == PARSE_HEADER && !tx_any && !in_flight && !chunk_active;
     end
+
+`ifndef SYNTHESIS
+  // ==========================================================================
+  // First read check
+  // ==========================================================================
+
+  // Checked only after a reset has been seen, because registers start at
+  // random values in two-state simulation
+  bit checking;
+
+  initial checking = 1'b0;
+
+  always @(posedge host_clk or negedge host_rst_n)
+    if (!host_rst_n)
+      checking <= 1'b1;
+    else if (checking && first_read != (remaining == header[11:0]))
+      $error("bridge_adapter: first_read %0d with %0d of %0d registers left", first_read,
+             remaining, header[11:0]);
+`endif
 
 endmodule
