@@ -233,13 +233,10 @@ Both registers are found in the I/O logic by ``make io-registers-check`` on the 
 netlist of commit 0e179d2. Neither has yet been placed and routed in the whole design, so the 0.050 ns
 connection is nextpnr's fixed figure and not a routed one.
 
-The flag reaches the adapter one cycle after the edge at which the bridge used it. The
-adapter keeps the word order only because the bridge is assumed (A) to ignore a word
-driven while ``usb_txe_n`` is high and to keep ``usb_txe_n`` high for at least two
-edges once it raises it. A refused word is then always followed by a refused word or an
-idle edge, and the refused words are driven again in order (see the interface's section
-on the bridge bus). The cost is one idle edge after every stall, which the bus time
-below counts.
+The captured flag of an edge chooses, through one LUT, the word that the data and
+``usb_wr_n`` pins show at the next edge, so a refused word is driven again at once and a
+stall of n edges costs the words exactly n edges (see the interface's section on the
+bridge bus).
 
 The record stream needs 140 MB/s of the bridge's 200 MB/s peak (70 %). The bridge's
 sustained host rate is an assumed figure (A) of 180 MB/s.
@@ -256,16 +253,17 @@ Bus time of one chunk                                        Cycles
 ============================================================ ========
 Chunk header                                                 1
 Data words, 128 record words                                 256
-Turn to read, host words read (16 at most), turn back        19
+Planned idle edge, turn to read, host words (16), turn back  20
 Answer to a single-register read                             4
 Bridge not ready at its sustained 180 MB/s (A), 10 %         33
-One idle edge after each stall, stalls of two edges (A)      17
-Total                                                        330
+Total                                                        314
 ============================================================ ========
 
-Stalls of two edges, the shortest the bridge may give, are the worst case, because the
-idle edge then adds half to the time lost. The 512 bytes of a chunk in 330 cycles of
-10 ns give 155.2 MB/s, which leaves 15.2 MB/s above the 140 MB/s of the stream. Register traffic beyond one short packet per chunk
+A stall costs the words its own edges and no more, whatever its length. A turn to read
+is planned one edge ahead, so the pins are idle at the second edge after the flag that
+starts it, which is a low edge when the turn starts in a stall of two edges. The 512
+bytes of a chunk in 314 cycles of 10 ns give 163.1 MB/s, which leaves 23.1 MB/s above
+the 140 MB/s of the stream. Register traffic beyond one short packet per chunk
 comes out of this margin, because answers go before the next chunk. The adapter takes
 one record word per cycle from the stream crossing into a 512-word buffer (one block
 RAM, four chunks), so the SDRAM's alternating bursts never stall a chunk that has
@@ -273,30 +271,28 @@ started. These figures are derived from the adapter's cycle behaviour and are no
 measured at the pins.
 
 Under a periodic ``usb_txe_n`` of three edges high and three low, as in
-``tb_bq1_txe_three_high_host_words``, each stall of three edges stops the words for four,
-so two words are taken in every period of six edges (60 ns). Every chunk header opens
-the read dwell, and in the next stall the bus reads the waiting host words for 16
-cycles and turns back at a low flag. With a turn each way and at most one period to
-meet the pattern again, this costs up to 24 edges per chunk. The following table
-derives the time of one record of that scenario (P = 32 and Q' = 31, so 64 entries)
-beside the figures of its first record at seed offset 0 (``scripts/run_case.sh`` at
-commit 860a416, and the pin trace of a ``TB_TRACE=1`` build of the same commit). The
-derived build-to-receipt time takes the measured 2.5 µs to the first chunk header.
+``tb_bq1_txe_three_high_host_words``, each stall of three edges stops the words for three,
+so three words are taken in every period of six edges (60 ns). Every chunk header opens
+the read dwell, and in a later stall the bus reads the waiting host words for 16 cycles
+and turns back at a low flag. With the planned idle edge, a turn each way and at most
+one period to meet the pattern again, this costs up to 25 edges per chunk. The following
+table derives the time of one record of that scenario (P = 32 and Q' = 31, so 64
+entries) beside the figures of its first record at seed offset 0 (``scripts/run_case.sh``
+at commit 9a87e5a, with the build time from the trace probe and the word times from
+the bridge log). The derived build-to-receipt time takes the measured 2.3 µs to the
+first chunk header.
 
 =================================================== ============== ==========
 Record of ``tb_bq1_txe_three_high_host_words``      Derived        Measured
 =================================================== ============== ==========
-Record words, 12 + 64 x 18 + 1                      1,165          1,165
-Bus words, 9 chunks of 257 and one of 27            2,340          2,340
-Bus words at two per six edges, µs                  70.2           -
-Read dwell of 10 chunks, µs                         2.4 at most    2.2
-First chunk header to last word, µs                 70.2 to 72.6   72.4
-Build to first chunk header, µs                     -              2.5
-Build to receipt, µs                                72.7 to 75.1   74.9
+Record words, 28 + 64 x 18 + 1                      1,181          1,181
+Bus words, 9 chunks of 257 and one of 59            2,372          2,372
+Bus words at three per six edges, µs                47.4           -
+Read dwell of 10 chunks, µs                         2.5 at most    -
+First chunk header to last word, µs                 47.4 to 49.9   49.9
+Build to first chunk header, µs                     -              2.3
+Build to receipt, µs                                49.7 to 52.2   52.2
 =================================================== ============== ==========
 
-The other seven records at seed offsets 0 and 1000 take 72.4 to 75.0 µs from build to
-receipt, half the scenario's trigger spacing of 150 µs. The first record at seed offset
-1000 took 152.0 µs at commit 860a416, because its last data word stopped for 77.2 µs, far
-beyond the n + 1 edges per stall of the bridge bus rule (review row B3). With the fix of
-row B3 it takes 74.8 µs (``scripts/run_case.sh`` at commit d857b10).
+The other three records at seed offset 0 and the four at seed offset 1000 take 49.5 to
+52.2 µs from build to receipt, a third of the scenario's trigger spacing of 150 µs.

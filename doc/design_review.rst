@@ -35,7 +35,8 @@ reading were driven at the pins, which added Q1 to Q4, and the scenarios that re
 them found Q5 and Q6. The fix of Q5 was reviewed in the same way, which added Q7.
 The SKP stamps and the SKP-length trigger were reviewed before their RTL, which added K1 to K7 (section on the review of the SKP stamps). The bridge adapter's words in flight under a periodic ``usb_txe_n``, the resets that
 clear a crossing or a buffer read side under running logic, and the routed bound of the
-record FIFO read pointer were read against the RTL, which added B4, H4, H5 and C1.
+record FIFO read pointer were read against the RTL, which added B4, H4, H5 and C1. The
+three patterns that still stopped words after B4 added B5.
 The following table gives each
 finding with its failing case, its severity, the fix, and the test or run that covers
 it. The result column names the run that produced it.
@@ -1073,7 +1074,7 @@ it. The result column names the run that produced it.
      - ``tb_bridge_txe_lone_2high``, ``_3high``, ``_5high`` and ``_7high``: a lone WRITE
        answer, a lone read answer and a record's last chunk at every phase of the
        pattern. ``make txe-sweep``: the adapter alone under every periodic pattern of up
-       to 9 edges.
+       to 9 edges. The hold was removed with the fix of row B5.
      - At commit 2f2f6c1 the three, five and seven edge scenarios fail 12 of 114, 18 of
        134 and 24 of 154 checks, each answer about 3 µs late and each last word about
        9.5 µs late, and the sweep stops in 7 patterns. With the fix all four pass and the
@@ -1127,6 +1128,32 @@ it. The result column names the run that produced it.
      - ``scripts/check_crossings.py`` on the routed design of every seed, and a bad
        report with a 12 ns SDRAM-to-core path in ``make test``.
      - The bad report fails. The routed figures are in ``runs/2026-12-24-release-1.2``.
+   * - B5
+     - ``usb_txe_n`` repeating L HH L HHH, L HHH L HHHH or L HH L HHHHH. The word for an
+       edge was chosen from the flag captured two edges earlier, so the adapter never
+       knew whether the word at the edge before would be taken. After a single low
+       edge it could drive the next word at the third edge and had to leave the fourth
+       idle, and a bridge that put each single low edge on the idle edge took no word.
+       A WRITE answer of OS_MATCH_MASK stopped at its address word, and a streamed
+       record at its first chunk, for as long as the pattern lasted. Rows B1, B2 and B4
+       mended cases of this loop but could not close it.
+     - major
+     - The data and ``usb_wr_n`` pins are driven through one LUT behind the
+       ``usb_txe_n`` input register: the word of the last edge again if it was
+       refused, or else the next word. The early offer, its hold terms and the replay
+       queue are gone. The path is timed in the bridge budget and held by the I/O
+       register check.
+     - ``tb_bridge_txe_lhh_lhhh``, ``tb_bridge_txe_lhhh_lhhhh`` and
+       ``tb_bridge_txe_lhh_lhhhhh``: a lone WRITE answer, a lone READ answer and a
+       record's last chunk at every phase from either low edge, and two records streamed
+       whole from a random edge. ``make txe-sweep`` over every pattern of up to 9 edges
+       with a low edge, single high edges included, with an empty list of stopping
+       patterns.
+     - With the adapter of commit f94fdcf the three scenarios fail 24, 30 and 130
+       checks and the sweep stops in the three patterns (420 of 10,650 runs). With the
+       one-edge loop all three pass, answers arriving 230 to 390 ns after the request,
+       and the sweep passes 30,390 runs with no stop and no wrong word
+       (``scripts/run_case.sh`` and ``make txe-sweep`` at commit 9a87e5a).
 
 With the scenarios of rows Z1 to Z3, ``make tb-all`` at commit e097f9b passes 95 of 101
 scenarios, and every failure is a listed miss. ``make lint`` passes at the same commit.
@@ -1134,8 +1161,9 @@ With the scenarios of rows Q1 to Q6, ``make tb-all`` (``TB_JOBS=4``) at commit 7
 passes 111 of 119 scenarios, and every failure is a listed miss. ``make model-test``
 passes at the same commit.
 
-The following table gives six edges of case B1 at the pins, in the period at which the
-early offer is made. The registered flag is the one that the adapter holds before the
+The following table and the next paragraph describe the adapter before row B5, which
+chose each word from the flag of two edges earlier. The table gives six edges of case B1
+at the pins, in the period at which the early offer is made. The registered flag is the one that the adapter holds before the
 edge, and a word is taken at an edge where ``usb_wr_n`` and ``usb_txe_n`` are both low.
 In the next period the turn begins at the third high edge and reads one host word.
 

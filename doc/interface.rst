@@ -55,10 +55,11 @@ Lane ``l`` belongs to group ``l / 4``. Groups 0 and 1 are on the left banks and 
 bank 6, group 2 on bank 2 with its pair 23 on bank 3, and group 3 on bank 3.
 ``trig_in`` and ``resync_in`` are synchronized to the core clock and must stay high and
 low for at least 60 ns each. The SDRAM clock leaves
-through an output DDR cell. Every other SDRAM pin, the bridge data and byte enables,
-``usb_rxf_n``, ``usb_txe_n``, ``usb_rd_n``, ``usb_wr_n`` and ``usb_oe_n`` use the I/O
-registers of their own pads, and each data pin also has its own output enable flop
-there.
+through an output DDR cell. Every other SDRAM pin, the bridge byte enables,
+``usb_rxf_n``, ``usb_txe_n``, ``usb_rd_n`` and ``usb_oe_n`` use the I/O registers of
+their own pads, and each data pin also has its own output enable flop there. The bridge
+data pins capture in their input registers and drive, like ``usb_wr_n``, from one LUT
+behind the ``usb_txe_n`` input register (section "Bridge bus").
 
 The SDRAM output registers have no reset. They start from the reset values of the table
 at configuration and take them from the controller at the first SDRAM clock edge of an
@@ -156,40 +157,18 @@ is empty. ``usb_rxf_n`` and ``usb_txe_n`` are captured at their pads together wi
 data, and the device keeps only the words that arrived at an edge where the captured
 ``usb_rxf_n`` was low.
 
-The bridge is assumed to ignore a word driven while ``usb_txe_n`` is high, and to keep
-``usb_txe_n`` high for at least two edges once it raises it. This is an assumed bridge
-figure that must be confirmed for the bridge part. The device sees the flag of an edge
-one cycle later, when the next word is already on the bus. It drives a word directly
-behind another only when a refusal of the first would also refuse the second, that is
-after an edge at which the captured ``usb_txe_n`` was low, or, at every other rise of
-``usb_txe_n``, when the first is already known to be refused because the flag has just
-risen. Otherwise it leaves the next edge idle, so a refused word is always followed by a
-refused word or by an idle edge, and during a stall the oldest word is driven at every
-other edge. Refused words are driven again, oldest first, before any new word, so the
-bridge takes every word exactly once and in order. While ``usb_txe_n`` stays low the
-device writes one word per edge, and a stall of n edges in a stream of words stops the
-words for n + 1 edges while no host word waits (section "Record stream"). A bridge that
-raises ``usb_txe_n`` for two edges after every single low edge therefore takes a word at
-every other low edge, one word per six edges, and a full chunk of 257 words then takes
-15.4 µs. An answer queued behind such a chunk waits as long.
-
-The early offer alternates because a fixed rule lets some periodic ``usb_txe_n``
-patterns place every low edge on an idle edge of the device, which stops the stream.
-With the offer at every rise this happens for three edges high after every single low
-edge, and without it for two edges high. Both patterns are run by
-``tb_bridge_txe_starve`` and ``tb_bridge_txe_pulses``, and the stream keeps moving.
-A word alone in flight, the last of an answer or of a chunk, is held at every other
-rise as a word with a follower is, so every periodic pattern of one low run and one
-high run per period moves every word.
-
-No rule of the device moves every word under every periodic pattern that the bridge
-figure allows. The device learns whether a word was taken only after its next word is
-on the bus, so a refused word is driven again at most at every other edge outside the
-known high edges. A bridge that places each single low edge on the device's next idle
-edge, after two or three edges high, therefore stops any rule of finite state, and with
-a pattern that repeats. Of the patterns of up to 9 edges, words stop in three with
-single low edges between high runs of alternating parity (L HH L HHH, L HHH L HHHH and
-L HH L HHHHH).
+The device drives ``usb_data`` and ``usb_wr_n`` through one LUT behind the
+``usb_txe_n`` input register and registers of its own, so the flag of an edge chooses
+what these pins show at the next edge: the word of that edge again if the bridge refused
+it, or else the next word. The fate of every word is known before the word behind it is
+chosen. A refused word is driven again at the next edge, the bridge takes every word
+exactly once and in order, and no periodic pattern of ``usb_txe_n`` with a low edge can
+stop the words. The
+bridge is assumed to ignore a word driven while ``usb_txe_n`` is high. The device does
+not rely on how long ``usb_txe_n`` stays high or low. While ``usb_txe_n`` stays low the
+device writes one word per edge, and a stall of n edges stops the words for n edges
+while no host word waits (section "Record stream"). The timing of the direct pins is
+derived in the bridge budget.
 
 Packets
 -------
@@ -244,8 +223,8 @@ words waiting in the bridge, for at most 16 cycles per chunk while it has data t
 and ``usb_txe_n`` is low. A bus turned to read stays there, and the device keeps reading
 past the 16 cycles, while ``usb_txe_n`` is high. While ``usb_txe_n`` is high inside a
 chunk, the device also reads waiting host words within the same 16 cycles, and the
-chunk's words then stop for the read cycles and two turns of the bus besides the n + 1
-edges. The device honours ``usb_txe_n`` word by word, so the host can stall the stream
+chunk's words then stop for the read cycles, two turns of the bus and one idle edge
+that plans the turn, besides the n edges. The device honours ``usb_txe_n`` word by word, so the host can stall the stream
 at any point. Clearing STREAM stops the stream at the next chunk boundary, and setting
 it again continues the same record.
 
@@ -261,9 +240,9 @@ An SDRAM-domain reset drops the stored records and counts them in RECORDS_DROP, 
 resets both halves of the stream crossing. The bridge adapter sees the reset of the
 crossing's host half two host clock cycles after it is asserted. At that point a chunk
 whose header is on the bus is completed with exactly the number of data words that
-its header gives, so the host's framing is never broken. A chunk header that the bridge
-has refused and that waits to be driven again while the flush is pending is withdrawn
-with the data words behind it, and its chunk is dropped. Every other chunk that the adapter holds and the open chunk of
+its header gives, so the host's framing is never broken. A chunk header driven while
+the flush is pending is not driven again if the bridge refuses it: it is withdrawn with
+the data words behind it, and its chunk is dropped. Every other chunk that the adapter holds and the open chunk of
 the cut record are dropped, and no record word is taken from the crossing
 until two host clock cycles after its release. The next chunk sent is therefore the
 first chunk of the next record. The last chunk of a cut record normally has the

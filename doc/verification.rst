@@ -250,6 +250,12 @@ bridge_txe_lone_2high              ``usb_txe_n`` low for one edge and high for t
 bridge_txe_lone_3high              the same with three edges high, 4 phases
 bridge_txe_lone_5high              the same with five edges high, 6 phases
 bridge_txe_lone_7high              the same with seven edges high, 8 phases
+bridge_txe_lhh_lhhh                ``usb_txe_n`` repeating L HH L HHH, met at each of its 7 phases
+                                   from either low edge by a lone OS_MATCH_MASK write, a lone read
+                                   of it and a record's last chunk, then two records streamed
+                                   whole from a random edge of the period
+bridge_txe_lhhh_lhhhh              the same with L HHH L HHHH, 9 phases
+bridge_txe_lhh_lhhhhh              the same with L HH L HHHHH, 9 phases
 trace_external                     two external triggers, aligned records
 trace_register                     two register triggers, short pre-trigger window
 trace_mismatch                     mismatch triggers on the watched lanes only

@@ -225,36 +225,25 @@ that gave it.
 - The join monitor of the testbench accepts a join when the rule held in any of the
   last six cycles within four words, and it takes the vote's win and the senior pair
   from the controller, so those two decisions are checked by the scenario outcomes only.
-- The registered `usb_txe_n` keeps the word order only because the bridge is assumed to
-  ignore a word driven while TXE# is high and to keep TXE# high for at least two edges
-  once it raises it. Both must be confirmed for the bridge part. A stall of n edges
-  stops the words for n + 1 edges, so under two edges high and one low the adapter uses
-  half of the low edges (15.4 µs per 257-word chunk), and an answer queued behind a
-  chunk waits that long. The idle edges are counted and printed, not checked.
-- Not every periodic `usb_txe_n` pattern that the bridge figure allows moves every word,
-  and none can. The device learns whether a word was taken only after its next word is
-  on the bus, so a bridge that places each single low edge on the adapter's next idle
-  edge, after two or three edges high, stops any offer rule of finite state with a
-  pattern that repeats (interface specification, section "Bridge bus"). Every pattern of
-  one low run and one high run per period moves every word, lone words included
-  (`tb_bridge_txe_lone_*`, `make txe-sweep`). Of the patterns of up to 9 edges, words
-  still stop in three with single low edges between high runs of alternating parity
-  (L HH L HHH, L HHH L HHHH and L HH L HHHHH, `tests/cases/txe_sweep_misses.txt`), for
-  a stream as for a lone word. A bridge part that keeps `usb_txe_n` low for two edges
-  or more would need no such rule. The replay was checked by the back-pressure
-  scenarios, by a review of concrete cases (rows B1, B2 and B4) and by the sweep, not
-  by a proof.
-- The bridge adapter stages its next word a cycle ahead, so the data pins take it
-  through 3 LUT levels, but the output enables and the strobes `usb_rd_n`, `usb_wr_n` and
-  `usb_oe_n` are still decided in their own cycle, 7 to 10 LUT levels deep in the
-  synthesized design (counted at commit f6cafb5 by a script that is not in the
-  repository). Seed 1's host clock path of release 1.0 ends at `usb_rd_n`'s output
-  register (8.43 ns against 10 ns). The data pins
-  follow the staged word while no word is sent, with `usb_wr_n` high, which the bridge
-  ignores and no check looks at. A chunk header staged one cycle before host words
-  appear still goes out, so the bus turns to read one chunk later. A retract assumes the
-  stage never holds an answer word then, which follows from chunks of two or more data
-  words and has no assertion.
+- The device takes the bridge to ignore a word driven while `usb_txe_n` is high, which
+  must be confirmed for the bridge part. Every other figure of `usb_txe_n` is free: the
+  adapter alone moves every word under every periodic pattern of up to 9 edges with a
+  low edge, single high edges included (`make txe-sweep`), but the pin-level bridge
+  model still keeps `usb_txe_n` high for two edges or more, so no pin-level scenario
+  runs a single high edge. Idle edges with `usb_txe_n` low inside a chunk are counted
+  and printed, not checked (4 and 1 in `tb_bq1_txe_three_high_host_words`, 180 in
+  `tb_bq2_two_edge_stalls_host_words`, 9 in `tb_bridge_txe_pulses` at their base
+  seeds). By reasoning, not traced edge by edge, they are the idle edges that a turn to
+  read in a stall plans one edge ahead, which fall on a low edge when the stall ends
+  at the next edge.
+- The output enable and the strobes `usb_rd_n` and `usb_oe_n` are decided in their own
+  cycle, 7 to 10 LUT levels deep in the synthesized design (counted at commit f6cafb5 by
+  a script that is not in the repository). The data pins show the next word while no
+  word is sent, with `usb_wr_n` high, which the bridge ignores and no check looks at. A
+  chunk header that enters the next-word slot one cycle before host words appear still
+  goes out, so the bus turns to read one chunk later. A withdrawn chunk header assumes
+  that the stage holds no answer word then, which follows from chunks of two or more
+  data words and has no assertion.
 - A PLL 1 lock loss while a host soft reset is pending resets the host and core
   domains, clears the pending reset and may cut the answer of the SOFT_RESET write, as
   the specification now states. `tb_host_reset_pll1_loss` sees no host reset after the
