@@ -32,7 +32,7 @@ test:
 .NOTPARALLEL: test-testbench test-design
 test-testbench: lint sdram-model-test tb-all tb-phase-pair tb-seeds mutants-check mutants
 test-design: model-test convergence-check arming-monitor-check txe-sweep coverage-check four-state-check pins-check \
-             pnr-summary-check floorplan-check synth memories-check pack io-registers-check
+             pnr-summary-check floorplan-check synth memories-check pack io-registers-check io-delays-check
 
 lint:
 	scripts/lint.sh

@@ -965,13 +965,23 @@ against its table of registers: an input flop, an output flop, an output enable 
 the output DDR cell of the SDRAM clock or the IDDRX2F of an LVDS pair. A pin passes
 only when each of its registers is in the IOLOGIC beside its pad, the pad's output
 and tristate multiplexers select that IOLOGIC, and no fabric cell reads the pad
-directly. The I/O registers of the SDRAM and of the bridge must each run on one clock
-net. ``make pnr`` and ``make pnr-seeds`` run the check on the routed netlist of the
+directly.
+
+The bridge's 17 direct pins (the output side of ``usb_data`` and ``usb_wr_n``) have no
+output register. Each must be driven by exactly one LUT whose inputs all come from flops,
+one of them the ``usb_txe_n`` input register and the others fabric flops. An output
+register, a second LUT or a LUT and mux in the path fail the pin, and so does a LUT
+that reads the flag through a fabric copy. The I/O registers of the SDRAM must run on
+one clock net, and those of the bridge on one net together with the flops behind the
+direct pins.
+
+``make pnr`` and ``make pnr-seeds`` run the check on the routed netlist of the
 committed seed. ``make io-registers-check`` runs in ``make test``, where the packed
 netlist must pass and each netlist ``tests/cases/io_registers_bad_*.json`` must fail
 for its own reason (an input flop in the fabric, a tristate control from the fabric,
 ``usb_txe_n`` read by fabric logic, four DQM pins from one merged flop, SDRAM registers
-on two clocks, no top module).
+on two clocks, no top module, ``usb_wr_n`` two LUTs deep, ``usb_wr_n`` behind an output
+register, a data pin whose LUT does not read the ``usb_txe_n`` input register).
 
 ``make io-delays`` loads the routed netlist of the committed seed into nextpnr again,
 writes its delays as SDF and lists the routed delays of the pin and clock paths
@@ -979,6 +989,21 @@ writes its delays as SDF and lists the routed delays of the pin and clock paths
 fixed figures of its own for the I/O logic, so the budgets take the I/O register and
 buffer figures from the Trellis timing database and only the routed connections from
 this list.
+
+For the direct pins the script also adds up each routed path from a flop to the pad:
+clock to output, the connection into the LUT, the LUT and the connection to the pad,
+all from the SDF, and the LVCMOS33 output buffer (1.819 to 2.193 ns), which the SDF
+does not contain and which is taken from the Trellis database. For the ``usb_txe_n``
+input register the SDF holds nextpnr's fixed 0.500 ns, so the earliest path takes the
+database's 0.364 ns instead. The latest data at the bridge is the latest host clock at
+the register (1.784 ns behind the ``usb_clk`` pin), the slowest path and the PCB flight
+(0.5 ns). It must arrive by 9.0 ns, the period less the bridge's input setup. The
+earliest data, from the earliest clock (0.625 ns) and the fastest path, must come after
+the bridge's hold of 0.0 ns. The script fails on a negative margin, a missing direct
+pin, a LUT input that is not a flop and a step without a delay in the SDF. ``make
+io-delays-check`` runs in ``make test``. It passes a netlist of the 17 pins written
+for the check (``tests/cases/io_delays_direct.json``) with an SDF within the budget,
+and fails it with 6.0 ns from a LUT to its pad and with one LUT delay left out.
 
 Planted faults
 --------------

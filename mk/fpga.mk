@@ -70,7 +70,7 @@ OOC_CLOCKS_record_store   := core_clk:67 sdram_clk:133 host_clk:133
 OOC_UNITS := lane_receiver elastic_buffer deletion_controller align_controller deskew_lane \
              lane_path register_file bridge_adapter record_store trace_unit
 
-.PHONY: synth pack pnr pnr-seeds pnr-summary-check floorplan-check io-registers-check io-delays \
+.PHONY: synth pack pnr pnr-seeds pnr-summary-check floorplan-check io-registers-check io-delays io-delays-check \
         bitstream pinplan pins-check memories-check ooc-all unit-growth
 
 # ----------------------------------------------------------------------------
@@ -142,7 +142,8 @@ pack: $(FPGA_NETLIST) $(FPGA_LPF)
 
 bitstream: $(FPGA_BUILD)/seed$(SEED)/$(FPGA_TOP).bit
 
-# Every SDRAM, bridge and LVDS data pin must use its I/O registers as routed
+# Every SDRAM, bridge and LVDS data pin must use its I/O registers as routed,
+# and each direct bridge pin its one LUT behind flops
 check_io_registers = $(PYTHON) scripts/check_io_registers.py $(1) > $(2); status=$$?; cat $(2)
 
 pnr: $(FPGA_BUILD)/seed$(SEED)/$(FPGA_TOP).bit
@@ -215,6 +216,23 @@ io-delays:
 	    > $(FPGA_BUILD)/seed$(SEED)/io_delays.txt; status=$$?; cat $(FPGA_BUILD)/seed$(SEED)/io_delays.txt; \
 	exit $$status
 
+# The budget of the direct bridge pins must pass the good case and fail each
+# bad one for its own reason alone
+IO_DELAYS_BAD_CASES := margin:'FAIL usb_data\[7\]: setup margin -' \
+                       missing:'FAIL usb_wr_n: no SDF delay for the LUT from usb_txe_n'
+io-delays-check:
+	@out=$$($(PYTHON) scripts/io_delays.py tests/cases/io_delays_direct.json tests/cases/io_delays_good.sdf) \
+	    || { echo "$$out"; echo "io-delays-check: tests/cases/io_delays_good.sdf failed"; exit 1; }; \
+	    echo "$$out" | tail -n 1
+	@for entry in $(IO_DELAYS_BAD_CASES); do \
+	    sdf=tests/cases/io_delays_bad_$${entry%%:*}.sdf; reason=$${entry#*:}; \
+	    out=$$($(PYTHON) scripts/io_delays.py tests/cases/io_delays_direct.json $$sdf) \
+	        && { echo "$$out"; echo "io-delays-check: $$sdf passed"; exit 1; }; \
+	    { echo "$$out" | grep -q "$$reason" && [ $$(echo "$$out" | grep -c FAIL) -eq 1 ]; } \
+	        || { echo "$$out"; echo "io-delays-check: $$sdf failed for another reason"; exit 1; }; \
+	    echo "io-delays-check: $$sdf fails as expected ($$reason)"; \
+	done
+
 # The I/O register check must fail each bad netlist for its own reason and
 # pass the packed design
 IO_BAD_NETLISTS := input:'sdram_dq\[5\]: input register in the fabric' \
@@ -222,7 +240,10 @@ IO_BAD_NETLISTS := input:'sdram_dq\[5\]: input register in the fabric' \
                    flag:'usb_txe_n: input register in the fabric (pad read by' \
                    merged:'sdram_dqm\[2\]: output register in the fabric' \
                    clock:'SDRAM: I/O registers on 2 clocks' \
-                   no_top:'cannot read .* expected one top module'
+                   no_top:'cannot read .* expected one top module' \
+                   deep:'usb_wr_n: LUT input D comes from another LUT .*two LUTs deep' \
+                   out_register:'usb_wr_n: output register in the I/O cell, not one LUT' \
+                   no_txe:'usb_data\[5\]: usb_txe_n input register is not an input of its LUT'
 io-registers-check: pack
 	@for entry in $(IO_BAD_NETLISTS); do \
 	    netlist=tests/cases/io_registers_bad_$${entry%%:*}.json; reason=$${entry#*:}; \

@@ -13,7 +13,9 @@ from collections import defaultdict
 # Pins and the registers each must use
 # ----------------------------------------------------------------------------
 # in, out and enable are IREG_OREG flops, ddr is the ODDRX1F of a forwarded
-# clock and gearing the IDDRX2F of an LVDS pair.
+# clock and gearing the IDDRX2F of an LVDS pair. direct is a pad without an
+# output register, driven by one LUT whose inputs are all flops, the usb_txe_n
+# input register among them.
 PINS = [
     ("SDRAM",  "sdram_clk",   1,  ("ddr",)),
     ("SDRAM",  "sdram_cke",   1,  ("out",)),
@@ -26,15 +28,20 @@ PINS = [
     ("SDRAM",  "sdram_dqm",   4,  ("out",)),
     ("SDRAM",  "sdram_dq",    32, ("in", "out", "enable")),
     ("bridge", "usb_rd_n",    1,  ("out",)),
-    ("bridge", "usb_wr_n",    1,  ("out",)),
+    ("bridge", "usb_wr_n",    1,  ("direct",)),
     ("bridge", "usb_oe_n",    1,  ("out",)),
     ("bridge", "usb_rxf_n",   1,  ("in",)),
     ("bridge", "usb_txe_n",   1,  ("in",)),
-    ("bridge", "usb_data",    16, ("in", "out", "enable")),
+    ("bridge", "usb_data",    16, ("in", "direct", "enable")),
     ("bridge", "usb_be",      2,  ("in", "out", "enable")),
     ("LVDS",   "grp_data_p",  32, ("gearing",)),
 ]
-KINDS = ("in", "out", "enable", "ddr", "gearing")
+KINDS = ("in", "out", "enable", "ddr", "gearing", "direct")
+
+# Input register that must feed the LUT of every direct pin
+DIRECT_FLAG = "usb_txe_n"
+
+LUT_INPUTS = ("A", "B", "C", "D")
 
 # Interfaces whose I/O registers must all run on one clock net
 ONE_CLOCK = ("SDRAM", "bridge")
@@ -72,9 +79,68 @@ def one_bit(cell, port):
 
 
 # ----------------------------------------------------------------------------
+# Direct pins
+# ----------------------------------------------------------------------------
+def is_constant(cell):
+    return cell["type"] == "TRELLIS_COMB" and not any(bits(cell, port) for port in LUT_INPUTS)
+
+
+def direct_faults(pio, cells, drivers, flag_register):
+    """Faults of a pad driven by one LUT of flops, and the clocks of those flops."""
+    faults = []
+    clocks = set()
+    if pio.get("parameters", {}).get("DATAMUX_OREG") == "IOLDO" or bits(pio, "IOLDO"):
+        return ["output register in the I/O cell, not one LUT"], clocks
+    bit = one_bit(pio, "I")
+    name, port = drivers.get(bit, (None, None)) if bit is not None else (None, None)
+    if name is None:
+        return ["pad output has no driver"], clocks
+    lut = cells[name]
+    if lut["type"] != "TRELLIS_COMB" or lut.get("parameters", {}).get("MODE", "LOGIC") != "LOGIC":
+        return [f"pad output driven by {lut['type']} {name}, not one LUT"], clocks
+    if port != "F":
+        return [f"pad output driven by {name}/{port}, a LUT and a mux"], clocks
+
+    # Every LUT input from a flop
+    flag_seen = False
+    for lut_port, direction in lut.get("port_directions", {}).items():
+        if direction != "input" or not bits(lut, lut_port):
+            continue
+        if lut_port not in LUT_INPUTS:
+            faults.append(f"its LUT {name} uses input {lut_port}")
+            continue
+        source, source_port = drivers.get(one_bit(lut, lut_port), (None, None))
+        if source is None:
+            faults.append(f"LUT input {lut_port} has no driver")
+            continue
+        cell = cells[source]
+        if is_constant(cell):
+            continue
+        if cell["type"] == "TRELLIS_FF" and source_port == "Q":
+            clock = one_bit(cell, "CLK")
+        elif cell["type"] in IOLOGIC_TYPES and source_port == "INFF":
+            clock = one_bit(cell, "CLK")
+            flag_seen |= source == flag_register
+        elif cell["type"] == "TRELLIS_COMB":
+            faults.append(f"LUT input {lut_port} comes from another LUT ({source}), two LUTs deep")
+            continue
+        else:
+            faults.append(f"LUT input {lut_port} comes from {cell['type']} {source}/{source_port}, "
+                          "not a flop")
+            continue
+        if clock is None:
+            faults.append(f"flop {source} has no clock")
+        else:
+            clocks.add(clock)
+    if not flag_seen:
+        faults.append(f"{DIRECT_FLAG} input register is not an input of its LUT {name}")
+    return faults, clocks
+
+
+# ----------------------------------------------------------------------------
 # Register checks of one pin
 # ----------------------------------------------------------------------------
-def pin_faults(kinds, pio, cells, iologic_by_port, loads):
+def pin_faults(kinds, pio, cells, iologic_by_port, loads, drivers, flag_register):
     """Faults of one pad against its register kinds, the kinds in place and their clocks."""
     faults = []
     present = []
@@ -138,6 +204,12 @@ def pin_faults(kinds, pio, cells, iologic_by_port, loads):
                 clock_of(cell, kind)
             else:
                 present.append(kind)
+        elif kind == "direct":
+            direct, used = direct_faults(pio, cells, drivers, flag_register)
+            faults += direct
+            if not direct:
+                present.append(kind)
+                clocks |= used
     return faults, present, clocks
 
 
@@ -161,6 +233,7 @@ def main():
             if isinstance(bit, int):
                 names[bit].append(name)
     loads = defaultdict(list)
+    drivers = {}
     iologic_by_port = {}
     for name, cell in cells.items():
         directions = cell.get("port_directions", {})
@@ -168,6 +241,8 @@ def main():
             for bit in bits(cell, port):
                 if directions.get(port) == "input":
                     loads[bit].append((name, port))
+                elif directions.get(port) == "output":
+                    drivers[bit] = (name, port)
                 if cell["type"] in IOLOGIC_TYPES:
                     iologic_by_port[(port, bit)] = name
 
@@ -180,6 +255,11 @@ def main():
                 pads[net] = cell
     if not pads:
         return fail(f"no TRELLIS_IO pads in {path}")
+
+    # Input register of the flag that the direct pins must use
+    flag_register = None
+    if DIRECT_FLAG in pads:
+        flag_register = iologic_by_port.get(("PADDI", one_bit(pads[DIRECT_FLAG], "O")))
 
     # Every pin of the table
     errors = []
@@ -194,7 +274,8 @@ def main():
             if pio is None:
                 errors.append(f"{pin}: no pad in the netlist")
                 continue
-            faults, present, used = pin_faults(kinds, pio, cells, iologic_by_port, loads)
+            faults, present, used = pin_faults(kinds, pio, cells, iologic_by_port, loads,
+                                               drivers, flag_register)
             clocks[interface] |= used
             for kind in present:
                 registers[interface][kind] += 1
@@ -210,21 +291,22 @@ def main():
             errors.append(f"{interface}: I/O registers on {len(clocks[interface])} clocks ({listed})")
 
     # Report
-    print(f"{'interface':<10}{'port':<14}{'pins':>5}  {'registers':<18}{'in I/O cell':>11}")
+    print(f"{'interface':<10}{'port':<14}{'pins':>5}  {'registers':<18}{'as required':>11}")
     for interface, port, width, kinds, good in rows:
         print(f"{interface:<10}{port:<14}{width:>5}  {kinds:<18}{good:>11}")
     print()
-    print(f"{'interface':<10}" + "".join(f"{kind:>9}" for kind in KINDS) + f"{'total':>9}  clock")
+    print(f"{'interface':<10}" + "".join(f"{kind:>9}" for kind in KINDS) + f"{'registers':>10}  clock")
     for interface in dict.fromkeys(row[0] for row in rows):
         counts = [registers[interface][kind] for kind in KINDS]
         clock = ", ".join(sorted(net_name(names[bit]) for bit in clocks[interface])) or "-"
-        print(f"{interface:<10}" + "".join(f"{count:>9}" for count in counts) + f"{sum(counts):>9}  {clock}")
+        total = sum(registers[interface][kind] for kind in KINDS if kind != "direct")
+        print(f"{interface:<10}" + "".join(f"{count:>9}" for count in counts) + f"{total:>10}  {clock}")
 
     for error in errors:
         print(f"check_io_registers: {error}")
     if errors:
         return fail(f"{len(errors)} pin faults in {path}")
-    print(f"check_io_registers: PASS every pin of the table uses its I/O registers in {path}")
+    print(f"check_io_registers: PASS every pin of the table is built as required in {path}")
     return 0
 
 
