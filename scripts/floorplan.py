@@ -112,8 +112,9 @@ for group, (row, side) in enumerate(BUFFER_ROWS):
 # ----------------------------------------------------------------------------
 # Bridge adapter
 # ----------------------------------------------------------------------------
-# The adapter computes each word for the bridge pins' output registers in the
-# cycle before, so its logic is kept in a region under the bridge pins of bank 1.
+# The adapter drives the bridge data and usb_wr_n pins one LUT behind the
+# usb_txe_n input register and computes the other pins' registers in the cycle
+# before, so its logic is kept in a region under the bridge pins of bank 1.
 # Synthesis names some adapter cells after the bridge pins' nets (usb_txe_n, the
 # input registers of u_usb_data), so those names count as the adapter's too.
 BRIDGE_NAMES = ("u_bridge.", "usb_", "u_usb_")
