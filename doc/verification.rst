@@ -1009,7 +1009,9 @@ the bridge's hold of 0.0 ns. The script fails on a negative margin, a missing di
 pin, a LUT input that is not a flop and a step without a delay in the SDF. ``make
 io-delays-check`` runs in ``make test``. It passes a netlist of the 17 pins written
 for the check (``tests/cases/io_delays_direct.json``) with an SDF within the budget,
-and fails it with 6.0 ns from a LUT to its pad and with one LUT delay left out.
+and fails it with 6.0 ns from a LUT to its pad and with one LUT delay left out. This
+netlist, its three SDF files and the three bad netlists of the direct pins are built
+from set values by ``scripts/io_cases.py``, which reads no routed run.
 
 Planted faults
 --------------

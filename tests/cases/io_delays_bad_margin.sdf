@@ -1,8 +1,7 @@
 (DELAYFILE
   (SDFVERSION "3.0")
   (DESIGN "top")
-  (VENDOR "nextpnr")
-  (PROGRAM "written for io_delays.py: 6.0 ns from the LUT of usb_data[7] to its pad")
+  (PROGRAM "scripts/io_cases.py: 6.0 ns from the LUT of usb_data[7] to its pad")
   (DIVIDER /)
   (TIMESCALE 1ps)
   (CELL

@@ -1,8 +1,7 @@
 (DELAYFILE
   (SDFVERSION "3.0")
   (DESIGN "top")
-  (VENDOR "nextpnr")
-  (PROGRAM "written for io_delays.py: no LUT delay from the usb_txe_n input of usb_wr_n")
+  (PROGRAM "scripts/io_cases.py: no LUT delay from the usb_txe_n input of usb_wr_n")
   (DIVIDER /)
   (TIMESCALE 1ps)
   (CELL

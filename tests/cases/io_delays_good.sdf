@@ -1,8 +1,7 @@
 (DELAYFILE
   (SDFVERSION "3.0")
   (DESIGN "top")
-  (VENDOR "nextpnr")
-  (PROGRAM "written for io_delays.py: every direct pin within its budget")
+  (PROGRAM "scripts/io_cases.py: every direct pin within its budget")
   (DIVIDER /)
   (TIMESCALE 1ps)
   (CELL
