@@ -220,7 +220,16 @@ io-delays:
 # bad one for its own reason alone
 IO_DELAYS_BAD_CASES := margin:'FAIL usb_data\[7\]: setup margin -' \
                        missing:'FAIL usb_wr_n: no SDF delay for the LUT from usb_txe_n'
+# The direct-pin cases must be those that scripts/io_cases.py writes
+IO_CASES := io_delays_direct.json io_delays_good.sdf io_delays_bad_margin.sdf io_delays_bad_missing.sdf \
+            io_registers_bad_deep.json io_registers_bad_no_txe.json io_registers_bad_out_register.json
 io-delays-check:
+	@rm -rf $(FPGA_BUILD)/io_cases && mkdir -p $(FPGA_BUILD)/io_cases
+	@$(PYTHON) scripts/io_cases.py $(FPGA_BUILD)/io_cases > /dev/null
+	@for file in $(IO_CASES); do \
+	    cmp -s tests/cases/$$file $(FPGA_BUILD)/io_cases/$$file \
+	        || { echo "io-delays-check: tests/cases/$$file differs from what scripts/io_cases.py writes"; exit 1; }; \
+	done; echo "io-delays-check: the $(words $(IO_CASES)) direct-pin cases are those of scripts/io_cases.py"
 	@out=$$($(PYTHON) scripts/io_delays.py tests/cases/io_delays_direct.json tests/cases/io_delays_good.sdf) \
 	    || { echo "$$out"; echo "io-delays-check: tests/cases/io_delays_good.sdf failed"; exit 1; }; \
 	    echo "$$out" | tail -n 1
