@@ -1503,7 +1503,7 @@ group 2      from the right
 buffers,     Y70, first free sites 4      beside the pins of group 3 (bank 3), left of the
 group 3      left of X87                  trace blocks
 bridge       X96 to X124, Y1 to    logic  under the bridge pins of bank 1 (Y0), close to the
-adapter      Y12                   cells  output registers of the strobes and the data pins
+adapter      Y12                   cells  strobes' registers and the data pins' pads
 ============ ===================== ====== =====================================================
 
 Blocks are bound in slice order, so a lane's four 9-bit slices are neighbours. Each
@@ -1515,9 +1515,10 @@ streams, record path) are placed freely in rows Y22, Y46 and Y70.
 The bridge adapter's logic cells are constrained to a region under its pins. They are
 the cells named ``u_bridge.`` and those that synthesis named after the bridge pins'
 nets (``usb_`` and ``u_usb_``). Left free, they spread from X71 to X110 and Y2 to Y39,
-and with the elastic buffers bound the path from the transmit queue through the
-``usb_txe_n`` logic to the data pins' output registers took 10.5 to 11.5 ns of the host
-clock's 10 ns, 8 ns of it routing. The region is reserved for the adapter, and every
+and with the elastic buffers bound the adapter's paths into the pins' registers took
+10.5 to 11.5 ns of the host clock's 10 ns, 8 ns of it routing. The data and ``usb_wr_n``
+pins leave one LUT behind the ``usb_txe_n`` input register, and the region keeps those
+17 LUTs near the pads (bridge budget). The region is reserved for the adapter, and every
 other logic cell is constrained to the rest of the die. The annealing refinement of
 nextpnr 0.11 tests the region of the cell it moves but not that of the cell it
 displaces, so a region shared with other logic loses most of its own cells. A cell that
