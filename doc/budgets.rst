@@ -3,20 +3,20 @@
    budgets.rst : LVDS, SDRAM and bridge timing budgets
    ============================================================================
 
-Every budget below starts and ends at I/O registers in the pads' I/O logic. The I/O
-register check finds them at every
-SDRAM pin, every bridge data, byte enable and strobe pin and every LVDS data pair in the
-routed netlist of ``make pnr SEED=4`` at commit 35d79da. The following table counts the
-I/O registers of that routed design. The ``usb_rxf_n`` and ``usb_txe_n`` input
-registers came later and are not counted.
+Every budget below starts and ends at I/O registers in the pads' I/O logic, except that
+the bridge's data and ``usb_wr_n`` outputs leave through one LUT behind the ``usb_txe_n``
+input register. The I/O register check finds the registers at every SDRAM pin, every
+bridge pin and every LVDS data pair, and the single LUT of each direct bridge pin, in
+the routed netlist of seed 1 of the release run of commit 928406c. The following table
+counts the I/O registers and direct pins of that routed design.
 
-=========== ===== ====== ============= ===== ======= =====
-Interface   Input Output Output enable DDR   IDDRX2F Total
-=========== ===== ====== ============= ===== ======= =====
-SDRAM       32    56     32            1     0       121
-Bridge      18    21     18            0     0       57
-LVDS        0     0      0             0     32      32
-=========== ===== ====== ============= ===== ======= =====
+=========== ===== ====== ============= ===== ======= ====== =========
+Interface   Input Output Output enable DDR   IDDRX2F Direct Registers
+=========== ===== ====== ============= ===== ======= ====== =========
+SDRAM       32    56     32            1     0       0      121
+Bridge      20    4      18            0     0       17     42
+LVDS        0     0      0             0     32      0      32
+=========== ===== ====== ============= ===== ======= ====== =========
 
 Device figures come from the Project Trellis timing database for speed grade 8 (cells
 IOLOGIC and PIO). Where the database gives a spread over its corners, the least figure
@@ -203,17 +203,48 @@ Capture edge, latest, and register hold      1.784 + 0.258                    2.
 Hold margin                                                                   0.429
 ============================================ ================================ ========
 
+The registered outputs (``usb_be``, ``usb_rd_n`` and ``usb_oe_n``) and the data pins'
+output enable reach the bridge as the following table gives.
+
 ======================================== ======================================== ========
-Device to bridge                         Terms                                    ns
+Device to bridge, registered             Terms                                    ns
 ======================================== ======================================== ========
-Data at the bridge, latest               1.784 + 1.018 + 0.100 + 2.193 + 0.5      5.595
+Output at the bridge, latest             1.784 + 1.018 + 0.100 + 2.193 + 0.5      5.595
 Data driven in a first write cycle       1.784 + 0.763 + 0.050 + 2.542 + 0.5      5.639
 Bridge input setup (A)                                                            1.0
 Setup margin, from the later figure                                               3.361
-Data at the bridge, earliest             0.625 + 1.018 + 0.100 + 1.819 + 0.5      4.062
+Output at the bridge, earliest           0.625 + 1.018 + 0.100 + 1.819 + 0.5      4.062
 Bridge input hold (A)                                                             0.0
 Hold margin                                                                       4.062
 ======================================== ======================================== ========
+
+The data and ``usb_wr_n`` pins are driven by one LUT each, whose inputs are the
+``usb_txe_n`` input register and the adapter's word-slot flip-flops. ``make io-delays``
+adds up each such path from the routed SDF, with the input register's clock to output
+and the output buffer from the Trellis figures, and fails a pin that misses the
+bridge's setup or hold. nextpnr reports the worst of these paths up to the pad (``posedge
+host_clk -> <async>``) but takes no constraint on it, so this budget is the check. The
+following table gives the slowest direct pin of seed 1 of the release run
+(``usb_data[1]``, from the ``usb_txe_n`` register, its LUT at X105/Y4).
+
+======================================== ======================================== ========
+Direct pin to bridge                     Terms                                    ns
+======================================== ======================================== ========
+Host clock at the register, latest (A)                                            1.784
+Input register clock to output           nextpnr figure                           0.500
+Connection, LUT, connection              1.279 + 0.180 + 1.425                    2.884
+LVCMOS33 output buffer                                                            2.193
+PCB flight (A)                                                                    0.5
+Data at the bridge, latest                                                        7.861
+Needed by, period less bridge setup (A)  10.0 - 1.0                               9.000
+Setup margin                                                                      1.139
+======================================== ======================================== ========
+
+On seeds 1 to 4 of the release run the 17 direct pins keep 0.816 to 2.361 ns of setup
+margin (the least on seed 4, ``usb_data[1]``) and at least 4.059 ns of hold margin
+against the bridge's hold of 0.0 ns (A). On seed 1 the 17 LUTs lie at X102 to X106 and
+Y2 to Y5, between the ``usb_txe_n`` register at X98 and data pads that reach X119, and
+nothing but the adapter's region places them.
 
 ``usb_rxf_n`` and ``usb_txe_n`` are captured in input registers at their pads, as the
 data are, with the same input buffer, connection and register, so their setup and hold
@@ -229,9 +260,9 @@ Into the fabric, 0.970 + 9.170 after the pad -7.015             -
 Input register at the pad                    1.788              0.429
 ============================================ ================== ================
 
-Both registers are found in the I/O logic by ``make io-registers-check`` on the packed
-netlist of commit 0e179d2. Neither has yet been placed and routed in the whole design, so the 0.050 ns
-connection is nextpnr's fixed figure and not a routed one.
+Both registers are found in the I/O logic of the packed netlist by ``make
+io-registers-check`` and of the routed netlist of every full run. The 0.050 ns
+connection from the pad is nextpnr's fixed figure, which its SDF also gives.
 
 The captured flag of an edge chooses, through one LUT, the word that the data and
 ``usb_wr_n`` pins show at the next edge, so a refused word is driven again at once and a

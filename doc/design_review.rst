@@ -1153,7 +1153,10 @@ it. The result column names the run that produced it.
        checks and the sweep stops in the three patterns (420 of 10,650 runs). With the
        one-edge loop all three pass, answers arriving 230 to 390 ns after the request,
        and the sweep passes 30,390 runs with no stop and no wrong word
-       (``scripts/run_case.sh`` and ``make txe-sweep`` at commit 9a87e5a).
+       (``scripts/run_case.sh`` and ``make txe-sweep`` at commit 9a87e5a). In the
+       release run of commit 928406c the three scenarios pass at 20 seed offsets, and
+       the 17 direct pins meet the bridge budget on all four seeds with at least
+       0.816 ns of setup margin (``runs/2026-12-24-release-1.3``).
 
 With the scenarios of rows Z1 to Z3, ``make tb-all`` at commit e097f9b passes 95 of 101
 scenarios, and every failure is a listed miss. ``make lint`` passes at the same commit.

@@ -88,15 +88,15 @@ a tool of the machine image is missing.
 
 ## Status
 
-Release 1.2 is commit 603fca7. It mends the bridge adapter's resend of a word alone in
-flight under a periodic `usb_txe_n`, leads every group read-side and crossing reset
-with a stop flag so that no reset clears logic under a running reader between its
-clock edges, and bounds the SDRAM-to-core crossing pair at 10 ns and the stop flags at
-20 ns (review rows B4, H4, H5 and C1). `make release` ran whole from a clean checkout
-of commit 603fca7 with an empty HOME and passed every step
-(`runs/2026-12-24-release-1.2`). The figures below come from that run unless a line
-names another. Commits after 603fca7 change only documents. Release 1.1 is commit
-095d7cd (`runs/2026-12-23-release-1.1`).
+Release 1.3 is commit 928406c. It drives the bridge's data and `usb_wr_n` pins through
+one LUT behind the `usb_txe_n` input register, so the flag of an edge chooses the word of
+the next edge and no periodic `usb_txe_n` pattern can stop a word (review row B5, run
+record `runs/2026-12-24-flag-loop`). `make release` ran whole from a clean checkout of
+commit 928406c with an empty HOME and passed every step in 182 min 30 s
+(`runs/2026-12-24-release-1.3`). The figures below come from that run unless a line
+names another. Commits after 928406c change documents and run records, and add the
+generator of seven test inputs of `make test` with a check that the committed inputs are
+its output. Release 1.2 is commit 603fca7 (`runs/2026-12-24-release-1.2`).
 
 ### Targets
 
@@ -106,32 +106,32 @@ that gave it.
 | Target | Figure | Run |
 |---|---|---|
 | 16 lanes block-lock, delete SKP sets of independently changed lengths and stay aligned, compared against per-lane expected streams | every aligned word and counter equals the model's (`tb_full16`, 16 lanes, 64 symbols of skew, ±100 ppm, errors at 1e-5) | `make test` in the release run |
-| At least 64 symbol times of skew between any two lanes | `tb_full16` passes at 64 symbols at its base seed and 20 seed offsets (2,065 of 2,187 seeded runs pass, every failure a listed miss) | `make tb-seeds-full` in the release run |
-| Core clock 50 MHz | 58.8, 59.3, 57.8 and 57.2 MHz on seeds 1 to 4 | `runs/2026-12-24-release-1.2` |
-| Group clocks 150 MHz after gearing | 194.1 to 222.5 MHz on every seed | `runs/2026-12-24-release-1.2` |
-| SDRAM clock 100 MHz | 120.0 to 127.9 MHz on every seed | `runs/2026-12-24-release-1.2` |
-| Bridge clock 100 MHz | 115.2, 120.1, 108.3 and 108.3 MHz on seeds 1 to 4 | `runs/2026-12-24-release-1.2` |
-| Every clock and hold on the committed seed and one other of four | all four seeds meet every clock with no hold violation | `runs/2026-12-24-release-1.2` |
-| Every clock crossing listed, synchronized and bounded in the routed delays | the 27 clock pairs of every seed within the tightest bound of their crossings (31 listed), each pair judged by nextpnr's worst path; SDRAM to core 6.15 ns against 10 ns, the stop flags at most 2.93 ns against 20 ns on seed 1 | `runs/2026-12-24-release-1.2` |
+| At least 64 symbol times of skew between any two lanes | `tb_full16` passes at 64 symbols at its base seed and 20 seed offsets (2,125 of 2,247 seeded runs pass, every failure a listed miss) | `make tb-seeds-full` in the release run |
+| Core clock 50 MHz | 62.9, 62.3, 60.8 and 62.3 MHz on seeds 1 to 4 | `runs/2026-12-24-release-1.3` |
+| Group clocks 150 MHz after gearing | 194.0 to 215.8 MHz on every seed | `runs/2026-12-24-release-1.3` |
+| SDRAM clock 100 MHz | 117.4 to 125.9 MHz on every seed | `runs/2026-12-24-release-1.3` |
+| Bridge clock 100 MHz | 128.3, 121.6, 112.9 and 125.7 MHz on seeds 1 to 4; the direct data and `usb_wr_n` pins meet the bridge's setup with 0.816 to 2.361 ns and its hold with at least 4.059 ns on every seed | `runs/2026-12-24-release-1.3` |
+| Every clock and hold on the committed seed and one other of four | all four seeds meet every clock with no hold violation | `runs/2026-12-24-release-1.3` |
+| Every clock crossing listed, synchronized and bounded in the routed delays | the 27 clock pairs of every seed within the tightest bound of their crossings (31 listed), each pair judged by nextpnr's worst path; SDRAM to core 6.24 ns against 10 ns, the stop flags at most 3.15 ns against 20 ns on seed 1 | `runs/2026-12-24-release-1.3` |
 | Trace buffer of 2K core cycles | 2,048 entries of 612 bits in 68 DP16KD | `make synth` |
 | 512 records in 64 MB of SDR SDRAM | ring of 512 slots of 128 KiB, ring full and freed at the pins (`tb_trace_ring_full`) | `make test` in the release run |
-| Writes and reads at 140 MB/s each within 70 % of 400 MB/s | 141.7 MB/s read by the host over records 3 to 21, SDRAM busy 73.9 %, no record lost | `make rates` in the release run |
+| Writes and reads at 140 MB/s each within 70 % of 400 MB/s | 141.7 MB/s read by the host over records 3 to 21, SDRAM busy 74.2 %, no record lost | `make rates` in the release run |
 | Host reads while capture continues, control over the bridge with no CPU | records read during capture in every record scenario | `make test` in the release run |
 | Board pins: LVDS left and right at 2.5 V with each group and its clock on one side, SDRAM, bridge and handshake at 3.3 V top and bottom, about 170 of 259 pins | 166 pins, every port with its pin and I/O standard, checked against the package database | `make pins-check` |
 | A lost group clock leaves the other twelve lanes aligned | clock-loss scenarios and the review scenarios | `make test` in the release run |
 | A returning group relocks and rejoins within 100 µs without a global reset | every relock after a group clock gap took 1.5 to 49.8 µs (8,285 lane relocks in the scenarios and the seed sweep of the release run of commit ed0bc48, the longest on the vote path at L = 512); group 2 of the 20 ms run was in sync 12.6 to 26.6 µs after its loss; the budget is 70.7 µs, and 92.58 µs on the vote path with every step counted (margin 7.42 µs), which does not cover review row Q7 (known issues); `tb_lp_vote_kept_group_L512` drives the longest path and relocks 38.9 µs after the clock's return | `make test` in the release run, `make lanes-long`, `make relock-histogram` |
 | WARNING-OVERFLOW at a programmable fill level | `tb_trace_handshake` | `make test` in the release run |
-| About 53,500 LUTs and 124 block RAMs | 50,496 LUTs, 34,445 flip-flops, 120 block RAMs on seed 1; the deletion and deskew controller is over its estimate | `runs/2026-12-24-release-1.2` |
+| About 53,500 LUTs and 124 block RAMs | 50,444 LUTs, 34,425 flip-flops, 120 block RAMs on seed 1; the deletion and deskew controller is over its estimate | `runs/2026-12-24-release-1.3` |
 | No multipliers | 0 MULT18X18D | `make synth` |
 | Later change: per-lane ordered-set timestamp and SKP-length trigger within a tenth of growth, on the same pins and clocks, image closed | built: SKP stamps in header words 12 to 27 of record format version 2 and trigger source 6; every record equals the model's with its CRC and the trigger fires on the model's changes in the `tb_trace_skp_*` and `tb_skp_stamp_*` scenarios, never in the 1.15 ms run of fixed lengths; growth of each unit alone against release 1.0 at most 3.15 % of LUTs (trace unit) and no block RAM; no new pin, clock or crossing; all four seeds meet every clock | `make unit-growth`, `make test` and `make pnr-seeds` in the release run |
 | Mismatch counts and record CRCs equal the model's | every record word for word, CRC included, and every counter | `make test` in the release run |
-| Budgets for LVDS capture, SDRAM and the bridge with their assumed board figures marked | LVDS, SDRAM and bridge budgets with every assumed figure marked; every bridge input reaches its input register 0.050 ns from the pad on seed 1 | `make io-delays`, doc/budgets.rst |
+| Budgets for LVDS capture, SDRAM and the bridge with their assumed board figures marked | LVDS, SDRAM and bridge budgets with every assumed figure marked; every bridge input reaches its input register 0.050 ns from the pad, and each direct bridge output is budgeted from the routed SDF on every seed | `make io-delays` in the release run, doc/budgets.rst |
 | Each domain's reset alone in mid-traffic, with an access at the first cycle after it | `tb_resets`, `tb_trace_reset_*`, `tb_bridge_txe_reset_*` | `make test` in the release run |
-| Line coverage of the RTL of at least 90 % | 99.3 % of 2,982 lines, every file at 90 % or more | `make coverage` in the release run |
+| Line coverage of the RTL of at least 90 % | 99.3 % of 2,967 lines, every file at 90 % or more | `make coverage` in the release run |
 | Smoke scenario on the synthesized netlist | 68 of 68 checks | `make netlist-smoke` |
 | No unknown control output after reset in a four-state run | no unknown value in 46,520 values of 16 control outputs over 226 µs | `make four-state` |
-| Bitstream packs | the bitstream of every seed packs | `runs/2026-12-24-release-1.2` |
-| Protocol models within five minutes each | every run passes within 300 s, the longest 209 s (deletion pipeline, kind 0) | `make model` in the release run |
+| Bitstream packs | the bitstream of every seed packs | `runs/2026-12-24-release-1.3` |
+| Protocol models within five minutes each | every run passes within 300 s, the longest 251 s (deletion pipeline, kind 2) | `make model` in the release run |
 | At least three planted faults, one in the constraints, each caught | 17 rows, 14 caught (M17 in the SKP-length trigger) and 3 proven equivalent | `make mutants` in the release run |
 | CI within about twenty minutes | 22 min 57 s at commit 8eb4929 (the RTL of release 1.2) in a clean clone with an empty HOME, on an otherwise idle machine, above the aim (known issues) | `.ci/run` |
 
