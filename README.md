@@ -43,10 +43,9 @@ the clean design's results from `make tb-all`, run side by side, and each stops 
 first caught failure. The full seed sweep (20 seeds of the lane scenarios, three of the
 record scenarios) runs in `make release`.
 
-The whole `.ci/run` took 22 min 57 s in a clean clone with an empty HOME at commit
-8eb4929 (the RTL of release 1.2), with `TB_JOBS` at the number of cores less three on an
-otherwise idle machine. That is above the aim of about twenty minutes, and the cause
-(the model tests take 7 min on one core beside the testbench chain) was not worked on.
+The whole `.ci/run` took 27 min 55 s in a clean clone with an empty HOME at commit
+d2b936c (the RTL of release 1.3), with `TB_JOBS` at the number of cores less three on an
+otherwise idle machine. That is above the aim of about twenty minutes (known issues).
 
 Other targets:
 
@@ -133,7 +132,7 @@ that gave it.
 | Bitstream packs | the bitstream of every seed packs | `runs/2026-12-24-release-1.3` |
 | Protocol models within five minutes each | every run passes within 300 s, the longest 251 s (deletion pipeline, kind 2) | `make model` in the release run |
 | At least three planted faults, one in the constraints, each caught | 17 rows, 14 caught (M17 in the SKP-length trigger) and 3 proven equivalent | `make mutants` in the release run |
-| CI within about twenty minutes | 22 min 57 s at commit 8eb4929 (the RTL of release 1.2) in a clean clone with an empty HOME, on an otherwise idle machine, above the aim (known issues) | `.ci/run` |
+| CI within about twenty minutes | 27 min 55 s at commit d2b936c (the RTL of release 1.3) in a clean clone with an empty HOME, on an otherwise idle machine, above the aim (known issues) | `.ci/run` |
 
 ### Known issues
 
@@ -295,9 +294,11 @@ that gave it.
   cells and a pad stand-in that Verilator prefers to the library model; the four-state
   run enables four lanes with the assertions compiled out and ends before the record is
   read back; coverage is line coverage only.
-- CI took 22 min 57 s at commit 8eb4929, above the aim of about twenty minutes. The
-  model tests run 7 min on one core, and the new reset and TXE# scenarios and the
-  sweep add to the testbench chain. Nothing was done about it in this release.
+- CI took 27 min 55 s at commit d2b936c, above the aim of about twenty minutes (22 min
+  57 s at release 1.2). The three scenarios of the `usb_txe_n` patterns simulate 1.07 to
+  1.3 ms each and run 47 to 68 s at each of their two seeds in CI, and the model tests
+  run 7 min on one core. Neither the added time nor its split was measured further, and
+  nothing was done about it in this release.
 - CI runs the lane scenarios at two extra seeds and the record scenarios at one; the
   sweep of 20 and three seeds runs in `make release`.
 - Every crossing reset and group read-side reset follows a stop flag by 4 reference
