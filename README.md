@@ -296,7 +296,7 @@ that gave it.
   read back; coverage is line coverage only.
 - CI took 27 min 55 s at commit d2b936c, above the aim of about twenty minutes (22 min
   57 s at release 1.2). The three scenarios of the `usb_txe_n` patterns simulate 1.07 to
-  1.3 ms each and run 47 to 68 s at each of their two seeds in CI, and the model tests
+  1.3 ms each and run 47 to 68 s at each of their three seeds in CI, and the model tests
   run 7 min on one core. Neither the added time nor its split was measured further, and
   nothing was done about it in this release.
 - CI runs the lane scenarios at two extra seeds and the record scenarios at one; the
