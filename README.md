@@ -89,7 +89,7 @@ a tool of the machine image is missing.
 
 Release 1.3 is commit 928406c. It drives the bridge's data and `usb_wr_n` pins through
 one LUT behind the `usb_txe_n` input register, so the flag of an edge chooses the word of
-the next edge and no periodic `usb_txe_n` pattern can stop a word (review row B5, run
+the next edge and no periodic `usb_txe_n` pattern with a low edge can stop a word (review row B5, run
 record `runs/2026-12-24-flag-loop`). `make release` ran whole from a clean checkout of
 commit 928406c with an empty HOME and passed every step in 182 min 30 s
 (`runs/2026-12-24-release-1.3`). The figures below come from that run unless a line
@@ -235,6 +235,12 @@ that gave it.
   seeds). By reasoning, not traced edge by edge, they are the idle edges that a turn to
   read in a stall plans one edge ahead, which fall on a low edge when the stall ends
   at the next edge.
+- The direct data and `usb_wr_n` pins are timed only by `make io-delays`, which `make
+  release` runs on every seed but `make pnr` and `make pnr-seeds` do not. nextpnr
+  reports the path (`host_clk -> <async>`) and takes no constraint on it, and nothing
+  but the adapter's region places the 17 LUTs, so the least setup margin (0.816 ns on
+  seed 4) is left to the placer. The budget applies the host clock figure of the I/O
+  registers (assumed) also to the adapter's fabric flip-flops.
 - The output enable and the strobes `usb_rd_n` and `usb_oe_n` are decided in their own
   cycle, 7 to 10 LUT levels deep in the synthesized design (counted at commit f6cafb5 by
   a script that is not in the repository). The data pins show the next word while no
