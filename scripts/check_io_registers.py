@@ -85,6 +85,34 @@ def is_constant(cell):
     return cell["type"] == "TRELLIS_COMB" and not any(bits(cell, port) for port in LUT_INPUTS)
 
 
+def net_drivers(cells):
+    """Cell and port that drive each net bit."""
+    drivers = {}
+    for name, cell in cells.items():
+        for port, direction in cell.get("port_directions", {}).items():
+            if direction == "output":
+                for bit in bits(cell, port):
+                    drivers[bit] = (name, port)
+    return drivers
+
+
+def input_register(cells, pad):
+    """Name of the IOLOGIC that reads the pad cell's input buffer, or None."""
+    pad_bit = one_bit(pad, "O")
+    if pad_bit is None:
+        return None
+    return next((name for name, cell in cells.items()
+                 if cell["type"] in IOLOGIC_TYPES and one_bit(cell, "PADDI") == pad_bit), None)
+
+
+def lut_sources(lut, drivers):
+    """Input, driving cell and its port for each connected input of a LUT."""
+    for port in LUT_INPUTS:
+        if bits(lut, port):
+            source, source_port = drivers.get(one_bit(lut, port), (None, None))
+            yield port, source, source_port
+
+
 def direct_faults(pio, cells, drivers, flag_register):
     """Faults of a pad driven by one LUT of flops, and the clocks of those flops."""
     faults = []
@@ -104,12 +132,9 @@ def direct_faults(pio, cells, drivers, flag_register):
     # Every LUT input from a flop
     flag_seen = False
     for lut_port, direction in lut.get("port_directions", {}).items():
-        if direction != "input" or not bits(lut, lut_port):
-            continue
-        if lut_port not in LUT_INPUTS:
+        if direction == "input" and bits(lut, lut_port) and lut_port not in LUT_INPUTS:
             faults.append(f"its LUT {name} uses input {lut_port}")
-            continue
-        source, source_port = drivers.get(one_bit(lut, lut_port), (None, None))
+    for lut_port, source, source_port in lut_sources(lut, drivers):
         if source is None:
             faults.append(f"LUT input {lut_port} has no driver")
             continue
@@ -233,7 +258,7 @@ def main():
             if isinstance(bit, int):
                 names[bit].append(name)
     loads = defaultdict(list)
-    drivers = {}
+    drivers = net_drivers(cells)
     iologic_by_port = {}
     for name, cell in cells.items():
         directions = cell.get("port_directions", {})
@@ -241,8 +266,6 @@ def main():
             for bit in bits(cell, port):
                 if directions.get(port) == "input":
                     loads[bit].append((name, port))
-                elif directions.get(port) == "output":
-                    drivers[bit] = (name, port)
                 if cell["type"] in IOLOGIC_TYPES:
                     iologic_by_port[(port, bit)] = name
 
@@ -257,9 +280,7 @@ def main():
         return fail(f"no TRELLIS_IO pads in {path}")
 
     # Input register of the flag that the direct pins must use
-    flag_register = None
-    if DIRECT_FLAG in pads:
-        flag_register = iologic_by_port.get(("PADDI", one_bit(pads[DIRECT_FLAG], "O")))
+    flag_register = input_register(cells, pads[DIRECT_FLAG]) if DIRECT_FLAG in pads else None
 
     # Every pin of the table
     errors = []

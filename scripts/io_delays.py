@@ -9,7 +9,8 @@ import re
 import sys
 from collections import defaultdict
 
-from check_io_registers import DIRECT_FLAG, IOLOGIC_TYPES, LUT_INPUTS, PINS, is_constant, top_module
+from check_io_registers import (DIRECT_FLAG, PINS, input_register, is_constant, lut_sources, net_drivers,
+                                one_bit, top_module)
 
 # Clock pins and the interface whose registers they clock
 CLOCK_PINS = [
@@ -66,10 +67,6 @@ def spread(match, first):
 # ----------------------------------------------------------------------------
 # Direct bridge pins
 # ----------------------------------------------------------------------------
-def first_bit(cell, port):
-    return (cell["connections"].get(port) or [None])[0]
-
-
 def direct_pins():
     for _, port, width, kinds in PINS:
         if "direct" in kinds:
@@ -83,9 +80,7 @@ def direct_paths(cells, pads, drivers):
     if DIRECT_FLAG not in pads:
         faults.append(f"{DIRECT_FLAG}: no pad in the netlist")
     else:
-        flag_bit = first_bit(cells[pads[DIRECT_FLAG]], "O")
-        flag_register = next((name for name, cell in cells.items() if cell["type"] in IOLOGIC_TYPES
-                              and flag_bit is not None and first_bit(cell, "PADDI") == flag_bit), None)
+        flag_register = input_register(cells, cells[pads[DIRECT_FLAG]])
         if flag_register is None:
             faults.append(f"{DIRECT_FLAG}: no input register at its pad")
 
@@ -95,13 +90,12 @@ def direct_paths(cells, pads, drivers):
             faults.append(f"{pin}: no pad in the netlist")
             continue
         pad = cells[pads[pin]]
-        lut, port = drivers.get(first_bit(pad, "I"), (None, None))
+        lut, port = drivers.get(one_bit(pad, "I"), (None, None))
         if lut is None or cells[lut]["type"] != "TRELLIS_COMB" or port != "F":
             faults.append(f"{pin}: pad output not driven by one LUT")
             continue
         sources = []
-        for lut_port in LUT_INPUTS:
-            source, source_port = drivers.get(first_bit(cells[lut], lut_port), (None, None))
+        for lut_port, source, source_port in lut_sources(cells[lut], drivers):
             if source is None or is_constant(cells[source]):
                 continue
             if source_port not in ("Q", "INFF"):
@@ -225,13 +219,7 @@ def main():
                 interface_of_cell[name] = interface_of_pin[net]
                 interface_of_cell[name + "$IOL"] = interface_of_pin[net]
 
-    # Driver of every net
-    drivers = {}
-    for name, cell in cells.items():
-        for port, direction in cell.get("port_directions", {}).items():
-            if direction == "output":
-                for bit in cell["connections"].get(port, []):
-                    drivers[bit] = (name, port)
+    drivers = net_drivers(cells)
 
     # Interconnect delays that start or end at those cells or at a clock cell
     paths = defaultdict(lambda: [0, None, None])
