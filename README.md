@@ -93,9 +93,11 @@ the next edge and no periodic `usb_txe_n` pattern with a low edge can stop a wor
 record `runs/2026-12-24-flag-loop`). `make release` ran whole from a clean checkout of
 commit 928406c with an empty HOME and passed every step in 182 min 30 s
 (`runs/2026-12-24-release-1.3`). The figures below come from that run unless a line
-names another. Commits after 928406c change documents and run records, and add the
+names another. Commits after 928406c change documents and run records, add the
 generator of seven test inputs of `make test` with a check that the committed inputs are
-its output. Release 1.2 is commit 603fca7 (`runs/2026-12-24-release-1.2`).
+its output, and share the walk of a direct pin's LUT between the I/O register check and
+the bridge budget script, whose outputs on the release's netlists stay byte for byte the
+same. Release 1.2 is commit 603fca7 (`runs/2026-12-24-release-1.2`).
 
 ### Targets
 

@@ -10,7 +10,9 @@ pins on every seed, and the I/O register check takes them as built.
 15-core machine and passed every step in 182 min 30 s. Commits after 928406c change
 documents and run records, and add `scripts/io_cases.py`, the generator of the seven
 direct-pin test inputs, with the check in `make io-delays-check` that the committed
-inputs are its output.
+inputs are its output. Commit 232cbb4 shares the walk of a direct pin's LUT between
+`check_io_registers.py` and `io_delays.py`. Both print the same output as before on
+this run's netlists and SDFs.
 
 ## Steps
 
