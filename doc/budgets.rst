@@ -265,41 +265,52 @@ io-registers-check`` and of the routed netlist of every full run. The 0.050 ns
 connection from the pad is nextpnr's fixed figure, which its SDF also gives.
 
 The captured flag of an edge chooses, through one LUT, the word that the data and
-``usb_wr_n`` pins show at the next edge, so a refused word is driven again at once and a
-stall of n edges costs the words exactly n edges (see the interface's section on the
-bridge bus).
+``usb_wr_n`` pins show at the next edge, so a refused word is driven again at once, and
+while no host word waits a stall of n edges costs the words exactly n edges (see the
+interface's section on the bridge bus).
 
 The record stream needs 140 MB/s of the bridge's 200 MB/s peak (70 %). The bridge's
-sustained host rate is an assumed figure (A) of 180 MB/s.
+sustained host rate is an assumed figure (A) of 180 MB/s, so it is not ready at a tenth
+of the edges.
 
 The bus carries one word per cycle in either direction and turns around in one idle
 cycle each way. A chunk of 128 record words takes 257 cycles (a header and 256 data
 words), which alone gives 199.2 MB/s. Between chunks the adapter reads the host words
-waiting in the bridge for at most 16 cycles. The following table gives the bus time of
-one chunk in the worst case that the stream must carry while the host reads
-continuously and polls one register per chunk.
+waiting in the bridge for at most 16 cycles, the read dwell.
+
+While host words wait within the read dwell, a stall of two edges or more turns the bus
+to read, and a stall of one edge reads nothing and costs one idle edge besides its own
+(see the interface's section on the bridge bus). A host request that waits through a
+chunk of stalls of one edge thus doubles the time that the stalls cost. Once the read
+dwell is used, a stall costs its own edges only.
+
+The following table gives the bus time of one chunk in the worst case that the stream
+must carry: the host reads continuously and polls one register per chunk, its request
+waits through the chunk, and every edge at which the bridge is not ready is a stall of
+one edge inside the chunk. The chunk's T cycles then hold T/10 stalls and as many idle
+edges, so T = 281 + 2 T/10 = 351.25, which the table gives in whole cycles.
 
 ============================================================ ========
-Bus time of one chunk                                        Cycles
+Bus time of one chunk, stalls of one edge, a request waiting Cycles
 ============================================================ ========
 Chunk header                                                 1
 Data words, 128 record words                                 256
-Planned idle edge, turn to read, host words (16), turn back  20
+Idle edge, turn to read, host words (16), turn back          20
 Answer to a single-register read                             4
-Bridge not ready at its sustained 180 MB/s (A), 10 %         33
-Total                                                        314
+Bridge not ready at its sustained 180 MB/s (A), a tenth      35
+Idle edge after each stall of one edge                       35
+Total                                                        351
 ============================================================ ========
 
-A stall costs the words its own edges and no more, whatever its length. A turn to read
-is planned one edge ahead, so the pins are idle at the second edge after the flag that
-starts it, which is a low edge when the turn starts in a stall of two edges. The 512
-bytes of a chunk in 314 cycles of 10 ns give 163.1 MB/s, which leaves 23.1 MB/s above
-the 140 MB/s of the stream. Register traffic beyond one short packet per chunk
-comes out of this margin, because answers go before the next chunk. The adapter takes
-one record word per cycle from the stream crossing into a 512-word buffer (one block
-RAM, four chunks), so the SDRAM's alternating bursts never stall a chunk that has
-started. These figures are derived from the adapter's cycle behaviour and are not yet
-measured at the pins.
+The 512 bytes of a chunk in 351 cycles of 10 ns give 145.9 MB/s, which leaves 5.9 MB/s
+above the 140 MB/s of the stream. With stalls of two edges or more, or with no host word
+waiting, the row of idle edges falls away (a turn to read in a stall is the row of the
+turn), and T = 281 + T/10 gives 312 cycles and 164.1 MB/s. Register traffic beyond one
+short packet per chunk comes out of the margin, because answers go before the next
+chunk. The adapter takes one record word per cycle from the stream crossing into a
+512-word buffer (one block RAM, four chunks), so the SDRAM's alternating bursts never
+stall a chunk that has started. These figures are derived from the adapter's cycle
+behaviour and are not yet measured at the pins.
 
 Under a periodic ``usb_txe_n`` of three edges high and three low, as in
 ``tb_bq1_txe_three_high_host_words``, each stall of three edges stops the words for three,

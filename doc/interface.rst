@@ -166,9 +166,13 @@ exactly once and in order, and no periodic pattern of ``usb_txe_n`` with a low e
 stop the words. The
 bridge is assumed to ignore a word driven while ``usb_txe_n`` is high. The device does
 not rely on how long ``usb_txe_n`` stays high or low. While ``usb_txe_n`` stays low the
-device writes one word per edge, and a stall of n edges stops the words for n edges
-while no host word waits (section "Record stream"). The timing of the direct pins is
-derived in the bridge budget.
+device writes one word per edge, and while no host word waits a stall of n edges stops
+the words for n edges. While host words wait and the read dwell is open (section
+"Record stream"), every edge at which ``usb_txe_n`` is high plans a turn to read and
+leaves the second edge after it idle. A stall of two edges or more then turns the bus,
+and the words stop for at most the read cycles, two turns of the bus and that idle
+edge, besides the n edges. A stall of one edge reads no host word and costs that idle
+edge besides its own. The timing of the direct pins is derived in the bridge budget.
 
 Packets
 -------
@@ -220,13 +224,14 @@ in progress, and the next chunk starts only after every answer ready at its star
 been sent. An answer is ready once its header word is queued, and a read answer is
 queued when its first register has been read. Between two chunks the device reads the
 words waiting in the bridge, for at most 16 cycles per chunk while it has data to send
-and ``usb_txe_n`` is low. A bus turned to read stays there, and the device keeps reading
-past the 16 cycles, while ``usb_txe_n`` is high. While ``usb_txe_n`` is high inside a
-chunk, the device also reads waiting host words within the same 16 cycles, and the
-chunk's words then stop for the read cycles, two turns of the bus and one idle edge
-that plans the turn, besides the n edges. The device honours ``usb_txe_n`` word by word, so the host can stall the stream
-at any point. Clearing STREAM stops the stream at the next chunk boundary, and setting
-it again continues the same record.
+and ``usb_txe_n`` is low. These 16 cycles are the read dwell, which opens again with
+each chunk header. A bus turned to read stays there, and the device keeps reading past
+the 16 cycles, while ``usb_txe_n`` is high. During a stall of two edges or more inside a
+chunk, the device also reads waiting host words within the read dwell, at the cost that
+section "Bridge bus" gives, and a stall of one edge reads none. The device honours
+``usb_txe_n`` word by word, so the host can stall the stream at any point. Clearing
+STREAM stops the stream at the next chunk boundary, and setting it again continues the
+same record.
 
 A record's slot is freed when the last data word of its last chunk has been taken at
 the pins. The host must discard a record whose last chunk it has not received when the
@@ -548,8 +553,8 @@ Requests                                           Outcome
 ================================================== ======================================================================
 Answer ready during a record chunk                 the chunk completes first, then the answer
 Chunk and answer both ready between chunks         the answer first
-Host words waiting while chunks are ready          read between chunks and during stalls inside a chunk, for at most 16
-                                                   cycles per chunk
+Host words waiting while chunks are ready          read between chunks and during stalls of two edges or more inside a
+                                                   chunk, for at most 16 cycles per chunk
 STREAM cleared during a chunk                      the chunk completes, the stream stops at the chunk boundary
 Bridge holds ``usb_txe_n`` high during a chunk     the chunk waits word by word and completes when the bridge takes words
                                                    again

@@ -514,7 +514,8 @@ module bridge_adapter
   // refused, or else the next word. The fate of every word is thus known
   // before the word behind it is chosen, a refused word is driven again at
   // the next edge, and no pattern of txe_n can repeat, reorder or stop the
-  // words. A stall of n edges stops the words for n edges.
+  // words. While no turn to read is planned (below), a stall of n edges stops
+  // the words for n edges.
   //
   // Slot A holds the word shown at the last edge, with a_valid when wr_n was
   // low, and a_repeat allows it to be shown again. Slot B holds the next word
@@ -609,7 +610,10 @@ module bridge_adapter
   // pins is known to be taken or is idle and nothing is left to send, or in a
   // stall while host words wait. For the latter the turn is planned a cycle
   // ahead, so that the pins leave an edge idle and the last word shown is
-  // taken or comes back into slot B before the bus is released.
+  // taken or comes back into slot B before the bus is released. The plan is
+  // made at every edge with txe_n high while host words wait within the read
+  // dwell, and the bus turns only if txe_n is still high at the next edge, so
+  // a stall of one edge costs the words the idle edge besides its own.
   assign turn_plan   = bus_phase == BUS_WRITE && host_ready && usb_txe_n_q && !c_valid;
   assign leave_write = (!(a_valid && usb_txe_n_q) && !b_go && !b_valid && !c_valid && !stage_valid &&
                         !tx_any && !chunk_active && (!chunk_ready || host_ready)) ||

@@ -93,11 +93,11 @@ the next edge and no periodic `usb_txe_n` pattern with a low edge can stop a wor
 record `runs/2026-12-24-flag-loop`). `make release` ran whole from a clean checkout of
 commit 928406c with an empty HOME and passed every step in 182 min 30 s
 (`runs/2026-12-24-release-1.3`). The figures below come from that run unless a line
-names another. Commits after 928406c change documents and run records, add the
-generator of seven test inputs of `make test` with a check that the committed inputs are
-its output, and share the walk of a direct pin's LUT between the I/O register check and
-the bridge budget script, whose outputs on the release's netlists stay byte for byte the
-same. Release 1.2 is commit 603fca7 (`runs/2026-12-24-release-1.2`).
+names another. Commits after 928406c change documents, comments of the bridge adapter
+and run records, add the generator of seven test inputs of `make test` with a check that
+the committed inputs are its output, and share the walk of a direct pin's LUT between the
+I/O register check and the bridge budget script, whose outputs on the release's netlists
+stay byte for byte the same. Release 1.2 is commit 603fca7 (`runs/2026-12-24-release-1.2`).
 
 ### Targets
 
@@ -234,9 +234,14 @@ that gave it.
   runs a single high edge. Idle edges with `usb_txe_n` low inside a chunk are counted
   and printed, not checked (4 and 1 in `tb_bq1_txe_three_high_host_words`, 180 in
   `tb_bq2_two_edge_stalls_host_words`, 9 in `tb_bridge_txe_pulses` at their base
-  seeds). By reasoning, not traced edge by edge, they are the idle edges that a turn to
-  read in a stall plans one edge ahead, which fall on a low edge when the stall ends
-  at the next edge.
+  seeds). They are the cost of a stall while host words wait within the read dwell
+  (interface, section "Bridge bus"): in a run of the three scenarios at their base seeds
+  with a temporary display of the adapter's turn plan, not kept in the repository, each
+  of them fell at the second edge after an edge that planned a turn to read. A stall of
+  one edge costs that idle edge besides its own, which the bridge budget's worst case
+  counts (stalls of one edge while a host request waits through every chunk, 351 cycles
+  per chunk, 5.9 MB/s above the stream's 140 MB/s). That case is derived only: no
+  pin-level scenario gives single high edges.
 - The direct data and `usb_wr_n` pins are timed only by `make io-delays`, which `make
   release` runs on every seed but `make pnr` and `make pnr-seeds` do not. nextpnr
   reports the path (`host_clk -> <async>`) and takes no constraint on it, and nothing
