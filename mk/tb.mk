@@ -46,10 +46,13 @@ tb-case:
 	@test -n "$(CASE)" || { echo "tb-case: give CASE=name for tests/cases/tb_name.json"; exit 2; }
 	scripts/run_case.sh $(CASE)
 
-# Every scenario runs even when an earlier one fails, so the summary is complete.
+# Every scenario runs even when an earlier one fails, so the summary is complete. The
+# scenarios start longest first (scripts/order_cases.py), so that no long one is left
+# running alone at the end.
 tb-all: tb-build
 	@test -n "$(TB_CASES)" || { echo "tb-all: no scenarios match tests/cases/tb_*.json"; exit 1; }
-	@printf '%s\n' $(TB_CASES) | xargs -P $(TB_JOBS) -n 1 scripts/run_case.sh -q | tee build/tb/summary.txt; \
+	@printf '%s\n' $(TB_CASES) | $(PYTHON) scripts/order_cases.py > build/tb/order.txt
+	@xargs -P $(TB_JOBS) -n 1 scripts/run_case.sh -q < build/tb/order.txt | tee build/tb/summary.txt; \
 	total=$(words $(TB_CASES)); \
 	passed=$$(grep -c '^PASS ' build/tb/summary.txt); \
 	echo "tb-all: $$passed of $$total scenarios passed"; \
@@ -173,7 +176,8 @@ tb-seeds: tb-build
 	    for scenario in $(TB_LANE_SEED_CASES); do echo "$$offset $$scenario"; done; \
 	done; for offset in $(TB_RECORD_SEED_OFFSETS); do \
 	    for scenario in $(TB_RECORD_SEED_CASES); do echo "$$offset $$scenario"; done; \
-	done; } | xargs -P $(TB_JOBS) -n 2 sh -c 'TB_SEED_OFFSET=$$0 scripts/run_case.sh -q $$1' \
+	done; } | $(PYTHON) scripts/order_cases.py > $(TB_SEED_SUMMARY).order
+	@xargs -P $(TB_JOBS) -n 2 sh -c 'TB_SEED_OFFSET=$$0 scripts/run_case.sh -q $$1' < $(TB_SEED_SUMMARY).order \
 	    | tee $(TB_SEED_SUMMARY); \
 	total=$$(( $(words $(TB_LANE_SEED_CASES)) * $(words $(TB_SEED_OFFSETS)) \
 	         + $(words $(TB_RECORD_SEED_CASES)) * $(words $(TB_RECORD_SEED_OFFSETS)) )); \

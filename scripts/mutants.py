@@ -440,7 +440,7 @@ class Job:
 CALLS = ThreadPoolExecutor(max_workers=4)
 
 
-def start_next(faults, turn, baseline_seconds):
+def start_next(faults, turn, baseline_seconds, build_jobs):
     """Starts the next piece of work, taking the faults in turn, or returns None."""
     for step in range(len(faults)):
         fault = faults[(turn + step) % len(faults)]
@@ -452,7 +452,9 @@ def start_next(faults, turn, baseline_seconds):
                 return Job(fault, kind, call=lambda fault=fault: prove_equivalent(fault.row, fault.destination))
             if kind == "pins":
                 return Job(fault, kind, call=lambda fault=fault: check_pins(fault.destination))
-            return Job(fault, kind, command=["tb/top/build_sim.sh"])
+            # The faults build side by side, each with its share of the cores.
+            env = dict(os.environ, TB_BUILD_JOBS=str(build_jobs))
+            return Job(fault, kind, command=["tb/top/build_sim.sh"], env=env)
         if fault.scenarios:
             scenario = fault.scenarios.pop(0)
             seconds = baseline_seconds.get(scenario, 60)
@@ -540,10 +542,11 @@ def run(jobs, only, table, baseline):
 
     running = []
     turn = 0
+    build_jobs = max(1, (os.cpu_count() or 1) // jobs)
     try:
         while any(fault.verdict is None for fault in faults) or running:
             while len(running) < jobs:
-                job = start_next(faults, turn, baseline_seconds)
+                job = start_next(faults, turn, baseline_seconds, build_jobs)
                 if job is None:
                     break
                 turn += 1

@@ -63,8 +63,11 @@ if [ ! -x "$dir/Vtb_top" ]; then
     rm -rf "$dir"
     mkdir -p "$dir"
     echo "build_sim: verilating into $dir" >&2
+    # The C++ build runs its own jobs: under a parallel make the inherited
+    # jobserver would hold it to the caller's few slots.
     # shellcheck disable=SC2086
-    if ! verilator $flags --build-jobs "${TB_BUILD_JOBS:-8}" -Mdir "$dir" $TB_RTL_FILES $harness \
+    if ! env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL \
+            verilator $flags --build-jobs "${TB_BUILD_JOBS:-8}" -Mdir "$dir" $TB_RTL_FILES $harness \
             > "$dir/build.log" 2>&1; then
         tail -40 "$dir/build.log" >&2
         echo "build_sim: build failed, log in $dir/build.log" >&2
