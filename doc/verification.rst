@@ -1027,7 +1027,8 @@ its summary, which must hold every scenario and be newer than the sources. A fau
 counts as caught by the testbench only when a scenario that passes on the clean design
 fails, so the listed misses are not run on a fault. Every fault is planted in its own
 copy, and the faults run side by side in ``TB_JOBS`` slots, taking each fault's
-scenarios in the order of their clean run times. The first caught failure decides the
+scenarios in the order of their clean run times. Each copy of the harness compiles with
+the machine's cores divided by the slots, at least one. The first caught failure decides the
 fault, and its remaining scenarios are stopped. A scenario that runs longer than eight
 times its clean time, and at least 180 s, is stopped and counts as failed. A faulty
 design that does not build fails the run, because such a row must leave the table.
