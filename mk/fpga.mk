@@ -148,6 +148,7 @@ check_io_registers = $(PYTHON) scripts/check_io_registers.py $(1) > $(2); status
 
 pnr: $(FPGA_BUILD)/seed$(SEED)/$(FPGA_TOP).bit
 	@$(call check_io_registers,$(FPGA_BUILD)/seed$(SEED)/routed.json,$(FPGA_BUILD)/seed$(SEED)/io_registers.txt); \
+	$(MAKE) --no-print-directory io-delays SEED=$(SEED) || status=1; \
 	exit $$status
 
 .SECONDEXPANSION:
@@ -216,6 +217,10 @@ io-delays:
 	    > $(FPGA_BUILD)/seed$(SEED)/io_delays.txt; status=$$?; cat $(FPGA_BUILD)/seed$(SEED)/io_delays.txt; \
 	exit $$status
 
+# The same for one seed of several run side by side
+io-delays-seed%:
+	@$(MAKE) --no-print-directory io-delays SEED=$*
+
 # The budget of the direct bridge pins must pass the good case and fail each
 # bad one for its own reason alone
 IO_DELAYS_BAD_CASES := margin:'FAIL usb_data\[7\]: setup margin -' \
@@ -264,7 +269,9 @@ io-registers-check: pack
 	@$(call check_io_registers,$(FPGA_BUILD)/pack/packed.json,$(FPGA_BUILD)/pack/io_registers.txt); \
 	exit $$status
 
-# Each seed runs on one core; a failed seed is reported, not fatal
+# Each seed runs on one core; a failed seed is reported, not fatal. The crossings of
+# the committed seed decide, those of the other seeds are reported. The direct bridge
+# pins are budgeted on every seed, and every seed must meet them.
 pnr-seeds: $(FPGA_NETLIST) $(FPGA_LPF)
 	$(MAKE) --no-print-directory -k -j$(words $(PNR_SEEDS)) \
 	    $(foreach seed,$(PNR_SEEDS),$(FPGA_BUILD)/seed$(seed)/$(FPGA_TOP).bit) || true
@@ -273,11 +280,13 @@ pnr-seeds: $(FPGA_NETLIST) $(FPGA_LPF)
 	$(PYTHON) scripts/check_crossings.py $(FPGA_BUILD)/seed$(SEED)/report.json \
 	    > $(FPGA_BUILD)/crossings.txt || status=1; cat $(FPGA_BUILD)/crossings.txt; \
 	$(PYTHON) scripts/check_crossings.py --bad $(CROSSINGS_BAD_REPORTS) > /dev/null || status=1; \
-	for seed in $(PNR_SEEDS); do \
+	for seed in $(filter-out $(SEED),$(PNR_SEEDS)); do \
 	    $(PYTHON) scripts/check_crossings.py $(FPGA_BUILD)/seed$$seed/report.json \
 	        > $(FPGA_BUILD)/crossings-seed$$seed.txt; \
 	    tail -n 1 $(FPGA_BUILD)/crossings-seed$$seed.txt; \
 	done; \
+	$(MAKE) --no-print-directory -k -j$(words $(PNR_SEEDS)) --output-sync=target \
+	    $(addprefix io-delays-seed,$(PNR_SEEDS)) || status=1; \
 	$(PYTHON) scripts/check_io_registers.py $(FPGA_BUILD)/seed$(SEED)/routed.json \
 	    > $(FPGA_BUILD)/io_registers.txt || status=1; cat $(FPGA_BUILD)/io_registers.txt; \
 	$(PYTHON) scripts/placement_png.py $(FPGA_BUILD)/seed$(SEED)/routed.json $(FPGA_BUILD)/placement.png || status=1; \
