@@ -989,7 +989,8 @@ for its own reason (an input flop in the fabric, a tristate control from the fab
 on two clocks, no top module, ``usb_wr_n`` two LUTs deep, ``usb_wr_n`` behind an output
 register, a data pin whose LUT does not read the ``usb_txe_n`` input register).
 
-``make io-delays`` loads the routed netlist of the committed seed into nextpnr again,
+``make io-delays`` loads the routed netlist of one seed (the committed seed unless
+``SEED`` is given) into nextpnr again,
 writes its delays as SDF and lists the routed delays of the pin and clock paths
 (``scripts/io_delays.py``). nextpnr gives the global clock network no delay and uses
 fixed figures of its own for the I/O logic, so the budgets take the I/O register and
@@ -1006,8 +1007,9 @@ the register (1.784 ns behind the ``usb_clk`` pin), the slowest path and the PCB
 (0.5 ns). It must arrive by 9.0 ns, the period less the bridge's input setup. The
 earliest data, from the earliest clock (0.625 ns) and the fastest path, must come after
 the bridge's hold of 0.0 ns. The script fails on a negative margin, a missing direct
-pin, a LUT input that is not a flop and a step without a delay in the SDF. ``make
-io-delays-check`` runs in ``make test``. It passes a netlist of the 17 pins written
+pin, a LUT input that is not a flop and a step without a delay in the SDF. ``make pnr``
+runs it on its seed and ``make pnr-seeds`` on every seed side by side, and a seed that
+fails it fails the target. ``make io-delays-check`` runs in ``make test``. It passes a netlist of the 17 pins written
 for the check (``tests/cases/io_delays_direct.json``) with an SDF within the budget,
 and fails it with 6.0 ns from a LUT to its pad and with one LUT delay left out. This
 netlist, its three SDF files and the three bad netlists of the direct pins are built

@@ -56,8 +56,8 @@ Other targets:
 | `make model` | runs the Rumur protocol models (outside CI) |
 | `make tb-case CASE=tb_smoke` | one pin-level scenario |
 | `make synth` | synthesis of the whole design |
-| `make pnr SEED=1` | full place and route on the device (seed 1 is the committed seed) |
-| `make pnr-seeds` | place and route with seeds 1 to 4 side by side, clocks and hold per seed |
+| `make pnr SEED=1` | full place and route on the device (seed 1 is the committed seed), with the I/O register check and the budget of the direct bridge pins |
+| `make pnr-seeds` | place and route with seeds 1 to 4 side by side, clocks and hold per seed, the committed seed's crossings and the budget of the direct bridge pins on every seed |
 | `make pnr-summary-check` | the seed summary must fail each bad log in `tests/cases` (in `make test`) |
 | `make bitstream` | packs the routed design into a bitstream |
 | `make ooc-UNIT`, `make ooc-all` | out-of-context timing of one unit, or of every unit |
@@ -245,10 +245,10 @@ that gave it.
   per chunk, 5.9 MB/s above the stream's 140 MB/s). That case is derived only: no
   pin-level scenario gives single high edges.
 - The direct data and `usb_wr_n` pins are timed only by `make io-delays`, which `make
-  release` runs on every seed but `make pnr` and `make pnr-seeds` do not. nextpnr
-  reports the path (`host_clk -> <async>`) and takes no constraint on it, and nothing
-  but the adapter's region places the 17 LUTs, so the least setup margin (0.816 ns on
-  seed 4) is left to the placer. The budget applies the host clock figure of the I/O
+  pnr` runs on its seed and `make pnr-seeds` (and so `make release`) on every seed.
+  nextpnr reports the path (`host_clk -> <async>`) and takes no constraint on it, and
+  nothing but the adapter's region places the 17 LUTs, so the least setup margin
+  (0.816 ns on seed 4 of release 1.3) is left to the placer. The budget applies the host clock figure of the I/O
   registers (assumed) also to the adapter's fabric flip-flops.
 - The output enable and the strobes `usb_rd_n` and `usb_oe_n` are decided in their own
   cycle, 7 to 10 LUT levels deep in the synthesized design (counted at commit f6cafb5 by
