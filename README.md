@@ -99,7 +99,11 @@ names another. Commits after 928406c change documents, comments of the bridge ad
 and run records, add the generator of seven test inputs of `make test` with a check that
 the committed inputs are its output, and share the walk of a direct pin's LUT between the
 I/O register check and the bridge budget script, whose outputs on the release's netlists
-stay byte for byte the same. Release 1.2 is commit 603fca7 (`runs/2026-12-24-release-1.2`).
+stay byte for byte the same. They also change the flow: the harness build no longer
+shares make's job slots, the scenarios start longest first, and `make pnr` and `make
+pnr-seeds` budget the direct pins. `make pnr-seeds` at commit d89322d gave every figure
+of the release's P&R again (`runs/2026-12-24-pnr-seeds-direct-pins`). Release 1.2 is commit 603fca7
+(`runs/2026-12-24-release-1.2`).
 
 ### Targets
 
