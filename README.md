@@ -44,10 +44,10 @@ tb-all`, run side by side, and each stops at its first caught failure. The full 
 sweep (20 seeds of the lane scenarios, three of the record scenarios) runs in `make
 release`.
 
-The whole `.ci/run` took 22 min 53 s in a clean clone with an empty HOME at commit
-451dee9 (the RTL of release 1.3 with comments changed), with `TB_JOBS` at the number of
-cores less one on an otherwise idle machine of 15 cores. That is above the aim of about
-twenty minutes (known issues).
+The whole `.ci/run` took 21 min 18 s in a clean clone with an empty HOME at commit
+1c4b1a1, and 22 min 53 s at commit 451dee9 (both the RTL of release 1.3 with comments
+changed), with `TB_JOBS` at the number of cores less one on an otherwise idle machine
+of 15 cores. That is above the aim of about twenty minutes (known issues).
 
 Other targets:
 
@@ -140,7 +140,7 @@ that gave it.
 | Bitstream packs | the bitstream of every seed packs | `runs/2026-12-24-release-1.3` |
 | Protocol models within five minutes each | every run passes within 300 s, the longest 251 s (deletion pipeline, kind 2) | `make model` in the release run |
 | At least three planted faults, one in the constraints, each caught | 17 rows, 14 caught (M17 in the SKP-length trigger) and 3 proven equivalent | `make mutants` in the release run |
-| CI within about twenty minutes | 22 min 53 s at commit 451dee9 (the RTL of release 1.3 with comments changed) in a clean clone with an empty HOME, on an otherwise idle machine, above the aim (known issues) | `.ci/run` |
+| CI within about twenty minutes | 21 min 18 s at commit 1c4b1a1 and 22 min 53 s at commit 451dee9 (the RTL of release 1.3 with comments changed) in a clean clone with an empty HOME, on an otherwise idle machine, above the aim (known issues) | `.ci/run` |
 
 ### Known issues
 
@@ -313,17 +313,18 @@ that gave it.
   cells and a pad stand-in that Verilator prefers to the library model; the four-state
   run enables four lanes with the assertions compiled out and ends before the record is
   read back; coverage is line coverage only.
-- CI took 22 min 53 s at commit 451dee9, above the aim of about twenty minutes (27 min
-  55 s at commit d2b936c). Timed from the arrival of each step's output in that run:
-  the testbench chain decides the time, with the packages, lint, SDRAM model test and
-  harness build 1 min 22 s, `make tb-all` 4 min 52 s, `make tb-seeds` 8 min 16 s and
-  the planted faults 7 min 37 s after their 39 s check, while the model tests (7 min
-  28 s on one core), synthesis and packing end after 17 min 14 s. The processes used
-  12.6 of the 15 cores on average (289 min of user time), so by this count running the
-  planted faults beside the seed runs could save at most the idle share, under 4 min.
-  In the planted faults the 13 copies of the harness build side by side on one core
-  each for 184 to 255 s, and the last three faults are caught after 25, 41 and 59
-  scenarios, at 376, 386 and 455 s.
+- CI took 21 min 18 s at commit 1c4b1a1 and 22 min 53 s at commit 451dee9, above the
+  aim of about twenty minutes (27 min 55 s at commit d2b936c). At 451dee9, timed from
+  the arrival of each step's output in that run: the testbench chain decides the time,
+  with the packages, lint, SDRAM model test and harness build 1 min 22 s, `make
+  tb-all` 4 min 52 s, `make tb-seeds` 8 min 16 s and the planted faults 7 min 37 s
+  after their 39 s check, while the model tests (7 min 28 s on one core), synthesis
+  and packing end after 17 min 14 s. The processes used 12.6 of the 15 cores on
+  average (289 min of user time), so by this count running the planted faults beside
+  the seed runs could save at most the idle share, under 4 min. In the planted faults
+  the 13 copies of the harness build side by side on one core each for 184 to 255 s,
+  and the last three faults are caught after 25, 41 and 59 scenarios, at 376, 386 and
+  455 s.
 - CI runs the lane scenarios at two extra seeds and the record scenarios at one; the
   sweep of 20 and three seeds runs in `make release`.
 - Every crossing reset and group read-side reset follows a stop flag by 4 reference
