@@ -269,9 +269,11 @@ io-registers-check: pack
 	@$(call check_io_registers,$(FPGA_BUILD)/pack/packed.json,$(FPGA_BUILD)/pack/io_registers.txt); \
 	exit $$status
 
-# Each seed runs on one core; a failed seed is reported, not fatal. The crossings of
-# the committed seed decide, those of the other seeds are reported. The direct bridge
-# pins are budgeted on every seed, and every seed must meet them.
+# Each seed runs on one core. A seed that misses a clock is reported, and the summary
+# passes while the committed seed and one other meet every clock. The crossings of the
+# committed seed decide, those of the other seeds are reported. The direct bridge pins
+# are budgeted on every seed, so every seed must leave a routed netlist whose direct
+# pins meet the bridge's setup and hold.
 pnr-seeds: $(FPGA_NETLIST) $(FPGA_LPF)
 	$(MAKE) --no-print-directory -k -j$(words $(PNR_SEEDS)) \
 	    $(foreach seed,$(PNR_SEEDS),$(FPGA_BUILD)/seed$(seed)/$(FPGA_TOP).bit) || true
